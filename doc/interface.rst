@@ -1,0 +1,487 @@
+.. =====================================================================
+.. interface.rst
+.. Ports, registers, formats and ordering rules of lmac
+.. =====================================================================
+
+=================================
+Pelotas-LMAC interface
+=================================
+
+1 Overview
+==========
+
+The block ``lmac`` has four clock domains and five interfaces. Every
+port is synchronous to the clock named in its table, except ``phy_cca``,
+the resets and the scan ports. Multi-byte values are little-endian: byte 0
+of a frame travels first on the PHY and sits in bits 7:0 of a word or beat.
+All times in microseconds are counted by the microsecond tick of register
+``TICK`` (section 7.2).
+
+2 Clocks, resets and test ports
+===============================
+
+The clock and reset ports are listed below.
+
+=============  =====  ============================================================
+Port           Dir    Description
+=============  =====  ============================================================
+clk_mac        in     Main clock, 115 MHz
+clk_cfg        in     clk_mac divided by two, rising edges aligned with clk_mac
+clk_bb         in     Baseband clock, 80 MHz, asynchronous
+clk_sys        in     System bus clock, 100 MHz, asynchronous
+rst_mac_n      in     Reset of the clk_mac domain, active low
+rst_cfg_n      in     Reset of the clk_cfg domain, active low
+rst_bb_n       in     Reset of the clk_bb domain, active low
+rst_sys_n      in     Reset of the clk_sys domain, active low
+scan_en        in     Scan shift enable, 0 in functional mode
+test_mode      in     Test mode, 0 in functional mode
+scan_in[7:0]   in     Scan chain inputs
+scan_out[7:0]  out    Scan chain outputs, 0 in the RTL
+=============  =====  ============================================================
+
+Each reset may be asserted at any time and alone. It must stay low for
+at least 16 cycles of its own clock, and the clock must run while it is
+low. The effects of a reset of one domain alone are given in section 8.
+
+3 PHY interface
+===============
+
+3.1 Ports
+---------
+
+All PHY ports are synchronous to ``clk_bb`` except ``phy_cca``.
+
+=================  =====  ==============================================================
+Port               Dir    Description
+=================  =====  ==============================================================
+phy_rx_start       in     One-cycle strobe opening a received PPDU, carries no byte
+phy_rx_vector[15]  in     Valid with phy_rx_start: 1 for an A-MPDU
+phy_rx_vector      in     [14:8] MCS, [7:0] RSSI in dBm (two's complement)
+phy_rx_valid       in     phy_rx_data holds a PSDU byte
+phy_rx_data[7:0]   in     PSDU byte
+phy_rx_end         in     One-cycle strobe closing the PPDU
+phy_rx_error       in     Valid with phy_rx_end: the PPDU ended with a receive error
+phy_tx_start       out    High while the first byte of a PPDU is offered
+phy_tx_vector      out    [23] A-MPDU, [22:16] MCS, [15:0] PSDU length in bytes;
+                          valid from phy_tx_start to the last byte
+phy_tx_valid       out    phy_tx_data holds a PSDU byte
+phy_tx_ready       in     The PHY takes the byte when phy_tx_valid and phy_tx_ready are high
+phy_tx_data[7:0]   out    PSDU byte
+phy_tx_abort       out    One-cycle strobe ending the PPDU early, carries no byte
+phy_cca            in     Clear channel assessment, 1 while the medium is busy, asynchronous
+=================  =====  ==============================================================
+
+3.2 Receive
+-----------
+
+A PPDU is ``phy_rx_start``, then one byte in every cycle with
+``phy_rx_valid``, then ``phy_rx_end``. ``phy_rx_end`` is asserted in the
+cycle of the last byte, together with ``phy_rx_valid``, or after it in a
+cycle without a byte. A PPDU with ``phy_rx_error`` at its end keeps every
+MPDU that was complete before the error, and loses the one in progress.
+A ``phy_rx_start`` before the previous ``phy_rx_end`` closes the previous
+PPDU as if with an error.
+
+In an A-MPDU (vector bit 15 set) each subframe is a 4-byte delimiter, the
+MPDU and padding to a multiple of 4 bytes. The delimiter holds the EOF bit
+in bit 0, the MPDU length in bits 15:4, the CRC-8 of bits 15:0 in byte 2
+and the signature 0x4E in byte 3. The CRC-8 uses the polynomial
+x^8 + x^2 + x + 1 with the register set to all ones, and is sent
+inverted. A delimiter whose CRC-8 or signature fails is skipped and the
+search goes on 4 bytes later. A delimiter of length 0 is padding. Without
+vector bit 15 the whole PSDU is one MPDU. The last 4 bytes of every MPDU
+are its FCS, the CRC-32 of IEEE 802.11.
+
+3.3 Transmit
+------------
+
+A PPDU starts with ``phy_tx_start`` and the first byte, and the block
+then offers exactly the number of bytes that ``phy_tx_vector`` gives, one
+in each cycle in which the previous one was taken. ``phy_tx_valid`` never
+falls inside a PPDU except after its last byte or at ``phy_tx_abort``. A
+PPDU may begin in the cycle after the previous one ended. The block ends a
+PPDU early with ``phy_tx_abort`` only when the clk_mac domain is reset
+during it (section 8).
+
+4 Host stream interfaces
+========================
+
+4.1 Ports
+---------
+
+Both streams are AXI4-Stream on ``clk_sys``, 64 bits wide.
+
+=======================  =====  ===========================================================
+Port                     Dir    Description
+=======================  =====  ===========================================================
+m_axis_rx_tdata[63:0]    out    Data
+m_axis_rx_tkeep[7:0]     out    Byte enables, all ones except in the last beat of a packet
+m_axis_rx_tvalid         out    Valid
+m_axis_rx_tready         in     Ready
+m_axis_rx_tlast          out    Last beat of a packet
+m_axis_rx_tdest          out    0: received frame, 1: fetch request
+m_axis_rx_tuser          out    With tlast: the frame was cut short by a reset
+s_axis_tx_tdata[63:0]    in     Data
+s_axis_tx_tkeep[7:0]     in     Byte enables
+s_axis_tx_tvalid         in     Valid
+s_axis_tx_tready         out    Ready
+s_axis_tx_tlast          in     Last beat of a chunk
+s_axis_tx_tdest[1:0]     in     Access category of the chunk
+s_axis_tx_tuser          in     The beat is a flush marker
+=======================  =====  ===========================================================
+
+Packets on ``m_axis_rx_`` never interleave. Once ``tvalid`` is high it
+stays high, with the same beat, until ``tready``.
+
+4.2 Received frames (tdest 0)
+-----------------------------
+
+A received MPDU is delivered when its FCS is correct, it is a data or
+management frame, and its first address is the block's own address
+(``MAC_ADDR``), a group address, or any address while ``CTRL.PROMISC``
+is set. Control frames are consumed by the block and never delivered.
+The packet is a status beat followed by the MPDU without its FCS, eight
+bytes a beat. The status beat is laid out as follows.
+
+=======  ==================================================================
+Bits     Field
+=======  ==================================================================
+11:0     MPDU length in bytes, FCS excluded
+16:12    Peer index of the transmitter
+17       The transmitter was found in the peer table
+20:18    TID (0 for a frame without QoS control)
+21       The frame has QoS control
+22       The frame came in an A-MPDU
+23       Retry bit of the frame control field
+31:24    RSSI from the RX vector
+38:32    MCS from the RX vector
+39       0
+63:40    TSF bits 23:0 at phy_rx_start
+=======  ==================================================================
+
+A packet that a clk_mac reset cuts short ends with a beat that has
+``tlast`` and ``tuser`` set and whose data are not defined. Frames are
+delivered in the order in which they were received.
+
+4.3 Fetch requests (tdest 0 and 1)
+----------------------------------
+
+The block asks the host for MPDU data with single-beat packets on
+``m_axis_rx_`` with ``tdest`` 1.
+
+=======  ===================================================================
+Bits     Field
+=======  ===================================================================
+11:0     Byte offset in the MPDU, a multiple of 256
+20:12    Byte count, 1 to 256
+29:24    Descriptor slot in the ring
+31:30    Access category
+39:32    Host tag of the descriptor
+62:40    0
+63       Flush request: all other fields are 0
+=======  ===================================================================
+
+The host answers each request on ``s_axis_tx_`` with the bytes
+``offset`` to ``offset + count - 1`` of the MPDU, eight a beat, the first
+in bits 7:0, with ``tdest`` set to the access category, ``tkeep`` all ones
+but in the last beat, and ``tlast`` on the last beat. The MPDU is the
+frame from its frame control field to its frame body, without FCS. Answers
+come in the order of the requests and never interleave. The block
+reaches the full PHY rate when every answer starts within 5 us of its
+request.
+
+A flush request asks the host to send, after all its earlier answers, one
+flush marker: a single beat with ``tuser`` and ``tlast`` set. The block
+sends a flush request as its first request after the end of a clk_mac or
+clk_sys reset. From the flush request to its marker, the block takes every
+beat of ``s_axis_tx_`` and discards it, so answers to requests made before
+a reset can never be taken as new data. A marker that arrives while no
+flush is outstanding is discarded.
+
+5 Register interface
+====================
+
+5.1 Ports
+---------
+
+The register interface is AXI4-Lite on ``clk_cfg`` with a 12-bit address
+and 32-bit data, and ``irq`` is a level on ``clk_cfg``.
+
+======================  =====  =============================================
+Port                    Dir    Description
+======================  =====  =============================================
+s_axil_awaddr[11:0]     in     Write address
+s_axil_awvalid          in     Write address valid
+s_axil_awready          out    Write address ready
+s_axil_wdata[31:0]      in     Write data
+s_axil_wstrb[3:0]       in     Write byte strobes
+s_axil_wvalid           in     Write data valid
+s_axil_wready           out    Write data ready
+s_axil_bresp[1:0]       out    Write response
+s_axil_bvalid           out    Write response valid
+s_axil_bready           in     Write response ready
+s_axil_araddr[11:0]     in     Read address
+s_axil_arvalid          in     Read address valid
+s_axil_arready          out    Read address ready
+s_axil_rdata[31:0]      out    Read data
+s_axil_rresp[1:0]       out    Read response
+s_axil_rvalid           out    Read data valid
+s_axil_rready           in     Read data ready
+irq                     out    Interrupt, high while IRQ_STATUS and IRQ_ENABLE share a set bit
+======================  =====  =============================================
+
+5.2 Transfers
+-------------
+
+One transfer is served at a time. A write is accepted when both its
+address and its data are valid, and ``awready`` and ``wready`` are then
+asserted together for one cycle. When a write and a read are both waiting,
+the write is served first. The response is OKAY (0). It is SLVERR (2) for a
+table access that a clk_mac reset cut short (section 6). Reads of
+undefined addresses return 0, and writes to them and to read-only
+registers have no effect. Byte strobes apply to every writable register.
+Addresses are word addresses, and bits 1:0 are ignored.
+
+6 Table access
+==============
+
+The four single-port tables are read and written indirectly. The host
+sets ``TABLE_DATA0`` and ``TABLE_DATA1`` for a write, then writes
+``TABLE_CMD``. The write response of ``TABLE_CMD`` is returned only when
+the access is complete, and ``TABLE_DATA0`` and ``TABLE_DATA1`` then hold
+the entry that was read, or the value written. After a clk_mac reset the
+block clears the tables in 256 cycles, and an access waits until
+``STATUS.TABLES_READY`` is set. An access cut short by a clk_mac reset
+ends with SLVERR and has no effect.
+
+The table field of ``TABLE_CMD`` selects one of the following tables.
+
+======  =============  =======  ===================================================
+Table   Name           Entries  Index
+======  =============  =======  ===================================================
+0       Descriptors    256      AC x 48 + slot for slots 0 to 47; 192 to 255 beacon
+1       Peers          256      Way x 128 + hash of the way (section 6.2)
+2       Windows        256      Peer x 8 + TID
+3       Bitmaps        256      Peer x 8 + TID
+======  =============  =======  ===================================================
+
+6.1 Entry formats
+-----------------
+
+A TX descriptor has the fields below. The host writes bits 55:0 and
+writes bits 63:56 as 0. The block writes bits 63:56 when the MPDU is
+settled.
+
+=======  =================================================================
+Bits     Field
+=======  =================================================================
+11:0     MPDU length in bytes without FCS, 24 to 4,000
+16:12    Peer index of the receiver
+19:17    TID
+31:20    Sequence number
+38:32    MCS
+39       Aggregate: may be sent in an A-MPDU under a block-ack agreement
+40       No acknowledgement expected
+47:41    0
+55:48    Host tag
+56       Done
+57       Acknowledged
+58       Failed: the retry limit was reached
+59       0
+63:60    Retries made
+=======  =================================================================
+
+Entries 192 to 255 hold the beacon template, eight bytes an entry, the
+first byte in bits 7:0 of entry 192. The block writes the TSF into bytes
+24 to 31 of each beacon as it is sent.
+
+A peer entry has the MAC address in bits 47:0 (byte 0 of the address in
+bits 7:0), the peer index in bits 52:48 and the valid flag in bit 63.
+A window entry (bits 31:0 only) has the window start in bits 11:0, the
+window size of 1 to 64 in bits 18:12 and the agreement flag in bit 19.
+A bitmap entry has a bit for each sequence number from the window start,
+bit 0 for the window start itself.
+
+After a clk_mac reset every table entry reads 0 until written.
+
+6.2 Peer hash
+-------------
+
+A transmitter with address A may be stored at index ``hash0(A)`` (way 0)
+or at ``128 + hash1(A)`` (way 1). ``hash0`` is the exclusive OR of the
+seven-bit groups of A, bits 6:0, 13:7 and so on up to bits 47:42 padded
+with 0. ``hash1`` is the CRC-7 of A with the polynomial x^7 + x^3 + 1, the
+register starting at 0, bit 0 of A first. Registers ``HASH_ADDR0``,
+``HASH_ADDR1`` and ``HASH`` compute both for the host. The host inserts a
+peer into way 0 if that place is free, else into way 1, and moves the
+occupant of a full way 0 place to its own way 1 place when both of the
+new peer's places are taken.
+
+6.3 Access against traffic
+--------------------------
+
+Host accesses and frame traffic meet as follows.
+
+* A host write to a window or bitmap entry of the peer and TID that the
+  block holds for the PPDU being received updates the held copy in the
+  same cycle as the table. Frames after it see the new value, and the
+  BlockAck of that PPDU reports the held copy, host write included.
+* A host write to a peer entry takes effect for the next PPDU. A PPDU
+  whose lookup finished before the write uses the old entry.
+* A host write to a descriptor of a slot between the done index and the
+  ring tail is not allowed while that slot is pending, and its outcome is
+  undefined. Writes to slots outside that range are free.
+* A host read of a descriptor may see its status bits before or after the
+  settlement that happens in the same cycle. The order is free.
+
+7 Registers
+===========
+
+7.1 Map
+-------
+
+The registers are listed below. Fields not named read 0. Reset values
+are 0 unless given.
+
+=======  ===============  ======  ===================================================
+Offset   Name             Access  Fields
+=======  ===============  ======  ===================================================
+0x000    ID               RO      0x4C4D0100
+0x004    CTRL             RW      [0] RX_EN, [1] TX_EN, [2] BEACON_EN, [3] PROMISC
+0x008    STATUS           RO      [0] TABLES_READY
+0x00C    TICK             RW      [7:0] clk_mac cycles per microsecond, reset 115
+0x010    MAC_ADDR0        RW      Own address bytes 0 to 3
+0x014    MAC_ADDR1        RW      [15:0] own address bytes 4 and 5
+0x018    BSSID0           RW      BSSID bytes 0 to 3
+0x01C    BSSID1           RW      [15:0] BSSID bytes 4 and 5
+0x020    IFS              RW      [7:0] SIFS in us, reset 16; [15:8] slot in us, reset 9;
+                                  [31:16] response timeout in us, reset 60
+0x024    RESP             RW      [6:0] MCS of ACK, CTS and BlockAck;
+                                  [31:16] response airtime in us, reset 44
+0x028    BEACON           RW      [15:0] beacon interval in TU of 1,024 us, reset 100;
+                                  [27:16] beacon length in bytes without FCS; [31] reserved
+0x02C    BEACON_MCS       RW      [6:0] MCS of the beacon
+0x030    EDCA_BE          RW      [3:0] AIFSN, reset 3; [7:4] ECWmin, reset 4;
+                                  [11:8] ECWmax, reset 10; [15:12] retry limit, reset 7
+0x034    EDCA_BK          RW      as EDCA_BE; resets 7, 4, 10, 7
+0x038    EDCA_VI          RW      as EDCA_BE; resets 2, 3, 4, 7
+0x03C    EDCA_VO          RW      as EDCA_BE; resets 2, 2, 3, 7
+0x040    TSF_LO           RO      TSF bits 31:0; a read latches bits 63:32 for TSF_HI
+0x044    TSF_HI           RO      TSF bits 63:32 as latched
+0x048    NAV              RO      [15:0] NAV remaining in us
+0x050    IRQ_STATUS       W1C     [3:0] MPDUs settled on ring AC (BE, BK, VI, VO);
+                                  [4] beacon sent; [5] frame lost to a reset
+0x054    IRQ_ENABLE       RW      as IRQ_STATUS
+0x060    RING_TAIL_BE     RW      [5:0] slot after the last descriptor written (0 to 47)
+0x064    RING_TAIL_BK     RW      as RING_TAIL_BE
+0x068    RING_TAIL_VI     RW      as RING_TAIL_BE
+0x06C    RING_TAIL_VO     RW      as RING_TAIL_BE
+0x070    RING_DONE_BE     RO      [5:0] first slot not yet settled
+0x074    RING_DONE_BK     RO      as RING_DONE_BE
+0x078    RING_DONE_VI     RO      as RING_DONE_BE
+0x07C    RING_DONE_VO     RO      as RING_DONE_BE
+0x080    CNT_RX_GOOD      RO      MPDUs delivered to the host
+0x084    CNT_RX_FCS       RO      MPDUs with a wrong FCS
+0x088    CNT_RX_NOSPACE   RO      MPDUs dropped for lack of RX staging space
+0x08C    CNT_RX_DELIM     RO      Delimiters skipped
+0x090    CNT_RX_LOST      RO      Frames lost to a reset
+0x094    CNT_TX_PPDU      RO      PPDUs sent, responses and beacons excluded
+0x098    CNT_TX_ACKED     RO      MPDUs acknowledged
+0x09C    CNT_TX_RETRY     RO      MPDUs marked for retry
+0x0A0    CNT_TX_FAILED    RO      MPDUs failed at the retry limit
+0x0A4    CNT_TX_LOST      RO      PPDUs lost to a reset
+0x0A8    CNT_RESP         RO      ACK, CTS and BlockAck frames sent
+0x0AC    CNT_BEACON       RO      Beacons sent
+0x100    TABLE_CMD        RW      [7:0] index, [9:8] table, [16] write; a write starts the access
+0x108    TABLE_DATA0      RW      Entry bits 31:0
+0x10C    TABLE_DATA1      RW      Entry bits 63:32
+0x110    HASH_ADDR0       RW      Address bytes 0 to 3
+0x114    HASH_ADDR1       RW      [15:0] address bytes 4 and 5
+0x118    HASH             RO      [6:0] hash0, [14:8] hash1 of HASH_ADDR
+=======  ===============  ======  ===================================================
+
+Counters are 32 bits, count up and wrap, and are cleared by a clk_mac
+reset. IRQ_STATUS bits are set by events in the clk_mac domain and cleared
+by a write of 1, and an event in the same cycle as the clear wins.
+
+7.2 Microsecond tick
+--------------------
+
+The microsecond tick fires once every ``TICK`` clk_mac cycles (115 at
+115 MHz). NAV, TSF, TBTT, AIFS, slots and the response time-out count
+these ticks. A smaller ``TICK`` runs all of them faster, which the
+testbench uses, and ``TICK`` values below 4 are taken as 4.
+
+8 Resets of one domain
+======================
+
+A reset of one domain alone has the effects listed below. "Behind" means
+that the port's transfers need the named domain.
+
+==========  =================================================================
+Reset       Effect
+==========  =================================================================
+rst_mac_n   The PHY RX side discards bytes until the first phy_rx_start after
+            the reset. A PPDU being sent ends with phy_tx_abort. An RX packet
+            being sent on m_axis_rx_ ends with a beat that has tlast and
+            tuser set. s_axis_tx_tready and the AXI4-Lite ready signals are
+            low. A table access in progress ends with SLVERR. Every counter,
+            table, ring index and descriptor status kept in clk_mac is
+            cleared, and the first fetch request after the reset is a flush.
+rst_cfg_n   The AXI4-Lite ready and valid signals are low, and every
+            register in section 7.1 that the host writes returns to its
+            reset value. irq is low. Traffic goes on with the reset values,
+            so that RX_EN and TX_EN are 0 and no frame is accepted or sent.
+rst_bb_n    The PHY outputs are low. A PPDU being received is lost and
+            counted, and a PPDU being sent is lost and its MPDUs are taken
+            as unacknowledged. RX resumes at the first phy_rx_start after
+            clk_bb and clk_mac are both out of reset.
+rst_sys_n   The stream outputs are low and s_axis_tx_tready is low. Frames
+            in RX staging not yet sent are lost and counted. TX staging is
+            emptied, and the first fetch request after the reset is a flush.
+==========  =================================================================
+
+A reset is seen in each neighbouring domain through a synchronizer
+before it takes effect in its own domain. Each crossing is first blocked
+on both sides, and only then are the flip-flops of the resetting domain
+cleared, 8 of its own cycles after the reset input falls. So an access
+that crosses from the resetting domain can never be taken from a register
+that is in the middle of being cleared. Every FIFO, pointer pair and
+handshake that the reset touches returns to its idle state on both sides.
+
+9 Response latency
+==================
+
+From the cycle of the last PSDU byte of a received frame at the PHY
+pins to the cycle in which ``phy_tx_start`` offers the first byte of its
+ACK, CTS or BlockAck, at most 14 clk_mac cycles plus 6 clk_bb cycles
+(196.7 ns) pass, with ``phy_tx_ready`` high and no PPDU being sent. An
+ACK is sent for a delivered unicast MPDU received alone without the
+no-ack policy, a CTS for an RTS to the own address, and a BlockAck for an
+A-MPDU that delivered at least one MPDU under normal ack policy and for a
+BlockAckReq. For an A-MPDU the last byte is the last byte of the PPDU.
+The BlockAck is the compressed form, and reports the window start and
+bitmap held for the peer and TID after every MPDU of the PPDU. Its
+duration field is the received one less ``RESP`` airtime and SIFS, and 0
+if that is negative. The ACK and CTS likewise.
+
+10 Ordering rules
+=================
+
+Requests that can meet on one resource are settled as follows.
+
+* A BlockAck that arrives while MPDUs of the next PPDU are being fetched
+  settles only the MPDUs of the PPDU that it answers. The block stages no
+  data beyond the current PPDU of an access category until that PPDU is
+  settled by its response or time-out. It then composes the next PPDU of
+  that category from the oldest unsettled descriptors, retries included,
+  in ring order, and fetches its MPDUs in the order in which they will be
+  sent.
+* A PPDU carries up to ``TRACKER_ENTRIES`` MPDUs of one peer and TID,
+  all with the aggregate bit and within the window of 64 sequence
+  numbers from the first. An MPDU without the aggregate bit is sent
+  alone.
+* A response to a received frame goes out before any queued PPDU.
+* Access categories win internal collisions in the order VO, VI, BE, BK;
+  a beacon due at TBTT goes before all of them.
+* Fetch requests are sent between received frames, never inside one.

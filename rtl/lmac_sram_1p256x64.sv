@@ -1,0 +1,43 @@
+// ====================================================================
+// lmac_sram_1p256x64.sv
+// 256x64 single-port SRAM with output register
+// ====================================================================
+
+module lmac_sram_1p256x64 (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [7:0]  address,
+  input  logic [63:0] write_data,
+  output logic [63:0] read_data
+);
+
+  logic [63:0] macro_dout;
+
+  // BIST pins idle, bit mask all ones, DLY tied to 1 as the datasheet asks
+  RM_IHPSG13_1P_256x64_c2_bm_bist u_mem (
+    .A_CLK       (clk),
+    .A_MEN       (enable),
+    .A_WEN       (write),
+    .A_REN       (~write),
+    .A_ADDR      (address),
+    .A_DIN       (write_data),
+    .A_DLY       (1'b1),
+    .A_DOUT      (macro_dout),
+    .A_BM        ({64{1'b1}}),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (8'd0),
+    .A_BIST_DIN  (64'd0),
+    .A_BIST_BM   (64'd0)
+  );
+
+  // Capture at the macro pins: the read takes most of a clk_mac period
+  always_ff @(posedge clk) begin
+    read_data <= macro_dout;
+  end
+
+endmodule
