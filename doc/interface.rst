@@ -423,11 +423,12 @@ Reset       Effect
 ==========  =================================================================
 rst_mac_n   The PHY RX side discards bytes until the first phy_rx_start after
             the reset. A PPDU being sent ends with phy_tx_abort. An RX packet
-            being sent on m_axis_rx_ ends with a beat that has tlast and
+            being sent on ``m_axis_rx_`` ends with a beat that has tlast and
             tuser set. s_axis_tx_tready and the AXI4-Lite ready signals are
             low. A table access in progress ends with SLVERR. Every counter,
             table, ring index and descriptor status kept in clk_mac is
-            cleared, and the first fetch request after the reset is a flush.
+            cleared, the RING_TAIL registers are cleared with them, and the
+            first fetch request after the reset is a flush.
 rst_cfg_n   The AXI4-Lite ready and valid signals are low, and every
             register in section 7.1 that the host writes returns to its
             reset value. irq is low. Traffic goes on with the reset values,

@@ -232,18 +232,18 @@ at the macro pins, two cycles after the request. The wrappers are
 ``lmac_sram_2p512x32``, ``lmac_sram_1p256x64`` and ``lmac_sram_1p256x32``,
 and the instances in ``lmac`` are below.
 
-=========  ======================  ==========  ===================================
-Instance   Wrapper                 Owner       Port B owner (clk_sys)
-=========  ======================  ==========  ===================================
-u_rxs0     lmac_sram_2p512x32      staging_rx  staging_rx
-u_rxs1     lmac_sram_2p512x32      staging_rx  staging_rx
-u_txs0     lmac_sram_2p512x32      staging_tx  staging_tx
-u_txs1     lmac_sram_2p512x32      staging_tx  staging_tx
+=========  ======================  =============  ================================
+Instance   Wrapper                 Owner          Port B owner (clk_sys)
+=========  ======================  =============  ================================
+u_rxs0     lmac_sram_2p512x32      staging_rx     staging_rx
+u_rxs1     lmac_sram_2p512x32      staging_rx     staging_rx
+u_txs0     lmac_sram_2p512x32      staging_tx     staging_tx
+u_txs1     lmac_sram_2p512x32      staging_tx     staging_tx
 u_desc     lmac_sram_1p256x64      queue_mgr
 u_peer     lmac_sram_1p256x64      rx_parser
 u_bitmap   lmac_sram_1p256x64      ba_scoreboard
 u_window   lmac_sram_1p256x32      ba_scoreboard
-=========  ======================  ==========  ===================================
+=========  ======================  =============  ================================
 
 The wrappers are instantiated in ``lmac`` and their ports are wired to the
 owner, so that the layout scripts find the macros at the top level.

@@ -1,0 +1,173 @@
+.. =====================================================================
+.. design_review.rst
+.. Review findings of the lmac architecture and fixes
+.. =====================================================================
+
+=================================
+Pelotas-LMAC design review
+=================================
+
+1 First review
+==============
+
+The architecture plan was reviewed against the requirements alone, before
+any design work, by reviewers who had no part in it. They worked concrete
+cases through the plan and reported only faults that they could show. Each
+finding is listed below with its failing case, its severity, the change
+made to the plan and the test or run that covers it. No requirement was
+eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - TX staging of 4 KB held each MPDU until acknowledged, with the
+       descriptors in-band. Only two MPDUs of 1,534 bytes fitted. An
+       aggregate could never carry 32 or even 16, and the A-MPDU length was
+       unknown before the first byte.
+     - high
+     - One cut-through region of 1 KB per AC. Descriptors go ahead over
+       AXI4-Lite, data come in chunks of at most 256 bytes, space is freed
+       as words are sent, and a retry is fetched again.
+     - test=aggregate_retry, test=workload
+   * - R2
+     - A frame commit moved a Gray pointer by a whole frame (255 to 449
+       changes four bits), and the reader could see 511 and release 62
+       beats not yet committed.
+     - high
+     - Gray pointers step once per source cycle. A commit crosses as a held
+       value with a synchronized request and acknowledge.
+     - test=staging at random clk_sys phase, sign-off crossing check
+   * - R3
+     - The host could not reach the window and bitmap tables, which power
+       up random. A first A-MPDU could load a random agreement and
+       acknowledge MPDUs never received.
+     - medium
+     - The tables are cleared after a clk_mac reset. The host reaches them
+       through the scoreboard, coherent with its held copy.
+     - test=blockack, netlist runs from random memory contents
+   * - R4
+     - With one in-order TX ring, a best-effort MPDU at the head of staging
+       held back voice for up to 9 ms.
+     - medium
+     - One region with its own pointers for each AC, as for R1.
+     - test=edca
+   * - R5
+     - A Gray bit bounded by one destination period (12.5 ns into clk_bb)
+       could take longer than the 8.695 ns source period, and two steps
+       overlapped and the reader counted a word not yet written.
+     - medium
+     - Each crossing bit is bounded by the smaller of its source and
+       destination periods, 8.695 ns, which is the locked limit.
+     - Sign-off constraint and slack checks, Gray-pointer skew script
+   * - R6
+     - Toggle pairs between clk_mac and clk_cfg with separate resets
+       misfired when one side reset. After a clk_mac reset alone an old
+       peer-table write replayed at a new address.
+     - high
+     - No toggle or pulse crosses between clk_mac and clk_cfg. Commands are
+       levels held until a level acknowledge, and both ends return to
+       no-op values with either reset.
+     - test=reset_mac, test=reset_cfg, with a read-back of every entry
+   * - R7
+     - A clk_mac reset alone held no port idle, since no port is on clk_mac,
+       and AXI4-Lite took table writes while the logic behind it was in
+       reset.
+     - high
+     - A port is held idle while its own domain or any domain behind it is
+       in reset, from synchronized copies of each reset.
+     - test=reset_mac, test=reset_cfg, test=reset_bb, test=reset_sys, each
+       with an access in the first cycle after release
+   * - R8
+     - A reset cut frames short on ports not in reset. ``m_axis_rx_``
+       dropped TVALID without TLAST, and the PHY waited for bytes that
+       never came.
+     - high
+     - The surviving side finishes by protocol. An RX packet ends with
+       TLAST and the abort flag in TUSER, and a PPDU ends with
+       ``phy_tx_abort``.
+     - test=reset_mac
+   * - R9
+     - Two clk_mac toggles inside one clk_cfg period cancelled. A burst of
+       32 completions counted 0 and raised no interrupt.
+     - medium
+     - Counters and interrupt-pending bits live in clk_mac and are read by
+       clk_cfg over timed paths.
+     - test=blockack (32 MPDUs settled in consecutive cycles, then the
+       counter and interrupt read)
+   * - R10
+     - With one hash for both ways, 32 peers had a 23% chance of needing
+       three entries in one set, and the third was never found.
+     - medium
+     - Each way has its own hash, and the host moves an entry to its other
+       way on insert, with hash values from the register file.
+     - test=peers
+   * - R11
+     - An early SRAM clock spent about half the 0.7 ns skew budget, and the
+       0.85 ns SRAM hold assumed was the address figure at a fast slew.
+       Data inputs need 1.03 to 1.09 ns at the slow corner.
+     - medium
+     - No fixed SRAM clock offset, and any offset stays within 0.7 ns less
+       the measured register spread. About 0.9 ns of delay is planned on
+       each driven SRAM input, about 2.4% of cell area.
+     - Skew and insertion script, hold-buffer table by cause
+   * - R12
+     - About 6,300 flip-flops, 1,950 of them outside clk_mac, did not fit in
+       six clk_mac chains and two mixed chains of 800.
+     - medium
+     - Eight chains of at most 1,000, split by domain from the count of the
+       first synthesis.
+     - Scan shift simulation of every chain, floorplan and scan target
+       script
+
+One observation was not taken as a fault. About 290 host pins were tight
+in a 300 um channel on Metal2 alone. The host channel was widened to
+about 350 um with pins on Metal2 and Metal4.
+
+2 Second review
+===============
+
+A second review of the revised plan found the three faults listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - An MPDU marked for retry by a BlockAck is blocked by, or mixed with,
+       the next MPDUs of its AC that are already staged in the TX region.
+     - high
+     - Nothing beyond the current PPDU of an AC is staged until that PPDU is
+       settled. The next PPDU is composed from the oldest unsettled
+       descriptors, retries included (Pelotas-LMAC interface, section 10).
+     - test=aggregate_retry
+   * - S2
+     - An asynchronous reset of one domain corrupts live state in a running
+       neighbour. The crossing flip-flops clear at different times while
+       the neighbour samples them, so it can take a half-cleared pointer
+       or request.
+     - high
+     - The reset is first sent to the neighbours, which block their side of
+       each crossing, and the domain's flip-flops clear 8 of its cycles
+       later (Pelotas-LMAC interface, section 8). RTL simulation cannot show
+       the fault, since it needs the spread of the reset arrival.
+     - test=reset_cfg, and the timing of the reset nets on the routed block
+   * - S3
+     - Data that the block requested before a reset arrive afterwards and
+       are taken as the payload of a new MPDU.
+     - high
+     - The first request after a clk_mac or clk_sys reset is a flush, and
+       every beat up to its marker is discarded (Pelotas-LMAC interface,
+       section 4.3).
+     - test=reset_mac, test=staging

@@ -1,0 +1,857 @@
+.. =====================================================================
+.. spec.rst
+.. Specification of the lmac block
+.. =====================================================================
+
+=================================
+Pelotas-LMAC specification
+=================================
+
+1 Design
+========
+
+Pelotas-LMAC is the lower MAC of a 2x2 802.11n access point in IHP
+SG13G2. The block ``lmac`` lies in a strip between the baseband, which
+abuts its south edge, and the host subsystem on its north edge. It does
+the tasks that must finish within an interframe space, with no firmware
+in the loop. Received PPDUs arrive as bytes on the PHY interface, are split
+into MPDUs, checked, acknowledged and staged for the host DMA. The host
+writes TX descriptors into one ring for each access category (AC). The
+block fetches each MPDU from the host just ahead of its transmission, sends
+it alone or in an A-MPDU when EDCA grants the medium, and tracks it until
+an ACK, a BlockAck or a time-out settles it. ACK, CTS, BlockAck and beacon
+frames are built in hardware.
+
+The ports, protocols, registers, formats, reset effects and ordering rules
+are given in the Pelotas-LMAC interface, and the nets between the units in
+the Pelotas-LMAC unit interfaces. This specification gives the function
+behind them, the pipeline, the physical design and the budgets.
+
+1.1 Units
+---------
+
+The block is one flat level with eight SRAM macros. Its units are listed
+below. Planned cells are logic instances after synthesis, before scan and
+the clock tree, and are an allocation of 31,000 instances that the first
+synthesis corrects.
+
+====================  ======================  ================  ==================================================  ====================  =======  =================
+Unit                  Module                  Clock             Function                                            Memories              Planned  Measured
+====================  ======================  ================  ==================================================  ====================  =======  =================
+PHY interface         ``lmac_phy_if``         clk_bb, clk_mac   Pin registers, RX and TX asynchronous FIFOs,        none                  1,000    first synthesis
+                                                                CCA synchronizer
+RX parser             ``lmac_rx_parser``      clk_mac           Delimiter split, CRC-32, header decode, peer        peer table            4,500    first synthesis
+                                                                lookup, RX staging writer, table clear
+Block-ack scoreboard  ``lmac_ba_scoreboard``  clk_mac           Receive window and bitmap per peer and TID,         bitmaps, windows      2,500    first synthesis
+                                                                held bitmap for responses, host table access
+In-flight tracker     ``lmac_tracker``        clk_mac           MPDUs in flight, ACK and BlockAck matching,         none (flip-flops)     7,000    first synthesis
+                                                                retry marking, settlement
+Channel access        ``lmac_chan_access``    clk_mac           EDCA for four ACs, NAV, TSF, TBTT, response         none                  3,500    first synthesis
+                                                                time-out
+TX builder            ``lmac_tx_builder``     clk_mac           A-MPDU streaming with delimiters and FCS, ACK,      none                  4,000    first synthesis
+                                                                CTS, BlockAck and beacon
+Queue manager         ``lmac_queue_mgr``      clk_mac           Descriptor rings, PPDU composition, fetch           descriptors           2,500    first synthesis
+                                                                requests, region space, status write-back
+Staging               ``lmac_staging_rx``,    clk_mac, clk_sys  RX frame store, TX regions, pointer crossings,      four 512x32           2,000    first synthesis
+                      ``lmac_staging_tx``                       AXI4-Stream adapters                                two-port
+Register file         ``lmac_csr``            clk_cfg           AXI4-Lite slave, configuration, indirect table      none                  4,000    first synthesis
+                                                                access
+Total                                                                                                                                     31,000   first synthesis
+====================  ======================  ================  ==================================================  ====================  =======  =================
+
+The CRC-32 is one combinational module, ``lmac_crc32``, used by both the
+RX parser and the TX builder. Every kit cell that the RTL names sits in a
+wrapper: ``lmac_sram_*`` for each macro type, ``lmac_clock_gate``
+(sg13g2_slgcp_1), ``lmac_sync`` and ``lmac_reset_sync``. The tracker size
+is the parameter ``TRACKER_ENTRIES``, 32 as planned and 16 to 40 accepted.
+
+1.2 Origin of the approach
+--------------------------
+
+The block takes two ideas from "A combination logic design for a high
+speed IEEE 802.11 MAC controller". Control frames are answered by a
+hardware handler with no firmware in the loop (section I and section II.1
+of that paper), and time-critical management frames such as the beacon
+are also built in hardware (section III). The FCS is computed by a parallel
+CRC circuit (section II.6), which that design runs at 4 bits per clock for
+its MII and this block widens to 32 bits per clock. The paper also shares
+one counter between its backoff, IFS and ACK timers because only one of
+them runs at a time (section III). EDCA counts four backoffs at once, so
+this block keeps one backoff counter for each AC.
+
+2 Normal operation
+==================
+
+2.1 Receive path
+----------------
+
+The PHY interface registers each byte at the pins, packs the bytes into
+32-bit words and writes them into the RX FIFO. The first word of a PPDU
+carries the RX vector. The RX parser takes one word per clk_mac cycle, so
+it keeps up with the PHY at any phase.
+
+Each delimiter of an A-MPDU starts on a word boundary, because every
+subframe is padded to 4 bytes. The parser checks the CRC-8 and the signature
+of each delimiter in one cycle. A delimiter that fails is counted in
+``CNT_RX_DELIM`` and the search goes on at the next word. A delimiter of
+length 0 is skipped as padding. Without the A-MPDU bit the whole PSDU is
+one MPDU, whose end is given by ``phy_rx_end``.
+
+The CRC-32 register takes 32 bits in one cycle. The last word of an MPDU
+may hold 1 to 4 bytes, and the module has a separate update term for each
+of the four byte counts. The FCS is correct when the register ends at the
+residue given in the Pelotas-LMAC unit interfaces, section 9.
+
+The header is decoded while the frame arrives: frame type and subtype,
+retry bit, duration, the three addresses, sequence control, and the QoS
+control field with its TID and ack policy. The first address is matched
+against ``MAC_ADDR``, the group bit and ``CTRL.PROMISC``.
+
+The transmitter address is complete after byte 15. The parser then reads
+the peer table at ``hash0`` (way 0) and at ``128 + hash1`` (way 1) in two
+consecutive cycles, and the transmitter is found when either entry is
+valid and holds its address. The lookup ends long before the FCS of the
+shortest MPDU. Peers that collide in way 0 rarely collide in way 1 as
+well, because the two hashes are independent.
+
+An MPDU is written into RX staging as it arrives, behind a reserved status
+beat, FCS included. When its FCS is correct and it is to be delivered, the
+status beat is written and the frame is committed. The commit makes the
+frame visible to the clk_sys side, which sends it on ``m_axis_rx_`` with
+``tkeep`` trimming the FCS. A frame that fails or is not delivered is
+dropped by moving the write pointer back to the last commit. A frame that
+does not fit in the free space is dropped and counted in
+``CNT_RX_NOSPACE``. An MPDU of more than 4,084 bytes without FCS cannot be
+stored at all, because RX staging holds 4,096 bytes. With MPDUs of 1,534
+bytes two frames fit, and the host has at least the time of one further
+MPDU at the PHY (about 19 us) to take each committed frame before frames
+are dropped.
+
+The scoreboard keeps a 64-bit receive bitmap and a window for each peer
+and TID that has an agreement. For the first MPDU of a peer and TID in a
+PPDU it reads the window and bitmap entries into registers. The held copy
+is updated as each MPDU is committed and is written back when the PPDU ends
+or another peer and TID takes its place. An MPDU dropped for lack of space
+is not marked. Sequence numbers are compared modulo 4,096 as the offset
+from the window start.
+
+The update of the held copy by a committed MPDU follows the immediate
+BlockAck rules of IEEE 802.11, as listed below.
+
+===========================================  ===========================================
+Offset of the sequence number                Update
+===========================================  ===========================================
+0 to window size - 1                         Set the bit at the offset
+Window size to 2,047                         Move the window start to sequence number -
+                                             window size + 1, shift the bitmap, set the bit
+2,048 to 4,095 (older than the window)       No change
+===========================================  ===========================================
+
+A BlockAckReq moves the window start to its starting sequence number when
+that lies ahead of the window start, clearing the bits that leave the
+window.
+
+The responses are given in the Pelotas-LMAC interface, section 9. The
+response is prepared while the frame is still arriving. Address match,
+frame type and ack policy are known from the header, the duration field is
+computed from it, and the bitmap is held in registers. No SRAM read lies
+on the response path. The block offers the response at once, and the
+baseband is expected to place it on the air one SIFS after the end of the
+received PPDU. An MPDU is acknowledged only once it has been committed to
+RX staging.
+
+2.2 Transmit path
+-----------------
+
+The host writes descriptors into the ring of an AC and moves
+``RING_TAIL``. The queue manager composes the next PPDU of each AC from its
+oldest unsettled descriptors in ring order, under the rules of the
+Pelotas-LMAC interface, section 10. The PSDU length of a PPDU must also fit
+the 16 bits of ``phy_tx_vector``, and composition stops before a
+subframe that would take the PSDU past 65,535 bytes. An A-MPDU subframe is a
+delimiter, the MPDU, its FCS and padding to 4 bytes, with no padding after
+the last subframe. The PSDU length is known from the descriptors before the
+first byte is sent.
+
+TX staging holds one cut-through region of 1,024 bytes for each AC. The
+queue manager asks the host for MPDU data in chunks of at most 256 bytes,
+in the order in which the bytes will be sent. It asks for a chunk only when
+the region has room for all of it, counting the bytes of requests not yet
+answered as taken, so the host stream never waits on a full region. Each
+backlogged AC keeps its first chunks staged and starts at once when it is
+granted. Space is freed as each word is sent, and the rest of the PPDU is
+fetched while the region drains. The format of the requests and answers is
+given in the Pelotas-LMAC interface, section 4.3.
+
+When EDCA grants an AC, the TX builder writes the vector word and then the
+subframes into the TX FIFO, one word per cycle. It writes a delimiter,
+streams the MPDU from staging, appends the FCS computed at 32 bits per
+cycle, and pads. It loads one tracker entry for each MPDU as it is sent.
+
+After the PPDU has left the pins, channel access waits for its response.
+The time-out ``IFS.response_timeout`` counts from the end of the PPDU, and
+a PPDU that is being received when it expires is waited for to its end.
+The response settles the MPDUs in the tracker as listed below.
+
+=====================================  ==========================================================
+Outcome for an MPDU                    Result
+=====================================  ==========================================================
+ACK received, or its bit set in the    Done and acknowledged, status written to its descriptor
+BlockAck
+Bit clear or time-out, retries made    Retries made plus one, kept for the next PPDU of its AC
+below the retry limit
+Bit clear or time-out, retries made    Done and failed, status written to its descriptor
+equal to the retry limit
+=====================================  ==========================================================
+
+An MPDU with the no-ack flag is settled as done, without the acknowledged
+bit, when its PPDU has left the pins.
+
+The tracker compares a BlockAck with all its entries in two pipeline
+stages. The first stage computes each entry's offset from the starting
+sequence number and checks that it lies within the 64 bits of the
+bitmap. The second selects the bitmap bit of each entry and marks it
+acknowledged or for retry. The settled entries are then written back one per cycle.
+``RING_DONE`` moves past each settled slot that follows it without a gap,
+and ``IRQ_STATUS`` records the settlement.
+
+A PPDU is settled before anything beyond it is staged for its AC. The
+next PPDU of that AC is then composed from the oldest unsettled
+descriptors, retries included. A retried MPDU is thus fetched again and
+sent in ring order with the rest.
+
+2.3 Channel access
+------------------
+
+The microsecond tick of ``TICK`` drives all timers of channel access.
+The medium is busy while ``phy_cca`` is high, while a PPDU is received or
+sent, or while the NAV is not zero.
+
+The NAV is loaded with the duration field of a frame that is addressed to
+another station, when that value exceeds the NAV remaining, and counts down
+by one each microsecond from the end of that frame. A duration field with
+bit 15 set carries no duration and leaves the NAV unchanged. The update
+rule and the start of the count at the last byte follow "A combination
+logic design for a high speed IEEE 802.11 MAC controller", section II.3.
+Note that the paper counts its NAV in milliseconds, whereas this design
+counts microseconds, the unit of the duration field.
+
+Each AC with a composed PPDU waits until the medium has been idle for its
+AIFS, which is SIFS plus AIFSN slots. It then counts its backoff down by
+one for each idle slot, and holds the count while the medium is busy. The
+backoff is drawn uniformly from 0 to CW, where CW starts at
+2^ECWmin - 1. CW becomes 2CW + 1, up to 2^ECWmax - 1, after a PPDU that
+got no response, and returns to its minimum after a response and after an
+MPDU reaches its retry limit. An AC whose count reaches zero sends its PPDU.
+When two or more reach zero in the same slot, the order given in the
+Pelotas-LMAC interface, section 10, decides, and each losing AC draws a new
+backoff from its doubled CW without changing any retry count. Backoff
+values are random, and only their range can be checked.
+
+The TSF counts microseconds from the end of the clk_mac reset. As an
+access point the block keeps its TSF as the reference and does not adjust
+it from received frames. TBTT falls where the TSF is a multiple of the beacon
+interval times 1,024. At TBTT, with ``CTRL.BEACON_EN`` set, the beacon is
+queued ahead of all ACs. It is sent once the medium has been idle for
+SIFS plus one slot, with no backoff. The builder streams the template and
+writes into bytes 24 to 31 the TSF of the cycle in which the beacon was
+granted, less than 1 us before the first byte leaves the pins.
+
+3 Pipeline and latency
+======================
+
+3.1 Response path
+-----------------
+
+The response path runs from the cycle of the last PSDU byte at the PHY
+pins to the cycle in which ``phy_tx_start`` offers the first byte of the
+ACK, CTS or BlockAck. Its limit is 14 clk_mac plus 6 clk_bb cycles, which is
+14 x 8.695 + 6 x 12.5 = 121.7 + 75.0 = 196.7 ns. The stages are listed
+below. A pointer synchronizer is counted as two stages plus up to one
+destination cycle of phase between the clocks.
+
+========================================================================  ======  =======
+Stage                                                                     clk_bb  clk_mac
+========================================================================  ======  =======
+PHY input register takes the last byte and ``phy_rx_end``                 1
+Last word and its end flag written into the RX FIFO                       1
+RX FIFO write pointer synchronizer, with phase                                    3
+FIFO read, CRC-32 of the last word                                                1
+FCS compare, commit, held bitmap updated                                          1
+Response released, bitmap and window start copied by the builder                  1
+Vector word into the TX FIFO                                                      1
+First PSDU word (frame control and duration) into the TX FIFO                     1
+TX FIFO write pointer synchronizer, with phase                            3
+Vector and first byte into the output registers, ``phy_tx_start``         1
+Total                                                                     6       8
+Limit                                                                     6       14
+========================================================================  ======  =======
+
+The path takes 8 x 8.695 + 6 x 12.5 = 144.6 ns and leaves 52.1 ns, six
+clk_mac cycles, for the wire delay of the two crossings and for later
+changes on the clk_mac side. The clk_bb side has no spare cycle. Its PHY
+side therefore reads the vector word and the first PSDU word of the TX
+FIFO in the same cycle when both become visible at one edge. The count
+assumes ``phy_rx_end`` in the cycle of the last byte, and an end strobe
+that comes later delays the response by the same time.
+
+The commit and the response release take separate cycles, so that the
+bitmap that the builder copies already holds the last MPDU without a
+bypass.
+
+3.2 Throughput
+--------------
+
+The PHY moves one byte per clk_bb cycle, 80 MB/s in each direction. The
+clk_mac side moves one 32-bit word per cycle, 4 x 115 = 460 MB/s, which is
+5.75 times the PHY rate, and the parser and the builder do not limit it. The
+host side moves one 64-bit beat per clk_sys cycle, 8 x 100 = 800 MB/s. The
+block therefore runs at the full PHY rate in both directions as long as the
+host answers in time (section 3.3) and takes received frames as they are
+committed.
+
+3.3 Host fetch latency
+----------------------
+
+The cut-through regions assume that the host answers each fetch request
+within a bounded time. A chunk is requested as soon as the region has room
+for its 256 bytes. At most 1,024 - 256 = 768 bytes are then staged or
+requested ahead of it. The PHY sends those bytes in 768 x 12.5 ns = 9.6 us,
+and the first byte of the new chunk must have crossed into clk_mac by then.
+The window is spent as listed below.
+
+===============================================================  ============
+Part of the window                                               Time (us)
+===============================================================  ============
+PHY time of the 768 bytes ahead of the chunk                     9.6
+Unused tails of 8-byte beats, up to 7 bytes in each of           -0.26
+three chunks ahead
+Request FIFO crossing into clk_sys and request beat              -0.05
+First answer beat across the TX staging pointers into the        -0.10
+builder, with the SRAM read and the TX FIFO
+Left for the host                                                9.19
+Fixed for the host in the interface                              5.0
+Margin                                                           4.19
+===============================================================  ============
+
+The interface therefore asks each answer to start within 5 us of its
+request, about half of the window. The margin covers a request that waits
+behind an RX packet on ``m_axis_rx_`` (requests are sent only between
+received frames) and a host that withholds ``m_axis_rx_tready`` for a
+while. While the block transmits it receives nothing, and RX staging has
+normally drained long before. A received PPDU is followed by at least
+SIFS, and the longest packet, a status beat and 4,084 bytes, takes 512
+clk_sys cycles or 5.12 us. An answer that starts later than the window
+allows leaves the region empty and the PPDU cannot go on, which makes the
+window a hard limit for the host.
+
+4 Memories
+==========
+
+The eight macros are assigned as listed below. Port A is on clk_mac in
+all macros.
+
+==========  ===============================  =============  ==============  =================================================
+Instance    Macro                            Port A         Port B          Contents
+==========  ===============================  =============  ==============  =================================================
+u_rxs0      RM_IHPSG13_2P_512x32_c2_bm_bist  write          clk_sys, read   RX frame store, even words
+u_rxs1      RM_IHPSG13_2P_512x32_c2_bm_bist  write          clk_sys, read   RX frame store, odd words
+u_txs0      RM_IHPSG13_2P_512x32_c2_bm_bist  read           clk_sys, write  Four TX regions of 1 KB, even words
+u_txs1      RM_IHPSG13_2P_512x32_c2_bm_bist  read           clk_sys, write  Four TX regions of 1 KB, odd words
+u_desc      RM_IHPSG13_1P_256x64_c2_bm_bist  read, write                    Four rings of 48 descriptors, beacon template
+u_peer      RM_IHPSG13_1P_256x64_c2_bm_bist  read, write                    Peer table, two ways of 128
+u_bitmap    RM_IHPSG13_1P_256x64_c2_bm_bist  read, write                    Receive bitmap per peer (32) and TID (8)
+u_window    RM_IHPSG13_1P_256x32_c2_bm_bist  read, write                    Window start, size and agreement per peer and TID
+==========  ===============================  =============  ==============  =================================================
+
+The clk_mac side moves one 32-bit word per cycle, alternating between the
+even and the odd macro of a pair. The host side moves one 64-bit beat per
+clk_sys cycle from both macros of a pair at one address.
+
+Every SRAM output is captured by a flip-flop placed at the macro pins,
+with no logic in between. The reason is the access time. The 512x32
+two-port macro takes 6.45 to 6.86 ns from clock to data over the slow
+corner table of the kit's Liberty, about 6.6 ns at the clock slews and
+loads of this design, and 6.9 ns with the 5% derate. That
+leaves 1.8 ns of an 8.695 ns clk_mac period for setup, skew and the wire to
+the register, and no room for logic. The wrapper's read data are therefore
+valid two cycles after the request.
+
+The BIST inputs are tied inactive, the bit masks are tied to all ones, and
+A_DLY and B_DLY are tied to 1. Tied inputs need no hold repair.
+
+The staging macros need no clearing, since their pointers are reset. The
+four single-port tables power up with random contents. After a clk_mac
+reset the block writes 0 into all 256 entries of each of them in parallel,
+one entry per cycle, which takes 256 cycles or 2.2 us. Until
+``STATUS.TABLES_READY`` is set, received frames are dropped without a
+response and table accesses from the register file wait.
+
+5 Clocks, resets and modes
+==========================
+
+5.1 Clocks
+----------
+
+The four clocks enter as ports of the same name, which the constraints
+also use as clock names. They are listed below.
+
+=========  ===========  ========================================  ===================================================
+Clock      Period (ns)  Source and relation                       Loads
+=========  ===========  ========================================  ===================================================
+clk_mac    8.695        Chip PLL, 115 MHz, main clock             Every clk_mac unit, SRAM ports A
+clk_cfg    17.39        clk_mac divided by two, edge-aligned      ``lmac_csr``
+clk_bb     12.5         Baseband, 80 MHz, asynchronous            PHY registers, FIFO baseband sides
+clk_sys    10.0         System bus, 100 MHz, asynchronous         Staging ports B, AXI4-Stream adapters
+=========  ===========  ========================================  ===================================================
+
+clk_cfg is made from clk_mac by two in the clock controller, and its
+rising edges are aligned with those of clk_mac at the pins. The two are
+timed together both ways, and configuration reaches the clk_mac units
+over timed paths. No single-cycle pulse and no toggle crosses between them.
+Commands from clk_cfg are levels held until a clk_mac acknowledge, which
+is itself a level. Counters and interrupt-pending bits live in clk_mac and
+are read by clk_cfg over the timed paths.
+
+5.2 Asynchronous crossings
+--------------------------
+
+clk_mac is on one side of each asynchronous crossing. The crossings and
+their schemes are listed below.
+
+=================================  ==================  ===========================================
+Crossing                           Direction           Scheme
+=================================  ==================  ===========================================
+RX PHY FIFO                        clk_bb to clk_mac   Gray pointers
+TX PHY FIFO                        clk_mac to clk_bb   Gray pointers
+``phy_cca``                        port to clk_mac     Two-flop synchronizer
+RX staging frame commit            clk_mac to clk_sys  Held value, synchronized request and
+                                                       acknowledge
+RX staging read pointer            clk_sys to clk_mac  Gray pointer
+TX staging write pointer           clk_sys to clk_mac  Gray pointer
+TX staging read pointer            clk_mac to clk_sys  Gray pointer
+Fetch-request FIFO                 clk_mac to clk_sys  Gray pointers
+Resets                             each neighbour      Two-flop synchronizer of the early request
+=================================  ==================  ===========================================
+
+A Gray pointer moves by at most one step per source cycle. A frame commit
+moves the RX write pointer by a whole frame at once, which would change
+several Gray bits together. It therefore crosses as a value held stable
+from the request until the acknowledge. Register values used across an
+asynchronous boundary move with a handshake and are not sampled as
+static.
+
+Every crossing bit is bounded by set_max_delay of the smaller of its source
+and destination periods. Since clk_mac is on one side of each crossing and
+has the shortest period, the bound is 8.695 ns throughout. The bound on the
+source period keeps each change of a pointer bit in flight for less than
+one source cycle, and two steps of one pointer cannot arrive out of
+order. The skew between the bits of one pointer is at most the bound less
+the shortest path, and 8.695 ns is less than each destination period
+(8.695, 10.0 and 12.5 ns), so the destination sees at most one step of
+skew. This is the Gray-pointer skew target, and it is checked on the
+routed block.
+
+5.3 Resets
+----------
+
+Each domain has a reset port and ``lmac_reset_sync``. The effects of
+a reset of one domain alone are given in the Pelotas-LMAC interface,
+section 8. The reset input is asserted asynchronously, and the synchronizer
+at once sends an early request, which each neighbour synchronizes into its
+clock. Each neighbour then blocks its side of the crossings with that
+domain. The flip-flops of the resetting domain are cleared 8 of its cycles
+after the reset input falls. On release the domain leaves reset first and
+the request ends one cycle later. A neighbour thus unblocks its crossings
+only when the domain is running.
+
+The order matters because of a failure that the first scheme allowed. The
+flip-flops of a crossing are cleared by an asynchronous reset whose arrival
+differs from one flip-flop to the next, while the running neighbour keeps
+sampling them. A neighbour could then take a pointer or a request that is
+half cleared, and corrupt its live state. The early request blocks
+the crossings before any flip-flop of the resetting domain changes.
+
+The clear comes at the eighth clock edge after the request, at least 7
+full cycles of the resetting domain later. An asynchronous neighbour needs
+at most 3 of its cycles to synchronize the request, phase included, and one
+more to block. The slowest case is a clk_mac reset seen by clk_bb, which
+needs 4 x 12.5 = 50.0 ns against 7 x 8.695 = 60.9 ns. clk_cfg needs no such
+margin, because it is timed together with clk_mac and a clear that starts
+at a clk_mac edge settles before the next edge. A reset pulse must last at
+least 16 cycles of its clock, so that the 2 input stages and the 8-cycle
+delay have run before the input is released.
+
+5.4 Modes
+---------
+
+There are two modes. In ``func`` the test inputs ``scan_en`` and
+``test_mode`` are held at 0. In ``shift`` both are 1, every clock pin runs
+at 20 MHz from the tester with one phase, the clock gates are held open
+through their test enable, and the reset synchronizers are bypassed so
+that the reset ports reach the flip-flops directly. Capture cycles run at
+the same 20 MHz with ``scan_en`` at 0 and are slower than ``func`` within a
+domain, while capture across domains is not timed and must be masked by
+the pattern generator.
+
+6 Floorplan
+===========
+
+6.1 Die size
+------------
+
+The die is derived from the macro sizes in the kit's LEF files, which are
+listed below.
+
+===============================  ===========  ============  =====
+Macro                            Width (um)   Height (um)   Count
+===============================  ===========  ============  =====
+RM_IHPSG13_2P_512x32_c2_bm_bist  685.49       219.77        4
+RM_IHPSG13_1P_256x64_c2_bm_bist  784.48       118.78        3
+RM_IHPSG13_1P_256x32_c2_bm_bist  416.64       118.78        1
+===============================  ===========  ============  =====
+
+The width is set by the north row. Its four two-port macros, the host
+channel of 350 um and two 10 um gaps between neighbours take
+4 x 685.49 + 350 + 2 x 10 = 3,112 um. The core is taken 3,140 um wide,
+which leaves about 14 um at each end for rounding the macro positions to
+the 0.48 um site grid and for clearance from the core edge. The south row
+takes 3 x 784.48 + 416.64 + 300 + 2 x 10 = 3,090 um and fits.
+
+The height is set by the standard-cell area A at the starting utilization
+of 52%. Utilization is the standard-cell area over the core area less the
+area that the macros block. Each macro blocks its area, a 20 um
+keep-out on its pin side and half of the 10 um gap on each of its east and
+west sides, that is (w + 10) x (h + 20). The blocked area is listed below.
+
+===============================  ==================  =====  ==============
+Macro                            Blocked (um2)       Count  Total (um2)
+===============================  ==================  =====  ==============
+RM_IHPSG13_2P_512x32_c2_bm_bist  695.49 x 239.77     4      667,035
+RM_IHPSG13_1P_256x64_c2_bm_bist  794.48 x 138.78     3      330,774
+RM_IHPSG13_1P_256x32_c2_bm_bist  426.64 x 138.78     1      59,209
+Total                                                       1,057,018
+===============================  ==================  =====  ==============
+
+The core height is then H = (A / 0.52 + 1,057,018) / 3,140. Before the
+first synthesis, A is an estimate. The 6,300 scan flip-flops of 63.50 um2
+take 400,050 um2, and the other 24,700 instances are taken at about
+11.5 um2 each, 284,050 um2. A is then 684,100 um2 (estimate). That gives
+H = (1,315,577 + 1,057,018) / 3,140 = 755.6 um. With a 20 um ring margin on
+each side the die is 3,180 by 795.6 um, which is the first estimate of
+about 3,180 by 795 um, with an aspect ratio of 4.0. The floorplan rounds
+the core to whole rows of 3.78 um and sites of 0.48 um. After the first synthesis only A changes, and the floorplan
+recomputes H from it in the same way.
+
+6.2 Macro rows
+--------------
+
+The north row holds the four staging macros in orientation R0, so that
+their pins, which lie on the bottom edge of the LEF, face south into the
+logic. RX staging takes the west half and TX staging the east half, with
+the host channel of at least 350 um between them. The south row holds the
+four single-port macros mirrored (MX), so that their pins face north.
+Window state and bitmaps lie west of a PHY channel of at least 300 um, and
+the peer table and descriptors east of it.
+
+The standard cells fill the band between the rows, about
+755.6 - 239.77 - 138.78 = 377 um high, and the two channels. RX units are
+placed in the west, TX units in the east, and channel access, tracker and
+register file in the middle. All north-south signals pass through the two
+channels, because the SRAMs block Metal1 to Metal4.
+
+6.3 Pins
+--------
+
+The pins are placed by interface and edge as listed below, on Metal2 and
+Metal4, which run north-south.
+
+=================================================  =====  =====  ============
+Interface                                          Pins   Edge   Channel
+=================================================  =====  =====  ============
+``m_axis_rx_``                                     77     north  host
+``s_axis_tx_``                                     78     north  host
+``s_axil_`` and ``irq``                            107    north  host
+clk_mac, clk_cfg, clk_sys and their resets         6      north  host
+``scan_en``, ``test_mode``, ``scan_in``,           18     north  host
+``scan_out``
+``phy_`` (RX, TX and ``phy_cca``)                  65     south  PHY
+clk_bb and ``rst_bb_n``                            2      south  PHY
+=================================================  =====  =====  ============
+
+The host channel carries 286 pins, 143 on each layer, which is one pin
+every 2.4 um along 350 um. The PHY channel carries 67.
+
+7 Clock structure
+=================
+
+Each domain must meet 0.7 ns of skew over all its sinks, SRAM clock pins
+included, and at most 2.7 ns of insertion delay, at every corner.
+
+clk_mac enters at the host channel and runs south to the middle of the
+band, where it drives an east-west trunk along the band on Metal4 and
+Metal5 with double width and spacing. Taps on the trunk feed local trees.
+The trunk is needed because clk_mac reaches loads at both ends of a
+3,140 um strip, and its balanced taps keep the skew between the two ends
+within the budget.
+
+clk_cfg has a separate tree, balanced to the mean arrival of the clk_mac
+registers that exchange paths with it rather than to the clk_mac root.
+That keeps the skew on the paths between the two domains small, and with
+it the hold buffers on them.
+
+clk_sys runs along the north part of the band to the staging ports B and
+the stream adapters. clk_bb stays near the PHY channel.
+
+The SRAM clock pins get no fixed offset, because the 512x32 read has about
+1.1 ns of slack without one. An offset is used only where it removes
+SRAM-input hold buffers, and then only within 0.7 ns less the register
+spread measured after the tree is built.
+
+8 Power grid
+============
+
+8.1 Structure
+-------------
+
+The grid layers are listed below. VDD and VSS have the same structure.
+
+===========  ===========  ===========  ===============  ===========================================
+Layer        Direction    Width (um)   Pitch (um)       Role
+===========  ===========  ===========  ===============  ===========================================
+Metal1       east-west    0.44         7.56 per net     Rails along the cell rows
+Metal5       east-west    2.0          30.24 per net    Band straps, each over a rail of its net
+Metal5       east-west    2.0          20.0 per net     Straps across the SRAMs
+TopMetal1    north-south  4.0          100 per net      Straps over the whole block, supply pins
+TopMetal2                                               Left to the chip
+===========  ===========  ===========  ===============  ===========================================
+
+The rails are fed by via stacks from the TopMetal1 straps where they cross
+them. The Metal5 straps tie the TopMetal1 straps into a mesh, and over the
+SRAMs they cross the macro supply pins on Metal4 and carry the supply up to
+TopMetal1. The macro pins ``VDD!`` and ``VDDARRAY!`` join VDD, and
+``VSS!`` joins VSS. The ``VDD!`` pins cover only the periphery of each
+macro (the first 47.0 um from the pin edge of a two-port macro and 38.8 um
+of a single-port macro), and the ``VDDARRAY!`` pins the array beyond it,
+so Metal5 straps must cross both parts.
+
+8.2 Power estimate
+------------------
+
+The block's power is estimated at the typical corner (1.2 V) for the
+workload, with the basis listed below. Every figure in this table is an
+estimate.
+
+==============================  ===================================================================  ==========
+Part                            Basis                                                                Power (mW)
+==============================  ===================================================================  ==========
+Flip-flop clock pins            6,300 flip-flops at 115 MHz, about 0.030 pJ of internal energy       21.7
+                                a cycle at the CLK pin of sg13g2_sdfrbpq_1 (typical Liberty)
+Clock nets                      42 pF (6,300 clock pins of 2.94 fF, 2.5 fF of wire a sink,           7.0
+                                8 pF of tree buffers) x 1.2 V squared x 115 MHz
+Logic                           24,700 cells, 0.2 transitions a cycle, 13 fJ a transition,           7.4
+                                115 MHz
+Flip-flop data                  6,300 flip-flops, 0.2 transitions a cycle, 0.025 pJ, 115 MHz         3.6
+SRAM                            Staging at the PHY rate both ways, 42.3 pJ a write and 36.0 pJ a     3.6
+                                read from the macros' typical Liberty, 0.5 mW for the tables
+Leakage                         Typical Liberty                                                      below 0.1
+Total                                                                                                43.4
+==============================  ===================================================================  ==========
+
+The flip-flop figure assumes no clock gating and all flip-flops on
+clk_mac, and the total is an upper estimate. It is taken as 45 mW, 37.5 mA
+on each rail. The workload run replaces it with a measured figure.
+
+8.3 Strap pitch
+---------------
+
+The static drop limit is 3% of 1.2 V, 36 mV on each rail. The drops of the
+block and of the chip grid above it add, and the limit is split between
+them. The block takes 1% (12 mV) from its TopMetal1 pins to the cells, and
+leaves 2% (24 mV) to the chip from the pads to those pins. The chip
+carries the current of all blocks over longer paths and needs the larger
+share.
+
+The grid is sized for twice the estimated current density, to cover hot
+spots and the error of the estimate. The logic draws 41.4 mW of the 45 mW
+in the 1.315 mm2 that can hold cells. The design density is then
+2 x 41.4 mW / 1.2 V / 1.315 mm2 = 52.5 mA/mm2 (estimate). The sheet
+resistances are those of the kit's technology LEF, 0.135 ohm/sq on
+Metal1, 0.103 ohm/sq on Metal5 and 0.021 ohm/sq on TopMetal1, and a via
+cut is 20 ohm on Via1 to Via4 and 4 ohm on TopVia1.
+
+For a TopMetal1 pitch P of one net, three drops add up. The figures below
+are per rail.
+
+* A rail serves two rows, 7.56 um, and draws 52.5 mA/mm2 x 7.56 um =
+  0.40 uA per um of its length. Its resistance is 0.135 / 0.44 =
+  0.307 ohm/um. Fed from both ends, its drop at the middle is
+  0.40 uA x 0.307 x P^2 / 8, that is 1.5e-8 V x P^2 with P in um.
+* The via stack under a 4 um strap has about 9 cuts on each of Via1 to
+  Via4 and 4 on TopVia1, about 10 ohm. It carries the rail current of one
+  pitch, 0.40 uA x P, which gives 4.0e-6 V x P.
+* A TopMetal1 strap of 755.6 um has 0.021 x 755.6 / 4 = 4.0 ohm. In the
+  worst case the chip feeds it only at its two ends. It carries the band's
+  current over its pitch, 52.5 mA/mm2 x 377 um x P, drawn near its middle,
+  so its drop is that current times 4.0 ohm / 4, that is 2.0e-5 V x P.
+
+The sum 1.5e-8 x P^2 + 2.4e-5 x P reaches 12 mV at P = 400 um, which is
+the largest pitch that the share allows. The grid uses 100 um. At that
+pitch the drop is 0.15 + 0.40 + 2.0 = 2.5 mV at twice the estimated
+density, 0.21% of the supply (estimate). The smaller pitch puts at least
+four straps of each net over each macro and three over each channel,
+lets the chip
+connect its TopMetal2 grid anywhere along the block, and keeps each SRAM
+supply pin within 50 um of Metal5 from a TopMetal1 strap.
+
+9 Scan
+======
+
+Every flip-flop is a scan flip-flop (sg13g2_sdfrbpq_1). The flip-flops are
+swapped after the floorplan and stitched by location after the first global
+placement, in eight chains of at most 1,000 flip-flops. The chains are
+grouped by domain. About 6,300 flip-flops are expected, about 1,950 of them
+outside clk_mac. Five chains are therefore expected for clk_mac and three
+for the other domains. The split is set from the count of the first synthesis,
+which fills the table below.
+
+=====  ================  ====================
+Chain  Domains           Flip-flops
+=====  ================  ====================
+0-4    clk_mac           first synthesis
+5-7    clk_cfg, clk_bb,  first synthesis
+       clk_sys
+=====  ================  ====================
+
+A lockup latch (sg13g2_dllrq_1), clocked by the launching domain's clock
+on its active-low enable, sits wherever a chain changes domain. It holds
+the value for half a shift cycle, which allows the clock trees of
+different domains to differ by far more than a hold margin. No chain ends
+on the first stage of a synchronizer, because that stage can capture a
+metastable value from an asynchronous input and would drive ``scan_out``
+directly. ``scan_en``
+reaches all flip-flops and clock gates through a buffer tree.
+
+A chain of 1,000 flip-flops shifts in 1,000 x 50 ns = 50 us at 20 MHz.
+
+10 Budgets
+==========
+
+10.1 Timing
+-----------
+
+The clock uncertainty is listed below. Setup uncertainty is 3% of each
+period and hold uncertainty is 50 ps.
+
+=========  ===========  ===============  ==============
+Clock      Period (ns)  Setup (ns)       Hold (ns)
+=========  ===========  ===============  ==============
+clk_mac    8.695        0.261            0.050
+clk_cfg    17.39        0.522            0.050
+clk_bb     12.5         0.375            0.050
+clk_sys    10.0         0.300            0.050
+=========  ===========  ===============  ==============
+
+The port budgets are listed below. Each is an input and output delay
+counted from the mean clock arrival at the block's registers, so that the
+insertion delay of the tree does not eat into it.
+
+=====================================  =========  ==========
+Interface                              Clock      Budget (ns)
+=====================================  =========  ==========
+PHY (``phy_``)                         clk_bb     5.0
+AXI4-Stream (``m_axis_rx_``,           clk_sys    4.5
+``s_axis_tx_``)
+AXI4-Lite (``s_axil_``) and ``irq``    clk_cfg    9.5
+Scan ports, in ``shift``               20 MHz     10.0
+=====================================  =========  ==========
+
+On-chip variation is 5%, as a derate of 0.95 on early and 1.05 on late
+paths. Setup and hold are met at the slow corner (1.08 V, 125 C) and at the
+fast corner, and hold also at the typical corner, in both modes.
+
+10.2 Hold buffers
+-----------------
+
+Hold buffers must stay under 8% of the standard-cell area, about
+54,700 um2 of the estimated 684,100 um2. Four causes draw on that budget:
+the skew between clk_mac and clk_cfg, the SRAM input pins, scan shift paths
+that cross domains, and all other paths. The flow names each hold buffer
+so that a script can attribute it to its cause from the final netlist.
+
+The SRAM inputs are the one cause that can be estimated before layout.
+Their data inputs need 1.03 to 1.09 ns of hold at the slow corner, and the
+address and control inputs somewhat less at usual slews. About 0.9 ns of
+delay is planned on each driven input. The driven inputs are counted
+below. The read port of each staging macro has no driven data input.
+
+================================  ===============================  =====  =====
+Macro                             Driven inputs                    Count  Total
+================================  ===============================  =====  =====
+512x32 two-port                   Write port 9 + 32 + 3, read      4      224
+                                  port 9 + 3
+256x64 single-port                8 + 64 + 3                       3      225
+256x32 single-port                8 + 32 + 3                       1      43
+Total                                                                     492
+================================  ===============================  =====  =====
+
+One sg13g2_dlygate4sd3_1 gives 0.71 to 0.74 ns at the slow corner with a
+0.1 ns input slew and a 23 fF load. That is less than 0.9 ns, and each
+input takes two delay cells of 16.33 um2. The total of
+492 x 2 x 16.33 = 16,070 um2 is about 2.4% of the estimated cell area and
+leaves about 5.6% for the other three causes. At the fast corner the SRAM hold falls to about 0.4 ns and the
+delay cell to about 0.33 ns. The slow corner sets the count.
+
+10.3 Layers and supply
+----------------------
+
+Signals are routed on Metal1 to Metal5. TopMetal1 carries only the supply,
+and TopMetal2 is left to the chip. The static drop stays within 3% on each
+rail, of which the block takes 1% (section 8.3).
+
+11 Verification and sign-off
+============================
+
+A reference model of the frame handling comes before the RTL, and the
+self-checking testbench compares the block with it at the ports. The
+testbench is written from this specification and the interface by an
+engineer other than the RTL's author. Its runs are listed below, and their
+details are given in the Pelotas-LMAC verification plan.
+
+=======================  =================================================================
+Run                      Purpose
+=======================  =================================================================
+test=workload            Back-to-back A-MPDUs both ways at the full PHY rate, throughput
+                         and response latency figures, activity for power
+test=reset_mac           Reset of clk_mac alone in mid-traffic, first access after it
+test=reset_cfg           Reset of clk_cfg alone in mid-traffic, first access after it
+test=reset_bb            Reset of clk_bb alone in mid-traffic, first access after it
+test=reset_sys           Reset of clk_sys alone in mid-traffic, first access after it
+test=aggregate_retry     Full aggregates of long MPDUs with retries fetched again
+test=blockack            Agreements, windows, BlockAck and BlockAckReq both ways
+test=peers               Peer table with colliding hashes
+test=edca                Contention of the four ACs, NAV and beacon
+test=rx_errors           Delimiter, FCS and PHY errors
+test=protocol_cases      Ordering rules and the model-checking counterexamples
+test=staging             Commits, flushes and fetch answers at random clk_sys phase
+=======================  =================================================================
+
+The BlockAck protocol and the scoreboard's read-modify-write pipeline are
+model-checked before their RTL, as given in Pelotas-LMAC model checking.
+
+Sign-off is configured in ``signoff/lmac.toml``, which includes the locked
+limits in ``signoff/lmac.limits.toml``, with the modes ``func`` and
+``shift``. The project's scripts cover what the sign-off command does
+not measure, as listed below.
+
+* A scan shift simulation through every chain.
+* A four-state simulation in which no control output is unknown after
+  reset.
+* Skew and insertion delay of each domain.
+* Utilization by the definition of section 6.1.
+* The hold-buffer area by cause against the 8% budget.
+* Hold at the typical corner in both modes.
+* Gray-pointer skew against the destination period.
+
+Flat timing across a hierarchy does not apply, because the block is one
+flat level.
