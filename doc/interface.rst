@@ -86,8 +86,10 @@ In an A-MPDU (vector bit 15 set) each subframe is a 4-byte delimiter, the
 MPDU and padding to a multiple of 4 bytes. The delimiter holds the EOF bit
 in bit 0, the MPDU length in bits 15:4, the CRC-8 of bits 15:0 in byte 2
 and the signature 0x4E in byte 3. The CRC-8 uses the polynomial
-x^8 + x^2 + x + 1 with the register set to all ones, and is sent
-inverted. A delimiter whose CRC-8 or signature fails is skipped and the
+x^8 + x^2 + x + 1 in its reflected form (0xE0). The register starts at all
+ones and takes bits 15:0 of the delimiter from bit 0 upwards, and its
+inverse is byte 2. A padding delimiter of length 0 therefore reads
+0x4E140000 as a word. A delimiter whose CRC-8 or signature fails is skipped and the
 search goes on 4 bytes later. A delimiter of length 0 is padding. Without
 vector bit 15 the whole PSDU is one MPDU. The last 4 bytes of every MPDU
 are its FCS, the CRC-32 of IEEE 802.11.
@@ -310,8 +312,10 @@ After a clk_mac reset every table entry reads 0 until written.
 A transmitter with address A may be stored at index ``hash0(A)`` (way 0)
 or at ``128 + hash1(A)`` (way 1). ``hash0`` is the exclusive OR of the
 seven-bit groups of A, bits 6:0, 13:7 and so on up to bits 47:42 padded
-with 0. ``hash1`` is the CRC-7 of A with the polynomial x^7 + x^3 + 1, the
-register starting at 0, bit 0 of A first. Registers ``HASH_ADDR0``,
+with 0. ``hash1`` is the CRC-7 of A with the polynomial x^7 + x^3 + 1.
+The register starts at 0 and shifts towards bit 6, and at each of the 48
+steps the exclusive OR of its bit 6 and the next bit of A, from bit 0
+upwards, selects the feedback 0x09. Registers ``HASH_ADDR0``,
 ``HASH_ADDR1`` and ``HASH`` compute both for the host. The host inserts a
 peer into way 0 if that place is free, else into way 1, and moves the
 occupant of a full way 0 place to its own way 1 place when both of the
@@ -326,6 +330,11 @@ Host accesses and frame traffic meet as follows.
   block holds for the PPDU being received updates the held copy in the
   same cycle as the table. Frames after it see the new value, and the
   BlockAck of that PPDU reports the held copy, host write included.
+* A host access to the window or bitmap table waits while the block
+  loads the held copy, from its table read until the copy is written. A
+  host read of the held peer and TID returns the held copy. A host write
+  and an MPDU mark of the held entry in one cycle both take effect, the
+  write first. The block's own table accesses go before the host's.
 * A host write to a peer entry takes effect for the next PPDU. A PPDU
   whose lookup finished before the write uses the old entry.
 * A host write to a descriptor of a slot between the done index and the
@@ -466,6 +475,22 @@ bitmap held for the peer and TID after every MPDU of the PPDU. Its
 duration field is the received one less ``RESP`` airtime and SIFS, and 0
 if that is negative. The ACK and CTS likewise.
 
+9.1 Receive window
+------------------
+
+Under an agreement the block keeps a window for the peer and TID. For an
+MPDU with sequence number SN the distance is SN less the window start,
+modulo 4,096. A distance below the window size sets the bit of SN. A
+distance from the window size up to 2,047 moves the window so that SN is
+its last number, clears the bits that enter, and sets the bit of SN. A
+distance of 2,048 or more changes nothing. A BlockAckReq whose starting
+sequence number lies 1 to 2,047 ahead of the window start moves the start
+to it, and any other value changes nothing. Every MPDU that passes the
+tests of section 4.2 is delivered, whether or not its bit was already
+set, and the host removes duplicates by sequence number and the retry
+bit of the status beat. The BlockAck of an A-MPDU is released no earlier
+than the cycle after the last MPDU of the PPDU has been marked.
+
 10 Ordering rules
 =================
 
@@ -482,6 +507,23 @@ Requests that can meet on one resource are settled as follows.
   all with the aggregate bit and within the window of 64 sequence
   numbers from the first. An MPDU without the aggregate bit is sent
   alone.
+* When an MPDU under an agreement fails at the retry limit, the block
+  sends a BlockAckReq for that peer and TID before its next A-MPDU, with
+  the sequence number of the oldest unsettled MPDU of the TID, or of the
+  next one to be sent when none is unsettled. It is sent again at each
+  response time-out until a BlockAck answers it, and that BlockAck
+  settles no MPDU. The recipient window therefore never lags the oldest
+  unsettled MPDU by more than two windows, far less than half the
+  sequence space.
+* The response time-out runs from the end of the PPDU to the start of a
+  received PPDU. A reception that starts before the time-out holds it
+  off until the reception ends, and the PPDU is then settled by the
+  BlockAck or ACK if one was parsed, else by the time-out. An MPDU whose
+  sequence number lies outside the bitmap of the BlockAck is marked for
+  retry. A BlockAck or ACK that arrives while none is awaited is
+  discarded.
+* The host sets the aggregate bit only for a peer and TID whose
+  agreement has a buffer of 64.
 * A response to a received frame goes out before any queued PPDU.
 * Access categories win internal collisions in the order VO, VI, BE, BK;
   a beacon due at TBTT goes before all of them.
