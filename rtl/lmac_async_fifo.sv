@@ -1,0 +1,134 @@
+// ====================================================================
+// lmac_async_fifo.sv
+// Gray-pointer asynchronous FIFO with flip-flop storage
+// ====================================================================
+
+module lmac_async_fifo #(
+  // Entries are WIDTH bits, and there are 2**ADDRESS_BITS of them (at least 4)
+  parameter int WIDTH        = 32,
+  parameter int ADDRESS_BITS = 3
+) (
+  // Write side: an entry is taken when write_valid and write_ready are
+  // high. write_hold clears the pointers and refuses entries while the
+  // read domain is in reset or about to be.
+  input  logic             write_clk,
+  input  logic             write_rst_n,
+  input  logic             write_hold,
+  input  logic             write_valid,
+  output logic             write_ready,
+  input  logic [WIDTH-1:0] write_data,
+
+  // Read side: read_data is the oldest entry while read_valid is high and
+  // is removed when read_ready is high too. read_hold clears the pointers
+  // and hides every entry while the write domain is in reset or about to be.
+  input  logic             read_clk,
+  input  logic             read_rst_n,
+  input  logic             read_hold,
+  output logic             read_valid,
+  input  logic             read_ready,
+  output logic [WIDTH-1:0] read_data
+);
+
+  localparam int DEPTH = 1 << ADDRESS_BITS;
+
+  logic [WIDTH-1:0]      storage [DEPTH];
+  logic [ADDRESS_BITS:0] write_binary;
+  logic [ADDRESS_BITS:0] write_binary_next;
+  logic [ADDRESS_BITS:0] write_gray;
+  logic [ADDRESS_BITS:0] write_gray_in_read;
+  logic [ADDRESS_BITS:0] read_binary;
+  logic [ADDRESS_BITS:0] read_binary_next;
+  logic [ADDRESS_BITS:0] read_gray;
+  logic [ADDRESS_BITS:0] read_gray_in_write;
+  logic [DEPTH-1:0]      read_select;
+  logic                  full;
+  logic                  push;
+  logic                  pop;
+
+  // ==================================================================
+  // Write side
+  // ==================================================================
+
+  assign full = write_gray == {~read_gray_in_write[ADDRESS_BITS:ADDRESS_BITS-1],
+                               read_gray_in_write[ADDRESS_BITS-2:0]};
+
+  assign write_ready       = !full && !write_hold;
+  assign push              = write_valid && write_ready;
+  assign write_binary_next = write_binary + 1'b1;
+
+  always_ff @(posedge write_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      write_binary <= '0;
+      write_gray   <= '0;
+    end else if (write_hold) begin
+      write_binary <= '0;
+      write_gray   <= '0;
+    end else if (push) begin
+      write_binary <= write_binary_next;
+      write_gray   <= write_binary_next ^ (write_binary_next >> 1);
+    end
+  end
+
+  always_ff @(posedge write_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      for (int index = 0; index < DEPTH; index++) begin
+        storage[index] <= '0;
+      end
+    end else if (push) begin
+      storage[write_binary[ADDRESS_BITS-1:0]] <= write_data;
+    end
+  end
+
+  lmac_gray_sync #(
+    .WIDTH (ADDRESS_BITS + 1)
+  ) u_read_gray_sync (
+    .clk   (write_clk),
+    .rst_n (write_rst_n),
+    .d     (read_gray),
+    .q     (read_gray_in_write)
+  );
+
+  // ==================================================================
+  // Read side
+  // ==================================================================
+
+  // The entry is read straight from the write-side storage: the pointer
+  // crossing guarantees it has been stable for two read cycles. A one-hot
+  // copy of the read pointer keeps the read mux to an AND-OR level.
+  assign read_valid       = (read_gray != write_gray_in_read) && !read_hold;
+  assign pop              = read_valid && read_ready;
+  assign read_binary_next = read_binary + 1'b1;
+
+  always_comb begin
+    read_data = '0;
+    for (int index = 0; index < DEPTH; index++) begin
+      read_data = read_data | ({WIDTH{read_select[index]}} & storage[index]);
+    end
+  end
+
+  always_ff @(posedge read_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      read_binary <= '0;
+      read_gray   <= '0;
+      read_select <= DEPTH'(1);
+    end else if (read_hold) begin
+      read_binary <= '0;
+      read_gray   <= '0;
+      read_select <= DEPTH'(1);
+    end else if (pop) begin
+      read_binary <= read_binary_next;
+      read_gray   <= read_binary_next ^ (read_binary_next >> 1);
+      read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+    end
+  end
+
+  lmac_gray_sync #(
+    .WIDTH (ADDRESS_BITS + 1)
+  ) u_write_gray_sync (
+    .clk   (read_clk),
+    .rst_n (read_rst_n),
+    .d     (write_gray),
+    .q     (write_gray_in_read)
+  );
+
+endmodule

@@ -1,0 +1,317 @@
+// ====================================================================
+// lmac_ba_scoreboard.sv
+// Block-ack receive windows and bitmaps
+// ====================================================================
+
+module lmac_ba_scoreboard (
+  // Clock and reset
+  input  logic        clk_mac,
+  input  logic        mac_rst_n,
+
+  // RX parser and TX builder
+  input  logic        sb_load,
+  input  logic [7:0]  sb_load_index,
+  output logic        sb_held,
+  output logic [7:0]  sb_held_index,
+  input  logic [11:0] sb_seq,
+  input  logic        sb_seq_bar,
+  input  logic        sb_mark,
+  input  logic        sb_bar,
+  input  logic        sb_busy,
+  input  logic        sb_release,
+  output logic [11:0] sb_win_start,
+  output logic [63:0] sb_bitmap,
+  output logic        sb_clear_done,
+
+  // Table access
+  input  logic        tbl_write,
+  input  logic [7:0]  tbl_index,
+  input  logic [63:0] tbl_wdata,
+  input  logic        tbl_sel,
+  input  logic        tbl_req_sb,
+  output logic        tbl_ack_sb,
+  output logic [63:0] tbl_rdata_sb,
+
+  // Window and bitmap macros
+  output logic        window_mem_enable,
+  output logic        window_mem_write,
+  output logic [7:0]  window_mem_address,
+  output logic [31:0] window_mem_write_data,
+  input  logic [31:0] window_mem_read_data,
+  output logic        bitmap_mem_enable,
+  output logic        bitmap_mem_write,
+  output logic [7:0]  bitmap_mem_address,
+  output logic [63:0] bitmap_mem_write_data,
+  input  logic [63:0] bitmap_mem_read_data
+);
+
+  // ==================================================================
+  // Held copy
+  // ==================================================================
+
+  logic [31:0] held_window;
+  logic [11:0] held_end;
+  logic [5:0]  held_size_minus1;
+  logic [6:0]  held_size;
+  logic        held_loading;
+  logic        held_valid;
+
+  assign sb_win_start = held_window[11:0];
+
+  // Window size of 0 or above 64 is taken as 64
+  function automatic logic [5:0] size_minus1_of(input logic [6:0] size);
+    if (size == 7'd0 || size > 7'd64) begin
+      return 6'd63;
+    end
+    return size[5:0] - 1'b1;
+  endfunction
+
+  // ==================================================================
+  // Memory port schedule
+  // ==================================================================
+
+  logic [7:0] clear_index;
+  logic       clear_active;
+  logic       load_pending;
+  logic [7:0] load_index;
+  logic [1:0] load_stage;
+  logic       writeback;
+  logic       load_read;
+  logic       load_request;
+  logic [7:0] load_request_index;
+  logic       host_pending;
+  logic       host_served;
+  logic       host_start;
+  logic       host_held;
+  logic [1:0] host_read_stage;
+  logic       host_read_sel;
+
+  assign clear_active       = !sb_clear_done;
+  assign load_request       = (sb_load && !(held_valid && sb_held_index == sb_load_index)) || load_pending;
+  assign load_request_index = load_pending ? load_index : sb_load_index;
+  assign host_pending       = tbl_req_sb && !host_served && host_read_stage == 2'd0;
+
+  // Priority: clear, write-back, load, host access
+  always_comb begin
+    writeback  = 1'b0;
+    load_read  = 1'b0;
+    host_start = 1'b0;
+    if (!clear_active) begin
+      if (sb_release && held_valid) begin
+        writeback = 1'b1;
+      end else if (load_request && held_valid) begin
+        writeback = 1'b1;
+      end else if (load_request && !held_loading) begin
+        load_read = 1'b1;
+      end else if (host_pending && !held_loading && !(tbl_write && host_held && sb_busy)) begin
+        host_start = 1'b1;
+      end
+    end
+  end
+
+  assign host_held = held_valid && tbl_index == sb_held_index;
+
+  always_comb begin
+    window_mem_enable     = 1'b0;
+    window_mem_write      = 1'b0;
+    window_mem_address    = '0;
+    window_mem_write_data = '0;
+    bitmap_mem_enable     = 1'b0;
+    bitmap_mem_write      = 1'b0;
+    bitmap_mem_address    = '0;
+    bitmap_mem_write_data = '0;
+    if (clear_active) begin
+      window_mem_enable  = 1'b1;
+      window_mem_write   = 1'b1;
+      window_mem_address = clear_index;
+      bitmap_mem_enable  = 1'b1;
+      bitmap_mem_write   = 1'b1;
+      bitmap_mem_address = clear_index;
+    end else if (writeback) begin
+      window_mem_enable     = 1'b1;
+      window_mem_write      = 1'b1;
+      window_mem_address    = sb_held_index;
+      window_mem_write_data = held_window;
+      bitmap_mem_enable     = 1'b1;
+      bitmap_mem_write      = 1'b1;
+      bitmap_mem_address    = sb_held_index;
+      bitmap_mem_write_data = sb_bitmap;
+    end else if (load_read) begin
+      window_mem_enable  = 1'b1;
+      window_mem_address = load_request_index;
+      bitmap_mem_enable  = 1'b1;
+      bitmap_mem_address = load_request_index;
+    end else if (host_start) begin
+      window_mem_enable     = !tbl_sel;
+      window_mem_write      = tbl_write;
+      window_mem_address    = tbl_index;
+      window_mem_write_data = tbl_wdata[31:0];
+      bitmap_mem_enable     = tbl_sel;
+      bitmap_mem_write      = tbl_write;
+      bitmap_mem_address    = tbl_index;
+      bitmap_mem_write_data = tbl_wdata;
+    end
+  end
+
+  // ==================================================================
+  // Table clear, loads and host accesses
+  // ==================================================================
+
+  always_ff @(posedge clk_mac or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      clear_index     <= '0;
+      sb_clear_done   <= 1'b0;
+      load_pending    <= 1'b0;
+      load_index      <= '0;
+      load_stage      <= '0;
+      held_loading    <= 1'b0;
+      host_served     <= 1'b0;
+      host_read_stage <= '0;
+      host_read_sel   <= 1'b0;
+      tbl_ack_sb      <= 1'b0;
+      tbl_rdata_sb    <= '0;
+    end else begin
+      if (clear_active) begin
+        clear_index <= clear_index + 1'b1;
+        if (clear_index == 8'd255) begin
+          sb_clear_done <= 1'b1;
+        end
+      end
+
+      if (load_read) begin
+        load_pending <= 1'b0;
+        load_index   <= load_request_index;
+      end else if (load_request && !clear_active) begin
+        load_pending <= 1'b1;
+        load_index   <= load_request_index;
+      end
+
+      load_stage <= {load_stage[0], load_read};
+      if (load_read) begin
+        held_loading <= 1'b1;
+      end else if (load_stage[1]) begin
+        held_loading <= 1'b0;
+      end
+
+      // Host access: write acknowledged next cycle, read two cycles later
+      tbl_ack_sb <= 1'b0;
+      if (!tbl_req_sb) begin
+        host_served <= 1'b0;
+      end
+      host_read_stage <= {host_read_stage[0], 1'b0};
+      if (host_start) begin
+        host_served <= 1'b1;
+        if (tbl_write) begin
+          tbl_ack_sb   <= 1'b1;
+          tbl_rdata_sb <= tbl_sel ? tbl_wdata : {32'd0, tbl_wdata[31:0]};
+        end else if (host_held) begin
+          tbl_ack_sb   <= 1'b1;
+          tbl_rdata_sb <= tbl_sel ? sb_bitmap : {32'd0, held_window};
+        end else begin
+          host_read_stage <= 2'b01;
+          host_read_sel   <= tbl_sel;
+        end
+      end
+      if (host_read_stage[1]) begin
+        tbl_ack_sb   <= 1'b1;
+        tbl_rdata_sb <= host_read_sel ? bitmap_mem_read_data : {32'd0, window_mem_read_data};
+      end
+    end
+  end
+
+  // ==================================================================
+  // Window update
+  // ==================================================================
+
+  // The outcome of a mark or a BlockAckReq slide is prepared a cycle
+  // ahead from registers, so that the late FCS result only selects it.
+  // The copy is announced to the parser a cycle after it loads, and host
+  // writes to it wait while an MPDU is open, so the prepared outcome is
+  // never stale when it is taken.
+  logic [11:0] offset;
+  logic [11:0] ahead_shift;
+  logic [11:0] ahead_start;
+  logic [11:0] bar_end;
+  logic        in_window;
+  logic        ahead;
+  logic        later;
+  logic [11:0] shift_amount;
+  logic [63:0] shifted;
+  logic [63:0] size_bit;
+  logic [63:0] candidate_bitmap;
+  logic [11:0] candidate_start;
+  logic [11:0] candidate_end;
+  logic        candidate_change;
+
+  assign offset       = sb_seq - held_window[11:0];
+  assign ahead_shift  = sb_seq - held_end;
+  assign ahead_start  = sb_seq - {6'd0, held_size_minus1};
+  assign bar_end      = sb_seq + {6'd0, held_size_minus1};
+  assign in_window    = offset < {5'd0, held_size};
+  assign ahead        = !in_window && !offset[11];
+  assign later        = offset != 12'd0 && !offset[11];
+  assign shift_amount = sb_seq_bar ? offset : ahead_shift;
+  assign shifted      = (shift_amount[11:6] == 6'd0) ? (sb_bitmap >> shift_amount[5:0]) : 64'd0;
+  assign size_bit     = 64'd1 << held_size_minus1;
+
+  always_ff @(posedge clk_mac or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      candidate_bitmap <= '0;
+      candidate_start  <= '0;
+      candidate_end    <= '0;
+      candidate_change <= 1'b0;
+    end else if (sb_seq_bar) begin
+      candidate_bitmap <= shifted;
+      candidate_start  <= sb_seq;
+      candidate_end    <= bar_end;
+      candidate_change <= later;
+    end else begin
+      candidate_bitmap <= in_window ? (sb_bitmap | (64'd1 << offset[5:0])) : (shifted | size_bit);
+      candidate_start  <= in_window ? held_window[11:0] : ahead_start;
+      candidate_end    <= in_window ? held_end : sb_seq;
+      candidate_change <= in_window || ahead;
+    end
+  end
+
+  always_ff @(posedge clk_mac or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      held_valid       <= 1'b0;
+      sb_held          <= 1'b0;
+      sb_held_index    <= '0;
+      held_window      <= '0;
+      held_end         <= '0;
+      held_size_minus1 <= '0;
+      held_size        <= '0;
+      sb_bitmap        <= '0;
+    end else begin
+      sb_held <= held_valid && !writeback;
+      if (writeback) begin
+        held_valid <= 1'b0;
+      end
+
+      if (load_stage[1]) begin
+        held_valid       <= 1'b1;
+        sb_held_index    <= load_index;
+        held_window      <= window_mem_read_data;
+        held_end         <= window_mem_read_data[11:0] + {6'd0, size_minus1_of(window_mem_read_data[18:12])};
+        held_size_minus1 <= size_minus1_of(window_mem_read_data[18:12]);
+        held_size        <= {1'b0, size_minus1_of(window_mem_read_data[18:12])} + 1'b1;
+        sb_bitmap        <= bitmap_mem_read_data;
+      end else if (host_start && tbl_write && host_held) begin
+        if (tbl_sel) begin
+          sb_bitmap <= tbl_wdata;
+        end else begin
+          held_window      <= tbl_wdata[31:0];
+          held_end         <= tbl_wdata[11:0] + {6'd0, size_minus1_of(tbl_wdata[18:12])};
+          held_size_minus1 <= size_minus1_of(tbl_wdata[18:12]);
+          held_size        <= {1'b0, size_minus1_of(tbl_wdata[18:12])} + 1'b1;
+        end
+      end else if ((sb_mark || sb_bar) && sb_held && candidate_change) begin
+        sb_bitmap         <= candidate_bitmap;
+        held_window[11:0] <= candidate_start;
+        held_end          <= candidate_end;
+      end
+    end
+  end
+
+endmodule
