@@ -1,0 +1,353 @@
+// ====================================================================
+// lmac_chan_access.sv
+// Timers, NAV and EDCA channel access
+// ====================================================================
+
+module lmac_chan_access (
+  input  logic        clk_mac,
+  input  logic        mac_rst_n,
+
+  // Configuration
+  input  logic        cfg_tx_en,
+  input  logic        cfg_beacon_en,
+  input  logic [7:0]  cfg_tick,
+  input  logic [7:0]  cfg_sifs,
+  input  logic [7:0]  cfg_slot,
+  input  logic [15:0] cfg_resp_timeout,
+  input  logic [15:0] cfg_beacon_int,
+  input  logic [63:0] cfg_edca,
+
+  // Medium
+  input  logic        cca_busy,
+  input  logic        rx_busy,
+  input  logic        tx_busy,
+  input  logic        nav_set,
+  input  logic [15:0] nav_duration,
+
+  // Access requests and grants
+  input  logic [3:0]  ppdu_pending,
+  input  logic        build_idle,
+  input  logic        track_idle,
+  output logic        grant_valid,
+  output logic [1:0]  grant_ac,
+  output logic        grant_beacon,
+  input  logic        tx_start,
+  input  logic [1:0]  tx_start_ac,
+  input  logic        tx_start_beacon,
+
+  // Outcome and response time-out
+  input  logic        tx_result_valid,
+  input  logic [1:0]  tx_result_ac,
+  input  logic        tx_result_success,
+  input  logic        track_wait,
+  output logic        resp_timeout,
+
+  // Time base
+  output logic        us_tick,
+  output logic [63:0] tsf,
+  output logic [15:0] nav_us
+);
+
+  localparam int ACS = 4;
+
+  // ==================================================================
+  // Microsecond tick, TSF and NAV
+  // ==================================================================
+
+  logic [7:0] tick_count;
+  logic [7:0] tick_limit;
+
+  // TICK values below 4 are taken as 4
+  assign tick_limit = (cfg_tick < 8'd4) ? 8'd4 : cfg_tick;
+
+  always_ff @(posedge clk_mac or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      tick_count <= 8'd0;
+      us_tick    <= 1'b0;
+    end else if (tick_count >= tick_limit - 8'd1) begin
+      tick_count <= 8'd0;
+      us_tick    <= 1'b1;
+    end else begin
+      tick_count <= tick_count + 8'd1;
+      us_tick    <= 1'b0;
+    end
+  end
+
+  // The carry into the upper half is prepared between ticks, which are at
+  // least four cycles apart, so the two halves step in the same cycle.
+  logic tsf_carry;
+
+  always_ff @(posedge clk_mac or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      tsf       <= 64'd0;
+      tsf_carry <= 1'b0;
+    end else begin
+      tsf_carry <= (tsf[31:0] == 32'hFFFFFFFF);
+      if (us_tick) begin
+        tsf[31:0] <= tsf[31:0] + 32'd1;
+        if (tsf_carry) begin
+          tsf[63:32] <= tsf[63:32] + 32'd1;
+        end
+      end
+    end
+  end
+
+  logic [15:0] nav_counted;
+
+  assign nav_counted = (us_tick && nav_us != 16'd0) ? nav_us - 16'd1 : nav_us;
+
+  always_ff @(posedge clk_mac or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      nav_us <= 16'd0;
+    end else if (nav_set && nav_duration > nav_counted) begin
+      nav_us <= nav_duration;
+    end else begin
+      nav_us <= nav_counted;
+    end
+  end
+
+  // ==================================================================
+  // Idle medium, SIFS and slots
+  // ==================================================================
+
+  logic       medium_busy;
+  logic [7:0] idle_us;
+  logic       sifs_done;
+  logic [7:0] slot_us;
+  logic [7:0] slot_limit;
+  logic       slot_tick;
+  logic [3:0] idle_slots;
+
+  assign slot_limit = (cfg_slot == 8'd0) ? 8'd1 : cfg_slot;
+  assign sifs_done  = (idle_us >= cfg_sifs);
+  assign slot_tick  = ~medium_busy & sifs_done & us_tick & (slot_us >= slot_limit - 8'd1);
+
+  always_ff @(posedge clk_mac or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      medium_busy <= 1'b1;
+    end else begin
+      medium_busy <= cca_busy | rx_busy | tx_busy | (nav_us != 16'd0);
+    end
+  end
+
+  always_ff @(posedge clk_mac or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      idle_us    <= 8'd0;
+      slot_us    <= 8'd0;
+      idle_slots <= 4'd0;
+    end else if (medium_busy) begin
+      idle_us    <= 8'd0;
+      slot_us    <= 8'd0;
+      idle_slots <= 4'd0;
+    end else if (us_tick) begin
+      if (!sifs_done) begin
+        idle_us <= idle_us + 8'd1;
+      end else if (slot_tick) begin
+        slot_us <= 8'd0;
+        if (idle_slots != 4'd15) begin
+          idle_slots <= idle_slots + 4'd1;
+        end
+      end else begin
+        slot_us <= slot_us + 8'd1;
+      end
+    end
+  end
+
+  // ==================================================================
+  // EDCA for each AC
+  // ==================================================================
+
+  logic [31:0] lfsr;
+  logic [9:0]  backoff   [ACS];
+  logic [3:0]  cw_stage  [ACS];
+  logic [3:0]  aifsn     [ACS];
+  logic [3:0]  ecw_min   [ACS];
+  logic [3:0]  ecw_max   [ACS];
+  logic [3:0]  aifs_done;
+  logic [3:0]  ready;
+  logic [9:0]  draw      [ACS];
+  logic [3:0]  collision;
+
+  // Random draw source, one step per cycle
+  always_ff @(posedge clk_mac or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      lfsr <= 32'h1;
+    end else begin
+      lfsr <= {lfsr[30:0], lfsr[31] ^ lfsr[21] ^ lfsr[1] ^ lfsr[0]};
+    end
+  end
+
+  // Window of the next draw, 2^ECW - 1 with ECW raised by one per failure
+  // up to ECWmax
+  always_comb begin
+    for (int ac = 0; ac < ACS; ac++) begin
+      logic [4:0] exponent;
+      logic [4:0] limit;
+      logic [9:0] window;
+
+      aifsn[ac]   = cfg_edca[16*ac +: 4];
+      ecw_min[ac] = cfg_edca[16*ac + 4 +: 4];
+      ecw_max[ac] = cfg_edca[16*ac + 8 +: 4];
+
+      limit = (ecw_max[ac] > 4'd10) ? 5'd10 : {1'b0, ecw_max[ac]};
+      if (tx_result_valid && tx_result_ac == 2'(ac) && tx_result_success) begin
+        exponent = {1'b0, ecw_min[ac]};
+      end else begin
+        exponent = {1'b0, ecw_min[ac]} + {1'b0, cw_stage[ac]} + 5'd1;
+      end
+      if (exponent > limit) begin
+        exponent = limit;
+      end
+      window   = 10'((11'd1 << exponent) - 11'd1);
+      draw[ac] = lfsr[7*ac +: 10] & window;
+    end
+  end
+
+  always_comb begin
+    for (int ac = 0; ac < ACS; ac++) begin
+      aifs_done[ac] = sifs_done & (idle_slots >= aifsn[ac]);
+      ready[ac]     = ppdu_pending[ac] & aifs_done[ac] & (backoff[ac] == 10'd0) & ~medium_busy;
+    end
+  end
+
+  // An AC that is ready but loses to a higher one backs off as after a
+  // failure.
+  always_comb begin
+    collision = 4'd0;
+    if (tx_start) begin
+      for (int ac = 0; ac < ACS; ac++) begin
+        collision[ac] = ready[ac] & (tx_start_beacon | (2'(ac) != tx_start_ac));
+      end
+    end
+  end
+
+  always_ff @(posedge clk_mac or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      for (int ac = 0; ac < ACS; ac++) begin
+        backoff[ac]  <= 10'd0;
+        cw_stage[ac] <= 4'd0;
+      end
+    end else begin
+      for (int ac = 0; ac < ACS; ac++) begin
+        if (tx_result_valid && tx_result_ac == 2'(ac)) begin
+          backoff[ac] <= draw[ac];
+          if (tx_result_success) begin
+            cw_stage[ac] <= 4'd0;
+          end else if (cw_stage[ac] != 4'd15) begin
+            cw_stage[ac] <= cw_stage[ac] + 4'd1;
+          end
+        end else if (collision[ac]) begin
+          backoff[ac] <= draw[ac];
+          if (cw_stage[ac] != 4'd15) begin
+            cw_stage[ac] <= cw_stage[ac] + 4'd1;
+          end
+        end else if (slot_tick && aifs_done[ac] && backoff[ac] != 10'd0) begin
+          backoff[ac] <= backoff[ac] - 10'd1;
+        end
+      end
+    end
+  end
+
+  // ==================================================================
+  // TBTT and beacon
+  // ==================================================================
+
+  logic [25:0] tbtt_left;
+  logic [15:0] beacon_reload;
+  logic        beacon_active;
+  logic        beacon_pending;
+  logic        beacon_ready;
+
+  // Interval prepared a cycle ahead, off the register file path
+  always_ff @(posedge clk_mac or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      beacon_reload <= 16'd0;
+      beacon_active <= 1'b0;
+    end else begin
+      beacon_reload <= cfg_beacon_int - 16'd1;
+      beacon_active <= (cfg_beacon_int != 16'd0);
+    end
+  end
+
+  // Count down to the next TBTT, one interval in TU of 1,024 us. The
+  // count rests at zero while the interval is zero, so that the first
+  // TBTT follows at once when an interval is set.
+  always_ff @(posedge clk_mac or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      tbtt_left      <= 26'd0;
+      beacon_pending <= 1'b0;
+    end else begin
+      if (us_tick && beacon_active) begin
+        if (tbtt_left == 26'd0) begin
+          tbtt_left <= {beacon_reload, 10'h3FF};
+          if (cfg_beacon_en && cfg_tx_en) begin
+            beacon_pending <= 1'b1;
+          end
+        end else begin
+          tbtt_left <= tbtt_left - 26'd1;
+        end
+      end
+      if (tx_start && tx_start_beacon) begin
+        beacon_pending <= 1'b0;
+      end
+    end
+  end
+
+  // Beacon after PIFS, SIFS and one slot
+  assign beacon_ready = beacon_pending & cfg_tx_en & sifs_done & (idle_slots != 4'd0) & ~medium_busy;
+
+  // ==================================================================
+  // Grant order beacon, VO, VI, BE, BK
+  // ==================================================================
+
+  always_ff @(posedge clk_mac or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      grant_valid  <= 1'b0;
+      grant_ac     <= 2'd0;
+      grant_beacon <= 1'b0;
+    end else begin
+      grant_valid  <= build_idle & track_idle & ~tx_start & (beacon_ready | (ready != 4'd0));
+      grant_beacon <= beacon_ready;
+      if (ready[3]) begin
+        grant_ac <= 2'd3;
+      end else if (ready[2]) begin
+        grant_ac <= 2'd2;
+      end else if (ready[0]) begin
+        grant_ac <= 2'd0;
+      end else begin
+        grant_ac <= 2'd1;
+      end
+    end
+  end
+
+  // ==================================================================
+  // Response time-out
+  // ==================================================================
+
+  // The count pauses while a frame is received, since a response that
+  // has started must be heard to its end.
+  logic [15:0] wait_left;
+  logic        timeout_fired;
+
+  always_ff @(posedge clk_mac or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      wait_left     <= 16'd0;
+      timeout_fired <= 1'b0;
+      resp_timeout  <= 1'b0;
+    end else begin
+      resp_timeout <= 1'b0;
+      if (!track_wait) begin
+        wait_left     <= cfg_resp_timeout;
+        timeout_fired <= 1'b0;
+      end else if (!timeout_fired && !rx_busy) begin
+        if (wait_left == 16'd0) begin
+          resp_timeout  <= 1'b1;
+          timeout_fired <= 1'b1;
+        end else if (us_tick) begin
+          wait_left <= wait_left - 16'd1;
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,724 @@
+// ====================================================================
+// lmac_queue_mgr.sv
+// Descriptor rings, PPDU composition and fetch requests
+// ====================================================================
+
+module lmac_queue_mgr #(
+  parameter int TRACKER_ENTRIES = 32
+) (
+  input  logic        clk_mac,
+  input  logic        mac_rst_n,
+  input  logic        sys_rst_in_mac,
+  input  logic        cfg_rst_in_mac,
+
+  // Configuration and status
+  input  logic        cfg_tx_en,
+  input  logic [23:0] cfg_ring_tail,
+  output logic [23:0] ring_done,
+  output logic [3:0]  ev_settled,
+  output logic        desc_clear_done,
+
+  // Descriptor memory u_desc
+  output logic        desc_mem_enable,
+  output logic        desc_mem_write,
+  output logic [7:0]  desc_mem_address,
+  output logic [63:0] desc_mem_write_data,
+  input  logic [63:0] desc_mem_read_data,
+
+  // Table access
+  input  logic        tbl_write,
+  input  logic [7:0]  tbl_index,
+  input  logic [63:0] tbl_wdata,
+  input  logic        tbl_req_desc,
+  output logic        tbl_ack_desc,
+  output logic [63:0] tbl_rdata_desc,
+
+  // Fetch requests
+  output logic        fetch_valid,
+  input  logic        fetch_ready,
+  output logic [63:0] fetch_data,
+
+  // TX staging pointers and flush state
+  input  logic [31:0] stg_write_beats,
+  input  logic [31:0] stg_read_beats,
+  input  logic        stg_flushing,
+
+  // Composed PPDU of each AC
+  output logic [3:0]  ppdu_pending,
+  output logic [63:0] ppdu_length,
+  output logic [27:0] ppdu_mcs,
+  output logic [3:0]  ppdu_ampdu,
+  output logic [3:0]  ppdu_expect,
+  output logic [23:0] ppdu_count,
+
+  // Builder
+  input  logic        tx_start,
+  input  logic [1:0]  tx_start_ac,
+  input  logic        tx_start_beacon,
+  input  logic        build_request,
+  input  logic        build_request_beacon,
+  input  logic [1:0]  build_request_ac,
+  input  logic [5:0]  build_request_index,
+  output logic        build_response,
+  output logic [63:0] build_response_data,
+  output logic [5:0]  build_response_slot,
+
+  // Settlement from the tracker
+  input  logic        settle_valid,
+  output logic        settle_ready,
+  input  logic [1:0]  settle_ac,
+  input  logic [5:0]  settle_slot,
+  input  logic [7:0]  settle_status,
+  input  logic        settle_last
+);
+
+  localparam int ACS          = 4;
+  localparam int SLOTS        = 48;
+  localparam int REGION_BEATS = 128;
+  localparam int CHUNK_BEATS  = 32;
+
+  // Descriptor fields
+  localparam int DONE_BIT      = 56;
+  localparam int AGGREGATE_BIT = 39;
+  localparam int NO_ACK_BIT    = 40;
+
+  // AC phases
+  typedef enum logic [1:0] {
+    PHASE_IDLE,
+    PHASE_COMPOSE,
+    PHASE_READY
+  } phase_t;
+
+  // Memory sequencer states
+  typedef enum logic [2:0] {
+    MEM_CLEAR,
+    MEM_IDLE,
+    MEM_WAIT,
+    MEM_WAIT_DATA,
+    MEM_CAPTURE,
+    MEM_EVAL,
+    MEM_WRITE
+  } mem_state_t;
+
+  // Memory jobs
+  typedef enum logic [2:0] {
+    JOB_TABLE,
+    JOB_BUILD,
+    JOB_SETTLE,
+    JOB_FETCH,
+    JOB_COMPOSE
+  } job_t;
+
+  function automatic logic [5:0] next_slot(input logic [5:0] slot);
+    if (slot == 6'(SLOTS - 1)) begin
+      return 6'd0;
+    end
+    return slot + 6'd1;
+  endfunction
+
+  // Service order VO, VI, BE, BK
+  function automatic logic [1:0] ac_by_rank(input int rank);
+    case (rank)
+      0:       return 2'd3;
+      1:       return 2'd2;
+      2:       return 2'd0;
+      default: return 2'd1;
+    endcase
+  endfunction
+
+  function automatic logic [7:0] slot_address(input logic [1:0] ac, input logic [5:0] slot);
+    return ({6'd0, ac} << 5) + ({6'd0, ac} << 4) + {2'd0, slot};
+  endfunction
+
+  // ==================================================================
+  // Per-AC state
+  // ==================================================================
+
+  logic [5:0]  ring_tail [ACS];
+  logic [5:0]  done_index [ACS];
+  logic [SLOTS-1:0] settled [ACS];
+  phase_t      phase [ACS];
+  logic        sent [ACS];
+  logic [5:0]  first_slot [ACS];
+  logic [5:0]  mpdu_count [ACS];
+  logic [15:0] psdu_length [ACS];
+  logic [6:0]  mcs [ACS];
+  logic        ampdu [ACS];
+  logic        expect_response [ACS];
+
+  // Fetch progress
+  logic [5:0]  fetch_slot [ACS];
+  logic [5:0]  fetch_remaining [ACS];
+  logic        fetch_loaded [ACS];
+  logic [11:0] fetch_length [ACS];
+  logic [7:0]  fetch_tag [ACS];
+  logic [3:0]  fetch_chunk [ACS];
+  logic [7:0]  request_pointer [ACS];
+  logic        flush_pending;
+
+  // Send walk for the builder
+  logic [5:0]  send_slot [ACS];
+
+  for (genvar ac = 0; ac < ACS; ac++) begin : g_ring
+    assign ring_tail[ac]        = cfg_ring_tail[6*ac +: 6];
+    assign ring_done[6*ac +: 6] = done_index[ac];
+  end
+
+  // ==================================================================
+  // Staging room and PPDU readiness
+  // ==================================================================
+
+  logic [7:0]  region_used [ACS];
+  logic [11:0] chunk_left [ACS];
+  logic [8:0]  chunk_bytes [ACS];
+  logic [5:0]  chunk_beats [ACS];
+  logic        chunk_last [ACS];
+  logic [3:0]  chunk_fits;
+  logic [3:0]  room_ready;
+  logic [3:0]  fetch_touched;
+  logic [3:0]  fetch_complete;
+  logic [3:0]  pending_next;
+
+  always_comb begin
+    for (int ac = 0; ac < ACS; ac++) begin
+      region_used[ac] = request_pointer[ac] - stg_read_beats[8*ac +: 8];
+      chunk_left[ac]  = fetch_length[ac] - {fetch_chunk[ac], 8'd0};
+      if (chunk_left[ac] > 12'd256) begin
+        chunk_bytes[ac] = 9'd256;
+        chunk_last[ac]  = 1'b0;
+      end else begin
+        chunk_bytes[ac] = chunk_left[ac][8:0];
+        chunk_last[ac]  = 1'b1;
+      end
+      chunk_beats[ac]    = 6'((chunk_bytes[ac] + 9'd7) >> 3);
+      chunk_fits[ac]     = ({1'b0, region_used[ac]} + {3'd0, chunk_beats[ac]}) <= 9'(REGION_BEATS);
+      fetch_complete[ac] = (fetch_remaining[ac] == 6'd0);
+    end
+  end
+
+  // A PPDU is offered once all data asked for have arrived and the
+  // region is full or holds the whole PPDU, so that the host latency is
+  // covered before the first byte leaves.
+  always_comb begin
+    for (int ac = 0; ac < ACS; ac++) begin
+      pending_next[ac] = (phase[ac] == PHASE_READY)
+                       & ~sent[ac]
+                       & cfg_tx_en
+                       & ~sys_rst_in_mac
+                       & ~flush_pending
+                       & (stg_write_beats[8*ac +: 8] == request_pointer[ac])
+                       & (fetch_complete[ac] | (region_used[ac] > 8'(REGION_BEATS - CHUNK_BEATS)));
+      ppdu_length[16*ac +: 16] = psdu_length[ac];
+      ppdu_mcs[7*ac +: 7]      = mcs[ac];
+      ppdu_ampdu[ac]           = ampdu[ac];
+      ppdu_expect[ac]          = expect_response[ac];
+      ppdu_count[6*ac +: 6]    = mpdu_count[ac];
+    end
+  end
+
+  // Room and readiness are registered, to keep the staging pointers off
+  // the issue path. The room of an AC whose fetch state changes is held
+  // off for one cycle, since its registered value is then stale.
+  always_ff @(posedge clk_mac or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      room_ready   <= 4'd0;
+      ppdu_pending <= 4'd0;
+    end else begin
+      room_ready   <= chunk_fits & ~fetch_touched;
+      ppdu_pending <= pending_next;
+    end
+  end
+
+  // ==================================================================
+  // Fetch request issue
+  // ==================================================================
+
+  logic       issue_flush;
+  logic       issue_chunk;
+  logic [1:0] issue_ac;
+  logic       fetch_free;
+
+  // A request leaves the register before the next is issued, to keep
+  // fetch_ready off the issue path
+  assign fetch_free = ~fetch_valid;
+
+  always_comb begin
+    issue_flush = 1'b0;
+    issue_chunk = 1'b0;
+    issue_ac    = 2'd0;
+    if (fetch_free && !sys_rst_in_mac) begin
+      if (flush_pending) begin
+        issue_flush = 1'b1;
+      end else if (!stg_flushing) begin
+        for (int rank = 0; rank < ACS; rank++) begin
+          if (!issue_chunk && phase[ac_by_rank(rank)] == PHASE_READY && fetch_loaded[ac_by_rank(rank)]
+              && room_ready[ac_by_rank(rank)]) begin
+            issue_chunk = 1'b1;
+            issue_ac    = ac_by_rank(rank);
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk_mac or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      fetch_valid   <= 1'b0;
+      fetch_data    <= 64'd0;
+      flush_pending <= 1'b1;
+    end else if (sys_rst_in_mac) begin
+      fetch_valid   <= 1'b0;
+      fetch_data    <= 64'd0;
+      flush_pending <= 1'b1;
+    end else begin
+      if (fetch_valid && fetch_ready) begin
+        fetch_valid <= 1'b0;
+      end
+      if (issue_flush) begin
+        fetch_valid   <= 1'b1;
+        fetch_data    <= {1'b1, 63'd0};
+        flush_pending <= 1'b0;
+      end else if (issue_chunk) begin
+        fetch_valid <= 1'b1;
+        fetch_data  <= {24'd0,
+                        fetch_tag[issue_ac],
+                        issue_ac,
+                        fetch_slot[issue_ac],
+                        3'd0,
+                        chunk_bytes[issue_ac],
+                        fetch_chunk[issue_ac],
+                        8'd0};
+      end
+    end
+  end
+
+  // ==================================================================
+  // Memory sequencer
+  // ==================================================================
+
+  mem_state_t  mem_state;
+  job_t        job;
+  logic [1:0]  job_ac;
+  logic [7:0]  clear_index;
+  logic [63:0] mem_data;
+  logic        table_served;
+
+  // Composition in progress
+  logic        compose_active;
+  logic [1:0]  compose_ac;
+  logic [5:0]  compose_slot;
+  logic [5:0]  compose_count;
+  logic [16:0] compose_sum;
+  logic [15:0] compose_length;
+  logic [4:0]  compose_peer;
+  logic [2:0]  compose_tid;
+  logic [11:0] compose_sequence;
+  logic        compose_ampdu;
+
+  // Job choice
+  logic        want_table;
+  logic        want_build;
+  logic        want_settle;
+  logic        want_fetch;
+  logic [1:0]  want_fetch_ac;
+  logic        start_compose;
+  logic [1:0]  start_compose_ac;
+
+  assign want_table  = tbl_req_desc & ~table_served & ~tbl_ack_desc;
+  assign want_build  = build_request & ~build_response;
+  assign want_settle = settle_valid & ~settle_ready;
+
+  always_comb begin
+    want_fetch    = 1'b0;
+    want_fetch_ac = 2'd0;
+    for (int rank = 0; rank < ACS; rank++) begin
+      if (!want_fetch && phase[ac_by_rank(rank)] == PHASE_READY && !fetch_loaded[ac_by_rank(rank)]
+          && !fetch_complete[ac_by_rank(rank)]) begin
+        want_fetch    = 1'b1;
+        want_fetch_ac = ac_by_rank(rank);
+      end
+    end
+  end
+
+  // Composition starts on an idle AC once its done index rests on an
+  // unsettled descriptor.
+  always_comb begin
+    start_compose    = 1'b0;
+    start_compose_ac = 2'd0;
+    if (!compose_active && cfg_tx_en && !cfg_rst_in_mac && desc_clear_done) begin
+      for (int rank = 0; rank < ACS; rank++) begin
+        if (!start_compose && phase[ac_by_rank(rank)] == PHASE_IDLE
+            && done_index[ac_by_rank(rank)] != ring_tail[ac_by_rank(rank)]
+            && !settled[ac_by_rank(rank)][done_index[ac_by_rank(rank)]]) begin
+          start_compose    = 1'b1;
+          start_compose_ac = ac_by_rank(rank);
+        end
+      end
+    end
+  end
+
+  // Composition checks. Peer, TID, window and length are compared as the
+  // descriptor is captured, one cycle ahead of their use.
+  logic [11:0] capture_distance;
+  logic        capture_long;
+  logic        capture_match;
+  logic [11:0] eval_length;
+  logic [15:0] eval_end;
+  logic [16:0] eval_sum;
+  logic [15:0] eval_single;
+  logic        eval_aggregate;
+  logic        eval_fits;
+
+  assign capture_distance = desc_mem_read_data[31:20] - compose_sequence;
+  assign capture_long     = (compose_sum + {5'd0, desc_mem_read_data[11:0]} + 17'd8) > 17'd65535;
+
+  always_ff @(posedge clk_mac or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      capture_match <= 1'b0;
+    end else if (mem_state == MEM_CAPTURE) begin
+      capture_match <= (desc_mem_read_data[16:12] == compose_peer)
+                     & (desc_mem_read_data[19:17] == compose_tid)
+                     & (capture_distance < 12'd64)
+                     & ~capture_long;
+    end
+  end
+
+  always_comb begin
+    eval_length    = mem_data[11:0];
+    eval_end       = 16'(compose_sum + {5'd0, eval_length} + 17'd8);
+    eval_sum       = compose_sum + (({5'd0, eval_length} + 17'd11) & ~17'd3);
+    eval_single    = {4'd0, eval_length} + 16'd4;
+    eval_aggregate = mem_data[AGGREGATE_BIT] & ~mem_data[NO_ACK_BIT];
+    eval_fits      = eval_aggregate
+                   & compose_ampdu
+                   & capture_match
+                   & (compose_count < 6'(TRACKER_ENTRIES));
+  end
+
+  always_comb begin
+    for (int ac = 0; ac < ACS; ac++) begin
+      fetch_touched[ac] = (issue_chunk && issue_ac == 2'(ac))
+                        | (mem_state == MEM_EVAL && job == JOB_FETCH && job_ac == 2'(ac));
+    end
+  end
+
+  // Read data stay in mem_data until the next read, past the acknowledge.
+  assign tbl_rdata_desc      = mem_data;
+  assign build_response_data = mem_data;
+
+  // Sequencer
+  always_ff @(posedge clk_mac or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      mem_state           <= MEM_CLEAR;
+      job                 <= JOB_TABLE;
+      job_ac              <= 2'd0;
+      clear_index         <= 8'd0;
+      desc_clear_done     <= 1'b0;
+      mem_data            <= 64'd0;
+      desc_mem_enable     <= 1'b0;
+      desc_mem_write      <= 1'b0;
+      desc_mem_address    <= 8'd0;
+      desc_mem_write_data <= 64'd0;
+      tbl_ack_desc        <= 1'b0;
+      table_served        <= 1'b0;
+      build_response      <= 1'b0;
+      build_response_slot <= 6'd0;
+      settle_ready        <= 1'b0;
+      ev_settled          <= 4'd0;
+      compose_active      <= 1'b0;
+      compose_ac          <= 2'd0;
+      compose_slot        <= 6'd0;
+      compose_count       <= 6'd0;
+      compose_sum         <= 17'd0;
+      compose_length      <= 16'd0;
+      compose_peer        <= 5'd0;
+      compose_tid         <= 3'd0;
+      compose_sequence    <= 12'd0;
+      compose_ampdu       <= 1'b0;
+      for (int ac = 0; ac < ACS; ac++) begin
+        done_index[ac]      <= 6'd0;
+        settled[ac]         <= '0;
+        phase[ac]           <= PHASE_IDLE;
+        sent[ac]            <= 1'b0;
+        first_slot[ac]      <= 6'd0;
+        mpdu_count[ac]      <= 6'd0;
+        psdu_length[ac]     <= 16'd0;
+        mcs[ac]             <= 7'd0;
+        ampdu[ac]           <= 1'b0;
+        expect_response[ac] <= 1'b0;
+        fetch_slot[ac]      <= 6'd0;
+        fetch_remaining[ac] <= 6'd0;
+        fetch_loaded[ac]    <= 1'b0;
+        fetch_length[ac]    <= 12'd0;
+        fetch_tag[ac]       <= 8'd0;
+        fetch_chunk[ac]     <= 4'd0;
+        request_pointer[ac] <= 8'd0;
+        send_slot[ac]       <= 6'd0;
+      end
+    end else begin
+      desc_mem_enable <= 1'b0;
+      desc_mem_write  <= 1'b0;
+      tbl_ack_desc    <= 1'b0;
+      build_response  <= 1'b0;
+      settle_ready    <= 1'b0;
+      ev_settled      <= 4'd0;
+
+      if (!tbl_req_desc) begin
+        table_served <= 1'b0;
+      end
+
+      // Done index advance over settled slots, frozen while composing
+      for (int ac = 0; ac < ACS; ac++) begin
+        if (phase[ac] != PHASE_COMPOSE && done_index[ac] != ring_tail[ac] && settled[ac][done_index[ac]]) begin
+          settled[ac][done_index[ac]] <= 1'b0;
+          done_index[ac]              <= next_slot(done_index[ac]);
+        end
+      end
+
+      // PPDU taken by the builder
+      if (tx_start && !tx_start_beacon) begin
+        sent[tx_start_ac] <= 1'b1;
+      end
+
+      // Chunk issue progress
+      if (issue_chunk) begin
+        request_pointer[issue_ac] <= request_pointer[issue_ac] + 8'(chunk_beats[issue_ac]);
+        if (chunk_last[issue_ac]) begin
+          fetch_loaded[issue_ac]    <= 1'b0;
+          fetch_slot[issue_ac]      <= next_slot(fetch_slot[issue_ac]);
+          fetch_remaining[issue_ac] <= fetch_remaining[issue_ac] - 6'd1;
+        end else begin
+          fetch_chunk[issue_ac] <= fetch_chunk[issue_ac] + 4'd1;
+        end
+      end
+
+      // Composition start
+      if (start_compose) begin
+        compose_active          <= 1'b1;
+        compose_ac              <= start_compose_ac;
+        compose_slot            <= done_index[start_compose_ac];
+        compose_count           <= 6'd0;
+        compose_sum             <= 17'd0;
+        phase[start_compose_ac] <= PHASE_COMPOSE;
+      end
+
+      case (mem_state)
+        // Clear every entry after reset
+        MEM_CLEAR: begin
+          desc_mem_enable     <= 1'b1;
+          desc_mem_write      <= 1'b1;
+          desc_mem_address    <= clear_index;
+          desc_mem_write_data <= 64'd0;
+          clear_index         <= clear_index + 8'd1;
+          if (clear_index == 8'd255) begin
+            mem_state <= MEM_IDLE;
+          end
+        end
+
+        MEM_IDLE: begin
+          desc_clear_done <= 1'b1;
+          if (want_build) begin
+            job    <= JOB_BUILD;
+            job_ac <= build_request_ac;
+            if (build_request_beacon) begin
+              desc_mem_enable  <= 1'b1;
+              desc_mem_address <= {2'b11, build_request_index};
+              mem_state        <= MEM_WAIT;
+            end else if (settled[build_request_ac][send_slot[build_request_ac]]) begin
+              send_slot[build_request_ac] <= next_slot(send_slot[build_request_ac]);
+            end else begin
+              desc_mem_enable  <= 1'b1;
+              desc_mem_address <= slot_address(build_request_ac, send_slot[build_request_ac]);
+              mem_state        <= MEM_WAIT;
+            end
+          end else if (want_settle) begin
+            job              <= JOB_SETTLE;
+            desc_mem_enable  <= 1'b1;
+            desc_mem_address <= slot_address(settle_ac, settle_slot);
+            mem_state        <= MEM_WAIT;
+          end else if (want_table) begin
+            job              <= JOB_TABLE;
+            desc_mem_enable  <= 1'b1;
+            desc_mem_address <= tbl_index;
+            if (tbl_write) begin
+              desc_mem_write      <= 1'b1;
+              desc_mem_write_data <= tbl_wdata;
+              tbl_ack_desc        <= 1'b1;
+              mem_data            <= tbl_wdata;
+              table_served        <= 1'b1;
+            end else begin
+              mem_state <= MEM_WAIT;
+            end
+          end else if (want_fetch) begin
+            // Settled slots are skipped by their done bit, which keeps the
+            // settled flags off this path
+            job              <= JOB_FETCH;
+            job_ac           <= want_fetch_ac;
+            desc_mem_enable  <= 1'b1;
+            desc_mem_address <= slot_address(want_fetch_ac, fetch_slot[want_fetch_ac]);
+            mem_state        <= MEM_WAIT;
+          end else if (compose_active) begin
+            job    <= JOB_COMPOSE;
+            job_ac <= compose_ac;
+            if (compose_slot == ring_tail[compose_ac]) begin
+              compose_active <= 1'b0;
+              if (compose_count == 6'd0) begin
+                phase[compose_ac] <= PHASE_IDLE;
+              end else begin
+                phase[compose_ac]           <= PHASE_READY;
+                sent[compose_ac]            <= 1'b0;
+                mpdu_count[compose_ac]      <= compose_count;
+                psdu_length[compose_ac]     <= compose_length;
+                fetch_slot[compose_ac]      <= first_slot[compose_ac];
+                send_slot[compose_ac]       <= first_slot[compose_ac];
+                fetch_remaining[compose_ac] <= compose_count;
+                fetch_loaded[compose_ac]    <= 1'b0;
+              end
+            end else if (settled[compose_ac][compose_slot]) begin
+              compose_slot <= next_slot(compose_slot);
+            end else begin
+              desc_mem_enable  <= 1'b1;
+              desc_mem_address <= slot_address(compose_ac, compose_slot);
+              mem_state        <= MEM_WAIT;
+            end
+          end
+        end
+
+        // Read data reach the wrapper register two cycles after the request
+        MEM_WAIT: begin
+          mem_state <= MEM_WAIT_DATA;
+        end
+
+        MEM_WAIT_DATA: begin
+          mem_state <= MEM_CAPTURE;
+        end
+
+        MEM_CAPTURE: begin
+          mem_data  <= desc_mem_read_data;
+          mem_state <= MEM_EVAL;
+        end
+
+        MEM_EVAL: begin
+          mem_state <= MEM_IDLE;
+          case (job)
+            JOB_TABLE: begin
+              tbl_ack_desc <= 1'b1;
+              table_served <= 1'b1;
+            end
+
+            JOB_BUILD: begin
+              if (build_request_beacon) begin
+                build_response <= 1'b1;
+              end else if (mem_data[DONE_BIT]) begin
+                send_slot[job_ac] <= next_slot(send_slot[job_ac]);
+              end else begin
+                build_response      <= 1'b1;
+                build_response_slot <= send_slot[job_ac];
+                send_slot[job_ac]   <= next_slot(send_slot[job_ac]);
+              end
+            end
+
+            JOB_SETTLE: begin
+              desc_mem_enable     <= 1'b1;
+              desc_mem_write      <= 1'b1;
+              desc_mem_write_data <= {settle_status, mem_data[55:0]};
+              mem_state           <= MEM_WRITE;
+            end
+
+            JOB_FETCH: begin
+              if (mem_data[DONE_BIT]) begin
+                fetch_slot[job_ac] <= next_slot(fetch_slot[job_ac]);
+              end else begin
+                fetch_loaded[job_ac] <= 1'b1;
+                fetch_length[job_ac] <= mem_data[11:0];
+                fetch_tag[job_ac]    <= mem_data[55:48];
+                fetch_chunk[job_ac]  <= 4'd0;
+              end
+            end
+
+            default: begin
+              if (mem_data[DONE_BIT]) begin
+                compose_slot <= next_slot(compose_slot);
+              end else if (compose_count == 6'd0) begin
+                first_slot[compose_ac]      <= compose_slot;
+                mcs[compose_ac]             <= mem_data[38:32];
+                ampdu[compose_ac]           <= eval_aggregate;
+                expect_response[compose_ac] <= ~mem_data[NO_ACK_BIT];
+                compose_ampdu               <= eval_aggregate;
+                compose_peer                <= mem_data[16:12];
+                compose_tid                 <= mem_data[19:17];
+                compose_sequence            <= mem_data[31:20];
+                compose_count               <= 6'd1;
+                compose_sum                 <= eval_sum;
+                compose_length              <= eval_aggregate ? eval_end : eval_single;
+                compose_slot                <= next_slot(compose_slot);
+                if (!eval_aggregate) begin
+                  compose_active              <= 1'b0;
+                  phase[compose_ac]           <= PHASE_READY;
+                  sent[compose_ac]            <= 1'b0;
+                  mpdu_count[compose_ac]      <= 6'd1;
+                  psdu_length[compose_ac]     <= eval_single;
+                  fetch_slot[compose_ac]      <= compose_slot;
+                  send_slot[compose_ac]       <= compose_slot;
+                  fetch_remaining[compose_ac] <= 6'd1;
+                  fetch_loaded[compose_ac]    <= 1'b0;
+                end
+              end else if (eval_fits) begin
+                compose_count  <= compose_count + 6'd1;
+                compose_sum    <= eval_sum;
+                compose_length <= eval_end;
+                compose_slot   <= next_slot(compose_slot);
+              end else begin
+                compose_active              <= 1'b0;
+                phase[compose_ac]           <= PHASE_READY;
+                sent[compose_ac]            <= 1'b0;
+                mpdu_count[compose_ac]      <= compose_count;
+                psdu_length[compose_ac]     <= compose_length;
+                fetch_slot[compose_ac]      <= first_slot[compose_ac];
+                send_slot[compose_ac]       <= first_slot[compose_ac];
+                fetch_remaining[compose_ac] <= compose_count;
+                fetch_loaded[compose_ac]    <= 1'b0;
+              end
+            end
+          endcase
+        end
+
+        // Status write of a settlement
+        MEM_WRITE: begin
+          settle_ready <= 1'b1;
+          mem_state    <= MEM_IDLE;
+          if (settle_status[0]) begin
+            settled[settle_ac][settle_slot] <= 1'b1;
+            ev_settled[settle_ac]           <= 1'b1;
+          end
+          if (settle_last) begin
+            phase[settle_ac] <= PHASE_IDLE;
+            sent[settle_ac]  <= 1'b0;
+          end
+        end
+
+        default: begin
+          mem_state <= MEM_IDLE;
+        end
+      endcase
+
+      // A clk_sys reset empties TX staging. The fetch of a PPDU not yet
+      // taken starts again, and that of the PPDU being sent stops, since
+      // the builder replaces its remaining bytes.
+      if (sys_rst_in_mac) begin
+        for (int ac = 0; ac < ACS; ac++) begin
+          request_pointer[ac] <= 8'd0;
+          fetch_loaded[ac]    <= 1'b0;
+          fetch_chunk[ac]     <= 4'd0;
+          if (phase[ac] == PHASE_READY && sent[ac]) begin
+            fetch_remaining[ac] <= 6'd0;
+          end else if (phase[ac] == PHASE_READY) begin
+            fetch_slot[ac]      <= first_slot[ac];
+            fetch_remaining[ac] <= mpdu_count[ac];
+          end
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,342 @@
+// ====================================================================
+// lmac_staging_tx.sv
+// TX staging regions and host stream adapter
+// ====================================================================
+
+module lmac_staging_tx (
+  // Host clock
+  input  logic        clk_sys,
+  input  logic        sys_rst_n,
+  input  logic        mac_rst_in_sys,
+
+  // Main clock
+  input  logic        clk_mac,
+  input  logic        mac_rst_n,
+  input  logic        sys_rst_in_mac,
+
+  // Host transmit stream
+  input  logic [63:0] s_axis_tx_tdata,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [7:0]  s_axis_tx_tkeep,
+  input  logic        s_axis_tx_tlast,
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic        s_axis_tx_tvalid,
+  output logic        s_axis_tx_tready,
+  input  logic [1:0]  s_axis_tx_tdest,
+  input  logic        s_axis_tx_tuser,
+
+  // Even-word macro u_txs0
+  output logic        txs0_a_enable,
+  output logic        txs0_a_write,
+  output logic [8:0]  txs0_a_address,
+  output logic [31:0] txs0_a_write_data,
+  input  logic [31:0] txs0_a_read_data,
+  output logic        txs0_b_enable,
+  output logic        txs0_b_write,
+  output logic [8:0]  txs0_b_address,
+  output logic [31:0] txs0_b_write_data,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [31:0] txs0_b_read_data,
+  // verilator lint_on UNUSEDSIGNAL
+
+  // Odd-word macro u_txs1
+  output logic        txs1_a_enable,
+  output logic        txs1_a_write,
+  output logic [8:0]  txs1_a_address,
+  output logic [31:0] txs1_a_write_data,
+  input  logic [31:0] txs1_a_read_data,
+  output logic        txs1_b_enable,
+  output logic        txs1_b_write,
+  output logic [8:0]  txs1_b_address,
+  output logic [31:0] txs1_b_write_data,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [31:0] txs1_b_read_data,
+  // verilator lint_on UNUSEDSIGNAL
+
+  // Builder read port
+  input  logic        stg_read,
+  input  logic [1:0]  stg_read_region,
+  input  logic        stg_read_align,
+  output logic [31:0] stg_read_data,
+  output logic [3:0]  stg_word_ready,
+
+  // Region pointers in beats and flush state, for the queue manager
+  output logic [31:0] stg_write_beats,
+  output logic [31:0] stg_read_beats,
+  output logic        stg_flushing
+);
+
+  localparam int REGIONS = 4;
+
+  // ==================================================================
+  // Host side (clk_sys)
+  // ==================================================================
+
+  logic        sys_hold;
+  logic [1:0]  skid_count;
+  logic        skid_head;
+  logic [63:0] skid_data   [2];
+  logic [1:0]  skid_dest   [2];
+  logic        skid_marker [2];
+  logic        flushing;
+  logic [7:0]  write_pointer      [REGIONS];
+  logic [7:0]  write_gray         [REGIONS];
+  logic [7:0]  read_gray_sync     [REGIONS];
+  logic [7:0]  read_pointer_sys   [REGIONS];
+  logic        take_beat;
+  logic        pop_beat;
+  logic        store_beat;
+  logic [1:0]  head_dest;
+  logic [7:0]  head_used;
+  logic        head_full;
+  logic [1:0]  skid_count_next;
+  logic [0:0]  skid_tail;
+
+  assign sys_hold = mac_rst_in_sys;
+
+  // Input skid buffer. Ready comes from a register and each beat is stored
+  // before any decode, to keep the stream ports off internal paths.
+  assign take_beat = s_axis_tx_tvalid & s_axis_tx_tready;
+  assign head_dest = skid_dest[skid_head];
+  assign head_used = write_pointer[head_dest] - read_pointer_sys[head_dest];
+  assign head_full = (head_used == 8'd128);
+  assign skid_tail = skid_head + skid_count[0];
+
+  always_comb begin
+    pop_beat   = 1'b0;
+    store_beat = 1'b0;
+    if (skid_count != 2'd0) begin
+      if (flushing || skid_marker[skid_head]) begin
+        pop_beat = 1'b1;
+      end else if (!head_full) begin
+        pop_beat   = 1'b1;
+        store_beat = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    skid_count_next = skid_count;
+    if (take_beat && !pop_beat) begin
+      skid_count_next = skid_count + 2'd1;
+    end else if (!take_beat && pop_beat) begin
+      skid_count_next = skid_count - 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk_sys or negedge sys_rst_n) begin
+    if (!sys_rst_n) begin
+      skid_count       <= 2'd0;
+      skid_head        <= 1'b0;
+      s_axis_tx_tready <= 1'b0;
+    end else if (sys_hold) begin
+      skid_count       <= 2'd0;
+      skid_head        <= 1'b0;
+      s_axis_tx_tready <= 1'b0;
+    end else begin
+      skid_count       <= skid_count_next;
+      s_axis_tx_tready <= (skid_count_next != 2'd2);
+      if (pop_beat) begin
+        skid_head <= ~skid_head;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_sys or negedge sys_rst_n) begin
+    if (!sys_rst_n) begin
+      for (int entry = 0; entry < 2; entry++) begin
+        skid_data[entry]   <= 64'd0;
+        skid_dest[entry]   <= 2'd0;
+        skid_marker[entry] <= 1'b0;
+      end
+    end else if (take_beat) begin
+      skid_data[skid_tail]   <= s_axis_tx_tdata;
+      skid_dest[skid_tail]   <= s_axis_tx_tdest;
+      skid_marker[skid_tail] <= s_axis_tx_tuser;
+    end
+  end
+
+  // Every reset of either side opens a flush, because the queue manager
+  // then sends a flush request first. The next marker closes it.
+  always_ff @(posedge clk_sys or negedge sys_rst_n) begin
+    if (!sys_rst_n) begin
+      flushing <= 1'b1;
+    end else if (sys_hold) begin
+      flushing <= 1'b1;
+    end else if (pop_beat && skid_marker[skid_head]) begin
+      flushing <= 1'b0;
+    end
+  end
+
+  // Region write pointers
+  always_ff @(posedge clk_sys or negedge sys_rst_n) begin
+    if (!sys_rst_n) begin
+      for (int region = 0; region < REGIONS; region++) begin
+        write_pointer[region] <= 8'd0;
+        write_gray[region]    <= 8'd0;
+      end
+    end else if (sys_hold) begin
+      for (int region = 0; region < REGIONS; region++) begin
+        write_pointer[region] <= 8'd0;
+        write_gray[region]    <= 8'd0;
+      end
+    end else if (store_beat) begin
+      write_pointer[head_dest] <= write_pointer[head_dest] + 8'd1;
+      write_gray[head_dest]    <= (write_pointer[head_dest] + 8'd1) ^ ((write_pointer[head_dest] + 8'd1) >> 1);
+    end
+  end
+
+  // Both macros at one address
+  assign txs0_b_enable     = store_beat;
+  assign txs0_b_write      = 1'b1;
+  assign txs0_b_address    = {head_dest, write_pointer[head_dest][6:0]};
+  assign txs0_b_write_data = skid_data[skid_head][31:0];
+  assign txs1_b_enable     = store_beat;
+  assign txs1_b_write      = 1'b1;
+  assign txs1_b_address    = {head_dest, write_pointer[head_dest][6:0]};
+  assign txs1_b_write_data = skid_data[skid_head][63:32];
+
+  // ==================================================================
+  // Builder side (clk_mac)
+  // ==================================================================
+
+  logic        mac_hold;
+  logic [8:0]  word_pointer [REGIONS];
+  logic [7:0]  read_gray    [REGIONS];
+  logic [7:0]  write_gray_sync    [REGIONS];
+  logic [7:0]  write_pointer_mac  [REGIONS];
+  logic [8:0]  word_next    [REGIONS];
+  logic [1:0]  read_odd_delay;
+
+  assign mac_hold = sys_rst_in_mac;
+
+  // Read and align steps
+  always_comb begin
+    for (int region = 0; region < REGIONS; region++) begin
+      word_next[region] = word_pointer[region];
+      if (stg_read_region == 2'(region)) begin
+        if (stg_read) begin
+          word_next[region] = word_pointer[region] + 9'd1;
+        end else if (stg_read_align && word_pointer[region][0]) begin
+          word_next[region] = word_pointer[region] + 9'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk_mac or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      for (int region = 0; region < REGIONS; region++) begin
+        word_pointer[region] <= 9'd0;
+        read_gray[region]    <= 8'd0;
+      end
+    end else if (mac_hold) begin
+      for (int region = 0; region < REGIONS; region++) begin
+        word_pointer[region] <= 9'd0;
+        read_gray[region]    <= 8'd0;
+      end
+    end else begin
+      for (int region = 0; region < REGIONS; region++) begin
+        word_pointer[region] <= word_next[region];
+        read_gray[region]    <= word_next[region][8:1] ^ (word_next[region][8:1] >> 1);
+      end
+    end
+  end
+
+  // Macro read, even words in u_txs0
+  assign txs0_a_enable     = stg_read & ~word_pointer[stg_read_region][0];
+  assign txs0_a_write      = 1'b0;
+  assign txs0_a_address    = {stg_read_region, word_pointer[stg_read_region][7:1]};
+  assign txs0_a_write_data = 32'd0;
+  assign txs1_a_enable     = stg_read & word_pointer[stg_read_region][0];
+  assign txs1_a_write      = 1'b0;
+  assign txs1_a_address    = {stg_read_region, word_pointer[stg_read_region][7:1]};
+  assign txs1_a_write_data = 32'd0;
+
+  always_ff @(posedge clk_mac or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      read_odd_delay <= 2'd0;
+    end else begin
+      read_odd_delay <= {read_odd_delay[0], word_pointer[stg_read_region][0]};
+    end
+  end
+
+  assign stg_read_data = read_odd_delay[1] ? txs1_a_read_data : txs0_a_read_data;
+
+  // ==================================================================
+  // Pointer crossings
+  // ==================================================================
+
+  // Gray counts step by one per cycle on both sides
+  for (genvar region = 0; region < REGIONS; region++) begin : g_region
+    for (genvar index = 0; index < 8; index++) begin : g_bit
+      lmac_sync u_write_sync (
+        .clk   (clk_mac),
+        .rst_n (mac_rst_n),
+        .d     (write_gray[region][index]),
+        .q     (write_gray_sync[region][index])
+      );
+
+      lmac_sync u_read_sync (
+        .clk   (clk_sys),
+        .rst_n (sys_rst_n),
+        .d     (read_gray[region][index]),
+        .q     (read_gray_sync[region][index])
+      );
+    end
+  end
+
+  // The queue manager asks for no data while a flush is open, so that a
+  // second reset before the first marker leaves no stale answer behind it
+  lmac_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_flush_sync (
+    .clk   (clk_mac),
+    .rst_n (mac_rst_n),
+    .d     (flushing),
+    .q     (stg_flushing)
+  );
+
+  // Gray to binary, registered on each side
+  always_ff @(posedge clk_sys or negedge sys_rst_n) begin
+    if (!sys_rst_n) begin
+      for (int region = 0; region < REGIONS; region++) begin
+        read_pointer_sys[region] <= 8'd0;
+      end
+    end else begin
+      for (int region = 0; region < REGIONS; region++) begin
+        for (int index = 0; index < 8; index++) begin
+          read_pointer_sys[region][index] <= ^(read_gray_sync[region] >> index);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk_mac or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      for (int region = 0; region < REGIONS; region++) begin
+        write_pointer_mac[region] <= 8'd0;
+      end
+    end else if (mac_hold) begin
+      for (int region = 0; region < REGIONS; region++) begin
+        write_pointer_mac[region] <= 8'd0;
+      end
+    end else begin
+      for (int region = 0; region < REGIONS; region++) begin
+        for (int index = 0; index < 8; index++) begin
+          write_pointer_mac[region][index] <= ^(write_gray_sync[region] >> index);
+        end
+      end
+    end
+  end
+
+  // Region status
+  always_comb begin
+    for (int region = 0; region < REGIONS; region++) begin
+      stg_word_ready[region]           = (write_pointer_mac[region] != word_pointer[region][8:1]);
+      stg_write_beats[8*region +: 8]   = write_pointer_mac[region];
+      stg_read_beats[8*region +: 8]    = word_pointer[region][8:1];
+    end
+  end
+
+endmodule

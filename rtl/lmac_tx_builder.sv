@@ -1,0 +1,799 @@
+// ====================================================================
+// lmac_tx_builder.sv
+// PPDU, beacon and response word stream to the PHY
+// ====================================================================
+
+module lmac_tx_builder (
+  input  logic        clk_mac,
+  input  logic        mac_rst_n,
+  input  logic        bb_rst_in_mac,
+  input  logic        sys_rst_in_mac,
+
+  // Configuration and time
+  input  logic [47:0] cfg_mac_addr,
+  input  logic [6:0]  cfg_resp_mcs,
+  input  logic [11:0] cfg_beacon_len,
+  input  logic [6:0]  cfg_beacon_mcs,
+  input  logic [63:0] tsf,
+
+  // TX FIFO of the PHY interface
+  output logic        txw_valid,
+  input  logic        txw_ready,
+  output logic [31:0] txw_data,
+  output logic        txw_first,
+  output logic        txw_last,
+  output logic [2:0]  txw_bytes,
+  input  logic        tx_ppdu_done,
+  input  logic        tx_ppdu_aborted,
+
+  // Responses
+  input  logic        resp_valid,
+  input  logic [1:0]  resp_kind,
+  input  logic [47:0] resp_ra,
+  input  logic [15:0] resp_duration,
+  input  logic [2:0]  resp_tid,
+  input  logic [11:0] sb_win_start,
+  input  logic [63:0] sb_bitmap,
+
+  // Channel access
+  input  logic        grant_valid,
+  input  logic [1:0]  grant_ac,
+  input  logic        grant_beacon,
+  output logic        build_idle,
+  output logic        tx_start,
+  output logic [1:0]  tx_start_ac,
+  output logic        tx_start_beacon,
+
+  // Queue manager
+  input  logic [3:0]  ppdu_pending,
+  input  logic [63:0] ppdu_length,
+  input  logic [27:0] ppdu_mcs,
+  input  logic [3:0]  ppdu_ampdu,
+  input  logic [3:0]  ppdu_expect,
+  input  logic [23:0] ppdu_count,
+  output logic        build_request,
+  output logic        build_request_beacon,
+  output logic [1:0]  build_request_ac,
+  output logic [5:0]  build_request_index,
+  input  logic        build_response,
+  input  logic [63:0] build_response_data,
+  input  logic [5:0]  build_response_slot,
+
+  // TX staging
+  output logic        stg_read,
+  output logic [1:0]  stg_read_region,
+  output logic        stg_read_align,
+  input  logic [31:0] stg_read_data,
+  input  logic [3:0]  stg_word_ready,
+
+  // Tracker
+  output logic        track_start,
+  output logic [1:0]  track_ac,
+  output logic        track_ampdu,
+  output logic        track_expect,
+  output logic        track_load,
+  output logic [5:0]  track_slot,
+  output logic [11:0] track_sn,
+  output logic [3:0]  track_retries,
+  output logic [2:0]  track_tid,
+  output logic        track_end,
+  output logic        track_lost,
+
+  // Events
+  output logic        ev_tx_ppdu,
+  output logic        ev_resp,
+  output logic        ev_beacon,
+  output logic        ev_tx_lost
+);
+
+  localparam int FIFO_DEPTH = 4;
+
+  // Frame control first bytes of the responses
+  localparam logic [7:0] FC_ACK       = 8'hD4;
+  localparam logic [7:0] FC_CTS       = 8'hC4;
+  localparam logic [7:0] FC_BLOCK_ACK = 8'h94;
+
+  // Delimiter signature
+  localparam logic [7:0] SIGNATURE = 8'h4E;
+
+  typedef enum logic [2:0] {
+    PHASE_IDLE,
+    PHASE_VECTOR,
+    PHASE_INFO,
+    PHASE_DELIMITER,
+    PHASE_BODY,
+    PHASE_FCS,
+    PHASE_PAD
+  } phase_t;
+
+  typedef enum logic [1:0] {
+    MODE_DATA,
+    MODE_BEACON,
+    MODE_RESPONSE
+  } mode_t;
+
+  phase_t      phase;
+  mode_t       mode;
+  logic [1:0]  ppdu_ac;
+  logic        ppdu_is_ampdu;
+  logic [5:0]  mpdus_left;
+  logic [11:0] mpdu_length;
+  logic        lost;
+  logic        starved;
+  logic        vector_accepted;
+  logic [31:0] vector_word;
+  logic [63:0] beacon_tsf;
+  logic        info_valid;
+  logic [11:0] info_length;
+  logic [2:0]  info_tid;
+  logic [11:0] info_sn;
+  logic [3:0]  info_retries;
+  logic [5:0]  info_slot;
+
+  // ==================================================================
+  // Take a response or a grant
+  // ==================================================================
+
+  logic        out_free;
+  logic        take_response;
+  logic        take_grant;
+  logic [15:0] grant_length;
+  logic [6:0]  grant_mcs;
+
+  assign out_free   = lost | ~txw_valid | txw_ready;
+  assign build_idle = (phase == PHASE_IDLE) & ~txw_valid & ~bb_rst_in_mac;
+
+  assign take_response = (phase == PHASE_IDLE) & resp_valid & (resp_kind != 2'd3) & ~bb_rst_in_mac;
+  assign take_grant    = (phase == PHASE_IDLE) & ~resp_valid & grant_valid & ~txw_valid & ~bb_rst_in_mac
+                       & (grant_beacon | ppdu_pending[grant_ac]);
+
+  assign grant_length = ppdu_length[16*grant_ac +: 16];
+  assign grant_mcs    = ppdu_mcs[7*grant_ac +: 7];
+
+  // Captured response fields
+  logic [47:0] response_ra;
+  logic [2:0]  response_tid;
+  logic [11:0] response_start;
+  logic [63:0] response_bitmap;
+
+  always_ff @(posedge clk_mac or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      response_ra     <= 48'd0;
+      response_tid    <= 3'd0;
+      response_start  <= 12'd0;
+      response_bitmap <= 64'd0;
+    end else if (take_response) begin
+      response_ra     <= resp_ra;
+      response_tid    <= resp_tid;
+      response_start  <= sb_win_start;
+      response_bitmap <= sb_bitmap;
+    end
+  end
+
+  // ==================================================================
+  // Word sources
+  // ==================================================================
+
+  logic [10:0] source_total;
+  logic [10:0] source_issued;
+  logic [10:0] source_pushed;
+  logic        source_retry;
+  logic [1:0]  source_tail;
+  logic        source_start;
+  logic [11:0] source_length;
+  logic        source_retry_next;
+
+  // Staging reads, two cycles to the wrapper register and one more here
+  logic        pipe_read;
+  logic        pipe_data;
+  logic        pipe_zero_read;
+  logic        pipe_zero_data;
+  logic        stage_valid;
+  logic [31:0] stage_data;
+  logic        issue_read;
+  logic        align_pending;
+
+  // Template words, two per entry
+  logic        template_wait;
+  logic [63:0] template_word;
+  logic [1:0]  template_halves;
+  logic [5:0]  template_index;
+  logic        template_request;
+  logic        template_push;
+
+  // Output FIFO
+  logic [31:0] fifo_data [FIFO_DEPTH];
+  logic        fifo_last [FIFO_DEPTH];
+  logic [1:0]  fifo_read;
+  logic [1:0]  fifo_write;
+  logic [2:0]  fifo_count;
+  logic        fifo_push;
+  logic        fifo_pop;
+  logic [2:0]  in_flight;
+
+  // Push, then one register before the FCS and the FIFO
+  logic        push;
+  logic [31:0] push_raw;
+  logic [31:0] push_data;
+  logic        push_last;
+  logic [2:0]  push_bytes;
+  logic        word_valid;
+  logic [31:0] word_data;
+  logic        word_last;
+  logic [2:0]  word_bytes;
+  logic [31:0] crc;
+  logic [31:0] crc_next;
+  logic [31:0] fcs;
+  logic        response_push;
+  logic [31:0] response_first;
+  logic [31:0] response_data;
+  logic        head_valid;
+  logic        head_from_fifo;
+  logic [31:0] head_data;
+  logic        head_last;
+  logic        word_bypass;
+
+  assign in_flight = {2'd0, pipe_read} + {2'd0, pipe_data} + {2'd0, stage_valid} + {2'd0, word_valid};
+
+  assign issue_read = (mode == MODE_DATA)
+                    & ((phase == PHASE_DELIMITER) | (phase == PHASE_BODY))
+                    & (source_issued != source_total)
+                    & (fifo_count + in_flight < 3'(FIFO_DEPTH))
+                    & (starved | stg_word_ready[ppdu_ac]);
+
+  assign stg_read        = issue_read & ~starved;
+  assign stg_read_region = ppdu_ac;
+  assign stg_read_align  = align_pending;
+
+  // One template entry at a time, once the FIFO has room for both halves
+  assign template_request = (mode == MODE_BEACON) & (phase != PHASE_IDLE) & ~template_wait
+                          & (template_halves == 2'd0) & (source_issued < source_total)
+                          & (fifo_count + {2'd0, word_valid} <= 3'(FIFO_DEPTH - 2));
+
+  assign template_push = (mode == MODE_BEACON) & (template_halves != 2'd0) & (source_pushed != source_total);
+  assign response_push = (mode == MODE_RESPONSE) & (phase != PHASE_IDLE) & (source_pushed != source_total)
+                       & (fifo_count + {2'd0, word_valid} < 3'(FIFO_DEPTH));
+
+  // Response words, the first straight from the request
+  always_comb begin
+    case (resp_kind)
+      2'd0:    response_first = {resp_duration, 8'h00, FC_ACK};
+      2'd1:    response_first = {resp_duration, 8'h00, FC_CTS};
+      default: response_first = {resp_duration, 8'h00, FC_BLOCK_ACK};
+    endcase
+    case (source_pushed[2:0])
+      3'd1:    response_data = response_ra[31:0];
+      3'd2:    response_data = {cfg_mac_addr[15:0], response_ra[47:32]};
+      3'd3:    response_data = cfg_mac_addr[47:16];
+      3'd4:    response_data = {response_start, 4'd0, 1'b0, response_tid, 12'h004};
+      3'd5:    response_data = response_bitmap[31:0];
+      default: response_data = response_bitmap[63:32];
+    endcase
+  end
+
+  // Push select and frame field overlays
+  always_comb begin
+    push     = 1'b0;
+    push_raw = 32'd0;
+    if (take_response) begin
+      push     = 1'b1;
+      push_raw = response_first;
+    end else if (stage_valid) begin
+      push     = 1'b1;
+      push_raw = stage_data;
+    end else if (template_push) begin
+      push     = 1'b1;
+      push_raw = (template_halves == 2'd2) ? template_word[31:0] : template_word[63:32];
+    end else if (response_push) begin
+      push     = 1'b1;
+      push_raw = response_data;
+    end
+
+    push_data = push_raw;
+    if (!take_response && mode == MODE_DATA && source_pushed == 11'd0 && source_retry) begin
+      push_data[11] = 1'b1;
+    end
+    if (!take_response && mode == MODE_BEACON && source_pushed == 11'd6) begin
+      push_data = beacon_tsf[31:0];
+    end
+    if (!take_response && mode == MODE_BEACON && source_pushed == 11'd7) begin
+      push_data = beacon_tsf[63:32];
+    end
+
+    push_last = ~take_response & (source_pushed == source_total - 11'd1);
+    if (push_last && source_tail != 2'd0) begin
+      push_bytes = {1'b0, source_tail};
+    end else begin
+      push_bytes = 3'd4;
+    end
+  end
+
+  always_ff @(posedge clk_mac or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      word_valid <= 1'b0;
+      word_data  <= 32'd0;
+      word_last  <= 1'b0;
+      word_bytes <= 3'd0;
+    end else begin
+      word_valid <= push;
+      word_data  <= push_data;
+      word_last  <= push_last;
+      word_bytes <= push_bytes;
+    end
+  end
+
+  lmac_crc32 u_crc (
+    .crc_in  (crc),
+    .data    (word_data),
+    .bytes   (word_bytes),
+    .crc_out (crc_next)
+  );
+
+  assign fcs = ~crc;
+
+  // Source start for each frame body
+  always_comb begin
+    source_start      = 1'b0;
+    source_length     = 12'd0;
+    source_retry_next = 1'b0;
+    if (take_response) begin
+      source_start  = 1'b1;
+      source_length = (resp_kind == 2'd2) ? 12'd28 : 12'd10;
+    end else if (take_grant && grant_beacon) begin
+      source_start  = 1'b1;
+      source_length = cfg_beacon_len;
+    end else if (phase == PHASE_INFO && info_valid) begin
+      source_start      = 1'b1;
+      source_length     = info_length;
+      source_retry_next = (info_retries != 4'd0);
+    end
+  end
+
+  always_ff @(posedge clk_mac or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      source_total    <= 11'd0;
+      source_issued   <= 11'd0;
+      source_pushed   <= 11'd0;
+      source_retry    <= 1'b0;
+      source_tail     <= 2'd0;
+      pipe_read       <= 1'b0;
+      pipe_data       <= 1'b0;
+      pipe_zero_read  <= 1'b0;
+      pipe_zero_data  <= 1'b0;
+      stage_valid     <= 1'b0;
+      stage_data      <= 32'd0;
+      align_pending   <= 1'b0;
+      template_wait   <= 1'b0;
+      template_word   <= 64'd0;
+      template_halves <= 2'd0;
+      template_index  <= 6'd0;
+      crc             <= 32'hFFFFFFFF;
+    end else begin
+      // Staging pipeline
+      pipe_read      <= issue_read;
+      pipe_zero_read <= starved;
+      pipe_data      <= pipe_read;
+      pipe_zero_data <= pipe_zero_read;
+      stage_valid    <= pipe_data;
+      stage_data     <= pipe_zero_data ? 32'd0 : stg_read_data;
+      align_pending  <= issue_read & ~starved & (source_issued == source_total - 11'd1);
+      if (issue_read) begin
+        source_issued <= source_issued + 11'd1;
+      end
+
+      // Template requests
+      if (mode == MODE_BEACON && build_response) begin
+        template_wait   <= 1'b0;
+        template_word   <= build_response_data;
+        template_halves <= 2'd2;
+        template_index  <= template_index + 6'd1;
+      end else if (template_push) begin
+        template_halves <= template_halves - 2'd1;
+      end else if (mode == MODE_BEACON && source_pushed == source_total) begin
+        template_halves <= 2'd0;
+      end
+      if (template_request) begin
+        template_wait <= 1'b1;
+        source_issued <= source_issued + 11'd2;
+      end
+
+      // Words pushed
+      if (push) begin
+        source_pushed <= source_pushed + 11'd1;
+      end
+
+      // Frame check sequence, restarted between frames
+      if (word_valid) begin
+        crc <= crc_next;
+      end else if (phase == PHASE_IDLE || phase == PHASE_INFO) begin
+        crc <= 32'hFFFFFFFF;
+      end
+
+      // Body start
+
+      if (source_start) begin
+        source_total    <= 11'((source_length + 12'd3) >> 2);
+        source_issued   <= 11'd0;
+        source_pushed   <= take_response ? 11'd1 : 11'd0;
+        source_retry    <= source_retry_next;
+        source_tail     <= source_length[1:0];
+        template_wait   <= 1'b0;
+        template_halves <= 2'd0;
+        template_index  <= 6'd0;
+      end
+    end
+  end
+
+  // Template reads share the request port with descriptor reads
+  always_ff @(posedge clk_mac or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      build_request        <= 1'b0;
+      build_request_beacon <= 1'b0;
+      build_request_ac     <= 2'd0;
+      build_request_index  <= 6'd0;
+    end else begin
+      if (build_response) begin
+        build_request <= 1'b0;
+      end
+      if (take_grant && !grant_beacon) begin
+        build_request        <= 1'b1;
+        build_request_beacon <= 1'b0;
+        build_request_ac     <= grant_ac;
+      end else if (phase == PHASE_INFO && info_valid && mpdus_left > 6'd1) begin
+        build_request <= 1'b1;
+      end else if (template_request) begin
+        build_request        <= 1'b1;
+        build_request_beacon <= 1'b1;
+        build_request_index  <= template_index;
+      end
+    end
+  end
+
+  // Descriptor of the next MPDU, fetched one ahead
+  always_ff @(posedge clk_mac or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      info_valid   <= 1'b0;
+      info_length  <= 12'd0;
+      info_tid     <= 3'd0;
+      info_sn      <= 12'd0;
+      info_retries <= 4'd0;
+      info_slot    <= 6'd0;
+    end else if (mode == MODE_DATA && build_response) begin
+      info_valid   <= 1'b1;
+      info_length  <= build_response_data[11:0];
+      info_tid     <= build_response_data[19:17];
+      info_sn      <= build_response_data[31:20];
+      info_retries <= build_response_data[63:60];
+      info_slot    <= build_response_slot;
+    end else if (phase == PHASE_INFO || phase == PHASE_IDLE) begin
+      info_valid <= 1'b0;
+    end
+  end
+
+  // FIFO
+  assign fifo_push = word_valid & ~word_bypass;
+
+  always_ff @(posedge clk_mac or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      fifo_read  <= 2'd0;
+      fifo_write <= 2'd0;
+      fifo_count <= 3'd0;
+      for (int entry = 0; entry < FIFO_DEPTH; entry++) begin
+        fifo_data[entry] <= 32'd0;
+        fifo_last[entry] <= 1'b0;
+      end
+    end else begin
+      if (fifo_push) begin
+        fifo_data[fifo_write] <= word_data;
+        fifo_last[fifo_write] <= word_last;
+        fifo_write            <= fifo_write + 2'd1;
+      end
+      if (fifo_pop) begin
+        fifo_read <= fifo_read + 2'd1;
+      end
+      if (fifo_push && !fifo_pop) begin
+        fifo_count <= fifo_count + 3'd1;
+      end else if (!fifo_push && fifo_pop) begin
+        fifo_count <= fifo_count - 3'd1;
+      end
+    end
+  end
+
+  // ==================================================================
+  // Output words
+  // ==================================================================
+
+  logic        emit;
+  logic [31:0] emit_data;
+  logic        emit_first;
+  logic        emit_last;
+  logic [2:0]  emit_bytes;
+  logic        mpdu_last;
+  logic        frame_end;
+  logic [15:0] delimiter_low;
+  logic [7:0]  delimiter_check;
+  logic [31:0] delimiter_word;
+  logic [31:0] merged_word;
+  logic [31:0] pad_word;
+
+  assign mpdu_last      = (mpdus_left == 6'd0);
+  assign delimiter_low  = {mpdu_length + 12'd4, 4'd0};
+  assign delimiter_word = {SIGNATURE, delimiter_check, delimiter_low};
+
+  lmac_crc8 u_delimiter_crc (
+    .data (delimiter_low),
+    .crc  (delimiter_check)
+  );
+
+  // Last body word with the first FCS bytes, then the rest with padding
+  always_comb begin
+    case (source_tail)
+      2'd1:    merged_word = {fcs[23:0], head_data[7:0]};
+      2'd2:    merged_word = {fcs[15:0], head_data[15:0]};
+      default: merged_word = {fcs[7:0], head_data[23:0]};
+    endcase
+    case (source_tail)
+      2'd1:    pad_word = {24'd0, fcs[31:24]};
+      2'd2:    pad_word = {16'd0, fcs[31:16]};
+      default: pad_word = {8'd0, fcs[31:8]};
+    endcase
+  end
+
+  // A body word skips the FIFO while it is empty. The last word of a body
+  // always passes through it, so that its FCS is complete when it leaves.
+  assign head_from_fifo = (fifo_count != 3'd0);
+  assign head_valid     = head_from_fifo | (word_valid & ~word_last);
+  assign head_data      = head_from_fifo ? fifo_data[fifo_read] : word_data;
+  assign head_last      = head_from_fifo & fifo_last[fifo_read];
+
+  always_comb begin
+    emit        = 1'b0;
+    emit_data   = 32'd0;
+    emit_first  = 1'b0;
+    emit_last   = 1'b0;
+    emit_bytes  = 3'd4;
+    fifo_pop    = 1'b0;
+    word_bypass = 1'b0;
+    frame_end   = 1'b0;
+    case (phase)
+      PHASE_IDLE: begin
+        if (take_response && out_free) begin
+          emit       = 1'b1;
+          emit_first = 1'b1;
+          emit_data  = {9'd0, cfg_resp_mcs, (resp_kind == 2'd2) ? 16'd32 : 16'd14};
+        end else if (take_grant && grant_beacon) begin
+          emit       = 1'b1;
+          emit_first = 1'b1;
+          emit_data  = {9'd0, cfg_beacon_mcs, {4'd0, cfg_beacon_len} + 16'd4};
+        end else if (take_grant) begin
+          emit       = 1'b1;
+          emit_first = 1'b1;
+          emit_data  = {8'd0, ppdu_ampdu[grant_ac], grant_mcs, grant_length};
+        end
+      end
+
+      PHASE_VECTOR: begin
+        if (out_free) begin
+          emit       = 1'b1;
+          emit_first = 1'b1;
+          emit_data  = vector_word;
+        end
+      end
+
+      PHASE_DELIMITER: begin
+        if (out_free) begin
+          emit      = 1'b1;
+          emit_data = delimiter_word;
+        end
+      end
+
+      PHASE_BODY: begin
+        if (out_free && head_valid) begin
+          emit        = 1'b1;
+          fifo_pop    = head_from_fifo;
+          word_bypass = ~head_from_fifo;
+          if (head_last && source_tail != 2'd0) begin
+            emit_data = merged_word;
+          end else begin
+            emit_data = head_data;
+          end
+        end
+      end
+
+      PHASE_FCS: begin
+        if (out_free) begin
+          emit      = 1'b1;
+          emit_data = fcs;
+          emit_last = mpdu_last;
+          frame_end = 1'b1;
+        end
+      end
+
+      PHASE_PAD: begin
+        if (out_free) begin
+          emit      = 1'b1;
+          emit_data = pad_word;
+          emit_last = mpdu_last;
+          frame_end = 1'b1;
+          if (mpdu_last) begin
+            emit_bytes = {1'b0, source_tail};
+          end
+        end
+      end
+
+      default: begin
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk_mac or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      txw_valid <= 1'b0;
+      txw_data  <= 32'd0;
+      txw_first <= 1'b0;
+      txw_last  <= 1'b0;
+      txw_bytes <= 3'd0;
+    end else if (emit) begin
+      txw_valid <= ~lost & ~bb_rst_in_mac;
+      txw_data  <= emit_data;
+      txw_first <= emit_first;
+      txw_last  <= emit_last;
+      txw_bytes <= emit_bytes;
+    end else if (txw_ready || lost || bb_rst_in_mac) begin
+      txw_valid <= 1'b0;
+    end
+  end
+
+  // ==================================================================
+  // Sequencing
+  // ==================================================================
+
+  logic more_mpdus;
+
+  assign more_mpdus = frame_end & ~mpdu_last;
+
+  always_ff @(posedge clk_mac or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      phase           <= PHASE_IDLE;
+      mode            <= MODE_DATA;
+      ppdu_ac         <= 2'd0;
+      ppdu_is_ampdu   <= 1'b0;
+      mpdus_left      <= 6'd0;
+      mpdu_length     <= 12'd0;
+      lost            <= 1'b0;
+      starved         <= 1'b0;
+      vector_accepted <= 1'b0;
+      vector_word     <= 32'd0;
+      beacon_tsf      <= 64'd0;
+      tx_start        <= 1'b0;
+      tx_start_ac     <= 2'd0;
+      tx_start_beacon <= 1'b0;
+      track_start     <= 1'b0;
+      track_ac        <= 2'd0;
+      track_ampdu     <= 1'b0;
+      track_expect    <= 1'b0;
+      track_load      <= 1'b0;
+      track_slot      <= 6'd0;
+      track_sn        <= 12'd0;
+      track_retries   <= 4'd0;
+      track_tid       <= 3'd0;
+      track_end       <= 1'b0;
+      track_lost      <= 1'b0;
+      ev_tx_ppdu      <= 1'b0;
+      ev_resp         <= 1'b0;
+      ev_beacon       <= 1'b0;
+      ev_tx_lost      <= 1'b0;
+    end else begin
+      tx_start    <= 1'b0;
+      track_start <= 1'b0;
+      track_load  <= 1'b0;
+      track_end   <= 1'b0;
+      track_lost  <= 1'b0;
+      ev_tx_ppdu  <= 1'b0;
+      ev_resp     <= 1'b0;
+      ev_beacon   <= 1'b0;
+      ev_tx_lost  <= tx_ppdu_done & tx_ppdu_aborted;
+
+      if (txw_valid && txw_ready && txw_first) begin
+        vector_accepted <= 1'b1;
+      end
+
+      // Losses to a clk_bb reset and starvation by a clk_sys reset
+      if (phase != PHASE_IDLE) begin
+        if (bb_rst_in_mac || (tx_ppdu_done && tx_ppdu_aborted && vector_accepted)) begin
+          lost <= 1'b1;
+        end
+        if (sys_rst_in_mac && mode == MODE_DATA) begin
+          starved <= 1'b1;
+        end
+      end
+
+      case (phase)
+        PHASE_IDLE: begin
+          lost            <= 1'b0;
+          starved         <= 1'b0;
+          vector_accepted <= 1'b0;
+          if (take_response) begin
+            mode          <= MODE_RESPONSE;
+            ppdu_is_ampdu <= 1'b0;
+            mpdus_left    <= 6'd0;
+            mpdu_length   <= (resp_kind == 2'd2) ? 12'd28 : 12'd10;
+            vector_word   <= {9'd0, cfg_resp_mcs, (resp_kind == 2'd2) ? 16'd32 : 16'd14};
+            phase         <= out_free ? PHASE_BODY : PHASE_VECTOR;
+          end else if (take_grant && grant_beacon) begin
+            mode            <= MODE_BEACON;
+            ppdu_is_ampdu   <= 1'b0;
+            mpdus_left      <= 6'd0;
+            mpdu_length     <= cfg_beacon_len;
+            beacon_tsf      <= tsf;
+            tx_start        <= 1'b1;
+            tx_start_beacon <= 1'b1;
+            phase           <= (cfg_beacon_len == 12'd0) ? PHASE_FCS : PHASE_BODY;
+          end else if (take_grant) begin
+            mode            <= MODE_DATA;
+            ppdu_ac         <= grant_ac;
+            ppdu_is_ampdu   <= ppdu_ampdu[grant_ac];
+            mpdus_left      <= ppdu_count[6*grant_ac +: 6];
+            tx_start        <= 1'b1;
+            tx_start_ac     <= grant_ac;
+            tx_start_beacon <= 1'b0;
+            track_start     <= 1'b1;
+            track_ac        <= grant_ac;
+            track_ampdu     <= ppdu_ampdu[grant_ac];
+            track_expect    <= ppdu_expect[grant_ac];
+            phase           <= PHASE_INFO;
+          end
+        end
+
+        PHASE_VECTOR: begin
+          if (out_free) begin
+            phase <= PHASE_BODY;
+          end
+        end
+
+        // Next MPDU and its tracker entry
+        PHASE_INFO: begin
+          if (info_valid) begin
+            mpdu_length   <= info_length;
+            mpdus_left    <= mpdus_left - 6'd1;
+            track_load    <= 1'b1;
+            track_slot    <= info_slot;
+            track_sn      <= info_sn;
+            track_retries <= info_retries;
+            track_tid     <= info_tid;
+            phase         <= ppdu_is_ampdu ? PHASE_DELIMITER : PHASE_BODY;
+          end
+        end
+
+        PHASE_DELIMITER: begin
+          if (out_free) begin
+            phase <= PHASE_BODY;
+          end
+        end
+
+        PHASE_BODY: begin
+          if (fifo_pop && head_last) begin
+            phase <= (source_tail == 2'd0) ? PHASE_FCS : PHASE_PAD;
+          end
+        end
+
+        default: begin
+          if (more_mpdus) begin
+            phase <= PHASE_INFO;
+          end else if (frame_end) begin
+            phase      <= PHASE_IDLE;
+            ev_tx_ppdu <= ~lost & (mode == MODE_DATA);
+            ev_beacon  <= ~lost & (mode == MODE_BEACON);
+            ev_resp    <= ~lost & (mode == MODE_RESPONSE);
+            if (lost && !vector_accepted) begin
+              ev_tx_lost <= 1'b1;
+              track_lost <= (mode == MODE_DATA);
+            end
+            track_end <= (mode == MODE_DATA);
+          end
+        end
+      endcase
+    end
+  end
+
+endmodule
