@@ -1,0 +1,109 @@
+# ====================================================================
+# Makefile
+# Synthesis, layout and checks of lmac
+# ====================================================================
+
+TOOLS_MK ?= tools/tools.mk
+include $(TOOLS_MK)
+-include model/model.mk
+include flow/config.mk
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+STAMP          := scripts/content_stamp
+SIGNOFF_CONFIG ?= signoff/lmac.toml
+CI_SIGNOFF     ?= lock,design,bench
+FAULT_CASE     := tests/cases/floorplan_faults
+
+.PHONY: floorplan scan grid place clock route eco final picture check-floorplan \
+        check-floorplan-fault signoff-bench early signoff ci-flow ci FORCE
+
+# --------------------------------------------------------------------
+# Layout stages
+# --------------------------------------------------------------------
+
+# A stage reruns only when the content of its inputs changes. Its stamp
+# is rewritten only then, and the stage's database depends on the stamp.
+# The arguments are the stage, its script, the target it follows, its
+# input files and the settings sections that it reads.
+define stage
+$(RESULTS)/$(1)/inputs.sha: FORCE $(3)
+	@$(STAMP) $$@ $(foreach section,Kit $(5),--settings flow/config.mk $(section)) $(4) flow/setup.tcl $(2)
+
+$(RESULTS)/$(1)/$(DESIGN).odb: $(RESULTS)/$(1)/inputs.sha
+	@echo "Layout stage $(1)"
+	@$(PNR_TOOL) $(2) > $(RESULTS)/$(1)/$(1).log 2>&1 || { tail -n 40 $(RESULTS)/$(1)/$(1).log; exit 1; }
+endef
+
+$(eval $(call stage,floorplan,flow/floorplan.tcl,synth,$(SYNTH_NETLIST) $(SDC_INPUTS),Floorplan))
+$(eval $(call stage,scan,flow/scan_swap.tcl,$(RESULTS)/floorplan/$(DESIGN).odb,$(RESULTS)/floorplan/$(DESIGN).def $(SDC_INPUTS),Scan))
+$(eval $(call stage,grid,flow/power_grid.tcl,$(RESULTS)/scan/$(DESIGN).odb,$(RESULTS)/scan/$(DESIGN).def $(SDC_INPUTS),Grid))
+$(eval $(call stage,place,flow/place.tcl,$(RESULTS)/grid/$(DESIGN).odb,$(RESULTS)/grid/$(DESIGN).def $(SDC_INPUTS) flow/scan_stitch.tcl,Floorplan Scan Placement))
+$(eval $(call stage,clock,flow/clock.tcl,$(RESULTS)/place/$(DESIGN).odb,$(RESULTS)/place/$(DESIGN).def $(SDC_INPUTS),Floorplan Clock))
+$(eval $(call stage,route,flow/route.tcl,$(RESULTS)/clock/$(DESIGN).odb,$(RESULTS)/clock/$(DESIGN).def $(SDC_INPUTS),Floorplan Clock Routing))
+$(eval $(call stage,eco,flow/eco.tcl,$(RESULTS)/route/$(DESIGN).odb,$(RESULTS)/route/$(DESIGN).def $(SDC_INPUTS),Floorplan Clock Routing))
+
+floorplan: $(RESULTS)/floorplan/$(DESIGN).odb
+scan:      $(RESULTS)/scan/$(DESIGN).odb
+grid:      $(RESULTS)/grid/$(DESIGN).odb
+place:     $(RESULTS)/place/$(DESIGN).odb
+clock:     $(RESULTS)/clock/$(DESIGN).odb
+route:     $(RESULTS)/route/$(DESIGN).odb
+eco:       $(RESULTS)/eco/$(DESIGN).odb
+final:     $(RESULTS)/final/$(DESIGN).gds
+
+FORCE:
+
+# --------------------------------------------------------------------
+# Final layout
+# --------------------------------------------------------------------
+
+# The repair round on the routes closes the hold misses that only the
+# extracted wires show
+$(RESULTS)/final/$(DESIGN).gds: $(RESULTS)/eco/$(DESIGN).odb
+	@mkdir -p $(@D)
+	cp $(RESULTS)/eco/$(DESIGN).odb $(RESULTS)/eco/$(DESIGN).def $(RESULTS)/eco/$(DESIGN).v $(@D)
+	scripts/gds_merge $(@D)/$(DESIGN).def $@ > $(@D)/gds_merge.log 2>&1 || { tail -n 20 $(@D)/gds_merge.log; exit 1; }
+
+# --------------------------------------------------------------------
+# Checks and pictures
+# --------------------------------------------------------------------
+
+check-floorplan: place
+	scripts/check_floorplan --start $(RESULTS)/grid/$(DESIGN).def \
+	  --placed $(RESULTS)/place/$(DESIGN).def --chains $(RESULTS)/place/scan_chains.txt
+
+# The fault case must fail the floorplan check with each of its faults named
+check-floorplan-fault: place
+	@mkdir -p $(RESULTS)/fault
+	sed -f $(FAULT_CASE)/placed.sed $(RESULTS)/place/$(DESIGN).def > $(RESULTS)/fault/placed.def
+	sed -f $(FAULT_CASE)/chains.sed $(RESULTS)/place/scan_chains.txt > $(RESULTS)/fault/scan_chains.txt
+	! scripts/check_floorplan --start $(RESULTS)/grid/$(DESIGN).def --placed $(RESULTS)/fault/placed.def \
+	  --chains $(RESULTS)/fault/scan_chains.txt > $(RESULTS)/fault/check.log
+	test $$(grep -cxFf $(FAULT_CASE)/expected.txt $(RESULTS)/fault/check.log) -eq $$(grep -c . $(FAULT_CASE)/expected.txt)
+	@echo "The floorplan check failed on the fault case as expected"
+
+picture: place
+	scripts/layout_picture $(RESULTS)/place/$(DESIGN).def $(RESULTS)/place/$(DESIGN).png
+
+# --------------------------------------------------------------------
+# Sign-off and CI
+# --------------------------------------------------------------------
+
+signoff-bench:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF)
+
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/place/$(DESIGN).def
+
+signoff: final
+	signoff run $(SIGNOFF_CONFIG)
+
+# Synthesis through placement. Each stage stops on its own checks: a
+# constraint that matches nothing, an unconstrained endpoint, an illegal
+# macro or an unconnected supply pin.
+ci-flow: place
+
+ci:
+	scripts/run_steps signoff-bench ci-flow equiv early check-floorplan check-floorplan-fault

@@ -1,0 +1,111 @@
+# ====================================================================
+# config.mk
+# Layout settings of lmac by flow stage
+# ====================================================================
+
+# --------------------------------------------------------------------
+# Kit
+# --------------------------------------------------------------------
+
+export DESIGN          = lmac
+export RESULTS        ?= build/lmac
+export SYNTH_NETLIST  ?= build/lmac/synth/lmac.v
+export SDC_FILE       ?= constraints/lmac_func.sdc
+export SDC_INPUTS     ?= $(SDC_FILE) constraints/lmac_common.sdc
+
+export KIT_DIR         = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+export PLATFORM_DIR    = $(FLOW_HOME)/platforms/ihp-sg13g2
+export SRAM_MASTERS    = RM_IHPSG13_2P_512x32_c2_bm_bist \
+                         RM_IHPSG13_1P_256x64_c2_bm_bist \
+                         RM_IHPSG13_1P_256x32_c2_bm_bist
+
+# A view is taken from the platform where it has one, else from the kit,
+# as the sign-off command does. The two differ in via rule names, so a
+# DEF written with one technology file does not read with the other.
+view = $(firstword $(wildcard $(PLATFORM_DIR)/$(1)/$(2)) $(KIT_DIR)/$(3)/$(1)/$(2))
+
+export TECH_LEF        = $(call view,lef,sg13g2_tech.lef,sg13g2_stdcell)
+export CELL_LEF        = $(call view,lef,sg13g2_stdcell.lef,sg13g2_stdcell)
+export SRAM_LEF        = $(foreach master,$(SRAM_MASTERS),$(call view,lef,$(master).lef,sg13g2_sram))
+export CELL_GDS        = $(call view,gds,sg13g2_stdcell.gds,sg13g2_stdcell) \
+                         $(foreach master,$(SRAM_MASTERS),$(call view,gds,$(master).gds,sg13g2_sram))
+export SLOW_LIB        = $(call view,lib,sg13g2_stdcell_slow_1p08V_125C.lib,sg13g2_stdcell) \
+                         $(foreach master,$(SRAM_MASTERS),$(call view,lib,$(master)_slow_1p08V_125C.lib,sg13g2_sram))
+export FAST_LIB        = $(call view,lib,sg13g2_stdcell_fast_1p32V_m40C.lib,sg13g2_stdcell) \
+                         $(foreach master,$(SRAM_MASTERS),$(call view,lib,$(master)_fast_1p32V_m55C.lib,sg13g2_sram))
+export RC_SETTINGS     = $(PLATFORM_DIR)/setRC.tcl
+export DONT_USE_CELLS  = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+export THREADS        ?= 4
+
+# --------------------------------------------------------------------
+# Floorplan
+# --------------------------------------------------------------------
+
+export CORE_UTILIZATION       = 52
+export CORE_MARGIN            = 20
+export MACRO_GAP              = 10
+export MACRO_KEEPOUT          = 20
+export HOST_CHANNEL           = 350
+export PHY_CHANNEL            = 300
+export NORTH_WEST_MACROS      = u_rxs0 u_rxs1
+export NORTH_EAST_MACROS      = u_txs0 u_txs1
+export SOUTH_WEST_MACROS      = u_window u_bitmap
+export SOUTH_EAST_MACROS      = u_peer u_desc
+export NORTH_PIN_PREFIXES     = m_axis_rx_ s_axis_tx_ s_axil_ irq scan_ test_mode \
+                                clk_mac clk_cfg clk_sys rst_mac_n rst_cfg_n rst_sys_n
+export SOUTH_PIN_PREFIXES     = phy_ clk_bb rst_bb_n
+export PIN_LAYERS             = Metal2 Metal4
+export MIN_ROUTING_LAYER      = Metal1
+export MAX_ROUTING_LAYER      = Metal5
+
+# --------------------------------------------------------------------
+# Scan
+# --------------------------------------------------------------------
+
+export SCAN_FLOP              = sg13g2_sdfrbpq_1
+export SCAN_INVERTER          = sg13g2_inv_1
+export SCAN_CHAINS            = 8
+export SCAN_CHAIN_LIMIT       = 1000
+export LOCKUP_LATCH           = sg13g2_dllrq_1
+export TIE_HIGH_CELL          = sg13g2_tiehi
+export SCAN_OUT_BUFFER        = sg13g2_buf_2
+export SYNC_FIRST_STAGES      = *.stage1* *.sync_n?0?*
+
+# --------------------------------------------------------------------
+# Grid
+# --------------------------------------------------------------------
+
+export RAIL_WIDTH             = 0.44
+export STRAP_METAL5_WIDTH     = 2.0
+export STRAP_METAL5_PITCH     = 30.24
+export STRAP_TOP_WIDTH        = 4.0
+export STRAP_TOP_PITCH        = 100.0
+export SRAM_STRAP_WIDTH       = 2.0
+export SRAM_STRAP_PITCH       = 20.0
+
+# --------------------------------------------------------------------
+# Placement
+# --------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.60
+export TIE_CELLS              = sg13g2_tielo/L_LO sg13g2_tiehi/L_HI
+export CHANNEL_MAX_DENSITY    = 30
+
+# --------------------------------------------------------------------
+# Clock
+# --------------------------------------------------------------------
+
+export CLOCK_TRUNK_LAYERS     = Metal4-Metal5
+export CLOCK_BUFFERS          = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CLOCK_CLUSTER_SIZE     = 8
+export CLOCK_CLUSTER_DIAMETER = 60
+export CLOCK_MAX_SKEW         = 0.5
+export HOLD_MARGIN            = 0.1
+
+# --------------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------------
+
+export ROUTE_ADJUSTMENTS      = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+export ANTENNA_MARGIN         = 10
+export FILL_CELLS             = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
