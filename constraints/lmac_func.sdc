@@ -51,6 +51,17 @@ set_load 0.010 [all_outputs]
 
 source [file join [file dirname [info script]] lmac_common.sdc]
 
+# A lockup latch joins two domains of one chain. The timer keeps the
+# setup check on the scan input it feeds although scan_en deselects it
+# here, so the path is bounded as a crossing like every other bit.
+set lockups [get_cells -quiet scan_lockup_*]
+if {[llength $lockups]} {
+  # Scan path between unrelated clocks: latency left out
+  set_max_delay 8.695 -ignore_clock_latency -from $lockups
+  # Scan path between unrelated clocks: no hold between unrelated edges
+  set_false_path -hold -from $lockups
+}
+
 # --------------------------------------------------------------------
 # Asynchronous inputs
 # --------------------------------------------------------------------

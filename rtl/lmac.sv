@@ -4,7 +4,7 @@
 // ====================================================================
 
 module lmac #(
-  parameter int TRACKER_ENTRIES = 32
+  parameter int TRACKER_ENTRIES = 16
 ) (
   // Clocks and resets
   input  logic        clk_mac,

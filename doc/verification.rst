@@ -1,0 +1,389 @@
+.. =====================================================================
+.. verification.rst
+.. Test plan of the lmac top-level testbench
+.. =====================================================================
+
+=================================
+Pelotas-LMAC verification
+=================================
+
+1 Testbench
+===========
+
+The top-level testbench ``lmac_tb`` drives ``lmac`` only through its ports
+and checks every port against a reference model written from the
+Pelotas-LMAC interface. It plays the PHY, the host on both AXI4-Stream
+ports and on AXI4-Lite, and the peer stations on the medium. The model
+package ``lmac_ref_pkg`` holds the CRC-32 and CRC-8, the A-MPDU delimiter
+and its resync search, the frame builders (data, QoS data, RTS, CTS, ACK,
+BlockAckReq, BlockAck and beacon), both peer hashes, the recipient window
+rules and the originator's settlement rules. The bench is self-checking,
+ends every run with ``BENCH PASS`` or ``BENCH FAIL`` and a reason, and
+needs no input file, so ``tests/cases/`` stays empty. It uses no DPI, writes
+no file, overrides no parameter and builds with Verilator in the
+``--binary --timing`` mode. A run is chosen with ``+test=NAME``, and
+``+trace`` prints each PPDU, fetch request and delivery for debugging.
+
+Every task sits in one class inside the bench module. Verilator then
+compiles each task once, and the C++ build of the bench stays under half
+a minute.
+
+1.1 Clocks and resets
+---------------------
+
+The clocks run at the periods below. ``clk_cfg`` toggles in the same time
+step as each rising ``clk_mac`` edge, so their rising edges coincide.
+
+=========  ===========  ===============================================
+Clock      Period (ns)  Source in the bench
+=========  ===========  ===============================================
+clk_mac    8.695        ``+period_ns``, which the sign-off run appends
+clk_cfg    17.39        clk_mac divided by two
+clk_bb     12.5         free-running, 3.1 ns phase offset
+clk_sys    10.0         free-running, 1.7 ns offset; 10.013 ns in
+                        ``staging`` to slide across every clk_mac phase
+=========  ===========  ===============================================
+
+All four resets are held low together for 20 clk_cfg cycles at the start.
+A reset of one domain alone is asserted between clock edges, held for 20
+cycles of its own clock and released on a falling edge, so that the bench
+can use each port in the first cycle after the release. ``TICK`` is
+set to 4, so one microsecond is 34.8 ns and every timer runs 29 times
+faster than in the chip. The watchdog ends a run after 4 ms of simulated
+time and names the last condition the bench was waiting for. Waits for
+the block fail sooner where the interface bounds them, for example a
+fetch request within 200 us of a descriptor or a PPDU within 1 ms.
+
+1.2 Checks in every run
+-----------------------
+
+The checks below run in every test, in addition to the test's own.
+
+* Every PPDU on the PHY TX pins starts with ``phy_tx_start`` and its
+  first byte, carries exactly the length of its vector, keeps the vector
+  stable, and never drops ``phy_tx_valid`` before its last byte except at
+  ``phy_tx_abort``.
+* Every ACK, CTS and BlockAck is compared byte for byte with the model,
+  including its duration field (received duration less ``RESP`` airtime
+  and SIFS, floored at 0) and FCS. Its ``phy_tx_start`` must come within
+  14 clk_mac plus 6 clk_bb cycles (196.7 ns at 8.695 ns) of the clk_bb edge
+  that took the last received byte, whenever no PPDU was being sent. No
+  response may appear where the model expects none.
+* Every received frame delivered on ``m_axis_rx_`` must be the next one
+  the model expects, in order, with the status beat of the Pelotas-LMAC
+  interface, section 4.2, and the MPDU bytes without FCS. ``tkeep`` must
+  be all ones except in the last beat. A beat held without ``tready``
+  must not change. Packets must not interleave.
+* Every fetch request is checked against the descriptor it names (slot,
+  AC, host tag, offset a multiple of 256, count up to 256 and to the end of
+  the MPDU), and against the order of sending: each MPDU from offset 0
+  upwards, MPDUs in the order they then appear on the PHY, nothing beyond
+  the current PPDU of an AC before that PPDU is settled. The first request
+  after the start and after each clk_mac or clk_sys reset must be a flush.
+* Every MPDU that the block sends must equal the host's bytes for its
+  slot as they stand when sent, so stale fetch data and MPDUs mixed with
+  their neighbours show as a mismatch. Its FCS and delimiter must be
+  correct. A PPDU must be composed from the oldest unsettled descriptors
+  of its AC in ring order, of one peer and TID, within 64 sequence
+  numbers, up to ``TRACKER_ENTRIES`` MPDUs, an MPDU without the aggregate
+  bit alone. Where every descriptor was visible before the PPDU, it must
+  hold every MPDU that qualifies.
+* The bench answers each PPDU as the peer, by a BlockAck or ACK or by
+  silence, and the model settles each MPDU. Descriptor status words,
+  ``RING_DONE`` and the counters are read back and compared at the end
+  of each test. The block must not start a PPDU while the peer's answer is
+  on the air.
+* After an MPDU with the aggregate bit fails at the retry limit, a
+  BlockAckReq must precede the next A-MPDU of its peer and TID and must
+  name the oldest pending MPDU of that TID. No A-MPDU of the TID may go
+  out until a BlockAck answers it.
+* While a domain is in reset, from 8 of its cycles after its reset input
+  falls to the release, no port behind it may complete a transfer, as
+  listed in section 3.
+
+2 Runs
+======
+
+The twelve runs are listed below with what each one covers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - Stimulus and checks
+   * - workload
+     - 64 QoS MPDUs of 280 to 304 bytes queued on BE in two batches of 32,
+       six received A-MPDUs of 12 MPDUs of about 310 bytes, a single data
+       frame and an RTS among them. The PHY takes a byte in every clk_bb
+       cycle, the host answers fetches within 0.4 us and takes RX beats at
+       once. Prints the three figures of section 4 and is the activity run
+       for power.
+   * - reset_mac
+     - ``rst_mac_n`` during a packet on ``m_axis_rx_`` (tready at 10%)
+       and inside a received PPDU: the packet must end with ``tlast`` and
+       ``tuser``, and no byte of the cut PPDU may be used. Then counters,
+       ``RING_TAIL`` and ``RING_DONE`` must read 0, all 1,024 table entries
+       must read 0, and the configuration must be kept. A second
+       ``rst_mac_n`` falls inside an A-MPDU on the PHY, with a table write
+       in progress and fetch answers held back by the host, and new MPDUs
+       are then queued in the old slots while the old answers arrive.
+   * - reset_cfg
+     - ``rst_cfg_n`` while MPDUs wait behind a busy channel, A-MPDUs are
+       received and table writes run back to back. Reset values of every
+       host-written register, ``irq`` low, no frame accepted or sent while
+       ``RX_EN`` and ``TX_EN`` are 0, then a read-back of all 1,024 table
+       entries, where each write cut by the reset must have taken effect
+       whole or not at all. The queued MPDUs go out after configuration.
+   * - reset_bb
+     - ``rst_bb_n`` inside the first MPDU of a received A-MPDU
+       (``CNT_RX_LOST`` plus 1, nothing delivered, no response) and inside
+       a transmitted A-MPDU (``CNT_TX_LOST`` plus 1, its MPDUs retried). A
+       frame started in the first clk_bb cycle after the release must be
+       taken and acknowledged whole, or dropped whole.
+   * - reset_sys
+     - ``rst_sys_n`` with received frames waiting in RX staging, one of
+       them in progress on ``m_axis_rx_``: they must be counted in
+       ``CNT_RX_LOST`` and flagged in ``IRQ_STATUS``. A second
+       ``rst_sys_n`` with fetch answers held back: the old answers must be
+       flushed and the MPDUs sent with the host's new bytes.
+   * - aggregate_retry
+     - 40 MPDUs of 1,534 bytes queued at once. The first PPDU must hold
+       ``TRACKER_ENTRIES`` MPDUs, the BlockAck reports sequence number 5
+       missing, and the second PPDU must be slot 5 followed by the eight
+       new MPDUs.
+   * - blockack
+     - Agreement set up through the window and bitmap tables, A-MPDUs
+       with two MPDUs of wrong FCS, their retries ahead of new frames, a
+       host write to the held bitmap during a 3,000-byte MPDU, 32
+       settlements from one BlockAck followed by ``CNT_TX_ACKED``,
+       ``IRQ_STATUS`` and ``irq``, then transmit losses.
+   * - peers
+     - 32 peers whose ``hash0`` is equal, inserted by the host rule with
+       ``HASH`` read for every address and compared with the model. Every
+       peer table entry is read back, every peer must be found with its
+       index, and a colliding stranger must not be found.
+   * - edca
+     - One MPDU on each AC with equal parameters (order VO, VI, BE, BK),
+       a frame for another station holding back a queued MPDU for its NAV
+       of 300 us and ``NAV`` read back, best effort starved by idle gaps
+       of 50 us, between AIFS of VO (34 us) and of BE (79 us), while voice
+       sends all six MPDUs, then beacons from the template at every TBTT
+       of 2 TU with the TSF spacing, ``CNT_BEACON`` and ``IRQ_STATUS``.
+   * - rx_errors
+     - Wrong FCS, a delimiter with a wrong CRC-8 and one with a wrong
+       signature (resync and ``CNT_RX_DELIM``), ``phy_rx_error`` inside an
+       A-MPDU and a single frame, a new ``phy_rx_start`` before the end,
+       RTS and CTS with both duration cases, BlockAckReq, a frame for
+       another station (NAV), a group frame, ``PROMISC``, and full RX
+       staging, where a frame must be acknowledged exactly when it is
+       delivered and every other counted in ``CNT_RX_NOSPACE``.
+   * - protocol_cases
+     - Receive window wrap at 4,095, slides, holes, a frame behind the
+       window, BlockAckReq ahead and behind, transmit wrap at 4,095, a lost
+       BlockAck with time-out and retry, lost MPDUs, an old BlockAck
+       repeated while the next PPDU is fetched, an MPDU without
+       acknowledgement, the retry limit, and the counterexamples of the
+       model checking (section 5).
+   * - staging
+     - 14 frames of 1,500 to 3,671 bytes with ``clk_sys`` sliding across
+       every ``clk_mac`` phase and ``tready`` low 30% of the cycles, then
+       fetch answers held across ``rst_sys_n`` whose bytes the host changes
+       before the block fetches again.
+
+3 Resets
+========
+
+Every reset test checks the port rules of the Pelotas-LMAC interface,
+section 8, as listed below. A domain counts as in reset from 8 of its own
+cycles after its reset input falls, when its flip-flops are cleared, to
+the release of the input.
+
+===========  =================================================================
+Reset        Port checks
+===========  =================================================================
+rst_mac_n    No ``awready``, ``wready`` or ``arready``. No ``s_axis_tx_tready``.
+             No new packet on ``m_axis_rx_``, and a packet in progress ends
+             with ``tlast`` and ``tuser``. No new PPDU and no byte taken on
+             the PHY. A table access in progress ends with OKAY or SLVERR.
+rst_cfg_n    No AXI4-Lite ready or valid, ``irq`` low.
+rst_bb_n     Every PHY output low.
+rst_sys_n    ``m_axis_rx_`` outputs and ``s_axis_tx_tready`` low.
+===========  =================================================================
+
+In the first cycle after each release the bench starts an AXI4-Lite read
+of ``ID``, offers any held fetch answers on ``s_axis_tx_``, and holds
+``m_axis_rx_tready`` and ``phy_tx_ready`` high. After ``rst_bb_n`` it also
+starts a PPDU.
+
+4 Figures
+=========
+
+The workload run prints the figures below, which the sign-off goals read.
+
+==============================  =================================================  =========
+Figure                          Measured as                                        Goal
+==============================  =================================================  =========
+``tx_burst_permille``           Bytes taken at the PHY TX pins over the clk_bb     >= 1000
+                                cycles from ``phy_tx_start`` to the last byte,
+                                times 1,000, lowest over all PPDUs
+``rx_delivered_permille``       MPDU bytes without FCS delivered on                >= 1000
+                                ``m_axis_rx_`` over those of the deliverable
+                                MPDUs sent to the PHY, times 1,000
+``response_latency_ns``         Longest time from the clk_bb edge that took the    <= 196.7
+                                last received byte to the edge that saw
+                                ``phy_tx_start`` of the response
+==============================  =================================================  =========
+
+Every run also prints ``FIGURE cycles``, the clk_mac cycles it simulated.
+
+5 Traceability
+==============
+
+The findings of the Pelotas-LMAC design review of the architecture plan
+are covered as follows.
+
+=====  ===========================================================  ============================
+ID     Case                                                         Covered by
+=====  ===========================================================  ============================
+R1     An A-MPDU of ``TRACKER_ENTRIES`` MPDUs of 1,534 bytes, one   aggregate_retry
+       MPDU marked for retry and fetched again
+R2     Commits of long frames with random clk_sys phase             staging
+R3     ADDBA set-up through AXI4-Lite, then an A-MPDU               blockack
+R4     Best effort starved by the channel while voice keeps its     edca
+       rate
+R5     Gray bits bounded by 8.695 ns                                sign-off sdc and slack, not
+                                                                    the bench
+R6     rst_mac_n and rst_cfg_n alone during indirect table          reset_mac, reset_cfg
+       writes, read-back of every entry
+R7     Each reset alone in mid-traffic, no handshake in reset,      reset_mac, reset_cfg,
+       an access in the first cycle after release                   reset_bb, reset_sys
+R8     rst_mac_n during an RX packet and during a PPDU              reset_mac
+R9     32 completions in consecutive cycles, counter and            blockack
+       interrupt read
+R10    32 peers whose first hashes collide                          peers
+R11    Skew and SRAM hold buffers                                   clock tree run, not the bench
+R12    Scan chains                                                  scan shift simulation, not
+                                                                    the bench
+=====  ===========================================================  ============================
+
+The cases of the second review of the plan are covered as follows.
+
+======  ==========================================================  ============================
+Case    Failure                                                     Covered by
+======  ==========================================================  ============================
+1       A retried MPDU blocked by or mixed with the next MPDU in    aggregate_retry,
+        the TX region                                               blockack, protocol_cases
+2       A reset of one domain corrupts live state of its            reset_cfg (cut table writes,
+        neighbour                                                   all entries read back),
+                                                                    reset_sys, reset_bb
+3       Fetch data requested before a reset sent as a new MPDU      reset_mac, reset_sys,
+                                                                    staging
+======  ==========================================================  ============================
+
+The counterexamples of the Pelotas-LMAC model checking, section 6, run
+as directed sequences in ``protocol_cases``.
+
+=======  ============================================================  ==================
+Case     Sequence                                                      Check
+=======  ============================================================  ==================
+6.1      MPDU 300 alone, then 301 and 302 answered by a BlockAck of    302 retried once
+         start 300 and bitmap 0x3
+6.2      Retry limit 0 on VI, an A-MPDU of four MPDUs unanswered,      BlockAckReq of the
+         then two more queued with the first BlockAckReq dropped;      oldest pending MPDU,
+         receive side: MPDUs 2,048 and 1 against a window at 0         sent twice; bit 1
+6.3      Time-out of 20 us, a BlockAck that starts at 14 us and ends   Acknowledged, no
+         after 20 us                                                   retry
+6.4      Window of 2 against MPDUs 0, 1 and 2                          Start 1, bits 0, 1
+6.5      Window start written during a 3,000-byte MPDU                 Written start kept
+6.6      ``TABLE_CMD`` window write at every clk_mac offset from -4    Entry after each
+         to 8 around the last header byte of the first MPDU            PPDU
+6.7      Agreement set during the first MPDU, bitmap read during the   Held copy read
+         second
+6.8      One MPDU that ends with the PPDU                              Bit 0 reported
+=======  ============================================================  ==================
+
+6 Decisions
+===========
+
+Where the interface leaves a choice, the bench checks the rule below.
+
+* A retried MPDU is sent with the host's bytes unchanged, retry bit
+  included, since the interface names no field that the block rewrites
+  except the beacon timestamp.
+* The BlockAck and BlockAckReq control field is 0x0004 with the TID in
+  bits 15:12. The BlockAck of an A-MPDU takes the duration of its last
+  delivered MPDU.
+* Each 4-byte position that fails the delimiter test counts once in
+  ``CNT_RX_DELIM``.
+* A host write to the window entry of the held peer and TID changes the
+  held start, size and agreement flag and leaves the held bitmap as it
+  is, so its bits then count from the new start.
+* A PPDU cut by ``rst_bb_n`` counts once in ``CNT_RX_LOST`` or
+  ``CNT_TX_LOST``. A frame in RX staging or in progress on
+  ``m_axis_rx_`` at ``rst_sys_n`` counts once in ``CNT_RX_LOST``.
+* A BlockAckReq sent by the block counts in ``CNT_TX_PPDU``.
+* An MPDU fails when it goes unacknowledged with its retries made equal
+  to the retry limit, so it is sent at most the limit plus one times.
+* After ``rst_mac_n`` every counter must read 0, except ``CNT_RX_LOST``
+  and ``CNT_TX_LOST``, which may count the PPDU cut by that reset.
+* A frame that starts in the first clk_bb cycle after ``rst_bb_n`` may be
+  dropped whole, since the clk_bb logic leaves reset some cycles after
+  its input.
+* The design is built with ``TRACKER_ENTRIES`` of 16, its default, since
+  the bench overrides no parameter. The 32 completions of R9 therefore
+  come from two PPDUs of 16, each settled in consecutive cycles.
+
+7 Results
+=========
+
+The runs below were made with Verilator 5.046 on the RTL in the tree,
+with the build options of the sign-off command, and again through
+``signoff run`` with ``--only design,bench``, which gave the same
+results. The design check passed, and the bench check took 28 s with its
+build.
+
+=================  ========  ===============================================================
+Run                Result    First failure
+=================  ========  ===============================================================
+workload           fail      No fetch request ever follows the descriptors and
+                             ``RING_TAIL``, so the ring of BE stays full
+reset_mac          fail      The receive part and the clearing checks pass, then no PPDU
+                             is sent (same cause)
+reset_cfg          fail      Every check up to the table read-back passes, then the queued
+                             MPDUs are never sent
+reset_bb           fail      The receive part passes, then no PPDU is sent
+reset_sys          fail      The receive part passes, then no fetch request follows the
+                             descriptors
+aggregate_retry    fail      No fetch request after the descriptors
+blockack           fail      A host write to the held bitmap, issued during a 3,000-byte
+                             MPDU, is served only after that MPDU has been marked, so
+                             the BlockAck lacks MPDU 129
+peers              pass
+edca               fail      No fetch request after the descriptors
+rx_errors          fail      After ``m_axis_rx_tready`` was held low while RX staging
+                             filled, the status beat of the next packet is transferred
+                             twice, so 1,008 bytes follow a length of 1,000
+protocol_cases     fail      The receive cases pass, then no fetch request follows the
+                             descriptors
+staging            fail      The receive part passes, then no fetch request
+=================  ========  ===============================================================
+
+A copy of the bench without its transmit steps was run once to see the
+receive cases behind those failures. Cases 6.2 (receive side), 6.4, 6.7
+and 6.8 passed. Cases 6.5 and 6.6 failed like ``blockack``: a window
+write to the held entry, issued during an MPDU or at the end of the first
+MPDU's header, took effect only after that MPDU was marked. The beacon and
+TSF part of ``edca`` was run alone in the same way. The TSF advanced by
+one per microsecond and beacons followed each other at 2 TU, but the first
+beacon came 3.4 ms after ``BEACON_EN``, at the TBTT of the interval of
+100 TU that ``BEACON`` held at reset, instead of within the 2 TU written.
+
+In ``peers`` every ACK started at most 125.0 ns after the last received
+byte, against the limit of 196.7 ns.
+
+Each check was seen to fail on a bad input. A model whose CRC-8 is not
+inverted fails the self-check at time 0, and a bench that expects a SIFS
+of 15 us fails ``peers`` on the duration of the first ACK. The workload
+figures are not available while the transmit path sends nothing.
+Coverage, mutants and gate-level runs were not made.
