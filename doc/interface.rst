@@ -440,7 +440,9 @@ rst_mac_n   The PHY RX side discards bytes until the first phy_rx_start after
             first fetch request after the reset is a flush.
 rst_cfg_n   The AXI4-Lite ready and valid signals are low, and every
             register in section 7.1 that the host writes returns to its
-            reset value. irq is low. Traffic goes on with the reset values,
+            reset value, IRQ_STATUS included, except the RING_TAIL
+            registers, which are kept in clk_mac with the rings they
+            describe. irq is low. Traffic goes on with the reset values,
             so that RX_EN and TX_EN are 0 and no frame is accepted or sent.
 rst_bb_n    The PHY outputs are low. A PPDU being received is lost and
             counted, and a PPDU being sent is lost and its MPDUs are taken
