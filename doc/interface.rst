@@ -421,6 +421,12 @@ The microsecond tick fires once every ``TICK`` clk_mac cycles (115 at
 these ticks. A smaller ``TICK`` runs all of them faster, which the
 testbench uses, and ``TICK`` values below 4 are taken as 4.
 
+The TSF counts microseconds from 0 after a clk_mac reset. A target beacon
+transmission time (TBTT) falls once every beacon interval while
+``CTRL.BEACON_EN`` is set. Setting ``BEACON_EN`` from 0 to 1, or writing
+the interval while it is set, starts a new interval, so the first TBTT
+comes one interval after that write.
+
 8 Resets of one domain
 ======================
 
