@@ -333,8 +333,8 @@ Host accesses and frame traffic meet as follows.
 * A host access to the window or bitmap table waits while the block
   loads the held copy, from its table read until the copy is written. A
   host read of the held peer and TID returns the held copy. A host write
-  and an MPDU mark of the held entry in one cycle both take effect, the
-  write first. The block's own table accesses go before the host's.
+  that meets an MPDU mark of the held entry is served in the cycle after
+  the mark, so that both take effect. The block's own table accesses go before the host's.
 * A host write to a peer entry takes effect for the next PPDU. A PPDU
   whose lookup finished before the write uses the old entry.
 * A host write to a descriptor of a slot between the done index and the
@@ -475,9 +475,9 @@ pins to the cycle in which ``phy_tx_start`` offers the first byte of its
 ACK, CTS or BlockAck, at most 14 clk_mac cycles plus 6 clk_bb cycles
 (196.7 ns) pass, with ``phy_tx_ready`` high and no PPDU being sent. An
 ACK is sent for a delivered unicast MPDU received alone without the
-no-ack policy, a CTS for an RTS to the own address, and a BlockAck for an
-A-MPDU that delivered at least one MPDU under normal ack policy and for a
-BlockAckReq. For an A-MPDU the last byte is the last byte of the PPDU.
+no-ack policy, a CTS for an RTS to the own address, and, under an
+agreement (window bit 19), a BlockAck for an A-MPDU that delivered at
+least one MPDU under normal ack policy and for a BlockAckReq. For an A-MPDU the last byte is the last byte of the PPDU.
 The BlockAck is the compressed form, and reports the window start and
 bitmap held for the peer and TID after every MPDU of the PPDU. Its
 duration field is the received one less ``RESP`` airtime and SIFS, and 0

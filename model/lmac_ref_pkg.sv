@@ -201,7 +201,7 @@ package lmac_ref_pkg;
       foreach (head[i]) begin
         psdu.push_back(head[i]);
       end
-      foreach (frames[f][i]) begin
+      for (int i = 0; i < frames[f].size(); i++) begin
         psdu.push_back(frames[f][i]);
       end
       while (psdu.size() % 4 != 0) begin
@@ -492,8 +492,8 @@ package lmac_ref_pkg;
 
   // Settlement of one transmitted MPDU: acknowledged, or marked for
   // retry, or failed once the retries made reach the limit
-  function automatic void settle(ref descriptor_t d, input bit acknowledged, input int retry_limit,
-                                 output bit settled, output bit retried);
+  function automatic void settle(inout descriptor_t d, input bit acknowledged,
+                                 input int retry_limit, output bit settled, output bit retried);
     retried = 1'b0;
     settled = 1'b1;
     if (acknowledged) begin

@@ -291,11 +291,12 @@ module lmac #(
   logic [7:0]  sb_load_index;
   logic        sb_held;
   logic [7:0]  sb_held_index;
+  logic        sb_agreement;
   logic [11:0] sb_seq;
   logic        sb_seq_bar;
   logic        sb_mark;
   logic        sb_bar;
-  logic        sb_busy;
+  logic        sb_check;
   logic        sb_release;
   logic [11:0] sb_win_start;
   logic [63:0] sb_bitmap;
@@ -331,6 +332,11 @@ module lmac #(
   logic [3:0]  ppdu_ampdu;
   logic [3:0]  ppdu_expect;
   logic [23:0] ppdu_count;
+  logic [3:0]  ppdu_bar;
+  logic [47:0] ppdu_bar_ssn;
+  logic [11:0] ppdu_bar_tid;
+  logic        bar_set;
+  logic [1:0]  bar_set_ac;
   logic        build_request;
   logic        build_request_beacon;
   logic [1:0]  build_request_ac;
@@ -347,6 +353,7 @@ module lmac #(
   logic        tx_start;
   logic [1:0]  tx_start_ac;
   logic        tx_start_beacon;
+  logic        tx_start_bar;
   logic        resp_timeout;
 
   // Tracker
@@ -354,6 +361,7 @@ module lmac #(
   logic [1:0]  track_ac;
   logic        track_ampdu;
   logic        track_expect;
+  logic        track_bar;
   logic        track_load;
   logic [5:0]  track_slot;
   logic [11:0] track_sn;
@@ -372,6 +380,8 @@ module lmac #(
   logic        tx_result_valid;
   logic [1:0]  tx_result_ac;
   logic        tx_result_success;
+  logic        bar_answered;
+  logic [1:0]  bar_answered_ac;
 
   // Memory ports
   logic        peer_mem_enable;
@@ -592,11 +602,12 @@ module lmac #(
     .sb_load_index       (sb_load_index),
     .sb_held             (sb_held),
     .sb_held_index       (sb_held_index),
+    .sb_agreement        (sb_agreement),
     .sb_seq              (sb_seq),
     .sb_seq_bar          (sb_seq_bar),
     .sb_mark             (sb_mark),
     .sb_bar              (sb_bar),
-    .sb_busy             (sb_busy),
+    .sb_check            (sb_check),
     .sb_release          (sb_release),
     .sb_clear_done       (sb_clear_done),
     .stg_open            (stg_open),
@@ -640,11 +651,12 @@ module lmac #(
     .sb_load_index         (sb_load_index),
     .sb_held               (sb_held),
     .sb_held_index         (sb_held_index),
+    .sb_agreement          (sb_agreement),
     .sb_seq                (sb_seq),
     .sb_seq_bar            (sb_seq_bar),
     .sb_mark               (sb_mark),
     .sb_bar                (sb_bar),
-    .sb_busy               (sb_busy),
+    .sb_check              (sb_check),
     .sb_release            (sb_release),
     .sb_win_start          (sb_win_start),
     .sb_bitmap             (sb_bitmap),
@@ -797,9 +809,17 @@ module lmac #(
     .ppdu_ampdu           (ppdu_ampdu),
     .ppdu_expect          (ppdu_expect),
     .ppdu_count           (ppdu_count),
+    .ppdu_bar             (ppdu_bar),
+    .ppdu_bar_ssn         (ppdu_bar_ssn),
+    .ppdu_bar_tid         (ppdu_bar_tid),
+    .bar_set              (bar_set),
+    .bar_set_ac           (bar_set_ac),
+    .bar_answered         (bar_answered),
+    .bar_answered_ac      (bar_answered_ac),
     .tx_start             (tx_start),
     .tx_start_ac          (tx_start_ac),
     .tx_start_beacon      (tx_start_beacon),
+    .tx_start_bar         (tx_start_bar),
     .build_request        (build_request),
     .build_request_beacon (build_request_beacon),
     .build_request_ac     (build_request_ac),
@@ -837,6 +857,7 @@ module lmac #(
     .cfg_edca          (cfg_edca),
     .cca_busy          (cca_busy),
     .rx_busy           (rx_busy),
+    .rx_ppdu_end       (rx_ppdu_end),
     .tx_busy           (tx_busy),
     .nav_set           (nav_set),
     .nav_duration      (nav_duration),
@@ -865,7 +886,9 @@ module lmac #(
     .bb_rst_in_mac        (bb_rst_in_mac),
     .sys_rst_in_mac       (sys_rst_in_mac),
     .cfg_mac_addr         (cfg_mac_addr),
+    .cfg_sifs             (cfg_sifs),
     .cfg_resp_mcs         (cfg_resp_mcs),
+    .cfg_resp_air         (cfg_resp_air),
     .cfg_beacon_len       (cfg_beacon_len),
     .cfg_beacon_mcs       (cfg_beacon_mcs),
     .tsf                  (tsf),
@@ -891,12 +914,18 @@ module lmac #(
     .tx_start             (tx_start),
     .tx_start_ac          (tx_start_ac),
     .tx_start_beacon      (tx_start_beacon),
+    .tx_start_bar         (tx_start_bar),
     .ppdu_pending         (ppdu_pending),
     .ppdu_length          (ppdu_length),
     .ppdu_mcs             (ppdu_mcs),
     .ppdu_ampdu           (ppdu_ampdu),
     .ppdu_expect          (ppdu_expect),
     .ppdu_count           (ppdu_count),
+    .ppdu_bar             (ppdu_bar),
+    .ppdu_bar_ssn         (ppdu_bar_ssn),
+    .ppdu_bar_tid         (ppdu_bar_tid),
+    .bar_set              (bar_set),
+    .bar_set_ac           (bar_set_ac),
     .build_request        (build_request),
     .build_request_beacon (build_request_beacon),
     .build_request_ac     (build_request_ac),
@@ -913,6 +942,7 @@ module lmac #(
     .track_ac             (track_ac),
     .track_ampdu          (track_ampdu),
     .track_expect         (track_expect),
+    .track_bar            (track_bar),
     .track_load           (track_load),
     .track_slot           (track_slot),
     .track_sn             (track_sn),
@@ -937,6 +967,7 @@ module lmac #(
     .track_ac          (track_ac),
     .track_ampdu       (track_ampdu),
     .track_expect      (track_expect),
+    .track_bar         (track_bar),
     .track_load        (track_load),
     .track_slot        (track_slot),
     .track_sn          (track_sn),
@@ -963,6 +994,8 @@ module lmac #(
     .tx_result_valid   (tx_result_valid),
     .tx_result_ac      (tx_result_ac),
     .tx_result_success (tx_result_success),
+    .bar_answered      (bar_answered),
+    .bar_answered_ac   (bar_answered_ac),
     .ev_tx_acked       (ev_tx_acked),
     .ev_tx_retry       (ev_tx_retry),
     .ev_tx_failed      (ev_tx_failed)

@@ -13,11 +13,12 @@ module lmac_ba_scoreboard (
   input  logic [7:0]  sb_load_index,
   output logic        sb_held,
   output logic [7:0]  sb_held_index,
+  output logic        sb_agreement,
   input  logic [11:0] sb_seq,
   input  logic        sb_seq_bar,
   input  logic        sb_mark,
   input  logic        sb_bar,
-  input  logic        sb_busy,
+  input  logic        sb_check,
   input  logic        sb_release,
   output logic [11:0] sb_win_start,
   output logic [63:0] sb_bitmap,
@@ -57,6 +58,7 @@ module lmac_ba_scoreboard (
   logic        held_valid;
 
   assign sb_win_start = held_window[11:0];
+  assign sb_agreement = held_window[19];
 
   // Window size of 0 or above 64 is taken as 64
   function automatic logic [5:0] size_minus1_of(input logic [6:0] size);
@@ -83,6 +85,7 @@ module lmac_ba_scoreboard (
   logic       host_served;
   logic       host_start;
   logic       host_held;
+  logic       host_write_held;
   logic [1:0] host_read_stage;
   logic       host_read_sel;
 
@@ -103,13 +106,16 @@ module lmac_ba_scoreboard (
         writeback = 1'b1;
       end else if (load_request && !held_loading) begin
         load_read = 1'b1;
-      end else if (host_pending && !held_loading && !(tbl_write && host_held && sb_busy)) begin
+      end else if (host_pending && !held_loading && !(tbl_write && host_held && sb_check)) begin
         host_start = 1'b1;
       end
     end
   end
 
-  assign host_held = held_valid && tbl_index == sb_held_index;
+  // A host write to the held entry waits only in the cycle in which a
+  // mark or slide may be taken, so the two never fall in one cycle
+  assign host_held       = held_valid && tbl_index == sb_held_index;
+  assign host_write_held = host_start && tbl_write && host_held;
 
   always_comb begin
     window_mem_enable     = 1'b0;
@@ -224,10 +230,15 @@ module lmac_ba_scoreboard (
   // ==================================================================
 
   // The outcome of a mark or a BlockAckReq slide is prepared a cycle
-  // ahead from registers, so that the late FCS result only selects it.
-  // The copy is announced to the parser a cycle after it loads, and host
-  // writes to it wait while an MPDU is open, so the prepared outcome is
-  // never stale when it is taken.
+  // ahead, so that the late FCS result only selects it. It is prepared
+  // from the held copy with this cycle's host write applied, and the copy
+  // is announced to the parser a cycle after it loads, so the prepared
+  // outcome is never stale when it is taken.
+  logic [31:0] base_window;
+  logic [11:0] base_end;
+  logic [5:0]  base_size_minus1;
+  logic [6:0]  base_size;
+  logic [63:0] base_bitmap;
   logic [11:0] offset;
   logic [11:0] ahead_shift;
   logic [11:0] ahead_start;
@@ -243,16 +254,32 @@ module lmac_ba_scoreboard (
   logic [11:0] candidate_end;
   logic        candidate_change;
 
-  assign offset       = sb_seq - held_window[11:0];
-  assign ahead_shift  = sb_seq - held_end;
-  assign ahead_start  = sb_seq - {6'd0, held_size_minus1};
-  assign bar_end      = sb_seq + {6'd0, held_size_minus1};
-  assign in_window    = offset < {5'd0, held_size};
+  always_comb begin
+    base_window      = held_window;
+    base_end         = held_end;
+    base_size_minus1 = held_size_minus1;
+    base_size        = held_size;
+    base_bitmap      = sb_bitmap;
+    if (host_write_held && tbl_sel) begin
+      base_bitmap = tbl_wdata;
+    end else if (host_write_held) begin
+      base_window      = tbl_wdata[31:0];
+      base_size_minus1 = size_minus1_of(tbl_wdata[18:12]);
+      base_end         = tbl_wdata[11:0] + {6'd0, base_size_minus1};
+      base_size        = {1'b0, base_size_minus1} + 1'b1;
+    end
+  end
+
+  assign offset       = sb_seq - base_window[11:0];
+  assign ahead_shift  = sb_seq - base_end;
+  assign ahead_start  = sb_seq - {6'd0, base_size_minus1};
+  assign bar_end      = sb_seq + {6'd0, base_size_minus1};
+  assign in_window    = offset < {5'd0, base_size};
   assign ahead        = !in_window && !offset[11];
   assign later        = offset != 12'd0 && !offset[11];
   assign shift_amount = sb_seq_bar ? offset : ahead_shift;
-  assign shifted      = (shift_amount[11:6] == 6'd0) ? (sb_bitmap >> shift_amount[5:0]) : 64'd0;
-  assign size_bit     = 64'd1 << held_size_minus1;
+  assign shifted      = (shift_amount[11:6] == 6'd0) ? (base_bitmap >> shift_amount[5:0]) : 64'd0;
+  assign size_bit     = 64'd1 << base_size_minus1;
 
   always_ff @(posedge clk_mac or negedge mac_rst_n) begin
     if (!mac_rst_n) begin
@@ -264,12 +291,12 @@ module lmac_ba_scoreboard (
       candidate_bitmap <= shifted;
       candidate_start  <= sb_seq;
       candidate_end    <= bar_end;
-      candidate_change <= later;
+      candidate_change <= later && base_window[19];
     end else begin
-      candidate_bitmap <= in_window ? (sb_bitmap | (64'd1 << offset[5:0])) : (shifted | size_bit);
-      candidate_start  <= in_window ? held_window[11:0] : ahead_start;
-      candidate_end    <= in_window ? held_end : sb_seq;
-      candidate_change <= in_window || ahead;
+      candidate_bitmap <= in_window ? (base_bitmap | (64'd1 << offset[5:0])) : (shifted | size_bit);
+      candidate_start  <= in_window ? base_window[11:0] : ahead_start;
+      candidate_end    <= in_window ? base_end : sb_seq;
+      candidate_change <= (in_window || ahead) && base_window[19];
     end
   end
 
@@ -297,15 +324,12 @@ module lmac_ba_scoreboard (
         held_size_minus1 <= size_minus1_of(window_mem_read_data[18:12]);
         held_size        <= {1'b0, size_minus1_of(window_mem_read_data[18:12])} + 1'b1;
         sb_bitmap        <= bitmap_mem_read_data;
-      end else if (host_start && tbl_write && host_held) begin
-        if (tbl_sel) begin
-          sb_bitmap <= tbl_wdata;
-        end else begin
-          held_window      <= tbl_wdata[31:0];
-          held_end         <= tbl_wdata[11:0] + {6'd0, size_minus1_of(tbl_wdata[18:12])};
-          held_size_minus1 <= size_minus1_of(tbl_wdata[18:12]);
-          held_size        <= {1'b0, size_minus1_of(tbl_wdata[18:12])} + 1'b1;
-        end
+      end else if (host_write_held) begin
+        held_window      <= base_window;
+        held_end         <= base_end;
+        held_size_minus1 <= base_size_minus1;
+        held_size        <= base_size;
+        sb_bitmap        <= base_bitmap;
       end else if ((sb_mark || sb_bar) && sb_held && candidate_change) begin
         sb_bitmap         <= candidate_bitmap;
         held_window[11:0] <= candidate_start;

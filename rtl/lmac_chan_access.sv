@@ -20,6 +20,7 @@ module lmac_chan_access (
   // Medium
   input  logic        cca_busy,
   input  logic        rx_busy,
+  input  logic        rx_ppdu_end,
   input  logic        tx_busy,
   input  logic        nav_set,
   input  logic [15:0] nav_duration,
@@ -73,20 +74,26 @@ module lmac_chan_access (
     end
   end
 
-  // The carry into the upper half is prepared between ticks, which are at
-  // least four cycles apart, so the two halves step in the same cycle.
-  logic tsf_carry;
+  // The TSF steps in four 16-bit segments. Each segment's carry in is
+  // registered from the segments below it, and ticks are at least four
+  // cycles apart, so every carry is settled before the next tick and all
+  // segments step in the same cycle, which keeps the 64-bit value coherent.
+  logic [2:0] segment_full;
+  logic [3:0] segment_step;
+
+  assign segment_step = {&segment_full[2:0], &segment_full[1:0], segment_full[0], 1'b1};
 
   always_ff @(posedge clk_mac or negedge mac_rst_n) begin
     if (!mac_rst_n) begin
-      tsf       <= 64'd0;
-      tsf_carry <= 1'b0;
+      tsf          <= 64'd0;
+      segment_full <= 3'd0;
     end else begin
-      tsf_carry <= (tsf[31:0] == 32'hFFFFFFFF);
-      if (us_tick) begin
-        tsf[31:0] <= tsf[31:0] + 32'd1;
-        if (tsf_carry) begin
-          tsf[63:32] <= tsf[63:32] + 32'd1;
+      for (int segment = 0; segment < 3; segment++) begin
+        segment_full[segment] <= (tsf[16*segment +: 16] == 16'hFFFF);
+      end
+      for (int segment = 0; segment < 4; segment++) begin
+        if (us_tick && segment_step[segment]) begin
+          tsf[16*segment +: 16] <= tsf[16*segment +: 16] + 16'd1;
         end
       end
     end
@@ -254,30 +261,41 @@ module lmac_chan_access (
 
   logic [25:0] tbtt_left;
   logic [15:0] beacon_reload;
+  logic [15:0] beacon_interval;
   logic        beacon_active;
+  logic        beacon_enabled;
+  logic        beacon_restart;
   logic        beacon_pending;
   logic        beacon_ready;
 
-  // Interval prepared a cycle ahead, off the register file path
+  // Interval prepared a cycle ahead, off the register file path. Setting
+  // BEACON_EN or changing the interval while it is set starts a new one.
   always_ff @(posedge clk_mac or negedge mac_rst_n) begin
     if (!mac_rst_n) begin
-      beacon_reload <= 16'd0;
-      beacon_active <= 1'b0;
+      beacon_reload   <= 16'd0;
+      beacon_interval <= 16'd0;
+      beacon_active   <= 1'b0;
+      beacon_enabled  <= 1'b0;
+      beacon_restart  <= 1'b0;
     end else begin
-      beacon_reload <= cfg_beacon_int - 16'd1;
-      beacon_active <= (cfg_beacon_int != 16'd0);
+      beacon_reload   <= cfg_beacon_int - 16'd1;
+      beacon_interval <= cfg_beacon_int;
+      beacon_active   <= (cfg_beacon_int != 16'd0);
+      beacon_enabled  <= cfg_beacon_en;
+      beacon_restart  <= cfg_beacon_en & (~beacon_enabled | (cfg_beacon_int != beacon_interval));
     end
   end
 
   // Count down to the next TBTT, one interval in TU of 1,024 us. The
-  // count rests at zero while the interval is zero, so that the first
-  // TBTT follows at once when an interval is set.
+  // count rests at zero while the interval is zero.
   always_ff @(posedge clk_mac or negedge mac_rst_n) begin
     if (!mac_rst_n) begin
       tbtt_left      <= 26'd0;
       beacon_pending <= 1'b0;
     end else begin
-      if (us_tick && beacon_active) begin
+      if (beacon_restart) begin
+        tbtt_left <= {beacon_reload, 10'h3FF};
+      end else if (us_tick && beacon_active) begin
         if (tbtt_left == 26'd0) begin
           tbtt_left <= {beacon_reload, 10'h3FF};
           if (cfg_beacon_en && cfg_tx_en) begin
@@ -287,7 +305,7 @@ module lmac_chan_access (
           tbtt_left <= tbtt_left - 26'd1;
         end
       end
-      if (tx_start && tx_start_beacon) begin
+      if ((tx_start && tx_start_beacon) || !cfg_beacon_en) begin
         beacon_pending <= 1'b0;
       end
     end
@@ -324,23 +342,35 @@ module lmac_chan_access (
   // Response time-out
   // ==================================================================
 
-  // The count pauses while a frame is received, since a response that
-  // has started must be heard to its end.
+  // A reception that starts before the time-out holds it until the
+  // reception's end is parsed, and the time-out then fires at once unless
+  // the tracker has taken a response. The pulse comes a cycle after
+  // rx_ppdu_end, which is never earlier than rx_ack or rx_ba of the same
+  // frame, so a response always wins. Should no end be parsed, the count
+  // resumes once the medium is free of the reception.
   logic [15:0] wait_left;
   logic        timeout_fired;
+  logic        reception_heard;
 
   always_ff @(posedge clk_mac or negedge mac_rst_n) begin
     if (!mac_rst_n) begin
-      wait_left     <= 16'd0;
-      timeout_fired <= 1'b0;
-      resp_timeout  <= 1'b0;
+      wait_left       <= 16'd0;
+      timeout_fired   <= 1'b0;
+      reception_heard <= 1'b0;
+      resp_timeout    <= 1'b0;
     end else begin
       resp_timeout <= 1'b0;
       if (!track_wait) begin
-        wait_left     <= cfg_resp_timeout;
-        timeout_fired <= 1'b0;
-      end else if (!timeout_fired && !rx_busy) begin
-        if (wait_left == 16'd0) begin
+        wait_left       <= cfg_resp_timeout;
+        timeout_fired   <= 1'b0;
+        reception_heard <= 1'b0;
+      end else if (!timeout_fired) begin
+        if (reception_heard && rx_ppdu_end) begin
+          resp_timeout  <= 1'b1;
+          timeout_fired <= 1'b1;
+        end else if (rx_busy) begin
+          reception_heard <= 1'b1;
+        end else if (wait_left == 16'd0) begin
           resp_timeout  <= 1'b1;
           timeout_fired <= 1'b1;
         end else if (us_tick) begin

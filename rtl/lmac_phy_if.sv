@@ -168,18 +168,23 @@ module lmac_phy_if (
     .WIDTH        (RX_WIDTH),
     .ADDRESS_BITS (3)
   ) u_rx_fifo (
-    .write_clk   (clk_bb),
-    .write_rst_n (bb_rst_n),
-    .write_hold  (mac_rst_in_bb),
-    .write_valid (rx_push),
-    .write_ready (rx_push_ready),
-    .write_data  (rx_push_entry),
-    .read_clk    (clk_mac),
-    .read_rst_n  (mac_rst_n),
-    .read_hold   (bb_rst_in_mac),
-    .read_valid  (rx_pop_valid),
-    .read_ready  (1'b1),
-    .read_data   (rx_pop_entry)
+    .write_clk         (clk_bb),
+    .write_rst_n       (bb_rst_n),
+    .write_hold        (mac_rst_in_bb),
+    .write_valid       (rx_push),
+    .write_ready       (rx_push_ready),
+    .write_data        (rx_push_entry),
+    .read_clk          (clk_mac),
+    .read_rst_n        (mac_rst_n),
+    .read_hold         (bb_rst_in_mac),
+    .read_valid        (rx_pop_valid),
+    .read_ready        (1'b1),
+    .read_data         (rx_pop_entry),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .read_valid_second (),
+    .read_ready_second (1'b0),
+    .read_data_second  ()
+    /* verilator lint_on PINCONNECTEMPTY */
   );
 
   // ==================================================================
@@ -229,6 +234,9 @@ module lmac_phy_if (
   logic                tx_pop_valid;
   logic                tx_pop;
   logic [TX_WIDTH-1:0] tx_pop_entry;
+  logic                tx_second_valid;
+  logic                tx_pop_second;
+  logic [TX_WIDTH-1:0] tx_second_entry;
 
   assign tx_push = txw_valid && txw_ready;
 
@@ -236,18 +244,21 @@ module lmac_phy_if (
     .WIDTH        (TX_WIDTH),
     .ADDRESS_BITS (3)
   ) u_tx_fifo (
-    .write_clk   (clk_mac),
-    .write_rst_n (mac_rst_n),
-    .write_hold  (bb_rst_in_mac),
-    .write_valid (txw_valid),
-    .write_ready (txw_ready),
-    .write_data  ({txw_first, txw_last, txw_bytes, txw_data}),
-    .read_clk    (clk_bb),
-    .read_rst_n  (bb_rst_n),
-    .read_hold   (mac_rst_in_bb),
-    .read_valid  (tx_pop_valid),
-    .read_ready  (tx_pop),
-    .read_data   (tx_pop_entry)
+    .write_clk         (clk_mac),
+    .write_rst_n       (mac_rst_n),
+    .write_hold        (bb_rst_in_mac),
+    .write_valid       (txw_valid),
+    .write_ready       (txw_ready),
+    .write_data        ({txw_first, txw_last, txw_bytes, txw_data}),
+    .read_clk          (clk_bb),
+    .read_rst_n        (bb_rst_n),
+    .read_hold         (mac_rst_in_bb),
+    .read_valid        (tx_pop_valid),
+    .read_ready        (tx_pop),
+    .read_data         (tx_pop_entry),
+    .read_valid_second (tx_second_valid),
+    .read_ready_second (tx_pop_second),
+    .read_data_second  (tx_second_entry)
   );
 
   // ==================================================================
@@ -255,8 +266,6 @@ module lmac_phy_if (
   // ==================================================================
 
   logic                 head_first;
-  logic                 head_last;
-  logic [2:0]           head_bytes;
   logic                 in_ppdu;
   logic                 first_pending;
   logic                 on_pins;
@@ -267,25 +276,31 @@ module lmac_phy_if (
   logic                 output_free;
   logic                 take;
   logic                 take_last;
+  logic                 word_load;
+  logic [TX_WIDTH-2:0]  word_entry;
+  logic                 word_last;
+  logic [2:0]           word_bytes;
   logic [DONE_BITS-1:0] done_binary;
   logic [DONE_BITS-1:0] done_binary_next;
   logic [DONE_BITS-1:0] done_gray;
 
   assign head_first  = tx_pop_entry[36];
-  assign head_last   = tx_pop_entry[35];
-  assign head_bytes  = tx_pop_entry[34:32];
   assign take        = phy_tx_valid && phy_tx_ready;
   assign take_last   = take && output_last;
   assign output_free = !phy_tx_valid || take;
 
   // A vector word is taken once the previous PPDU has left the pins, and
   // a data word when the output register is free. Data words outside a
-  // PPDU are left from one cut by a reset and are dropped at once.
+  // PPDU are left from one cut by a reset and are dropped at once. When
+  // the first data word is visible with its vector word, both are read in
+  // one cycle, which saves the clk_bb cycle that the response path lacks.
   always_comb begin
-    tx_pop = 1'b0;
+    tx_pop        = 1'b0;
+    tx_pop_second = 1'b0;
     if (tx_pop_valid) begin
       if (head_first) begin
-        tx_pop = !in_ppdu && shift_count == 2'd0 && output_free;
+        tx_pop        = !in_ppdu && shift_count == 2'd0 && output_free;
+        tx_pop_second = tx_pop && tx_second_valid && !tx_second_entry[36];
       end else if (!in_ppdu) begin
         tx_pop = 1'b1;
       end else begin
@@ -293,6 +308,11 @@ module lmac_phy_if (
       end
     end
   end
+
+  assign word_load  = tx_pop_second || (tx_pop && in_ppdu);
+  assign word_entry = tx_pop_second ? tx_second_entry[TX_WIDTH-2:0] : tx_pop_entry[TX_WIDTH-2:0];
+  assign word_last  = word_entry[35];
+  assign word_bytes = word_entry[34:32];
 
   always_ff @(posedge clk_bb or negedge bb_rst_n) begin
     if (!bb_rst_n) begin
@@ -309,8 +329,9 @@ module lmac_phy_if (
       shift_last    <= 1'b0;
       output_last   <= 1'b0;
     end else if (mac_rst_in_bb) begin
+      // The vector stays valid through the abort strobe
       phy_tx_start  <= 1'b0;
-      phy_tx_vector <= '0;
+      phy_tx_vector <= on_pins ? phy_tx_vector : '0;
       phy_tx_valid  <= 1'b0;
       phy_tx_abort  <= on_pins;
       in_ppdu       <= 1'b0;
@@ -334,19 +355,16 @@ module lmac_phy_if (
           output_last  <= shift_last && shift_count == 2'd1;
           shift_data   <= {8'd0, shift_data[23:8]};
           shift_count  <= shift_count - 1'b1;
-        end else if (tx_pop && in_ppdu) begin
+        end else if (word_load) begin
           phy_tx_valid  <= 1'b1;
-          phy_tx_start  <= first_pending;
-          phy_tx_data   <= tx_pop_entry[7:0];
-          output_last   <= head_last && head_bytes == 3'd1;
-          shift_data    <= tx_pop_entry[31:8];
-          shift_count   <= head_bytes[1:0] - 1'b1;
-          shift_last    <= head_last;
+          phy_tx_start  <= first_pending || tx_pop_second;
+          phy_tx_data   <= word_entry[7:0];
+          output_last   <= word_last && word_bytes == 3'd1;
+          shift_data    <= word_entry[31:8];
+          shift_count   <= word_bytes[1:0] - 1'b1;
+          shift_last    <= word_last;
           first_pending <= 1'b0;
           on_pins       <= 1'b1;
-          if (head_last) begin
-            in_ppdu <= 1'b0;
-          end
         end else begin
           phy_tx_valid <= 1'b0;
           phy_tx_start <= 1'b0;
@@ -356,8 +374,10 @@ module lmac_phy_if (
 
       if (tx_pop && head_first) begin
         phy_tx_vector <= tx_pop_entry[23:0];
-        in_ppdu       <= 1'b1;
-        first_pending <= 1'b1;
+        in_ppdu       <= !(tx_pop_second && word_last);
+        first_pending <= !tx_pop_second;
+      end else if (word_load && word_last) begin
+        in_ppdu <= 1'b0;
       end
     end
   end

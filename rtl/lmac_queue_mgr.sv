@@ -51,10 +51,20 @@ module lmac_queue_mgr #(
   output logic [3:0]  ppdu_expect,
   output logic [23:0] ppdu_count,
 
+  // BlockAckReq due before the composed A-MPDU of each AC
+  output logic [3:0]  ppdu_bar,
+  output logic [47:0] ppdu_bar_ssn,
+  output logic [11:0] ppdu_bar_tid,
+  output logic        bar_set,
+  output logic [1:0]  bar_set_ac,
+  input  logic        bar_answered,
+  input  logic [1:0]  bar_answered_ac,
+
   // Builder
   input  logic        tx_start,
   input  logic [1:0]  tx_start_ac,
   input  logic        tx_start_beacon,
+  input  logic        tx_start_bar,
   input  logic        build_request,
   input  logic        build_request_beacon,
   input  logic [1:0]  build_request_ac,
@@ -145,6 +155,14 @@ module lmac_queue_mgr #(
   logic [6:0]  mcs [ACS];
   logic        ampdu [ACS];
   logic        expect_response [ACS];
+  logic [4:0]  ppdu_peer [ACS];
+  logic [2:0]  ppdu_tid [ACS];
+  logic [11:0] ppdu_sequence [ACS];
+
+  // BlockAckReq state, one peer and TID per AC
+  logic        bar_due [ACS];
+  logic [4:0]  bar_peer [ACS];
+  logic [2:0]  bar_tid [ACS];
 
   // Fetch progress
   logic [5:0]  fetch_slot [ACS];
@@ -178,6 +196,7 @@ module lmac_queue_mgr #(
   logic [3:0]  fetch_touched;
   logic [3:0]  fetch_complete;
   logic [3:0]  pending_next;
+  logic [3:0]  bar_next;
 
   always_comb begin
     for (int ac = 0; ac < ACS; ac++) begin
@@ -213,6 +232,22 @@ module lmac_queue_mgr #(
       ppdu_ampdu[ac]           = ampdu[ac];
       ppdu_expect[ac]          = expect_response[ac];
       ppdu_count[6*ac +: 6]    = mpdu_count[ac];
+      ppdu_bar_ssn[12*ac +: 12] = ppdu_sequence[ac];
+      ppdu_bar_tid[3*ac +: 3]   = ppdu_tid[ac];
+    end
+  end
+
+  // The BlockAckReq goes out ahead of the next A-MPDU of its peer and TID,
+  // and names the first MPDU of that A-MPDU, the oldest unsettled one
+  always_comb begin
+    for (int ac = 0; ac < ACS; ac++) begin
+      bar_next[ac] = (phase[ac] == PHASE_READY)
+                   & ~sent[ac]
+                   & cfg_tx_en
+                   & ampdu[ac]
+                   & bar_due[ac]
+                   & (ppdu_peer[ac] == bar_peer[ac])
+                   & (ppdu_tid[ac] == bar_tid[ac]);
     end
   end
 
@@ -223,9 +258,11 @@ module lmac_queue_mgr #(
     if (!mac_rst_n) begin
       room_ready   <= 4'd0;
       ppdu_pending <= 4'd0;
+      ppdu_bar     <= 4'd0;
     end else begin
       room_ready   <= chunk_fits & ~fetch_touched;
-      ppdu_pending <= pending_next;
+      ppdu_pending <= pending_next | bar_next;
+      ppdu_bar     <= bar_next;
     end
   end
 
@@ -425,6 +462,8 @@ module lmac_queue_mgr #(
       build_response_slot <= 6'd0;
       settle_ready        <= 1'b0;
       ev_settled          <= 4'd0;
+      bar_set             <= 1'b0;
+      bar_set_ac          <= 2'd0;
       compose_active      <= 1'b0;
       compose_ac          <= 2'd0;
       compose_slot        <= 6'd0;
@@ -446,6 +485,12 @@ module lmac_queue_mgr #(
         mcs[ac]             <= 7'd0;
         ampdu[ac]           <= 1'b0;
         expect_response[ac] <= 1'b0;
+        ppdu_peer[ac]       <= 5'd0;
+        ppdu_tid[ac]        <= 3'd0;
+        ppdu_sequence[ac]   <= 12'd0;
+        bar_due[ac]         <= 1'b0;
+        bar_peer[ac]        <= 5'd0;
+        bar_tid[ac]         <= 3'd0;
         fetch_slot[ac]      <= 6'd0;
         fetch_remaining[ac] <= 6'd0;
         fetch_loaded[ac]    <= 1'b0;
@@ -462,6 +507,7 @@ module lmac_queue_mgr #(
       build_response  <= 1'b0;
       settle_ready    <= 1'b0;
       ev_settled      <= 4'd0;
+      bar_set         <= 1'b0;
 
       if (!tbl_req_desc) begin
         table_served <= 1'b0;
@@ -476,8 +522,12 @@ module lmac_queue_mgr #(
       end
 
       // PPDU taken by the builder
-      if (tx_start && !tx_start_beacon) begin
+      if (tx_start && !tx_start_beacon && !tx_start_bar) begin
         sent[tx_start_ac] <= 1'b1;
+      end
+
+      if (bar_answered) begin
+        bar_due[bar_answered_ac] <= 1'b0;
       end
 
       // Chunk issue progress
@@ -644,6 +694,9 @@ module lmac_queue_mgr #(
                 mcs[compose_ac]             <= mem_data[38:32];
                 ampdu[compose_ac]           <= eval_aggregate;
                 expect_response[compose_ac] <= ~mem_data[NO_ACK_BIT];
+                ppdu_peer[compose_ac]       <= mem_data[16:12];
+                ppdu_tid[compose_ac]        <= mem_data[19:17];
+                ppdu_sequence[compose_ac]   <= mem_data[31:20];
                 compose_ampdu               <= eval_aggregate;
                 compose_peer                <= mem_data[16:12];
                 compose_tid                 <= mem_data[19:17];
@@ -690,6 +743,13 @@ module lmac_queue_mgr #(
           if (settle_status[0]) begin
             settled[settle_ac][settle_slot] <= 1'b1;
             ev_settled[settle_ac]           <= 1'b1;
+          end
+          if (settle_status[2] && ampdu[settle_ac]) begin
+            bar_due[settle_ac]  <= 1'b1;
+            bar_peer[settle_ac] <= ppdu_peer[settle_ac];
+            bar_tid[settle_ac]  <= ppdu_tid[settle_ac];
+            bar_set             <= 1'b1;
+            bar_set_ac          <= settle_ac;
           end
           if (settle_last) begin
             phase[settle_ac] <= PHASE_IDLE;

@@ -50,11 +50,12 @@ module lmac_rx_parser (
   output logic [7:0]  sb_load_index,
   input  logic        sb_held,
   input  logic [7:0]  sb_held_index,
+  input  logic        sb_agreement,
   output logic [11:0] sb_seq,
   output logic        sb_seq_bar,
   output logic        sb_mark,
   output logic        sb_bar,
-  output logic        sb_busy,
+  output logic        sb_check,
   output logic        sb_release,
   input  logic        sb_clear_done,
 
@@ -658,7 +659,7 @@ module lmac_rx_parser (
   logic        addressed;
   logic        deliver;
   logic        committed;
-  logic        peer_held;
+  logic        agreement_held;
   logic        mark_now;
   logic        bar_now;
   logic        ack_now;
@@ -675,19 +676,22 @@ module lmac_rx_parser (
   assign deliver   = check_valid && fcs_good && addressed
                   && (frame_type == FRAME_DATA || frame_type == FRAME_MANAGEMENT);
   assign committed = deliver && stg_fits;
-  assign peer_held = peer_found && sb_held && sb_held_index == {peer_index, mpdu_tid};
+
+  // Marks, slides and BlockAcks only for a held entry under an agreement
+  assign agreement_held = peer_found && sb_held && sb_held_index == {peer_index, mpdu_tid}
+                       && sb_agreement;
 
   assign mark_now = committed && addr1_own && is_qos_data && qos_seen
-                 && ack_policy != POLICY_NO_ACK && peer_held;
-  assign bar_now  = check_valid && fcs_good && addr1_own && is_bar && control_seen && peer_held;
+                 && ack_policy != POLICY_NO_ACK && agreement_held;
+  assign bar_now  = check_valid && fcs_good && addr1_own && is_bar && control_seen && agreement_held;
   assign ack_now  = committed && addr1_own && !ppdu_aggregate
                  && !(is_qos_data && ack_policy == POLICY_NO_ACK);
   assign cts_now  = check_valid && fcs_good && addr1_own && is_rts && !ppdu_aggregate;
   assign ba_now   = (mark_now && ppdu_aggregate && ack_policy == POLICY_NORMAL) || bar_now;
 
-  assign sb_mark = mark_now;
-  assign sb_bar  = bar_now;
-  assign sb_busy = parse_state == PARSE_MPDU || check_valid;
+  assign sb_mark  = mark_now;
+  assign sb_bar   = bar_now;
+  assign sb_check = check_valid;
 
   assign stg_commit = deliver;
   assign stg_status = {ppdu_tsf,

@@ -291,18 +291,23 @@ module lmac_staging_rx (
     .WIDTH        (FETCH_BITS),
     .ADDRESS_BITS (2)
   ) u_fetch_fifo (
-    .write_clk   (clk_mac),
-    .write_rst_n (mac_rst_n),
-    .write_hold  (sys_rst_in_mac),
-    .write_valid (fetch_valid),
-    .write_ready (fetch_ready),
-    .write_data  ({fetch_data[63], fetch_data[39:0]}),
-    .read_clk    (clk_sys),
-    .read_rst_n  (sys_rst_n),
-    .read_hold   (mac_rst_in_sys),
-    .read_valid  (fetch_out_valid),
-    .read_ready  (fetch_out_ready),
-    .read_data   (fetch_out_data)
+    .write_clk         (clk_mac),
+    .write_rst_n       (mac_rst_n),
+    .write_hold        (sys_rst_in_mac),
+    .write_valid       (fetch_valid),
+    .write_ready       (fetch_ready),
+    .write_data        ({fetch_data[63], fetch_data[39:0]}),
+    .read_clk          (clk_sys),
+    .read_rst_n        (sys_rst_n),
+    .read_hold         (mac_rst_in_sys),
+    .read_valid        (fetch_out_valid),
+    .read_ready        (fetch_out_ready),
+    .read_data         (fetch_out_data),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .read_valid_second (),
+    .read_ready_second (1'b0),
+    .read_data_second  ()
+    /* verilator lint_on PINCONNECTEMPTY */
   );
 
   // ==================================================================
@@ -338,9 +343,7 @@ module lmac_staging_rx (
   logic [11:0] arrival_length;
   logic [9:0]  arrival_beats;
 
-  logic output_free;
   logic in_packet;
-  logic frame_sent;
 
   assign in_flight          = {2'b00, read_stage[0]} + {2'b00, read_stage[1]};
   assign issue              = !mac_rst_in_sys && issue_pointer != committed_sys
@@ -459,14 +462,45 @@ module lmac_staging_rx (
   // Host RX stream (clk_sys)
   // ==================================================================
 
-  assign output_free     = !m_axis_rx_tvalid || m_axis_rx_tready;
-  assign fetch_out_ready = output_free && !in_packet && !mac_rst_in_sys;
-  assign queue_pop       = output_free && !mac_rst_in_sys && !(fetch_out_valid && !in_packet)
-                        && queue_count != 3'd0;
-  assign frame_sent      = m_axis_rx_tvalid && m_axis_rx_tready && m_axis_rx_tlast
-                        && !m_axis_rx_tdest && !m_axis_rx_tuser;
+  // A spare register behind the output register takes the beat loaded
+  // while the host holds tready low, so loads depend on registered state
+  // only and m_axis_rx_tready is read inside the clocked blocks alone.
+  // This keeps the port off the SRAM read and FIFO pointer paths. It also
+  // avoids a Verilator scheduling fault that leaves a net derived from
+  // tready stale until the next clk_sys edge when the testbench changes
+  // tready between edges.
+  logic        spare_valid;
+  logic [63:0] spare_data;
+  logic [7:0]  spare_keep;
+  logic        spare_last;
+  logic        spare_dest;
+  logic        spare_user;
+  logic        load;
+  logic [63:0] load_data;
+  logic [7:0]  load_keep;
+  logic        load_last;
+  logic        load_dest;
 
   // Fetch requests go out between frames, ahead of waiting frames
+  assign fetch_out_ready = !spare_valid && !in_packet && !mac_rst_in_sys;
+  assign queue_pop       = !spare_valid && !mac_rst_in_sys && !(fetch_out_valid && !in_packet)
+                        && queue_count != 3'd0;
+  assign load            = (fetch_out_valid && fetch_out_ready) || queue_pop;
+
+  always_comb begin
+    if (fetch_out_valid && !in_packet) begin
+      load_data = {fetch_out_data[40], 23'd0, fetch_out_data[39:0]};
+      load_keep = 8'hFF;
+      load_last = 1'b1;
+      load_dest = 1'b1;
+    end else begin
+      load_data = queue_data[queue_read_index];
+      load_keep = queue_keep[queue_read_index];
+      load_last = queue_last[queue_read_index];
+      load_dest = 1'b0;
+    end
+  end
+
   always_ff @(posedge clk_sys or negedge sys_rst_n) begin
     if (!sys_rst_n) begin
       m_axis_rx_tdata  <= '0;
@@ -475,32 +509,69 @@ module lmac_staging_rx (
       m_axis_rx_tlast  <= 1'b0;
       m_axis_rx_tdest  <= 1'b0;
       m_axis_rx_tuser  <= 1'b0;
+      spare_valid      <= 1'b0;
+      spare_data       <= '0;
+      spare_keep       <= '0;
+      spare_last       <= 1'b0;
+      spare_dest       <= 1'b0;
+      spare_user       <= 1'b0;
       in_packet        <= 1'b0;
-    end else if (output_free) begin
-      m_axis_rx_tuser <= 1'b0;
+    end else begin
+      // Output register
+      if (!m_axis_rx_tvalid || m_axis_rx_tready) begin
+        if (spare_valid) begin
+          m_axis_rx_tvalid <= !(mac_rst_in_sys && spare_dest);
+          m_axis_rx_tdata  <= spare_data;
+          m_axis_rx_tkeep  <= mac_rst_in_sys ? 8'hFF : spare_keep;
+          m_axis_rx_tlast  <= spare_last || mac_rst_in_sys;
+          m_axis_rx_tdest  <= spare_dest;
+          m_axis_rx_tuser  <= spare_user || (mac_rst_in_sys && !spare_dest);
+        end else if (mac_rst_in_sys) begin
+          // A packet cut by a clk_mac reset ends with an abort beat
+          m_axis_rx_tvalid <= in_packet;
+          m_axis_rx_tkeep  <= 8'hFF;
+          m_axis_rx_tlast  <= 1'b1;
+          m_axis_rx_tdest  <= 1'b0;
+          m_axis_rx_tuser  <= in_packet;
+        end else begin
+          m_axis_rx_tvalid <= load;
+          m_axis_rx_tdata  <= load_data;
+          m_axis_rx_tkeep  <= load_keep;
+          m_axis_rx_tlast  <= load_last;
+          m_axis_rx_tdest  <= load_dest;
+          m_axis_rx_tuser  <= 1'b0;
+        end
+      end
+
+      // Spare register
+      if (!m_axis_rx_tvalid || m_axis_rx_tready) begin
+        spare_valid <= 1'b0;
+      end else if (spare_valid && mac_rst_in_sys) begin
+        // A waiting frame beat becomes the abort beat, and a waiting
+        // fetch request is dropped, since a flush follows the reset
+        spare_valid <= !spare_dest;
+        spare_keep  <= 8'hFF;
+        spare_last  <= 1'b1;
+        spare_user  <= 1'b1;
+      end else if (!spare_valid && mac_rst_in_sys && in_packet) begin
+        spare_valid <= 1'b1;
+        spare_keep  <= 8'hFF;
+        spare_last  <= 1'b1;
+        spare_dest  <= 1'b0;
+        spare_user  <= 1'b1;
+      end else if (load) begin
+        spare_valid <= 1'b1;
+        spare_data  <= load_data;
+        spare_keep  <= load_keep;
+        spare_last  <= load_last;
+        spare_dest  <= load_dest;
+        spare_user  <= 1'b0;
+      end
+
       if (mac_rst_in_sys) begin
-        // A packet cut by a clk_mac reset ends with an abort beat
-        m_axis_rx_tvalid <= in_packet;
-        m_axis_rx_tlast  <= 1'b1;
-        m_axis_rx_tdest  <= 1'b0;
-        m_axis_rx_tuser  <= in_packet;
-        m_axis_rx_tkeep  <= 8'hFF;
-        in_packet        <= 1'b0;
-      end else if (fetch_out_valid && !in_packet) begin
-        m_axis_rx_tvalid <= 1'b1;
-        m_axis_rx_tdata  <= {fetch_out_data[40], 23'd0, fetch_out_data[39:0]};
-        m_axis_rx_tkeep  <= 8'hFF;
-        m_axis_rx_tlast  <= 1'b1;
-        m_axis_rx_tdest  <= 1'b1;
-      end else if (queue_count != 3'd0) begin
-        m_axis_rx_tvalid <= 1'b1;
-        m_axis_rx_tdata  <= queue_data[queue_read_index];
-        m_axis_rx_tkeep  <= queue_keep[queue_read_index];
-        m_axis_rx_tlast  <= queue_last[queue_read_index];
-        m_axis_rx_tdest  <= 1'b0;
-        in_packet        <= !queue_last[queue_read_index];
-      end else begin
-        m_axis_rx_tvalid <= 1'b0;
+        in_packet <= 1'b0;
+      end else if (load && !load_dest) begin
+        in_packet <= !load_last;
       end
     end
   end
@@ -515,7 +586,8 @@ module lmac_staging_rx (
     end else if (mac_rst_in_sys) begin
       sent_binary <= '0;
       sent_gray   <= '0;
-    end else if (frame_sent) begin
+    end else if (m_axis_rx_tvalid && m_axis_rx_tready && m_axis_rx_tlast && !m_axis_rx_tdest
+                 && !m_axis_rx_tuser) begin
       sent_binary <= sent_binary_next;
       sent_gray   <= sent_binary_next ^ (sent_binary_next >> 1);
     end

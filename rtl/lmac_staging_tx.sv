@@ -83,20 +83,17 @@ module lmac_staging_tx (
   logic [7:0]  write_gray         [REGIONS];
   logic [7:0]  read_gray_sync     [REGIONS];
   logic [7:0]  read_pointer_sys   [REGIONS];
-  logic        take_beat;
   logic        pop_beat;
   logic        store_beat;
   logic [1:0]  head_dest;
   logic [7:0]  head_used;
   logic        head_full;
-  logic [1:0]  skid_count_next;
   logic [0:0]  skid_tail;
 
   assign sys_hold = mac_rst_in_sys;
 
   // Input skid buffer. Ready comes from a register and each beat is stored
   // before any decode, to keep the stream ports off internal paths.
-  assign take_beat = s_axis_tx_tvalid & s_axis_tx_tready;
   assign head_dest = skid_dest[skid_head];
   assign head_used = write_pointer[head_dest] - read_pointer_sys[head_dest];
   assign head_full = (head_used == 8'd128);
@@ -115,15 +112,10 @@ module lmac_staging_tx (
     end
   end
 
-  always_comb begin
-    skid_count_next = skid_count;
-    if (take_beat && !pop_beat) begin
-      skid_count_next = skid_count + 2'd1;
-    end else if (!take_beat && pop_beat) begin
-      skid_count_next = skid_count - 2'd1;
-    end
-  end
-
+  // The stream ports are read only inside these flip-flops. The simulator
+  // can leave a continuous assignment of a port stale for a cycle when the
+  // testbench drives it from a class task, and the beat would then be taken
+  // with the next cycle's tuser and tdata.
   always_ff @(posedge clk_sys or negedge sys_rst_n) begin
     if (!sys_rst_n) begin
       skid_count       <= 2'd0;
@@ -134,8 +126,15 @@ module lmac_staging_tx (
       skid_head        <= 1'b0;
       s_axis_tx_tready <= 1'b0;
     end else begin
-      skid_count       <= skid_count_next;
-      s_axis_tx_tready <= (skid_count_next != 2'd2);
+      if (s_axis_tx_tvalid && s_axis_tx_tready && !pop_beat) begin
+        skid_count       <= skid_count + 2'd1;
+        s_axis_tx_tready <= (skid_count != 2'd1);
+      end else if (!(s_axis_tx_tvalid && s_axis_tx_tready) && pop_beat) begin
+        skid_count       <= skid_count - 2'd1;
+        s_axis_tx_tready <= 1'b1;
+      end else begin
+        s_axis_tx_tready <= (skid_count != 2'd2);
+      end
       if (pop_beat) begin
         skid_head <= ~skid_head;
       end
@@ -149,7 +148,7 @@ module lmac_staging_tx (
         skid_dest[entry]   <= 2'd0;
         skid_marker[entry] <= 1'b0;
       end
-    end else if (take_beat) begin
+    end else if (s_axis_tx_tvalid && s_axis_tx_tready) begin
       skid_data[skid_tail]   <= s_axis_tx_tdata;
       skid_dest[skid_tail]   <= s_axis_tx_tdest;
       skid_marker[skid_tail] <= s_axis_tx_tuser;

@@ -18,6 +18,7 @@ module lmac_tracker #(
   input  logic [1:0]  track_ac,
   input  logic        track_ampdu,
   input  logic        track_expect,
+  input  logic        track_bar,
   input  logic        track_load,
   input  logic [5:0]  track_slot,
   input  logic [11:0] track_sn,
@@ -53,6 +54,10 @@ module lmac_tracker #(
   output logic [1:0]  tx_result_ac,
   output logic        tx_result_success,
 
+  // BlockAckReq answered
+  output logic        bar_answered,
+  output logic [1:0]  bar_answered_ac,
+
   // Events
   output logic        ev_tx_acked,
   output logic        ev_tx_retry,
@@ -83,6 +88,7 @@ module lmac_tracker #(
   logic [1:0]              ppdu_ac;
   logic                    ppdu_ampdu;
   logic                    ppdu_expect;
+  logic                    ppdu_bar;
   logic [2:0]              ppdu_tid;
   logic [INDEX_BITS-1:0]   entry_count;
   logic [ENTRY_BITS-1:0]   settle_index;
@@ -145,11 +151,21 @@ module lmac_tracker #(
   logic [TRACKER_ENTRIES-1:0] acked;
   logic                       ba_accept;
   logic                       ack_accept;
+  logic                       bar_accept;
 
   assign ba_accept  = (state == STATE_WAIT) & rx_ba & ppdu_ampdu & (rx_ba_tid == ppdu_tid);
-  assign ack_accept = (state == STATE_WAIT) & rx_ack & (entry_count == INDEX_BITS'(1));
+  assign ack_accept = (state == STATE_WAIT) & rx_ack & ~ppdu_bar & (entry_count == INDEX_BITS'(1));
+  assign bar_accept = (state == STATE_WAIT) & rx_ba & ppdu_bar & (rx_ba_tid == ppdu_tid);
 
   // Stage one, distance from the starting sequence number
+  logic [11:0] match_distance [TRACKER_ENTRIES];
+
+  always_comb begin
+    for (int entry = 0; entry < TRACKER_ENTRIES; entry++) begin
+      match_distance[entry] = entry_sn[entry] - rx_ba_ssc;
+    end
+  end
+
   always_ff @(posedge clk_mac or negedge mac_rst_n) begin
     if (!mac_rst_n) begin
       match_window <= '0;
@@ -160,10 +176,8 @@ module lmac_tracker #(
     end else if (ba_accept) begin
       match_bitmap <= rx_ba_bitmap;
       for (int entry = 0; entry < TRACKER_ENTRIES; entry++) begin
-        logic [11:0] distance;
-        distance             = entry_sn[entry] - rx_ba_ssc;
-        match_offset[entry] <= distance[5:0];
-        match_window[entry] <= (distance[11:6] == 6'd0) & (INDEX_BITS'(entry) < entry_count);
+        match_offset[entry] <= match_distance[entry][5:0];
+        match_window[entry] <= (match_distance[entry][11:6] == 6'd0) & (INDEX_BITS'(entry) < entry_count);
       end
     end
   end
@@ -229,6 +243,7 @@ module lmac_tracker #(
       ppdu_ac           <= 2'd0;
       ppdu_ampdu        <= 1'b0;
       ppdu_expect       <= 1'b0;
+      ppdu_bar          <= 1'b0;
       ppdu_tid          <= 3'd0;
       entry_count       <= '0;
       settle_index      <= '0;
@@ -241,11 +256,14 @@ module lmac_tracker #(
       tx_result_valid   <= 1'b0;
       tx_result_ac      <= 2'd0;
       tx_result_success <= 1'b0;
+      bar_answered      <= 1'b0;
+      bar_answered_ac   <= 2'd0;
       ev_tx_acked       <= 1'b0;
       ev_tx_retry       <= 1'b0;
       ev_tx_failed      <= 1'b0;
     end else begin
       tx_result_valid <= 1'b0;
+      bar_answered    <= 1'b0;
       ev_tx_acked     <= 1'b0;
       ev_tx_retry     <= 1'b0;
       ev_tx_failed    <= 1'b0;
@@ -257,6 +275,8 @@ module lmac_tracker #(
             ppdu_ac      <= track_ac;
             ppdu_ampdu   <= track_ampdu;
             ppdu_expect  <= track_expect;
+            ppdu_bar     <= track_bar;
+            ppdu_tid     <= track_tid;
             entry_count  <= '0;
             settle_index <= '0;
             seen_end     <= 1'b0;
@@ -276,7 +296,12 @@ module lmac_tracker #(
           seen_end  <= load_end;
           seen_done <= load_done;
           seen_lost <= load_lost;
-          if (load_end && load_lost) begin
+          if (ppdu_bar && load_end && load_lost) begin
+            state             <= STATE_IDLE;
+            tx_result_valid   <= 1'b1;
+            tx_result_ac      <= ppdu_ac;
+            tx_result_success <= 1'b0;
+          end else if (load_end && load_lost) begin
             state   <= STATE_PICK;
             outcome <= OUTCOME_LOST;
           end else if (load_end && load_done && ppdu_expect) begin
@@ -287,8 +312,18 @@ module lmac_tracker #(
           end
         end
 
+        // A BlockAckReq settles no MPDU and stays due until it is answered
         STATE_WAIT: begin
-          if (ba_accept) begin
+          if (ppdu_bar) begin
+            if (bar_accept || resp_timeout) begin
+              state             <= STATE_IDLE;
+              tx_result_valid   <= 1'b1;
+              tx_result_ac      <= ppdu_ac;
+              tx_result_success <= bar_accept;
+              bar_answered      <= bar_accept;
+              bar_answered_ac   <= ppdu_ac;
+            end
+          end else if (ba_accept) begin
             state   <= STATE_MATCH;
             outcome <= OUTCOME_RESPONSE;
           end else if (ack_accept) begin

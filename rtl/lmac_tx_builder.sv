@@ -11,7 +11,9 @@ module lmac_tx_builder (
 
   // Configuration and time
   input  logic [47:0] cfg_mac_addr,
+  input  logic [7:0]  cfg_sifs,
   input  logic [6:0]  cfg_resp_mcs,
+  input  logic [15:0] cfg_resp_air,
   input  logic [11:0] cfg_beacon_len,
   input  logic [6:0]  cfg_beacon_mcs,
   input  logic [63:0] tsf,
@@ -43,6 +45,7 @@ module lmac_tx_builder (
   output logic        tx_start,
   output logic [1:0]  tx_start_ac,
   output logic        tx_start_beacon,
+  output logic        tx_start_bar,
 
   // Queue manager
   input  logic [3:0]  ppdu_pending,
@@ -51,6 +54,11 @@ module lmac_tx_builder (
   input  logic [3:0]  ppdu_ampdu,
   input  logic [3:0]  ppdu_expect,
   input  logic [23:0] ppdu_count,
+  input  logic [3:0]  ppdu_bar,
+  input  logic [47:0] ppdu_bar_ssn,
+  input  logic [11:0] ppdu_bar_tid,
+  input  logic        bar_set,
+  input  logic [1:0]  bar_set_ac,
   output logic        build_request,
   output logic        build_request_beacon,
   output logic [1:0]  build_request_ac,
@@ -71,6 +79,7 @@ module lmac_tx_builder (
   output logic [1:0]  track_ac,
   output logic        track_ampdu,
   output logic        track_expect,
+  output logic        track_bar,
   output logic        track_load,
   output logic [5:0]  track_slot,
   output logic [11:0] track_sn,
@@ -92,6 +101,7 @@ module lmac_tx_builder (
   localparam logic [7:0] FC_ACK       = 8'hD4;
   localparam logic [7:0] FC_CTS       = 8'hC4;
   localparam logic [7:0] FC_BLOCK_ACK = 8'h94;
+  localparam logic [7:0] FC_BAR       = 8'h84;
 
   // Delimiter signature
   localparam logic [7:0] SIGNATURE = 8'h4E;
@@ -109,7 +119,8 @@ module lmac_tx_builder (
   typedef enum logic [1:0] {
     MODE_DATA,
     MODE_BEACON,
-    MODE_RESPONSE
+    MODE_RESPONSE,
+    MODE_BAR
   } mode_t;
 
   phase_t      phase;
@@ -137,6 +148,7 @@ module lmac_tx_builder (
   logic        out_free;
   logic        take_response;
   logic        take_grant;
+  logic        take_bar;
   logic [15:0] grant_length;
   logic [6:0]  grant_mcs;
 
@@ -147,14 +159,19 @@ module lmac_tx_builder (
   assign take_grant    = (phase == PHASE_IDLE) & ~resp_valid & grant_valid & ~txw_valid & ~bb_rst_in_mac
                        & (grant_beacon | ppdu_pending[grant_ac]);
 
+  assign take_bar     = take_grant & ~grant_beacon & ppdu_bar[grant_ac];
   assign grant_length = ppdu_length[16*grant_ac +: 16];
   assign grant_mcs    = ppdu_mcs[7*grant_ac +: 7];
 
-  // Captured response fields
+  // Captured response fields. A BlockAckReq is built from the same
+  // fields, its first word held here since it is pushed a cycle later.
   logic [47:0] response_ra;
   logic [2:0]  response_tid;
   logic [11:0] response_start;
   logic [63:0] response_bitmap;
+  logic [31:0] request_first;
+  logic [47:0] ppdu_ra;
+  logic [47:0] bar_ra [4];
 
   always_ff @(posedge clk_mac or negedge mac_rst_n) begin
     if (!mac_rst_n) begin
@@ -162,11 +179,17 @@ module lmac_tx_builder (
       response_tid    <= 3'd0;
       response_start  <= 12'd0;
       response_bitmap <= 64'd0;
+      request_first   <= 32'd0;
     end else if (take_response) begin
       response_ra     <= resp_ra;
       response_tid    <= resp_tid;
       response_start  <= sb_win_start;
       response_bitmap <= sb_bitmap;
+    end else if (take_bar) begin
+      response_ra     <= bar_ra[grant_ac];
+      response_tid    <= ppdu_bar_tid[3*grant_ac +: 3];
+      response_start  <= ppdu_bar_ssn[12*grant_ac +: 12];
+      request_first   <= {16'({8'd0, cfg_sifs} + cfg_resp_air), 8'h00, FC_BAR};
     end
   end
 
@@ -177,11 +200,9 @@ module lmac_tx_builder (
   logic [10:0] source_total;
   logic [10:0] source_issued;
   logic [10:0] source_pushed;
-  logic        source_retry;
   logic [1:0]  source_tail;
   logic        source_start;
   logic [11:0] source_length;
-  logic        source_retry_next;
 
   // Staging reads, two cycles to the wrapper register and one more here
   logic        pipe_read;
@@ -251,7 +272,8 @@ module lmac_tx_builder (
                           & (fifo_count + {2'd0, word_valid} <= 3'(FIFO_DEPTH - 2));
 
   assign template_push = (mode == MODE_BEACON) & (template_halves != 2'd0) & (source_pushed != source_total);
-  assign response_push = (mode == MODE_RESPONSE) & (phase != PHASE_IDLE) & (source_pushed != source_total)
+  assign response_push = ((mode == MODE_RESPONSE) | (mode == MODE_BAR)) & (phase != PHASE_IDLE)
+                       & (source_pushed != source_total)
                        & (fifo_count + {2'd0, word_valid} < 3'(FIFO_DEPTH));
 
   // Response words, the first straight from the request
@@ -262,6 +284,7 @@ module lmac_tx_builder (
       default: response_first = {resp_duration, 8'h00, FC_BLOCK_ACK};
     endcase
     case (source_pushed[2:0])
+      3'd0:    response_data = request_first;
       3'd1:    response_data = response_ra[31:0];
       3'd2:    response_data = {cfg_mac_addr[15:0], response_ra[47:32]};
       3'd3:    response_data = cfg_mac_addr[47:16];
@@ -290,9 +313,6 @@ module lmac_tx_builder (
     end
 
     push_data = push_raw;
-    if (!take_response && mode == MODE_DATA && source_pushed == 11'd0 && source_retry) begin
-      push_data[11] = 1'b1;
-    end
     if (!take_response && mode == MODE_BEACON && source_pushed == 11'd6) begin
       push_data = beacon_tsf[31:0];
     end
@@ -333,19 +353,20 @@ module lmac_tx_builder (
 
   // Source start for each frame body
   always_comb begin
-    source_start      = 1'b0;
-    source_length     = 12'd0;
-    source_retry_next = 1'b0;
+    source_start  = 1'b0;
+    source_length = 12'd0;
     if (take_response) begin
       source_start  = 1'b1;
       source_length = (resp_kind == 2'd2) ? 12'd28 : 12'd10;
     end else if (take_grant && grant_beacon) begin
       source_start  = 1'b1;
       source_length = cfg_beacon_len;
+    end else if (take_bar) begin
+      source_start  = 1'b1;
+      source_length = 12'd20;
     end else if (phase == PHASE_INFO && info_valid) begin
-      source_start      = 1'b1;
-      source_length     = info_length;
-      source_retry_next = (info_retries != 4'd0);
+      source_start  = 1'b1;
+      source_length = info_length;
     end
   end
 
@@ -354,7 +375,6 @@ module lmac_tx_builder (
       source_total    <= 11'd0;
       source_issued   <= 11'd0;
       source_pushed   <= 11'd0;
-      source_retry    <= 1'b0;
       source_tail     <= 2'd0;
       pipe_read       <= 1'b0;
       pipe_data       <= 1'b0;
@@ -415,11 +435,32 @@ module lmac_tx_builder (
         source_total    <= 11'((source_length + 12'd3) >> 2);
         source_issued   <= 11'd0;
         source_pushed   <= take_response ? 11'd1 : 11'd0;
-        source_retry    <= source_retry_next;
         source_tail     <= source_length[1:0];
         template_wait   <= 1'b0;
         template_halves <= 2'd0;
         template_index  <= 6'd0;
+      end
+    end
+  end
+
+  // Receiver address of the last data PPDU, from bytes 4 to 9 of its MPDU
+  // header. It is kept for the AC when an MPDU of that PPDU fails, since
+  // the descriptor holds only a peer index.
+  always_ff @(posedge clk_mac or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      ppdu_ra <= 48'd0;
+      for (int ac = 0; ac < 4; ac++) begin
+        bar_ra[ac] <= 48'd0;
+      end
+    end else begin
+      if (stage_valid && !starved && mode == MODE_DATA && source_pushed == 11'd1) begin
+        ppdu_ra[31:0] <= stage_data;
+      end
+      if (stage_valid && !starved && mode == MODE_DATA && source_pushed == 11'd2) begin
+        ppdu_ra[47:32] <= stage_data[15:0];
+      end
+      if (bar_set) begin
+        bar_ra[bar_set_ac] <= ppdu_ra;
       end
     end
   end
@@ -435,7 +476,7 @@ module lmac_tx_builder (
       if (build_response) begin
         build_request <= 1'b0;
       end
-      if (take_grant && !grant_beacon) begin
+      if (take_grant && !grant_beacon && !take_bar) begin
         build_request        <= 1'b1;
         build_request_beacon <= 1'b0;
         build_request_ac     <= grant_ac;
@@ -565,6 +606,10 @@ module lmac_tx_builder (
           emit       = 1'b1;
           emit_first = 1'b1;
           emit_data  = {9'd0, cfg_beacon_mcs, {4'd0, cfg_beacon_len} + 16'd4};
+        end else if (take_bar) begin
+          emit       = 1'b1;
+          emit_first = 1'b1;
+          emit_data  = {9'd0, cfg_resp_mcs, 16'd24};
         end else if (take_grant) begin
           emit       = 1'b1;
           emit_first = 1'b1;
@@ -668,10 +713,12 @@ module lmac_tx_builder (
       tx_start        <= 1'b0;
       tx_start_ac     <= 2'd0;
       tx_start_beacon <= 1'b0;
+      tx_start_bar    <= 1'b0;
       track_start     <= 1'b0;
       track_ac        <= 2'd0;
       track_ampdu     <= 1'b0;
       track_expect    <= 1'b0;
+      track_bar       <= 1'b0;
       track_load      <= 1'b0;
       track_slot      <= 6'd0;
       track_sn        <= 12'd0;
@@ -728,7 +775,25 @@ module lmac_tx_builder (
             beacon_tsf      <= tsf;
             tx_start        <= 1'b1;
             tx_start_beacon <= 1'b1;
+            tx_start_bar    <= 1'b0;
             phase           <= (cfg_beacon_len == 12'd0) ? PHASE_FCS : PHASE_BODY;
+          end else if (take_bar) begin
+            mode            <= MODE_BAR;
+            ppdu_ac         <= grant_ac;
+            ppdu_is_ampdu   <= 1'b0;
+            mpdus_left      <= 6'd0;
+            mpdu_length     <= 12'd20;
+            tx_start        <= 1'b1;
+            tx_start_ac     <= grant_ac;
+            tx_start_beacon <= 1'b0;
+            tx_start_bar    <= 1'b1;
+            track_start     <= 1'b1;
+            track_ac        <= grant_ac;
+            track_ampdu     <= 1'b0;
+            track_expect    <= 1'b1;
+            track_bar       <= 1'b1;
+            track_tid       <= ppdu_bar_tid[3*grant_ac +: 3];
+            phase           <= PHASE_BODY;
           end else if (take_grant) begin
             mode            <= MODE_DATA;
             ppdu_ac         <= grant_ac;
@@ -737,10 +802,12 @@ module lmac_tx_builder (
             tx_start        <= 1'b1;
             tx_start_ac     <= grant_ac;
             tx_start_beacon <= 1'b0;
+            tx_start_bar    <= 1'b0;
             track_start     <= 1'b1;
             track_ac        <= grant_ac;
             track_ampdu     <= ppdu_ampdu[grant_ac];
             track_expect    <= ppdu_expect[grant_ac];
+            track_bar       <= 1'b0;
             phase           <= PHASE_INFO;
           end
         end
@@ -782,14 +849,14 @@ module lmac_tx_builder (
             phase <= PHASE_INFO;
           end else if (frame_end) begin
             phase      <= PHASE_IDLE;
-            ev_tx_ppdu <= ~lost & (mode == MODE_DATA);
+            ev_tx_ppdu <= ~lost & ((mode == MODE_DATA) | (mode == MODE_BAR));
             ev_beacon  <= ~lost & (mode == MODE_BEACON);
             ev_resp    <= ~lost & (mode == MODE_RESPONSE);
             if (lost && !vector_accepted) begin
               ev_tx_lost <= 1'b1;
-              track_lost <= (mode == MODE_DATA);
+              track_lost <= (mode == MODE_DATA) | (mode == MODE_BAR);
             end
-            track_end <= (mode == MODE_DATA);
+            track_end <= (mode == MODE_DATA) | (mode == MODE_BAR);
           end
         end
       endcase

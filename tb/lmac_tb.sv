@@ -16,6 +16,9 @@ module lmac_tb;
   // The design default; the bench never overrides parameters
   localparam int  TRACKER_ENTRIES = 16;
 
+  // Inputs change this long after a rising edge of their own clock
+  localparam real DRIVE_DELAY  = 1.0;
+
   localparam int  TICK_CYCLES  = 4;
   localparam real BB_PERIOD    = 12.5;
   localparam real SYS_PERIOD   = 10.0;
@@ -48,67 +51,67 @@ module lmac_tb;
   // Ports
   // ==================================================================
 
-  logic        clk_mac = 1'b0;
-  logic        clk_cfg = 1'b0;
-  logic        clk_bb  = 1'b0;
-  logic        clk_sys = 1'b0;
-  logic        rst_mac_n = 1'b0;
-  logic        rst_cfg_n = 1'b0;
-  logic        rst_bb_n  = 1'b0;
-  logic        rst_sys_n = 1'b0;
+  logic        clk_mac          = 1'b0;
+  logic        clk_cfg          = 1'b0;
+  logic        clk_bb           = 1'b0;
+  logic        clk_sys          = 1'b0;
+  logic        rst_mac_n        = 1'b0;
+  logic        rst_cfg_n        = 1'b0;
+  logic        rst_bb_n         = 1'b0;
+  logic        rst_sys_n        = 1'b0;
 
-  logic        phy_rx_start  = 1'b0;
-  logic [15:0] phy_rx_vector = '0;
-  logic        phy_rx_valid  = 1'b0;
-  logic [7:0]  phy_rx_data   = '0;
-  logic        phy_rx_end    = 1'b0;
-  logic        phy_rx_error  = 1'b0;
-  logic        phy_tx_start = '0;
-  logic [23:0] phy_tx_vector = '0;
-  logic        phy_tx_valid = '0;
-  logic        phy_tx_ready  = 1'b1;
-  logic [7:0]  phy_tx_data = '0;
-  logic        phy_tx_abort = '0;
-  logic        phy_cca = '0;
+  logic        phy_rx_start     = 1'b0;
+  logic [15:0] phy_rx_vector    = '0;
+  logic        phy_rx_valid     = 1'b0;
+  logic [7:0]  phy_rx_data      = '0;
+  logic        phy_rx_end       = 1'b0;
+  logic        phy_rx_error     = 1'b0;
+  logic        phy_tx_start;
+  logic [23:0] phy_tx_vector;
+  logic        phy_tx_valid;
+  logic        phy_tx_ready     = 1'b1;
+  logic [7:0]  phy_tx_data;
+  logic        phy_tx_abort;
+  logic        phy_cca          = 1'b0;
 
-  logic [63:0] m_axis_rx_tdata = '0;
-  logic [7:0]  m_axis_rx_tkeep = '0;
-  logic        m_axis_rx_tvalid = '0;
+  logic [63:0] m_axis_rx_tdata;
+  logic [7:0]  m_axis_rx_tkeep;
+  logic        m_axis_rx_tvalid;
   logic        m_axis_rx_tready = 1'b1;
-  logic        m_axis_rx_tlast = '0;
-  logic        m_axis_rx_tdest = '0;
-  logic        m_axis_rx_tuser = '0;
+  logic        m_axis_rx_tlast;
+  logic        m_axis_rx_tdest;
+  logic        m_axis_rx_tuser;
   logic [63:0] s_axis_tx_tdata  = '0;
   logic [7:0]  s_axis_tx_tkeep  = '0;
   logic        s_axis_tx_tvalid = 1'b0;
-  logic        s_axis_tx_tready = '0;
+  logic        s_axis_tx_tready;
   logic        s_axis_tx_tlast  = 1'b0;
   logic [1:0]  s_axis_tx_tdest  = '0;
   logic        s_axis_tx_tuser  = 1'b0;
 
-  logic [11:0] s_axil_awaddr  = '0;
-  logic        s_axil_awvalid = 1'b0;
-  logic        s_axil_awready = '0;
-  logic [31:0] s_axil_wdata   = '0;
-  logic [3:0]  s_axil_wstrb   = '0;
-  logic        s_axil_wvalid  = 1'b0;
-  logic        s_axil_wready = '0;
-  logic [1:0]  s_axil_bresp = '0;
-  logic        s_axil_bvalid = '0;
-  logic        s_axil_bready  = 1'b0;
-  logic [11:0] s_axil_araddr  = '0;
-  logic        s_axil_arvalid = 1'b0;
-  logic        s_axil_arready = '0;
-  logic [31:0] s_axil_rdata = '0;
-  logic [1:0]  s_axil_rresp = '0;
-  logic        s_axil_rvalid = '0;
-  logic        s_axil_rready  = 1'b0;
-  logic        irq = '0;
+  logic [11:0] s_axil_awaddr    = '0;
+  logic        s_axil_awvalid   = 1'b0;
+  logic        s_axil_awready;
+  logic [31:0] s_axil_wdata     = '0;
+  logic [3:0]  s_axil_wstrb     = '0;
+  logic        s_axil_wvalid    = 1'b0;
+  logic        s_axil_wready;
+  logic [1:0]  s_axil_bresp;
+  logic        s_axil_bvalid;
+  logic        s_axil_bready    = 1'b0;
+  logic [11:0] s_axil_araddr    = '0;
+  logic        s_axil_arvalid   = 1'b0;
+  logic        s_axil_arready;
+  logic [31:0] s_axil_rdata;
+  logic [1:0]  s_axil_rresp;
+  logic        s_axil_rvalid;
+  logic        s_axil_rready    = 1'b0;
+  logic        irq;
 
-  logic        scan_en   = 1'b0;
-  logic        test_mode = 1'b0;
-  logic [7:0]  scan_in   = '0;
-  logic [7:0]  scan_out = '0;
+  logic        scan_en          = 1'b0;
+  logic        test_mode        = 1'b0;
+  logic [7:0]  scan_in          = '0;
+  logic [7:0]  scan_out;
 
   lmac dut (.*);
 
@@ -121,17 +124,12 @@ module lmac_tb;
   real   mac_period = 8.695;
   real   sys_drift  = 0.0;
 
-  bit    failed = 1'b0;
-  string phase  = "start-up";
+  string phase = "start-up";
 
-  // Only the first failure is reported; $finish ends the run at the end
-  // of the current time step
+  // The first failure ends the run with a non-zero exit status
   function automatic void fail(string reason);
-    if (!failed) begin
-      $display("BENCH FAIL %s: %s at %0.3f ns", test_name, reason, $realtime);
-    end
-    failed = 1'b1;
-    $finish;
+    $display("BENCH FAIL %s: %s at %0.3f ns", test_name, reason, $realtime);
+    $fatal(1, "bench check failed");
   endfunction
 
   function automatic real us_ns(real microseconds);
@@ -152,14 +150,20 @@ module lmac_tb;
   // ==================================================================
 
   // clk_cfg toggles in the same step as each rising clk_mac edge, so
-  // their rising edges are aligned with no delta between them
+  // their rising edges are aligned with no delta between them. Edges are
+  // placed on absolute times, because a half period of 4.3475 ns rounded
+  // at every step would stretch the period to 8.696 ns.
   initial begin
+    real edge_time;
     void'($value$plusargs("period_ns=%f", mac_period));
+    edge_time = 0.0;
     forever begin
-      #(mac_period / 2.0);
+      edge_time += mac_period / 2.0;
+      #(edge_time - $realtime);
       clk_mac = 1'b1;
       clk_cfg = ~clk_cfg;
-      #(mac_period / 2.0);
+      edge_time += mac_period / 2.0;
+      #(edge_time - $realtime);
       clk_mac = 1'b0;
     end
   end
@@ -205,6 +209,15 @@ module lmac_tb;
   wire sys_blocked = !rst_sys_n && sys_reset_age >= 8;
 
   bit  resets_done = 1'b0;
+
+  // ==================================================================
+  // Drive points
+  // ==================================================================
+
+  // Every input changes DRIVE_DELAY after a rising edge of its own clock
+  // and every output is sampled at the edge, so that no simulator can
+  // order a drive against the flip-flops that take it
+  real drive_point_time[4] = '{default: -1.0};
 
   // ==================================================================
   // Port checks while in reset
@@ -469,7 +482,11 @@ module lmac_tb;
   bit  abandon_next = 1'b0;
   bit  phy_immediate = 1'b0;
 
-  assign phy_cca = cca_bench | cca_other;
+  // The baseband reports CCA on its own clock
+  always @(posedge clk_bb) begin
+    #(DRIVE_DELAY);
+    phy_cca = cca_bench | cca_other;
+  end
 
   // ==================================================================
   // Host receive stream
@@ -661,7 +678,8 @@ module lmac_tb;
   // Ready policy
   always @(posedge clk_sys) begin
     if (rx_ready_random) begin
-      m_axis_rx_tready <= ($urandom_range(99) < rx_ready_percent);
+      #(DRIVE_DELAY);
+      m_axis_rx_tready = ($urandom_range(99) < rx_ready_percent);
     end
   end
 
@@ -836,10 +854,15 @@ module lmac_tb;
     end
   endfunction
 
+  // The entry is settled in a copy, because Verilator 5.046 cleared the
+  // other fields of a ring element passed to settle by reference
   function automatic void settle_slot(int ac, int slot, bit acknowledged);
-    bit settled;
-    bit retried;
-    settle(ring[ac][slot], acknowledged, retry_limit[ac], settled, retried);
+    descriptor_t entry;
+    bit          settled;
+    bit          retried;
+    entry = ring[ac][slot];
+    settle(entry, acknowledged, retry_limit[ac], settled, retried);
+    ring[ac][slot] = entry;
     if (acknowledged) begin
       count_tx_acked++;
     end else if (retried) begin
@@ -889,6 +912,17 @@ module lmac_tb;
   endfunction
 
   longint last_beacon_tsf = -1;
+  real    beacon_times[$];
+
+  // The host changes one byte of an MPDU in its memory. The queue is
+  // copied and written back whole, because Verilator 5.046 empties a
+  // queue of an array when one of its bytes is written in place.
+  function automatic void change_host_byte(int index, int position);
+    octets_t bytes;
+    bytes = host_mpdu[index];
+    bytes[position] ^= 8'hFF;
+    host_mpdu[index] = bytes;
+  endfunction
 
   // ==================================================================
   // Host driver
@@ -934,6 +968,20 @@ module lmac_tb;
       #(time_ns);
     endtask
 
+    // Drive point of the edge just seen
+    task automatic after_edge(int domain);
+      #(DRIVE_DELAY);
+      drive_point_time[domain] = $realtime;
+    endtask
+
+    // Next drive point of a domain, unless the process is at one already
+    task automatic drive_point(int domain);
+      if ($realtime != drive_point_time[domain]) begin
+        wait_cycles(domain, 1);
+        after_edge(domain);
+      end
+    endtask
+
     // ==================================================================
     // AXI4-Lite host
     // ==================================================================
@@ -945,25 +993,28 @@ module lmac_tb;
       axil_busy = 1'b1;
       aborted   = 1'b0;
       response  = 2'b11;
-      s_axil_awaddr  <= address;
-      s_axil_awvalid <= 1'b1;
-      s_axil_wdata   <= data;
-      s_axil_wstrb   <= strobe;
-      s_axil_wvalid  <= 1'b1;
+      drive_point(DOMAIN_CFG);
+      s_axil_awaddr  = address;
+      s_axil_awvalid = 1'b1;
+      s_axil_wdata   = data;
+      s_axil_wstrb   = strobe;
+      s_axil_wvalid  = 1'b1;
       do begin
         @(posedge clk_cfg);
         aborted = !rst_cfg_n;
       end while (!aborted && !(s_axil_awready && s_axil_wready));
-      s_axil_awvalid <= 1'b0;
-      s_axil_wvalid  <= 1'b0;
+      after_edge(DOMAIN_CFG);
+      s_axil_awvalid = 1'b0;
+      s_axil_wvalid  = 1'b0;
       if (!aborted) begin
-        s_axil_bready <= 1'b1;
+        s_axil_bready = 1'b1;
         do begin
           @(posedge clk_cfg);
           aborted = !rst_cfg_n;
         end while (!aborted && !s_axil_bvalid);
         response = s_axil_bresp;
-        s_axil_bready <= 1'b0;
+        after_edge(DOMAIN_CFG);
+        s_axil_bready = 1'b0;
       end
       axil_busy = 1'b0;
     endtask
@@ -975,22 +1026,25 @@ module lmac_tb;
       aborted   = 1'b0;
       response  = 2'b11;
       data      = '0;
-      s_axil_araddr  <= address;
-      s_axil_arvalid <= 1'b1;
+      drive_point(DOMAIN_CFG);
+      s_axil_araddr  = address;
+      s_axil_arvalid = 1'b1;
       do begin
         @(posedge clk_cfg);
         aborted = !rst_cfg_n;
       end while (!aborted && !s_axil_arready);
-      s_axil_arvalid <= 1'b0;
+      after_edge(DOMAIN_CFG);
+      s_axil_arvalid = 1'b0;
       if (!aborted) begin
-        s_axil_rready <= 1'b1;
+        s_axil_rready = 1'b1;
         do begin
           @(posedge clk_cfg);
           aborted = !rst_cfg_n;
         end while (!aborted && !s_axil_rvalid);
         data     = s_axil_rdata;
         response = s_axil_rresp;
-        s_axil_rready <= 1'b0;
+        after_edge(DOMAIN_CFG);
+        s_axil_rready = 1'b0;
       end
       axil_busy = 1'b0;
     endtask
@@ -1081,50 +1135,57 @@ module lmac_tb;
       rx_bytes_sent = 0;
       if (phy_immediate) begin
         phy_immediate = 1'b0;
+        drive_point(DOMAIN_BB);
       end else begin
         @(posedge clk_bb);
+        after_edge(DOMAIN_BB);
       end
-      phy_rx_start  <= 1'b1;
-      phy_rx_vector <= vector;
+      phy_rx_start  = 1'b1;
+      phy_rx_vector = vector;
       @(posedge clk_bb);
-      phy_rx_start <= 1'b0;
+      after_edge(DOMAIN_BB);
+      phy_rx_start = 1'b0;
       for (int i = 0; i < psdu.size(); i++) begin
         if (error_after >= 0 && i >= error_after) begin
           break;
         end
-        phy_rx_valid <= 1'b1;
-        phy_rx_data  <= psdu[i];
-        phy_rx_end   <= (error_after < 0 && i == psdu.size() - 1);
+        phy_rx_valid = 1'b1;
+        phy_rx_data  = psdu[i];
+        phy_rx_end   = (error_after < 0 && i == psdu.size() - 1);
         @(posedge clk_bb);
         last_rx_time = $realtime;
         rx_bytes_sent++;
+        after_edge(DOMAIN_BB);
       end
-      phy_rx_valid <= 1'b0;
-      phy_rx_data  <= 8'h00;
+      phy_rx_valid = 1'b0;
+      phy_rx_data  = 8'h00;
       if (abandon_next) begin
         abandon_next = 1'b0;
         return;
       end
       if (error_after >= 0) begin
-        phy_rx_end   <= 1'b1;
-        phy_rx_error <= 1'b1;
+        phy_rx_end   = 1'b1;
+        phy_rx_error = 1'b1;
         @(posedge clk_bb);
+        after_edge(DOMAIN_BB);
       end
-      phy_rx_end   <= 1'b0;
-      phy_rx_error <= 1'b0;
+      phy_rx_end   = 1'b0;
+      phy_rx_error = 1'b0;
     endtask
 
     // ==================================================================
     // Host transmit stream
     // ==================================================================
 
+    // Offers one beat and returns at the drive point after it was taken
     task automatic host_send_beat(logic [63:0] data, logic [7:0] keep, int ac, bit last, bit user);
-      s_axis_tx_tdata  <= data;
-      s_axis_tx_tkeep  <= keep;
-      s_axis_tx_tdest  <= 2'(ac);
-      s_axis_tx_tlast  <= last;
-      s_axis_tx_tuser  <= user;
-      s_axis_tx_tvalid <= 1'b1;
+      drive_point(DOMAIN_SYS);
+      s_axis_tx_tdata  = data;
+      s_axis_tx_tkeep  = keep;
+      s_axis_tx_tdest  = 2'(ac);
+      s_axis_tx_tlast  = last;
+      s_axis_tx_tuser  = user;
+      s_axis_tx_tvalid = 1'b1;
       do begin
         @(posedge clk_sys);
       end while (!s_axis_tx_tready);
@@ -1132,9 +1193,15 @@ module lmac_tb;
         $display("TRACE %0.1f host beat %016h keep %02h ac %0d last %0d user %0d", $realtime, data,
                  keep, ac, last, user);
       end
-      s_axis_tx_tvalid <= 1'b0;
-      s_axis_tx_tuser  <= 1'b0;
-      s_axis_tx_tlast  <= 1'b0;
+      after_edge(DOMAIN_SYS);
+      s_axis_tx_tvalid = 1'b0;
+      s_axis_tx_tuser  = 1'b0;
+      s_axis_tx_tlast  = 1'b0;
+    endtask
+
+    task automatic set_rx_ready(bit value);
+      drive_point(DOMAIN_SYS);
+      m_axis_rx_tready = value;
     endtask
 
     // ==================================================================
@@ -1398,6 +1465,7 @@ module lmac_tb;
         fail($sformatf("beacon TSF %0d follows %0d", tsf, last_beacon_tsf));
       end
       last_beacon_tsf = tsf;
+      beacon_times.push_back(record.start_time);
       count_beacon++;
     endtask
 
@@ -1958,11 +2026,13 @@ module lmac_tb;
     // ==================================================================
 
     task automatic release_reset(int domain);
+      wait_cycles(domain, 1);
+      after_edge(domain);
       case (domain)
-        DOMAIN_MAC: begin @(negedge clk_mac); rst_mac_n = 1'b1; end
-        DOMAIN_CFG: begin @(negedge clk_cfg); rst_cfg_n = 1'b1; end
-        DOMAIN_BB:  begin @(negedge clk_bb);  rst_bb_n  = 1'b1; end
-        default:    begin @(negedge clk_sys); rst_sys_n = 1'b1; end
+        DOMAIN_MAC: rst_mac_n = 1'b1;
+        DOMAIN_CFG: rst_cfg_n = 1'b1;
+        DOMAIN_BB:  rst_bb_n  = 1'b1;
+        default:    rst_sys_n = 1'b1;
       endcase
     endtask
 
@@ -2042,11 +2112,10 @@ module lmac_tb;
     // Reset of one domain
     // ==================================================================
 
-    // Asserts a reset at a time that is not on any clock edge, holds it,
-    // then releases it at a falling edge so that the first cycle after
-    // the reset can be used at once
+    // Asserts and releases a reset at drive points of its own clock, so
+    // that the cycle after the release can be used at once
     task automatic pulse_reset(int domain, int cycles);
-      wait_ns(0.37);
+      drive_point(domain);
       case (domain)
         DOMAIN_MAC: rst_mac_n = 1'b0;
         DOMAIN_CFG: rst_cfg_n = 1'b0;
@@ -2060,13 +2129,18 @@ module lmac_tb;
     // First cycle after a release: a register read, ready on m_axis_rx_
     // and any held fetch answers offered on s_axis_tx_ at once
     task automatic first_cycle_accesses();
-      m_axis_rx_tready <= 1'b1;
-      phy_tx_ready     <= 1'b1;
       if (host_hold) begin
         host_immediate = 1'b1;
         host_hold      = 1'b0;
       end
-      reg_expect(REG_ID, ID_VALUE, "ID in the first cycle after a reset");
+      fork
+        set_rx_ready(1'b1);
+        begin
+          drive_point(DOMAIN_BB);
+          phy_tx_ready = 1'b1;
+        end
+        reg_expect(REG_ID, ID_VALUE, "ID in the first cycle after a reset");
+      join
     endtask
 
     task automatic wait_tx_bytes(int count);
@@ -2269,11 +2343,22 @@ module lmac_tb;
     task automatic test_reset_cfg();
       logic [63:0] written[int];
       logic [63:0] in_flight[int];
+      logic [31:0] value;
       bit          stop_rx;
       bit          rx_running;
 
       add_peers(4);
       set_agreement(1, 0, 0, 64);
+
+      // A settled MPDU leaves a bit in IRQ_STATUS for the reset to clear
+      enqueue(AC_BK, 0, 1, 0, 200, 1'b0, 1'b0, 2);
+      ring_commit(AC_BK);
+      wait_tx_idle(200000.0);
+      check_ring(AC_BK, 50000.0);
+      reg_read(REG_IRQ_STATUS, value);
+      if (!value[AC_BK]) begin
+        fail("IRQ_STATUS lacks the BK settlement bit");
+      end
 
       // MPDUs queued behind a busy channel, received A-MPDUs and table
       // writes all run when the reset falls
@@ -2323,6 +2408,7 @@ module lmac_tb;
       join
 
       // Reset values
+      wait_cycles(DOMAIN_CFG, 1);
       if (irq) begin
         fail("irq high after rst_cfg_n");
       end
@@ -2336,6 +2422,10 @@ module lmac_tb;
       reg_expect(reg_edca(AC_VI), RESET_EDCA_VI, "EDCA_VI after rst_cfg_n");
       reg_expect(reg_edca(AC_VO), RESET_EDCA_VO, "EDCA_VO after rst_cfg_n");
       reg_expect(REG_IRQ_ENABLE, 0, "IRQ_ENABLE after rst_cfg_n");
+      reg_expect(REG_IRQ_STATUS, 0, "IRQ_STATUS after rst_cfg_n");
+      for (int ac = 0; ac < 4; ac++) begin
+        reg_expect(reg_ring_tail(ac), ring_tail[ac], "RING_TAIL kept over rst_cfg_n");
+      end
       reg_expect(REG_MAC_ADDR0, 0, "MAC_ADDR0 after rst_cfg_n");
       reg_expect(REG_TABLE_DATA0, 0, "TABLE_DATA0 after rst_cfg_n");
       phase = "waiting for the receive traffic to stop";
@@ -2370,9 +2460,12 @@ module lmac_tb;
             agrees = value == {32'd0, recipient.window_word(index)};
           end else if (table_id == TABLE_BITMAP) begin
             agrees = index == 8 || value == recipient.bitmap[index];
+          end else if (index < 4 * RING_SLOTS) begin
+            agrees = value == (ring_written[index / RING_SLOTS][index % RING_SLOTS] ?
+                               descriptor_word(ring[index / RING_SLOTS][index % RING_SLOTS]) :
+                               64'd0);
           end else begin
-            agrees = value == (index / RING_SLOTS == AC_BE && index % RING_SLOTS < 8 ?
-                               descriptor_word(ring[AC_BE][index % RING_SLOTS]) : 64'd0);
+            agrees = value == 64'd0;
           end
           if (!agrees) begin
             fail($sformatf("table %0d entry %0d reads 0x%016h after rst_cfg_n", table_id, index,
@@ -2473,11 +2566,11 @@ module lmac_tb;
 
       // Frames left in RX staging, one of them in progress on m_axis_rx_
       reg_read(REG_CNT_RX_LOST, count_before);
-      m_axis_rx_tready <= 1'b0;
+      set_rx_ready(1'b0);
       for (int i = 0; i < 3; i++) begin
         send_ppdu(plain_frame(OWN_ADDRESS, 2, i, 100, 400), 1'b0);
       end
-      m_axis_rx_tready <= 1'b1;
+      set_rx_ready(1'b1);
       phase = "waiting for a packet on m_axis_rx_";
       while (!packet_open) @(posedge clk_sys);
       mark_rx_droppable();
@@ -2505,7 +2598,7 @@ module lmac_tb;
       feed(AC_BE, 0, 0, 0, 6, 700, 6);
       wait_answers(2);
       for (int slot = 0; slot < 6; slot++) begin
-        host_mpdu[AC_BE * RING_SLOTS + slot][30] ^= 8'hFF;
+        change_host_byte(AC_BE * RING_SLOTS + slot, 30);
       end
       pulse_reset(DOMAIN_SYS, RESET_CYCLES);
       flush_due = 1'b1;
@@ -2670,6 +2763,7 @@ module lmac_tb;
 
     task automatic test_edca();
       real         start;
+      real         enable_time;
       real         nav_end;
       logic [31:0] value;
 
@@ -2776,12 +2870,17 @@ module lmac_tb;
         reg_write(REG_BEACON_MCS, BEACON_MCS);
         reg_write(REG_BEACON, {4'd0, 12'(length), 16'd2});
         reg_write(REG_IRQ_STATUS, 32'h3F);
+        enable_time = $realtime;
         reg_write(REG_CTRL, 32'h7);
         start = $realtime;
         phase = "waiting for beacons";
         while (count_beacon < 1 && $realtime < start + us_ns(2048 + 200)) @(posedge clk_bb);
         if (count_beacon < 1) begin
           fail("no beacon within one beacon interval of BEACON_EN");
+        end
+        if (beacon_times[0] < enable_time + us_ns(2048 - 1)) begin
+          fail($sformatf("first beacon %0.1f us after BEACON_EN, before the first TBTT",
+                         (beacon_times[0] - enable_time) / us_ns(1)));
         end
         while (count_beacon < 3) @(posedge clk_bb);
         reg_write(REG_CTRL, 32'h3);
@@ -2895,7 +2994,7 @@ module lmac_tb;
       check_counters(0);
 
       // Staging full: a frame is acknowledged exactly when it is delivered
-      m_axis_rx_tready <= 1'b0;
+      set_rx_ready(1'b0);
       first_tag        = rx_tag;
       delivered_before = rx_delivered_tags.size();
       for (int i = 0; i < 8; i++) begin
@@ -2905,7 +3004,7 @@ module lmac_tb;
         medium_release();
         acked.push_back(responded);
       end
-      m_axis_rx_tready <= 1'b1;
+      set_rx_ready(1'b1);
       wait_ns(20000.0);
       foreach (acked[i]) begin
         bit delivered;
@@ -3181,7 +3280,7 @@ module lmac_tb;
       end
       wait_rx_drained(200000.0);
       rx_ready_random = 1'b0;
-      m_axis_rx_tready <= 1'b1;
+      set_rx_ready(1'b1);
       sys_drift        = 0.0;
 
       // Fetch answers held across a clk_sys reset never become payload
@@ -3189,7 +3288,7 @@ module lmac_tb;
       feed(AC_BE, 0, 0, 0, 6, 700, 6);
       wait_answers(3);
       for (int slot = 0; slot < 6; slot++) begin
-        host_mpdu[AC_BE * RING_SLOTS + slot][40] ^= 8'hFF;
+        change_host_byte(AC_BE * RING_SLOTS + slot, 40);
       end
       pulse_reset(DOMAIN_SYS, RESET_CYCLES);
       flush_due = 1'b1;
@@ -3213,7 +3312,7 @@ module lmac_tb;
   initial begin
     host_answer answer;
     forever begin
-      while (answers.size() == 0 || host_hold) @(posedge clk_sys);
+      while (answers.size() == 0 || host_hold) @(posedge clk_sys or negedge host_hold);
       if (host_immediate) begin
         host_immediate = 1'b0;
       end else begin
@@ -3268,9 +3367,7 @@ module lmac_tb;
       fail("response sent that no received frame asked for");
     end
     $display("FIGURE cycles %0d", int'($realtime / mac_period));
-    if (!failed) begin
-      $display("BENCH PASS");
-    end
+    $display("BENCH PASS");
     $finish;
   end
 
