@@ -12,6 +12,9 @@ PNR_TOOL   := laypnr -no_init -no_splash -exit
 SIM_TOOL   := poppy
 EQUIV_TOOL := eqcheck
 
+# One simulation of a file list and a top, four-state, without timing
+sim_run = $(SIM_TOOL) sim -f $(1) --top $(2) --seed 1 -nospecify --threads $(THREADS)
+
 # --------------------------------------------------------------------
 # Kit views for synthesis and equivalence
 # --------------------------------------------------------------------
