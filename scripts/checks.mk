@@ -1,0 +1,152 @@
+# ====================================================================
+# checks.mk
+# Own sign-off checks of lmac and their fault cases
+# ====================================================================
+
+# --------------------------------------------------------------------
+# Inputs
+# --------------------------------------------------------------------
+
+OWN_WORK     ?= build/own_checks
+OWN_CASES    := tests/cases
+SIGNOFF_DIR  ?= build/signoff/$(DESIGN)
+
+export CHECK_LAYOUT     ?= $(RESULTS)/final/$(DESIGN).odb
+export CHECK_DEF        ?= $(RESULTS)/final/$(DESIGN).def
+export CHECK_PARASITICS ?= $(SIGNOFF_DIR)/parasitics
+export CHECK_WORK       ?= $(OWN_WORK)
+CHECK_SYNTH_NETLIST     ?= $(SYNTH_NETLIST)
+CHECK_CHAINS            ?= $(RESULTS)/place/scan_chains.txt
+
+# The simulations take the placed netlist until a final one exists
+CHECK_NETLIST           ?= $(firstword $(wildcard $(RESULTS)/final/$(DESIGN).v) $(RESULTS)/place/$(DESIGN).v)
+CHECK_START             ?= $(RESULTS)/grid/$(DESIGN).odb
+CHECK_PLACED            ?= $(RESULTS)/place/$(DESIGN).odb
+
+OWN_CHECKS := scan-shift-sim reset-xcheck clock-skew utilization hold-buffers typical-hold gray-skew
+
+.PHONY: own-checks own-faults $(addprefix own-,$(OWN_CHECKS)) $(addsuffix -fault,$(addprefix own-,$(OWN_CHECKS)))
+
+# --------------------------------------------------------------------
+# Helpers
+# --------------------------------------------------------------------
+
+# A run keeps the session's whole output in a log and prints the table
+# and result line from its report. It passes only with exit status 0
+# and a passing result line. A run that wrote no report failed before
+# it measured anything, so the end of its log is shown.
+define own_run
+mkdir -p $(OWN_WORK); rm -f $(OWN_WORK)/$(1).rpt; \
+CHECK_REPORT=$(OWN_WORK)/$(1).rpt $(2) > $(OWN_WORK)/$(1).log 2>&1; status=$$?; \
+if [ -s $(OWN_WORK)/$(1).rpt ]; then cat $(OWN_WORK)/$(1).rpt; else tail -n 20 $(OWN_WORK)/$(1).log; status=1; fi; \
+grep -q ': PASS, ' $(OWN_WORK)/$(1).rpt 2> /dev/null || status=1; \
+exit $$status
+endef
+
+# A fault case passes only when the check fails on its figure, so a
+# missing input or a crash does not count as the expected failure
+define own_fault
+set -o pipefail; mkdir -p $(OWN_WORK)/faults; \
+! $(3) > $(OWN_WORK)/faults/$(1).log 2>&1 && \
+grep -E '^$(2)( \([^)]*\))?: FAIL, ' $(OWN_WORK)/faults/$(1).log | grep -v 'not measured' && \
+echo "$(1): failed on its fault case as expected"
+endef
+
+# The simulator is called through sim_run from the tool layer, with the
+# file list and the top module as its arguments
+SIM_CALL = $(if $(value sim_run),$(call sim_run,$(1),$(2)),$(error the tool layer defines no sim_run for the simulator))
+
+# --------------------------------------------------------------------
+# Checks
+# --------------------------------------------------------------------
+
+own-checks:
+	@passed=0; failed=0; failures=""; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-$$check; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$check"; fi; \
+	done; \
+	test -z "$$failures" || echo "Own checks failed:$$failures"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+own-scan-shift-sim:
+	@$(call own_run,scan_shift_sim,scripts/scan_shift_sim --chains $(CHECK_CHAINS) --netlist $(CHECK_NETLIST) \
+	  --work $(OWN_WORK)/scan -- $(call SIM_CALL,$(OWN_WORK)/scan/files.f,lmac_scan_tb))
+
+own-reset-xcheck:
+	@$(call own_run,reset_xcheck_rtl,scripts/reset_xcheck --work $(OWN_WORK)/xcheck/rtl \
+	  -- $(call SIM_CALL,$(OWN_WORK)/xcheck/rtl/files.f,lmac_xcheck_tb))
+	@$(call own_run,reset_xcheck_synth,scripts/reset_xcheck --netlist $(CHECK_SYNTH_NETLIST) --work $(OWN_WORK)/xcheck/synth \
+	  -- $(call SIM_CALL,$(OWN_WORK)/xcheck/synth/files.f,lmac_xcheck_tb))
+	@$(call own_run,reset_xcheck_netlist,scripts/reset_xcheck --netlist $(CHECK_NETLIST) --work $(OWN_WORK)/xcheck/netlist \
+	  -- $(call SIM_CALL,$(OWN_WORK)/xcheck/netlist/files.f,lmac_xcheck_tb))
+
+own-clock-skew:
+	@$(call own_run,clock_skew,$(PNR_TOOL) scripts/clock_skew)
+
+own-utilization:
+	@$(call own_run,utilization_start,CHECK_STAGE=start CHECK_LAYOUT=$(CHECK_START) $(PNR_TOOL) scripts/utilization)
+	@$(call own_run,utilization_end,CHECK_STAGE=end CHECK_LAYOUT=$(CHECK_PLACED) $(PNR_TOOL) scripts/utilization)
+
+own-hold-buffers:
+	@$(call own_run,hold_buffers,$(PNR_TOOL) scripts/hold_buffers)
+
+# Both modes run even when the first fails
+own-typical-hold:
+	@status=0; \
+	for mode in func shift; do \
+	  ( $(call own_run,typical_hold_$$mode,CHECK_MODE=$$mode $(PNR_TOOL) scripts/typical_hold) ) || status=1; \
+	done; \
+	exit $$status
+
+own-gray-skew:
+	@$(call own_run,gray_skew,$(PNR_TOOL) scripts/gray_skew)
+
+# --------------------------------------------------------------------
+# Fault cases
+# --------------------------------------------------------------------
+
+# The timing cases extract their own parasitics, so that they do not
+# wait for a sign-off run
+OWN_FAULT_ENV := CHECK_PARASITICS=extract
+
+own-faults:
+	@passed=0; failed=0; failures=""; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-$$check-fault; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$check"; fi; \
+	done; \
+	test -z "$$failures" || echo "Fault cases not caught:$$failures"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+own-scan-shift-sim-fault:
+	@mkdir -p $(OWN_WORK)/faults
+	@awk -f $(OWN_CASES)/scan_short_chain/drop_last_cell.awk $(CHECK_CHAINS) > $(OWN_WORK)/faults/scan_chains.txt
+	@$(call own_fault,scan_shift_sim,scan_shift_sim,scripts/scan_shift_sim --chains $(OWN_WORK)/faults/scan_chains.txt \
+	  --netlist $(CHECK_NETLIST) --work $(OWN_WORK)/faults/scan -- $(call SIM_CALL,$(OWN_WORK)/faults/scan/files.f,lmac_scan_tb))
+
+own-reset-xcheck-fault:
+	@$(call own_fault,reset_xcheck,reset_xcheck,scripts/reset_xcheck --extra $(OWN_CASES)/xcheck_unknown_output/lmac_xcheck_fault.sv \
+	  --work $(OWN_WORK)/faults/xcheck -- $(call SIM_CALL,$(OWN_WORK)/faults/xcheck/files.f,lmac_xcheck_tb))
+
+own-clock-skew-fault:
+	@$(call own_fault,clock_skew,clock_skew,$(OWN_FAULT_ENV) CHECK_EDIT=$(OWN_CASES)/late_clock_leaf/edit.tcl \
+	  $(PNR_TOOL) scripts/clock_skew)
+
+own-utilization-fault:
+	@$(call own_fault,utilization,utilization,$(OWN_FAULT_ENV) CHECK_EDIT=$(OWN_CASES)/utilization_large_cells/edit.tcl \
+	  CHECK_STAGE=start CHECK_LAYOUT=$(CHECK_START) $(PNR_TOOL) scripts/utilization)
+
+own-hold-buffers-fault:
+	@$(call own_fault,hold_buffers,hold_buffers,$(OWN_FAULT_ENV) CHECK_EDIT=$(OWN_CASES)/hold_delay_cells/edit.tcl \
+	  $(PNR_TOOL) scripts/hold_buffers)
+
+own-typical-hold-fault:
+	@$(call own_fault,typical_hold,typical_hold,$(OWN_FAULT_ENV) CHECK_EDIT=$(OWN_CASES)/late_clock_leaf/edit.tcl \
+	  CHECK_MODE=func $(PNR_TOOL) scripts/typical_hold)
+
+own-gray-skew-fault:
+	@$(call own_fault,gray_skew,gray_skew,$(OWN_FAULT_ENV) CHECK_EDIT=$(OWN_CASES)/gray_bit_detour/edit.tcl \
+	  $(PNR_TOOL) scripts/gray_skew)
