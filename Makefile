@@ -6,6 +6,7 @@
 TOOLS_MK ?= tools/tools.mk
 include $(TOOLS_MK)
 -include model/model.mk
+-include scripts/checks.mk
 include flow/config.mk
 
 SHELL := /bin/bash
@@ -97,8 +98,10 @@ signoff-bench:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/place/$(DESIGN).def
 
+# The own checks run even when the sign-off command finds misses, and
+# the target fails if either did
 signoff: final
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG); status=$$?; $(MAKE) own-checks || status=1; exit $$status
 
 # Synthesis through placement. Each stage stops on its own checks: a
 # constraint that matches nothing, an unconstrained endpoint, an illegal
