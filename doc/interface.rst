@@ -187,7 +187,9 @@ The host answers each request on ``s_axis_tx_`` with the bytes
 ``offset`` to ``offset + count - 1`` of the MPDU, eight a beat, the first
 in bits 7:0, with ``tdest`` set to the access category, ``tkeep`` all ones
 but in the last beat, and ``tlast`` on the last beat. The MPDU is the
-frame from its frame control field to its frame body, without FCS. Answers
+frame from its frame control field to its frame body, without FCS. The
+block sends the bytes as the host gives them, retries included, and sets
+no Retry bit of its own. Answers
 come in the order of the requests and never interleave. The block
 reaches the full PHY rate when every answer starts within 5 us of its
 request.

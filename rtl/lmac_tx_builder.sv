@@ -163,13 +163,11 @@ module lmac_tx_builder (
   assign grant_length = ppdu_length[16*grant_ac +: 16];
   assign grant_mcs    = ppdu_mcs[7*grant_ac +: 7];
 
-  // Captured response fields. A BlockAckReq is built from the same
-  // fields, its first word held here since it is pushed a cycle later.
+  // Captured response fields, also the fields of a BlockAckReq
   logic [47:0] response_ra;
   logic [2:0]  response_tid;
   logic [11:0] response_start;
   logic [63:0] response_bitmap;
-  logic [31:0] request_first;
   logic [47:0] ppdu_ra;
   logic [47:0] bar_ra [4];
 
@@ -179,7 +177,6 @@ module lmac_tx_builder (
       response_tid    <= 3'd0;
       response_start  <= 12'd0;
       response_bitmap <= 64'd0;
-      request_first   <= 32'd0;
     end else if (take_response) begin
       response_ra     <= resp_ra;
       response_tid    <= resp_tid;
@@ -189,7 +186,6 @@ module lmac_tx_builder (
       response_ra     <= bar_ra[grant_ac];
       response_tid    <= ppdu_bar_tid[3*grant_ac +: 3];
       response_start  <= ppdu_bar_ssn[12*grant_ac +: 12];
-      request_first   <= {16'({8'd0, cfg_sifs} + cfg_resp_air), 8'h00, FC_BAR};
     end
   end
 
@@ -276,7 +272,9 @@ module lmac_tx_builder (
                        & (source_pushed != source_total)
                        & (fifo_count + {2'd0, word_valid} < 3'(FIFO_DEPTH));
 
-  // Response words, the first straight from the request
+  // Response words, the first straight from the request. The first word
+  // of a BlockAckReq is pushed after the grant and reserves the medium
+  // for SIFS and the BlockAck.
   always_comb begin
     case (resp_kind)
       2'd0:    response_first = {resp_duration, 8'h00, FC_ACK};
@@ -284,7 +282,7 @@ module lmac_tx_builder (
       default: response_first = {resp_duration, 8'h00, FC_BLOCK_ACK};
     endcase
     case (source_pushed[2:0])
-      3'd0:    response_data = request_first;
+      3'd0:    response_data = {16'({8'd0, cfg_sifs} + cfg_resp_air), 8'h00, FC_BAR};
       3'd1:    response_data = response_ra[31:0];
       3'd2:    response_data = {cfg_mac_addr[15:0], response_ra[47:32]};
       3'd3:    response_data = cfg_mac_addr[47:16];
