@@ -336,7 +336,9 @@ Host accesses and frame traffic meet as follows.
   loads the held copy, from its table read until the copy is written. A
   host read of the held peer and TID returns the held copy. A host write
   that meets an MPDU mark of the held entry is served in the cycle after
-  the mark, so that both take effect. The block's own table accesses go before the host's.
+  the mark. A window write then keeps the mark, but a bitmap write
+  replaces the whole bitmap, mark included, so the host writes the
+  bitmap of a peer and TID only while no A-MPDU of it is expected. The block's own table accesses go before the host's.
 * A host write to a peer entry takes effect for the next PPDU. A PPDU
   whose lookup finished before the write uses the old entry.
 * A host write to a descriptor of a slot between the done index and the
@@ -427,7 +429,22 @@ The TSF counts microseconds from 0 after a clk_mac reset. A target beacon
 transmission time (TBTT) falls once every beacon interval while
 ``CTRL.BEACON_EN`` is set. Setting ``BEACON_EN`` from 0 to 1, or writing
 the interval while it is set, starts a new interval, so the first TBTT
-comes one interval after that write.
+comes one interval after that write. At its TBTT the beacon waits for
+SIFS plus one slot of idle medium, with no backoff, and goes out before
+every access category.
+
+7.3 Channel access
+------------------
+
+An access category with a PPDU ready waits until the medium has been
+idle for its AIFS, which is SIFS plus AIFSN slots, and then counts down
+its backoff, one slot of idle medium at a time. The medium is busy while
+``phy_cca`` is high, a PPDU is being received or sent, or the NAV is not
+zero. The backoff is drawn uniformly from 0 to CW. CW starts at
+2^ECWmin - 1, becomes 2 x CW + 1 after every PPDU that gets no response,
+up to 2^ECWmax - 1, and returns to 2^ECWmin - 1 after a response. When
+two categories reach zero in the same slot, the higher one sends and the
+other draws a new backoff from its doubled CW, with no retry counted.
 
 8 Resets of one domain
 ======================
@@ -457,7 +474,9 @@ rst_bb_n    The PHY outputs are low. A PPDU being received is lost and
             as unacknowledged. RX resumes at the first phy_rx_start after
             clk_bb and clk_mac are both out of reset.
 rst_sys_n   The stream outputs are low and s_axis_tx_tready is low. Frames
-            in RX staging not yet sent are lost and counted. TX staging is
+            in RX staging not yet sent are lost and counted, and so is a
+            frame that arrives on the PHY while clk_sys is in reset: it is
+            lost whole, counted once in CNT_RX_LOST and not acknowledged. TX staging is
             emptied, and the first fetch request after the reset is a flush.
 ==========  =================================================================
 

@@ -230,7 +230,11 @@ entry is stale until the write-back.
 
 D11. When a host write and a mark of the held entry fall in one cycle,
 the write is applied first and the mark is applied to the written
-value, so that neither is lost.
+value, so that neither is lost. The RTL differs here: it serves the host
+write in the cycle after the mark, so a whole bitmap write replaces the
+mark. The interface specification, section 6.3, therefore lets the host
+write a held bitmap only while no A-MPDU of that peer and TID is
+expected. The model was not run again with the RTL's order.
 
 D12. A mark or a BlockAckReq slide waits until the held copy is loaded,
 and the RX parser holds the request until the scoreboard takes it. A

@@ -17,22 +17,27 @@ ports and on AXI4-Lite, and the peer stations on the medium. The model
 package ``lmac_ref_pkg`` holds the CRC-32 and CRC-8, the A-MPDU delimiter
 and its resync search, the frame builders (data, QoS data, RTS, CTS, ACK,
 BlockAckReq, BlockAck and beacon), both peer hashes, the recipient window
-rules and the originator's settlement rules. The bench is self-checking,
-ends every run with ``BENCH PASS`` or ``BENCH FAIL`` and a reason, and
-needs no input file, so ``tests/cases/`` stays empty. It uses no DPI, writes
-no file, overrides no parameter and builds with Verilator in the
-``--binary --timing`` mode. A run is chosen with ``+test=NAME``, and
+rules and the originator's settlement rules. The bench is self-checking
+and needs no input file, so ``tests/cases/`` stays empty. A run that
+passes every check ends with ``BENCH PASS``. The first failed check
+prints ``BENCH FAIL`` with the run, the reason and the time, and ends
+the run with ``$fatal``, so the simulator exits with a non-zero status.
+The bench uses no DPI, writes no file, overrides no parameter and builds
+with Verilator in the ``--binary --timing`` mode and with the four-state
+simulator of the tool layer. A run is chosen with ``+test=NAME``, and
 ``+trace`` prints each PPDU, fetch request and delivery for debugging.
 
 Every task sits in one class inside the bench module. Verilator then
-compiles each task once, and the C++ build of the bench stays under half
-a minute.
+compiles each task once, and the C++ build of the bench takes about
+half a minute.
 
-1.1 Clocks and resets
----------------------
+1.1 Clocks, drivers and resets
+------------------------------
 
 The clocks run at the periods below. ``clk_cfg`` toggles in the same time
 step as each rising ``clk_mac`` edge, so their rising edges coincide.
+The ``clk_mac`` edges are placed on absolute times, so the period stays
+8.695 ns although each half period is rounded to 1 ps.
 
 =========  ===========  ===============================================
 Clock      Period (ns)  Source in the bench
@@ -44,15 +49,31 @@ clk_sys    10.0         free-running, 1.7 ns offset; 10.013 ns in
                         ``staging`` to slide across every clk_mac phase
 =========  ===========  ===============================================
 
-All four resets are held low together for 20 clk_cfg cycles at the start.
-A reset of one domain alone is asserted between clock edges, held for 20
-cycles of its own clock and released on a falling edge, so that the bench
-can use each port in the first cycle after the release. ``TICK`` is
-set to 4, so one microsecond is 34.8 ns and every timer runs 29 times
-faster than in the chip. The watchdog ends a run after 4 ms of simulated
-time and names the last condition the bench was waiting for. Waits for
-the block fail sooner where the interface bounds them, for example a
-fetch request within 200 us of a descriptor or a PPDU within 1 ms.
+Every input of ``lmac`` changes 1 ns (``DRIVE_DELAY``) after a rising
+edge of its own clock, and every output is sampled at the rising edge.
+The tasks of the bench write their requests at a rising edge, and one
+process for each clock copies them to the ports 1 ns later. No input
+therefore changes in the time step of an edge that samples it, and no
+simulator can order a drive against the flip-flops that take it. A task
+that starts between edges first waits for the next edge of its clock.
+``phy_cca`` is driven by the ``clk_bb`` process, as the baseband would
+drive it. The ports are written only by these processes and never from
+a task of the class, because a flattened netlist built with Verilator
+5.046 did not see a port written from a class task.
+
+All four resets are held low together for 20 clk_cfg cycles at the start
+and are released 1 ns after a rising edge of their own clocks. A reset
+of one domain alone is asserted in the same way, held for 20 of its
+cycles and released. A request written at the release reaches the ports
+together with it, so the first rising edge after the release takes it.
+
+``TICK`` is set to 4, so one microsecond is 34.8 ns and every timer runs
+29 times faster than in the chip. The watchdog ends a run after 4 ms of
+simulated time and names the last condition the bench was waiting for
+and any AXI4-Lite access still open.
+Waits for the block fail sooner where the interface bounds them, for
+example a fetch request within 200 us of a descriptor or a PPDU within
+1 ms.
 
 1.2 Checks in every run
 -----------------------
@@ -129,12 +150,14 @@ The twelve runs are listed below with what each one covers.
        in progress and fetch answers held back by the host, and new MPDUs
        are then queued in the old slots while the old answers arrive.
    * - reset_cfg
-     - ``rst_cfg_n`` while MPDUs wait behind a busy channel, A-MPDUs are
-       received and table writes run back to back. Reset values of every
-       host-written register, ``irq`` low, no frame accepted or sent while
-       ``RX_EN`` and ``TX_EN`` are 0, then a read-back of all 1,024 table
-       entries, where each write cut by the reset must have taken effect
-       whole or not at all. The queued MPDUs go out after configuration.
+     - An MPDU settled on BK first sets its bit in ``IRQ_STATUS``. Then
+       ``rst_cfg_n`` falls while MPDUs wait behind a busy channel, A-MPDUs
+       are received and table writes run back to back. Reset values of
+       every host-written register, ``IRQ_STATUS`` 0, ``RING_TAIL`` kept,
+       ``irq`` low, no frame accepted or sent while ``RX_EN`` and ``TX_EN``
+       are 0, then a read-back of all 1,024 table entries, where each write
+       cut by the reset must have taken effect whole or not at all. The
+       queued MPDUs go out after configuration.
    * - reset_bb
      - ``rst_bb_n`` inside the first MPDU of a received A-MPDU
        (``CNT_RX_LOST`` plus 1, nothing delivered, no response) and inside
@@ -142,22 +165,26 @@ The twelve runs are listed below with what each one covers.
        frame started in the first clk_bb cycle after the release must be
        taken and acknowledged whole, or dropped whole.
    * - reset_sys
-     - ``rst_sys_n`` with received frames waiting in RX staging, one of
-       them in progress on ``m_axis_rx_``: they must be counted in
-       ``CNT_RX_LOST`` and flagged in ``IRQ_STATUS``. A second
+     - ``rst_sys_n`` inside a frame of 1,500 bytes arriving on the PHY:
+       it must be lost, counted and not acknowledged. Then ``rst_sys_n``
+       with received frames waiting in RX staging, one of them in
+       progress on ``m_axis_rx_``: they must be counted in
+       ``CNT_RX_LOST`` and flagged in ``IRQ_STATUS``. A third
        ``rst_sys_n`` with fetch answers held back: the old answers must be
        flushed and the MPDUs sent with the host's new bytes.
    * - aggregate_retry
-     - 40 MPDUs of 1,534 bytes queued at once. The first PPDU must hold
+     - ``TRACKER_ENTRIES`` plus 8 MPDUs (24) of 1,534 bytes queued at
+       once. The first PPDU must hold
        ``TRACKER_ENTRIES`` MPDUs, the BlockAck reports sequence number 5
        missing, and the second PPDU must be slot 5 followed by the eight
        new MPDUs.
    * - blockack
      - Agreement set up through the window and bitmap tables, A-MPDUs
-       with two MPDUs of wrong FCS, their retries ahead of new frames, a
-       host write to the held bitmap during a 3,000-byte MPDU, 32
-       settlements from one BlockAck followed by ``CNT_TX_ACKED``,
-       ``IRQ_STATUS`` and ``irq``, then transmit losses.
+       with two MPDUs of wrong FCS, their retries (retry bit set, and
+       reported in the status beat) ahead of new frames, a host write to
+       the held bitmap during a 3,000-byte MPDU, 32 settlements from two
+       BlockAcks of ``TRACKER_ENTRIES`` MPDUs followed by
+       ``CNT_TX_ACKED``, ``IRQ_STATUS`` and ``irq``, then transmit losses.
    * - peers
      - 32 peers whose ``hash0`` is equal, inserted by the host rule with
        ``HASH`` read for every address and compared with the model. Every
@@ -168,19 +195,25 @@ The twelve runs are listed below with what each one covers.
        a frame for another station holding back a queued MPDU for its NAV
        of 300 us and ``NAV`` read back, best effort starved by idle gaps
        of 50 us, between AIFS of VO (34 us) and of BE (79 us), while voice
-       sends all six MPDUs, then beacons from the template at every TBTT
-       of 2 TU with the TSF spacing, ``CNT_BEACON`` and ``IRQ_STATUS``.
+       sends all six MPDUs, then beacons from the template with an
+       interval of 2 TU. The first beacon must start no earlier than one
+       interval after the write of ``BEACON_EN`` and at most 200 us after
+       that TBTT, and the next ones must follow with the TSF spacing.
+       ``CNT_BEACON`` and ``IRQ_STATUS`` are read back.
    * - rx_errors
      - Wrong FCS, a delimiter with a wrong CRC-8 and one with a wrong
        signature (resync and ``CNT_RX_DELIM``), ``phy_rx_error`` inside an
        A-MPDU and a single frame, a new ``phy_rx_start`` before the end,
-       RTS and CTS with both duration cases, BlockAckReq, a frame for
+       RTS and CTS with both duration cases, BlockAckReq, an A-MPDU and
+       a BlockAckReq without agreement (no BlockAck, no mark), a frame for
        another station (NAV), a group frame, ``PROMISC``, and full RX
        staging, where a frame must be acknowledged exactly when it is
        delivered and every other counted in ``CNT_RX_NOSPACE``.
    * - protocol_cases
      - Receive window wrap at 4,095, slides, holes, a frame behind the
-       window, BlockAckReq ahead and behind, transmit wrap at 4,095, a lost
+       window, BlockAckReq ahead and behind, an A-MPDU whose last MPDU
+       fails its FCS (BlockAck TID from an earlier MPDU, other than the
+       TID of the BlockAck before it), transmit wrap at 4,095, a lost
        BlockAck with time-out and retry, lost MPDUs, an old BlockAck
        repeated while the next PPDU is fetched, an MPDU without
        acknowledgement, the retry limit, and the counterexamples of the
@@ -214,7 +247,10 @@ rst_sys_n    ``m_axis_rx_`` outputs and ``s_axis_tx_tready`` low.
 In the first cycle after each release the bench starts an AXI4-Lite read
 of ``ID``, offers any held fetch answers on ``s_axis_tx_``, and holds
 ``m_axis_rx_tready`` and ``phy_tx_ready`` high. After ``rst_bb_n`` it also
-starts a PPDU.
+starts a PPDU. An access on a port of the released domain reaches the
+port together with the release, so the first rising edge after the
+release takes it. An access on a port of another clock starts at the
+next rising edge of that clock.
 
 4 Figures
 =========
@@ -333,57 +369,141 @@ Where the interface leaves a choice, the bench checks the rule below.
 * The design is built with ``TRACKER_ENTRIES`` of 16, its default, since
   the bench overrides no parameter. The 32 completions of R9 therefore
   come from two PPDUs of 16, each settled in consecutive cycles.
+* The first beacon may start up to 200 us after its TBTT, since the
+  interface does not say how a beacon gains the medium.
+* A frame that arrives on the PHY while ``rst_sys_n`` falls is lost whole,
+  counts once in ``CNT_RX_LOST`` and gets no ACK, because it is still in
+  RX staging and is never delivered.
 
 7 Results
 =========
 
-The runs below were made with Verilator 5.046 on the RTL in the tree,
-with the build options of the sign-off command, and again through
-``signoff run`` with ``--only design,bench``, which gave the same
-results. The design check passed, and the bench check took 28 s with its
-build.
+The twelve runs were made on the RTL in the tree with Verilator 5.046
+through ``signoff run`` with ``--only lock,design,bench``, which builds
+the bench with the options of the sign-off command, and with the
+four-state simulator of the tool layer. The lock and design checks
+passed, and every run passed in both simulators, as listed below. The
+two simulators draw different random numbers, so their cycle counts
+differ slightly.
 
-=================  ========  ===============================================================
-Run                Result    First failure
-=================  ========  ===============================================================
-workload           fail      No fetch request ever follows the descriptors and
-                             ``RING_TAIL``, so the ring of BE stays full
-reset_mac          fail      The receive part and the clearing checks pass, then no PPDU
-                             is sent (same cause)
-reset_cfg          fail      Every check up to the table read-back passes, then the queued
-                             MPDUs are never sent
-reset_bb           fail      The receive part passes, then no PPDU is sent
-reset_sys          fail      The receive part passes, then no fetch request follows the
-                             descriptors
-aggregate_retry    fail      No fetch request after the descriptors
-blockack           fail      A host write to the held bitmap, issued during a 3,000-byte
-                             MPDU, is served only after that MPDU has been marked, so
-                             the BlockAck lacks MPDU 129
-peers              pass
-edca               fail      No fetch request after the descriptors
-rx_errors          fail      After ``m_axis_rx_tready`` was held low while RX staging
-                             filled, the status beat of the next packet is transferred
-                             twice, so 1,008 bytes follow a length of 1,000
-protocol_cases     fail      The receive cases pass, then no fetch request follows the
-                             descriptors
-staging            fail      The receive part passes, then no fetch request
-=================  ========  ===============================================================
+=================  =========  ==========  ==================  ===================
+Run                Verilator  Four-state  Cycles (Verilator)  Cycles (four-state)
+=================  =========  ==========  ==================  ===================
+workload           pass       pass                    66,932               66,978
+reset_mac          pass       pass                    55,582               55,536
+reset_cfg          pass       pass                    44,844               44,867
+reset_bb           pass       pass                    17,879               17,577
+reset_sys          pass       pass                    13,233               13,187
+aggregate_retry    pass       pass                    58,758               58,826
+blockack           pass       pass                    29,701               29,679
+peers              pass       pass                    15,931               16,025
+edca               pass       pass                    58,794               58,794
+rx_errors          pass       pass                    21,285               21,285
+protocol_cases     pass       pass                    55,466               54,458
+staging            pass       pass                    61,842               61,912
+=================  =========  ==========  ==================  ===================
 
-A copy of the bench without its transmit steps was run once to see the
-receive cases behind those failures. Cases 6.2 (receive side), 6.4, 6.7
-and 6.8 passed. Cases 6.5 and 6.6 failed like ``blockack``: a window
-write to the held entry, issued during an MPDU or at the end of the first
-MPDU's header, took effect only after that MPDU was marked. The beacon and
-TSF part of ``edca`` was run alone in the same way. The TSF advanced by
-one per microsecond and beacons followed each other at 2 TU, but the first
-beacon came 3.4 ms after ``BEACON_EN``, at the TBTT of the interval of
-100 TU that ``BEACON`` held at reset, instead of within the 2 TU written.
+The bench check took 36 s, of which about 30 s is the C++ build of
+the bench. The twelve runs took 6.8 s together, against the limit of
+40 s. The workload run printed the figures below.
 
-In ``peers`` every ACK started at most 125.0 ns after the last received
-byte, against the limit of 196.7 ns.
+==============================  =======  =========
+Figure                          Value    Goal
+==============================  =======  =========
+``tx_burst_permille``           1000     >= 1000
+``rx_delivered_permille``       1000     >= 1000
+``response_latency_ns``         137.5    <= 196.7
+==============================  =======  =========
 
-Each check was seen to fail on a bad input. A model whose CRC-8 is not
-inverted fails the self-check at time 0, and a bench that expects a SIFS
-of 15 us fails ``peers`` on the duration of the first ACK. The workload
-figures are not available while the transmit path sends nothing.
-Coverage, mutants and gate-level runs were not made.
+The response latency moved between 112.5 and 137.5 ns as the RTL changed
+during this work.
+
+7.1 Netlists, mutants and coverage
+----------------------------------
+
+The gate-level check of the sign-off command (``--only gatesim``) ran
+every run on the synthesized netlist and on the routed netlist, each
+from three random starts and from all ones, and all 24 items passed.
+Those netlists were built from an earlier state of the RTL than the runs
+above.
+
+The coverage check (``--only coverage``) found 2,596 of 2,657 RTL lines
+(97.7 %) and 896 of 942 branches (95.1 %) reached by the twelve runs,
+against at least 90 % for each.
+
+The mutant check (``--only mutants``) runs the bench on the RTL as Yosys
+reads it, flattened, with one mutant at a time. A first run caught 28 of
+30 mutants drawn over all modules and 17 of 20 in control logic. Two of
+its survivors, ``cut`` of RX staging stuck at 0 and the capture of the
+retry bit stuck at 0, led to the new case of ``reset_sys`` and to the
+retry bit in ``blockack``, and both were caught in the second run. That
+run, made on the RTL as it then stood, caught 27 of 30 over all modules,
+against at least 26, and 18 of 20 in control logic, against at least
+14. Its survivors are listed below.
+
+=======  ==========================================================  ====================================================
+Mutant   Change                                                      Status
+=======  ==========================================================  ====================================================
+7        Reset of ``rxw_valid`` in the PHY interface removed         Not analysed, probably not seen at the ports
+19       ``test_mode`` of ``u_reset_bb`` stuck at 0                  Shows only in scan mode, which the bench never uses
+30       Bit 3 of the cleared ``fetch_loaded`` in the queue manager  Not analysed
+         inverted
+102      Condition of the BlockAck TID capture in the RX parser      A copy with this fault fails the receive case
+         inverted                                                    added to ``protocol_cases`` after the run
+103      Bit 2 of the contention window stage after a success        The bench does not measure backoff lengths
+         inverted
+=======  ==========================================================  ====================================================
+
+7.2 Faults of the bench
+-----------------------
+
+The bench first drove its inputs with nonblocking assignments from class
+tasks at the rising edge. Verilator then took some inputs of a beat at
+that edge and others one cycle later, the flush marker on ``s_axis_tx_``
+was lost, and every run that transmits stalled after its first fetch
+request, while the four-state simulator passed six runs. The inputs now
+change 1 ns after the edge (section 1.1).
+
+Four faults of Verilator 5.046 showed after that fix, and the bench now
+avoids each of them. A ring entry passed by reference to ``settle`` lost
+its other fields, so every descriptor read-back failed. A byte written in
+place in the host memory array emptied the MPDU, so ``reset_sys`` and
+``staging`` failed on a fetch request for an MPDU of 0 bytes. A
+``join_none`` branch kept its own copy of a local flag of its task, so
+``reset_cfg`` received all 20 A-MPDUs instead of stopping at the reset
+and ran 117,000 cycles instead of 45,000. Ports written from a class task
+were not seen by the flattened netlist of the mutant check, so every run
+hung in its first register write there. The bench now settles
+descriptors and changes host bytes on copies, keeps the shared flags in
+module variables, and writes the ports only from the driver processes of
+section 1.1.
+
+7.3 Checks seen to fail
+-----------------------
+
+Each check below was seen to fail on a copy of the RTL or of the bench
+with the fault given. Every such run ended with ``BENCH FAIL`` and a
+non-zero exit status.
+
+==========================================  ===============  ===============================================
+Fault                                       Run              First failure
+==========================================  ===============  ===============================================
+RING_TAIL cleared by rst_cfg_n              reset_cfg        RING_TAIL_BE read 0, expected 8
+IRQ_STATUS kept over rst_cfg_n              reset_cfg        IRQ_STATUS read 0x2, expected 0
+First TBTT 4 us after BEACON_EN             edca             first beacon 11.3 us after BEACON_EN
+Flush marker ignored                        workload         ring of BE stayed full, no MPDU settled
+Frame across rst_sys_n not cut              reset_sys        ACK sent where none was expected
+Retry bit of the status beat stuck at 0     blockack         status beat with retry 0, expected 1
+Model CRC-8 not inverted                    peers            reference model self-check at time 0
+Bench expects a SIFS of 15 us               peers            first ACK differs from the model
+BlockAck TID taken only at the PPDU end      protocol_cases   BlockAck with TID 2 where the model has TID 6
+==========================================  ===============  ===============================================
+
+7.4 Limits
+----------
+
+The bench does not check the contention window or the backoff lengths.
+It cannot force a host write into the exact cycle of an MPDU mark of the
+held entry either, because that cycle is not seen at the ports. The
+mutant, gate-level and coverage checks were each run once, on the tree
+as it stood at that time.

@@ -18,7 +18,6 @@ module lmac_tb;
 
   // Inputs change this long after a rising edge of their own clock
   localparam real DRIVE_DELAY  = 1.0;
-
   localparam int  TICK_CYCLES  = 4;
   localparam real BB_PERIOD    = 12.5;
   localparam real SYS_PERIOD   = 10.0;
@@ -124,7 +123,8 @@ module lmac_tb;
   real   mac_period = 8.695;
   real   sys_drift  = 0.0;
 
-  string phase = "start-up";
+  string phase        = "start-up";
+  string axil_pending = "none";
 
   // The first failure ends the run with a non-zero exit status
   function automatic void fail(string reason);
@@ -142,12 +142,15 @@ module lmac_tb;
 
   initial begin
     #(WATCHDOG_NS);
-    fail($sformatf("watchdog, last wait: %s", phase));
+    fail($sformatf("watchdog, last wait: %s, AXI4-Lite access open: %s", phase, axil_pending));
   end
 
   // ==================================================================
   // Clocks
   // ==================================================================
+
+  // Time of the last rising edge of each clock
+  real rise_time[4] = '{default: -1.0};
 
   // clk_cfg toggles in the same step as each rising clk_mac edge, so
   // their rising edges are aligned with no delta between them. Edges are
@@ -160,6 +163,10 @@ module lmac_tb;
     forever begin
       edge_time += mac_period / 2.0;
       #(edge_time - $realtime);
+      rise_time[DOMAIN_MAC] = $realtime;
+      if (!clk_cfg) begin
+        rise_time[DOMAIN_CFG] = $realtime;
+      end
       clk_mac = 1'b1;
       clk_cfg = ~clk_cfg;
       edge_time += mac_period / 2.0;
@@ -172,6 +179,9 @@ module lmac_tb;
     #(3.1);
     forever begin
       #(BB_PERIOD / 2.0);
+      if (!clk_bb) begin
+        rise_time[DOMAIN_BB] = $realtime;
+      end
       clk_bb = ~clk_bb;
     end
   end
@@ -181,6 +191,7 @@ module lmac_tb;
     #(1.7);
     forever begin
       #(SYS_PERIOD / 2.0);
+      rise_time[DOMAIN_SYS] = $realtime;
       clk_sys = 1'b1;
       #(SYS_PERIOD / 2.0 + sys_drift);
       clk_sys = 1'b0;
@@ -211,13 +222,99 @@ module lmac_tb;
   bit  resets_done = 1'b0;
 
   // ==================================================================
-  // Drive points
+  // Input drivers
   // ==================================================================
 
-  // Every input changes DRIVE_DELAY after a rising edge of its own clock
-  // and every output is sampled at the edge, so that no simulator can
-  // order a drive against the flip-flops that take it
-  real drive_point_time[4] = '{default: -1.0};
+  // The tasks write their requests at a rising edge, and one process per
+  // clock copies them to the ports DRIVE_DELAY later. Outputs are sampled
+  // at the edge. No port is written from a class method, because a
+  // flattened netlist built with Verilator 5.046 did not see such a write.
+  typedef struct packed {
+    logic        reset_n;
+    logic [11:0] awaddr;
+    logic        awvalid;
+    logic [31:0] wdata;
+    logic [3:0]  wstrb;
+    logic        wvalid;
+    logic        bready;
+    logic [11:0] araddr;
+    logic        arvalid;
+    logic        rready;
+  } cfg_drive_t;
+
+  typedef struct packed {
+    logic        reset_n;
+    logic        rx_start;
+    logic [15:0] rx_vector;
+    logic        rx_valid;
+    logic [7:0]  rx_data;
+    logic        rx_end;
+    logic        rx_error;
+    logic        tx_ready;
+  } bb_drive_t;
+
+  typedef struct packed {
+    logic        reset_n;
+    logic        rx_ready;
+    logic [63:0] tx_data;
+    logic [7:0]  tx_keep;
+    logic        tx_valid;
+    logic        tx_last;
+    logic [1:0]  tx_dest;
+    logic        tx_user;
+  } sys_drive_t;
+
+  logic       mac_reset_n = 1'b0;
+  cfg_drive_t cfg_drive   = '0;
+  bb_drive_t  bb_drive    = '{tx_ready: 1'b1, default: '0};
+  sys_drive_t sys_drive   = '{rx_ready: 1'b1, default: '0};
+  bit         cca_bench   = 1'b0;
+  bit         cca_other   = 1'b0;
+
+  always @(posedge clk_mac) begin
+    #(DRIVE_DELAY);
+    rst_mac_n = mac_reset_n;
+  end
+
+  always @(posedge clk_cfg) begin
+    #(DRIVE_DELAY);
+    rst_cfg_n      = cfg_drive.reset_n;
+    s_axil_awaddr  = cfg_drive.awaddr;
+    s_axil_awvalid = cfg_drive.awvalid;
+    s_axil_wdata   = cfg_drive.wdata;
+    s_axil_wstrb   = cfg_drive.wstrb;
+    s_axil_wvalid  = cfg_drive.wvalid;
+    s_axil_bready  = cfg_drive.bready;
+    s_axil_araddr  = cfg_drive.araddr;
+    s_axil_arvalid = cfg_drive.arvalid;
+    s_axil_rready  = cfg_drive.rready;
+  end
+
+  // The baseband also reports CCA on its own clock
+  always @(posedge clk_bb) begin
+    #(DRIVE_DELAY);
+    rst_bb_n      = bb_drive.reset_n;
+    phy_rx_start  = bb_drive.rx_start;
+    phy_rx_vector = bb_drive.rx_vector;
+    phy_rx_valid  = bb_drive.rx_valid;
+    phy_rx_data   = bb_drive.rx_data;
+    phy_rx_end    = bb_drive.rx_end;
+    phy_rx_error  = bb_drive.rx_error;
+    phy_tx_ready  = bb_drive.tx_ready;
+    phy_cca       = cca_bench | cca_other;
+  end
+
+  always @(posedge clk_sys) begin
+    #(DRIVE_DELAY);
+    rst_sys_n        = sys_drive.reset_n;
+    m_axis_rx_tready = sys_drive.rx_ready;
+    s_axis_tx_tdata  = sys_drive.tx_data;
+    s_axis_tx_tkeep  = sys_drive.tx_keep;
+    s_axis_tx_tvalid = sys_drive.tx_valid;
+    s_axis_tx_tlast  = sys_drive.tx_last;
+    s_axis_tx_tdest  = sys_drive.tx_dest;
+    s_axis_tx_tuser  = sys_drive.tx_user;
+  end
 
   // ==================================================================
   // Port checks while in reset
@@ -467,8 +564,6 @@ module lmac_tb;
   // ==================================================================
 
   bit  medium_taken = 1'b0;
-  bit  cca_bench = 1'b0;
-  bit  cca_other = 1'b0;
   real last_rx_time = 0.0;
   real response_latency_max = 0.0;
   bit  responses_unchecked = 1'b0;
@@ -482,11 +577,11 @@ module lmac_tb;
   bit  abandon_next = 1'b0;
   bit  phy_immediate = 1'b0;
 
-  // The baseband reports CCA on its own clock
-  always @(posedge clk_bb) begin
-    #(DRIVE_DELAY);
-    phy_cca = cca_bench | cca_other;
-  end
+  // Flags shared with a forked receive loop. They are kept here, because
+  // a join_none branch built with Verilator 5.046 kept its own copy of a
+  // local variable of the task, and the loop never saw the stop.
+  bit  receive_stop = 1'b0;
+  bit  receive_running = 1'b0;
 
   // ==================================================================
   // Host receive stream
@@ -678,8 +773,7 @@ module lmac_tb;
   // Ready policy
   always @(posedge clk_sys) begin
     if (rx_ready_random) begin
-      #(DRIVE_DELAY);
-      m_axis_rx_tready = ($urandom_range(99) < rx_ready_percent);
+      sys_drive.rx_ready = ($urandom_range(99) < rx_ready_percent);
     end
   end
 
@@ -934,6 +1028,14 @@ module lmac_tb;
   // Frame helpers
   // ==================================================================
 
+  // The same MPDU sent again, with the retry bit set
+  function automatic octets_t as_retry(octets_t frame);
+    octets_t mpdu;
+    mpdu = strip_fcs(frame);
+    mpdu[1] |= FLAG_RETRY;
+    return append_fcs(mpdu);
+  endfunction
+
   function automatic octets_t plain_frame(logic [47:0] receiver, int peer, int sequence_number, int duration,
                                           int length);
     return append_fcs(data_mpdu(receiver, peer_address(peer), OWN_ADDRESS, sequence_number, 1'b0, 0, 0,
@@ -968,17 +1070,10 @@ module lmac_tb;
       #(time_ns);
     endtask
 
-    // Drive point of the edge just seen
-    task automatic after_edge(int domain);
-      #(DRIVE_DELAY);
-      drive_point_time[domain] = $realtime;
-    endtask
-
-    // Next drive point of a domain, unless the process is at one already
-    task automatic drive_point(int domain);
-      if ($realtime != drive_point_time[domain]) begin
+    // Next rising edge of a domain, unless the process is at one already
+    task automatic sync_edge(int domain);
+      if ($realtime != rise_time[domain]) begin
         wait_cycles(domain, 1);
-        after_edge(domain);
       end
     endtask
 
@@ -993,30 +1088,30 @@ module lmac_tb;
       axil_busy = 1'b1;
       aborted   = 1'b0;
       response  = 2'b11;
-      drive_point(DOMAIN_CFG);
-      s_axil_awaddr  = address;
-      s_axil_awvalid = 1'b1;
-      s_axil_wdata   = data;
-      s_axil_wstrb   = strobe;
-      s_axil_wvalid  = 1'b1;
+      sync_edge(DOMAIN_CFG);
+      axil_pending      = $sformatf("write of 0x%03h", address);
+      cfg_drive.awaddr  = address;
+      cfg_drive.awvalid = 1'b1;
+      cfg_drive.wdata   = data;
+      cfg_drive.wstrb   = strobe;
+      cfg_drive.wvalid  = 1'b1;
       do begin
         @(posedge clk_cfg);
         aborted = !rst_cfg_n;
       end while (!aborted && !(s_axil_awready && s_axil_wready));
-      after_edge(DOMAIN_CFG);
-      s_axil_awvalid = 1'b0;
-      s_axil_wvalid  = 1'b0;
+      cfg_drive.awvalid = 1'b0;
+      cfg_drive.wvalid  = 1'b0;
       if (!aborted) begin
-        s_axil_bready = 1'b1;
+        cfg_drive.bready = 1'b1;
         do begin
           @(posedge clk_cfg);
           aborted = !rst_cfg_n;
         end while (!aborted && !s_axil_bvalid);
         response = s_axil_bresp;
-        after_edge(DOMAIN_CFG);
-        s_axil_bready = 1'b0;
+        cfg_drive.bready = 1'b0;
       end
-      axil_busy = 1'b0;
+      axil_pending = "none";
+      axil_busy    = 1'b0;
     endtask
 
     task automatic axil_read(input logic [11:0] address, output logic [31:0] data,
@@ -1026,27 +1121,27 @@ module lmac_tb;
       aborted   = 1'b0;
       response  = 2'b11;
       data      = '0;
-      drive_point(DOMAIN_CFG);
-      s_axil_araddr  = address;
-      s_axil_arvalid = 1'b1;
+      sync_edge(DOMAIN_CFG);
+      axil_pending      = $sformatf("read of 0x%03h", address);
+      cfg_drive.araddr  = address;
+      cfg_drive.arvalid = 1'b1;
       do begin
         @(posedge clk_cfg);
         aborted = !rst_cfg_n;
       end while (!aborted && !s_axil_arready);
-      after_edge(DOMAIN_CFG);
-      s_axil_arvalid = 1'b0;
+      cfg_drive.arvalid = 1'b0;
       if (!aborted) begin
-        s_axil_rready = 1'b1;
+        cfg_drive.rready = 1'b1;
         do begin
           @(posedge clk_cfg);
           aborted = !rst_cfg_n;
         end while (!aborted && !s_axil_rvalid);
         data     = s_axil_rdata;
         response = s_axil_rresp;
-        after_edge(DOMAIN_CFG);
-        s_axil_rready = 1'b0;
+        cfg_drive.rready = 1'b0;
       end
-      axil_busy = 1'b0;
+      axil_pending = "none";
+      axil_busy    = 1'b0;
     endtask
 
     task automatic reg_write(logic [11:0] address, logic [31:0] data);
@@ -1135,57 +1230,53 @@ module lmac_tb;
       rx_bytes_sent = 0;
       if (phy_immediate) begin
         phy_immediate = 1'b0;
-        drive_point(DOMAIN_BB);
+        sync_edge(DOMAIN_BB);
       end else begin
         @(posedge clk_bb);
-        after_edge(DOMAIN_BB);
       end
-      phy_rx_start  = 1'b1;
-      phy_rx_vector = vector;
+      bb_drive.rx_start  = 1'b1;
+      bb_drive.rx_vector = vector;
       @(posedge clk_bb);
-      after_edge(DOMAIN_BB);
-      phy_rx_start = 1'b0;
+      bb_drive.rx_start = 1'b0;
       for (int i = 0; i < psdu.size(); i++) begin
         if (error_after >= 0 && i >= error_after) begin
           break;
         end
-        phy_rx_valid = 1'b1;
-        phy_rx_data  = psdu[i];
-        phy_rx_end   = (error_after < 0 && i == psdu.size() - 1);
+        bb_drive.rx_valid = 1'b1;
+        bb_drive.rx_data  = psdu[i];
+        bb_drive.rx_end   = (error_after < 0 && i == psdu.size() - 1);
         @(posedge clk_bb);
         last_rx_time = $realtime;
         rx_bytes_sent++;
-        after_edge(DOMAIN_BB);
       end
-      phy_rx_valid = 1'b0;
-      phy_rx_data  = 8'h00;
+      bb_drive.rx_valid = 1'b0;
+      bb_drive.rx_data  = 8'h00;
       if (abandon_next) begin
         abandon_next = 1'b0;
         return;
       end
       if (error_after >= 0) begin
-        phy_rx_end   = 1'b1;
-        phy_rx_error = 1'b1;
+        bb_drive.rx_end   = 1'b1;
+        bb_drive.rx_error = 1'b1;
         @(posedge clk_bb);
-        after_edge(DOMAIN_BB);
       end
-      phy_rx_end   = 1'b0;
-      phy_rx_error = 1'b0;
+      bb_drive.rx_end   = 1'b0;
+      bb_drive.rx_error = 1'b0;
     endtask
 
     // ==================================================================
     // Host transmit stream
     // ==================================================================
 
-    // Offers one beat and returns at the drive point after it was taken
+    // Offers one beat and returns at the edge that took it
     task automatic host_send_beat(logic [63:0] data, logic [7:0] keep, int ac, bit last, bit user);
-      drive_point(DOMAIN_SYS);
-      s_axis_tx_tdata  = data;
-      s_axis_tx_tkeep  = keep;
-      s_axis_tx_tdest  = 2'(ac);
-      s_axis_tx_tlast  = last;
-      s_axis_tx_tuser  = user;
-      s_axis_tx_tvalid = 1'b1;
+      sync_edge(DOMAIN_SYS);
+      sys_drive.tx_data  = data;
+      sys_drive.tx_keep  = keep;
+      sys_drive.tx_dest  = 2'(ac);
+      sys_drive.tx_last  = last;
+      sys_drive.tx_user  = user;
+      sys_drive.tx_valid = 1'b1;
       do begin
         @(posedge clk_sys);
       end while (!s_axis_tx_tready);
@@ -1193,15 +1284,14 @@ module lmac_tb;
         $display("TRACE %0.1f host beat %016h keep %02h ac %0d last %0d user %0d", $realtime, data,
                  keep, ac, last, user);
       end
-      after_edge(DOMAIN_SYS);
-      s_axis_tx_tvalid = 1'b0;
-      s_axis_tx_tuser  = 1'b0;
-      s_axis_tx_tlast  = 1'b0;
+      sys_drive.tx_valid = 1'b0;
+      sys_drive.tx_user  = 1'b0;
+      sys_drive.tx_last  = 1'b0;
     endtask
 
     task automatic set_rx_ready(bit value);
-      drive_point(DOMAIN_SYS);
-      m_axis_rx_tready = value;
+      sync_edge(DOMAIN_SYS);
+      sys_drive.rx_ready = value;
     endtask
 
     // ==================================================================
@@ -1393,8 +1483,8 @@ module lmac_tb;
           int peer;
           int index;
           peer = find_peer(transmitter);
-          if (peer >= 0) begin
-            index = peer_table_index[peer] * 8 + (get16(mpdu, 16) >> 12);
+          index = peer >= 0 ? peer_table_index[peer] * 8 + (get16(mpdu, 16) >> 12) : -1;
+          if (index >= 0 && recipient.agreement[index]) begin
             recipient.request(index, get16(mpdu, 18) >> 4);
             response_mode = RESPONSE_STRICT;
             response      = ba_mpdu(transmitter, OWN_ADDRESS, get16(mpdu, 16) >> 12,
@@ -1403,7 +1493,7 @@ module lmac_tb;
           end
         end
       end
-      if (aggregate && delivered_any && ba_index >= 0) begin
+      if (aggregate && delivered_any && ba_index >= 0 && recipient.agreement[ba_index]) begin
         response_mode = error_after >= 0 ? RESPONSE_OPTIONAL : RESPONSE_STRICT;
         response      = ba_mpdu(ba_receiver, OWN_ADDRESS, ba_tid, recipient.start[ba_index],
                                 recipient.bitmap[ba_index],
@@ -2025,15 +2115,18 @@ module lmac_tb;
     // Start-up
     // ==================================================================
 
+    task automatic set_reset(int domain, bit value);
+      case (domain)
+        DOMAIN_MAC: mac_reset_n       = value;
+        DOMAIN_CFG: cfg_drive.reset_n = value;
+        DOMAIN_BB:  bb_drive.reset_n  = value;
+        default:    sys_drive.reset_n = value;
+      endcase
+    endtask
+
     task automatic release_reset(int domain);
       wait_cycles(domain, 1);
-      after_edge(domain);
-      case (domain)
-        DOMAIN_MAC: rst_mac_n = 1'b1;
-        DOMAIN_CFG: rst_cfg_n = 1'b1;
-        DOMAIN_BB:  rst_bb_n  = 1'b1;
-        default:    rst_sys_n = 1'b1;
-      endcase
+      set_reset(domain, 1'b1);
     endtask
 
     task automatic wait_tables_ready();
@@ -2085,10 +2178,6 @@ module lmac_tb;
 
     task automatic power_on();
       check_model();
-      rst_mac_n = 1'b0;
-      rst_cfg_n = 1'b0;
-      rst_bb_n  = 1'b0;
-      rst_sys_n = 1'b0;
       clear_model();
       clear_fetch_state();
       flush_due = 1'b1;
@@ -2112,16 +2201,12 @@ module lmac_tb;
     // Reset of one domain
     // ==================================================================
 
-    // Asserts and releases a reset at drive points of its own clock, so
-    // that the cycle after the release can be used at once
+    // Asserts and releases a reset after edges of its own clock; requests
+    // written at the release go to the ports with it, so that the first
+    // edge after the release takes them
     task automatic pulse_reset(int domain, int cycles);
-      drive_point(domain);
-      case (domain)
-        DOMAIN_MAC: rst_mac_n = 1'b0;
-        DOMAIN_CFG: rst_cfg_n = 1'b0;
-        DOMAIN_BB:  rst_bb_n  = 1'b0;
-        default:    rst_sys_n = 1'b0;
-      endcase
+      sync_edge(domain);
+      set_reset(domain, 1'b0);
       wait_cycles(domain, cycles);
       release_reset(domain);
     endtask
@@ -2136,8 +2221,8 @@ module lmac_tb;
       fork
         set_rx_ready(1'b1);
         begin
-          drive_point(DOMAIN_BB);
-          phy_tx_ready = 1'b1;
+          sync_edge(DOMAIN_BB);
+          bb_drive.tx_ready = 1'b1;
         end
         reg_expect(REG_ID, ID_VALUE, "ID in the first cycle after a reset");
       join
@@ -2147,8 +2232,8 @@ module lmac_tb;
       real deadline;
       deadline = $realtime + 1000000.0;
       while (!(tx_active && tx_bytes_now > count) && $realtime < deadline) @(posedge clk_bb);
-      if (!tx_active) begin
-        fail("no PPDU from the block within 1 ms");
+      if (!(tx_active && tx_bytes_now > count)) begin
+        fail($sformatf("no PPDU of more than %0d bytes from the block within 1 ms", count));
       end
     endtask
 
@@ -2343,9 +2428,7 @@ module lmac_tb;
     task automatic test_reset_cfg();
       logic [63:0] written[int];
       logic [63:0] in_flight[int];
-      logic [31:0] value;
-      bit          stop_rx;
-      bit          rx_running;
+      logic [31:0] status;
 
       add_peers(4);
       set_agreement(1, 0, 0, 64);
@@ -2355,8 +2438,8 @@ module lmac_tb;
       ring_commit(AC_BK);
       wait_tx_idle(200000.0);
       check_ring(AC_BK, 50000.0);
-      reg_read(REG_IRQ_STATUS, value);
-      if (!value[AC_BK]) begin
+      reg_read(REG_IRQ_STATUS, status);
+      if (!status[AC_BK]) begin
         fail("IRQ_STATUS lacks the BK settlement bit");
       end
 
@@ -2364,13 +2447,13 @@ module lmac_tb;
       // writes all run when the reset falls
       cca_other = 1'b1;
       feed(AC_BE, 0, 0, 0, 8, 300, 8);
-      rx_running = 1'b1;
+      receive_running = 1'b1;
       fork
         begin
-          for (int i = 0; i < 20 && !stop_rx; i++) begin
+          for (int i = 0; i < 20 && !receive_stop; i++) begin
             send_ppdu(build_ampdu(qos_frames(1, 0, 8 * i, 8, 300, 300)), 1'b1);
           end
-          rx_running = 1'b0;
+          receive_running = 1'b0;
         end
       join_none
       wait_ns(4000.0);
@@ -2395,7 +2478,7 @@ module lmac_tb;
         end
         begin
           wait_ns(1000.0 + $urandom_range(2000));
-          stop_rx             = 1'b1;
+          receive_stop        = 1'b1;
           responses_unchecked = 1'b1;
           ctrl_rx_en          = 1'b0;
           mark_rx_droppable();
@@ -2429,7 +2512,7 @@ module lmac_tb;
       reg_expect(REG_MAC_ADDR0, 0, "MAC_ADDR0 after rst_cfg_n");
       reg_expect(REG_TABLE_DATA0, 0, "TABLE_DATA0 after rst_cfg_n");
       phase = "waiting for the receive traffic to stop";
-      while (rx_running) @(posedge clk_bb);
+      while (receive_running) @(posedge clk_bb);
       wait_monitors_idle();
       responses_unchecked = 1'b0;
 
@@ -2559,10 +2642,42 @@ module lmac_tb;
       logic [31:0] count_before;
       logic [31:0] value;
       int          lost;
+      int          delivered_before;
 
       add_peers(4);
       set_agreement(1, 0, 0, 64);
       strict_composition = 1'b0;
+
+      // A frame that arrives on the PHY across the reset is lost whole,
+      // counted and not acknowledged
+      reg_read(REG_CNT_RX_LOST, count_before);
+      delivered_before = rx_delivered_tags.size();
+      medium_acquire();
+      fork
+        begin
+          bit responded;
+          receive_ppdu(plain_frame(OWN_ADDRESS, 2, 40, 100, 1500), 1'b0, -1, 1'b1, RESPONSE_NONE,
+                       responded);
+        end
+        begin
+          wait_cycles(DOMAIN_BB, 300);
+          pulse_reset(DOMAIN_SYS, RESET_CYCLES);
+          flush_due = 1'b1;
+          clear_fetch_state();
+          first_cycle_accesses();
+        end
+      join
+      medium_release();
+      wait_ns(3000.0);
+      if (rx_delivered_tags.size() != delivered_before) begin
+        fail("frame received across rst_sys_n was delivered");
+      end
+      void'(rx_expected.pop_back());
+      reg_read(REG_CNT_RX_LOST, value);
+      if (value != count_before + 1) begin
+        fail($sformatf("CNT_RX_LOST rose by %0d for a frame received across rst_sys_n",
+                       value - count_before));
+      end
 
       // Frames left in RX staging, one of them in progress on m_axis_rx_
       reg_read(REG_CNT_RX_LOST, count_before);
@@ -2650,11 +2765,11 @@ module lmac_tb;
       send_ppdu(build_ampdu(frames), 1'b1);
       check_scoreboard(index);
 
-      // Their retries ahead of new frames
+      // Their retries, with the retry bit, ahead of new frames
       frames  = qos_frames(2, 5, 116, 12, 150, 500);
       retries = qos_frames(2, 5, 100, 8, 150, 500);
-      frames.push_front(retries[7]);
-      frames.push_front(retries[3]);
+      frames.push_front(as_retry(retries[7]));
+      frames.push_front(as_retry(retries[3]));
       send_ppdu(build_ampdu(frames), 1'b1);
       check_scoreboard(index);
 
@@ -2687,13 +2802,13 @@ module lmac_tb;
       medium_release();
       check_scoreboard(index);
 
-      // Thirty-two settlements from one BlockAck, then counter and irq
+      // Thirty-two settlements from two BlockAcks, then counter and irq
       reg_write(REG_IRQ_STATUS, 32'h3F);
-      feed(AC_VI, 2, 5, 0, TRACKER_ENTRIES, 120, TRACKER_ENTRIES);
+      feed(AC_VI, 2, 5, 0, 2 * TRACKER_ENTRIES, 120, 2 * TRACKER_ENTRIES);
       wait_tx_idle(400000.0);
       check_ring(AC_VI, 50000.0);
       reg_read(REG_CNT_TX_ACKED, value);
-      if (value != count_tx_acked || value < TRACKER_ENTRIES) begin
+      if (value != count_tx_acked || value < 2 * TRACKER_ENTRIES) begin
         fail($sformatf("CNT_TX_ACKED reads %0d after %0d completions", value, count_tx_acked));
       end
       reg_read(REG_IRQ_STATUS, value);
@@ -2977,6 +3092,12 @@ module lmac_tb;
       send_ppdu(append_fcs(bar_mpdu(OWN_ADDRESS, peer_address(1), 0, 40, 250)), 1'b0);
       check_scoreboard(1 * 8 + 0);
 
+      // Without an agreement an A-MPDU is delivered unmarked, and neither it
+      // nor a BlockAckReq gets a BlockAck
+      send_ppdu(build_ampdu(qos_frames(2, 3, 0, 3, 100, 300)), 1'b1);
+      send_ppdu(append_fcs(bar_mpdu(OWN_ADDRESS, peer_address(2), 3, 40, 250)), 1'b0);
+      check_scoreboard(2 * 8 + 3);
+
       // Frames for another station set the NAV, group frames are delivered
       send_ppdu(plain_frame(OTHER_ADDRESS, 2, 5, 150, 90), 1'b0);
       reg_read(REG_NAV, value);
@@ -3060,6 +3181,14 @@ module lmac_tb;
       send_ppdu(append_fcs(bar_mpdu(OWN_ADDRESS, peer_address(1), 2, 100, 250)), 1'b0);
       send_ppdu(append_fcs(bar_mpdu(OWN_ADDRESS, peer_address(1), 2, 60, 250)), 1'b0);
       check_scoreboard(index);
+
+      // Receive: the last MPDU fails its FCS, so the BlockAck takes its TID
+      // from an earlier MPDU, on another TID than the BlockAck before it
+      set_agreement(2, 6, 0, 64);
+      frames = qos_frames(2, 6, 0, 4, 100, 300);
+      frames[3][30] ^= 8'h01;
+      send_ppdu(build_ampdu(frames), 1'b1);
+      check_scoreboard(2 * 8 + 6);
 
       // Transmit: sequence wrap at 4095
       feed(AC_BE, 0, 0, 4093, 6, 100, 6);
