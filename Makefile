@@ -18,7 +18,7 @@ SIGNOFF_CONFIG ?= signoff/lmac.toml
 CI_SIGNOFF     ?= lock,design,bench
 FAULT_CASE     := tests/cases/floorplan_faults
 
-.PHONY: floorplan scan grid place clock route eco final picture check-floorplan \
+.PHONY: floorplan scan grid place clock route eco final picture picture-routed check-floorplan \
         check-floorplan-fault signoff-bench early signoff ci-flow ci FORCE
 
 # --------------------------------------------------------------------
@@ -88,6 +88,9 @@ check-floorplan-fault: place
 
 picture: place
 	scripts/layout_picture $(RESULTS)/place/$(DESIGN).def $(RESULTS)/place/$(DESIGN).png
+
+picture-routed: final
+	scripts/layout_picture $(RESULTS)/final/$(DESIGN).def $(RESULTS)/final/$(DESIGN).png
 
 # --------------------------------------------------------------------
 # Sign-off and CI

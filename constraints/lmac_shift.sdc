@@ -49,6 +49,16 @@ set_load 0.010 [all_outputs]
 source [file join [file dirname [info script]] lmac_common.sdc]
 
 # --------------------------------------------------------------------
+# Asynchronous inputs
+# --------------------------------------------------------------------
+
+# phy_cca only feeds the D pin of its synchronizer, which scan_en
+# deselects here, so it stays an asynchronous input as in functional mode
+set_max_delay 8.695 -ignore_clock_latency -from [get_ports phy_cca]
+# phy_cca has no edge to hold against, and its value is not shifted
+set_false_path -hold -from [get_ports phy_cca]
+
+# --------------------------------------------------------------------
 # Port budgets
 # --------------------------------------------------------------------
 
@@ -61,7 +71,7 @@ foreach clock {clk_mac clk_cfg clk_bb clk_sys} {
 set tester_budget 10.0
 
 # PHY interface and its reset, clk_bb
-set phy_inputs  [get_ports {phy_rx_* phy_tx_ready phy_cca rst_bb_n}]
+set phy_inputs  [get_ports {phy_rx_* phy_tx_ready rst_bb_n}]
 set phy_outputs [get_ports -filter "direction == output" phy_tx_*]
 set_input_delay  {*}$edge(clk_bb) -max $tester_budget $phy_inputs
 set_input_delay  {*}$edge(clk_bb) -min 0.0            $phy_inputs

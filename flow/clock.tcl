@@ -4,7 +4,7 @@
 # ====================================================================
 
 source flow/setup.tcl
-load_design place
+load_design place {func}
 
 # The upper levels of every tree reach no register or SRAM pin and form
 # the east-west trunks. They are kept on Metal4 and Metal5, and the
@@ -28,13 +28,17 @@ clock_tree_synthesis \
   -apply_ndr                    half
 set_propagated_clock [all_clocks]
 
+# Port budgets count from the mean arrival of the new tree
+set ::clock_tree_built 1
+reread_constraints
+
 # --------------------------------------------------------------------
 # Timing repair
 # --------------------------------------------------------------------
 
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold clock
 detailed_placement
 check_placement -verbose
 
@@ -44,6 +48,6 @@ check_placement -verbose
 
 save_stage clock
 report_stage_timing clock
-report_clock_skew -corner slow > $results/clock/skew.rpt
-report_clock_skew -corner fast -hold >> $results/clock/skew.rpt
-report_clock_latency -corner slow > $results/clock/latency.rpt
+report_clock_skew -scene func_slow > $results/clock/skew.rpt
+report_clock_skew -scene func_fast -hold >> $results/clock/skew.rpt
+report_clock_latency -scene func_slow > $results/clock/latency.rpt

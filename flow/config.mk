@@ -11,7 +11,8 @@ export DESIGN          = lmac
 export RESULTS        ?= build/lmac
 export SYNTH_NETLIST  ?= build/lmac/synth/lmac.v
 export SDC_FILE       ?= constraints/lmac_func.sdc
-export SDC_INPUTS     ?= $(SDC_FILE) constraints/lmac_common.sdc
+export SHIFT_SDC_FILE ?= constraints/lmac_shift.sdc
+export SDC_INPUTS     ?= $(SDC_FILE) $(SHIFT_SDC_FILE) constraints/lmac_common.sdc
 
 export KIT_DIR         = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 export PLATFORM_DIR    = $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -31,11 +32,13 @@ export CELL_GDS        = $(call view,gds,sg13g2_stdcell.gds,sg13g2_stdcell) \
                          $(foreach master,$(SRAM_MASTERS),$(call view,gds,$(master).gds,sg13g2_sram))
 export SLOW_LIB        = $(call view,lib,sg13g2_stdcell_slow_1p08V_125C.lib,sg13g2_stdcell) \
                          $(foreach master,$(SRAM_MASTERS),$(call view,lib,$(master)_slow_1p08V_125C.lib,sg13g2_sram))
+export TYPICAL_LIB     = $(call view,lib,sg13g2_stdcell_typ_1p20V_25C.lib,sg13g2_stdcell) \
+                         $(foreach master,$(SRAM_MASTERS),$(call view,lib,$(master)_typ_1p20V_25C.lib,sg13g2_sram))
 export FAST_LIB        = $(call view,lib,sg13g2_stdcell_fast_1p32V_m40C.lib,sg13g2_stdcell) \
                          $(foreach master,$(SRAM_MASTERS),$(call view,lib,$(master)_fast_1p32V_m55C.lib,sg13g2_sram))
 export RC_SETTINGS     = $(PLATFORM_DIR)/setRC.tcl
 export DONT_USE_CELLS  = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
-export THREADS        ?= 4
+export THREADS        ?= 8
 
 # --------------------------------------------------------------------
 # Floorplan
@@ -89,6 +92,8 @@ export SRAM_STRAP_PITCH       = 20.0
 
 export PLACE_DENSITY          = 0.60
 export TIE_CELLS              = sg13g2_tielo/L_LO sg13g2_tiehi/L_HI
+export PORT_BUFFER            = sg13g2_buf_2
+export CLOCK_PORTS            = clk_mac clk_cfg clk_bb clk_sys
 export CHANNEL_MAX_DENSITY    = 30
 
 # --------------------------------------------------------------------

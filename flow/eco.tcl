@@ -4,7 +4,7 @@
 # ====================================================================
 
 source flow/setup.tcl
-load_design route
+load_design route {func}
 set_propagated_clock [all_clocks]
 
 file mkdir $results/eco
@@ -32,7 +32,7 @@ foreach inst [$block getInsts] {
 }
 
 repair_timing -setup
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold eco
 detailed_placement
 
 # Nets at new or resized cells lose their wires and are routed again

@@ -4,7 +4,7 @@
 # ====================================================================
 
 source flow/setup.tcl
-load_design ""
+load_design "" {func}
 
 set db    [ord::get_db]
 set block [ord::get_db_block]

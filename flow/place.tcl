@@ -4,7 +4,7 @@
 # ====================================================================
 
 source flow/setup.tcl
-load_design grid
+load_design grid {func shift}
 file mkdir $results/place
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -35,7 +35,36 @@ source flow/scan_stitch.tcl
 
 # The scan ports take the clock of the flip-flop at their end of the
 # chain, which the constraints can find only once the chains exist.
-read_constraints
+reread_constraints
+
+# --------------------------------------------------------------------
+# Port buffers
+# --------------------------------------------------------------------
+
+# Every port that switches gets a buffer of its own. They come after the
+# removal of the synthesis buffers, which would take them out too.
+buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
+
+# The command above may leave out an input that a mode holds by case
+# analysis (scan_en, test_mode). Such an input gets its buffer by hand,
+# kept from later repairs.
+set block [ord::get_db_block]
+set port_buffer [[ord::get_db] findMaster $::env(PORT_BUFFER)]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $::env(CLOCK_PORTS)} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 0 || ([llength $loads] == 1 && [[[lindex $loads 0] getInst] getMaster] eq $port_buffer)} {
+    continue
+  }
+  set name [string map {[ _ ] ""} [$bterm getName]]
+  set buffer [insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [$net getName] \
+    -buffer_name port_buffer_$name -net_name ${name}_buffered]
+  set_dont_touch $buffer
+  puts "Port buffer inserted by hand on [$bterm getName]"
+}
 
 # --------------------------------------------------------------------
 # Repair and legalization
@@ -52,8 +81,13 @@ check_placement -verbose
 # Constraint checks
 # --------------------------------------------------------------------
 
-# Unclocked registers and unconstrained endpoints stop the flow
-report_timing_setup $results/place/check_setup.rpt
+# Unclocked registers and unconstrained endpoints stop the flow, in
+# either mode
+foreach mode $::modes {
+  set_mode $mode
+  report_timing_setup $results/place/check_setup_$mode.rpt
+}
+set_mode func
 
 # --------------------------------------------------------------------
 # Outputs

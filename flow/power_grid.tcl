@@ -4,7 +4,7 @@
 # ====================================================================
 
 source flow/setup.tcl
-load_design scan
+load_design scan {func}
 
 set block [ord::get_db_block]
 

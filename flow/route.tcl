@@ -4,7 +4,7 @@
 # ====================================================================
 
 source flow/setup.tcl
-load_design clock
+load_design clock {func}
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
@@ -23,7 +23,7 @@ repair_antennas -ratio_margin $::env(ANTENNA_MARGIN)
 
 estimate_parasitics -global_routing
 repair_timing -setup
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold route
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

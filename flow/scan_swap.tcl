@@ -7,7 +7,7 @@
 # because the built-in scan replacement crashes once the grid exists.
 
 source flow/setup.tcl
-load_design floorplan
+load_design floorplan {func}
 
 set db    [ord::get_db]
 set block [ord::get_db_block]

@@ -17,35 +17,71 @@ foreach lef $::env(SRAM_LEF) {
 }
 
 # The SRAMs have no fast view at -40 C, so their -55 C view stands in
-define_corners slow fast
-foreach lib $::env(SLOW_LIB) {
-  read_liberty -corner slow $lib
-}
-foreach lib $::env(FAST_LIB) {
-  read_liberty -corner fast $lib
+set corner_libraries [dict create \
+  slow    $::env(SLOW_LIB) \
+  typical $::env(TYPICAL_LIB) \
+  fast    $::env(FAST_LIB)]
+dict for {corner libraries} $corner_libraries {
+  foreach lib $libraries {
+    read_liberty $lib
+  }
 }
 
 # --------------------------------------------------------------------
 # Design
 # --------------------------------------------------------------------
 
-# An empty stage name starts from the synthesized netlist
-proc load_design {stage} {
+# Both modes get their scenes, named MODE_CORNER, before any parasitics
+# are estimated, because a scene defined later has no wire loads. A
+# mode is timed only once its constraints are read.
+proc define_scenes {} {
+  foreach mode {func shift} {
+    set_mode $mode
+    dict for {corner libraries} $::corner_libraries {
+      define_scene ${mode}_$corner -mode $mode -liberty $libraries
+    }
+  }
+  set_mode func
+}
+
+proc add_mode {mode} {
+  lappend ::modes $mode
+  read_constraints $mode
+}
+
+# An empty stage name starts from the synthesized netlist. Port budgets
+# follow the clock tree once it exists, so a stage that loads a
+# database with a tree reads the constraints with the tree flag set.
+proc load_design {stage modes} {
   if {$stage eq ""} {
     read_verilog $::env(SYNTH_NETLIST)
     link_design $::env(DESIGN)
   } else {
     read_db $::env(RESULTS)/$stage/$::env(DESIGN).odb
   }
-  read_constraints
+  set ::clock_tree_built [expr {$stage in {clock route eco}}]
+  define_scenes
+  set ::modes {}
+  foreach mode $modes {
+    add_mode $mode
+  }
   source $::env(RC_SETTINGS)
   set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# Reads the constraints of every loaded mode again, as when the tree has
+# just been built or the scan ports have found their clocks
+proc reread_constraints {} {
+  foreach mode $::modes {
+    read_constraints $mode
+  }
 }
 
 # Every query in the SDC is counted while it is read, and a query that
 # finds nothing stops the stage, because a constraint on a renamed or
 # removed object would otherwise vanish with only a warning.
-proc read_constraints {} {
+proc read_constraints {mode} {
+  set file [dict get [dict create func $::env(SDC_FILE) shift $::env(SHIFT_SDC_FILE)] $mode]
   set ::unmatched_queries {}
   foreach command {get_ports get_pins get_cells get_nets get_clocks} {
     rename ::$command ::sdc_query_$command
@@ -57,16 +93,55 @@ proc read_constraints {} {
       return $found
     }]
   }
-  read_sdc $::env(SDC_FILE)
+  set_mode $mode
+  set status [catch {read_sdc -mode $mode $file} message]
   foreach command {get_ports get_pins get_cells get_nets get_clocks} {
     rename ::$command {}
     rename ::sdc_query_$command ::$command
   }
+  if {$status} {
+    error "$file: $message"
+  }
+  if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+  set_mode [lindex $::modes 0]
   if {[llength $::unmatched_queries] > 0} {
     foreach query $::unmatched_queries {
       puts "Constraint matches nothing: $query"
     }
-    error "[llength $::unmatched_queries] constraint queries match nothing in $::env(SDC_FILE)"
+    error "[llength $::unmatched_queries] constraint queries match nothing in $file"
+  }
+}
+
+# --------------------------------------------------------------------
+# Hold repair
+# --------------------------------------------------------------------
+
+# Hold is repaired one mode at a time, at all three corners of the mode
+# and of the modes before it, and the new buffers are renamed
+# hold_STAGE_MODE_N so that the final netlist tells who inserted them.
+proc repair_hold {stage} {
+  set block [ord::get_db_block]
+  foreach mode {func shift} {
+    if {$mode ni $::modes} {
+      add_mode $mode
+    }
+    set before [dict create]
+    foreach inst [$block getInsts] {
+      dict set before [$inst getName] 1
+    }
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    set count 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $before $name] || ![regexp {^hold[0-9]+$} $name]} {
+        continue
+      }
+      incr count
+      $inst rename hold_${stage}_${mode}_$count
+    }
+    puts "Hold repair in $stage, mode $mode: $count buffers"
   }
 }
 
@@ -126,7 +201,17 @@ proc report_timing_setup {file} {
   }
 }
 
-# Slack and total negative slack of each clock at the slow corner, on
+# A group without paths reads "none", never a slack of 0
+proc worst_slack {scene group delay} {
+  set worst [find_timing_paths -scene $scene -path_group [list $group] -path_delay $delay -group_path_count 1]
+  if {[llength $worst] == 0} {
+    return none
+  }
+  return [format %.3f [get_property [lindex $worst 0] slack]]
+}
+
+# Setup slack and total negative slack of each clock in the functional
+# mode at the slow corner, and the worst hold slack in every scene, on
 # parasitics estimated from placement or extracted from the routes
 proc report_stage_timing {stage {parasitics placement}} {
   if {$parasitics eq "extracted"} {
@@ -136,28 +221,25 @@ proc report_stage_timing {stage {parasitics placement}} {
   }
   set folder $::env(RESULTS)/$stage
   set summary [open $folder/timing.rpt w]
-  puts $summary [format "%-12s %10s %12s %12s %12s" group "WNS (ns)" "TNS (ns)" "slow hold" "fast hold"]
+  set scenes [lmap scene [get_scenes] {get_name $scene}]
+  puts $summary [format "%-12s %10s %10s %s" group "WNS (ns)" "TNS (ns)" \
+    [join [lmap scene $scenes {format %12s $scene}] " "]]
 
-  # A group without paths reads "none", never a slack of 0
   # Crossing bounds and reset recovery form path groups of their own
   set groups [lsort [lmap clock [all_clocks] {get_name $clock}]]
   lappend groups "path delay" asynchronous
   foreach group $groups {
-    set failing [find_timing_paths -corner slow -path_group [list $group] -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+    set failing [find_timing_paths -scene func_slow -path_group [list $group] -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
     set tns 0.0
     foreach path $failing {
       set tns [expr {$tns + [get_property $path slack]}]
     }
-    set slacks {}
-    foreach {corner delay} {slow max slow min fast min} {
-      set worst [find_timing_paths -corner $corner -path_group [list $group] -path_delay $delay -group_path_count 1]
-      if {[llength $worst] > 0} {
-        lappend slacks [format %.3f [get_property [lindex $worst 0] slack]]
-      } else {
-        lappend slacks none
-      }
+    set setup [worst_slack func_slow $group max]
+    set holds {}
+    foreach scene $scenes {
+      lappend holds [format %12s [worst_slack $scene $group min]]
     }
-    puts $summary [format "%-12s %10s %12.3f %12s %12s" $group [lindex $slacks 0] $tns [lindex $slacks 1] [lindex $slacks 2]]
+    puts $summary [format "%-12s %10s %10.3f %s" $group $setup $tns [join $holds " "]]
   }
 
   # Standard-cell area without fill
@@ -176,7 +258,10 @@ proc report_stage_timing {stage {parasitics placement}} {
   puts $summary [format "\n%-26s %10d" "Standard cells" $cells]
   puts $summary [format "%-26s %10.0f um2" "Standard-cell area" $area]
   close $summary
-  report_checks -corner slow -path_delay max -group_path_count 5 -format end > $folder/worst_endpoints.rpt
-  report_checks -corner slow -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 > $folder/worst_paths.rpt
-  report_checks -corner fast -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 3 > $folder/worst_hold_paths.rpt
+  report_checks -scene func_slow -path_delay max -group_path_count 5 -format end > $folder/worst_endpoints.rpt
+  report_checks -scene func_slow -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 > $folder/worst_paths.rpt
+  file delete $folder/worst_hold_paths.rpt
+  foreach scene $scenes {
+    report_checks -scene $scene -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 3 >> $folder/worst_hold_paths.rpt
+  }
 }

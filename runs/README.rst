@@ -14,11 +14,15 @@ Runs 1 to 8 were made on the flat netlist of the first synthesis of the
 full RTL (40,389 cells, 7,649 flip-flops, ``TRACKER_ENTRIES`` of 32) with
 the kit's own LEF and Liberty views. Runs 9 to 12 were made on the netlist
 of the next synthesis (39,360 cells, 7,664 flip-flops) with the views that
-the sign-off command reads. Timing is taken at the slow corner with the
-functional constraints and their 5% derates. Parasitics are estimated from
-placement up to the clock stage and extracted from the routes after it.
-WNS and TNS are over all clocks. Hold is the worst hold slack at the fast
-corner once the clocks are propagated. Overflow counts the global-route
+the sign-off command reads. Runs 13 to 17 were made on the RTL with the
+fixes from the testbench and ``TRACKER_ENTRIES`` of 16 (39,356 cells and
+7,677 flip-flops after synthesis). Setup is taken at the slow corner
+with the functional constraints and their 5% derates. Parasitics are
+estimated from placement up to the clock stage and extracted from the
+routes after it. WNS and TNS are over all clocks. Hold is the worst hold
+slack once the clocks are propagated, at the fast corner with the
+functional constraints up to run 12, and over both modes at the slow,
+typical and fast corners from run 13 on. Overflow counts the global-route
 edges over their full capacity, and DRC counts the detailed router's
 violations. Area is the standard-cell area without fill. Every SRAM view
 is a characterized view from the kit or the platform, so no figure rests
@@ -41,19 +45,36 @@ Run  Change                                    Stage      WNS (ns)  TNS (ns)   H
 10   Run 9 through the clock stage             clock      -1.394    -2.531     0.095                       874,532
 11   Routing                                   route      -1.409    -2.497     -0.067     0         0     879,030
 12   Timing repair round on the routes         eco        -1.409    -2.497     0.083      0         0     884,631
+13   Port buffers, both modes, three corners   place      -2.417    -425.977                               829,112
+14   Run 13 through the clock stage            clock      0.945     0.000      0.100                       867,212
+15   Routing                                   route      1.050     0.000      0.115      0         0     869,468
+16   Timing repair round on the routes         eco        1.050     0.000      0.142      0         0     873,684
+17   Scenes before parasitics, as run 13       eco        0.947     0.000      0.126      0         0     865,242
+18   Current RTL                               place      -1.056    -23.677                                837,400
+19   Run 18 through the clock stage            clock      1.051     0.000      0.100                       867,633
+20   Routing                                   route      1.082     0.000      0.086      0         0     869,377
+21   Timing repair round on the routes         eco        1.082     0.000      0.115      0         0     873,274
 ===  ========================================  =========  ========  =========  =========  ========  ====  ==========
 
 Empty cells are figures that the stage does not give. Hold before the
 clock stage is left out, because the clocks are still ideal there.
 
-In every run from the clock stage on, the only failing setup endpoints
-are two scan inputs behind lockup latches, which the functional
+In runs 3 to 12 from the clock stage on, the only failing setup
+endpoints are two scan inputs behind lockup latches, which the functional
 constraints time between asynchronous clocks (record "First layout",
 section 3). Without these two endpoints, the worst setup slack after
 run 12 is +0.799 ns on clk_mac, and the crossing bounds keep +2.690 ns.
 The hold misses of run 11 (-0.067 ns) show only on the extracted wires.
 The repair round of run 12 closed them with 724 hold buffers and routed
 1,347 nets again, so the final layout is taken from the repair round.
+
+From run 13 on, the functional constraints bound the lockup latch paths
+as crossings, and no endpoint fails setup. Run 17 repeats runs 13 to 16
+on the same netlist with the scenes of both modes defined before any
+parasitics, which took the hold cells from 1,572 to 892. Runs 18 to 21
+were made on the RTL with the later receive and transmit fixes, with
+39,645 cells and 7,791 flip-flops after synthesis. Run 21 is the final layout, and
+its hold is repaired again on the extracted wires of run 20 (0.086 ns).
 
 2 Records
 =========
@@ -68,12 +89,15 @@ Metal5 straps beside the rails         1, 2        Band straps centred on rails 
 clk_mac trunk                          3, 4        One tree per clock, upper levels on Metal4 and Metal5
 First layout                           2, 5 to 8   Tie cells per pin, no synthesis buffers, open items
 Views of the sign-off command          9 to 12     Platform views where the platform has them
+Hold in both modes and port buffers    12 to 21    Hold repaired in both modes at three corners
 =====================================  ==========  ==================================================
 
 3 Reproduction
 ==============
 
 Each stage writes its database, DEF and reports to its own folder under
-``build/lmac``. ``make place`` repeats run 9, ``make route`` runs 10 and
-11, and ``make final`` run 12 and the GDS. The tool of each step is named
+``build/lmac``. ``make place`` repeats run 18, ``make route`` runs 19 and
+20, and ``make final`` run 21 and the GDS. ``make picture`` and ``make
+picture-routed`` draw the placed and routed layouts, which are kept as
+``lmac_placed.png`` and ``lmac_routed.png`` for run 21. The tool of each step is named
 in "Pelotas-LMAC tools", section 1.
