@@ -69,6 +69,44 @@ module lmac_ba_scoreboard (
   endfunction
 
   // ==================================================================
+  // Table command
+  // ==================================================================
+
+  // The register file's command is registered on entry because its nets
+  // cross the block. It is held for the whole request, and a host access
+  // starts one cycle later from the registered copy.
+  logic        host_request;
+  logic        host_write;
+  logic [7:0]  host_index;
+  logic        host_select;
+  logic [63:0] host_data;
+  logic [5:0]  host_size_minus1;
+  logic [11:0] host_end;
+  logic [6:0]  host_size;
+
+  always_ff @(posedge clk_mac or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      host_request     <= 1'b0;
+      host_write       <= 1'b0;
+      host_index       <= '0;
+      host_select      <= 1'b0;
+      host_data        <= '0;
+      host_size_minus1 <= '0;
+      host_end         <= '0;
+      host_size        <= '0;
+    end else begin
+      host_request     <= tbl_req_sb;
+      host_write       <= tbl_write;
+      host_index       <= tbl_index;
+      host_select      <= tbl_sel;
+      host_data        <= tbl_wdata;
+      host_size_minus1 <= size_minus1_of(tbl_wdata[18:12]);
+      host_end         <= tbl_wdata[11:0] + {6'd0, size_minus1_of(tbl_wdata[18:12])};
+      host_size        <= {1'b0, size_minus1_of(tbl_wdata[18:12])} + 1'b1;
+    end
+  end
+
+  // ==================================================================
   // Memory port schedule
   // ==================================================================
 
@@ -86,13 +124,15 @@ module lmac_ba_scoreboard (
   logic       host_start;
   logic       host_held;
   logic       host_write_held;
+  logic       host_write_ready;
+  logic       mark_take;
   logic [1:0] host_read_stage;
   logic       host_read_sel;
 
   assign clear_active       = !sb_clear_done;
   assign load_request       = (sb_load && !(held_valid && sb_held_index == sb_load_index)) || load_pending;
   assign load_request_index = load_pending ? load_index : sb_load_index;
-  assign host_pending       = tbl_req_sb && !host_served && host_read_stage == 2'd0;
+  assign host_pending       = host_request && !host_served && host_read_stage == 2'd0;
 
   // Priority: clear, write-back, load, host access
   always_comb begin
@@ -106,16 +146,17 @@ module lmac_ba_scoreboard (
         writeback = 1'b1;
       end else if (load_request && !held_loading) begin
         load_read = 1'b1;
-      end else if (host_pending && !held_loading && !(tbl_write && host_held && sb_check)) begin
+      end else if (host_pending && !held_loading && !(host_write && host_held && (sb_check || mark_take))) begin
         host_start = 1'b1;
       end
     end
   end
 
-  // A host write to the held entry waits only in the cycle in which a
-  // mark or slide may be taken, so the two never fall in one cycle
-  assign host_held       = held_valid && tbl_index == sb_held_index;
-  assign host_write_held = host_start && tbl_write && host_held;
+  // A host write to the held entry waits in the cycle of a check and in
+  // the cycle that takes its mark or slide, to keep the two apart
+  assign host_held        = held_valid && host_index == sb_held_index;
+  assign host_write_held  = host_start && host_write && host_held;
+  assign host_write_ready = host_pending && host_write && host_held;
 
   always_comb begin
     window_mem_enable     = 1'b0;
@@ -148,14 +189,14 @@ module lmac_ba_scoreboard (
       bitmap_mem_enable  = 1'b1;
       bitmap_mem_address = load_request_index;
     end else if (host_start) begin
-      window_mem_enable     = !tbl_sel;
-      window_mem_write      = tbl_write;
-      window_mem_address    = tbl_index;
-      window_mem_write_data = tbl_wdata[31:0];
-      bitmap_mem_enable     = tbl_sel;
-      bitmap_mem_write      = tbl_write;
-      bitmap_mem_address    = tbl_index;
-      bitmap_mem_write_data = tbl_wdata;
+      window_mem_enable     = !host_select;
+      window_mem_write      = host_write;
+      window_mem_address    = host_index;
+      window_mem_write_data = host_data[31:0];
+      bitmap_mem_enable     = host_select;
+      bitmap_mem_write      = host_write;
+      bitmap_mem_address    = host_index;
+      bitmap_mem_write_data = host_data;
     end
   end
 
@@ -201,21 +242,21 @@ module lmac_ba_scoreboard (
 
       // Host access: write acknowledged next cycle, read two cycles later
       tbl_ack_sb <= 1'b0;
-      if (!tbl_req_sb) begin
+      if (!host_request) begin
         host_served <= 1'b0;
       end
       host_read_stage <= {host_read_stage[0], 1'b0};
       if (host_start) begin
         host_served <= 1'b1;
-        if (tbl_write) begin
+        if (host_write) begin
           tbl_ack_sb   <= 1'b1;
-          tbl_rdata_sb <= tbl_sel ? tbl_wdata : {32'd0, tbl_wdata[31:0]};
+          tbl_rdata_sb <= host_select ? host_data : {32'd0, host_data[31:0]};
         end else if (host_held) begin
           tbl_ack_sb   <= 1'b1;
-          tbl_rdata_sb <= tbl_sel ? sb_bitmap : {32'd0, held_window};
+          tbl_rdata_sb <= host_select ? sb_bitmap : {32'd0, held_window};
         end else begin
           host_read_stage <= 2'b01;
-          host_read_sel   <= tbl_sel;
+          host_read_sel   <= host_select;
         end
       end
       if (host_read_stage[1]) begin
@@ -234,6 +275,12 @@ module lmac_ba_scoreboard (
   // from the held copy with this cycle's host write applied, and the copy
   // is announced to the parser a cycle after it loads, so the prepared
   // outcome is never stale when it is taken.
+  //
+  // The host write is applied when it is ready, before the port priority
+  // decides whether it starts, to keep the parser's load request off this
+  // path. A ready write that does not start is held back by a write-back,
+  // a load or a mark. In each of these cases the next cycle takes no mark
+  // or slide, and the prepared outcome goes unused.
   logic [31:0] base_window;
   logic [11:0] base_end;
   logic [5:0]  base_size_minus1;
@@ -260,13 +307,13 @@ module lmac_ba_scoreboard (
     base_size_minus1 = held_size_minus1;
     base_size        = held_size;
     base_bitmap      = sb_bitmap;
-    if (host_write_held && tbl_sel) begin
-      base_bitmap = tbl_wdata;
-    end else if (host_write_held) begin
-      base_window      = tbl_wdata[31:0];
-      base_size_minus1 = size_minus1_of(tbl_wdata[18:12]);
-      base_end         = tbl_wdata[11:0] + {6'd0, base_size_minus1};
-      base_size        = {1'b0, base_size_minus1} + 1'b1;
+    if (host_write_ready && host_select) begin
+      base_bitmap = host_data;
+    end else if (host_write_ready) begin
+      base_window      = host_data[31:0];
+      base_size_minus1 = host_size_minus1;
+      base_end         = host_end;
+      base_size        = host_size;
     end
   end
 
@@ -281,18 +328,22 @@ module lmac_ba_scoreboard (
   assign shifted      = (shift_amount[11:6] == 6'd0) ? (base_bitmap >> shift_amount[5:0]) : 64'd0;
   assign size_bit     = 64'd1 << base_size_minus1;
 
+  // The outcome prepared for a check is kept through it, because the mark
+  // or slide arrives a cycle later
+  assign mark_take = (sb_mark || sb_bar) && sb_held && candidate_change;
+
   always_ff @(posedge clk_mac or negedge mac_rst_n) begin
     if (!mac_rst_n) begin
       candidate_bitmap <= '0;
       candidate_start  <= '0;
       candidate_end    <= '0;
       candidate_change <= 1'b0;
-    end else if (sb_seq_bar) begin
+    end else if (!sb_check && sb_seq_bar) begin
       candidate_bitmap <= shifted;
       candidate_start  <= sb_seq;
       candidate_end    <= bar_end;
       candidate_change <= later && base_window[19];
-    end else begin
+    end else if (!sb_check) begin
       candidate_bitmap <= in_window ? (base_bitmap | (64'd1 << offset[5:0])) : (shifted | size_bit);
       candidate_start  <= in_window ? base_window[11:0] : ahead_start;
       candidate_end    <= in_window ? base_end : sb_seq;
@@ -330,7 +381,7 @@ module lmac_ba_scoreboard (
         held_size_minus1 <= base_size_minus1;
         held_size        <= base_size;
         sb_bitmap        <= base_bitmap;
-      end else if ((sb_mark || sb_bar) && sb_held && candidate_change) begin
+      end else if (mark_take) begin
         sb_bitmap         <= candidate_bitmap;
         held_window[11:0] <= candidate_start;
         held_end          <= candidate_end;

@@ -641,22 +641,35 @@ module lmac_csr (
   // Main clock: event counters
   // ==================================================================
 
-  logic [1:0] counter_step [COUNTERS];
+  logic [1:0]  counter_step [COUNTERS];
+  logic [12:0] event_q;
+
+  // Events are registered before they are counted because they come
+  // from across the block
+  always_ff @(posedge clk_mac or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      event_q <= '0;
+    end else begin
+      event_q <= {ev_beacon, ev_resp, ev_tx_lost, ev_tx_failed, ev_tx_retry, ev_tx_acked,
+                  ev_tx_ppdu, ev_rx_lost_sys, ev_rx_lost, ev_rx_delim, ev_rx_nospace,
+                  ev_rx_fcs, ev_rx_good};
+    end
+  end
 
   // Order follows the register map from CNT_RX_GOOD
   always_comb begin
-    counter_step[0]  = {1'b0, ev_rx_good};
-    counter_step[1]  = {1'b0, ev_rx_fcs};
-    counter_step[2]  = {1'b0, ev_rx_nospace};
-    counter_step[3]  = {1'b0, ev_rx_delim};
-    counter_step[4]  = {1'b0, ev_rx_lost} + {1'b0, ev_rx_lost_sys};
-    counter_step[5]  = {1'b0, ev_tx_ppdu};
-    counter_step[6]  = {1'b0, ev_tx_acked};
-    counter_step[7]  = {1'b0, ev_tx_retry};
-    counter_step[8]  = {1'b0, ev_tx_failed};
-    counter_step[9]  = {1'b0, ev_tx_lost};
-    counter_step[10] = {1'b0, ev_resp};
-    counter_step[11] = {1'b0, ev_beacon};
+    counter_step[0]  = {1'b0, event_q[0]};
+    counter_step[1]  = {1'b0, event_q[1]};
+    counter_step[2]  = {1'b0, event_q[2]};
+    counter_step[3]  = {1'b0, event_q[3]};
+    counter_step[4]  = {1'b0, event_q[4]} + {1'b0, event_q[5]};
+    counter_step[5]  = {1'b0, event_q[6]};
+    counter_step[6]  = {1'b0, event_q[7]};
+    counter_step[7]  = {1'b0, event_q[8]};
+    counter_step[8]  = {1'b0, event_q[9]};
+    counter_step[9]  = {1'b0, event_q[10]};
+    counter_step[10] = {1'b0, event_q[11]};
+    counter_step[11] = {1'b0, event_q[12]};
   end
 
   always_ff @(posedge clk_mac or negedge mac_rst_n) begin

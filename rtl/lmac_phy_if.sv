@@ -191,31 +191,58 @@ module lmac_phy_if (
   // RX words (clk_mac)
   // ==================================================================
 
-  logic rx_lost;
+  logic        rx_lost;
+  logic        rx_open;
+  logic        rx_word_valid;
+  logic        rx_word_start;
+  logic        rx_word_last;
+  logic        rx_word_error;
+  logic [2:0]  rx_word_bytes;
 
   // A clk_bb reset in mid-PPDU closes it here with an error word
-  assign rx_lost = bb_rst_in_mac && rx_busy;
+  assign rx_lost = bb_rst_in_mac && rx_open;
 
-  assign rxw_valid = rx_pop_valid || rx_lost;
-  assign rxw_start = rx_pop_valid && rx_pop_entry[37];
-  assign rxw_last  = (rx_pop_valid && rx_pop_entry[36]) || rx_lost;
-  assign rxw_error = (rx_pop_valid && rx_pop_entry[35]) || rx_lost;
-  assign rxw_bytes = rx_pop_valid ? rx_pop_entry[34:32] : 3'd0;
-  assign rxw_data  = rx_pop_entry[31:0];
+  assign rx_word_valid = rx_pop_valid || rx_lost;
+  assign rx_word_start = rx_pop_valid && rx_pop_entry[37];
+  assign rx_word_last  = (rx_pop_valid && rx_pop_entry[36]) || rx_lost;
+  assign rx_word_error = (rx_pop_valid && rx_pop_entry[35]) || rx_lost;
+  assign rx_word_bytes = rx_pop_valid ? rx_pop_entry[34:32] : 3'd0;
 
   always_ff @(posedge clk_mac or negedge mac_rst_n) begin
     if (!mac_rst_n) begin
-      rx_busy    <= 1'b0;
+      rx_open    <= 1'b0;
       ev_rx_lost <= 1'b0;
     end else begin
       ev_rx_lost <= rx_lost;
       if (rx_lost) begin
-        rx_busy <= 1'b0;
-      end else if (rxw_start) begin
-        rx_busy <= 1'b1;
-      end else if (rxw_last) begin
-        rx_busy <= 1'b0;
+        rx_open <= 1'b0;
+      end else if (rx_word_start) begin
+        rx_open <= 1'b1;
+      end else if (rx_word_last) begin
+        rx_open <= 1'b0;
       end
+    end
+  end
+
+  // The words leave through a register, which keeps the FIFO read and
+  // the parser's CRC in separate cycles. rx_busy is delayed with them.
+  always_ff @(posedge clk_mac or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      rxw_valid <= 1'b0;
+      rxw_start <= 1'b0;
+      rxw_last  <= 1'b0;
+      rxw_error <= 1'b0;
+      rxw_bytes <= '0;
+      rxw_data  <= '0;
+      rx_busy   <= 1'b0;
+    end else begin
+      rxw_valid <= rx_word_valid;
+      rxw_start <= rx_word_start;
+      rxw_last  <= rx_word_last;
+      rxw_error <= rx_word_error;
+      rxw_bytes <= rx_word_bytes;
+      rxw_data  <= rx_pop_entry[31:0];
+      rx_busy   <= rx_open;
     end
   end
 

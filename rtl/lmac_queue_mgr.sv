@@ -279,33 +279,33 @@ module lmac_queue_mgr #(
   // fetch_ready off the issue path
   assign fetch_free = ~fetch_valid;
 
+  logic       chunk_ready;
+  logic       issue_open;
+
   always_comb begin
-    issue_flush = 1'b0;
-    issue_chunk = 1'b0;
+    chunk_ready = 1'b0;
     issue_ac    = 2'd0;
-    if (fetch_free && !sys_rst_in_mac) begin
-      if (flush_pending) begin
-        issue_flush = 1'b1;
-      end else if (!stg_flushing) begin
-        for (int rank = 0; rank < ACS; rank++) begin
-          if (!issue_chunk && phase[ac_by_rank(rank)] == PHASE_READY && fetch_loaded[ac_by_rank(rank)]
-              && room_ready[ac_by_rank(rank)]) begin
-            issue_chunk = 1'b1;
-            issue_ac    = ac_by_rank(rank);
-          end
-        end
+    for (int rank = 0; rank < ACS; rank++) begin
+      if (!chunk_ready && phase[ac_by_rank(rank)] == PHASE_READY && fetch_loaded[ac_by_rank(rank)]
+          && room_ready[ac_by_rank(rank)]) begin
+        chunk_ready = 1'b1;
+        issue_ac    = ac_by_rank(rank);
       end
     end
   end
 
+  // The clk_sys reset request gates the issue last. The choice of the AC
+  // and its pointer sums then never wait for the request's wide fan-out.
+  assign issue_open  = fetch_free && !sys_rst_in_mac;
+  assign issue_flush = issue_open && flush_pending;
+  assign issue_chunk = issue_open && !flush_pending && !stg_flushing && chunk_ready;
+
   always_ff @(posedge clk_mac or negedge mac_rst_n) begin
     if (!mac_rst_n) begin
       fetch_valid   <= 1'b0;
-      fetch_data    <= 64'd0;
       flush_pending <= 1'b1;
     end else if (sys_rst_in_mac) begin
       fetch_valid   <= 1'b0;
-      fetch_data    <= 64'd0;
       flush_pending <= 1'b1;
     end else begin
       if (fetch_valid && fetch_ready) begin
@@ -313,19 +313,30 @@ module lmac_queue_mgr #(
       end
       if (issue_flush) begin
         fetch_valid   <= 1'b1;
-        fetch_data    <= {1'b1, 63'd0};
         flush_pending <= 1'b0;
       end else if (issue_chunk) begin
         fetch_valid <= 1'b1;
-        fetch_data  <= {24'd0,
-                        fetch_tag[issue_ac],
-                        issue_ac,
-                        fetch_slot[issue_ac],
-                        3'd0,
-                        chunk_bytes[issue_ac],
-                        fetch_chunk[issue_ac],
-                        8'd0};
       end
+    end
+  end
+
+  // The request beat is formed in every cycle without one waiting and is
+  // read only with fetch_valid, which keeps the issue and the clk_sys
+  // reset request off the data
+  always_ff @(posedge clk_mac or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      fetch_data <= 64'd0;
+    end else if (fetch_free && flush_pending) begin
+      fetch_data <= {1'b1, 63'd0};
+    end else if (fetch_free) begin
+      fetch_data <= {24'd0,
+                     fetch_tag[issue_ac],
+                     issue_ac,
+                     fetch_slot[issue_ac],
+                     3'd0,
+                     chunk_bytes[issue_ac],
+                     fetch_chunk[issue_ac],
+                     8'd0};
     end
   end
 

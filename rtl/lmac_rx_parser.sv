@@ -154,6 +154,7 @@ module lmac_rx_parser (
   // ==================================================================
 
   parse_state_t parse_state;
+  logic         mpdu_open;
   logic         ppdu_open;
   logic         ppdu_accept;
   logic         ppdu_aggregate;
@@ -179,6 +180,7 @@ module lmac_rx_parser (
   logic        delimiter_bad;
   logic        mpdu_begin;
   logic        mpdu_begin_delimiter;
+  logic        mpdu_setup;
 
   logic [11:0] remaining;
   logic [15:0] mpdu_bytes;
@@ -187,13 +189,16 @@ module lmac_rx_parser (
   logic        mpdu_first;
   logic [31:0] crc_state;
   logic [31:0] crc_next;
+  logic [7:0]  fcs_match;
 
+  // mpdu_open repeats PARSE_MPDU in a register of its own, which takes
+  // the state decode off the wide fan-out of mpdu_word
   assign start_word     = rxw_valid && rxw_start;
   assign close_by_start = start_word && ppdu_open;
   assign accept_new     = cfg_rx_en && peer_clear_done && sb_clear_done;
   assign word_in        = rxw_valid && !rxw_start && ppdu_open;
   assign end_word       = word_in && rxw_last;
-  assign mpdu_word      = word_in && parse_state == PARSE_MPDU;
+  assign mpdu_word      = rxw_valid && !rxw_start && mpdu_open;
 
   // MPDU bytes in this word and the MPDU end
   always_comb begin
@@ -229,6 +234,11 @@ module lmac_rx_parser (
   assign mpdu_begin_delimiter = delimiter_word && delimiter_ok && delimiter_length != 12'd0 && !rxw_last;
   assign mpdu_begin           = mpdu_begin_delimiter || (start_word && accept_new && !rxw_data[15]);
 
+  // The MPDU counters and header flags are set up on every delimiter and
+  // start word, good or not, since they are read only inside an MPDU.
+  // This keeps the CRC-8 check off their wide fan-out.
+  assign mpdu_setup = delimiter_word || start_word;
+
   lmac_crc32 u_crc (
     .crc_in  (mpdu_first ? 32'hFFFFFFFF : crc_state),
     .data    (rxw_data),
@@ -243,6 +253,7 @@ module lmac_rx_parser (
   always_ff @(posedge clk_mac or negedge mac_rst_n) begin
     if (!mac_rst_n) begin
       parse_state      <= PARSE_IDLE;
+      mpdu_open        <= 1'b0;
       ppdu_open        <= 1'b0;
       ppdu_accept      <= 1'b0;
       ppdu_aggregate   <= 1'b0;
@@ -255,6 +266,7 @@ module lmac_rx_parser (
       word_index       <= '0;
       mpdu_first       <= 1'b0;
       crc_state        <= '0;
+      fcs_match        <= '0;
     end else begin
       if (start_word) begin
         ppdu_open      <= 1'b1;
@@ -263,6 +275,7 @@ module lmac_rx_parser (
         ppdu_mcs       <= rxw_data[14:8];
         ppdu_rssi      <= rxw_data[7:0];
         ppdu_tsf       <= tsf[23:0];
+        mpdu_open      <= accept_new && !rxw_data[15];
         if (!accept_new) begin
           parse_state <= PARSE_SKIP;
         end else if (rxw_data[15]) begin
@@ -272,20 +285,24 @@ module lmac_rx_parser (
         end
       end else if (end_word) begin
         ppdu_open   <= 1'b0;
+        mpdu_open   <= 1'b0;
         parse_state <= PARSE_IDLE;
       end else if (mpdu_begin_delimiter) begin
+        mpdu_open   <= 1'b1;
         parse_state <= PARSE_MPDU;
       end else if (mpdu_end_word && ppdu_aggregate) begin
+        mpdu_open   <= 1'b0;
         parse_state <= PARSE_DELIMITER;
       end else if (mpdu_end_word) begin
+        mpdu_open   <= 1'b0;
         parse_state <= PARSE_SKIP;
       end
 
       // A subframe takes its length from the delimiter and a lone MPDU
       // counts its bytes. Words inside a subframe always hold 4 bytes.
-      if (mpdu_begin) begin
+      if (mpdu_setup) begin
         remaining        <= delimiter_length;
-        mpdu_bytes       <= mpdu_begin_delimiter ? {4'd0, delimiter_length} : 16'd0;
+        mpdu_bytes       <= delimiter_word ? {4'd0, delimiter_length} : 16'd0;
         mpdu_long_enough <= 1'b0;
         word_index       <= '0;
         mpdu_first       <= 1'b1;
@@ -294,6 +311,9 @@ module lmac_rx_parser (
         mpdu_long_enough <= mpdu_long_enough || !mpdu_first || word_mpdu_bytes == 3'd4;
         mpdu_first       <= 1'b0;
         crc_state        <= crc_next;
+        for (int group = 0; group < 8; group++) begin
+          fcs_match[group] <= crc_next[4*group +: 4] == FCS_RESIDUE[4*group +: 4];
+        end
         if (!ppdu_aggregate) begin
           mpdu_bytes <= mpdu_bytes + {13'd0, rxw_bytes};
         end
@@ -370,7 +390,7 @@ module lmac_rx_parser (
       ack_policy       <= '0;
       qos_seen         <= 1'b0;
       control_seen     <= 1'b0;
-    end else if (mpdu_begin) begin
+    end else if (mpdu_setup) begin
       addr1_own        <= 1'b0;
       transmitter_seen <= 1'b0;
       qos_seen         <= 1'b0;
@@ -616,14 +636,14 @@ module lmac_rx_parser (
 
   logic sb_requested;
 
-  assign sb_load       = parse_state == PARSE_MPDU && addr1_own && peer_found && !sb_requested
+  assign sb_load       = mpdu_open && addr1_own && peer_found && !sb_requested
                       && ((is_qos_data && qos_seen) || (is_bar && control_seen));
   assign sb_load_index = {peer_index, mpdu_tid};
 
   always_ff @(posedge clk_mac or negedge mac_rst_n) begin
     if (!mac_rst_n) begin
       sb_requested <= 1'b0;
-    end else if (mpdu_begin) begin
+    end else if (mpdu_setup) begin
       sb_requested <= 1'b0;
     end else if (sb_load) begin
       sb_requested <= 1'b1;
@@ -665,13 +685,20 @@ module lmac_rx_parser (
   logic        ack_now;
   logic        cts_now;
   logic        ba_now;
+  logic        respond_now;
+  logic        respond_ba;
+  logic [1:0]  respond_kind;
+  logic        response_end;
+  logic        response_wanted;
   logic        ba_pending;
   logic [47:0] ba_ra;
   logic [15:0] ba_duration;
   logic [2:0]  ba_tid;
   logic        last_fcs_bad;
 
-  assign fcs_good  = crc_state == FCS_RESIDUE && mpdu_long_enough;
+  // The residue is compared in eight parts as the last word enters the
+  // CRC register, which keeps both the word path and the check short
+  assign fcs_good  = &fcs_match && mpdu_long_enough;
   assign addressed = addr1_own || addr1_group || cfg_promisc;
   assign deliver   = check_valid && fcs_good && addressed
                   && (frame_type == FRAME_DATA || frame_type == FRAME_MANAGEMENT);
@@ -689,8 +716,6 @@ module lmac_rx_parser (
   assign cts_now  = check_valid && fcs_good && addr1_own && is_rts && !ppdu_aggregate;
   assign ba_now   = (mark_now && ppdu_aggregate && ack_policy == POLICY_NORMAL) || bar_now;
 
-  assign sb_mark  = mark_now;
-  assign sb_bar   = bar_now;
   assign sb_check = check_valid;
 
   assign stg_commit = deliver;
@@ -722,12 +747,49 @@ module lmac_rx_parser (
       end_pending <= end_word || close_by_start;
       end_error   <= close_by_start || (end_word && rxw_error);
       end_respond <= end_word && ppdu_accept;
-      mpdu_cut    <= mpdu_lost || (close_by_start && parse_state == PARSE_MPDU);
+      mpdu_cut    <= mpdu_lost || (close_by_start && mpdu_open);
     end
   end
 
   // ==================================================================
-  // Responses and events
+  // Response decision
+  // ==================================================================
+
+  // The decision is registered and the response fields are chosen a
+  // cycle later. The FCS result then drives single registers only.
+  // The header registers still hold the checked MPDU in that cycle,
+  // because the next MPDU's header reaches them two cycles after the
+  // check at the earliest.
+  always_ff @(posedge clk_mac or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      respond_now     <= 1'b0;
+      respond_ba      <= 1'b0;
+      respond_kind    <= KIND_BA;
+      response_end    <= 1'b0;
+      response_wanted <= 1'b0;
+    end else begin
+      respond_now     <= ack_now || cts_now || ba_now;
+      respond_ba      <= ba_now;
+      respond_kind    <= ack_now ? KIND_ACK : (cts_now ? KIND_CTS : KIND_BA);
+      response_end    <= end_pending;
+      response_wanted <= end_pending && end_respond;
+    end
+  end
+
+  // The scoreboard takes a mark or slide a cycle after the check, from
+  // these registers, and keeps its prepared outcome until then
+  always_ff @(posedge clk_mac or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      sb_mark <= 1'b0;
+      sb_bar  <= 1'b0;
+    end else begin
+      sb_mark <= mark_now;
+      sb_bar  <= bar_now;
+    end
+  end
+
+  // ==================================================================
+  // Responses
   // ==================================================================
 
   always_ff @(posedge clk_mac or negedge mac_rst_n) begin
@@ -736,15 +798,51 @@ module lmac_rx_parser (
       ba_ra         <= '0;
       ba_duration   <= '0;
       ba_tid        <= '0;
-      last_fcs_bad  <= 1'b0;
       resp_valid    <= 1'b0;
+      sb_release    <= 1'b0;
       resp_kind     <= '0;
       resp_ra       <= '0;
       resp_duration <= '0;
       resp_tid      <= '0;
+    end else begin
+      // Released two cycles after the compare of the last MPDU. The
+      // scoreboard takes the last mark a cycle after the compare, and its
+      // held copy is released with the response.
+      resp_valid <= response_wanted && (respond_now || ba_pending);
+      sb_release <= response_end;
+
+      if (respond_now) begin
+        resp_kind     <= respond_kind;
+        resp_ra       <= transmitter;
+        resp_duration <= duration_response;
+        resp_tid      <= mpdu_tid;
+      end else begin
+        resp_kind     <= KIND_BA;
+        resp_ra       <= ba_ra;
+        resp_duration <= ba_duration;
+        resp_tid      <= ba_tid;
+      end
+
+      if (response_end) begin
+        ba_pending <= 1'b0;
+      end else if (respond_ba) begin
+        ba_pending  <= 1'b1;
+        ba_ra       <= transmitter;
+        ba_duration <= duration_response;
+        ba_tid      <= mpdu_tid;
+      end
+    end
+  end
+
+  // ==================================================================
+  // Events
+  // ==================================================================
+
+  always_ff @(posedge clk_mac or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      last_fcs_bad  <= 1'b0;
       rx_ppdu_end   <= 1'b0;
       rx_ppdu_error <= 1'b0;
-      sb_release    <= 1'b0;
       rx_ack        <= 1'b0;
       rx_ba         <= 1'b0;
       rx_ba_tid     <= '0;
@@ -757,37 +855,13 @@ module lmac_rx_parser (
       ev_rx_nospace <= 1'b0;
       ev_rx_delim   <= 1'b0;
     end else begin
-      // Released one cycle after the compare of the last MPDU
-      resp_valid    <= end_pending && end_respond && (ack_now || cts_now || ba_now || ba_pending);
       rx_ppdu_end   <= end_pending;
       rx_ppdu_error <= end_pending && (end_error || mpdu_cut || (check_valid ? !fcs_good : last_fcs_bad));
-      sb_release    <= end_pending;
-
-      if (ack_now || cts_now || ba_now) begin
-        resp_kind     <= ack_now ? KIND_ACK : (cts_now ? KIND_CTS : KIND_BA);
-        resp_ra       <= transmitter;
-        resp_duration <= duration_response;
-        resp_tid      <= mpdu_tid;
-      end else begin
-        resp_kind     <= KIND_BA;
-        resp_ra       <= ba_ra;
-        resp_duration <= ba_duration;
-        resp_tid      <= ba_tid;
-      end
 
       if (end_pending) begin
-        ba_pending   <= 1'b0;
         last_fcs_bad <= 1'b0;
-      end else begin
-        if (ba_now) begin
-          ba_pending  <= 1'b1;
-          ba_ra       <= transmitter;
-          ba_duration <= duration_response;
-          ba_tid      <= mpdu_tid;
-        end
-        if (check_valid) begin
-          last_fcs_bad <= !fcs_good;
-        end
+      end else if (check_valid) begin
+        last_fcs_bad <= !fcs_good;
       end
 
       rx_ack       <= check_valid && fcs_good && addr1_own && is_ack;

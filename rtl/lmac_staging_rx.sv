@@ -197,10 +197,12 @@ module lmac_staging_rx (
           overflow <= 1'b1;
         end
 
+        // The status is taken in every cycle and written only with
+        // status_write, which leaves the late commit few registers to enable
         status_write <= commit_accept;
+        status_beat  <= frame_start;
+        status_value <= stg_status;
         if (commit_accept) begin
-          status_beat      <= frame_start;
-          status_value     <= stg_status;
           committed_frames <= committed_frames + 1'b1;
         end
 

@@ -112,6 +112,18 @@ module lmac_staging_tx (
     end
   end
 
+  // Count and ready are formed for both outcomes of the port handshake,
+  // which then only selects between them, since tvalid arrives late
+  logic [1:0] skid_count_taken;
+  logic [1:0] skid_count_idle;
+  logic       ready_taken;
+  logic       ready_idle;
+
+  assign skid_count_taken = pop_beat ? skid_count : skid_count + 2'd1;
+  assign skid_count_idle  = pop_beat ? skid_count - 2'd1 : skid_count;
+  assign ready_taken      = pop_beat ? (skid_count != 2'd2) : (skid_count != 2'd1);
+  assign ready_idle       = pop_beat || (skid_count != 2'd2);
+
   // The stream ports are read only inside these flip-flops. The simulator
   // can leave a continuous assignment of a port stale for a cycle when the
   // testbench drives it from a class task, and the beat would then be taken
@@ -126,14 +138,12 @@ module lmac_staging_tx (
       skid_head        <= 1'b0;
       s_axis_tx_tready <= 1'b0;
     end else begin
-      if (s_axis_tx_tvalid && s_axis_tx_tready && !pop_beat) begin
-        skid_count       <= skid_count + 2'd1;
-        s_axis_tx_tready <= (skid_count != 2'd1);
-      end else if (!(s_axis_tx_tvalid && s_axis_tx_tready) && pop_beat) begin
-        skid_count       <= skid_count - 2'd1;
-        s_axis_tx_tready <= 1'b1;
+      if (s_axis_tx_tvalid && s_axis_tx_tready) begin
+        skid_count       <= skid_count_taken;
+        s_axis_tx_tready <= ready_taken;
       end else begin
-        s_axis_tx_tready <= (skid_count != 2'd2);
+        skid_count       <= skid_count_idle;
+        s_axis_tx_tready <= ready_idle;
       end
       if (pop_beat) begin
         skid_head <= ~skid_head;
@@ -141,6 +151,9 @@ module lmac_staging_tx (
     end
   end
 
+  // The tail entry is free whenever ready is high, so it takes the ports
+  // in every such cycle and tvalid only counts the beat. This keeps
+  // tvalid off the 67 data enables.
   always_ff @(posedge clk_sys or negedge sys_rst_n) begin
     if (!sys_rst_n) begin
       for (int entry = 0; entry < 2; entry++) begin
@@ -148,7 +161,7 @@ module lmac_staging_tx (
         skid_dest[entry]   <= 2'd0;
         skid_marker[entry] <= 1'b0;
       end
-    end else if (s_axis_tx_tvalid && s_axis_tx_tready) begin
+    end else if (s_axis_tx_tready) begin
       skid_data[skid_tail]   <= s_axis_tx_tdata;
       skid_dest[skid_tail]   <= s_axis_tx_tdest;
       skid_marker[skid_tail] <= s_axis_tx_tuser;

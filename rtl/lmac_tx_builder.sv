@@ -163,7 +163,9 @@ module lmac_tx_builder (
   assign grant_length = ppdu_length[16*grant_ac +: 16];
   assign grant_mcs    = ppdu_mcs[7*grant_ac +: 7];
 
-  // Captured response fields, also the fields of a BlockAckReq
+  // Captured response fields, also the fields of a BlockAckReq. They are
+  // read only after a take, so in idle they follow the requests, and the
+  // checks of the take stay off their enables.
   logic [47:0] response_ra;
   logic [2:0]  response_tid;
   logic [11:0] response_start;
@@ -177,12 +179,12 @@ module lmac_tx_builder (
       response_tid    <= 3'd0;
       response_start  <= 12'd0;
       response_bitmap <= 64'd0;
-    end else if (take_response) begin
+    end else if (phase == PHASE_IDLE && resp_valid) begin
       response_ra     <= resp_ra;
       response_tid    <= resp_tid;
       response_start  <= sb_win_start;
       response_bitmap <= sb_bitmap;
-    end else if (take_bar) begin
+    end else if (phase == PHASE_IDLE) begin
       response_ra     <= bar_ra[grant_ac];
       response_tid    <= ppdu_bar_tid[3*grant_ac +: 3];
       response_start  <= ppdu_bar_ssn[12*grant_ac +: 12];
@@ -196,9 +198,14 @@ module lmac_tx_builder (
   logic [10:0] source_total;
   logic [10:0] source_issued;
   logic [10:0] source_pushed;
+  logic        pushed_six;
+  logic        pushed_seven;
   logic [1:0]  source_tail;
   logic        source_start;
-  logic [11:0] source_length;
+  logic [10:0] source_words;
+  logic [1:0]  source_last_bytes;
+  logic [10:0] beacon_words;
+  logic [10:0] info_words;
 
   // Staging reads, two cycles to the wrapper register and one more here
   logic        pipe_read;
@@ -230,8 +237,10 @@ module lmac_tx_builder (
 
   // Push, then one register before the FCS and the FIFO
   logic        push;
-  logic [31:0] push_raw;
-  logic [31:0] push_data;
+  logic [31:0] stream_data;
+  logic [31:0] stream_word;
+  logic [31:0] response_word;
+  logic        response_taken;
   logic        push_last;
   logic [2:0]  push_bytes;
   logic        word_valid;
@@ -292,30 +301,23 @@ module lmac_tx_builder (
     endcase
   end
 
-  // Push select and frame field overlays
+  // Push select and frame field overlays. The word is chosen by the mode
+  // alone and is taken only with push, which keeps the push conditions
+  // off the data.
   always_comb begin
-    push     = 1'b0;
-    push_raw = 32'd0;
-    if (take_response) begin
-      push     = 1'b1;
-      push_raw = response_first;
-    end else if (stage_valid) begin
-      push     = 1'b1;
-      push_raw = stage_data;
-    end else if (template_push) begin
-      push     = 1'b1;
-      push_raw = (template_halves == 2'd2) ? template_word[31:0] : template_word[63:32];
-    end else if (response_push) begin
-      push     = 1'b1;
-      push_raw = response_data;
+    push = take_response | stage_valid | template_push | response_push;
+    if (stage_valid) begin
+      stream_data = stage_data;
+    end else if (mode == MODE_BEACON) begin
+      stream_data = (template_halves == 2'd2) ? template_word[31:0] : template_word[63:32];
+    end else begin
+      stream_data = response_data;
     end
-
-    push_data = push_raw;
-    if (!take_response && mode == MODE_BEACON && source_pushed == 11'd6) begin
-      push_data = beacon_tsf[31:0];
+    if (mode == MODE_BEACON && pushed_six) begin
+      stream_data = beacon_tsf[31:0];
     end
-    if (!take_response && mode == MODE_BEACON && source_pushed == 11'd7) begin
-      push_data = beacon_tsf[63:32];
+    if (mode == MODE_BEACON && pushed_seven) begin
+      stream_data = beacon_tsf[63:32];
     end
 
     push_last = ~take_response & (source_pushed == source_total - 11'd1);
@@ -326,19 +328,28 @@ module lmac_tx_builder (
     end
   end
 
+  // The first response word has a register of its own and replaces the
+  // stream word in the cycle after the take. The request from the parser
+  // crosses the block and then sets single registers only.
   always_ff @(posedge clk_mac or negedge mac_rst_n) begin
     if (!mac_rst_n) begin
-      word_valid <= 1'b0;
-      word_data  <= 32'd0;
-      word_last  <= 1'b0;
-      word_bytes <= 3'd0;
+      word_valid     <= 1'b0;
+      stream_word    <= 32'd0;
+      response_word  <= 32'd0;
+      response_taken <= 1'b0;
+      word_last      <= 1'b0;
+      word_bytes     <= 3'd0;
     end else begin
-      word_valid <= push;
-      word_data  <= push_data;
-      word_last  <= push_last;
-      word_bytes <= push_bytes;
+      word_valid     <= push;
+      stream_word    <= stream_data;
+      response_word  <= response_first;
+      response_taken <= take_response;
+      word_last      <= push_last;
+      word_bytes     <= push_bytes;
     end
   end
+
+  assign word_data = response_taken ? response_word : stream_word;
 
   lmac_crc32 u_crc (
     .crc_in  (crc),
@@ -349,22 +360,31 @@ module lmac_tx_builder (
 
   assign fcs = ~crc;
 
-  // Source start for each frame body
+  // Source start for each frame body. Word counts are formed for each
+  // source ahead of the select, which keeps the adder off the take path.
+  assign beacon_words = 11'((cfg_beacon_len + 12'd3) >> 2);
+  assign info_words   = 11'((info_length + 12'd3) >> 2);
+
   always_comb begin
-    source_start  = 1'b0;
-    source_length = 12'd0;
+    source_start      = 1'b0;
+    source_words      = 11'd0;
+    source_last_bytes = 2'd0;
     if (take_response) begin
-      source_start  = 1'b1;
-      source_length = (resp_kind == 2'd2) ? 12'd28 : 12'd10;
+      source_start      = 1'b1;
+      source_words      = (resp_kind == 2'd2) ? 11'd7 : 11'd3;
+      source_last_bytes = (resp_kind == 2'd2) ? 2'd0 : 2'd2;
     end else if (take_grant && grant_beacon) begin
-      source_start  = 1'b1;
-      source_length = cfg_beacon_len;
+      source_start      = 1'b1;
+      source_words      = beacon_words;
+      source_last_bytes = cfg_beacon_len[1:0];
     end else if (take_bar) begin
-      source_start  = 1'b1;
-      source_length = 12'd20;
+      source_start      = 1'b1;
+      source_words      = 11'd5;
+      source_last_bytes = 2'd0;
     end else if (phase == PHASE_INFO && info_valid) begin
-      source_start  = 1'b1;
-      source_length = info_length;
+      source_start      = 1'b1;
+      source_words      = info_words;
+      source_last_bytes = info_length[1:0];
     end
   end
 
@@ -373,6 +393,8 @@ module lmac_tx_builder (
       source_total    <= 11'd0;
       source_issued   <= 11'd0;
       source_pushed   <= 11'd0;
+      pushed_six      <= 1'b0;
+      pushed_seven    <= 1'b0;
       source_tail     <= 2'd0;
       pipe_read       <= 1'b0;
       pipe_data       <= 1'b0;
@@ -415,9 +437,11 @@ module lmac_tx_builder (
         source_issued <= source_issued + 11'd2;
       end
 
-      // Words pushed
+      // Words pushed, with flags for the TSF words of a beacon
       if (push) begin
         source_pushed <= source_pushed + 11'd1;
+        pushed_six    <= (source_pushed == 11'd5);
+        pushed_seven  <= (source_pushed == 11'd6);
       end
 
       // Frame check sequence, restarted between frames
@@ -430,13 +454,20 @@ module lmac_tx_builder (
       // Body start
 
       if (source_start) begin
-        source_total    <= 11'((source_length + 12'd3) >> 2);
-        source_issued   <= 11'd0;
+        source_total    <= source_words;
         source_pushed   <= take_response ? 11'd1 : 11'd0;
-        source_tail     <= source_length[1:0];
+        pushed_six      <= 1'b0;
+        pushed_seven    <= 1'b0;
+        source_tail     <= source_last_bytes;
         template_wait   <= 1'b0;
         template_halves <= 2'd0;
         template_index  <= 6'd0;
+      end
+
+      // Nothing is issued in idle, so the count is cleared there and the
+      // checks of the take stay off it
+      if (phase == PHASE_IDLE || (phase == PHASE_INFO && info_valid)) begin
+        source_issued <= 11'd0;
       end
     end
   end
@@ -522,10 +553,14 @@ module lmac_tx_builder (
         fifo_last[entry] <= 1'b0;
       end
     end else begin
-      if (fifo_push) begin
+      // A bypassed word is written too, into the free entry that the next
+      // push takes, so that the bypass decision stays off the data enables
+      if (word_valid) begin
         fifo_data[fifo_write] <= word_data;
         fifo_last[fifo_write] <= word_last;
-        fifo_write            <= fifo_write + 2'd1;
+      end
+      if (fifo_push) begin
+        fifo_write <= fifo_write + 2'd1;
       end
       if (fifo_pop) begin
         fifo_read <= fifo_read + 2'd1;
@@ -595,23 +630,19 @@ module lmac_tx_builder (
     word_bypass = 1'b0;
     frame_end   = 1'b0;
     case (phase)
+      // The vector word is chosen by the requests alone, and only emit
+      // depends on the take, to keep the grant's checks off the data
       PHASE_IDLE: begin
-        if (take_response && out_free) begin
-          emit       = 1'b1;
-          emit_first = 1'b1;
-          emit_data  = {9'd0, cfg_resp_mcs, (resp_kind == 2'd2) ? 16'd32 : 16'd14};
-        end else if (take_grant && grant_beacon) begin
-          emit       = 1'b1;
-          emit_first = 1'b1;
-          emit_data  = {9'd0, cfg_beacon_mcs, {4'd0, cfg_beacon_len} + 16'd4};
-        end else if (take_bar) begin
-          emit       = 1'b1;
-          emit_first = 1'b1;
-          emit_data  = {9'd0, cfg_resp_mcs, 16'd24};
-        end else if (take_grant) begin
-          emit       = 1'b1;
-          emit_first = 1'b1;
-          emit_data  = {8'd0, ppdu_ampdu[grant_ac], grant_mcs, grant_length};
+        emit       = (take_response && out_free) || take_grant;
+        emit_first = 1'b1;
+        if (resp_valid) begin
+          emit_data = {9'd0, cfg_resp_mcs, (resp_kind == 2'd2) ? 16'd32 : 16'd14};
+        end else if (grant_beacon) begin
+          emit_data = {9'd0, cfg_beacon_mcs, {4'd0, cfg_beacon_len} + 16'd4};
+        end else if (ppdu_bar[grant_ac]) begin
+          emit_data = {9'd0, cfg_resp_mcs, 16'd24};
+        end else begin
+          emit_data = {8'd0, ppdu_ampdu[grant_ac], grant_mcs, grant_length};
         end
       end
 
@@ -672,18 +703,26 @@ module lmac_tx_builder (
   always_ff @(posedge clk_mac or negedge mac_rst_n) begin
     if (!mac_rst_n) begin
       txw_valid <= 1'b0;
-      txw_data  <= 32'd0;
       txw_first <= 1'b0;
       txw_last  <= 1'b0;
       txw_bytes <= 3'd0;
     end else if (emit) begin
       txw_valid <= ~lost & ~bb_rst_in_mac;
-      txw_data  <= emit_data;
       txw_first <= emit_first;
       txw_last  <= emit_last;
       txw_bytes <= emit_bytes;
     end else if (txw_ready || lost || bb_rst_in_mac) begin
       txw_valid <= 1'b0;
+    end
+  end
+
+  // The data are loaded whenever the output register is free and are read
+  // only with txw_valid. Emit therefore enables none of them.
+  always_ff @(posedge clk_mac or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      txw_data <= 32'd0;
+    end else if (out_free) begin
+      txw_data <= emit_data;
     end
   end
 
