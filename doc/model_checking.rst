@@ -249,6 +249,15 @@ D14. The scoreboard's own accesses take the table port before a host
 access. The write-back is made in the cycle of the PPDU end, and the held
 copy is released in that cycle.
 
+The scoreboard RTL was retimed after these decisions to meet the
+clk_mac period. A mark or slide is now taken one cycle after its check,
+a host write to the held entry waits in the check cycle and in the take
+cycle, the write-back and the release come with ``resp_valid`` two cycles
+after the check, and the table command is registered at the scoreboard
+input. The pipeline model was written for the earlier timing and has not
+been run again for this one, so the testbench alone covers the retimed
+pipeline.
+
 5 Results
 =========
 

@@ -276,20 +276,25 @@ Stage                                                                     clk_bb
 PHY input register takes the last byte and ``phy_rx_end``                 1
 Last word and its end flag written into the RX FIFO                       1
 RX FIFO write pointer synchronizer, with phase                                    3
-FIFO read, CRC-32 of the last word                                                1
-FCS compare, commit, held bitmap updated                                          1
+FIFO read into the RX word register                                               1
+CRC-32 of the last word, FCS compared in eight 4-bit parts                        1
+FCS result combined, commit, held bitmap updated                                  1
+Response decision registered                                                      1
 Response released, bitmap and window start copied by the builder                  1
 Vector word into the TX FIFO                                                      1
 First PSDU word (frame control and duration) into the TX FIFO                     1
 TX FIFO write pointer synchronizer, with phase                            3
 Vector and first byte into the output registers, ``phy_tx_start``         1
-Total                                                                     6       8
+Total                                                                     6       10
 Limit                                                                     6       14
 ========================================================================  ======  =======
 
-The path takes 8 x 8.695 + 6 x 12.5 = 144.6 ns and leaves 52.1 ns, six
-clk_mac cycles, for the wire delay of the two crossings and for later
-changes on the clk_mac side. The clk_bb side has no spare cycle. Its PHY
+The path takes at most 10 x 8.695 + 6 x 12.5 = 162.0 ns and leaves 34.7 ns,
+four clk_mac cycles, for the wire delay of the two crossings. The RX word
+register, the split FCS compare and the registered response decision were
+added to meet the clk_mac period at placement (Pelotas-LMAC layout runs).
+The workload run of the testbench measures 137.5 ns, because the phase of
+each synchronizer is usually less than a whole cycle. The clk_bb side has no spare cycle. Its PHY
 side therefore reads the vector word and the first PSDU word of the TX
 FIFO in the same cycle when both become visible at one edge. The count
 assumes ``phy_rx_end`` in the cycle of the last byte, and an end strobe
