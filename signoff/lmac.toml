@@ -20,6 +20,25 @@ name = "shift"
 sdc  = ["constraints/lmac_shift.sdc"]
 
 # --------------------------------------------------------------------
+# Block share of the drop limit
+# --------------------------------------------------------------------
+
+# The chip's own grid drops from the bumps to the block's TopMetal1 pins,
+# and the two drops add: the block takes 1% of the 3% per rail
+[[goal]]
+figure = "ir_drop_pct"
+max    = 1
+
+# --------------------------------------------------------------------
+# Decks
+# --------------------------------------------------------------------
+
+# The kit's extra rules run on one core and take over an hour on this
+# die; a release run leaves them out at this size as well
+[decks]
+extra_rules = false
+
+# --------------------------------------------------------------------
 # Files
 # --------------------------------------------------------------------
 
