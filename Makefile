@@ -15,7 +15,7 @@ SHELL := /bin/bash
 
 STAMP          := scripts/content_stamp
 SIGNOFF_CONFIG ?= signoff/lmac.toml
-CI_SIGNOFF     ?= lock,design,bench
+CI_SIGNOFF     ?= lock,design,bench,mutants,coverage
 FAULT_CASE     := tests/cases/floorplan_faults
 
 .PHONY: floorplan scan grid place clock route eco final picture picture-routed check-floorplan \

@@ -13,25 +13,26 @@ Pelotas-LMAC integration notes
 ``lmac`` is the lower MAC of the access point, a hard block of one flat
 level with eight SRAM macros, in IHP SG13G2. It sits between the baseband,
 which abuts its south edge, and the host subsystem on its north edge. The
-first estimate of the die is 3,180 by 795 um, and the final size is to be
-measured after the first synthesis. Its function is given in the
+die is 3,156.48 by 880.74 um (layout run of the frozen RTL, runs/README.rst). Its function is given in the
 Pelotas-LMAC specification and its ports in the Pelotas-LMAC interface.
 
 2 Views
 =======
 
-The views handed over are listed below.
+The views handed over are listed below. ``make views`` builds and checks
+them, as the Pelotas-LMAC hand-off views describe.
 
 ===========  ==================================================================
 View         Content
 ===========  ==================================================================
 GDS          Routed block with the SRAM macros merged
 LEF          Abstract with pins, supply straps and obstructions
-Liberty      Slow (1.08 V, 125 C) and fast (1.32 V, -40 C), each for the modes
-             ``func`` and ``shift``
+Liberty      Slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V,
+             -40 C), each for the modes ``func`` and ``shift``
 Netlist      Routed netlist with scan chains and hold buffers
 SPEF         Extracted parasitics at the slow, typical and fast corners
-SDC          One file for each mode, ``func`` and ``shift``
+SDC          One flat file for each mode, ``func`` and ``shift``, written on
+             the final layout
 ===========  ==================================================================
 
 The kit characterizes its SRAM macros at -55 C for the fast corner, and

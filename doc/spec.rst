@@ -860,3 +860,8 @@ not measure, as listed below.
 
 Flat timing across a hierarchy does not apply, because the block is one
 flat level.
+
+The RTL is frozen at commit 8568855, the first commit at which the placed
+block met the clk_mac period within 5% and every bench run passed. Any
+later RTL change needs a reason from a report, a review or a failing
+test, and is recorded in the layout runs with that reason.
