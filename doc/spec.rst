@@ -38,32 +38,46 @@ synthesis corrects.
 ====================  ======================  ================  ==================================================  ====================  =======  =================
 Unit                  Module                  Clock             Function                                            Memories              Planned  Measured
 ====================  ======================  ================  ==================================================  ====================  =======  =================
-PHY interface         ``lmac_phy_if``         clk_bb, clk_mac   Pin registers, RX and TX asynchronous FIFOs,        none                  1,000    first synthesis
+PHY interface         ``lmac_phy_if``         clk_bb, clk_mac   Pin registers, RX and TX asynchronous FIFOs,        none                  1,000    3,885
                                                                 CCA synchronizer
-RX parser             ``lmac_rx_parser``      clk_mac           Delimiter split, CRC-32, header decode, peer        peer table            4,500    first synthesis
+RX parser             ``lmac_rx_parser``      clk_mac           Delimiter split, CRC-32, header decode, peer        peer table            4,500    4,566
                                                                 lookup, RX staging writer, table clear
-Block-ack scoreboard  ``lmac_ba_scoreboard``  clk_mac           Receive window and bitmap per peer and TID,         bitmaps, windows      2,500    first synthesis
+Block-ack scoreboard  ``lmac_ba_scoreboard``  clk_mac           Receive window and bitmap per peer and TID,         bitmaps, windows      2,500    3,350
                                                                 held bitmap for responses, host table access
-In-flight tracker     ``lmac_tracker``        clk_mac           MPDUs in flight, ACK and BlockAck matching,         none (flip-flops)     7,000    first synthesis
+In-flight tracker     ``lmac_tracker``        clk_mac           MPDUs in flight, ACK and BlockAck matching,         none (flip-flops)     7,000    3,560
                                                                 retry marking, settlement
-Channel access        ``lmac_chan_access``    clk_mac           EDCA for four ACs, NAV, TSF, TBTT, response         none                  3,500    first synthesis
+Channel access        ``lmac_chan_access``    clk_mac           EDCA for four ACs, NAV, TSF, TBTT, response         none                  3,500    1,592
                                                                 time-out
-TX builder            ``lmac_tx_builder``     clk_mac           A-MPDU streaming with delimiters and FCS, ACK,      none                  4,000    first synthesis
+TX builder            ``lmac_tx_builder``     clk_mac           A-MPDU streaming with delimiters and FCS, ACK,      none                  4,000    5,603
                                                                 CTS, BlockAck and beacon
-Queue manager         ``lmac_queue_mgr``      clk_mac           Descriptor rings, PPDU composition, fetch           descriptors           2,500    first synthesis
+Queue manager         ``lmac_queue_mgr``      clk_mac           Descriptor rings, PPDU composition, fetch           descriptors           2,500    6,296
                                                                 requests, region space, status write-back
-Staging               ``lmac_staging_rx``,    clk_mac, clk_sys  RX frame store, TX regions, pointer crossings,      four 512x32           2,000    first synthesis
+Staging               ``lmac_staging_rx``,    clk_mac, clk_sys  RX frame store, TX regions, pointer crossings,      four 512x32           2,000    5,923
                       ``lmac_staging_tx``                       AXI4-Stream adapters                                two-port
-Register file         ``lmac_csr``            clk_cfg           AXI4-Lite slave, configuration, indirect table      none                  4,000    first synthesis
+Register file         ``lmac_csr``            clk_cfg           AXI4-Lite slave, configuration, indirect table      none                  4,000    4,923
                                                                 access
-Total                                                                                                                                     31,000   first synthesis
+Total                                                                                                                                     31,000   40,321
 ====================  ======================  ================  ==================================================  ====================  =======  =================
+
+The measured column is the synthesis of the frozen RTL with the units
+kept apart (``make synth-units``), including 623 cells of reset network
+and wiring at the top level. ``TRACKER_ENTRIES`` is set to 16, the value in
+the accepted range that comes nearest the planned 31,000 cells. The
+tracker measured 6,811 cells at 32 entries in an earlier synthesis, about
+3,250 more than at 16. The block still comes out 30% above the plan, and the
+allocation above is corrected by the measured column rather than by
+padding or cutting function. The largest departures are the two 8-entry
+PHY FIFOs (about 600 flip-flops against a plan of 1,000 cells for the
+whole unit), the queue manager's settled flags and BlockAckReq state, and
+the output stages and request FIFO of the staging units. The flat
+synthesis of the same RTL gives 39,998 cells and 7,882 flip-flops.
 
 The CRC-32 is one combinational module, ``lmac_crc32``, used by both the
 RX parser and the TX builder. Every kit cell that the RTL names sits in a
 wrapper: ``lmac_sram_*`` for each macro type, ``lmac_clock_gate``
 (sg13g2_slgcp_1), ``lmac_sync`` and ``lmac_reset_sync``. The tracker size
-is the parameter ``TRACKER_ENTRIES``, 32 as planned and 16 to 40 accepted.
+is the parameter ``TRACKER_ENTRIES``, 32 as planned and 16 to 40 accepted,
+and is set to 16.
 
 1.2 Origin of the approach
 --------------------------
@@ -545,8 +559,19 @@ take 400,050 um2, and the other 24,700 instances are taken at about
 H = (1,315,577 + 1,057,018) / 3,140 = 755.6 um. With a 20 um ring margin on
 each side the die is 3,180 by 795.6 um, which is the first estimate of
 about 3,180 by 795 um, with an aspect ratio of 4.0. The floorplan rounds
-the core to whole rows of 3.78 um and sites of 0.48 um. After the first synthesis only A changes, and the floorplan
-recomputes H from it in the same way.
+the core to whole rows of 3.78 um and sites of 0.48 um. After the first
+synthesis only A changes, and the floorplan recomputes H from it in the
+same way.
+
+With the frozen RTL, A after the scan swap is 802,418 um2 (7,882
+flip-flops). The floorplan gives a core of 3,116.16 by 835.38 um
+(2,603,179 um2), of which the macros take 931,631 um2 and their keep-outs
+and gaps 125,384 um2, leaving 1,546,164 um2 for standard cells, and a die
+of 3,156.48 by 880.74 um, an aspect ratio of 3.58. Utilization at the start
+of placement is 51.9%. The core is 24 um narrower than the estimate
+because the floorplan packs the north row with 10 um gaps from the core
+edge. The outline is about 3.6:1 rather than 4:1, since the north row fixes
+the width and the measured cell area the height.
 
 6.2 Macro rows
 --------------
@@ -715,18 +740,20 @@ supply pin within 50 um of Metal5 from a TopMetal1 strap.
 Every flip-flop is a scan flip-flop (sg13g2_sdfrbpq_1). The flip-flops are
 swapped after the floorplan and stitched by location after the first global
 placement, in eight chains of at most 1,000 flip-flops. The chains are
-grouped by domain. About 6,300 flip-flops are expected, about 1,950 of them
-outside clk_mac. Five chains are therefore expected for clk_mac and three
-for the other domains. The split is set from the count of the first synthesis,
-which fills the table below.
+grouped by domain. About 6,300 flip-flops were expected, about 1,950 of
+them outside clk_mac. The frozen RTL has 7,882, of which 5,907 are in
+clk_mac, 546 in clk_cfg, 505 in clk_bb and 924 in clk_sys, so clk_mac
+takes six chains and the other domains two. The split of the layout run
+of the frozen RTL is listed below, each mixed chain counting its lockup
+latch with the domain after it.
 
-=====  ================  ====================
-Chain  Domains           Flip-flops
-=====  ================  ====================
-0-4    clk_mac           first synthesis
-5-7    clk_cfg, clk_bb,  first synthesis
-       clk_sys
-=====  ================  ====================
+=====  ===================  ==========
+Chain  Domains              Cells
+=====  ===================  ==========
+0-5    clk_mac              984 or 985
+6      clk_sys, clk_cfg     925 + 64
+7      clk_bb, clk_cfg      505 + 483
+=====  ===================  ==========
 
 A lockup latch (sg13g2_dllrq_1), clocked by the launching domain's clock
 on its active-low enable, sits wherever a chain changes domain. It holds
