@@ -16,14 +16,37 @@ foreach lef $::env(SRAM_LEF) {
   read_lef $lef
 }
 
+# The platform's views of the 256x64 SRAM state the capacitance limit
+# of its outputs as "6.4e-14", in farads, where the library unit is pF.
+# The router reads that as 0 pF and then gives up repairing every
+# output, while sign-off holds them to 64 fF. Such a view is read from a
+# copy in the build folder with the limit in pF.
+proc read_liberty_view {path} {
+  set stream [open $path]
+  set text [read $stream]
+  close $stream
+  set mapping {}
+  foreach {match value} [regexp -all -inline {max_capacitance\s*:\s*"([0-9.eE+-]+)"} $text] {
+    if {$value < 1e-6} {
+      lappend mapping $match "max_capacitance : [format %g [expr {$value * 1e12}]]"
+    }
+  }
+  if {[llength $mapping] > 0} {
+    file mkdir $::env(RESULTS)/liberty
+    set path $::env(RESULTS)/liberty/[file tail $path]
+    set stream [open $path w]
+    puts -nonewline $stream [string map $mapping $text]
+    close $stream
+  }
+  read_liberty $path
+  return $path
+}
+
 # The SRAMs have no fast view at -40 C, so their -55 C view stands in
-set corner_libraries [dict create \
-  slow    $::env(SLOW_LIB) \
-  typical $::env(TYPICAL_LIB) \
-  fast    $::env(FAST_LIB)]
-dict for {corner libraries} $corner_libraries {
-  foreach lib $libraries {
-    read_liberty $lib
+set corner_libraries [dict create]
+foreach {corner variable} {slow SLOW_LIB typical TYPICAL_LIB fast FAST_LIB} {
+  foreach lib $::env($variable) {
+    dict lappend corner_libraries $corner [read_liberty_view $lib]
   }
 }
 

@@ -50,10 +50,18 @@ Run  Change                                    Stage      WNS (ns)  TNS (ns)   H
 15   Routing                                   route      1.050     0.000      0.115      0         0     869,468
 16   Timing repair round on the routes         eco        1.050     0.000      0.142      0         0     873,684
 17   Scenes before parasitics, as run 13       eco        0.947     0.000      0.126      0         0     865,242
-18   Current RTL                               place      -1.056    -23.677                                837,400
+18   RTL with later fixes                      place      -1.056    -23.677                                837,400
 19   Run 18 through the clock stage            clock      1.051     0.000      0.100                       867,633
 20   Routing                                   route      1.082     0.000      0.086      0         0     869,377
 21   Timing repair round on the routes         eco        1.082     0.000      0.115      0         0     873,274
+22   RTL with the next fixes                   place      -0.687    -11.857                                844,168
+23   Run 22 through the clock stage            clock      0.984     0.000      0.100                       879,574
+24   Routing                                   route      1.145     0.000      0.063      0         0     900,104
+25   Timing repair round on the routes         eco        1.145     0.000      0.130      0         0     903,490
+26   SRAM output limit in pF, current RTL      place      -0.096    -0.178                                 844,623
+27   Run 26 through the clock stage            clock      1.222     0.000      0.100                       875,976
+28   Routing                                   route      1.183     0.000      0.062      0         0     878,467
+29   Timing repair round on the routes         eco        1.164     0.000      0.128      0         0     883,059
 ===  ========================================  =========  ========  =========  =========  ========  ====  ==========
 
 Empty cells are figures that the stage does not give. Hold before the
@@ -73,8 +81,16 @@ as crossings, and no endpoint fails setup. Run 17 repeats runs 13 to 16
 on the same netlist with the scenes of both modes defined before any
 parasitics, which took the hold cells from 1,572 to 892. Runs 18 to 21
 were made on the RTL with the later receive and transmit fixes, with
-39,645 cells and 7,791 flip-flops after synthesis. Run 21 is the final layout, and
-its hold is repaired again on the extracted wires of run 20 (0.086 ns).
+39,645 cells and 7,791 flip-flops after synthesis, and runs 22 to 25 on
+the RTL after the next fixes (39,908 cells, 7,882 flip-flops). In both,
+the repair round repairs hold again on the extracted wires of the route
+stage (0.086 ns in run 20, 0.063 ns in run 24). In run 24 the setup
+repair before detailed routing found no failing endpoint, yet sized
+1,005 cells and added 2,272 buffers (1% of the area) on paths that met,
+which is the router's own sizing pass before detailed routing. Runs 26
+to 29 read the 256x64 SRAM views with their output limit in pF (record
+"Capacitance limit of the 256x64 outputs"), on the RTL after further
+fixes (39,998 cells, 7,882 flip-flops). Run 29 is the final layout.
 
 2 Records
 =========
@@ -82,22 +98,23 @@ its hold is repaired again on the extracted wires of run 20 (0.086 ns).
 The runs that decided something have records of their own, which are
 listed below.
 
-=====================================  ==========  ==================================================
-Record                                 Runs        Decision
-=====================================  ==========  ==================================================
-Metal5 straps beside the rails         1, 2        Band straps centred on rails of their own net
-clk_mac trunk                          3, 4        One tree per clock, upper levels on Metal4 and Metal5
-First layout                           2, 5 to 8   Tie cells per pin, no synthesis buffers, open items
-Views of the sign-off command          9 to 12     Platform views where the platform has them
-Hold in both modes and port buffers    12 to 21    Hold repaired in both modes at three corners
-=====================================  ==========  ==================================================
+=========================================  ==========  ======================================================
+Record                                     Runs        Decision
+=========================================  ==========  ======================================================
+Metal5 straps beside the rails             1, 2        Band straps centred on rails of their own net
+clk_mac trunk                              3, 4        One tree per clock, upper levels on Metal4 and Metal5
+First layout                               2, 5 to 8   Tie cells per pin, no synthesis buffers, open items
+Views of the sign-off command              9 to 12     Platform views where the platform has them
+Hold in both modes and port buffers        12 to 25    Hold repaired in both modes at three corners
+Capacitance limit of the 256x64 outputs    25 to 29    SRAM views read with the limit in pF
+=========================================  ==========  ======================================================
 
 3 Reproduction
 ==============
 
 Each stage writes its database, DEF and reports to its own folder under
-``build/lmac``. ``make place`` repeats run 18, ``make route`` runs 19 and
-20, and ``make final`` run 21 and the GDS. ``make picture`` and ``make
+``build/lmac``. ``make place`` repeats run 26, ``make route`` runs 27 and
+28, and ``make final`` run 29 and the GDS. ``make picture`` and ``make
 picture-routed`` draw the placed and routed layouts, which are kept as
-``lmac_placed.png`` and ``lmac_routed.png`` for run 21. The tool of each step is named
-in "Pelotas-LMAC tools", section 1.
+``lmac_placed.png`` and ``lmac_routed.png`` for run 29. The tool of each
+step is named in "Pelotas-LMAC tools", section 1.

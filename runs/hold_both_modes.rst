@@ -83,20 +83,30 @@ eco, shift     407          39           55           399
 Total          1,572        892          949          8,158
 =============  ===========  ===========  ===========  ===========
 
-The hold cells of run 21 take 0.9% of the standard-cell area. The
-sign-off figures of the final layouts are compared below.
+The hold cells of run 21 take 0.9% of the standard-cell area. Run 29,
+on later RTL, has 1,260 of them (11,492 um2, 1.3%), of which 59 were
+added in shift mode. The sign-off figures of the final layouts are
+compared below.
 
-=================================  ==============  ==============  ==============
-Figure                             Run 12          Run 16          Run 21
-=================================  ==============  ==============  ==============
-Ports without a buffer             171             0               RUN21_PORTS
-Worst hold, shift, slow (ns)       -0.627          0.420           RUN21_HSS
-Worst hold, shift, typical (ns)    -0.418          0.235           RUN21_HST
-Worst hold, shift, fast (ns)       -0.305          0.115           RUN21_HSF
-Worst hold, func, fast (ns)        met             0.115           RUN21_HFF
-Worst setup, func, slow (ns)       met             0.796           RUN21_SETUP
-Slack items passed                 39 of 42        42 of 42        RUN21_ITEMS
-=================================  ==============  ==============  ==============
+=================================  ==========  ==========  ==========  ==========
+Figure                             Run 12      Run 16      Run 21      Run 29
+=================================  ==========  ==========  ==========  ==========
+Ports without a buffer             171         0           0           0
+Worst hold, shift, slow (ns)       -0.627      0.420       0.361       0.310
+Worst hold, shift, typical (ns)    -0.418      0.235       0.203       0.187
+Worst hold, shift, fast (ns)       -0.305      0.115       0.102       0.122
+Worst hold, func, fast (ns)        met         0.115       0.102       0.122
+Worst setup, func, slow (ns)       met         0.796       1.063       1.150
+Slack items passed                 39 of 42    42 of 42    42 of 42    42 of 42
+=================================  ==========  ==========  ==========  ==========
+
+On run 21 the power and IR checks passed as well, at 50.7 mW and a
+static drop of 0.09%. The RTL check failed there, because the RTL had
+changed after the synthesis of run 18 (784 registers and 118 SRAM
+inputs whose next states differ, most of them in ``u_rx_parser``,
+``u_scoreboard`` and ``u_staging_rx``). Run 29, made from the RTL of
+the next fixes, passed the RTL check and every other check of the
+timing, layout and logic groups.
 
 4 Not checked
 =============
@@ -107,4 +117,5 @@ netlist, built by hand with the testbench of a few minutes later, passed
 the workload, so the failure lay in the testbench version that the
 sign-off run read. The hold cells were not traced to their endpoints by
 cause (clk_mac to clk_cfg, SRAM pins, scan shift), which the project's
-own check does.
+own check does. The DRC and LVS decks were run on run 29 alone, where
+both passed without the kit's extra rules and without density.
