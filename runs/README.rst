@@ -107,6 +107,7 @@ First layout                               2, 5 to 8   Tie cells per pin, no syn
 Views of the sign-off command              9 to 12     Platform views where the platform has them
 Hold in both modes and port buffers        12 to 25    Hold repaired in both modes at three corners
 Capacitance limit of the 256x64 outputs    25 to 29    SRAM views read with the limit in pF
+Whole sign-off of the block                29          SIGNOFF PASS, own checks 7 of 7
 =========================================  ==========  ======================================================
 
 3 Reproduction
