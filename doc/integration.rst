@@ -76,9 +76,11 @@ clk_sys    100 MHz     System bus clock, asynchronous to the others
 
 clk_mac and clk_cfg are timed together both ways. The chip's clock tree
 must therefore balance them at the block pins. The
-insertion delay inside the block is at most 2.7 ns in each domain, and
-the figures of the routed block are to be measured. In ``shift`` every clock pin is
-driven at 20 MHz from the tester with one phase.
+insertion delay inside the block is at most 2.7 ns in each domain. The
+routed block measures at most 1.723 ns (clk_mac, slow corner) with a skew
+of at most 0.553 ns (clk_sys), by the own clock check of the sign-off run
+in runs/signoff_full.rst. In ``shift`` every clock pin is driven at 20 MHz
+from the tester with one phase.
 
 5 Resets
 ========
@@ -110,27 +112,28 @@ um for each of VDD and VSS, running north to south over the whole block.
 The chip grid connects to them from TopMetal2 anywhere along their length.
 The static drop limit of 3% of the supply is split between the levels. The
 block takes 1% (12 mV at 1.2 V) from its pins to its cells, and 2% (24 mV)
-is left to the chip from the pads to the block pins. The estimated power
-is 45 mW at the typical corner, 37.5 mA on each rail, and the measured
-power of the workload is to be measured.
+is left to the chip from the pads to the block pins. The workload of the
+testbench draws 50.6 mW at the typical corner, with a static drop of
+0.06% in the block (sign-off run in runs/signoff_full.rst).
 
 8 Test
 ======
 
 Every flip-flop is a scan flip-flop, and chain n runs from ``scan_in[n]``
 to ``scan_out[n]``. The chains are listed below with the domains expected
-from the planned flip-flop count. The split and the chain lengths are to
-be measured after the first synthesis.
+as stitched in layout run 29. Each chain that changes domain holds one
+lockup latch.
 
-==========  ==========  ===========================  ===================
-Chains      Domains     Ports                        Flip-flops
-==========  ==========  ===========================  ===================
-0 to 4      clk_mac     ``scan_in[4:0]``,            at most 1,000 each
-                        ``scan_out[4:0]``
-5 to 7      clk_cfg,    ``scan_in[7:5]``,            at most 1,000 each
-            clk_bb,     ``scan_out[7:5]``
-            clk_sys
-==========  ==========  ===========================  ===================
+==========  =================  ===========================  ===================
+Chains      Domains            Ports                        Cells
+==========  =================  ===========================  ===================
+0 to 5      clk_mac            ``scan_in[5:0]``,            984 or 985 each
+                               ``scan_out[5:0]``
+6           clk_sys, clk_cfg   ``scan_in[6]``,              989
+                               ``scan_out[6]``
+7           clk_bb, clk_cfg    ``scan_in[7]``,              988
+                               ``scan_out[7]``
+==========  =================  ===========================  ===================
 
 In ``shift`` both ``scan_en`` and ``test_mode`` are 1, and the clock gates
 are held open and the reset synchronizers bypassed. Both must be tied to 0
@@ -142,17 +145,20 @@ the memories are tested only through the functional paths.
 9 Results
 =========
 
-The results that the requirements ask for are listed below.
+The results that the requirements ask for are listed below, from the
+own checks of the sign-off run in runs/signoff_full.rst. Hold buffers are
+counted on the final netlist and given as a share of the standard-cell
+area of 883,059 um2.
 
 ================================================  ===========================  ==================
 Result                                            Target                       Measured
 ================================================  ===========================  ==================
-Hold at the typical corner, ``func``              met                          to be measured
-Hold at the typical corner, ``shift``             met                          to be measured
-Hold buffers, clk_mac to clk_cfg                  within the total             to be measured
-Hold buffers, SRAM inputs                         within the total             to be measured
-Hold buffers, scan shift                          within the total             to be measured
-Hold buffers, other                               within the total             to be measured
-Hold buffers, total                               under 8% of cell area        to be measured
-Static drop of the block                          1% of the supply             to be measured
+Hold at the typical corner, ``func``              met                          +0.187 ns
+Hold at the typical corner, ``shift``             met                          +0.187 ns
+Hold buffers, clk_mac to clk_cfg                  within the total             455, 0.52%
+Hold buffers, SRAM inputs                         within the total             679, 0.70%
+Hold buffers, scan shift                          within the total             141, 0.12%
+Hold buffers, other                               within the total             27, 0.02%
+Hold buffers, total                               under 8% of cell area        1,302, 1.36%
+Static drop of the block                          1% of the supply             0.06%
 ================================================  ===========================  ==================
