@@ -809,7 +809,11 @@ Hold buffers must stay under 8% of the standard-cell area, about
 54,700 um2 of the estimated 684,100 um2. Four causes draw on that budget:
 the skew between clk_mac and clk_cfg, the SRAM input pins, scan shift paths
 that cross domains, and all other paths. The flow names each hold buffer
-so that a script can attribute it to its cause from the final netlist.
+by the stage and mode that inserted it (``hold_eco_shift_12``), and the
+own hold-buffer check attributes each one to its cause from the final
+netlist by tracing its fan-out to the endpoint that it serves. The final
+layout holds 1,302 hold buffers of 11,973 um2, 1.36% of its 883,059 um2
+of standard cells (runs/signoff_full.rst).
 
 The SRAM inputs are the one cause that can be estimated before layout.
 Their data inputs need 1.03 to 1.09 ns of hold at the slow corner, and the
