@@ -28,7 +28,7 @@ OWN_CHECKS := scan-shift-sim reset-xcheck clock-skew utilization hold-buffers ty
 .PHONY: own-checks own-faults $(addprefix own-,$(OWN_CHECKS)) $(addsuffix -fault,$(addprefix own-,$(OWN_CHECKS)))
 
 # --------------------------------------------------------------------
-# Helpers
+# Recipe functions
 # --------------------------------------------------------------------
 
 # A run keeps the session's whole output in a log and prints the table
