@@ -121,6 +121,11 @@ The checks below run in every test, in addition to the test's own.
 * While a domain is in reset, from 8 of its cycles after its reset input
   falls to the release, no port behind it may complete a transfer, as
   listed in section 3.
+* Outside resets of clk_sys and clk_mac, ``s_axis_tx_tready`` may be low
+  in at most one of ten clk_sys cycles in which the host offers a beat,
+  because the host side moves one beat per clk_sys cycle (Pelotas-LMAC
+  specification, section 3.2). The bench counts these cycles over the
+  whole run and checks them at its end.
 
 2 Runs
 ======
@@ -195,7 +200,12 @@ The twelve runs are listed below with what each one covers.
        a frame for another station holding back a queued MPDU for its NAV
        of 300 us and ``NAV`` read back, best effort starved by idle gaps
        of 50 us, between AIFS of VO (34 us) and of BE (79 us), while voice
-       sends all six MPDUs, then beacons from the template with an
+       sends all six MPDUs. Voice then fails twice before its first MPDU is
+       acknowledged, and the next MPDU fails twice more: the time from the
+       end of each of these PPDUs to the retry must stay within the
+       time-out, AIFS and a backoff drawn from a CW that is back at CWmin
+       after the success (Pelotas-LMAC interface, section 7.3), plus one
+       slot (section 6). Then beacons from the template with an
        interval of 2 TU. The first beacon must start no earlier than one
        interval after the write of ``BEACON_EN`` and at most 200 us after
        that TBTT, and the next ones must follow with the TSF spacing.
@@ -371,6 +381,11 @@ Where the interface leaves a choice, the bench checks the rule below.
   come from two PPDUs of 16, each settled in consecutive cycles.
 * The first beacon may start up to 200 us after its TBTT, since the
   interface does not say how a beacon gains the medium.
+* The retry after the k-th failure that follows a success must start
+  within 60 + 16 + 2 x 9 + (2^k - 1) x 9 + 9 us of the end of the failed
+  PPDU, with ECWmin 0, ECWmax 7 and AIFSN 2 on VO. This bounds the gap
+  from above only, since the time-out already covers AIFS and the draw
+  itself is not seen at the ports.
 * A frame that arrives on the PHY while ``rst_sys_n`` falls is lost whole,
   counts once in ``CNT_RX_LOST`` and gets no ACK, because it is still in
   RX staging and is never delivered.
@@ -397,15 +412,17 @@ reset_sys          pass       pass                    13,233               13,18
 aggregate_retry    pass       pass                    58,758               58,826
 blockack           pass       pass                    29,701               29,679
 peers              pass       pass                    15,931               16,025
-edca               pass       pass                    58,794               58,794
+edca               pass       pass                    61,906               58,794
 rx_errors          pass       pass                    21,285               21,285
 protocol_cases     pass       pass                    55,466               54,458
 staging            pass       pass                    61,842               61,912
 =================  =========  ==========  ==================  ===================
 
-The bench check took 36 s, of which about 30 s is the C++ build of
-the bench. The twelve runs took 6.8 s together, against the limit of
-40 s. The workload run printed the figures below.
+The bench check took 23 s, most of it the C++ build of the bench. The
+twelve runs took 6.0 s together, against the limit of
+40 s. The four-state runs were not repeated after the contention window
+case and the beat rate check were added, so the four-state column shows
+the edca run without that case. The workload run printed the figures below.
 
 ==============================  =======  =========
 Figure                          Value    Goal
@@ -439,20 +456,51 @@ retry bit stuck at 0, led to the new case of ``reset_sys`` and to the
 retry bit in ``blockack``, and both were caught in the second run. That
 run, made on the RTL as it then stood, caught 27 of 30 over all modules,
 against at least 26, and 18 of 20 in control logic, against at least
-14. Its survivors are listed below.
+14. After it, a case on the contention window was added to ``edca`` and
+the beat rate check of section 1.2 to every run. The third run, on the
+frozen RTL, caught 27 of 30 mutants over all modules (90 %, against at
+least 85 %) and 20 of 20 in control logic (100 %, against at least 70 %).
+The survivors of the second and third runs are listed below.
 
 =======  ==========================================================  ====================================================
 Mutant   Change                                                      Status
 =======  ==========================================================  ====================================================
-7        Reset of ``rxw_valid`` in the PHY interface removed         Not analysed, probably not seen at the ports
-19       ``test_mode`` of ``u_reset_bb`` stuck at 0                  Shows only in scan mode, which the bench never uses
-30       Bit 3 of the cleared ``fetch_loaded`` in the queue manager  Not analysed
+7        Reset of ``rxw_valid`` in the PHY interface removed         Survives, not seen at the ports
+9        Skid buffer of TX staging drops ``tready`` after each       Caught by the beat rate check (``reset_sys``
+         beat taken into an empty buffer                             first)
+19       ``test_mode`` of ``u_reset_bb`` stuck at 0 for the reset    Survives, not seen at the ports
+         request
+30       Bit 3 of the cleared ``fetch_loaded`` in the queue manager  Survives, no case found
          inverted
-102      Condition of the BlockAck TID capture in the RX parser      A copy with this fault fails the receive case
-         inverted                                                    added to ``protocol_cases`` after the run
-103      Bit 2 of the contention window stage after a success        The bench does not measure backoff lengths
+102      Condition of the BlockAck TID capture in the RX parser      Caught by ``protocol_cases``
+         inverted
+103      Bit 2 of the contention window stage after a success        Caught by ``edca``
          inverted
 =======  ==========================================================  ====================================================
+
+Mutant 7 leaves ``rxw_valid`` at its value from before a clk_mac reset.
+Its only reader, the RX parser, takes a word only together with
+``rxw_start`` or while a PPDU or MPDU is open, and all three are cleared
+by the same reset and load together with ``rxw_valid`` at the first edge
+after it. A stale valid bit is therefore never used.
+
+Mutant 19 only delays, in test mode, the release of the clk_bb reset
+request as the other domains see it, by the 2 input stages and the
+8-cycle delay of the synchronizer (125 ns). Its assertion is unchanged,
+because the request register is cleared by the reset input itself. A
+case in ``reset_bb`` with ``test_mode`` at 1 and a PPDU that starts
+4 clk_bb cycles after the release passed with and without the mutant.
+The RX FIFO keeps the words until clk_mac reads them, and every PPDU is
+longer than the delay, so neither the frame nor the response latency
+changes. A PPDU in the first clk_bb cycle after the release was lost in
+the design as well. The case was not kept.
+
+For mutant 30 two cases were tried, and both passed with and without the
+mutant, with the same fetch requests. In the first, the fetch requests of
+a voice MPDU of 2,000 bytes were held back by ``m_axis_rx_tready`` while
+BE, VI and BK were composed. In the second, ``rst_bb_n`` fell inside a
+voice MPDU of 3,000 bytes whose fetch was still running. Neither case was
+kept.
 
 7.2 Faults of the bench
 -----------------------
@@ -497,13 +545,15 @@ Retry bit of the status beat stuck at 0     blockack         status beat with re
 Model CRC-8 not inverted                    peers            reference model self-check at time 0
 Bench expects a SIFS of 15 us               peers            first ACK differs from the model
 BlockAck TID taken only at the PPDU end      protocol_cases   BlockAck with TID 2 where the model has TID 6
+Mutant 9 (skid ready after one beat)        reset_sys        tready low for 613 cycles against 625 beats
+Mutant 103 (CW stage 4 after a success)     edca             retry 588.7 us after a failure
 ==========================================  ===============  ===============================================
 
 7.4 Limits
 ----------
 
-The bench does not check the contention window or the backoff lengths.
-It cannot force a host write into the exact cycle of an MPDU mark of the
+The bench checks the backoff only as an upper bound on the gap before a
+retry, on VO, and does not check the distribution of the draws. It cannot force a host write into the exact cycle of an MPDU mark of the
 held entry either, because that cycle is not seen at the ports. The
 mutant, gate-level and coverage checks were each run once, on the tree
 as it stood at that time.

@@ -361,6 +361,20 @@ module lmac_tb;
     end
   end
 
+  // Host beats offered on s_axis_tx_ and cycles they waited for tready
+  int host_beats_taken = 0;
+  int host_beats_held  = 0;
+
+  always @(posedge clk_sys) begin
+    if (resets_done && rst_sys_n && rst_mac_n && s_axis_tx_tvalid) begin
+      if (s_axis_tx_tready) begin
+        host_beats_taken++;
+      end else begin
+        host_beats_held++;
+      end
+    end
+  end
+
   // ==================================================================
   // AXI4-Lite host
   // ==================================================================
@@ -466,6 +480,7 @@ module lmac_tb;
   int       tx_bytes_now = 0;
   byte unsigned tx_first_byte = 8'h00;
   real      tx_start_now = 0.0;
+  real      tx_end_now   = 0.0;
 
   function automatic bit is_response_fc(byte unsigned fc);
     return fc == FC_ACK || fc == FC_CTS || fc == FC_BA;
@@ -479,6 +494,7 @@ module lmac_tb;
                tx_current.psdu.size() > 0 ? tx_current.psdu[0] : 8'h00, aborted);
     end
     tx_active           = 1'b0;
+    tx_end_now          = $realtime;
     tx_ppdus_seen++;
     if (!aborted && tx_current.cycles > 0) begin
       int permille;
@@ -2968,6 +2984,41 @@ module lmac_tb;
         check_ring(ac, 50000.0);
       end
 
+      // Contention window back at CWmin after a success. Voice fails
+      // twice before its first MPDU is acknowledged, so a CW kept from
+      // those failures would show in the retries of the second MPDU.
+      begin
+        int  first_ppdu;
+        real gap;
+        real gap_limit;
+        reg_write(reg_edca(AC_VO), 32'h0000_7702);
+        first_ppdu     = tx_ppdus_seen;
+        drop_responses = 2;
+        enqueue(AC_VO, 0, 6, 30, 100, 1'b0, 1'b0, 1);
+        enqueue(AC_VO, 0, 6, 31, 100, 1'b0, 1'b0, 1);
+        ring_commit(AC_VO);
+        phase = "waiting for the voice MPDU sent after a success";
+        while (!(tx_active && tx_ppdus_seen == first_ppdu + 3)) @(posedge clk_bb);
+        drop_responses = 2;
+        for (int failure = 1; failure <= 2; failure++) begin
+          phase = "waiting for a voice retry after a success";
+          while (!(tx_active && tx_ppdus_seen == first_ppdu + 3 + failure)) @(posedge clk_bb);
+          gap       = (tx_start_now - tx_end_now) / us_ns(1);
+          // Time-out, AIFS, CW and one slot of margin, in us
+          gap_limit = 60 + 16 + 2 * 9 + ((1 << failure) - 1) * 9 + 9;
+          if (trace) begin
+            $display("TRACE backoff gap %0.1f us, limit %0.1f us", gap, gap_limit);
+          end
+          if (gap > gap_limit) begin
+            fail($sformatf("retry %0.1f us after a failure that followed a success, CW not reset",
+                           gap));
+          end
+        end
+        wait_tx_idle(200000.0);
+        check_ring(AC_VO, 50000.0);
+        reg_write(reg_edca(AC_VO), 32'h0000_7002);
+      end
+
       // Beacons at TBTT from the template
       begin
         octets_t template;
@@ -3494,6 +3545,11 @@ module lmac_tb;
     endcase
     if (response_queue.size() != 0) begin
       fail("response sent that no received frame asked for");
+    end
+    // One beat per clk_sys cycle on s_axis_tx_, outside resets
+    if (host_beats_held * 10 > host_beats_taken) begin
+      fail($sformatf("s_axis_tx_tready low for %0d cycles against %0d beats taken",
+                     host_beats_held, host_beats_taken));
     end
     $display("FIGURE cycles %0d", int'($realtime / mac_period));
     $display("BENCH PASS");
