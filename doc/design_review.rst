@@ -99,8 +99,8 @@ eased.
      - medium
      - Counters and interrupt-pending bits live in clk_mac and are read by
        clk_cfg over timed paths.
-     - test=blockack (32 MPDUs settled in consecutive cycles, then the
-       counter and interrupt read)
+     - test=blockack (32 MPDUs settled from two PPDUs of 16, each in
+       consecutive cycles, then the counter and interrupt read)
    * - R10
      - With one hash for both ways, 32 peers had a 23% chance of needing
        three entries in one set, and the third was never found.
