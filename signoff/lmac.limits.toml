@@ -121,3 +121,11 @@ min = 1000
 [[goal]]
 figure = "bench_response_latency_ns"     # last RX byte to first ACK, CTS or BlockAck byte: 14 clk_mac + 6 clk_bb
 max = 196.7
+
+# Outline at the 52% starting utilization, from the frozen RTL: 802,418 um2 of
+# standard cells after scan over 0.52, plus 1,057,018 um2 of macros with their
+# keep-outs and gaps, plus a 20 um ring, is about 3,326 x 831 um at 4:1
+# (2.765 mm2); the bound leaves 0.9% for rounding to rows, sites and macro grid
+[[goal]]
+figure = "die_area_um2"
+max = 2790000
