@@ -62,8 +62,8 @@ phy_rx_data[7:0]   in     PSDU byte
 phy_rx_end         in     One-cycle strobe closing the PPDU
 phy_rx_error       in     Valid with phy_rx_end: the PPDU ended with a receive error
 phy_tx_start       out    High while the first byte of a PPDU is offered
-phy_tx_vector      out    [23] A-MPDU, [22:16] MCS, [15:0] PSDU length in bytes;
-                          valid from phy_tx_start to the last byte
+phy_tx_vector      out    [24] response, [23] A-MPDU, [22:16] MCS, [15:0] PSDU length
+                          in bytes; valid from phy_tx_start to the last byte
 phy_tx_valid       out    phy_tx_data holds a PSDU byte
 phy_tx_ready       in     The PHY takes the byte when phy_tx_valid and phy_tx_ready are high
 phy_tx_data[7:0]   out    PSDU byte
@@ -104,6 +104,26 @@ falls inside a PPDU except after its last byte or at ``phy_tx_abort``. A
 PPDU may begin in the cycle after the previous one ended. The block ends a
 PPDU early with ``phy_tx_abort`` only when the clk_mac domain is reset
 during it (section 8).
+
+3.4 Air timing
+--------------
+
+The block and the PHY share the timing of a PPDU on the air as follows.
+Bit 24 of ``phy_tx_vector`` tells the PHY which rule applies.
+
+* An ACK, CTS or BlockAck is offered at once, within the latency of
+  section 9, with bit 24 set. The PHY holds it and places it on the air
+  one SIFS after the end of the received PPDU that it answers, counted
+  at its antenna, so its own receive and transmit delays are its part of
+  the SIFS.
+* A data PPDU of an access category and a beacon are offered with bit
+  24 clear, at the slot boundary at which channel access grants the
+  medium (section 7.3, and section 7.2 for the beacon). The PHY places
+  them on the air at once. Its transmit delay is part of the slot.
+* The response time-out (register ``IFS``) runs from the last byte of a
+  PPDU that expects a response, as the block offers it.
+
+No other PPDU carries bit 24, and every ACK, CTS and BlockAck does.
 
 4 Host stream interfaces
 ========================
@@ -241,7 +261,8 @@ One transfer is served at a time. A write is accepted when both its
 address and its data are valid, and ``awready`` and ``wready`` are then
 asserted together for one cycle. When a write and a read are both waiting,
 the write is served first. The response is OKAY (0). It is SLVERR (2) for a
-table access that a clk_mac reset cut short (section 6). Reads of
+table access that a clk_mac reset cut short (section 6), and for a table
+write that is refused (section 6.3). Reads of
 undefined addresses return 0, and writes to them and to read-only
 registers have no effect. Byte strobes apply to every writable register.
 Addresses are word addresses, and bits 1:0 are ignored.
@@ -297,7 +318,8 @@ Bits     Field
 
 Entries 192 to 255 hold the beacon template, eight bytes an entry, the
 first byte in bits 7:0 of entry 192. The block writes the TSF into bytes
-24 to 31 of each beacon as it is sent.
+24 to 31 of each beacon as it is sent. The host writes the template only
+under the template lock (section 7.4).
 
 A peer entry has the MAC address in bits 47:0 (byte 0 of the address in
 bits 7:0), the peer index in bits 52:48 and the valid flag in bit 63.
@@ -341,9 +363,13 @@ Host accesses and frame traffic meet as follows.
   bitmap of a peer and TID only while no A-MPDU of it is expected. The block's own table accesses go before the host's.
 * A host write to a peer entry takes effect for the next PPDU. A PPDU
   whose lookup finished before the write uses the old entry.
-* A host write to a descriptor of a slot between the done index and the
-  ring tail is not allowed while that slot is pending, and its outcome is
-  undefined. Writes to slots outside that range are free.
+* A host write to the descriptor of a pending slot, from the done index
+  up to the slot before the ring tail, is refused. It ends with SLVERR,
+  and the descriptor keeps its value. Writes to slots outside that range
+  take effect. A host read of any slot is served.
+* A host write to a beacon template entry (descriptor entries 192 to
+  255) without the template lock is refused in the same way
+  (section 7.4).
 * A host read of a descriptor may see its status bits before or after the
   settlement that happens in the same cycle. The order is free.
 
@@ -360,8 +386,9 @@ are 0 unless given.
 Offset   Name             Access  Fields
 =======  ===============  ======  ===================================================
 0x000    ID               RO      0x4C4D0100
-0x004    CTRL             RW      [0] RX_EN, [1] TX_EN, [2] BEACON_EN, [3] PROMISC
-0x008    STATUS           RO      [0] TABLES_READY
+0x004    CTRL             RW      [0] RX_EN, [1] TX_EN, [2] BEACON_EN, [3] PROMISC,
+                                  [4] TEMPLATE_LOCK
+0x008    STATUS           RO      [0] TABLES_READY, [1] TEMPLATE_LOCKED
 0x00C    TICK             RW      [7:0] clk_mac cycles per microsecond, reset 115
 0x010    MAC_ADDR0        RW      Own address bytes 0 to 3
 0x014    MAC_ADDR1        RW      [15:0] own address bytes 4 and 5
@@ -431,7 +458,9 @@ transmission time (TBTT) falls once every beacon interval while
 the interval while it is set, starts a new interval, so the first TBTT
 comes one interval after that write. At its TBTT the beacon waits for
 SIFS plus one slot of idle medium, with no backoff, and goes out before
-every access category.
+every access category. A TBTT that falls while the template lock is
+granted is kept, and its beacon goes out in the same way once the lock is
+released (section 7.4). The next TBTT stays on the interval grid.
 
 7.3 Channel access
 ------------------
@@ -445,6 +474,27 @@ zero. The backoff is drawn uniformly from 0 to CW. CW starts at
 up to 2^ECWmax - 1, and returns to 2^ECWmin - 1 after a response. When
 two categories reach zero in the same slot, the higher one sends and the
 other draws a new backoff from its doubled CW, with no retry counted.
+
+7.4 Beacon template update
+--------------------------
+
+The template is one copy, so the host changes it under a lock. The host
+sets ``CTRL.TEMPLATE_LOCK`` and waits for ``STATUS.TEMPLATE_LOCKED``. The
+block grants the lock only while no beacon reads the template, so a
+request made during a beacon is granted after the beacon's last template
+word has been read. While the lock is granted no beacon starts. The host
+then writes the template entries and, for a template of another length,
+the length field of ``BEACON``, and clears ``CTRL.TEMPLATE_LOCK``.
+``STATUS.TEMPLATE_LOCKED`` falls, and a beacon kept during the lock is
+sent. The beacon length and MCS are taken when a beacon starts. Every
+beacon therefore carries wholly the template from before a lock or wholly
+the template from after it.
+
+A template write without the granted lock is refused (section 6.3).
+A reset of clk_cfg clears ``CTRL.TEMPLATE_LOCK`` and so releases the
+lock. A reset of clk_mac clears ``STATUS.TEMPLATE_LOCKED`` and the
+template with the other tables, and the lock is granted again after the
+reset if it is still requested.
 
 8 Resets of one domain
 ======================
