@@ -26,7 +26,7 @@ module lmac #(
 
   // PHY transmit
   output logic        phy_tx_start,
-  output logic [23:0] phy_tx_vector,
+  output logic [24:0] phy_tx_vector,
   output logic        phy_tx_valid,
   input  logic        phy_tx_ready,
   output logic [7:0]  phy_tx_data,
@@ -199,6 +199,7 @@ module lmac #(
   logic        cfg_tx_en;
   logic        cfg_beacon_en;
   logic        cfg_promisc;
+  logic        cfg_template_lock;
   logic [7:0]  cfg_tick;
   logic [47:0] cfg_mac_addr;
   logic [47:0] cfg_bssid;
@@ -218,6 +219,7 @@ module lmac #(
   logic        peer_clear_done;
   logic        sb_clear_done;
   logic        desc_clear_done;
+  logic        template_locked;
   logic [15:0] nav_us;
   logic [63:0] tsf;
   logic        us_tick;
@@ -247,6 +249,7 @@ module lmac #(
   logic        tbl_ack_peer;
   logic        tbl_ack_sb;
   logic        tbl_ack_desc;
+  logic        tbl_refused_desc;
   logic [63:0] tbl_rdata_peer;
   logic [63:0] tbl_rdata_sb;
   logic [63:0] tbl_rdata_desc;
@@ -345,6 +348,7 @@ module lmac #(
   logic [63:0] build_response_data;
   logic [5:0]  build_response_slot;
   logic        build_idle;
+  logic        beacon_reading;
 
   // Channel access
   logic        grant_valid;
@@ -473,6 +477,7 @@ module lmac #(
     .cfg_tx_en         (cfg_tx_en),
     .cfg_beacon_en     (cfg_beacon_en),
     .cfg_promisc       (cfg_promisc),
+    .cfg_template_lock (cfg_template_lock),
     .cfg_tick          (cfg_tick),
     .cfg_mac_addr      (cfg_mac_addr),
     .cfg_bssid         (cfg_bssid),
@@ -490,6 +495,7 @@ module lmac #(
     .peer_clear_done   (peer_clear_done),
     .sb_clear_done     (sb_clear_done),
     .desc_clear_done   (desc_clear_done),
+    .template_locked   (template_locked),
     .nav_us            (nav_us),
     .tsf               (tsf),
     .ev_rx_good        (ev_rx_good),
@@ -518,6 +524,7 @@ module lmac #(
     .tbl_ack_sb        (tbl_ack_sb),
     .tbl_rdata_sb      (tbl_rdata_sb),
     .tbl_ack_desc      (tbl_ack_desc),
+    .tbl_refused_desc  (tbl_refused_desc),
     .tbl_rdata_desc    (tbl_rdata_desc)
   );
 
@@ -796,7 +803,9 @@ module lmac #(
     .tbl_wdata            (tbl_wdata),
     .tbl_req_desc         (tbl_req_desc),
     .tbl_ack_desc         (tbl_ack_desc),
+    .tbl_refused_desc     (tbl_refused_desc),
     .tbl_rdata_desc       (tbl_rdata_desc),
+    .template_locked      (template_locked),
     .fetch_valid          (fetch_valid),
     .fetch_ready          (fetch_ready),
     .fetch_data           (fetch_data),
@@ -847,8 +856,10 @@ module lmac #(
   lmac_chan_access u_chan_access (
     .clk_mac           (clk_mac),
     .mac_rst_n         (mac_rst_n),
+    .cfg_rst_in_mac    (cfg_rst_in_mac),
     .cfg_tx_en         (cfg_tx_en),
     .cfg_beacon_en     (cfg_beacon_en),
+    .cfg_template_lock (cfg_template_lock),
     .cfg_tick          (cfg_tick),
     .cfg_sifs          (cfg_sifs),
     .cfg_slot          (cfg_slot),
@@ -870,6 +881,8 @@ module lmac #(
     .tx_start          (tx_start),
     .tx_start_ac       (tx_start_ac),
     .tx_start_beacon   (tx_start_beacon),
+    .beacon_reading    (beacon_reading),
+    .template_locked   (template_locked),
     .tx_result_valid   (tx_result_valid),
     .tx_result_ac      (tx_result_ac),
     .tx_result_success (tx_result_success),
@@ -911,6 +924,7 @@ module lmac #(
     .grant_ac             (grant_ac),
     .grant_beacon         (grant_beacon),
     .build_idle           (build_idle),
+    .beacon_reading       (beacon_reading),
     .tx_start             (tx_start),
     .tx_start_ac          (tx_start_ac),
     .tx_start_beacon      (tx_start_beacon),

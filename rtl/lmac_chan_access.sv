@@ -6,10 +6,12 @@
 module lmac_chan_access (
   input  logic        clk_mac,
   input  logic        mac_rst_n,
+  input  logic        cfg_rst_in_mac,
 
   // Configuration
   input  logic        cfg_tx_en,
   input  logic        cfg_beacon_en,
+  input  logic        cfg_template_lock,
   input  logic [7:0]  cfg_tick,
   input  logic [7:0]  cfg_sifs,
   input  logic [7:0]  cfg_slot,
@@ -35,6 +37,10 @@ module lmac_chan_access (
   input  logic        tx_start,
   input  logic [1:0]  tx_start_ac,
   input  logic        tx_start_beacon,
+
+  // Beacon template lock
+  input  logic        beacon_reading,
+  output logic        template_locked,
 
   // Outcome and response time-out
   input  logic        tx_result_valid,
@@ -311,8 +317,33 @@ module lmac_chan_access (
     end
   end
 
-  // Beacon after PIFS, SIFS and one slot
-  assign beacon_ready = beacon_pending & cfg_tx_en & sifs_done & (idle_slots != 4'd0) & ~medium_busy;
+  // ==================================================================
+  // Beacon template lock
+  // ==================================================================
+
+  logic template_request;
+  logic beacon_granted;
+
+  // The request is dropped as soon as clk_cfg heads into reset, before
+  // its register is cleared
+  assign template_request = cfg_template_lock & ~cfg_rst_in_mac;
+
+  // A beacon granted in the previous cycle may still be taken in this
+  // one, and is then reading from the next
+  assign beacon_granted = grant_valid & grant_beacon;
+
+  always_ff @(posedge clk_mac or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      template_locked <= 1'b0;
+    end else begin
+      template_locked <= template_request & (template_locked | (~beacon_reading & ~beacon_granted));
+    end
+  end
+
+  // Beacon after PIFS, SIFS and one slot, held while the template is
+  // asked for or locked
+  assign beacon_ready = beacon_pending & cfg_tx_en & sifs_done & (idle_slots != 4'd0) & ~medium_busy
+                      & ~template_request & ~template_locked;
 
   // ==================================================================
   // Grant order beacon, VO, VI, BE, BK

@@ -40,6 +40,7 @@ module lmac_csr (
   output logic        cfg_tx_en,
   output logic        cfg_beacon_en,
   output logic        cfg_promisc,
+  output logic        cfg_template_lock,
   output logic [7:0]  cfg_tick,
   output logic [47:0] cfg_mac_addr,
   output logic [47:0] cfg_bssid,
@@ -59,6 +60,7 @@ module lmac_csr (
   input  logic        peer_clear_done,
   input  logic        sb_clear_done,
   input  logic        desc_clear_done,
+  input  logic        template_locked,
   input  logic [15:0] nav_us,
   input  logic [63:0] tsf,
 
@@ -91,6 +93,7 @@ module lmac_csr (
   input  logic        tbl_ack_sb,
   input  logic [63:0] tbl_rdata_sb,
   input  logic        tbl_ack_desc,
+  input  logic        tbl_refused_desc,
   input  logic [63:0] tbl_rdata_desc
 );
 
@@ -194,7 +197,7 @@ module lmac_csr (
   logic [31:0] write_value;
 
   // Register and crossing state
-  logic [3:0]  ctrl_q;
+  logic [4:0]  ctrl_q;
   logic [7:0]  tick_q;
   logic [47:0] mac_addr_q;
   logic [47:0] bssid_q;
@@ -222,6 +225,7 @@ module lmac_csr (
   logic        table_request_q;
   logic        table_ack_q;
   logic [63:0] table_result_q;
+  logic        table_refused_q;
   logic        update_request_q;
   logic        update_irq_q;
   logic [1:0]  update_ac_q;
@@ -316,8 +320,9 @@ module lmac_csr (
             write_response_q <= RESP_SLVERR;
             bus_state_q      <= WRITE_RESPONSE;
           end else if (table_ack_q) begin
-            table_request_q <= 1'b0;
-            bus_state_q     <= WRITE_RESPONSE;
+            table_request_q  <= 1'b0;
+            write_response_q <= table_refused_q ? RESP_SLVERR : RESP_OKAY;
+            bus_state_q      <= WRITE_RESPONSE;
           end
         end
 
@@ -386,8 +391,8 @@ module lmac_csr (
     end else begin
       case (byte_address)
         ADDR_ID:           register_image = ID_VALUE;
-        ADDR_CTRL:         register_image = {28'd0, ctrl_q};
-        ADDR_STATUS:       register_image = {31'd0, tables_ready};
+        ADDR_CTRL:         register_image = {27'd0, ctrl_q};
+        ADDR_STATUS:       register_image = {30'd0, template_locked, tables_ready};
         ADDR_TICK:         register_image = {24'd0, tick_q};
         ADDR_MAC_ADDR0:    register_image = mac_addr_q[31:0];
         ADDR_MAC_ADDR1:    register_image = {16'd0, mac_addr_q[47:32]};
@@ -476,7 +481,7 @@ module lmac_csr (
     end else if (write_enable) begin
       case (byte_address)
         ADDR_CTRL: begin
-          ctrl_q <= write_value[3:0];
+          ctrl_q <= write_value[4:0];
         end
         ADDR_TICK: begin
           tick_q <= write_value[7:0];
@@ -619,23 +624,24 @@ module lmac_csr (
   // Configuration outputs
   // ==================================================================
 
-  assign cfg_rx_en        = ctrl_q[0];
-  assign cfg_tx_en        = ctrl_q[1];
-  assign cfg_beacon_en    = ctrl_q[2];
-  assign cfg_promisc      = ctrl_q[3];
-  assign cfg_tick         = tick_q;
-  assign cfg_mac_addr     = mac_addr_q;
-  assign cfg_bssid        = bssid_q;
-  assign cfg_sifs         = sifs_q;
-  assign cfg_slot         = slot_q;
-  assign cfg_resp_timeout = timeout_q;
-  assign cfg_resp_mcs     = resp_mcs_q;
-  assign cfg_resp_air     = resp_air_q;
-  assign cfg_beacon_int   = beacon_int_q;
-  assign cfg_beacon_len   = beacon_len_q;
-  assign cfg_beacon_mcs   = beacon_mcs_q;
-  assign cfg_edca         = {edca_q[3], edca_q[2], edca_q[1], edca_q[0]};
-  assign cfg_ring_tail    = {ring_tail_q[3], ring_tail_q[2], ring_tail_q[1], ring_tail_q[0]};
+  assign cfg_rx_en         = ctrl_q[0];
+  assign cfg_tx_en         = ctrl_q[1];
+  assign cfg_beacon_en     = ctrl_q[2];
+  assign cfg_promisc       = ctrl_q[3];
+  assign cfg_template_lock = ctrl_q[4];
+  assign cfg_tick          = tick_q;
+  assign cfg_mac_addr      = mac_addr_q;
+  assign cfg_bssid         = bssid_q;
+  assign cfg_sifs          = sifs_q;
+  assign cfg_slot          = slot_q;
+  assign cfg_resp_timeout  = timeout_q;
+  assign cfg_resp_mcs      = resp_mcs_q;
+  assign cfg_resp_air      = resp_air_q;
+  assign cfg_beacon_int    = beacon_int_q;
+  assign cfg_beacon_len    = beacon_len_q;
+  assign cfg_beacon_mcs    = beacon_mcs_q;
+  assign cfg_edca          = {edca_q[3], edca_q[2], edca_q[1], edca_q[0]};
+  assign cfg_ring_tail     = {ring_tail_q[3], ring_tail_q[2], ring_tail_q[1], ring_tail_q[0]};
 
   // ==================================================================
   // Main clock: event counters
@@ -769,16 +775,17 @@ module lmac_csr (
   // acknowledge can complete a later access.
   always_ff @(posedge clk_mac or negedge mac_rst_n) begin
     if (!mac_rst_n) begin
-      table_state_q  <= TABLE_IDLE;
-      table_ack_q    <= 1'b0;
-      table_result_q <= '0;
-      tbl_write      <= 1'b0;
-      tbl_index      <= '0;
-      tbl_wdata      <= '0;
-      tbl_sel        <= 1'b0;
-      tbl_req_peer   <= 1'b0;
-      tbl_req_sb     <= 1'b0;
-      tbl_req_desc   <= 1'b0;
+      table_state_q   <= TABLE_IDLE;
+      table_ack_q     <= 1'b0;
+      table_result_q  <= '0;
+      table_refused_q <= 1'b0;
+      tbl_write       <= 1'b0;
+      tbl_index       <= '0;
+      tbl_wdata       <= '0;
+      tbl_sel         <= 1'b0;
+      tbl_req_peer    <= 1'b0;
+      tbl_req_sb      <= 1'b0;
+      tbl_req_desc    <= 1'b0;
     end else begin
       case (table_state_q)
         TABLE_IDLE: begin
@@ -796,10 +803,11 @@ module lmac_csr (
 
         TABLE_OWNER: begin
           if (owner_ack) begin
-            tbl_req_desc   <= 1'b0;
-            tbl_req_peer   <= 1'b0;
-            tbl_req_sb     <= 1'b0;
-            table_result_q <= owner_rdata;
+            tbl_req_desc    <= 1'b0;
+            tbl_req_peer    <= 1'b0;
+            tbl_req_sb      <= 1'b0;
+            table_result_q  <= owner_rdata;
+            table_refused_q <= tbl_req_desc & tbl_refused_desc;
             if (table_request_q && !cfg_rst_in_mac) begin
               table_ack_q   <= 1'b1;
               table_state_q <= TABLE_DONE;

@@ -20,7 +20,7 @@ module lmac_phy_if (
   input  logic        phy_rx_end,
   input  logic        phy_rx_error,
   output logic        phy_tx_start,
-  output logic [23:0] phy_tx_vector,
+  output logic [24:0] phy_tx_vector,
   output logic        phy_tx_valid,
   input  logic        phy_tx_ready,
   output logic [7:0]  phy_tx_data,
@@ -400,7 +400,7 @@ module lmac_phy_if (
       end
 
       if (tx_pop && head_first) begin
-        phy_tx_vector <= tx_pop_entry[23:0];
+        phy_tx_vector <= tx_pop_entry[24:0];
         in_ppdu       <= !(tx_pop_second && word_last);
         first_pending <= !tx_pop_second;
       end else if (word_load && word_last) begin

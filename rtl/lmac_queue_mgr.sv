@@ -31,7 +31,9 @@ module lmac_queue_mgr #(
   input  logic [63:0] tbl_wdata,
   input  logic        tbl_req_desc,
   output logic        tbl_ack_desc,
+  output logic        tbl_refused_desc,
   output logic [63:0] tbl_rdata_desc,
+  input  logic        template_locked,
 
   // Fetch requests
   output logic        fetch_valid,
@@ -450,6 +452,48 @@ module lmac_queue_mgr #(
     end
   end
 
+  // ==================================================================
+  // Host write refusal
+  // ==================================================================
+
+  logic [1:0] table_ac;
+  logic [5:0] table_slot;
+  logic [5:0] table_done;
+  logic [5:0] table_tail;
+  logic       table_pending;
+  logic       table_refused;
+
+  // Ring and slot of a descriptor entry
+  always_comb begin
+    table_ac   = 2'd0;
+    table_slot = tbl_index[5:0];
+    for (int ac = 1; ac < ACS; ac++) begin
+      if (tbl_index >= slot_address(2'(ac), 6'd0)) begin
+        table_ac   = 2'(ac);
+        table_slot = 6'(tbl_index - slot_address(2'(ac), 6'd0));
+      end
+    end
+  end
+
+  // Pending slots run from the done index up to the slot before the tail,
+  // in ring order. These are all that composition, fetch, the send walk
+  // and settlement can still read or write, and equal indices mean an
+  // empty ring.
+  assign table_done = done_index[table_ac];
+  assign table_tail = ring_tail[table_ac];
+
+  always_comb begin
+    if (table_done <= table_tail) begin
+      table_pending = (table_slot >= table_done) & (table_slot < table_tail);
+    end else begin
+      table_pending = (table_slot >= table_done) | (table_slot < table_tail);
+    end
+  end
+
+  // Template entries are written only under the granted lock
+  assign table_refused = tbl_write
+                       & ((tbl_index[7:6] == 2'b11) ? ~template_locked : table_pending);
+
   // Read data stay in mem_data until the next read, past the acknowledge.
   assign tbl_rdata_desc      = mem_data;
   assign build_response_data = mem_data;
@@ -468,6 +512,7 @@ module lmac_queue_mgr #(
       desc_mem_address    <= 8'd0;
       desc_mem_write_data <= 64'd0;
       tbl_ack_desc        <= 1'b0;
+      tbl_refused_desc    <= 1'b0;
       table_served        <= 1'b0;
       build_response      <= 1'b0;
       build_response_slot <= 6'd0;
@@ -512,13 +557,14 @@ module lmac_queue_mgr #(
         send_slot[ac]       <= 6'd0;
       end
     end else begin
-      desc_mem_enable <= 1'b0;
-      desc_mem_write  <= 1'b0;
-      tbl_ack_desc    <= 1'b0;
-      build_response  <= 1'b0;
-      settle_ready    <= 1'b0;
-      ev_settled      <= 4'd0;
-      bar_set         <= 1'b0;
+      desc_mem_enable  <= 1'b0;
+      desc_mem_write   <= 1'b0;
+      tbl_ack_desc     <= 1'b0;
+      tbl_refused_desc <= 1'b0;
+      build_response   <= 1'b0;
+      settle_ready     <= 1'b0;
+      ev_settled       <= 4'd0;
+      bar_set          <= 1'b0;
 
       if (!tbl_req_desc) begin
         table_served <= 1'b0;
@@ -599,12 +645,13 @@ module lmac_queue_mgr #(
             mem_state        <= MEM_WAIT;
           end else if (want_table) begin
             job              <= JOB_TABLE;
-            desc_mem_enable  <= 1'b1;
+            desc_mem_enable  <= ~table_refused;
             desc_mem_address <= tbl_index;
             if (tbl_write) begin
-              desc_mem_write      <= 1'b1;
+              desc_mem_write      <= ~table_refused;
               desc_mem_write_data <= tbl_wdata;
               tbl_ack_desc        <= 1'b1;
+              tbl_refused_desc    <= table_refused;
               mem_data            <= tbl_wdata;
               table_served        <= 1'b1;
             end else begin

@@ -42,6 +42,7 @@ module lmac_tx_builder (
   input  logic [1:0]  grant_ac,
   input  logic        grant_beacon,
   output logic        build_idle,
+  output logic        beacon_reading,
   output logic        tx_start,
   output logic [1:0]  tx_start_ac,
   output logic        tx_start_beacon,
@@ -275,6 +276,11 @@ module lmac_tx_builder (
   assign template_request = (mode == MODE_BEACON) & (phase != PHASE_IDLE) & ~template_wait
                           & (template_halves == 2'd0) & (source_issued < source_total)
                           & (fifo_count + {2'd0, word_valid} <= 3'(FIFO_DEPTH - 2));
+
+  // From the beacon's first cycle after its take to the return of its
+  // last template entry
+  assign beacon_reading = (mode == MODE_BEACON) & (phase != PHASE_IDLE)
+                        & (template_wait | (source_issued < source_total));
 
   assign template_push = (mode == MODE_BEACON) & (template_halves != 2'd0) & (source_pushed != source_total);
   assign response_push = ((mode == MODE_RESPONSE) | (mode == MODE_BAR)) & (phase != PHASE_IDLE)
@@ -635,8 +641,9 @@ module lmac_tx_builder (
       PHASE_IDLE: begin
         emit       = (take_response && out_free) || take_grant;
         emit_first = 1'b1;
+        // Bit 24 marks an ACK, CTS or BlockAck for the PHY
         if (resp_valid) begin
-          emit_data = {9'd0, cfg_resp_mcs, (resp_kind == 2'd2) ? 16'd32 : 16'd14};
+          emit_data = {7'd0, 1'b1, 1'b0, cfg_resp_mcs, (resp_kind == 2'd2) ? 16'd32 : 16'd14};
         end else if (grant_beacon) begin
           emit_data = {9'd0, cfg_beacon_mcs, {4'd0, cfg_beacon_len} + 16'd4};
         end else if (ppdu_bar[grant_ac]) begin
@@ -802,7 +809,7 @@ module lmac_tx_builder (
             ppdu_is_ampdu <= 1'b0;
             mpdus_left    <= 6'd0;
             mpdu_length   <= (resp_kind == 2'd2) ? 12'd28 : 12'd10;
-            vector_word   <= {9'd0, cfg_resp_mcs, (resp_kind == 2'd2) ? 16'd32 : 16'd14};
+            vector_word   <= {7'd0, 1'b1, 1'b0, cfg_resp_mcs, (resp_kind == 2'd2) ? 16'd32 : 16'd14};
             phase         <= out_free ? PHASE_BODY : PHASE_VECTOR;
           end else if (take_grant && grant_beacon) begin
             mode            <= MODE_BEACON;

@@ -92,7 +92,7 @@ reason = "each answer carries exactly the bytes of its request, which the block 
 [[allow]]
 what   = "constant_output"
 names  = ["s_axil_rresp"]
-reason = "every read is answered OKAY; only a table write cut short by a reset gives SLVERR"
+reason = "every read is answered OKAY; SLVERR goes out on bresp only, for a refused or reset-cut table write"
 
 # --------------------------------------------------------------------
 # Asynchronous crossings
