@@ -133,7 +133,7 @@ about 350 um with pins on Metal2 and Metal4.
 2 Second review
 ===============
 
-A second review of the revised plan found the three faults listed below.
+A second review of the revised plan found the five faults listed below.
 
 .. list-table::
    :header-rows: 1
@@ -171,3 +171,26 @@ A second review of the revised plan found the three faults listed below.
        every beat up to its marker is discarded (Pelotas-LMAC interface,
        section 4.3).
      - test=reset_mac, test=staging
+   * - S4
+     - A response must reach the air one SIFS after the PPDU it answers,
+       while an EDCA PPDU or a beacon is already timed to its slot boundary
+       and must go at once. The TX vector gave the PHY no way to tell the
+       two apart.
+     - high
+     - Bit 24 of ``phy_tx_vector`` marks an ACK, CTS or BlockAck. The block
+       offers a response at once, and the PHY places it one SIFS after the
+       received PPDU. Every other PPDU goes on the air as offered
+       (Pelotas-LMAC interface, section 3.4).
+     - Every run checks bit 24 of each PPDU by frame type; response
+       latency still measured to ``phy_tx_start``
+   * - S5
+     - The beacon template is one copy written word by word, so a TBTT in
+       the middle of an update sends new words followed by old ones under
+       a valid FCS.
+     - high
+     - A template lock with an acknowledge. The lock is granted only while
+       no beacon reads the template, no beacon starts while it is granted,
+       and a TBTT that falls meanwhile is sent after the release. A template
+       write without the lock is refused (Pelotas-LMAC interface,
+       section 7.4).
+     - test=template

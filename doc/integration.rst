@@ -101,8 +101,11 @@ before frames are dropped.
 
 The response latency of 196.7 ns assumes that the baseband asserts
 ``phy_rx_end`` in the cycle of the last byte and keeps ``phy_tx_ready``
-high. The block offers a response at once, and the baseband must place it
-on the air one SIFS after the end of the received PPDU.
+high. The block offers a response at once with bit 24 of
+``phy_tx_vector`` set, and the baseband must hold it and place it on the
+air one SIFS after the end of the received PPDU, counted at the antenna.
+A PPDU with bit 24 clear (data and beacons) is already timed to its slot
+and goes on the air at once.
 
 7 Power
 =======

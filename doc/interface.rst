@@ -365,7 +365,9 @@ Host accesses and frame traffic meet as follows.
   whose lookup finished before the write uses the old entry.
 * A host write to the descriptor of a pending slot, from the done index
   up to the slot before the ring tail, is refused. It ends with SLVERR,
-  and the descriptor keeps its value. Writes to slots outside that range
+  and the descriptor keeps its value. ``TABLE_DATA0`` and ``TABLE_DATA1``
+  then hold the value that was refused. Equal indices mean an empty ring,
+  so at most 47 slots are pending. Writes to slots outside that range
   take effect. A host read of any slot is served.
 * A host write to a beacon template entry (descriptor entries 192 to
   255) without the template lock is refused in the same way
@@ -486,7 +488,7 @@ word has been read. While the lock is granted no beacon starts. The host
 then writes the template entries and, for a template of another length,
 the length field of ``BEACON``, and clears ``CTRL.TEMPLATE_LOCK``.
 ``STATUS.TEMPLATE_LOCKED`` falls, and a beacon kept during the lock is
-sent. The beacon length and MCS are taken when a beacon starts. Every
+sent. No beacon starts from the request on, granted or not. The beacon length and MCS are taken when a beacon starts. Every
 beacon therefore carries wholly the template from before a lock or wholly
 the template from after it.
 

@@ -169,9 +169,11 @@ The responses are given in the Pelotas-LMAC interface, section 9. The
 response is prepared while the frame is still arriving. Address match,
 frame type and ack policy are known from the header, the duration field is
 computed from it, and the bitmap is held in registers. No SRAM read lies
-on the response path. The block offers the response at once, and the
-baseband is expected to place it on the air one SIFS after the end of the
-received PPDU. An MPDU is acknowledged only once it has been committed to
+on the response path. The block offers the response at once with bit 24
+of ``phy_tx_vector`` set, and the baseband places it on the air one SIFS
+after the end of the received PPDU. Data PPDUs and beacons carry bit 24
+clear and go on the air as offered, since channel access has already timed
+them to a slot boundary (Pelotas-LMAC interface, section 3.4). An MPDU is acknowledged only once it has been committed to
 RX staging.
 
 2.2 Transmit path
@@ -270,6 +272,13 @@ queued ahead of all ACs. It is sent once the medium has been idle for
 SIFS plus one slot, with no backoff. The builder streams the template and
 writes into bytes 24 to 31 the TSF of the cycle in which the beacon was
 granted, less than 1 us before the first byte leaves the pins.
+
+The template is a single copy in ``u_desc``, so the host replaces it under
+the template lock of the Pelotas-LMAC interface, section 7.4. The lock is
+granted between beacons, no beacon starts while it is held, and a TBTT
+that falls during it is served after the release. Each beacon therefore
+carries one template version whole. A template write without the lock,
+and a descriptor write to a pending slot, are refused with SLVERR.
 
 3 Pipeline and latency
 ======================
