@@ -48,7 +48,7 @@ is active, so that both sides start together.
 ==============================
 
 The TX builder writes PPDUs into the TX FIFO of ``lmac_phy_if`` one word
-at a time. The first word of a PPDU carries the TX vector in bits 23:0
+at a time. The first word of a PPDU carries the TX vector in bits 24:0
 and no PSDU bytes. The following words carry 1 to 4 PSDU bytes, byte 0 in
 bits 7:0, and all but the last carry 4.
 
@@ -152,6 +152,7 @@ cfg_rx_en               CTRL.RX_EN
 cfg_tx_en               CTRL.TX_EN
 cfg_beacon_en           CTRL.BEACON_EN
 cfg_promisc             CTRL.PROMISC
+cfg_template_lock       CTRL.TEMPLATE_LOCK, to channel access
 cfg_tick[7:0]           TICK
 cfg_mac_addr[47:0]      MAC_ADDR1 and MAC_ADDR0
 cfg_bssid[47:0]         BSSID1 and BSSID0
@@ -177,6 +178,8 @@ peer_clear_done         parse   The peer table is cleared after reset
 sb_clear_done           sb      The window and bitmap tables are cleared
 desc_clear_done         queue   The descriptor table is cleared
 nav_us[15:0]            chan    NAV remaining
+template_locked         chan    STATUS.TEMPLATE_LOCKED, also to the queue manager
+beacon_reading          build   To chan: a beacon reads the template
 ev_rx_good              parse   Counter and interrupt events, a pulse each
 ev_rx_fcs               parse
 ev_rx_nospace           parse
@@ -196,7 +199,11 @@ ev_settled[3:0]         queue   MPDUs settled on the ring of an AC
 Table accesses come from the clk_mac side of ``lmac_csr`` to the unit
 that owns the macro. Data and index are shared, and each owner has its own
 request and acknowledge. An owner serves the access between its own
-accesses and acknowledges with the read data or after the write.
+accesses and acknowledges with the read data or after the write. The
+queue manager refuses a write to a pending descriptor slot, or to the
+beacon template without the granted lock, and ``lmac_csr`` answers it with
+SLVERR. Channel access also takes ``cfg_rst_in_mac``, so that the lock
+request is dropped before the clk_cfg registers clear.
 
 ========================  ======  ================================================
 Net                       From    Meaning
@@ -211,6 +218,7 @@ tbl_req_desc              csr     Level request to the queue manager (u_desc)
 tbl_ack_peer              parse   Pulse, with tbl_rdata_peer[63:0]
 tbl_ack_sb                sb      Pulse, with tbl_rdata_sb[63:0]
 tbl_ack_desc              queue   Pulse, with tbl_rdata_desc[63:0]
+tbl_refused_desc          queue   With tbl_ack_desc: the write was refused
 ========================  ======  ================================================
 
 9 CRC module
