@@ -87,7 +87,7 @@
       "+test=aggregate_retry",
       "+test=blockack",
       "+test=peers",
-      "+test=edca",
+      "+test=edca_template",
       "+test=rx_errors",
       "+test=protocol_cases",
       "+test=staging"

@@ -193,4 +193,4 @@ A second review of the revised plan found the five faults listed below.
        and a TBTT that falls meanwhile is sent after the release. A template
        write without the lock is refused (Pelotas-LMAC interface,
        section 7.4).
-     - test=template
+     - test=edca_template (template test)

@@ -57,9 +57,11 @@ therefore changes in the time step of an edge that samples it, and no
 simulator can order a drive against the flip-flops that take it. A task
 that starts between edges first waits for the next edge of its clock.
 ``phy_cca`` is driven by the ``clk_bb`` process, as the baseband would
-drive it. The ports are written only by these processes and never from
-a task of the class, because a flattened netlist built with Verilator
-5.046 did not see a port written from a class task.
+drive it. ``test_mode`` is driven by the ``clk_cfg`` process and is 0
+except in one case of ``reset_cfg`` (section 2). The ports are written
+only by these processes and never from a task of the class, because a
+flattened netlist built with Verilator 5.046 did not see a port written
+from a class task.
 
 All four resets are held low together for 20 clk_cfg cycles at the start
 and are released 1 ns after a rising edge of their own clocks. A reset
@@ -84,6 +86,12 @@ The checks below run in every test, in addition to the test's own.
   first byte, carries exactly the length of its vector, keeps the vector
   stable, and never drops ``phy_tx_valid`` before its last byte except at
   ``phy_tx_abort``.
+* Bit 24 of ``phy_tx_vector``, the response bit, must be set at
+  ``phy_tx_start`` of every ACK, CTS and BlockAck and clear for every
+  other PPDU. The kind of a PPDU is read from the first byte offered. An
+  A-MPDU is data, and a single MPDU is told by its frame control byte.
+  The bit is held with the rest of the vector up to the last byte. Each
+  run prints how many PPDUs of each kind it saw.
 * Every ACK, CTS and BlockAck is compared byte for byte with the model,
   including its duration field (received duration less ``RESP`` airtime
   and SIFS, floored at 0) and FCS. Its ``phy_tx_start`` must come within
@@ -114,6 +122,11 @@ The checks below run in every test, in addition to the test's own.
   ``RING_DONE`` and the counters are read back and compared at the end
   of each test. The block must not start a PPDU while the peer's answer is
   on the air.
+* Every beacon must equal one of the template versions of its run, with
+  the timestamp in bytes 24 to 31 and the FCS aside. No beacon may start
+  while the host holds the template lock, from the read that first shows
+  ``STATUS.TEMPLATE_LOCKED`` to the write that clears
+  ``CTRL.TEMPLATE_LOCK``.
 * After an MPDU with the aggregate bit fails at the retry limit, a
   BlockAckReq must precede the next A-MPDU of its peer and TID and must
   name the oldest pending MPDU of that TID. No A-MPDU of the TID may go
@@ -130,7 +143,12 @@ The checks below run in every test, in addition to the test's own.
 2 Runs
 ======
 
-The twelve runs are listed below with what each one covers.
+The runs are listed below with what each one covers. They are the
+twelve runs of the design description, which allows no more, so the
+``edca_template`` run holds two tests. It runs the channel access test,
+puts every domain in reset at once, powers the block up again and then
+runs the template test. Each test can also be run alone with
+``+test=edca`` or ``+test=template``.
 
 .. list-table::
    :header-rows: 1
@@ -162,7 +180,10 @@ The twelve runs are listed below with what each one covers.
        ``irq`` low, no frame accepted or sent while ``RX_EN`` and ``TX_EN``
        are 0, then a read-back of all 1,024 table entries, where each write
        cut by the reset must have taken effect whole or not at all. The
-       queued MPDUs go out after configuration.
+       queued MPDUs go out after configuration. Last, ``rst_cfg_n`` with
+       ``test_mode`` at 1, where a read of ``ID`` that reaches the ports
+       with the release must be served in at most three ``clk_cfg``
+       cycles more than a read in normal operation.
    * - reset_bb
      - ``rst_bb_n`` inside the first MPDU of a received A-MPDU
        (``CNT_RX_LOST`` plus 1, nothing delivered, no response) and inside
@@ -182,7 +203,18 @@ The twelve runs are listed below with what each one covers.
        once. The first PPDU must hold
        ``TRACKER_ENTRIES`` MPDUs, the BlockAck reports sequence number 5
        missing, and the second PPDU must be slot 5 followed by the eight
-       new MPDUs.
+       new MPDUs. Then, behind a busy medium, a BE MPDU of 2,000 bytes
+       waits for staging room after four chunks while VI composes an
+       A-MPDU that stops at a descriptor without the aggregate bit, and
+       BE's fetch must go on at offset 1,024. Last, host writes to BE
+       descriptors: with the ring empty, writes to the slot at
+       ``RING_DONE`` and to the one before it are taken. With 29 MPDUs
+       held pending behind a busy medium and the ring wrapped (slots 25 to
+       47 and 0 to 5), changed copies written to slots 25, 47, 0 and 5 must
+       end with SLVERR and read back unchanged, and the MPDUs go out as
+       first written. Writes to slot 6 (``RING_TAIL``) and slot 24 are
+       taken and read back, and so are two more once the ring is empty
+       again.
    * - blockack
      - Agreement set up through the window and bitmap tables, A-MPDUs
        with two MPDUs of wrong FCS, their retries (retry bit set, and
@@ -195,8 +227,8 @@ The twelve runs are listed below with what each one covers.
        ``HASH`` read for every address and compared with the model. Every
        peer table entry is read back, every peer must be found with its
        index, and a colliding stranger must not be found.
-   * - edca
-     - One MPDU on each AC with equal parameters (order VO, VI, BE, BK),
+   * - edca_template
+     - Channel access test. One MPDU on each AC with equal parameters (order VO, VI, BE, BK),
        a frame for another station holding back a queued MPDU for its NAV
        of 300 us and ``NAV`` read back, best effort starved by idle gaps
        of 50 us, between AIFS of VO (34 us) and of BE (79 us), while voice
@@ -205,10 +237,11 @@ The twelve runs are listed below with what each one covers.
        end of each of these PPDUs to the retry must stay within the
        time-out, AIFS and a backoff drawn from a CW that is back at CWmin
        after the success (Pelotas-LMAC interface, section 7.3), plus one
-       slot (section 6). Then beacons from the template with an
-       interval of 2 TU. The first beacon must start no earlier than one
-       interval after the write of ``BEACON_EN`` and at most 200 us after
-       that TBTT, and the next ones must follow with the TSF spacing.
+       slot (section 6). Then beacons from a template written under the
+       lock, with an interval of 2 TU. The first beacon must start no
+       earlier than one interval after the write of ``BEACON_EN`` and at
+       most 200 us after that TBTT, and the next ones must follow with
+       the TSF spacing.
        ``CNT_BEACON`` and ``IRQ_STATUS`` are read back.
    * - rx_errors
      - Wrong FCS, a delimiter with a wrong CRC-8 and one with a wrong
@@ -233,6 +266,26 @@ The twelve runs are listed below with what each one covers.
        every ``clk_mac`` phase and ``tready`` low 30% of the cycles, then
        fetch answers held across ``rst_sys_n`` whose bytes the host changes
        before the block fetches again.
+   * - edca_template
+     - Template test, after the restart. One data PPDU, ACK, CTS and BlockAck each, then beacons every TU
+       from five numbered template versions of 200, 480, 320, 400 and 136
+       bytes, each of which differs from the others in every entry but
+       the addresses and the timestamp. Version 1 is written under a lock
+       held from 300 us before a TBTT to 300 us after it. The lock for
+       version 2 is asked for during a beacon of version 1. A template
+       write before the grant must end with SLVERR, and version 2 is
+       written from its last entry down as soon as the lock is granted.
+       Version 3 is written without the lock during a beacon, and every
+       write must end with SLVERR and leave the entry unchanged. Version 4
+       is written under a lock held across another TBTT. Every beacon must
+       carry the version released last before it started. Beacons must
+       lie on the TBTT grid of the first one, except one after each lock
+       that held a TBTT, within 200 us of the release, and each TBTT must
+       give one beacon. Then ``rst_cfg_n`` with the lock granted must
+       clear ``STATUS.TEMPLATE_LOCKED``, and after ``rst_mac_n`` with the
+       lock still asked for it must be granted again over a template of
+       zeros. The run fails unless it saw at least one data PPDU, ACK,
+       CTS, BlockAck and beacon.
 
 3 Resets
 ========
@@ -281,7 +334,8 @@ Figure                          Measured as                                     
                                 ``phy_tx_start`` of the response
 ==============================  =================================================  =========
 
-Every run also prints ``FIGURE cycles``, the clk_mac cycles it simulated.
+Every run also prints ``FIGURE cycles``, the clk_mac cycles it simulated,
+and the number of PPDUs of each kind that the response bit separates.
 
 5 Traceability
 ==============
@@ -325,6 +379,10 @@ Case    Failure                                                     Covered by
                                                                     reset_sys, reset_bb
 3       Fetch data requested before a reset sent as a new MPDU      reset_mac, reset_sys,
                                                                     staging
+4       The PHY cannot tell a response, which waits for SIFS,       every run (response bit of
+        from a PPDU already timed to its slot                       each PPDU by its kind)
+5       A TBTT during a template update sends a beacon of new       template, edca (template
+        and old words                                               written under the lock)
 ======  ==========================================================  ============================
 
 The counterexamples of the Pelotas-LMAC model checking, section 6, run
@@ -389,40 +447,99 @@ Where the interface leaves a choice, the bench checks the rule below.
 * A frame that arrives on the PHY while ``rst_sys_n`` falls is lost whole,
   counts once in ``CNT_RX_LOST`` and gets no ACK, because it is still in
   RX staging and is never delivered.
+* The response bit is clear for a BlockAckReq and for every PPDU other
+  than an ACK, CTS or BlockAck, since the interface sets it for those
+  three alone.
+* The lock counts as granted too early when a beacon on the pins still
+  has more than 128 bytes to go at the read that first shows
+  ``STATUS.TEMPLATE_LOCKED``. The template is read at the PHY rate behind
+  a FIFO of a few words, so a grant after the last template read leaves
+  far fewer. A grant that comes early by less shows in the beacon
+  itself, because the host writes the new version from its last entry
+  down as soon as it sees the grant.
+* A beacon kept over a lock must start within 200 us of the release, as
+  the first beacon may after its TBTT. Every other beacon must lie within
+  8 us of the TBTT grid of the first one. A TBTT counts as inside a lock
+  when all of the 32 us before it lie between the TSF read after the
+  grant and the TSF read before the release, and the run fails when a
+  TBTT lies within 12 us of either edge, where the answer would depend
+  on the latency of the reads.
+* The length of a new template is written through the byte strobes of
+  bits 31:16 of ``BEACON`` alone, because a write of the interval field
+  starts a new interval.
+* While the ring of an AC is held pending, a write to one of its
+  descriptors is a changed copy, with the length plus 8 and the host
+  tag inverted, so that a write taken by mistake shows in the fetch
+  requests and in the MPDU on the air.
+* In test mode the reset synchronizers are bypassed (Pelotas-LMAC
+  specification, section 5.4), so ``clk_cfg`` is open from the release
+  of ``rst_cfg_n``. A read that reaches the ports with the release may
+  take three ``clk_cfg`` cycles more than a read in normal operation: two
+  for the stages through which the domain sees ``clk_mac`` out of reset
+  again, and one of margin. Outside test mode the release passes the 2
+  input stages and the 8-cycle delay, 10 cycles more.
 
 7 Results
 =========
 
-The twelve runs were made on the RTL in the tree with Verilator 5.046
-through ``signoff run`` with ``--only lock,design,bench``, which builds
-the bench with the options of the sign-off command, and with the
-four-state simulator of the tool layer. The lock and design checks
-passed, and every run passed in both simulators, as listed below. The
-two simulators draw different random numbers, so their cycle counts
-differ slightly.
+The runs were made on the RTL of the commit that added the response bit,
+the template lock and the refused descriptor writes. Verilator 5.046 ran
+them through ``signoff run`` with ``--only design,bench,coverage,mutants``,
+which builds the bench with the options of the sign-off command, and the
+four-state simulator of the tool layer ran each of them once. The design
+check passed, and every run passed in both simulators, as listed below.
+The two tests of ``edca_template`` were first run separately, and are
+listed so, and the combined run was then run through the bench check
+and once in the four-state simulator. The two
+simulators draw different random numbers, so their cycle counts differ
+slightly.
 
 =================  =========  ==========  ==================  ===================
 Run                Verilator  Four-state  Cycles (Verilator)  Cycles (four-state)
 =================  =========  ==========  ==================  ===================
-workload           pass       pass                    66,932               66,978
-reset_mac          pass       pass                    55,582               55,536
-reset_cfg          pass       pass                    44,844               44,867
-reset_bb           pass       pass                    17,879               17,577
-reset_sys          pass       pass                    13,233               13,187
-aggregate_retry    pass       pass                    58,758               58,826
-blockack           pass       pass                    29,701               29,679
-peers              pass       pass                    15,931               16,025
-edca               pass       pass                    61,906               58,794
+workload           pass       pass                    66,932               66,922
+reset_mac          pass       pass                    55,582               55,538
+reset_cfg          pass       pass                    44,990               44,980
+reset_bb           pass       pass                    17,879               17,169
+reset_sys          pass       pass                    13,233               13,233
+aggregate_retry    pass       pass                    73,714               73,682
+blockack           pass       pass                    29,701               29,793
+peers              pass       pass                    15,931               15,829
+edca               pass       pass                    61,938               61,942
 rx_errors          pass       pass                    21,285               21,285
-protocol_cases     pass       pass                    55,466               54,458
+protocol_cases     pass       pass                    55,466               55,982
 staging            pass       pass                    61,842               61,912
+template           pass       pass                    61,462               61,484
+edca_template      pass       pass                   123,411              123,393
 =================  =========  ==========  ==================  ===================
 
-The bench check took 23 s, most of it the C++ build of the bench. The
-twelve runs took 6.0 s together, against the limit of
-40 s. The four-state runs were not repeated after the contention window
-case and the beat rate check were added, so the four-state column shows
-the edca run without that case. The workload run printed the figures below.
+Each run saw the PPDUs below, all with the response bit that their kind
+requires. The BlockAckReq frames of ``protocol_cases`` count as other.
+
+=================  ===  ===  ========  ====  ======  =====
+Run                ACK  CTS  BlockAck  Data  Beacon  Other
+=================  ===  ===  ========  ====  ======  =====
+workload           1    1    6         4     0       0
+reset_mac          2    0    0         2     0       0
+reset_cfg          1    0    1         2     0       0
+reset_bb           0    0    1         2     0       0
+reset_sys          4    0    0         1     0       0
+aggregate_retry    0    0    0         7     0       0
+blockack           0    0    3         4     0       0
+peers              33   0    0         0     0       0
+edca               0    0    0         23    3       0
+rx_errors          5    2    3         0     0       0
+protocol_cases     0    0    24        16    0       2
+staging            14   0    0         1     0       0
+template           1    1    1         1     13      0
+edca_template      1    1    1         24    16      0
+=================  ===  ===  ========  ====  ======  =====
+
+The bench check took 58 s on a shared machine, most of it the C++ build
+of the bench. Its twelve runs took 8.5 s of simulation together, and the
+``edca_template`` run took 2.0 s in Verilator, against the limit of 40 s
+for all runs. The
+workload run printed the figures below.
 
 ==============================  =======  =========
 Figure                          Value    Goal
@@ -433,74 +550,82 @@ Figure                          Value    Goal
 ==============================  =======  =========
 
 The response latency moved between 112.5 and 137.5 ns as the RTL changed
-during this work.
+during this work. It is still measured to ``phy_tx_start``, and the
+response bit left it unchanged.
 
 7.1 Netlists, mutants and coverage
 ----------------------------------
 
-The gate-level check of the sign-off command (``--only gatesim``) ran
-every run on the synthesized netlist and on the routed netlist, each
-from three random starts and from all ones, and all 24 items passed.
-Those netlists were built from an earlier state of the RTL than the runs
-above.
+The gate-level check (``--only gatesim``) was last run, with all 24
+items passing, on netlists built before the response bit and the
+template lock. It was not run again, because those netlists still have
+a 24-bit ``phy_tx_vector``.
 
-The coverage check (``--only coverage``) found 2,596 of 2,657 RTL lines
-(97.7 %) and 896 of 942 branches (95.1 %) reached by the twelve runs,
-against at least 90 % for each.
+The coverage check found 2,634 of 2,696 RTL lines (97.7 %) and 917 of
+961 branches (95.4 %) reached by the thirteen runs, against at least
+90 % for each. The twelve runs of the design description alone reach
+the same figures.
 
-The mutant check (``--only mutants``) runs the bench on the RTL as Yosys
-reads it, flattened, with one mutant at a time. A first run caught 28 of
-30 mutants drawn over all modules and 17 of 20 in control logic. Two of
-its survivors, ``cut`` of RX staging stuck at 0 and the capture of the
-retry bit stuck at 0, led to the new case of ``reset_sys`` and to the
-retry bit in ``blockack``, and both were caught in the second run. That
-run, made on the RTL as it then stood, caught 27 of 30 over all modules,
-against at least 26, and 18 of 20 in control logic, against at least
-14. After it, a case on the contention window was added to ``edca`` and
-the beat rate check of section 1.2 to every run. The third run, on the
-frozen RTL, caught 27 of 30 mutants over all modules (90 %, against at
-least 85 %) and 20 of 20 in control logic (100 %, against at least 70 %).
-The survivors of the second and third runs are listed below.
+The mutant check runs the bench on the RTL as Yosys reads it, flattened,
+with one mutant at a time. Earlier runs caught 27 of 30 mutants over all
+modules and 20 of 20 in control logic, and mutants 7, 19 and 30 survived
+them. With the cases of this round, on the RTL of the template lock, the
+check caught 29 of 30 over all modules (96.7 %, against at least 85 %)
+and 20 of 20 in control logic (100 %, against at least 70 %). The
+check replaced the mutants that it proved equivalent, three over all
+modules and one in control logic, and those that its rule for RAM pins
+and scan mode sets aside. The twelve runs alone reach the same score.
+The mutants that survived any run are listed below.
 
 =======  ==========================================================  ====================================================
 Mutant   Change                                                      Status
 =======  ==========================================================  ====================================================
-7        Reset of ``rxw_valid`` in the PHY interface removed         Survives, not seen at the ports
+7        Reset of ``rxw_valid`` in the PHY interface removed         Survives, changes no output (below)
 9        Skid buffer of TX staging drops ``tready`` after each       Caught by the beat rate check (``reset_sys``
          beat taken into an empty buffer                             first)
-19       ``test_mode`` of ``u_reset_bb`` stuck at 0 for the reset    Survives, not seen at the ports
-         request
-30       Bit 3 of the cleared ``fetch_loaded`` in the queue manager  Survives, no case found
-         inverted
+19       ``test_mode`` stuck at 0 as the select of the reset         Caught by ``reset_cfg``
+         request of ``u_reset_cfg``
+30       BE's bit of ``fetch_loaded`` inverted in the clear at the   Caught by ``aggregate_retry``
+         end of a composition stopped by a descriptor that does
+         not fit
 102      Condition of the BlockAck TID capture in the RX parser      Caught by ``protocol_cases``
          inverted
 103      Bit 2 of the contention window stage after a success        Caught by ``edca``
          inverted
 =======  ==========================================================  ====================================================
 
-Mutant 7 leaves ``rxw_valid`` at its value from before a clk_mac reset.
-Its only reader, the RX parser, takes a word only together with
-``rxw_start`` or while a PPDU or MPDU is open, and all three are cleared
-by the same reset and load together with ``rxw_valid`` at the first edge
-after it. A stale valid bit is therefore never used.
+Mutant 7 takes the asynchronous reset off ``rxw_valid``, which then
+loads ``rx_word_valid`` at every clk_mac edge, also during the reset.
+It changes no output under any input sequence. Its value can differ
+from the design only until the first clk_mac edge after the reset
+falls, because ``rx_word_valid`` is 0 during the reset. The read side of
+the RX FIFO and ``rx_open`` are cleared, and the interface requires the
+clock to run through at least 16 cycles of reset. A stale bit can also
+survive into the first cycle after a release only if the reset was
+shorter than one clock period, which the interface forbids. Even then
+its only reader, the RX parser, takes a word only together with
+``rxw_start`` or while ``ppdu_open`` or ``mpdu_open`` is set, and all
+three are cleared by the same reset. The sign-off proof of the mutant
+did not finish within its limit, so the mutant stays a survivor.
 
-Mutant 19 only delays, in test mode, the release of the clk_bb reset
-request as the other domains see it, by the 2 input stages and the
-8-cycle delay of the synchronizer (125 ns). Its assertion is unchanged,
-because the request register is cleared by the reset input itself. A
-case in ``reset_bb`` with ``test_mode`` at 1 and a PPDU that starts
-4 clk_bb cycles after the release passed with and without the mutant.
-The RX FIFO keeps the words until clk_mac reads them, and every PPDU is
-longer than the delay, so neither the frame nor the response latency
-changes. A PPDU in the first clk_bb cycle after the release was lost in
-the design as well. The case was not kept.
+Mutant 19 was first taken for the clk_bb request, since the note of the
+mutant check names the net ``u_reset_bb.test_mode``, which all four
+reset synchronizers share. The mutated select is that of
+``u_reset_cfg``, as the rest of the note says, so the case tried
+earlier in ``reset_bb`` could not catch it. In test mode the mutant
+holds the clk_cfg reset request for the 2 input stages and the 8-cycle
+delay after the release of ``rst_cfg_n``. That request also closes the
+AXI4-Lite port, so the first read after the release took 15 clk_cfg
+cycles against 4 in normal operation and 6 in the design.
 
-For mutant 30 two cases were tried, and both passed with and without the
-mutant, with the same fetch requests. In the first, the fetch requests of
-a voice MPDU of 2,000 bytes were held back by ``m_axis_rx_tready`` while
-BE, VI and BK were composed. In the second, ``rst_bb_n`` fell inside a
-voice MPDU of 3,000 bytes whose fetch was still running. Neither case was
-kept.
+Mutant 30 concerns BE, not VO. ``fetch_loaded`` is declared with an
+ascending range of four, so bit 3 of the vector that Yosys builds is
+element 0, the BE flag. With the mutant, a composition on any other AC
+that stops at a descriptor that does not fit clears the BE flag, and a
+BE MPDU in the middle of its fetch starts again at offset 0. The case
+of ``aggregate_retry`` stops VI's composition in this way while BE waits
+for staging room after four chunks of a 2,000-byte MPDU. With the mutant
+the next BE request was for offset 0 where offset 1,024 was due.
 
 7.2 Faults of the bench
 -----------------------
@@ -526,6 +651,12 @@ descriptors and changes host bytes on copies, keeps the shared flags in
 module variables, and writes the ports only from the driver processes of
 section 1.1.
 
+The test-mode case of ``reset_cfg`` first allowed one cycle over a read
+in normal operation, and failed on the design with 6 cycles against 4.
+After its own reset, clk_cfg sees clk_mac out of reset only through two
+synchronizer stages, which keep the AXI4-Lite port closed. The bound now
+allows three cycles (section 6).
+
 7.3 Checks seen to fail
 -----------------------
 
@@ -549,6 +680,70 @@ Mutant 9 (skid ready after one beat)        reset_sys        tready low for 613 
 Mutant 103 (CW stage 4 after a success)     edca             retry 588.7 us after a failure
 ==========================================  ===============  ===============================================
 
+The checks added for the response bit, the template lock and the refused
+writes were seen to fail as below. The first three faults are the RTL
+from before those changes. The others are copies of the new RTL or of
+the bench in a build folder, and the mutants are those of the mutant
+check.
+
+==========================================  ===============  ===============================================
+Fault                                       Run              First failure
+==========================================  ===============  ===============================================
+Response bit clear on every PPDU            workload, and    BlockAck PPDU with vector 0x0020020, response
+(RTL before the change)                     every run with   bit 0
+                                            a response
+No template lock (RTL before the change)    edca             STATUS.TEMPLATE_LOCKED never set after
+                                                             CTRL.TEMPLATE_LOCK
+Pending descriptor writes taken (RTL        aggregate_retry  descriptor write to pending slot 25 of AC 0:
+before the change)                                           write of table 0 entry 25 answered 0, expected
+                                                             SLVERR
+Response bit set on beacons                 template         beacon PPDU with vector 0x10300cc, response
+                                                             bit 1
+Response bit set on data PPDUs              template         data PPDU with vector 0x1850355, response bit 1
+A run without a CTS (copy of the bench)     template         no CTS PPDU in the run, so its response bit
+                                                             went unchecked
+Lock granted at once, beacon or not         template         template write before the lock was granted:
+                                                             write of table 0 entry 251 answered 0, expected
+                                                             SLVERR
+Template writes taken without the lock      template         the same
+Lock granted 200 clk_mac cycles after the   template         template lock granted with 327 bytes of a
+request, whatever the beacon reads                           beacon still to go
+The same, with the 128-byte bound lifted    template         beacon of 480 bytes is no single template
+in a copy of the bench                                       version; version 1 agrees up to byte 296
+Refused template write stored all the same  template         refused write changed table 0 entry 251
+Beacons not held while the lock is granted  template         beacon started while the template lock was
+                                                             granted
+TBTT during the lock dropped                template         0 beacons after the lock that held a TBTT
+TBTT count restarted while the lock is      template         beacon 2 at TSF 5606 is off the grid from 2224
+granted                                                      and follows no lock that held a TBTT
+Two TBTTs outside the locks skipped         template         11 beacons on the grid and 2 kept over 15 TBTTs
+Lock never released                         template         STATUS.TEMPLATE_LOCKED still set after the lock
+                                                             was released
+CTRL.TEMPLATE_LOCK kept over rst_cfg_n      template         STATUS.TEMPLATE_LOCKED still set after rst_cfg_n
+One template version not written (copy of   template         beacon 2 carries version 0 where version 1 was
+the bench)                                                   in force
+Locks placed between TBTTs (copy of the     template         bench: 0 beacons kept over a lock, where the
+bench)                                                       run places two
+A lock edge 6 us before a TBTT (copy of     template         bench: TBTT near TSF 4272 at the edge of the
+the bench)                                                   lock from 4275 to 4729
+Lock asked for after the beacon (copy of    template         bench: the beacon ended before the lock was
+the bench)                                                   asked for
+Pending range without the wrapped case      aggregate_retry  descriptor write to pending slot 25 of AC 0:
+                                                             write of table 0 entry 25 answered 0, expected
+                                                             SLVERR
+Refused descriptor write stored all the     aggregate_retry  refused write changed table 0 entry 25
+same
+Every descriptor write refused              aggregate_retry  register write 0x100 gave response 2
+Ring that stops one slot short of the wrap  aggregate_retry  bench: the ring did not wrap
+(copy of the bench)
+A refused write aimed at the tail slot      aggregate_retry  bench: slot 6 of AC 0 is not pending
+(copy of the bench)
+Mutant 19 (test-mode bypass of the          reset_cfg        in test mode the read at the release of
+clk_cfg reset request)                                       rst_cfg_n took 15 clk_cfg cycles, 4 otherwise
+Mutant 30 (BE fetch flag cleared by         aggregate_retry  fetch of slot 24 offset 0 while slot 24 awaits
+another AC's composition)                                    offset 1024
+==========================================  ===============  ===============================================
+
 7.4 Limits
 ----------
 
@@ -557,3 +752,22 @@ retry, on VO, and does not check the distribution of the draws. It cannot force 
 held entry either, because that cycle is not seen at the ports. The
 mutant, gate-level and coverage checks were each run once, on the tree
 as it stood at that time.
+
+The ``template`` run stands outside the bench and gate-level checks and
+outside a release run, because the design description already holds
+the twelve runs that the sign-off command allows. Its cases are checked
+only by this plan's own runs and by the coverage and mutant checks.
+
+The bench sees the template read only through the beacon on the pins.
+A grant that comes after the last template word but while the builder
+still holds template words that are not yet on the pins is not told
+apart from a correct one. The bound of 128 bytes and the order of the
+host's writes catch only grants that come earlier.
+
+The test-mode case covers the bypass of the clk_cfg reset request
+alone. The bypasses of the other three domains are seen at the ports
+only as a later start of traffic after their release, which the bench
+does not bound.
+
+The refused writes were tried on the BE ring and its wrap alone. The
+other rings share the same rule with another base index.

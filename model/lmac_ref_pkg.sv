@@ -53,6 +53,15 @@ package lmac_ref_pkg;
 
   localparam logic [31:0] ID_VALUE = 32'h4C4D_0100;
 
+  // CTRL and STATUS fields
+  localparam logic [31:0] CTRL_RX_EN         = 32'h01;
+  localparam logic [31:0] CTRL_TX_EN         = 32'h02;
+  localparam logic [31:0] CTRL_BEACON_EN     = 32'h04;
+  localparam logic [31:0] CTRL_PROMISC       = 32'h08;
+  localparam logic [31:0] CTRL_TEMPLATE_LOCK = 32'h10;
+  localparam int          STATUS_TABLES_READY    = 0;
+  localparam int          STATUS_TEMPLATE_LOCKED = 1;
+
   // Per access category, BE BK VI VO
   function automatic logic [11:0] reg_edca(int ac);
     return REG_EDCA_BE + 12'(4 * ac);
@@ -72,8 +81,9 @@ package lmac_ref_pkg;
   localparam int TABLE_WINDOW = 2;
   localparam int TABLE_BITMAP = 3;
 
-  localparam int RING_SLOTS    = 48;
-  localparam int BEACON_INDEX  = 192;
+  localparam int RING_SLOTS       = 48;
+  localparam int BEACON_INDEX     = 192;
+  localparam int TEMPLATE_ENTRIES = 64;
 
   localparam int AC_BE = 0;
   localparam int AC_BK = 1;
@@ -381,6 +391,37 @@ package lmac_ref_pkg;
       mpdu.push_back(body_byte(32'hBEAC, mpdu.size()));
     end
     return mpdu;
+  endfunction
+
+  // A numbered template version: its duration and sequence control
+  // fields carry the number, and its body a pattern of its own, so that
+  // every entry but the addresses and the timestamp tells versions apart
+  function automatic octets_t beacon_version(logic [47:0] transmitter, int version, int length);
+    octets_t mpdu;
+    mpdu.push_back(FC_BEACON);
+    mpdu.push_back(8'h00);
+    put16(mpdu, 'h100 + version);
+    put48(mpdu, 48'hFFFF_FFFF_FFFF);
+    put48(mpdu, transmitter);
+    put48(mpdu, transmitter);
+    put16(mpdu, (version & 'hFFF) << 4);
+    for (int i = 0; i < 8; i++) begin
+      mpdu.push_back(8'h00);
+    end
+    while (mpdu.size() < length) begin
+      mpdu.push_back(body_byte(32'hBEA0 + version, mpdu.size()));
+    end
+    return mpdu;
+  endfunction
+
+  // Entry of the template that holds bytes 8 x word to 8 x word + 7
+  function automatic logic [63:0] template_entry(octets_t image, int word);
+    logic [63:0] entry;
+    entry = '0;
+    for (int i = 0; i < 8 && 8 * word + i < image.size(); i++) begin
+      entry[8*i +: 8] = image[8 * word + i];
+    end
+    return entry;
   endfunction
 
   // ==================================================================

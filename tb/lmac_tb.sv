@@ -28,6 +28,10 @@ module lmac_tb;
   localparam int  RESP_MCS     = 2;
   localparam int  BEACON_MCS   = 3;
 
+  // A lock grant seen with more bytes than this of a beacon still to go
+  // came while the beacon was reading its template
+  localparam int  LOCK_BYTES_LEFT = 128;
+
   localparam logic [47:0] OWN_ADDRESS   = 48'h6655_4433_2210;
   localparam logic [47:0] OTHER_ADDRESS = 48'h0C0B_0A09_0806;
   localparam logic [47:0] GROUP_ADDRESS = 48'h0100_5E00_0001;
@@ -66,7 +70,7 @@ module lmac_tb;
   logic        phy_rx_end       = 1'b0;
   logic        phy_rx_error     = 1'b0;
   logic        phy_tx_start;
-  logic [23:0] phy_tx_vector;
+  logic [24:0] phy_tx_vector;
   logic        phy_tx_valid;
   logic        phy_tx_ready     = 1'b1;
   logic [7:0]  phy_tx_data;
@@ -231,6 +235,7 @@ module lmac_tb;
   // flattened netlist built with Verilator 5.046 did not see such a write.
   typedef struct packed {
     logic        reset_n;
+    logic        test_mode;
     logic [11:0] awaddr;
     logic        awvalid;
     logic [31:0] wdata;
@@ -279,6 +284,7 @@ module lmac_tb;
   always @(posedge clk_cfg) begin
     #(DRIVE_DELAY);
     rst_cfg_n      = cfg_drive.reset_n;
+    test_mode      = cfg_drive.test_mode;
     s_axil_awaddr  = cfg_drive.awaddr;
     s_axil_awvalid = cfg_drive.awvalid;
     s_axil_wdata   = cfg_drive.wdata;
@@ -461,9 +467,35 @@ module lmac_tb;
   // PHY transmit monitor
   // ==================================================================
 
+  // PPDU kinds by their first byte, for the response bit
+  localparam int KIND_ACK    = 0;
+  localparam int KIND_CTS    = 1;
+  localparam int KIND_BA     = 2;
+  localparam int KIND_DATA   = 3;
+  localparam int KIND_BEACON = 4;
+  localparam int KIND_OTHER  = 5;
+  localparam int KINDS       = 6;
+
+  int kind_count[KINDS] = '{default: 0};
+  string kind_name[KINDS] = '{"ACK", "CTS", "BlockAck", "data", "beacon", "other"};
+
+  // An A-MPDU starts with a delimiter and always carries data
+  function automatic int ppdu_kind(bit aggregate, byte unsigned first);
+    if (aggregate) begin
+      return KIND_DATA;
+    end
+    case (first)
+      FC_ACK:    return KIND_ACK;
+      FC_CTS:    return KIND_CTS;
+      FC_BA:     return KIND_BA;
+      FC_BEACON: return KIND_BEACON;
+      default:   return ((first >> 2) & 3) == 2 ? KIND_DATA : KIND_OTHER;
+    endcase
+  endfunction
+
   class tx_record;
     real         start_time;
-    logic [23:0] vector;
+    logic [24:0] vector;
     octets_t     psdu;
     bit          aborted;
     int          cycles;
@@ -479,6 +511,7 @@ module lmac_tb;
   int       tx_ppdus_seen = 0;
   int       tx_bytes_now = 0;
   byte unsigned tx_first_byte = 8'h00;
+  int       tx_kind_now = KIND_OTHER;
   real      tx_start_now = 0.0;
   real      tx_end_now   = 0.0;
 
@@ -486,10 +519,13 @@ module lmac_tb;
     return fc == FC_ACK || fc == FC_CTS || fc == FC_BA;
   endfunction
 
+  // Template lock as the host last saw it granted
+  bit  lock_held = 1'b0;
+
   function automatic void finish_tx(bit aborted);
     tx_current.aborted  = aborted;
     if (trace) begin
-      $display("TRACE %0.1f tx vector %06h bytes %0d first %02h aborted %0d", $realtime,
+      $display("TRACE %0.1f tx vector %07h bytes %0d first %02h aborted %0d", $realtime,
                tx_current.vector, tx_current.psdu.size(),
                tx_current.psdu.size() > 0 ? tx_current.psdu[0] : 8'h00, aborted);
     end
@@ -536,6 +572,21 @@ module lmac_tb;
           end
           if (phy_tx_vector[15:0] == 0) begin
             fail("PPDU of length 0");
+          end
+
+          // Response bit: set for ACK, CTS and BlockAck, clear for all else
+          begin
+            int kind;
+            kind = ppdu_kind(phy_tx_vector[23], phy_tx_data);
+            if (phy_tx_vector[24] !== (kind <= KIND_BA)) begin
+              fail($sformatf("%s PPDU with vector 0x%07h, response bit %b", kind_name[kind],
+                             phy_tx_vector, phy_tx_vector[24]));
+            end
+            if (kind == KIND_BEACON && lock_held) begin
+              fail("beacon started while the template lock was granted");
+            end
+            kind_count[kind]++;
+            tx_kind_now = kind;
           end
           tx_current            = new();
           tx_current.start_time = $realtime;
@@ -1023,6 +1074,12 @@ module lmac_tb;
 
   longint last_beacon_tsf = -1;
   real    beacon_times[$];
+
+  // Template versions that a beacon may carry, and what each beacon was
+  octets_t beacon_templates[$];
+  int      beacon_versions[$];
+  longint  beacon_tsfs[$];
+  int      beacon_spacing_us = 2048;
 
   // The host changes one byte of an MPDU in its memory. The queue is
   // copied and written back whole, because Verilator 5.046 empties a
@@ -1547,31 +1604,64 @@ module lmac_tb;
       octets_t expected;
       octets_t mpdu;
       longint  tsf;
+      int      version;
       if (!fcs_ok(record.psdu)) begin
         fail("beacon with a wrong FCS");
       end
       if (int'(record.vector[22:16]) != BEACON_MCS) begin
         fail($sformatf("beacon MCS %0d", record.vector[22:16]));
       end
-      mpdu     = strip_fcs(record.psdu);
-      expected = beacon_mpdu(OWN_ADDRESS, OWN_ADDRESS, mpdu.size());
-      for (int i = 24; i < 32; i++) begin
-        expected[i] = mpdu[i];
-      end
-      if (mpdu != expected) begin
-        fail("beacon differs from its template");
+      mpdu = strip_fcs(record.psdu);
+      if (mpdu.size() < 32) begin
+        fail($sformatf("beacon of %0d bytes has no timestamp", mpdu.size()));
       end
 
-      // TBTT every 2 TU of 1,024 us
+      // Wholly one template version, timestamp aside
+      version = -1;
+      foreach (beacon_templates[v]) begin
+        expected = beacon_templates[v];
+        if (expected.size() == mpdu.size()) begin
+          for (int i = 24; i < 32; i++) begin
+            expected[i] = mpdu[i];
+          end
+          if (mpdu == expected) begin
+            version = v;
+          end
+        end
+      end
+      if (version < 0) begin
+        int closest;
+        int agreed;
+        closest = -1;
+        agreed  = -1;
+        foreach (beacon_templates[v]) begin
+          int same;
+          same = 0;
+          while (same < mpdu.size() && same < beacon_templates[v].size() &&
+                 (mpdu[same] == beacon_templates[v][same] || (same >= 24 && same < 32))) begin
+            same++;
+          end
+          if (same > agreed) begin
+            closest = v;
+            agreed  = same;
+          end
+        end
+        fail($sformatf("beacon of %0d bytes is no single template version; version %0d agrees up to byte %0d",
+                       mpdu.size(), closest, agreed));
+      end
+
       tsf = 0;
       for (int i = 31; i >= 24; i--) begin
         tsf = (tsf << 8) | longint'(mpdu[i]);
       end
-      if (last_beacon_tsf >= 0 && (tsf - last_beacon_tsf < 2048 - 64 || tsf - last_beacon_tsf > 2048 + 64)) begin
+      if (beacon_spacing_us > 0 && last_beacon_tsf >= 0 &&
+          (tsf - last_beacon_tsf < beacon_spacing_us - 64 || tsf - last_beacon_tsf > beacon_spacing_us + 64)) begin
         fail($sformatf("beacon TSF %0d follows %0d", tsf, last_beacon_tsf));
       end
       last_beacon_tsf = tsf;
       beacon_times.push_back(record.start_time);
+      beacon_versions.push_back(version);
+      beacon_tsfs.push_back(tsf);
       count_beacon++;
     endtask
 
@@ -2128,6 +2218,130 @@ module lmac_tb;
     endtask
 
     // ==================================================================
+    // Beacon template
+    // ==================================================================
+
+    // Requests the template lock and waits for its grant. A beacon still
+    // on the pins then must have read its last template word, so only
+    // the bytes behind the template read may remain.
+    task automatic template_lock(logic [31:0] ctrl);
+      logic [31:0] status;
+      real         deadline;
+      reg_write(REG_CTRL, ctrl | CTRL_TEMPLATE_LOCK);
+      deadline = $realtime + 20000.0;
+      forever begin
+        reg_read(REG_STATUS, status);
+        if (status[STATUS_TEMPLATE_LOCKED]) begin
+          break;
+        end
+        if ($realtime > deadline) begin
+          fail("STATUS.TEMPLATE_LOCKED never set after CTRL.TEMPLATE_LOCK");
+        end
+      end
+      if (tx_active && tx_kind_now == KIND_BEACON &&
+          int'(tx_current.vector[15:0]) - tx_bytes_now > LOCK_BYTES_LEFT) begin
+        fail($sformatf("template lock granted with %0d bytes of a beacon still to go",
+                       int'(tx_current.vector[15:0]) - tx_bytes_now));
+      end
+      lock_held = 1'b1;
+    endtask
+
+    task automatic template_unlock(logic [31:0] ctrl);
+      logic [31:0] status;
+      real         deadline;
+      lock_held = 1'b0;
+      reg_write(REG_CTRL, ctrl & ~CTRL_TEMPLATE_LOCK);
+      deadline = $realtime + 2000.0;
+      forever begin
+        reg_read(REG_STATUS, status);
+        if (!status[STATUS_TEMPLATE_LOCKED]) begin
+          break;
+        end
+        if ($realtime > deadline) begin
+          fail("STATUS.TEMPLATE_LOCKED still set after the lock was released");
+        end
+      end
+    endtask
+
+    // Every entry of a template, from the last one down when backwards
+    task automatic write_template(octets_t image, bit backwards);
+      int words;
+      words = (image.size() + 7) / 8;
+      for (int i = 0; i < words; i++) begin
+        int word;
+        word = backwards ? words - 1 - i : i;
+        table_write(TABLE_DESC, BEACON_INDEX + word, template_entry(image, word));
+      end
+    endtask
+
+    // A table write that the block must refuse: SLVERR, and the entry
+    // reads back as it was
+    task automatic table_write_refused(int table_id, int index, logic [63:0] value, string what);
+      logic [63:0] original;
+      logic [63:0] read_back;
+      logic [1:0]  response;
+      bit          aborted;
+      table_read(table_id, index, original);
+      while (table_busy) @(posedge clk_cfg);
+      table_busy = 1'b1;
+      reg_write(REG_TABLE_DATA0, value[31:0]);
+      reg_write(REG_TABLE_DATA1, value[63:32]);
+      axil_write(REG_TABLE_CMD, {15'd0, 1'b1, 6'd0, 2'(table_id), 8'(index)}, 4'hF, response,
+                 aborted);
+      table_busy = 1'b0;
+      if (aborted || response != 2'b10) begin
+        fail($sformatf("%s: write of table %0d entry %0d answered %0d, expected SLVERR", what,
+                       table_id, index, response));
+      end
+      table_read(table_id, index, read_back);
+      if (read_back !== original) begin
+        fail($sformatf("%s: refused write changed table %0d entry %0d from 0x%016h to 0x%016h",
+                       what, table_id, index, original, read_back));
+      end
+    endtask
+
+    // A changed copy of a pending slot's descriptor, which the block
+    // refuses; the MPDU must then go out as first written
+    task automatic descriptor_write_refused(int ac, int slot);
+      descriptor_t d;
+      if (!ring_pending[ac][slot]) begin
+        fail($sformatf("bench: slot %0d of AC %0d is not pending", slot, ac));
+      end
+      d        = ring[ac][slot];
+      d.length = d.length + 8;
+      d.tag    = d.tag ^ 'hFF;
+      table_write_refused(TABLE_DESC, ac * RING_SLOTS + slot, descriptor_word(d),
+                          $sformatf("descriptor write to pending slot %0d of AC %0d", slot, ac));
+    endtask
+
+    // A descriptor that is never queued, written outside the pending
+    // range and read back
+    task automatic descriptor_write_taken(int ac, int slot);
+      descriptor_t d;
+      if (ring_pending[ac][slot]) begin
+        fail($sformatf("bench: slot %0d of AC %0d is pending", slot, ac));
+      end
+      d.length          = 64;
+      d.peer            = 0;
+      d.tid             = 7;
+      d.sequence_number = 4000 + slot;
+      d.mcs             = 1;
+      d.aggregate       = 1'b0;
+      d.no_ack          = 1'b0;
+      d.tag             = 'hC0 + slot;
+      d.done            = 1'b0;
+      d.acknowledged    = 1'b0;
+      d.failed          = 1'b0;
+      d.retries         = 0;
+      table_write(TABLE_DESC, ac * RING_SLOTS + slot, descriptor_word(d));
+      table_expect(TABLE_DESC, ac * RING_SLOTS + slot, descriptor_word(d),
+                   $sformatf("descriptor written to free slot %0d of AC %0d", slot, ac));
+      ring[ac][slot]         = d;
+      ring_written[ac][slot] = 1'b1;
+      ring_loose[ac][slot]   = 1'b0;
+    endtask
+
+    // ==================================================================
     // Start-up
     // ==================================================================
 
@@ -2190,6 +2404,23 @@ module lmac_tb;
           {padding[3], padding[2], padding[1], padding[0]} != 32'h4E14_0000) begin
         fail("reference model self-check");
       end
+    endtask
+
+    // Every domain in reset at once, then the power-on sequence, so that
+    // the next test starts from the reset state
+    task automatic restart();
+      wait_cycles(DOMAIN_CFG, 4);
+      resets_done = 1'b0;
+      set_reset(DOMAIN_MAC, 1'b0);
+      set_reset(DOMAIN_CFG, 1'b0);
+      set_reset(DOMAIN_BB, 1'b0);
+      set_reset(DOMAIN_SYS, 1'b0);
+      beacon_times.delete();
+      beacon_versions.delete();
+      beacon_tsfs.delete();
+      beacon_templates.delete();
+      last_beacon_tsf = -1;
+      power_on();
     endtask
 
     task automatic power_on();
@@ -2580,6 +2811,35 @@ module lmac_tb;
       check_ring(AC_BE, 50000.0);
       send_ppdu(plain_frame(OWN_ADDRESS, 2, 10, 100, 200), 1'b0);
       wait_rx_drained(50000.0);
+
+      // Test mode bypasses the reset synchronizers, so a read that
+      // reaches the ports with the release of rst_cfg_n waits only for the
+      // two stages that see clk_mac out of reset again, and one cycle more
+      begin
+        int normal;
+        int after_release;
+        timed_id_read(normal);
+        cfg_drive.test_mode = 1'b1;
+        wait_cycles(DOMAIN_CFG, 4);
+        pulse_reset(DOMAIN_CFG, RESET_CYCLES);
+        timed_id_read(after_release);
+        cfg_drive.test_mode = 1'b0;
+        if (after_release > normal + 3) begin
+          fail($sformatf("in test mode the read at the release of rst_cfg_n took %0d clk_cfg cycles, %0d otherwise",
+                         after_release, normal));
+        end
+        wait_cycles(DOMAIN_CFG, 4);
+        configure();
+      end
+    endtask
+
+    // Read of ID from the current clk_cfg edge, in clk_cfg cycles
+    task automatic timed_id_read(output int cycles);
+      real start;
+      sync_edge(DOMAIN_CFG);
+      start = $realtime;
+      reg_expect(REG_ID, ID_VALUE, "ID");
+      cycles = int'(($realtime - start) / (2.0 * mac_period) + 0.5);
     endtask
 
     task automatic test_reset_bb();
@@ -2756,6 +3016,55 @@ module lmac_tb;
                        TRACKER_ENTRIES, ppdu_sizes.size()));
       end
       check_ring(AC_BE, 50000.0);
+      check_counters(0);
+
+      // A composition on VI that stops at a descriptor without the
+      // aggregate bit, while BE waits for room in the middle of a long
+      // MPDU: BE's fetch must go on from where it stood
+      cca_other = 1'b1;
+      enqueue(AC_BE, 0, 1, 40, 2000, 1'b0, 1'b0, 3);
+      ring_commit(AC_BE);
+      phase = "waiting for BE to fill its staging region";
+      while (fetch_next_offset[AC_BE] < 1024) @(posedge clk_sys);
+      for (int i = 0; i < 3; i++) begin
+        enqueue(AC_VI, 0, 5, 60 + i, 100, 1'b1, 1'b0, 4);
+      end
+      enqueue(AC_VI, 0, 5, 63, 100, 1'b0, 1'b0, 4);
+      ring_commit(AC_VI);
+      wait_ns(us_ns(40));
+      cca_other = 1'b0;
+      wait_tx_idle(400000.0);
+      check_ring(AC_BE, 50000.0);
+      check_ring(AC_VI, 50000.0);
+
+      // Descriptor writes: refused from RING_DONE up to the slot before
+      // RING_TAIL, taken elsewhere, and every slot is free in an empty ring
+      descriptor_write_taken(AC_BE, ring_tail[AC_BE]);
+      descriptor_write_taken(AC_BE, (ring_tail[AC_BE] + RING_SLOTS - 1) % RING_SLOTS);
+      begin
+        int first;
+        first     = ring_tail[AC_BE];
+        cca_other = 1'b1;
+        for (int i = 0; i < RING_SLOTS - first + 6; i++) begin
+          enqueue(AC_BE, 0, 2, 100 + i, 100, 1'b1, 1'b0, 3);
+        end
+        ring_commit(AC_BE);
+        if (ring_tail[AC_BE] != 6) begin
+          fail("bench: the ring did not wrap");
+        end
+        wait_ns(us_ns(20));
+        descriptor_write_refused(AC_BE, first);
+        descriptor_write_refused(AC_BE, RING_SLOTS - 1);
+        descriptor_write_refused(AC_BE, 0);
+        descriptor_write_refused(AC_BE, ring_tail[AC_BE] - 1);
+        descriptor_write_taken(AC_BE, ring_tail[AC_BE]);
+        descriptor_write_taken(AC_BE, first - 1);
+        cca_other = 1'b0;
+      end
+      wait_tx_idle(400000.0);
+      check_ring(AC_BE, 50000.0);
+      descriptor_write_taken(AC_BE, ring_tail[AC_BE]);
+      descriptor_write_taken(AC_BE, ring_tail[AC_BE] - 1);
       check_counters(0);
     endtask
 
@@ -3025,14 +3334,10 @@ module lmac_tb;
         int      length;
         length   = 60;
         template = beacon_mpdu(OWN_ADDRESS, OWN_ADDRESS, length);
-        for (int word = 0; word < (length + 7) / 8; word++) begin
-          logic [63:0] entry;
-          entry = '0;
-          for (int i = 0; i < 8 && 8 * word + i < length; i++) begin
-            entry[8*i +: 8] = template[8 * word + i];
-          end
-          table_write(TABLE_DESC, BEACON_INDEX + word, entry);
-        end
+        beacon_templates.push_back(template);
+        template_lock(CTRL_RX_EN | CTRL_TX_EN);
+        write_template(template, 1'b0);
+        template_unlock(CTRL_RX_EN | CTRL_TX_EN);
         reg_write(REG_BEACON_MCS, BEACON_MCS);
         reg_write(REG_BEACON, {4'd0, 12'(length), 16'd2});
         reg_write(REG_IRQ_STATUS, 32'h3F);
@@ -3449,6 +3754,276 @@ module lmac_tb;
       check_scoreboard(index);
     endtask
 
+    // ==================================================================
+    // Template lock
+    // ==================================================================
+
+    // Versions in force from each release, and the TSF around each lock
+    real    release_times[$];
+    int     release_versions[$];
+    longint lock_first_tsf[$];
+    longint lock_last_tsf[$];
+
+    task automatic wait_until(real time_ns);
+      if ($realtime < time_ns) begin
+        #(time_ns - $realtime);
+      end
+    endtask
+
+    task automatic wait_beacons(int count);
+      real deadline;
+      deadline = $realtime + (count - count_beacon + 1) * us_ns(1024) + us_ns(300);
+      phase = $sformatf("waiting for beacon %0d", count);
+      while (count_beacon < count && $realtime < deadline) @(posedge clk_bb);
+      if (count_beacon < count) begin
+        fail($sformatf("%0d beacons where %0d were due", count_beacon, count));
+      end
+    endtask
+
+    task automatic wait_beacon_start(int bytes);
+      phase = "waiting for a beacon on the pins";
+      while (!(tx_active && tx_kind_now == KIND_BEACON && tx_bytes_now >= bytes)) @(posedge clk_bb);
+    endtask
+
+    task automatic lock_open(logic [31:0] ctrl);
+      logic [31:0] tsf;
+      template_lock(ctrl);
+      reg_read(REG_TSF_LO, tsf);
+      lock_first_tsf.push_back(longint'(tsf));
+    endtask
+
+    // The new length goes in through the byte strobes of the length
+    // field alone, since a write of the interval restarts it
+    task automatic lock_close(logic [31:0] ctrl, int version, int length);
+      logic [31:0] tsf;
+      logic [1:0]  response;
+      bit          aborted;
+      axil_write(REG_BEACON, {4'd0, 12'(length), 16'd0}, 4'b1100, response, aborted);
+      if (aborted || response != 2'b00) begin
+        fail($sformatf("BEACON length write answered %0d", response));
+      end
+      reg_read(REG_TSF_LO, tsf);
+      lock_last_tsf.push_back(longint'(tsf));
+      template_unlock(ctrl);
+      release_times.push_back($realtime);
+      release_versions.push_back(version);
+    endtask
+
+    // Whether a TBTT of the grid fell inside lock window w; a TBTT near
+    // either edge leaves the answer open, which the bench does not allow
+    function automatic bit tbtt_inside(int window, longint grid_tsf);
+      longint first;
+      longint last;
+      first = lock_first_tsf[window];
+      last  = lock_last_tsf[window];
+      for (longint tbtt = grid_tsf; tbtt <= last + 1024; tbtt += 1024) begin
+        if (tbtt - 32 >= first && tbtt <= last) begin
+          return 1'b1;
+        end
+        if (tbtt + 12 >= first && tbtt - 44 <= last) begin
+          fail($sformatf("bench: TBTT near TSF %0d at the edge of the lock from %0d to %0d", tbtt,
+                         first, last));
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    task automatic test_template();
+      frames_t     versions;
+      int          lengths[5];
+      logic [31:0] run_ctrl;
+      logic [31:0] idle_ctrl;
+      logic [31:0] status;
+      real         interval;
+      real         next_tbtt;
+      longint      grid_tsf;
+      int          kept;
+      int          on_grid;
+
+      lengths   = '{200, 480, 320, 400, 136};
+      idle_ctrl = CTRL_RX_EN | CTRL_TX_EN;
+      run_ctrl  = idle_ctrl | CTRL_BEACON_EN;
+      interval  = us_ns(1024);
+
+      // One PPDU of each kind: data from BE, and an ACK, a CTS and a
+      // BlockAck from the block
+      add_peers(4);
+      set_agreement(1, 0, 0, 64);
+      feed(AC_BE, 0, 0, 0, 4, 200, 4);
+      wait_tx_idle(200000.0);
+      send_ppdu(build_ampdu(qos_frames(1, 0, 0, 4, 200, 300)), 1'b1);
+      send_ppdu(plain_frame(OWN_ADDRESS, 2, 1, 100, 120), 1'b0);
+      send_ppdu(append_fcs(rts_mpdu(OWN_ADDRESS, peer_address(3), 400)), 1'b0);
+      wait_rx_drained(50000.0);
+      check_ring(AC_BE, 50000.0);
+
+      // Version 0 under the lock, then a beacon every TU
+      for (int v = 0; v < 5; v++) begin
+        versions.push_back(beacon_version(OWN_ADDRESS, v, lengths[v]));
+        beacon_templates.push_back(versions[v]);
+      end
+      beacon_spacing_us = 0;
+      reg_write(REG_BEACON_MCS, BEACON_MCS);
+      reg_write(REG_BEACON, {4'd0, 12'(lengths[0]), 16'd1});
+      lock_open(idle_ctrl);
+      write_template(versions[0], 1'b0);
+      lock_close(idle_ctrl, 0, lengths[0]);
+      reg_write(REG_CTRL, run_ctrl);
+      wait_beacons(2);
+
+      // Version 1 under a lock held across a TBTT
+      next_tbtt = beacon_times[$] + interval;
+      wait_until(next_tbtt - us_ns(300));
+      lock_open(run_ctrl);
+      write_template(versions[1], 1'b0);
+      wait_until(next_tbtt + us_ns(300));
+      lock_close(run_ctrl, 1, lengths[1]);
+      wait_beacons(count_beacon + 2);
+
+      // A write after the request but before the grant is refused. The
+      // lock is asked for during a beacon, and version 2 is written from
+      // its last entry down as soon as it is granted, so an early grant
+      // would show in the beacon on the air.
+      wait_beacon_start(8);
+      reg_write(REG_CTRL, run_ctrl | CTRL_TEMPLATE_LOCK);
+      if (!(tx_active && tx_kind_now == KIND_BEACON)) begin
+        fail("bench: the beacon ended before the lock was asked for");
+      end
+      table_write_refused(TABLE_DESC, BEACON_INDEX + (lengths[1] - 1) / 8,
+                          template_entry(versions[2], (lengths[1] - 1) / 8),
+                          "template write before the lock was granted");
+      lock_open(run_ctrl);
+      write_template(versions[2], 1'b1);
+      lock_close(run_ctrl, 2, lengths[2]);
+      wait_beacons(count_beacon + 2);
+
+      // Without the lock every write is refused, also during a beacon
+      wait_beacon_start(8);
+      for (int word = 0; word < (lengths[3] + 7) / 8; word++) begin
+        table_write_refused(TABLE_DESC, BEACON_INDEX + word, template_entry(versions[3], word),
+                            "template write without the lock");
+      end
+      wait_beacons(count_beacon + 2);
+
+      // Version 4, shorter, across another TBTT
+      next_tbtt = beacon_times[$] + interval;
+      wait_until(next_tbtt - us_ns(200));
+      lock_open(run_ctrl);
+      write_template(versions[4], 1'b1);
+      wait_until(next_tbtt + us_ns(200));
+      lock_close(run_ctrl, 4, lengths[4]);
+      wait_beacons(count_beacon + 2);
+      reg_write(REG_CTRL, idle_ctrl);
+      wait_monitors_idle();
+
+      if (trace) begin
+        foreach (beacon_tsfs[b]) begin
+          $display("TRACE beacon %0d at TSF %0d, version %0d", b, beacon_tsfs[b], beacon_versions[b]);
+        end
+        foreach (lock_first_tsf[w]) begin
+          $display("TRACE lock %0d from TSF %0d to %0d", w, lock_first_tsf[w], lock_last_tsf[w]);
+        end
+      end
+
+      // Each beacon carries the version released last before it started
+      foreach (beacon_times[b]) begin
+        int expected;
+        expected = -1;
+        foreach (release_times[r]) begin
+          if (release_times[r] < beacon_times[b]) begin
+            expected = release_versions[r];
+          end
+        end
+        if (beacon_versions[b] != expected) begin
+          fail($sformatf("beacon %0d carries version %0d where version %0d was in force", b,
+                         beacon_versions[b], expected));
+        end
+      end
+
+      // A beacon off the TBTT grid must follow a lock that held a TBTT,
+      // within 200 us of its release, and each such lock has one
+      grid_tsf = beacon_tsfs[0];
+      kept     = 0;
+      on_grid  = 0;
+      foreach (beacon_tsfs[b]) begin
+        longint offset;
+        bit     placed;
+        offset = (beacon_tsfs[b] - grid_tsf) % 1024;
+        if (offset <= 8 || offset >= 1024 - 8) begin
+          on_grid++;
+          continue;
+        end
+        placed = 1'b0;
+        foreach (lock_last_tsf[w]) begin
+          if (beacon_tsfs[b] >= lock_last_tsf[w] && beacon_tsfs[b] <= lock_last_tsf[w] + 200 &&
+              tbtt_inside(w, grid_tsf)) begin
+            placed = 1'b1;
+          end
+        end
+        if (!placed) begin
+          fail($sformatf("beacon %0d at TSF %0d is off the grid from %0d and follows no lock that held a TBTT",
+                         b, beacon_tsfs[b], grid_tsf));
+        end
+        kept++;
+      end
+      foreach (lock_first_tsf[w]) begin
+        int following;
+        following = 0;
+        foreach (beacon_tsfs[b]) begin
+          if (beacon_tsfs[b] >= lock_last_tsf[w] && beacon_tsfs[b] <= lock_last_tsf[w] + 200) begin
+            following++;
+          end
+        end
+        if (tbtt_inside(w, grid_tsf) && following != 1) begin
+          fail($sformatf("%0d beacons after the lock that held a TBTT, from TSF %0d to %0d", following,
+                         lock_first_tsf[w], lock_last_tsf[w]));
+        end
+      end
+      if (kept < 2) begin
+        fail($sformatf("bench: %0d beacons kept over a lock, where the run places two", kept));
+      end
+      if (on_grid + kept != (beacon_tsfs[$] - grid_tsf + 512) / 1024 + 1) begin
+        fail($sformatf("%0d beacons on the grid and %0d kept over %0d TBTTs", on_grid, kept,
+                       (beacon_tsfs[$] - grid_tsf + 512) / 1024 + 1));
+      end
+      check_counters(0);
+
+      // A clk_cfg reset clears CTRL.TEMPLATE_LOCK and so releases the lock
+      template_lock(idle_ctrl);
+      pulse_reset(DOMAIN_CFG, RESET_CYCLES);
+      lock_held = 1'b0;
+      reg_read(REG_STATUS, status);
+      if (status[STATUS_TEMPLATE_LOCKED]) begin
+        fail("STATUS.TEMPLATE_LOCKED still set after rst_cfg_n");
+      end
+      configure();
+
+      // A clk_mac reset clears the grant and the template, and the lock is
+      // granted again while it is still asked for
+      template_lock(idle_ctrl);
+      pulse_reset(DOMAIN_MAC, RESET_CYCLES);
+      flush_due = 1'b1;
+      clear_fetch_state();
+      clear_model();
+      for (int i = 0; i < 256; i++) begin
+        peer_table_valid[i] = 1'b0;
+      end
+      wait_tables_ready();
+      template_lock(idle_ctrl);
+      for (int word = 0; word < TEMPLATE_ENTRIES; word++) begin
+        table_expect(TABLE_DESC, BEACON_INDEX + word, 64'd0, "template entry after rst_mac_n");
+      end
+      template_unlock(idle_ctrl);
+      check_counters((1 << 4) | (1 << 9));
+
+      // Each kind that the response bit separates was seen
+      for (int kind = KIND_ACK; kind <= KIND_BEACON; kind++) begin
+        if (kind_count[kind] == 0) begin
+          fail($sformatf("no %s PPDU in the run, so its response bit went unchecked", kind_name[kind]));
+        end
+      end
+    endtask
+
     task automatic test_staging();
       add_peers(4);
 
@@ -3538,9 +4113,11 @@ module lmac_tb;
       "blockack":        run.test_blockack();
       "peers":           run.test_peers();
       "edca":            run.test_edca();
+      "edca_template":   begin run.test_edca(); run.restart(); run.test_template(); end
       "rx_errors":       run.test_rx_errors();
       "protocol_cases":  run.test_protocol_cases();
       "staging":         run.test_staging();
+      "template":        run.test_template();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
     if (response_queue.size() != 0) begin
@@ -3551,6 +4128,9 @@ module lmac_tb;
       fail($sformatf("s_axis_tx_tready low for %0d cycles against %0d beats taken",
                      host_beats_held, host_beats_taken));
     end
+    $display("PPDUs sent: %0d ACK, %0d CTS, %0d BlockAck, %0d data, %0d beacon, %0d other",
+             kind_count[KIND_ACK], kind_count[KIND_CTS], kind_count[KIND_BA], kind_count[KIND_DATA],
+             kind_count[KIND_BEACON], kind_count[KIND_OTHER]);
     $display("FIGURE cycles %0d", int'($realtime / mac_period));
     $display("BENCH PASS");
     $finish;

@@ -37,7 +37,7 @@ module lmac_xcheck_tb;
   logic        phy_rx_end       = 1'b0;
   logic        phy_rx_error     = 1'b0;
   logic        phy_tx_start;
-  logic [23:0] phy_tx_vector;
+  logic [24:0] phy_tx_vector;
   logic        phy_tx_valid;
   logic        phy_tx_ready     = 1'b1;
   logic [7:0]  phy_tx_data;
