@@ -27,6 +27,123 @@ clock_tree_synthesis \
   -max_skew                     $::env(CLOCK_MAX_SKEW) \
   -apply_ndr                    half
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# --------------------------------------------------------------------
+# clk_cfg balance
+# --------------------------------------------------------------------
+
+# The tree builder balances each clock on its own. The clk_cfg tree is
+# therefore delayed at its root until the mean arrival at its flip-flops
+# matches that of the clk_mac flip-flops that exchange paths with it,
+# which keeps the hold cells on those paths few.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc late_arrival {pin clock} {
+  with_output_to_variable text [list report_arrival -scene func_slow -digits 6 $pin]
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.e]+):(\[-0-9.e]+)" $text -> early late]} {
+    error "$clock has no arrival at [get_full_name $pin]"
+  }
+  return $late
+}
+
+# Count, mean, earliest and latest arrival at the slow corner
+proc arrivals {pins clock} {
+  set sum 0.0
+  set earliest 1e9
+  set latest -1e9
+  foreach pin $pins {
+    set arrival [late_arrival $pin $clock]
+    set sum [expr {$sum + $arrival}]
+    set earliest [expr {min($earliest, $arrival)}]
+    set latest [expr {max($latest, $arrival)}]
+  }
+  return [list [llength $pins] [expr {$sum / [llength $pins]}] $earliest $latest]
+}
+
+proc flip_flops {clock} {
+  set names {}
+  foreach cell [all_registers -edge_triggered -clock $clock -cells] {
+    set name [get_full_name $cell]
+    if {![[[$::block findInst $name] getMaster] isBlock]} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+
+# clk_mac flip-flops that a clk_cfg flip-flop drives or is driven by,
+# through logic. Scan paths are left out by the case analysis of the
+# functional mode.
+set cfg_flops [flip_flops clk_cfg]
+set mac_flops [dict create]
+foreach name [flip_flops clk_mac] {
+  dict set mac_flops $name 1
+}
+set cfg_outputs {}
+set cfg_inputs  {}
+foreach name $cfg_flops {
+  lappend cfg_outputs {*}[get_pins $name/Q]
+  lappend cfg_inputs  {*}[get_pins $name/D]
+}
+set related [dict create]
+foreach pin [get_fanout -from $cfg_outputs -endpoints_only] {
+  if {[regexp {^(.*)/D$} [get_full_name $pin] -> name] && [dict exists $mac_flops $name]} {
+    dict set related $name 1
+  }
+}
+foreach pin [get_fanin -to $cfg_inputs -startpoints_only] {
+  if {[regexp {^(.*)/CLK$} [get_full_name $pin] -> name] && [dict exists $mac_flops $name]} {
+    dict set related $name 1
+  }
+}
+if {[dict size $related] == 0} {
+  error "No clk_mac flip-flop exchanges paths with clk_cfg"
+}
+set cfg_clock_pins [lmap name $cfg_flops {get_pins $name/CLK}]
+set mac_clock_pins [lmap name [dict keys $related] {get_pins $name/CLK}]
+set mac_before [arrivals $mac_clock_pins clk_mac]
+set cfg_before [arrivals $cfg_clock_pins clk_cfg]
+set target     [lindex $mac_before 1]
+
+# The delay cells go at the root of the clk_cfg tree, one at a time on
+# the port net, until one more would overshoot the target by more than
+# it is short. Buffers are used rather than delay cells, which count as
+# hold cells.
+set port_net  [get_full_name [get_nets -of_objects [get_ports clk_cfg]]]
+set root_pins [get_pins -of_objects [get_nets $port_net] -filter "direction == input"]
+if {[llength $root_pins] != 1} {
+  error "The clk_cfg port drives [llength $root_pins] pins, not one tree root"
+}
+set root [$block findInst [get_full_name [get_cells -of_objects $root_pins]]]
+lassign [$root getLocation] root_x root_y
+set root_location [list [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]]
+
+set cfg_mean    [lindex $cfg_before 1]
+set step        0.0
+set delay_cells {}
+while {$target - $cfg_mean > $step / 2.0} {
+  if {[llength $delay_cells] >= $::env(CLOCK_DELAY_LIMIT)} {
+    error [format "clk_cfg is still %.3f ns early after %d delay cells" [expr {$target - $cfg_mean}] [llength $delay_cells]]
+  }
+  set cell [insert_buffer -buffer_cell $::env(CLOCK_DELAY_CELL) -net $port_net -location $root_location \
+    -buffer_name clk_cfg_delay -net_name clk_cfg_delayed]
+  set_dont_touch $cell
+  set name clk_cfg_delay_[llength $delay_cells]
+  [$block findInst [get_full_name $cell]] rename $name
+  lappend delay_cells $name
+  estimate_parasitics -placement
+  set mean [lindex [arrivals $cfg_clock_pins clk_cfg] 1]
+  set step [expr {$mean - $cfg_mean}]
+  if {$step <= 0.0} {
+    error "A delay cell on the clk_cfg root adds no delay"
+  }
+  set cfg_mean $mean
+}
+set cfg_balanced [arrivals $cfg_clock_pins clk_cfg]
+puts [format "clk_cfg balance: %d delay cells, mean arrival %.3f to %.3f ns against %.3f ns" \
+  [llength $delay_cells] [lindex $cfg_before 1] [lindex $cfg_balanced 1] $target]
 
 # Port budgets count from the mean arrival of the new tree
 set ::clock_tree_built 1
@@ -36,7 +153,11 @@ reread_constraints
 # Timing repair
 # --------------------------------------------------------------------
 
+# No later stage repairs capacitance, and the placement estimate read a
+# 284 um SRAM output net at 51.5 fF that sign-off extracted at 71.3 fF,
+# over its 64 fF limit. The margin covers that ratio.
 estimate_parasitics -placement
+repair_design -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup
 repair_hold clock
 detailed_placement
@@ -51,3 +172,21 @@ report_stage_timing clock
 report_clock_skew -scene func_slow > $results/clock/skew.rpt
 report_clock_skew -scene func_fast -hold >> $results/clock/skew.rpt
 report_clock_latency -scene func_slow > $results/clock/latency.rpt
+
+# Arrivals of the balance at the slow corner, after repair
+estimate_parasitics -placement
+set report [open $results/clock/balance.rpt w]
+puts $report [format "%-36s %6s %10s %10s %10s" "Registers (arrival in ns)" count mean earliest latest]
+foreach {label summary} [list \
+    "clk_mac, paths with clk_cfg" [arrivals $mac_clock_pins clk_mac] \
+    "clk_cfg, after the trees"    $cfg_before \
+    "clk_cfg, balanced"           $cfg_balanced \
+    "clk_cfg, end of stage"       [arrivals $cfg_clock_pins clk_cfg]] {
+  lassign $summary count mean earliest latest
+  puts $report [format "%-36s %6d %10.3f %10.3f %10.3f" $label $count $mean $earliest $latest]
+}
+puts $report "\nDelay cells at the clk_cfg root: [llength $delay_cells] ($::env(CLOCK_DELAY_CELL))"
+foreach name $delay_cells {
+  puts $report "  $name"
+}
+close $report

@@ -45,9 +45,13 @@ export THREADS        ?= 8
 # --------------------------------------------------------------------
 
 export CORE_UTILIZATION       = 52
+export ASPECT_RATIO           = 4.0
 export CORE_MARGIN            = 20
 export MACRO_GAP              = 10
 export MACRO_KEEPOUT          = 20
+
+# Least channel widths. The floorplan adds each row's spare width to its
+# channel.
 export HOST_CHANNEL           = 350
 export PHY_CHANNEL            = 300
 export NORTH_WEST_MACROS      = u_rxs0 u_rxs1
@@ -105,6 +109,9 @@ export CLOCK_BUFFERS          = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CLOCK_CLUSTER_SIZE     = 8
 export CLOCK_CLUSTER_DIAMETER = 60
 export CLOCK_MAX_SKEW         = 0.5
+export CLOCK_DELAY_CELL       = sg13g2_buf_4
+export CLOCK_DELAY_LIMIT      = 16
+export CAP_MARGIN             = 30
 export HOLD_MARGIN            = 0.1
 
 # --------------------------------------------------------------------

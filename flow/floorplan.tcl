@@ -127,26 +127,49 @@ foreach name $placed_names {
   set blocked_area [expr {$blocked_area + ([macro_width $name] + $gap) * ([macro_height $name] + $keepout)}]
 }
 
-set north_width [expr {[macro_row_width $::env(NORTH_WEST_MACROS)] + $::env(HOST_CHANNEL) + [macro_row_width $::env(NORTH_EAST_MACROS)]}]
-set south_width [expr {[macro_row_width $::env(SOUTH_WEST_MACROS)] + $::env(PHY_CHANNEL) + [macro_row_width $::env(SOUTH_EAST_MACROS)]}]
-set north_height [expr {max([macro_row_height $::env(NORTH_WEST_MACROS)], [macro_row_height $::env(NORTH_EAST_MACROS)])}]
-set south_height [expr {max([macro_row_height $::env(SOUTH_WEST_MACROS)], [macro_row_height $::env(SOUTH_EAST_MACROS)])}]
-
-# Each macro start is rounded up to the site grid, which costs up to a
-# site per macro.
-set macro_count [llength $placed_names]
-set core_width  [snap_up [expr {max($north_width, $south_width) + $macro_count * $site_width}] $site_width]
-set core_area   [expr {$cell_area / ($::env(CORE_UTILIZATION) / 100.0) + $blocked_area}]
-set band_floor  [expr {$north_height + $south_height + 2 * $keepout + 10 * $row_height}]
-set core_height [snap_up [expr {max($core_area / $core_width, $band_floor)}] $row_height]
-
 # Rows are aligned to the die origin, so the margins are rounded up to the
 # row height and to the site width, which are also multiples of the track
 # pitches.
 set margin_x [snap_up $::env(CORE_MARGIN) [expr {7 * $site_width}]]
 set margin_y [snap_up $::env(CORE_MARGIN) $row_height]
-set die_width  [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
+
+# The die height D at aspect ratio R solves (R D - 2 mx) (D - 2 my) = core
+# area. The core takes the nearest whole number of rows, and its width is
+# then made up from the area.
+set core_area    [expr {$cell_area / ($::env(CORE_UTILIZATION) / 100.0) + $blocked_area}]
+set aspect       $::env(ASPECT_RATIO)
+set linear       [expr {2 * $margin_x + 2 * $aspect * $margin_y}]
+set constant     [expr {4 * $margin_x * $margin_y - $core_area}]
+set die_estimate [expr {($linear + sqrt($linear * $linear - 4 * $aspect * $constant)) / (2 * $aspect)}]
+set core_height  [expr {round(($die_estimate - 2 * $margin_y) / $row_height) * $row_height}]
+set core_width   [snap_up [expr {$core_area / $core_height}] $site_width]
+set die_width    [expr {$core_width + 2 * $margin_x}]
+set die_height   [expr {$core_height + 2 * $margin_y}]
+
+# Macro fit
+proc row_least_width {west_names east_names channel} {
+  set names [concat $west_names $east_names]
+  return [expr {[macro_row_width $west_names] + $channel + [macro_row_width $east_names] + [llength $names] * $::site_width}]
+}
+
+set north_least [row_least_width $::env(NORTH_WEST_MACROS) $::env(NORTH_EAST_MACROS) $::env(HOST_CHANNEL)]
+set south_least [row_least_width $::env(SOUTH_WEST_MACROS) $::env(SOUTH_EAST_MACROS) $::env(PHY_CHANNEL)]
+if {max($north_least, $south_least) > $core_width} {
+  error [format "The macro rows need %.2f um, the core is %.2f um wide" [expr {max($north_least, $south_least)}] $core_width]
+}
+
+set north_height [expr {max([macro_row_height $::env(NORTH_WEST_MACROS)], [macro_row_height $::env(NORTH_EAST_MACROS)])}]
+set south_height [expr {max([macro_row_height $::env(SOUTH_WEST_MACROS)], [macro_row_height $::env(SOUTH_EAST_MACROS)])}]
+set band_floor   [expr {$north_height + $south_height + 2 * $keepout + 10 * $row_height}]
+if {$band_floor > $core_height} {
+  error [format "The macro rows and a band of ten rows need %.2f um, the core is %.2f um high" $band_floor $core_height]
+}
+
+# The spare width of each row goes to its channel, which carries the
+# row's pins and every north-south route past the row. A site per macro
+# is kept for rounding the macro positions to the site grid.
+set host_channel [snap_down [expr {$core_width - $north_least + $::env(HOST_CHANNEL)}] $site_width]
+set phy_channel  [snap_down [expr {$core_width - $south_least + $::env(PHY_CHANNEL)}] $site_width]
 
 initialize_floorplan \
   -die_area  [list 0 0 $die_width $die_height] \
@@ -206,13 +229,13 @@ proc place_row {names left_edge orient} {
   }
 }
 
-set host_left  [channel_left $::env(NORTH_WEST_MACROS) $::env(NORTH_EAST_MACROS) $::env(HOST_CHANNEL)]
-set host_right [expr {$host_left + $::env(HOST_CHANNEL)}]
+set host_left  [channel_left $::env(NORTH_WEST_MACROS) $::env(NORTH_EAST_MACROS) $host_channel]
+set host_right [expr {$host_left + $host_channel}]
 place_row $::env(NORTH_WEST_MACROS) [expr {$host_left - [macro_row_width $::env(NORTH_WEST_MACROS)]}] R0
 place_row $::env(NORTH_EAST_MACROS) $host_right R0
 
-set phy_left  [channel_left $::env(SOUTH_WEST_MACROS) $::env(SOUTH_EAST_MACROS) $::env(PHY_CHANNEL)]
-set phy_right [expr {$phy_left + $::env(PHY_CHANNEL)}]
+set phy_left  [channel_left $::env(SOUTH_WEST_MACROS) $::env(SOUTH_EAST_MACROS) $phy_channel]
+set phy_right [expr {$phy_left + $phy_channel}]
 place_row $::env(SOUTH_WEST_MACROS) [expr {$phy_left - [macro_row_width $::env(SOUTH_WEST_MACROS)]}] MX
 place_row $::env(SOUTH_EAST_MACROS) $phy_right MX
 
@@ -310,7 +333,10 @@ set free_area [expr {$core_width * $core_height - $blocked_area}]
 set report [open $results/floorplan/floorplan.rpt w]
 puts $report [format "%-28s %10.2f x %.2f um" "Die" $die_width $die_height]
 puts $report [format "%-28s %10.2f x %.2f um" "Core" $core_width $core_height]
+puts $report [format "%-28s %10.0f um2" "Die area" [expr {$die_width * $die_height}]]
 puts $report [format "%-28s %10.2f" "Aspect ratio" [expr {$die_width / $die_height}]]
+puts $report [format "%-28s %10.2f um" "Host channel" $host_channel]
+puts $report [format "%-28s %10.2f um" "PHY channel" $phy_channel]
 puts $report [format "%-28s %10.0f um2" "Cell area after scan" $cell_area]
 puts $report [format "%-28s %10d" "Flip-flops" $flop_count]
 puts $report [format "%-28s %10.0f um2" "Core less macros, keep-outs" $free_area]
