@@ -539,18 +539,12 @@ RM_IHPSG13_1P_256x64_c2_bm_bist  784.48       118.78        3
 RM_IHPSG13_1P_256x32_c2_bm_bist  416.64       118.78        1
 ===============================  ===========  ============  =====
 
-The width is set by the north row. Its four two-port macros, the host
-channel of 350 um and two 10 um gaps between neighbours take
-4 x 685.49 + 350 + 2 x 10 = 3,112 um. The core is taken 3,140 um wide,
-which leaves about 14 um at each end for rounding the macro positions to
-the 0.48 um site grid and for clearance from the core edge. The south row
-takes 3 x 784.48 + 416.64 + 300 + 2 x 10 = 3,090 um and fits.
-
-The height is set by the standard-cell area A at the starting utilization
-of 52%. Utilization is the standard-cell area over the core area less the
-area that the macros block. Each macro blocks its area, a 20 um
-keep-out on its pin side and half of the 10 um gap on each of its east and
-west sides, that is (w + 10) x (h + 20). The blocked area is listed below.
+The outline is about 4:1 with the long side east-west, and its area is
+set by the standard-cell area A at the starting utilization of 52%.
+Utilization is the standard-cell area over the core area less the area
+that the macros block. Each macro blocks its area, a 20 um keep-out on its
+pin side and half of the 10 um gap on each of its east and west sides,
+that is (w + 10) x (h + 20). The blocked area is listed below.
 
 ===============================  ==================  =====  ==============
 Macro                            Blocked (um2)       Count  Total (um2)
@@ -561,26 +555,37 @@ RM_IHPSG13_1P_256x32_c2_bm_bist  426.64 x 138.78     1      59,209
 Total                                                       1,057,018
 ===============================  ==================  =====  ==============
 
-The core height is then H = (A / 0.52 + 1,057,018) / 3,140. Before the
-first synthesis, A is an estimate. The 6,300 scan flip-flops of 63.50 um2
-take 400,050 um2, and the other 24,700 instances are taken at about
-11.5 um2 each, 284,050 um2. A is then 684,100 um2 (estimate). That gives
-H = (1,315,577 + 1,057,018) / 3,140 = 755.6 um. With a 20 um ring margin on
-each side the die is 3,180 by 795.6 um, which is the first estimate of
-about 3,180 by 795 um, with an aspect ratio of 4.0. The floorplan rounds
-the core to whole rows of 3.78 um and sites of 0.48 um. After the first
-synthesis only A changes, and the floorplan recomputes H from it in the
-same way.
+The core area is A / 0.52 + 1,057,018 um2. The die adds a margin of
+20.16 um (7 sites) at the east and west and 22.68 um (6 rows) at the north
+and south, and the die height D follows from
+(4D - 40.32) x (D - 45.36) = core area. The floorplan rounds the core to
+whole rows of 3.78 um and sites of 0.48 um.
 
-With the frozen RTL, A after the scan swap is 802,418 um2 (7,882
-flip-flops). The floorplan gives a core of 3,116.16 by 835.38 um
-(2,603,179 um2), of which the macros take 931,631 um2 and their keep-outs
-and gaps 125,384 um2, leaving 1,546,164 um2 for standard cells, and a die
-of 3,156.48 by 880.74 um, an aspect ratio of 3.58. Utilization at the start
-of placement is 51.9%. The core is 24 um narrower than the estimate
-because the floorplan packs the north row with 10 um gaps from the core
-edge. The outline is about 3.6:1 rather than 4:1, since the north row fixes
-the width and the measured cell area the height.
+Before the first synthesis, A was an estimate. The 6,300 scan flip-flops
+of 63.50 um2 take 400,050 um2, and the other 24,700 instances were taken
+at about 11.5 um2 each, 284,050 um2. A was then 684,100 um2, which gave a
+die of about 3,180 by 795 um.
+
+With the RTL of release 1.0, A after the scan swap is 803,765 um2 (7,887
+flip-flops), and the derivation is listed below. The frozen RTL gave
+802,418 um2 before the response bit and the template lock were added.
+
+=========================================  ==========================
+Quantity                                   Value
+=========================================  ==========================
+A / 0.52                                   1,545,702 um2
+Core area                                  2,602,720 um2
+Die height D                               834.56 um
+Core, rounded                              3,294.72 x 790.02 um
+                                           (6,864 sites, 209 rows)
+Die                                        3,335.04 x 835.38 um,
+                                           2,786,026 um2, 3.99:1
+Utilization at the start of placement      52.0%
+=========================================  ==========================
+
+The die stays under the limit of 2,790,000 um2 by 0.14%, so the cell area
+after scan can grow by about 0.25% before the outline must be derived
+again.
 
 6.2 Macro rows
 --------------
@@ -588,16 +593,20 @@ the width and the measured cell area the height.
 The north row holds the four staging macros in orientation R0, so that
 their pins, which lie on the bottom edge of the LEF, face south into the
 logic. RX staging takes the west half and TX staging the east half, with
-the host channel of at least 350 um between them. The south row holds the
-four single-port macros mirrored (MX), so that their pins face north.
-Window state and bitmaps lie west of a PHY channel of at least 300 um, and
-the peer table and descriptors east of it.
+the host channel between them. The south row holds the four single-port
+macros mirrored (MX), so that their pins face north. Window state and
+bitmaps lie west of the PHY channel, and the peer table and descriptors
+east of it. Each row is flush with the core edges at both ends, with 10 um
+gaps between neighbours, so the width that the macros leave in a row goes
+to its channel. The host channel is 530.40 um wide and the PHY channel
+502.56 um. The channels were at least 350 and 300 um wide in the first
+plan, and the floorplan stops if a row cannot keep them.
 
-The standard cells fill the band between the rows, about
-755.6 - 239.77 - 138.78 = 377 um high, and the two channels. RX units are
-placed in the west, TX units in the east, and channel access, tracker and
-register file in the middle. All north-south signals pass through the two
-channels, because the SRAMs block Metal1 to Metal4.
+The standard cells fill the band between the keep-outs, about 406 um
+high, and the two channels. RX units are placed in the west, TX units in
+the east, and channel access, tracker and register file in the middle.
+All north-south signals pass through the two channels, because the SRAMs
+block Metal1 to Metal4.
 
 6.3 Pins
 --------
@@ -614,12 +623,13 @@ Interface                                          Pins   Edge   Channel
 clk_mac, clk_cfg, clk_sys and their resets         6      north  host
 ``scan_en``, ``test_mode``, ``scan_in``,           18     north  host
 ``scan_out``
-``phy_`` (RX, TX and ``phy_cca``)                  65     south  PHY
+``phy_`` (RX, TX and ``phy_cca``)                  66     south  PHY
 clk_bb and ``rst_bb_n``                            2      south  PHY
 =================================================  =====  =====  ============
 
-The host channel carries 286 pins, 143 on each layer, which is one pin
-every 2.4 um along 350 um. The PHY channel carries 67.
+The host channel carries 286 pins, 185 on Metal2 and 101 on Metal4,
+which the pin placer spreads over 489 um of its 530 um. The PHY channel
+carries 68, 35 on Metal2 and 33 on Metal4, over 461 um.
 
 7 Clock structure
 =================
@@ -627,17 +637,22 @@ every 2.4 um along 350 um. The PHY channel carries 67.
 Each domain must meet 0.7 ns of skew over all its sinks, SRAM clock pins
 included, and at most 2.7 ns of insertion delay, at every corner.
 
-clk_mac enters at the host channel and runs south to the middle of the
-band, where it drives an east-west trunk along the band on Metal4 and
-Metal5 with double width and spacing. Taps on the trunk feed local trees.
-The trunk is needed because clk_mac reaches loads at both ends of a
-3,140 um strip, and its balanced taps keep the skew between the two ends
-within the budget.
+Each clock gets one tree from its port, built by the tree builder with
+clusters of at most 8 sinks, since the library limits fanout to 8. The
+upper levels, which reach no register or SRAM pin, are routed on Metal4
+and Metal5 with wider spacing. A trunk of own buffers with taps was tried
+for clk_mac in the first layout runs and left the gated branches
+unbalanced, so it was dropped.
 
-clk_cfg has a separate tree, balanced to the mean arrival of the clk_mac
-registers that exchange paths with it rather than to the clk_mac root.
-That keeps the skew on the paths between the two domains small, and with
-it the hold buffers on them.
+clk_cfg is balanced to the mean arrival of the clk_mac registers that
+exchange paths with it rather than to the clk_mac root. After the trees
+are built, the flow finds those registers (984 in the layout runs of the
+frozen RTL) and adds buffers at the root of the clk_cfg tree, one at a
+time, until its mean arrival at the slow corner meets theirs. Four
+buffers of about 0.13 ns each moved clk_cfg from 0.93 to 1.45 ns against
+1.39 ns, and the hold cells on the paths between the two domains fell
+from 270 to 7 (Pelotas-LMAC layout runs, the record of the clk_cfg
+balance). The balance is set at the slow corner in ``func`` only.
 
 clk_sys runs along the north part of the band to the staging ports B and
 the stream adapters. clk_bb stays near the PHY channel.

@@ -47,9 +47,10 @@ Aspect ratio                             3.99
 
 The width beyond the least widths of each macro row goes to its channel.
 The north row needs 4 x 685.49 + 2 x 10 um, and a site per macro for
-rounding, so the host channel grows from 350 to 527.04 um. Its 286 pins,
-143 on each layer, then lie 3.41 um apart on each layer, against 2.17 um
-before, within the channel less a 20 um keep-out at each side. The south
+rounding, so the host channel grows from 350 to 527.04 um. The pin
+placer spreads its 286 pins over 489 um of it (185 on Metal2 and 101 on
+Metal4, counted in the DEF of the release layout), against 350 um
+before. The south
 row needs 3 x 784.48 + 416.64 + 2 x 10 um, so the PHY channel grows from
 300 to 499.20 um. The rows stay flush with the core edges, in the
 orientations and with the keep-outs and 10 um gaps of before. The macros
