@@ -58,17 +58,92 @@ undefined.
 1.2 Scoreboard pipeline
 -----------------------
 
-In the model ``model/murphi/scoreboard_rmw.m`` the rule ``clock``
-advances the pipeline by one clk_mac cycle, and the requests of the RX
-parser and of the host are raised between cycles. The model holds the window and bitmap tables, the held copy,
-the table read of a load with its two cycles through the output register
-of the memory wrapper (Pelotas-LMAC unit interfaces, section 10), the
-write-back at PPDU end, and the host access from the register file. The
-RX parser raises one request at a time (a PPDU start with its peer and
-TID, an MPDU mark, a BlockAckReq slide, a PPDU end) and holds it until
-the scoreboard takes it. The host raises a read or a write of either
-table in any cycle and holds it until acknowledged. The write data are
-chosen in the cycle that serves the write.
+The model ``model/murphi/scoreboard_rmw.m`` follows the retimed
+scoreboard one clk_mac cycle at a time. The rule ``clock`` advances every
+register of the RTL by one cycle, and the RX parser and the register file
+raise their signals between cycles. The model holds the window and bitmap
+tables, the held copy with ``sb_held``, the load through the output
+register of the memory wrapper (Pelotas-LMAC unit interfaces, section
+10), the outcome that is prepared for a mark or a BlockAckReq slide, the
+port priority, and the registered host command.
+
+The cycles of one MPDU are listed below. Cycle X carries ``sb_load``,
+cycle C the check of the same MPDU, and cycle E ``end_pending`` of its
+PPDU, which comes no earlier than C.
+
+============  ==================================================================
+Cycle         Scoreboard
+============  ==================================================================
+X             Load request. A held copy of another entry is written back,
+              otherwise the table is read.
+X+1           Table read, when X wrote back
+read+2        Held copy written from the wrapper's output register
+read+3        ``sb_held`` asserted for the new entry
+C-1           Outcome prepared from the held copy and a ready host write
+C             Check. The parser marks only if ``sb_held``, the entry and the
+              agreement flag all match. The outcome is kept, and a host
+              write to the held entry waits.
+C+1           Take. The held copy takes the outcome, and a host write to the
+              held entry waits.
+E+2           Release with ``resp_valid``. The held copy is written back and
+              the TX builder copies the BlockAck from it.
+============  ==================================================================
+
+A host access starts from the registered command when the port is free,
+after the write-back and the load. A write to the table of the held entry
+also updates the held copy, and a read of it returns the held copy. A
+write or a read of the held copy is acknowledged in the cycle after it is
+served, and a table read three cycles after.
+
+1.2.1 Parser conditions
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The parser takes one word per clk_mac cycle as the RX FIFO delivers it.
+The PHY writes a full word every 4 clk_bb cycles, which is 50 ns or 5.75
+clk_mac cycles. The write pointer synchronizer can move a word by one
+cycle each way, so full words reach the parser at least 4 cycles apart,
+and 5 or 6 apart in the testbench, whose synchronizers never add a cycle.
+
+A QoS data MPDU asks for its load in the cycle after the word that holds
+its QoS control field (word 6, or word 7 with a fourth address), and is
+checked in the cycle after its last word. A BlockAckReq asks in the cycle
+after its control word and its peer lookup, which ends 5 cycles after
+word 3, and is checked after word 5. Both have a lead from ``sb_load`` to
+the check of at least one full word gap, 4 cycles. The scoreboard
+announces the copy 4 cycles after ``sb_load``, or 5 when another entry is
+written back first, so full words meet the first case and miss the
+second by one cycle. The last word of a lone MPDU holds only the bytes
+that are left. A lone QoS data MPDU of 30 bytes has its last word 2
+clk_bb cycles after word 6, which is 2 or 3 clk_mac cycles (3 in the
+testbench).
+
+Between the check of one MPDU and the load request of the next lie a
+delimiter and at least 7 header words, and between the end of a PPDU and
+the first load request of the next lie its vector word and 7 header
+words. Either gap is at least 29 cycles, and by then every load, take and
+release is over. The model lets the next header come in the first cycle
+in which they are over, which is sooner.
+
+The model places the parser's events by the constants below. Any gap
+that they do not bound is free, so the model also has every timing of
+the parser that meets them.
+
+=================  =====  ===================================================
+Constant           Value  Meaning
+=================  =====  ===================================================
+LOAD_LEAD          4      Least cycles from ``sb_load`` to the check
+SWAP_LEAD          5      The same when another entry is written back first
+MIXED_ENTRIES      false  An MPDU of another peer and TID may follow a mark
+                          that asks for a BlockAck
+=================  =====  ===================================================
+
+The parser does not meet all three. Lone MPDUs of 30 bytes give a lead of
+2 or 3, subframes of 30 bytes in an A-MPDU can give a lead of 4 after a
+write-back, and an A-MPDU may hold MPDUs of any TID. Sections 6.9 to 6.11
+give the three counterexamples, and ``make model`` runs each of them.
+
+1.2.2 Abstraction
+~~~~~~~~~~~~~~~~~
 
 The model sizes are given below.
 
@@ -76,16 +151,54 @@ The model sizes are given below.
 Constant           Value  Meaning
 =================  =====  ===================================================
 ENTRIES            2      Peer and TID entries (a scalarset)
-WINDOW             1      Bitmap bits per entry
-SEQ_SPACE          8      Sequence numbers, modulo
-HALF_SPACE         4      Forward half of the sequence space
-READ_LATENCY       2      Cycles from table read request to data
+WINDOW             1      Bitmap bits per entry, and the window size
+SEQ_SPACE          4      Sequence numbers, modulo
+HALF_SPACE         2      Forward half of the sequence space
 =================  =====  ===================================================
 
-A window entry holds the agreement flag and the window start, and the
-window size is fixed at ``WINDOW``. A reference copy of each entry takes
-every host write, mark and slide in the order the scoreboard takes them.
-The tables and the held copy are compared with it.
+A window entry holds the agreement flag and the window start, and its
+size is fixed at ``WINDOW``, so a host window write keeps the size. The
+control of the pipeline reads the data only through the compare of the
+held entry with the MPDU's, the agreement flag, and whether the prepared
+outcome changes the entry. At these sizes each of the three takes both
+values, and a mark can fall in the window, ahead of it and in the old
+half, so the model reaches every schedule of the RTL. A stale or
+misordered update shows as a difference from the reference whenever the
+two orders give different entries, which four sequence numbers already
+allow. For example, a mark in the window and a window write that moves
+the start by 2 leave the bit set in one order and clear in the other.
+The 12-bit offsets and 64-bit shifts of the RTL are not checked here and
+are left to the testbench.
+
+The other reductions are listed below. Each keeps the schedule of the RTL
+or allows more than the RTL does.
+
+* Two entries give a held entry, an entry that is not held and a change
+  of entry. The RTL compares entry indices only for equality, and the
+  checker uses the symmetry of the two.
+* The RTL prepares the outcome in every cycle but a check, and takes only
+  the value of the cycle before the check. The model prepares it in that
+  cycle alone.
+* The wrapper returns the data of a read two cycles later whatever the
+  port does in between, so the model takes the table value in the cycle
+  of the read.
+* The registered host request is raised in any cycle when no command is
+  pending and is dropped in the cycle in which it is served. The
+  acknowledge and the gap of at least 2 cycles before the next command
+  are left out, so commands may follow closer than the register file
+  issues them. The data of a host write are chosen in the first cycle
+  that reads them, which is the same as a command that carries them from
+  the start.
+* The parser keeps only what the scoreboard sees: the load request, the
+  sequence number and kind of the MPDU in the cycle before its check,
+  whether it passes its tests, the check, and the end of the PPDU. The
+  end may cut an MPDU short after its load request.
+
+A reference copy of each entry takes every host write in the cycle in
+which it is served, and every mark or slide in its take cycle before a
+host write of the same cycle. That is the order of the interface
+specification, section 6.3. The tables and the held copy are compared
+with the reference.
 
 2 Properties
 ============
@@ -111,26 +224,54 @@ Order       blockack         A PPDU is in ring order with retries first, and ski
 Order       both             A window start never moves backwards (forward half only)
 Order       blockack         The recipient window start is never ahead of the oldest unsettled MPDU
 Deadlock    blockack         Every MPDU can be settled (liveness), and no state is stuck
+Ownership   scoreboard_rmw   One load or one held copy at a time
 Data        scoreboard_rmw   The held copy, and every entry not held, equal the reference
 Data        scoreboard_rmw   A host read returns the reference value
+Data        scoreboard_rmw   A BlockAck reports the held copy of its own peer and TID
 Data        scoreboard_rmw   A BlockAck reports the reference value after every mark
+Data        scoreboard_rmw   A good MPDU is marked exactly when its reference entry has the agreement
+Order       scoreboard_rmw   No host access is served from the table read of a load until the copy is written
+Order       scoreboard_rmw   No host access is served in a cycle with a write-back or a load request
+Order       scoreboard_rmw   No host write to the held entry is served with a check or a take that changes it
+Order       scoreboard_rmw   No mark is taken from an outcome prepared without the held copy
+Order       scoreboard_rmw   The BlockAck is released no earlier than the cycle after the last take
 Deadlock    scoreboard_rmw   Every host access and every PPDU can complete (liveness), no state is stuck
 ==========  ===============  ============================================================================
 
-No host write is lost when the tables equal the reference after every
-write-back, because the reference takes each write as it is served.
+Because the reference takes its updates in the order of section 6.3, the
+tables equal it after every write-back exactly when nothing is lost but
+the mark that a later bitmap write replaces.
 
 3 Running
 =========
 
-``make model`` builds and runs both models with four threads. A fault
-is switched on by a constant in the model, which the target writes into
-a copy under ``build/model``, for example
-``make model MODEL_FAULT_blockack=2``. Fault 0 is the design and is the
-default. The target checks the copy for the value it wrote, so that a
-failed substitution fails the run.
+``make model`` makes the runs below with four threads, one after the
+other, and fails if any of them fails. A run writes its constants into a
+copy of the model under ``build/model`` and checks the copy for each
+value, so that a failed substitution fails the run. Each run has a limit
+of five minutes, and fails on a violation, a time-out or a run that gives
+no result line.
 
-The faults that can be switched on are listed below.
+=======================  ====================  ===================================================
+Run                      Constants changed     Purpose
+=======================  ====================  ===================================================
+blockack                                       BlockAck exchange
+scoreboard_rmw                                 Pipeline under the parser conditions of 1.2.1
+scoreboard_rmw_lead3     LOAD_LEAD 3           Lone MPDU checked 3 cycles after its load request
+scoreboard_rmw_swap4     SWAP_LEAD 4           Another entry written back, check 4 cycles after
+                                               the load request
+scoreboard_rmw_mixed     MIXED_ENTRIES true    MPDU of another entry after a mark that asks for
+                                               a BlockAck
+=======================  ====================  ===================================================
+
+The last three runs fail against the present RTL, as sections 6.9 to
+6.11 show, and pass only once it no longer needs the condition that each
+lifts.
+
+A fault is switched on by the constant ``SEEDED_FAULT``, for example
+``make model-scoreboard_rmw MODEL_FAULT_scoreboard_rmw=2``. Fault 0 is
+the design and is the default. The faults that can be switched on are
+listed below.
 
 ================  =====  ===========================================================
 Model             Fault  Change
@@ -142,13 +283,22 @@ blockack          3      The time-out may expire while a BlockAck is on the air
                          (decision D5 removed)
 blockack          4      The recipient window is half the span of an A-MPDU
                          (decision D7 removed)
-scoreboard_rmw    1      A host write to the held entry skips the held copy (seeded)
-scoreboard_rmw    2      A host access is served while a load is in flight
-                         (decision D9 removed)
-scoreboard_rmw    3      A host read of the held entry returns the table (decision D10
-                         removed)
-scoreboard_rmw    4      The last mark is taken in the cycle of the BlockAck copy
-                         (decision D13 removed)
+scoreboard_rmw    1      A host write to the held entry skips the held copy
+scoreboard_rmw    2      A host access is served while a load is in flight (D9)
+scoreboard_rmw    3      A host read of the held entry returns the table (D10)
+scoreboard_rmw    4      The response is released in the cycle of the last take (D13)
+scoreboard_rmw    5      A host write to the held entry is not held back in the
+                         check and take cycles (D11)
+scoreboard_rmw    6      The outcome is prepared without the ready host write
+scoreboard_rmw    7      The outcome is prepared two cycles before the check
+scoreboard_rmw    8      A host access goes ahead of the load (D14)
+scoreboard_rmw    9      A BlockAckReq slide is taken from the old half
+scoreboard_rmw    10     The held copy is announced two cycles after it loads (D12)
+scoreboard_rmw    11     A host read of the held entry is never acknowledged
+scoreboard_rmw    12     The release waits for a held copy
+scoreboard_rmw    13     A load of another entry skips the write-back
+scoreboard_rmw    14     The BlockAck is copied from the table
+scoreboard_rmw    15     The parser marks without the agreement flag
 ================  =====  ===========================================================
 
 4 Decisions
@@ -219,70 +369,100 @@ state that waits for it, and the model treats any other arrival as an
 error.
 
 D9. A host access to either table waits while a load of the held copy
-is in flight, from the cycle of the read request to the cycle in which
-the held copy is written. The load reads the table in its first cycle,
-and a write served in the two cycles after it would reach the table but
-not the held copy.
+is in flight, from the cycle of the table read to the cycle in which the
+held copy is written. The load reads the table in its first cycle, and a
+write served in the two cycles after it would reach the table but not the
+held copy.
 
 D10. A host read of the entry of the held peer and TID returns the held
 copy as it stands in the cycle in which the read is served. The table
 entry is stale until the write-back.
 
-D11. When a host write and a mark of the held entry fall in one cycle,
-the write is applied first and the mark is applied to the written
-value, so that neither is lost. The RTL differs here: it serves the host
-write in the cycle after the mark, so a whole bitmap write replaces the
-mark. The interface specification, section 6.3, therefore lets the host
-write a held bitmap only while no A-MPDU of that peer and TID is
-expected. The model was not run again with the RTL's order.
+D11. A host write to the held entry that is pending in the cycle of a
+check, or in the cycle in which its mark or slide is taken, is served in
+the cycle after the take, as the interface specification, section 6.3,
+gives. A window write then keeps the mark, and a bitmap write replaces
+the whole bitmap, mark included. A write served in the cycle before the
+check goes into the prepared outcome, so the mark is applied on top of
+it. When the mark changes nothing, the RTL serves the write in the take
+cycle, which no reader can tell from the order of section 6.3.
 
-D12. A mark or a BlockAckReq slide waits until the held copy is loaded,
-and the RX parser holds the request until the scoreboard takes it. A
-short first MPDU can end before the load completes.
+D12. Every MPDU that passes its tests under an agreement is marked,
+however soon its check follows its load request, as the interface
+specification, section 9.1, gives. The RTL marks an MPDU only when the
+scoreboard announces the held copy of its peer and TID in the cycle of
+the check, and keeps no mark for later. The check must therefore come at
+least 4 cycles after ``sb_load``, or 5 when another entry is written back
+first. Sections 6.9 and 6.10 give MPDUs whose check comes sooner, which
+the RTL delivers without marking them.
 
-D13. The RX parser asserts ``resp_valid`` for a BlockAck no earlier than
-the cycle after the scoreboard has taken the last mark of the PPDU, so
-that the copy taken by the TX builder in that cycle includes it. This
-costs at most one clk_mac cycle of the response path.
+D13. The release of the held copy and ``resp_valid`` come two cycles
+after ``end_pending``, which comes no earlier than the check of the last
+MPDU. The last take, a cycle after its check, therefore falls at least a
+cycle before the copy that the TX builder takes, as the interface
+specification, section 9.1, gives.
 
 D14. The scoreboard's own accesses take the table port before a host
-access. The write-back is made in the cycle of the PPDU end, and the held
-copy is released in that cycle.
+access, the write-back first and the load after it. The write-back of a
+PPDU is made in the cycle of its release, and a load of another entry
+writes the held copy back first. A load still in flight at the release
+leaves its entry held into the next PPDU, which writes it back when it
+loads another entry.
 
-The scoreboard RTL was retimed after these decisions to meet the
-clk_mac period. A mark or slide is now taken one cycle after its check,
-a host write to the held entry waits in the check cycle and in the take
-cycle, the write-back and the release come with ``resp_valid`` two cycles
-after the check, and the table command is registered at the scoreboard
-input. The pipeline model was written for the earlier timing and has not
-been run again for this one, so the testbench alone covers the retimed
-pipeline.
+D15. The BlockAck of an A-MPDU reports the window and bitmap of the peer
+and TID named in its control field, which is that of the last MPDU that
+asked for it, whatever entries later MPDUs of the PPDU load. The RTL
+reports the held copy, which belongs to the entry loaded last
+(section 6.11).
+
+Decisions D9 to D15 are written for the retimed scoreboard, which the
+pipeline model follows. The RTL differs from D12 and D15.
 
 5 Results
 =========
 
-The runs below were made with ``make model`` on four threads and, for
-the faults, with one thread so that each counterexample is a shortest
-one.
+The runs below were made with ``make model`` on four threads. Runs that
+fail on a property were made with one thread, so that each
+counterexample is a shortest one, except the two liveness faults, which
+need the whole state graph and were made with four. Times are the
+checker's own and leave out about 8 s of compilation.
 
-=============================  ======  ===========  ============  ========  ==========================================
+=============================  ======  ===========  ============  ========  ===============================================
 Run                            Fault   States       Rules fired   Time (s)  Result
-=============================  ======  ===========  ============  ========  ==========================================
+=============================  ======  ===========  ============  ========  ===============================================
 blockack                       0       653,472      1,455,424     10        No error, liveness proved
-scoreboard_rmw                 0       3,251,728    12,979,888    100       No error, liveness proved
+scoreboard_rmw                 0       4,282,672    13,600,768    117       No error, liveness proved
+scoreboard_rmw_lead3           0       38,548       85,595        0         MPDU under an agreement is not marked
+scoreboard_rmw_swap4           0       1,922,550    5,594,318     42        MPDU under an agreement is not marked
+scoreboard_rmw_mixed           0       1,246,318    3,621,246     26        BlockAck reports another peer and TID
 blockack                       1       952          1,505         0         MPDU acknowledged but never received
 blockack                       2       836,112      1,853,056     36        First copy of an MPDU taken as old
 blockack                       3       67           90            0         BlockAck in a state that does not expect it
 blockack                       4       74           103           0         Recipient window ahead of the oldest MPDU
-scoreboard_rmw                 1       3,670        5,433         1         Held copy differs from the reference
-scoreboard_rmw                 2       1,269        2,251         0         Held copy differs from the reference
-scoreboard_rmw                 3       91,662       190,890       1         Host read returned a stale entry
-scoreboard_rmw                 4       43,642       80,015        0         BlockAck misses the last mark
-=============================  ======  ===========  ============  ========  ==========================================
+scoreboard_rmw                 1       3,449        8,170         0         Held copy differs from the reference
+scoreboard_rmw                 2       413          860           0         Host access served while the copy loads
+scoreboard_rmw                 3       222,313      492,223       2         Host read returned a stale bitmap
+scoreboard_rmw                 4       90,033       209,937       1         BlockAck released before the last take
+scoreboard_rmw                 5       23,171       53,969        1         Host write to the held copy in a take cycle
+scoreboard_rmw                 6       46,355       106,368       1         Held copy differs from the reference
+scoreboard_rmw                 7       103,977      239,342       1         Mark taken from an outcome without the copy
+scoreboard_rmw                 8       137          231           0         Host access served ahead of the load
+scoreboard_rmw                 9       8,892        20,551        0         Window start moved backwards
+scoreboard_rmw                 10      18,721       46,535        0         MPDU under an agreement is not marked
+scoreboard_rmw                 11      5,289,776    15,311,232    232       Host access never completes (liveness)
+scoreboard_rmw                 12      3,825,136    12,144,448    120       PPDU never completes (liveness)
+scoreboard_rmw                 13      131,499      290,074       1         One load or held copy at a time violated
+scoreboard_rmw                 14      221,995      491,660       3         BlockAck does not report the reference
+scoreboard_rmw                 15      9,686        21,552        0         MPDU marked without an agreement
+=============================  ======  ===========  ============  ========  ===============================================
 
-Faults 2 to 4 of each model are the specification as written without
-the decision named, and each of them is a finding. Faults 1 are seeded,
-to show that the properties catch a plain design error.
+Faults 2 to 4 of the BlockAck model, and faults 2, 3, 4, 5, 8 and 10 of
+the pipeline model, are the design without the decision named in
+section 3, and each of them is a finding. The other faults are seeded, to
+show that the properties catch a plain design error. Every property of
+the pipeline model fails in at least one of these runs. The deadlock
+detection is the only check that none of them reaches, because the
+parser and the host can always raise a new request.
 
 Other sizes of the BlockAck model were run by hand on two to four
 threads, and are listed below. They confirm the rule of D4. With ``TRACKER_ENTRIES`` equal to the
@@ -300,11 +480,13 @@ TRACKER_ENTRIES   SEQ_SPACE  States       Time (s)  Result
 4                 32         1,243,680    33        No error
 ================  =========  ===========  ========  ==========================================
 
-The pipeline model with a bitmap of 2 bits and a sequence space of 8 had
-not finished after 15 million states in two minutes. With 2 bits and a
-space of 6 it explored 8.44 million states in 68 s with no error, but
-its liveness proof ran past two minutes and was stopped. That size is
-therefore not part of ``make model``.
+Two runs of the pipeline model were made by hand on four threads. With
+``MIXED_ENTRIES`` true and the check of the BlockAck's entry taken out
+(a BlockAck is then compared only when it reports its own entry), the
+model explored 5,127,984 states in 168 s with no error, so the finding of
+section 6.11 is the only one that mixed entries add. With a sequence
+space of 8 the run had not finished after 31.7 million states in 300 s,
+which is why the space is 4.
 
 6 Counterexamples
 =================
@@ -392,20 +574,124 @@ it.
 
 1. Entry E holds start 0 with the agreement flag clear, and a PPDU from
    E starts and is loaded.
-2. The host sets the agreement flag of E, and MPDU 0 of E is marked in
-   the same cycle.
-3. The host reads the bitmap of E. It must return bit 0 set, from the
-   held copy. The bitmap table still held 0.
+2. The host sets the agreement flag of E before the check of MPDU 0 of
+   E, which is then marked.
+3. The host reads the bitmap of E before the PPDU ends. It must return
+   bit 0 set, from the held copy. The bitmap table still holds 0.
 
 6.8 BlockAck copied with the last mark (scoreboard_rmw, fault 4)
 ----------------------------------------------------------------
 
-1. Entry E holds start 0 with the agreement flag set, and a PPDU from E
-   starts and is loaded.
+1. Entry E holds start 0 with the agreement flag set, and an A-MPDU from
+   E starts and is loaded.
 2. The only MPDU of the PPDU, sequence number 0, ends together with the
    PPDU.
-3. The BlockAck must report bit 0 set. The copy taken in the cycle of the
-   mark reported it clear.
+3. The BlockAck must report bit 0 set. The faulty release came in the
+   take cycle, and its copy reported the bit clear.
+
+6.9 Lone MPDU of 30 bytes is not marked (scoreboard_rmw_lead3)
+--------------------------------------------------------------
+
+This case fails against the present RTL. It was replayed in the
+testbench with the frames below, and the bitmap read back as 0.
+
+1. Peer 2 is in the peer table. Window entry 21 (peer 2, TID 5) holds
+   start 100, size 64 and the agreement flag, and bitmap entry 21 holds
+   0.
+2. The PHY delivers one PPDU without the A-MPDU bit, one byte per clk_bb
+   cycle. Its PSDU is a QoS data MPDU of 30 bytes to the own address from
+   peer 2, with sequence number 105, TID 5, normal ack policy, no body
+   and a correct FCS. ``phy_rx_end`` comes with byte 29.
+3. Counted from clk_mac cycle n, in which the word of bytes 24 to 27 (the
+   QoS control field) is in the parser, the scoreboard sees the events
+   below.
+
+   ========  ==============================================================
+   Cycle     Event
+   ========  ==============================================================
+   n+1       ``sb_load`` for entry 21, table read
+   n+3       Word of bytes 28 and 29 with the end flag, held copy written
+   n+4       Check, FCS good, frame committed, ``sb_held`` still low
+   n+5       ``sb_held`` high
+   n+6       Release with ``resp_valid`` for the ACK, write-back unchanged
+   ========  ==============================================================
+
+4. The block sends the ACK and delivers the frame. Bitmap entry 21 must
+   then read bit 5 set (interface specification, section 9.1), and the
+   RTL leaves it at 0.
+
+The same frame with 1 or 2 body bytes was marked in the testbench, since
+its last word came 4 or more cycles after the QoS control word. Any lone
+QoS data MPDU of 30 bytes under an agreement, a QoS null frame among
+them, is affected at every clock phase, because its last two bytes take
+only 25 ns. A frame of 31 bytes is affected only when the synchronizer
+adds a cycle against it.
+
+6.10 Subframe of another entry checked 4 cycles after its load request (scoreboard_rmw_swap4)
+---------------------------------------------------------------------------------------------
+
+This case fails against the present RTL in the model. The testbench
+cannot replay it as it stands, because its synchronizers never shorten a
+word gap below 5 cycles.
+
+1. Peer 2 is in the peer table. Entry 19 (TID 3) is loaded by a first
+   subframe of the A-MPDU that asks for no BlockAck, for example one
+   with a bad FCS.
+2. The next subframe is a QoS data MPDU of 30 bytes (32 with padding) of
+   TID 5, whose entry 21 holds the agreement.
+3. Counted from clk_mac cycle n, in which its QoS control word is in the
+   parser, the scoreboard sees the events below when the next word
+   arrives 4 cycles later.
+
+   ========  ==============================================================
+   Cycle     Event
+   ========  ==============================================================
+   n+1       ``sb_load`` for entry 21, write-back of entry 19
+   n+2       Table read of entry 21
+   n+4       Last word of the subframe, held copy written
+   n+5       Check, FCS good, ``sb_held`` low, so no mark
+   n+6       ``sb_held`` high
+   ========  ==============================================================
+
+4. The subframe is delivered and not marked, and the A-MPDU gets no
+   BlockAck for it.
+
+6.11 BlockAck reports another peer and TID (scoreboard_rmw_mixed)
+-----------------------------------------------------------------
+
+This case fails against the present RTL. It was replayed in the
+testbench with the frames below.
+
+1. Peer 2 is in the peer table. Entry 21 (TID 5) holds start 100, size 64
+   and the agreement flag, with bitmap 0. Entry 19 (TID 3) holds start
+   700, size 64 and no agreement, with bitmap 0xA5A5000000000003.
+2. The PHY delivers one A-MPDU of two subframes from peer 2. The first is
+   a QoS data MPDU of TID 5 with sequence number 110. The second is a QoS
+   data MPDU of TID 3 with sequence number 111 and one body bit flipped,
+   so that its FCS fails.
+3. Counted from clk_mac cycle k, the check of the first subframe, the
+   scoreboard sees the events below.
+
+   ========  ==============================================================
+   Cycle     Event
+   ========  ==============================================================
+   k         Check of the first subframe, marked, BlockAck asked for TID 5
+   k+1       Take, entry 21 gets bit 10
+   k+46      ``sb_load`` for entry 19, write-back of entry 21
+   k+47      Table read of entry 19
+   k+299     Check of the second subframe, FCS bad, ``end_pending``
+   k+301     Release with ``resp_valid``, the TX builder copies entry 19
+   ========  ==============================================================
+
+4. The BlockAck must carry TID 5, start 100 and bitmap
+   0x0000000000000400 (interface specification, section 9). It carries
+   TID 5 with start 700 and bitmap 0xA5A5000000000003, which belong to
+   TID 3.
+
+The BlockAck is wrong in the same way when the second subframe is good
+but its TID has no agreement, or when the PPDU ends inside it. A bit
+error in the TID field of a subframe is enough, because the load request
+comes before the FCS is known.
 
 7 Limits of the models
 ======================
@@ -426,11 +712,15 @@ cover.
 
 The pipeline model leaves out the following.
 
-* Bitmaps wider than 1 bit and a window size other than 1. The window
-  rules at a width of 4 are checked in the BlockAck model, and the
-  pipeline's hazards do not depend on the width.
-* The peer lookup, the RX FIFO and the FCS check. A mark stands for an
-  MPDU that is committed to RX staging.
+* Bitmaps wider than 1 bit and a window size other than 1, and host
+  writes of the window size. The window rules at a width of 4 are checked
+  in the BlockAck model, and the 12-bit and 64-bit arithmetic is left to
+  the testbench.
+* Bitmap bits above the window size written by the host, which a
+  BlockAckReq slide of the RTL shifts into the window.
+* The peer lookup, the RX FIFO and the FCS check. An MPDU stands for a
+  frame that the parser addresses to a found peer, and its words are
+  reduced to the conditions of section 1.2.1.
+* The register file's acknowledge and its gap between commands.
 * The clearing of the tables after a clk_mac reset, and table access
   cut short by a reset.
-* MPDUs of a second TID inside one A-MPDU.

@@ -1,6 +1,6 @@
 -- =====================================================================
 -- scoreboard_rmw.m
--- Scoreboard read-modify-write pipeline, cycle by cycle
+-- Retimed scoreboard pipeline, cycle by cycle
 -- =====================================================================
 
 -- ---------------------------------------------------------------------
@@ -10,13 +10,32 @@
 const
   ENTRIES      : 2;
   WINDOW       : 1;
-  SEQ_SPACE    : 8;
-  HALF_SPACE   : 4;
-  READ_LATENCY : 2;
+  SEQ_SPACE    : 4;
+  HALF_SPACE   : 2;
 
-  -- 0 is the design. 1 seeds a held-copy fault, 2 serves the host
-  -- during a load, 3 reads a held entry from the table, 4 copies the
-  -- BlockAck in the cycle of the last mark.
+  -- Least cycles from sb_load to the check, and the same when another
+  -- entry is written back first. MIXED_ENTRIES lets an MPDU of another
+  -- peer and TID follow a mark that asks for a BlockAck.
+  LOAD_LEAD     : 4;
+  SWAP_LEAD     : 5;
+  MIXED_ENTRIES : false;
+
+  -- 0 is the design
+  --  1  host write to the held entry skips the held copy
+  --  2  host access served while a load is in flight
+  --  3  host read of the held entry returns the table
+  --  4  response released in the cycle of the last take
+  --  5  host write to the held entry not held back by a check or take
+  --  6  outcome prepared without the ready host write
+  --  7  outcome prepared two cycles before the check
+  --  8  host access ahead of the load
+  --  9  BlockAckReq slide accepted from the old half
+  -- 10  held copy announced two cycles after it loads
+  -- 11  host read of the held entry never acknowledged
+  -- 12  release waits for a held copy
+  -- 13  load of another entry without the write-back
+  -- 14  BlockAck copied from the table
+  -- 15  parser marks without the agreement flag
   SEEDED_FAULT : 0;
 
 -- ---------------------------------------------------------------------
@@ -28,7 +47,7 @@ type
   Sequence : 0..SEQ_SPACE-1;
   Offset   : 0..WINDOW-1;
   Pattern  : 0..(1 << WINDOW)-1;
-  Stage    : 0..READ_LATENCY;
+  Lead     : 0..SWAP_LEAD-1;
   Bitmap   : array [Offset] of boolean;
 
   Window : record
@@ -37,50 +56,72 @@ type
   end;
 
   TableSelect : enum { WindowTable, BitmapTable };
-  RxKind   : enum { RxStart, RxMark, RxSlide, RxEnd, RxMarkEnd };
+  MpduKind    : enum { QosData, BlockAckReq };
+
+  -- what the coming cycle holds for the current MPDU
+  MpduPhase   : enum { NoMpdu, Header, LastWord, Check, Take };
 
 -- ---------------------------------------------------------------------
 -- State
 -- ---------------------------------------------------------------------
 
 var
-  -- macros behind their wrappers
+  -- window and bitmap macros
   window_table : array [Entry] of Window;
   bitmap_table : array [Entry] of Bitmap;
 
-  -- every entry as the rules give it, in the order the scoreboard
-  -- takes host writes, marks and slides
+  -- reference: host writes, marks and slides in the order of 6.3
   rule_window  : array [Entry] of Window;
   rule_bitmap  : array [Entry] of Bitmap;
 
-  -- held copy of the current peer and TID
+  -- held copy, sb_held and sb_held_index
   held_valid   : boolean;
   held_entry   : Entry;
   held_window  : Window;
   held_bitmap  : Bitmap;
+  sb_held      : boolean;
+  held_delayed : boolean;
 
-  -- table read in flight for a load
-  load_stage   : Stage;
-  load_entry   : Entry;
+  -- load through the wrapper output register
+  load_stage   : 0..2;
+  load_pending : boolean;
+  load_index   : Entry;
   load_window  : Window;
   load_bitmap  : Bitmap;
 
-  -- RX parser side
-  ppdu_active  : boolean;
-  rx_valid     : boolean;
-  rx_kind      : RxKind;
-  rx_entry     : Entry;
-  rx_sequence  : Sequence;
+  -- outcome prepared for the coming mark or slide
+  candidate_window : Window;
+  candidate_bitmap : Bitmap;
+  candidate_change : boolean;
 
-  -- host table access from the register file
-  host_valid   : boolean;
-  host_write   : boolean;
-  host_table   : TableSelect;
-  host_entry   : Entry;
-  host_wait    : Stage;
+  -- registered table command
+  host_request : boolean;
+  host_served  : boolean;
+  cmd_write    : boolean;
+  cmd_table    : TableSelect;
+  cmd_entry    : Entry;
+  cmd_window   : Window;
+  cmd_bitmap   : Bitmap;
+
+  -- RX parser
+  ppdu_open    : boolean;
+  ppdu_lone    : boolean;
+  ppdu_loaded  : boolean;
+  sb_load_now  : boolean;
+  mpdu_phase   : MpduPhase;
+  mpdu_lead    : Lead;
+  mpdu_entry   : Entry;
+  mpdu_kind    : MpduKind;
+  mpdu_seq     : Sequence;
+  mpdu_good    : boolean;
+  sb_mark      : boolean;
+  sb_bar       : boolean;
+  end_stage    : 0..3;
+  ba_wanted    : boolean;
+  ba_entry     : Entry;
 
 -- ---------------------------------------------------------------------
--- Scoreboard rules
+-- Window rules
 -- ---------------------------------------------------------------------
 
 function Distance(origin : Sequence; target : Sequence) : Sequence;
@@ -90,7 +131,7 @@ end;
 
 procedure Slide(var window : Window; var bitmap : Bitmap; shift : Sequence);
 begin
-  assert shift > 0 & shift < HALF_SPACE "window moved backwards";
+  assert shift > 0 & shift < HALF_SPACE "window start moved backwards";
   for i : Offset do
     if i + shift < WINDOW then
       bitmap[i] := bitmap[i + shift];
@@ -101,39 +142,34 @@ begin
   window.start := (window.start + shift) % SEQ_SPACE;
 end;
 
-procedure Mark(var window : Window; var bitmap : Bitmap; sn : Sequence);
+-- candidate_change of the RTL: in window or ahead for a mark, ahead for
+-- a slide, and only under the agreement
+function Changes(window : Window; kind : MpduKind; sn : Sequence) : boolean;
 var
   distance : Sequence;
 begin
-  if window.agreement then
+  distance := Distance(window.start, sn);
+  if kind = BlockAckReq then
+    return window.agreement & distance > 0 &
+           (distance < HALF_SPACE | SEEDED_FAULT = 9);
+  end;
+  return window.agreement & distance < HALF_SPACE;
+end;
+
+procedure Apply(var window : Window; var bitmap : Bitmap; kind : MpduKind; sn : Sequence);
+var
+  distance : Sequence;
+begin
+  if Changes(window, kind, sn) then
     distance := Distance(window.start, sn);
-    if distance < WINDOW then
+    if kind = BlockAckReq then
+      Slide(window, bitmap, distance);
+    elsif distance < WINDOW then
       bitmap[distance] := true;
-    elsif distance < HALF_SPACE then
+    else
       Slide(window, bitmap, distance - WINDOW + 1);
       bitmap[WINDOW - 1] := true;
     end;
-  end;
-end;
-
-procedure BarSlide(var window : Window; var bitmap : Bitmap; ssn : Sequence);
-var
-  distance : Sequence;
-begin
-  if window.agreement then
-    distance := Distance(window.start, ssn);
-    if distance > 0 & distance < HALF_SPACE then
-      Slide(window, bitmap, distance);
-    end;
-  end;
-end;
-
-procedure ApplyRx(var window : Window; var bitmap : Bitmap; kind : RxKind; sn : Sequence);
-begin
-  if kind = RxSlide then
-    BarSlide(window, bitmap, sn);
-  else
-    Mark(window, bitmap, sn);
   end;
 end;
 
@@ -148,6 +184,78 @@ begin
     rest := rest / 2;
   end;
   return bitmap;
+end;
+
+-- ---------------------------------------------------------------------
+-- Port schedule
+-- ---------------------------------------------------------------------
+
+function HostHeld() : boolean;
+begin
+  return held_valid & host_request & cmd_entry = held_entry;
+end;
+
+function LoadRequest() : boolean;
+begin
+  return (sb_load_now & !(held_valid & held_entry = mpdu_entry)) | load_pending;
+end;
+
+function Release() : boolean;
+begin
+  if SEEDED_FAULT = 4 then
+    return end_stage = 2;
+  end;
+  return end_stage = 3;
+end;
+
+function CheckCycle() : boolean;
+begin
+  return mpdu_phase = Check;
+end;
+
+function MarkTake() : boolean;
+begin
+  return (sb_mark | sb_bar) & sb_held & !isundefined(candidate_change) & candidate_change;
+end;
+
+function Writeback() : boolean;
+begin
+  return (Release() | (LoadRequest() & SEEDED_FAULT != 13)) & held_valid;
+end;
+
+function HostHeldBack() : boolean;
+begin
+  return cmd_write & HostHeld() & (CheckCycle() | MarkTake()) & SEEDED_FAULT != 5;
+end;
+
+function HostStart() : boolean;
+begin
+  if SEEDED_FAULT = 8 then
+    return host_request & !Writeback() & load_stage = 0 & !HostHeldBack();
+  end;
+  return host_request & !host_served & !Writeback() & !HostHeldBack() &
+         ((load_stage = 0 & !LoadRequest()) | SEEDED_FAULT = 2) &
+         !(LoadRequest() & load_stage = 0);
+end;
+
+function LoadRead() : boolean;
+begin
+  return !Writeback() & LoadRequest() & load_stage = 0 &
+         !(SEEDED_FAULT = 8 & HostStart());
+end;
+
+function HostWriteReady() : boolean;
+begin
+  return host_request & cmd_write & HostHeld();
+end;
+
+-- Write data are chosen in the first cycle that reads them, which is
+-- the same as a command that carries them from the start.
+function NeedsData() : boolean;
+begin
+  return host_request & cmd_write & (HostWriteReady() | HostStart()) &
+         ((cmd_table = WindowTable & isundefined(cmd_window.start)) |
+          (cmd_table = BitmapTable & isundefined(cmd_bitmap[0])));
 end;
 
 -- ---------------------------------------------------------------------
@@ -170,266 +278,444 @@ begin
   undefine held_entry;
   undefine held_window;
   undefine held_bitmap;
+  sb_held := false;
+  held_delayed := false;
 
   load_stage := 0;
-  undefine load_entry;
+  load_pending := false;
+  undefine load_index;
   undefine load_window;
   undefine load_bitmap;
 
-  ppdu_active := false;
-  rx_valid := false;
-  undefine rx_kind;
-  undefine rx_entry;
-  undefine rx_sequence;
+  undefine candidate_window;
+  undefine candidate_bitmap;
+  undefine candidate_change;
 
-  host_valid := false;
-  undefine host_write;
-  undefine host_table;
-  undefine host_entry;
-  undefine host_wait;
+  host_request := false;
+  host_served := false;
+  undefine cmd_write;
+  undefine cmd_table;
+  undefine cmd_entry;
+  undefine cmd_window;
+  undefine cmd_bitmap;
+
+  ppdu_open := false;
+  ppdu_lone := false;
+  ppdu_loaded := false;
+  sb_load_now := false;
+  mpdu_phase := NoMpdu;
+  mpdu_lead := 0;
+  undefine mpdu_entry;
+  undefine mpdu_kind;
+  undefine mpdu_seq;
+  undefine mpdu_good;
+  sb_mark := false;
+  sb_bar := false;
+  end_stage := 0;
+  ba_wanted := false;
+  undefine ba_entry;
 end;
 
 -- ---------------------------------------------------------------------
--- RX parser requests, held until taken
+-- RX parser, between cycles
 -- ---------------------------------------------------------------------
 
-ruleset e : Entry do
-  rule "PPDU starts for a peer and TID"
-    !rx_valid & !ppdu_active
+ruleset lone : boolean do
+  rule "PPDU starts"
+    !ppdu_open & mpdu_phase = NoMpdu
   ==>
   begin
-    rx_valid := true;
-    rx_kind := RxStart;
-    rx_entry := e;
-    ppdu_active := true;
+    ppdu_open := true;
+    ppdu_lone := lone;
+    ppdu_loaded := false;
   end;
 end;
 
-ruleset sn : Sequence do
-  rule "MPDU is marked"
-    !rx_valid & ppdu_active
+-- A header comes at least 29 cycles after the last check or PPDU end,
+-- so the take, the release and every load are over by then. The lead
+-- is counted only while the MPDU's own load is under way.
+ruleset e : Entry; kind : MpduKind; sn : Sequence do
+  rule "MPDU header loads its peer and TID"
+    ppdu_open & mpdu_phase = NoMpdu & end_stage = 0 &
+    load_stage = 0 & !load_pending &
+    !(ppdu_lone & ppdu_loaded) &
+    (MIXED_ENTRIES | !ba_wanted | ba_entry = e) &
+    (SEEDED_FAULT = 7 | (kind = QosData & sn = 0))
   ==>
   begin
-    rx_valid := true;
-    rx_kind := RxMark;
-    rx_sequence := sn;
-  end;
-
-  rule "BlockAckReq slides the window"
-    !rx_valid & ppdu_active
-  ==>
-  begin
-    rx_valid := true;
-    rx_kind := RxSlide;
-    rx_sequence := sn;
-  end;
-
-  rule "last MPDU is marked as the PPDU ends"
-    SEEDED_FAULT = 4 & !rx_valid & ppdu_active
-  ==>
-  begin
-    rx_valid := true;
-    rx_kind := RxMarkEnd;
-    rx_sequence := sn;
+    sb_load_now := true;
+    mpdu_phase := Header;
+    mpdu_entry := e;
+    ppdu_loaded := true;
+    if held_valid & held_entry = e then
+      mpdu_lead := SWAP_LEAD - 1;
+    elsif held_valid then
+      mpdu_lead := 0;
+    else
+      mpdu_lead := SWAP_LEAD - LOAD_LEAD;
+    end;
+    if SEEDED_FAULT = 7 then
+      mpdu_kind := kind;
+      mpdu_seq := sn;
+    end;
   end;
 end;
 
+ruleset good : boolean; kind : MpduKind; sn : Sequence do
+  rule "last word of the MPDU"
+    mpdu_phase = Header & mpdu_lead + 1 >= SWAP_LEAD &
+    (SEEDED_FAULT != 7 | (kind = QosData & sn = 0))
+  ==>
+  begin
+    mpdu_phase := LastWord;
+    mpdu_good := good;
+    if SEEDED_FAULT != 7 then
+      mpdu_kind := kind;
+      mpdu_seq := sn;
+    end;
+  end;
+end;
+
+-- sb_load needs an open MPDU, so the end word comes in its cycle at the
+-- earliest and end_pending a cycle later. An end during the header cuts
+-- the MPDU short.
 rule "PPDU ends"
-  !rx_valid & ppdu_active
+  ppdu_open & end_stage = 0 & mpdu_phase != LastWord & !sb_load_now
 ==>
 begin
-  rx_valid := true;
-  rx_kind := RxEnd;
-end;
-
--- ---------------------------------------------------------------------
--- Host requests, held until acknowledged
--- ---------------------------------------------------------------------
-
-ruleset e : Entry; table : TableSelect do
-  rule "host reads an entry"
-    !host_valid
-  ==>
-  begin
-    host_valid := true;
-    host_write := false;
-    host_table := table;
-    host_entry := e;
-  end;
-end;
-
-ruleset e : Entry; table : TableSelect do
-  rule "host writes an entry"
-    !host_valid
-  ==>
-  begin
-    host_valid := true;
-    host_write := true;
-    host_table := table;
-    host_entry := e;
+  ppdu_open := false;
+  end_stage := 1;
+  if mpdu_phase = Header then
+    mpdu_phase := NoMpdu;
+    undefine mpdu_entry;
+    undefine mpdu_kind;
+    undefine mpdu_seq;
   end;
 end;
 
 -- ---------------------------------------------------------------------
--- One clk_mac cycle of the scoreboard
+-- Register file, between cycles
 -- ---------------------------------------------------------------------
 
-function StartsLoad() : boolean;
-begin
-  return rx_valid & rx_kind = RxStart & !held_valid & load_stage = 0;
+-- The request is raised at the registered copy and dropped when served.
+-- The acknowledge and the gap before the next command are left out, so
+-- commands may follow closer than the register file issues them.
+ruleset e : Entry; table : TableSelect; write : boolean do
+  rule "host writes TABLE_CMD"
+    !host_request
+  ==>
+  begin
+    host_request := true;
+    cmd_write := write;
+    cmd_table := table;
+    cmd_entry := e;
+    undefine cmd_window;
+    undefine cmd_bitmap;
+  end;
 end;
 
-function WritesBack() : boolean;
-begin
-  return rx_valid & (rx_kind = RxEnd | rx_kind = RxMarkEnd) & held_valid;
-end;
+-- ---------------------------------------------------------------------
+-- One clk_mac cycle
+-- ---------------------------------------------------------------------
 
-function ServesHost() : boolean;
-begin
-  return host_valid & isundefined(host_wait) & !StartsLoad() & !WritesBack() &
-         (load_stage = 0 | SEEDED_FAULT = 2);
-end;
-
--- The write data are chosen in the cycle that serves the write, which
--- is the same as a request that holds them from the start.
 ruleset agreement : boolean; start : Sequence; pattern : Pattern do
   rule "clock"
-    (ServesHost() & host_write & host_table = WindowTable & pattern = 0) |
-    (ServesHost() & host_write & host_table = BitmapTable & !agreement & start = 0) |
-    (!(ServesHost() & host_write) & !agreement & start = 0 & pattern = 0)
+    (NeedsData() & cmd_table = WindowTable & pattern = 0) |
+    (NeedsData() & cmd_table = BitmapTable & !agreement & start = 0) |
+    (!NeedsData() & !agreement & start = 0 & pattern = 0)
   ==>
   var
-    start_load  : boolean;
-    write_back  : boolean;
-    apply_rx    : boolean;
-    serve_host  : boolean;
-    held_hit    : boolean;
-    read_ok     : boolean;
-    ba_window   : Window;
-    ba_bitmap   : Bitmap;
-    data_window : Window;
-    data_bitmap : Bitmap;
+    load_request : boolean;
+    writeback    : boolean;
+    load_read    : boolean;
+    host_start   : boolean;
+    host_held    : boolean;
+    write_ready  : boolean;
+    write_held   : boolean;
+    mark_take    : boolean;
+    release      : boolean;
+    check        : boolean;
+    was_valid    : boolean;
+    mark_now     : boolean;
+    rule_marks   : boolean;
+    load_entry   : Entry;
+    base_window  : Window;
+    base_bitmap  : Bitmap;
+    ahead_window : Window;
+    ahead_bitmap : Bitmap;
+    read_window  : Window;
+    read_bitmap  : Bitmap;
   begin
-    data_window.agreement := agreement;
-    data_window.start := start;
-    data_bitmap := PatternBitmap(pattern);
-
-    -- own accesses take the port first
-    start_load := StartsLoad();
-    write_back := WritesBack();
-    apply_rx := rx_valid & (rx_kind = RxMark | rx_kind = RxSlide | rx_kind = RxMarkEnd) &
-                held_valid;
-
-    -- host access between own accesses
-    serve_host := ServesHost();
-    if serve_host then
-      held_hit := held_valid & held_entry = host_entry;
-      if host_write then
-        if host_table = WindowTable then
-          window_table[host_entry] := data_window;
-          rule_window[host_entry] := data_window;
-          if held_hit & SEEDED_FAULT != 1 then
-            held_window := data_window;
-          end;
-        else
-          bitmap_table[host_entry] := data_bitmap;
-          rule_bitmap[host_entry] := data_bitmap;
-          if held_hit & SEEDED_FAULT != 1 then
-            held_bitmap := data_bitmap;
-          end;
-        end;
+    if NeedsData() then
+      if cmd_table = WindowTable then
+        cmd_window.agreement := agreement;
+        cmd_window.start := start;
       else
-        -- a read of the held entry returns the held copy
-        if host_table = WindowTable then
-          if held_hit & SEEDED_FAULT != 3 then
-            read_ok := held_window = rule_window[host_entry];
-          else
-            read_ok := window_table[host_entry] = rule_window[host_entry];
-          end;
-        else
-          if held_hit & SEEDED_FAULT != 3 then
-            read_ok := held_bitmap = rule_bitmap[host_entry];
-          else
-            read_ok := bitmap_table[host_entry] = rule_bitmap[host_entry];
-          end;
-        end;
-        assert read_ok "host read returned an entry that the rules do not give";
+        cmd_bitmap := PatternBitmap(pattern);
       end;
     end;
 
-    -- BlockAck copied from the held registers
-    if write_back then
-      ba_window := held_window;
-      ba_bitmap := held_bitmap;
+    -- ================================================================
+    -- Signals of the cycle
+    -- ================================================================
+
+    -- port priority: write-back, load, host access
+    load_request := LoadRequest();
+    writeback := Writeback();
+    load_read := LoadRead();
+    host_start := HostStart();
+    host_held := HostHeld();
+    write_ready := HostWriteReady();
+    write_held := host_start & cmd_write & host_held;
+    mark_take := MarkTake();
+    release := Release();
+    check := CheckCycle();
+    was_valid := held_valid;
+    if load_pending then
+      load_entry := load_index;
+    elsif load_request then
+      load_entry := mpdu_entry;
     end;
 
-    -- mark or slide after a host write in the same cycle
-    if apply_rx then
-      ApplyRx(held_window, held_bitmap, rx_kind, rx_sequence);
-      ApplyRx(rule_window[held_entry], rule_bitmap[held_entry], rx_kind, rx_sequence);
+    -- parser marks only a held entry under its agreement
+    mark_now := check & mpdu_good & sb_held & held_valid &
+                held_entry = mpdu_entry & (held_window.agreement | SEEDED_FAULT = 15);
+
+    -- held copy with a ready host write applied
+    base_window := held_window;
+    base_bitmap := held_bitmap;
+    ahead_window := held_window;
+    ahead_bitmap := held_bitmap;
+    if write_ready then
+      if cmd_table = WindowTable then
+        base_window := cmd_window;
+      else
+        base_bitmap := cmd_bitmap;
+      end;
+      if SEEDED_FAULT != 6 then
+        ahead_window := base_window;
+        ahead_bitmap := base_bitmap;
+      end;
     end;
 
-    -- response and write-back at PPDU end
-    if write_back then
-      assert ba_window = rule_window[held_entry] & ba_bitmap = rule_bitmap[held_entry]
+    -- ================================================================
+    -- Properties of the cycle
+    -- ================================================================
+
+    -- order
+    assert !(host_start & (load_read | load_stage > 0))
+      "host access served while the held copy loads";
+    assert !(host_start & (writeback | load_request))
+      "host access served ahead of the block's own access";
+    assert !(write_held & (check | mark_take))
+      "host write to the held copy in the cycle of a check or a mark";
+    assert !((sb_mark | sb_bar) & sb_held & isundefined(candidate_change))
+      "mark taken from an outcome prepared without the held copy";
+
+    -- BlockAck copied by the TX builder with the release
+    if release & ba_wanted then
+      assert !(sb_mark | sb_bar | check)
+        "BlockAck released before the last mark was taken";
+      assert held_valid & held_entry = ba_entry
+        "BlockAck reports another peer and TID";
+      if SEEDED_FAULT = 14 then
+        read_window := window_table[ba_entry];
+        read_bitmap := bitmap_table[ba_entry];
+      else
+        read_window := held_window;
+        read_bitmap := held_bitmap;
+      end;
+      assert read_window = rule_window[ba_entry] & read_bitmap = rule_bitmap[ba_entry]
         "BlockAck does not report the entry after every MPDU";
+    end;
+
+    -- host read from the held copy or the table
+    if host_start & !cmd_write then
+      if host_held & SEEDED_FAULT != 3 then
+        read_window := held_window;
+        read_bitmap := held_bitmap;
+      else
+        read_window := window_table[cmd_entry];
+        read_bitmap := bitmap_table[cmd_entry];
+      end;
+      if cmd_table = WindowTable then
+        assert read_window = rule_window[cmd_entry]
+          "host read returned a window that the rules do not give";
+      else
+        assert read_bitmap = rule_bitmap[cmd_entry]
+          "host read returned a bitmap that the rules do not give";
+      end;
+    end;
+
+    -- check of a good MPDU against the reference agreement
+    if check then
+      rule_marks := mpdu_good & rule_window[mpdu_entry].agreement;
+      assert !mark_now | rule_marks
+        "MPDU marked without an agreement";
+      assert !rule_marks | mark_now
+        "MPDU under an agreement is not marked";
+    end;
+
+    -- ================================================================
+    -- Tables and reference
+    -- ================================================================
+
+    if writeback then
       window_table[held_entry] := held_window;
       bitmap_table[held_entry] := held_bitmap;
+    end;
+    if host_start & cmd_write then
+      if cmd_table = WindowTable then
+        window_table[cmd_entry] := cmd_window;
+      else
+        bitmap_table[cmd_entry] := cmd_bitmap;
+      end;
+    end;
+
+    -- block's mark first, then the host's write
+    if sb_mark | sb_bar then
+      Apply(rule_window[mpdu_entry], rule_bitmap[mpdu_entry], mpdu_kind, mpdu_seq);
+    end;
+    if host_start & cmd_write then
+      if cmd_table = WindowTable then
+        rule_window[cmd_entry] := cmd_window;
+      else
+        rule_bitmap[cmd_entry] := cmd_bitmap;
+      end;
+    end;
+
+    -- ================================================================
+    -- Held copy
+    -- ================================================================
+
+    -- load, then host write, then mark or slide
+    if load_stage = 2 then
+      held_entry := load_index;
+      held_window := load_window;
+      held_bitmap := load_bitmap;
+    elsif write_held & SEEDED_FAULT != 1 then
+      held_window := base_window;
+      held_bitmap := base_bitmap;
+    elsif mark_take then
+      held_window.start := candidate_window.start;
+      held_bitmap := candidate_bitmap;
+    end;
+
+    -- sb_held a cycle after held_valid
+    if SEEDED_FAULT = 10 then
+      sb_held := held_delayed & held_valid & !writeback;
+      held_delayed := held_valid & !writeback;
+    else
+      sb_held := held_valid & !writeback;
+    end;
+    if load_stage = 2 then
+      held_valid := true;
+    elsif writeback then
       held_valid := false;
+    end;
+    if !held_valid then
       undefine held_entry;
       undefine held_window;
       undefine held_bitmap;
-      ppdu_active := false;
     end;
 
-    -- load through the wrapper output register
-    if load_stage = READ_LATENCY then
-      held_valid := true;
-      held_entry := load_entry;
-      held_window := load_window;
-      held_bitmap := load_bitmap;
+    -- ================================================================
+    -- Load
+    -- ================================================================
+
+    if load_stage = 2 then
       load_stage := 0;
-      undefine load_entry;
+      undefine load_index;
       undefine load_window;
       undefine load_bitmap;
-    elsif load_stage > 0 then
-      load_stage := load_stage + 1;
+    elsif load_stage = 1 then
+      load_stage := 2;
     end;
-    if start_load then
+    if load_read then
       load_stage := 1;
-      load_entry := rx_entry;
-      load_window := window_table[rx_entry];
-      load_bitmap := bitmap_table[rx_entry];
+      load_pending := false;
+      load_index := load_entry;
+      load_window := window_table[load_entry];
+      load_bitmap := bitmap_table[load_entry];
+    elsif load_request then
+      load_pending := true;
+      load_index := load_entry;
     end;
 
-    -- RX request taken
-    if start_load | write_back | apply_rx then
-      rx_valid := false;
-      undefine rx_kind;
-      undefine rx_entry;
-      undefine rx_sequence;
+    -- ================================================================
+    -- Prepared outcome
+    -- ================================================================
+
+    -- The RTL prepares it in every cycle but a check. Only the cycle
+    -- before the check is kept, so the model prepares it there alone.
+    if (mpdu_phase = LastWord & SEEDED_FAULT != 7) |
+       (mpdu_phase = Header & SEEDED_FAULT = 7) then
+      if was_valid then
+        candidate_window := ahead_window;
+        candidate_bitmap := ahead_bitmap;
+        candidate_change := Changes(ahead_window, mpdu_kind, mpdu_seq);
+        Apply(candidate_window, candidate_bitmap, mpdu_kind, mpdu_seq);
+      else
+        undefine candidate_window;
+        undefine candidate_bitmap;
+        undefine candidate_change;
+      end;
+    elsif mpdu_phase = Take | mpdu_phase = NoMpdu then
+      undefine candidate_window;
+      undefine candidate_bitmap;
+      undefine candidate_change;
     end;
 
-    -- host acknowledge, read data after the read latency
-    if !isundefined(host_wait) then
-      if host_wait = READ_LATENCY then
-        host_valid := false;
-        undefine host_write;
-        undefine host_table;
-        undefine host_entry;
-        undefine host_wait;
-      else
-        host_wait := host_wait + 1;
-      end;
-    elsif serve_host then
-      if host_write then
-        host_valid := false;
-        undefine host_write;
-        undefine host_table;
-        undefine host_entry;
-      else
-        host_wait := 1;
-      end;
+    -- ================================================================
+    -- Host command served
+    -- ================================================================
+
+    -- without an acknowledge the request stays raised and served
+    if host_start & SEEDED_FAULT = 11 & !cmd_write & host_held then
+      host_served := true;
+    elsif host_start then
+      host_request := false;
+      undefine cmd_write;
+      undefine cmd_table;
+      undefine cmd_entry;
+      undefine cmd_window;
+      undefine cmd_bitmap;
+    end;
+
+    -- ================================================================
+    -- Parser
+    -- ================================================================
+
+    -- sb_mark and sb_bar a cycle after the check
+    sb_mark := mark_now & mpdu_kind = QosData;
+    sb_bar := mark_now & mpdu_kind = BlockAckReq;
+    if mark_now & (mpdu_kind = BlockAckReq | !ppdu_lone) then
+      ba_wanted := true;
+      ba_entry := mpdu_entry;
+    end;
+
+    if mpdu_phase = Check then
+      mpdu_phase := Take;
+    elsif mpdu_phase = Take then
+      mpdu_phase := NoMpdu;
+      undefine mpdu_entry;
+      undefine mpdu_kind;
+      undefine mpdu_seq;
+      undefine mpdu_good;
+    elsif mpdu_phase = LastWord then
+      mpdu_phase := Check;
+    elsif mpdu_phase = Header & mpdu_lead + 1 < SWAP_LEAD then
+      mpdu_lead := mpdu_lead + 1;
+    end;
+    sb_load_now := false;
+
+    -- end_pending, response_end, then the release with the response
+    if release & !(SEEDED_FAULT = 12 & !was_valid) then
+      end_stage := 0;
+      ba_wanted := false;
+      undefine ba_entry;
+    elsif end_stage > 0 & !release then
+      end_stage := end_stage + 1;
     end;
   end;
 end;
@@ -449,10 +735,10 @@ invariant "held copy and table agree with the rules"
   end;
 
 invariant "one load or held copy at a time"
-  !(held_valid & load_stage > 0) & ((held_valid | load_stage > 0) -> ppdu_active);
+  !(held_valid & load_stage > 0);
 
 liveness "host access completes"
-  !host_valid;
+  !host_request;
 
 liveness "PPDU completes"
-  !ppdu_active;
+  !ppdu_open & end_stage = 0;
