@@ -572,6 +572,19 @@ set, and the host removes duplicates by sequence number and the retry
 bit of the status beat. The BlockAck of an A-MPDU is released no earlier
 than the cycle after the last MPDU of the PPDU has been marked.
 
+An MPDU is marked however soon its end follows its QoS control field.
+The block holds the check of an MPDU until the held copy of its peer and
+TID is loaded, so a short MPDU can take a few clk_mac cycles more to its
+ACK, within the latency of section 9.
+
+An A-MPDU carries MPDUs of one peer and TID (IEEE 802.11n). Once an MPDU
+of a PPDU has asked for a BlockAck, a later subframe of another peer or
+TID in the same PPDU changes no window or bitmap. It is delivered if it
+passes the tests of section 4.2, and the BlockAck reports the peer and
+TID that asked for it. A subframe whose FCS fails, and whose header may
+therefore be corrupted, never moves the held copy away from that peer
+and TID.
+
 10 Ordering rules
 =================
 
