@@ -634,9 +634,16 @@ module lmac_rx_parser (
   // Scoreboard load
   // ==================================================================
 
-  logic sb_requested;
+  logic       sb_requested;
+  logic       entry_locked;
+  logic       ba_pending;
+  logic [2:0] ba_tid;
 
-  assign sb_load       = mpdu_open && addr1_own && peer_found && !sb_requested
+  // Once an MPDU has asked for a BlockAck, a subframe of another TID loads
+  // no entry, so the held copy stays on the one that the BlockAck reports.
+  // A PPDU makes one peer lookup, so the TID alone tells the entries apart.
+  assign entry_locked  = ba_pending && mpdu_tid != ba_tid;
+  assign sb_load       = mpdu_open && addr1_own && peer_found && !sb_requested && !entry_locked
                       && ((is_qos_data && qos_seen) || (is_bar && control_seen));
   assign sb_load_index = {peer_index, mpdu_tid};
 
@@ -670,7 +677,11 @@ module lmac_rx_parser (
   // FCS compare and decisions
   // ==================================================================
 
+  logic        check_due;
+  logic        check_wait;
   logic        check_valid;
+  logic        held_match;
+  logic        end_due;
   logic        end_pending;
   logic        end_error;
   logic        end_respond;
@@ -690,10 +701,8 @@ module lmac_rx_parser (
   logic [1:0]  respond_kind;
   logic        response_end;
   logic        response_wanted;
-  logic        ba_pending;
   logic [47:0] ba_ra;
   logic [15:0] ba_duration;
-  logic [2:0]  ba_tid;
   logic        last_fcs_bad;
 
   // The residue is compared in eight parts as the last word enters the
@@ -731,23 +740,43 @@ module lmac_rx_parser (
                        peer_found ? peer_index : 5'd0,
                        mpdu_bytes[11:0] - 12'd4};
 
+  // ==================================================================
+  // Check hold
+  // ==================================================================
+
+  // A short MPDU can end before its entry is loaded, so a check that asked
+  // for a load waits for sb_held on that entry, and the PPDU end waits
+  // behind it. A new word ends the wait, because it clears the flags that
+  // the check reads.
+  //
+  // The index compare is registered to keep it off the table port path.
+  // sb_held is never high in the cycle after the held index changes, so
+  // the registered compare is current whenever it counts.
+  assign check_wait  = check_due && sb_requested && !(sb_held && held_match) && !rxw_valid;
+  assign check_valid = check_due && !check_wait;
+  assign end_pending = end_due && !check_wait;
+
   always_ff @(posedge clk_mac or negedge mac_rst_n) begin
     if (!mac_rst_n) begin
-      check_valid  <= 1'b0;
+      check_due    <= 1'b0;
+      held_match   <= 1'b0;
       sb_seq       <= '0;
       sb_seq_bar   <= 1'b0;
-      end_pending  <= 1'b0;
+      end_due      <= 1'b0;
       end_error    <= 1'b0;
       end_respond  <= 1'b0;
       mpdu_cut     <= 1'b0;
     end else begin
-      check_valid <= mpdu_done;
-      sb_seq      <= is_bar ? control_ssn : header_word5[31:20];
-      sb_seq_bar  <= is_bar;
-      end_pending <= end_word || close_by_start;
-      end_error   <= close_by_start || (end_word && rxw_error);
-      end_respond <= end_word && ppdu_accept;
-      mpdu_cut    <= mpdu_lost || (close_by_start && mpdu_open);
+      check_due  <= mpdu_done || check_wait;
+      held_match <= sb_held_index == {peer_index, mpdu_tid};
+      sb_seq     <= is_bar ? control_ssn : header_word5[31:20];
+      sb_seq_bar <= is_bar;
+      end_due    <= end_word || close_by_start || (end_due && check_wait);
+      if (!check_wait) begin
+        end_error   <= close_by_start || (end_word && rxw_error);
+        end_respond <= end_word && ppdu_accept;
+        mpdu_cut    <= mpdu_lost || (close_by_start && mpdu_open);
+      end
     end
   end
 
