@@ -575,7 +575,10 @@ than the cycle after the last MPDU of the PPDU has been marked.
 An MPDU is marked however soon its end follows its QoS control field.
 The block holds the check of an MPDU until the held copy of its peer and
 TID is loaded, so a short MPDU can take a few clk_mac cycles more to its
-ACK, within the latency of section 9.
+ACK, within the latency of section 9. A ``phy_rx_start`` within four
+clk_bb cycles of the previous ``phy_rx_end`` ends that wait, and the MPDU
+is then delivered without its mark. PPDUs on the air are at least a SIFS
+apart, so only a PHY that restarts a reception at once can cause this.
 
 An A-MPDU carries MPDUs of one peer and TID (IEEE 802.11n). Once an MPDU
 of a PPDU has asked for a BlockAck, a later subframe of another peer or

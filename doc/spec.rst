@@ -327,6 +327,14 @@ The commit and the response release take separate cycles, so that the
 bitmap that the builder copies already holds the last MPDU without a
 bypass.
 
+A short MPDU under an agreement can end before the held copy of its peer
+and TID is loaded, and its check then waits for it (Pelotas-LMAC
+interface, section 9.1). The check comes at most six clk_mac cycles after
+the QoS control word, and the response of such an MPDU takes at most
+171.7 ns (163.0 ns when no other entry is written back first), within
+the limit. A lone QoS data MPDU of 30 bytes measured 137.5 ns at eight
+clock phases in a directed simulation.
+
 3.2 Throughput
 --------------
 
