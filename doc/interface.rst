@@ -181,6 +181,12 @@ Bits     Field
 63:40    TSF bits 23:0 at phy_rx_start
 =======  ==================================================================
 
+The peer table is searched once for each PPDU, with the transmitter
+address of its first MPDU, because an A-MPDU comes from one transmitter
+(IEEE 802.11n). A later subframe with another transmitter address is
+delivered with bit 17 clear and peer index 0, and changes no window or
+bitmap.
+
 A packet that a clk_mac reset cuts short ends with a beat that has
 ``tlast`` and ``tuser`` set and whose data are not defined. Frames are
 delivered in the order in which they were received.

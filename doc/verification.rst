@@ -148,7 +148,10 @@ twelve runs of the design description, which allows no more, so the
 ``edca_template`` run holds two tests. It runs the channel access test,
 puts every domain in reset at once, powers the block up again and then
 runs the template test. Each test can also be run alone with
-``+test=edca`` or ``+test=template``.
+``+test=edca`` or ``+test=template``. The replays of the model-checking
+cases 6.9 and 6.11 run alone with ``+test=lone_mpdu`` and
+``+test=mixed_entries``, where ``+variant=N`` picks one frame length or
+one variant (section 5).
 
 .. list-table::
    :header-rows: 1
@@ -260,7 +263,9 @@ runs the template test. Each test can also be run alone with
        BlockAck with time-out and retry, lost MPDUs, an old BlockAck
        repeated while the next PPDU is fetched, an MPDU without
        acknowledgement, the retry limit, and the counterexamples of the
-       model checking (section 5).
+       model checking (section 5). Among these are 24 lone QoS MPDUs of 30
+       to 32 bytes at eight clk_mac phases, and five A-MPDUs whose second
+       subframe belongs to another TID of the same peer.
    * - staging
      - 14 frames of 1,500 to 3,671 bytes with ``clk_sys`` sliding across
        every ``clk_mac`` phase and ``tready`` low 30% of the cycles, then
@@ -388,9 +393,9 @@ Case    Failure                                                     Covered by
 The counterexamples of the Pelotas-LMAC model checking, section 6, run
 as directed sequences in ``protocol_cases``.
 
-=======  ============================================================  ==================
+=======  ============================================================  ====================
 Case     Sequence                                                      Check
-=======  ============================================================  ==================
+=======  ============================================================  ====================
 6.1      MPDU 300 alone, then 301 and 302 answered by a BlockAck of    302 retried once
          start 300 and bitmap 0x3
 6.2      Retry limit 0 on VI, an A-MPDU of four MPDUs unanswered,      BlockAckReq of the
@@ -405,7 +410,46 @@ Case     Sequence                                                      Check
 6.7      Agreement set during the first MPDU, bitmap read during the   Held copy read
          second
 6.8      One MPDU that ends with the PPDU                              Bit 0 reported
-=======  ============================================================  ==================
+6.9      Lone QoS data MPDUs of 30, 31 and 32 bytes from peer 2 on     ACK, delivery, bit
+         TID 5 (SN 105 to 128, window start 100), each length with     of each SN
+         ``phy_rx_start`` at eight clk_mac phases
+6.10     Not replayed (section 7.4)                                    None
+6.11     A-MPDU from peer 2 of TID 5 SN 110 and a second subframe of   BlockAck of TID 5,
+         TID 3, in five variants                                       start 100, bit 10;
+                                                                       TID 3 unchanged
+=======  ============================================================  ====================
+
+Cases 6.9 and 6.11 use the frames and table entries of the model
+checking. In case 6.9 the bench raises ``phy_rx_start`` only at a clk_bb
+edge that falls in the wanted eighth of the clk_mac period after a rising
+clk_mac edge. Successive clk_bb edges move 3.805 ns against clk_mac, so
+every eighth is reached within 8 clk_bb cycles, and the run fails if
+none comes within 32. Each MPDU must be acknowledged within the latency
+of section 1.2 and delivered, and the window and bitmap of entry 21 are
+read back after it.
+
+In case 6.11 window entry 21 (peer 2, TID 5) holds start 100 with the
+agreement and bitmap 0, and entry 19 (TID 3) holds start 700 with bitmap
+0xA5A5000000000003. The second subframe of each variant is listed below.
+Both entries are read back after every PPDU.
+
+=======  ======================================================  ==============
+Variant  Second subframe                                         Entry 19
+=======  ======================================================  ==============
+1        SN 111, one body bit flipped, so its FCS fails          No agreement
+2        SN 111, FCS correct, delivered                          No agreement
+3        SN 111, the PPDU ends with ``phy_rx_end`` 40 bytes      No agreement
+         into the MPDU, after its QoS control field
+4        As variant 3, with ``phy_rx_error``                     No agreement
+5        SN 710, FCS correct, delivered                          Agreement
+=======  ======================================================  ==============
+
+Variant 5 is not in the model checking. It tests the rule of the
+Pelotas-LMAC interface, section 9.1, that a subframe of another TID after
+a BlockAck request changes no window or bitmap, with a sequence number
+that would set bit 10 of entry 19 if it were marked. The BlockAck of
+variant 4 is optional, as after every PPDU that ends with
+``phy_rx_error``, but one that is sent must carry the values of TID 5.
 
 6 Decisions
 ===========
@@ -416,8 +460,13 @@ Where the interface leaves a choice, the bench checks the rule below.
   included, since the interface names no field that the block rewrites
   except the beacon timestamp.
 * The BlockAck and BlockAckReq control field is 0x0004 with the TID in
-  bits 15:12. The BlockAck of an A-MPDU takes the duration of its last
-  delivered MPDU.
+  bits 15:12. The BlockAck of an A-MPDU takes the duration of the last
+  MPDU that asked for it.
+* An MPDU asks for a BlockAck when it is a QoS data MPDU of an A-MPDU
+  that passes the tests of the Pelotas-LMAC interface, section 4.2, has
+  normal ack policy, and whose peer and TID hold an agreement. A later
+  subframe of another peer or TID in the PPDU is delivered but neither
+  marked nor answered.
 * Each 4-byte position that fails the delimiter test counts once in
   ``CNT_RX_DELIM``.
 * A host write to the window entry of the held peer and TID changes the
@@ -482,17 +531,17 @@ Where the interface leaves a choice, the bench checks the rule below.
 7 Results
 =========
 
-The runs were made on the RTL of the commit that added the response bit,
-the template lock and the refused descriptor writes. Verilator 5.046 ran
-them through ``signoff run`` with ``--only design,bench,coverage,mutants``,
-which builds the bench with the options of the sign-off command, and the
-four-state simulator of the tool layer ran each of them once. The design
+The runs were made on the RTL that holds the check of a short MPDU and
+locks the entry after a BlockAck request, which fixes model-checking
+cases 6.9 and 6.11. Verilator 5.046 ran the twelve runs through
+``signoff run`` with ``--only design,bench,coverage,mutants``, which
+builds the bench with the options of the sign-off command. The other
+runs below were made in a build of the bench with the same options, on
+the same RTL files before they were merged, and the four-state simulator
+of the tool layer ran each run once on those files. The design
 check passed, and every run passed in both simulators, as listed below.
-The two tests of ``edca_template`` were first run separately, and are
-listed so, and the combined run was then run through the bench check
-and once in the four-state simulator. The two
-simulators draw different random numbers, so their cycle counts differ
-slightly.
+The two simulators draw different random numbers, so their cycle counts
+differ slightly.
 
 =================  =========  ==========  ==================  ===================
 Run                Verilator  Four-state  Cycles (Verilator)  Cycles (four-state)
@@ -507,10 +556,12 @@ blockack           pass       pass                    29,701               29,79
 peers              pass       pass                    15,931               15,829
 edca               pass       pass                    61,938               61,942
 rx_errors          pass       pass                    21,285               21,285
-protocol_cases     pass       pass                    55,466               55,982
+protocol_cases     pass       pass                    64,332               64,848
 staging            pass       pass                    61,842               61,912
 template           pass       pass                    61,462               61,484
 edca_template      pass       pass                   123,411              123,393
+lone_mpdu          pass       pass                     5,253                5,253
+mixed_entries      pass       pass                     5,037                5,037
 =================  =========  ==========  ==================  ===================
 
 Each run saw the PPDUs below, all with the response bit that their kind
@@ -529,17 +580,19 @@ blockack           0    0    3         4     0       0
 peers              33   0    0         0     0       0
 edca               0    0    0         23    3       0
 rx_errors          5    2    3         0     0       0
-protocol_cases     0    0    24        16    0       2
+protocol_cases     24   0    29        16    0       2
 staging            14   0    0         1     0       0
 template           1    1    1         1     13      0
 edca_template      1    1    1         24    16      0
+lone_mpdu          24   0    0         0     0       0
+mixed_entries      0    0    5         0     0       0
 =================  ===  ===  ========  ====  ======  =====
 
-The bench check took 58 s on a shared machine, most of it the C++ build
-of the bench. Its twelve runs took 8.5 s of simulation together, and the
-``edca_template`` run took 2.0 s in Verilator, against the limit of 40 s
-for all runs. The
-workload run printed the figures below.
+The bench check took 81 s on a shared machine, most of it the C++ build
+of the bench. Its twelve runs took 9.35 s of simulation together, against
+the limit of 40 s for all runs. The longest was ``edca_template`` with
+1.9 s, and ``protocol_cases`` took 1.0 s against 0.9 s before the replays.
+The workload run printed the figures below.
 
 ==============================  =======  =========
 Figure                          Value    Goal
@@ -561,20 +614,21 @@ items passing, on netlists built before the response bit and the
 template lock. It was not run again, because those netlists still have
 a 24-bit ``phy_tx_vector``.
 
-The coverage check found 2,634 of 2,696 RTL lines (97.7 %) and 917 of
-961 branches (95.4 %) reached by the thirteen runs, against at least
-90 % for each. The twelve runs of the design description alone reach
-the same figures.
+The coverage check found 2,637 of 2,699 RTL lines (97.7 %) and 919 of
+963 branches (95.4 %) reached by the twelve runs of the design
+description, against at least 90 % for each. Every line and branch of
+the check hold and the entry lock of the RX parser is reached.
 
 The mutant check runs the bench on the RTL as Yosys reads it, flattened,
 with one mutant at a time. Earlier runs caught 27 of 30 mutants over all
 modules and 20 of 20 in control logic, and mutants 7, 19 and 30 survived
-them. With the cases of this round, on the RTL of the template lock, the
-check caught 29 of 30 over all modules (96.7 %, against at least 85 %)
-and 20 of 20 in control logic (100 %, against at least 70 %). The
-check replaced the mutants that it proved equivalent, three over all
-modules and one in control logic, and those that its rule for RAM pins
-and scan mode sets aside. The twelve runs alone reach the same score.
+them. On the RTL that fixes cases 6.9 and 6.11 the check caught 29 of 30
+over all modules (96.7 %, against at least 85 %) and 20 of 20 in control
+logic (100 %, against at least 70 %), as on the RTL of the template lock.
+The check replaced the mutants that it proved equivalent, three over all
+modules and one in control logic, and the 15 that its rule for RAM pins
+and scan mode sets aside. None of the mutants drawn lies in the check
+hold or the entry lock, so the replays of this round raised no score.
 The mutants that survived any run are listed below.
 
 =======  ==========================================================  ====================================================
@@ -650,6 +704,12 @@ hung in its first register write there. The bench now settles
 descriptors and changes host bytes on copies, keeps the shared flags in
 module variables, and writes the ports only from the driver processes of
 section 1.1.
+
+The first version of the replays passed a conditional string to a task
+argument with a default value. Every Verilator run that called the task
+then crashed with a double free in the C++ library before it reached a
+result. The bench now builds the message in a local string and passes it
+to a task without defaults.
 
 The test-mode case of ``reset_cfg`` first allowed one cycle over a read
 in normal operation, and failed on the design with 6 cycles against 4.
@@ -744,6 +804,42 @@ Mutant 30 (BE fetch flag cleared by         aggregate_retry  fetch of slot 24 of
 another AC's composition)                                    offset 1024
 ==========================================  ===============  ===============================================
 
+The replays of model-checking cases 6.9 and 6.11 were seen to fail on the
+RTL from before their fix, with the first failures below. The times are
+those of Verilator, except in the last row, which was run in the
+four-state simulator alone. The four-state simulator failed
+``protocol_cases`` with the same message at 478,838.0 ns, and
+``lone_mpdu`` and ``mixed_entries +variant=1`` at the same times as
+Verilator.
+
+===================================  ============================  ===========  ==========================================
+Fault                                Run                           Time (ns)    First failure
+===================================  ============================  ===========  ==========================================
+Lone MPDU of 30 bytes not marked     protocol_cases                474,316.6    lone MPDU of 30 bytes, SN 105, clk_mac
+(RTL before the fix)                                                            phase 0.000 ns, bitmap: table 3 entry 21
+                                                                                read 0x0000000000000000, expected
+                                                                                0x0000000000000020
+The same                             lone_mpdu +variant=30         7,516.8      the same
+BlockAck copied from the entry of    mixed_entries +variant=1      12,496.9     response bytes differ from the model:
+the second subframe (RTL before      and 2                                      BlockAck of TID 5 with start 700 and
+the fix)                                                                        bitmap 0xA5A5000000000003 of entry 19,
+                                                                                where the model has start 100 and bit 10
+The same                             mixed_entries +variant=3      10,459.4     the same
+                                     and 4
+Subframe of TID 3 marked after the   mixed_entries +variant=5      12,496.9     response bytes differ from the model:
+BlockAck request (RTL before the                                                BlockAck of TID 3 with start 700 and
+fix)                                                                            bitmap 0xA5A5000000000403
+Phase search bounded at 2 clk_bb     lone_mpdu +variant=31         7,846.9      bench: no clk_bb edge at clk_mac phase
+cycles (copy of the bench)                                                      1.087 ns
+===================================  ============================  ===========  ==========================================
+
+A copy of the bench that printed each read-back and each response
+instead of failing was run on the same RTL. The MPDU of 30 bytes was
+left unmarked at all eight phases, and those of 31 and 32 bytes were
+marked at all eight, as the model checking expects of the bench's
+synchronizers. Entries 21 and 19 read back as the model has them in
+variants 1 to 4, and in variant 5 entry 19 read 0xA5A5000000000403.
+
 7.4 Limits
 ----------
 
@@ -771,3 +867,25 @@ does not bound.
 
 The refused writes were tried on the BE ring and its wrap alone. The
 other rings share the same rule with another base index.
+
+Case 6.10 of the model checking is not replayed. It needs the words of a
+subframe to reach the parser 4 clk_mac cycles apart. The PHY writes a
+word every 4 clk_bb cycles (5.75 clk_mac cycles), and a real write
+pointer synchronizer can take one cycle off that gap, but the
+synchronizers of the bench never do, so its words arrive 5 or 6 cycles
+apart. It cannot shorten the gap through the ports without running
+clk_bb faster than its 12.5 ns. That case is therefore checked only by
+the model run ``scoreboard_rmw_swap4``.
+
+The bench never starts a PPDU within four clk_bb cycles of the end of one
+that holds a short MPDU, so the case of the Pelotas-LMAC interface,
+section 9.1, in which such a start ends the wait for the held copy and
+the MPDU is delivered without its mark, is not exercised. Every lone MPDU
+of case 6.9 waits for the medium before it starts.
+
+The bench has no A-MPDU whose subframes come from two peers. The RTL
+looks the transmitter up once for each PPDU, so a subframe from another
+listed peer was delivered with status bit 17 clear and peer index 0,
+where the Pelotas-LMAC interface, section 4.2, gives the found bit and
+the index. The interface allows only one peer and TID in an A-MPDU
+(section 9.1), and the case was left out of the bench.

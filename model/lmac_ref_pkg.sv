@@ -568,6 +568,9 @@ package lmac_ref_pkg;
     bit          agreement[256];
     logic [63:0] bitmap[256];
 
+    // Entry that asked for the BlockAck of the current PPDU, or -1
+    int          ba_entry;
+
     function new();
       clear();
     endfunction
@@ -579,6 +582,27 @@ package lmac_ref_pkg;
         agreement[i] = 1'b0;
         bitmap[i]    = '0;
       end
+      ba_entry = -1;
+    endfunction
+
+    function void begin_ppdu();
+      ba_entry = -1;
+    endfunction
+
+    // A QoS data MPDU that passed its tests and asks for an acknowledgement.
+    // Once an MPDU of an A-MPDU has asked for a BlockAck, an MPDU of another
+    // peer or TID in the same PPDU changes no window or bitmap. Returns 1
+    // when the MPDU asks for the BlockAck of the PPDU.
+    function bit take_mpdu(int index, int sequence_number, bit aggregate, bit normal_ack);
+      if (aggregate && ba_entry >= 0 && index != ba_entry) begin
+        return 1'b0;
+      end
+      receive(index, sequence_number);
+      if (aggregate && normal_ack && agreement[index]) begin
+        ba_entry = index;
+        return 1'b1;
+      end
+      return 1'b0;
     endfunction
 
     function void set_window(int index, logic [31:0] entry);

@@ -123,6 +123,7 @@ module lmac_tb;
   // ==================================================================
 
   string test_name = "workload";
+  int    case_variant = 0;
   bit    trace = 1'b0;
   real   mac_period = 8.695;
   real   sys_drift  = 0.0;
@@ -643,6 +644,10 @@ module lmac_tb;
   logic [63:0] model_write_value = '0;
   bit  abandon_next = 1'b0;
   bit  phy_immediate = 1'b0;
+
+  // clk_mac phase at the clk_bb edge of phy_rx_start, or -1 for any
+  localparam int RX_PHASES = 8;
+  real rx_phase_ns = -1.0;
 
   // Flags shared with a forked receive loop. They are kept here, because
   // a join_none branch built with Verilator 5.046 kept its own copy of a
@@ -1307,6 +1312,17 @@ module lmac_tb;
       end else begin
         @(posedge clk_bb);
       end
+      if (rx_phase_ns >= 0.0) begin
+        int waited;
+        waited = 0;
+        while (!($realtime - rise_time[DOMAIN_MAC] >= rx_phase_ns &&
+                 $realtime - rise_time[DOMAIN_MAC] < rx_phase_ns + mac_period / RX_PHASES)) begin
+          @(posedge clk_bb);
+          if (++waited > 32) begin
+            fail($sformatf("bench: no clk_bb edge at clk_mac phase %0.3f ns", rx_phase_ns));
+          end
+        end
+      end
       bb_drive.rx_start  = 1'b1;
       bb_drive.rx_vector = vector;
       @(posedge clk_bb);
@@ -1439,9 +1455,7 @@ module lmac_tb;
       int          response_mode;
       octets_t     response;
       bit          strict;
-      bit          delivered_any;
       int          ba_index;
-      int          ba_tid;
       logic [47:0] ba_receiver;
       int          ba_duration;
       int          rssi;
@@ -1475,8 +1489,9 @@ module lmac_tb;
       end
 
       response_mode = RESPONSE_NONE;
-      delivered_any = 1'b0;
-      ba_index      = -1;
+      ba_receiver   = '0;
+      ba_duration   = 0;
+      recipient.begin_ppdu();
       foreach (frames[f]) begin
         octets_t     mpdu;
         logic [47:0] receiver;
@@ -1535,16 +1550,13 @@ module lmac_tb;
 
           // Scoreboard and response
           if (own && type_field == 2 && ack_policy_of(mpdu) != 1) begin
-            if (has_qos(mpdu) && peer >= 0 && !droppable) begin
-              recipient.receive(peer_table_index[peer] * 8 + tid_of(mpdu), sequence_of(mpdu));
+            if (has_qos(mpdu) && peer >= 0 && !droppable &&
+                recipient.take_mpdu(peer_table_index[peer] * 8 + tid_of(mpdu), sequence_of(mpdu),
+                                    aggregate, ack_policy_of(mpdu) == 0)) begin
+              ba_receiver = transmitter;
+              ba_duration = get16(mpdu, 2);
             end
-            if (aggregate) begin
-              delivered_any = 1'b1;
-              ba_index      = peer >= 0 ? peer_table_index[peer] * 8 + tid_of(mpdu) : -1;
-              ba_tid        = tid_of(mpdu);
-              ba_receiver   = transmitter;
-              ba_duration   = get16(mpdu, 2);
-            end else begin
+            if (!aggregate) begin
               response_mode = droppable ? RESPONSE_CONDITIONAL : RESPONSE_STRICT;
               response      = ack_mpdu(transmitter, response_duration(get16(mpdu, 2), RESP_AIRTIME, SIFS_US));
             end
@@ -1566,9 +1578,10 @@ module lmac_tb;
           end
         end
       end
-      if (aggregate && delivered_any && ba_index >= 0 && recipient.agreement[ba_index]) begin
+      ba_index = recipient.ba_entry;
+      if (aggregate && ba_index >= 0) begin
         response_mode = error_after >= 0 ? RESPONSE_OPTIONAL : RESPONSE_STRICT;
-        response      = ba_mpdu(ba_receiver, OWN_ADDRESS, ba_tid, recipient.start[ba_index],
+        response      = ba_mpdu(ba_receiver, OWN_ADDRESS, ba_index % 8, recipient.start[ba_index],
                                 recipient.bitmap[ba_index],
                                 response_duration(ba_duration, RESP_AIRTIME, SIFS_US));
       end else if (error_after >= 0 && response_mode != RESPONSE_NONE) begin
@@ -2215,6 +2228,16 @@ module lmac_tb;
     task automatic check_scoreboard(int index);
       table_expect(TABLE_WINDOW, index, {32'd0, recipient.window_word(index)}, "window");
       table_expect(TABLE_BITMAP, index, recipient.bitmap[index], "bitmap");
+    endtask
+
+    // The same, with the case named in the message
+    task automatic check_entry(int index, string what);
+      string window_text;
+      string bitmap_text;
+      window_text = {what, ", window"};
+      bitmap_text = {what, ", bitmap"};
+      table_expect(TABLE_WINDOW, index, {32'd0, recipient.window_word(index)}, window_text);
+      table_expect(TABLE_BITMAP, index, recipient.bitmap[index], bitmap_text);
     endtask
 
     // ==================================================================
@@ -3752,6 +3775,93 @@ module lmac_tb;
       set_agreement(3, 6, 0, 64);
       send_ppdu(build_ampdu(qos_frames(3, 6, 0, 1, 100, 300)), 1'b1);
       check_scoreboard(index);
+
+      lone_mpdu_case(0);
+      mixed_entry_case(0);
+    endtask
+
+    // 6.9: lone QoS data MPDUs of 30, 31 and 32 bytes under an agreement,
+    // each started at every eighth of the clk_mac period. A length of 0
+    // runs all three.
+    task automatic lone_mpdu_case(int only_length);
+      int index;
+      int sequence_number;
+      index           = 2 * 8 + 5;
+      sequence_number = 105;
+      set_agreement(2, 5, 100, 64);
+      for (int step = 0; step < RX_PHASES; step++) begin
+        for (int length = 30; length <= 32; length++) begin
+          if (only_length != 0 && length != only_length) begin
+            continue;
+          end
+          rx_phase_ns = step * mac_period / RX_PHASES;
+          send_ppdu(append_fcs(data_mpdu(OWN_ADDRESS, peer_address(2), OWN_ADDRESS, sequence_number,
+                                         1'b1, 5, 0, 1'b0, 500, length - 4, 9000 + sequence_number)),
+                    1'b0);
+          rx_phase_ns = -1.0;
+          wait_rx_drained(50000.0);
+          check_entry(index, $sformatf("lone MPDU of %0d bytes, SN %0d, clk_mac phase %0.3f ns",
+                                       length, sequence_number, step * mac_period / RX_PHASES));
+          sequence_number++;
+        end
+      end
+    endtask
+
+    // 6.11: an A-MPDU from peer 2 whose first subframe asks for a BlockAck
+    // on TID 5 and whose second belongs to another entry. Variant 0 runs
+    // all of them.
+    //   1  TID 3 without agreement, FCS bad
+    //   2  TID 3 without agreement, FCS good
+    //   3  TID 3, the PPDU ends with phy_rx_end inside it
+    //   4  TID 3, the PPDU ends with phy_rx_error inside it
+    //   5  TID 3 under an agreement, FCS good, SN inside its window
+    task automatic mixed_entry_case(int only_variant);
+      int index;
+      int other;
+      index = 2 * 8 + 5;
+      other = 2 * 8 + 3;
+      for (int variant = 1; variant <= 5; variant++) begin
+        frames_t frames;
+        octets_t second;
+        octets_t psdu;
+        int      cut;
+        bit      responded;
+        if (only_variant != 0 && variant != only_variant) begin
+          continue;
+        end
+
+        // Tables
+        set_agreement(2, 5, 100, 64);
+        table_write(TABLE_WINDOW, other, {32'd0, window_entry(700, 64, variant == 5)});
+        table_write(TABLE_BITMAP, other, 64'hA5A5_0000_0000_0003);
+        recipient.set_window(other, window_entry(700, 64, variant == 5));
+        recipient.bitmap[other] = 64'hA5A5_0000_0000_0003;
+
+        // Frames
+        frames = qos_frames(2, 5, 110, 1, 200, 500);
+        second = append_fcs(data_mpdu(OWN_ADDRESS, peer_address(2), OWN_ADDRESS,
+                                      variant == 5 ? 710 : 111, 1'b1, 3, 0, 1'b0, 500, 200,
+                                      9100 + variant));
+        if (variant == 1) begin
+          second[40] ^= 8'h01;
+        end
+        frames.push_back(second);
+        psdu = build_ampdu(frames);
+
+        // The cut falls 40 bytes into the second MPDU, after its QoS control
+        cut = 4 + ((frames[0].size() + 3) / 4) * 4 + 4 + 40;
+        if (variant == 3) begin
+          while (psdu.size() > cut) begin
+            void'(psdu.pop_back());
+          end
+        end
+        medium_acquire();
+        receive_ppdu(psdu, 1'b1, variant == 4 ? cut : -1, 1'b0, -1, responded);
+        medium_release();
+        wait_rx_drained(50000.0);
+        check_entry(index, $sformatf("mixed-entry variant %0d, entry %0d", variant, index));
+        check_entry(other, $sformatf("mixed-entry variant %0d, entry %0d", variant, other));
+      end
     endtask
 
     // ==================================================================
@@ -4101,6 +4211,7 @@ module lmac_tb;
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("variant=%d", case_variant));
     trace = $test$plusargs("trace");
     run.power_on();
     case (test_name)
@@ -4118,6 +4229,8 @@ module lmac_tb;
       "protocol_cases":  run.test_protocol_cases();
       "staging":         run.test_staging();
       "template":        run.test_template();
+      "lone_mpdu":       begin run.add_peers(4); run.lone_mpdu_case(case_variant); run.check_counters(0); end
+      "mixed_entries":   begin run.add_peers(4); run.mixed_entry_case(case_variant); run.check_counters(0); end
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
     if (response_queue.size() != 0) begin
