@@ -70,6 +70,18 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flip-flops are swapped and chains stitched after the first global placement"
 
+# --------------------------------------------------------------------
+# Registers whose next state synthesis rewrote
+# --------------------------------------------------------------------
+
+# Their next-state logic in the netlist differs from the RTL's only for
+# register values that the register-by-register comparison leaves free,
+# and the equivalence check of the tool layer proves the final netlist
+# equal to the RTL from reset (make equiv)
+[[retimed]]
+registers = ["u_queue_mgr.expect_response*", "u_tx_builder.track_expect"]
+reason    = "synthesis rewrote the response-expected flags of the PPDU with states that the comparison leaves free"
+
 [[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]
