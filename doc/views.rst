@@ -63,6 +63,27 @@ corner's clock-to-output. The models read a copy of the mode's
 constraints without ``set_driving_cell``, because the model writer adds
 the driver of the clock port into every arc.
 
+Each model holds a setup and a hold table for every input against each
+clock that captures it, and a late and an early clock-to-output table
+for every output. The early table is the timing group that carries an
+``sdf_cond``. Each clock pin holds its insertion delay as a
+``max_clock_tree_path`` and a ``min_clock_tree_path`` arc, beside its
+minimum pulse width and minimum period. In ``shift`` mode ``rst_cfg_n``
+also reaches six outputs through combinational arcs, because
+``test_mode`` connects it to the register resets. The setup and hold
+values include the block's derating (0.95 early, 1.05 late), and the
+delays include none, since the chip derates the model's delay arcs but
+not its checks. No value includes clock uncertainty. The capacitance of
+an output pin holds the block's own wire and pins, so that each delay
+table starts at that capacitance and the chip's load is added to it.
+
+The model writer times every input from an arrival at time 0 against
+the clocks of the registers that it reaches. It leaves out the delay
+bounds on input ports, so ``phy_cca`` and the reset ports get the setup
+of their first register. It keeps the false hold paths of the
+constraints, so ``phy_cca`` and, in ``func``, the reset ports have no
+hold arc.
+
 The SDC of each mode is written out flat from a session at the slow
 corner with the full constraints. It therefore names the crossing
 exceptions pin by pin and gives each port budget its reference
@@ -76,9 +97,9 @@ unchanged.
 
 ``make views-check`` runs the checks below on the views, and
 ``make views-check-fault`` runs each check on a damaged copy, which it
-must fail. The checks of the models, the parasitics and the constraints
-run in OpenSTA, and the check of the abstract in the router. A check
-that cannot run fails.
+must fail. The checks of the models, the model timing, the parasitics
+and the constraints run in OpenSTA, and the check of the abstract in the
+router. A check that cannot run fails.
 
 ==============  ========================================================================
 Check           Rule
@@ -96,6 +117,14 @@ models          Each Liberty file of the mode reads in OpenSTA into a corner of 
                 output that the layout times has its clock-to-output arc. The models
                 are then timed as one instance on ideal clocks, and every output's
                 clock-to-output must fall from slow to typical to fast.
+model timing    Each model is compared at the ports with the routed block, timed
+                flat in a session of its own with the netlist, the SPEF and Liberty
+                of the model's corner and the constraints that the model was written
+                from (section 3.1). Every setup, hold, clock-to-output, feedthrough
+                and insertion value of either side must be on the other side and
+                within the tolerance. The file must be in ns and pF, and a
+                statement that the check cannot read stops it, as does an unknown
+                attribute in a timing group or table.
 parasitics      Each SPEF file reads on the routed netlist alone, and every driver of
                 a net with loads is annotated in full.
 constraints     The flat SDC reads on the routed netlist with its SPEF without a
@@ -112,45 +141,116 @@ Check            Fault case
 abstract         Pin ``irq`` and the obstruction on Metal3 removed, and ``phy_cca``
                  turned into an output
 models           The slow model of ``func`` given as its fast model
+model timing     The typical model of ``func`` with the late clock-to-output of
+                 ``irq`` moved by 100 ps and the hold arc of
+                 ``s_axil_awaddr[3]`` removed. The report must name both.
 parasitics       The first net removed from the fast corner's SPEF
 constraints      The case analysis of ``scan_en`` removed from the flat SDC of
                  ``func``
 ===============  ===============================================================
+
+3.1 Model timing
+----------------
+
+The block is timed as the model writer times it, so that each value
+compares with its counterpart in the model. Clock uncertainty is set to
+0. The delay bounds from input ports are lifted, and an input without an
+input delay arrives at time 0. The setup of an input is the latest data
+delay from the port to a register, less that register's clock latency,
+plus its setup time. The hold is the clock latency less the earliest data
+delay, plus the hold time. Both are taken over all registers of a clock,
+for each transition at the port, with the mode's derating. The delays are
+then timed with the derating removed. The clock-to-output is the arrival
+at the output from the clock's edge at its port, counted only over paths
+from registers. The feedthrough is the delay from an input to an output.
+The insertion delay is the earliest and latest arrival of the clock at
+the clock pins of its registers and macros.
+
+The model is read at the conditions that the constraints apply. The
+ports have no transition time, since the copy of the constraints has no
+driving cell, and each output drives 10 fF beside the capacitance of its
+model pin. The tables are read by linear interpolation.
+
+A model value may differ from the block's by 20 ps, or by 60 ps where
+the model errs on the safe side. The safe side is a larger setup, hold
+or late delay and a smaller early delay. Insertion delay has no safe
+side, because the chip balances its own clock tree against it. The
+router's timer, which writes the models, gives some early paths less
+delay than OpenSTA, and the models ask for up to 45 ps more hold on a
+few inputs at the slow corner. On the hold path of ``s_axil_awvalid``,
+for example, one ``sg13g2_a22oi_1`` takes 0.063 ns in the router's timer
+and 0.096 ns in OpenSTA at that corner. No share of the value is allowed, because 3% of
+a clock-to-output at the slow corner would let a value moved by 100 ps
+pass. Each run writes every compared value to a table beside its report
+in the work folder.
 
 4 Results
 =========
 
 The results on the current final layout are given below.
 
-==============  ======  ===================================================================
-Check           Result  Figures
-==============  ======  ===================================================================
-abstract        PASS    353 signal pins for 353 port bits, 541 pin shapes, outline
-                        3156.48 by 880.74 um, blocked on Metal1 to TopMetal1
-models func     PASS    All 1,497 arcs that the layout times found, 160 outputs compared,
-                        worst clock-to-output 2.413, 1.208 and 0.545 ns (slow, typical,
-                        fast)
-models shift    PASS    All 1,509 arcs found, 160 outputs compared, same clock-to-output
-parasitics      PASS    49,775 nets, 128 drivers without loads in each file passed over
-constraints     PASS    func: 23,910 setup and 23,771 hold endpoints, none failing, worst
-                        slacks 1.166 and 0.289 ns; shift: 23,901 and 23,789 endpoints,
-                        none failing
-==============  ======  ===================================================================
+==================  ======  ===============================================================
+Check               Result  Figures
+==================  ======  ===============================================================
+abstract            PASS    354 signal pins for 354 port bits, 549 pin shapes, outline
+                            3,335.04 by 835.38 um, blocked on Metal1 to TopMetal1
+models func         PASS    All 1,500 arcs that the layout times found, 161 outputs
+                            compared, worst clock-to-output 2.553, 1.284 and 0.532 ns
+                            (slow, typical, fast)
+models shift        PASS    All 1,512 arcs found, 161 outputs compared, same
+                            clock-to-output
+model timing func   PASS    340 setup, 334 hold, 644 clock-to-output and 16 insertion
+                            values compared at each corner
+model timing shift  PASS    353 setup, 351 hold, 644 clock-to-output, 24 feedthrough and
+                            16 insertion values compared at each corner
+parasitics          PASS    49,708 nets, 384 drivers without loads in each file passed over
+constraints         PASS    func: 23,925 setup and 23,787 hold endpoints, none failing,
+                            worst slacks 1.160 and 0.340 ns; shift: 23,917 and 23,805
+                            endpoints, none failing, worst slacks 4.964 and 0.340 ns
+==================  ======  ===============================================================
 
-The insertion delay of each clock in the ``func`` models is given below
-as the late and the early tree path, for a rising edge with no
-transition time at the port.
+The insertion delay of each clock is given below as the late and the
+early value for a rising edge with no transition time at the port. The
+models of both modes hold the same values, and the block's own timing
+gives each of them within 0.4 ps. The falling edges agree as closely.
+Every value is below the limit of 2.7 ns.
 
 =========  ==================  ==================  ==================
 Clock      Slow (ns)           Typical (ns)        Fast (ns)
 =========  ==================  ==================  ==================
-clk_mac    1.442 / 0.977       0.927 / 0.635       0.640 / 0.434
-clk_cfg    0.657 / 0.624       0.432 / 0.407       0.303 / 0.278
-clk_bb     0.877 / 0.836       0.587 / 0.549       0.423 / 0.387
-clk_sys    1.102 / 0.597       0.708 / 0.394       0.486 / 0.272
+clk_mac    1.224 / 0.754       0.808 / 0.499       0.568 / 0.357
+clk_cfg    1.196 / 1.139       0.775 / 0.722       0.541 / 0.488
+clk_bb     0.900 / 0.824       0.615 / 0.540       0.450 / 0.379
+clk_sys    0.988 / 0.505       0.644 / 0.337       0.448 / 0.240
 =========  ==================  ==================  ==================
 
-All four fault cases failed their checks as expected.
+The largest difference of the model from the block is given below for
+each kind of value, in ps, with the port where it occurs. A positive
+difference is a larger value in the model. The figures are those of
+``func``, except the feedthrough, which only ``shift`` has. In ``shift``
+the largest setup difference is 1.3 ps and the largest early
+clock-to-output difference is -3.2 ps. The hold values at the slow
+corner differ by more than 5 ps in 126 of 334 cases, all on the safe
+side, and by more than 10 ps in three of them (four in ``shift``, with
+``rst_cfg_n`` at 33.6 ps).
+
+=======================  =============================  =============================  =============================
+Kind                     Slow                           Typical                        Fast
+=======================  =============================  =============================  =============================
+Setup                    +1.2 (s_axis_tx_tdata[39])     -0.7 (scan_in[0])              -0.5 (phy_rx_vector[3])
+Hold                     +44.7 (s_axis_tx_tvalid)       +25.2 (s_axil_wvalid)          +16.5 (s_axil_awvalid)
+Clock-to-output, late    +3.0 (phy_tx_data[4])          +2.6 (phy_tx_vector[23])       +2.0 (phy_tx_vector[17])
+Clock-to-output, early   +5.8 (s_axil_wready)           +2.9 (s_axil_wready)           +2.1 (s_axil_wready)
+Feedthrough, late        +0.9 (s_axil_awready)          +0.9 (s_axil_wready)           +0.6 (irq)
+Feedthrough, early       +6.6 (s_axil_bvalid)           +3.4 (s_axil_bvalid)           +2.0 (s_axil_bvalid)
+Insertion, late          +0.4 (clk_bb)                  +0.4 (clk_bb)                  +0.3 (clk_bb)
+Insertion, early         -0.3 (clk_sys)                 +0.2 (clk_mac)                 +0.2 (clk_bb)
+=======================  =============================  =============================  =============================
+
+All five fault cases failed their checks as expected. The model timing
+check named the moved clock-to-output of ``irq`` (+101.0 and +99.9 ps
+against 60 ps allowed) and the missing hold arcs of
+``s_axil_awaddr[3]``.
 
 5 Limits
 ========
@@ -159,7 +259,19 @@ The points below were not checked, or hold only with a caveat.
 
 * The model writer leaves out path exceptions given with ``-through``
   or ``-to``, so the crossing bounds are not in the models, which may be
-  pessimistic on those paths.
+  pessimistic on those paths. It also leaves out the delay bounds on
+  ``phy_cca`` and the reset ports, so the chip must bound these inputs
+  itself. The model timing check lifts these bounds in the block to
+  compare the rest.
+* The model timing is compared at one point of each table, with no
+  transition time at the ports and 10 fF on each output. The other table
+  points, the output transition tables, the minimum pulse widths and the
+  minimum periods were not compared.
+* The models hold no clock uncertainty, and their delays hold no
+  derating. The chip must apply both to the model.
+* The models ask for up to 45 ps more hold than OpenSTA gives the block
+  on ``s_axis_tx_tvalid``, ``s_axil_awvalid``, ``s_axil_wvalid`` and, in
+  ``shift``, ``rst_cfg_n``. The chip's own timer may agree with either.
 * The outputs ``s_axil_awready`` and ``s_axil_wready`` are one net
   inside the block. LEF cannot state this, so an antenna check on the
   abstract can miss a violation on them. The antenna figures of the
@@ -167,8 +279,6 @@ The points below were not checked, or hold only with a caveat.
 * The GDS is a copy and was not compared with the abstract. Its DRC and
   LVS are those of the sign-off run.
 * The SPEF was not compared with the sign-off run's own extraction, which
-  uses another extractor. The models were checked for their arcs and
-  their order across corners, but their setup, hold and delay values
-  were not compared with flat timing of the block.
+  uses another extractor.
 * The port budgets of the flat SDC refer to the registers that were
   nearest the mean clock arrival at the slow corner.

@@ -37,7 +37,7 @@ view_model = $(VIEWS_DIR)/$(VIEW_DESIGN)_$(1)_$(2).lib
 view_arcs  = $(VIEWS_WORK)/arcs/$(VIEW_DESIGN)_$(1)_$(2).txt
 
 .PHONY: views views-build views-check views-check-fault view-check-abstract view-check-parasitics \
-        view-fault-abstract view-fault-models view-fault-parasitics view-fault-constraints
+        view-fault-abstract view-fault-models view-fault-model_timing view-fault-parasitics view-fault-constraints
 
 # --------------------------------------------------------------------
 # Recipes
@@ -155,7 +155,12 @@ view_check_constraints = VIEW_TASK=check-constraints VIEW_MODE=$(1) VIEW_OUTPUT=
   VIEW_SDC=constraints/$(VIEW_DESIGN)_$(1).sdc VIEW_CELL_LIBERTY="$(call view_liberty,slow_1p08V_125C)" \
   VIEW_SPEF=$(call view_spef,slow_1p08V_125C) VIEW_NETLIST=$(VIEWS_DIR)/$(VIEW_DESIGN).v $(VIEWS_STA) flow/views.tcl
 
-VIEW_CHECKS := abstract models_func models_shift parasitics constraints_func constraints_shift
+view_check_model_timing = VIEW_TASK=check-model-timing VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_MODEL=$(3) \
+  VIEW_SDC=$(VIEWS_WORK)/sdc/$(VIEW_DESIGN)_$(1).sdc VIEW_CELL_LIBERTY="$(call view_liberty,$(2))" \
+  VIEW_SPEF=$(call view_spef,$(2)) VIEW_NETLIST=$(VIEWS_DIR)/$(VIEW_DESIGN).v $(VIEWS_STA) -threads $(THREADS) flow/views.tcl
+
+VIEW_CHECKS := abstract models_func models_shift model_timing_func model_timing_shift parasitics \
+               constraints_func constraints_shift
 
 views-check:
 	@passed=0; failed=0; failures=""; \
@@ -172,6 +177,20 @@ view-check-abstract:
 
 view-check-models_%:
 	@$(call view_check,models_$*,$(call view_check_models,$*,$(call view_models_of,$*)))
+
+# Each corner of a mode in a session of its own, since loaded corners
+# mix their delays
+define view_model_timing_rule
+.PHONY: view-model_timing_$(1)_$(2)
+view-model_timing_$(1)_$(2):
+	@$$(call view_check,model_timing_$(1)_$(2),$$(call view_check_model_timing,$(1),$(2),$(call view_model,$(1),$(2))))
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_model_timing_rule,$(mode),$(corner)))))
+
+view-check-model_timing_%:
+	@status=0; \
+	for corner in $(VIEW_CORNERS); do $(MAKE) --no-print-directory view-model_timing_$*_$$corner || status=1; done; \
+	exit $$status
 
 view-check-parasitics:
 	@$(call view_check,parasitics,$(call view_check_parasitics,$(view_spef_table)))
@@ -219,4 +238,50 @@ view-fault-constraints:
 	@! cmp -s $(VIEWS_DIR)/$(VIEW_DESIGN)_func.sdc $(VIEW_FAULTS)/$(VIEW_DESIGN)_func.sdc || { echo "the fault edit changed nothing"; exit 1; }
 	@$(call view_fault,constraints,$(call view_check_constraints,func,$(VIEW_FAULTS)/$(VIEW_DESIGN)_func.sdc),more timed than by the source constraints)
 
-views-check-fault: view-fault-abstract view-fault-models view-fault-parasitics view-fault-constraints
+# The typical model of func moves the late clock-to-output of irq by
+# 100 ps and loses the hold arc of s_axil_awaddr[3]. The program keeps
+# each timing group until its end and then drops or edits it.
+define VIEW_TIMING_FAULT
+function moved(line,    text, result) {
+  text = line
+  while (match(text, /-?[0-9]+(\.[0-9]+)?/)) {
+    result = result substr(text, 1, RSTART - 1) sprintf("%.5f", substr(text, RSTART, RLENGTH) + 0.1)
+    text = substr(text, RSTART + RLENGTH)
+  }
+  return result text
+}
+/^ *pin\("/ { pin = $$0; sub(/^ *pin\("/, "", pin); sub(/"\).*$$/, "", pin) }
+/^      timing\(\) \{$$/ { count = 0; held = 1 }
+held { lines[++count] = $$0 }
+held && /^      \}$$/ {
+  held = 0
+  group = ""
+  for (i = 1; i <= count; i++) group = group lines[i] "\n"
+  if (pin == dropped && group ~ /hold_rising/) next
+  table = 0
+  for (i = 1; i <= count; i++) {
+    if (lines[i] ~ /cell_(rise|fall)\(/) table = 1
+    else if (lines[i] ~ /^        \}$$/) table = 0
+    else if (table && pin == shifted && group ~ /rising_edge/ && group !~ /sdf_cond/) lines[i] = moved(lines[i])
+    print lines[i]
+  }
+  next
+}
+held { next }
+{ print }
+endef
+export VIEW_TIMING_FAULT
+
+view_fault_timing_model = $(VIEW_FAULTS)/$(VIEW_DESIGN)_func_typ_1p20V_25C.lib
+
+view-fault-model_timing:
+	@mkdir -p $(VIEW_FAULTS)
+	awk -v shifted=irq -v dropped='s_axil_awaddr[3]' "$$VIEW_TIMING_FAULT" $(call view_model,func,typ_1p20V_25C) > $(view_fault_timing_model)
+	@test $$(grep -c hold_rising $(view_fault_timing_model)) -eq $$(($$(grep -c hold_rising $(call view_model,func,typ_1p20V_25C)) - 1)) || \
+	  { echo "the fault edit did not drop exactly one hold arc"; exit 1; }
+	@test $$(diff $(call view_model,func,typ_1p20V_25C) $(view_fault_timing_model) | grep -c '^>') -gt 0 || \
+	  { echo "the fault edit moved no clock-to-output"; exit 1; }
+	@$(call view_fault,model_timing,$(call view_check_model_timing,func,typ_1p20V_25C,$(view_fault_timing_model)),clock-to-output late of irq .*: model) && \
+	  grep -q 'hold of s_axil_awaddr\[3\] .*: timed in the block, missing in the model' $(VIEW_FAULTS)/model_timing.rpt
+
+views-check-fault: view-fault-abstract view-fault-models view-fault-model_timing view-fault-parasitics view-fault-constraints

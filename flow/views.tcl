@@ -738,17 +738,643 @@ proc check_constraints {} {
 }
 
 # --------------------------------------------------------------------
+# Liberty of a timing model
+# --------------------------------------------------------------------
+
+# The values of one table statement, a row to each quoted string
+proc table_rows {text} {
+  set rows {}
+  foreach {match row} [regexp -all -inline {"([^"]*)"} $text] {
+    set numbers [split [string map {" " ""} $row] ","]
+    foreach number $numbers {
+      if {![string is double -strict $number]} {
+        error "table value $number is not a number"
+      }
+    }
+    lappend rows $numbers
+  }
+  if {![llength $rows]} {
+    error "table has no values: $text"
+  }
+  return $rows
+}
+
+# The reader knows the statements that the model writer emits, one to a
+# line with tables continued by a backslash, and stops on any other.
+# Each pin keeps its direction, capacitance and timing groups.
+proc read_model_liberty {file design} {
+  set stream [open [require_file $file]]
+  set lines [split [read $stream] "\n"]
+  close $stream
+
+  set templates [dict create scalar {variables {} indices {}}]
+  set pins [dict create]
+  set units {}
+  set cells {}
+  set groups {}
+  set statement ""
+  set number 0
+  foreach line $lines {
+    incr number
+    set line [string trim [regsub -all {/\*.*?\*/} $line ""]]
+    if {[string index $line end] eq "\\"} {
+      append statement [string range $line 0 end-1]
+      continue
+    }
+    set text [string trim "$statement$line"]
+    set statement ""
+    if {$text eq ""} {
+      continue
+    }
+    set inside [lindex $groups end 0]
+
+    # Group openings
+    if {[regexp {^(\w+)\s*\(\s*"?([^")]*?)"?\s*\)\s*\{$} $text -> type name]} {
+      switch -- $type {
+        library - type - pg_pin - bus {}
+        lu_table_template {
+          dict set templates $name {variables {} indices {}}
+        }
+        cell {
+          lappend cells $name
+        }
+        pin {
+          set pin $name
+          dict set pins $pin [dict create direction "" capacitance {} arcs {}]
+        }
+        timing {
+          set arc [dict create related "" type "" sense "" early 0 tables {}]
+        }
+        cell_rise - cell_fall - rise_transition - fall_transition - rise_constraint - fall_constraint {
+          if {$inside ne "timing"} {
+            error "$file line $number: $type outside a timing group"
+          }
+          if {![dict exists $templates $name]} {
+            error "$file line $number: unknown template $name"
+          }
+          set table [dict merge [dict get $templates $name] {values {}}]
+        }
+        default {
+          error "$file line $number is not parsed: group $type"
+        }
+      }
+      lappend groups [list $type $name]
+      continue
+    }
+
+    # Group ends
+    if {$text eq "\}"} {
+      if {![llength $groups]} {
+        error "$file line $number closes a group that was not opened"
+      }
+      lassign [lindex $groups end] type name
+      set groups [lrange $groups 0 end-1]
+      switch -- $type {
+        timing {
+          dict set pins $pin arcs [linsert [dict get $pins $pin arcs] end $arc]
+        }
+        cell_rise - cell_fall - rise_transition - fall_transition - rise_constraint - fall_constraint {
+          if {![llength [dict get $table values]]} {
+            error "$file line $number: $type of pin $pin has no values"
+          }
+          dict set arc tables $type $table
+        }
+      }
+      continue
+    }
+
+    # Simple and complex attributes
+    if {[regexp {^(\w+)\s*:\s*"?([^";]*?)"?\s*;$} $text -> key value]} {
+      switch -- $inside/$key {
+        library/time_unit {
+          lappend units $key $value
+        }
+        lu_table_template/variable_1 -
+        lu_table_template/variable_2 {
+          set template [lindex $groups end 1]
+          dict set templates $template variables [linsert [dict get $templates $template variables] end $value]
+        }
+        pin/direction {
+          dict set pins $pin direction $value
+        }
+        pin/capacitance -
+        pin/rise_capacitance -
+        pin/fall_capacitance {
+          dict set pins $pin $key $value
+        }
+        timing/related_pin {
+          dict set arc related $value
+        }
+        timing/timing_type {
+          dict set arc type $value
+        }
+        timing/timing_sense {
+          dict set arc sense $value
+        }
+        timing/sdf_cond {
+          dict set arc early 1
+        }
+        default {
+          if {$inside ni {library lu_table_template type pg_pin bus cell pin}} {
+            error "$file line $number is not parsed: $key in $inside"
+          }
+        }
+      }
+      continue
+    }
+    if {[regexp {^(\w+)\s*\((.*)\)\s*;$} $text -> key value]} {
+      if {[regexp {^(index_\d|values)$} $key] && [catch {table_rows $value} rows]} {
+        error "$file line $number: $rows"
+      }
+      switch -- $inside/$key {
+        library/capacitive_load_unit {
+          lappend units $key [string map {" " ""} $value]
+        }
+        lu_table_template/index_1 -
+        lu_table_template/index_2 {
+          set template [lindex $groups end 1]
+          dict set templates $template indices [linsert [dict get $templates $template indices] end [lindex $rows 0]]
+        }
+        cell_rise/values - cell_fall/values - rise_transition/values - fall_transition/values -
+        rise_constraint/values - fall_constraint/values {
+          dict set table values $rows
+        }
+        cell_rise/index_1 - cell_fall/index_1 - rise_constraint/index_1 - fall_constraint/index_1 -
+        cell_rise/index_2 - cell_fall/index_2 - rise_constraint/index_2 - fall_constraint/index_2 {
+          set indices [dict get $table indices]
+          lset indices [string index $key end]-1 [lindex $rows 0]
+          dict set table indices $indices
+        }
+        default {
+          if {$inside ni {library lu_table_template type pg_pin bus cell pin rise_transition fall_transition}} {
+            error "$file line $number is not parsed: $key in $inside"
+          }
+        }
+      }
+      continue
+    }
+    error "$file line $number is not parsed: $text"
+  }
+
+  if {[llength $groups]} {
+    error "$file ends inside group [lindex $groups end 0]"
+  }
+  if {$cells ne [list $design]} {
+    error "$file holds the cells {$cells}, not $design alone"
+  }
+  if {[value_of $units time_unit ""] ne "1ns" || [value_of $units capacitive_load_unit ""] ne "1,pF"} {
+    error "$file is not in ns and pF"
+  }
+  return $pins
+}
+
+# Linear interpolation between the two nearest points of an axis, and
+# extrapolation beyond its ends, as timers read a table
+proc axis_weights {axis value} {
+  set last [expr {[llength $axis] - 1}]
+  if {$last <= 0} {
+    return {0 0 0.0}
+  }
+  set index 0
+  while {$index < $last - 1 && $value > [lindex $axis $index+1]} {
+    incr index
+  }
+  set low [lindex $axis $index]
+  set high [lindex $axis $index+1]
+  return [list $index [expr {$index + 1}] [expr {($value - $low) / ($high - $low)}]]
+}
+
+proc table_value {table point} {
+  set rows [dict get $table values]
+  set variables [dict get $table variables]
+  set indices [dict get $table indices]
+  if {![llength $variables]} {
+    set values [concat {*}$rows]
+    if {[llength $values] != 1} {
+      error "scalar table holds [llength $values] values"
+    }
+    return [lindex $values 0]
+  }
+  if {[llength $variables] == 1} {
+    set rows [list [concat {*}$rows]]
+    set indices [linsert $indices 0 {0}]
+    set variables [linsert $variables 0 none]
+    dict set point none 0
+  }
+  set sizes [lmap axis $indices {llength $axis}]
+  if {[llength $variables] != 2 || [llength $sizes] != 2 || [llength $rows] != [lindex $sizes 0] ||
+      [lsort -unique [lmap row $rows {llength $row}]] ne [lindex $sizes 1]} {
+    error "table of [llength $rows] rows does not fit its template"
+  }
+  foreach variable $variables {
+    if {![dict exists $point $variable]} {
+      error "table variable $variable has no value here"
+    }
+  }
+
+  lassign [axis_weights [lindex $indices 0] [dict get $point [lindex $variables 0]]] row_low row_high row_weight
+  lassign [axis_weights [lindex $indices 1] [dict get $point [lindex $variables 1]]] column_low column_high column_weight
+  set value 0.0
+  foreach row [list $row_low $row_high] row_share [list [expr {1 - $row_weight}] $row_weight] {
+    foreach column [list $column_low $column_high] column_share [list [expr {1 - $column_weight}] $column_weight] {
+      set value [expr {$value + $row_share * $column_share * [lindex $rows $row $column]}]
+    }
+  }
+  return $value
+}
+
+# --------------------------------------------------------------------
+# Check of the model timing against the block
+# --------------------------------------------------------------------
+
+# Port conditions as the constraints apply them, in ns and pF
+proc port_slew {name transition delay} {
+  return [get_property [get_ports $name] slew_${delay}_$transition]
+}
+
+proc port_load {name delay} {
+  return [sta::capacitance_sta_ui [sta::port_ext_pin_cap [get_ports $name] $delay]]
+}
+
+# Values of the model, one for each kind, port, related port, edge of
+# the related port and transition. The model writer puts the early
+# delays into the groups with an sdf_cond. An output's load is the
+# model pin's own capacitance, which holds the block's wire, and the
+# external load.
+proc model_values {pins} {
+  set values [dict create]
+  set skipped 0
+  dict for {pin data} $pins {
+    foreach arc [dict get $data arcs] {
+      set type [dict get $arc type]
+      set related [dict get $arc related]
+      set bound [expr {[dict get $arc early] ? "early" : "late"}]
+      switch -regexp -matchvar match -- $type {
+        {^(setup|hold)_(rising|falling)$} {
+          lassign $match - kind edge
+          set tables {rise_constraint rise fall_constraint fall}
+        }
+        {^(rising|falling)_edge$} {
+          lassign $match - edge
+          set kind "clock-to-output $bound"
+          set tables {cell_rise rise cell_fall fall}
+        }
+        {^combinational$} {
+          set kind "feedthrough $bound"
+          set edge any
+          set tables {cell_rise rise cell_fall fall}
+        }
+        {^(min|max)_clock_tree_path$} {
+          set kind [expr {[lindex $match 1] eq "max" ? "insertion late" : "insertion early"}]
+          set related $pin
+          set tables {cell_rise rise cell_fall fall}
+        }
+        {^(min_pulse_width|minimum_period)$} {
+          incr skipped
+          continue
+        }
+        default {
+          error "timing type $type of pin $pin is not compared"
+        }
+      }
+      set delay [expr {$kind in {hold "clock-to-output early" "feedthrough early" "insertion early"} ? "min" : "max"}]
+
+      foreach {table transition} $tables {
+        if {![dict exists $arc tables $table]} {
+          continue
+        }
+        switch -glob -- $kind {
+          insertion* {
+            set edge $transition
+            set slew [port_slew $pin $transition $delay]
+          }
+          feedthrough* {
+            set slew [tcl::mathfunc::$delay [port_slew $related rise $delay] [port_slew $related fall $delay]]
+          }
+          default {
+            set edge [string map {rising rise falling fall} $edge]
+            set slew [port_slew $related $edge $delay]
+          }
+        }
+        set point [dict create related_pin_transition $slew input_net_transition $slew]
+        if {[dict get $data direction] eq "input"} {
+          dict set point constrained_pin_transition [port_slew $pin $transition $delay]
+        } else {
+          set capacitance [value_of $data ${transition}_capacitance [dict get $data capacitance]]
+          dict set point total_output_net_capacitance [expr {$capacitance + [port_load $pin $delay]}]
+        }
+        set key [list $kind $pin $related $edge $transition]
+        if {[dict exists $values $key]} {
+          error "the model has two values for $key"
+        }
+        if {[catch {table_value [dict get $arc tables $table] $point} value]} {
+          error "$table of $type at pin $pin: $value"
+        }
+        dict set values $key $value
+      }
+    }
+  }
+  return [list $values $skipped]
+}
+
+# Time of a clock edge at its source, in ns
+proc edge_time {clock edge} {
+  set waveform [[get_clocks $clock] waveform]
+  return [sta::time_sta_ui [lindex $waveform [expr {$edge eq "rise" ? 0 : 1}]]]
+}
+
+# Arrivals at a pin, a {clock edge transition} key with {early late}
+# for each. Arrivals that no clock launches are left out.
+proc pin_arrivals {pin} {
+  capture text {report_arrival -digits 6 $pin}
+  set arrivals [dict create]
+  foreach line [split $text "\n"] {
+    set line [string trim $line]
+    if {$line eq ""} {
+      continue
+    }
+    if {[regexp {^\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)$} $line -> clock edge rise_early rise_late fall_early fall_late]} {
+      set edge [string map {^ rise v fall} $edge]
+      foreach transition {rise fall} early [list $rise_early $fall_early] late [list $rise_late $fall_late] {
+        if {[string is double -strict $early] && [string is double -strict $late]} {
+          dict set arrivals [list $clock $edge $transition] [list $early $late]
+        }
+      }
+      continue
+    }
+    if {[regexp {^r \S+:\S+ f \S+:\S+$} $line]} {
+      continue
+    }
+    error "arrival line of $pin is not parsed: $line"
+  }
+  return $arrivals
+}
+
+# Every endpoint that one transition at an input reaches, each with
+# its data delay from the port
+proc input_paths {port transition delay args} {
+  set name [get_full_name $port]
+  set found {}
+  foreach end [find_timing_paths -${transition}_from $port {*}$args -path_delay $delay \
+                 -group_path_count 1000000 -endpoint_path_count 1] {
+    set start [lindex [get_property $end points] 0]
+    if {[get_full_name [get_property $start pin]] ne $name} {
+      error "path from $name starts at another pin"
+    }
+    lappend found $end [expr {[sta::time_sta_ui [$end data_arrival_time]] - [get_property $start arrival]}]
+  }
+  return $found
+}
+
+proc data_inputs {clock_ports} {
+  return [lmap port [all_inputs] {expr {[get_full_name $port] in $clock_ports ? [continue] : $port}}]
+}
+
+# Setup and hold of every data input with the model writer's formula,
+# the worst over the registers of each clock: data delay less capture
+# latency plus setup, and latency less data delay plus hold. Paths to
+# outputs are compared later without derating.
+proc block_checks {clock_ports values} {
+  upvar 1 $values found
+  set faults {}
+  foreach port [data_inputs $clock_ports] {
+    set name [get_full_name $port]
+    foreach transition {rise fall} {
+      foreach delay {max min} {
+        foreach {end data} [input_paths $port $transition $delay] {
+          if {[$end is_output_delay]} {
+            continue
+          }
+          if {![$end is_check] || [$end is_path_delay]} {
+            lappend faults "$name: path to [get_full_name [$end pin]] is not a register check"
+            continue
+          }
+          set latency [sta::time_sta_ui [$end target_clk_delay]]
+          set margin [sta::time_sta_ui [$end margin]]
+          set clock [get_name [$end target_clk]]
+          set edge [string map {^ rise v fall} [[$end target_clk_edge] transition]]
+          if {$delay eq "max"} {
+            set key [list setup $name $clock $edge $transition]
+            set value [expr {$data - $latency + $margin}]
+          } else {
+            set key [list hold $name $clock $edge $transition]
+            set value [expr {$latency - $data + $margin}]
+          }
+          if {![dict exists $found $key] || $value > [dict get $found $key]} {
+            dict set found $key $value
+          }
+        }
+      }
+    }
+  }
+  return $faults
+}
+
+# Delay from each input to each output it reaches, the latest and the
+# earliest over both transitions at the input
+proc block_feedthroughs {clock_ports values} {
+  upvar 1 $values found
+  set outputs [all_outputs]
+  foreach port [data_inputs $clock_ports] {
+    set name [get_full_name $port]
+    if {![llength [find_timing_paths -from $port -to $outputs -path_delay max -group_path_count 1 -endpoint_path_count 1]]} {
+      continue
+    }
+    foreach transition {rise fall} {
+      foreach delay {max min} bound {late early} {
+        foreach {end data} [input_paths $port $transition $delay -to $outputs] {
+          set output [get_full_name [$end pin]]
+          set key [list "feedthrough $bound" $output $name any [string map {^ rise v fall} [$end end_transition]]]
+          if {![dict exists $found $key] ||
+              ($bound eq "late" && $data > [dict get $found $key]) || ($bound eq "early" && $data < [dict get $found $key])} {
+            dict set found $key $data
+          }
+        }
+      }
+    }
+  }
+}
+
+# Clock-to-output at every output and the insertion delay of every
+# clock, as the earliest and latest arrival at the register clock pins
+proc block_delays {clock_ports values} {
+  upvar 1 $values found
+  foreach port [all_outputs] {
+    set name [get_full_name $port]
+    dict for {key arrival} [pin_arrivals $port] {
+      lassign $key clock edge transition
+      set start [edge_time $clock $edge]
+      foreach kind {"clock-to-output early" "clock-to-output late"} time $arrival {
+        dict set found [list $kind $name $clock $edge $transition] [expr {$time - $start}]
+      }
+    }
+  }
+
+  foreach clock $clock_ports {
+    set sinks [all_registers -clock $clock -clock_pins]
+    if {![llength $sinks]} {
+      error "clock $clock reaches no register"
+    }
+    foreach pin $sinks {
+      dict for {key arrival} [pin_arrivals $pin] {
+        lassign $key source edge transition
+        if {$source ne $clock || $transition ne $edge} {
+          continue
+        }
+        lassign $arrival early late
+        set start [edge_time $clock $edge]
+        set early [expr {$early - $start}]
+        set late  [expr {$late - $start}]
+        set key [list "insertion early" $clock $clock $edge $edge]
+        if {![dict exists $found $key] || $early < [dict get $found $key]} {
+          dict set found $key $early
+        }
+        set key [list "insertion late" $clock $clock $edge $edge]
+        if {![dict exists $found $key] || $late > [dict get $found $key]} {
+          dict set found $key $late
+        }
+      }
+    }
+  }
+}
+
+# A model value may differ from the block's by 20 ps, or by 60 ps where
+# the model errs on the safe side. The router's timer, which writes the
+# models, gives some early paths less delay than the open timer, so the
+# models ask for up to 45 ps more hold on a few inputs at the slow
+# corner. No share of the value is allowed, since 3% of a clock-to-output
+# at the slow corner would pass a value moved by 100 ps. Insertion delay
+# has no safe side, because the chip balances its own tree against it.
+proc allowed_difference {kind difference} {
+  set safe [dict create setup 1 hold 1 "clock-to-output late" 1 "feedthrough late" 1 \
+    "clock-to-output early" -1 "feedthrough early" -1 "insertion late" 0 "insertion early" 0]
+  if {[dict get $safe $kind] * $difference > 0} {
+    return 0.060
+  }
+  return 0.020
+}
+
+# Every value on either side is compared and written to a table beside
+# the report
+proc compare_timing {model block file} {
+  set faults {}
+  set counts [dict create]
+  set worst [dict create]
+  set table [open $file w]
+  puts $table [format "%-22s %-24s %-10s %-5s %-10s %10s %10s %13s" \
+    kind port related edge transition model_ns block_ns difference_ps]
+  foreach key [lsort -unique [concat [dict keys $model] [dict keys $block]]] {
+    lassign $key kind port related edge transition
+    set label "$kind of $port ($related $edge, $transition)"
+    if {![dict exists $block $key]} {
+      lappend faults "$label: in the model, not timed in the block"
+      continue
+    }
+    if {![dict exists $model $key]} {
+      lappend faults "$label: timed in the block, missing in the model"
+      continue
+    }
+    set ours [dict get $model $key]
+    set theirs [dict get $block $key]
+    set difference [expr {$ours - $theirs}]
+    puts $table [format "%-22s %-24s %-10s %-5s %-10s %10.4f %10.4f %13.1f" \
+      $kind $port $related $edge $transition $ours $theirs [expr {1000 * $difference}]]
+    dict incr counts $kind
+    if {![dict exists $worst $kind] || abs($difference) > abs([lindex [dict get $worst $kind] 0])} {
+      dict set worst $kind [list $difference $port]
+    }
+    set limit [allowed_difference $kind $difference]
+    if {abs($difference) > $limit} {
+      lappend faults [format "%s: model %.3f ns, block %.3f ns, %+.1f ps against %.1f ps allowed" \
+        $label $ours $theirs [expr {1000 * $difference}] [expr {1000 * $limit}]]
+    }
+  }
+  close $table
+  return [list $faults $counts $worst]
+}
+
+# The block is timed flat at the model's corner with the constraints
+# that the model was written from, less the clock uncertainty, which
+# the model leaves out too. The models hold setup and hold with the
+# block's derating and delays without it, because the chip derates the
+# model's delay arcs but not its checks, so the delays are timed with
+# the derating removed. The delay bounds from input ports are lifted,
+# and inputs without an input delay (phy_cca, and the resets in func)
+# arrive at time 0, because the model writer times them so.
+proc check_model_timing {} {
+  set design [setting DESIGN]
+  set pins [read_model_liberty [setting VIEW_MODEL] $design]
+
+  read_corner_liberty
+  capture text {
+    read_verilog [require_file [setting VIEW_NETLIST]]
+    link_design $design
+    read_spef [require_file [setting VIEW_SPEF]]
+  }
+  set faults [messages "block: " $text]
+  set ::clock_tree_built 1
+  read_sdc [require_file [setting VIEW_SDC]]
+  set_propagated_clock [all_clocks]
+  set clock_ports [lsort [lmap clock [all_clocks] {get_name $clock}]]
+  foreach clock $clock_ports {
+    if {![llength [get_ports -quiet $clock]]} {
+      error "clock $clock is not named after its port"
+    }
+  }
+
+  # Checks with derating
+  set_clock_uncertainty 0 [all_clocks]
+  unset_path_exceptions -setup -from [all_inputs]
+  sta::set_use_default_arrival_clock 1
+  set block [dict create]
+  lappend faults {*}[block_checks $clock_ports block]
+
+  # Delays without derating. The clock-to-output counts only paths
+  # from registers, since some inputs reach outputs in shift mode.
+  sta::set_use_default_arrival_clock 0
+  unset_timing_derate
+  set_false_path -from [data_inputs $clock_ports]
+  block_delays $clock_ports block
+  unset_path_exceptions -from [all_inputs]
+  sta::set_use_default_arrival_clock 1
+  block_feedthroughs $clock_ports block
+
+  lassign [model_values $pins] model skipped
+  lassign [compare_timing $model $block [file rootname [setting VIEW_REPORT]].values] found counts worst
+  lappend faults {*}$found
+  foreach kind {setup hold "clock-to-output late" "clock-to-output early" "insertion late" "insertion early"} {
+    if {![dict exists $counts $kind]} {
+      lappend faults "no $kind value was compared"
+    }
+  }
+
+  # Summary
+  foreach clock $clock_ports {
+    set late  [list "insertion late" $clock $clock rise rise]
+    set early [list "insertion early" $clock $clock rise rise]
+    say [format "insertion delay of %s at a rising edge: late %.3f ns (block %.3f), early %.3f ns (block %.3f)" $clock \
+      [value_of $model $late NaN] [value_of $block $late NaN] [value_of $model $early NaN] [value_of $block $early NaN]]
+  }
+  set compared [lmap {kind count} $counts {format "%d %s" $count $kind}]
+  set differences [lmap {kind largest} $worst {format "%s %+.1f ps (%s)" $kind [expr {1000 * [lindex $largest 0]}] [lindex $largest 1]}]
+  conclude "model timing ([setting VIEW_MODE], [setting VIEW_CORNER])" $faults \
+    "[join $compared {, }] values compared within 20 ps (60 ps on the safe side), $skipped pulse width and period arcs\
+ not compared, largest differences [join $differences {, }]"
+}
+
+# --------------------------------------------------------------------
 # Task
 # --------------------------------------------------------------------
 
 set task [setting VIEW_TASK]
 switch -- $task {
-  abstract          { write_abstract }
-  constraints       { write_constraints }
-  model             { write_model }
-  check-abstract    { run_check abstract   check_abstract }
-  check-models      { run_check "models ([setting VIEW_MODE])" check_models }
-  check-parasitics  { run_check parasitics check_parasitics }
-  check-constraints { run_check "constraints ([setting VIEW_MODE])" check_constraints }
-  default           { error "unknown view task $task" }
+  abstract           { write_abstract }
+  constraints        { write_constraints }
+  model              { write_model }
+  check-abstract     { run_check abstract   check_abstract }
+  check-models       { run_check "models ([setting VIEW_MODE])" check_models }
+  check-model-timing { run_check "model timing ([setting VIEW_MODE], [setting VIEW_CORNER])" check_model_timing }
+  check-parasitics   { run_check parasitics check_parasitics }
+  check-constraints  { run_check "constraints ([setting VIEW_MODE])" check_constraints }
+  default            { error "unknown view task $task" }
 }
