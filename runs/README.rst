@@ -62,6 +62,19 @@ Run  Change                                    Stage      WNS (ns)  TNS (ns)   H
 27   Run 26 through the clock stage            clock      1.222     0.000      0.100                       875,976
 28   Routing                                   route      1.183     0.000      0.062      0         0     878,467
 29   Timing repair round on the routes         eco        1.164     0.000      0.128      0         0     883,059
+30   Outline at 4:1, capacitance margin        place      -0.309    -1.981                                 845,452
+31   Run 30 through the clock stage            clock      1.168     0.000      0.100                       881,615
+32   Routing and repair round of run 31        eco        1.223     0.000      0.118      0         0     886,928
+33   Run 30 with the clk_cfg balance           clock      1.158     0.000      0.100                       879,048
+34   Routing and repair round of run 33        eco        1.217     0.000      0.119      0         0     882,577
+35   RTL with response bit and template lock   place      -0.534    -6.021                                 848,847
+36   Run 35 through the clock stage            clock      1.072     0.000      0.100                       881,203
+37   Routing                                   route      1.157     0.000      0.075      0         0     881,896
+38   Timing repair round on the routes         eco        1.157     0.000      0.112      0         0     884,279
+39   RTL with the scoreboard fixes             place      -1.030    -9.711                                 849,152
+40   Run 39 through the clock stage            clock      1.012     0.000      0.100                       883,647
+41   Routing                                   route      1.135     0.000      0.074      0         0     884,495
+42   Timing repair round on the routes         eco        1.135     0.000      0.104      0         0     886,694
 ===  ========================================  =========  ========  =========  =========  ========  ====  ==========
 
 Empty cells are figures that the stage does not give. Hold before the
@@ -90,7 +103,24 @@ repair before detailed routing found no failing endpoint, yet sized
 which is the router's own sizing pass before detailed routing. Runs 26
 to 29 read the 256x64 SRAM views with their output limit in pF (record
 "Capacitance limit of the 256x64 outputs"), on the RTL after further
-fixes (39,998 cells, 7,882 flip-flops). Run 29 is the final layout.
+fixes (39,998 cells, 7,882 flip-flops). Run 29 was the final layout of
+the first full pass.
+
+Runs 30 to 34 were made on the netlist of run 26 with the outline
+derived from area at 4:1 (3,331.68 by 835.38 um) and a capacitance
+margin after the clock tree (record "Outline at 4:1"). Runs 31 and 32
+build one tree per clock as before, and runs 33 and 34 delay the clk_cfg
+tree at its root to the mean arrival of the clk_mac registers that
+exchange paths with it, which took the hold cells between the two
+domains from 270 to 7 (record "clk_cfg balance"). Runs 35 to 38 were made
+on the RTL with the response bit, the template lock and the refused
+descriptor writes (40,133 cells, 7,887 flip-flops), and the whole
+sign-off passed on run 38. Runs 39 to 42 were made on the RTL with the
+two scoreboard fixes of the model checking (40,124 cells, 7,888
+flip-flops), on a die of 3,335.52 by 835.38 um. Run 42 is the release
+layout. Placement now misses clk_mac by up to 1.03 ns before any setup
+repair with ideal clocks, and the clock stage closes it, as in runs 26
+and 27.
 
 2 Records
 =========
@@ -108,14 +138,17 @@ Views of the sign-off command              9 to 12     Platform views where the 
 Hold in both modes and port buffers        12 to 25    Hold repaired in both modes at three corners
 Capacitance limit of the 256x64 outputs    25 to 29    SRAM views read with the limit in pF
 Whole sign-off of the block                29          SIGNOFF PASS, own checks 7 of 7
+Outline at 4:1                             30 to 34    Die from area at 4:1, spare width to the channels
+clk_cfg balance                            30 to 34    clk_cfg delayed at its root, capacitance margin
+Release 1.0                                39 to 42    SIGNOFF PASS from a clean checkout, release run
 =========================================  ==========  ======================================================
 
 3 Reproduction
 ==============
 
 Each stage writes its database, DEF and reports to its own folder under
-``build/lmac``. ``make place`` repeats run 26, ``make route`` runs 27 and
-28, and ``make final`` run 29 and the GDS. ``make picture`` and ``make
+``build/lmac``. ``make place`` repeats run 39, ``make route`` runs 40 and
+41, and ``make final`` run 42 and the GDS. ``make picture`` and ``make
 picture-routed`` draw the placed and routed layouts, which are kept as
-``lmac_placed.png`` and ``lmac_routed.png`` for run 29. The tool of each
+``lmac_placed.png`` and ``lmac_routed.png`` for run 42. The tool of each
 step is named in "Pelotas-LMAC tools", section 1.
