@@ -574,25 +574,25 @@ of 63.50 um2 take 400,050 um2, and the other 24,700 instances were taken
 at about 11.5 um2 each, 284,050 um2. A was then 684,100 um2, which gave a
 die of about 3,180 by 795 um.
 
-With the RTL of release 1.0, A after the scan swap is 803,765 um2 (7,887
+With the RTL of release 1.0, A after the scan swap is 804,042 um2 (7,888
 flip-flops), and the derivation is listed below. The frozen RTL gave
 802,418 um2 before the response bit and the template lock were added.
 
 =========================================  ==========================
 Quantity                                   Value
 =========================================  ==========================
-A / 0.52                                   1,545,702 um2
-Core area                                  2,602,720 um2
-Die height D                               834.56 um
-Core, rounded                              3,294.72 x 790.02 um
-                                           (6,864 sites, 209 rows)
-Die                                        3,335.04 x 835.38 um,
-                                           2,786,026 um2, 3.99:1
-Utilization at the start of placement      52.0%
+A / 0.52                                   1,546,235 um2
+Core area                                  2,603,253 um2
+Die height D                               834.64 um
+Core, rounded                              3,295.20 x 790.02 um
+                                           (6,865 sites, 209 rows)
+Die                                        3,335.52 x 835.38 um,
+                                           2,786,427 um2, 3.99:1
+Utilization at the start of placement      51.9%
 =========================================  ==========================
 
-The die stays under the limit of 2,790,000 um2 by 0.14%, so the cell area
-after scan can grow by about 0.25% before the outline must be derived
+The die stays under the limit of 2,790,000 um2 by 0.13%, so the cell area
+after scan can grow by about 0.2% before the outline must be derived
 again.
 
 6.2 Macro rows
@@ -606,8 +606,8 @@ macros mirrored (MX), so that their pins face north. Window state and
 bitmaps lie west of the PHY channel, and the peer table and descriptors
 east of it. Each row is flush with the core edges at both ends, with 10 um
 gaps between neighbours, so the width that the macros leave in a row goes
-to its channel. The host channel is 530.40 um wide and the PHY channel
-502.56 um. The channels were at least 350 and 300 um wide in the first
+to its channel. The host channel is 530.88 um wide and the PHY channel
+503.04 um. The channels were at least 350 and 300 um wide in the first
 plan, and the floorplan stops if a row cannot keep them.
 
 The standard cells fill the band between the keep-outs, about 406 um
@@ -635,8 +635,8 @@ clk_mac, clk_cfg, clk_sys and their resets         6      north  host
 clk_bb and ``rst_bb_n``                            2      south  PHY
 =================================================  =====  =====  ============
 
-The host channel carries 286 pins, 185 on Metal2 and 101 on Metal4,
-which the pin placer spreads over 489 um of its 530 um. The PHY channel
+The host channel carries 286 pins, 171 on Metal2 and 115 on Metal4,
+which the pin placer spreads over 489 um of its 531 um. The PHY channel
 carries 68, 35 on Metal2 and 33 on Metal4, over 461 um.
 
 7 Clock structure

@@ -48,7 +48,7 @@ Aspect ratio                             3.99
 The width beyond the least widths of each macro row goes to its channel.
 The north row needs 4 x 685.49 + 2 x 10 um, and a site per macro for
 rounding, so the host channel grows from 350 to 527.04 um. The pin
-placer spreads its 286 pins over 489 um of it (185 on Metal2 and 101 on
+placer spreads its 286 pins over 489 um of it (171 on Metal2 and 115 on
 Metal4, counted in the DEF of the release layout), against 350 um
 before. The south
 row needs 3 x 784.48 + 416.64 + 2 x 10 um, so the PHY channel grows from
