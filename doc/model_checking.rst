@@ -59,16 +59,17 @@ undefined.
 -----------------------
 
 The model ``model/murphi/scoreboard_rmw.m`` follows the retimed
-scoreboard one clk_mac cycle at a time. The rule ``clock`` advances every
-register of the RTL by one cycle, and the RX parser and the register file
-raise their signals between cycles. The model holds the window and bitmap
-tables, the held copy with ``sb_held``, the load through the output
-register of the memory wrapper (Pelotas-LMAC unit interfaces, section
-10), the outcome that is prepared for a mark or a BlockAckReq slide, the
-port priority, and the registered host command.
+scoreboard and the check of the RX parser one clk_mac cycle at a time.
+The rule ``clock`` advances every register of the RTL by one cycle, and
+the RX parser and the register file raise their signals between cycles.
+The model holds the window and bitmap tables, the held copy with
+``sb_held``, the load through the output register of the memory wrapper
+(Pelotas-LMAC unit interfaces, section 10), the outcome that is prepared
+for a mark or a BlockAckReq slide, the port priority, the registered host
+command, and the parser's held check and entry lock.
 
-The cycles of one MPDU are listed below. Cycle X carries ``sb_load``,
-cycle C the check of the same MPDU, and cycle E ``end_pending`` of its
+The cycles of one MPDU are listed below. Cycle X carries ``sb_load``, L
+the last word of the MPDU, C its check, and E ``end_pending`` of its
 PPDU, which comes no earlier than C.
 
 ============  ==================================================================
@@ -79,15 +80,24 @@ X             Load request. A held copy of another entry is written back,
 X+1           Table read, when X wrote back
 read+2        Held copy written from the wrapper's output register
 read+3        ``sb_held`` asserted for the new entry
+L+1           Check due. The check and ``end_pending`` wait while
+              ``sb_held`` is low or names another entry.
 C-1           Outcome prepared from the held copy and a ready host write
-C             Check. The parser marks only if ``sb_held``, the entry and the
-              agreement flag all match. The outcome is kept, and a host
-              write to the held entry waits.
+C             Check, in the first cycle from L+1 with ``sb_held`` for the
+              entry. The parser marks only if the agreement flag is set.
+              The outcome is kept, and a host write to the held entry
+              waits.
 C+1           Take. The held copy takes the outcome, and a host write to the
               held entry waits.
 E+2           Release with ``resp_valid``. The held copy is written back and
               the TX builder copies the BlockAck from it.
 ============  ==================================================================
+
+An MPDU that made no load request is checked in cycle L+1 without a
+wait. That is the case of a subframe of another TID once an MPDU of the
+PPDU has asked for a BlockAck, which the parser locks out of the
+scoreboard (decision D15). It is checked against the held copy of the
+other entry, and so is never marked.
 
 A host access starts from the registered command when the port is free,
 after the write-back and the load. A write to the table of the held entry
@@ -105,17 +115,23 @@ cycle each way, so full words reach the parser at least 4 cycles apart,
 and 5 or 6 apart in the testbench, whose synchronizers never add a cycle.
 
 A QoS data MPDU asks for its load in the cycle after the word that holds
-its QoS control field (word 6, or word 7 with a fourth address), and is
-checked in the cycle after its last word. A BlockAckReq asks in the cycle
-after its control word and its peer lookup, which ends 5 cycles after
-word 3, and is checked after word 5. Both have a lead from ``sb_load`` to
-the check of at least one full word gap, 4 cycles. The scoreboard
-announces the copy 4 cycles after ``sb_load``, or 5 when another entry is
-written back first, so full words meet the first case and miss the
-second by one cycle. The last word of a lone MPDU holds only the bytes
-that are left. A lone QoS data MPDU of 30 bytes has its last word 2
-clk_bb cycles after word 6, which is 2 or 3 clk_mac cycles (3 in the
-testbench).
+its QoS control field (word 6, or word 7 with a fourth address), and its
+check is due in the cycle after its last word. A BlockAckReq asks in the
+cycle after its control word and its peer lookup, which ends 5 cycles
+after word 3, and its check is due after word 5. The lead from
+``sb_load`` to the cycle after the last word is at least one full word
+gap, 4 cycles, when the last word is full. The scoreboard announces the
+copy 4 cycles after ``sb_load``, or 5 when another entry is written back
+first. The last word of a lone MPDU holds only the bytes that are left.
+A lone QoS data MPDU of 30 bytes has its last word 2 clk_bb cycles after
+word 6, which is 2 or 3 clk_mac cycles (3 in the testbench), and its
+check then waits up to 3 cycles.
+
+A new word ends a waiting check in the RTL, because it clears the header
+flags that the check reads. Inside an A-MPDU the word after a subframe
+comes at least 4 cycles after its last word, and the model checks that
+no check is still waiting by then. After a lone MPDU the next word starts
+the next PPDU, at least a SIFS later.
 
 Between the check of one MPDU and the load request of the next lie a
 delimiter and at least 7 header words, and between the end of a PPDU and
@@ -131,16 +147,26 @@ the parser that meets them.
 =================  =====  ===================================================
 Constant           Value  Meaning
 =================  =====  ===================================================
-LOAD_LEAD          4      Least cycles from ``sb_load`` to the check
+LOAD_LEAD          4      Least cycles from ``sb_load`` to the cycle after
+                          the last word
 SWAP_LEAD          5      The same when another entry is written back first
 MIXED_ENTRIES      false  An MPDU of another peer and TID may follow a mark
                           that asks for a BlockAck
+WORD_GAP           4      Least cycles from the last word of a subframe to
+                          the next word of its A-MPDU
+BLOCK_ACK_POLICY   false  A subframe may be marked without asking for a
+                          BlockAck (the Block Ack ack policy)
 =================  =====  ===================================================
 
-The parser does not meet all three. Lone MPDUs of 30 bytes give a lead of
-2 or 3, subframes of 30 bytes in an A-MPDU can give a lead of 4 after a
-write-back, and an A-MPDU may hold MPDUs of any TID. Sections 6.9 to 6.11
-give the three counterexamples, and ``make model`` runs each of them.
+The parser does not meet the first three. Lone MPDUs of 30 bytes give a
+lead of 2 or 3, subframes of 30 bytes in an A-MPDU can give a lead of 4
+after a write-back, and an A-MPDU may hold MPDUs of any TID. A lone MPDU
+also meets a write-back when a load was still in flight at the previous
+release (decision D14). The RTL needed all three conditions until its
+check waited for the held copy and its entries were locked after a
+BlockAck request. Sections 6.9 to 6.11 give the three counterexamples
+that were found before that change, and ``make model`` lifts each
+condition alone and then all three together at a lead of 2.
 
 1.2.2 Abstraction
 ~~~~~~~~~~~~~~~~~
@@ -177,8 +203,8 @@ or allows more than the RTL does.
   of entry. The RTL compares entry indices only for equality, and the
   checker uses the symmetry of the two.
 * The RTL prepares the outcome in every cycle but a check, and takes only
-  the value of the cycle before the check. The model prepares it in that
-  cycle alone.
+  the value of the cycle before the check. The model prepares it from the
+  last word on, in the same cycles as the RTL from then.
 * The wrapper returns the data of a read two cycles later whatever the
   port does in between, so the model takes the table value in the cycle
   of the read.
@@ -190,15 +216,26 @@ or allows more than the RTL does.
   that reads them, which is the same as a command that carries them from
   the start.
 * The parser keeps only what the scoreboard sees: the load request, the
-  sequence number and kind of the MPDU in the cycle before its check,
-  whether it passes its tests, the check, and the end of the PPDU. The
-  end may cut an MPDU short after its load request.
+  sequence number and kind of the MPDU from its last word, whether it
+  passes its tests and asks for a BlockAck, the check, and the end of the
+  PPDU. The end may cut an MPDU short after its load request.
+* The next word of the parser is left out, because only its arrival
+  could end a waiting check. The model fails a check of a subframe that
+  is still waiting ``WORD_GAP`` cycles after its last word instead.
+* The registered compare of the held index in the parser is taken from
+  the held entry of the cycle before. It is exact because ``sb_held`` is
+  never asserted in the cycle after the held index changes.
+* Every marked subframe asks for a BlockAck unless ``BLOCK_ACK_POLICY``
+  is true, which adds two thirds to the states and was run by hand
+  (section 5).
 
 A reference copy of each entry takes every host write in the cycle in
 which it is served, and every mark or slide in its take cycle before a
 host write of the same cycle. That is the order of the interface
 specification, section 6.3. The tables and the held copy are compared
-with the reference.
+with the reference. The reference also keeps the entry whose MPDU first
+asked for the BlockAck of the PPDU, and by the interface specification,
+section 9.1, a good MPDU of another entry is then not marked.
 
 2 Properties
 ============
@@ -230,11 +267,14 @@ Data        scoreboard_rmw   A host read returns the reference value
 Data        scoreboard_rmw   A BlockAck reports the held copy of its own peer and TID
 Data        scoreboard_rmw   A BlockAck reports the reference value after every mark
 Data        scoreboard_rmw   A good MPDU is marked exactly when its reference entry has the agreement
+                             and no other entry of its PPDU has asked for a BlockAck
+Data        scoreboard_rmw   No MPDU is marked after another entry of its PPDU asked for a BlockAck
 Order       scoreboard_rmw   No host access is served from the table read of a load until the copy is written
 Order       scoreboard_rmw   No host access is served in a cycle with a write-back or a load request
 Order       scoreboard_rmw   No host write to the held entry is served with a check or a take that changes it
 Order       scoreboard_rmw   No mark is taken from an outcome prepared without the held copy
 Order       scoreboard_rmw   The BlockAck is released no earlier than the cycle after the last take
+Order       scoreboard_rmw   No check of a subframe still waits ``WORD_GAP`` cycles after its last word
 Deadlock    scoreboard_rmw   Every host access and every PPDU can complete (liveness), no state is stuck
 ==========  ===============  ============================================================================
 
@@ -256,22 +296,27 @@ no result line.
 Run                      Constants changed     Purpose
 =======================  ====================  ===================================================
 blockack                                       BlockAck exchange
-scoreboard_rmw                                 Pipeline under the parser conditions of 1.2.1
-scoreboard_rmw_lead3     LOAD_LEAD 3           Lone MPDU checked 3 cycles after its load request
-scoreboard_rmw_swap4     SWAP_LEAD 4           Another entry written back, check 4 cycles after
-                                               the load request
+scoreboard_rmw                                 Pipeline with the constants of 1.2.1
+scoreboard_rmw_lead3     LOAD_LEAD 3           Check due 3 cycles after the load request
+scoreboard_rmw_swap4     SWAP_LEAD 4           Another entry written back, check due 4 cycles
+                                               after the load request
 scoreboard_rmw_mixed     MIXED_ENTRIES true    MPDU of another entry after a mark that asks for
                                                a BlockAck
+scoreboard_rmw_all       LOAD_LEAD 2,          Every lead of the parser, also after a write-back,
+                         SWAP_LEAD 2,          with mixed entries
+                         MIXED_ENTRIES true
 =======================  ====================  ===================================================
 
-The last three runs fail against the present RTL, as sections 6.9 to
-6.11 show, and pass only once it no longer needs the condition that each
-lifts.
+The three runs after the design run failed against the RTL before its
+check waited for the held copy and its entries were locked, as sections
+6.9 to 6.11 show. They pass against the present RTL.
 
 A fault is switched on by the constant ``SEEDED_FAULT``, for example
-``make model-scoreboard_rmw MODEL_FAULT_scoreboard_rmw=2``. Fault 0 is
-the design and is the default. The faults that can be switched on are
-listed below.
+``make model-scoreboard_rmw MODEL_FAULT_scoreboard_rmw=2``. The value
+applies to every run of the model, so
+``make model-scoreboard_rmw_all MODEL_FAULT_scoreboard_rmw=16`` checks
+fault 16 at a lead of 2. Fault 0 is the design and is the default. The
+faults that can be switched on are listed below.
 
 ================  =====  ===========================================================
 Model             Fault  Change
@@ -293,12 +338,18 @@ scoreboard_rmw    6      The outcome is prepared without the ready host write
 scoreboard_rmw    7      The outcome is prepared two cycles before the check
 scoreboard_rmw    8      A host access goes ahead of the load (D14)
 scoreboard_rmw    9      A BlockAckReq slide is taken from the old half
-scoreboard_rmw    10     The held copy is announced two cycles after it loads (D12)
+scoreboard_rmw    10     The held copy is announced two cycles after it loads
 scoreboard_rmw    11     A host read of the held entry is never acknowledged
 scoreboard_rmw    12     The release waits for a held copy
 scoreboard_rmw    13     A load of another entry skips the write-back
 scoreboard_rmw    14     The BlockAck is copied from the table
 scoreboard_rmw    15     The parser marks without the agreement flag
+scoreboard_rmw    16     The parser checks an MPDU in the cycle after its last
+                         word without waiting for its held copy (D12)
+scoreboard_rmw    17     A subframe of another TID loads its entry after a
+                         BlockAck request (D15)
+scoreboard_rmw    18     The parser marks without comparing the held index with
+                         the MPDU's entry
 ================  =====  ===========================================================
 
 4 Decisions
@@ -388,13 +439,17 @@ it. When the mark changes nothing, the RTL serves the write in the take
 cycle, which no reader can tell from the order of section 6.3.
 
 D12. Every MPDU that passes its tests under an agreement is marked,
-however soon its check follows its load request, as the interface
-specification, section 9.1, gives. The RTL marks an MPDU only when the
+however soon its last word follows its load request, as the interface
+specification, section 9.1, gives. The parser marks an MPDU only when the
 scoreboard announces the held copy of its peer and TID in the cycle of
-the check, and keeps no mark for later. The check must therefore come at
-least 4 cycles after ``sb_load``, or 5 when another entry is written back
-first. Sections 6.9 and 6.10 give MPDUs whose check comes sooner, which
-the RTL delivers without marking them.
+the check. It therefore holds the check of an MPDU that made a load
+request, and ``end_pending`` with it, until ``sb_held`` is asserted with
+the held index of that entry. The copy is announced 4 cycles after
+``sb_load``, or 5 when another entry is written back first, so the check
+comes at most 6 cycles after the QoS control word. A new word ends the
+wait, and inside an A-MPDU none comes before the wait is over. Before
+the parser held the check, an MPDU whose last word came sooner was
+delivered without a mark (sections 6.9 and 6.10).
 
 D13. The release of the held copy and ``resp_valid`` come two cycles
 after ``end_pending``, which comes no earlier than the check of the last
@@ -410,59 +465,88 @@ leaves its entry held into the next PPDU, which writes it back when it
 loads another entry.
 
 D15. The BlockAck of an A-MPDU reports the window and bitmap of the peer
-and TID named in its control field, which is that of the last MPDU that
-asked for it, whatever entries later MPDUs of the PPDU load. The RTL
-reports the held copy, which belongs to the entry loaded last
-(section 6.11).
+and TID named in its control field, which is that of the MPDU that asked
+for it. The TX builder copies the held copy, so the parser keeps it on
+that entry. Once an MPDU of the PPDU has asked for a BlockAck, a subframe
+of another TID makes no load request and is checked against the held
+copy of the first, which leaves it unmarked, as the interface
+specification, section 9.1, gives. The PPDU makes one peer lookup, and a
+subframe of another peer finds no peer, so the TID alone tells the
+entries apart. A subframe whose FCS fails is locked out in the same way,
+since its load request comes before its FCS is known. Before the lock
+the held copy belonged to the entry loaded last, and the BlockAck could
+report another TID (section 6.11).
 
-Decisions D9 to D15 are written for the retimed scoreboard, which the
-pipeline model follows. The RTL differs from D12 and D15.
+Decisions D9 to D15 are written for the retimed scoreboard, and both the
+pipeline model and the RTL follow them.
 
 5 Results
 =========
 
-The runs below were made with ``make model`` on four threads. Runs that
-fail on a property were made with one thread, so that each
-counterexample is a shortest one, except the two liveness faults, which
-need the whole state graph and were made with four. Times are the
-checker's own and leave out about 8 s of compilation.
+The runs below were made with ``make model`` on four threads against the
+present RTL. Runs that fail on a property were made with one thread, so
+that each counterexample is a shortest one, except the two liveness
+faults, which need the whole state graph and were made with four, like
+fault 10 in the design run. Times are the checker's own and leave out
+about 8 s of compilation. Other jobs shared the machine, so the times
+vary from run to run.
 
 =============================  ======  ===========  ============  ========  ===============================================
 Run                            Fault   States       Rules fired   Time (s)  Result
 =============================  ======  ===========  ============  ========  ===============================================
-blockack                       0       653,472      1,455,424     10        No error, liveness proved
-scoreboard_rmw                 0       4,282,672    13,600,768    117       No error, liveness proved
-scoreboard_rmw_lead3           0       38,548       85,595        0         MPDU under an agreement is not marked
-scoreboard_rmw_swap4           0       1,922,550    5,594,318     42        MPDU under an agreement is not marked
-scoreboard_rmw_mixed           0       1,246,318    3,621,246     26        BlockAck reports another peer and TID
+blockack                       0       653,472      1,455,424     9         No error, liveness proved
+scoreboard_rmw                 0       4,282,672    13,600,768    131       No error, liveness proved
+scoreboard_rmw_lead3           0       4,935,984    15,005,696    146       No error, liveness proved
+scoreboard_rmw_swap4           0       4,902,064    14,870,480    160       No error, liveness proved
+scoreboard_rmw_mixed           0       6,188,592    19,451,648    190       No error, liveness proved
+scoreboard_rmw_all             0       7,815,824    22,128,400    226       No error, liveness proved
 blockack                       1       952          1,505         0         MPDU acknowledged but never received
-blockack                       2       836,112      1,853,056     36        First copy of an MPDU taken as old
+blockack                       2       836,112      1,853,056     31        First copy of an MPDU taken as old
 blockack                       3       67           90            0         BlockAck in a state that does not expect it
 blockack                       4       74           103           0         Recipient window ahead of the oldest MPDU
 scoreboard_rmw                 1       3,449        8,170         0         Held copy differs from the reference
 scoreboard_rmw                 2       413          860           0         Host access served while the copy loads
-scoreboard_rmw                 3       222,313      492,223       2         Host read returned a stale bitmap
+scoreboard_rmw                 3       222,313      492,223       3         Host read returned a stale bitmap
 scoreboard_rmw                 4       90,033       209,937       1         BlockAck released before the last take
 scoreboard_rmw                 5       23,171       53,969        1         Host write to the held copy in a take cycle
-scoreboard_rmw                 6       46,355       106,368       1         Held copy differs from the reference
-scoreboard_rmw                 7       103,977      239,342       1         Mark taken from an outcome without the copy
+scoreboard_rmw                 6       46,355       106,368       0         Held copy differs from the reference
+scoreboard_rmw                 7       103,977      239,342       2         Mark taken from an outcome without the copy
 scoreboard_rmw                 8       137          231           0         Host access served ahead of the load
 scoreboard_rmw                 9       8,892        20,551        0         Window start moved backwards
-scoreboard_rmw                 10      18,721       46,535        0         MPDU under an agreement is not marked
-scoreboard_rmw                 11      5,289,776    15,311,232    232       Host access never completes (liveness)
-scoreboard_rmw                 12      3,825,136    12,144,448    120       PPDU never completes (liveness)
+scoreboard_rmw                 10      4,563,760    14,839,296    144       No error
+scoreboard_rmw_all             10      2,748,753    7,671,181     59        Check still waits when the next word can arrive
+scoreboard_rmw                 11      5,289,776    15,311,232    258       Host access never completes (liveness)
+scoreboard_rmw                 12      3,825,136    12,144,448    138       PPDU never completes (liveness)
 scoreboard_rmw                 13      131,499      290,074       1         One load or held copy at a time violated
 scoreboard_rmw                 14      221,995      491,660       3         BlockAck does not report the reference
 scoreboard_rmw                 15      9,686        21,552        0         MPDU marked without an agreement
+scoreboard_rmw_lead3           16      38,548       85,595        1         MPDU under an agreement is not marked
+scoreboard_rmw_swap4           16      1,922,550    5,594,318     43        MPDU under an agreement is not marked
+scoreboard_rmw_all             16      24,116       49,266        0         MPDU under an agreement is not marked
+scoreboard_rmw_mixed           17      1,246,318    3,621,246     25        BlockAck reports another peer and TID
+scoreboard_rmw_all             17      1,691,130    4,580,008     33        BlockAck reports another peer and TID
+scoreboard_rmw_mixed           18      632,531      1,615,909     11        MPDU marked after another entry asked for
+                                                                            the BlockAck
 =============================  ======  ===========  ============  ========  ===============================================
 
-Faults 2 to 4 of the BlockAck model, and faults 2, 3, 4, 5, 8 and 10 of
-the pipeline model, are the design without the decision named in
-section 3, and each of them is a finding. The other faults are seeded, to
-show that the properties catch a plain design error. Every property of
-the pipeline model fails in at least one of these runs. The deadlock
+Faults 2 to 4 of the BlockAck model, and faults 2, 3, 4, 5, 8, 16 and 17
+of the pipeline model, are the design without the decision named in
+section 3, and each of them is a finding. Faults 16 and 17 give the
+counterexamples of sections 6.9 to 6.11 again, with the same number of
+states as the runs that found them. The other faults are seeded, to show
+that the properties catch a plain design error. Every property of the
+pipeline model fails in at least one of these runs. The deadlock
 detection is the only check that none of them reaches, because the
 parser and the host can always raise a new request.
+
+Fault 10 no longer fails in the design run, because the check also
+waits for a late copy. In the run ``scoreboard_rmw_all`` a subframe of
+another entry, with a lead of 2 after a write-back, is then still waiting
+4 cycles after its last word, when the next word of its A-MPDU could end
+the wait. The present RTL checks such a subframe in that very cycle, so
+the model leaves it no spare cycle. In the parser a subframe that is
+followed by another word ends in a full word, its lead is at least 4,
+and its check comes at most 2 cycles after its last word.
 
 Other sizes of the BlockAck model were run by hand on two to four
 threads, and are listed below. They confirm the rule of D4. With ``TRACKER_ENTRIES`` equal to the
@@ -480,20 +564,24 @@ TRACKER_ENTRIES   SEQ_SPACE  States       Time (s)  Result
 4                 32         1,243,680    33        No error
 ================  =========  ===========  ========  ==========================================
 
-Two runs of the pipeline model were made by hand on four threads. With
-``MIXED_ENTRIES`` true and the check of the BlockAck's entry taken out
-(a BlockAck is then compared only when it reports its own entry), the
-model explored 5,127,984 states in 168 s with no error, so the finding of
-section 6.11 is the only one that mixed entries add. With a sequence
-space of 8 the run had not finished after 31.7 million states in 300 s,
-which is why the space is 4.
+Two runs of the pipeline model with ``BLOCK_ACK_POLICY`` true were made
+by hand. The design run explored 7,139,696 states in 240 s on three
+threads, and with ``MIXED_ENTRIES`` true as well it explored 9,987,696
+states in 288 s on four threads, both with no error and liveness proved.
+They are left out of ``make model`` because the second comes too close
+to the limit of five minutes. A run with a sequence space of 8, made
+before the held check, had not finished after 31.7 million states in
+300 s, which is why the space is 4.
 
 6 Counterexamples
 =================
 
 Each counterexample below is written as a case for the testbench at full
 size. Sequence numbers are those of the model unless the case says
-otherwise.
+otherwise. Sections 6.9 to 6.11 are the cases that were found against
+the RTL before decisions D12 and D15 were built into it, and are kept as
+found. Their runs pass against the present RTL, and faults 16 and 17
+bring them back.
 
 6.1 Seeded tracker fault (blockack, fault 1)
 --------------------------------------------
@@ -592,8 +680,11 @@ it.
 6.9 Lone MPDU of 30 bytes is not marked (scoreboard_rmw_lead3)
 --------------------------------------------------------------
 
-This case fails against the present RTL. It was replayed in the
-testbench with the frames below, and the bitmap read back as 0.
+This case was found against the RTL before the held check. It was
+replayed in the testbench with the frames below, and the bitmap read back
+as 0. Against the present RTL the check waits to cycle n+5, in which
+``sb_held`` is high, and the MPDU is marked. The run
+``scoreboard_rmw_lead3`` passes, and fails again with fault 16.
 
 1. Peer 2 is in the peer table. Window entry 21 (peer 2, TID 5) holds
    start 100, size 64 and the agreement flag, and bitmap entry 21 holds
@@ -618,21 +709,23 @@ testbench with the frames below, and the bitmap read back as 0.
 
 4. The block sends the ACK and delivers the frame. Bitmap entry 21 must
    then read bit 5 set (interface specification, section 9.1), and the
-   RTL leaves it at 0.
+   RTL before the held check left it at 0.
 
 The same frame with 1 or 2 body bytes was marked in the testbench, since
 its last word came 4 or more cycles after the QoS control word. Any lone
 QoS data MPDU of 30 bytes under an agreement, a QoS null frame among
-them, is affected at every clock phase, because its last two bytes take
-only 25 ns. A frame of 31 bytes is affected only when the synchronizer
-adds a cycle against it.
+them, was affected at every clock phase, because its last two bytes take
+only 25 ns. A frame of 31 bytes was affected only when the synchronizer
+added a cycle against it.
 
 6.10 Subframe of another entry checked 4 cycles after its load request (scoreboard_rmw_swap4)
 ---------------------------------------------------------------------------------------------
 
-This case fails against the present RTL in the model. The testbench
-cannot replay it as it stands, because its synchronizers never shorten a
-word gap below 5 cycles.
+This case was found in the model against the RTL before the held check.
+The testbench cannot replay it as it stands, because its synchronizers
+never shorten a word gap below 5 cycles. Against the present RTL the
+check waits to cycle n+6, and the subframe is marked. The run
+``scoreboard_rmw_swap4`` passes, and fails again with fault 16.
 
 1. Peer 2 is in the peer table. Entry 19 (TID 3) is loaded by a first
    subframe of the A-MPDU that asks for no BlockAck, for example one
@@ -653,14 +746,18 @@ word gap below 5 cycles.
    n+6       ``sb_held`` high
    ========  ==============================================================
 
-4. The subframe is delivered and not marked, and the A-MPDU gets no
+4. The subframe was delivered and not marked, and the A-MPDU got no
    BlockAck for it.
 
 6.11 BlockAck reports another peer and TID (scoreboard_rmw_mixed)
 -----------------------------------------------------------------
 
-This case fails against the present RTL. It was replayed in the
-testbench with the frames below.
+This case was found against the RTL before the entry lock. It was
+replayed in the testbench with the frames below. Against the present RTL
+the first subframe locks entry 21, the second subframe makes no load
+request at k+46 and is checked against entry 21 without a mark, and the
+BlockAck reports entry 21. The run ``scoreboard_rmw_mixed`` passes, and
+fails again with fault 17.
 
 1. Peer 2 is in the peer table. Entry 21 (TID 5) holds start 100, size 64
    and the agreement flag, with bitmap 0. Entry 19 (TID 3) holds start
@@ -684,12 +781,12 @@ testbench with the frames below.
    ========  ==============================================================
 
 4. The BlockAck must carry TID 5, start 100 and bitmap
-   0x0000000000000400 (interface specification, section 9). It carries
+   0x0000000000000400 (interface specification, section 9). It carried
    TID 5 with start 700 and bitmap 0xA5A5000000000003, which belong to
    TID 3.
 
-The BlockAck is wrong in the same way when the second subframe is good
-but its TID has no agreement, or when the PPDU ends inside it. A bit
+The BlockAck was wrong in the same way when the second subframe was good
+but its TID had no agreement, or when the PPDU ended inside it. A bit
 error in the TID field of a subframe is enough, because the load request
 comes before the FCS is known.
 
@@ -724,3 +821,9 @@ The pipeline model leaves out the following.
 * The register file's acknowledge and its gap between commands.
 * The clearing of the tables after a clk_mac reset, and table access
   cut short by a reset.
+* A PPDU that starts within four clk_bb cycles of the end of a lone MPDU
+  whose check still waits. Its start word ends the wait, and the MPDU is
+  delivered without its mark, which the interface specification, section
+  9.1, allows.
+* Marked subframes that ask for no BlockAck, in every run of
+  ``make model``. They were checked by hand (section 5).

@@ -12,12 +12,12 @@ MODEL_TIMEOUT ?= 300
 # Runs
 # ---------------------------------------------------------------------
 
-# A run checks one model with some of its constants changed. The three
-# scoreboard_rmw runs after the first lift one parser condition each,
-# which the parser does not meet, and fail until the RTL no longer
-# needs it.
+# A run checks one model with some of its constants changed. The
+# scoreboard_rmw runs after the first lift the parser conditions that the
+# RTL needed before its check waited for the held copy, one at a time and
+# then all together at the parser's shortest lead.
 MODEL_NAMES := blockack scoreboard_rmw scoreboard_rmw_lead3 scoreboard_rmw_swap4 \
-               scoreboard_rmw_mixed
+               scoreboard_rmw_mixed scoreboard_rmw_all
 MODEL_RUNS  := $(addprefix model-,$(MODEL_NAMES))
 
 model_source_blockack             := blockack
@@ -25,16 +25,19 @@ model_source_scoreboard_rmw       := scoreboard_rmw
 model_source_scoreboard_rmw_lead3 := scoreboard_rmw
 model_source_scoreboard_rmw_swap4 := scoreboard_rmw
 model_source_scoreboard_rmw_mixed := scoreboard_rmw
+model_source_scoreboard_rmw_all   := scoreboard_rmw
 
 model_settings_scoreboard_rmw_lead3 := LOAD_LEAD=3
 model_settings_scoreboard_rmw_swap4 := SWAP_LEAD=4
 model_settings_scoreboard_rmw_mixed := MIXED_ENTRIES=true
+model_settings_scoreboard_rmw_all   := LOAD_LEAD=2 SWAP_LEAD=2 MIXED_ENTRIES=true
 
-# 0 checks the design, any other value a seeded fault of that model
+# 0 checks the design, any other value a seeded fault of the model, in
+# every run made from it
 MODEL_FAULT_blockack       ?= 0
 MODEL_FAULT_scoreboard_rmw ?= 0
 
-model_settings = SEEDED_FAULT=$(or $(MODEL_FAULT_$(1)),0) $(model_settings_$(1))
+model_settings = SEEDED_FAULT=$(or $(MODEL_FAULT_$(model_source_$(1))),0) $(model_settings_$(1))
 model_name     = $(word 1,$(subst =, ,$(1)))
 model_value    = $(word 2,$(subst =, ,$(1)))
 

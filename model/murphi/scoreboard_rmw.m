@@ -13,12 +13,17 @@ const
   SEQ_SPACE    : 4;
   HALF_SPACE   : 2;
 
-  -- Least cycles from sb_load to the check, and the same when another
-  -- entry is written back first. MIXED_ENTRIES lets an MPDU of another
-  -- peer and TID follow a mark that asks for a BlockAck.
-  LOAD_LEAD     : 4;
-  SWAP_LEAD     : 5;
-  MIXED_ENTRIES : false;
+  -- Least cycles from sb_load to the cycle after the last word, and the
+  -- same when another entry is written back first. MIXED_ENTRIES lets an
+  -- MPDU of another peer and TID follow a mark that asks for a BlockAck.
+  -- In an A-MPDU the next word comes at least WORD_GAP cycles after the
+  -- last word of a subframe. BLOCK_ACK_POLICY lets a subframe be marked
+  -- without asking for a BlockAck.
+  LOAD_LEAD        : 4;
+  SWAP_LEAD        : 5;
+  MIXED_ENTRIES    : false;
+  WORD_GAP         : 4;
+  BLOCK_ACK_POLICY : false;
 
   -- 0 is the design
   --  1  host write to the held entry skips the held copy
@@ -36,6 +41,9 @@ const
   -- 13  load of another entry without the write-back
   -- 14  BlockAck copied from the table
   -- 15  parser marks without the agreement flag
+  -- 16  check not held for the held copy
+  -- 17  subframe of another entry loads after a BlockAck request
+  -- 18  parser marks without comparing the held index
   SEEDED_FAULT : 0;
 
 -- ---------------------------------------------------------------------
@@ -48,6 +56,7 @@ type
   Offset   : 0..WINDOW-1;
   Pattern  : 0..(1 << WINDOW)-1;
   Lead     : 0..SWAP_LEAD-1;
+  Wait     : 0..WORD_GAP;
   Bitmap   : array [Offset] of boolean;
 
   Window : record
@@ -59,7 +68,7 @@ type
   MpduKind    : enum { QosData, BlockAckReq };
 
   -- what the coming cycle holds for the current MPDU
-  MpduPhase   : enum { NoMpdu, Header, LastWord, Check, Take };
+  MpduPhase   : enum { NoMpdu, Header, LastWord, Waiting, Check, Take };
 
 -- ---------------------------------------------------------------------
 -- State
@@ -111,14 +120,21 @@ var
   mpdu_phase   : MpduPhase;
   mpdu_lead    : Lead;
   mpdu_entry   : Entry;
+  mpdu_loads   : boolean;
+  mpdu_waited  : Wait;
   mpdu_kind    : MpduKind;
   mpdu_seq     : Sequence;
   mpdu_good    : boolean;
+  mpdu_asks    : boolean;
   sb_mark      : boolean;
   sb_bar       : boolean;
   end_stage    : 0..3;
   ba_wanted    : boolean;
   ba_entry     : Entry;
+
+  -- reference BlockAck request of the PPDU
+  rule_ba_wanted : boolean;
+  rule_ba_entry  : Entry;
 
 -- ---------------------------------------------------------------------
 -- Window rules
@@ -306,14 +322,19 @@ begin
   mpdu_phase := NoMpdu;
   mpdu_lead := 0;
   undefine mpdu_entry;
+  undefine mpdu_loads;
+  mpdu_waited := 0;
   undefine mpdu_kind;
   undefine mpdu_seq;
   undefine mpdu_good;
+  undefine mpdu_asks;
   sb_mark := false;
   sb_bar := false;
   end_stage := 0;
   ba_wanted := false;
   undefine ba_entry;
+  rule_ba_wanted := false;
+  undefine rule_ba_entry;
 end;
 
 -- ---------------------------------------------------------------------
@@ -333,7 +354,8 @@ end;
 
 -- A header comes at least 29 cycles after the last check or PPDU end,
 -- so the take, the release and every load are over by then. The lead
--- is counted only while the MPDU's own load is under way.
+-- is counted only while the MPDU's own load is under way. After a
+-- BlockAck request an MPDU of another entry loads nothing.
 ruleset e : Entry; kind : MpduKind; sn : Sequence do
   rule "MPDU header loads its peer and TID"
     ppdu_open & mpdu_phase = NoMpdu & end_stage = 0 &
@@ -343,11 +365,12 @@ ruleset e : Entry; kind : MpduKind; sn : Sequence do
     (SEEDED_FAULT = 7 | (kind = QosData & sn = 0))
   ==>
   begin
-    sb_load_now := true;
+    mpdu_loads := !(ba_wanted & ba_entry != e & SEEDED_FAULT != 17);
+    sb_load_now := mpdu_loads;
     mpdu_phase := Header;
     mpdu_entry := e;
     ppdu_loaded := true;
-    if held_valid & held_entry = e then
+    if !mpdu_loads | (held_valid & held_entry = e) then
       mpdu_lead := SWAP_LEAD - 1;
     elsif held_valid then
       mpdu_lead := 0;
@@ -361,9 +384,12 @@ ruleset e : Entry; kind : MpduKind; sn : Sequence do
   end;
 end;
 
-ruleset good : boolean; kind : MpduKind; sn : Sequence do
+-- A subframe under the Block Ack policy is marked but asks for no
+-- BlockAck, and a lone QoS data MPDU asks for an ACK.
+ruleset good : boolean; asks : boolean; kind : MpduKind; sn : Sequence do
   rule "last word of the MPDU"
     mpdu_phase = Header & mpdu_lead + 1 >= SWAP_LEAD &
+    (asks | BLOCK_ACK_POLICY) &
     (SEEDED_FAULT != 7 | (kind = QosData & sn = 0))
   ==>
   begin
@@ -373,14 +399,20 @@ ruleset good : boolean; kind : MpduKind; sn : Sequence do
       mpdu_kind := kind;
       mpdu_seq := sn;
     end;
+    if mpdu_kind = QosData & !ppdu_lone then
+      mpdu_asks := asks;
+    else
+      mpdu_asks := mpdu_kind = BlockAckReq;
+    end;
   end;
 end;
 
 -- sb_load needs an open MPDU, so the end word comes in its cycle at the
 -- earliest and end_pending a cycle later. An end during the header cuts
--- the MPDU short.
+-- the MPDU short. end_pending waits behind a held check.
 rule "PPDU ends"
-  ppdu_open & end_stage = 0 & mpdu_phase != LastWord & !sb_load_now
+  ppdu_open & end_stage = 0 & mpdu_phase != LastWord & mpdu_phase != Waiting &
+  !sb_load_now
 ==>
 begin
   ppdu_open := false;
@@ -388,6 +420,7 @@ begin
   if mpdu_phase = Header then
     mpdu_phase := NoMpdu;
     undefine mpdu_entry;
+    undefine mpdu_loads;
     undefine mpdu_kind;
     undefine mpdu_seq;
   end;
@@ -436,8 +469,11 @@ ruleset agreement : boolean; start : Sequence; pattern : Pattern do
     release      : boolean;
     check        : boolean;
     was_valid    : boolean;
+    was_entry    : Entry;
     mark_now     : boolean;
+    rule_locked  : boolean;
     rule_marks   : boolean;
+    waited       : Wait;
     load_entry   : Entry;
     base_window  : Window;
     base_bitmap  : Bitmap;
@@ -471,6 +507,9 @@ ruleset agreement : boolean; start : Sequence; pattern : Pattern do
     release := Release();
     check := CheckCycle();
     was_valid := held_valid;
+    if held_valid then
+      was_entry := held_entry;
+    end;
     if load_pending then
       load_entry := load_index;
     elsif load_request then
@@ -479,7 +518,8 @@ ruleset agreement : boolean; start : Sequence; pattern : Pattern do
 
     -- parser marks only a held entry under its agreement
     mark_now := check & mpdu_good & sb_held & held_valid &
-                held_entry = mpdu_entry & (held_window.agreement | SEEDED_FAULT = 15);
+                (held_entry = mpdu_entry | SEEDED_FAULT = 18) &
+                (held_window.agreement | SEEDED_FAULT = 15);
 
     -- held copy with a ready host write applied
     base_window := held_window;
@@ -547,13 +587,21 @@ ruleset agreement : boolean; start : Sequence; pattern : Pattern do
       end;
     end;
 
-    -- check of a good MPDU against the reference agreement
+    -- check of a good MPDU against the reference agreement and the
+    -- entry that asked for the BlockAck
     if check then
-      rule_marks := mpdu_good & rule_window[mpdu_entry].agreement;
+      rule_locked := rule_ba_wanted & rule_ba_entry != mpdu_entry;
+      rule_marks := mpdu_good & rule_window[mpdu_entry].agreement & !rule_locked;
+      assert !(mark_now & rule_locked)
+        "MPDU marked after another entry asked for the BlockAck";
       assert !mark_now | rule_marks
         "MPDU marked without an agreement";
       assert !rule_marks | mark_now
         "MPDU under an agreement is not marked";
+      if rule_marks & mpdu_asks then
+        rule_ba_wanted := true;
+        rule_ba_entry := mpdu_entry;
+      end;
     end;
 
     -- ================================================================
@@ -647,8 +695,9 @@ ruleset agreement : boolean; start : Sequence; pattern : Pattern do
     -- ================================================================
 
     -- The RTL prepares it in every cycle but a check. Only the cycle
-    -- before the check is kept, so the model prepares it there alone.
-    if (mpdu_phase = LastWord & SEEDED_FAULT != 7) |
+    -- before the check is kept, so the model prepares it from the last
+    -- word on.
+    if ((mpdu_phase = LastWord | mpdu_phase = Waiting) & SEEDED_FAULT != 7) |
        (mpdu_phase = Header & SEEDED_FAULT = 7) then
       if was_valid then
         candidate_window := ahead_window;
@@ -689,7 +738,7 @@ ruleset agreement : boolean; start : Sequence; pattern : Pattern do
     -- sb_mark and sb_bar a cycle after the check
     sb_mark := mark_now & mpdu_kind = QosData;
     sb_bar := mark_now & mpdu_kind = BlockAckReq;
-    if mark_now & (mpdu_kind = BlockAckReq | !ppdu_lone) then
+    if mark_now & mpdu_asks then
       ba_wanted := true;
       ba_entry := mpdu_entry;
     end;
@@ -699,11 +748,28 @@ ruleset agreement : boolean; start : Sequence; pattern : Pattern do
     elsif mpdu_phase = Take then
       mpdu_phase := NoMpdu;
       undefine mpdu_entry;
+      undefine mpdu_loads;
       undefine mpdu_kind;
       undefine mpdu_seq;
       undefine mpdu_good;
-    elsif mpdu_phase = LastWord then
-      mpdu_phase := Check;
+      undefine mpdu_asks;
+    elsif mpdu_phase = LastWord | mpdu_phase = Waiting then
+      -- check_wait of the RTL, with held_match from this cycle's index
+      if !mpdu_loads | SEEDED_FAULT = 16 |
+         (sb_held & was_valid & was_entry = mpdu_entry) then
+        mpdu_phase := Check;
+        mpdu_waited := 0;
+      else
+        if mpdu_phase = LastWord then
+          waited := 1;
+        else
+          waited := mpdu_waited + 1;
+        end;
+        assert ppdu_lone | waited < WORD_GAP
+          "check still waits when the next word can arrive";
+        mpdu_phase := Waiting;
+        mpdu_waited := ppdu_lone ? 0 : waited;
+      end;
     elsif mpdu_phase = Header & mpdu_lead + 1 < SWAP_LEAD then
       mpdu_lead := mpdu_lead + 1;
     end;
@@ -714,6 +780,8 @@ ruleset agreement : boolean; start : Sequence; pattern : Pattern do
       end_stage := 0;
       ba_wanted := false;
       undefine ba_entry;
+      rule_ba_wanted := false;
+      undefine rule_ba_entry;
     elsif end_stage > 0 & !release then
       end_stage := end_stage + 1;
     end;
