@@ -13,8 +13,11 @@ Pelotas-LMAC integration notes
 ``lmac`` is the lower MAC of the access point, a hard block of one flat
 level with eight SRAM macros, in IHP SG13G2. It sits between the baseband,
 which abuts its south edge, and the host subsystem on its north edge. The
-die is 3,156.48 by 880.74 um (layout run of the frozen RTL, runs/README.rst). Its function is given in the
-Pelotas-LMAC specification and its ports in the Pelotas-LMAC interface.
+die is 3,335.52 by 835.38 um (2,786,427 um2, aspect ratio 3.99), with the
+long side east-west. Its function is given in the Pelotas-LMAC
+specification and its ports in the Pelotas-LMAC interface. Every figure
+in these notes comes from the release layout of the README, section 1,
+unless it names another run.
 
 2 Views
 =======
@@ -26,38 +29,54 @@ them, as the Pelotas-LMAC hand-off views describe.
 View         Content
 ===========  ==================================================================
 GDS          Routed block with the SRAM macros merged
-LEF          Abstract with pins, supply straps and obstructions
+LEF          Abstract with the signal pins, the TopMetal1 supply pins and
+             obstructions on Metal1 to TopMetal1; TopMetal2 is left free
 Liberty      Slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V,
              -40 C), each for the modes ``func`` and ``shift``
 Netlist      Routed netlist with scan chains and hold buffers
-SPEF         Extracted parasitics at the slow, typical and fast corners
+SPEF         Extracted parasitics for the slow, typical and fast corners
 SDC          One flat file for each mode, ``func`` and ``shift``, written on
-             the final layout
+             the final layout, with no sourced file and no path of the
+             build machine
 ===========  ==================================================================
 
-The kit characterizes its SRAM macros at -55 C for the fast corner, and
-those figures are used in the fast views of the block at -40 C.
+The views leave out or estimate the following.
+
+* The kit characterizes its SRAM macros at -55 C for the fast corner, and
+  those figures are used in the fast views of the block at -40 C.
+* The extraction rules of the kit hold one RC model, so the three SPEF
+  files hold the same extraction and the corners differ only in their
+  Liberty views.
+* The Liberty models leave out path exceptions given with ``-through`` or
+  ``-to``, so the crossing bounds inside the block are not in them.
+* The abstract states no antenna figures, and ``s_axil_awready`` and
+  ``s_axil_wready`` are one net inside the block, which LEF cannot state.
 
 3 Pins and routing
 ==================
 
-The pins lie on Metal2 and Metal4 in two channels, as listed below.
+The signal pins lie on Metal2 and Metal4, which run north-south, in two
+channels. Their map by edge and layer is listed below.
 
-==========================================================  =====  =====
-Pins                                                        Edge   Count
-==========================================================  =====  =====
-``m_axis_rx_``, ``s_axis_tx_``, ``s_axil_``, ``irq``        north  262
-clk_mac, clk_cfg, clk_sys, ``rst_mac_n``, ``rst_cfg_n``,    north  6
-``rst_sys_n``
-``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``       north  18
-``phy_``, clk_bb, ``rst_bb_n``                              south  67
-==========================================================  =====  =====
+==========================================================  =====  ======  ======  =====
+Pins                                                        Edge   Metal2  Metal4  Total
+==========================================================  =====  ======  ======  =====
+``m_axis_rx_``, ``s_axis_tx_``, ``s_axil_``, ``irq``,       north  171     115     286
+clk_mac, clk_cfg, clk_sys, ``rst_mac_n``, ``rst_cfg_n``,
+``rst_sys_n``, ``scan_en``, ``test_mode``, ``scan_in``,
+``scan_out``
+``phy_``, clk_bb, ``rst_bb_n``                              south  35      33      68
+==========================================================  =====  ======  ======  =====
 
-The north pins sit in a host channel of about 350 um near the middle of
-the north edge, and the south pins in a PHY channel of about 300 um near
-the middle of the south edge. The block uses Metal1 to Metal5 for signals
-and TopMetal1 for its supply. TopMetal2 is free over the whole block for
-the chip.
+The north pins lie between x = 1,423 and 1,912 um in the host channel,
+which runs from x = 1,403 to 1,933 um between the RX and TX staging
+macros. The south pins lie between x = 1,253 and 1,715 um in the PHY
+channel, which runs from x = 1,233 to 1,736 um. The exact shapes are in the LEF.
+
+The block routes signals on Metal1 to Metal5 and uses Metal5 and
+TopMetal1 for its grid. Every layer up to TopMetal1 is blocked over the
+whole outline. TopMetal2 is free over the whole block for the chip's
+wiring and its grid.
 
 4 Clocks
 ========
@@ -74,30 +93,109 @@ clk_bb     80 MHz      From the baseband, asynchronous to the others
 clk_sys    100 MHz     System bus clock, asynchronous to the others
 =========  ==========  ===================================================================
 
-clk_mac and clk_cfg are timed together both ways. The chip's clock tree
-must therefore balance them at the block pins. The
-insertion delay inside the block is at most 2.7 ns in each domain. The
-routed block measures at most 1.723 ns (clk_mac, slow corner) with a skew
-of at most 0.553 ns (clk_sys), by the own clock check of the sign-off run
-in runs/signoff_full.rst. In ``shift`` every clock pin is driven at 20 MHz
-from the tester with one phase.
+clk_mac and clk_cfg are timed together both ways, with their rising edges
+taken as aligned at the block pins and 50 ps of hold uncertainty. Inside
+the block the clk_cfg tree is delayed at its root to the mean arrival of
+the clk_mac registers that exchange paths with it. The chip's clock tree
+must therefore balance the two at the pins. In the release
+layout the clk_cfg registers arrive 0.037 ns after the mean of the 989
+clk_mac registers that exchange paths with them, at the slow corner
+(1.427 against 1.390 ns, record "clk_cfg balance"). The block's timing
+takes the two edges as aligned at the pins with 50 ps of hold
+uncertainty, so the chip should keep their misalignment at the pins
+within that.
 
-5 Resets
+The insertion delay of each clock, from its pin to the latest of its
+sinks, is listed below by corner, from the own clock check with the
+parasitics of the sign-off run. The limit is 2.7 ns in each domain at
+every corner. The timing models carry the late and the early tree path of
+each clock, which the view checks compare with the block's own timing
+(Pelotas-LMAC hand-off views, section 4).
+
+=========  ================  ================  ================  =========
+Clock      Slow (ns)         Typical (ns)      Fast (ns)         Skew, slow
+=========  ================  ================  ================  =========
+clk_mac    1.565             1.004             0.686             0.514
+clk_cfg    1.493             0.959             0.664             0.037
+clk_bb     1.103             0.705             0.476             0.058
+clk_sys    1.306             0.841             0.580             0.548
+=========  ================  ================  ================  =========
+
+The skew is the spread of the arrivals over all sinks of the domain,
+SRAM clock pins included, by the own clock check (limit 0.7 ns).
+
+In ``shift`` every clock pin is driven at 20 MHz from the tester with one
+phase.
+
+5 Port budgets
+==============
+
+Every port is timed against the clock of its interface, counted from the
+mean clock arrival at the block's registers, so the budgets below are
+what the chip's side of each path may take. The inputs are driven by a
+``sg13g2_buf_4`` and every port carries 10 fF.
+
+===============================  ========  ==============  ==============  ==================
+Ports                            Clock     Input delay     Output delay    ``shift``
+                                           (max / min)     (max / min)
+===============================  ========  ==============  ==============  ==================
+``phy_`` except ``phy_cca``      clk_bb    5.0 / 0.0 ns    5.0 / 0.0 ns    10.0 / 0.0 ns
+``m_axis_rx_``, ``s_axis_tx_``   clk_sys   4.5 / 0.0 ns    4.5 / 0.0 ns    10.0 / 0.0 ns
+``s_axil_``, ``irq``             clk_cfg   9.5 / 0.0 ns    9.5 / 0.0 ns    10.0 / 0.0 ns
+``scan_en``, ``test_mode``       clk_mac   1.739 / 0.0 ns  none            10.0 / 0.0 ns
+``scan_in``, ``scan_out``        chain     20% of period   20% of period   10.0 / 0.0 ns
+===============================  ========  ==============  ==============  ==================
+
+The scan ports are timed against the clock of the first or last register
+of their chain, with a minimum of 0.0 ns. In ``shift`` every budget is
+10.0 ns of the 50 ns tester period, and ``rst_mac_n`` is timed as a
+clk_mac input as well.
+
+``phy_cca`` is asynchronous and goes only to its synchronizer, and the
+reset inputs go only to the reset synchronizers. Both are bounded at one
+clk_mac period from the pin, and their hold is not timed.
+
+6 Resets
 ========
 
 Each domain has its own active-low reset, which may be asserted at any
 time and alone. A reset must stay low for at least 16 cycles of its own
-clock, and that clock must run while it is low. The effects of a reset of
-one domain alone are given in the Pelotas-LMAC interface, section 8.
+clock, and that clock must run while it is low. The resets need no
+order. A reset is first sent to the neighbouring domains, which block
+their side of each crossing, and the domain's own registers are cleared
+8 of its cycles after the reset input falls. What a reset of one domain
+alone does at the ports is listed below, and the Pelotas-LMAC
+interface, section 8, gives it in full.
 
-6 Host and baseband
+==========  =====================================================================
+Reset       Effect at the ports
+==========  =====================================================================
+rst_mac_n   A PPDU being sent ends with ``phy_tx_abort``. An RX packet being
+            sent on ``m_axis_rx_`` ends with ``tlast`` and ``tuser``.
+            ``s_axis_tx_tready`` and the AXI4-Lite ready signals are low, and a
+            table access in progress ends with SLVERR. The first fetch request
+            after the reset is a flush.
+rst_cfg_n   The AXI4-Lite ready and valid signals and ``irq`` are low. Every
+            register returns to its reset value, so no frame is accepted or
+            sent until the host configures the block again.
+rst_bb_n    The PHY outputs are low. A PPDU being received or sent is lost.
+rst_sys_n   The stream outputs and ``s_axis_tx_tready`` are low. Frames in RX
+            staging are lost and counted, and the first fetch request after
+            the reset is a flush.
+==========  =====================================================================
+
+In ``shift`` the reset synchronizers are bypassed, and the tester drives
+the reset pins with the clocks.
+
+7 Host and baseband
 ===================
 
 The host must start each answer to a fetch request within 5 us of the
 request, or the block cannot keep the PHY rate. It should take each
 received frame as it is offered. With MPDUs of 1,534 bytes, RX staging
 holds two frames and the host has at least about 19 us to take each one
-before frames are dropped.
+before frames are dropped. The host changes the beacon template only
+under the template lock (Pelotas-LMAC interface, section 7.4).
 
 The response latency of 196.7 ns assumes that the baseband asserts
 ``phy_rx_end`` in the cycle of the last byte and keeps ``phy_tx_ready``
@@ -107,7 +205,7 @@ air one SIFS after the end of the received PPDU, counted at the antenna.
 A PPDU with bit 24 clear (data and beacons) is already timed to its slot
 and goes on the air at once.
 
-7 Power
+8 Power
 =======
 
 The supply pins are the TopMetal1 straps, 4 um wide, with a pitch of 100
@@ -116,27 +214,28 @@ The chip grid connects to them from TopMetal2 anywhere along their length.
 The static drop limit of 3% of the supply is split between the levels. The
 block takes 1% (12 mV at 1.2 V) from its pins to its cells, and 2% (24 mV)
 is left to the chip from the pads to the block pins. The workload of the
-testbench draws 50.6 mW at the typical corner, with a static drop of
-0.06% in the block (sign-off run in runs/signoff_full.rst).
+testbench draws 51.18 mW at the typical corner, and the static drop in
+the block is 0.087% (1.04 mV) on VDD and 0.050% on VSS. The block's
+drop is computed with the TopMetal1 pins as ideal supplies.
 
-8 Test
+9 Test
 ======
 
 Every flip-flop is a scan flip-flop, and chain n runs from ``scan_in[n]``
-to ``scan_out[n]``. The chains are listed below with the domains expected
-as stitched in layout run 29. Each chain that changes domain holds one
-lockup latch.
+to ``scan_out[n]``. The chains are listed below. Each chain that changes
+domain holds one lockup latch.
 
 ==========  =================  ===========================  ===================
-Chains      Domains            Ports                        Cells
+Chains      Domains            Ports                        Flip-flops
 ==========  =================  ===========================  ===================
-0 to 5      clk_mac            ``scan_in[5:0]``,            984 or 985 each
+0 to 5      clk_mac            ``scan_in[5:0]``,            985 or 986 each
                                ``scan_out[5:0]``
 6           clk_sys, clk_cfg   ``scan_in[6]``,              989
                                ``scan_out[6]``
 7           clk_bb, clk_cfg    ``scan_in[7]``,              988
                                ``scan_out[7]``
 ==========  =================  ===========================  ===================
+
 
 In ``shift`` both ``scan_en`` and ``test_mode`` are 1, and the clock gates
 are held open and the reset synchronizers bypassed. Both must be tied to 0
@@ -145,23 +244,40 @@ across domains is not timed and must be masked by the pattern generator.
 The BIST inputs of the SRAM macros are tied inactive inside the block, so
 the memories are tested only through the functional paths.
 
-9 Results
-=========
+10 Results
+==========
 
-The results that the requirements ask for are listed below, from the
-own checks of the sign-off run in runs/signoff_full.rst. Hold buffers are
-counted on the final netlist and given as a share of the standard-cell
-area of 883,059 um2.
+The two results that the requirements ask for are given below, from the
+final netlist of the release layout. Hold buffers are the delay and
+buffer cells that hold repair added, attributed by the path that they
+sit on, as a share of the standard-cell area.
 
-================================================  ===========================  ==================
-Result                                            Target                       Measured
-================================================  ===========================  ==================
-Hold at the typical corner, ``func``              met                          +0.187 ns
-Hold at the typical corner, ``shift``             met                          +0.187 ns
-Hold buffers, clk_mac to clk_cfg                  within the total             455, 0.52%
-Hold buffers, SRAM inputs                         within the total             679, 0.70%
-Hold buffers, scan shift                          within the total             141, 0.12%
-Hold buffers, other                               within the total             27, 0.02%
-Hold buffers, total                               under 8% of cell area        1,302, 1.36%
-Static drop of the block                          1% of the supply             0.06%
-================================================  ===========================  ==================
+=============================  =======  ===========  ==============
+Cause                          Cells    Area (um2)   Share of cells
+=============================  =======  ===========  ==============
+SRAM input pins                538      5,078.5      0.57%
+Scan shift                     52       377.4        0.04%
+clk_mac to clk_cfg             6        43.5         0.00%
+Other                          19       137.9        0.02%
+Total                          615      5,637.3      0.64%
+=============================  =======  ===========  ==============
+
+The standard-cell area of the final netlist is 886,694 um2, and the
+budget is 8% of it. Of the other hold buffers, 19 lie on paths from input
+ports.
+
+Hold slack in both modes is listed below at the three corners, with
+the parasitics extracted by the sign-off run. The typical corner is
+the own check of the README, and the slow and fast corners are those of
+sign-off.
+
+=====  ===============  ==========  =========
+Mode   Corner           Setup (ns)  Hold (ns)
+=====  ===============  ==========  =========
+func   slow_1p08V_125C  1.024       0.300
+func   typ_1p20V_25C    3.460       0.167
+func   fast_1p32V_m40C  4.087       0.090
+shift  slow_1p08V_125C  5.034       0.300
+shift  typ_1p20V_25C    6.473       0.167
+shift  fast_1p32V_m40C  7.295       0.090
+=====  ===============  ==========  =========

@@ -38,30 +38,31 @@ synthesis corrects.
 ====================  ======================  ================  ==================================================  ====================  =======  =================
 Unit                  Module                  Clock             Function                                            Memories              Planned  Measured
 ====================  ======================  ================  ==================================================  ====================  =======  =================
-PHY interface         ``lmac_phy_if``         clk_bb, clk_mac   Pin registers, RX and TX asynchronous FIFOs,        none                  1,000    3,885
+PHY interface         ``lmac_phy_if``         clk_bb, clk_mac   Pin registers, RX and TX asynchronous FIFOs,        none                  1,000    3,892
                                                                 CCA synchronizer
-RX parser             ``lmac_rx_parser``      clk_mac           Delimiter split, CRC-32, header decode, peer        peer table            4,500    4,566
+RX parser             ``lmac_rx_parser``      clk_mac           Delimiter split, CRC-32, header decode, peer        peer table            4,500    4,636
                                                                 lookup, RX staging writer, table clear
-Block-ack scoreboard  ``lmac_ba_scoreboard``  clk_mac           Receive window and bitmap per peer and TID,         bitmaps, windows      2,500    3,350
+Block-ack scoreboard  ``lmac_ba_scoreboard``  clk_mac           Receive window and bitmap per peer and TID,         bitmaps, windows      2,500    3,371
                                                                 held bitmap for responses, host table access
-In-flight tracker     ``lmac_tracker``        clk_mac           MPDUs in flight, ACK and BlockAck matching,         none (flip-flops)     7,000    3,560
+In-flight tracker     ``lmac_tracker``        clk_mac           MPDUs in flight, ACK and BlockAck matching,         none (flip-flops)     7,000    3,582
                                                                 retry marking, settlement
-Channel access        ``lmac_chan_access``    clk_mac           EDCA for four ACs, NAV, TSF, TBTT, response         none                  3,500    1,592
+Channel access        ``lmac_chan_access``    clk_mac           EDCA for four ACs, NAV, TSF, TBTT, response         none                  3,500    1,605
                                                                 time-out
-TX builder            ``lmac_tx_builder``     clk_mac           A-MPDU streaming with delimiters and FCS, ACK,      none                  4,000    5,603
+TX builder            ``lmac_tx_builder``     clk_mac           A-MPDU streaming with delimiters and FCS, ACK,      none                  4,000    5,643
                                                                 CTS, BlockAck and beacon
-Queue manager         ``lmac_queue_mgr``      clk_mac           Descriptor rings, PPDU composition, fetch           descriptors           2,500    6,296
+Queue manager         ``lmac_queue_mgr``      clk_mac           Descriptor rings, PPDU composition, fetch           descriptors           2,500    6,411
                                                                 requests, region space, status write-back
-Staging               ``lmac_staging_rx``,    clk_mac, clk_sys  RX frame store, TX regions, pointer crossings,      four 512x32           2,000    5,923
+Staging               ``lmac_staging_rx``,    clk_mac, clk_sys  RX frame store, TX regions, pointer crossings,      four 512x32           2,000    5,841
                       ``lmac_staging_tx``                       AXI4-Stream adapters                                two-port
-Register file         ``lmac_csr``            clk_cfg           AXI4-Lite slave, configuration, indirect table      none                  4,000    4,923
+Register file         ``lmac_csr``            clk_cfg           AXI4-Lite slave, configuration, indirect table      none                  4,000    4,942
                                                                 access
-Total                                                                                                                                     31,000   40,321
+Total                                                                                                                                     31,000   40,555
 ====================  ======================  ================  ==================================================  ====================  =======  =================
 
-The measured column is the synthesis of the frozen RTL with the units
-kept apart (``make synth-units``), including 623 cells of reset network
-and wiring at the top level. ``TRACKER_ENTRIES`` is set to 16, the value in
+The measured column is the synthesis of the RTL of release 1.0 with the
+units kept apart (``make synth-units``), including 632 cells of reset
+network and wiring at the top level. The frozen RTL of the first full
+pass gave 40,321 cells. ``TRACKER_ENTRIES`` is set to 16, the value in
 the accepted range that comes nearest the planned 31,000 cells. The
 tracker measured 6,811 cells at 32 entries in an earlier synthesis, about
 3,250 more than at 16. The block still comes out 30% above the plan, and the
@@ -70,7 +71,7 @@ padding or cutting function. The largest departures are the two 8-entry
 PHY FIFOs (about 600 flip-flops against a plan of 1,000 cells for the
 whole unit), the queue manager's settled flags and BlockAckReq state, and
 the output stages and request FIFO of the staging units. The flat
-synthesis of the same RTL gives 39,998 cells and 7,882 flip-flops.
+synthesis of the same RTL gives 40,116 cells and 7,888 flip-flops.
 
 The CRC-32 is one combinational module, ``lmac_crc32``, used by both the
 RX parser and the TX builder. Every kit cell that the RTL names sits in a
@@ -656,11 +657,14 @@ clk_cfg is balanced to the mean arrival of the clk_mac registers that
 exchange paths with it rather than to the clk_mac root. After the trees
 are built, the flow finds those registers (984 in the layout runs of the
 frozen RTL) and adds buffers at the root of the clk_cfg tree, one at a
-time, until its mean arrival at the slow corner meets theirs. Four
-buffers of about 0.13 ns each moved clk_cfg from 0.93 to 1.45 ns against
-1.39 ns, and the hold cells on the paths between the two domains fell
-from 270 to 7 (Pelotas-LMAC layout runs, the record of the clk_cfg
-balance). The balance is set at the slow corner in ``func`` only.
+time, until its mean arrival at the slow corner meets theirs. In the
+layout runs of the frozen RTL, four buffers of about 0.13 ns each moved
+clk_cfg from 0.93 to 1.45 ns against 1.39 ns, and the hold cells on the
+paths between the two domains fell from 270 to 7 (Pelotas-LMAC layout
+runs, the record of the clk_cfg balance). In the release layout five
+buffers moved it from 0.78 to 1.43 ns against 1.39 ns for 989 clk_mac
+registers, and 6 hold cells remain on those paths. The balance is set at
+the slow corner in ``func`` only.
 
 clk_sys runs along the north part of the band to the staging ports B and
 the stream adapters. clk_bb stays near the PHY channel.
@@ -773,18 +777,18 @@ Every flip-flop is a scan flip-flop (sg13g2_sdfrbpq_1). The flip-flops are
 swapped after the floorplan and stitched by location after the first global
 placement, in eight chains of at most 1,000 flip-flops. The chains are
 grouped by domain. About 6,300 flip-flops were expected, about 1,950 of
-them outside clk_mac. The frozen RTL has 7,882, of which 5,907 are in
-clk_mac, 546 in clk_cfg, 505 in clk_bb and 924 in clk_sys, so clk_mac
-takes six chains and the other domains two. The split of the layout run
-of the frozen RTL is listed below, each mixed chain counting its lockup
+them outside clk_mac. The RTL of release 1.0 has 7,888, of which 5,911
+are in clk_mac, 547 in clk_cfg, 506 in clk_bb and 924 in clk_sys, so
+clk_mac takes six chains and the other domains two. The split of the
+release layout is listed below, each mixed chain counting its lockup
 latch with the domain after it.
 
 =====  ===================  ==========
 Chain  Domains              Cells
 =====  ===================  ==========
-0-5    clk_mac              984 or 985
-6      clk_sys, clk_cfg     925 + 64
-7      clk_bb, clk_cfg      505 + 483
+0-5    clk_mac              985 or 986
+6      clk_sys, clk_cfg     925 + 65
+7      clk_bb, clk_cfg      506 + 483
 =====  ===================  ==========
 
 A lockup latch (sg13g2_dllrq_1), clocked by the launching domain's clock
@@ -924,7 +928,8 @@ not measure, as listed below.
 Flat timing across a hierarchy does not apply, because the block is one
 flat level.
 
-The RTL is frozen at commit 8568855, the first commit at which the placed
-block met the clk_mac period within 5% and every bench run passed. Any
-later RTL change needs a reason from a report, a review or a failing
-test, and is recorded in the layout runs with that reason.
+The RTL was frozen at commit 8568855, the first commit at which the
+placed block met the clk_mac period within 5% and every bench run
+passed. Every later RTL change has a reason from a review or from the
+model checking, named in its commit and listed in the release note of
+1.0. The RTL of release 1.0 is that of commit 93f1163.

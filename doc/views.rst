@@ -187,15 +187,16 @@ in the work folder.
 4 Results
 =========
 
-The results on the current final layout are given below.
+The results on the release layout (layout run 42), built by ``make
+views`` in the fresh clone of the release run, are given below.
 
 ==================  ======  ===============================================================
 Check               Result  Figures
 ==================  ======  ===============================================================
 abstract            PASS    354 signal pins for 354 port bits, 549 pin shapes, outline
-                            3,335.04 by 835.38 um, blocked on Metal1 to TopMetal1
+                            3,335.52 by 835.38 um, blocked on Metal1 to TopMetal1
 models func         PASS    All 1,500 arcs that the layout times found, 161 outputs
-                            compared, worst clock-to-output 2.553, 1.284 and 0.532 ns
+                            compared, worst clock-to-output 2.377, 1.207 and 0.508 ns
                             (slow, typical, fast)
 models shift        PASS    All 1,512 arcs found, 161 outputs compared, same
                             clock-to-output
@@ -203,52 +204,49 @@ model timing func   PASS    340 setup, 334 hold, 644 clock-to-output and 16 inse
                             values compared at each corner
 model timing shift  PASS    353 setup, 351 hold, 644 clock-to-output, 24 feedthrough and
                             16 insertion values compared at each corner
-parasitics          PASS    49,708 nets, 384 drivers without loads in each file passed over
-constraints         PASS    func: 23,925 setup and 23,787 hold endpoints, none failing,
-                            worst slacks 1.160 and 0.340 ns; shift: 23,917 and 23,805
-                            endpoints, none failing, worst slacks 4.964 and 0.340 ns
+parasitics          PASS    49,719 nets, 384 drivers without loads in each file passed over
+constraints         PASS    func: 23,928 setup and 23,790 hold endpoints, none failing,
+                            worst slacks 1.139 and 0.257 ns; shift: 23,920 and 23,808
+                            endpoints, none failing, worst slacks 5.125 and 0.257 ns
 ==================  ======  ===============================================================
 
 The insertion delay of each clock is given below as the late and the
 early value for a rising edge with no transition time at the port. The
 models of both modes hold the same values, and the block's own timing
-gives each of them within 0.4 ps. The falling edges agree as closely.
-Every value is below the limit of 2.7 ns.
+gives each of them within 0.4 ps. Every value is below the limit of
+2.7 ns.
 
 =========  ==================  ==================  ==================
 Clock      Slow (ns)           Typical (ns)        Fast (ns)
 =========  ==================  ==================  ==================
-clk_mac    1.224 / 0.754       0.808 / 0.499       0.568 / 0.357
-clk_cfg    1.196 / 1.139       0.775 / 0.722       0.541 / 0.488
-clk_bb     0.900 / 0.824       0.615 / 0.540       0.450 / 0.379
-clk_sys    0.988 / 0.505       0.644 / 0.337       0.448 / 0.240
+clk_mac    1.279 / 0.814       0.831 / 0.535       0.577 / 0.367
+clk_cfg    1.227 / 1.200       0.785 / 0.761       0.550 / 0.516
+clk_bb     0.805 / 0.755       0.530 / 0.496       0.372 / 0.347
+clk_sys    1.016 / 0.541       0.663 / 0.352       0.465 / 0.244
 =========  ==================  ==================  ==================
 
 The largest difference of the model from the block is given below for
 each kind of value, in ps, with the port where it occurs. A positive
 difference is a larger value in the model. The figures are those of
 ``func``, except the feedthrough, which only ``shift`` has. In ``shift``
-the largest setup difference is 1.3 ps and the largest early
-clock-to-output difference is -3.2 ps. The hold values at the slow
-corner differ by more than 5 ps in 126 of 334 cases, all on the safe
-side, and by more than 10 ps in three of them (four in ``shift``, with
-``rst_cfg_n`` at 33.6 ps).
+the largest setup difference is -6.5 ps (``rst_bb_n``, slow) and the
+largest early clock-to-output difference is -2.4 ps.
 
 =======================  =============================  =============================  =============================
 Kind                     Slow                           Typical                        Fast
 =======================  =============================  =============================  =============================
-Setup                    +1.2 (s_axis_tx_tdata[39])     -0.7 (scan_in[0])              -0.5 (phy_rx_vector[3])
-Hold                     +44.7 (s_axis_tx_tvalid)       +25.2 (s_axil_wvalid)          +16.5 (s_axil_awvalid)
-Clock-to-output, late    +3.0 (phy_tx_data[4])          +2.6 (phy_tx_vector[23])       +2.0 (phy_tx_vector[17])
-Clock-to-output, early   +5.8 (s_axil_wready)           +2.9 (s_axil_wready)           +2.1 (s_axil_wready)
-Feedthrough, late        +0.9 (s_axil_awready)          +0.9 (s_axil_wready)           +0.6 (irq)
-Feedthrough, early       +6.6 (s_axil_bvalid)           +3.4 (s_axil_bvalid)           +2.0 (s_axil_bvalid)
-Insertion, late          +0.4 (clk_bb)                  +0.4 (clk_bb)                  +0.3 (clk_bb)
-Insertion, early         -0.3 (clk_sys)                 +0.2 (clk_mac)                 +0.2 (clk_bb)
+Setup                    -0.8 (scan_in[5])              +0.8 (scan_in[3])              +0.5 (s_axis_tx_tdata[61])
+Hold                     +40.5 (s_axil_bready)          +25.9 (s_axil_bready)          +16.9 (s_axil_rready)
+Clock-to-output, late    +2.3 (phy_tx_vector[14])       +2.4 (phy_tx_vector[14])       +2.0 (scan_out[7])
+Clock-to-output, early   +6.8 (s_axil_awready)          +4.3 (s_axil_awready)          +2.8 (s_axil_awready)
+Feedthrough, late        +1.8 (s_axil_rvalid)           +1.5 (s_axil_rvalid)           +0.9 (s_axil_rvalid)
+Feedthrough, early       +6.7 (s_axil_rvalid)           +4.2 (s_axil_rvalid)           +2.4 (s_axil_rvalid)
+Insertion, late          +0.4 (clk_bb)                  +0.2 (clk_bb)                  +0.2 (clk_cfg)
+Insertion, early         -0.4 (clk_cfg)                 -0.2 (clk_mac)                 +0.2 (clk_bb)
 =======================  =============================  =============================  =============================
 
 All five fault cases failed their checks as expected. The model timing
-check named the moved clock-to-output of ``irq`` (+101.0 and +99.9 ps
+check named the moved clock-to-output of ``irq`` (+100.6 and +100.0 ps
 against 60 ps allowed) and the missing hold arcs of
 ``s_axil_awaddr[3]``.
 
