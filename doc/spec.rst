@@ -847,9 +847,10 @@ the skew between clk_mac and clk_cfg, the SRAM input pins, scan shift paths
 that cross domains, and all other paths. The flow names each hold buffer
 by the stage and mode that inserted it (``hold_eco_shift_12``), and the
 own hold-buffer check attributes each one to its cause from the final
-netlist by tracing its fan-out to the endpoint that it serves. The final
-layout holds 1,302 hold buffers of 11,973 um2, 1.36% of its 883,059 um2
-of standard cells (runs/signoff_full.rst).
+netlist by tracing its fan-out to the endpoint that it serves. The
+release layout holds 615 hold buffers of 5,637 um2, 0.64% of its
+886,694 um2 of standard cells (record "Release 1.0"). The first full pass
+held 1,302 before the clk_cfg balance.
 
 The SRAM inputs are the one cause that can be estimated before layout.
 Their data inputs need 1.03 to 1.09 ns of hold at the slow corner, and the
