@@ -15,8 +15,10 @@ From a fresh clone of that commit with an empty build folder, ``make
 signoff`` rebuilt the block from its RTL to GDS, ran the whole sign-off
 and the own checks, and ``signoff run signoff/lmac.toml --release`` then
 applied the release bars. Both gave SIGNOFF PASS, with nothing pending
-and the own checks passing 7 of 7 (Pelotas-LMAC layout runs, record
-"Release 1.0"). The layout is layout run 42.
+and the own checks passing 7 of 7. A second release run in a fresh clone
+beside the locked files also passed the lock check (30 checks passed).
+Both are recorded in the Pelotas-LMAC layout runs, record "Release
+1.0". The layout is layout run 42.
 
 The RTL changed after the freeze of the first full pass for the reasons
 listed below, each from a review or from the model checking.

@@ -64,6 +64,18 @@ in the same clone from the same layout, and their checks passed 8 of 8,
 with each of the five fault cases failing as it must (Pelotas-LMAC
 hand-off views, section 4).
 
+Because the lock check had nothing to compare in that clone, the release
+run was repeated in a second fresh clone of 93f1163 made beside the
+project's workspace, where the locked files are found. ``make final``
+there gave a final DEF byte for byte equal to that of the first clone,
+and ``signoff run signoff/lmac.toml --release`` gave the lines below.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS lmac: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 2 Slack
 =======
 
