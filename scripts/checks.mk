@@ -103,6 +103,14 @@ own-typical-hold:
 own-gray-skew:
 	@$(call own_run,gray_skew,$(PNR_TOOL) scripts/gray_skew)
 
+# Enable activity of every clock gate in the workload test, on the RTL
+GATE_ACTIVITY_WORK ?= build/gate_activity
+
+.PHONY: gate-activity
+gate-activity:
+	@$(call own_run,gate_activity,scripts/gate_activity --work $(GATE_ACTIVITY_WORK) \
+	  --table $(GATE_ACTIVITY_WORK)/table.txt -- $(call SIM_CALL,$(GATE_ACTIVITY_WORK)/files.f,lmac_tb))
+
 # --------------------------------------------------------------------
 # Fault cases
 # --------------------------------------------------------------------
