@@ -449,6 +449,7 @@ module lmac #(
 
   lmac_csr u_csr (
     .clk_cfg           (clk_cfg),
+    .scan_en           (scan_en),
     .cfg_rst_n         (cfg_rst_n),
     .cfg_rst_request_n (cfg_rst_request_n),
     .mac_rst_in_cfg    (mac_rst_in_cfg),
@@ -534,6 +535,7 @@ module lmac #(
 
   lmac_phy_if u_phy_if (
     .clk_bb          (clk_bb),
+    .scan_en         (scan_en),
     .bb_rst_n        (bb_rst_n),
     .mac_rst_in_bb   (mac_rst_in_bb),
     .clk_mac         (clk_mac),
@@ -578,6 +580,7 @@ module lmac #(
 
   lmac_rx_parser u_rx_parser (
     .clk_mac             (clk_mac),
+    .scan_en             (scan_en),
     .mac_rst_n           (mac_rst_n),
     .rxw_valid           (rxw_valid),
     .rxw_data            (rxw_data),
@@ -653,6 +656,7 @@ module lmac #(
 
   lmac_ba_scoreboard u_scoreboard (
     .clk_mac               (clk_mac),
+    .scan_en               (scan_en),
     .mac_rst_n             (mac_rst_n),
     .sb_load               (sb_load),
     .sb_load_index         (sb_load_index),
@@ -707,6 +711,7 @@ module lmac #(
 
   lmac_staging_rx u_staging_rx (
     .clk_mac               (clk_mac),
+    .scan_en               (scan_en),
     .mac_rst_n             (mac_rst_n),
     .sys_rst_in_mac        (sys_rst_in_mac),
     .clk_sys               (clk_sys),
@@ -785,6 +790,7 @@ module lmac #(
     .TRACKER_ENTRIES (TRACKER_ENTRIES)
   ) u_queue_mgr (
     .clk_mac              (clk_mac),
+    .scan_en              (scan_en),
     .mac_rst_n            (mac_rst_n),
     .sys_rst_in_mac       (sys_rst_in_mac),
     .cfg_rst_in_mac       (cfg_rst_in_mac),
@@ -855,6 +861,7 @@ module lmac #(
 
   lmac_chan_access u_chan_access (
     .clk_mac           (clk_mac),
+    .scan_en           (scan_en),
     .mac_rst_n         (mac_rst_n),
     .cfg_rst_in_mac    (cfg_rst_in_mac),
     .cfg_tx_en         (cfg_tx_en),
@@ -895,6 +902,7 @@ module lmac #(
 
   lmac_tx_builder u_tx_builder (
     .clk_mac              (clk_mac),
+    .scan_en              (scan_en),
     .mac_rst_n            (mac_rst_n),
     .bb_rst_in_mac        (bb_rst_in_mac),
     .sys_rst_in_mac       (sys_rst_in_mac),
@@ -1017,6 +1025,7 @@ module lmac #(
 
   lmac_staging_tx u_staging_tx (
     .clk_sys           (clk_sys),
+    .scan_en           (scan_en),
     .sys_rst_n         (sys_rst_n),
     .mac_rst_in_sys    (mac_rst_in_sys),
     .clk_mac           (clk_mac),

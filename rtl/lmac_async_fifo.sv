@@ -12,6 +12,7 @@ module lmac_async_fifo #(
   // high. write_hold clears the pointers and refuses entries while the
   // read domain is in reset or about to be.
   input  logic             write_clk,
+  input  logic             scan_en,
   input  logic             write_rst_n,
   input  logic             write_hold,
   input  logic             write_valid,

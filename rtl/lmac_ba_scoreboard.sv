@@ -6,6 +6,7 @@
 module lmac_ba_scoreboard (
   // Clock and reset
   input  logic        clk_mac,
+  input  logic        scan_en,
   input  logic        mac_rst_n,
 
   // RX parser and TX builder

@@ -5,6 +5,7 @@
 
 module lmac_chan_access (
   input  logic        clk_mac,
+  input  logic        scan_en,
   input  logic        mac_rst_n,
   input  logic        cfg_rst_in_mac,
 

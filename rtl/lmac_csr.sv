@@ -6,6 +6,7 @@
 module lmac_csr (
   // Register clock
   input  logic        clk_cfg,
+  input  logic        scan_en,
   input  logic        cfg_rst_n,
   input  logic        cfg_rst_request_n,
   input  logic        mac_rst_in_cfg,

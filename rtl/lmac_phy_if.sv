@@ -6,6 +6,7 @@
 module lmac_phy_if (
   // Clocks and resets
   input  logic        clk_bb,
+  input  logic        scan_en,
   input  logic        bb_rst_n,
   input  logic        mac_rst_in_bb,
   input  logic        clk_mac,
@@ -169,6 +170,7 @@ module lmac_phy_if (
     .ADDRESS_BITS (3)
   ) u_rx_fifo (
     .write_clk         (clk_bb),
+    .scan_en           (scan_en),
     .write_rst_n       (bb_rst_n),
     .write_hold        (mac_rst_in_bb),
     .write_valid       (rx_push),
@@ -272,6 +274,7 @@ module lmac_phy_if (
     .ADDRESS_BITS (3)
   ) u_tx_fifo (
     .write_clk         (clk_mac),
+    .scan_en           (scan_en),
     .write_rst_n       (mac_rst_n),
     .write_hold        (bb_rst_in_mac),
     .write_valid       (txw_valid),

@@ -7,6 +7,7 @@ module lmac_queue_mgr #(
   parameter int TRACKER_ENTRIES = 32
 ) (
   input  logic        clk_mac,
+  input  logic        scan_en,
   input  logic        mac_rst_n,
   input  logic        sys_rst_in_mac,
   input  logic        cfg_rst_in_mac,

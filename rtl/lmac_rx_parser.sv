@@ -6,6 +6,7 @@
 module lmac_rx_parser (
   // Clock and reset
   input  logic        clk_mac,
+  input  logic        scan_en,
   input  logic        mac_rst_n,
 
   // RX words

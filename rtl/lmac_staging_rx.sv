@@ -6,6 +6,7 @@
 module lmac_staging_rx (
   // Clocks and resets
   input  logic        clk_mac,
+  input  logic        scan_en,
   input  logic        mac_rst_n,
   input  logic        sys_rst_in_mac,
   input  logic        clk_sys,
@@ -294,6 +295,7 @@ module lmac_staging_rx (
     .ADDRESS_BITS (2)
   ) u_fetch_fifo (
     .write_clk         (clk_mac),
+    .scan_en           (scan_en),
     .write_rst_n       (mac_rst_n),
     .write_hold        (sys_rst_in_mac),
     .write_valid       (fetch_valid),

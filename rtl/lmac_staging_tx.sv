@@ -6,6 +6,7 @@
 module lmac_staging_tx (
   // Host clock
   input  logic        clk_sys,
+  input  logic        scan_en,
   input  logic        sys_rst_n,
   input  logic        mac_rst_in_sys,
 

@@ -5,6 +5,7 @@
 
 module lmac_tx_builder (
   input  logic        clk_mac,
+  input  logic        scan_en,
   input  logic        mac_rst_n,
   input  logic        bb_rst_in_mac,
   input  logic        sys_rst_in_mac,
