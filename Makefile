@@ -41,10 +41,10 @@ endef
 $(eval $(call stage,floorplan,flow/floorplan.tcl,synth,$(SYNTH_NETLIST) $(SDC_INPUTS),Floorplan))
 $(eval $(call stage,scan,flow/scan_swap.tcl,$(RESULTS)/floorplan/$(DESIGN).odb,$(RESULTS)/floorplan/$(DESIGN).def $(SDC_INPUTS),Scan))
 $(eval $(call stage,grid,flow/power_grid.tcl,$(RESULTS)/scan/$(DESIGN).odb,$(RESULTS)/scan/$(DESIGN).def $(SDC_INPUTS),Grid))
-$(eval $(call stage,place,flow/place.tcl,$(RESULTS)/grid/$(DESIGN).odb,$(RESULTS)/grid/$(DESIGN).def $(SDC_INPUTS) flow/scan_stitch.tcl,Floorplan Scan Placement))
-$(eval $(call stage,clock,flow/clock.tcl,$(RESULTS)/place/$(DESIGN).odb,$(RESULTS)/place/$(DESIGN).def $(SDC_INPUTS),Floorplan Clock))
-$(eval $(call stage,route,flow/route.tcl,$(RESULTS)/clock/$(DESIGN).odb,$(RESULTS)/clock/$(DESIGN).def $(SDC_INPUTS),Floorplan Clock Routing))
-$(eval $(call stage,eco,flow/eco.tcl,$(RESULTS)/route/$(DESIGN).odb,$(RESULTS)/route/$(DESIGN).def $(SDC_INPUTS),Floorplan Clock Routing))
+$(eval $(call stage,place,flow/place.tcl,$(RESULTS)/grid/$(DESIGN).odb,$(RESULTS)/grid/$(DESIGN).def $(SDC_INPUTS) flow/scan_stitch.tcl flow/gated_clocks.tcl,Floorplan Scan Placement))
+$(eval $(call stage,clock,flow/clock.tcl,$(RESULTS)/place/$(DESIGN).odb,$(RESULTS)/place/$(DESIGN).def $(SDC_INPUTS) flow/gated_clocks.tcl,Floorplan Clock))
+$(eval $(call stage,route,flow/route.tcl,$(RESULTS)/clock/$(DESIGN).odb,$(RESULTS)/clock/$(DESIGN).def $(SDC_INPUTS) flow/gated_clocks.tcl,Floorplan Clock Routing))
+$(eval $(call stage,eco,flow/eco.tcl,$(RESULTS)/route/$(DESIGN).odb,$(RESULTS)/route/$(DESIGN).def $(SDC_INPUTS) flow/gated_clocks.tcl,Floorplan Clock Routing))
 
 floorplan: $(RESULTS)/floorplan/$(DESIGN).odb
 scan:      $(RESULTS)/scan/$(DESIGN).odb
@@ -113,4 +113,14 @@ signoff: final
 ci-flow: place
 
 ci:
-	scripts/run_steps signoff-bench ci-flow equiv early check-floorplan check-floorplan-fault
+	scripts/run_steps signoff-bench ci-flow equiv early check-floorplan check-floorplan-fault gating-crossing gating-crossing-fault
+
+# --------------------------------------------------------------------
+# Scripts by hand
+# --------------------------------------------------------------------
+
+# Runs a layout script with the flow's settings (make tcl TCL=FILE)
+.PHONY: tcl
+tcl:
+	@test -n "$(TCL)" || { echo "tcl: name the script with TCL=FILE"; exit 1; }
+	$(PNR_TOOL) $(TCL)

@@ -4,6 +4,15 @@
 # ====================================================================
 
 # --------------------------------------------------------------------
+# Data slew
+# --------------------------------------------------------------------
+
+# Repair holds every net to this slew, derived in the specification
+# from the clk_mac period and the library's slew tables. Clock pins are
+# held tighter by the tree.
+set_max_transition 0.85 [current_design]
+
+# --------------------------------------------------------------------
 # Register pins by clock
 # --------------------------------------------------------------------
 
@@ -51,6 +60,19 @@ proc lmac_pins_of {pins names clock} {
 
 set lmac_launch_pins  [lmac_pin_clocks -clock_pins $lmac_macros]
 set lmac_capture_pins [lmac_pin_clocks {-data_pins -async_pins} $lmac_macros]
+
+# A clock gate's enable is captured like a data pin, by the clock at its
+# clock pin, so that an enable fed from another clock group gets the
+# crossing bound below rather than a gating check between unrelated
+# clocks
+foreach cell [get_cells -quiet -filter "ref_name == sg13g2_slgcp_1" *] {
+  set name [get_full_name $cell]
+  foreach start [get_fanin -to [get_pins $name/CLK] -startpoints_only] {
+    if {[llength [get_clocks -quiet [get_full_name $start]]]} {
+      dict set lmac_capture_pins $name/GATE [get_full_name $start]
+    }
+  }
+}
 
 # --------------------------------------------------------------------
 # Asynchronous crossings

@@ -4,6 +4,7 @@
 # ====================================================================
 
 source flow/setup.tcl
+source flow/gated_clocks.tcl
 load_design place {func}
 
 # The upper levels of every tree reach no register or SRAM pin and form
@@ -27,6 +28,21 @@ clock_tree_synthesis \
   -max_skew                     $::env(CLOCK_MAX_SKEW) \
   -apply_ndr                    half
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# --------------------------------------------------------------------
+# Gated branches
+# --------------------------------------------------------------------
+
+# Every gated net gets a tree, and gated branches that came out early
+# are delayed at the gate to the mean of their domain's free sinks.
+# The clk_cfg balance below then moves clk_cfg as a whole, gated
+# branches included.
+build_bare_gated_trees
+estimate_parasitics -placement
+foreach clock $::env(CLOCK_PORTS) {
+  balance_gated_branches $clock func_slow $::env(GATED_ALLOWANCE)
+}
 estimate_parasitics -placement
 
 # --------------------------------------------------------------------
@@ -172,6 +188,8 @@ report_stage_timing clock
 report_clock_skew -scene func_slow > $results/clock/skew.rpt
 report_clock_skew -scene func_fast -hold >> $results/clock/skew.rpt
 report_clock_latency -scene func_slow > $results/clock/latency.rpt
+report_gated_nets $results/clock/gated_nets.rpt func_slow func_typical
+report_gating_checks $results/clock/gating.rpt $::env(CLOCK_GROUPS)
 
 # Arrivals of the balance at the slow corner, after repair
 estimate_parasitics -placement

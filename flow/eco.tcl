@@ -4,6 +4,7 @@
 # ====================================================================
 
 source flow/setup.tcl
+source flow/gated_clocks.tcl
 load_design route {func}
 set_propagated_clock [all_clocks]
 
@@ -31,6 +32,7 @@ foreach inst [$block getInsts] {
   }
 }
 
+repair_design
 repair_timing -setup
 repair_hold eco
 detailed_placement
@@ -77,3 +79,9 @@ check_antennas -report_file $results/eco/antennas.rpt
 write_verilog $results/eco/$::env(DESIGN).v
 save_stage eco
 report_stage_timing eco extracted
+
+# Gating checks of both modes on the extracted routes
+if {"shift" ni $::modes} {
+  add_mode shift
+}
+report_gating_checks $results/eco/gating.rpt $::env(CLOCK_GROUPS)

@@ -4,6 +4,7 @@
 # ====================================================================
 
 source flow/setup.tcl
+source flow/gated_clocks.tcl
 load_design grid {func shift}
 file mkdir $results/place
 
@@ -26,6 +27,35 @@ foreach tie $::env(TIE_CELLS) {
 remove_buffers
 
 global_placement -density $::env(PLACE_DENSITY) -routability_driven
+
+# --------------------------------------------------------------------
+# Clock gates beside their banks
+# --------------------------------------------------------------------
+
+# The placer weighs a gate's enable logic as much as its bank, so a gate
+# can land hundreds of microns from the registers that it clocks. Each
+# gate is moved to the median of its registers, which keeps its branch
+# short, and legalization follows with the rest.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach gate [clock_gates] {
+  set xs {}
+  set ys {}
+  foreach iterm [[[gate_pin $gate GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [iterm_location $iterm] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] == 0} {
+    error "[$gate getName] clocks nothing"
+  }
+  set middle [expr {[llength $xs] / 2}]
+  set x [lindex [lsort -real $xs] $middle]
+  set y [lindex [lsort -real $ys] $middle]
+  $gate setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+  $gate setPlacementStatus PLACED
+}
 
 # --------------------------------------------------------------------
 # Scan chains

@@ -4,6 +4,7 @@
 # ====================================================================
 
 source flow/setup.tcl
+source flow/gated_clocks.tcl
 load_design clock {func}
 set_propagated_clock [all_clocks]
 
@@ -22,6 +23,7 @@ global_route -congestion_report_file $results/route/congestion.rpt
 repair_antennas -ratio_margin $::env(ANTENNA_MARGIN)
 
 estimate_parasitics -global_routing
+repair_design
 repair_timing -setup
 repair_hold route
 detailed_placement
@@ -51,3 +53,9 @@ check_antennas -report_file $results/route/antennas.rpt
 write_verilog $results/route/$::env(DESIGN).v
 save_stage route
 report_stage_timing route extracted
+
+# Gating checks of both modes on the extracted routes
+if {"shift" ni $::modes} {
+  add_mode shift
+}
+report_gating_checks $results/route/gating.rpt $::env(CLOCK_GROUPS)

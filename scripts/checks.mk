@@ -111,6 +111,31 @@ gate-activity:
 	@$(call own_run,gate_activity,scripts/gate_activity --work $(GATE_ACTIVITY_WORK) \
 	  --table $(GATE_ACTIVITY_WORK)/table.txt -- $(call SIM_CALL,$(GATE_ACTIVITY_WORK)/files.f,lmac_tb))
 
+# Skew and insertion at the three corners on the clock stage, before
+# routing, with the wires estimated from the placement
+.PHONY: clock-skew-early
+clock-skew-early: clock
+	@$(MAKE) --no-print-directory own-clock-skew CHECK_LAYOUT=$(RESULTS)/clock/$(DESIGN).odb \
+	  CHECK_DEF=$(RESULTS)/clock/$(DESIGN).def CHECK_PARASITICS=placement OWN_WORK=$(OWN_WORK)/early
+
+# A clock gate whose enable reads a clk_mac FIFO word, added to the
+# placed layout, must have its enable under the crossing bound. The fault
+# case reads the constraints without the rule that captures enables.
+GATING_CASE := $(OWN_CASES)/gated_crossing
+
+.PHONY: gating-crossing gating-crossing-fault
+gating-crossing: place
+	@$(call own_run,gating_crossing,CHECK_LAYOUT=$(CHECK_PLACED) CHECK_EDIT=$(GATING_CASE)/edit.tcl \
+	  CHECK_SDC_DIR=constraints $(PNR_TOOL) scripts/gating_crossing)
+
+gating-crossing-fault: place
+	@mkdir -p $(OWN_WORK)/faults/sdc
+	@cp constraints/*.sdc $(OWN_WORK)/faults/sdc
+	@sed -f $(GATING_CASE)/no_enable_capture.sed constraints/lmac_common.sdc > $(OWN_WORK)/faults/sdc/lmac_common.sdc
+	@! cmp -s constraints/lmac_common.sdc $(OWN_WORK)/faults/sdc/lmac_common.sdc || { echo "the fault case changed nothing"; exit 1; }
+	@$(call own_fault,gating_crossing,gating_crossing,CHECK_LAYOUT=$(CHECK_PLACED) CHECK_EDIT=$(GATING_CASE)/edit.tcl \
+	  CHECK_SDC_DIR=$(OWN_WORK)/faults/sdc CHECK_WORK=$(OWN_WORK)/faults $(PNR_TOOL) scripts/gating_crossing)
+
 # --------------------------------------------------------------------
 # Fault cases
 # --------------------------------------------------------------------

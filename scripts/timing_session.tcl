@@ -141,6 +141,14 @@ proc check_annotation {} {
 
 proc read_parasitics {corners} {
   set source [setting CHECK_PARASITICS]
+
+  # Before routing, the wires are estimated from the placement as in
+  # the flow's own clock stage
+  if {$source eq "placement"} {
+    source [require_file [setting RC_SETTINGS]]
+    estimate_parasitics -placement
+    return "estimated from the placement"
+  }
   if {$source eq "extract"} {
     extract_parasitics -for_timing -ext_model_file [require_file [file join [setting PLATFORM_DIR] IHP_rcx_patterns.rules]]
     check_annotation

@@ -30,6 +30,20 @@ figure = "ir_drop_pct"
 max    = 1
 
 # --------------------------------------------------------------------
+# Release 1.1 goals
+# --------------------------------------------------------------------
+
+# Power on the workload at the typical corner: 25% below the 51.18 mW
+# of release 1.0
+[[goal]]
+figure = "power_mw"
+max    = 38.4
+
+# Data nets are held to 0.85 ns of slew, which the SDC sets
+[timing]
+max_slew_ns = 0.85
+
+# --------------------------------------------------------------------
 # Decks
 # --------------------------------------------------------------------
 
