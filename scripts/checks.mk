@@ -111,6 +111,35 @@ gate-activity:
 	@$(call own_run,gate_activity,scripts/gate_activity --work $(GATE_ACTIVITY_WORK) \
 	  --table $(GATE_ACTIVITY_WORK)/table.txt -- $(call SIM_CALL,$(GATE_ACTIVITY_WORK)/files.f,lmac_tb))
 
+# Workload power of the final layout by group and clock domain, from the
+# sign-off run's parasitics, activity, port loads and SRAM views. It
+# runs in OpenROAD on the DEF, because the router weighs the flip-flops'
+# clock-pin power differently and came 29% below sign-off's total on
+# the release layout.
+POWER_WORK       ?= build/power
+POWER_TIMER      ?= openroad -no_init -no_splash -exit
+POWER_LAYOUT     ?= $(RESULTS)/final/$(DESIGN).def
+POWER_SPEF       ?= $(SIGNOFF_DIR)/parasitics/typ_1p20V_25C.spef
+POWER_ACTIVITY   ?= $(SIGNOFF_DIR)/activity/activity.tcl
+POWER_PORTS      ?= $(SIGNOFF_DIR)/power/ports.sdc
+POWER_SRAM_VIEWS ?= $(wildcard $(SIGNOFF_DIR)/power/macro*.lib)
+POWER_REFERENCE  ?= $(SIGNOFF_DIR)/power/instances.tsv
+POWER_CASE       := $(OWN_CASES)/power_breakdown_sparse_activity
+
+power_inputs = POWER_WORK=$(2) POWER_LAYOUT=$(POWER_LAYOUT) POWER_SPEF=$(POWER_SPEF) POWER_ACTIVITY=$(1) \
+  POWER_PORTS=$(POWER_PORTS) POWER_SRAM_VIEWS="$(POWER_SRAM_VIEWS)" POWER_REFERENCE=$(POWER_REFERENCE)
+
+.PHONY: power-breakdown power-breakdown-fault
+power-breakdown:
+	@$(call own_run,power_breakdown,$(call power_inputs,$(POWER_ACTIVITY),$(POWER_WORK)) $(POWER_TIMER) scripts/power_breakdown)
+
+# The case keeps one pin entry in ten of the activity file
+power-breakdown-fault:
+	@mkdir -p $(OWN_WORK)/faults
+	@awk -f $(POWER_CASE)/thin.awk $(POWER_ACTIVITY) > $(OWN_WORK)/faults/activity.tcl
+	@$(call own_fault,power_breakdown,power_breakdown,$(call power_inputs,$(OWN_WORK)/faults/activity.tcl,$(OWN_WORK)/faults/power) \
+	  $(POWER_TIMER) scripts/power_breakdown)
+
 # Skew and insertion at the three corners on the clock stage, before
 # routing, with the wires estimated from the placement
 .PHONY: clock-skew-early
