@@ -172,24 +172,48 @@ module lmac_tx_builder (
   logic [2:0]  response_tid;
   logic [11:0] response_start;
   logic [63:0] response_bitmap;
+  // The halves of ppdu_ra and the entries of bar_ra take gated clocks of
+  // their own, which a lint run of Verilator reports as multiple driving
+  // blocks
+  /* verilator lint_off MULTIDRIVEN */
   logic [47:0] ppdu_ra;
   logic [47:0] bar_ra [4];
+  /* verilator lint_on MULTIDRIVEN */
 
   always_ff @(posedge clk_mac or negedge mac_rst_n) begin
     if (!mac_rst_n) begin
       response_ra     <= 48'd0;
       response_tid    <= 3'd0;
       response_start  <= 12'd0;
-      response_bitmap <= 64'd0;
     end else if (phase == PHASE_IDLE && resp_valid) begin
       response_ra     <= resp_ra;
       response_tid    <= resp_tid;
       response_start  <= sb_win_start;
-      response_bitmap <= sb_bitmap;
     end else if (phase == PHASE_IDLE) begin
       response_ra     <= bar_ra[grant_ac];
       response_tid    <= ppdu_bar_tid[3*grant_ac +: 3];
       response_start  <= ppdu_bar_ssn[12*grant_ac +: 12];
+    end
+  end
+
+  // Bitmap of a BlockAck
+  logic bitmap_load;
+  logic bitmap_clk;
+
+  assign bitmap_load = (phase == PHASE_IDLE) & resp_valid;
+
+  lmac_clock_gate u_bitmap_gate (
+    .clk         (clk_mac),
+    .enable      (bitmap_load),
+    .test_enable (scan_en),
+    .gated_clk   (bitmap_clk)
+  );
+
+  always_ff @(posedge bitmap_clk or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      response_bitmap <= 64'd0;
+    end else begin
+      response_bitmap <= sb_bitmap;
     end
   end
 
@@ -227,9 +251,12 @@ module lmac_tx_builder (
   logic        template_request;
   logic        template_push;
 
-  // Output FIFO
+  // Output FIFO. Its entries take gated clocks of their own, which a lint
+  // run of Verilator reports as multiple driving blocks.
+  /* verilator lint_off MULTIDRIVEN */
   logic [31:0] fifo_data [FIFO_DEPTH];
   logic        fifo_last [FIFO_DEPTH];
+  /* verilator lint_on MULTIDRIVEN */
   logic [1:0]  fifo_read;
   logic [1:0]  fifo_write;
   logic [2:0]  fifo_count;
@@ -397,12 +424,6 @@ module lmac_tx_builder (
 
   always_ff @(posedge clk_mac or negedge mac_rst_n) begin
     if (!mac_rst_n) begin
-      source_total    <= 11'd0;
-      source_issued   <= 11'd0;
-      source_pushed   <= 11'd0;
-      pushed_six      <= 1'b0;
-      pushed_seven    <= 1'b0;
-      source_tail     <= 2'd0;
       pipe_read       <= 1'b0;
       pipe_data       <= 1'b0;
       pipe_zero_read  <= 1'b0;
@@ -411,10 +432,8 @@ module lmac_tx_builder (
       stage_data      <= 32'd0;
       align_pending   <= 1'b0;
       template_wait   <= 1'b0;
-      template_word   <= 64'd0;
       template_halves <= 2'd0;
       template_index  <= 6'd0;
-      crc             <= 32'hFFFFFFFF;
     end else begin
       // Staging pipeline
       pipe_read      <= issue_read;
@@ -424,14 +443,10 @@ module lmac_tx_builder (
       stage_valid    <= pipe_data;
       stage_data     <= pipe_zero_data ? 32'd0 : stg_read_data;
       align_pending  <= issue_read & ~starved & (source_issued == source_total - 11'd1);
-      if (issue_read) begin
-        source_issued <= source_issued + 11'd1;
-      end
 
       // Template requests
       if (mode == MODE_BEACON && build_response) begin
         template_wait   <= 1'b0;
-        template_word   <= build_response_data;
         template_halves <= 2'd2;
         template_index  <= template_index + 6'd1;
       end else if (template_push) begin
@@ -441,62 +456,213 @@ module lmac_tx_builder (
       end
       if (template_request) begin
         template_wait <= 1'b1;
-        source_issued <= source_issued + 11'd2;
-      end
-
-      // Words pushed, with flags for the TSF words of a beacon
-      if (push) begin
-        source_pushed <= source_pushed + 11'd1;
-        pushed_six    <= (source_pushed == 11'd5);
-        pushed_seven  <= (source_pushed == 11'd6);
-      end
-
-      // Frame check sequence, restarted between frames
-      if (word_valid) begin
-        crc <= crc_next;
-      end else if (phase == PHASE_IDLE || phase == PHASE_INFO) begin
-        crc <= 32'hFFFFFFFF;
       end
 
       // Body start
-
       if (source_start) begin
-        source_total    <= source_words;
-        source_pushed   <= take_response ? 11'd1 : 11'd0;
-        pushed_six      <= 1'b0;
-        pushed_seven    <= 1'b0;
-        source_tail     <= source_last_bytes;
         template_wait   <= 1'b0;
         template_halves <= 2'd0;
         template_index  <= 6'd0;
       end
+    end
+  end
 
-      // Nothing is issued in idle, so the count is cleared there and the
-      // checks of the take stay off it
-      if (phase == PHASE_IDLE || (phase == PHASE_INFO && info_valid)) begin
-        source_issued <= 11'd0;
+  // Template word
+  logic template_load;
+  logic template_clk;
+
+  assign template_load = (mode == MODE_BEACON) & build_response;
+
+  lmac_clock_gate u_template_gate (
+    .clk         (clk_mac),
+    .enable      (template_load),
+    .test_enable (scan_en),
+    .gated_clk   (template_clk)
+  );
+
+  always_ff @(posedge template_clk or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      template_word <= 64'd0;
+    end else begin
+      template_word <= build_response_data;
+    end
+  end
+
+  // Body sizes, loaded at each body start
+  logic start_clk;
+
+  lmac_clock_gate u_start_gate (
+    .clk         (clk_mac),
+    .enable      (source_start),
+    .test_enable (scan_en),
+    .gated_clk   (start_clk)
+  );
+
+  always_ff @(posedge start_clk or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      source_total <= 11'd0;
+      source_tail  <= 2'd0;
+      mpdu_length  <= 12'd0;
+    end else begin
+      source_total <= source_words;
+      source_tail  <= source_last_bytes;
+      if (take_response) begin
+        mpdu_length <= (resp_kind == 2'd2) ? 12'd28 : 12'd10;
+      end else if (take_grant && grant_beacon) begin
+        mpdu_length <= cfg_beacon_len;
+      end else if (take_bar) begin
+        mpdu_length <= 12'd20;
+      end else begin
+        mpdu_length <= info_length;
       end
+    end
+  end
+
+  // Words issued. The clear in idle and at each MPDU start opens the gate
+  // only while the count is not yet zero, so the gate stays shut through
+  // idle.
+  logic issued_load;
+  logic issued_clk;
+
+  assign issued_load = issue_read | template_request
+                     | (((phase == PHASE_IDLE) | ((phase == PHASE_INFO) & info_valid)) & (|source_issued));
+
+  lmac_clock_gate u_issued_gate (
+    .clk         (clk_mac),
+    .enable      (issued_load),
+    .test_enable (scan_en),
+    .gated_clk   (issued_clk)
+  );
+
+  // Nothing is issued in idle, so the count is cleared there and the
+  // checks of the take stay off it. The last arm is the read that the
+  // enable leaves.
+  always_ff @(posedge issued_clk or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      source_issued <= 11'd0;
+    end else if (phase == PHASE_IDLE || (phase == PHASE_INFO && info_valid)) begin
+      source_issued <= 11'd0;
+    end else if (template_request) begin
+      source_issued <= source_issued + 11'd2;
+    end else begin
+      source_issued <= source_issued + 11'd1;
+    end
+  end
+
+  // Words pushed, with flags for the TSF words of a beacon
+  logic pushed_load;
+  logic pushed_clk;
+
+  assign pushed_load = push | source_start;
+
+  lmac_clock_gate u_pushed_gate (
+    .clk         (clk_mac),
+    .enable      (pushed_load),
+    .test_enable (scan_en),
+    .gated_clk   (pushed_clk)
+  );
+
+  always_ff @(posedge pushed_clk or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      source_pushed <= 11'd0;
+      pushed_six    <= 1'b0;
+      pushed_seven  <= 1'b0;
+    end else if (source_start) begin
+      source_pushed <= take_response ? 11'd1 : 11'd0;
+      pushed_six    <= 1'b0;
+      pushed_seven  <= 1'b0;
+    end else begin
+      source_pushed <= source_pushed + 11'd1;
+      pushed_six    <= (source_pushed == 11'd5);
+      pushed_seven  <= (source_pushed == 11'd6);
+    end
+  end
+
+  // Frame check sequence, restarted between frames. The restart opens the
+  // gate only while the value differs from the seed, so the gate stays
+  // shut through idle.
+  logic crc_load;
+  logic crc_clk;
+
+  assign crc_load = word_valid | (((phase == PHASE_IDLE) | (phase == PHASE_INFO)) & ~(&crc));
+
+  lmac_clock_gate u_crc_gate (
+    .clk         (clk_mac),
+    .enable      (crc_load),
+    .test_enable (scan_en),
+    .gated_clk   (crc_clk)
+  );
+
+  always_ff @(posedge crc_clk or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      crc <= 32'hFFFFFFFF;
+    end else if (word_valid) begin
+      crc <= crc_next;
+    end else begin
+      crc <= 32'hFFFFFFFF;
     end
   end
 
   // Receiver address of the last data PPDU, from bytes 4 to 9 of its MPDU
   // header. It is kept for the AC when an MPDU of that PPDU fails, since
   // the descriptor holds only a peer index.
-  always_ff @(posedge clk_mac or negedge mac_rst_n) begin
+  logic ra_low_load;
+  logic ra_low_clk;
+  logic ra_high_load;
+  logic ra_high_clk;
+
+  assign ra_low_load  = stage_valid & ~starved & (mode == MODE_DATA) & (source_pushed == 11'd1);
+  assign ra_high_load = stage_valid & ~starved & (mode == MODE_DATA) & (source_pushed == 11'd2);
+
+  lmac_clock_gate u_ra_low_gate (
+    .clk         (clk_mac),
+    .enable      (ra_low_load),
+    .test_enable (scan_en),
+    .gated_clk   (ra_low_clk)
+  );
+
+  lmac_clock_gate u_ra_high_gate (
+    .clk         (clk_mac),
+    .enable      (ra_high_load),
+    .test_enable (scan_en),
+    .gated_clk   (ra_high_clk)
+  );
+
+  always_ff @(posedge ra_low_clk or negedge mac_rst_n) begin
     if (!mac_rst_n) begin
-      ppdu_ra <= 48'd0;
-      for (int ac = 0; ac < 4; ac++) begin
-        bar_ra[ac] <= 48'd0;
-      end
+      ppdu_ra[31:0] <= 32'd0;
     end else begin
-      if (stage_valid && !starved && mode == MODE_DATA && source_pushed == 11'd1) begin
-        ppdu_ra[31:0] <= stage_data;
-      end
-      if (stage_valid && !starved && mode == MODE_DATA && source_pushed == 11'd2) begin
-        ppdu_ra[47:32] <= stage_data[15:0];
-      end
-      if (bar_set) begin
-        bar_ra[bar_set_ac] <= ppdu_ra;
+      ppdu_ra[31:0] <= stage_data;
+    end
+  end
+
+  always_ff @(posedge ra_high_clk or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      ppdu_ra[47:32] <= 16'd0;
+    end else begin
+      ppdu_ra[47:32] <= stage_data[15:0];
+    end
+  end
+
+  // BlockAckReq addresses, one gate an AC
+  for (genvar ac = 0; ac < 4; ac++) begin : g_bar
+    logic bar_load;
+    logic bar_clk;
+
+    assign bar_load = bar_set & (bar_set_ac == 2'(ac));
+
+    lmac_clock_gate u_gate (
+      .clk         (clk_mac),
+      .enable      (bar_load),
+      .test_enable (scan_en),
+      .gated_clk   (bar_clk)
+    );
+
+    always_ff @(posedge bar_clk or negedge mac_rst_n) begin
+      if (!mac_rst_n) begin
+        bar_ra[ac] <= 48'd0;
+      end else begin
+        bar_ra[ac] <= ppdu_ra;
       end
     end
   end
@@ -527,23 +693,41 @@ module lmac_tx_builder (
   end
 
   // Descriptor of the next MPDU, fetched one ahead
+  logic info_load;
+  logic info_clk;
+
+  assign info_load = (mode == MODE_DATA) & build_response;
+
+  lmac_clock_gate u_info_gate (
+    .clk         (clk_mac),
+    .enable      (info_load),
+    .test_enable (scan_en),
+    .gated_clk   (info_clk)
+  );
+
   always_ff @(posedge clk_mac or negedge mac_rst_n) begin
     if (!mac_rst_n) begin
-      info_valid   <= 1'b0;
+      info_valid <= 1'b0;
+    end else if (info_load) begin
+      info_valid <= 1'b1;
+    end else if (phase == PHASE_INFO || phase == PHASE_IDLE) begin
+      info_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge info_clk or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
       info_length  <= 12'd0;
       info_tid     <= 3'd0;
       info_sn      <= 12'd0;
       info_retries <= 4'd0;
       info_slot    <= 6'd0;
-    end else if (mode == MODE_DATA && build_response) begin
-      info_valid   <= 1'b1;
+    end else begin
       info_length  <= build_response_data[11:0];
       info_tid     <= build_response_data[19:17];
       info_sn      <= build_response_data[31:20];
       info_retries <= build_response_data[63:60];
       info_slot    <= build_response_slot;
-    end else if (phase == PHASE_INFO || phase == PHASE_IDLE) begin
-      info_valid <= 1'b0;
     end
   end
 
@@ -555,17 +739,7 @@ module lmac_tx_builder (
       fifo_read  <= 2'd0;
       fifo_write <= 2'd0;
       fifo_count <= 3'd0;
-      for (int entry = 0; entry < FIFO_DEPTH; entry++) begin
-        fifo_data[entry] <= 32'd0;
-        fifo_last[entry] <= 1'b0;
-      end
     end else begin
-      // A bypassed word is written too, into the free entry that the next
-      // push takes, so that the bypass decision stays off the data enables
-      if (word_valid) begin
-        fifo_data[fifo_write] <= word_data;
-        fifo_last[fifo_write] <= word_last;
-      end
       if (fifo_push) begin
         fifo_write <= fifo_write + 2'd1;
       end
@@ -576,6 +750,33 @@ module lmac_tx_builder (
         fifo_count <= fifo_count + 3'd1;
       end else if (!fifo_push && fifo_pop) begin
         fifo_count <= fifo_count - 3'd1;
+      end
+    end
+  end
+
+  // FIFO words, one gate an entry. A bypassed word is written too, into
+  // the free entry that the next push takes, so that the bypass decision
+  // stays off the gate enables.
+  for (genvar entry = 0; entry < FIFO_DEPTH; entry++) begin : g_fifo
+    logic fifo_load;
+    logic fifo_clk;
+
+    assign fifo_load = word_valid & (fifo_write == 2'(entry));
+
+    lmac_clock_gate u_gate (
+      .clk         (clk_mac),
+      .enable      (fifo_load),
+      .test_enable (scan_en),
+      .gated_clk   (fifo_clk)
+    );
+
+    always_ff @(posedge fifo_clk or negedge mac_rst_n) begin
+      if (!mac_rst_n) begin
+        fifo_data[entry] <= 32'd0;
+        fifo_last[entry] <= 1'b0;
+      end else begin
+        fifo_data[entry] <= word_data;
+        fifo_last[entry] <= word_last;
       end
     end
   end
@@ -749,12 +950,9 @@ module lmac_tx_builder (
       ppdu_ac         <= 2'd0;
       ppdu_is_ampdu   <= 1'b0;
       mpdus_left      <= 6'd0;
-      mpdu_length     <= 12'd0;
       lost            <= 1'b0;
       starved         <= 1'b0;
       vector_accepted <= 1'b0;
-      vector_word     <= 32'd0;
-      beacon_tsf      <= 64'd0;
       tx_start        <= 1'b0;
       tx_start_ac     <= 2'd0;
       tx_start_beacon <= 1'b0;
@@ -765,9 +963,6 @@ module lmac_tx_builder (
       track_expect    <= 1'b0;
       track_bar       <= 1'b0;
       track_load      <= 1'b0;
-      track_slot      <= 6'd0;
-      track_sn        <= 12'd0;
-      track_retries   <= 4'd0;
       track_tid       <= 3'd0;
       track_end       <= 1'b0;
       track_lost      <= 1'b0;
@@ -809,15 +1004,11 @@ module lmac_tx_builder (
             mode          <= MODE_RESPONSE;
             ppdu_is_ampdu <= 1'b0;
             mpdus_left    <= 6'd0;
-            mpdu_length   <= (resp_kind == 2'd2) ? 12'd28 : 12'd10;
-            vector_word   <= {7'd0, 1'b1, 1'b0, cfg_resp_mcs, (resp_kind == 2'd2) ? 16'd32 : 16'd14};
             phase         <= out_free ? PHASE_BODY : PHASE_VECTOR;
           end else if (take_grant && grant_beacon) begin
             mode            <= MODE_BEACON;
             ppdu_is_ampdu   <= 1'b0;
             mpdus_left      <= 6'd0;
-            mpdu_length     <= cfg_beacon_len;
-            beacon_tsf      <= tsf;
             tx_start        <= 1'b1;
             tx_start_beacon <= 1'b1;
             tx_start_bar    <= 1'b0;
@@ -827,7 +1018,6 @@ module lmac_tx_builder (
             ppdu_ac         <= grant_ac;
             ppdu_is_ampdu   <= 1'b0;
             mpdus_left      <= 6'd0;
-            mpdu_length     <= 12'd20;
             tx_start        <= 1'b1;
             tx_start_ac     <= grant_ac;
             tx_start_beacon <= 1'b0;
@@ -866,12 +1056,8 @@ module lmac_tx_builder (
         // Next MPDU and its tracker entry
         PHASE_INFO: begin
           if (info_valid) begin
-            mpdu_length   <= info_length;
             mpdus_left    <= mpdus_left - 6'd1;
             track_load    <= 1'b1;
-            track_slot    <= info_slot;
-            track_sn      <= info_sn;
-            track_retries <= info_retries;
             track_tid     <= info_tid;
             phase         <= ppdu_is_ampdu ? PHASE_DELIMITER : PHASE_BODY;
           end
@@ -905,6 +1091,71 @@ module lmac_tx_builder (
           end
         end
       endcase
+    end
+  end
+
+
+  // Vector word of a response
+  logic vector_clk;
+
+  lmac_clock_gate u_vector_gate (
+    .clk         (clk_mac),
+    .enable      (take_response),
+    .test_enable (scan_en),
+    .gated_clk   (vector_clk)
+  );
+
+  always_ff @(posedge vector_clk or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      vector_word <= 32'd0;
+    end else begin
+      vector_word <= {7'd0, 1'b1, 1'b0, cfg_resp_mcs, (resp_kind == 2'd2) ? 16'd32 : 16'd14};
+    end
+  end
+
+  // Beacon timestamp
+  logic tsf_load;
+  logic tsf_clk;
+
+  assign tsf_load = take_grant & grant_beacon;
+
+  lmac_clock_gate u_tsf_gate (
+    .clk         (clk_mac),
+    .enable      (tsf_load),
+    .test_enable (scan_en),
+    .gated_clk   (tsf_clk)
+  );
+
+  always_ff @(posedge tsf_clk or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      beacon_tsf <= 64'd0;
+    end else begin
+      beacon_tsf <= tsf;
+    end
+  end
+
+  // Tracker entry of the next MPDU
+  logic track_entry_load;
+  logic track_entry_clk;
+
+  assign track_entry_load = (phase == PHASE_INFO) & info_valid;
+
+  lmac_clock_gate u_track_gate (
+    .clk         (clk_mac),
+    .enable      (track_entry_load),
+    .test_enable (scan_en),
+    .gated_clk   (track_entry_clk)
+  );
+
+  always_ff @(posedge track_entry_clk or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      track_slot    <= 6'd0;
+      track_sn      <= 12'd0;
+      track_retries <= 4'd0;
+    end else begin
+      track_slot    <= info_slot;
+      track_sn      <= info_sn;
+      track_retries <= info_retries;
     end
   end
 
