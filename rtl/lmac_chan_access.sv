@@ -87,30 +87,55 @@ module lmac_chan_access (
   // segments step in the same cycle, which keeps the 64-bit value coherent.
   logic [2:0] segment_full;
   logic [3:0] segment_step;
+  logic [3:0] segment_clk;
 
   assign segment_step = {&segment_full[2:0], &segment_full[1:0], segment_full[0], 1'b1};
 
   always_ff @(posedge clk_mac or negedge mac_rst_n) begin
     if (!mac_rst_n) begin
-      tsf          <= 64'd0;
       segment_full <= 3'd0;
     end else begin
       for (int segment = 0; segment < 3; segment++) begin
         segment_full[segment] <= (tsf[16*segment +: 16] == 16'hFFFF);
       end
-      for (int segment = 0; segment < 4; segment++) begin
-        if (us_tick && segment_step[segment]) begin
-          tsf[16*segment +: 16] <= tsf[16*segment +: 16] + 16'd1;
-        end
+    end
+  end
+
+  for (genvar segment = 0; segment < 4; segment++) begin : g_segment
+    lmac_clock_gate u_gate (
+      .clk         (clk_mac),
+      .enable      (us_tick & segment_step[segment]),
+      .test_enable (scan_en),
+      .gated_clk   (segment_clk[segment])
+    );
+
+    always_ff @(posedge segment_clk[segment] or negedge mac_rst_n) begin
+      if (!mac_rst_n) begin
+        tsf[16*segment +: 16] <= 16'd0;
+      end else begin
+        tsf[16*segment +: 16] <= tsf[16*segment +: 16] + 16'd1;
       end
     end
   end
 
+  // The NAV loads in every cycle, but its value changes only on a tick
+  // while it is above zero or on a new duration, and those two open its
+  // gate
   logic [15:0] nav_counted;
+  logic        nav_load;
+  logic        nav_clk;
 
   assign nav_counted = (us_tick && nav_us != 16'd0) ? nav_us - 16'd1 : nav_us;
+  assign nav_load    = (us_tick & (nav_us != 16'd0)) | nav_set;
 
-  always_ff @(posedge clk_mac or negedge mac_rst_n) begin
+  lmac_clock_gate u_nav_gate (
+    .clk         (clk_mac),
+    .enable      (nav_load),
+    .test_enable (scan_en),
+    .gated_clk   (nav_clk)
+  );
+
+  always_ff @(posedge nav_clk or negedge mac_rst_n) begin
     if (!mac_rst_n) begin
       nav_us <= 16'd0;
     end else if (nav_set && nav_duration > nav_counted) begin
@@ -295,22 +320,35 @@ module lmac_chan_access (
 
   // Count down to the next TBTT, one interval in TU of 1,024 us. The
   // count rests at zero while the interval is zero.
+  logic tbtt_load;
+  logic tbtt_clk;
+
+  assign tbtt_load = beacon_restart | (us_tick & beacon_active);
+
+  lmac_clock_gate u_tbtt_gate (
+    .clk         (clk_mac),
+    .enable      (tbtt_load),
+    .test_enable (scan_en),
+    .gated_clk   (tbtt_clk)
+  );
+
+  always_ff @(posedge tbtt_clk or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      tbtt_left <= 26'd0;
+    end else if (beacon_restart || tbtt_left == 26'd0) begin
+      tbtt_left <= {beacon_reload, 10'h3FF};
+    end else begin
+      tbtt_left <= tbtt_left - 26'd1;
+    end
+  end
+
   always_ff @(posedge clk_mac or negedge mac_rst_n) begin
     if (!mac_rst_n) begin
-      tbtt_left      <= 26'd0;
       beacon_pending <= 1'b0;
     end else begin
-      if (beacon_restart) begin
-        tbtt_left <= {beacon_reload, 10'h3FF};
-      end else if (us_tick && beacon_active) begin
-        if (tbtt_left == 26'd0) begin
-          tbtt_left <= {beacon_reload, 10'h3FF};
-          if (cfg_beacon_en && cfg_tx_en) begin
-            beacon_pending <= 1'b1;
-          end
-        end else begin
-          tbtt_left <= tbtt_left - 26'd1;
-        end
+      if (us_tick && beacon_active && !beacon_restart && tbtt_left == 26'd0
+          && cfg_beacon_en && cfg_tx_en) begin
+        beacon_pending <= 1'b1;
       end
       if ((tx_start && tx_start_beacon) || !cfg_beacon_en) begin
         beacon_pending <= 1'b0;

@@ -507,11 +507,9 @@ module lmac_queue_mgr #(
       job_ac              <= 2'd0;
       clear_index         <= 8'd0;
       desc_clear_done     <= 1'b0;
-      mem_data            <= 64'd0;
       desc_mem_enable     <= 1'b0;
       desc_mem_write      <= 1'b0;
       desc_mem_address    <= 8'd0;
-      desc_mem_write_data <= 64'd0;
       tbl_ack_desc        <= 1'b0;
       tbl_refused_desc    <= 1'b0;
       table_served        <= 1'b0;
@@ -526,33 +524,16 @@ module lmac_queue_mgr #(
       compose_slot        <= 6'd0;
       compose_count       <= 6'd0;
       compose_sum         <= 17'd0;
-      compose_length      <= 16'd0;
-      compose_peer        <= 5'd0;
-      compose_tid         <= 3'd0;
-      compose_sequence    <= 12'd0;
-      compose_ampdu       <= 1'b0;
       for (int ac = 0; ac < ACS; ac++) begin
         done_index[ac]      <= 6'd0;
-        settled[ac]         <= '0;
         phase[ac]           <= PHASE_IDLE;
         sent[ac]            <= 1'b0;
-        first_slot[ac]      <= 6'd0;
-        mpdu_count[ac]      <= 6'd0;
-        psdu_length[ac]     <= 16'd0;
-        mcs[ac]             <= 7'd0;
-        ampdu[ac]           <= 1'b0;
-        expect_response[ac] <= 1'b0;
-        ppdu_peer[ac]       <= 5'd0;
-        ppdu_tid[ac]        <= 3'd0;
-        ppdu_sequence[ac]   <= 12'd0;
         bar_due[ac]         <= 1'b0;
         bar_peer[ac]        <= 5'd0;
         bar_tid[ac]         <= 3'd0;
         fetch_slot[ac]      <= 6'd0;
         fetch_remaining[ac] <= 6'd0;
         fetch_loaded[ac]    <= 1'b0;
-        fetch_length[ac]    <= 12'd0;
-        fetch_tag[ac]       <= 8'd0;
         fetch_chunk[ac]     <= 4'd0;
         request_pointer[ac] <= 8'd0;
         send_slot[ac]       <= 6'd0;
@@ -574,8 +555,7 @@ module lmac_queue_mgr #(
       // Done index advance over settled slots, frozen while composing
       for (int ac = 0; ac < ACS; ac++) begin
         if (phase[ac] != PHASE_COMPOSE && done_index[ac] != ring_tail[ac] && settled[ac][done_index[ac]]) begin
-          settled[ac][done_index[ac]] <= 1'b0;
-          done_index[ac]              <= next_slot(done_index[ac]);
+          done_index[ac] <= next_slot(done_index[ac]);
         end
       end
 
@@ -613,11 +593,10 @@ module lmac_queue_mgr #(
       case (mem_state)
         // Clear every entry after reset
         MEM_CLEAR: begin
-          desc_mem_enable     <= 1'b1;
-          desc_mem_write      <= 1'b1;
-          desc_mem_address    <= clear_index;
-          desc_mem_write_data <= 64'd0;
-          clear_index         <= clear_index + 8'd1;
+          desc_mem_enable  <= 1'b1;
+          desc_mem_write   <= 1'b1;
+          desc_mem_address <= clear_index;
+          clear_index      <= clear_index + 8'd1;
           if (clear_index == 8'd255) begin
             mem_state <= MEM_IDLE;
           end
@@ -649,12 +628,10 @@ module lmac_queue_mgr #(
             desc_mem_enable  <= ~table_refused;
             desc_mem_address <= tbl_index;
             if (tbl_write) begin
-              desc_mem_write      <= ~table_refused;
-              desc_mem_write_data <= tbl_wdata;
-              tbl_ack_desc        <= 1'b1;
-              tbl_refused_desc    <= table_refused;
-              mem_data            <= tbl_wdata;
-              table_served        <= 1'b1;
+              desc_mem_write   <= ~table_refused;
+              tbl_ack_desc     <= 1'b1;
+              tbl_refused_desc <= table_refused;
+              table_served     <= 1'b1;
             end else begin
               mem_state <= MEM_WAIT;
             end
@@ -676,8 +653,6 @@ module lmac_queue_mgr #(
               end else begin
                 phase[compose_ac]           <= PHASE_READY;
                 sent[compose_ac]            <= 1'b0;
-                mpdu_count[compose_ac]      <= compose_count;
-                psdu_length[compose_ac]     <= compose_length;
                 fetch_slot[compose_ac]      <= first_slot[compose_ac];
                 send_slot[compose_ac]       <= first_slot[compose_ac];
                 fetch_remaining[compose_ac] <= compose_count;
@@ -703,7 +678,6 @@ module lmac_queue_mgr #(
         end
 
         MEM_CAPTURE: begin
-          mem_data  <= desc_mem_read_data;
           mem_state <= MEM_EVAL;
         end
 
@@ -728,10 +702,9 @@ module lmac_queue_mgr #(
             end
 
             JOB_SETTLE: begin
-              desc_mem_enable     <= 1'b1;
-              desc_mem_write      <= 1'b1;
-              desc_mem_write_data <= {settle_status, mem_data[55:0]};
-              mem_state           <= MEM_WRITE;
+              desc_mem_enable <= 1'b1;
+              desc_mem_write  <= 1'b1;
+              mem_state       <= MEM_WRITE;
             end
 
             JOB_FETCH: begin
@@ -739,8 +712,6 @@ module lmac_queue_mgr #(
                 fetch_slot[job_ac] <= next_slot(fetch_slot[job_ac]);
               end else begin
                 fetch_loaded[job_ac] <= 1'b1;
-                fetch_length[job_ac] <= mem_data[11:0];
-                fetch_tag[job_ac]    <= mem_data[55:48];
                 fetch_chunk[job_ac]  <= 4'd0;
               end
             end
@@ -749,43 +720,26 @@ module lmac_queue_mgr #(
               if (mem_data[DONE_BIT]) begin
                 compose_slot <= next_slot(compose_slot);
               end else if (compose_count == 6'd0) begin
-                first_slot[compose_ac]      <= compose_slot;
-                mcs[compose_ac]             <= mem_data[38:32];
-                ampdu[compose_ac]           <= eval_aggregate;
-                expect_response[compose_ac] <= ~mem_data[NO_ACK_BIT];
-                ppdu_peer[compose_ac]       <= mem_data[16:12];
-                ppdu_tid[compose_ac]        <= mem_data[19:17];
-                ppdu_sequence[compose_ac]   <= mem_data[31:20];
-                compose_ampdu               <= eval_aggregate;
-                compose_peer                <= mem_data[16:12];
-                compose_tid                 <= mem_data[19:17];
-                compose_sequence            <= mem_data[31:20];
-                compose_count               <= 6'd1;
-                compose_sum                 <= eval_sum;
-                compose_length              <= eval_aggregate ? eval_end : eval_single;
-                compose_slot                <= next_slot(compose_slot);
+                compose_count <= 6'd1;
+                compose_sum   <= eval_sum;
+                compose_slot  <= next_slot(compose_slot);
                 if (!eval_aggregate) begin
                   compose_active              <= 1'b0;
                   phase[compose_ac]           <= PHASE_READY;
                   sent[compose_ac]            <= 1'b0;
-                  mpdu_count[compose_ac]      <= 6'd1;
-                  psdu_length[compose_ac]     <= eval_single;
                   fetch_slot[compose_ac]      <= compose_slot;
                   send_slot[compose_ac]       <= compose_slot;
                   fetch_remaining[compose_ac] <= 6'd1;
                   fetch_loaded[compose_ac]    <= 1'b0;
                 end
               end else if (eval_fits) begin
-                compose_count  <= compose_count + 6'd1;
-                compose_sum    <= eval_sum;
-                compose_length <= eval_end;
-                compose_slot   <= next_slot(compose_slot);
+                compose_count <= compose_count + 6'd1;
+                compose_sum   <= eval_sum;
+                compose_slot  <= next_slot(compose_slot);
               end else begin
                 compose_active              <= 1'b0;
                 phase[compose_ac]           <= PHASE_READY;
                 sent[compose_ac]            <= 1'b0;
-                mpdu_count[compose_ac]      <= compose_count;
-                psdu_length[compose_ac]     <= compose_length;
                 fetch_slot[compose_ac]      <= first_slot[compose_ac];
                 send_slot[compose_ac]       <= first_slot[compose_ac];
                 fetch_remaining[compose_ac] <= compose_count;
@@ -800,8 +754,7 @@ module lmac_queue_mgr #(
           settle_ready <= 1'b1;
           mem_state    <= MEM_IDLE;
           if (settle_status[0]) begin
-            settled[settle_ac][settle_slot] <= 1'b1;
-            ev_settled[settle_ac]           <= 1'b1;
+            ev_settled[settle_ac] <= 1'b1;
           end
           if (settle_status[2] && ampdu[settle_ac]) begin
             bar_due[settle_ac]  <= 1'b1;
@@ -836,6 +789,242 @@ module lmac_queue_mgr #(
             fetch_remaining[ac] <= mpdu_count[ac];
           end
         end
+      end
+    end
+  end
+
+  // ==================================================================
+  // Gated register banks
+  // ==================================================================
+
+  // These banks are taken out of the sequencer onto gated clocks. Each
+  // keeps the sequencer's next state for the cycles in which its gate
+  // is open.
+  logic table_write_taken;
+  logic compose_eval;
+  logic compose_first;
+  logic compose_next;
+
+  assign table_write_taken = (mem_state == MEM_IDLE) & ~want_build & ~want_settle & want_table & tbl_write;
+
+  assign compose_eval  = (mem_state == MEM_EVAL) & (job != JOB_TABLE) & (job != JOB_BUILD)
+                       & (job != JOB_SETTLE) & (job != JOB_FETCH);
+  assign compose_first = compose_eval & ~mem_data[DONE_BIT] & (compose_count == 6'd0);
+  assign compose_next  = compose_eval & ~mem_data[DONE_BIT] & (compose_count != 6'd0) & eval_fits;
+
+  // Read and table write data
+  logic mem_data_load;
+  logic mem_data_clk;
+
+  assign mem_data_load = (mem_state == MEM_CAPTURE) | table_write_taken;
+
+  lmac_clock_gate u_mem_data_gate (
+    .clk         (clk_mac),
+    .enable      (mem_data_load),
+    .test_enable (scan_en),
+    .gated_clk   (mem_data_clk)
+  );
+
+  always_ff @(posedge mem_data_clk or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      mem_data <= 64'd0;
+    end else if (mem_state == MEM_CAPTURE) begin
+      mem_data <= desc_mem_read_data;
+    end else begin
+      mem_data <= tbl_wdata;
+    end
+  end
+
+  // Descriptor write data
+  logic write_data_load;
+  logic write_data_clk;
+
+  assign write_data_load = (mem_state == MEM_CLEAR) | table_write_taken
+                         | ((mem_state == MEM_EVAL) & (job == JOB_SETTLE));
+
+  lmac_clock_gate u_write_data_gate (
+    .clk         (clk_mac),
+    .enable      (write_data_load),
+    .test_enable (scan_en),
+    .gated_clk   (write_data_clk)
+  );
+
+  always_ff @(posedge write_data_clk or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      desc_mem_write_data <= 64'd0;
+    end else if (mem_state == MEM_CLEAR) begin
+      desc_mem_write_data <= 64'd0;
+    end else if (mem_state == MEM_EVAL) begin
+      desc_mem_write_data <= {settle_status, mem_data[55:0]};
+    end else begin
+      desc_mem_write_data <= tbl_wdata;
+    end
+  end
+
+  // Settled flags. The enable leaves out the ring tail of the done index
+  // advance, which keeps the register file off the gate. The tail check
+  // stays in the next state.
+  logic [ACS-1:0] settled_load;
+  logic [ACS-1:0] settled_clk;
+
+  for (genvar ac = 0; ac < ACS; ac++) begin : g_settled
+    assign settled_load[ac] = ((phase[ac] != PHASE_COMPOSE) & settled[ac][done_index[ac]])
+                            | ((mem_state == MEM_WRITE) & settle_status[0] & (settle_ac == 2'(ac)));
+
+    lmac_clock_gate u_gate (
+      .clk         (clk_mac),
+      .enable      (settled_load[ac]),
+      .test_enable (scan_en),
+      .gated_clk   (settled_clk[ac])
+    );
+
+    always_ff @(posedge settled_clk[ac] or negedge mac_rst_n) begin
+      if (!mac_rst_n) begin
+        settled[ac] <= '0;
+      end else begin
+        if (phase[ac] != PHASE_COMPOSE && done_index[ac] != ring_tail[ac] && settled[ac][done_index[ac]]) begin
+          settled[ac][done_index[ac]] <= 1'b0;
+        end
+        if (mem_state == MEM_WRITE && settle_status[0] && settle_ac == 2'(ac)) begin
+          settled[ac][settle_slot] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // First descriptor of a composition
+  logic first_clk;
+
+  lmac_clock_gate u_first_gate (
+    .clk         (clk_mac),
+    .enable      (compose_first),
+    .test_enable (scan_en),
+    .gated_clk   (first_clk)
+  );
+
+  always_ff @(posedge first_clk or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      compose_peer     <= 5'd0;
+      compose_tid      <= 3'd0;
+      compose_sequence <= 12'd0;
+      compose_ampdu    <= 1'b0;
+    end else begin
+      compose_peer     <= mem_data[16:12];
+      compose_tid      <= mem_data[19:17];
+      compose_sequence <= mem_data[31:20];
+      compose_ampdu    <= eval_aggregate;
+    end
+  end
+
+  // PSDU length of a composition
+  logic length_clk;
+
+  lmac_clock_gate u_length_gate (
+    .clk         (clk_mac),
+    .enable      (compose_first | compose_next),
+    .test_enable (scan_en),
+    .gated_clk   (length_clk)
+  );
+
+  always_ff @(posedge length_clk or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      compose_length <= 16'd0;
+    end else if (compose_first) begin
+      compose_length <= eval_aggregate ? eval_end : eval_single;
+    end else begin
+      compose_length <= eval_end;
+    end
+  end
+
+  // PPDU of each AC, from its first descriptor
+  logic [ACS-1:0] ppdu_clk;
+
+  for (genvar ac = 0; ac < ACS; ac++) begin : g_ppdu
+    lmac_clock_gate u_gate (
+      .clk         (clk_mac),
+      .enable      (compose_first & (compose_ac == 2'(ac))),
+      .test_enable (scan_en),
+      .gated_clk   (ppdu_clk[ac])
+    );
+
+    always_ff @(posedge ppdu_clk[ac] or negedge mac_rst_n) begin
+      if (!mac_rst_n) begin
+        first_slot[ac]      <= 6'd0;
+        mcs[ac]             <= 7'd0;
+        ampdu[ac]           <= 1'b0;
+        expect_response[ac] <= 1'b0;
+        ppdu_peer[ac]       <= 5'd0;
+        ppdu_tid[ac]        <= 3'd0;
+        ppdu_sequence[ac]   <= 12'd0;
+      end else begin
+        first_slot[ac]      <= compose_slot;
+        mcs[ac]             <= mem_data[38:32];
+        ampdu[ac]           <= eval_aggregate;
+        expect_response[ac] <= ~mem_data[NO_ACK_BIT];
+        ppdu_peer[ac]       <= mem_data[16:12];
+        ppdu_tid[ac]        <= mem_data[19:17];
+        ppdu_sequence[ac]   <= mem_data[31:20];
+      end
+    end
+  end
+
+  // Count and length of each AC's PPDU, set when its composition ends.
+  // The enable takes every idle or evaluation cycle of the AC's
+  // composition, which keeps the job choice and the ring tail off the
+  // gate. The exact end conditions stay in the next state.
+  logic [ACS-1:0] close_load;
+  logic [ACS-1:0] close_clk;
+  logic           close_idle;
+  logic           close_single;
+  logic           close_full;
+
+  assign close_idle   = (mem_state == MEM_IDLE) & ~want_build & ~want_settle & ~want_table & ~want_fetch
+                      & compose_active & (compose_slot == ring_tail[compose_ac]) & (compose_count != 6'd0);
+  assign close_single = compose_first & ~eval_aggregate;
+  assign close_full   = compose_eval & ~mem_data[DONE_BIT] & (compose_count != 6'd0) & ~eval_fits;
+
+  for (genvar ac = 0; ac < ACS; ac++) begin : g_close
+    assign close_load[ac] = (((mem_state == MEM_IDLE) & compose_active) | compose_eval) & (compose_ac == 2'(ac));
+
+    lmac_clock_gate u_gate (
+      .clk         (clk_mac),
+      .enable      (close_load[ac]),
+      .test_enable (scan_en),
+      .gated_clk   (close_clk[ac])
+    );
+
+    always_ff @(posedge close_clk[ac] or negedge mac_rst_n) begin
+      if (!mac_rst_n) begin
+        mpdu_count[ac]  <= 6'd0;
+        psdu_length[ac] <= 16'd0;
+      end else if (close_idle || close_full) begin
+        mpdu_count[ac]  <= compose_count;
+        psdu_length[ac] <= compose_length;
+      end else if (close_single) begin
+        mpdu_count[ac]  <= 6'd1;
+        psdu_length[ac] <= eval_single;
+      end
+    end
+  end
+
+  // Length and host tag of the MPDU being fetched
+  logic [ACS-1:0] fetch_clk;
+
+  for (genvar ac = 0; ac < ACS; ac++) begin : g_fetch
+    lmac_clock_gate u_gate (
+      .clk         (clk_mac),
+      .enable      ((mem_state == MEM_EVAL) & (job == JOB_FETCH) & ~mem_data[DONE_BIT] & (job_ac == 2'(ac))),
+      .test_enable (scan_en),
+      .gated_clk   (fetch_clk[ac])
+    );
+
+    always_ff @(posedge fetch_clk[ac] or negedge mac_rst_n) begin
+      if (!mac_rst_n) begin
+        fetch_length[ac] <= 12'd0;
+        fetch_tag[ac]    <= 8'd0;
+      end else begin
+        fetch_length[ac] <= mem_data[11:0];
+        fetch_tag[ac]    <= mem_data[55:48];
       end
     end
   end

@@ -166,14 +166,23 @@ module lmac_tracker #(
     end
   end
 
-  always_ff @(posedge clk_mac or negedge mac_rst_n) begin
+  logic match_clk;
+
+  lmac_clock_gate u_match_gate (
+    .clk         (clk_mac),
+    .enable      (ba_accept),
+    .test_enable (scan_en),
+    .gated_clk   (match_clk)
+  );
+
+  always_ff @(posedge match_clk or negedge mac_rst_n) begin
     if (!mac_rst_n) begin
       match_window <= '0;
       match_bitmap <= 64'd0;
       for (int entry = 0; entry < TRACKER_ENTRIES; entry++) begin
         match_offset[entry] <= 6'd0;
       end
-    end else if (ba_accept) begin
+    end else begin
       match_bitmap <= rx_ba_bitmap;
       for (int entry = 0; entry < TRACKER_ENTRIES; entry++) begin
         match_offset[entry] <= match_distance[entry][5:0];
@@ -182,8 +191,22 @@ module lmac_tracker #(
     end
   end
 
-  // Stage two, bitmap select
-  always_ff @(posedge clk_mac or negedge mac_rst_n) begin
+  // Stage two, bitmap select. The flags are cleared in every cycle of
+  // the long load state, but change only in its first, so the gate
+  // opens there only while a flag is still set.
+  logic acked_load;
+  logic acked_clk;
+
+  assign acked_load = ((state == STATE_LOAD) & (acked != '0)) | ack_accept | (state == STATE_MATCH);
+
+  lmac_clock_gate u_acked_gate (
+    .clk         (clk_mac),
+    .enable      (acked_load),
+    .test_enable (scan_en),
+    .gated_clk   (acked_clk)
+  );
+
+  always_ff @(posedge acked_clk or negedge mac_rst_n) begin
     if (!mac_rst_n) begin
       acked <= '0;
     end else if (state == STATE_LOAD) begin
@@ -191,7 +214,7 @@ module lmac_tracker #(
     end else if (ack_accept) begin
       acked    <= '0;
       acked[0] <= 1'b1;
-    end else if (state == STATE_MATCH) begin
+    end else begin
       for (int entry = 0; entry < TRACKER_ENTRIES; entry++) begin
         acked[entry] <= match_window[entry] & match_bitmap[match_offset[entry]];
       end
@@ -250,9 +273,6 @@ module lmac_tracker #(
       seen_end          <= 1'b0;
       seen_done         <= 1'b0;
       seen_lost         <= 1'b0;
-      settle_slot       <= 6'd0;
-      settle_status     <= 8'd0;
-      settle_last       <= 1'b0;
       tx_result_valid   <= 1'b0;
       tx_result_ac      <= 2'd0;
       tx_result_success <= 1'b0;
@@ -339,12 +359,8 @@ module lmac_tracker #(
           state <= STATE_PICK;
         end
 
-        // Registered settlement item
         STATE_PICK: begin
-          settle_slot   <= entry_slot[settle_index];
-          settle_status <= item_status;
-          settle_last   <= (INDEX_BITS'(settle_index) == entry_count - INDEX_BITS'(1));
-          state         <= STATE_SETTLE;
+          state <= STATE_SETTLE;
         end
 
         STATE_SETTLE: begin
@@ -368,6 +384,28 @@ module lmac_tracker #(
           state <= STATE_IDLE;
         end
       endcase
+    end
+  end
+
+  // Registered settlement item
+  logic settle_clk;
+
+  lmac_clock_gate u_settle_gate (
+    .clk         (clk_mac),
+    .enable      (state == STATE_PICK),
+    .test_enable (scan_en),
+    .gated_clk   (settle_clk)
+  );
+
+  always_ff @(posedge settle_clk or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      settle_slot   <= 6'd0;
+      settle_status <= 8'd0;
+      settle_last   <= 1'b0;
+    end else begin
+      settle_slot   <= entry_slot[settle_index];
+      settle_status <= item_status;
+      settle_last   <= (INDEX_BITS'(settle_index) == entry_count - INDEX_BITS'(1));
     end
   end
 
