@@ -84,13 +84,26 @@ module lmac_async_fifo #(
     end
   end
 
-  always_ff @(posedge write_clk or negedge write_rst_n) begin
-    if (!write_rst_n) begin
-      for (int index = 0; index < DEPTH; index++) begin
-        storage[index] <= '0;
+  // Storage, one gate an entry
+  logic [DEPTH-1:0] storage_load;
+  logic [DEPTH-1:0] storage_clk;
+
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    assign storage_load[entry] = push && (write_binary[ADDRESS_BITS-1:0] == ADDRESS_BITS'(entry));
+
+    lmac_clock_gate u_gate (
+      .clk         (write_clk),
+      .enable      (storage_load[entry]),
+      .test_enable (scan_en),
+      .gated_clk   (storage_clk[entry])
+    );
+
+    always_ff @(posedge storage_clk[entry] or negedge write_rst_n) begin
+      if (!write_rst_n) begin
+        storage[entry] <= '0;
+      end else begin
+        storage[entry] <= write_data;
       end
-    end else if (push) begin
-      storage[write_binary[ADDRESS_BITS-1:0]] <= write_data;
     end
   end
 

@@ -442,16 +442,32 @@ module lmac_csr (
     end
   end
 
-  // A TSF_LO read latches the upper half from the same clk_mac edge
   always_ff @(posedge clk_cfg or negedge cfg_rst_n) begin
     if (!cfg_rst_n) begin
       read_data_q <= '0;
-      tsf_high_q  <= '0;
     end else if (bus_state_q == READ_CAPTURE) begin
       read_data_q <= register_image;
-      if (byte_address == ADDR_TSF_LO) begin
-        tsf_high_q <= tsf[63:32];
-      end
+    end
+  end
+
+  // A TSF_LO read latches the upper half from the same clk_mac edge
+  logic tsf_high_load;
+  logic tsf_high_clk;
+
+  assign tsf_high_load = (bus_state_q == READ_CAPTURE) && (byte_address == ADDR_TSF_LO);
+
+  lmac_clock_gate u_tsf_high_gate (
+    .clk         (clk_cfg),
+    .enable      (tsf_high_load),
+    .test_enable (scan_en),
+    .gated_clk   (tsf_high_clk)
+  );
+
+  always_ff @(posedge tsf_high_clk or negedge cfg_rst_n) begin
+    if (!cfg_rst_n) begin
+      tsf_high_q <= '0;
+    end else begin
+      tsf_high_q <= tsf[63:32];
     end
   end
 
@@ -463,22 +479,8 @@ module lmac_csr (
     if (!cfg_rst_n) begin
       ctrl_q       <= '0;
       tick_q       <= TICK_RESET;
-      mac_addr_q   <= '0;
-      bssid_q      <= '0;
-      sifs_q       <= SIFS_RESET;
-      slot_q       <= SLOT_RESET;
-      timeout_q    <= TIMEOUT_RESET;
-      resp_mcs_q   <= '0;
-      resp_air_q   <= AIRTIME_RESET;
-      beacon_int_q <= INTERVAL_RESET;
-      beacon_len_q <= '0;
       beacon_mcs_q <= '0;
-      edca_q[0]    <= EDCA_BE_RESET;
-      edca_q[1]    <= EDCA_BK_RESET;
-      edca_q[2]    <= EDCA_VI_RESET;
-      edca_q[3]    <= EDCA_VO_RESET;
       irq_enable_q <= '0;
-      hash_addr_q  <= '0;
     end else if (write_enable) begin
       case (byte_address)
         ADDR_CTRL: begin
@@ -487,54 +489,11 @@ module lmac_csr (
         ADDR_TICK: begin
           tick_q <= write_value[7:0];
         end
-        ADDR_MAC_ADDR0: begin
-          mac_addr_q[31:0] <= write_value;
-        end
-        ADDR_MAC_ADDR1: begin
-          mac_addr_q[47:32] <= write_value[15:0];
-        end
-        ADDR_BSSID0: begin
-          bssid_q[31:0] <= write_value;
-        end
-        ADDR_BSSID1: begin
-          bssid_q[47:32] <= write_value[15:0];
-        end
-        ADDR_IFS: begin
-          sifs_q    <= write_value[7:0];
-          slot_q    <= write_value[15:8];
-          timeout_q <= write_value[31:16];
-        end
-        ADDR_RESP: begin
-          resp_mcs_q <= write_value[6:0];
-          resp_air_q <= write_value[31:16];
-        end
-        ADDR_BEACON: begin
-          beacon_int_q <= write_value[15:0];
-          beacon_len_q <= write_value[27:16];
-        end
         ADDR_BEACON_MCS: begin
           beacon_mcs_q <= write_value[6:0];
         end
-        ADDR_EDCA_BE: begin
-          edca_q[0] <= write_value[15:0];
-        end
-        ADDR_EDCA_BK: begin
-          edca_q[1] <= write_value[15:0];
-        end
-        ADDR_EDCA_VI: begin
-          edca_q[2] <= write_value[15:0];
-        end
-        ADDR_EDCA_VO: begin
-          edca_q[3] <= write_value[15:0];
-        end
         ADDR_IRQ_ENABLE: begin
           irq_enable_q <= write_value[5:0];
-        end
-        ADDR_HASH_ADDR0: begin
-          hash_addr_q[31:0] <= write_value;
-        end
-        ADDR_HASH_ADDR1: begin
-          hash_addr_q[47:32] <= write_value[15:0];
         end
         default: begin
         end
@@ -542,31 +501,208 @@ module lmac_csr (
     end
   end
 
-  // Table command and data, loaded by the host or by a completed read
-  always_ff @(posedge clk_cfg or negedge cfg_rst_n) begin
+  // ==================================================================
+  // Register clock: gated host-written banks
+  // ==================================================================
+
+  // Banks of more than ten bits, one gate for each register address
+  localparam int HOST_BANKS = 13;
+
+  localparam int BANK_MAC_ADDR0  = 0;
+  localparam int BANK_MAC_ADDR1  = 1;
+  localparam int BANK_BSSID0     = 2;
+  localparam int BANK_BSSID1     = 3;
+  localparam int BANK_IFS        = 4;
+  localparam int BANK_RESP       = 5;
+  localparam int BANK_BEACON     = 6;
+  localparam int BANK_EDCA       = 7;
+  localparam int BANK_HASH_ADDR0 = 11;
+  localparam int BANK_HASH_ADDR1 = 12;
+
+  localparam logic [11:0] BANK_ADDRESS [HOST_BANKS] = '{
+    ADDR_MAC_ADDR0, ADDR_MAC_ADDR1, ADDR_BSSID0, ADDR_BSSID1, ADDR_IFS, ADDR_RESP, ADDR_BEACON,
+    ADDR_EDCA_BE, ADDR_EDCA_BK, ADDR_EDCA_VI, ADDR_EDCA_VO, ADDR_HASH_ADDR0, ADDR_HASH_ADDR1
+  };
+
+  logic [HOST_BANKS-1:0] bank_load;
+  logic [HOST_BANKS-1:0] bank_clk;
+
+  // The gates are also open while cfg_rst_n is low. A reset held from
+  // power-up makes no edge in a two-state simulation, so only a clock
+  // edge loads the non-zero reset values there.
+  for (genvar bank = 0; bank < HOST_BANKS; bank++) begin : g_bank
+    assign bank_load[bank] = (write_enable && (byte_address == BANK_ADDRESS[bank])) || !cfg_rst_n;
+
+    lmac_clock_gate u_gate (
+      .clk         (clk_cfg),
+      .enable      (bank_load[bank]),
+      .test_enable (scan_en),
+      .gated_clk   (bank_clk[bank])
+    );
+  end
+
+  always_ff @(posedge bank_clk[BANK_MAC_ADDR0] or negedge cfg_rst_n) begin
+    if (!cfg_rst_n) begin
+      mac_addr_q[31:0] <= '0;
+    end else begin
+      mac_addr_q[31:0] <= write_value;
+    end
+  end
+
+  always_ff @(posedge bank_clk[BANK_MAC_ADDR1] or negedge cfg_rst_n) begin
+    if (!cfg_rst_n) begin
+      mac_addr_q[47:32] <= '0;
+    end else begin
+      mac_addr_q[47:32] <= write_value[15:0];
+    end
+  end
+
+  always_ff @(posedge bank_clk[BANK_BSSID0] or negedge cfg_rst_n) begin
+    if (!cfg_rst_n) begin
+      bssid_q[31:0] <= '0;
+    end else begin
+      bssid_q[31:0] <= write_value;
+    end
+  end
+
+  always_ff @(posedge bank_clk[BANK_BSSID1] or negedge cfg_rst_n) begin
+    if (!cfg_rst_n) begin
+      bssid_q[47:32] <= '0;
+    end else begin
+      bssid_q[47:32] <= write_value[15:0];
+    end
+  end
+
+  always_ff @(posedge bank_clk[BANK_IFS] or negedge cfg_rst_n) begin
+    if (!cfg_rst_n) begin
+      sifs_q    <= SIFS_RESET;
+      slot_q    <= SLOT_RESET;
+      timeout_q <= TIMEOUT_RESET;
+    end else begin
+      sifs_q    <= write_value[7:0];
+      slot_q    <= write_value[15:8];
+      timeout_q <= write_value[31:16];
+    end
+  end
+
+  always_ff @(posedge bank_clk[BANK_RESP] or negedge cfg_rst_n) begin
+    if (!cfg_rst_n) begin
+      resp_mcs_q <= '0;
+      resp_air_q <= AIRTIME_RESET;
+    end else begin
+      resp_mcs_q <= write_value[6:0];
+      resp_air_q <= write_value[31:16];
+    end
+  end
+
+  always_ff @(posedge bank_clk[BANK_BEACON] or negedge cfg_rst_n) begin
+    if (!cfg_rst_n) begin
+      beacon_int_q <= INTERVAL_RESET;
+      beacon_len_q <= '0;
+    end else begin
+      beacon_int_q <= write_value[15:0];
+      beacon_len_q <= write_value[27:16];
+    end
+  end
+
+  localparam logic [15:0] EDCA_RESET [4] = '{EDCA_BE_RESET, EDCA_BK_RESET, EDCA_VI_RESET, EDCA_VO_RESET};
+
+  for (genvar ac = 0; ac < 4; ac++) begin : g_edca
+    always_ff @(posedge bank_clk[BANK_EDCA + ac] or negedge cfg_rst_n) begin
+      if (!cfg_rst_n) begin
+        edca_q[ac] <= EDCA_RESET[ac];
+      end else begin
+        edca_q[ac] <= write_value[15:0];
+      end
+    end
+  end
+
+  always_ff @(posedge bank_clk[BANK_HASH_ADDR0] or negedge cfg_rst_n) begin
+    if (!cfg_rst_n) begin
+      hash_addr_q[31:0] <= '0;
+    end else begin
+      hash_addr_q[31:0] <= write_value;
+    end
+  end
+
+  always_ff @(posedge bank_clk[BANK_HASH_ADDR1] or negedge cfg_rst_n) begin
+    if (!cfg_rst_n) begin
+      hash_addr_q[47:32] <= '0;
+    end else begin
+      hash_addr_q[47:32] <= write_value[15:0];
+    end
+  end
+
+  // ==================================================================
+  // Register clock: table command and data
+  // ==================================================================
+
+  logic table_command_load;
+  logic table_read_done;
+  logic table_data_low_load;
+  logic table_data_high_load;
+  logic table_command_clk;
+  logic table_data_low_clk;
+  logic table_data_high_clk;
+
+  // A completed read loads both data words from the result
+  assign table_read_done      = (bus_state_q == TABLE_WAIT) && table_ack_q && !mac_rst_in_cfg && !table_write_q;
+  assign table_command_load   = write_enable && (byte_address == ADDR_TABLE_CMD);
+  assign table_data_low_load  = (write_enable && (byte_address == ADDR_TABLE_DATA0)) || table_read_done;
+  assign table_data_high_load = (write_enable && (byte_address == ADDR_TABLE_DATA1)) || table_read_done;
+
+  lmac_clock_gate u_table_command_gate (
+    .clk         (clk_cfg),
+    .enable      (table_command_load),
+    .test_enable (scan_en),
+    .gated_clk   (table_command_clk)
+  );
+
+  lmac_clock_gate u_table_data_low_gate (
+    .clk         (clk_cfg),
+    .enable      (table_data_low_load),
+    .test_enable (scan_en),
+    .gated_clk   (table_data_low_clk)
+  );
+
+  lmac_clock_gate u_table_data_high_gate (
+    .clk         (clk_cfg),
+    .enable      (table_data_high_load),
+    .test_enable (scan_en),
+    .gated_clk   (table_data_high_clk)
+  );
+
+  always_ff @(posedge table_command_clk or negedge cfg_rst_n) begin
     if (!cfg_rst_n) begin
       table_index_q  <= '0;
       table_select_q <= '0;
       table_write_q  <= 1'b0;
-      table_data_q   <= '0;
+    end else begin
+      table_index_q  <= write_value[7:0];
+      table_select_q <= write_value[9:8];
+      table_write_q  <= write_value[16];
+    end
+  end
+
+  // A host write and a completed read never fall in the same cycle,
+  // since they come from different bus states
+  always_ff @(posedge table_data_low_clk or negedge cfg_rst_n) begin
+    if (!cfg_rst_n) begin
+      table_data_q[31:0] <= '0;
     end else if (write_enable) begin
-      case (byte_address)
-        ADDR_TABLE_CMD: begin
-          table_index_q  <= write_value[7:0];
-          table_select_q <= write_value[9:8];
-          table_write_q  <= write_value[16];
-        end
-        ADDR_TABLE_DATA0: begin
-          table_data_q[31:0] <= write_value;
-        end
-        ADDR_TABLE_DATA1: begin
-          table_data_q[63:32] <= write_value;
-        end
-        default: begin
-        end
-      endcase
-    end else if (bus_state_q == TABLE_WAIT && table_ack_q && !mac_rst_in_cfg && !table_write_q) begin
-      table_data_q <= table_result_q;
+      table_data_q[31:0] <= write_value;
+    end else begin
+      table_data_q[31:0] <= table_result_q[31:0];
+    end
+  end
+
+  always_ff @(posedge table_data_high_clk or negedge cfg_rst_n) begin
+    if (!cfg_rst_n) begin
+      table_data_q[63:32] <= '0;
+    end else if (write_enable) begin
+      table_data_q[63:32] <= write_value;
+    end else begin
+      table_data_q[63:32] <= table_result_q[63:32];
     end
   end
 
@@ -679,13 +815,25 @@ module lmac_csr (
     counter_step[11] = {1'b0, event_q[12]};
   end
 
-  always_ff @(posedge clk_mac or negedge mac_rst_n) begin
-    if (!mac_rst_n) begin
-      for (int index = 0; index < COUNTERS; index++) begin
+  // A counter is clocked only in a cycle with a step, since a zero step
+  // leaves it as it is
+  logic [COUNTERS-1:0] counter_load;
+  logic [COUNTERS-1:0] counter_clk;
+
+  for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
+    assign counter_load[index] = counter_step[index] != 2'd0;
+
+    lmac_clock_gate u_gate (
+      .clk         (clk_mac),
+      .enable      (counter_load[index]),
+      .test_enable (scan_en),
+      .gated_clk   (counter_clk[index])
+    );
+
+    always_ff @(posedge counter_clk[index] or negedge mac_rst_n) begin
+      if (!mac_rst_n) begin
         counter_q[index] <= '0;
-      end
-    end else begin
-      for (int index = 0; index < COUNTERS; index++) begin
+      end else begin
         counter_q[index] <= counter_q[index] + {30'd0, counter_step[index]};
       end
     end
@@ -771,30 +919,28 @@ module lmac_csr (
     end
   end
 
+  logic table_start;
+  logic table_answer;
+  logic table_start_clk;
+  logic table_answer_clk;
+
+  assign table_start  = (table_state_q == TABLE_IDLE) && table_request_q && !cfg_rst_in_mac && tables_ready;
+  assign table_answer = (table_state_q == TABLE_OWNER) && owner_ack;
+
   // A clk_cfg reset drops the command side at once, but a request already
   // given to an owner is let run to its acknowledge so that no stray
   // acknowledge can complete a later access.
   always_ff @(posedge clk_mac or negedge mac_rst_n) begin
     if (!mac_rst_n) begin
-      table_state_q   <= TABLE_IDLE;
-      table_ack_q     <= 1'b0;
-      table_result_q  <= '0;
-      table_refused_q <= 1'b0;
-      tbl_write       <= 1'b0;
-      tbl_index       <= '0;
-      tbl_wdata       <= '0;
-      tbl_sel         <= 1'b0;
-      tbl_req_peer    <= 1'b0;
-      tbl_req_sb      <= 1'b0;
-      tbl_req_desc    <= 1'b0;
+      table_state_q <= TABLE_IDLE;
+      table_ack_q   <= 1'b0;
+      tbl_req_peer  <= 1'b0;
+      tbl_req_sb    <= 1'b0;
+      tbl_req_desc  <= 1'b0;
     end else begin
       case (table_state_q)
         TABLE_IDLE: begin
-          if (table_request_q && !cfg_rst_in_mac && tables_ready) begin
-            tbl_write     <= table_write_q;
-            tbl_index     <= table_index_q;
-            tbl_wdata     <= table_data_q;
-            tbl_sel       <= table_select_q[0];
+          if (table_start) begin
             tbl_req_desc  <= (table_select_q == TABLE_DESC);
             tbl_req_peer  <= (table_select_q == TABLE_PEER);
             tbl_req_sb    <= (table_select_q >= TABLE_WINDOW);
@@ -804,11 +950,9 @@ module lmac_csr (
 
         TABLE_OWNER: begin
           if (owner_ack) begin
-            tbl_req_desc    <= 1'b0;
-            tbl_req_peer    <= 1'b0;
-            tbl_req_sb      <= 1'b0;
-            table_result_q  <= owner_rdata;
-            table_refused_q <= tbl_req_desc & tbl_refused_desc;
+            tbl_req_desc <= 1'b0;
+            tbl_req_peer <= 1'b0;
+            tbl_req_sb   <= 1'b0;
             if (table_request_q && !cfg_rst_in_mac) begin
               table_ack_q   <= 1'b1;
               table_state_q <= TABLE_DONE;
@@ -829,6 +973,45 @@ module lmac_csr (
           table_state_q <= TABLE_IDLE;
         end
       endcase
+    end
+  end
+
+  // Command copy and owner answer, each gated on its sequencer step
+  lmac_clock_gate u_table_start_gate (
+    .clk         (clk_mac),
+    .enable      (table_start),
+    .test_enable (scan_en),
+    .gated_clk   (table_start_clk)
+  );
+
+  lmac_clock_gate u_table_answer_gate (
+    .clk         (clk_mac),
+    .enable      (table_answer),
+    .test_enable (scan_en),
+    .gated_clk   (table_answer_clk)
+  );
+
+  always_ff @(posedge table_start_clk or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      tbl_write <= 1'b0;
+      tbl_index <= '0;
+      tbl_wdata <= '0;
+      tbl_sel   <= 1'b0;
+    end else begin
+      tbl_write <= table_write_q;
+      tbl_index <= table_index_q;
+      tbl_wdata <= table_data_q;
+      tbl_sel   <= table_select_q[0];
+    end
+  end
+
+  always_ff @(posedge table_answer_clk or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      table_result_q  <= '0;
+      table_refused_q <= 1'b0;
+    end else begin
+      table_result_q  <= owner_rdata;
+      table_refused_q <= tbl_req_desc & tbl_refused_desc;
     end
   end
 
