@@ -217,7 +217,6 @@ module lmac_ba_scoreboard (
       host_read_stage <= '0;
       host_read_sel   <= 1'b0;
       tbl_ack_sb      <= 1'b0;
-      tbl_rdata_sb    <= '0;
     end else begin
       if (clear_active) begin
         clear_index <= clear_index + 1'b1;
@@ -249,19 +248,44 @@ module lmac_ba_scoreboard (
       host_read_stage <= {host_read_stage[0], 1'b0};
       if (host_start) begin
         host_served <= 1'b1;
-        if (host_write) begin
-          tbl_ack_sb   <= 1'b1;
-          tbl_rdata_sb <= host_select ? host_data : {32'd0, host_data[31:0]};
-        end else if (host_held) begin
-          tbl_ack_sb   <= 1'b1;
-          tbl_rdata_sb <= host_select ? sb_bitmap : {32'd0, held_window};
+        if (host_write || host_held) begin
+          tbl_ack_sb <= 1'b1;
         end else begin
           host_read_stage <= 2'b01;
           host_read_sel   <= host_select;
         end
       end
       if (host_read_stage[1]) begin
-        tbl_ack_sb   <= 1'b1;
+        tbl_ack_sb <= 1'b1;
+      end
+    end
+  end
+
+  // Table read data
+  //
+  // The gate opens for every waiting host access rather than for the
+  // started one, which keeps the port priority off its enable
+  logic read_data_clk;
+
+  lmac_clock_gate u_read_data_gate (
+    .clk         (clk_mac),
+    .enable      (host_pending || host_read_stage[1]),
+    .test_enable (scan_en),
+    .gated_clk   (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      tbl_rdata_sb <= '0;
+    end else begin
+      if (host_start) begin
+        if (host_write) begin
+          tbl_rdata_sb <= host_select ? host_data : {32'd0, host_data[31:0]};
+        end else if (host_held) begin
+          tbl_rdata_sb <= host_select ? sb_bitmap : {32'd0, held_window};
+        end
+      end
+      if (host_read_stage[1]) begin
         tbl_rdata_sb <= host_read_sel ? bitmap_mem_read_data : {32'd0, window_mem_read_data};
       end
     end
@@ -354,8 +378,35 @@ module lmac_ba_scoreboard (
 
   always_ff @(posedge clk_mac or negedge mac_rst_n) begin
     if (!mac_rst_n) begin
-      held_valid       <= 1'b0;
-      sb_held          <= 1'b0;
+      held_valid <= 1'b0;
+      sb_held    <= 1'b0;
+    end else begin
+      sb_held <= held_valid && !writeback;
+      if (writeback) begin
+        held_valid <= 1'b0;
+      end
+      if (load_stage[1]) begin
+        held_valid <= 1'b1;
+      end
+    end
+  end
+
+  // Held window and bitmap
+  //
+  // The gate opens for any waiting host write and any mark or slide
+  // request, so that the port priority, the index compare and the window
+  // check stay off its enable
+  logic held_clk;
+
+  lmac_clock_gate u_held_gate (
+    .clk         (clk_mac),
+    .enable      (load_stage[1] || (host_pending && host_write) || sb_mark || sb_bar),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
       sb_held_index    <= '0;
       held_window      <= '0;
       held_end         <= '0;
@@ -363,13 +414,7 @@ module lmac_ba_scoreboard (
       held_size        <= '0;
       sb_bitmap        <= '0;
     end else begin
-      sb_held <= held_valid && !writeback;
-      if (writeback) begin
-        held_valid <= 1'b0;
-      end
-
       if (load_stage[1]) begin
-        held_valid       <= 1'b1;
         sb_held_index    <= load_index;
         held_window      <= window_mem_read_data;
         held_end         <= window_mem_read_data[11:0] + {6'd0, size_minus1_of(window_mem_read_data[18:12])};

@@ -251,32 +251,59 @@ module lmac_rx_parser (
   // PPDU and MPDU state
   // ==================================================================
 
-  always_ff @(posedge clk_mac or negedge mac_rst_n) begin
+  // PPDU fields, loaded by the start word alone
+  logic ppdu_clk;
+
+  lmac_clock_gate u_ppdu_gate (
+    .clk         (clk_mac),
+    .enable      (start_word),
+    .test_enable (scan_en),
+    .gated_clk   (ppdu_clk)
+  );
+
+  always_ff @(posedge ppdu_clk or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      ppdu_accept    <= 1'b0;
+      ppdu_aggregate <= 1'b0;
+      ppdu_mcs       <= '0;
+      ppdu_rssi      <= '0;
+      ppdu_tsf       <= '0;
+    end else begin
+      ppdu_accept    <= accept_new;
+      ppdu_aggregate <= rxw_data[15];
+      ppdu_mcs       <= rxw_data[14:8];
+      ppdu_rssi      <= rxw_data[7:0];
+      ppdu_tsf       <= tsf[23:0];
+    end
+  end
+
+  // Parse state and MPDU counters
+  //
+  // Every load here needs an RX word, so the gate opens on rxw_valid, a
+  // register, rather than on the decoded word kinds
+  logic word_clk;
+
+  lmac_clock_gate u_word_gate (
+    .clk         (clk_mac),
+    .enable      (rxw_valid),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge mac_rst_n) begin
     if (!mac_rst_n) begin
       parse_state      <= PARSE_IDLE;
       mpdu_open        <= 1'b0;
       ppdu_open        <= 1'b0;
-      ppdu_accept      <= 1'b0;
-      ppdu_aggregate   <= 1'b0;
-      ppdu_mcs         <= '0;
-      ppdu_rssi        <= '0;
-      ppdu_tsf         <= '0;
       remaining        <= '0;
       mpdu_bytes       <= '0;
       mpdu_long_enough <= 1'b0;
       word_index       <= '0;
       mpdu_first       <= 1'b0;
-      crc_state        <= '0;
-      fcs_match        <= '0;
     end else begin
       if (start_word) begin
-        ppdu_open      <= 1'b1;
-        ppdu_accept    <= accept_new;
-        ppdu_aggregate <= rxw_data[15];
-        ppdu_mcs       <= rxw_data[14:8];
-        ppdu_rssi      <= rxw_data[7:0];
-        ppdu_tsf       <= tsf[23:0];
-        mpdu_open      <= accept_new && !rxw_data[15];
+        ppdu_open <= 1'b1;
+        mpdu_open <= accept_new && !rxw_data[15];
         if (!accept_new) begin
           parse_state <= PARSE_SKIP;
         end else if (rxw_data[15]) begin
@@ -311,16 +338,34 @@ module lmac_rx_parser (
         remaining        <= remaining - 12'd4;
         mpdu_long_enough <= mpdu_long_enough || !mpdu_first || word_mpdu_bytes == 3'd4;
         mpdu_first       <= 1'b0;
-        crc_state        <= crc_next;
-        for (int group = 0; group < 8; group++) begin
-          fcs_match[group] <= crc_next[4*group +: 4] == FCS_RESIDUE[4*group +: 4];
-        end
         if (!ppdu_aggregate) begin
           mpdu_bytes <= mpdu_bytes + {13'd0, rxw_bytes};
         end
         if (word_index != 4'd15) begin
           word_index <= word_index + 1'b1;
         end
+      end
+    end
+  end
+
+  // CRC register and residue compare
+  logic crc_clk;
+
+  lmac_clock_gate u_crc_gate (
+    .clk         (clk_mac),
+    .enable      (mpdu_word && !mpdu_setup),
+    .test_enable (scan_en),
+    .gated_clk   (crc_clk)
+  );
+
+  always_ff @(posedge crc_clk or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      crc_state <= '0;
+      fcs_match <= '0;
+    end else begin
+      crc_state <= crc_next;
+      for (int group = 0; group < 8; group++) begin
+        fcs_match[group] <= crc_next[4*group +: 4] == FCS_RESIDUE[4*group +: 4];
       end
     end
   end
@@ -370,7 +415,20 @@ module lmac_rx_parser (
                              && (frame_subtype == SUBTYPE_CTS || frame_subtype == SUBTYPE_ACK));
   assign mpdu_tid        = is_bar ? control_tid : qos_tid;
 
-  always_ff @(posedge clk_mac or negedge mac_rst_n) begin
+  // The header fields and the flags cleared at set-up load only at set-up
+  // or in the first eight words of an MPDU. Outside set-up the gate is
+  // open for those words alone, so the low bits of word_index choose the
+  // field.
+  logic header_clk;
+
+  lmac_clock_gate u_header_gate (
+    .clk         (clk_mac),
+    .enable      (mpdu_setup || (capture && !word_index[3])),
+    .test_enable (scan_en),
+    .gated_clk   (header_clk)
+  );
+
+  always_ff @(posedge header_clk or negedge mac_rst_n) begin
     if (!mac_rst_n) begin
       frame_type       <= '0;
       frame_subtype    <= '0;
@@ -396,37 +454,37 @@ module lmac_rx_parser (
       transmitter_seen <= 1'b0;
       qos_seen         <= 1'b0;
       control_seen     <= 1'b0;
-    end else if (capture) begin
-      case (word_index)
-        4'd0: begin
+    end else begin
+      case (word_index[2:0])
+        3'd0: begin
           frame_type    <= rxw_data[3:2];
           frame_subtype <= rxw_data[7:4];
           frame_ds      <= rxw_data[9:8];
           frame_retry   <= rxw_data[11];
           duration      <= rxw_data[31:16];
         end
-        4'd1: begin
+        3'd1: begin
           addr1_low_match <= rxw_data == cfg_mac_addr[31:0];
           addr1_group     <= rxw_data[0];
         end
-        4'd2: begin
+        3'd2: begin
           addr1_own         <= addr1_low_match && rxw_data[15:0] == cfg_mac_addr[47:32];
           transmitter[15:0] <= rxw_data[31:16];
         end
-        4'd3: begin
+        3'd3: begin
           transmitter[47:16] <= rxw_data;
           transmitter_seen   <= 1'b1;
         end
-        4'd4: begin
+        3'd4: begin
           control_flags <= rxw_data[2:1];
           control_tid   <= rxw_data[14:12];
           control_ssn   <= rxw_data[31:20];
           control_seen  <= 1'b1;
         end
-        4'd5: begin
+        3'd5: begin
           header_word5 <= rxw_data;
         end
-        4'd6: begin
+        3'd6: begin
           header_word6 <= rxw_data;
           if (!has_addr4) begin
             qos_tid    <= rxw_data[2:0];
@@ -434,14 +492,12 @@ module lmac_rx_parser (
             qos_seen   <= 1'b1;
           end
         end
-        4'd7: begin
+        3'd7: begin
           if (has_addr4) begin
             qos_tid    <= rxw_data[18:16];
             ack_policy <= rxw_data[22:21];
             qos_seen   <= 1'b1;
           end
-        end
-        default: begin
         end
       endcase
     end
@@ -491,32 +547,61 @@ module lmac_rx_parser (
   assign lookup_go = capture && word_index == 4'd3 && has_transmitter
                   && !lookup_started && ppdu_accept;
 
+  // Both hashes are linear, so the two parts of the address are hashed
+  // as they arrive and combined
+  logic hash_clk;
+  logic lookup_clk;
+
+  lmac_clock_gate u_hash_gate (
+    .clk         (clk_mac),
+    .enable      (capture && word_index == 4'd2),
+    .test_enable (scan_en),
+    .gated_clk   (hash_clk)
+  );
+
+  always_ff @(posedge hash_clk or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      hash0_low <= '0;
+      hash1_low <= '0;
+    end else begin
+      hash0_low <= hash0_of({32'd0, rxw_data[31:16]});
+      hash1_low <= hash1_of({32'd0, rxw_data[31:16]});
+    end
+  end
+
+  lmac_clock_gate u_lookup_gate (
+    .clk         (clk_mac),
+    .enable      (lookup_go),
+    .test_enable (scan_en),
+    .gated_clk   (lookup_clk)
+  );
+
+  always_ff @(posedge lookup_clk or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      lookup_address <= '0;
+      hash0          <= '0;
+      hash1          <= '0;
+    end else begin
+      lookup_address <= {rxw_data, transmitter[15:0]};
+      hash0          <= hash0_low ^ hash0_of({rxw_data, 16'd0});
+      hash1          <= hash1_low ^ hash1_of({rxw_data, 16'd0});
+    end
+  end
+
   always_ff @(posedge clk_mac or negedge mac_rst_n) begin
     if (!mac_rst_n) begin
-      hash0_low         <= '0;
-      hash1_low         <= '0;
-      hash0             <= '0;
-      hash1             <= '0;
       lookup_started    <= 1'b0;
       lookup_issue0     <= 1'b0;
       lookup_issue1     <= 1'b0;
       lookup_check0     <= 1'b0;
       lookup_check1     <= 1'b0;
       lookup_done       <= 1'b0;
-      lookup_address    <= '0;
       match0            <= 1'b0;
       match1            <= 1'b0;
       index0            <= '0;
       index1            <= '0;
       transmitter_match <= 1'b0;
     end else begin
-      // Both hashes are linear, so the two parts of the address are
-      // hashed as they arrive and combined
-      if (capture && word_index == 4'd2) begin
-        hash0_low <= hash0_of({32'd0, rxw_data[31:16]});
-        hash1_low <= hash1_of({32'd0, rxw_data[31:16]});
-      end
-
       if (start_word) begin
         lookup_started <= 1'b0;
         lookup_issue0  <= 1'b0;
@@ -531,9 +616,6 @@ module lmac_rx_parser (
         lookup_check1 <= lookup_check0;
         if (lookup_go) begin
           lookup_started <= 1'b1;
-          lookup_address <= {rxw_data, transmitter[15:0]};
-          hash0          <= hash0_low ^ hash0_of({rxw_data, 16'd0});
-          hash1          <= hash1_low ^ hash1_of({rxw_data, 16'd0});
         end
         if (lookup_check1) begin
           lookup_done <= 1'b1;
@@ -825,9 +907,6 @@ module lmac_rx_parser (
   always_ff @(posedge clk_mac or negedge mac_rst_n) begin
     if (!mac_rst_n) begin
       ba_pending    <= 1'b0;
-      ba_ra         <= '0;
-      ba_duration   <= '0;
-      ba_tid        <= '0;
       resp_valid    <= 1'b0;
       sb_release    <= 1'b0;
       resp_kind     <= '0;
@@ -856,11 +935,30 @@ module lmac_rx_parser (
       if (response_end) begin
         ba_pending <= 1'b0;
       end else if (respond_ba) begin
-        ba_pending  <= 1'b1;
-        ba_ra       <= transmitter;
-        ba_duration <= duration_response;
-        ba_tid      <= mpdu_tid;
+        ba_pending <= 1'b1;
       end
+    end
+  end
+
+  // BlockAck fields
+  logic ba_clk;
+
+  lmac_clock_gate u_ba_gate (
+    .clk         (clk_mac),
+    .enable      (respond_ba && !response_end),
+    .test_enable (scan_en),
+    .gated_clk   (ba_clk)
+  );
+
+  always_ff @(posedge ba_clk or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      ba_ra       <= '0;
+      ba_duration <= '0;
+      ba_tid      <= '0;
+    end else begin
+      ba_ra       <= transmitter;
+      ba_duration <= duration_response;
+      ba_tid      <= mpdu_tid;
     end
   end
 

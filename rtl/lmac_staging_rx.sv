@@ -137,16 +137,10 @@ module lmac_staging_rx (
 
   always_ff @(posedge clk_mac or negedge mac_rst_n) begin
     if (!mac_rst_n) begin
-      frame_start        <= '0;
-      frame_next         <= '0;
       written_end        <= '0;
-      word_pointer       <= '0;
-      committed          <= '0;
       freed_binary       <= '0;
       sent_frames_binary <= '0;
       room               <= 1'b0;
-      overflow           <= 1'b0;
-      cut                <= 1'b0;
       status_write       <= 1'b0;
       status_beat        <= '0;
       status_value       <= '0;
@@ -176,27 +170,13 @@ module lmac_staging_rx (
       end
 
       if (sys_rst_in_mac) begin
-        frame_start      <= '0;
-        frame_next       <= '0;
         written_end      <= '0;
-        word_pointer     <= '0;
-        committed        <= '0;
         room             <= 1'b0;
         status_write     <= 1'b0;
         committed_frames <= '0;
-        cut              <= 1'b1;
       end else begin
-        word_pointer <= word_pointer_next;
-        written_end  <= word_pointer_next[BEAT_BITS:1] + {{(BEAT_BITS-1){1'b0}}, word_pointer_next[0]};
-        room         <= !room_difference[BEAT_BITS-1];
-
-        if (stg_open) begin
-          frame_start <= open_start[BEAT_BITS-2:0];
-          overflow    <= 1'b0;
-          cut         <= 1'b0;
-        end else if (stg_word_valid && !room) begin
-          overflow <= 1'b1;
-        end
+        written_end <= word_pointer_next[BEAT_BITS:1] + {{(BEAT_BITS-1){1'b0}}, word_pointer_next[0]};
+        room        <= !room_difference[BEAT_BITS-1];
 
         // The status is taken in every cycle and written only with
         // status_write, which leaves the late commit few registers to enable
@@ -206,12 +186,67 @@ module lmac_staging_rx (
         if (commit_accept) begin
           committed_frames <= committed_frames + 1'b1;
         end
-
-        if (status_write) begin
-          frame_next <= written_end;
-          committed  <= written_end;
-        end
       end
+    end
+  end
+
+  // Word pointer, frame start and flags
+  //
+  // These change only on a frame open, a staging word or a clk_sys reset.
+  // The gate opens on stg_word_valid rather than on word_write, so that
+  // room and the cut flags stay off its enable.
+  logic writer_clk;
+
+  lmac_clock_gate u_writer_gate (
+    .clk         (clk_mac),
+    .enable      (sys_rst_in_mac || stg_open || stg_word_valid),
+    .test_enable (scan_en),
+    .gated_clk   (writer_clk)
+  );
+
+  always_ff @(posedge writer_clk or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      frame_start  <= '0;
+      word_pointer <= '0;
+      overflow     <= 1'b0;
+      cut          <= 1'b0;
+    end else if (sys_rst_in_mac) begin
+      frame_start  <= '0;
+      word_pointer <= '0;
+      cut          <= 1'b1;
+    end else begin
+      word_pointer <= word_pointer_next;
+
+      if (stg_open) begin
+        frame_start <= open_start[BEAT_BITS-2:0];
+        overflow    <= 1'b0;
+        cut         <= 1'b0;
+      end else if (stg_word_valid && !room) begin
+        overflow <= 1'b1;
+      end
+    end
+  end
+
+  // End of the committed frames
+  logic frame_end_clk;
+
+  lmac_clock_gate u_frame_end_gate (
+    .clk         (clk_mac),
+    .enable      (sys_rst_in_mac || status_write),
+    .test_enable (scan_en),
+    .gated_clk   (frame_end_clk)
+  );
+
+  always_ff @(posedge frame_end_clk or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      frame_next <= '0;
+      committed  <= '0;
+    end else if (sys_rst_in_mac) begin
+      frame_next <= '0;
+      committed  <= '0;
+    end else begin
+      frame_next <= written_end;
+      committed  <= written_end;
     end
   end
 
@@ -439,26 +474,42 @@ module lmac_staging_rx (
       queue_count       <= '0;
       queue_write_index <= '0;
       queue_read_index  <= '0;
-      for (int index = 0; index < QUEUE_SIZE; index++) begin
-        queue_data[index] <= '0;
-        queue_keep[index] <= '0;
-        queue_last[index] <= 1'b0;
-      end
     end else if (mac_rst_in_sys) begin
       queue_count       <= '0;
       queue_write_index <= '0;
       queue_read_index  <= '0;
     end else begin
       if (queue_push) begin
-        queue_data[queue_write_index] <= arrival_data;
-        queue_keep[queue_write_index] <= arrival_keep;
-        queue_last[queue_write_index] <= arrival_last;
-        queue_write_index             <= queue_write_index + 1'b1;
+        queue_write_index <= queue_write_index + 1'b1;
       end
       if (queue_pop) begin
         queue_read_index <= queue_read_index + 1'b1;
       end
       queue_count <= queue_count + {2'b00, queue_push} - {2'b00, queue_pop};
+    end
+  end
+
+  // Each entry takes one push in four, so its clock is gated by its own push
+  logic [QUEUE_SIZE-1:0] queue_clk;
+
+  for (genvar entry = 0; entry < QUEUE_SIZE; entry++) begin : g_queue
+    lmac_clock_gate u_gate (
+      .clk         (clk_sys),
+      .enable      (queue_push && queue_write_index == 2'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (queue_clk[entry])
+    );
+
+    always_ff @(posedge queue_clk[entry] or negedge sys_rst_n) begin
+      if (!sys_rst_n) begin
+        queue_data[entry] <= '0;
+        queue_keep[entry] <= '0;
+        queue_last[entry] <= 1'b0;
+      end else begin
+        queue_data[entry] <= arrival_data;
+        queue_keep[entry] <= arrival_keep;
+        queue_last[entry] <= arrival_last;
+      end
     end
   end
 
@@ -514,11 +565,6 @@ module lmac_staging_rx (
       m_axis_rx_tdest  <= 1'b0;
       m_axis_rx_tuser  <= 1'b0;
       spare_valid      <= 1'b0;
-      spare_data       <= '0;
-      spare_keep       <= '0;
-      spare_last       <= 1'b0;
-      spare_dest       <= 1'b0;
-      spare_user       <= 1'b0;
       in_packet        <= 1'b0;
     end else begin
       // Output register
@@ -554,28 +600,57 @@ module lmac_staging_rx (
         // A waiting frame beat becomes the abort beat, and a waiting
         // fetch request is dropped, since a flush follows the reset
         spare_valid <= !spare_dest;
-        spare_keep  <= 8'hFF;
-        spare_last  <= 1'b1;
-        spare_user  <= 1'b1;
       end else if (!spare_valid && mac_rst_in_sys && in_packet) begin
         spare_valid <= 1'b1;
-        spare_keep  <= 8'hFF;
-        spare_last  <= 1'b1;
-        spare_dest  <= 1'b0;
-        spare_user  <= 1'b1;
       end else if (load) begin
         spare_valid <= 1'b1;
-        spare_data  <= load_data;
-        spare_keep  <= load_keep;
-        spare_last  <= load_last;
-        spare_dest  <= load_dest;
-        spare_user  <= 1'b0;
       end
 
       if (mac_rst_in_sys) begin
         in_packet <= 1'b0;
       end else if (load && !load_dest) begin
         in_packet <= !load_last;
+      end
+    end
+  end
+
+  // Spare beat
+  //
+  // The fields load only with load or in a clk_mac reset. The gate opens
+  // on those alone and leaves tready to the data select, which keeps the
+  // port off the enable.
+  logic spare_clk;
+
+  lmac_clock_gate u_spare_gate (
+    .clk         (clk_sys),
+    .enable      (load || mac_rst_in_sys),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk or negedge sys_rst_n) begin
+    if (!sys_rst_n) begin
+      spare_data <= '0;
+      spare_keep <= '0;
+      spare_last <= 1'b0;
+      spare_dest <= 1'b0;
+      spare_user <= 1'b0;
+    end else if (m_axis_rx_tvalid && !m_axis_rx_tready) begin
+      if (spare_valid && mac_rst_in_sys) begin
+        spare_keep <= 8'hFF;
+        spare_last <= 1'b1;
+        spare_user <= 1'b1;
+      end else if (!spare_valid && mac_rst_in_sys && in_packet) begin
+        spare_keep <= 8'hFF;
+        spare_last <= 1'b1;
+        spare_dest <= 1'b0;
+        spare_user <= 1'b1;
+      end else if (load) begin
+        spare_data <= load_data;
+        spare_keep <= load_keep;
+        spare_last <= load_last;
+        spare_dest <= load_dest;
+        spare_user <= 1'b0;
       end
     end
   end
