@@ -173,7 +173,7 @@ reread_constraints
 # 284 um SRAM output net at 51.5 fF that sign-off extracted at 71.3 fF,
 # over its 64 fF limit. The margin covers that ratio.
 estimate_parasitics -placement
-repair_design -cap_margin $::env(CAP_MARGIN)
+repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup
 repair_hold clock
 detailed_placement

@@ -95,6 +95,11 @@ export SRAM_STRAP_PITCH       = 20.0
 # --------------------------------------------------------------------
 
 export PLACE_DENSITY          = 0.60
+
+# Repair of slew in every stage, against the limit of the constraints.
+# The flow extracts one nominal RC model, and sign-off's slow corner
+# reads a larger one.
+export SLEW_MARGIN            = 20
 export TIE_CELLS              = sg13g2_tielo/L_LO sg13g2_tiehi/L_HI
 export PORT_BUFFER            = sg13g2_buf_2
 export CLOCK_PORTS            = clk_mac clk_cfg clk_bb clk_sys

@@ -32,7 +32,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup
 repair_hold eco
 detailed_placement

@@ -322,6 +322,23 @@ proc path_group_of {from to} {
   return [string trim $group]
 }
 
+# The least slack of the worst paths of each group, and its endpoint
+proc worst_path {paths} {
+  set worst none
+  set end ""
+  foreach path $paths {
+    set slack [get_property $path slack]
+    if {$worst eq "none" || $slack < $worst} {
+      set worst $slack
+      set end [get_full_name [get_property $path endpoint]]
+    }
+  }
+  if {$worst ne "none"} {
+    set worst [format %.3f $worst]
+  }
+  return [list $worst $end]
+}
+
 # Worst setup and hold slack of the clock-gating checks in every scene,
 # and every path into an enable from a clock of another group that no
 # crossing bound covers
@@ -335,11 +352,8 @@ proc report_gating_checks {file groups} {
   }
   puts $stream [format "%-14s %12s %12s  %s" scene "setup (ns)" "hold (ns)" "worst setup end"]
   foreach scene [lmap scene [get_scenes] {get_name $scene}] {
-    set setup [find_timing_paths -scene $scene -to $gate_pins -path_delay max -group_path_count 1]
-    set hold  [find_timing_paths -scene $scene -to $gate_pins -path_delay min -group_path_count 1]
-    set setup_slack [expr {[llength $setup] ? [format %.3f [get_property [lindex $setup 0] slack]] : "none"}]
-    set hold_slack  [expr {[llength $hold]  ? [format %.3f [get_property [lindex $hold 0] slack]] : "none"}]
-    set end [expr {[llength $setup] ? [get_full_name [get_property [lindex $setup 0] endpoint]] : ""}]
+    lassign [worst_path [find_timing_paths -scene $scene -to $gate_pins -path_delay max -group_path_count 1]] setup_slack end
+    lassign [worst_path [find_timing_paths -scene $scene -to $gate_pins -path_delay min -group_path_count 1]] hold_slack
     puts $stream [format "%-14s %12s %12s  %s" $scene $setup_slack $hold_slack $end]
   }
 

@@ -103,7 +103,7 @@ foreach bterm [$block getBTerms] {
 # Repair also builds the buffer tree of scan_en and of the other nets
 # whose fanout exceeds the library limit.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN)
 detailed_placement
 check_placement -verbose
 

@@ -23,7 +23,7 @@ global_route -congestion_report_file $results/route/congestion.rpt
 repair_antennas -ratio_margin $::env(ANTENNA_MARGIN)
 
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup
 repair_hold route
 detailed_placement

@@ -7,6 +7,9 @@ include = "signoff/lmac.limits.toml"
 name    = "lmac"
 design  = "design.json"
 
+[vars]
+results = "build/lmac"
+
 # --------------------------------------------------------------------
 # Modes
 # --------------------------------------------------------------------
@@ -56,10 +59,11 @@ extra_rules = false
 # Files
 # --------------------------------------------------------------------
 
+# A trial layout elsewhere is judged with -D results=FOLDER
 [files]
-synth = "build/lmac/synth/lmac.v"
-def   = "build/lmac/final/lmac.def"
-gds   = "build/lmac/final/lmac.gds"
+synth = "$results/synth/lmac.v"
+def   = "$results/final/lmac.def"
+gds   = "$results/final/lmac.gds"
 
 # --------------------------------------------------------------------
 # Macros
