@@ -265,7 +265,7 @@ proc typical_slew {pin scene} {
 # distance from the gate to a sink
 proc report_gated_nets {file slow_scene typical_scene} {
   set stream [open $file w]
-  puts $stream [format "%-56s %-8s %6s %7s %6s %10s %10s %9s" gate clock sinks fanout cells "slew (ps)" "offset" "dist (um)"]
+  puts $stream [format "%-56s %-8s %6s %7s %6s %10s %10s %9s %11s" gate clock sinks fanout cells "slew (ps)" "offset" "dist (um)" "extent (um)"]
   set worst_slew {0.0 none}
   set worst_distance {0.0 none}
   set worst_offset {0.0 none}
@@ -287,16 +287,22 @@ proc report_gated_nets {file slow_scene typical_scene} {
     set slew 0.0
     set distance 0.0
     set arrivals {}
+    set xs {}
+    set ys {}
     foreach iterm $sinks {
       set pin [get_pins [iterm_name $iterm]]
       set slew [expr {max($slew, [typical_slew $pin $typical_scene])}]
       lassign [iterm_location $iterm] x y
+      lappend xs $x
+      lappend ys $y
       set distance [expr {max($distance, abs($x - $gate_x) + abs($y - $gate_y))}]
       lappend arrivals [pin_arrival $pin $clock $slow_scene]
     }
     set offset [expr {[mean $arrivals] - [dict get $free_means $clock]}]
-    puts $stream [format "%-56s %-8s %6d %7d %6d %10.1f %+10.3f %9.1f" $name $clock [llength $sinks] $fanout [llength $cells] \
-      [expr {$slew * 1000.0}] $offset $distance]
+    set extent [expr {[llength $xs] ? [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] : 0.0}]
+    puts $stream [format "%-56s %-8s %6d %7d %6d %10.1f %+10.3f %9.1f %11.1f" $name $clock [llength $sinks] $fanout [llength $cells] \
+      [expr {$slew * 1000.0}] $offset $distance $extent]
     if {$slew > [lindex $worst_slew 0]} { set worst_slew [list $slew $name] }
     if {$distance > [lindex $worst_distance 0]} { set worst_distance [list $distance $name] }
     if {abs($offset) > abs([lindex $worst_offset 0])} { set worst_offset [list $offset $name] }
