@@ -88,6 +88,9 @@ puts $job "golden_x: $golden_x"
 puts $job "coarse_cells: true"
 puts $job "clock: \[clk_mac, clk_cfg, clk_bb, clk_sys\]"
 puts $job "control_rule: off"
+if {[info exists ::env(EQUIV_RACE)] && $::env(EQUIV_RACE) ne ""} {
+  puts $job "race: $::env(EQUIV_RACE)"
+}
 puts $job "constants: {scan_en: 0}"
 puts $job "hints: \['inputs/stages'\]"
 puts $job "threads: 4"

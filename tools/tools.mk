@@ -80,3 +80,26 @@ EQUIV_DIR     ?= build/lmac/equiv
 equiv: $(SYNTH_DIR)/reference/lmac_ref.v
 	@test -f $(EQUIV_NETLIST) || { echo "equivalence: $(EQUIV_NETLIST) is missing"; exit 1; }
 	@tclsh tools/equiv.tcl $(EQUIV_NETLIST) $(SYNTH_DIR) $(EQUIV_DIR)
+
+# --------------------------------------------------------------------
+# Equivalence with the RTL of release 1.0
+# --------------------------------------------------------------------
+
+# The final netlist against the release 1.0 RTL, at every output and
+# macro pin. The host register gates are open during the clk_cfg reset,
+# so their registers see an edge as the reset ends; race: hold takes
+# that edge as settled, which the removal checks of the timing ensure.
+RELEASE_REF     ?= 93f1163
+RELEASE_DIR     ?= build/release_1_0
+RELEASE_NETLIST ?= $(RESULTS)/final/lmac.v
+
+.PHONY: equiv-release
+equiv-release: $(SYNTH_DIR)/lmac.v
+	@rm -rf $(RELEASE_DIR)/source && mkdir -p $(RELEASE_DIR)/source $(RELEASE_DIR)/reference
+	@git archive $(RELEASE_REF) rtl design.json | tar -x -C $(RELEASE_DIR)/source
+	@cd $(RELEASE_DIR)/source && $(SYNTH_TOOL) ref --top lmac $(addprefix --lib ,$(TOOL_LIBERTY)) --remove-port scan_out \
+	  --findings ../reference/findings.txt -o ../reference/lmac_ref.v \
+	  $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+	  > ../reference/ref.log 2>&1 || { tail -n 30 ../reference/ref.log; exit 1; }
+	@rm -rf $(RELEASE_DIR)/stages && cp -r $(SYNTH_DIR)/stages $(RELEASE_DIR)/stages
+	@EQUIV_RACE=hold tclsh tools/equiv.tcl $(RELEASE_NETLIST) $(RELEASE_DIR) $(RELEASE_DIR)/equiv
