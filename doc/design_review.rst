@@ -194,3 +194,67 @@ A second review of the revised plan found the five faults listed below.
        write without the lock is refused (Pelotas-LMAC interface,
        section 7.4).
      - test=edca_template (template test)
+
+3 Review of the clock-gating plan
+=================================
+
+The plan for release 1.1, which gates the register banks, was reviewed
+against the requirements and the released design. The three findings
+below are all in clocking and sign-off. Enables, resets, scan, insertion
+delay, the hold budget and the outline showed no fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A gated bank whose enable reads a FIFO word of another domain loses
+       its crossing bound. The PHY interface's TX output bank (clk_bb)
+       loads on ``word_load``, which reads the clk_mac-written FIFO
+       storage. Gated, that storage bit would end at a gate's enable pin,
+       which the crossing bounds on register data pins do not cover, so
+       the path would be timed as a gating check between unrelated
+       clocks and could not close.
+     - high
+     - Banks whose enable reads another domain's word stay ungated, the
+       TX output bank among them (specification, section 7.1). The
+       constraints also capture every gate's enable pin like a data pin,
+       so that such an enable would get the crossing bound.
+     - ``make gating-crossing``: a gate added on the TX output bank with
+       a FIFO bit as its enable is under the crossing bound, and without
+       the enable capture the same path is a clk_bb gating check at
+       -0.996 ns (``gating-crossing-fault``). Gating report of the clock,
+       route and ECO stages: no path into an enable from another clock
+       group without a bound. Sign-off crossings, constrained and slack
+       items on the gated layout.
+   * - C2
+     - Banks of four to ten bits driven bare by the single-drive gate
+       break the 150 ps clock-pin slew at the typical corner, the fanout
+       limit of 8, or are left without a tree, which sign-off fails.
+     - medium
+     - Only banks of more than ten bits are gated, smaller ones merged
+       where they share an enable. The flow buffers any gated net that the
+       tree builder leaves driving registers itself (specification,
+       section 7.2).
+     - Gated-net report of the clock stage (``gated_nets.rpt``: sinks,
+       fanout, tree cells, typical slew per gate); sign-off clocks and
+       electrical items on the gated layout.
+   * - C3
+     - Hundreds of gated branches balanced coarsely by the tree builder
+       push clk_mac and clk_sys over 0.7 ns of skew, and gated port banks
+       drift from their domain's mean arrival by corner, beyond sign-off's
+       300 ps window for port registers.
+     - medium
+     - Port registers stay ungated. The flow delays early gated branches
+       to the mean of their domain's free sinks after the tree is built,
+       and gated branches may take 0.1 ns of the 0.7 ns (specification,
+       section 7.2). The clk_cfg balance is kept.
+     - ``make clock-skew-early``: skew and insertion at three corners on
+       the first clock stage with gates, before routing. Sign-off's clocks
+       item needs routed wires, so it judged the routed layout. Own skew
+       check on the routed layout.

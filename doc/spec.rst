@@ -674,6 +674,137 @@ The SRAM clock pins get no fixed offset, because the 512x32 read has about
 SRAM-input hold buffers, and then only within 0.7 ns less the register
 spread measured after the tree is built.
 
+7.1 Clock gates
+---------------
+
+Release 1.0 clocked every flip-flop on every edge, and synthesis built
+each hold condition as a multiplexer in front of the D pin. On its layout
+the workload drew 51.18 mW at the typical corner, of which 31.84 mW went
+into flip-flop clock pins and 15.70 mW into the clock tree (Pelotas-LMAC
+layout runs, record "Clock gating", section 1). Release 1.1 gates the
+register banks.
+
+Every gate is an instance of the wrapper ``lmac_clock_gate``
+(sg13g2_slgcp_1), one for each enable and clock domain, with ``scan_en``
+on its test enable. A gate serves a bank of more than ten bits that loads
+on one enable, or smaller registers that share one enable and together
+exceed ten bits. A register with a synchronous clear or a second load
+condition takes the OR of its load conditions as the enable and keeps its
+data multiplexer to choose between them. Where a wider enable keeps deep
+logic off the gate, the register also keeps its hold branch. Every gated
+register holds exactly the value of release 1.0 in every cycle. In
+``shift`` the gates are held open by ``scan_en``, and in capture the
+functional enables act.
+
+The gated banks are listed below by unit. The share is the fraction of
+cycles of the workload test in which the enable is true (``make
+gate-activity``), and ranges are over the gates of a group.
+
+====================================  =======  =====  ============  =========================================  ===========
+Bank                                  Clock    Gates  Bits          Enable                                     Share (%)
+====================================  =======  =====  ============  =========================================  ===========
+Tracker entries                       clk_mac  16     22 each       Load of that entry                         0.01
+Tracker BlockAck match                clk_mac  1      176           Accepted BlockAck                          0.01
+Tracker acknowledged flags            clk_mac  1      16            Load, accepted ACK, match                  0.01
+Tracker settle record                 clk_mac  1      15            Pick state                                 0.10
+TSF segments                          clk_mac  4      16 each       Microsecond tick with the carry            0 to 24.9
+TBTT count                            clk_mac  1      26            Restart or microsecond tick                24.9
+NAV                                   clk_mac  1      16            Tick while set, or a new NAV               0.00
+Queue manager memory word             clk_mac  1      64            Capture or table write                     0.55
+Descriptor write word                 clk_mac  1      64            Clear, table write, settle                 0.64
+Settled flags                         clk_mac  4      48 each       Settle write or flag read, per AC          0 to 0.19
+First-MPDU record, composed length    clk_mac  2      21, 16        First or next MPDU of a composition        0.01, 0.10
+PPDU records                          clk_mac  4      35 each       First MPDU of the AC                       0 to 0.01
+Close records                         clk_mac  4      22 each       Composition of the AC                      0 to 0.21
+Fetch records                         clk_mac  4      20 each       Fetch job of the AC                        0 to 0.10
+TX output FIFO entries                clk_mac  4      33 each       Word written to that entry                 1.8
+BlockAckReq addresses                 clk_mac  4      48 each       Failed MPDU of the AC                      0.00
+Response bitmap, template word,       clk_mac  3      64 each       Response, template read, beacon grant      0 to 0.01
+beacon TSF
+MPDU info, tracker record             clk_mac  2      37, 22        Descriptor taken, info valid               0.10
+Vector word, receiver address         clk_mac  3      32, 32, 16    Response taken, address words              0.01 to 0.10
+Body start, push and issue counters   clk_mac  3      25, 13, 11    Start, push, issue                         0.11 to 7.2
+TX CRC                                clk_mac  1      32            Word sent, or clear when not cleared       7.2
+RX staging writer, frame end          clk_mac  2      22, 20        Staging word or status write               0.18, 8.8
+Fetch FIFO entries                    clk_mac  4      41 each       Fetch answer written to that entry         0.05
+RX queue entries                      clk_sys  4      73 each       Queue push to that entry                   1.3
+RX spare word                         clk_sys  1      75            Spare load or reset request                5.4
+Parser PPDU record, word state        clk_mac  2      41, 34        PPDU start, RX word                        0.02, 8.8
+Parser CRC, header, hash, lookup      clk_mac  4      40, 165,      MPDU word, header word, lookup             0.02 to 8.6
+                                                      14, 62
+Parser BlockAck record                clk_mac  1      67            BlockAck response                          0.10
+Scoreboard held copy, read word       clk_mac  2      129, 64       Load, mark, host access                    0.01, 0.12
+PHY RX FIFO entries                   clk_bb   8      38 each       Byte word written to that entry            1.6
+PHY TX FIFO entries                   clk_mac  8      37 each       Word written to that entry                 0.9
+Host register banks                   clk_cfg  13     16 to 32      Host write to the address, or reset        0.07
+Table command and data words          clk_cfg  3      11, 32, 32    Host write or table answer                 0.36
+TSF high capture                      clk_cfg  1      32            Read of TSF_LO                             0.00
+Event counters                        clk_mac  12     32 each       The counter's event                        0 to 0.11
+Table start and answer words          clk_mac  2      74, 65        Table request taken, answer                0.18
+====================================  =======  =====  ============  =========================================  ===========
+
+Of the 7,888 flip-flops, 4,776 are behind one of the 132 gates (3,707
+on clk_mac, 398 on clk_cfg, 304 on clk_bb and 367 on clk_sys). The
+host register banks hold non-zero reset values and their gates are also
+open while ``cfg_rst_n`` is low: a reset held from power-up makes no edge
+in a two-state simulation, so there a clock edge loads those values. The
+reset release is then timed as recovery and removal at the gated
+flip-flops like any other.
+
+The banks below are left ungated, each for the reason given.
+
+==============================================  =================================================================
+Banks                                           Reason
+==============================================  =================================================================
+Synchronizer and reset-synchronizer stages      Crossing structure
+Gray pointers and the binary counts that        Crossing structure
+feed them
+Request and acknowledge levels, held commit     Crossing structure
+value
+PHY TX output bank (``shift_data``,             Its enable reads the clk_mac-written FIFO word (finding C1 of the
+``phy_tx_vector`` and the rest)                 design review)
+Peer read word of the parser, compose sum and   Their enables would read a clk_cfg word
+count
+Port registers (``skid_data``,                  Their place in the tree sets the port timing, held within 300 ps of
+``write_data_q``, ``phy_tx_data``,              the domain's mean arrival (finding C3)
+``m_axis_rx_*``, ``read_data_q``, ``rx_*_q``)
+Response record (58.8%), TX output word         Enable true in most workload cycles
+(66.1%), PHY packing word (50.3%), fetch data
+(99.8%), response time-out (99.3%), status
+beat (99.9%), candidate bitmap (99.9%),
+check-wait flags (100%)
+Backoff, contention window, slot counters,      Ten bits or fewer under any one enable
+ring pointers and other small registers
+==============================================  =================================================================
+
+7.2 Gated branches
+------------------
+
+The placer puts each gate at the median of the registers that it
+clocks, and legalization follows. The tree builder takes each gate as a
+sink of its clock's tree and builds a subtree under it. A gated net that
+it leaves driving register clock pins itself is given buffers by the
+flow, one for each cluster of at most eight registers, since the gate is
+a single-drive cell and the library's fanout limit of 8 binds clocks.
+
+Each domain keeps 0.7 ns of skew over all its sinks. Of that, the gated
+branches may take 0.1 ns: after the trees are built, the mean arrival at
+the sinks of each gated branch must lie within 0.1 ns of the mean of the
+domain's free sinks at the slow corner. A branch that is earlier gets
+delay cells at its gate's clock pin, which also gives its enable more
+time. The clk_cfg balance follows and moves the whole clk_cfg tree,
+gated branches included.
+
+The gate's clock pin sees the clock earlier than its bank by the
+subtree's delay, so the enable's clock-gating check is tighter than a
+register's setup by that much. The enables come from registers through
+at most about fifteen cells. An enable that read a word of another clock
+domain would end at the gate's enable pin, which the crossing bounds
+must then cover: the constraints capture every gate's enable pin like a
+register data pin, so that such a path gets the crossing bound and no
+gating check between unrelated clocks. A case in ``tests/cases``
+shows the bound on a gate added to the PHY TX output bank.
+
 8 Power grid
 ============
 
@@ -837,6 +968,22 @@ Scan ports, in ``shift``               20 MHz     10.0
 On-chip variation is 5%, as a derate of 0.95 on early and 1.05 on late
 paths. Setup and hold are met at the slow corner (1.08 V, 125 C) and at the
 fast corner, and hold also at the typical corner, in both modes.
+
+Every net is held to 0.85 ns of slew at every corner, a limit that the
+constraints set and the flow repairs with a 20% margin, because the flow
+extracts one nominal RC model and the slow corner of sign-off reads a
+larger one. The limit is derived from the clk_mac period and the cell
+tables. At the slow corner an input edge of 1.263 ns instead of
+0.641 ns delays sg13g2_nand2_1 by 0.16 ns more at 23 fF (0.628 against
+0.466 ns) and passes on a slower edge, and the worst clk_mac path of
+release 1.0 had two nets at 1.3 ns, sized only until the path met. A
+limit of about a tenth of the clk_mac period (0.87 ns) keeps every edge
+below the 1.263 ns point of the tables, where a net at the limit costs
+its load at most about 0.05 ns over one at 0.641 ns. It is taken as
+0.85 ns. Clock pins are held to 150 ps at the typical corner by the
+trees. On the release 1.0 netlist the limit took the worst clk_mac
+slack at placement from -1.03 to -0.16 ns, for 855 more buffers
+(layout runs, record "Clock gating").
 
 10.2 Hold buffers
 -----------------

@@ -75,6 +75,22 @@ Run  Change                                    Stage      WNS (ns)  TNS (ns)   H
 40   Run 39 through the clock stage            clock      1.012     0.000      0.100                       883,647
 41   Routing                                   route      1.135     0.000      0.074      0         0     884,495
 42   Timing repair round on the routes         eco        1.135     0.000      0.104      0         0     886,694
+43   Release RTL, data slew 0.85 ns            place      -0.155    -0.264                                 856,930
+44   Run 43 through the clock stage            clock      1.065     0.000      0.100                       892,287
+45   Routing                                   route      1.166     0.000      0.073      0         0     898,324
+46   Timing repair round on the routes         eco        1.164     0.000      0.101      0         0     900,616
+47   Gates of three of the four unit groups    place      0.152     0.000                                  809,676
+48   Run 47 through the clock stage            clock      1.001     0.000      0.100                       865,325
+49   Routing                                   route      0.919     0.000      0.064      0         0     878,184
+50   Timing repair round on the routes         eco        0.917     0.000      0.102      0         0     884,210
+51   All 132 gates                             place      -0.351    -2.574                                 797,456
+52   Run 51 through the clock stage            clock      1.187     0.000      0.100                       866,245
+53   Routing                                   route      1.270     0.000      0.063      0         0     872,480
+54   Timing repair round on the routes         eco        1.270     0.000      0.124      0         0     881,751
+55   Run 51, leaf clusters of 100 um           clock      1.244     0.000      0.100                       847,891
+56   Run 51, leaf clusters of 150 um           clock      1.242     0.000      0.100                       841,314
+57   Run 55 routed                             route      1.132     0.000      0.065      0         0     861,250
+58   Timing repair round on the routes         eco        1.124     0.000      0.110      0         0     872,177
 ===  ========================================  =========  ========  =========  =========  ========  ====  ==========
 
 Empty cells are figures that the stage does not give. Hold before the
@@ -122,6 +138,24 @@ layout. Placement now misses clk_mac by up to 1.03 ns before any setup
 repair with ideal clocks, and the clock stage closes it, as in runs 26
 and 27.
 
+Runs 43 to 46 were made on the release RTL with ``scan_en`` brought to
+every unit (40,124 cells after synthesis), the data slew limit of
+0.85 ns in the constraints and the gated-clock steps in the flow. They
+show the flow's changes alone: the limit took the worst placement slack
+from -1.03 to -0.16 ns for 855 more buffers. Runs 47 to 50 were made on
+the RTL with the gates of the queue manager, tracker, channel access,
+TX builder, FIFOs and register file (116 gates, 34,358 cells), and runs
+51 to 54 on the RTL with all 132 gates (33,040 cells, 7,888
+flip-flops, 4,776 of them gated). In run 52 the tree builder gave the
+gated branches about 1,900 buffers in leaf clusters of at most 60 um,
+which the banks exceed. Runs 55 and 56 repeat the clock stage of run 51
+with clusters of 100 and 150 um. The 100 um clusters cut the area of the
+stage by 18,354 um2 at the same skew, and 150 um cut 24,931 um2 but took
+clk_sys to 0.547 ns of skew before routing. Runs 55, 57 and 58 make the
+release 1.1 layout. Global routing of runs 53 and 57 left 30 to 36 gcell
+edges over their adjusted capacity by 36 to 46 tracks, none over its
+full capacity, and detailed routing ended without violations.
+
 2 Records
 =========
 
@@ -141,14 +175,17 @@ Whole sign-off of the block                29          SIGNOFF PASS, own checks 
 Outline at 4:1                             30 to 34    Die from area at 4:1, spare width to the channels
 clk_cfg balance                            30 to 34    clk_cfg delayed at its root, capacitance margin
 Release 1.0                                39 to 42    SIGNOFF PASS from a clean checkout, release run
+Clock gating                               42 to 58    132 gates, data slew 0.85 ns, leaf clusters of 100 um
+Release 1.1                                51 to 58    SIGNOFF PASS from a clean checkout, release run
 =========================================  ==========  ======================================================
 
 3 Reproduction
 ==============
 
 Each stage writes its database, DEF and reports to its own folder under
-``build/lmac``. ``make place`` repeats run 39, ``make route`` runs 40 and
-41, and ``make final`` run 42 and the GDS. ``make picture`` and ``make
-picture-routed`` draw the placed and routed layouts, which are kept as
-``lmac_placed.png`` and ``lmac_routed.png`` for run 42. The tool of each
+``build/lmac``. ``make place`` repeats run 51, ``make clock`` run 55,
+``make route`` run 57, and ``make final`` run 58 and the GDS. Release
+1.0 (runs 39 to 42) is built the same way from its tag. ``make picture``
+and ``make picture-routed`` draw the placed and routed layouts, which
+are kept as ``lmac_placed.png`` and ``lmac_routed.png`` for run 58. The tool of each
 step is named in "Pelotas-LMAC tools", section 1.
