@@ -12,7 +12,7 @@ Pelotas-LMAC own checks
 
 The sign-off command judges timing, layout, crossings and the testbench
 of ``lmac``, but several targets of the Pelotas-LMAC specification are not
-among its checks. Seven short scripts measure those targets on the
+among its checks. Eight short scripts measure those targets on the
 layout databases and netlists of the flow. Each prints a table and one
 result line that begins with its name and ``PASS`` or ``FAIL``, and exits
 with a non-zero status on a miss. A check that cannot measure, because an
@@ -33,6 +33,9 @@ Script              Measures                                     Limit          
 ``typical_hold``    Hold slack at the typical corner             No negative slack            section 10.1
 ``gray_skew``       Gray pointer skew at the synchronizers       Under one destination        section 5.2
                                                                  period
+``gating_checks``   Clock-gating setup and hold at every gate    No negative slack, no        section 7.2
+                    enable, and enables fed from another clock   unbounded enable
+                    group
 ==================  ===========================================  ===========================  ==================
 
 The simulations are written in Python and run the simulator, and the
@@ -58,6 +61,7 @@ own-clock-skew              ``clock_skew`` at the slow, typical and fast corners
 own-utilization             ``utilization`` at the start and at the end of placement
 own-hold-buffers            ``hold_buffers`` on the final layout
 own-typical-hold            ``typical_hold`` in ``func`` and in ``shift``
+own-gating-checks           ``gating_checks`` in ``func`` and in ``shift`` at three corners
 own-gray-skew               ``gray_skew`` at the slow, typical and fast corners
 own-faults                  Every check on its fault case (section 4)
 ==========================  ==================================================================
@@ -209,6 +213,44 @@ skew is the spread of the data arrivals at the D pins (latest late less
 earliest early) plus the spread of the clock arrivals at the CLK pins,
 and it must stay under the period of the destination clock.
 
+3.8 Clock-gating checks
+-----------------------
+
+Each gate's enable pin is timed at the slow, typical and fast corners in
+the mode given, with the parasitics of the sign-off run. The check
+passes when the worst setup and hold slack into the enables are not
+negative and no path into an enable comes from a clock of another group
+without a crossing bound (clk_mac and clk_cfg form one group).
+
+3.9 Measurements for the clock gating
+-------------------------------------
+
+Three more scripts measure rather than judge, and are run by hand. Each
+still fails when it cannot measure.
+
+==========================  ==================================================================
+Target                      Measures
+==========================  ==================================================================
+``gate-activity``           Share of the workload test's cycles in which each gate's enable is
+                            true, from a probe bound into the clock-gate wrapper in the
+                            simulator (``scripts/gate_activity``)
+``power-breakdown``         Workload power of the final layout by group (clock tree,
+                            flip-flop clock pins, other logic, SRAMs, leakage) and by clock
+                            domain, from the sign-off run's parasitics and activity, in
+                            OpenROAD's timer; its total must lie within 1% of the sign-off
+                            run's instance table (``scripts/power_breakdown``)
+``clock-skew-early``        ``clock_skew`` on the clock stage with wires estimated from the
+                            placement, before routing
+``gating-crossing``         A gate added to the PHY TX output bank with a TX FIFO bit as its
+                            enable must be under the crossing bound (``scripts/gating_crossing``)
+==========================  ==================================================================
+
+The flip-flop clock-pin share of the power breakdown is taken from a
+second evaluation in which every register pin other than the clock has
+no transitions, with the same duty. A logic cell belongs to the domains
+of the registers and SRAM ports that start paths into it, shared
+equally, and one reached from input ports alone to the row ``ports``.
+
 4 Fault cases
 =============
 
@@ -232,6 +274,11 @@ Case                                    Bad input                               
                                         cells
 ``late_clock_leaf`` (typical hold)      As above, in ``func``                       Worst hold slack -1.801 ns
 ``gray_bit_detour``                     One Gray bit delayed by 13 ns               Skew 13.911 ns against 8.695 ns
+``gating_late_enable``                  One gate enable delayed by 9 ns             Worst gating setup -2.330 ns
+``power_breakdown_sparse_activity``     One activity entry in ten kept              89.82% of pins without activity, total 55.14%
+                                                                                    above the sign-off table
+``gated_crossing``                      Constraints without the rule that           Gating check of clk_bb at -0.996 ns, 1 enable
+                                        captures gate enables                       path across groups without a bound
 ======================================  ==========================================  ==================================================
 
 The reset X-check also found its own fault on its first run: the list of

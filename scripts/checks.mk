@@ -23,7 +23,7 @@ CHECK_NETLIST           ?= $(firstword $(wildcard $(RESULTS)/final/$(DESIGN).v) 
 CHECK_START             ?= $(RESULTS)/grid/$(DESIGN).odb
 CHECK_PLACED            ?= $(RESULTS)/place/$(DESIGN).odb
 
-OWN_CHECKS := scan-shift-sim reset-xcheck clock-skew utilization hold-buffers typical-hold gray-skew
+OWN_CHECKS := scan-shift-sim reset-xcheck clock-skew utilization hold-buffers typical-hold gray-skew gating-checks
 
 .PHONY: own-checks own-faults $(addprefix own-,$(OWN_CHECKS)) $(addsuffix -fault,$(addprefix own-,$(OWN_CHECKS)))
 
@@ -102,6 +102,14 @@ own-typical-hold:
 
 own-gray-skew:
 	@$(call own_run,gray_skew,$(PNR_TOOL) scripts/gray_skew)
+
+# Both modes run even when the first fails
+own-gating-checks:
+	@status=0; \
+	for mode in func shift; do \
+	  ( $(call own_run,gating_checks_$$mode,CHECK_MODE=$$mode $(PNR_TOOL) scripts/gating_checks) ) || status=1; \
+	done; \
+	exit $$status
 
 # Enable activity of every clock gate in the workload test, on the RTL
 GATE_ACTIVITY_WORK ?= build/gate_activity
@@ -208,6 +216,10 @@ own-hold-buffers-fault:
 own-typical-hold-fault:
 	@$(call own_fault,typical_hold,typical_hold,$(OWN_FAULT_ENV) CHECK_EDIT=$(OWN_CASES)/late_clock_leaf/edit.tcl \
 	  CHECK_MODE=func $(PNR_TOOL) scripts/typical_hold)
+
+own-gating-checks-fault:
+	@$(call own_fault,gating_checks,gating_checks,$(OWN_FAULT_ENV) CHECK_EDIT=$(OWN_CASES)/gating_late_enable/edit.tcl \
+	  CHECK_MODE=func $(PNR_TOOL) scripts/gating_checks)
 
 own-gray-skew-fault:
 	@$(call own_fault,gray_skew,gray_skew,$(OWN_FAULT_ENV) CHECK_EDIT=$(OWN_CASES)/gray_bit_detour/edit.tcl \
