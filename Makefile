@@ -38,7 +38,7 @@ $(RESULTS)/$(1)/$(DESIGN).odb: $(RESULTS)/$(1)/inputs.sha
 	@$(PNR_TOOL) $(2) > $(RESULTS)/$(1)/$(1).log 2>&1 || { tail -n 40 $(RESULTS)/$(1)/$(1).log; exit 1; }
 endef
 
-$(eval $(call stage,floorplan,flow/floorplan.tcl,synth,$(SYNTH_NETLIST) $(SDC_INPUTS),Floorplan))
+$(eval $(call stage,floorplan,flow/floorplan.tcl,synth,$(SYNTH_NETLIST) $(SDC_INPUTS) flow/pin_order.txt,Floorplan))
 $(eval $(call stage,scan,flow/scan_swap.tcl,$(RESULTS)/floorplan/$(DESIGN).odb,$(RESULTS)/floorplan/$(DESIGN).def $(SDC_INPUTS),Scan))
 $(eval $(call stage,grid,flow/power_grid.tcl,$(RESULTS)/scan/$(DESIGN).odb,$(RESULTS)/scan/$(DESIGN).def $(SDC_INPUTS),Grid))
 $(eval $(call stage,place,flow/place.tcl,$(RESULTS)/grid/$(DESIGN).odb,$(RESULTS)/grid/$(DESIGN).def $(SDC_INPUTS) flow/scan_stitch.tcl flow/gated_clocks.tcl,Floorplan Scan Placement))

@@ -62,6 +62,9 @@ export NORTH_PIN_PREFIXES     = m_axis_rx_ s_axis_tx_ s_axil_ irq scan_ test_mod
                                 clk_mac clk_cfg clk_sys rst_mac_n rst_cfg_n rst_sys_n
 export SOUTH_PIN_PREFIXES     = phy_ clk_bb rst_bb_n
 export PIN_LAYERS             = Metal2 Metal4
+export PIN_ORDER              = flow/pin_order.txt
+export PIN_TRACK_PITCH        = 0.48
+export PIN_SIZE               = 0.2 0.72
 export MIN_ROUTING_LAYER      = Metal1
 export MAX_ROUTING_LAYER      = Metal5
 

@@ -297,9 +297,49 @@ foreach port [get_ports *] {
   }
 }
 
-set_io_pin_constraint -pin_names $north_pins -region top:[expr {$host_left + $keepout}]-[expr {$host_right - $keepout}]
-set_io_pin_constraint -pin_names $south_pins -region bottom:[expr {$phy_left + $keepout}]-[expr {$phy_right - $keepout}]
-place_pins -hor_layers Metal3 -ver_layers $::env(PIN_LAYERS)
+# The pins keep the order and layers of release 1.0, from the pin order
+# file. Each edge's slots are spread evenly over its channel less the
+# keep-outs, on the track grid, and a slot holds one pin on each layer.
+set pin_slots [dict create north {} south {}]
+set stream [open $::env(PIN_ORDER)]
+foreach line [split [read $stream] "\n"] {
+  if {[string match "#*" $line] || [string trim $line] eq ""} {
+    continue
+  }
+  lassign $line pin_edge name layer slot
+  if {$layer ni $::env(PIN_LAYERS)} {
+    error "Pin $name is on $layer, not on a pin layer"
+  }
+  dict lappend pin_slots $pin_edge [list $name $layer $slot]
+}
+close $stream
+
+set placed_pins {}
+foreach {pin_edge names left right y} [list \
+    north $north_pins [expr {$host_left + $keepout}] [expr {$host_right - $keepout}] $die_height \
+    south $south_pins [expr {$phy_left + $keepout}]  [expr {$phy_right - $keepout}]  0.0] {
+  set rows [dict get $pin_slots $pin_edge]
+  set slots [expr {[tcl::mathfunc::max {*}[lmap row $rows {lindex $row 2}]] + 1}]
+  set pitch [snap_down [expr {($right - $left) / $slots}] $::env(PIN_TRACK_PITCH)]
+  if {$pitch < 2 * $::env(PIN_TRACK_PITCH)} {
+    error [format "The %s channel holds %d pin slots at %.2f um" $pin_edge $slots $pitch]
+  }
+  set start [snap_up [expr {$left + ($right - $left - ($slots - 1) * $pitch) / 2.0}] $::env(PIN_TRACK_PITCH)]
+  foreach row $rows {
+    lassign $row name layer slot
+    if {$name ni $names} {
+      error "Pin $name of the $pin_edge edge in the pin order is not a port of that edge"
+    }
+    place_pin -pin_name $name -layer $layer -location [list [expr {$start + $slot * $pitch}] $y] \
+      -pin_size $::env(PIN_SIZE) -force_to_die_boundary
+    lappend placed_pins $name
+  }
+}
+foreach name [concat $north_pins $south_pins] {
+  if {[llength [lsearch -all -exact $placed_pins $name]] != 1} {
+    error "Port $name is not placed exactly once by the pin order"
+  }
+}
 
 # --------------------------------------------------------------------
 # Macro legality
