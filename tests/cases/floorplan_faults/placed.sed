@@ -4,7 +4,8 @@
 # ====================================================================
 
 s/^\(    - u_rxs0\.u_mem RM_IHPSG13_2P_512x32_c2_bm_bist + [A-Z]* ( [0-9]* [0-9]* )\) N ;/\1 FS ;/
-/^    - irq + NET irq /,/PLACED/ s/PLACED ( \([0-9]*\) [0-9]* ) N ;/PLACED ( \1 360 ) S ;/
+# Pins are fixed where the floorplan places them in order, else placed
+/^    - irq + NET irq /,/\(PLACED\|FIXED\) (/ s/\(PLACED\|FIXED\) ( \([0-9]*\) [0-9]* ) N ;/\1 ( \2 360 ) S ;/
 
 # The die is widened by 800 um to the west, so its north and south
 # edges stay where the pin check looks for them
