@@ -44,6 +44,10 @@ foreach clock $::env(CLOCK_PORTS) {
   balance_gated_branches $clock func_slow $::env(GATED_ALLOWANCE)
 }
 estimate_parasitics -placement
+foreach clock $::env(CLOCK_PORTS) {
+  align_sram_clocks $clock func_slow $::env(SRAM_CLOCK_ALLOWANCE)
+}
+estimate_parasitics -placement
 
 # --------------------------------------------------------------------
 # clk_cfg balance

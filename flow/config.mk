@@ -122,6 +122,7 @@ export CLOCK_DELAY_LIMIT      = 16
 export CLOCK_GATE_CELL        = sg13g2_slgcp_1
 export GATED_BUFFER           = sg13g2_buf_4
 export GATED_ALLOWANCE        = 0.1
+export SRAM_CLOCK_ALLOWANCE   = 0.5
 export CLOCK_GROUPS           = {clk_mac clk_cfg} {clk_bb} {clk_sys}
 export CAP_MARGIN             = 30
 export HOLD_MARGIN            = 0.1

@@ -384,3 +384,56 @@ proc report_gating_checks {file groups} {
     error "$unbounded paths into clock-gate enables cross clock groups without a bound, see $file"
   }
 }
+
+# --------------------------------------------------------------------
+# SRAM clock pins
+# --------------------------------------------------------------------
+
+# The tree builder clocks the SRAMs 0.3 to 0.45 ns before the registers
+# of their domain, which helps their read and input hold but spends the
+# skew limit, SRAM clock pins included. An SRAM clock pin earlier than
+# the latest register of its domain less the allowance gets delay cells
+# at the pin, one at a time, until it is within it.
+proc align_sram_clocks {clock scene allowance} {
+  set block [ord::get_db_block]
+  set latest ""
+  set srams {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set inst [$block findInst [get_full_name [$pin instance]]]
+    if {[catch {pin_arrival $pin $clock $scene} arrival]} {
+      continue
+    }
+    if {[[$inst getMaster] isBlock]} {
+      lappend srams [get_full_name $pin]
+    } elseif {$latest eq "" || $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  if {$latest eq ""} {
+    error "$clock reaches no register"
+  }
+  set added 0
+  foreach name $srams {
+    set arrival [pin_arrival [get_pins $name] $clock $scene]
+    set count 0
+    while {$latest - $arrival > $allowance} {
+      if {$count >= $::env(CLOCK_DELAY_LIMIT)} {
+        error [format "%s is still %.3f ns early after %d delay cells" $name [expr {$latest - $arrival}] $count]
+      }
+      set inst [$block findInst [lindex [split $name /] 0]]
+      set cell [insert_buffer -buffer_cell $::env(CLOCK_DELAY_CELL) -load_pins [get_pins $name] \
+        -buffer_name sram_clock_delay -net_name sram_clock_delayed]
+      set_dont_touch $cell
+      incr count
+      incr added
+      estimate_parasitics -placement
+      set later [pin_arrival [get_pins $name] $clock $scene]
+      if {$later <= $arrival} {
+        error "a delay cell at $name adds no delay"
+      }
+      set arrival $later
+    }
+    puts [format "SRAM clock %s of %s: %d delay cells, %.3f ns before the latest register" $name $clock $count [expr {$latest - $arrival}]]
+  }
+  return $added
+}
