@@ -889,3 +889,75 @@ listed peer was delivered with status bit 17 clear and peer index 0,
 where the Pelotas-LMAC interface, section 4.2, gives the found bit and
 the index. The interface allows only one peer and TID in an A-MPDU
 (section 9.1), and the case was left out of the bench.
+
+7.5 Release 1.1
+---------------
+
+The testbench is locked for release 1.1, which gates the register banks
+and leaves the function unchanged. The twelve runs of the design
+description passed on the gated RTL with the figures of release 1.0
+(1000, 1000 and 137.5 ns) and the same 66,932 clk_mac cycles of the
+workload. The coverage check found 2,777 of 2,840 lines (97.8 %) and
+1,000 of 1,045 branches (95.7 %). The mutant check caught 27 of 30
+mutants over all modules (90 %, against at least 85 %) and 19 of 20 in
+control logic (95 %, against at least 70 %). Its survivors are listed
+below. Three of them lie in the new gating logic.
+
+=======  ==========================================================  ====================================================
+Mutant   Change                                                      Status
+=======  ==========================================================  ====================================================
+8        Reset of ``rxw_valid`` removed (mutant 7 of release 1.0)    Survives, changes no output (section 7.1)
+10       ``state == STATE_LOAD`` in the enable of the tracker's      Survives, changes no output (below)
+         acknowledged flags compares with another state
+12       Clock of the gate of PHY RX FIFO entry 1 inverted           Survives, changes no output in a simulation
+                                                                     without delays (below)
+107      ``bus_state_q == TABLE_WAIT`` stuck at 1 in the load of     Survives, needs a new case (below)
+         the TABLE_DATA words from a table read
+=======  ==========================================================  ====================================================
+
+Mutant 10 moves the clear of the acknowledged flags from the load of a
+PPDU to another state of the tracker. The flags are read only after a
+BlockAck match or an accepted ACK, and both write all of them, so the
+clear is not seen at any port. It was kept to stay equal to release 1.0
+register by register.
+
+Mutant 12 writes PHY RX FIFO entry 1 at the falling edge of clk_bb
+rather than the rising one, with the same data. The clk_mac side reads
+the entry only after the synchronized write pointer shows it, two or
+more clk_mac cycles later, so the bench cannot see it. The timing of the
+netlist would show it as a half-cycle path.
+
+Mutant 107 lets a table acknowledge that is still high after the read
+has completed reload both TABLE_DATA words from the result. A case for
+the next release of the bench: after a table read, write TABLE_DATA0 and
+TABLE_DATA1 at once, while the acknowledge level from clk_mac is still
+high, then read both back and expect the written words. The bench always
+writes the data words before a command or reads them after one, so the
+reload changes no word that it reads.
+
+The gating logic has further cases that the locked bench does not
+exercise. They were found by reading the enables, and each is listed
+with the case that would reach it.
+
+* The BlockAckReq addresses of AC 0, 1 and 3 are never loaded, and that
+  of AC 2 four times. A case would fail an MPDU to one peer, then send a
+  data PPDU to another before the BlockAckReq, and check the address.
+* The upper TSF segments and the TSF_HI capture never change, since no
+  run passes 65,536 microseconds. A case would preset the TSF near a
+  carry, read TSF_LO and then TSF_HI across it.
+* The reset terms of the RX staging writer and spare-word enables are
+  reached only with a clk_sys reset between the last staging word of an
+  MPDU and its commit, or with ``m_axis_rx_tready`` held low across a
+  clk_mac reset.
+* The beacon TSF is stamped at the grant. A stuck enable would stamp it
+  at the push, which differs only across a microsecond boundary, and the
+  bench checks beacon spacing to 64 us.
+
+Equivalence was checked both ways. ``make equiv`` proved the final
+netlist equal to the gated RTL with the gates taken as enables, and
+``make equiv-release`` proved it equal at every output and macro pin to
+the RTL of release 1.0. The second proof takes an edge at which a
+clear ends as settled (``race: hold``): the host register gates are open
+during the clk_cfg reset, so their registers see a clock edge as the
+reset ends, where release 1.0 held them. The removal checks of the
+timing cover that edge.

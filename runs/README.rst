@@ -91,6 +91,13 @@ Run  Change                                    Stage      WNS (ns)  TNS (ns)   H
 56   Run 51, leaf clusters of 150 um           clock      1.242     0.000      0.100                       841,314
 57   Run 55 routed                             route      1.132     0.000      0.065      0         0     861,250
 58   Timing repair round on the routes         eco        1.124     0.000      0.110      0         0     872,177
+59   Pins in the order of release 1.0          place      -0.457    -1.486                                 797,592
+60   Run 59 through the clock stage            clock      1.204     0.000      0.100                       847,163
+61   Routing                                   route      1.164     0.000      0.092      0         0     851,786
+62   Timing repair round on the routes         eco        1.163     0.000      0.113      0         0     862,508
+63   Run 59, SRAM clock pins aligned           clock      1.204     0.000      0.100                       847,902
+64   Routing                                   route      1.298     0.000      0.079      0         0     852,597
+65   Timing repair round on the routes         eco        1.297     0.000      0.116      0         0     863,321
 ===  ========================================  =========  ========  =========  =========  ========  ====  ==========
 
 Empty cells are figures that the stage does not give. Hold before the
@@ -151,9 +158,15 @@ gated branches about 1,900 buffers in leaf clusters of at most 60 um,
 which the banks exceed. Runs 55 and 56 repeat the clock stage of run 51
 with clusters of 100 and 150 um. The 100 um clusters cut the area of the
 stage by 18,354 um2 at the same skew, and 150 um cut 24,931 um2 but took
-clk_sys to 0.547 ns of skew before routing. Runs 55, 57 and 58 make the
-release 1.1 layout. Global routing of runs 53 and 57 left 30 to 36 gcell
-edges over their adjusted capacity by 36 to 46 tracks, none over its
+clk_sys to 0.547 ns of skew before routing. In runs 51 to 58 the pin
+placer chose the order of the pins, which differed from release 1.0.
+Runs 59 to 62 place the pins in the order of release 1.0, and the
+routed clk_mac skew of run 62 was 0.761 ns, over the 0.7 ns limit, with
+the SRAM clock pins 0.45 ns before the latest register. Runs 63 to 65
+delay the SRAM clock pins that lie more than 0.5 ns before the latest
+register of their domain, which took the skew to 0.637 ns. Run 65 is the
+release 1.1 layout. Global routing of runs 53 to 64 left 28 to 37 gcell
+edges over their adjusted capacity by 36 to 51 tracks, none over its
 full capacity, and detailed routing ended without violations.
 
 2 Records
@@ -175,17 +188,19 @@ Whole sign-off of the block                29          SIGNOFF PASS, own checks 
 Outline at 4:1                             30 to 34    Die from area at 4:1, spare width to the channels
 clk_cfg balance                            30 to 34    clk_cfg delayed at its root, capacitance margin
 Release 1.0                                39 to 42    SIGNOFF PASS from a clean checkout, release run
-Clock gating                               42 to 58    132 gates, data slew 0.85 ns, leaf clusters of 100 um
-Release 1.1                                51 to 58    SIGNOFF PASS from a clean checkout, release run
+Clock gating                               42 to 65    132 gates, data slew 0.85 ns, leaf clusters of 100 um,
+                                                       pins in the order of 1.0, SRAM clock pins aligned
+Release 1.1                                59 to 65    SIGNOFF PASS from a clean checkout, release run
 =========================================  ==========  ======================================================
 
 3 Reproduction
 ==============
 
 Each stage writes its database, DEF and reports to its own folder under
-``build/lmac``. ``make place`` repeats run 51, ``make clock`` run 55,
-``make route`` run 57, and ``make final`` run 58 and the GDS. Release
+``build/lmac``. ``make place`` repeats run 59, ``make clock`` run 63,
+``make route`` run 64, and ``make final`` run 65 and the GDS. Release
 1.0 (runs 39 to 42) is built the same way from its tag. ``make picture``
 and ``make picture-routed`` draw the placed and routed layouts, which
-are kept as ``lmac_placed.png`` and ``lmac_routed.png`` for run 58. The tool of each
+are kept as ``lmac_placed.png`` and ``lmac_routed.png`` for runs 59 and
+65. The tool of each
 step is named in "Pelotas-LMAC tools", section 1.
