@@ -13,11 +13,12 @@ Pelotas-LMAC integration notes
 ``lmac`` is the lower MAC of the access point, a hard block of one flat
 level with eight SRAM macros, in IHP SG13G2. It sits between the baseband,
 which abuts its south edge, and the host subsystem on its north edge. The
-die is 3,335.52 by 835.38 um (2,786,427 um2, aspect ratio 3.99), with the
-long side east-west. Its function is given in the Pelotas-LMAC
-specification and its ports in the Pelotas-LMAC interface. Every figure
-in these notes comes from the release layout of the README, section 1,
-unless it names another run.
+die of release 1.1 is 3,273.60 by 816.48 um (2,672,829 um2, aspect ratio
+4.01), with the long side east-west. Release 1.0 was 3,335.52 by 835.38
+um. Its function is given in the Pelotas-LMAC specification and its
+ports in the Pelotas-LMAC interface, and neither changed in release 1.1.
+Every figure in these notes comes from the release 1.1 layout of the
+README, section 1, unless it names another run.
 
 2 Views
 =======
@@ -39,6 +40,13 @@ SDC          One flat file for each mode, ``func`` and ``shift``, written on
              the final layout, with no sourced file and no path of the
              build machine
 ===========  ==================================================================
+
+Every view changed from release 1.0 to 1.1. The GDS, netlist and SPEF
+are those of the gated layout. The LEF has the new outline and pin
+positions, with the same pins on the same edges and layers in the same
+order. The Liberty models have new timing at every pin, and the SDC
+files hold the data slew limit of 0.85 ns and capture the clock-gate
+enables in the crossing bounds. No port was added or removed.
 
 The views leave out or estimate the following.
 
@@ -68,10 +76,12 @@ clk_mac, clk_cfg, clk_sys, ``rst_mac_n``, ``rst_cfg_n``,
 ``phy_``, clk_bb, ``rst_bb_n``                              south  35      33      68
 ==========================================================  =====  ======  ======  =====
 
-The north pins lie between x = 1,423 and 1,912 um in the host channel,
-which runs from x = 1,403 to 1,933 um between the RX and TX staging
-macros. The south pins lie between x = 1,253 and 1,715 um in the PHY
-channel, which runs from x = 1,233 to 1,736 um. The exact shapes are in the LEF.
+The north pins lie between x = 1,465.9 and 1,807.7 um in the host
+channel, which runs from x = 1,403.0 to 1,871.5 um between the RX and TX
+staging macros. The south pins lie between x = 1,265.3 and 1,640.6 um in
+the PHY channel, which runs from x = 1,233.2 to 1,673.8 um. The pins keep
+the order and layers of release 1.0, at a pitch of 1.92 um in the host
+channel, and each pin is 0.2 by 0.72 um. The exact shapes are in the LEF.
 
 The block routes signals on Metal1 to Metal5 and uses Metal5 and
 TopMetal1 for its grid. Every layer up to TopMetal1 is blocked over the
@@ -97,10 +107,11 @@ clk_mac and clk_cfg are timed together both ways, with their rising edges
 taken as aligned at the block pins and 50 ps of hold uncertainty. Inside
 the block the clk_cfg tree is delayed at its root to the mean arrival of
 the clk_mac registers that exchange paths with it. The chip's clock tree
-must therefore balance the two at the pins. In the release
-layout the clk_cfg registers arrive 0.037 ns after the mean of the 989
-clk_mac registers that exchange paths with them, at the slow corner
-(1.427 against 1.390 ns, record "clk_cfg balance"). The block's timing
+must therefore balance the two at the pins. In the release 1.1 layout
+the clk_cfg registers arrive 0.002 ns after the mean of the 984 clk_mac
+registers that exchange paths with them at the slow corner, on the
+placement estimates of the clock stage (1.650 against 1.648 ns). The
+block's timing
 takes the two edges as aligned at the pins with 50 ps of hold
 uncertainty, so the chip should keep their misalignment at the pins
 within that.
@@ -115,14 +126,19 @@ each clock, which the view checks compare with the block's own timing
 =========  ================  ================  ================  =========
 Clock      Slow (ns)         Typical (ns)      Fast (ns)         Skew, slow
 =========  ================  ================  ================  =========
-clk_mac    1.565             1.004             0.686             0.514
-clk_cfg    1.493             0.959             0.664             0.037
-clk_bb     1.103             0.705             0.476             0.058
-clk_sys    1.306             0.841             0.580             0.548
+clk_mac    1.993             1.248             0.818             0.637
+clk_cfg    1.784             1.120             0.747             0.124
+clk_bb     1.391             0.917             0.638             0.144
+clk_sys    1.307             0.838             0.581             0.548
 =========  ================  ================  ================  =========
 
 The skew is the spread of the arrivals over all sinks of the domain,
-SRAM clock pins included, by the own clock check (limit 0.7 ns).
+SRAM clock pins included, by the own clock check (limit 0.7 ns). In
+release 1.0 the insertion delay at the slow corner was 1.565, 1.493,
+1.103 and 1.306 ns. The gated branches make clk_mac 0.43 ns later, and
+the chip's tree must allow for the new figures. Inside the block 4,776
+of the 7,888 flip-flops are behind one of 132 clock gates, which are
+held open in ``shift``.
 
 In ``shift`` every clock pin is driven at 20 MHz from the tester with one
 phase.
@@ -214,9 +230,24 @@ The chip grid connects to them from TopMetal2 anywhere along their length.
 The static drop limit of 3% of the supply is split between the levels. The
 block takes 1% (12 mV at 1.2 V) from its pins to its cells, and 2% (24 mV)
 is left to the chip from the pads to the block pins. The workload of the
-testbench draws 51.18 mW at the typical corner, and the static drop in
-the block is 0.087% (1.04 mV) on VDD and 0.050% on VSS. The block's
-drop is computed with the TopMetal1 pins as ideal supplies.
+testbench draws 25.36 mW at the typical corner (51.18 mW in release 1.0),
+and the static drop in the block is 0.044% (0.53 mV) on VDD and 0.048%
+on VSS. The block's drop is computed with the TopMetal1 pins as ideal
+supplies. The power by group and clock domain is listed below, from the
+workload activity of the sign-off run.
+
+====================  =======  =======  =======  =======  =======
+Group (mW)            clk_mac  clk_cfg  clk_bb   clk_sys  Total
+====================  =======  =======  =======  =======  =======
+Clock tree            5.812    0.330    0.679    1.382    8.204
+Flip-flop clock pins  10.183   0.364    0.596    2.151    13.293
+Other logic           1.299    0.034    0.313    0.161    1.837
+SRAMs                 1.124    0        0        0.886    2.010
+Leakage               0.009    0.001    0.001    0.002    0.013
+Total                 18.427   0.729    1.588    4.582    25.357
+====================  =======  =======  =======  =======  =======
+
+The other logic also holds 0.030 mW of cells that only ports drive.
 
 9 Test
 ======
@@ -255,29 +286,34 @@ sit on, as a share of the standard-cell area.
 =============================  =======  ===========  ==============
 Cause                          Cells    Area (um2)   Share of cells
 =============================  =======  ===========  ==============
-SRAM input pins                538      5,078.5      0.57%
-Scan shift                     52       377.4        0.04%
-clk_mac to clk_cfg             6        43.5         0.00%
-Other                          19       137.9        0.02%
-Total                          615      5,637.3      0.64%
+SRAM input pins                534      5,098.5      0.59%
+Scan shift                     985      7,148.7      0.83%
+clk_mac to clk_cfg             197      1,429.7      0.17%
+Other                          145      1,066.9      0.12%
+Total                          1,861    14,743.8     1.71%
 =============================  =======  ===========  ==============
 
-The standard-cell area of the final netlist is 886,694 um2, and the
-budget is 8% of it. Of the other hold buffers, 19 lie on paths from input
-ports.
+The standard-cell area of the final netlist is 863,321 um2, and the
+budget is 8% of it. Of the other hold buffers, 6 lie on paths from input
+ports. Release 1.0 had 615 hold buffers (0.64%), 52 of them on scan
+shift paths, which now join registers of gated and free branches.
 
 Hold slack in both modes is listed below at the three corners, with
 the parasitics extracted by the sign-off run. The typical corner is
 the own check of the README, and the slow and fast corners are those of
 sign-off.
 
-=====  ===============  ==========  =========
-Mode   Corner           Setup (ns)  Hold (ns)
-=====  ===============  ==========  =========
-func   slow_1p08V_125C  1.024       0.300
-func   typ_1p20V_25C    3.460       0.167
-func   fast_1p32V_m40C  4.087       0.090
-shift  slow_1p08V_125C  5.034       0.300
-shift  typ_1p20V_25C    6.473       0.167
-shift  fast_1p32V_m40C  7.295       0.090
-=====  ===============  ==========  =========
+=====  ===============  ==========  =========  ==============  =============
+Mode   Corner           Setup (ns)  Hold (ns)  Gating setup    Gating hold
+                                               (ns)            (ns)
+=====  ===============  ==========  =========  ==============  =============
+func   slow_1p08V_125C  1.177       0.353      2.433           0.920
+func   typ_1p20V_25C    3.360       0.196      4.868           0.544
+func   fast_1p32V_m40C  4.035       0.109      6.197           0.332
+shift  slow_1p08V_125C  4.968       0.353      34.755          0.920
+shift  typ_1p20V_25C    6.420       0.196      36.207          0.544
+shift  fast_1p32V_m40C  7.241       0.109      37.032          0.332
+=====  ===============  ==========  =========  ==============  =============
+
+The gating columns are the clock-gating checks at the enables of the
+132 gates, by the own check with the same parasitics.

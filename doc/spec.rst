@@ -592,9 +592,24 @@ Die                                        3,335.52 x 835.38 um,
 Utilization at the start of placement      51.9%
 =========================================  ==========================
 
-The die stays under the limit of 2,790,000 um2 by 0.13%, so the cell area
-after scan can grow by about 0.2% before the outline must be derived
-again.
+With the gated RTL of release 1.1, A after the scan swap is 746,734 um2
+(7,888 flip-flops and 132 clock gates), and the outline was derived
+again as listed below.
+
+=========================================  ==========================
+Quantity                                   Value
+=========================================  ==========================
+A / 0.52                                   1,436,027 um2
+Core area                                  2,493,045 um2
+Core, rounded                              3,233.28 x 771.12 um
+                                           (6,736 sites, 204 rows)
+Die                                        3,273.60 x 816.48 um,
+                                           2,672,829 um2, 4.01:1
+Utilization at the start of placement      51.9%
+=========================================  ==========================
+
+The die of release 1.0 was 3,335.52 by 835.38 um (2,786,427 um2). The
+new die lies 4.2% under the limit of 2,790,000 um2.
 
 6.2 Macro rows
 --------------
@@ -607,9 +622,10 @@ macros mirrored (MX), so that their pins face north. Window state and
 bitmaps lie west of the PHY channel, and the peer table and descriptors
 east of it. Each row is flush with the core edges at both ends, with 10 um
 gaps between neighbours, so the width that the macros leave in a row goes
-to its channel. The host channel is 530.88 um wide and the PHY channel
-503.04 um. The channels were at least 350 and 300 um wide in the first
-plan, and the floorplan stops if a row cannot keep them.
+to its channel. The host channel is 468.96 um wide and the PHY channel
+441.12 um (530.88 and 503.04 um in release 1.0). The channels were at
+least 350 and 300 um wide in the first plan, and the floorplan stops if
+a row cannot keep them.
 
 The standard cells fill the band between the keep-outs, about 406 um
 high, and the two channels. RX units are placed in the west, TX units in
@@ -636,9 +652,14 @@ clk_mac, clk_cfg, clk_sys and their resets         6      north  host
 clk_bb and ``rst_bb_n``                            2      south  PHY
 =================================================  =====  =====  ============
 
-The host channel carries 286 pins, 171 on Metal2 and 115 on Metal4,
-which the pin placer spreads over 489 um of its 531 um. The PHY channel
-carries 68, 35 on Metal2 and 33 on Metal4, over 461 um.
+The host channel carries 286 pins, 171 on Metal2 and 115 on Metal4, and
+the PHY channel 68, 35 on Metal2 and 33 on Metal4. In release 1.0 the
+pin placer chose their order, over 489 um of the host channel and 461 um
+of the PHY channel. From release 1.1 the floorplan keeps that order and
+each pin's layer, from ``flow/pin_order.txt``, written from the release
+1.0 layout. A slot holds one pin on each layer, and the slots are spread
+evenly over the channel less its keep-outs: the host pins over 1,465.9
+to 1,807.7 um at 1.92 um, the PHY pins over 1,265.3 to 1,640.6 um.
 
 7 Clock structure
 =================
@@ -672,7 +693,9 @@ the stream adapters. clk_bb stays near the PHY channel.
 The SRAM clock pins get no fixed offset, because the 512x32 read has about
 1.1 ns of slack without one. An offset is used only where it removes
 SRAM-input hold buffers, and then only within 0.7 ns less the register
-spread measured after the tree is built.
+spread measured after the tree is built. The delay that the clock stage
+adds at early SRAM clock pins (section 7.2) shortens the offset that the
+tree builder gives them.
 
 7.1 Clock gates
 ---------------
@@ -792,8 +815,18 @@ branches may take 0.1 ns: after the trees are built, the mean arrival at
 the sinks of each gated branch must lie within 0.1 ns of the mean of the
 domain's free sinks at the slow corner. A branch that is earlier gets
 delay cells at its gate's clock pin, which also gives its enable more
-time. The clk_cfg balance follows and moves the whole clk_cfg tree,
-gated branches included.
+time. In the release 1.1 layout no branch needed one, and the largest
+offset was +0.047 ns. The clk_cfg balance follows and moves the whole
+clk_cfg tree, gated branches included.
+
+The tree builder clocks the SRAMs about 0.45 ns before the registers of
+their domain, and with the gated branches that took the routed clk_mac
+skew to 0.761 ns. An SRAM clock pin more than 0.5 ns before the latest
+register of its domain at the slow corner (placement estimates) now gets
+delay cells at the pin, so that the SRAMs take at most 0.5 ns of the
+limit before routing. The routed skew of release 1.1 is 0.637 ns on
+clk_mac and 0.548 ns on clk_sys (Pelotas-LMAC layout runs, record
+"Clock gating", section 5).
 
 The gate's clock pin sees the clock earlier than its bank by the
 subtree's delay, so the enable's clock-gating check is tighter than a
@@ -857,7 +890,9 @@ Total                                                                           
 
 The flip-flop figure assumes no clock gating and all flip-flops on
 clk_mac, and the total is an upper estimate. It is taken as 45 mW, 37.5 mA
-on each rail. The workload run replaces it with a measured figure.
+on each rail. The workload run replaces it with a measured figure: 51.18
+mW on the layout of release 1.0 and 25.36 mW on that of release 1.1, with
+the clock gates of section 7.1 (layout runs, record "Clock gating").
 
 8.3 Strap pitch
 ---------------
