@@ -1,14 +1,121 @@
 .. =====================================================================
 .. release.rst
-.. Release note of lmac 1.0
+.. Release notes of lmac
 .. =====================================================================
 
 ==============================
-Pelotas-LMAC release 1.0
+Pelotas-LMAC release notes
 ==============================
 
-1 Release
-=========
+1 Release 1.1
+=============
+
+Release 1.1 of the ``lmac`` block is commit 70bec1d, tagged ``v1.1``. It
+gates the register banks to cut power and area, and leaves the function,
+the ports and the testbench of release 1.0 unchanged. From a fresh clone
+of that commit with an empty build folder, ``make signoff`` rebuilt the
+block from its RTL to GDS, ran the whole sign-off and the own checks, and
+``signoff run signoff/lmac.toml --release`` then applied the release
+bars. Both gave SIGNOFF PASS, with nothing pending and the own checks
+passing 8 of 8 (Pelotas-LMAC layout runs, record "Release 1.1"). The
+layout is layout run 65.
+
+1.1 Changes
+-----------
+
+The changes of the release are listed below with their reasons.
+
+=========================================  ===========================================
+Change                                     Reason
+=========================================  ===========================================
+132 clock gates through the wrapper, over  Power: 51.18 to 25.36 mW on the workload,
+4,776 of 7,888 flip-flops (specification,  clock tree 15.70 to 8.20 mW, flip-flop clock
+section 7.1)                               pins 31.84 to 13.29 mW
+``scan_en`` into every unit and the FIFO   Test enable of the gates, open in ``shift``
+Gate enables captured like data pins in    Finding C1 of the review of the gating plan
+the crossing bounds
+Gated nets buffered where bare, gates at   Findings C2 and C3
+the median of their banks, early gated
+branches delayed, 0.1 ns of skew for them
+Data slew limit of 0.85 ns in the          Release 1.0's worst clk_mac path had nets at
+constraints, repaired with 20% margin      1.3 ns (specification, section 10.1)
+Leaf clusters of the trees up to 100 um    Gated banks spread wider than 60 um: 18,354
+                                           um2 less at the clock stage
+Outline derived again from the new cell    3,273.60 x 816.48 um, 4.01:1, 51.9% at the
+area                                       start of placement
+Pins in the order and on the layers of     The pin placer had reordered 284 of the 286
+release 1.0 (``flow/pin_order.txt``)       north pins
+SRAM clock pins more than 0.5 ns before    clk_mac skew 0.761 to 0.637 ns
+the latest register get delay cells
+Power goal of 38.4 mW in the sign-off      25% below release 1.0
+configuration
+=========================================  ===========================================
+
+The gated registers hold exactly the values of release 1.0. The final
+netlist is proved equal to the gated RTL, with the gates as enables, and
+to the release 1.0 RTL at every output and macro pin (``make
+equiv-release``, with an edge at which a clear ends taken as settled).
+
+1.2 Views
+---------
+
+``make views`` rebuilt every view from the release 1.1 layout in the
+fresh clone of the release run, and its checks passed 8 of 8, with each
+of the five fault cases failing as it must (Pelotas-LMAC hand-off views,
+section 4). Every view changed: the GDS, netlist and SPEF are those of the gated
+layout, the LEF has the new outline and pin positions with the pins of
+release 1.0 in their order, edges and layers, the Liberty models have new
+timing, and the SDC files hold the slew limit and the enable capture. No
+port changed. The clock insertion delays rose (clk_mac 1.565 to 1.993 ns
+at the slow corner), as the integration notes, section 4, give by corner.
+
+1.3 Targets and results
+-----------------------
+
+The main targets are listed below for both releases. The README,
+section 1, lists every target.
+
+===========================================  ==================  ======================  ======================
+Target                                       Limit               Release 1.0             Release 1.1
+===========================================  ==================  ======================  ======================
+Power on the workload, typical corner        38.4 mW (1.1)       51.18 mW                25.36 mW
+Setup, clk_mac, slow corner                  slack >= 0          +1.024 ns               +1.177 ns
+Hold, func and shift, slow, typical, fast    slack >= 0          +0.300, +0.167,         +0.353, +0.196,
+                                                                 +0.090 ns               +0.109 ns
+Clock-gating checks, worst setup and hold    slack >= 0          not counted             +2.433, +0.332 ns
+Hold buffers, share of cell area             8%                  0.64% (615 cells)       1.71% (1,861 cells)
+Clock insertion and skew                     2.7 ns and 0.7 ns   1.565 ns and 0.548 ns   1.993 ns and 0.637 ns
+Outline                                      about 4:1, 52%      3.99:1, 51.9%           4.01:1, 51.9%
+Die area                                     2,790,000 um2       2,786,427 um2           2,672,829 um2
+Instances at synthesis                       about 31,000        40,116                  33,032
+Standard-cell area after layout              none                886,694 um2             863,321 um2
+Static drop of the block                     1%                  0.087%                  0.048%
+Response latency                             196.7 ns            137.5 ns                137.5 ns
+Coverage, lines and branches                 90%                 97.7%, 95.4%            97.8%, 95.7%
+Mutants, all and control                     26 of 30, 14 of 20  29 of 30, 20 of 20      27 of 30, 19 of 20
+DRC and LVS                                  clean               clean                   clean
+===========================================  ==================  ======================  ======================
+
+1.4 Known weaknesses
+--------------------
+
+The weaknesses below are new in release 1.1. The README, section 2,
+gives each with its reason, together with those of release 1.0 that
+remain.
+
+* Three mutants survive in the gating logic, and the locked bench does
+  not exercise the enables of three BlockAckReq addresses, the upper TSF
+  segments and two reset terms of RX staging.
+* The host register gates are open during the clk_cfg reset, which the
+  removal checks cover.
+* The clk_mac skew leaves 0.063 ns of its limit, and skew before routing
+  is judged on placement estimates alone.
+* The scan-shift hold buffers grew to 985 cells, since the chains are
+  stitched without regard to the gated branches.
+
+2 Release 1.0
+=============
+
 
 Release 1.0 of the ``lmac`` block is commit 93f1163, tagged ``v1.0``.
 From a fresh clone of that commit with an empty build folder, ``make
@@ -38,8 +145,8 @@ No entry load for another TID after a      Model checking, case 6.11
 BlockAck request
 =========================================  ===========================================
 
-2 Views
-=======
+2.1 Views
+---------
 
 ``make views`` builds the views below from the release layout and checks
 them (Pelotas-LMAC hand-off views). The checks passed 8 of 8 on the
@@ -59,11 +166,12 @@ File                        Content
 ``lmac_MODE.sdc``           Flat constraints of each mode
 ==========================  ==================================================
 
-3 Targets and results
-=====================
+2.2 Targets and results
+-----------------------
 
 The main targets of the requirements are listed below against the
-release layout. The README, section 1, lists every target.
+release layout. The README of that release, section 1, lists every
+target.
 
 ===========================================  ==================  ======================
 Target                                       Limit               Release 1.0
@@ -81,11 +189,11 @@ Mutants, all and control                     26 of 30, 14 of 20  29 of 30, 20 of
 DRC and LVS                                  clean               clean
 ===========================================  ==================  ======================
 
-4 Known weaknesses
-==================
+2.3 Known weaknesses
+--------------------
 
-The weaknesses below are known at this release. The README, section 2,
-gives each with its reason.
+The weaknesses below are known at this release. The README of that
+release, section 2, gives each with its reason.
 
 * One mutant survives (a lost reset of ``rxw_valid``), which is argued
   to change no output but not proved.

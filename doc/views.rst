@@ -187,16 +187,16 @@ in the work folder.
 4 Results
 =========
 
-The results on the release layout (layout run 42), built by ``make
+The results on the release 1.1 layout (layout run 65), built by ``make
 views`` in the fresh clone of the release run, are given below.
 
 ==================  ======  ===============================================================
 Check               Result  Figures
 ==================  ======  ===============================================================
-abstract            PASS    354 signal pins for 354 port bits, 549 pin shapes, outline
-                            3,335.52 by 835.38 um, blocked on Metal1 to TopMetal1
+abstract            PASS    354 signal pins for 354 port bits, 546 pin shapes, outline
+                            3,273.60 by 816.48 um, blocked on Metal1 to TopMetal1
 models func         PASS    All 1,500 arcs that the layout times found, 161 outputs
-                            compared, worst clock-to-output 2.377, 1.207 and 0.508 ns
+                            compared, worst clock-to-output 2.950, 1.297 and 0.321 ns
                             (slow, typical, fast)
 models shift        PASS    All 1,512 arcs found, 161 outputs compared, same
                             clock-to-output
@@ -204,49 +204,51 @@ model timing func   PASS    340 setup, 334 hold, 644 clock-to-output and 16 inse
                             values compared at each corner
 model timing shift  PASS    353 setup, 351 hold, 644 clock-to-output, 24 feedthrough and
                             16 insertion values compared at each corner
-parasitics          PASS    49,719 nets, 384 drivers without loads in each file passed over
-constraints         PASS    func: 23,928 setup and 23,790 hold endpoints, none failing,
-                            worst slacks 1.139 and 0.257 ns; shift: 23,920 and 23,808
-                            endpoints, none failing, worst slacks 5.125 and 0.257 ns
+parasitics          PASS    45,702 nets, 384 drivers without loads in each file passed over
+constraints         PASS    func: 24,021 setup and 23,883 hold endpoints, none failing,
+                            worst slacks 1.300 and 0.350 ns; shift: 24,013 and 23,901
+                            endpoints, none failing, worst slacks 5.032 and 0.350 ns
 ==================  ======  ===============================================================
 
 The insertion delay of each clock is given below as the late and the
 early value for a rising edge with no transition time at the port. The
 models of both modes hold the same values, and the block's own timing
 gives each of them within 0.4 ps. Every value is below the limit of
-2.7 ns.
+2.7 ns. The gated branches and the delayed SRAM clock pins made them
+later than in release 1.0 (clk_mac 1.279 / 0.814 ns at the slow corner).
 
 =========  ==================  ==================  ==================
 Clock      Slow (ns)           Typical (ns)        Fast (ns)
 =========  ==================  ==================  ==================
-clk_mac    1.279 / 0.814       0.831 / 0.535       0.577 / 0.367
-clk_cfg    1.227 / 1.200       0.785 / 0.761       0.550 / 0.516
-clk_bb     0.805 / 0.755       0.530 / 0.496       0.372 / 0.347
-clk_sys    1.016 / 0.541       0.663 / 0.352       0.465 / 0.244
+clk_mac    1.580 / 1.017       1.027 / 0.661       0.696 / 0.456
+clk_cfg    1.457 / 1.384       0.928 / 0.881       0.635 / 0.600
+clk_bb     1.110 / 1.037       0.737 / 0.667       0.523 / 0.453
+clk_sys    0.997 / 0.489       0.644 / 0.325       0.448 / 0.228
 =========  ==================  ==================  ==================
 
 The largest difference of the model from the block is given below for
 each kind of value, in ps, with the port where it occurs. A positive
 difference is a larger value in the model. The figures are those of
 ``func``, except the feedthrough, which only ``shift`` has. In ``shift``
-the largest setup difference is -6.5 ps (``rst_bb_n``, slow) and the
-largest early clock-to-output difference is -2.4 ps.
+the largest setup difference is +1.1 ps (``rst_sys_n``, slow) and the
+largest early clock-to-output difference is -2.7 ps
+(``phy_tx_vector[5]``, slow).
 
 =======================  =============================  =============================  =============================
 Kind                     Slow                           Typical                        Fast
 =======================  =============================  =============================  =============================
-Setup                    -0.8 (scan_in[5])              +0.8 (scan_in[3])              +0.5 (s_axis_tx_tdata[61])
-Hold                     +40.5 (s_axil_bready)          +25.9 (s_axil_bready)          +16.9 (s_axil_rready)
-Clock-to-output, late    +2.3 (phy_tx_vector[14])       +2.4 (phy_tx_vector[14])       +2.0 (scan_out[7])
-Clock-to-output, early   +6.8 (s_axil_awready)          +4.3 (s_axil_awready)          +2.8 (s_axil_awready)
-Feedthrough, late        +1.8 (s_axil_rvalid)           +1.5 (s_axil_rvalid)           +0.9 (s_axil_rvalid)
-Feedthrough, early       +6.7 (s_axil_rvalid)           +4.2 (s_axil_rvalid)           +2.4 (s_axil_rvalid)
-Insertion, late          +0.4 (clk_bb)                  +0.2 (clk_bb)                  +0.2 (clk_cfg)
-Insertion, early         -0.4 (clk_cfg)                 -0.2 (clk_mac)                 +0.2 (clk_bb)
+Setup                    +0.7 (phy_rx_vector[3])        -0.5 (scan_in[1])              +0.6 (phy_rx_vector[10])
+Hold                     +37.7 (s_axil_awvalid)         +24.7 (s_axil_awvalid)         +15.9 (s_axil_awvalid)
+Clock-to-output, late    +5.6 (scan_out[0])             +3.0 (scan_out[1])             +2.1 (s_axil_bvalid)
+Clock-to-output, early   +3.9 (s_axil_awready)          +2.7 (s_axil_awready)          +1.4 (s_axil_awready)
+Feedthrough, late        +1.7 (s_axil_rvalid)           +1.7 (s_axil_wready)           +1.1 (s_axil_rvalid)
+Feedthrough, early       +3.8 (s_axil_awready)          +2.4 (s_axil_awready)          +1.4 (s_axil_awready)
+Insertion, late          -0.4 (clk_mac)                 +0.4 (clk_bb)                  +0.4 (clk_mac)
+Insertion, early         -0.3 (clk_bb)                  +0.2 (clk_bb)                  +0.2 (clk_mac)
 =======================  =============================  =============================  =============================
 
 All five fault cases failed their checks as expected. The model timing
-check named the moved clock-to-output of ``irq`` (+100.6 and +100.0 ps
+check named the moved clock-to-output of ``irq`` (+101.5 and +101.3 ps
 against 60 ps allowed) and the missing hold arcs of
 ``s_axil_awaddr[3]``.
 
