@@ -35,33 +35,36 @@ below. Planned cells are logic instances after synthesis, before scan and
 the clock tree, and are an allocation of 31,000 instances that the first
 synthesis corrects.
 
-====================  ======================  ================  ==================================================  ====================  =======  =================
-Unit                  Module                  Clock             Function                                            Memories              Planned  Measured
-====================  ======================  ================  ==================================================  ====================  =======  =================
-PHY interface         ``lmac_phy_if``         clk_bb, clk_mac   Pin registers, RX and TX asynchronous FIFOs,        none                  1,000    3,892
+====================  ======================  ================  ==================================================  ====================  =======  =================  ========
+Unit                  Module                  Clock             Function                                            Memories              Planned  Measured  Gated
+====================  ======================  ================  ==================================================  ====================  =======  =================  ========
+PHY interface         ``lmac_phy_if``         clk_bb, clk_mac   Pin registers, RX and TX asynchronous FIFOs,        none                  1,000    3,892              2,500
                                                                 CCA synchronizer
-RX parser             ``lmac_rx_parser``      clk_mac           Delimiter split, CRC-32, header decode, peer        peer table            4,500    4,636
+RX parser             ``lmac_rx_parser``      clk_mac           Delimiter split, CRC-32, header decode, peer        peer table            4,500    4,636              4,082
                                                                 lookup, RX staging writer, table clear
-Block-ack scoreboard  ``lmac_ba_scoreboard``  clk_mac           Receive window and bitmap per peer and TID,         bitmaps, windows      2,500    3,371
+Block-ack scoreboard  ``lmac_ba_scoreboard``  clk_mac           Receive window and bitmap per peer and TID,         bitmaps, windows      2,500    3,371              3,357
                                                                 held bitmap for responses, host table access
-In-flight tracker     ``lmac_tracker``        clk_mac           MPDUs in flight, ACK and BlockAck matching,         none (flip-flops)     7,000    3,582
+In-flight tracker     ``lmac_tracker``        clk_mac           MPDUs in flight, ACK and BlockAck matching,         none (flip-flops)     7,000    3,582              3,050
                                                                 retry marking, settlement
-Channel access        ``lmac_chan_access``    clk_mac           EDCA for four ACs, NAV, TSF, TBTT, response         none                  3,500    1,605
+Channel access        ``lmac_chan_access``    clk_mac           EDCA for four ACs, NAV, TSF, TBTT, response         none                  3,500    1,605              1,547
                                                                 time-out
-TX builder            ``lmac_tx_builder``     clk_mac           A-MPDU streaming with delimiters and FCS, ACK,      none                  4,000    5,643
+TX builder            ``lmac_tx_builder``     clk_mac           A-MPDU streaming with delimiters and FCS, ACK,      none                  4,000    5,643              4,093
                                                                 CTS, BlockAck and beacon
-Queue manager         ``lmac_queue_mgr``      clk_mac           Descriptor rings, PPDU composition, fetch           descriptors           2,500    6,411
+Queue manager         ``lmac_queue_mgr``      clk_mac           Descriptor rings, PPDU composition, fetch           descriptors           2,500    6,411              5,628
                                                                 requests, region space, status write-back
-Staging               ``lmac_staging_rx``,    clk_mac, clk_sys  RX frame store, TX regions, pointer crossings,      four 512x32           2,000    5,841
+Staging               ``lmac_staging_rx``,    clk_mac, clk_sys  RX frame store, TX regions, pointer crossings,      four 512x32           2,000    5,841              4,833
                       ``lmac_staging_tx``                       AXI4-Stream adapters                                two-port
-Register file         ``lmac_csr``            clk_cfg           AXI4-Lite slave, configuration, indirect table      none                  4,000    4,942
+Register file         ``lmac_csr``            clk_cfg           AXI4-Lite slave, configuration, indirect table      none                  4,000    4,942              3,967
                                                                 access
-Total                                                                                                                                     31,000   40,555
-====================  ======================  ================  ==================================================  ====================  =======  =================
+Total                                                                                                                                     31,000   40,555             33,659
+====================  ======================  ================  ==================================================  ====================  =======  =================  ========
 
 The measured column is the synthesis of the RTL of release 1.0 with the
 units kept apart (``make synth-units``), including 632 cells of reset
-network and wiring at the top level. The frozen RTL of the first full
+network and wiring at the top level, and the gated column that of the
+RTL of release 1.1, with 602 cells at the top level. The clock gates of
+release 1.1 (section 7.1) took the block to 33,659 cells in that run and
+33,032 in the flat synthesis, 6.6% above the plan. The frozen RTL of the first full
 pass gave 40,321 cells. ``TRACKER_ENTRIES`` is set to 16, the value in
 the accepted range that comes nearest the planned 31,000 cells. The
 tracker measured 6,811 cells at 32 entries in an earlier synthesis, about
