@@ -228,7 +228,8 @@ delay, the hold budget and the outline showed no fault.
      - ``make gating-crossing``: a gate added on the TX output bank with
        a FIFO bit as its enable is under the crossing bound, and without
        the enable capture the same path is a clk_bb gating check at
-       -0.996 ns (``gating-crossing-fault``). Gating report of the clock,
+       -1.023 ns on the release placement (``gating-crossing-fault``,
+       run in CI). Gating report of the clock,
        route and ECO stages: no path into an enable from another clock
        group without a bound. Sign-off crossings, constrained and slack
        items on the gated layout.

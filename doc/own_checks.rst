@@ -258,26 +258,30 @@ Each check was seen to fail on a bad input, kept in ``tests/cases``. A
 fault target passes only when its check fails on the figure itself, with
 a ``FAIL`` line that is not ``not measured``. The timing cases change the
 loaded layout through a script named by ``CHECK_EDIT`` and extract their
-own parasitics. The cases and the failures seen are listed below.
+own parasitics. The cases and the failures seen on the release 1.1
+layout (``make own-faults`` in the clone of the release run) are listed
+below, except the last two. The power breakdown case was run on the
+release 1.0 layout (run 42), and the crossing case by CI on the
+placement of run 59.
 
 ======================================  ==========================================  ==================================================
 Case                                    Bad input                                   Failure seen
 ======================================  ==========================================  ==================================================
-``scan_short_chain``                    Chain file without the last cell of         Chain 3 gave 107 wrong and 1 unknown bits
+``scan_short_chain``                    Chain file without the last cell of         Chain 3 gave 110 wrong and 1 unknown bits
                                         chain 3
-``xcheck_unknown_output``               ``irq`` forced unknown after the first      ``irq`` unknown in 4,942 of 6,765 samples
+``xcheck_unknown_output``               ``irq`` forced unknown after the first      ``irq`` unknown
                                         release
-``late_clock_leaf`` (clock skew)        One clk_mac register clocked 2 ns late      Skew 2.528 ns, insertion delay 3.536 ns
-``utilization_large_cells``             Single-drive inverters and buffers          64.4% at the start of placement
+``late_clock_leaf`` (clock skew)        One clk_mac register clocked 2 ns late      Skew 2.436 ns, insertion delay 3.685 ns
+``utilization_large_cells``             Single-drive inverters and buffers          60.5% at the start of placement
                                         swapped for 16-drive ones
-``hold_delay_cells``                    Single-drive buffers swapped for delay      11.79% of standard-cell area
+``hold_delay_cells``                    Single-drive buffers swapped for delay      12.13% of standard-cell area
                                         cells
-``late_clock_leaf`` (typical hold)      As above, in ``func``                       Worst hold slack -1.801 ns
-``gray_bit_detour``                     One Gray bit delayed by 13 ns               Skew 13.911 ns against 8.695 ns
-``gating_late_enable``                  One gate enable delayed by 9 ns             Worst gating setup -2.330 ns
+``late_clock_leaf`` (typical hold)      As above, in ``func``                       Worst hold slack -1.795 ns
+``gray_bit_detour``                     One Gray bit delayed by 13 ns               Skew 13.963 ns against 8.695 ns
+``gating_late_enable``                  One gate enable delayed by 9 ns             Worst gating setup -2.646 ns
 ``power_breakdown_sparse_activity``     One activity entry in ten kept              89.82% of pins without activity, total 55.14%
                                                                                     above the sign-off table
-``gated_crossing``                      Constraints without the rule that           Gating check of clk_bb at -0.996 ns, 1 enable
+``gated_crossing``                      Constraints without the rule that           Gating check of clk_bb at -1.023 ns, 1 enable
                                         captures gate enables                       path across groups without a bound
 ======================================  ==========================================  ==================================================
 
