@@ -151,7 +151,10 @@ Run                clk_mac      clk_sys      Worst        SRAM input
 
 The clock-stage figures use placement estimates (``make
 clock-skew-early``), and the routed ones the parasitics of the sign-off
-run. The estimates read the routed clk_mac skew 0.19 ns low, so the
+run. The first clock stage with gates, run 48 with 116 of them, read
+0.569, 0.388 and 0.280 ns on clk_mac and 0.468, 0.310 and 0.222 ns on
+clk_sys at the slow, typical and fast corners; run 63 read 0.447, 0.307
+and 0.217 ns and 0.494, 0.323 and 0.237 ns. The estimates read the routed clk_mac skew 0.19 ns low, so the
 0.5 ns allowance leaves 0.06 ns of the limit.
 
 6 Results
