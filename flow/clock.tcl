@@ -45,7 +45,7 @@ foreach clock $::env(CLOCK_PORTS) {
 }
 estimate_parasitics -placement
 foreach clock $::env(CLOCK_PORTS) {
-  align_sram_clocks $clock func_slow $::env(SRAM_CLOCK_ALLOWANCE)
+  align_sram_clocks $clock func_slow $::env(SRAM_CLOCK_ALLOWANCE) $::env(SRAM_CLOCK_CORRECTION)
 }
 estimate_parasitics -placement
 

@@ -80,6 +80,8 @@ export LOCKUP_LATCH           = sg13g2_dllrq_1
 export TIE_HIGH_CELL          = sg13g2_tiehi
 export SCAN_OUT_BUFFER        = sg13g2_buf_2
 export SYNC_FIRST_STAGES      = *.stage1* *.sync_n?0?*
+export SCAN_CLUSTER_SIZE      = 100
+export SCAN_BLOCK_STRIPE      = 200
 
 # --------------------------------------------------------------------
 # Grid
@@ -107,6 +109,7 @@ export TIE_CELLS              = sg13g2_tielo/L_LO sg13g2_tiehi/L_HI
 export PORT_BUFFER            = sg13g2_buf_2
 export CLOCK_PORTS            = clk_mac clk_cfg clk_bb clk_sys
 export CHANNEL_MAX_DENSITY    = 30
+export GATE_CLONE_SPREAD      = 400
 
 # --------------------------------------------------------------------
 # Clock
@@ -122,7 +125,8 @@ export CLOCK_DELAY_LIMIT      = 16
 export CLOCK_GATE_CELL        = sg13g2_slgcp_1
 export GATED_BUFFER           = sg13g2_buf_4
 export GATED_ALLOWANCE        = 0.1
-export SRAM_CLOCK_ALLOWANCE   = 0.5
+export SRAM_CLOCK_ALLOWANCE   = 0.40
+export SRAM_CLOCK_CORRECTION  = 0.05
 export CLOCK_GROUPS           = {clk_mac clk_cfg} {clk_bb} {clk_sys}
 export CAP_MARGIN             = 30
 export HOLD_MARGIN            = 0.1

@@ -97,6 +97,74 @@ proc iterm_location {iterm} {
 }
 
 # --------------------------------------------------------------------
+# Clones of spread gates
+# --------------------------------------------------------------------
+
+# Splits located items {x y item} at the median of the longer side of
+# their bounding box until no piece is wider than the limit
+proc split_by_location {located limit} {
+  set xs [lmap item $located {lindex $item 0}]
+  set ys [lmap item $located {lindex $item 1}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {max($width, $height) <= $limit || [llength $located] < 2} {
+    return [list $located]
+  }
+  set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $located]
+  set middle [expr {[llength $sorted] / 2}]
+  return [concat [split_by_location [lrange $sorted 0 $middle-1] $limit] \
+                 [split_by_location [lrange $sorted $middle end] $limit]]
+}
+
+# A gate whose registers spread wider than the limit gets one copy for
+# each cluster of them. The copies share the gate's clock, enable and
+# test enable, and each drives its cluster on a net of its own.
+proc clone_spread_gates {limit} {
+  set block [ord::get_db_block]
+  set cloned 0
+  foreach gate [clock_gates] {
+    set net [[gate_pin $gate GCLK] getNet]
+    set located {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend located [concat [iterm_location $iterm] [list $iterm]]
+      }
+    }
+    if {[llength $located] == 0} {
+      error "[$gate getName] clocks nothing"
+    }
+    set clusters [split_by_location $located $limit]
+    if {[llength $clusters] == 1} {
+      continue
+    }
+    set index 0
+    foreach cluster [lrange $clusters 1 end] {
+      incr index
+      set name [$gate getName]_clone_$index
+      set clone [odb::dbInst_create $block [$gate getMaster] $name]
+      foreach iterm [$gate getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+      }
+      set clone_net [odb::dbNet_create $block [$net getName]_clone_$index]
+      [gate_pin $clone GCLK] connect $clone_net
+      foreach item $cluster {
+        set iterm [lindex $item 2]
+        $iterm disconnect
+        $iterm connect $clone_net
+      }
+      $clone setLocation {*}[$gate getLocation]
+      $clone setPlacementStatus PLACED
+      incr cloned
+    }
+    puts [format "Gate %s: %d registers in %d clusters of at most %.0f um" [$gate getName] [llength $located] [llength $clusters] $limit]
+  }
+  puts "Gate clones: $cloned"
+  return $cloned
+}
+
+# --------------------------------------------------------------------
 # Trees under the gates
 # --------------------------------------------------------------------
 
@@ -393,8 +461,10 @@ proc report_gating_checks {file groups} {
 # of their domain, which helps their read and input hold but spends the
 # skew limit, SRAM clock pins included. An SRAM clock pin earlier than
 # the latest register of its domain less the allowance gets delay cells
-# at the pin, one at a time, until it is within it.
-proc align_sram_clocks {clock scene allowance} {
+# at the pin, one at a time, until it is within it. The placement
+# estimate reads the latest registers early against the routed wires,
+# so the correction is added to the latest arrival first.
+proc align_sram_clocks {clock scene allowance {correction 0.0}} {
   set block [ord::get_db_block]
   set latest ""
   set srams {}
@@ -412,6 +482,7 @@ proc align_sram_clocks {clock scene allowance} {
   if {$latest eq ""} {
     error "$clock reaches no register"
   }
+  set latest [expr {$latest + $correction}]
   set added 0
   foreach name $srams {
     set arrival [pin_arrival [get_pins $name] $clock $scene]

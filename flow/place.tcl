@@ -29,6 +29,15 @@ remove_buffers
 global_placement -density $::env(PLACE_DENSITY) -routability_driven
 
 # --------------------------------------------------------------------
+# Clones of spread gates
+# --------------------------------------------------------------------
+
+# One gate for a bank spread over the core gives a long branch whose
+# registers are the latest sinks of the clock. Such a gate is cloned for
+# each cluster of its registers before the chains are ordered by branch.
+clone_spread_gates $::env(GATE_CLONE_SPREAD)
+
+# --------------------------------------------------------------------
 # Clock gates beside their banks
 # --------------------------------------------------------------------
 

@@ -1,6 +1,6 @@
 # ====================================================================
 # scan_stitch.tcl
-# Scan chains by clock domain and location
+# Scan chains by clock domain, branch and location
 # ====================================================================
 
 set db    [ord::get_db]
@@ -115,23 +115,85 @@ if {$placed != [llength $flops]} {
 }
 
 # --------------------------------------------------------------------
+# Branches
+# --------------------------------------------------------------------
+
+# The gate that clocks a flip-flop, through buffers, or "" for a
+# flip-flop on the free tree of its clock
+proc branch_gate {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set cell [$driver getInst]
+    if {[[$cell getMaster] getName] eq $::env(CLOCK_GATE_CELL)} {
+      return [$cell getName]
+    }
+    set input [$cell findITerm A]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc unit_location {unit} {
+  set location [[lindex $unit 0] getLocation]
+  return [list [expr {double([lindex $location 0]) / $::dbu}] [expr {double([lindex $location 1]) / $::dbu}]]
+}
+
+# Units of one domain by branch: the flip-flops under one gate form a
+# block, and free flip-flops form blocks of one location cluster each.
+# Returns a dict: key -> units, with gated keys before free ones.
+proc branch_blocks {units} {
+  set gated [dict create]
+  set free  [dict create]
+  foreach unit $units {
+    set gate [branch_gate [lindex $unit 0]]
+    if {$gate ne ""} {
+      dict lappend gated "gate $gate" $unit
+    } else {
+      lassign [unit_location $unit] x y
+      set size $::env(SCAN_CLUSTER_SIZE)
+      dict lappend free [format "free %d %d" [expr {int($x / $size)}] [expr {int($y / $size)}]] $unit
+    }
+  }
+  return [list $gated $free]
+}
+
+proc block_center {units} {
+  set xs {}
+  set ys {}
+  foreach unit $units {
+    lassign [unit_location $unit] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set middle [expr {[llength $xs] / 2}]
+  return [list [lindex [lsort -real $xs] $middle] [lindex [lsort -real $ys] $middle]]
+}
+
+# --------------------------------------------------------------------
 # Order by location
 # --------------------------------------------------------------------
 
-# Units run east-west in stripes of this height, alternating direction
-set stripe_height 40.0
-
-proc serpentine {units} {
+# Items {x y value} run east-west in stripes of a height, alternating
+# direction
+proc serpentine_items {items height} {
   set keyed {}
-  foreach unit $units {
-    set location [[lindex $unit 0] getLocation]
-    set x [expr {double([lindex $location 0]) / $::dbu}]
-    set y [expr {double([lindex $location 1]) / $::dbu}]
-    set stripe [expr {int($y / $::stripe_height)}]
-    set key [expr {$stripe % 2 == 0 ? $x : -$x}]
-    lappend keyed [list $stripe $key $unit]
+  foreach item $items {
+    lassign $item x y value
+    set stripe [expr {int($y / $height)}]
+    lappend keyed [list $stripe [expr {$stripe % 2 == 0 ? $x : -$x}] $value]
   }
   return [lmap item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $item 2}]
+}
+
+proc serpentine {units} {
+  return [serpentine_items [lmap unit $units {concat [unit_location $unit] [list $unit]}] $::stripe_height]
 }
 
 proc by_x {units} {
@@ -140,6 +202,42 @@ proc by_x {units} {
     lappend keyed [list [lindex [[lindex $unit 0] getLocation] 0] $unit]
   }
   return [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
+}
+
+# Units in the order of their blocks' centers from west to east, so that
+# a cut into chains keeps each block in one piece where it can
+proc by_block_x {units} {
+  set keyed {}
+  foreach blocks [branch_blocks $units] {
+    dict for {key members} $blocks {
+      lappend keyed [list [lindex [block_center $members] 0] [by_x $members]]
+    }
+  }
+  set ordered {}
+  foreach item [lsort -real -index 0 $keyed] {
+    lappend ordered {*}[lindex $item 1]
+  }
+  return $ordered
+}
+
+# The order of a chain within one domain. A gated branch sees the clock
+# later than the free registers near it, so its blocks come first and
+# every link runs from a later branch to an earlier one or stays in one
+# branch. Gated blocks follow each other by location, then the free
+# clusters.
+set stripe_height 40.0
+proc branch_order {units} {
+  set ordered {}
+  foreach blocks [branch_blocks $units] height [list $::env(SCAN_BLOCK_STRIPE) $::env(SCAN_CLUSTER_SIZE)] {
+    set items {}
+    dict for {key members} $blocks {
+      lappend items [concat [block_center $members] [list $members]]
+    }
+    foreach members [serpentine_items $items $height] {
+      lappend ordered {*}[serpentine $members]
+    }
+  }
+  return $ordered
 }
 
 # Cuts a list of units into pieces of nearly equal flip-flop counts
@@ -203,13 +301,13 @@ if {[llength $domains] == 1} {
 }
 
 set chains {}
-foreach slice [cut_units [by_x [dict get $units_of $main_domain]] $main_chains] {
-  lappend chains [serpentine $slice]
+foreach slice [cut_units [by_block_x [dict get $units_of $main_domain]] $main_chains] {
+  lappend chains [branch_order $slice]
 }
 if {[llength $domains] > 1} {
   set others {}
   foreach domain [lrange $domains 1 end] {
-    lappend others {*}[serpentine [dict get $units_of $domain]]
+    lappend others {*}[branch_order [dict get $units_of $domain]]
   }
   lappend chains {*}[cut_units $others [expr {$chain_count - $main_chains}]]
 }
@@ -283,6 +381,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set previous_net    [port_net "scan_in\[$chain\]"]
   set previous_domain ""
   set previous_flop   ""
+  set previous_branch ""
+  set branch_changes  0
+  set branch_links    0
   set place 0
   foreach unit [lindex $chains $chain] {
     foreach flop $unit {
@@ -305,6 +406,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         incr latch_count
         incr place
       }
+      set branch [branch_gate $flop]
+      if {$previous_flop ne "" && $branch ne $previous_branch} {
+        incr branch_links [expr {$previous_branch eq "" ? 1 : 0}]
+        incr branch_changes
+      }
+      set previous_branch $branch
       [$flop findITerm SCD] connect $previous_net
       set previous_net    [[$flop findITerm Q] getNet]
       set previous_domain $domain
@@ -320,7 +427,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   [$buffer findITerm A] connect $previous_net
   [$buffer findITerm X] connect $output_net
   place_beside $buffer $previous_flop
-  puts "Scan chain $chain: $place cells, domains [lsort -unique [lmap unit [lindex $chains $chain] {clock_domain [lindex $unit 0]}]]"
+  puts "Scan chain $chain: $place cells, domains [lsort -unique [lmap unit [lindex $chains $chain] {clock_domain [lindex $unit 0]}]],\
+    $branch_changes branch changes, $branch_links of them from a free register into a gated branch"
 }
 close $order
 

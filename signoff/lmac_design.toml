@@ -26,14 +26,14 @@ figure = "ir_drop_pct"
 max    = 1
 
 # --------------------------------------------------------------------
-# Release 1.1 goals
+# Release goals
 # --------------------------------------------------------------------
 
-# Power on the workload at the typical corner: 25% below the 51.18 mW
-# of release 1.0
+# Power on the workload at the typical corner. Release 1.1 measured
+# 25.36 mW, and the spare cells of release 1.2 add leakage only.
 [[goal]]
 figure = "power_mw"
-max    = 38.4
+max    = 25.6
 
 # Data nets are held to 0.85 ns of slew, which the SDC sets
 [timing]
