@@ -41,10 +41,10 @@ endef
 $(eval $(call stage,floorplan,flow/floorplan.tcl,synth,$(SYNTH_NETLIST) $(SDC_INPUTS) flow/pin_order.txt,Floorplan))
 $(eval $(call stage,scan,flow/scan_swap.tcl,$(RESULTS)/floorplan/$(DESIGN).odb,$(RESULTS)/floorplan/$(DESIGN).def $(SDC_INPUTS),Scan))
 $(eval $(call stage,grid,flow/power_grid.tcl,$(RESULTS)/scan/$(DESIGN).odb,$(RESULTS)/scan/$(DESIGN).def $(SDC_INPUTS),Grid))
-$(eval $(call stage,place,flow/place.tcl,$(RESULTS)/grid/$(DESIGN).odb,$(RESULTS)/grid/$(DESIGN).def $(SDC_INPUTS) flow/scan_stitch.tcl flow/gated_clocks.tcl,Floorplan Scan Placement))
-$(eval $(call stage,clock,flow/clock.tcl,$(RESULTS)/place/$(DESIGN).odb,$(RESULTS)/place/$(DESIGN).def $(SDC_INPUTS) flow/gated_clocks.tcl,Floorplan Placement Clock))
-$(eval $(call stage,route,flow/route.tcl,$(RESULTS)/clock/$(DESIGN).odb,$(RESULTS)/clock/$(DESIGN).def $(SDC_INPUTS) flow/gated_clocks.tcl,Floorplan Placement Clock Routing))
-$(eval $(call stage,eco,flow/eco.tcl,$(RESULTS)/route/$(DESIGN).odb,$(RESULTS)/route/$(DESIGN).def $(SDC_INPUTS) flow/gated_clocks.tcl,Floorplan Placement Clock Routing))
+$(eval $(call stage,place,flow/place.tcl,$(RESULTS)/grid/$(DESIGN).odb,$(RESULTS)/grid/$(DESIGN).def $(SDC_INPUTS) flow/scan_stitch.tcl flow/gated_clocks.tcl flow/spare_cells.tcl,Floorplan Scan Placement))
+$(eval $(call stage,clock,flow/clock.tcl,$(RESULTS)/place/$(DESIGN).odb,$(RESULTS)/place/$(DESIGN).def $(SDC_INPUTS) flow/gated_clocks.tcl flow/spare_cells.tcl,Floorplan Placement Clock))
+$(eval $(call stage,route,flow/route.tcl,$(RESULTS)/clock/$(DESIGN).odb,$(RESULTS)/clock/$(DESIGN).def $(SDC_INPUTS) flow/gated_clocks.tcl flow/spare_cells.tcl,Floorplan Placement Clock Routing))
+$(eval $(call stage,eco,flow/eco.tcl,$(RESULTS)/route/$(DESIGN).odb,$(RESULTS)/route/$(DESIGN).def $(SDC_INPUTS) flow/gated_clocks.tcl flow/spare_cells.tcl,Floorplan Placement Clock Routing))
 
 floorplan: $(RESULTS)/floorplan/$(DESIGN).odb
 scan:      $(RESULTS)/scan/$(DESIGN).odb

@@ -5,6 +5,7 @@
 
 source flow/setup.tcl
 source flow/gated_clocks.tcl
+source flow/spare_cells.tcl
 load_design place {func}
 
 # The upper levels of every tree reach no register or SRAM pin and form
@@ -182,6 +183,8 @@ repair_timing -setup
 repair_hold clock
 detailed_placement
 check_placement -verbose
+
+check_spare_cells $results/place/spare_cells.txt
 
 # --------------------------------------------------------------------
 # Outputs

@@ -108,6 +108,22 @@ export PORT_BUFFER            = sg13g2_buf_2
 export CLOCK_PORTS            = clk_mac clk_cfg clk_bb clk_sys
 export CHANNEL_MAX_DENSITY    = 30
 
+# Spare cells, by master and count in each group. The pitch of 200 um
+# keeps every site within 141 um of its group, under the reach of
+# 150 um. A grid cell that the dense units fill to the share below, in
+# percent of a whole grid cell, gets a second group.
+export SPARE_MIX              = sg13g2_inv_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 \
+                                sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_mux2_1 1 \
+                                sg13g2_xor2_1 1 sg13g2_buf_2 1 sg13g2_sdfrbpq_1 1
+export SPARE_TIE_LOW          = sg13g2_tielo/L_LO
+export SPARE_TIE_HIGH         = sg13g2_tiehi/L_HI
+export SPARE_HIGH_PINS        = RESET_B
+export SPARE_TIE_FANOUT       = 8
+export SPARE_PITCH            = 200
+export SPARE_REACH            = 150
+export SPARE_DENSE_UNITS      = u_rx_parser u_tx_builder u_queue_mgr
+export SPARE_DENSE_SHARE      = 20
+
 # --------------------------------------------------------------------
 # Clock
 # --------------------------------------------------------------------

@@ -5,6 +5,7 @@
 
 source flow/setup.tcl
 source flow/gated_clocks.tcl
+source flow/spare_cells.tcl
 load_design route {func}
 set_propagated_clock [all_clocks]
 
@@ -71,6 +72,8 @@ detailed_route \
   -top_routing_layer    $::env(MAX_ROUTING_LAYER) \
   -output_drc           $results/eco/drc.rpt
 check_antennas -report_file $results/eco/antennas.rpt
+
+check_spare_cells $results/place/spare_cells.txt
 
 # --------------------------------------------------------------------
 # Outputs

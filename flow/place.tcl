@@ -5,6 +5,7 @@
 
 source flow/setup.tcl
 source flow/gated_clocks.tcl
+source flow/spare_cells.tcl
 load_design grid {func shift}
 file mkdir $results/place
 
@@ -97,6 +98,12 @@ foreach bterm [$block getBTerms] {
 }
 
 # --------------------------------------------------------------------
+# Spare cells
+# --------------------------------------------------------------------
+
+insert_spare_cells
+
+# --------------------------------------------------------------------
 # Repair and legalization
 # --------------------------------------------------------------------
 
@@ -105,6 +112,8 @@ foreach bterm [$block getBTerms] {
 estimate_parasitics -placement
 repair_design -slew_margin $::env(SLEW_MARGIN)
 detailed_placement
+firm_spare_cells
+record_spare_cells $results/place/spare_cells.txt
 check_placement -verbose
 
 # --------------------------------------------------------------------
@@ -118,6 +127,8 @@ foreach mode $::modes {
   report_timing_setup $results/place/check_setup_$mode.rpt
 }
 set_mode func
+
+check_spare_cells $results/place/spare_cells.txt
 
 # --------------------------------------------------------------------
 # Outputs

@@ -5,6 +5,7 @@
 
 source flow/setup.tcl
 source flow/gated_clocks.tcl
+source flow/spare_cells.tcl
 load_design clock {func}
 set_propagated_clock [all_clocks]
 
@@ -43,6 +44,8 @@ detailed_route \
   -output_drc           $results/route/drc.rpt
 
 check_antennas -report_file $results/route/antennas.rpt
+
+check_spare_cells $results/place/spare_cells.txt
 
 # --------------------------------------------------------------------
 # Outputs

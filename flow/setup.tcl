@@ -193,29 +193,40 @@ proc report_timing_setup {file} {
   set lines [split [string trim [read $stream]] "\n"]
   close $stream
 
-  set gaps {}
-  set heading ""
+  # Findings by heading
+  set findings {}
   foreach line $lines {
     if {$line eq ""} {
       continue
     }
     if {![string match " *" $line]} {
-      set heading $line
-      if {![string match "*unconstrained endpoint*" $line]} {
-        lappend gaps $line
-      }
+      lappend findings $line {}
+    } elseif {[llength $findings] > 0} {
+      lset findings end [concat [lindex $findings end] [list [string trim $line]]]
+    } else {
+      lappend findings "" [list [string trim $line]]
+    }
+  }
+
+  # The spare flip-flops have their clock pins tied, so they are passed
+  # over by name, and so is a heading that lists nothing else
+  set gaps {}
+  foreach {heading names} $findings {
+    set kept [lsearch -all -inline -not -glob $names spare_*]
+    if {[llength $names] > 0 && [llength $kept] == 0} {
       continue
     }
-    set name [string trim $line]
     if {![string match "*unconstrained endpoint*" $heading]} {
-      lappend gaps "  $name"
+      lappend gaps $heading {*}[lmap name $kept {string cat "  " $name}]
       continue
     }
-    set object [expr {[string first / $name] >= 0 ? [get_pins -quiet $name] : [get_ports -quiet $name]}]
-    set paths [expr {[llength $object] ? [find_timing_paths -to $object -path_delay max] : {}}]
-    set slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "INF"}]
-    if {![string is double -strict $slack] || abs($slack) > 1e20} {
-      lappend gaps "  unconstrained endpoint $name"
+    foreach name $kept {
+      set object [expr {[string first / $name] >= 0 ? [get_pins -quiet $name] : [get_ports -quiet $name]}]
+      set paths [expr {[llength $object] ? [find_timing_paths -to $object -path_delay max] : {}}]
+      set slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "INF"}]
+      if {![string is double -strict $slack] || abs($slack) > 1e20} {
+        lappend gaps "  unconstrained endpoint $name"
+      }
     }
   }
   if {[llength $gaps] > 0} {

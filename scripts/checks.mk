@@ -23,7 +23,8 @@ CHECK_NETLIST           ?= $(firstword $(wildcard $(RESULTS)/final/$(DESIGN).v) 
 CHECK_START             ?= $(RESULTS)/grid/$(DESIGN).odb
 CHECK_PLACED            ?= $(RESULTS)/place/$(DESIGN).odb
 
-OWN_CHECKS := scan-shift-sim reset-xcheck clock-skew utilization hold-buffers typical-hold gray-skew gating-checks
+OWN_CHECKS := scan-shift-sim reset-xcheck clock-skew utilization hold-buffers typical-hold gray-skew gating-checks \
+              spare-cells
 
 .PHONY: own-checks own-faults $(addprefix own-,$(OWN_CHECKS)) $(addsuffix -fault,$(addprefix own-,$(OWN_CHECKS)))
 
@@ -110,6 +111,9 @@ own-gating-checks:
 	  ( $(call own_run,gating_checks_$$mode,CHECK_MODE=$$mode $(PNR_TOOL) scripts/gating_checks) ) || status=1; \
 	done; \
 	exit $$status
+
+own-spare-cells:
+	@$(call own_run,spare_cells,$(PNR_TOOL) scripts/spare_cells)
 
 # Enable activity of every clock gate in the workload test, on the RTL
 GATE_ACTIVITY_WORK ?= build/gate_activity
@@ -220,6 +224,11 @@ own-typical-hold-fault:
 own-gating-checks-fault:
 	@$(call own_fault,gating_checks,gating_checks,$(OWN_FAULT_ENV) CHECK_EDIT=$(OWN_CASES)/gating_late_enable/edit.tcl \
 	  CHECK_MODE=func $(PNR_TOOL) scripts/gating_checks)
+
+# The case removes the group farthest from its neighbours, so the reach
+# fails where it stood
+own-spare-cells-fault:
+	@$(call own_fault,spare_cells,spare_cells,CHECK_EDIT=$(OWN_CASES)/spare_faults/edit.tcl $(PNR_TOOL) scripts/spare_cells)
 
 own-gray-skew-fault:
 	@$(call own_fault,gray_skew,gray_skew,$(OWN_FAULT_ENV) CHECK_EDIT=$(OWN_CASES)/gray_bit_detour/edit.tcl \
