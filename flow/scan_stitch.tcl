@@ -388,6 +388,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   foreach unit [lindex $chains $chain] {
     foreach flop $unit {
       set domain [clock_domain $flop]
+      # The latch is a sink of the launching clock, so it goes beside
+      # the launching flip-flop rather than out in the other domain
       if {$previous_domain ne "" && $domain ne $previous_domain} {
         set name "scan_lockup_${chain}_${place}"
         set latch [odb::dbInst_create $block $latch_master $name]
@@ -399,8 +401,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         [$latch findITerm D] connect $previous_net
         [$latch findITerm GATE_N] connect [[$previous_flop findITerm CLK] getNet]
         [$latch findITerm Q] connect $latch_net
-        place_beside $latch $flop
-        place_beside $tie $flop
+        place_beside $latch $previous_flop
+        place_beside $tie $previous_flop
         puts $order [format "%-6d %-6d %-16s %-8s %s" $chain $place $::env(LOCKUP_LATCH) $previous_domain $name]
         set previous_net $latch_net
         incr latch_count
