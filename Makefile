@@ -18,8 +18,9 @@ SIGNOFF_CONFIG ?= signoff/lmac.toml
 CI_SIGNOFF     ?= lock,design,bench,mutants,coverage
 FAULT_CASE     := tests/cases/floorplan_faults
 
-.PHONY: floorplan scan grid place clock route eco final picture picture-routed check-floorplan \
-        check-floorplan-fault signoff-bench early signoff ci-flow ci FORCE
+.PHONY: floorplan scan grid place clock route eco final picture picture-routed picture-spares check-floorplan \
+        check-floorplan-fault check-chains-fault signoff-bench early signoff ci-flow ci ci-spare-cells \
+        ci-spare-cells-fault FORCE
 
 # --------------------------------------------------------------------
 # Layout stages
@@ -86,11 +87,28 @@ check-floorplan-fault: place
 	test $$(grep -cxFf $(FAULT_CASE)/expected.txt $(RESULTS)/fault/check.log) -eq $$(grep -c . $(FAULT_CASE)/expected.txt)
 	@echo "The floorplan check failed on the fault case as expected"
 
+# A listing with one ordinary flip-flop left out must fail the chain
+# check, which passes over the spare flip-flops by name only
+CHAIN_CASE := tests/cases/chain_left_out
+
+check-chains-fault: place
+	@mkdir -p $(RESULTS)/fault
+	sed -f $(CHAIN_CASE)/chains.sed $(RESULTS)/place/scan_chains.txt > $(RESULTS)/fault/chain_left_out.txt
+	test $$(wc -l < $(RESULTS)/fault/chain_left_out.txt) -eq $$(($$(wc -l < $(RESULTS)/place/scan_chains.txt) - 1))
+	! scripts/check_floorplan --start $(RESULTS)/grid/$(DESIGN).def --placed $(RESULTS)/place/$(DESIGN).def \
+	  --chains $(RESULTS)/fault/chain_left_out.txt > $(RESULTS)/fault/chain_left_out.log
+	grep -q "1 flip-flops in no chain" $(RESULTS)/fault/chain_left_out.log
+	@echo "The chain check failed on a flip-flop left out of its chain as expected"
+
 picture: place
 	scripts/layout_picture $(RESULTS)/place/$(DESIGN).def $(RESULTS)/place/$(DESIGN).png
 
 picture-routed: final
 	scripts/layout_picture $(RESULTS)/final/$(DESIGN).def $(RESULTS)/final/$(DESIGN).png
+
+# The spare groups highlighted on the routed layout
+picture-spares: final
+	scripts/layout_picture $(RESULTS)/final/$(DESIGN).def $(RESULTS)/final/$(DESIGN)_spares.png 1600 'spare_*'
 
 # --------------------------------------------------------------------
 # Sign-off and CI
@@ -112,8 +130,16 @@ signoff: final
 # macro or an unconnected supply pin.
 ci-flow: place
 
+# The spare cells are judged on the placed layout, which CI builds
+ci-spare-cells: place
+	$(MAKE) --no-print-directory own-spare-cells CHECK_LAYOUT=$(RESULTS)/place/$(DESIGN).odb
+
+ci-spare-cells-fault: place
+	$(MAKE) --no-print-directory own-spare-cells-fault CHECK_LAYOUT=$(RESULTS)/place/$(DESIGN).odb
+
 ci:
-	scripts/run_steps signoff-bench ci-flow equiv early check-floorplan check-floorplan-fault gating-crossing gating-crossing-fault
+	scripts/run_steps signoff-bench ci-flow equiv early check-floorplan check-floorplan-fault check-chains-fault \
+	  ci-spare-cells ci-spare-cells-fault gating-crossing gating-crossing-fault
 
 # --------------------------------------------------------------------
 # Scripts by hand
