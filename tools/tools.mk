@@ -15,6 +15,10 @@ EQUIV_TOOL := eqcheck
 # One simulation of a file list and a top, four-state, without timing
 sim_run = $(SIM_TOOL) sim -f $(1) --top $(2) --seed 1 -nospecify --threads $(THREADS)
 
+# The router cures antenna violations as it routes, and its default cure
+# may add repeaters or diodes. The metal-only ECO allows bridges alone.
+export ECO_ROUTE_OPTIONS := -bridge_antennas
+
 # --------------------------------------------------------------------
 # Kit views for synthesis and equivalence
 # --------------------------------------------------------------------
