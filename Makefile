@@ -18,7 +18,7 @@ SIGNOFF_CONFIG ?= signoff/lmac.toml
 CI_SIGNOFF     ?= lock,design,bench,mutants,coverage
 FAULT_CASE     := tests/cases/floorplan_faults
 
-.PHONY: floorplan scan grid place clock route eco final picture picture-routed check-floorplan \
+.PHONY: floorplan scan grid place clock route eco final eco-trial eco-trial-faults picture picture-routed check-floorplan \
         check-floorplan-fault signoff-bench early signoff ci-flow ci FORCE
 
 # --------------------------------------------------------------------
@@ -67,6 +67,44 @@ $(RESULTS)/final/$(DESIGN).gds: $(RESULTS)/eco/$(DESIGN).odb
 	@mkdir -p $(@D)
 	cp $(RESULTS)/eco/$(DESIGN).odb $(RESULTS)/eco/$(DESIGN).def $(RESULTS)/eco/$(DESIGN).v $(@D)
 	scripts/gds_merge $(@D)/$(DESIGN).def $@ > $(@D)/gds_merge.log 2>&1 || { tail -n 20 $(@D)/gds_merge.log; exit 1; }
+
+# Metal-only ECO of a patch on the final layout, into a results folder
+# of its own with the base's synthesized netlist beside it. The base is
+# not rebuilt here, so that the trial never moves it.
+eco-trial:
+	@test -f $(ECO_BASE) || { echo "eco-trial: no base layout $(ECO_BASE)"; exit 1; }
+	@mkdir -p $(ECO_RESULTS)/synth $(ECO_RESULTS)/final
+	cp $(SYNTH_NETLIST) $(ECO_RESULTS)/synth/$(DESIGN).v
+	@echo "Metal-only ECO of $(ECO_PATCH) on $(ECO_BASE)"
+	@RESULTS=$(ECO_RESULTS) $(PNR_TOOL) flow/eco_metal.tcl > $(ECO_RESULTS)/final/eco.log 2>&1 || \
+	  { grep "^ECO " $(ECO_RESULTS)/final/eco.log; tail -n 30 $(ECO_RESULTS)/final/eco.log; exit 1; }
+	@grep "^ECO " $(ECO_RESULTS)/final/eco.log
+
+# Every check of the stage must stop it on a fault case of its own. A
+# case counts only when the stage fails with each line expected of it,
+# so that a crash does not pass for the fault.
+ECO_CASES := tests/cases/eco_trial
+
+eco-trial-faults:
+	@test -f $(ECO_BASE) || { echo "eco-trial-faults: no base layout $(ECO_BASE)"; exit 1; }
+	@passed=0; failed=0; \
+	for name in $$(awk '/^[a-z]/ { print $$1 }' $(ECO_CASES)/faults.txt | uniq); do \
+	  read patch edit <<< "$$(awk -v name=$$name '$$1 == name { print $$2, $$3; exit }' $(ECO_CASES)/faults.txt)"; \
+	  folder=build/eco_faults/$$name; mkdir -p $$folder/final; \
+	  edit_setting=$$(test "$$edit" = - || echo ECO_EDIT=$(ECO_CASES)/$$edit); \
+	  if env RESULTS=$$folder ECO_PATCH=$(ECO_CASES)/$$patch $$edit_setting $(PNR_TOOL) flow/eco_metal.tcl \
+	     > $$folder/final/eco.log 2>&1; then \
+	    echo "$$name: the stage passed"; failed=$$((failed + 1)); continue; \
+	  fi; \
+	  missing=0; \
+	  while read -r pattern; do \
+	    grep -Eq "$$pattern" $$folder/final/eco.log || { echo "$$name: no line matches $$pattern"; missing=1; }; \
+	  done < <(awk -v name=$$name '$$1 == name { sub(/^[^ ]+ +[^ ]+ +[^ ]+ +/, ""); print }' $(ECO_CASES)/faults.txt); \
+	  if [ $$missing -eq 0 ]; then echo "$$name: the stage failed as expected"; passed=$$((passed + 1)); \
+	  else tail -n 5 $$folder/final/eco.log; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0 -a $$passed -gt 0
 
 # --------------------------------------------------------------------
 # Checks and pictures

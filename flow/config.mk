@@ -134,3 +134,12 @@ export HOLD_MARGIN            = 0.1
 export ROUTE_ADJUSTMENTS      = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 export ANTENNA_MARGIN         = 10
 export FILL_CELLS             = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# --------------------------------------------------------------------
+# Metal-only ECO
+# --------------------------------------------------------------------
+
+export ECO_RESULTS      ?= build/eco_trial
+export ECO_BASE         ?= $(RESULTS)/final/$(DESIGN).odb
+export ECO_PATCH        ?= tests/cases/eco_trial/inverter_pair.patch
+export ECO_SPARE_PREFIX  = spare_
