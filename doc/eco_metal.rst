@@ -179,13 +179,3 @@ Case              Fault                                                  Expecte
 ``moved_cell``    Moved load's cell shifted one site, its SCD pin freed  Cell, pin and routing faults
 ``antenna_stub``  500 um Metal2 stub drawn onto the moved load's pin     Antenna violation on the net, routing faults
 ================  =====================================================  ============================================
-
-7 Development base
-==================
-
-Until the release 1.2 layout exists, the stage is tried on a base made
-by ``tests/cases/eco_trial/development_base.tcl`` from the release 1.1
-layout. The script takes fill out at three places, puts a group of two
-``sg13g2_inv_1``, two ``sg13g2_nand2_1`` and one tie-low and one
-tie-high cell at each, and routes their tie nets. That edit is not
-metal-only and serves development alone.

@@ -27,7 +27,7 @@ clock_tree_synthesis \
   -sink_clustering_size         $::env(CLOCK_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER) \
   -max_skew                     $::env(CLOCK_MAX_SKEW) \
-  -apply_ndr                    half
+  -apply_ndr                    $::env(CLOCK_NDR)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

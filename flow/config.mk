@@ -110,6 +110,7 @@ export PORT_BUFFER            = sg13g2_buf_2
 export CLOCK_PORTS            = clk_mac clk_cfg clk_bb clk_sys
 export CHANNEL_MAX_DENSITY    = 30
 export GATE_CLONE_SPREAD      = 400
+export GATE_CLONE_LEAST       = 1
 
 # Spare cells, by master and count in each group. The pitch of 200 um
 # keeps every site within 141 um of its group, under the reach of
@@ -136,6 +137,7 @@ export CLOCK_BUFFERS          = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CLOCK_CLUSTER_SIZE     = 8
 export CLOCK_CLUSTER_DIAMETER = 100
 export CLOCK_MAX_SKEW         = 0.5
+export CLOCK_NDR              = half
 export CLOCK_DELAY_CELL       = sg13g2_buf_4
 export CLOCK_DELAY_LIMIT      = 16
 export CLOCK_GATE_CELL        = sg13g2_slgcp_1

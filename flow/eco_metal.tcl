@@ -397,6 +397,17 @@ dict for {name entry} $moved {
   $iterm connect [$block findNet $to]
 }
 set changed_pins $moved_pins
+
+# The flow keeps spares and their tie nets from repair, so a spare that
+# the patch takes is released first
+dict for {label spare} $mapped {
+  $spare setDoNotTouch 0
+  foreach iterm [$spare getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] isDoNotTouch]} {
+      [$iterm getNet] setDoNotTouch 0
+    }
+  }
+}
 dict for {label spare} $mapped {
   dict for {pin name} [dict get $gate_pins $label] {
     set iterm [$spare findITerm $pin]

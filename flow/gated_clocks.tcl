@@ -101,25 +101,26 @@ proc iterm_location {iterm} {
 # --------------------------------------------------------------------
 
 # Splits located items {x y item} at the median of the longer side of
-# their bounding box until no piece is wider than the limit
-proc split_by_location {located limit} {
+# their bounding box until no piece is wider than the limit, or a piece
+# would hold fewer items than the least
+proc split_by_location {located limit least} {
   set xs [lmap item $located {lindex $item 0}]
   set ys [lmap item $located {lindex $item 1}]
   set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {max($width, $height) <= $limit || [llength $located] < 2} {
+  if {max($width, $height) <= $limit || [llength $located] < 2 * $least} {
     return [list $located]
   }
   set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $located]
   set middle [expr {[llength $sorted] / 2}]
-  return [concat [split_by_location [lrange $sorted 0 $middle-1] $limit] \
-                 [split_by_location [lrange $sorted $middle end] $limit]]
+  return [concat [split_by_location [lrange $sorted 0 $middle-1] $limit $least] \
+                 [split_by_location [lrange $sorted $middle end] $limit $least]]
 }
 
 # A gate whose registers spread wider than the limit gets one copy for
 # each cluster of them. The copies share the gate's clock, enable and
 # test enable, and each drives its cluster on a net of its own.
-proc clone_spread_gates {limit} {
+proc clone_spread_gates {limit least} {
   set block [ord::get_db_block]
   set cloned 0
   foreach gate [clock_gates] {
@@ -133,7 +134,7 @@ proc clone_spread_gates {limit} {
     if {[llength $located] == 0} {
       error "[$gate getName] clocks nothing"
     }
-    set clusters [split_by_location $located $limit]
+    set clusters [split_by_location $located $limit $least]
     if {[llength $clusters] == 1} {
       continue
     }

@@ -36,7 +36,7 @@ global_placement -density $::env(PLACE_DENSITY) -routability_driven
 # One gate for a bank spread over the core gives a long branch whose
 # registers are the latest sinks of the clock. Such a gate is cloned for
 # each cluster of its registers before the chains are ordered by branch.
-clone_spread_gates $::env(GATE_CLONE_SPREAD)
+clone_spread_gates $::env(GATE_CLONE_SPREAD) $::env(GATE_CLONE_LEAST)
 
 # --------------------------------------------------------------------
 # Clock gates beside their banks
