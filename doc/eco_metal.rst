@@ -121,9 +121,11 @@ the global route is closed. Antenna violations on the new global routes
 are repaired by jumpers to another layer alone. The detailed route runs
 on Metal1 to Metal5, as in the route stage, with the router options that
 the tool settings in ``tools/`` give it, so that its own antenna cure
-also keeps to metal bridges. On a patch net of about 600 um
-(``long_net.patch``) the router met the rules by its choice of layers,
-with the long runs on Metal5, and no jumper was needed. The router may
+also keeps to metal bridges. While the stage was written, on a trial
+base with only three spare groups, a patch net of about 600 um met the
+rules by the router's choice of layers, with the long runs on Metal5,
+and no jumper was needed, so the jumper repair has not yet been seen to
+act. The router may
 move the wires of neighbouring nets. ``eco.rpt`` lists them, and the
 frozen check counts them in ``nets_rerouted``.
 
