@@ -24,6 +24,7 @@ set_routing_layers \
 # to 8, which also binds the leaves.
 clock_tree_synthesis \
   -buf_list                     $::env(CLOCK_BUFFERS) \
+  -sink_clustering_buffer       $::env(CLOCK_LEAF_BUFFER) \
   -sink_clustering_size         $::env(CLOCK_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER) \
   -max_skew                     $::env(CLOCK_MAX_SKEW) \

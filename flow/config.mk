@@ -38,7 +38,7 @@ export FAST_LIB        = $(call view,lib,sg13g2_stdcell_fast_1p32V_m40C.lib,sg13
                          $(foreach master,$(SRAM_MASTERS),$(call view,lib,$(master)_fast_1p32V_m55C.lib,sg13g2_sram))
 export RC_SETTINGS     = $(PLATFORM_DIR)/setRC.tcl
 export DONT_USE_CELLS  = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
-export THREADS        ?= 8
+export THREADS        ?= 7
 
 # --------------------------------------------------------------------
 # Floorplan
@@ -109,8 +109,11 @@ export TIE_CELLS              = sg13g2_tielo/L_LO sg13g2_tiehi/L_HI
 export PORT_BUFFER            = sg13g2_buf_2
 export CLOCK_PORTS            = clk_mac clk_cfg clk_bb clk_sys
 export CHANNEL_MAX_DENSITY    = 30
+# A gate is cloned where its bank spreads wider than 400 um, into
+# clusters of at least four registers. A smaller clone costs a gate and a
+# leaf on the free tree for less than one leaf of registers.
 export GATE_CLONE_SPREAD      = 400
-export GATE_CLONE_LEAST       = 1
+export GATE_CLONE_LEAST       = 4
 
 # Spare cells, by master and count in each group. The pitch of 200 um
 # keeps every site within 141 um of its group, under the reach of
@@ -132,12 +135,18 @@ export SPARE_DENSE_SHARE      = 20
 # Clock
 # --------------------------------------------------------------------
 
+# The free tree clocks every cycle and takes a third of the workload
+# power. Its clock-pin slew at the typical corner stays near 65 ps
+# against 150 ps, so the leaves are single-size buffers over clusters of
+# up to 150 um and the trunks do without the 16-drive cell. Every level
+# above the leaves gets the wider spacing, which lowers its coupling.
 export CLOCK_TRUNK_LAYERS     = Metal4-Metal5
-export CLOCK_BUFFERS          = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CLOCK_BUFFERS          = sg13g2_buf_4 sg13g2_buf_8
 export CLOCK_CLUSTER_SIZE     = 8
-export CLOCK_CLUSTER_DIAMETER = 100
+export CLOCK_LEAF_BUFFER      = sg13g2_buf_4
+export CLOCK_CLUSTER_DIAMETER = 150
 export CLOCK_MAX_SKEW         = 0.5
-export CLOCK_NDR              = half
+export CLOCK_NDR              = full
 export CLOCK_DELAY_CELL       = sg13g2_buf_4
 export CLOCK_DELAY_LIMIT      = 16
 export CLOCK_GATE_CELL        = sg13g2_slgcp_1
