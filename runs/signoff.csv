@@ -3,16 +3,16 @@ lmac,bench_cycles,66932
 lmac,bench_response_latency_ns,137.5
 lmac,bench_rx_delivered_permille,1000
 lmac,bench_tx_burst_permille,1000
-lmac,cell_area_um2,863321
+lmac,cell_area_um2,873204
 lmac,core_area_um2,2.49325e+06
 lmac,die_area_um2,2.67283e+06
 lmac,excepted_endpoints,1400
 lmac,exceptions,14
-lmac,hold_slack_ns,0.108921
+lmac,hold_slack_ns,0.087967
 lmac,max_delays_ns,8.695
 lmac,period_ns,8.695
-lmac,power_mw,25.3571
-lmac,setup_slack_ns,1.1773
+lmac,power_mw,25.4827
+lmac,setup_slack_ns,0.901639
 lmac,synth_cells,33032
-lmac,timed_endpoints,48034
-lmac,wire_length_um,3.27691e+06
+lmac,timed_endpoints,48244
+lmac,wire_length_um,3.44023e+06
