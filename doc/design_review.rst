@@ -259,3 +259,83 @@ delay, the hold budget and the outline showed no fault.
        the first clock stage with gates, before routing. Sign-off's clocks
        item needs routed wires, so it judged the routed layout. Own skew
        check on the routed layout.
+
+4 Review of the ECO-ready base
+==============================
+
+The plan for release 1.2, which adds spare cells, orders the scan chains
+by clock branch and clones spread gates in the footprint of release 1.1,
+was reviewed against the requirements and the release 1.1 design. Five
+findings are listed below. The footprint, the equivalence, frozen and
+gating checks with cloned gates and spares, and the derivation of the die
+showed no fault. The closing ECO stage of release 1.1 repairs and
+legalizes, so the metal-only change got a stage of its own
+(``flow/eco_metal.tcl``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Cloning gates alone does not lower clk_mac skew to 0.60 ns. The
+       earliest clk_mac sinks are the SRAM clock pins, which the flow
+       delays only to within 0.5 ns of the latest register, on placement
+       estimates that read the routed skew 0.19 ns low (0.447 ns at the
+       clock stage, 0.637 ns routed).
+     - high
+     - SRAM clock allowance lowered to 0.40 ns, and the latest arrival
+       raised by 0.05 ns for the estimate, which is what the estimate
+       reads low once the spread banks are cloned (specification,
+       section 7.2). The added SRAM-input hold cells and the TX staging
+       read slack are counted.
+     - Own skew check on the routed layout at three corners; hold-buffer
+       table by cause; TX staging read path in the release record.
+   * - E2
+     - One tie-low and one tie-high cell per group would feed about 25
+       spare inputs. The library's fanout limit of 8 binds them, so
+       sign-off's electrical item fails, or repair buffers the tie nets.
+     - high
+     - Each tie cell drives at most eight pins (four tie-low and one
+       tie-high cell per group); tie cells are named and counted with the
+       spares (specification, section 6.4).
+     - Sign-off electrical item on the release layout; own spare-cell
+       check (tie fanout at most 7), and its fault case.
+   * - E3
+     - A plain spare flip-flop with its clock tied fails the chain check,
+       stops the stitcher, is an unclocked register for the flow's
+       constraint check, and with dont_touch stops the tree builder.
+     - medium
+     - The spare flip-flop is the design's scan flip-flop, inserted after
+       stitching; the chain check and the unclocked-register filter pass
+       over ``spare_*`` by name; spare flip-flops carry no dont_touch;
+       each stage checks that every spare keeps master and place.
+     - Place and clock stages with spares; ``make check-floorplan``
+       (chain check) on the release layout, which fails on a listing with
+       one ordinary flip-flop left out.
+   * - E4
+     - The targets of at most 150 scan-shift hold buffers and of all hold
+       buffers under 1.0% contradict each other, since the other causes
+       already take 0.88%.
+     - medium
+     - Total target derived from the causes: under 1.3% of the
+       standard-cell area without the spares, and at most 150 scan-shift
+       hold buffers.
+     - Own hold-buffer check, which reports both targets, on the release
+       layout.
+   * - E5
+     - Ordering the chains after the tree breaks things: a moved lockup
+       latch is a ninth sink on a built leaf, the chain listing goes
+       stale, and ordering by arrival alone stretches links across the
+       strip.
+     - medium
+     - Chains ordered at placement after the gates are cloned, by branch
+       and in location clusters, with links from the later branch to the
+       earlier one (specification, section 9).
+     - Scan shift simulation of every chain on the final netlist; the
+       chain listing of the release layout (``runs/release_1_2``);
+       scan-shift hold buffers.

@@ -12,7 +12,7 @@ Pelotas-LMAC own checks
 
 The sign-off command judges timing, layout, crossings and the testbench
 of ``lmac``, but several targets of the Pelotas-LMAC specification are not
-among its checks. Eight short scripts measure those targets on the
+among its checks. Nine short scripts measure those targets on the
 layout databases and netlists of the flow. Each prints a table and one
 result line that begins with its name and ``PASS`` or ``FAIL``, and exits
 with a non-zero status on a miss. A check that cannot measure, because an
@@ -36,6 +36,9 @@ Script              Measures                                     Limit          
 ``gating_checks``   Clock-gating setup and hold at every gate    No negative slack, no        section 7.2
                     enable, and enables fed from another clock   unbounded enable
                     group
+``spare_cells``     Spare groups: mix, tie connections and       Full mix, tie fanout 8,      section 6.4
+                    fanout, area, and the largest distance       150 um
+                    from a site to a group
 ==================  ===========================================  ===========================  ==================
 
 The simulations are written in Python and run the simulator, and the
@@ -63,6 +66,7 @@ own-hold-buffers            ``hold_buffers`` on the final layout
 own-typical-hold            ``typical_hold`` in ``func`` and in ``shift``
 own-gating-checks           ``gating_checks`` in ``func`` and in ``shift`` at three corners
 own-gray-skew               ``gray_skew`` at the slow, typical and fast corners
+own-spare-cells             ``spare_cells`` on the final layout
 own-faults                  Every check on its fault case (section 4)
 ==========================  ==================================================================
 
@@ -191,7 +195,11 @@ other               Any other endpoint
 
 A register's domain is the clock port reached back through its clock
 buffers and gates. The table also states how many of the other buffers
-lie on paths from input ports.
+lie on paths from input ports. From release 1.2 it gives each share also
+against the standard-cell area without the spare cells, and reports the
+two release targets, all hold buffers under 1.3% of that area and at most
+150 scan-shift hold buffers, as met or missed. Only the 8% budget fails
+the check.
 
 3.6 Typical hold
 ----------------
@@ -222,8 +230,22 @@ passes when the worst setup and hold slack into the enables are not
 negative and no path into an enable comes from a clock of another group
 without a crossing bound (clk_mac and clk_cfg form one group).
 
-3.9 Measurements for the clock gating
--------------------------------------
+3.9 Spare cells
+---------------
+
+The check finds the spare cells by their ``spare_`` prefix and groups them
+by number. Every group must hold the whole mix of the specification, each
+spare input must sit on a tie net of its own group, no output may drive
+a cell, no tie cell may drive more than eight pins, and no spare
+flip-flop may be a clock sink. The reach is the largest distance from a
+standard-cell site in the rows, outside the macros, their keep-outs and
+the channel blockages, to the middle of the nearest group, and must not
+exceed 150 um. The check also reports the spare area against the
+standard-cell area without fill and spares, which the plan puts at 1% to
+2%.
+
+3.10 Measurements for the clock gating
+--------------------------------------
 
 Three more scripts measure rather than judge, and are run by hand. Each
 still fails when it cannot measure.
@@ -279,6 +301,8 @@ Case                                    Bad input                               
 ``late_clock_leaf`` (typical hold)      As above, in ``func``                       Worst hold slack -1.795 ns
 ``gray_bit_detour``                     One Gray bit delayed by 13 ns               Skew 13.963 ns against 8.695 ns
 ``gating_late_enable``                  One gate enable delayed by 9 ns             Worst gating setup -2.646 ns
+``spare_faults``                        The spare group farthest from its           Largest distance 300.2 um against 150 um
+                                        neighbours removed
 ``power_breakdown_sparse_activity``     One activity entry in ten kept              89.82% of pins without activity, total 55.14%
                                                                                     above the sign-off table
 ``gated_crossing``                      Constraints without the rule that           Gating check of clk_bb at -1.023 ns, 1 enable

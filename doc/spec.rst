@@ -664,6 +664,62 @@ each pin's layer, from ``flow/pin_order.txt``, written from the release
 evenly over the channel less its keep-outs: the host pins over 1,465.9
 to 1,807.7 um at 1.92 um, the PHY pins over 1,265.3 to 1,640.6 um.
 
+6.4 Spare cells
+---------------
+
+From release 1.2 the block carries spare cells, so that a later change of
+the function can be made in the metal and via layers alone. They are
+ordinary standard cells with no function, in groups of a fixed mix chosen
+for the small changes that a lower MAC most often needs: a gated enable,
+an inverted flag, an extra term in a decode, a multiplexer on a field,
+and one register. The mix of one group is listed below.
+
+==================  =====  ======================================================
+Cell                Count  Use
+==================  =====  ======================================================
+sg13g2_inv_1        2      inversion, or an inverter pair as a delay
+sg13g2_nand2_1      2      two-input terms
+sg13g2_nor2_1       2      two-input terms
+sg13g2_a21oi_1      1      an added term in an enable or a clear
+sg13g2_o21ai_1      1      an added term in an enable or a clear
+sg13g2_mux2_1       1      a field select
+sg13g2_xor2_1       1      a compare or parity bit
+sg13g2_buf_2        1      a longer wire or a second load
+sg13g2_sdfrbpq_1    1      a register, of the design's scan kind so that it can
+                           later join a chain
+sg13g2_tielo        4      constant inputs, at most eight pins each
+sg13g2_tiehi        1      the flip-flop's reset, held inactive
+==================  =====  ======================================================
+
+Every spare input is tied to a tie cell of its own group, and the outputs
+are left open. The library's fanout limit of 8 binds tie nets too, so no
+tie cell drives more than eight pins, and repair has no reason to buffer
+a tie net. The spare flip-flop has its clock tied low and its reset
+inactive, so no spare is a clock-tree sink, a scan cell or a timing
+endpoint.
+
+The groups lie on a grid with a pitch of 200 um over the standard-cell
+rows, outside the macros and their keep-outs and outside the two pin
+channels, whose placement blockages keep logic out. A standard-cell site
+then lies at most about 141 um from the middle of a group, within the
+reach of 150 um required of the spare grid. A grid
+cell in which the RX parser, TX builder and queue manager fill at least
+20% of the area gets a second group at the middle of their cells. The
+release layout holds 50 groups (40 on the grid and 10 in the dense
+logic), 850 cells of 9,979 um2, 1.15% of the standard-cell area without
+them. The largest distance from a site to a group is 136.2 um.
+
+The groups are inserted after global placement and after the scan chains
+are stitched, named ``spare_<group>_<cell>`` (tie cells too), and
+legalized with the rest. They are then held in place, and every later
+stage checks that each spare keeps its master, place and tie
+connections. The spares other than the flip-flops are kept from repair,
+and the flip-flops are left free for the tree builder, which stops on a
+protected flip-flop; having no timing paths, they are never resized. The
+flow's check for unclocked registers and the chain check pass over
+``spare_*`` by name and nothing else. The own spare-cell check measures
+the count, area, tie fanout and reach on every layout run.
+
 7 Clock structure
 =================
 
@@ -676,6 +732,16 @@ upper levels, which reach no register or SRAM pin, are routed on Metal4
 and Metal5 with wider spacing. A trunk of own buffers with taps was tried
 for clk_mac in the first layout runs and left the gated branches
 unbalanced, so it was dropped.
+
+The free part of the trees, above the gates, switches on every edge and
+draws about a third of the workload power. From release 1.2 it is built
+more lightly. Every leaf buffer is an sg13g2_buf_4, the leaf clusters
+span up to 150 um, the upper levels use sg13g2_buf_4 and sg13g2_buf_8
+only, and every level above the leaves is routed with the wider spacing.
+The clock-pin slew at the typical corner stays under 70 ps against the
+limit of 150 ps. With the gate clones this held the workload power
+within 0.2 mW of release 1.1, where the tree settings of release 1.1
+gave 26.63 mW (Pelotas-LMAC layout runs, record "ECO-ready base").
 
 clk_cfg is balanced to the mean arrival of the clk_mac registers that
 exchange paths with it rather than to the clk_mac root. After the trees
@@ -806,6 +872,23 @@ ring pointers and other small registers
 7.2 Gated branches
 ------------------
 
+A gate whose registers spread wider than 400 um after global placement
+is cloned by location: its registers are split at the median of the
+longer side of their bounding box until no cluster is wider than 400 um,
+and each cluster gets a copy of the gate (``<gate>_clone_<n>``) that
+shares the gate's clock, enable and test enable. In release 1.1 the
+tracker's settle record and the TX builder's tracker record each spread
+over about 1,830 um under one gate and held the latest clk_mac sinks. A
+cluster is split again only while both halves keep at least four
+registers, since a smaller clone costs a gate and a leaf of the free
+tree for less than one leaf of registers. In the release 1.2 layout 45
+gates got 105 clones, so the block has 237 gates. The TX builder's
+tracker record now spans at most 229 um under each of its three gates
+and the settle record 231 to 991 um under each of its three gates,
+where seven scattered registers stay on one gate; the longest gate-to-sink distance fell from 1,120 to
+903 um. The clones are judged by the clock-gating checks and the crossing
+bounds like the others, and the equivalence proof takes them as enables.
+
 The placer puts each gate at the median of the registers that it
 clocks, and legalization follows. The tree builder takes each gate as a
 sink of its clock's tree and builds a subtree under it. A gated net that
@@ -824,12 +907,20 @@ clk_cfg tree, gated branches included.
 
 The tree builder clocks the SRAMs about 0.45 ns before the registers of
 their domain, and with the gated branches that took the routed clk_mac
-skew to 0.761 ns. An SRAM clock pin more than 0.5 ns before the latest
-register of its domain at the slow corner (placement estimates) now gets
-delay cells at the pin, so that the SRAMs take at most 0.5 ns of the
-limit before routing. The routed skew of release 1.1 is 0.637 ns on
-clk_mac and 0.548 ns on clk_sys (Pelotas-LMAC layout runs, record
-"Clock gating", section 5).
+skew to 0.761 ns. An SRAM clock pin more than an allowance before the
+latest register of its domain at the slow corner gets delay cells at the
+pin. Release 1.1 used 0.5 ns on placement estimates and reached 0.637 ns
+on clk_mac and 0.548 ns on clk_sys after routing, since the estimate read
+the latest-register-to-SRAM difference 0.19 ns low against sign-off, and
+0.144 ns low against the flow's own extraction. Most of that came from
+the long settle-record branch, whose sinks the estimate read 0.155 ns
+early. With the clones the estimate reads that difference 0.046 ns low
+(0.212 against 0.258 ns extracted, trial layout without spares). From
+release 1.2 the allowance is 0.40 ns and the latest arrival is first
+raised by 0.05 ns for the estimate, so the SRAMs sit within about 0.35 ns
+of the latest register on estimates and 0.40 ns after routing. The cost
+is counted in section 10.2 (SRAM-input hold cells) and in the release
+record (TX staging read slack).
 
 The gate's clock pin sees the clock earlier than its bank by the
 subtree's delay, so the enable's clock-gating check is tighter than a
@@ -943,7 +1034,7 @@ supply pin within 50 um of Metal5 from a TopMetal1 strap.
 ======
 
 Every flip-flop is a scan flip-flop (sg13g2_sdfrbpq_1). The flip-flops are
-swapped after the floorplan and stitched by location after the first global
+swapped after the floorplan and stitched after the first global
 placement, in eight chains of at most 1,000 flip-flops. The chains are
 grouped by domain. About 6,300 flip-flops were expected, about 1,950 of
 them outside clk_mac. The RTL of release 1.0 has 7,888, of which 5,911
@@ -960,8 +1051,29 @@ Chain  Domains              Cells
 7      clk_bb, clk_cfg      506 + 483
 =====  ===================  ==========
 
+Within a domain the chains follow the clock branches. The gates are
+cloned first (section 7.2), so that the branches are final when the
+chains are ordered at placement and nothing in the chains changes after
+the tree is built. The flip-flops under one gate are stitched together,
+and the free flip-flops in location clusters of 100 um. A chain of
+clk_mac covers a stretch of the band from west to east and visits its
+gated blocks first, then its free clusters, each by location in stripes.
+In release 1.1 the chains were stitched by location alone and changed
+branch about 4,000 times, and a link from a free register into a gated
+one, whose clock arrives later, needed 0.44 hold buffers on average:
+scan shift took 985 hold buffers. A gated branch sees the clock later
+than the free registers near it, so with the gated blocks first every
+link runs from a later branch to an earlier one, or stays in one branch.
+The release 1.2 chains change branch 273 times, and only twice from a
+free register into a gated one, at the start of the two mixed chains.
+No link between branches of one domain is expected to differ by more
+than the hold margin in the wrong direction, so the chains hold lockup
+latches only where they change domain.
+
 A lockup latch (sg13g2_dllrq_1), clocked by the launching domain's clock
-on its active-low enable, sits wherever a chain changes domain. It holds
+on its active-low enable, sits wherever a chain changes domain, beside
+the launching flip-flop so that it stays a sink near its own clock's
+registers. It holds
 the value for half a shift cycle, which allows the clock trees of
 different domains to differ by far more than a hold margin. No chain ends
 on the first stage of a synchronizer, because that stage can capture a
