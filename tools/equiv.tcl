@@ -55,6 +55,76 @@ if {$ports_removed != 1 || $declarations_changed != 1} {
   puts stderr "equivalence: scan_out not found exactly once in the port list and declarations of $netlist"
   exit 2
 }
+# --------------------------------------------------------------------
+# Gate clones
+# --------------------------------------------------------------------
+
+# The layout clones the clock gates of banks spread over the core. Each
+# clone is folded back into its gate for the proof: its clock, enable
+# and test enable must reach it from the same nets as the gate's,
+# through buffers and inverter pairs alone, and its branch is then hung
+# on the gate's output. A clone that differs stops the job.
+set instance_pattern {\s(sg13g2_\w+)\s+(\\\S+|\w+)\s*\(((?:[^;])*?)\);}
+set input_of  [dict create]
+set gates     [dict create]
+foreach {match master name pins} [regexp -all -inline $instance_pattern $body] {
+  set connections [dict create]
+  foreach {all pin net} [regexp -all -inline {\.(\w+)\(([^()]*)\)} $pins] {
+    dict set connections $pin [string trim $net]
+  }
+  if {[string match sg13g2_buf_* $master] && [dict exists $connections X] && [dict exists $connections A]} {
+    dict set input_of [dict get $connections X] [list [dict get $connections A] 0]
+  }
+  if {[string match sg13g2_inv_* $master] && [dict exists $connections Y] && [dict exists $connections A]} {
+    dict set input_of [dict get $connections Y] [list [dict get $connections A] 1]
+  }
+  if {$master eq "sg13g2_slgcp_1"} {
+    dict set gates [string trim $name] [list $match $connections]
+  }
+}
+
+# The net that drives a net through buffers and inverters, with the
+# number of inversions on the way modulo two
+proc buffer_source {net} {
+  set inverted 0
+  for {set depth 0} {$depth < 64 && [dict exists $::input_of $net]} {incr depth} {
+    lassign [dict get $::input_of $net] net inversion
+    set inverted [expr {$inverted ^ $inversion}]
+  }
+  return [list $net $inverted]
+}
+
+set folded 0
+dict for {name entry} $gates {
+  if {![regexp {^(.*)_clone_\d+$} $name -> original]} {
+    continue
+  }
+  lassign $entry match clone
+  if {![dict exists $gates $original]} {
+    puts stderr "equivalence: clone $name has no gate $original"
+    exit 2
+  }
+  set gate [lindex [dict get $gates $original] 1]
+  foreach pin {GATE SCE CLK} {
+    if {[buffer_source [dict get $clone $pin]] ne [buffer_source [dict get $gate $pin]]} {
+      puts stderr "equivalence: clone $name takes $pin from [dict get $clone $pin], not from the source of $original"
+      exit 2
+    }
+  }
+  set branch [dict get $clone GCLK]
+  set first [string first $match $body]
+  set body [string replace $body $first [expr {$first + [string length $match] - 1}] ""]
+  set escaped [string map {\\ \\\\ . \\. [ \\[ ] \\] $ \\$} $branch]
+  set declarations [regsub -all -line "^\\s*wire\\s+${escaped}\\s*;\\n" $body "" body]
+  set uses [regsub -all "(\\(|\\s)${escaped}(?=\\s*\\)|\\s*;|\\s*,)" $body "\\1[dict get $gate GCLK]" body]
+  if {$declarations != 1 || $uses < 1} {
+    puts stderr "equivalence: branch $branch of clone $name was declared $declarations times and used $uses times"
+    exit 2
+  }
+  incr folded
+}
+puts "Equivalence: $folded gate clones folded into their gates"
+
 set channel [open $inputs/lmac.v w]
 puts -nonewline $channel "$header$body"
 close $channel

@@ -85,6 +85,20 @@ equiv: $(SYNTH_DIR)/reference/lmac_ref.v
 	@test -f $(EQUIV_NETLIST) || { echo "equivalence: $(EQUIV_NETLIST) is missing"; exit 1; }
 	@tclsh tools/equiv.tcl $(EQUIV_NETLIST) $(SYNTH_DIR) $(EQUIV_DIR)
 
+# A clone with the enable of another bank must stop the job before the
+# proof, at the fold of the clones into their gates
+EQUIV_CLONE_CASE := tests/cases/equiv_clone_enable
+
+.PHONY: equiv-clone-fault
+equiv-clone-fault: $(SYNTH_DIR)/reference/lmac_ref.v
+	@test -f $(EQUIV_NETLIST) || { echo "equivalence: $(EQUIV_NETLIST) is missing"; exit 1; }
+	@mkdir -p build/equiv_fault
+	@sed -f $(EQUIV_CLONE_CASE)/netlist.sed $(EQUIV_NETLIST) > build/equiv_fault/lmac.v
+	@! cmp -s $(EQUIV_NETLIST) build/equiv_fault/lmac.v || { echo "equivalence fault: the case changed nothing"; exit 1; }
+	@! tclsh tools/equiv.tcl build/equiv_fault/lmac.v $(SYNTH_DIR) build/equiv_fault/work > build/equiv_fault/equiv.log 2>&1
+	@grep "takes GATE from _02402_" build/equiv_fault/equiv.log
+	@echo "The equivalence job stopped on a clone with another enable as expected"
+
 # --------------------------------------------------------------------
 # Equivalence with the RTL of release 1.0
 # --------------------------------------------------------------------
