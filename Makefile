@@ -176,7 +176,7 @@ ci-spare-cells-fault: place
 	$(MAKE) --no-print-directory own-spare-cells-fault CHECK_LAYOUT=$(RESULTS)/place/$(DESIGN).odb
 
 ci:
-	scripts/run_steps signoff-bench ci-flow equiv early check-floorplan check-floorplan-fault check-chains-fault \
+	scripts/run_steps signoff-bench ci-flow equiv equiv-clone-fault early check-floorplan check-floorplan-fault check-chains-fault \
 	  ci-spare-cells ci-spare-cells-fault gating-crossing gating-crossing-fault
 
 # --------------------------------------------------------------------
