@@ -13,12 +13,15 @@ Pelotas-LMAC integration notes
 ``lmac`` is the lower MAC of the access point, a hard block of one flat
 level with eight SRAM macros, in IHP SG13G2. It sits between the baseband,
 which abuts its south edge, and the host subsystem on its north edge. The
-die of release 1.1 is 3,273.60 by 816.48 um (2,672,829 um2, aspect ratio
-4.01), with the long side east-west. Release 1.0 was 3,335.52 by 835.38
-um. Its function is given in the Pelotas-LMAC specification and its
-ports in the Pelotas-LMAC interface, and neither changed in release 1.1.
-Every figure in these notes comes from the release 1.1 layout of the
-README, section 1, unless it names another run.
+die is 3,273.60 by 816.48 um (2,672,829 um2, aspect ratio 4.01), with the
+long side east-west. Release 1.2 keeps the footprint of release 1.1: the
+die, core, rows, macro places and every pin with its shape, layer, edge
+and order are unchanged, so the chip floorplan takes it as it took
+release 1.1. Release 1.0 was 3,335.52 by 835.38 um. Its function is given
+in the Pelotas-LMAC specification and its ports in the Pelotas-LMAC
+interface, and neither changed since release 1.0. Every figure in these
+notes comes from the release 1.2 layout of the README, section 1, unless
+it names another run.
 
 2 Views
 =======
@@ -41,12 +44,13 @@ SDC          One flat file for each mode, ``func`` and ``shift``, written on
              build machine
 ===========  ==================================================================
 
-Every view changed from release 1.0 to 1.1. The GDS, netlist and SPEF
-are those of the gated layout. The LEF has the new outline and pin
-positions, with the same pins on the same edges and layers in the same
-order. The Liberty models have new timing at every pin, and the SDC
-files hold the data slew limit of 0.85 ns and capture the clock-gate
-enables in the crossing bounds. No port was added or removed.
+From release 1.1 to 1.2 the LEF's outline and pins are unchanged and
+only its obstructions follow the new layout. The GDS, netlist and SPEF
+are those of the release 1.2 layout, with its spare cells, gate clones
+and chains, and the Liberty models have new timing at every pin. The SDC
+files are those of release 1.1. No port was added or removed. From
+release 1.0 to 1.1 every view changed, with the new outline and pin
+positions of the gated layout.
 
 The views leave out or estimate the following.
 
@@ -107,10 +111,10 @@ clk_mac and clk_cfg are timed together both ways, with their rising edges
 taken as aligned at the block pins and 50 ps of hold uncertainty. Inside
 the block the clk_cfg tree is delayed at its root to the mean arrival of
 the clk_mac registers that exchange paths with it. The chip's clock tree
-must therefore balance the two at the pins. In the release 1.1 layout
-the clk_cfg registers arrive 0.002 ns after the mean of the 984 clk_mac
+must therefore balance the two at the pins. In the release 1.2 layout
+the clk_cfg registers arrive 0.017 ns after the mean of the clk_mac
 registers that exchange paths with them at the slow corner, on the
-placement estimates of the clock stage (1.650 against 1.648 ns). The
+placement estimates of the clock stage (1.513 against 1.496 ns). The
 block's timing
 takes the two edges as aligned at the pins with 50 ps of hold
 uncertainty, so the chip should keep their misalignment at the pins
@@ -123,22 +127,25 @@ every corner. The timing models carry the late and the early tree path of
 each clock, which the view checks compare with the block's own timing
 (Pelotas-LMAC hand-off views, section 4).
 
-=========  ================  ================  ================  =========
-Clock      Slow (ns)         Typical (ns)      Fast (ns)         Skew, slow
-=========  ================  ================  ================  =========
-clk_mac    1.993             1.248             0.818             0.637
-clk_cfg    1.784             1.120             0.747             0.124
-clk_bb     1.391             0.917             0.638             0.144
-clk_sys    1.307             0.838             0.581             0.548
-=========  ================  ================  ================  =========
+=========  ================  ================  ================  =====================
+Clock      Slow (ns)         Typical (ns)      Fast (ns)         Skew (ns), slow, typ,
+                                                                 fast
+=========  ================  ================  ================  =====================
+clk_mac    1.812             1.139             0.758             0.415, 0.262, 0.186
+clk_cfg    1.630             1.018             0.674             0.103, 0.073, 0.057
+clk_bb     1.571             0.986             0.655             0.206, 0.146, 0.108
+clk_sys    1.583             1.011             0.688             0.358, 0.243, 0.183
+=========  ================  ================  ================  =====================
 
 The skew is the spread of the arrivals over all sinks of the domain,
 SRAM clock pins included, by the own clock check (limit 0.7 ns). In
-release 1.0 the insertion delay at the slow corner was 1.565, 1.493,
-1.103 and 1.306 ns. The gated branches make clk_mac 0.43 ns later, and
-the chip's tree must allow for the new figures. Inside the block 4,776
-of the 7,888 flip-flops are behind one of 132 clock gates, which are
-held open in ``shift``.
+release 1.1 the insertion delay at the slow corner was 1.993, 1.784,
+1.391 and 1.307 ns, and in release 1.0 1.565, 1.493, 1.103 and 1.306
+ns. clk_mac is 0.18 ns earlier than in release 1.1 and clk_bb and
+clk_sys up to 0.28 ns later, and the chip's tree must allow for the new
+figures. Inside the block 4,776 of the 7,888 flip-flops are behind one
+of 237 clock gates (132 gates and 105 clones), which are held open in
+``shift``.
 
 In ``shift`` every clock pin is driven at 20 MHz from the tester with one
 phase.
@@ -230,31 +237,36 @@ The chip grid connects to them from TopMetal2 anywhere along their length.
 The static drop limit of 3% of the supply is split between the levels. The
 block takes 1% (12 mV at 1.2 V) from its pins to its cells, and 2% (24 mV)
 is left to the chip from the pads to the block pins. The workload of the
-testbench draws 25.36 mW at the typical corner (51.18 mW in release 1.0),
-and the static drop in the block is 0.044% (0.53 mV) on VDD and 0.048%
-on VSS. The block's drop is computed with the TopMetal1 pins as ideal
+testbench draws 25.48 mW at the typical corner (25.36 mW in release 1.1
+and 51.18 mW in release 1.0), and the static drop in the block is
+0.053% (0.63 mV) at worst. The block's drop is computed with the TopMetal1 pins as ideal
 supplies. The power by group and clock domain is listed below, from the
 workload activity of the sign-off run.
 
 ====================  =======  =======  =======  =======  =======
 Group (mW)            clk_mac  clk_cfg  clk_bb   clk_sys  Total
 ====================  =======  =======  =======  =======  =======
-Clock tree            5.812    0.330    0.679    1.382    8.204
-Flip-flop clock pins  10.183   0.364    0.596    2.151    13.293
-Other logic           1.299    0.034    0.313    0.161    1.837
+Clock tree            6.315    0.257    0.507    1.220    8.299
+Flip-flop clock pins  10.201   0.362    0.594    2.148    13.305
+Other logic           1.326    0.034    0.306    0.162    1.856
 SRAMs                 1.124    0        0        0.886    2.010
 Leakage               0.009    0.001    0.001    0.002    0.013
-Total                 18.427   0.729    1.588    4.582    25.357
+Total                 18.975   0.654    1.408    4.418    25.483
 ====================  =======  =======  =======  =======  =======
 
-The other logic also holds 0.030 mW of cells that only ports drive.
+The other logic also holds 0.028 mW of cells that only ports drive. The
+spare cells draw leakage only.
 
 9 Test
 ======
 
 Every flip-flop is a scan flip-flop, and chain n runs from ``scan_in[n]``
 to ``scan_out[n]``. The chains are listed below. Each chain that changes
-domain holds one lockup latch.
+domain holds one lockup latch. From release 1.2 the flip-flops within a
+domain are ordered by clock branch, so the order differs from release
+1.1, and the listing of the release layout is kept with the records
+(``runs/release_1_2/scan_chains.txt``). The spare flip-flops are in no
+chain.
 
 ==========  =================  ===========================  ===================
 Chains      Domains            Ports                        Flip-flops
@@ -286,17 +298,18 @@ sit on, as a share of the standard-cell area.
 =============================  =======  ===========  ==============
 Cause                          Cells    Area (um2)   Share of cells
 =============================  =======  ===========  ==============
-SRAM input pins                534      5,098.5      0.59%
-Scan shift                     985      7,148.7      0.83%
-clk_mac to clk_cfg             197      1,429.7      0.17%
-Other                          145      1,066.9      0.12%
-Total                          1,861    14,743.8     1.71%
+SRAM input pins                831      8,509.5      0.97%
+Scan shift                     35       261.3        0.03%
+clk_mac to clk_cfg             108      783.8        0.09%
+Other                          226      1,663.8      0.19%
+Total                          1,200    11,218.4     1.28%
 =============================  =======  ===========  ==============
 
-The standard-cell area of the final netlist is 863,321 um2, and the
-budget is 8% of it. Of the other hold buffers, 6 lie on paths from input
-ports. Release 1.0 had 615 hold buffers (0.64%), 52 of them on scan
-shift paths, which now join registers of gated and free branches.
+The standard-cell area of the final netlist is 873,204 um2, 9,979 um2 of
+it spare cells, and the budget is 8% of it. Without the spares the hold
+buffers take 1.2996%. Of the other hold buffers, 64 lie on paths from
+input ports. Release 1.1 had 1,861 hold buffers (1.71%), 985 of them on
+scan shift paths, and release 1.0 had 615 (0.64%).
 
 Hold slack in both modes is listed below at the three corners, with
 the parasitics extracted by the sign-off run. The typical corner is
@@ -307,13 +320,32 @@ sign-off.
 Mode   Corner           Setup (ns)  Hold (ns)  Gating setup    Gating hold
                                                (ns)            (ns)
 =====  ===============  ==========  =========  ==============  =============
-func   slow_1p08V_125C  1.177       0.353      2.433           0.920
-func   typ_1p20V_25C    3.360       0.196      4.868           0.544
-func   fast_1p32V_m40C  4.035       0.109      6.197           0.332
-shift  slow_1p08V_125C  4.968       0.353      34.755          0.920
-shift  typ_1p20V_25C    6.420       0.196      36.207          0.544
-shift  fast_1p32V_m40C  7.241       0.109      37.032          0.332
+func   slow_1p08V_125C  0.902       0.324      2.089           0.974
+func   typ_1p20V_25C    3.651       0.174      4.570           0.545
+func   fast_1p32V_m40C  4.196       0.088      6.000           0.314
+shift  slow_1p08V_125C  4.857       0.324      33.581          0.974
+shift  typ_1p20V_25C    6.348       0.174      35.514          0.545
+shift  fast_1p32V_m40C  7.189       0.088      36.597          0.314
 =====  ===============  ==========  =========  ==============  =============
 
 The gating columns are the clock-gating checks at the enables of the
-132 gates, by the own check with the same parasitics.
+237 gates, by the own check with the same parasitics.
+
+11 Spare cells and metal-only changes
+=====================================
+
+The block carries 50 groups of spare cells (Pelotas-LMAC specification,
+section 6.4), each of two inverters, two NAND2, two NOR2, an AOI21, an
+OAI21, a MUX2, an XOR2, a buffer of drive 2 and a scan flip-flop, with
+their tie cells. They lie on a 200 um grid over the standard-cell rows
+between the macro rows and beside the two pin channels, and every site
+is within 136.0 um of a group. Their inputs are tied and their outputs
+open, so they draw leakage only and appear in no timing view. The GDS,
+netlist and DEF hold them under the names ``spare_<group>_<cell>``.
+
+A later change of the function can be made in the metal and via layers
+alone: the metal-only ECO stage maps a patch onto the nearest free
+spares and routes only the changed nets, and every cell of the base
+keeps its place (Pelotas-LMAC metal-only ECO stage). The chip's base
+layers stay valid for such a change, and the block's LEF and pins stay
+those of the release.

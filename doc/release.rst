@@ -7,7 +7,102 @@
 Pelotas-LMAC release notes
 ==============================
 
-1 Release 1.1
+1 Release 1.2
+=============
+
+Release 1.2 of the ``lmac`` block is commit 47eef45, tagged
+``v1.2``. It is an ECO-ready base in the footprint of release 1.1: the
+RTL, the testbench, the function, the ports, the die and every pin are
+those of release 1.1 (``git diff v1.1 -- rtl tb model`` is empty), and
+the layout alone changed. From a fresh clone of that commit with an
+empty build folder, ``make signoff`` rebuilt the block from its RTL to
+GDS, ran the whole sign-off and the own checks, and ``signoff run
+signoff/lmac.toml --release`` then applied the release bars. Both gave
+SIGNOFF PASS, with nothing pending and the own checks passing 9 of 9
+(Pelotas-LMAC layout runs, record "Release 1.2"). The layout is layout
+run 76.
+
+1.1 Changes
+-----------
+
+The changes of the release are listed below with their reasons.
+
+=========================================  ===========================================
+Change                                     Reason
+=========================================  ===========================================
+50 groups of spare cells, 850 cells of     A later change of the function in the metal
+9,979 um2, every site within 136.0 um      and via layers alone (specification,
+of a group                                 section 6.4)
+Scan chains ordered by clock branch at     Scan-shift hold buffers 985 to 35
+placement
+Gates of banks wider than 400 um cloned    clk_mac skew 0.637 to 0.415 ns with the
+by location (105 clones of 45 gates),      SRAM change below
+clusters of at least four registers
+SRAM clock allowance 0.40 ns, latest       Finding E1: the SRAMs set the skew once the
+register raised by 0.05 ns for the         long branches are cloned
+estimate
+Lockup latch beside its launching          It was the latest clk_cfg sink, out in the
+flip-flop                                  clk_bb area
+Free clock tree of buf_4 leaves over up    Workload power 26.63 to 25.48 mW against
+to 150 um, buf_4 and buf_8 above, wider    the goal of 25.6 mW
+spacing above the leaves
+Metal-only ECO stage and its trial         Finding of the review: the closing ECO stage
+(``make eco-trial``)                       repairs and legalizes
+Frozen check of ports, pins, pin order     The chip's floorplan keeps release 1.1's
+and outline against the footprint of       footprint
+release 1.1
+Power goal of 25.6 mW, flow pinned at 7    Release target; two runs side by side on
+threads                                    the machine's cores
+=========================================  ===========================================
+
+The final netlist is proved equal to the RTL of release 1.1 by the
+sign-off equivalence check and by ``make equiv``, with the clones and
+gates as enables. The spares drive nothing.
+
+1.2 Views
+---------
+
+``make views`` rebuilt every view from the release 1.2 layout in the
+fresh clone of the release run, and its checks passed. The LEF's outline
+and pins are those of release 1.1, byte for byte in its pin section. The
+GDS, netlist and SPEF are those of the new layout, and the Liberty models
+have new timing at every pin. The clock insertion delays changed (clk_mac
+1.993 to 1.812 ns and clk_sys 1.307 to 1.583 ns at the slow corner), as
+the integration notes, section 4, give by corner.
+
+1.3 Targets and results
+-----------------------
+
+The targets of the release are listed below. The README, section 1,
+lists every target for the three releases.
+
+=============================================  ===============  ===============  ===============
+Target                                         Limit            Release 1.1      Release 1.2
+=============================================  ===============  ===============  ===============
+Power on the workload, typical corner          25.6 mW          25.36 mW         25.48 mW
+clk_mac skew, slow, typical, fast              0.60 ns          0.637, 0.393,    0.415, 0.262,
+                                                                0.252 ns         0.186 ns
+Scan-shift hold buffers                        150              985              35
+All hold buffers, without spares               under 1.3%       1.71%            1.2996%
+Spare cells, largest distance to a group       about 150 um     none             136.0 um
+Setup, slow, func                              slack >= 0       +1.177 ns        +0.902 ns
+Hold, fast, both modes                         slack >= 0       +0.109 ns        +0.088 ns
+Insertion delay, worst domain                  2.7 ns           1.993 ns         1.812 ns
+Die                                            release 1.1      3,273.60 x       3,273.60 x
+                                                                816.48 um        816.48 um
+=============================================  ===============  ===============  ===============
+
+1.4 Weaknesses
+--------------
+
+The skew of clk_bb (0.206, 0.146 and 0.108 ns at the three corners) and
+of clk_cfg at the fast corner (0.057 ns) is above release 1.1's, though
+far under the 0.7 ns limit. The hold-buffer target is met by 3.5 um2.
+71 gates still reach over 400 um, since clones keep at least four
+registers. The TX staging read path lost 0.179 ns of slack (1.126 ns).
+The README, section 2, lists these with the older items.
+
+2 Release 1.1
 =============
 
 Release 1.1 of the ``lmac`` block is commit 70bec1d, tagged ``v1.1``. It
@@ -20,7 +115,7 @@ bars. Both gave SIGNOFF PASS, with nothing pending and the own checks
 passing 8 of 8 (Pelotas-LMAC layout runs, record "Release 1.1"). The
 layout is layout run 65.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes of the release are listed below with their reasons.
@@ -56,7 +151,7 @@ netlist is proved equal to the gated RTL, with the gates as enables, and
 to the release 1.0 RTL at every output and macro pin (``make
 equiv-release``, with an edge at which a clear ends taken as settled).
 
-1.2 Views
+2.2 Views
 ---------
 
 ``make views`` rebuilt every view from the release 1.1 layout in the
@@ -69,7 +164,7 @@ timing, and the SDC files hold the slew limit and the enable capture. No
 port changed. The clock insertion delays rose (clk_mac 1.565 to 1.993 ns
 at the slow corner), as the integration notes, section 4, give by corner.
 
-1.3 Targets and results
+2.3 Targets and results
 -----------------------
 
 The main targets are listed below for both releases. The README,
@@ -96,7 +191,7 @@ Mutants, all and control                     26 of 30, 14 of 20  29 of 30, 20 of
 DRC and LVS                                  clean               clean                   clean
 ===========================================  ==================  ======================  ======================
 
-1.4 Known weaknesses
+2.4 Known weaknesses
 --------------------
 
 The weaknesses below are new in release 1.1. The README, section 2,
@@ -113,7 +208,7 @@ remain.
 * The scan-shift hold buffers grew to 985 cells, since the chains are
   stitched without regard to the gated branches.
 
-2 Release 1.0
+3 Release 1.0
 =============
 
 
@@ -145,7 +240,7 @@ No entry load for another TID after a      Model checking, case 6.11
 BlockAck request
 =========================================  ===========================================
 
-2.1 Views
+3.1 Views
 ---------
 
 ``make views`` builds the views below from the release layout and checks
@@ -166,7 +261,7 @@ File                        Content
 ``lmac_MODE.sdc``           Flat constraints of each mode
 ==========================  ==================================================
 
-2.2 Targets and results
+3.2 Targets and results
 -----------------------
 
 The main targets of the requirements are listed below against the
@@ -189,7 +284,7 @@ Mutants, all and control                     26 of 30, 14 of 20  29 of 30, 20 of
 DRC and LVS                                  clean               clean
 ===========================================  ==================  ======================
 
-2.3 Known weaknesses
+3.3 Known weaknesses
 --------------------
 
 The weaknesses below are known at this release. The README of that

@@ -1147,7 +1147,12 @@ own hold-buffer check attributes each one to its cause from the final
 netlist by tracing its fan-out to the endpoint that it serves. The
 release layout holds 615 hold buffers of 5,637 um2, 0.64% of its
 886,694 um2 of standard cells (record "Release 1.0"). The first full pass
-held 1,302 before the clk_cfg balance.
+held 1,302 before the clk_cfg balance. Release 1.1 held 1,861 (1.71%),
+985 of them on scan shift paths. Release 1.2 holds 1,200 (1.28%), 35 on
+scan shift paths and 831 at the SRAM inputs, and its targets are at
+most 150 scan-shift hold buffers and all of them under 1.3% of the
+standard-cell area without the spare cells (1.2996%, record "Release
+1.2").
 
 The SRAM inputs are the one cause that can be estimated before layout.
 Their data inputs need 1.03 to 1.09 ns of hold at the slow corner, and the

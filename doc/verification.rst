@@ -961,3 +961,30 @@ clear ends as settled (``race: hold``): the host register gates are open
 during the clk_cfg reset, so their registers see a clock edge as the
 reset ends, where release 1.0 held them. The removal checks of the
 timing cover that edge.
+
+7.6 Release 1.2
+---------------
+
+Release 1.2 changes the layout alone, and the RTL, the bench and the
+reference model are those of release 1.1. The sign-off runs of the
+release layout gave the bench figures, the coverage (97.8 % of lines,
+95.7 % of branches) and the mutant results (27 of 30, 19 of 20, with the
+survivors of section 7.5) of release 1.1. The checks of the layout's
+changes are listed below.
+
+* The scan shift simulation ran every chain of the final netlist, now
+  ordered by clock branch, and each returned its pattern after exactly
+  its length (985 to 989 flip-flops, 1,632 bits compared).
+* The chain check passes over the spare flip-flops by name and fails on
+  a listing with one ordinary flip-flop left out (``make
+  check-chains-fault``).
+* The reset X-check found every control output known on the final
+  netlist, which holds the spare cells and the gate clones.
+* Sign-off's equivalence check compares the final netlist, clones and
+  spares included, with the RTL. ``make equiv`` proves it too, with each
+  gate clone folded into its gate after a structural check of its
+  inputs (Pelotas-LMAC tools, section 5), and stops on a clone given
+  another bank's enable (``make equiv-clone-fault``).
+* The spare cells have no function: their inputs are tied, their
+  outputs drive nothing, and the own spare-cell check fails on any other
+  connection.

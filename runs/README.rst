@@ -98,6 +98,18 @@ Run  Change                                    Stage      WNS (ns)  TNS (ns)   H
 63   Run 59, SRAM clock pins aligned           clock      1.204     0.000      0.100                       847,902
 64   Routing                                   route      1.298     0.000      0.079      0         0     852,597
 65   Timing repair round on the routes         eco        1.297     0.000      0.116      0         0     863,321
+66   Clones, chains by branch, SRAM 0.40       eco        0.921     0.000      0.106                0     878,754
+67   Estimate correction 0.05 ns               eco        1.035     0.000      0.103                0     868,446
+68   Spare cells                               eco        1.110     0.000      0.105                0     874,858
+69   Lockup latch beside its launching flop    eco        1.168     0.000      0.111                0     874,069
+70   Wider spacing above the clock leaves      eco        1.117     0.000      0.106                0     874,426
+71   Clones of at least 4, buf_2 in the tree   eco        1.073     0.000      0.101                0     877,720
+72   Clones of at least 8                      eco        1.170     0.000      0.112                0     873,084
+73   Clones of at least 8, no buf_16           eco        1.192     0.000      0.107                0     874,615
+74   Clones of at least 4, no buf_16           eco        1.168     0.000      0.102                0     871,567
+75   Every clock leaf a buf_4                  eco        1.133     0.000      0.100                0     871,451
+76   Leaf clusters up to 150 um (release 1.2)  eco        1.083     0.000      0.102                0     873,204
+77   As 76, SRAM clock allowance 0.45 ns       eco        1.139     0.000      0.102                0     879,316
 ===  ========================================  =========  ========  =========  =========  ========  ====  ==========
 
 Empty cells are figures that the stage does not give. Hold before the
@@ -191,16 +203,21 @@ Release 1.0                                39 to 42    SIGNOFF PASS from a clean
 Clock gating                               42 to 65    132 gates, data slew 0.85 ns, leaf clusters of 100 um,
                                                        pins in the order of 1.0, SRAM clock pins aligned
 Release 1.1                                59 to 65    SIGNOFF PASS from a clean checkout, release run
+ECO-ready base                             66 to 77    Spare cells, chains by branch, gate clones, SRAM
+                                                       allowance 0.40 ns, lighter free clock tree
+Metal-only ECO trial                       76          Inverter pair on two spares, frozen base layers
+Release 1.2                                76          SIGNOFF PASS from a clean checkout, release run
 =========================================  ==========  ======================================================
 
 3 Reproduction
 ==============
 
 Each stage writes its database, DEF and reports to its own folder under
-``build/lmac``. ``make place`` repeats run 59, ``make clock`` run 63,
-``make route`` run 64, and ``make final`` run 65 and the GDS. Release
-1.0 (runs 39 to 42) is built the same way from its tag. ``make picture``
-and ``make picture-routed`` draw the placed and routed layouts, which
-are kept as ``lmac_placed.png`` and ``lmac_routed.png`` for runs 59 and
-65. The tool of each
+``build/lmac``. ``make final`` repeats run 76 and its GDS, at the 7
+threads that ``flow/config.mk`` pins. Releases 1.1 (runs 59 to 65) and
+1.0 (runs 39 to 42) are built the same way from their tags. ``make
+picture-routed`` and ``make picture-spares`` draw the routed layout and
+the map of the spare groups, which are kept as ``lmac_routed.png`` and
+``lmac_spares.png`` for run 76; ``lmac_placed.png`` is the placement of
+run 59. The tool of each
 step is named in "Pelotas-LMAC tools", section 1.
