@@ -280,11 +280,11 @@ Each check was seen to fail on a bad input, kept in ``tests/cases``. A
 fault target passes only when its check fails on the figure itself, with
 a ``FAIL`` line that is not ``not measured``. The timing cases change the
 loaded layout through a script named by ``CHECK_EDIT`` and extract their
-own parasitics. The cases and the failures seen on the release 1.1
-layout (``make own-faults`` in the clone of the release run) are listed
-below, except the last two. The power breakdown case was run on the
-release 1.0 layout (run 42), and the crossing case by CI on the
-placement of run 59.
+own parasitics. The cases and the failures seen on the release 1.2
+layout (``make own-faults`` on layout run 76) are listed below, except
+the last two. The power breakdown case was run on the release 1.0
+layout (run 42), and the crossing case by CI on the placement of run
+59.
 
 ======================================  ==========================================  ==================================================
 Case                                    Bad input                                   Failure seen
@@ -293,15 +293,15 @@ Case                                    Bad input                               
                                         chain 3
 ``xcheck_unknown_output``               ``irq`` forced unknown after the first      ``irq`` unknown
                                         release
-``late_clock_leaf`` (clock skew)        One clk_mac register clocked 2 ns late      Skew 2.436 ns, insertion delay 3.685 ns
+``late_clock_leaf`` (clock skew)        One clk_mac register clocked 2 ns late      Skew 2.352 ns, insertion delay 3.620 ns
 ``utilization_large_cells``             Single-drive inverters and buffers          60.5% at the start of placement
                                         swapped for 16-drive ones
-``hold_delay_cells``                    Single-drive buffers swapped for delay      12.13% of standard-cell area
+``hold_delay_cells``                    Single-drive buffers swapped for delay      11.07% of standard-cell area
                                         cells
-``late_clock_leaf`` (typical hold)      As above, in ``func``                       Worst hold slack -1.795 ns
-``gray_bit_detour``                     One Gray bit delayed by 13 ns               Skew 13.963 ns against 8.695 ns
-``gating_late_enable``                  One gate enable delayed by 9 ns             Worst gating setup -2.646 ns
-``spare_faults``                        The spare group farthest from its           Largest distance 300.2 um against 150 um
+``late_clock_leaf`` (typical hold)      As above, in ``func``                       Worst hold slack -1.805 ns
+``gray_bit_detour``                     One Gray bit delayed by 13 ns               Skew 13.986 ns against 8.695 ns
+``gating_late_enable``                  One gate enable delayed by 9 ns             Worst gating setup -2.693 ns
+``spare_faults``                        The spare group farthest from its           Largest distance 299.7 um against 150 um
                                         neighbours removed
 ``power_breakdown_sparse_activity``     One activity entry in ten kept              89.82% of pins without activity, total 55.14%
                                                                                     above the sign-off table
