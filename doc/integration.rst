@@ -44,8 +44,9 @@ SDC          One flat file for each mode, ``func`` and ``shift``, written on
              build machine
 ===========  ==================================================================
 
-From release 1.1 to 1.2 the LEF's outline and pins are unchanged and
-only its obstructions follow the new layout. The GDS, netlist and SPEF
+From release 1.1 to 1.2 the LEF's outline and the layer and rectangle
+of every pin are unchanged, and only its obstructions and the pins'
+antenna figures follow the new layout. The GDS, netlist and SPEF
 are those of the release 1.2 layout, with its spare cells, gate clones
 and chains, and the Liberty models have new timing at every pin. The SDC
 files are those of release 1.1. No port was added or removed. From

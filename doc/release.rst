@@ -63,9 +63,10 @@ gates as enables. The spares drive nothing.
 ---------
 
 ``make views`` rebuilt every view from the release 1.2 layout in the
-fresh clone of the release run, and its checks passed. The LEF's outline
-and pins are those of release 1.1, byte for byte in its pin section. The
-GDS, netlist and SPEF are those of the new layout, and the Liberty models
+fresh clone of the release run, and its checks passed 8 of 8. The LEF's
+outline and the layer and rectangle of each of its 354 signal pins are
+those of the release 1.1 footprint; only the pins' antenna figures
+follow the new wiring. The GDS, netlist and SPEF are those of the new layout, and the Liberty models
 have new timing at every pin. The clock insertion delays changed (clk_mac
 1.993 to 1.812 ns and clk_sys 1.307 to 1.583 ns at the slow corner), as
 the integration notes, section 4, give by corner.

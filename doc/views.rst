@@ -187,8 +187,10 @@ in the work folder.
 4 Results
 =========
 
-The results on the release 1.1 layout (layout run 65), built by ``make
-views`` in the fresh clone of the release run, are given below.
+The results on the release 1.2 layout (layout run 76), built by ``make
+views`` in the fresh clone of the release run, are given below. Its
+outline and its 354 signal pins, layer and rectangle, are those of the
+release 1.1 footprint.
 
 ==================  ======  ===============================================================
 Check               Result  Figures
@@ -196,7 +198,7 @@ Check               Result  Figures
 abstract            PASS    354 signal pins for 354 port bits, 546 pin shapes, outline
                             3,273.60 by 816.48 um, blocked on Metal1 to TopMetal1
 models func         PASS    All 1,500 arcs that the layout times found, 161 outputs
-                            compared, worst clock-to-output 2.950, 1.297 and 0.321 ns
+                            compared, worst clock-to-output 2.843, 1.256 and 0.320 ns
                             (slow, typical, fast)
 models shift        PASS    All 1,512 arcs found, 161 outputs compared, same
                             clock-to-output
@@ -204,47 +206,46 @@ model timing func   PASS    340 setup, 334 hold, 644 clock-to-output and 16 inse
                             values compared at each corner
 model timing shift  PASS    353 setup, 351 hold, 644 clock-to-output, 24 feedthrough and
                             16 insertion values compared at each corner
-parasitics          PASS    45,702 nets, 384 drivers without loads in each file passed over
-constraints         PASS    func: 24,021 setup and 23,883 hold endpoints, none failing,
-                            worst slacks 1.300 and 0.350 ns; shift: 24,013 and 23,901
-                            endpoints, none failing, worst slacks 5.032 and 0.350 ns
+parasitics          PASS    45,908 nets, 2,184 drivers without loads in each file passed
+                            over, the spare cells' open outputs among them
+constraints         PASS    func: 24,126 setup and 23,988 hold endpoints, none failing,
+                            worst slacks 1.083 and 0.342 ns; shift: 24,118 and 24,006
+                            endpoints, none failing, worst slacks 4.949 and 0.342 ns
 ==================  ======  ===============================================================
 
 The insertion delay of each clock is given below as the late and the
 early value for a rising edge with no transition time at the port. The
 models of both modes hold the same values, and the block's own timing
-gives each of them within 0.4 ps. Every value is below the limit of
-2.7 ns. The gated branches and the delayed SRAM clock pins made them
-later than in release 1.0 (clk_mac 1.279 / 0.814 ns at the slow corner).
+gives each of them within 1 ps. Every value is below the limit of
+2.7 ns. Release 1.1 had clk_mac at 1.580 / 1.017 ns at the slow corner.
 
 =========  ==================  ==================  ==================
 Clock      Slow (ns)           Typical (ns)        Fast (ns)
 =========  ==================  ==================  ==================
-clk_mac    1.580 / 1.017       1.027 / 0.661       0.696 / 0.456
-clk_cfg    1.457 / 1.384       0.928 / 0.881       0.635 / 0.600
-clk_bb     1.110 / 1.037       0.737 / 0.667       0.523 / 0.453
-clk_sys    0.997 / 0.489       0.644 / 0.325       0.448 / 0.228
+clk_mac    1.471 / 1.089       0.949 / 0.703       0.640 / 0.476
+clk_cfg    1.278 / 1.207       0.818 / 0.768       0.557 / 0.521
+clk_bb     1.151 / 1.014       0.763 / 0.653       0.536 / 0.445
+clk_sys    1.186 / 0.872       0.779 / 0.578       0.548 / 0.401
 =========  ==================  ==================  ==================
 
 The largest difference of the model from the block is given below for
 each kind of value, in ps, with the port where it occurs. A positive
 difference is a larger value in the model. The figures are those of
 ``func``, except the feedthrough, which only ``shift`` has. In ``shift``
-the largest setup difference is +1.1 ps (``rst_sys_n``, slow) and the
-largest early clock-to-output difference is -2.7 ps
-(``phy_tx_vector[5]``, slow).
+the other values are those of ``func`` except the fast setup, +0.9 ps
+(``rst_bb_n``).
 
 =======================  =============================  =============================  =============================
 Kind                     Slow                           Typical                        Fast
 =======================  =============================  =============================  =============================
-Setup                    +0.7 (phy_rx_vector[3])        -0.5 (scan_in[1])              +0.6 (phy_rx_vector[10])
-Hold                     +37.7 (s_axil_awvalid)         +24.7 (s_axil_awvalid)         +15.9 (s_axil_awvalid)
-Clock-to-output, late    +5.6 (scan_out[0])             +3.0 (scan_out[1])             +2.1 (s_axil_bvalid)
-Clock-to-output, early   +3.9 (s_axil_awready)          +2.7 (s_axil_awready)          +1.4 (s_axil_awready)
-Feedthrough, late        +1.7 (s_axil_rvalid)           +1.7 (s_axil_wready)           +1.1 (s_axil_rvalid)
-Feedthrough, early       +3.8 (s_axil_awready)          +2.4 (s_axil_awready)          +1.4 (s_axil_awready)
-Insertion, late          -0.4 (clk_mac)                 +0.4 (clk_bb)                  +0.4 (clk_mac)
-Insertion, early         -0.3 (clk_bb)                  +0.2 (clk_bb)                  +0.2 (clk_mac)
+Setup                    -0.8 (phy_rx_vector[5])        -0.8 (phy_rx_vector[13])       +0.6 (phy_rx_vector[15])
+Hold                     +35.3 (s_axil_wvalid)          +19.9 (s_axil_awvalid)         +15.0 (s_axil_awvalid)
+Clock-to-output, late    +4.4 (m_axis_rx_tkeep[1])      +1.7 (irq)                     +1.7 (s_axil_awready)
+Clock-to-output, early   -2.5 (phy_tx_vector[0])        -1.4 (phy_tx_valid)            -1.3 (phy_tx_vector[22])
+Feedthrough, late        +0.9 (s_axil_awready)          +0.9 (s_axil_rvalid)           +0.9 (s_axil_arready)
+Feedthrough, early       +1.4 (s_axil_bvalid)           +1.3 (s_axil_wready)           +0.7 (s_axil_bvalid)
+Insertion, late          +0.4 (clk_bb)                  +0.4 (clk_bb)                  -0.2 (clk_mac)
+Insertion, early         +0.6 (clk_bb)                  +0.8 (clk_bb)                  +0.3 (clk_bb)
 =======================  =============================  =============================  =============================
 
 All five fault cases failed their checks as expected. The model timing
