@@ -248,9 +248,10 @@ Insertion, late          +0.4 (clk_bb)                  +0.4 (clk_bb)           
 Insertion, early         +0.6 (clk_bb)                  +0.8 (clk_bb)                  +0.3 (clk_bb)
 =======================  =============================  =============================  =============================
 
-All five fault cases failed their checks as expected. The model timing
-check named the moved clock-to-output of ``irq`` (+101.5 and +101.3 ps
-against 60 ps allowed) and the missing hold arcs of
+All five fault cases failed their checks as expected on the release 1.2
+views (``make views-check-fault`` in the same clone). The model timing
+check named the moved clock-to-output of ``irq`` (+101.7 ps against
+60 ps allowed, both edges) and the missing hold arcs of
 ``s_axil_awaddr[3]``.
 
 5 Limits

@@ -250,4 +250,6 @@ the safe side. The constraints check found no failing endpoint in either
 mode (setup 1.083 and 4.949 ns, hold 0.342 ns, slow corner, with the
 views' own parasitics). The parasitics check passed 45,908 nets at three
 corners and passed over 2,184 drivers without loads, the spare cells'
-open outputs among them.
+open outputs among them. ``make views-check-fault`` then ran the five
+fault cases of the view checks in the same clone, and each failed as it
+must (Pelotas-LMAC hand-off views, section 4).
