@@ -108,6 +108,36 @@ eco-trial-faults:
 	test $$failed -eq 0 -a $$passed -gt 0
 
 # --------------------------------------------------------------------
+# Functional ECOs
+# --------------------------------------------------------------------
+
+# An ECO's RTL, model and bench changes are patches in eco/NAME, which
+# are applied to a copy of the sources in its build folder. The copy is
+# synthesized with the base's script and settings.
+ECO_NAME   ?= rx_restart
+ECO_DIR    := build/$(ECO_NAME)
+ECO_SOURCE := $(ECO_DIR)/src
+
+.PHONY: eco-source eco-synth eco-cones
+
+eco-source:
+	@scripts/eco_source eco/$(ECO_NAME) $(ECO_SOURCE)
+
+eco-synth: eco-source
+	@$(MAKE) --no-print-directory synth DESIGN_JSON=$(ECO_SOURCE)/design.json SYNTH_DIR=$(ECO_DIR)/synth
+
+# The registers whose next state the change moves, and the gate patch
+# checked against the patched synthesis by simulation
+ECO_LIBERTY  = $(firstword $(TYPICAL_LIB))
+
+eco-cones: eco-synth final
+	scripts/eco_cones $(RESULTS)/final/$(DESIGN).v $(ECO_DIR)/synth/$(DESIGN).v $(ECO_LIBERTY) \
+	  --hold scan_en=0 --hold test_mode=0 --skip spare_ > $(ECO_DIR)/cones.txt || true
+	@grep -A 200 "^Next states" $(ECO_DIR)/cones.txt | grep -B 200 -m 1 "^$$" | head -n 60
+	scripts/eco_cones $(RESULTS)/final/$(DESIGN).v $(ECO_DIR)/synth/$(DESIGN).v $(ECO_LIBERTY) \
+	  --hold scan_en=0 --hold test_mode=0 --skip spare_ --try eco/$(ECO_NAME)/gates.eco
+
+# --------------------------------------------------------------------
 # Checks and pictures
 # --------------------------------------------------------------------
 
