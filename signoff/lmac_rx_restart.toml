@@ -7,10 +7,11 @@ include = ["signoff/lmac.limits.toml", "signoff/lmac_design.toml"]
 name    = "lmac-rx-restart"
 
 # The patched copy of the sources, which make writes from eco/rx_restart
-design = "build/rx_restart/src/design.json"
+design = "$source/design.json"
 
 [vars]
 results = "build/rx_restart"
+source  = "build/rx_restart/src"
 base    = "build/lmac"
 
 # --------------------------------------------------------------------
