@@ -80,7 +80,12 @@ cycle of the last byte, together with ``phy_rx_valid``, or after it in a
 cycle without a byte. A PPDU with ``phy_rx_error`` at its end keeps every
 MPDU that was complete before the error, and loses the one in progress.
 A ``phy_rx_start`` before the previous ``phy_rx_end`` closes the previous
-PPDU as if with an error.
+PPDU as if with an error. So does a ``phy_rx_start`` in the same cycle as
+``phy_rx_end``, because the start takes the one FIFO entry of that cycle
+and the end entry, which carries the FCS, is never written. The MPDU in
+progress is then lost. It is not delivered or marked and gets no
+response. A ``phy_rx_start`` one or more cycles after ``phy_rx_end``
+leaves the previous PPDU complete.
 
 In an A-MPDU (vector bit 15 set) each subframe is a 4-byte delimiter, the
 MPDU and padding to a multiple of 4 bytes. The delimiter holds the EOF bit
@@ -578,13 +583,16 @@ set, and the host removes duplicates by sequence number and the retry
 bit of the status beat. The BlockAck of an A-MPDU is released no earlier
 than the cycle after the last MPDU of the PPDU has been marked.
 
-An MPDU is marked however soon its end follows its QoS control field.
-The block holds the check of an MPDU until the held copy of its peer and
-TID is loaded, so a short MPDU can take a few clk_mac cycles more to its
-ACK, within the latency of section 9. A ``phy_rx_start`` within four
-clk_bb cycles of the previous ``phy_rx_end`` ends that wait, and the MPDU
-is then delivered without its mark. PPDUs on the air are at least a SIFS
-apart, so only a PHY that restarts a reception at once can cause this.
+An MPDU is marked however soon its end follows its QoS control field,
+and however soon the next PPDU starts. The block holds the check of an
+MPDU until the held copy of its peer and TID is loaded, so a short MPDU
+can take a few clk_mac cycles more to its ACK, within the latency of
+section 9. While a check can wait, the words of the next PPDU wait in the
+RX FIFO. A ``phy_rx_start`` 1 to 4 clk_bb cycles after ``phy_rx_end``,
+which a PHY gives when it abandons a reception after a false preamble
+detection and restarts at once, therefore leaves the MPDU marked, and
+the next PPDU is received as usual. A ``phy_rx_start`` in the cycle of
+``phy_rx_end`` loses the MPDU (section 3.2).
 
 An A-MPDU carries MPDUs of one peer and TID (IEEE 802.11n). Once an MPDU
 of a PPDU has asked for a BlockAck, a later subframe of another peer or
@@ -628,6 +636,9 @@ Requests that can meet on one resource are settled as follows.
 * The host sets the aggregate bit only for a peer and TID whose
   agreement has a buffer of 64.
 * A response to a received frame goes out before any queued PPDU.
+* A reception that starts before the response to the previous PPDU has
+  been offered does not cancel it. The block offers the response within
+  the latency of section 9, while the new PPDU is being received.
 * Access categories win internal collisions in the order VO, VI, BE, BK;
   a beacon due at TBTT goes before all of them.
 * Fetch requests are sent between received frames, never inside one.

@@ -339,6 +339,46 @@ the QoS control word, and the response of such an MPDU takes at most
 the limit. A lone QoS data MPDU of 30 bytes measured 137.5 ns at eight
 clock phases in a directed simulation.
 
+While a check can wait, the RX FIFO is not read, because a word of the
+next PPDU would clear the header flags that the check reads. Release 1.2
+held nothing, so a ``phy_rx_start`` soon after ``phy_rx_end`` ended the
+wait and the MPDU went unmarked. The hold (``rxw_hold``) is high with
+every PPDU word at the parser while the MPDU has requested its entry or
+requests it in that cycle, and while the check waits. A check can wait
+only after an end word that meets such a request, so the hold covers the
+word that the FIFO would give in the end word's own cycle, which would
+reach the parser in the first cycle of the wait. The hold is taken from
+registers and the load request alone. It crosses about 800 um from the
+parser to the FIFO's read side, and the next state of the check flags
+would have added the parser's end-word logic to that path.
+
+The hold costs one cycle after each word of an MPDU that has requested
+its entry, and at most five cycles in a wait, since the check comes at
+most six cycles after the QoS control word, which reaches the parser at
+least one cycle before the end word. Words reach the parser at most once
+in 5.75 clk_mac cycles at the PHY's rate, and the FIFO gives them one
+every two cycles during a run of held words, so the parser still keeps
+up. Two words can follow each other closely only at the end of a PPDU,
+where the end entry follows the last word by one clk_bb cycle. The end
+word can then wait one clk_mac cycle, which takes the path of the table
+above to at most 11 x 8.695 + 6 x 12.5 = 170.6 ns, within the limit.
+
+The RX FIFO must take every entry that the PHY side writes during the
+hold. The write side counts an entry as used from its write until it
+sees the read pointer move past it. That takes at most 3 clk_mac cycles
+for the write pointer synchronizer with phase, 5 for the hold, 4 behind
+earlier entries, 1 for the read and 1 for the published pointer, and
+3 clk_bb cycles for the read pointer synchronizer with phase, together
+14 x 8.695 + 3 x 12.5 = 159.2 ns, or 13 clk_bb cycles. The PHY gives one
+byte per cycle, so a full word needs 4 cycles, an end entry follows a
+word at the earliest in the next cycle, and a start entry follows the end
+at the earliest in the next cycle. Successive starts lie at least a
+preamble apart on the air (16 us), so at most one start falls into the
+window. The densest sequence in 13 cycles is therefore a word, the end
+entry, the start entry and two words of the next PPDU, 5 entries of the
+8. The FIFO is never full during a hold, so no word is lost to an
+overrun.
+
 3.2 Throughput
 --------------
 

@@ -27,6 +27,8 @@ proc refuse {message} {
 #   net   NAME                      a new net
 #   gate  LABEL MASTER PIN=NET ...  a new gate, placed on a spare
 #   load  INSTANCE/PIN FROM TO      a pin of the base moved between nets
+# A gate line may name its spare (spare=NAME), as a repeater on a long
+# net must; otherwise it takes the free spare nearest to its pins.
 proc read_patch {path} {
   set patch [dict create nets {} gates {} loads {}]
   set stream [open $path]
@@ -50,13 +52,18 @@ proc read_patch {path} {
           refuse "$where: a gate line needs a label, a master and its pins"
         }
         set pins [dict create]
+        set chosen ""
         foreach pair [lrange $fields 3 end] {
           if {![regexp {^([^=]+)=(.+)$} $pair -> pin net]} {
             refuse "$where: '$pair' is not PIN=NET"
           }
-          dict set pins $pin $net
+          if {$pin eq "spare"} {
+            set chosen $net
+          } else {
+            dict set pins $pin $net
+          }
         }
-        dict lappend patch gates [list [lindex $fields 1] [lindex $fields 2] $pins $where]
+        dict lappend patch gates [list [lindex $fields 1] [lindex $fields 2] $pins $where $chosen]
       }
       load {
         if {[llength $fields] != 4} {
@@ -259,7 +266,13 @@ foreach load [dict get $patch loads] {
 
 set db [ord::get_db]
 foreach gate [dict get $patch gates] {
-  lassign $gate label master pins where
+  lassign $gate label master pins where chosen
+  if {$chosen ne ""} {
+    set spare [$block findInst $chosen]
+    if {$spare eq "NULL" || $spare ni [expr {[dict exists $spares $master] ? [dict get $spares $master] : {}}]} {
+      refuse "$where: $chosen is not a free spare $master"
+    }
+  }
   set library_master [$db findMaster $master]
   if {$library_master eq "NULL"} {
     refuse "$where: no master $master"
@@ -330,12 +343,12 @@ set waiting [dict get $patch gates]
 while {[llength $waiting] > 0} {
   set progress 0
   foreach gate $waiting {
-    lassign $gate label master pins where
+    lassign $gate label master pins where chosen
     set points {}
     dict for {pin net} $pins {
       lappend points {*}[net_points $net $mapped]
     }
-    if {[llength $points] == 0} {
+    if {[llength $points] == 0 && $chosen eq ""} {
       continue
     }
     set x 0
@@ -344,12 +357,24 @@ while {[llength $waiting] > 0} {
       incr x [lindex $point 0]
       incr y [lindex $point 1]
     }
-    set x [expr {$x / [llength $points]}]
-    set y [expr {$y / [llength $points]}]
+    if {[llength $points] > 0} {
+      set x [expr {$x / [llength $points]}]
+      set y [expr {$y / [llength $points]}]
+    }
 
     set best NULL
     set best_distance 0
-    foreach spare [expr {[dict exists $spares $master] ? [dict get $spares $master] : {}}] {
+    if {$chosen ne ""} {
+      set best [$block findInst $chosen]
+      if {$best in [dict values $mapped]} {
+        refuse "$where: $chosen is named by two gates"
+      }
+      lassign [center [$best getBBox]] spare_x spare_y
+      if {[llength $points] > 0} {
+        set best_distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+      }
+    }
+    foreach spare [expr {$chosen eq "" && [dict exists $spares $master] ? [dict get $spares $master] : {}}] {
       if {$spare in [dict values $mapped]} {
         continue
       }

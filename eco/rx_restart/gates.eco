@@ -3,22 +3,43 @@
 # rx_restart gate patch on the release 1.2 layout
 # ====================================================================
 
-# Read side of the PHY RX FIFO. In the base, _04471_ is the inverted
-# read_valid (nand2 of the crossed request net2600 and the not-empty
-# compare _04470_), and _04556_ the keep term (nor2 of the not-empty
-# compare and the inverted request net9532). The hold enters both.
+# Nets of the base that the patch reads (the parser's cells lie near
+# x = 950 um, the read side of the PHY RX FIFO near x = 100 um):
+#   _01502_                   rxw_valid and not rxw_start
+#   u_rx_parser.sb_requested  sb_requested
+#   _01275_                   sb_load
+#   _01303_                   check_wait
+#   _04470_                   read pointer differs from the synchronized
+#                             write pointer (the FIFO is not empty)
 #
-#   _25266_  next state of u_rx_parser.check_due
-#   _25238_  next state of u_rx_parser.sb_requested
+# In the base, _29472_ makes the inverted read_valid from _04470_ and the
+# reset request, and _29557_ the term that keeps the read pointers. Both
+# take rx_restart_take in place of _04470_, so that no word is read while
+# rxw_hold is high.
 #
-# rx_restart_open = request and not (check_due next and sb_requested next)
-# _04471_ then reads !rx_pop, and rx_restart_pop = rx_pop
+# rx_restart_word = rxw_valid and not rxw_start and (sb_requested or sb_load)
+# rx_restart_open = not rxw_hold
+# rx_restart_take = not empty and not rxw_hold
 
+# Hold, beside the parser
+net  rx_restart_word_n
+net  rx_restart_word
 net  rx_restart_open
-net  rx_restart_pop
+gate hold_word_n sg13g2_o21ai_1 A1=u_rx_parser.sb_requested A2=_01275_ B1=_01502_ Y=rx_restart_word_n spare=spare_024_o21ai_0
+gate hold_word   sg13g2_inv_1   A=rx_restart_word_n Y=rx_restart_word spare=spare_024_inv_0
+gate hold_open   sg13g2_nor2_1  A=rx_restart_word B=_01303_ Y=rx_restart_open spare=spare_024_nor2_0
 
-gate hold_open sg13g2_a21oi_1 A1=_25238_ A2=_25266_ B1=net9532 Y=rx_restart_open
-gate pop       sg13g2_inv_1   A=_04471_ Y=rx_restart_pop
+# Repeaters along the 800 um to the FIFO's read side
+net  rx_restart_open_east
+net  rx_restart_open_west
+gate relay_east  sg13g2_buf_2   A=rx_restart_open X=rx_restart_open_east spare=spare_024_buf_0
+gate relay_west  sg13g2_buf_2   A=rx_restart_open_east X=rx_restart_open_west spare=spare_022_buf_0
 
-load _29472_/A net2600 rx_restart_open
-load _29557_/A _04470_ rx_restart_pop
+# Read enable, beside the FIFO's read side
+net  rx_restart_take_n
+net  rx_restart_take
+gate take_n      sg13g2_nand2_1 A=_04470_ B=rx_restart_open_west Y=rx_restart_take_n spare=spare_020_nand2_0
+gate take        sg13g2_inv_1   A=rx_restart_take_n Y=rx_restart_take spare=spare_020_inv_0
+
+load _29472_/B _04470_ rx_restart_take
+load _29557_/A _04470_ rx_restart_take

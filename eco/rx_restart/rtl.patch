@@ -76,7 +76,7 @@ index 425ac18..b193844 100644
    always_ff @(posedge clk_mac or negedge mac_rst_n) begin
      if (!mac_rst_n) begin
 diff --git a/rtl/lmac_rx_parser.sv b/rtl/lmac_rx_parser.sv
-index bf4861d..e670e5f 100644
+index bf4861d..7ab3743 100644
 --- a/rtl/lmac_rx_parser.sv
 +++ b/rtl/lmac_rx_parser.sv
 @@ -16,6 +16,7 @@ module lmac_rx_parser (
@@ -87,7 +87,7 @@ index bf4861d..e670e5f 100644
  
    // Configuration and time
    input  logic        cfg_rx_en,
-@@ -829,15 +830,25 @@ module lmac_rx_parser (
+@@ -829,8 +830,13 @@ module lmac_rx_parser (
  
    // A short MPDU can end before its entry is loaded, so a check that asked
    // for a load waits for sb_held on that entry, and the PPDU end waits
@@ -95,35 +95,19 @@ index bf4861d..e670e5f 100644
 -  // the check reads.
 +  // behind it. A new word would clear the flags that the check reads, so
 +  // the PHY interface holds the RX words while a check can wait. The hold
-+  // starts in the end word's own cycle, from the next state of check_due
-+  // and sb_requested, because the word popped in that cycle reaches the
-+  // parser in the first cycle of the wait. Only the lost word of a clk_bb
-+  // reset still ends a wait.
++  // starts with every PPDU word that meets a requested load, the end word
++  // included, because the word popped in the end word's cycle would reach
++  // the parser in the first cycle of the wait. It is taken from registers
++  // alone to keep it short, since it crosses to the FIFO's read side. Only
++  // the lost word of a clk_bb reset still ends a wait.
    //
    // The index compare is registered to keep it off the table port path.
    // sb_held is never high in the cycle after the held index changes, so
-   // the registered compare is current whenever it counts.
--  assign check_wait  = check_due && sb_requested && !(sb_held && held_match) && !rxw_valid;
--  assign check_valid = check_due && !check_wait;
--  assign end_pending = end_due && !check_wait;
-+  logic check_due_next;
-+  logic sb_requested_next;
-+
-+  assign check_wait        = check_due && sb_requested && !(sb_held && held_match) && !rxw_valid;
-+  assign check_valid       = check_due && !check_wait;
-+  assign end_pending       = end_due && !check_wait;
-+  assign check_due_next    = mpdu_done || check_wait;
-+  assign sb_requested_next = !mpdu_setup && (sb_load || sb_requested);
-+  assign rxw_hold          = check_due_next && sb_requested_next;
+@@ -838,6 +844,7 @@ module lmac_rx_parser (
+   assign check_wait  = check_due && sb_requested && !(sb_held && held_match) && !rxw_valid;
+   assign check_valid = check_due && !check_wait;
+   assign end_pending = end_due && !check_wait;
++  assign rxw_hold    = (rxw_valid && !rxw_start && (sb_requested || sb_load)) || check_wait;
  
    always_ff @(posedge clk_mac or negedge mac_rst_n) begin
      if (!mac_rst_n) begin
-@@ -850,7 +861,7 @@ module lmac_rx_parser (
-       end_respond  <= 1'b0;
-       mpdu_cut     <= 1'b0;
-     end else begin
--      check_due  <= mpdu_done || check_wait;
-+      check_due  <= check_due_next;
-       held_match <= sb_held_index == {peer_index, mpdu_tid};
-       sb_seq     <= is_bar ? control_ssn : header_word5[31:20];
-       sb_seq_bar <= is_bar;
