@@ -130,12 +130,54 @@ eco-synth: eco-source
 # checked against the patched synthesis by simulation
 ECO_LIBERTY  = $(firstword $(TYPICAL_LIB))
 
+# The ECO's layout: the patch on the rebuilt base, in its own folder
+ECO_GATES := eco/$(ECO_NAME)/gates.eco
+
+.PHONY: eco-layout
+eco-layout: eco-synth final
+	@mkdir -p $(ECO_DIR)/final
+	@echo "Metal-only ECO $(ECO_NAME) on $(RESULTS)/final/$(DESIGN).odb"
+	@RESULTS=$(ECO_DIR) ECO_BASE=$(RESULTS)/final/$(DESIGN).odb ECO_PATCH=$(ECO_GATES) \
+	  $(PNR_TOOL) flow/eco_metal.tcl > $(ECO_DIR)/final/eco.log 2>&1 || \
+	  { grep "^ECO " $(ECO_DIR)/final/eco.log; tail -n 30 $(ECO_DIR)/final/eco.log; exit 1; }
+	@grep "^ECO " $(ECO_DIR)/final/eco.log
+
 eco-cones: eco-synth final
 	scripts/eco_cones $(RESULTS)/final/$(DESIGN).v $(ECO_DIR)/synth/$(DESIGN).v $(ECO_LIBERTY) \
 	  --hold scan_en=0 --hold test_mode=0 --skip spare_ > $(ECO_DIR)/cones.txt || true
 	@grep -A 200 "^Next states" $(ECO_DIR)/cones.txt | grep -B 200 -m 1 "^$$" | head -n 60
 	scripts/eco_cones $(RESULTS)/final/$(DESIGN).v $(ECO_DIR)/synth/$(DESIGN).v $(ECO_LIBERTY) \
 	  --hold scan_en=0 --hold test_mode=0 --skip spare_ --try eco/$(ECO_NAME)/gates.eco
+
+# The rebuilt base must equal release 1.2, whose checksums are recorded
+BASE_CHECKSUMS := runs/release_1_3/base_checksums.txt
+BASE_CASE      := tests/cases/base_checksums
+
+.PHONY: base-checksums base-checksums-fault
+base-checksums: final
+	scripts/base_checksums $(RESULTS)/final --compare $(BASE_CHECKSUMS)
+
+base-checksums-fault: final
+	@mkdir -p build/fault
+	@sed -f $(BASE_CASE)/changed.sed $(BASE_CHECKSUMS) > build/fault/base_checksums.txt
+	@! scripts/base_checksums $(RESULTS)/final --compare build/fault/base_checksums.txt > build/fault/base_checksums.log
+	@grep -q "lmac.def differs" build/fault/base_checksums.log
+	@echo "The base comparison failed on a changed DEF checksum as expected"
+
+# Own checks of the ECO layout, with its own sign-off parasitics. The
+# placement, chains and utilization are the base's, which the ECO keeps.
+ECO_SIGNOFF_CONFIG := signoff/lmac_rx_restart.toml
+ECO_OWN := RESULTS=$(ECO_DIR) SIGNOFF_DIR=build/signoff/lmac-rx-restart OWN_WORK=$(ECO_DIR)/own_checks \
+           CHECK_LAYOUT=$(ECO_DIR)/final/$(DESIGN).odb CHECK_DEF=$(ECO_DIR)/final/$(DESIGN).def \
+           CHECK_PARASITICS=build/signoff/lmac-rx-restart/parasitics CHECK_NETLIST=$(ECO_DIR)/final/$(DESIGN).v \
+           CHECK_SYNTH_NETLIST=$(ECO_DIR)/synth/$(DESIGN).v CHECK_DESIGN=$(ECO_SOURCE)/design.json \
+           CHECK_CHAINS=$(RESULTS)/place/scan_chains.txt CHECK_START=$(RESULTS)/grid/$(DESIGN).odb \
+           CHECK_PLACED=$(RESULTS)/place/$(DESIGN).odb CHECK_WORK=$(ECO_DIR)/own_checks \
+           CHECK_SPARES_USED=$(ECO_DIR)/final/spares_used.txt CHECK_SPARES_DELAY=$(ECO_DIR)/final/spares_delay.txt
+
+.PHONY: eco-own-checks
+eco-own-checks:
+	@$(MAKE) --no-print-directory own-checks $(ECO_OWN)
 
 # --------------------------------------------------------------------
 # Checks and pictures
@@ -188,10 +230,16 @@ signoff-bench:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/place/$(DESIGN).def
 
-# The own checks run even when the sign-off command finds misses, and
-# the target fails if either did
-signoff: final
-	signoff run $(SIGNOFF_CONFIG); status=$$?; $(MAKE) own-checks || status=1; exit $$status
+# The base and every ECO on it are signed off. The own checks run even
+# when the sign-off command finds misses, and the target fails if any
+# run did.
+signoff: final eco-layout
+	signoff run $(SIGNOFF_CONFIG); status=$$?; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) base-checksums || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) eco-own-checks || status=1; \
+	exit $$status
 
 # Synthesis through placement. Each stage stops on its own checks: a
 # constraint that matches nothing, an unconstrained endpoint, an illegal

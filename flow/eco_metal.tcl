@@ -28,7 +28,9 @@ proc refuse {message} {
 #   gate  LABEL MASTER PIN=NET ...  a new gate, placed on a spare
 #   load  INSTANCE/PIN FROM TO      a pin of the base moved between nets
 # A gate line may name its spare (spare=NAME), as a repeater on a long
-# net must; otherwise it takes the free spare nearest to its pins.
+# net must; otherwise it takes the free spare nearest to its pins. The
+# word delay marks a gate that serves as a hold delay, which the hold
+# table counts in a row of its own.
 proc read_patch {path} {
   set patch [dict create nets {} gates {} loads {}]
   set stream [open $path]
@@ -53,7 +55,12 @@ proc read_patch {path} {
         }
         set pins [dict create]
         set chosen ""
+        set delay 0
         foreach pair [lrange $fields 3 end] {
+          if {$pair eq "delay"} {
+            set delay 1
+            continue
+          }
           if {![regexp {^([^=]+)=(.+)$} $pair -> pin net]} {
             refuse "$where: '$pair' is not PIN=NET"
           }
@@ -63,7 +70,7 @@ proc read_patch {path} {
             dict set pins $pin $net
           }
         }
-        dict lappend patch gates [list [lindex $fields 1] [lindex $fields 2] $pins $where $chosen]
+        dict lappend patch gates [list [lindex $fields 1] [lindex $fields 2] $pins $where $chosen $delay]
       }
       load {
         if {[llength $fields] != 4} {
@@ -605,6 +612,21 @@ foreach name [lsort $neighbours] {
   puts $report "  [plain $name]"
 }
 close $report
+
+# Spares in use, and those used as delay, for the spare and hold checks
+set used_list  [open $folder/spares_used.txt w]
+set delay_list [open $folder/spares_delay.txt w]
+puts $used_list  "# Spares that $::env(ECO_PATCH) uses"
+puts $delay_list "# Spares that $::env(ECO_PATCH) uses as hold delay"
+foreach gate [dict get $patch gates] {
+  set spare [[dict get $mapped [lindex $gate 0]] getName]
+  puts $used_list $spare
+  if {[lindex $gate 5]} {
+    puts $delay_list $spare
+  }
+}
+close $used_list
+close $delay_list
 
 # --------------------------------------------------------------------
 # Timing

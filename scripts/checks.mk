@@ -16,6 +16,7 @@ export CHECK_DEF        ?= $(RESULTS)/final/$(DESIGN).def
 export CHECK_PARASITICS ?= $(SIGNOFF_DIR)/parasitics
 export CHECK_WORK       ?= $(OWN_WORK)
 CHECK_SYNTH_NETLIST     ?= $(SYNTH_NETLIST)
+CHECK_DESIGN            ?= design.json
 CHECK_CHAINS            ?= $(RESULTS)/place/scan_chains.txt
 
 # The simulations take the placed netlist until a final one exists
@@ -76,7 +77,7 @@ own-scan-shift-sim:
 	  --work $(OWN_WORK)/scan -- $(call SIM_CALL,$(OWN_WORK)/scan/files.f,lmac_scan_tb))
 
 own-reset-xcheck:
-	@$(call own_run,reset_xcheck_rtl,scripts/reset_xcheck --work $(OWN_WORK)/xcheck/rtl \
+	@$(call own_run,reset_xcheck_rtl,scripts/reset_xcheck --design $(CHECK_DESIGN) --work $(OWN_WORK)/xcheck/rtl \
 	  -- $(call SIM_CALL,$(OWN_WORK)/xcheck/rtl/files.f,lmac_xcheck_tb))
 	@$(call own_run,reset_xcheck_synth,scripts/reset_xcheck --netlist $(CHECK_SYNTH_NETLIST) --work $(OWN_WORK)/xcheck/synth \
 	  -- $(call SIM_CALL,$(OWN_WORK)/xcheck/synth/files.f,lmac_xcheck_tb))
