@@ -15,9 +15,13 @@ EQUIV_TOOL := eqcheck
 # One simulation of a file list and a top, four-state, without timing
 sim_run = $(SIM_TOOL) sim -f $(1) --top $(2) --seed 1 -nospecify --threads $(THREADS)
 
+# The metal-only ECO routes its nets in a second session of the router
+export PNR_TOOL
+
 # The router cures antenna violations as it routes, and its default cure
 # may add repeaters or diodes. The metal-only ECO allows bridges alone.
-export ECO_ROUTE_OPTIONS := -bridge_antennas
+# Its routing session reads no timing views, so it routes without timing.
+export ECO_ROUTE_OPTIONS := -bridge_antennas -no_timing
 
 # --------------------------------------------------------------------
 # Kit views for synthesis and equivalence
