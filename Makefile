@@ -18,7 +18,8 @@ SIGNOFF_CONFIG ?= signoff/lmac.toml
 CI_SIGNOFF     ?= lock,design,bench,mutants,coverage
 FAULT_CASE     := tests/cases/floorplan_faults
 
-.PHONY: floorplan scan grid place clock route eco final eco-trial eco-trial-faults picture picture-routed \
+.PHONY: floorplan scan grid place clock route eco final eco-trial eco-trial-faults eco-masks mask-changes-fault \
+        picture picture-routed \
         picture-spares check-floorplan check-floorplan-fault check-chains-fault signoff-bench early signoff \
         ci-flow ci ci-spare-cells ci-spare-cells-fault FORCE
 
@@ -80,6 +81,30 @@ eco-trial:
 	@RESULTS=$(ECO_RESULTS) $(PNR_TOOL) flow/eco_metal.tcl > $(ECO_RESULTS)/final/eco.log 2>&1 || \
 	  { grep "^ECO " $(ECO_RESULTS)/final/eco.log; tail -n 30 $(ECO_RESULTS)/final/eco.log; exit 1; }
 	@grep "^ECO " $(ECO_RESULTS)/final/eco.log
+	@$(MAKE) --no-print-directory eco-masks
+
+# Masks whose shapes differ between the base GDS and the variant's. A
+# held mask that changed fails the target.
+ECO_BASE_GDS ?= $(basename $(ECO_BASE)).gds
+ECO_HELD_LIST = $(shell echo $(ECO_HELD_MASKS) | tr ' ' ,)
+
+eco-masks:
+	@scripts/mask_changes $(ECO_BASE_GDS) $(ECO_RESULTS)/final/$(DESIGN).gds --held $(ECO_HELD_LIST) \
+	  > $(ECO_RESULTS)/final/mask_changes.rpt; status=$$?; cat $(ECO_RESULTS)/final/mask_changes.rpt; exit $$status
+
+# A copy of the base GDS with one Metal5 box added must fail the mask
+# comparison, with Metal5 named
+MASK_CASE := tests/cases/mask_changes
+
+mask-changes-fault:
+	@test -f $(ECO_BASE_GDS) || { echo "mask-changes-fault: no base GDS $(ECO_BASE_GDS)"; exit 1; }
+	@mkdir -p build/mask_fault
+	$(MASK_CASE)/metal5_box.py $(ECO_BASE_GDS) build/mask_fault/metal5_box.gds
+	@scripts/mask_changes $(ECO_BASE_GDS) build/mask_fault/metal5_box.gds --held $(ECO_HELD_LIST) \
+	  > build/mask_fault/mask_changes.log 2>&1; test $$? -eq 1 || { cat build/mask_fault/mask_changes.log; exit 1; }
+	@cat build/mask_fault/mask_changes.log
+	@grep -q "^Held mask changed: Metal5$$" build/mask_fault/mask_changes.log
+	@echo "The mask comparison failed on an added Metal5 box as expected"
 
 # Every check of the stage must stop it on a fault case of its own. A
 # case counts only when the stage fails with each line expected of it,

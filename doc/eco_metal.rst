@@ -16,9 +16,12 @@ a routed base that holds spare cells, takes a patch written by hand, and
 places each new gate of the patch on a free spare of the same master.
 The spare's pins are taken off their tie nets and joined to the nets of
 the patch, the load pins named in the patch are moved, and only the
-nets whose pins changed are routed again. Every cell of the base keeps
-its master, place and orientation, fill included, so the base layers
-of the mask set are those of the base.
+nets whose pins changed are routed again. They are routed alone, on
+Metal1 to Metal4, while every other net and the supplies are held as
+they are. Every cell of the base keeps its master, place and
+orientation, fill included, so the base layers of the mask set are
+those of the base, and Metal5, Via4 and the top layers keep their masks
+as well. Only the masks of Metal1 to Metal4 and Via1 to Via3 can change.
 
 The stage writes a flow variant of its own, with the same file names as
 the final stage of the flow, so that the sign-off command can judge it
@@ -38,6 +41,10 @@ Setting               Default                                        Meaning
 ``ECO_PATCH``         ``tests/cases/eco_trial/inverter_pair.patch``  Patch file
 ``ECO_RESULTS``       ``build/eco_trial``                            Results folder of the variant
 ``ECO_SPARE_PREFIX``  ``spare_``                                     Name prefix of spare and spare tie cells
+``ECO_TOP_LAYER``     ``Metal4``                                     Top routing layer of the changed nets
+``ECO_HELD_MASKS``    ``Metal5 Via4 TopVia1 TopMetal1 TopVia2        Masks that must equal the base's
+                      TopMetal2``
+``ECO_BASE_GDS``      GDS beside ``ECO_BASE``                        Base GDS for the mask comparison
 ====================  =============================================  ========================================
 
 The target copies the base's synthesized netlist to ``synth/lmac.v`` of
@@ -56,7 +63,11 @@ File                      Content
 ``timing.rpt``            Slack of every clock group on the extracted routes
 ``antennas.rpt``          Antenna check of the final routes
 ``drc_check.rpt``         Rule check of the final routes
+``mask_changes.rpt``      Layers whose shapes differ from the base GDS, and the count
+                          of masks changed
 ``eco.log``               Log of the run
+``../eco_route/``         Patched DEF, the routing session's log and rule report, and
+                          the wires that it routed
 ========================  ===========================================================
 
 3 Patch format
@@ -114,28 +125,56 @@ of its master nearest, by Manhattan distance, to the centroid of the
 pins that its nets will hold. Spares and pins are taken at their cell
 centres.
 
-An incremental global route is opened before the first edit, the wires
-of every touched net are destroyed (the nets that the patch names, the
-nets that lost a moved load and the tie nets that lost spare pins), and
-the global route is closed. Antenna violations on the new global routes
-are repaired by jumpers to another layer alone. The detailed route runs
-on Metal1 to Metal5, as in the route stage, with the router options that
-the tool settings in ``tools/`` give it, so that its own antenna cure
-also keeps to metal bridges. While the stage was written, on a trial
-base with only three spare groups, a patch net of about 600 um met the
-rules by the router's choice of layers, with the long runs on Metal5,
-and no jumper was needed, so the jumper repair has not yet been seen to
-act. The router may
-move the wires of neighbouring nets. ``eco.rpt`` lists them, and the
-frozen check counts them in ``nets_rerouted``.
+The wires of every touched net are destroyed: the nets that the patch
+names, the nets that lost a moved load and the tie nets that lost spare
+pins. A routed database cannot take a lower top layer, because the
+router then routes again every net with wire above it. The touched
+nets are therefore routed in a second session of the router
+(``flow/eco_route.tcl``), which reads the patched layout as DEF. In that
+session every other signal net is made a special net, with each shape
+of its wire (segment, patch or via) copied as a special box, so that the
+router treats it as fixed and routes only the touched nets. The DEF is
+read because the same conversion on a routed database has been seen to
+crash the router elsewhere, which was not tried on this layout. Global and detailed routing run on ``MIN_ROUTING_LAYER``
+to ``ECO_TOP_LAYER``. Antenna violations are repaired by jumpers alone,
+and the detailed route takes the router options of the tool settings in
+``tools/``, so that its own antenna cure keeps to metal bridges. The
+session writes each routed wire step by step, and the main session
+encodes it again on its own database, which is never read back from
+DEF. On the release 1.2 layout the second session read, held (45,906
+nets as 858,305 boxes) and routed the trial in about 10 s.
+
+No cell can be added, so a diode or a repeater is never a cure. A new
+net must meet its antenna rule by its layer changes within Metal1 to
+Metal4. A net that cannot is named by the stage, and the patch must then
+drive it through a spare buffer near its loads.
 
 The stage fails, naming each fault, if any of the following is found
 after routing:
 
 * an antenna violation, with the rerouted net named,
 * a violation in the rule check of the final routes,
+* a touched net left without wires,
+* a change of the wires of any net that the patch did not touch,
+* a change of the special wiring of the supplies,
+* a shape of a touched net on ``Via4`` or a layer above it that differs
+  from the base, new or removed, with the net and layer named,
 * a cell of the base added, removed, resized, moved or turned,
 * a pin connection changed other than on a used spare or a moved load.
+
+A touched net whose base wire runs on Metal5 therefore fails, since its
+Metal5 shapes would be lost. A patch that touches such a net cannot be
+applied by this stage, and must take its signal from a net or load that
+runs below Metal5.
+
+On success the stage prints the count of nets routed alone and confirms
+that no other net moved, as on the trial:
+
+.. code-block:: text
+
+   ECO nets routed alone on Metal1 to Metal4: 4
+   ECO other nets moved: 0, every other net and the supplies held
+   ECO layers held as in the base: Via4, Metal5, TopVia1, TopMetal1, TopVia2, TopMetal2
 
 The stage runs no repair of timing, slew or load, no legalization, no
 antenna diode insertion and no new fill. It does not compute a patch
@@ -157,13 +196,43 @@ is judged with ``-D base=FOLDER`` (the folder holding ``final/lmac.def``).
 
    signoff run signoff/lmac_eco_trial.toml --only frozen,equiv,routing,antenna,lvs,timing
 
-A metal-only result shows ``cells_added``, ``cells_moved`` and
+The frozen check also holds the wiring of Metal5, Via4, TopVia1,
+TopMetal1, TopVia2 and TopMetal2 through its ``layers`` list. A
+metal-only result shows ``cells_added``, ``cells_moved`` and
 ``cells_resized`` of 0 in the frozen check's figures, and
-``nets_rerouted`` equal to the nets routed again plus the other moved
-nets of ``eco.rpt``. The equivalence check compares with the base's
-synthesized netlist, which holds only for a patch that keeps the
-function. After a functional change ``files.synth`` must be the netlist
-of the new RTL.
+``nets_rerouted`` equal to the nets routed alone in ``eco.rpt``. The
+equivalence check compares with the base's synthesized netlist, which
+holds only for a patch that keeps the function. After a functional
+change ``files.synth`` must be the netlist of the new RTL.
+
+``make eco-trial`` ends with ``make eco-masks``, which compares the
+base GDS with the variant's by ``scripts/mask_changes`` and fails if a
+mask of ``ECO_HELD_MASKS`` changed. The script names each GDS layer and
+datatype by the kit's layer table, and counts a mask as changed when any
+of its datatypes differs (text labels are not compared). The two
+layouts share every library and via cell, so it compares only the top
+cell's own shapes and instances, layer by layer. Where they differ, the
+merged shapes of both layouts are compared by XOR inside the boxes of
+the differing items, which gives the exact area of the whole layer's
+XOR, because outside those boxes both layouts hold the same shapes.
+Where a cell below the top differs, every layer is compared by a flat
+XOR. On the trial the areas equal those of a flat XOR of the whole
+layouts, and the run took 39 s against 165 s for the flat XOR. The
+record of an ECO gives the masks changed from ``mask_changes.rpt``.
+
+The trial changed the masks below.
+
+==========  ======  ===============
+Mask        Items   XOR area (um2)
+==========  ======  ===============
+Metal1      10      0.347
+Via1        6       0.146
+Metal2      39      7.254
+Via2        11      0.397
+Metal3      41      16.160
+Via3        13      0.469
+Metal4      24      36.408
+==========  ======  ===============
 
 6 Fault cases
 =============
@@ -172,12 +241,19 @@ of the new RTL.
 ``tests/cases/eco_trial/faults.txt`` and passes only when each run fails
 with every line expected of it. The cases are listed below.
 
-================  =====================================================  ============================================
-Case              Fault                                                  Expected failure
-================  =====================================================  ============================================
-``stale_load``    Load line names a net that the pin is not on           Patch refused before any edit
-``two_drivers``   Spare output joined to a net that has a driver         Net with two drivers named
-``no_spare``      Gate of a master that no free spare has                Gate and master named
-``moved_cell``    Moved load's cell shifted one site, its SCD pin freed  Cell, pin and routing faults
-``antenna_stub``  500 um Metal2 stub drawn onto the moved load's pin     Antenna violation on the net, routing faults
-================  =====================================================  ============================================
+===================  =====================================================  ============================================
+Case                 Fault                                                  Expected failure
+===================  =====================================================  ============================================
+``stale_load``       Load line names a net that the pin is not on           Patch refused before any edit
+``two_drivers``      Spare output joined to a net that has a driver         Net with two drivers named
+``no_spare``         Gate of a master that no free spare has                Gate and master named
+``moved_cell``       Moved load's cell shifted one site, its SCD pin freed  Cell, pin and routing faults
+``antenna_stub``     500 um Metal2 stub drawn onto the moved load's pin     Antenna violation on the net, routing faults
+``metal5_wire``      20 um Metal5 wire added to the moved load's net        Net and Metal5 named
+``moved_neighbour``  Wires of a net outside the patch removed               Net named as changed outside the patch
+===================  =====================================================  ============================================
+
+``make mask-changes-fault`` adds a 2 um Metal5 box to a copy of the base
+GDS (``tests/cases/mask_changes/metal5_box.py``) and passes only when
+the mask comparison exits with 1 and names Metal5 as a held mask that
+changed.

@@ -174,3 +174,5 @@ export ECO_RESULTS      ?= build/eco_trial
 export ECO_BASE         ?= $(RESULTS)/final/$(DESIGN).odb
 export ECO_PATCH        ?= tests/cases/eco_trial/inverter_pair.patch
 export ECO_SPARE_PREFIX  = spare_
+export ECO_TOP_LAYER     = Metal4
+export ECO_HELD_MASKS    = Metal5 Via4 TopVia1 TopMetal1 TopVia2 TopMetal2

@@ -137,6 +137,64 @@ proc wire_snapshot {block} {
   return $wires
 }
 
+# The special wiring of the supplies, box by box
+proc special_snapshot {block} {
+  set supplies [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    set boxes {}
+    foreach special_wire [$net getSWires] {
+      foreach box [$special_wire getWires] {
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          set kind [expr {$via eq "NULL" ? [[$box getBlockVia] getName] : [$via getName]}]
+        } else {
+          set kind [[$box getTechLayer] getName]
+        }
+        lappend boxes "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+      }
+    }
+    dict set supplies [$net getName] $boxes
+  }
+  return $supplies
+}
+
+# Shapes of each named net on the layers above the top ECO layer, keyed
+# by net and layer, with a via counted on each of its layers
+proc held_shapes {block names} {
+  set shapes [dict create]
+  set shape    [odb::dbShape]
+  set iterator [odb::dbWireShapeItr]
+  foreach name $names {
+    set wire [[$block findNet $name] getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+      set place [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layers [lmap box [$via getBoxes] {[$box getTechLayer] getName}]
+        set place [list [$via getName] {*}$place]
+      } else {
+        set layers [list [[$shape getTechLayer] getName]]
+      }
+      foreach layer [lsort -unique $layers] {
+        if {$layer in $::held_layers} {
+          dict lappend shapes "$name $layer" $place
+        }
+      }
+    }
+  }
+  return $shapes
+}
+
 # --------------------------------------------------------------------
 # Spares
 # --------------------------------------------------------------------
@@ -191,16 +249,21 @@ source $::env(RC_SETTINGS)
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-set_routing_layers \
-  -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock  $::env(CLOCK_TRUNK_LAYERS)
-foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
-  set_global_routing_layer_adjustment $layer $adjustment
+set tech  [[ord::get_db] getTech]
+
+# Every routing and cut layer above the top ECO layer keeps its masks
+set top_number [[$tech findLayer $::env(ECO_TOP_LAYER)] getNumber]
+set held_layers {}
+foreach layer [$tech getLayers] {
+  if {[$layer getType] in {ROUTING CUT} && [$layer getNumber] > $top_number} {
+    lappend held_layers [$layer getName]
+  }
 }
 
 set base_cells       [cell_snapshot $block]
 set base_connections [connection_snapshot $block]
 set base_wires       [wire_snapshot $block]
+set base_supplies    [special_snapshot $block]
 
 set spares [dict create]
 set free_count 0
@@ -379,8 +442,6 @@ while {[llength $waiting] > 0} {
 # Connections
 # --------------------------------------------------------------------
 
-global_route -start_incremental
-
 foreach name $new_nets {
   odb::dbNet_create $block $name
 }
@@ -441,6 +502,7 @@ foreach name $touched {
   }
 }
 
+set base_held [held_shapes $block $touched]
 foreach name $touched {
   set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {
@@ -448,21 +510,93 @@ foreach name $touched {
   }
 }
 puts "ECO: [llength $touched] nets lose their wires"
-global_route -end_incremental
 
 # --------------------------------------------------------------------
-# Routing
+# Routing with every other net held
 # --------------------------------------------------------------------
 
-# Antenna violations are cured by jumpers to other layers only, because
-# a diode or a repeater would be a new cell. The router's own options
-# for that come from the tool settings.
-repair_antennas -jumper_only
-detailed_route \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer    $::env(MAX_ROUTING_LAYER) \
-  -output_drc           $folder/drc.rpt \
-  {*}$::env(ECO_ROUTE_OPTIONS)
+# A routed database cannot take a lower top layer, so the touched nets
+# are routed in a second session from the patched DEF, up to
+# ECO_TOP_LAYER, and only their wires come back
+set route_folder $results/eco_route
+file delete -force $route_folder
+file mkdir $route_folder
+write_def $route_folder/patched.def
+set stream [open $route_folder/touched.txt w]
+puts $stream [join $touched "\n"]
+close $stream
+
+set ::env(ECO_ROUTE_DIR) $route_folder
+set status [catch {exec {*}$::env(PNR_TOOL) flow/eco_route.tcl > $route_folder/eco_route.log 2>@1}]
+set stream [open $route_folder/eco_route.log]
+set route_log [split [read $stream] "\n"]
+close $stream
+foreach line $route_log {
+  if {[string match "ECO route:*" $line]} {
+    puts $line
+  }
+}
+if {$status || ![file exists $route_folder/wires.tcl]} {
+  puts [join [lrange $route_log end-30 end] "\n"]
+  error "ECO route: the routing session failed, see $route_folder/eco_route.log"
+}
+file copy -force $route_folder/drc.rpt $folder/drc.rpt
+
+# Each wire is encoded again step by step, with the junction numbers of
+# the routing session mapped onto those of this one
+set stream [open $route_folder/wires.tcl]
+set routed_wires [split [string trim [read $stream]] "\n"]
+close $stream
+set unrouted {}
+foreach entry $routed_wires {
+  lassign $entry name steps
+  if {[llength $steps] == 0} {
+    lappend unrouted $name
+    continue
+  }
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create [$block findNet $name]]
+  set junctions [dict create]
+  foreach step $steps {
+    switch -- [lindex $step 0] {
+      path {
+        lassign $step - layer type rule
+        set layer [$tech findLayer $layer]
+        if {$rule eq ""} {
+          $encoder newPath $layer $type
+        } else {
+          $encoder newPath $layer $type [[$block findNonDefaultRule $rule] getLayerRule $layer]
+        }
+      }
+      junction {
+        lassign $step - from type
+        $encoder newPath [dict get $junctions $from] $type
+      }
+      point {
+        lassign $step - id x y extension
+        if {$extension eq ""} {
+          dict set junctions $id [$encoder addPoint $x $y]
+        } else {
+          dict set junctions $id [$encoder addPoint $x $y $extension 0]
+        }
+      }
+      tech_via {
+        dict set junctions [lindex $step 1] [$encoder addTechVia [$tech findVia [lindex $step 2]]]
+      }
+      block_via {
+        dict set junctions [lindex $step 1] [$encoder addVia [$block findVia [lindex $step 2]]]
+      }
+      rect {
+        $encoder addRect {*}[lrange $step 1 end]
+      }
+      default {
+        error "ECO: step '$step' of the wire of [plain $name] cannot be read"
+      }
+    }
+  }
+  $encoder end
+}
+puts "ECO: wires of [expr {[llength $routed_wires] - [llength $unrouted]}] nets taken from the routing session"
 
 # A fault case edits the routed layout here, to prove the checks below
 if {[info exists ::env(ECO_EDIT)]} {
@@ -487,14 +621,41 @@ dict for {name signature} $base_wires {
     lappend neighbours $name
   }
 }
-set rerouted [concat $touched $neighbours]
+foreach name [lsort $neighbours] {
+  lappend failures "net [plain $name] is not in the patch but its wires changed"
+}
+foreach name $unrouted {
+  lappend failures "net [plain $name] was left without wires by the router"
+}
 
+# Shapes above the top ECO layer, on the touched nets and the supplies.
+# A shape that the base had there and the route left out changes the
+# mask as much as a new one.
+set final_held [held_shapes $block $touched]
+foreach name $touched {
+  foreach layer $held_layers {
+    set key "$name $layer"
+    set old [lsort [expr {[dict exists $base_held $key] ? [dict get $base_held $key] : {}}]]
+    set new [lsort [expr {[dict exists $final_held $key] ? [dict get $final_held $key] : {}}]]
+    if {$old ne $new} {
+      lappend failures "net [plain $name] changed shapes on $layer ([llength $old] in the base, [llength $new] now)"
+    }
+  }
+}
+dict for {name signature} [special_snapshot $block] {
+  if {![dict exists $base_supplies $name] || [dict get $base_supplies $name] ne $signature} {
+    lappend failures "special wiring of net [plain $name] changed"
+  }
+}
+
+# A new net that breaks its antenna rule must be driven through a spare
+# buffer near its loads, because no diode can be added
 set antenna_count [check_antennas -report_file $folder/antennas.rpt]
 if {$antenna_count > 0} {
   set named 0
-  foreach name $rerouted {
+  foreach name [concat $touched $neighbours] {
     if {[check_antennas -net $name] > 0} {
-      lappend failures "antenna violation on rerouted net [plain $name]"
+      lappend failures "antenna violation on rerouted net [plain $name], drive it through a spare buffer near its loads"
       incr named
     }
   }
@@ -571,14 +732,12 @@ foreach load [dict get $patch loads] {
   lassign $load name from to
   puts $report [format "  %-48s %s -> %s" $name $from $to]
 }
-puts $report "\nNets routed again ([llength $touched])"
+puts $report "\nNets routed alone on $::env(MIN_ROUTING_LAYER) to $::env(ECO_TOP_LAYER) ([llength $touched])"
 foreach name $touched {
   puts $report "  [plain $name]"
 }
-puts $report "\nOther nets whose wires the router moved ([llength $neighbours])"
-foreach name [lsort $neighbours] {
-  puts $report "  [plain $name]"
-}
+puts $report "\nOther nets whose wires changed: [llength $neighbours]"
+puts $report "Layers held as in the base: [join $held_layers {, }]"
 close $report
 
 # --------------------------------------------------------------------
@@ -600,5 +759,7 @@ close $timing
 
 set seconds [expr {([clock milliseconds] - $started) / 1000.0}]
 puts "ECO cells used: [llength $mapping] of $free_count free spares"
-puts "ECO nets rerouted: [llength $touched], other nets moved by the router: [llength $neighbours]"
+puts "ECO nets routed alone on $::env(MIN_ROUTING_LAYER) to $::env(ECO_TOP_LAYER): [llength $touched]"
+puts "ECO other nets moved: [llength $neighbours], every other net and the supplies held"
+puts "ECO layers held as in the base: [join $held_layers {, }]"
 puts [format "ECO run time: %.1f s" $seconds]

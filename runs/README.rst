@@ -207,6 +207,8 @@ ECO-ready base                             66 to 77    Spare cells, chains by br
                                                        allowance 0.40 ns, lighter free clock tree
 Metal-only ECO trial                       76          Inverter pair on two spares, frozen base layers
 Release 1.2                                76          SIGNOFF PASS from a clean checkout, release run
+Metal-only ECO routed with every other     76          Changed nets routed alone on Metal1 to Metal4, upper
+net held                                               masks held
 =========================================  ==========  ======================================================
 
 3 Reproduction

@@ -20,4 +20,5 @@ base    = "build/lmac"
 [frozen]
 start  = "$base/final/lmac.def"
 keep   = ["base_layers", "placement", "pins", "pin_order", "outline", "ports"]
-reason = "a metal-only change keeps every cell, fill and pin of the release 1.2 layout, so that only metal and via masks are made again"
+layers = ["Metal5", "Via4", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "a metal-only change keeps every cell, fill and pin of the release 1.2 layout, and the wiring of Metal5 and above, so that only the masks of Metal1 to Metal4 and Via1 to Via3 are made again"

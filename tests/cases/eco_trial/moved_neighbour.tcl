@@ -1,0 +1,8 @@
+# ====================================================================
+# moved_neighbour.tcl
+# Wires of a net outside the patch removed
+# ====================================================================
+
+set neighbour [$block findNet _07221_]
+odb::dbWire_destroy [$neighbour getWire]
+puts "Case edit: wires of [$neighbour getName] removed"
