@@ -20,7 +20,7 @@ FAULT_CASE     := tests/cases/floorplan_faults
 
 .PHONY: floorplan scan grid place clock route eco final eco-trial eco-trial-faults eco-masks mask-changes-fault \
         picture picture-routed \
-        picture-spares check-floorplan check-floorplan-fault check-chains-fault signoff-bench early signoff \
+        picture-spares check-floorplan check-floorplan-fault check-chains-fault signoff-bench early signoff ci-eco-bench \
         ci-flow ci ci-spare-cells ci-spare-cells-fault FORCE
 
 # --------------------------------------------------------------------
@@ -166,6 +166,39 @@ eco-layout: eco-synth final
 	  $(PNR_TOOL) flow/eco_metal.tcl > $(ECO_DIR)/final/eco.log 2>&1 || \
 	  { grep "^ECO " $(ECO_DIR)/final/eco.log; tail -n 30 $(ECO_DIR)/final/eco.log; exit 1; }
 	@grep "^ECO " $(ECO_DIR)/final/eco.log
+	@$(MAKE) --no-print-directory eco-masks ECO_RESULTS=$(ECO_DIR) ECO_BASE=$(RESULTS)/final/$(DESIGN).odb
+
+# The base's equivalence check on the patched netlist must fail at the
+# registers that the change names, and at nothing else
+ECO_BASE_PROOF := $(ECO_DIR)/base_proof
+ECO_REGISTERS  ?= eco/$(ECO_NAME)/changed_registers.txt
+
+.PHONY: eco-base-proof eco-base-proof-compare eco-base-proof-fault
+eco-base-proof:
+	@test -f $(ECO_DIR)/final/$(DESIGN).def || { echo "eco-base-proof: no ECO layout, run make eco-layout"; exit 1; }
+	@rm -rf $(ECO_BASE_PROOF) && mkdir -p $(ECO_BASE_PROOF)/synth $(ECO_BASE_PROOF)/final
+	@cp $(SYNTH_NETLIST) $(ECO_BASE_PROOF)/synth/$(DESIGN).v
+	@cp $(ECO_DIR)/final/$(DESIGN).def $(ECO_DIR)/final/$(DESIGN).gds $(ECO_DIR)/final/$(DESIGN).v $(ECO_BASE_PROOF)/final
+	@if signoff run $(SIGNOFF_CONFIG) -D results=$(ECO_BASE_PROOF) --only equiv --out build/signoff/lmac-base-proof \
+	    > $(ECO_BASE_PROOF)/equiv.log 2>&1; then echo "eco-base-proof: the base's proof passed on the patched netlist"; exit 1; fi
+	@grep -E "^(FAIL|PASS) +equiv|fail registers" $(ECO_BASE_PROOF)/equiv.log
+	@$(MAKE) --no-print-directory eco-base-proof-compare
+
+eco-base-proof-compare:
+	@test -s build/signoff/lmac-base-proof/equiv/points.txt || { echo "eco-base-proof: no points.txt"; exit 1; }
+	@awk '!($$1 == "differs" && $$2 == "registers") { print "eco-base-proof: unexpected point: " $$0; bad = 1 } \
+	  END { exit bad }' build/signoff/lmac-base-proof/equiv/points.txt
+	@awk '$$1 == "differs" { print $$3 }' build/signoff/lmac-base-proof/equiv/points.txt | sort > $(ECO_BASE_PROOF)/differs.txt
+	@grep -v '^#' $(ECO_REGISTERS) | sort | diff - $(ECO_BASE_PROOF)/differs.txt
+	@echo "The base's proof fails at exactly the $$(grep -vc '^#' $(ECO_REGISTERS)) registers of $(ECO_REGISTERS)"
+
+# A list with one register left out must fail the comparison
+eco-base-proof-fault:
+	@mkdir -p build/fault && sed '$$d' $(ECO_REGISTERS) > build/fault/changed_registers.txt
+	@! $(MAKE) --no-print-directory eco-base-proof-compare ECO_REGISTERS=build/fault/changed_registers.txt \
+	  > build/fault/base_proof.log 2>&1
+	@grep -q "^> " build/fault/base_proof.log
+	@echo "The register comparison failed on a list with one register left out as expected"
 
 eco-cones: eco-synth final
 	scripts/eco_cones $(RESULTS)/final/$(DESIGN).v $(ECO_DIR)/synth/$(DESIGN).v $(ECO_LIBERTY) \
@@ -264,6 +297,7 @@ signoff: final eco-layout
 	$(MAKE) base-checksums || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) eco-own-checks || status=1; \
+	$(MAKE) eco-base-proof || status=1; \
 	exit $$status
 
 # Synthesis through placement. Each stage stops on its own checks: a
@@ -278,8 +312,12 @@ ci-spare-cells: place
 ci-spare-cells-fault: place
 	$(MAKE) --no-print-directory own-spare-cells-fault CHECK_LAYOUT=$(RESULTS)/place/$(DESIGN).odb
 
+# The ECO's bench runs on its patched copy of the sources
+ci-eco-bench: eco-source
+	signoff run $(ECO_SIGNOFF_CONFIG) --only design,bench --out build/signoff/lmac-rx-restart-bench
+
 ci:
-	scripts/run_steps signoff-bench ci-flow equiv equiv-clone-fault early check-floorplan check-floorplan-fault check-chains-fault \
+	scripts/run_steps signoff-bench ci-eco-bench ci-flow equiv equiv-clone-fault early check-floorplan check-floorplan-fault check-chains-fault \
 	  ci-spare-cells ci-spare-cells-fault gating-crossing gating-crossing-fault
 
 # --------------------------------------------------------------------
