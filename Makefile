@@ -168,6 +168,12 @@ eco-layout: eco-synth final
 	@grep "^ECO " $(ECO_DIR)/final/eco.log
 	@$(MAKE) --no-print-directory eco-masks ECO_RESULTS=$(ECO_DIR) ECO_BASE=$(RESULTS)/final/$(DESIGN).odb
 
+# The ECO's netlist against the patched RTL, in the tool layer's job
+.PHONY: eco-equiv
+eco-equiv: eco-synth
+	@$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO_DIR)/final/$(DESIGN).v SYNTH_DIR=$(ECO_DIR)/synth \
+	  EQUIV_DIR=$(ECO_DIR)/equiv
+
 # The base's equivalence check on the patched netlist must fail at the
 # registers that the change names, and at nothing else
 ECO_BASE_PROOF := $(ECO_DIR)/base_proof

@@ -7,7 +7,7 @@
 # x = 950 um, the read side of the PHY RX FIFO near x = 100 um):
 #   _01502_                   rxw_valid and not rxw_start
 #   u_rx_parser.sb_requested  sb_requested
-#   _01275_                   sb_load
+#   _01277_                   not sb_load (inv_2 beside its a221oi)
 #   _01303_                   check_wait
 #   _04470_                   read pointer differs from the synchronized
 #                             write pointer (the FIFO is not empty)
@@ -17,17 +17,21 @@
 # take rx_restart_take in place of _04470_, so that no word is read while
 # rxw_hold is high.
 #
-# rx_restart_word = rxw_valid and not rxw_start and (sb_requested or sb_load)
+# rx_restart_load = sb_requested or sb_load
 # rx_restart_open = not rxw_hold
-# rx_restart_take = not empty and not rxw_hold
+#                 = not ((rxw_valid and not rxw_start and rx_restart_load) or check_wait)
+# rx_restart_take = not empty and rx_restart_open
+#
+# sb_load is read through its inverter, because the a221oi that drives it
+# is too weak for the 180 um to the spares.
 
 # Hold, beside the parser
-net  rx_restart_word_n
-net  rx_restart_word
+net  rx_restart_requested_n
+net  rx_restart_load
 net  rx_restart_open
-gate hold_word_n sg13g2_o21ai_1 A1=u_rx_parser.sb_requested A2=_01275_ B1=_01502_ Y=rx_restart_word_n spare=spare_024_o21ai_0
-gate hold_word   sg13g2_inv_1   A=rx_restart_word_n Y=rx_restart_word spare=spare_024_inv_0
-gate hold_open   sg13g2_nor2_1  A=rx_restart_word B=_01303_ Y=rx_restart_open spare=spare_024_nor2_0
+gate requested_n sg13g2_inv_1   A=u_rx_parser.sb_requested Y=rx_restart_requested_n spare=spare_024_inv_0
+gate load        sg13g2_nand2_1 A=rx_restart_requested_n B=_01277_ Y=rx_restart_load spare=spare_024_nand2_0
+gate hold_open   sg13g2_a21oi_1 A1=_01502_ A2=rx_restart_load B1=_01303_ Y=rx_restart_open spare=spare_024_a21oi_0
 
 # Repeaters along the 800 um to the FIFO's read side
 net  rx_restart_open_east
