@@ -20,7 +20,8 @@ FAULT_CASE     := tests/cases/floorplan_faults
 
 .PHONY: floorplan scan grid place clock route eco final eco-trial eco-trial-faults eco-masks mask-changes-fault \
         picture picture-routed \
-        picture-spares check-floorplan check-floorplan-fault check-chains-fault signoff-bench early signoff ci-eco-bench \
+        picture-spares picture-eco picture-eco-fault \
+        check-floorplan check-floorplan-fault check-chains-fault signoff-bench early signoff ci-eco-bench \
         ci-flow ci ci-spare-cells ci-spare-cells-fault FORCE
 
 # --------------------------------------------------------------------
@@ -277,6 +278,36 @@ picture-routed: final
 # The spare groups highlighted on the routed layout
 picture-spares: final
 	scripts/layout_picture $(RESULTS)/final/$(DESIGN).def $(RESULTS)/final/$(DESIGN)_spares.png 1600 'spare_*'
+
+# The ECO's used spares and rerouted nets over the base's spare groups.
+# The target reads finished layouts and builds none, because eco-layout
+# reruns the whole ECO on every call.
+ECO_PICTURE_BASE ?= $(RESULTS)/final/$(DESIGN).def
+ECO_PICTURE_DIR  ?= $(ECO_DIR)/final
+ECO_PICTURE      ?= runs/$(DESIGN)_eco.png
+eco_picture = scripts/eco_picture $(foreach lef,$(CELL_LEF) $(SRAM_LEF),--lef $(lef)) --title "ECO $(ECO_NAME)" \
+              $(ECO_PICTURE_BASE) $(ECO_PICTURE_DIR)/$(DESIGN).def $(1) $(2) $(3)
+
+picture-eco:
+	$(call eco_picture,$(ECO_PICTURE_DIR)/spares_used.txt,$(ECO_PICTURE_DIR)/eco.rpt,$(ECO_PICTURE))
+
+# Each case must stop the picture with its own message: a spare list
+# with comments only, and a net that the ECO layout does not hold
+PICTURE_CASE := tests/cases/eco_picture
+
+picture-eco-fault:
+	@mkdir -p build/picture_fault
+	@rm -f build/picture_fault/none.png build/picture_fault/unknown.png
+	@! $(call eco_picture,$(PICTURE_CASE)/spares_none.txt,$(ECO_PICTURE_DIR)/eco.rpt,build/picture_fault/none.png) \
+	  2> build/picture_fault/spares_none.log
+	@cat build/picture_fault/spares_none.log
+	@grep -q "no used spare" build/picture_fault/spares_none.log
+	@! $(call eco_picture,$(ECO_PICTURE_DIR)/spares_used.txt,$(PICTURE_CASE)/nets_unknown.txt,build/picture_fault/unknown.png) \
+	  2> build/picture_fault/nets_unknown.log
+	@cat build/picture_fault/nets_unknown.log
+	@grep -q "no net rx_restart_missing" build/picture_fault/nets_unknown.log
+	@test ! -e build/picture_fault/none.png -a ! -e build/picture_fault/unknown.png
+	@echo "The ECO picture failed on an empty spare list and on an unknown net as expected"
 
 # --------------------------------------------------------------------
 # Sign-off and CI
