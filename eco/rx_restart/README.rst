@@ -25,15 +25,15 @@ Pelotas-LMAC specification, section 3.1.
 The files of the ECO are listed below. make applies the patches to a
 copy of the sources in build/rx_restart/src (``make eco-source``).
 
-====================  ================================================================
-File                  Content
-====================  ================================================================
-rtl.patch             RX parser, PHY interface and top level
-model.patch           Reference model: outcome of an MPDU by the restart gap
-tb.patch              Testbench cases, added only
-gates.eco             Gate patch on the release 1.2 layout, read by the ECO stage
-changed_registers.txt Registers whose next state the change moves
-====================  ================================================================
+======================  ================================================================
+File                    Content
+======================  ================================================================
+rtl.patch               RX parser, PHY interface and top level
+model.patch             Reference model: outcome of an MPDU by the restart gap
+tb.patch                Testbench cases, added only
+gates.eco               Gate patch on the release 1.2 layout, read by the ECO stage
+changed_registers.txt   Registers whose next state the change moves
+======================  ================================================================
 
 2 Finding the patch
 ===================
