@@ -88,7 +88,8 @@ response. A ``phy_rx_start`` one or more cycles after ``phy_rx_end``
 leaves the previous PPDU complete.
 
 In an A-MPDU (vector bit 15 set) each subframe is a 4-byte delimiter, the
-MPDU and padding to a multiple of 4 bytes. The delimiter holds the EOF bit
+MPDU and padding to a multiple of 4 bytes. The last subframe may end
+without its padding (IEEE 802.11n). The delimiter holds the EOF bit
 in bit 0, the MPDU length in bits 15:4, the CRC-8 of bits 15:0 in byte 2
 and the signature 0x4E in byte 3. The CRC-8 uses the polynomial
 x^8 + x^2 + x + 1 in its reflected form (0xE0). The register starts at all
