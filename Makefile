@@ -349,6 +349,32 @@ ci-spare-cells: place
 ci-spare-cells-fault: place
 	$(MAKE) --no-print-directory own-spare-cells-fault CHECK_LAYOUT=$(RESULTS)/place/$(DESIGN).odb
 
+# The ECO's bench on the release 1.2 RTL: the copy takes the bench and
+# model patches alone, and its new cases must fail there
+ECO_BENCH_BASE := $(ECO_DIR)/bench_on_base
+
+.PHONY: eco-bench-on-base eco-bench-variants
+eco-bench-on-base:
+	@scripts/eco_source eco/$(ECO_NAME) $(ECO_BENCH_BASE)/src tb.patch model.patch
+	@if signoff run $(ECO_SIGNOFF_CONFIG) -D source=$(ECO_BENCH_BASE)/src --only design,bench \
+	    --out build/signoff/lmac-rx-restart-bench-on-base > $(ECO_BENCH_BASE)/bench.log 2>&1; then \
+	  echo "eco-bench-on-base: the new cases passed on the release 1.2 RTL"; exit 1; fi
+	@grep -E "^(PASS|FAIL) |BENCH FAIL|fail " $(ECO_BENCH_BASE)/bench.log | head -n 12
+
+# The quick-restart variants one run each, on a copy of the sources
+# (ECO_VARIANT_SOURCE), so that every variant's result is seen
+ECO_VARIANT_SOURCE ?= $(ECO_SOURCE)
+ECO_VARIANT_OUT    ?= build/signoff/lmac-rx-restart-variants
+
+eco-bench-variants:
+	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	  d["bench"]["plusargs"] = ["+test=quick_restart +variant=%d" % v for v in (1, 2, 3, 4)]; \
+	  json.dump(d, open(sys.argv[2], "w"), indent=2)' $(ECO_VARIANT_SOURCE)/design.json $(ECO_VARIANT_SOURCE)/variants.json
+	@mkdir -p $(ECO_VARIANT_SOURCE)/variants && cp $(ECO_VARIANT_SOURCE)/variants.json $(ECO_VARIANT_SOURCE)/variants/design.json
+	-@signoff run $(ECO_SIGNOFF_CONFIG) -D source=$(ECO_VARIANT_SOURCE)/variants --only bench --out $(ECO_VARIANT_OUT) \
+	  > $(ECO_VARIANT_OUT).log 2>&1
+	@grep -E "^(PASS|FAIL) |BENCH FAIL|fail " $(ECO_VARIANT_OUT).log | head -n 12
+
 # The ECO's bench runs on its patched copy of the sources
 ci-eco-bench: eco-source
 	signoff run $(ECO_SIGNOFF_CONFIG) --only design,bench --out build/signoff/lmac-rx-restart-bench

@@ -339,3 +339,87 @@ legalizes, so the metal-only change got a stage of its own
      - Scan shift simulation of every chain on the final netlist; the
        chain listing of the release layout (``runs/release_1_2``);
        scan-shift hold buffers.
+
+5 Review of the functional ECO
+==============================
+
+The plan for release 1.3 carries the quick-restart fix into the release
+1.2 layout through spare cells, with only metal and via masks made again.
+It was reviewed against the requirements, the release 1.2 RTL, the
+metal-only ECO stage and its trial. Five findings are listed below. The
+RX FIFO depth against the longest wait, the bound on the wait and the
+BlockAck release, resets between PPDUs, waits of FCS-failed MPDUs and
+BlockAckReqs, chain lengths and the reach of the spares showed no fault.
+The interface did not state what happens to a response when a reception
+starts before it is sent, and now does (Pelotas-LMAC interface, section
+10).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A hold keyed on the check's wait comes one clk_mac cycle late.
+       With ``phy_rx_start`` one clk_bb cycle after ``phy_rx_end``, the
+       start word leaves the FIFO in the end word's own cycle, reaches the
+       parser in the first cycle of the wait and clears the flags that the
+       check reads.
+     - high
+     - The hold is high with every PPDU word that meets a requested load,
+       the end word included, and during the wait, into the FIFO's pop
+       and the word's valid (specification, section 3.1). The crossing
+       from the parser to the FIFO is timed like any clk_mac path.
+     - Quick-restart cases at gaps of 1 to 4 clk_bb cycles and eight
+       clk_mac phases, marks read back by BlockAckReq and BlockAck, on
+       the patched RTL and the ECO netlist; slow-corner setup of the hold
+       path in the release record.
+   * - F2
+     - The ECO stage routed up to Metal5, and a routed database cannot
+       take a lower top layer, so a long patch net put shapes on Metal5
+       and Via4. With Metal4 on top, a long run has no layer above for an
+       antenna jumper, and no diode can be added.
+     - high
+     - The changed nets are routed alone from the DEF, every other net
+       held as special wiring, with Metal4 on top; the stage fails on a
+       changed Metal5 or Via4 shape and on an antenna violation of a
+       changed net; the patch touches no base net that has Metal5 wiring
+       and drives the 800 um crossing through two spare buffers.
+     - Frozen check with the upper layers listed; antenna check; mask
+       comparison of the ECO GDS against the base (7 masks, Metal1 to
+       Metal4 and Via1 to Via3).
+   * - F3
+     - Editing rtl/ and tb/ in place would rebuild a new layout from a
+       clean checkout rather than the base, the lock check would fail on
+       the testbench, and the release 1.2 record held no checksum.
+     - high
+     - rtl/, tb/, model/ and the base flow stay as in release 1.2; the
+       changes are patches in eco/rx_restart that make applies to a copy;
+       the base's checksums are recorded and compared with every rebuild;
+       the ECO has its own configuration with the locked limits.
+     - ``make signoff`` from a fresh clone with both configurations;
+       lock check; ``make base-checksums`` against a build of 47eef45.
+   * - F4
+     - A spare flip-flop on the nearest leaf can break the leaf's fanout,
+       sit behind a gate that is closed during the stall and keep its
+       reset tied. Hold on new paths can only be mended with spares, and
+       release 1.2 leaves 3.5 um2 under the hold target.
+     - medium
+     - A used spare flip-flop takes an ungated leaf with fewer than eight
+       sinks and the domain's reset; spares used as delay are counted in
+       a row of their own. The patch uses no flip-flop and no delay.
+     - Sign-off electrical and equivalence items on the ECO layout; the
+       hold table by cause, with its row of spares used as delay.
+   * - F5
+     - With ``phy_rx_start`` in the cycle of ``phy_rx_end`` the start
+       takes the only push and the end entry with the FCS is lost, so the
+       MPDU is cut in both releases.
+     - medium
+     - The quick-restart cases start at a gap of one cycle; the interface
+       states the gap-0 outcome (section 3.2).
+     - Gap-0 case, which checks that the MPDU is neither delivered,
+       marked nor answered and that the next PPDU is received.

@@ -87,6 +87,13 @@ Line       Fields                                  Meaning
                                                    to ``TO``
 =========  ======================================  ============================================
 
+A gate line may end with ``spare=NAME``, which places the gate on that
+free spare of its master, as a repeater on a long net must be placed,
+and with the word ``delay`` for a gate that serves as a hold delay. The
+stage lists the spares that the patch used in ``spares_used.txt`` and
+those used as delay in ``spares_delay.txt``, which the own spare-cell
+and hold-buffer checks read.
+
 A gate must name at least one output pin. Input pins that a gate does
 not name stay on their tie nets, so a NAND2 with one input left tied
 high serves as an inverter. The stage stops before any edit if a name is
@@ -120,9 +127,10 @@ for.
 
 A spare is free while every input is on a net driven by a spare tie
 cell and every output is open. Gates are taken in patch order, each as
-soon as one of its nets has a placed pin. A gate goes to the free spare
-of its master nearest, by Manhattan distance, to the centroid of the
-pins that its nets will hold. Spares and pins are taken at their cell
+soon as one of its nets has a placed pin. A gate goes to the spare that
+its line names, or else to the free spare of its master nearest, by
+Manhattan distance, to the centroid of the pins that its nets will hold.
+The distance in the report is the one to that centroid in both cases. Spares and pins are taken at their cell
 centres.
 
 The wires of every touched net are destroyed: the nets that the patch
