@@ -911,7 +911,8 @@ Mutant   Change                                                      Status
          acknowledged flags compares with another state
 12       Clock of the gate of PHY RX FIFO entry 1 inverted           Survives, changes no output in a simulation
                                                                      without delays (below)
-107      ``bus_state_q == TABLE_WAIT`` stuck at 1 in the load of     Survives, needs a new case (below)
+107      ``bus_state_q == TABLE_WAIT`` stuck at 1 in the load of     Survives, changes no output under the clock relation
+                                                                     (below and section 7.7)
          the TABLE_DATA words from a table read
 =======  ==========================================================  ====================================================
 

@@ -110,6 +110,10 @@ Run  Change                                    Stage      WNS (ns)  TNS (ns)   H
 75   Every clock leaf a buf_4                  eco        1.133     0.000      0.100                0     871,451
 76   Leaf clusters up to 150 um (release 1.2)  eco        1.083     0.000      0.102                0     873,204
 77   As 76, SRAM clock allowance 0.45 ns       eco        1.139     0.000      0.102                0     879,316
+78   rx_restart ECO on run 76, first patch     metal ECO  -0.272    -0.359     0.088                0     873,204
+79   Hold from registers, named spares         metal ECO  0.392     0.000      0.088                0     873,204
+80   Run 79 on Metal1 to Metal4, nets held     metal ECO  -0.141    -0.141     0.088                0     873,204
+81   sb_load at its inv_2 (release 1.3)        metal ECO  0.493     0.000      0.088                0     873,204
 ===  ========================================  =========  ========  =========  =========  ========  ====  ==========
 
 Empty cells are figures that the stage does not give. Hold before the
@@ -209,6 +213,9 @@ Metal-only ECO trial                       76          Inverter pair on two spar
 Release 1.2                                76          SIGNOFF PASS from a clean checkout, release run
 Metal-only ECO routed with every other     76          Changed nets routed alone on Metal1 to Metal4, upper
 net held                                               masks held
+rx_restart metal-only ECO                  78 to 81    Quick-restart fix on seven spares, routed on Metal1 to
+                                                       Metal4, 7 masks changed
+Release 1.3                                81          SIGNOFF PASS of base and ECO from a clean checkout
 =========================================  ==========  ======================================================
 
 3 Reproduction
