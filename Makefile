@@ -375,6 +375,15 @@ eco-bench-variants:
 	  > $(ECO_VARIANT_OUT).log 2>&1
 	@grep -E "^(PASS|FAIL) |BENCH FAIL|fail " $(ECO_VARIANT_OUT).log | head -n 12
 
+# Hand-off views of the ECO layout. Its abstract must keep the outline
+# and pins of release 1.2, which are those of the footprint of 1.1.
+.PHONY: eco-views
+eco-views:
+	@test -f $(ECO_DIR)/final/$(DESIGN).gds || { echo "eco-views: no ECO layout, run make eco-layout"; exit 1; }
+	@$(MAKE) --no-print-directory views VIEWS_LAYOUT=$(ECO_DIR)/final VIEWS_DIR=$(ECO_DIR)/views \
+	  VIEWS_WORK=$(ECO_DIR)/views_work
+	scripts/lef_footprint $(ECO_DIR)/views/$(DESIGN).lef signoff/footprint_1_1.def
+
 # The ECO's bench runs on its patched copy of the sources
 ci-eco-bench: eco-source
 	signoff run $(ECO_SIGNOFF_CONFIG) --only design,bench --out build/signoff/lmac-rx-restart-bench

@@ -7,7 +7,7 @@
 Pelotas-LMAC release notes
 ==============================
 
-1 Release 1.2
+2 Release 1.2
 =============
 
 Release 1.2 of the ``lmac`` block is commit 47eef45, tagged
@@ -22,7 +22,7 @@ SIGNOFF PASS, with nothing pending and the own checks passing 9 of 9
 (Pelotas-LMAC layout runs, record "Release 1.2"). The layout is layout
 run 76.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes of the release are listed below with their reasons.
@@ -59,7 +59,7 @@ The final netlist is proved equal to the RTL of release 1.1 by the
 sign-off equivalence check and by ``make equiv``, with the clones and
 gates as enables. The spares drive nothing.
 
-1.2 Views
+2.2 Views
 ---------
 
 ``make views`` rebuilt every view from the release 1.2 layout in the
@@ -71,7 +71,7 @@ have new timing at every pin. The clock insertion delays changed (clk_mac
 1.993 to 1.812 ns and clk_sys 1.307 to 1.583 ns at the slow corner), as
 the integration notes, section 4, give by corner.
 
-1.3 Targets and results
+2.3 Targets and results
 -----------------------
 
 The targets of the release are listed below. The README, section 1,
@@ -93,7 +93,7 @@ Die                                            release 1.1      3,273.60 x      
                                                                 816.48 um        816.48 um
 =============================================  ===============  ===============  ===============
 
-1.4 Weaknesses
+2.4 Weaknesses
 --------------
 
 The skew of clk_bb (0.206, 0.146 and 0.108 ns at the three corners) and
@@ -103,7 +103,7 @@ far under the 0.7 ns limit. The hold-buffer target is met by 3.5 um2.
 registers. The TX staging read path lost 0.179 ns of slack (1.126 ns).
 The README, section 2, lists these with the older items.
 
-2 Release 1.1
+3 Release 1.1
 =============
 
 Release 1.1 of the ``lmac`` block is commit 70bec1d, tagged ``v1.1``. It
@@ -116,7 +116,7 @@ bars. Both gave SIGNOFF PASS, with nothing pending and the own checks
 passing 8 of 8 (Pelotas-LMAC layout runs, record "Release 1.1"). The
 layout is layout run 65.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The changes of the release are listed below with their reasons.
@@ -152,7 +152,7 @@ netlist is proved equal to the gated RTL, with the gates as enables, and
 to the release 1.0 RTL at every output and macro pin (``make
 equiv-release``, with an edge at which a clear ends taken as settled).
 
-2.2 Views
+3.2 Views
 ---------
 
 ``make views`` rebuilt every view from the release 1.1 layout in the
@@ -165,7 +165,7 @@ timing, and the SDC files hold the slew limit and the enable capture. No
 port changed. The clock insertion delays rose (clk_mac 1.565 to 1.993 ns
 at the slow corner), as the integration notes, section 4, give by corner.
 
-2.3 Targets and results
+3.3 Targets and results
 -----------------------
 
 The main targets are listed below for both releases. The README,
@@ -192,7 +192,7 @@ Mutants, all and control                     26 of 30, 14 of 20  29 of 30, 20 of
 DRC and LVS                                  clean               clean                   clean
 ===========================================  ==================  ======================  ======================
 
-2.4 Known weaknesses
+3.4 Known weaknesses
 --------------------
 
 The weaknesses below are new in release 1.1. The README, section 2,
@@ -209,7 +209,7 @@ remain.
 * The scan-shift hold buffers grew to 985 cells, since the chains are
   stitched without regard to the gated branches.
 
-3 Release 1.0
+4 Release 1.0
 =============
 
 
@@ -241,7 +241,7 @@ No entry load for another TID after a      Model checking, case 6.11
 BlockAck request
 =========================================  ===========================================
 
-3.1 Views
+4.1 Views
 ---------
 
 ``make views`` builds the views below from the release layout and checks
@@ -262,7 +262,7 @@ File                        Content
 ``lmac_MODE.sdc``           Flat constraints of each mode
 ==========================  ==================================================
 
-3.2 Targets and results
+4.2 Targets and results
 -----------------------
 
 The main targets of the requirements are listed below against the
@@ -285,7 +285,7 @@ Mutants, all and control                     26 of 30, 14 of 20  29 of 30, 20 of
 DRC and LVS                                  clean               clean
 ===========================================  ==================  ======================
 
-3.3 Known weaknesses
+4.3 Known weaknesses
 --------------------
 
 The weaknesses below are known at this release. The README of that

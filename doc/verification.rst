@@ -989,3 +989,86 @@ changes are listed below.
 * The spare cells have no function: their inputs are tied, their
   outputs drive nothing, and the own spare-cell check fails on any other
   connection.
+
+7.7 Release 1.3
+---------------
+
+Release 1.3 changes the function, and the locked bench stays as it is.
+The RTL, model and bench changes are patches in ``eco/rx_restart``,
+which make applies to a copy of the sources (``make eco-source``). The
+bench patch only adds lines, and ``signoff lock`` passes on the
+unchanged ``tb/``. The new cases run inside the ``blockack`` and
+``peers`` runs, so the bench keeps its twelve runs, and each variant can
+also run alone (``+test=quick_restart +variant=N``). They are listed
+below. Every quick-restart case uses a 30-byte QoS data MPDU from one
+peer on a TID under an agreement, followed by an 80-byte data PPDU from
+another peer, and times the first response with a monitor of its own,
+because the bench's response check would measure it from the second
+PPDU.
+
+=======  =====================================  ==========  ===============================================
+Variant  Case                                   Run         Checks
+=======  =====================================  ==========  ===============================================
+1        Lone MPDU, gaps of 1 to 4 clk_bb       blockack    Delivered, ACK within 196.7 ns of its last
+         cycles at 8 clk_mac phases                         byte, next PPDU delivered, the MPDU's bit set
+                                                            in the BlockAck of a later BlockAckReq, tables
+                                                            read back
+2        Last MPDU of an A-MPDU after one of    blockack    The same, with a BlockAck as the first
+         another TID, gaps 1 to 4, 4 phases                 response
+3        Gap 0, start in the cycle of the end   blockack    MPDU not delivered, not answered, bit clear;
+         (2 phases)                                         next PPDU received
+4        One-MPDU A-MPDU, gaps 1 to 8,          blockack    BlockAck sent with the bit, within the
+         4 phases                                           latency, although the next start came first
+--       TABLE_DATA written straight after a    peers       Both words read back as written, the table
+         table read, for each table                         entry unchanged
+=======  =====================================  ==========  ===============================================
+
+The results on both RTLs are listed below. On the release 1.2 RTL the
+weakness shows at a gap of one clk_bb cycle: the held copy loads about
+two clk_mac cycles after the end word, so a start two or more cycles
+later no longer ends the wait. Variant 3 and the TABLE_DATA case check
+behaviour that the change keeps, so they pass on both.
+
+====================================  ======================  =========================================
+Run                                   Release 1.2 RTL         Patched RTL
+====================================  ======================  =========================================
+Bench, twelve runs                    11 of 12, blockack      12 of 12
+                                      fails at variant 1
+Variant 1 alone                       fails, bit clear in     passes
+                                      the BlockAck
+Variant 2 alone                       fails, no response      passes
+                                      within 196.7 ns
+Variant 3 alone                       passes                  passes
+Variant 4 alone                       fails, no response      passes
+                                      within 196.7 ns
+Gate simulation, synthesized and      not run                 24 of 24 runs, from three random starts
+ECO netlists                                                  and from all ones
+====================================  ======================  =========================================
+
+The failing line of the release 1.2 RTL is that of a BlockAck with
+start 300 and an empty bitmap, where the model expects bit 0 set:
+
+.. code-block:: text
+
+   BENCH FAIL blockack: response bytes 9400f00002223303a0001022334455660410c0120000000000000000e34679c6
+   differ from the model (32 bytes expected) at 261259.350 ns
+
+On the patched copy the coverage check found 2,782 of 2,840 lines
+(97.96 %) and 1,003 of 1,045 branches (95.98 %), and the mutant check
+caught 27 of 30 over all modules and 19 of 20 in control logic, with
+the survivors 8, 10, 12 and 107 of section 7.5. The bench run took
+23.9 s of the 40 s.
+
+The TABLE_DATA case does not catch mutant 107. With the mutation made
+by hand, all twelve runs pass. A probe found the table acknowledge never
+high at a clk_cfg edge outside ``TABLE_WAIT``: clk_cfg is clk_mac divided
+by two with aligned edges, so the acknowledge falls one clk_mac cycle
+after the request, before the next clk_cfg edge. The mutant therefore
+changes no output under the stated clock relation, and the case stays as
+a check of the write after a read. The case itself was seen to fail with
+a ``TABLE_DATA0`` read that returned the table result.
+
+The A-MPDU cases send the last subframe without padding, which IEEE
+802.11n allows (Pelotas-LMAC interface, section 3.2). With padding, the
+held copy loads before the end word and no A-MPDU case fails on the
+release 1.2 RTL.
