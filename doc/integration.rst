@@ -19,9 +19,12 @@ die, core, rows, macro places and every pin with its shape, layer, edge
 and order are unchanged, so the chip floorplan takes it as it took
 release 1.1. Release 1.0 was 3,335.52 by 835.38 um. Its function is given
 in the Pelotas-LMAC specification and its ports in the Pelotas-LMAC
-interface, and neither changed since release 1.0. Every figure in these
-notes comes from the release 1.2 layout of the README, section 1, unless
-it names another run.
+interface. The ports have not changed since release 1.0. Release 1.3 is
+a metal-only ECO of release 1.2 that changes the function at one point,
+described in section 12. Every figure in these notes comes from the
+release 1.3 layout of the README, section 1, unless it names another
+run; the clock, power, pin and hold figures are those of release 1.2,
+which the ECO keeps.
 
 2 Views
 =======
@@ -321,8 +324,8 @@ sign-off.
 Mode   Corner           Setup (ns)  Hold (ns)  Gating setup    Gating hold
                                                (ns)            (ns)
 =====  ===============  ==========  =========  ==============  =============
-func   slow_1p08V_125C  0.902       0.324      2.089           0.974
-func   typ_1p20V_25C    3.651       0.174      4.570           0.545
+func   slow_1p08V_125C  0.493       0.324      2.089           0.974
+func   typ_1p20V_25C    3.623       0.174      4.570           0.545
 func   fast_1p32V_m40C  4.196       0.088      6.000           0.314
 shift  slow_1p08V_125C  4.857       0.324      33.581          0.974
 shift  typ_1p20V_25C    6.348       0.174      35.514          0.545
@@ -350,3 +353,41 @@ spares and routes only the changed nets, and every cell of the base
 keeps its place (Pelotas-LMAC metal-only ECO stage). The chip's base
 layers stay valid for such a change, and the block's LEF and pins stay
 those of the release.
+
+12 Release 1.3: quick restart
+=============================
+
+Release 1.3 changes one behaviour at the PHY receive port and nothing
+else at the ports. An MPDU whose ``phy_rx_end`` is followed by a
+``phy_rx_start`` 1 to 4 clk_bb cycles later is now marked in the receive
+window as any other, where release 1.2 delivered it unmarked. A
+``phy_rx_start`` in the same cycle as ``phy_rx_end`` still closes the
+PPDU as with an error and loses its last MPDU, and a response that is
+due when a new reception starts is still sent (Pelotas-LMAC interface,
+sections 3.2, 9.1 and 10). The response latency limit of 196.7 ns holds
+for every response. The chip needs no change for it.
+
+The layout is release 1.2's with seven spare cells connected and 17 nets
+routed again on Metal1 to Metal4. The masks that differ from the release
+1.2 GDS are listed below, from ``make eco-masks`` on the two GDS files.
+Every other mask, Metal5, Via4, TopVia1, TopMetal1, TopVia2, TopMetal2
+and every base layer below Metal1 among them, is unchanged, and so are
+the LEF, the pins and the power grid.
+
+==========  =======  ===================
+Mask        GDS      XOR area (um2)
+==========  =======  ===================
+Metal1      8/0      1.439
+Via1        19/0     0.717
+Metal2      10/0     31.860
+Via2        29/0     2.812
+Metal3      30/0     256.865
+Via3        49/0     1.986
+Metal4      50/0     120.843
+==========  =======  ===================
+
+The views of section 2 are built again from the ECO layout (``make
+eco-views``). The netlist holds the seven spares in use under their
+spare names, and the timing views come from the ECO layout's own
+extraction.
+

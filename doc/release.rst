@@ -7,6 +7,80 @@
 Pelotas-LMAC release notes
 ==============================
 
+1 Release 1.3
+=============
+
+Release 1.3 of the ``lmac`` block makes its first change of function
+after the base, as a metal-only ECO on the release 1.2 layout. Only the
+masks Metal1 to Metal4 and Via1 to Via3 are made again; every cell,
+every pin and the wiring from Metal5 up are those of release 1.2. The
+base is rebuilt by make from the unchanged sources of release 1.2
+(commit 47eef45), and its netlist, DEF and GDS equal the recorded
+checksums. The ECO's RTL, model and testbench changes are patches in
+``eco/rx_restart``, applied to a copy of the sources, and its gate patch
+is applied to the rebuilt base by the metal-only ECO stage. ``make
+signoff`` signs off both layouts, each with its own configuration, and
+``signoff run signoff/lmac_rx_restart.toml --release`` applies the
+release bars to the ECO (Pelotas-LMAC layout runs, record "Release
+1.3"). The layout is layout run 81.
+
+1.1 Changes
+-----------
+
+The changes of the release are listed below with their reasons.
+
+=========================================  ===========================================
+Change                                     Reason
+=========================================  ===========================================
+The RX parser holds the words of the PHY   A ``phy_rx_start`` 1 to 4 clk_bb cycles
+RX FIFO while a check can wait for the     after ``phy_rx_end`` left an MPDU delivered
+held copy (``rxw_hold``)                   but unmarked, and the originator sent it
+                                           again (interface, section 9.1)
+Seven spare gates and two moved pins,      Metal-only change of the release 1.2
+routed alone on Metal1 to Metal4           layout (``eco/rx_restart/gates.eco``)
+Interface: the gap-0 outcome, the          Findings F5 and the review's note: both
+response that a new reception does not     cases meet on one resource and were not
+cancel, the unpadded last subframe         stated
+Bench cases for quick restarts, gap 0,     Finding F1 and the plan; added lines only,
+the response and the TABLE_DATA write      the locked bench is unchanged
+after a read
+Base checksums, the base's proof on the    Finding F3: the ECO must sit on the rebuilt
+ECO netlist, held masks in the frozen      release 1.2 base and change only the lower
+check, mask comparison                     masks
+=========================================  ===========================================
+
+The ECO netlist is proved equal to the synthesized patched RTL and to
+the patched RTL by the ECO's sign-off configuration, and by ``make
+eco-equiv``. The base's proof on it fails at exactly the 32 registers of
+the FIFO's read side that the change names.
+
+1.2 Views
+---------
+
+``make eco-views`` builds every view from the ECO layout, and its checks
+judge them as for release 1.2. The ports, the outline and every pin
+shape are those of release 1.2, which ``scripts/lef_footprint`` compares
+with the footprint. The netlist holds the seven spares in use, and the
+GDS differs from release 1.2 on Metal1 to Metal4 and Via1 to Via3.
+
+1.3 Targets and results
+-----------------------
+
+The README, section 1, lists every target with the release 1.3 figure.
+Power on the workload is 25.49 mW (goal 25.6 mW). Setup slack at the
+slow corner is 0.493 ns, on the new hold path, against 0.902 ns in
+release 1.2. Hold, the clock-gating checks, skew and insertion, the
+Gray pointer skew, the hold buffers and the static drop are those of
+release 1.2, since the ECO moves no clock and adds no buffer.
+
+1.4 Weaknesses
+--------------
+
+The setup margin at the slow corner is smaller, the hold costs a cycle
+after each word of an MPDU that requested its entry, and the new cases
+show the release 1.2 weakness at a gap of one clk_bb cycle only. The
+README, section 2, lists these with the older items.
+
 2 Release 1.2
 =============
 
