@@ -240,9 +240,30 @@ ECO_OWN := RESULTS=$(ECO_DIR) SIGNOFF_DIR=build/signoff/lmac-rx-restart OWN_WORK
            CHECK_PLACED=$(RESULTS)/place/$(DESIGN).odb CHECK_WORK=$(ECO_DIR)/own_checks \
            CHECK_SPARES_USED=$(ECO_DIR)/final/spares_used.txt CHECK_SPARES_DELAY=$(ECO_DIR)/final/spares_delay.txt
 
-.PHONY: eco-own-checks
+.PHONY: eco-own-checks eco-spare-paths
 eco-own-checks:
 	@$(MAKE) --no-print-directory own-checks $(ECO_OWN)
+	@$(MAKE) --no-print-directory eco-spare-paths
+
+# Setup and hold of the paths through each spare that the ECO uses
+eco-spare-paths:
+	@for mode in func shift; do \
+	  $(MAKE) --no-print-directory eco-spare-paths-mode CHECK_MODE=$$mode $(ECO_OWN) || exit 1; \
+	done
+
+eco-spare-paths-mode:
+	@$(call own_run,spare_paths_$(CHECK_MODE),$(PNR_TOOL) scripts/spare_paths)
+
+# A list that names a free spare must fail the report, since no timed
+# path passes through it
+.PHONY: eco-spare-paths-fault
+eco-spare-paths-fault:
+	@mkdir -p $(ECO_DIR)/own_checks/faults
+	@! $(MAKE) --no-print-directory eco-spare-paths-mode CHECK_MODE=func $(ECO_OWN) \
+	  CHECK_SPARES_USED=tests/cases/spare_paths/free_spare.txt OWN_WORK=$(ECO_DIR)/own_checks/faults \
+	  > $(ECO_DIR)/own_checks/faults/spare_paths.log 2>&1
+	@grep -q "no timed path passes through spare_001_inv_0" $(ECO_DIR)/own_checks/faults/spare_paths.log
+	@echo "The spare path report failed on a free spare as expected"
 
 # --------------------------------------------------------------------
 # Checks and pictures

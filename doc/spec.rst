@@ -760,6 +760,17 @@ flow's check for unclocked registers and the chain check pass over
 ``spare_*`` by name and nothing else. The own spare-cell check measures
 the count, area, tie fanout and reach on every layout run.
 
+A functional ECO may take about 30 spare gates and at most four spare
+flip-flops, from groups within about 300 um of the logic that they join.
+A spare flip-flop that a patch uses takes its clock from an ungated leaf
+of its domain with fewer than eight sinks, and its domain's reset. The
+spare check of an ECO layout reads the list of spares that the patch
+used, fails on any other connected spare and on a patch over budget, and
+gives the reach of each master's free spares. The rx_restart ECO of
+release 1.3 uses seven gates and no flip-flop. The free AOI21 and buf_2
+spares then reach every site within 212.1 um, and every other master
+within 136.0 um, as in release 1.2.
+
 7 Clock structure
 =================
 
