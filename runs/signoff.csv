@@ -16,3 +16,20 @@ lmac,setup_slack_ns,0.901639
 lmac,synth_cells,33032
 lmac,timed_endpoints,48244
 lmac,wire_length_um,3.44023e+06
+lmac-rx-restart,bench_cycles,66932
+lmac-rx-restart,bench_response_latency_ns,137.5
+lmac-rx-restart,bench_rx_delivered_permille,1000
+lmac-rx-restart,bench_tx_burst_permille,1000
+lmac-rx-restart,cell_area_um2,873204
+lmac-rx-restart,core_area_um2,2.49325e+06
+lmac-rx-restart,die_area_um2,2.67283e+06
+lmac-rx-restart,excepted_endpoints,1400
+lmac-rx-restart,exceptions,14
+lmac-rx-restart,hold_slack_ns,0.087967
+lmac-rx-restart,max_delays_ns,8.695
+lmac-rx-restart,period_ns,8.695
+lmac-rx-restart,power_mw,25.4872
+lmac-rx-restart,setup_slack_ns,0.492515
+lmac-rx-restart,synth_cells,33114
+lmac-rx-restart,timed_endpoints,48244
+lmac-rx-restart,wire_length_um,3.44173e+06
