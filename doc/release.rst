@@ -84,10 +84,9 @@ README, section 2, lists these with the older items.
 2 Release 1.2
 =============
 
-Release 1.2 of the ``lmac`` block is commit 47eef45, tagged
-``v1.2``. It is an ECO-ready base in the footprint of release 1.1: the
-RTL, the testbench, the function, the ports, the die and every pin are
-those of release 1.1 (``git diff v1.1 -- rtl tb model`` is empty), and
+Release 1.2 of the ``lmac`` block is commit 47eef45. It is an ECO-ready
+base in the footprint of release 1.1: the RTL, the testbench, the function, the ports, the die and every pin are
+those of release 1.1 (``git diff 70bec1d -- rtl tb model`` is empty), and
 the layout alone changed. From a fresh clone of that commit with an
 empty build folder, ``make signoff`` rebuilt the block from its RTL to
 GDS, ran the whole sign-off and the own checks, and ``signoff run
@@ -180,7 +179,7 @@ The README, section 2, lists these with the older items.
 3 Release 1.1
 =============
 
-Release 1.1 of the ``lmac`` block is commit 70bec1d, tagged ``v1.1``. It
+Release 1.1 of the ``lmac`` block is commit 70bec1d. It
 gates the register banks to cut power and area, and leaves the function,
 the ports and the testbench of release 1.0 unchanged. From a fresh clone
 of that commit with an empty build folder, ``make signoff`` rebuilt the
@@ -287,7 +286,7 @@ remain.
 =============
 
 
-Release 1.0 of the ``lmac`` block is commit 93f1163, tagged ``v1.0``.
+Release 1.0 of the ``lmac`` block is commit 93f1163.
 From a fresh clone of that commit with an empty build folder, ``make
 signoff`` rebuilt the block from its RTL to GDS, ran the whole sign-off
 and the own checks, and ``signoff run signoff/lmac.toml --release`` then
