@@ -187,6 +187,15 @@ in the work folder.
 4 Results
 =========
 
+The views of release 1.3 are made from the ECO layout (layout run 81) by
+``make eco-views``, which writes them to ``build/rx_restart/views``,
+runs the same checks and compares the abstract's outline and pins with
+the footprint (``scripts/lef_footprint``). In the fresh clone of the
+release run the checks passed 8 of 8, and the outline and all 356 pins
+were equal to the footprint, layer and rectangle. The figures below are
+those of release 1.2, which the ECO keeps at every port (Pelotas-LMAC
+layout runs, record "Release 1.3", section 7).
+
 The results on the release 1.2 layout (layout run 76), built by ``make
 views`` in the fresh clone of the release run, are given below. Its
 outline and its 354 signal pins, layer and rectangle, are those of the
