@@ -228,5 +228,6 @@ threads that ``flow/config.mk`` pins. Releases 1.1 (runs 59 to 65) and
 picture-routed`` and ``make picture-spares`` draw the routed layout and
 the map of the spare groups, which are kept as ``lmac_routed.png`` and
 ``lmac_spares.png`` for run 76; ``lmac_placed.png`` is the placement of
-run 59. The tool of each
+run 59. ``make eco-layout`` repeats run 81 on the rebuilt run 76, and
+``make picture-eco`` draws ``lmac_eco.png`` from it. The tool of each
 step is named in "Pelotas-LMAC tools", section 1.
