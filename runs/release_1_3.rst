@@ -306,9 +306,9 @@ and all 356 pins, layer and rectangle, equal to those of
 both modes found every arc that the layout times (1,500 and 1,512) and
 matched the block's own timing within 20 ps, the largest difference
 being hold +35.3 ps (``s_axil_wvalid``, slow) on the safe side. The
-constraints check found no failing endpoint in either mode. The fault
-cases of the view checks (``make views-check-fault``) were not run on
-the ECO's views; they ran on release 1.2's.
+constraints check found no failing endpoint in either mode. ``make
+views-check-fault`` on the ECO's views in the same clone made each of
+the five checks fail on its damaged copy, as it must (3 min 14 s).
 
 .. code-block:: text
 
@@ -318,10 +318,18 @@ the ECO's views; they ran on release 1.2's.
    8 passed, 0 failed
    lef_footprint: PASS, outline and 356 pins equal, layer and rectangle
 
-8 Not run
-=========
+8 Fault cases and what was not run
+===================================
 
-The view fault cases on the ECO's views, the own checks' fault cases on
-the ECO layout (they ran on the base, 9 of 9), the kit's extra DRC rules
-and density rules, and a gate simulation of the new cases with the
-release 1.2 netlist were not run.
+``make own-faults`` with the ECO layout's settings in the same clone made
+every own check fail on its fault case, 9 of 9; the spare-cell case, run
+again with the ECO's list of used spares, failed on its one fault, a
+site 299.7 um from the nearest group. On the base in the working
+checkout the own fault cases failed 9 of 9 as well. The ECO's own fault
+targets (``make base-checksums-fault``, ``make eco-base-proof-fault``,
+``make eco-spare-paths-fault``, ``make eco-trial-faults``, ``make
+mask-changes-fault``, ``make picture-eco-fault``) each failed as they
+must in the working checkout.
+
+The kit's extra DRC rules and density rules, and a gate simulation of
+the new cases on the release 1.2 netlist, were not run.
