@@ -68,6 +68,7 @@ own-gating-checks           ``gating_checks`` in ``func`` and in ``shift`` at th
 own-gray-skew               ``gray_skew`` at the slow, typical and fast corners
 own-spare-cells             ``spare_cells`` on the final layout
 own-faults                  Every check on its fault case (section 4)
+eco-own-checks              Every check on the ECO layout, and ``spare_paths`` in both modes
 ==========================  ==================================================================
 
 The inputs are make variables with the defaults below. Any of them can
@@ -87,7 +88,11 @@ CHECK_PLACED          ``build/lmac/place/lmac.odb``          Layout at the end o
 ====================  =====================================  ===========================================
 
 The netlist defaults to the placed one (``build/lmac/place/lmac.v``) until
-a final netlist exists.
+a final netlist exists. ``make eco-own-checks`` sets these variables to
+the ECO layout in ``build/rx_restart``, its sign-off parasitics, its
+patched synthesis and design description, and the base's placement and
+chains, which the ECO keeps. It also sets ``CHECK_SPARES_USED`` and
+``CHECK_SPARES_DELAY`` to the lists that the ECO stage wrote.
 
 The timing checks read one SPEF for each corner from the sign-off run's
 parasitics folder. That folder outlives the layout, so it is used only
@@ -198,8 +203,10 @@ buffers and gates. The table also states how many of the other buffers
 lie on paths from input ports. From release 1.2 it gives each share also
 against the standard-cell area without the spare cells, and reports the
 two release targets, all hold buffers under 1.3% of that area and at most
-150 scan-shift hold buffers, as met or missed. Only the 8% budget fails
-the check.
+150 scan-shift hold buffers, as met or missed. Spares that an ECO uses as
+a hold delay, which ``CHECK_SPARES_DELAY`` lists, are counted in a row
+of their own whatever their endpoints. Only the 8% budget fails the
+check.
 
 3.6 Typical hold
 ----------------
@@ -244,7 +251,24 @@ exceed 150 um. The check also reports the spare area against the
 standard-cell area without fill and spares, which the plan puts at 1% to
 2%.
 
-3.10 Measurements for the clock gating
+On an ECO layout, ``CHECK_SPARES_USED`` lists the spares that the patch
+took. Those are exempt from the tie and open-output rules but must be in
+use (an input off the tie nets and a loaded output), any other connected
+spare still fails, and a patch over 30 gates or 4 flip-flops fails. The
+check then gives, for each master of the mix, the spares used and free
+and the reach of the free ones.
+
+3.10 Paths through ECO spares
+-----------------------------
+
+``scripts/spare_paths`` times the worst setup and hold path through the
+output of each spare that an ECO uses, at the slow, typical and fast
+corners in the mode given, with the parasitics of the ECO's sign-off run.
+It fails when a path has negative slack or when no timed path passes
+through a listed spare, which a free spare in the list shows (``make
+eco-spare-paths-fault``).
+
+3.11 Measurements for the clock gating
 --------------------------------------
 
 Three more scripts measure rather than judge, and are run by hand. Each
