@@ -3,7 +3,7 @@
 # Sign-off configuration of lmac
 # ====================================================================
 
-include = ["signoff/lmac.limits.toml", "signoff/lmac_design.toml"]
+include = ["signoff/lmac.limits.toml", "signoff/lmac_design.toml", "signoff/lmac_release1.toml"]
 name    = "lmac"
 design  = "design.json"
 

@@ -1,19 +1,7 @@
 # ====================================================================
 # lmac_design.toml
-# Modes, goals, macros and exceptions of lmac
+# Macros, files and exceptions of lmac
 # ====================================================================
-
-# --------------------------------------------------------------------
-# Modes
-# --------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/lmac_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/lmac_shift.sdc"]
 
 # --------------------------------------------------------------------
 # Block share of the drop limit
@@ -26,14 +14,8 @@ figure = "ir_drop_pct"
 max    = 1
 
 # --------------------------------------------------------------------
-# Release goals
+# Data slew
 # --------------------------------------------------------------------
-
-# Power on the workload at the typical corner. Release 1.1 measured
-# 25.36 mW, and the spare cells of release 1.2 add leakage only.
-[[goal]]
-figure = "power_mw"
-max    = 25.6
 
 # Data nets are held to 0.85 ns of slew, which the SDC sets
 [timing]

@@ -3,7 +3,7 @@
 # Sign-off configuration of the metal-only ECO trial
 # ====================================================================
 
-include = ["signoff/lmac.limits.toml", "signoff/lmac_design.toml"]
+include = ["signoff/lmac.limits.toml", "signoff/lmac_design.toml", "signoff/lmac_release1.toml"]
 name    = "lmac-eco-trial"
 design  = "design.json"
 

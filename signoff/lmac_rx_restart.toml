@@ -3,7 +3,7 @@
 # Sign-off configuration of the rx_restart metal-only ECO
 # ====================================================================
 
-include = ["signoff/lmac.limits.toml", "signoff/lmac_design.toml"]
+include = ["signoff/lmac.limits.toml", "signoff/lmac_design.toml", "signoff/lmac_release1.toml"]
 name    = "lmac-rx-restart"
 
 # The patched copy of the sources, which make writes from eco/rx_restart
