@@ -18,6 +18,10 @@ SIGNOFF_CONFIG ?= signoff/lmac.toml
 CI_SIGNOFF     ?= lock,design,bench,mutants,coverage
 FAULT_CASE     := tests/cases/floorplan_faults
 
+# A trial on another netlist may take an earlier layout's floorplan
+FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
+FLOORPLAN_INPUTS ?=
+
 .PHONY: floorplan scan grid place clock route eco final eco-trial eco-trial-faults eco-masks mask-changes-fault \
         picture picture-routed \
         picture-spares picture-eco picture-eco-fault \
@@ -41,7 +45,7 @@ $(RESULTS)/$(1)/$(DESIGN).odb: $(RESULTS)/$(1)/inputs.sha
 	@$(PNR_TOOL) $(2) > $(RESULTS)/$(1)/$(1).log 2>&1 || { tail -n 40 $(RESULTS)/$(1)/$(1).log; exit 1; }
 endef
 
-$(eval $(call stage,floorplan,flow/floorplan.tcl,synth,$(SYNTH_NETLIST) $(SDC_INPUTS) flow/pin_order.txt,Floorplan))
+$(eval $(call stage,floorplan,$(FLOORPLAN_SCRIPT),synth,$(SYNTH_NETLIST) $(SDC_INPUTS) flow/pin_order.txt $(FLOORPLAN_INPUTS),Floorplan))
 $(eval $(call stage,scan,flow/scan_swap.tcl,$(RESULTS)/floorplan/$(DESIGN).odb,$(RESULTS)/floorplan/$(DESIGN).def $(SDC_INPUTS),Scan))
 $(eval $(call stage,grid,flow/power_grid.tcl,$(RESULTS)/scan/$(DESIGN).odb,$(RESULTS)/scan/$(DESIGN).def $(SDC_INPUTS),Grid))
 $(eval $(call stage,place,flow/place.tcl,$(RESULTS)/grid/$(DESIGN).odb,$(RESULTS)/grid/$(DESIGN).def $(SDC_INPUTS) flow/scan_stitch.tcl flow/gated_clocks.tcl flow/spare_cells.tcl,Floorplan Scan Placement))
@@ -264,6 +268,58 @@ eco-spare-paths-fault:
 	  > $(ECO_DIR)/own_checks/faults/spare_paths.log 2>&1
 	@grep -q "no timed path passes through spare_001_inv_0" $(ECO_DIR)/own_checks/faults/spare_paths.log
 	@echo "The spare path report failed on a free spare as expected"
+
+# --------------------------------------------------------------------
+# 135 MHz speed grade
+# --------------------------------------------------------------------
+
+# The release 1.3 function at 135 MHz: a copy of the sources with the
+# rx_restart patches, the bench's speed-grade fix and the grade's clock
+# periods, and a copy with the fix at the base's periods. The grade's
+# constraints are derived from the base's.
+GRADE_DIR        := build/lmac135
+GRADE_SOURCE     := $(GRADE_DIR)/src
+GRADE_SOURCE_115 := $(GRADE_DIR)/src_115
+GRADE_SDC_DIR    := $(GRADE_DIR)/constraints
+GRADE_CONFIG     := signoff/lmac135.toml
+GRADE_CASES      := tests/cases/speed_grade
+GRADE_PATCHES    := rtl.patch model.patch tb.patch $(GRADE_CASES)/tb.patch
+GRADE_CLOCKS     := clk_mac=7.407 clk_cfg=14.814
+
+.PHONY: grade-source grade-constraints grade-synth grade-place grade-clock grade-bench
+
+grade-source:
+	@scripts/eco_source eco/rx_restart $(GRADE_SOURCE) $(GRADE_PATCHES) $(GRADE_CLOCKS)
+	@scripts/eco_source eco/rx_restart $(GRADE_SOURCE_115) $(GRADE_PATCHES)
+
+grade-constraints:
+	@scripts/grade_constraints $(GRADE_SDC_DIR)
+
+# The fixed bench on the grade's copy at both clk_mac periods
+grade-bench: grade-source
+	signoff run $(GRADE_CONFIG) --only design,bench --out build/signoff/lmac135-bench
+	signoff run $(ECO_SIGNOFF_CONFIG) -D source=$(GRADE_SOURCE_115) --only design,bench \
+	  --out build/signoff/lmac135-bench-115
+
+# The trial layout of the grade is synthesized with the base's script
+# and takes the release 1.2 floorplan, which keeps the footprint, in a
+# results folder of its own
+GRADE_LAYOUT := RESULTS=$(GRADE_DIR) SYNTH_DIR=$(GRADE_DIR)/synth SYNTH_NETLIST=$(GRADE_DIR)/synth/$(DESIGN).v \
+                DESIGN_JSON=$(GRADE_SOURCE)/design.json SYNTH_SDC=$(GRADE_SDC_DIR)/lmac_func.sdc \
+                SDC_FILE=$(GRADE_SDC_DIR)/lmac_func.sdc SHIFT_SDC_FILE=$(GRADE_SDC_DIR)/lmac_shift.sdc \
+                SDC_INPUTS="$(addprefix $(GRADE_SDC_DIR)/,lmac_func.sdc lmac_shift.sdc lmac_common.sdc)" \
+                FLOORPLAN_SCRIPT=flow/floorplan_reuse.tcl FLOORPLAN_DEF=$(RESULTS)/floorplan/$(DESIGN).def \
+                FOOTPRINT_DEF=signoff/footprint_1_1.def \
+                FLOORPLAN_INPUTS="$(RESULTS)/floorplan/$(DESIGN).def signoff/footprint_1_1.def"
+
+grade-synth: grade-source grade-constraints
+	@$(MAKE) --no-print-directory synth $(GRADE_LAYOUT)
+
+grade-place: grade-synth floorplan
+	@$(MAKE) --no-print-directory place $(GRADE_LAYOUT)
+
+grade-clock: grade-place
+	@$(MAKE) --no-print-directory clock $(GRADE_LAYOUT)
 
 # --------------------------------------------------------------------
 # Checks and pictures
