@@ -321,6 +321,30 @@ grade-place: grade-synth floorplan
 grade-clock: grade-place
 	@$(MAKE) --no-print-directory clock $(GRADE_LAYOUT)
 
+# Failing setup endpoints of the grade's placement at the slow corner by
+# cause, the ten worst paths and a picture of the die
+GRADE_SURVEY := $(GRADE_DIR)/survey/place
+SURVEY_CASE  := tests/cases/survey_picture
+
+.PHONY: survey survey-picture-fault
+survey: grade-place
+	@mkdir -p $(GRADE_SURVEY)
+	@$(MAKE) --no-print-directory tcl TCL=scripts/timing_survey $(GRADE_LAYOUT) SURVEY_STAGE=place \
+	  SURVEY_DIR=$(GRADE_SURVEY) > $(GRADE_SURVEY)/survey.log 2>&1 || { tail -n 20 $(GRADE_SURVEY)/survey.log; exit 1; }
+	@cat $(GRADE_SURVEY)/survey.rpt
+	scripts/survey_picture $(GRADE_SURVEY) $(GRADE_SURVEY)/survey.png \
+	  --title "135 MHz survey: failing setup endpoints at placement, slow corner"
+
+# An endpoint moved outside the die must stop the picture
+survey-picture-fault:
+	@test -s $(GRADE_SURVEY)/endpoints.csv || { echo "survey-picture-fault: run make survey first"; exit 1; }
+	@mkdir -p build/fault/survey && cp $(GRADE_SURVEY)/layout.csv build/fault/survey
+	@sed -f $(SURVEY_CASE)/outside.sed $(GRADE_SURVEY)/endpoints.csv > build/fault/survey/endpoints.csv
+	@! scripts/survey_picture build/fault/survey build/fault/survey/survey.png 2> build/fault/survey/picture.log
+	@grep -q "lies outside the die" build/fault/survey/picture.log
+	@test ! -e build/fault/survey/survey.png
+	@echo "The survey picture failed on an endpoint outside the die as expected"
+
 # --------------------------------------------------------------------
 # Checks and pictures
 # --------------------------------------------------------------------
