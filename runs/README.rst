@@ -114,6 +114,9 @@ Run  Change                                    Stage      WNS (ns)  TNS (ns)   H
 79   Hold from registers, named spares         metal ECO  0.392     0.000      0.088                0     873,204
 80   Run 79 on Metal1 to Metal4, nets held     metal ECO  -0.141    -0.141     0.088                0     873,204
 81   sb_load at its inv_2 (release 1.3)        metal ECO  0.493     0.000      0.088                0     873,204
+82   135 MHz survey: release 1.3 function      place      -0.587    -22.645                                811,977
+     at 7.407 ns in the release 1.2 floorplan
+83   Run 82 through the clock stage            clock      stopped
 ===  ========================================  =========  ========  =========  =========  ========  ====  ==========
 
 Empty cells are figures that the stage does not give. Hold before the
@@ -216,6 +219,8 @@ net held                                               masks held
 rx_restart metal-only ECO                  78 to 81    Quick-restart fix on seven spares, routed on Metal1 to
                                                        Metal4, 7 masks changed
 Release 1.3                                81          SIGNOFF PASS of base and ECO from a clean checkout
+135 MHz survey                             82, 83      Order of the RTL work of the grade: TX staging reads,
+                                                       scoreboard depth, the clk_bb reset request's wire
 =========================================  ==========  ======================================================
 
 3 Reproduction
@@ -229,5 +234,7 @@ picture-routed`` and ``make picture-spares`` draw the routed layout and
 the map of the spare groups, which are kept as ``lmac_routed.png`` and
 ``lmac_spares.png`` for run 76; ``lmac_placed.png`` is the placement of
 run 59. ``make eco-layout`` repeats run 81 on the rebuilt run 76, and
-``make picture-eco`` draws ``lmac_eco.png`` from it. The tool of each
-step is named in "Pelotas-LMAC tools", section 1.
+``make picture-eco`` draws ``lmac_eco.png`` from it. ``make survey``
+repeats run 82 in ``build/lmac135`` and draws ``lmac135_survey.png``,
+and ``make grade-clock`` repeats run 83. The tool of each step is named
+in "Pelotas-LMAC tools", section 1.
