@@ -295,6 +295,20 @@ grade-source:
 grade-constraints:
 	@scripts/grade_constraints $(GRADE_SDC_DIR)
 
+# A base constraint whose figure is written otherwise must stop the
+# rewrite rather than pass into the grade unchanged
+GRADE_SDC_CASE := tests/cases/grade_constraints
+
+.PHONY: grade-constraints-fault
+grade-constraints-fault:
+	@rm -rf build/fault/grade && mkdir -p build/fault/grade/constraints
+	@cp constraints/*.sdc build/fault/grade/constraints
+	@sed -i -f $(GRADE_SDC_CASE)/func.sed build/fault/grade/constraints/lmac_func.sdc
+	@! (cd build/fault/grade && $(CURDIR)/scripts/grade_constraints out) > build/fault/grade/rewrite.log 2>&1
+	@grep -q "holds '-setup 0.522' 0 times" build/fault/grade/rewrite.log
+	@test ! -e build/fault/grade/out/lmac_func.sdc
+	@echo "The constraint rewrite failed on a changed base figure as expected"
+
 # The fixed bench on the grade's copy at both clk_mac periods
 grade-bench: grade-source
 	signoff run $(GRADE_CONFIG) --only design,bench --out build/signoff/lmac135-bench
