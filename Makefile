@@ -301,6 +301,47 @@ grade-bench: grade-source
 	signoff run $(ECO_SIGNOFF_CONFIG) -D source=$(GRADE_SOURCE_115) --only design,bench \
 	  --out build/signoff/lmac135-bench-115
 
+# The release 1.3 bench without its speed-grade fix at 135 MHz: case 6.3
+# must fail on the retry of the slot that the bench had settled, and no
+# other run may fail. UNFIXED_CLOCKS= with the ECO's configuration runs
+# it at the base's periods, where it passes and the target fails.
+GRADE_UNFIXED  := $(GRADE_DIR)/unfixed
+UNFIXED_CLOCKS ?= $(GRADE_CLOCKS)
+UNFIXED_CONFIG ?= $(GRADE_CONFIG)
+
+.PHONY: grade-bench-unfixed grade-timeout-trace
+grade-bench-unfixed:
+	@scripts/eco_source eco/rx_restart $(GRADE_UNFIXED)/src rtl.patch model.patch tb.patch $(UNFIXED_CLOCKS)
+	@if signoff run $(UNFIXED_CONFIG) -D source=$(GRADE_UNFIXED)/src --only design,bench \
+	    --out build/signoff/lmac135-bench-unfixed > $(GRADE_UNFIXED)/bench.log 2>&1; then \
+	  echo "grade-bench-unfixed: the bench passed without its fix"; exit 1; fi
+	@grep -E "^(PASS|FAIL) |fail " $(GRADE_UNFIXED)/bench.log
+	@test "$$(grep -c 'fail run/' $(GRADE_UNFIXED)/bench.log)" = 1 && \
+	  grep -qF "fail run/test=protocol_cases: BENCH FAIL protocol_cases: PPDU MPDU 0 is slot 29, the oldest unsettled is slot -1" \
+	    $(GRADE_UNFIXED)/bench.log || { echo "grade-bench-unfixed: not the expected failure"; exit 1; }
+	@echo "The bench without its fix failed case 6.3 alone as expected"
+
+# The response time-out against reception in the protocol cases, from a
+# probe bound into the design beside the bench of TRACE_SOURCE. The
+# episodes whose time-out differs from the reset value are printed.
+TRACE_SOURCE ?= $(GRADE_UNFIXED)/src
+TRACE_CONFIG ?= $(GRADE_CONFIG)
+TRACE_DIR    ?= $(GRADE_DIR)/trace
+TRACE_OUT    ?= build/signoff/lmac135-trace
+
+grade-timeout-trace:
+	@test -f $(TRACE_SOURCE)/design.json || { echo "grade-timeout-trace: no copy in $(TRACE_SOURCE)"; exit 1; }
+	@mkdir -p $(TRACE_DIR)
+	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); d["bench"]["files"].append(sys.argv[3]); \
+	  d["bench"]["plusargs"] = ["+test=protocol_cases"]; json.dump(d, open(sys.argv[2], "w"), indent=2)' \
+	  $(TRACE_SOURCE)/design.json $(TRACE_DIR)/design.json $(GRADE_CASES)/timeout_probe.sv
+	-@signoff run $(TRACE_CONFIG) -D source=$(TRACE_DIR) --only bench --out $(TRACE_OUT) > $(TRACE_DIR)/bench.log 2>&1
+	@grep -h "^PROBE " $(TRACE_OUT)/bench/run.test=protocol_cases.log > $(TRACE_DIR)/probe.txt || \
+	  { echo "grade-timeout-trace: no probe lines"; tail -n 5 $(TRACE_DIR)/bench.log; exit 1; }
+	@awk '$$3 == "track_wait" && $$4 == 1 { was = shown; shown = $$6 != 60; if (shown && !was) print last } \
+	  shown; { last = $$0 }' $(TRACE_DIR)/probe.txt
+	@grep -E "^BENCH (PASS|FAIL)" $(TRACE_OUT)/bench/run.test=protocol_cases.log
+
 # The trial layout of the grade is synthesized with the base's script
 # and takes the release 1.2 floorplan, which keeps the footprint, in a
 # results folder of its own
