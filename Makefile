@@ -309,7 +309,7 @@ GRADE_UNFIXED  := $(GRADE_DIR)/unfixed
 UNFIXED_CLOCKS ?= $(GRADE_CLOCKS)
 UNFIXED_CONFIG ?= $(GRADE_CONFIG)
 
-.PHONY: grade-bench-unfixed grade-timeout-trace
+.PHONY: grade-bench-unfixed grade-timeout-trace grade-timeout-cases grade-timeout-sweep
 grade-bench-unfixed:
 	@scripts/eco_source eco/rx_restart $(GRADE_UNFIXED)/src rtl.patch model.patch tb.patch $(UNFIXED_CLOCKS)
 	@if signoff run $(UNFIXED_CONFIG) -D source=$(GRADE_UNFIXED)/src --only design,bench \
@@ -341,6 +341,39 @@ grade-timeout-trace:
 	@awk '$$3 == "track_wait" && $$4 == 1 { was = shown; shown = $$6 != 60; if (shown && !was) print last } \
 	  shown; { last = $$0 }' $(TRACE_DIR)/probe.txt
 	@grep -E "^BENCH (PASS|FAIL)" $(TRACE_OUT)/bench/run.test=protocol_cases.log
+
+# Case 6.3 (variant 1) and its late companion (variant 2) one run each,
+# on a copy with the fix (CASES_SOURCE), so that each outcome is seen.
+# The target reports the outcomes, and fails only when none is printed.
+CASES_SOURCE ?= $(GRADE_SOURCE)
+CASES_CONFIG ?= $(GRADE_CONFIG)
+CASES_OUT    ?= build/signoff/lmac135-timeout-cases
+
+grade-timeout-cases:
+	@test -f $(CASES_SOURCE)/design.json || { echo "grade-timeout-cases: no copy in $(CASES_SOURCE)"; exit 1; }
+	@mkdir -p $(CASES_SOURCE)/cases
+	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	  d["bench"]["plusargs"] = ["+test=response_timeout +variant=%d" % v for v in (1, 2)]; \
+	  json.dump(d, open(sys.argv[2], "w"), indent=2)' $(CASES_SOURCE)/design.json $(CASES_SOURCE)/cases/design.json
+	-@signoff run $(CASES_CONFIG) -D source=$(CASES_SOURCE)/cases --only bench -v --out $(CASES_OUT) \
+	  > $(CASES_OUT).log 2>&1
+	@grep -E "^(PASS|FAIL) | run/" $(CASES_OUT).log | sed 's/; see .*//'
+
+# Both cases across the clk_mac range of the speed grades, one copy of
+# the sources per period with clk_cfg at half the rate
+SWEEP_PERIODS ?= 7.4 7.7 8.0 8.3 8.7
+
+grade-timeout-sweep:
+	@failed=""; for period in $(SWEEP_PERIODS); do \
+	  cfg=$$(python3 -c "import sys; print(2 * float(sys.argv[1]))" $$period); \
+	  scripts/eco_source eco/rx_restart $(GRADE_DIR)/sweep/$$period $(GRADE_PATCHES) clk_mac=$$period \
+	    clk_cfg=$$cfg > /dev/null || exit 1; \
+	  echo "clk_mac $$period ns"; \
+	  $(MAKE) --no-print-directory grade-timeout-cases CASES_SOURCE=$(GRADE_DIR)/sweep/$$period \
+	    CASES_OUT=build/signoff/lmac135-sweep-$$period; \
+	  grep -q "^PASS  *bench" build/signoff/lmac135-sweep-$$period.log || failed="$$failed $$period"; \
+	done; \
+	test -z "$$failed" || { echo "grade-timeout-sweep: failed at$$failed ns"; exit 1; }
 
 # The trial layout of the grade is synthesized with the base's script
 # and takes the release 1.2 floorplan, which keeps the footprint, in a
