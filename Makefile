@@ -309,7 +309,8 @@ GRADE_UNFIXED  := $(GRADE_DIR)/unfixed
 UNFIXED_CLOCKS ?= $(GRADE_CLOCKS)
 UNFIXED_CONFIG ?= $(GRADE_CONFIG)
 
-.PHONY: grade-bench-unfixed grade-timeout-trace grade-timeout-cases grade-timeout-sweep
+.PHONY: grade-bench-unfixed grade-timeout-trace grade-timeout-cases grade-timeout-sweep grade-mutants \
+        grade-mutants-fault
 grade-bench-unfixed:
 	@scripts/eco_source eco/rx_restart $(GRADE_UNFIXED)/src rtl.patch model.patch tb.patch $(UNFIXED_CLOCKS)
 	@if signoff run $(UNFIXED_CONFIG) -D source=$(GRADE_UNFIXED)/src --only design,bench \
@@ -374,6 +375,45 @@ grade-timeout-sweep:
 	  grep -q "^PASS  *bench" build/signoff/lmac135-sweep-$$period.log || failed="$$failed $$period"; \
 	done; \
 	test -z "$$failed" || { echo "grade-timeout-sweep: failed at$$failed ns"; exit 1; }
+
+# Mutants of the response time-out, each an RTL patch on two copies of
+# the grade's sources, at 7.407 and 8.695 ns. A mutant's target passes
+# only when, at both periods, the run named in mutants.txt fails with the
+# line given there. It prints the outcome of both cases.
+GRADE_MUTANT_LIST := $(GRADE_CASES)/mutants.txt
+GRADE_MUTANTS     ?= $(shell awk '!/^#/ && NF { print $$1 }' $(GRADE_MUTANT_LIST))
+MUTANT_DIR        := $(GRADE_DIR)/mutants
+
+grade-mutants: $(addprefix grade-mutant-,$(GRADE_MUTANTS))
+
+grade-mutant-%:
+	@test -f $(GRADE_CASES)/$*.patch || { echo "grade-mutant-$*: no $(GRADE_CASES)/$*.patch"; exit 1; }
+	@mkdir -p $(MUTANT_DIR)
+	@awk -v name=$* '$$1 == name { run = $$2; $$1 = $$2 = ""; sub(/^ +/, ""); print "fail run/" run ": " $$0 }' \
+	  $(GRADE_MUTANT_LIST) > $(MUTANT_DIR)/$*.expected
+	@test -s $(MUTANT_DIR)/$*.expected || { echo "grade-mutant-$*: not in $(GRADE_MUTANT_LIST)"; exit 1; }
+	@scripts/eco_source eco/rx_restart $(MUTANT_DIR)/$*/src $(GRADE_PATCHES) $(GRADE_CASES)/$*.patch $(GRADE_CLOCKS)
+	@scripts/eco_source eco/rx_restart $(MUTANT_DIR)/$*/src_115 $(GRADE_PATCHES) $(GRADE_CASES)/$*.patch
+	@echo "Mutant $* at 7.407 ns"
+	@$(MAKE) --no-print-directory grade-timeout-cases CASES_SOURCE=$(MUTANT_DIR)/$*/src \
+	  CASES_OUT=build/signoff/lmac135-mutant-$*
+	@echo "Mutant $* at 8.695 ns"
+	@$(MAKE) --no-print-directory grade-timeout-cases CASES_SOURCE=$(MUTANT_DIR)/$*/src_115 \
+	  CASES_CONFIG=$(ECO_SIGNOFF_CONFIG) CASES_OUT=build/signoff/lmac135-mutant-$*-115
+	@for log in build/signoff/lmac135-mutant-$*.log build/signoff/lmac135-mutant-$*-115.log; do \
+	  grep -qF "$$(cat $(MUTANT_DIR)/$*.expected)" $$log || \
+	    { echo "grade-mutant-$*: the expected failure is missing from $$log"; exit 1; }; \
+	done
+	@echo "Mutant $* failed as expected at both periods"
+
+# A list that expects the late mutant to fail case 6.3, which it passes,
+# must fail the mutant's target
+grade-mutants-fault:
+	@mkdir -p build/fault
+	@! $(MAKE) --no-print-directory grade-mutant-timeout_late GRADE_MUTANT_LIST=$(GRADE_CASES)/mutants_fault.txt \
+	  > build/fault/grade_mutants.log 2>&1
+	@grep "the expected failure is missing" build/fault/grade_mutants.log
+	@echo "The mutant target failed on a case that the mutant passes as expected"
 
 # The trial layout of the grade is synthesized with the base's script
 # and takes the release 1.2 floorplan, which keeps the footprint, in a
