@@ -634,6 +634,15 @@ Requests that can meet on one resource are settled as follows.
   sequence number lies outside the bitmap of the BlockAck is marked for
   retry. A BlockAck or ACK that arrives while none is awaited is
   discarded.
+* The time-out logic sees a reception 1 clk_bb cycle plus 4 to 5
+  clk_mac cycles after the clk_bb edge that samples ``phy_rx_start``
+  high, because the start word crosses the RX FIFO's pointer
+  synchronizer and two registers first, and a time-out of N ticks falls
+  due ``TICK`` x (N - 1) + 5 to ``TICK`` x N + 5 clk_mac cycles after the
+  clk_bb edge that takes the last byte. A ``phy_rx_start`` sampled at
+  least 1 clk_bb and 5 clk_mac cycles before the earliest due time holds
+  the time-out, and one sampled later may find it fired, so that the
+  PPDU is retried and its response discarded.
 * The host sets the aggregate bit only for a peer and TID whose
   agreement has a buffer of 64.
 * A response to a received frame goes out before any queued PPDU.
