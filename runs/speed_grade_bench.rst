@@ -128,9 +128,10 @@ build/lmac135/sweep/*       7.4, 7.7,  yes    make grade-timeout-sweep          
 The simulation time of the twelve runs, as the bench check reports it
 (``rtl_simulation_s``), was 25.1 s at 7.407 ns and 23.8 s at 8.695 ns
 with the fix, against 21.8 s for the unfixed bench at 7.407 ns, which
-stops early. Two runs of the unfixed bench gave 23.9 and 21.8 s, so the
-figure moves by about 2 s with the machine's load. The bench check took
-56 s and 48 s with its build.
+stops early. An earlier run of the unfixed bench, by hand with the
+target's sign-off command line, gave 23.9 s, so the figure moves by about
+2 s with the machine's load. The bench check took 56 s and 48 s with its
+build.
 
 4 Mutants
 =========
