@@ -315,6 +315,120 @@ grade-bench: grade-source
 	signoff run $(ECO_SIGNOFF_CONFIG) -D source=$(GRADE_SOURCE_115) --only design,bench \
 	  --out build/signoff/lmac135-bench-115
 
+# The release 1.3 bench without its speed-grade fix at 135 MHz: case 6.3
+# must fail on the retry of the slot that the bench had settled, and no
+# other run may fail. UNFIXED_CLOCKS= with the ECO's configuration runs
+# it at the base's periods, where it passes and the target fails.
+GRADE_UNFIXED  := $(GRADE_DIR)/unfixed
+UNFIXED_CLOCKS ?= $(GRADE_CLOCKS)
+UNFIXED_CONFIG ?= $(GRADE_CONFIG)
+
+.PHONY: grade-bench-unfixed grade-timeout-trace grade-timeout-cases grade-timeout-sweep grade-mutants \
+        grade-mutants-fault
+grade-bench-unfixed:
+	@scripts/eco_source eco/rx_restart $(GRADE_UNFIXED)/src rtl.patch model.patch tb.patch $(UNFIXED_CLOCKS)
+	@if signoff run $(UNFIXED_CONFIG) -D source=$(GRADE_UNFIXED)/src --only design,bench \
+	    --out build/signoff/lmac135-bench-unfixed > $(GRADE_UNFIXED)/bench.log 2>&1; then \
+	  echo "grade-bench-unfixed: the bench passed without its fix"; exit 1; fi
+	@grep -E "^(PASS|FAIL) |fail " $(GRADE_UNFIXED)/bench.log
+	@test "$$(grep -c 'fail run/' $(GRADE_UNFIXED)/bench.log)" = 1 && \
+	  grep -qF "fail run/test=protocol_cases: BENCH FAIL protocol_cases: PPDU MPDU 0 is slot 29, the oldest unsettled is slot -1" \
+	    $(GRADE_UNFIXED)/bench.log || { echo "grade-bench-unfixed: not the expected failure"; exit 1; }
+	@echo "The bench without its fix failed case 6.3 alone as expected"
+
+# The response time-out against reception in the protocol cases, from a
+# probe bound into the design beside the bench of TRACE_SOURCE. The
+# episodes whose time-out differs from the reset value are printed.
+TRACE_SOURCE ?= $(GRADE_UNFIXED)/src
+TRACE_CONFIG ?= $(GRADE_CONFIG)
+TRACE_DIR    ?= $(GRADE_DIR)/trace
+TRACE_OUT    ?= build/signoff/lmac135-trace
+
+grade-timeout-trace:
+	@test -f $(TRACE_SOURCE)/design.json || { echo "grade-timeout-trace: no copy in $(TRACE_SOURCE)"; exit 1; }
+	@mkdir -p $(TRACE_DIR)
+	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); d["bench"]["files"].append(sys.argv[3]); \
+	  d["bench"]["plusargs"] = ["+test=protocol_cases"]; json.dump(d, open(sys.argv[2], "w"), indent=2)' \
+	  $(TRACE_SOURCE)/design.json $(TRACE_DIR)/design.json $(GRADE_CASES)/timeout_probe.sv
+	-@signoff run $(TRACE_CONFIG) -D source=$(TRACE_DIR) --only bench --out $(TRACE_OUT) > $(TRACE_DIR)/bench.log 2>&1
+	@grep -h "^PROBE " $(TRACE_OUT)/bench/run.test=protocol_cases.log > $(TRACE_DIR)/probe.txt || \
+	  { echo "grade-timeout-trace: no probe lines"; tail -n 5 $(TRACE_DIR)/bench.log; exit 1; }
+	@awk '$$3 == "track_wait" && $$4 == 1 { was = shown; shown = $$6 != 60; if (shown && !was) print last } \
+	  shown; { last = $$0 }' $(TRACE_DIR)/probe.txt
+	@grep -E "^BENCH (PASS|FAIL)" $(TRACE_OUT)/bench/run.test=protocol_cases.log
+
+# Case 6.3 (variant 1) and its late companion (variant 2) one run each,
+# on a copy with the fix (CASES_SOURCE), so that each outcome is seen.
+# The target reports the outcomes, and fails only when none is printed.
+CASES_SOURCE ?= $(GRADE_SOURCE)
+CASES_CONFIG ?= $(GRADE_CONFIG)
+CASES_OUT    ?= build/signoff/lmac135-timeout-cases
+
+grade-timeout-cases:
+	@test -f $(CASES_SOURCE)/design.json || { echo "grade-timeout-cases: no copy in $(CASES_SOURCE)"; exit 1; }
+	@mkdir -p $(CASES_SOURCE)/cases
+	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	  d["bench"]["plusargs"] = ["+test=response_timeout +variant=%d" % v for v in (1, 2)]; \
+	  json.dump(d, open(sys.argv[2], "w"), indent=2)' $(CASES_SOURCE)/design.json $(CASES_SOURCE)/cases/design.json
+	-@signoff run $(CASES_CONFIG) -D source=$(CASES_SOURCE)/cases --only bench -v --out $(CASES_OUT) \
+	  > $(CASES_OUT).log 2>&1
+	@grep -E "^(PASS|FAIL) | run/" $(CASES_OUT).log | sed 's/; see .*//'
+
+# Both cases across the clk_mac range of the speed grades, one copy of
+# the sources per period with clk_cfg at half the rate
+SWEEP_PERIODS ?= 7.4 7.7 8.0 8.3 8.7
+
+grade-timeout-sweep:
+	@failed=""; for period in $(SWEEP_PERIODS); do \
+	  cfg=$$(python3 -c "import sys; print(2 * float(sys.argv[1]))" $$period); \
+	  scripts/eco_source eco/rx_restart $(GRADE_DIR)/sweep/$$period $(GRADE_PATCHES) clk_mac=$$period \
+	    clk_cfg=$$cfg > /dev/null || exit 1; \
+	  echo "clk_mac $$period ns"; \
+	  $(MAKE) --no-print-directory grade-timeout-cases CASES_SOURCE=$(GRADE_DIR)/sweep/$$period \
+	    CASES_OUT=build/signoff/lmac135-sweep-$$period; \
+	  grep -q "^PASS  *bench" build/signoff/lmac135-sweep-$$period.log || failed="$$failed $$period"; \
+	done; \
+	test -z "$$failed" || { echo "grade-timeout-sweep: failed at$$failed ns"; exit 1; }
+
+# Mutants of the response time-out, each an RTL patch on two copies of
+# the grade's sources, at 7.407 and 8.695 ns. A mutant's target passes
+# only when, at both periods, the run named in mutants.txt fails with the
+# line given there. It prints the outcome of both cases.
+GRADE_MUTANT_LIST := $(GRADE_CASES)/mutants.txt
+GRADE_MUTANTS     ?= $(shell awk '!/^#/ && NF { print $$1 }' $(GRADE_MUTANT_LIST))
+MUTANT_DIR        := $(GRADE_DIR)/mutants
+
+grade-mutants: $(addprefix grade-mutant-,$(GRADE_MUTANTS))
+
+grade-mutant-%:
+	@test -f $(GRADE_CASES)/$*.patch || { echo "grade-mutant-$*: no $(GRADE_CASES)/$*.patch"; exit 1; }
+	@mkdir -p $(MUTANT_DIR)
+	@awk -v name=$* '$$1 == name { run = $$2; $$1 = $$2 = ""; sub(/^ +/, ""); print "fail run/" run ": " $$0 }' \
+	  $(GRADE_MUTANT_LIST) > $(MUTANT_DIR)/$*.expected
+	@test -s $(MUTANT_DIR)/$*.expected || { echo "grade-mutant-$*: not in $(GRADE_MUTANT_LIST)"; exit 1; }
+	@scripts/eco_source eco/rx_restart $(MUTANT_DIR)/$*/src $(GRADE_PATCHES) $(GRADE_CASES)/$*.patch $(GRADE_CLOCKS)
+	@scripts/eco_source eco/rx_restart $(MUTANT_DIR)/$*/src_115 $(GRADE_PATCHES) $(GRADE_CASES)/$*.patch
+	@echo "Mutant $* at 7.407 ns"
+	@$(MAKE) --no-print-directory grade-timeout-cases CASES_SOURCE=$(MUTANT_DIR)/$*/src \
+	  CASES_OUT=build/signoff/lmac135-mutant-$*
+	@echo "Mutant $* at 8.695 ns"
+	@$(MAKE) --no-print-directory grade-timeout-cases CASES_SOURCE=$(MUTANT_DIR)/$*/src_115 \
+	  CASES_CONFIG=$(ECO_SIGNOFF_CONFIG) CASES_OUT=build/signoff/lmac135-mutant-$*-115
+	@for log in build/signoff/lmac135-mutant-$*.log build/signoff/lmac135-mutant-$*-115.log; do \
+	  grep -qF "$$(cat $(MUTANT_DIR)/$*.expected)" $$log || \
+	    { echo "grade-mutant-$*: the expected failure is missing from $$log"; exit 1; }; \
+	done
+	@echo "Mutant $* failed as expected at both periods"
+
+# A list that expects the late mutant to fail case 6.3, which it passes,
+# must fail the mutant's target
+grade-mutants-fault:
+	@mkdir -p build/fault
+	@! $(MAKE) --no-print-directory grade-mutant-timeout_late GRADE_MUTANT_LIST=$(GRADE_CASES)/mutants_fault.txt \
+	  > build/fault/grade_mutants.log 2>&1
+	@grep "the expected failure is missing" build/fault/grade_mutants.log
+	@echo "The mutant target failed on a case that the mutant passes as expected"
+
 # The trial layout of the grade is synthesized with the base's script
 # and takes the release 1.2 floorplan, which keeps the footprint, in a
 # results folder of its own
