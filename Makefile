@@ -309,11 +309,14 @@ grade-constraints-fault:
 	@test ! -e build/fault/grade/out/lmac_func.sdc
 	@echo "The constraint rewrite failed on a changed base figure as expected"
 
-# The fixed bench on the grade's copy at both clk_mac periods
+# The fixed bench on the grade's copy at both clk_mac periods. Both runs
+# are made even when the first fails.
 grade-bench: grade-source
-	signoff run $(GRADE_CONFIG) --only design,bench --out build/signoff/lmac135-bench
+	@status=0; \
+	signoff run $(GRADE_CONFIG) --only design,bench --out build/signoff/lmac135-bench || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -D source=$(GRADE_SOURCE_115) --only design,bench \
-	  --out build/signoff/lmac135-bench-115
+	  --out build/signoff/lmac135-bench-115 || status=1; \
+	exit $$status
 
 # The release 1.3 bench without its speed-grade fix at 135 MHz: case 6.3
 # must fail on the retry of the slot that the bench had settled, and no
@@ -618,7 +621,8 @@ ci-eco-bench: eco-source
 	signoff run $(ECO_SIGNOFF_CONFIG) --only design,bench --out build/signoff/lmac-rx-restart-bench
 
 ci:
-	scripts/run_steps signoff-bench ci-eco-bench ci-flow equiv equiv-clone-fault early check-floorplan check-floorplan-fault check-chains-fault \
+	scripts/run_steps signoff-bench ci-eco-bench grade-bench grade-constraints grade-constraints-fault ci-flow equiv \
+	  equiv-clone-fault early check-floorplan check-floorplan-fault check-chains-fault \
 	  ci-spare-cells ci-spare-cells-fault gating-crossing gating-crossing-fault
 
 # --------------------------------------------------------------------

@@ -423,3 +423,65 @@ starts before it is sent, and now does (Pelotas-LMAC interface, section
        states the gap-0 outcome (section 3.2).
      - Gap-0 case, which checks that the MPDU is neither delivered,
        marked nor answered and that the next PPDU is received.
+
+6 Review of the 135 MHz grade
+=============================
+
+The plan for release 2.0 runs the release 1.3 function at clk_mac
+135 MHz and clk_cfg 67.5 MHz in the release 1.1 footprint, with limits
+of its own (level ``lmac135``). It was reviewed against the
+requirements, the release 1.3 design, its testbench and the SRAM
+Liberty views. Three findings are listed below. The changed limits
+(periods, uncertainties, crossing bound, response latency), the SRAM
+read figures, the AXI4-Lite budget in the shorter clk_cfg period, the
+power scaling and the width of the microsecond tick register showed no
+fault. The lower end of the planned SRAM clock offset was raised to the
+0.524 ns that its own figures need.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Case 6.3 of the protocol cases sets the response time-out to 20
+       ticks of 4 clk_mac cycles (592.6 ns at 7.407 ns), while the
+       simulated peer answers after a fixed 46 clk_bb cycles (587.5 ns).
+       At 135 MHz the block sees the reception after its time-out and
+       retries a slot that the bench has settled, so the locked bench
+       fails at the grade although the block is correct.
+     - high
+     - Case 6.3 takes its time-out from the clk_mac period, with a
+       margin over the delay from ``phy_rx_start`` to the time-out's
+       hold, which the interface states; a companion case starts the
+       BlockAck after the time-out and expects the retry. The fix is a
+       patch on the release 1.3 testbench, locked before the RTL of the
+       grade changes.
+     - ``tests/cases/speed_grade``; record "135 MHz grade: testbench of case 6.3"; ``make
+       grade-bench`` at 7.407 and 8.695 ns in CI.
+   * - G2
+     - The eight scan chains hold 985 to 990 flip-flops against a limit
+       of 1,000, so only 110 places are free, and the frozen core leaves
+       the synthesized area about 3.9% of growth at 54% utilization.
+     - medium
+     - Chain limit of the grade 1,100, set once in the flow, the chain
+       check and the specification with the RTL of the grade; area
+       budget at synthesis about 775,000 um2 after scan; registers at
+       region boundaries chosen against both.
+     - Record "135 MHz survey": 746,998 um2 after scan and chains of 985
+       to 990 for the release 1.3 function at the grade; the limit of
+       1,100 is not yet set in the flow.
+   * - G3
+     - The sign-off of releases 1.0 to 1.3 cannot meet the lock of the
+       grade, which holds the release 1.3 testbench and the ``lmac135``
+       limits.
+     - medium
+     - Releases 1.x stay buildable from their commits and are shown to
+       reproduce by their netlist, DEF and GDS checksums; their verdicts
+       stand as recorded against the lock of their time.
+     - Not yet run: a fresh build of ab4724c compared with its recorded
+       checksums comes with release 2.0.

@@ -1072,3 +1072,46 @@ The A-MPDU cases send the last subframe without padding, which IEEE
 802.11n allows (Pelotas-LMAC interface, section 3.2). With padding, the
 held copy loads before the end word and no A-MPDU case fails on the
 release 1.2 RTL.
+
+7.8 The 135 MHz grade
+---------------------
+
+The testbench of the 135 MHz grade is the release 1.3 testbench with
+one fix, a patch (``tests/cases/speed_grade/tb.patch``) applied to the
+copy after the rx_restart bench patch. Case 6.3 of section 5 took a
+response time-out of 20 ticks, which falls due before the peer's
+BlockAck is seen when clk_mac runs at 7.407 ns, so the block rightly
+retried an MPDU that the bench had settled. The patch takes the
+time-out from the clk_mac period, so that it falls due at least one tick
+after the latest moment at which the block can see the BlockAck, by the
+delay that the interface states (Pelotas-LMAC interface, section 10). A
+companion case sends MPDU 311 with a time-out that falls due at least
+one tick before the earliest such moment, has the peer answer in full
+anyway, and expects the retry. Both cases run inside ``protocol_cases``,
+so the bench keeps its twelve runs, and alone as ``+test=response_timeout
++variant=1`` and ``+variant=2``. The results on the release 1.3
+function are listed below (record "135 MHz grade: testbench of case
+6.3").
+
+===============================  ==================  ==================================================
+Run                              clk_mac             Result
+===============================  ==================  ==================================================
+Release 1.3 bench, no fix        7.407 ns            11 of 12, ``protocol_cases`` fails: "PPDU MPDU 0 is
+                                                     slot 29, the oldest unsettled is slot -1"
+Release 1.3 bench, no fix        8.695 ns            12 of 12
+Bench with the fix               7.407 ns            12 of 12, latency 125 ns, 25.1 s of runs
+Bench with the fix               8.695 ns            12 of 12, latency 137.5 ns, 23.8 s of runs
+Both cases alone                 7.4 to 8.7 ns       pass at 7.4, 7.7, 8.0, 8.3 and 8.7 ns
+===============================  ==================  ==================================================
+
+Each of the two cases is seen to fail on a mutant of the response
+time-out, at both periods (``make grade-mutants``). A time-out that
+ignores a reception in progress fails case 6.3 and passes the
+companion, because no reception has started when the companion's
+time-out falls due. A time-out that falls due four ticks late fails the
+companion and passes case 6.3. A late time-out is caught only when its
+lateness exceeds the companion's gap of one to about 3.7 ticks, so a
+mutant two ticks late was caught at 7.407 ns and missed at 8.695 ns in
+a run by hand. CI runs the fixed bench at both periods (``make
+grade-bench``); the mutants, the unfixed bench and the sweep run outside
+CI.
