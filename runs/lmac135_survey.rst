@@ -47,7 +47,9 @@ base's floorplan and the grade's placement as needed, then runs
 from the placement, scene ``func_slow``, ideal clocks) and draws
 ``scripts/survey_picture``. Its report and the floorplan report are kept
 in ``runs/lmac135_survey/``, and the map in ``runs/lmac135_survey.png``.
-The survey runs outside CI.
+The survey runs outside CI. The figures below come from ``make survey``
+at commit c9da01d with an empty ``build/lmac135``, whose report, floorplan
+report and placed DEF were identical to those of the first run.
 
 2 Size
 ======
@@ -215,7 +217,7 @@ gave the clk_cfg port four first-level buffers and no single root, and
 the stage inserts its delay cells on one root. Before it stopped, the
 stage had delayed the SRAM clocks to 0.17 to 0.39 ns before the latest
 register of their clock (allowance 0.40 ns), which would leave the
-``u_txs1`` read short by about 0.2 ns. The clock stage, its timing
+``u_txs1`` read short by about 0.25 ns. The clock stage, its timing
 repair and the SRAM offset are therefore not measured at 135 MHz; the
 clk_cfg balance must take a tree with several first-level buffers
 before the grade's layout runs.
