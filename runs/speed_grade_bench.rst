@@ -167,12 +167,12 @@ expects the late mutant to fail case 6.3, sees it fail.
 
 The fixed bench was run only in RTL simulation through the bench check.
 Gate simulation, coverage and the sign-off mutants were not run on it,
-nor the lock check. The verification plan (Pelotas-LMAC verification,
-section 5) still describes case 6.3 with its time-out of 20 ticks and no
-companion.
+nor the lock check. The verification plan describes the fix and its
+companion in section 7.8, while its section 5 keeps case 6.3 of the
+locked bench, with its time-out of 20 ticks.
 
-``grade-bench`` stops at the first period that fails, so a failure at
-7.407 ns leaves 8.695 ns unrun. It calls no mutant or unfixed target.
+``grade-bench`` makes both runs before it fails, and CI calls it. It
+calls no mutant or unfixed target, which run outside CI.
 
 The bench's ``finish_tx`` leaves ``peer_pending`` clear for an A-MPDU
 whose first delimiter byte equals the beacon's frame control (0x80), as
