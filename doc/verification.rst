@@ -1115,3 +1115,12 @@ mutant two ticks late was caught at 7.407 ns and missed at 8.695 ns in
 a run by hand. CI runs the fixed bench at both periods (``make
 grade-bench``); the mutants, the unfixed bench and the sweep run outside
 CI.
+
+With the fix, the coverage and mutant checks of the sign-off command
+give the release 1.3 figures at 8.695 ns (2,782 of 2,840 lines, 1,003 of
+1,045 branches, mutants 27 of 30 and 19 of 20). At 7.407 ns they give
+2,776 lines, 1,001 branches and 27 of 30 and 18 of 20 mutants: control
+mutant 101, a contention window stage of 4 instead of 0 after a
+successful transmission, escapes the ``edca_template`` run, and the
+``reset_mac`` run no longer meets a spare word of RX staging with its
+reset. Both need a test before the bench of the grade is locked.

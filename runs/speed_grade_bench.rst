@@ -162,12 +162,44 @@ retry never comes. The mutant target passes only on the failing line of
 ``mutants.txt`` at both periods, and ``make grade-mutants-fault``, which
 expects the late mutant to fail case 6.3, sees it fail.
 
-5 Not run and open points
+5 Coverage and mutants
+======================
+
+The sign-off command's coverage and mutant checks were run on the fixed
+bench at both periods (``signoff run signoff/lmac135.toml --only
+design,bench,coverage,mutants`` on ``build/lmac135/src``, and ``signoff
+run signoff/lmac_rx_restart.toml -D source=build/lmac135/src_115`` with
+the same checks). Their results are listed below with those of release
+1.3.
+
+==========================  ==================  ==================  ==================
+Figure                      Release 1.3,        Fix, 8.695 ns       Fix, 7.407 ns
+                            8.695 ns
+==========================  ==================  ==================  ==================
+Lines                       2,782 of 2,840      2,782 of 2,840      2,776 of 2,840
+Branches                    1,003 of 1,045      1,003 of 1,045      1,001 of 1,045
+Mutants, all                27 of 30            27 of 30            27 of 30
+Mutants, control            19 of 20            19 of 20            18 of 20
+Survivors                   8, 10, 12, 107      8, 10, 12, 107      8, 10, 12, 101, 107
+==========================  ==================  ==================  ==================
+
+At 8.695 ns the fix loses nothing. At 7.407 ns mutant 101 survives: it
+sets the contention window stage of an access category to 4 instead of
+0 after a successful transmission (``lmac_chan_access.sv``, line 274),
+which the ``edca_template`` run catches at 8.695 ns and misses at
+7.407 ns. The two lines and two branches no longer reached at 7.407 ns
+are the clk_mac reset that meets a spare word of RX staging
+(``lmac_staging_rx.sv``, lines 599 and 639), whose phase the
+``reset_mac`` run hits at 8.695 ns only. Both bars hold, but the bench of
+the grade needs a better test for mutant 101, and the phase of that
+reset, before it is locked.
+
+6 Not run and open points
 =========================
 
-The fixed bench was run only in RTL simulation through the bench check.
-Gate simulation, coverage and the sign-off mutants were not run on it,
-nor the lock check. The verification plan describes the fix and its
+The fixed bench was run in RTL simulation through the bench, coverage
+and mutant checks. Gate simulation and the lock check were not run on
+it. The verification plan describes the fix and its
 companion in section 7.8, while its section 5 keeps case 6.3 of the
 locked bench, with its time-out of 20 ticks.
 
