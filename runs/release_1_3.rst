@@ -333,3 +333,34 @@ must in the working checkout.
 
 The kit's extra DRC rules and density rules, and a gate simulation of
 the new cases on the release 1.2 netlist, were not run.
+
+9 Rebuild under the lock of the 135 MHz grade
+==============================================
+
+The lock gained the limits of level ``lmac135``, and the modes and the
+power goal of the 115 MHz releases moved from ``lmac_design.toml`` into
+``signoff/lmac_release1.toml``, which the base, ECO and trial
+configurations include. ``make signoff`` was therefore run again from a
+fresh clone of commit 48b7129 with an empty build folder and an empty
+HOME (62 min 7 s, status 0), followed by ``signoff run
+signoff/lmac_rx_restart.toml --release`` (24 min 55 s, status 0). The
+later commits change no target, script or configuration that these runs
+use: the Makefile gains the grade's targets and CI steps, and the rest
+are the grade's scripts, cases, records and documents.
+
+======================================  ========================================================
+Run                                     Result
+======================================  ========================================================
+``signoff run signoff/lmac.toml``       SIGNOFF PASS, 31 passed, lock 3 of 3
+Own checks, base                        9 of 9
+``make base-checksums``                 all three equal ``runs/release_1_3/base_checksums.txt``
+``signoff run                           SIGNOFF PASS, 31 passed, lock 2 of 2
+signoff/lmac_rx_restart.toml``
+Own checks and spare paths, ECO         9 of 9, spare paths PASS in both modes
+``make eco-base-proof``                 fails at exactly the 32 registers, as it must
+Release run of the ECO                  SIGNOFF PASS, 31 passed, nothing pending
+======================================  ========================================================
+
+The main figures equal those of section 5: setup slack 0.902 ns for the
+base and 0.493 ns for the ECO at the slow corner, hold 0.088 ns, and
+25.48 and 25.49 mW on the workload.
