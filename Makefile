@@ -465,6 +465,8 @@ survey: grade-place
 	@cat $(GRADE_SURVEY)/survey.rpt
 	scripts/survey_picture $(GRADE_SURVEY) $(GRADE_SURVEY)/survey.png \
 	  --title "135 MHz survey: failing setup endpoints at placement, slow corner"
+	@$(MAKE) --no-print-directory own-utilization RESULTS=$(GRADE_DIR) OWN_WORK=$(GRADE_DIR)/own_checks \
+	  CHECK_START=$(GRADE_DIR)/grid/$(DESIGN).odb CHECK_PLACED=$(GRADE_DIR)/place/$(DESIGN).odb
 
 # An endpoint moved outside the die must stop the picture
 survey-picture-fault:

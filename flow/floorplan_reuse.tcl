@@ -6,7 +6,6 @@
 source flow/setup.tcl
 load_design "" {func}
 
-set db    [ord::get_db]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
@@ -120,40 +119,11 @@ if {[llength [$block getRows]] == 0 || [llength [$block getBlockages]] == 0} {
 # Report
 # --------------------------------------------------------------------
 
-# Cell area counts every flip-flop at the size of the scan flip-flop
-# that replaces it, as floorplan.tcl does
-set scan_master [$db findMaster $::env(SCAN_FLOP)]
-set scan_area   [expr {[to_um [$scan_master getWidth]] * [to_um [$scan_master getHeight]]}]
-set cell_area   0.0
-set flop_count  0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    continue
-  }
-  set area [expr {[to_um [$master getWidth]] * [to_um [$master getHeight]]}]
-  if {[string match sg13g2_*df* [$master getName]]} {
-    incr flop_count
-    set area [expr {max($area, $scan_area)}]
-  }
-  set cell_area [expr {$cell_area + $area}]
-}
-
-# Free area: rows less the placement keep-outs over them. Partial
-# blockages (the channel caps) are counted as free.
-set row_area 0.0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  set row_area [expr {$row_area + [to_um [$box dx]] * [to_um [$box dy]]}]
-}
-
+# The utilization is measured by the own check at the start of
+# placement, once the flip-flops are scan flip-flops
 set report [open $results/floorplan/floorplan.rpt w]
 puts $report [format "%-28s %10.2f x %.2f um" "Die" [to_um [$die dx]] [to_um [$die dy]]]
-puts $report [format "%-28s %10s" "Floorplan from" $::env(FLOORPLAN_DEF)]
-puts $report [format "%-28s %10.0f um2" "Cell area after scan" $cell_area]
-puts $report [format "%-28s %10d" "Flip-flops" $flop_count]
-puts $report [format "%-28s %10.0f um2" "Row area" $row_area]
-puts $report [format "%-28s %10.1f %%" "Utilization of the rows" [expr {100.0 * $cell_area / $row_area}]]
+puts $report [format "%-28s %s" "Floorplan from" $::env(FLOORPLAN_DEF)]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]

@@ -44,12 +44,16 @@ The survey is repeated by::
 ``make survey`` builds the copy, the constraints, the synthesis, the
 base's floorplan and the grade's placement as needed, then runs
 ``scripts/timing_survey`` on the placed database (parasitics estimated
-from the placement, scene ``func_slow``, ideal clocks) and draws
-``scripts/survey_picture``. Its report and the floorplan report are kept
-in ``runs/lmac135_survey/``, and the map in ``runs/lmac135_survey.png``.
+from the placement, scene ``func_slow``, ideal clocks), draws
+``scripts/survey_picture`` and runs the own utilization check at the
+start and end of placement. The survey's report, the floorplan report
+and the utilization reports are kept in ``runs/lmac135_survey/``, and
+the map in ``runs/lmac135_survey.png``.
 The survey runs outside CI. The figures below come from ``make survey``
-at commit c9da01d with an empty ``build/lmac135``, whose report, floorplan
-report and placed DEF were identical to those of the first run.
+with an empty ``build/lmac135`` at commit c9da01d and again after the
+floorplan report left its area figures to the utilization check; the
+survey report and the placed DEF were identical in both runs and in the
+first one.
 
 2 Size
 ======
@@ -64,7 +68,7 @@ Cells at synthesis                  33,040        33,049        about 31,000 pla
 Registers                           7,888         7,888
 Standard-cell area at synthesis     632,019 um2   632,315 um2
 Cell area after scan                746,734 um2   746,998 um2   about 775,000 um2 (54%)
-Share of the 1,436,233 um2 free     52.0%         52.0%         52% plus or minus 2 points
+Starting utilization (own check)    51.9%         51.9%         52% plus or minus 2 points
 Scan chains                         985 to 990    985 to 990    8 chains, 1,100 each
 Cells after placement               40,901        40,917
 Standard-cell area after placement  811,610 um2   811,977 um2
