@@ -1287,3 +1287,86 @@ placed block met the clk_mac period within 5% and every bench run
 passed. Every later RTL change has a reason from a review or from the
 model checking, named in its commit and listed in the release note of
 1.0. The RTL of release 1.0 is that of commit 93f1163.
+
+12 The 135 MHz grade
+====================
+
+Release 2.0 is a speed grade of the block with clk_mac at 135 MHz and
+clk_cfg at 67.5 MHz, still clk_mac divided by two with aligned edges.
+clk_bb and clk_sys keep their rates, and the footprint of release 1.1
+(outline, pins, pin order and ports) stays frozen. Its sign-off level
+is ``lmac135``, configured in ``signoff/lmac135.toml`` with its own
+locked limits. The grade is in preparation: its testbench and a timing
+survey of the release 1.3 function exist, and its RTL and layout do not.
+
+12.1 Budgets
+------------
+
+The clocks of the grade are listed below. Setup uncertainty is 3% of
+each period and hold uncertainty 50 ps, as in section 10.1.
+
+=========  ===========  ===============  ==============
+Clock      Period (ns)  Setup (ns)       Hold (ns)
+=========  ===========  ===============  ==============
+clk_mac    7.407        0.223            0.050
+clk_cfg    14.814       0.445            0.050
+clk_bb     12.5         0.375            0.050
+clk_sys    10.0         0.300            0.050
+=========  ===========  ===============  ==============
+
+The port budgets keep their values in nanoseconds, so the AXI4-Lite
+paths have 14.814 - 9.5 - 0.445 = 4.87 ns inside the block. Every
+crossing bit is bounded by 7.407 ns. The response latency of section 3.1
+is at most 14 x 7.407 + 6 x 12.5 = 178.698 ns, which the locked limits
+round down to 178.69 ns.
+
+The other budgets of the grade follow from release 1.3 and the frozen
+footprint. They are listed below.
+
+=============================  ======================  ==================================================
+Budget                         Value                   Derivation
+=============================  ======================  ==================================================
+Cell area after scan           about 775,000 um2       54% of the 1,436,000 um2 that the frozen core
+                                                       leaves outside the macros and keep-outs
+Starting utilization           52% plus or minus 2     as in section 6.1
+Scan chain length              1,100 flip-flops        8 chains for 7,888 flip-flops and up to about 900
+                                                       added ones; a shift of 55 us at 20 MHz
+Power on the workload          31.0 mW, typical        25.49 mW of release 1.3 x 135 / 115 = 29.9 mW,
+                                                       and the rest for added registers and drives
+Skew per domain                0.7 ns                  the SRAM clock offset included
+=============================  ======================  ==================================================
+
+12.2 What limits the frequency
+------------------------------
+
+A read of a two-port 512x32 macro takes 6.56 ns from its clock at the
+slow corner, 6.89 ns with the late derate, which leaves 0.517 ns of the
+clk_mac period for the uncertainty (0.223 ns), the capture register's
+setup (0.35 to 0.45 ns, by the slew of its net) and the wire. The read
+data therefore goes from the macro pins straight into a register beside
+them, and the SRAM clocks arrive 0.55 to 0.6 ns before the registers',
+an offset that counts in the clk_mac skew. At least 0.524 ns is needed:
+the TX staging read of release 1.2 had 1.126 ns of slack with its SRAM
+clocks 0.40 ns early, and the shorter period takes 1.288 ns of it less
+the 0.038 ns of smaller uncertainty. The single-port macros (5.15 ns)
+keep about 1.8 ns.
+
+A signal that must cross more than about 800 um of the strip is
+registered at the boundary of the region that it leaves, and deep logic
+is cut by named registers in the RTL rather than by retiming in
+synthesis. The survey of the release 1.3 function at 135 MHz (layout
+runs, record "135 MHz survey") found 140 clk_mac endpoints short at
+placement: the TX staging reads, whose capture registers lay up to
+653 um from the pins, the scoreboard's path from the host request to
+the candidate bitmap (35 stages), and the clk_bb reset request that
+crosses 2,176 um to the TX builder.
+
+12.3 Testbench
+--------------
+
+The testbench of the grade is the release 1.3 testbench with case 6.3
+of the protocol cases timed from the clk_mac period and a companion case
+whose BlockAck starts after the time-out (Pelotas-LMAC verification
+plan, section 7.8). The delay from ``phy_rx_start`` to the hold of the
+response time-out, from which both cases take their margins, is given in
+the Pelotas-LMAC interface, section 10.

@@ -14,7 +14,7 @@ The release 1.3 function was synthesized and placed at the clocks of
 the 135 MHz grade (level ``lmac135``: clk_mac 7.407 ns, clk_cfg
 14.814 ns, clk_bb and clk_sys unchanged) before any RTL of release 2.0
 is written, to find which endpoints fail and why (Pelotas-LMAC
-architecture plan, section 16). Nothing of the base changed: the
+specification, section 12). Nothing of the base changed: the
 sources are the release 1.2 sources with the ``rx_restart`` patches,
 copied by ``make grade-source`` with the grade's clock periods, and
 synthesis runs the base's script. The constraints are the base's,
@@ -59,7 +59,7 @@ first one.
 ======
 
 The figures at synthesis and at the floorplan are compared below with
-the base and with the budgets of the grade (plan, section 16).
+the base and with the budgets of the grade (specification, section 12.1).
 
 ==================================  ============  ============  ==========================
 Figure                              115 MHz base  135 MHz       Budget of the grade
@@ -89,8 +89,9 @@ Worst slack is -0.587 ns and the total -22.645 ns, against -0.143 and
 -0.338 ns for the same script on the base's placement at 115 MHz (three
 endpoints of the register file's event counters). The causes are listed
 below. A path whose start and end lie more than 800 um apart counts as
-wire, because the plan registers such a signal at the boundary of the
-region that it leaves. Stages count the cell outputs on the path.
+wire, because the specification registers such a signal at the
+boundary of the region that it leaves. Stages count the cell outputs
+on the path.
 
 =====================================================  =====  ==========  ==========  ======
 Cause (start unit > end unit)                          Count  WNS (ns)    TNS (ns)    Stages
@@ -184,9 +185,9 @@ registers of ``u_txs0`` lie within 142 um of their pins and need no
 buffer, yet miss by 0.119 ns (6.950 ns to the data, 0.348 ns of setup,
 0.223 ns of uncertainty), so even a register at the pins leaves about
 -0.1 ns without an early SRAM clock. The RTL work therefore starts with
-the plan's two measures together: the read data straight into a
-register beside the pins, held there by the layout, and the SRAM clocks
-early by about 0.55 to 0.6 ns. The other six macros pass with 0.6 ns
+the two measures of the specification (section 12.2) together: the read
+data straight into a register beside the pins, held there by the
+layout, and the SRAM clocks early by about 0.55 to 0.6 ns. The other six macros pass with 0.6 ns
 or more.
 
 **Logic depth in the scoreboard.** 60 endpoints of
@@ -206,10 +207,11 @@ away across the strip, through seven slew buffers and 14 gates of the
 builder's phase logic. A copy of the synchronized request registered
 beside the TX builder removes the crossing from the cycle.
 
-**The parser's hold of the RX word FIFO** (release 1.3), which the plan
-expected among the deepest paths, does not fail here: synthesized from
-the patched RTL, it is ordinary logic beside the parser, not the chain
-of spares that the release 1.3 ECO routes across 800 um.
+**The parser's hold of the RX word FIFO**, the worst clk_mac path of
+release 1.3 (record "rx_restart metal-only ECO"), does not fail here:
+synthesized from the patched RTL, it is ordinary logic beside the
+parser, not the chain of spares that the release 1.3 ECO routes across
+800 um.
 
 6 Clock stage
 =============
