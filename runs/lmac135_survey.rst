@@ -187,8 +187,8 @@ buffer, yet miss by 0.119 ns (6.950 ns to the data, 0.348 ns of setup,
 -0.1 ns without an early SRAM clock. The RTL work therefore starts with
 the two measures of the specification (section 12.2) together: the read
 data straight into a register beside the pins, held there by the
-layout, and the SRAM clocks early by about 0.55 to 0.6 ns. The other six macros pass with 0.6 ns
-or more.
+layout, and the SRAM clocks early by about 0.55 to 0.6 ns. The other
+six macros pass with 0.6 ns or more.
 
 **Logic depth in the scoreboard.** 60 endpoints of
 ``u_scoreboard.candidate_bitmap`` start at ``host_request``, the
