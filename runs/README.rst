@@ -221,6 +221,8 @@ rx_restart metal-only ECO                  78 to 81    Quick-restart fix on seve
 Release 1.3                                81          SIGNOFF PASS of base and ECO from a clean checkout
 135 MHz survey                             82, 83      Order of the RTL work of the grade: TX staging reads,
                                                        scoreboard depth, the clk_bb reset request's wire
+135 MHz grade: testbench of case 6.3       bench runs  Case 6.3 timed from the clk_mac period, a companion
+                                                       case after the time-out, two time-out mutants
 =========================================  ==========  ======================================================
 
 3 Reproduction
