@@ -27,13 +27,13 @@
   "clocks": [
     {
       "port": "clk_mac",
-      "period_ns": 8.695,
-      "target_ns": 8.695
+      "period_ns": 7.407,
+      "target_ns": 7.407
     },
     {
       "port": "clk_cfg",
-      "period_ns": 17.39,
-      "target_ns": 17.39
+      "period_ns": 14.814,
+      "target_ns": 14.814
     },
     {
       "port": "clk_bb",

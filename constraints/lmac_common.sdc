@@ -1,3 +1,5 @@
+# Written once by scripts/grade_constraints from lmac_common.sdc of release 1.3
+# (commit ab4724c) for clk_mac at 7.407 ns
 # ====================================================================
 # lmac_common.sdc
 # Crossing bounds and scan port clocks for both modes
@@ -84,7 +86,7 @@ foreach cell [get_cells -quiet -filter "ref_name == sg13g2_slgcp_1" *] {
 # side of each crossing. Scan pins are left out. Shift mode keeps the
 # same bounds on these data pins, which scan_en deselects there, so
 # that no hold buffer is spent on them.
-set lmac_crossing_bound 8.695
+set lmac_crossing_bound 7.407
 foreach launch_group $lmac_clock_groups {
   foreach launch $launch_group {
     set outputs [lmac_register_pins $launch -output_pins $lmac_macros]

@@ -1,3 +1,5 @@
+# Written once by scripts/grade_constraints from lmac_func.sdc of release 1.3
+# (commit ab4724c) for clk_mac at 7.407 ns
 # ====================================================================
 # lmac_func.sdc
 # Functional mode constraints
@@ -9,14 +11,14 @@
 
 # clk_cfg is clk_mac divided by two with rising edges aligned at the
 # pins, so the two are timed together both ways without exception.
-create_clock -name clk_mac -period  8.695 [get_ports clk_mac]
-create_clock -name clk_cfg -period 17.390 [get_ports clk_cfg]
+create_clock -name clk_mac -period  7.407 [get_ports clk_mac]
+create_clock -name clk_cfg -period 14.814 [get_ports clk_cfg]
 create_clock -name clk_bb  -period 12.500 [get_ports clk_bb]
 create_clock -name clk_sys -period 10.000 [get_ports clk_sys]
 
 # Uncertainty
-set_clock_uncertainty -setup 0.261 [get_clocks clk_mac]
-set_clock_uncertainty -setup 0.522 [get_clocks clk_cfg]
+set_clock_uncertainty -setup 0.223 [get_clocks clk_mac]
+set_clock_uncertainty -setup 0.445 [get_clocks clk_cfg]
 set_clock_uncertainty -setup 0.375 [get_clocks clk_bb]
 set_clock_uncertainty -setup 0.300 [get_clocks clk_sys]
 set_clock_uncertainty -hold  0.050 [all_clocks]
@@ -57,7 +59,7 @@ source [file join [file dirname [info script]] lmac_common.sdc]
 set lockups [get_cells -quiet scan_lockup_*]
 if {[llength $lockups]} {
   # Scan path between unrelated clocks: latency left out
-  set_max_delay 8.695 -ignore_clock_latency -from $lockups
+  set_max_delay 7.407 -ignore_clock_latency -from $lockups
   # Scan path between unrelated clocks: no hold between unrelated edges
   set_false_path -hold -from $lockups
 }
@@ -67,12 +69,12 @@ if {[llength $lockups]} {
 # --------------------------------------------------------------------
 
 # phy_cca changes at any time and only feeds its synchronizer
-set_max_delay 8.695 -ignore_clock_latency -from [get_ports phy_cca]
+set_max_delay 7.407 -ignore_clock_latency -from [get_ports phy_cca]
 # phy_cca has no edge to hold against
 set_false_path -hold -from [get_ports phy_cca]
 
 # Resets are asserted at any time and only reach the reset synchronizers
-set_max_delay 8.695 -ignore_clock_latency -from [get_ports rst_*]
+set_max_delay 7.407 -ignore_clock_latency -from [get_ports rst_*]
 # Reset assertion is asynchronous, so removal is not timed at the port
 set_false_path -hold -from [get_ports rst_*]
 
@@ -111,7 +113,7 @@ set_output_delay {*}$edge(clk_cfg) -max 9.5 $register_outputs
 set_output_delay {*}$edge(clk_cfg) -min 0.0 $register_outputs
 
 # Test controls, clk_mac
-set_input_delay {*}$edge(clk_mac) -max 1.739 [get_ports {scan_en test_mode}]
+set_input_delay {*}$edge(clk_mac) -max 1.482 [get_ports {scan_en test_mode}]
 set_input_delay {*}$edge(clk_mac) -min 0.0   [get_ports {scan_en test_mode}]
 
 # Scan ports, 20% of the period of the chain's own clock

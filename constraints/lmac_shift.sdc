@@ -1,3 +1,5 @@
+# Written once by scripts/grade_constraints from lmac_shift.sdc of release 1.3
+# (commit ab4724c) for clk_mac at 7.407 ns
 # ====================================================================
 # lmac_shift.sdc
 # Scan shift mode constraints
@@ -54,7 +56,7 @@ source [file join [file dirname [info script]] lmac_common.sdc]
 
 # phy_cca only feeds the D pin of its synchronizer, which scan_en
 # deselects here, so it stays an asynchronous input as in functional mode
-set_max_delay 8.695 -ignore_clock_latency -from [get_ports phy_cca]
+set_max_delay 7.407 -ignore_clock_latency -from [get_ports phy_cca]
 # phy_cca has no edge to hold against, and its value is not shifted
 set_false_path -hold -from [get_ports phy_cca]
 

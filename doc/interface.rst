@@ -25,7 +25,7 @@ The clock and reset ports are listed below.
 =============  =====  ============================================================
 Port           Dir    Description
 =============  =====  ============================================================
-clk_mac        in     Main clock, 115 MHz
+clk_mac        in     Main clock, 135 MHz (115 MHz in releases 1.x)
 clk_cfg        in     clk_mac divided by two, rising edges aligned with clk_mac
 clk_bb         in     Baseband clock, 80 MHz, asynchronous
 clk_sys        in     System bus clock, 100 MHz, asynchronous
@@ -403,7 +403,7 @@ Offset   Name             Access  Fields
 0x004    CTRL             RW      [0] RX_EN, [1] TX_EN, [2] BEACON_EN, [3] PROMISC,
                                   [4] TEMPLATE_LOCK
 0x008    STATUS           RO      [0] TABLES_READY, [1] TEMPLATE_LOCKED
-0x00C    TICK             RW      [7:0] clk_mac cycles per microsecond, reset 115
+0x00C    TICK             RW      [7:0] clk_mac cycles per microsecond, reset 135
 0x010    MAC_ADDR0        RW      Own address bytes 0 to 3
 0x014    MAC_ADDR1        RW      [15:0] own address bytes 4 and 5
 0x018    BSSID0           RW      BSSID bytes 0 to 3
@@ -461,9 +461,12 @@ by a write of 1, and an event in the same cycle as the clear wins.
 7.2 Microsecond tick
 --------------------
 
-The microsecond tick fires once every ``TICK`` clk_mac cycles (115 at
-115 MHz). NAV, TSF, TBTT, AIFS, slots and the response time-out count
-these ticks. A smaller ``TICK`` runs all of them faster, which the
+The microsecond tick fires once every ``TICK`` clk_mac cycles. Its reset
+value is 135, for clk_mac at 135 MHz (release 2.0); releases 1.x reset
+it to 115 for 115 MHz. A chip that runs the block at another clk_mac
+frequency writes the register with its cycles per microsecond before
+the first frame. NAV, TSF, TBTT, AIFS, slots and the response time-out
+count these ticks. A smaller ``TICK`` runs all of them faster, which the
 testbench uses, and ``TICK`` values below 4 are taken as 4.
 
 The TSF counts microseconds from 0 after a clk_mac reset. A target beacon

@@ -91,7 +91,7 @@ package lmac_ref_pkg;
   localparam int AC_VO = 3;
 
   // Register reset values
-  localparam logic [31:0] RESET_TICK    = 32'd115;
+  localparam logic [31:0] RESET_TICK    = 32'd135;
   localparam logic [31:0] RESET_IFS     = {16'd60, 8'd9, 8'd16};
   localparam logic [31:0] RESET_RESP    = {16'd44, 16'd0};
   localparam logic [31:0] RESET_BEACON  = 32'd100;
@@ -554,6 +554,24 @@ package lmac_ref_pkg;
     int offset;
     offset = (sequence_number - start) & 'hFFF;
     return offset < 64 && bitmap[offset];
+  endfunction
+
+  // ==================================================================
+  // Quick restart
+  // ==================================================================
+
+  typedef enum int {
+    LAST_MPDU_KEPT,
+    LAST_MPDU_LOST
+  } restart_outcome_t;
+
+  // Outcome of the last MPDU of a PPDU by the clk_bb cycles from its
+  // phy_rx_end to the next phy_rx_start. A start in the cycle of the end
+  // takes the place of the end entry, which carries the FCS, so the PPDU
+  // closes as if with an error. From one cycle on the MPDU is checked,
+  // delivered, marked and answered as if no PPDU followed.
+  function automatic restart_outcome_t restart_outcome(int gap_cycles);
+    return gap_cycles >= 1 ? LAST_MPDU_KEPT : LAST_MPDU_LOST;
   endfunction
 
   // ==================================================================

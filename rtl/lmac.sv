@@ -261,6 +261,7 @@ module lmac #(
   logic        rxw_last;
   logic [2:0]  rxw_bytes;
   logic        rxw_error;
+  logic        rxw_hold;
   logic        cca_busy;
   logic        rx_busy;
   logic        txw_valid;
@@ -560,6 +561,7 @@ module lmac #(
     .rxw_last        (rxw_last),
     .rxw_bytes       (rxw_bytes),
     .rxw_error       (rxw_error),
+    .rxw_hold        (rxw_hold),
     .cca_busy        (cca_busy),
     .rx_busy         (rx_busy),
     .ev_rx_lost      (ev_rx_lost),
@@ -588,6 +590,7 @@ module lmac #(
     .rxw_last            (rxw_last),
     .rxw_bytes           (rxw_bytes),
     .rxw_error           (rxw_error),
+    .rxw_hold            (rxw_hold),
     .cfg_rx_en           (cfg_rx_en),
     .cfg_promisc         (cfg_promisc),
     .cfg_mac_addr        (cfg_mac_addr),

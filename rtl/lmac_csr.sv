@@ -148,7 +148,7 @@ module lmac_csr (
   localparam logic [1:0]  RESP_SLVERR       = 2'b10;
 
   // Reset values
-  localparam logic [7:0]  TICK_RESET        = 8'd115;
+  localparam logic [7:0]  TICK_RESET        = 8'd135;
   localparam logic [7:0]  SIFS_RESET        = 8'd16;
   localparam logic [7:0]  SLOT_RESET        = 8'd9;
   localparam logic [15:0] TIMEOUT_RESET     = 16'd60;

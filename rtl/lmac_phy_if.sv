@@ -35,6 +35,7 @@ module lmac_phy_if (
   output logic        rxw_last,
   output logic [2:0]  rxw_bytes,
   output logic        rxw_error,
+  input  logic        rxw_hold,
   output logic        cca_busy,
   output logic        rx_busy,
   output logic        ev_rx_lost,
@@ -180,7 +181,7 @@ module lmac_phy_if (
     .read_rst_n        (mac_rst_n),
     .read_hold         (bb_rst_in_mac),
     .read_valid        (rx_pop_valid),
-    .read_ready        (1'b1),
+    .read_ready        (!rxw_hold),
     .read_data         (rx_pop_entry),
     /* verilator lint_off PINCONNECTEMPTY */
     .read_valid_second (),
@@ -194,6 +195,7 @@ module lmac_phy_if (
   // ==================================================================
 
   logic        rx_lost;
+  logic        rx_pop;
   logic        rx_open;
   logic        rx_word_valid;
   logic        rx_word_start;
@@ -204,11 +206,14 @@ module lmac_phy_if (
   // A clk_bb reset in mid-PPDU closes it here with an error word
   assign rx_lost = bb_rst_in_mac && rx_open;
 
-  assign rx_word_valid = rx_pop_valid || rx_lost;
-  assign rx_word_start = rx_pop_valid && rx_pop_entry[37];
-  assign rx_word_last  = (rx_pop_valid && rx_pop_entry[36]) || rx_lost;
-  assign rx_word_error = (rx_pop_valid && rx_pop_entry[35]) || rx_lost;
-  assign rx_word_bytes = rx_pop_valid ? rx_pop_entry[34:32] : 3'd0;
+  // A word stays in the FIFO while the parser holds the words
+  assign rx_pop = rx_pop_valid && !rxw_hold;
+
+  assign rx_word_valid = rx_pop || rx_lost;
+  assign rx_word_start = rx_pop && rx_pop_entry[37];
+  assign rx_word_last  = (rx_pop && rx_pop_entry[36]) || rx_lost;
+  assign rx_word_error = (rx_pop && rx_pop_entry[35]) || rx_lost;
+  assign rx_word_bytes = rx_pop ? rx_pop_entry[34:32] : 3'd0;
 
   always_ff @(posedge clk_mac or negedge mac_rst_n) begin
     if (!mac_rst_n) begin

@@ -16,6 +16,7 @@ module lmac_rx_parser (
   input  logic        rxw_last,
   input  logic [2:0]  rxw_bytes,
   input  logic        rxw_error,
+  output logic        rxw_hold,
 
   // Configuration and time
   input  logic        cfg_rx_en,
@@ -829,8 +830,13 @@ module lmac_rx_parser (
 
   // A short MPDU can end before its entry is loaded, so a check that asked
   // for a load waits for sb_held on that entry, and the PPDU end waits
-  // behind it. A new word ends the wait, because it clears the flags that
-  // the check reads.
+  // behind it. A new word would clear the flags that the check reads, so
+  // the PHY interface holds the RX words while a check can wait. The hold
+  // starts with every PPDU word that meets a requested load, the end word
+  // included, because the word popped in the end word's cycle would reach
+  // the parser in the first cycle of the wait. It is taken from registers
+  // alone to keep it short, since it crosses to the FIFO's read side. Only
+  // the lost word of a clk_bb reset still ends a wait.
   //
   // The index compare is registered to keep it off the table port path.
   // sb_held is never high in the cycle after the held index changes, so
@@ -838,6 +844,7 @@ module lmac_rx_parser (
   assign check_wait  = check_due && sb_requested && !(sb_held && held_match) && !rxw_valid;
   assign check_valid = check_due && !check_wait;
   assign end_pending = end_due && !check_wait;
+  assign rxw_hold    = (rxw_valid && !rxw_start && (sb_requested || sb_load)) || check_wait;
 
   always_ff @(posedge clk_mac or negedge mac_rst_n) begin
     if (!mac_rst_n) begin

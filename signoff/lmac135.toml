@@ -1,50 +1,21 @@
 # ====================================================================
 # lmac135.toml
-# Sign-off configuration of the 135 MHz grade
+# Sign-off configuration of lmac at the 135 MHz grade
 # ====================================================================
 
-include = ["signoff/lmac135.limits.toml", "signoff/lmac_design.toml"]
+include = ["signoff/lmac135.limits.toml", "signoff/lmac_design.toml", "signoff/lmac_release2.toml"]
 name    = "lmac135"
-
-# The grade's copy of the sources, which make writes with the grade's
-# clock periods
-design = "$source/design.json"
+design  = "design.json"
 
 [vars]
-results = "build/lmac135"
-source  = "build/lmac135/src"
-
-# --------------------------------------------------------------------
-# Modes
-# --------------------------------------------------------------------
-
-# The grade's constraints are written by scripts/grade_constraints from
-# the base's, with the periods, uncertainties and bounds of 135 MHz
-[[mode]]
-name = "func"
-sdc  = ["$results/constraints/lmac_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["$results/constraints/lmac_shift.sdc"]
-
-# --------------------------------------------------------------------
-# Release goals
-# --------------------------------------------------------------------
-
-# Power on the workload at the typical corner: release 1.3's 25.49 mW
-# scaled by 135/115 is 29.9 mW, and the rest is left for added
-# registers and larger drives
-[[goal]]
-figure = "power_mw"
-max    = 31.0
+results = "build/lmac"
 
 # --------------------------------------------------------------------
 # Footprint
 # --------------------------------------------------------------------
 
-# The grade keeps the outline, pins and pin order of release 1.1 in the
-# chip's floorplan
+# The grade keeps the outline, pins, pin order and ports of release 1.1,
+# so that its abstract drops into a chip floorplan made for release 1.x
 [frozen]
 start  = "signoff/footprint_1_1.def"
 keep   = ["ports", "pins", "pin_order", "outline"]

@@ -3,8 +3,8 @@
 # Sign-off configuration of the metal-only ECO trial
 # ====================================================================
 
-include = ["signoff/lmac.limits.toml", "signoff/lmac_design.toml", "signoff/lmac_release1.toml"]
-name    = "lmac-eco-trial"
+include = ["signoff/lmac135.limits.toml", "signoff/lmac_design.toml", "signoff/lmac_release2.toml"]
+name    = "lmac135-eco-trial"
 design  = "design.json"
 
 # The base is the layout that the trial was patched on, and a trial on
@@ -21,4 +21,4 @@ base    = "build/lmac"
 start  = "$base/final/lmac.def"
 keep   = ["base_layers", "placement", "pins", "pin_order", "outline", "ports"]
 layers = ["Metal5", "Via4", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "a metal-only change keeps every cell, fill and pin of the release 1.2 layout, and the wiring of Metal5 and above, so that only the masks of Metal1 to Metal4 and Via1 to Via3 are made again"
+reason = "a metal-only change keeps every cell, fill and pin of the base layout, and the wiring of Metal5 and above, so that only the masks of Metal1 to Metal4 and Via1 to Via3 are made again"

@@ -1002,6 +1002,7 @@ module lmac_tb;
   int  drop_bar_responses = 0;
   int  lose_sequences[int];
   int  drop_responses = 0;
+  int  late_responses = 0;
   int  peer_response_delay = 46;
   bit  strict_composition = 1'b1;
   int  ppdu_sizes[$];
@@ -1955,6 +1956,26 @@ module lmac_tb;
       if (ba_starts.size() > 0) begin
         ba_start = ba_starts.pop_front();
         bitmap   = ba_bitmaps.pop_front();
+      end
+
+      // A response that the block must take as late: the PPDU is settled
+      // as by a lost response, and the peer still answers it in full. The
+      // count drops once the answer has ended.
+      if (late_responses > 0) begin
+        foreach (sent_slots[i]) begin
+          settle_slot(ac, sent_slots[i], 1'b0);
+        end
+        awaiting_response[ac] = 1'b0;
+        repeat (peer_response_delay) @(posedge clk_bb);
+        if (record.vector[23]) begin
+          peer_respond(append_fcs(ba_mpdu(OWN_ADDRESS, peer_address(first_peer), first_tid,
+                                          ba_start, bitmap, 0)));
+        end else begin
+          peer_respond(append_fcs(ack_mpdu(OWN_ADDRESS, 0)));
+        end
+        late_responses--;
+        peer_pending = 1'b0;
+        return;
       end
       repeat (peer_response_delay) @(posedge clk_bb);
       awaiting_response[ac] = 1'b0;
@@ -3179,6 +3200,9 @@ module lmac_tb;
       feed(AC_VI, 2, 5, 32, 8, 200, 8);
       wait_tx_idle(400000.0);
       check_ring(AC_VI, 50000.0);
+
+      // Quick restarts after short MPDUs under an agreement
+      quick_restart_cases(0);
       check_counters(0);
     endtask
 
@@ -3208,6 +3232,11 @@ module lmac_tb;
                      peer_table_valid[place] ?
                      peer_entry(peer_table_address[place], peer_table_index[place]) : 64'd0,
                      "peer table");
+      end
+
+      // Data words written straight after a read of each table
+      for (int table_id = TABLE_DESC; table_id <= TABLE_BITMAP; table_id++) begin
+        table_data_after_read(table_id, 0);
       end
 
       // Every peer found, a colliding stranger not
@@ -3618,6 +3647,68 @@ module lmac_tb;
       check_counters(0);
     endtask
 
+    // Response time-out in ticks that falls due at least one tick after the
+    // latest hold by the peer's answer, or one tick before its earliest.
+    // The answer's phy_rx_start is sampled peer_response_delay + 2 or + 3
+    // clk_bb cycles after the last byte, and the block sees it 1 clk_bb
+    // and 4 to 5 clk_mac cycles later. N ticks fall due TICK_CYCLES *
+    // (N - 1) + 5 to TICK_CYCLES * N + 5 clk_mac cycles after the last byte.
+    function automatic int response_timeout_ticks(bit before_answer);
+      real tick_ns;
+      real hold_earliest;
+      real hold_latest;
+      tick_ns       = TICK_CYCLES * mac_period;
+      hold_earliest = (peer_response_delay + 3) * BB_PERIOD + 4.0 * mac_period;
+      hold_latest   = (peer_response_delay + 4) * BB_PERIOD + 5.0 * mac_period;
+      if (before_answer) begin
+        return int'($ceil((hold_latest - 5.0 * mac_period) / tick_ns)) + 2;
+      end
+      return int'($floor((hold_earliest - 5.0 * mac_period) / tick_ns)) - 1;
+    endfunction
+
+    // Case 6.3 and its late companion, timed from the clk_mac period.
+    // Variant 0 runs both.
+    //   1  a BlockAck that starts before the time-out and ends after it
+    //   2  a BlockAck that starts after the time-out
+    task automatic response_timeout_cases(int only_variant);
+      if (only_variant == 0 || only_variant == 1) begin
+        reg_write(REG_IFS, {16'(response_timeout_ticks(1'b1)), 8'd9, 8'd16});
+        enqueue(AC_BE, 0, 0, 310, 100, 1'b1, 1'b0, 5);
+        ring_commit(AC_BE);
+        wait_tx_idle(200000.0);
+        check_ring(AC_BE, 50000.0);
+      end
+
+      // The late BlockAck is discarded, and the MPDU is sent again
+      if (only_variant == 0 || only_variant == 2) begin
+        int  sent;
+        real deadline;
+        reg_write(REG_IFS, {16'(response_timeout_ticks(1'b0)), 8'd9, 8'd16});
+        sent           = ppdu_sizes.size();
+        late_responses = 1;
+        enqueue(AC_BE, 0, 0, 311, 100, 1'b1, 1'b0, 5);
+        ring_commit(AC_BE);
+
+        // The retry is answered on time, so it waits with the reset value
+        phase = "waiting for the BlockAck after the time-out";
+        while (late_responses > 0) begin
+          wait_ns(200.0);
+        end
+        reg_write(REG_IFS, RESET_IFS);
+        phase    = "waiting for the retry after a BlockAck that came after the time-out";
+        deadline = $realtime + 200000.0;
+        while (ppdu_sizes.size() < sent + 2 && $realtime < deadline) begin
+          wait_ns(200.0);
+        end
+        if (ppdu_sizes.size() < sent + 2 || ppdu_first_slots[$] != ppdu_first_slots[$-1]) begin
+          fail("the MPDU whose BlockAck started after the time-out was not sent again");
+        end
+        wait_tx_idle(200000.0);
+        check_ring(AC_BE, 50000.0);
+      end
+      reg_write(REG_IFS, RESET_IFS);
+    endtask
+
     // Model-checking counterexamples at full size
     task automatic model_checking_cases();
       frames_t     frames;
@@ -3661,13 +3752,9 @@ module lmac_tb;
       send_ppdu(build_ampdu(frames), 1'b1);
       check_scoreboard(index);
 
-      // 6.3: a BlockAck that starts before the time-out and ends after it
-      reg_write(REG_IFS, {16'd20, 8'd9, 8'd16});
-      enqueue(AC_BE, 0, 0, 310, 100, 1'b1, 1'b0, 5);
-      ring_commit(AC_BE);
-      wait_tx_idle(200000.0);
-      check_ring(AC_BE, 50000.0);
-      reg_write(REG_IFS, RESET_IFS);
+      // 6.3: a BlockAck that starts before the time-out and ends after it,
+      // and one that starts after it
+      response_timeout_cases(0);
 
       // 6.4: a window of 2 against an A-MPDU of 3
       index = 3 * 8 + 0;
@@ -3862,6 +3949,183 @@ module lmac_tb;
         check_entry(index, $sformatf("mixed-entry variant %0d, entry %0d", variant, index));
         check_entry(other, $sformatf("mixed-entry variant %0d, entry %0d", variant, other));
       end
+    endtask
+
+    // ==================================================================
+    // Quick restart
+    // ==================================================================
+
+    // The first clk_bb edge in a phase window, as phy_receive finds it
+    task automatic wait_rx_phase(real phase_ns);
+      int waited;
+      waited = 0;
+      @(posedge clk_bb);
+      while (!($realtime - rise_time[DOMAIN_MAC] >= phase_ns &&
+               $realtime - rise_time[DOMAIN_MAC] < phase_ns + mac_period / RX_PHASES)) begin
+        @(posedge clk_bb);
+        if (++waited > 32) begin
+          fail($sformatf("bench: no clk_bb edge at clk_mac phase %0.3f ns", phase_ns));
+        end
+      end
+    endtask
+
+    // The last byte and phy_rx_end of the first PPDU share their cycle
+    // with phy_rx_start of the next. The model takes only the next PPDU,
+    // because nothing of the first may be delivered, marked or answered.
+    // A response to the first would reach the next one's check_response
+    // and fail there.
+    task automatic receive_cut_by_start(octets_t psdu, real phase_ns, octets_t next_psdu);
+      bit responded;
+      wait_rx_phase(phase_ns);
+      bb_drive.rx_start  = 1'b1;
+      bb_drive.rx_vector = {1'b0, 7'd5, 8'd180};
+      @(posedge clk_bb);
+      bb_drive.rx_start = 1'b0;
+      foreach (psdu[i]) begin
+        bb_drive.rx_valid = 1'b1;
+        bb_drive.rx_data  = psdu[i];
+        if (i < psdu.size() - 1) begin
+          @(posedge clk_bb);
+        end
+      end
+      bb_drive.rx_end = 1'b1;
+      phy_immediate   = 1'b1;
+      receive_ppdu(next_psdu, 1'b0, -1, 1'b0, -1, responded);
+    endtask
+
+    // A PPDU started in a clk_mac phase window, then next_psdu with its
+    // phy_rx_start gap clk_bb cycles after the first phy_rx_end. The
+    // first response is timed here from its own last byte, because
+    // check_response measures from the latest byte, which is then one
+    // of the second PPDU.
+    task automatic receive_restart(octets_t psdu, bit aggregate, int gap, real phase_ns,
+                                   octets_t next_psdu);
+      medium_acquire();
+      if (restart_outcome(gap) == LAST_MPDU_LOST) begin
+        receive_cut_by_start(psdu, phase_ns, next_psdu);
+      end else begin
+        rx_phase_ns = phase_ns;
+        fork
+          begin
+            bit responded;
+            receive_ppdu(psdu, aggregate, -1, 1'b0, -1, responded);
+          end
+          begin
+            bit responded;
+            while (!phy_rx_start) @(posedge clk_bb);
+            rx_phase_ns = -1.0;
+            do begin
+              @(posedge clk_bb);
+            end while (!phy_rx_end);
+            repeat (gap - 1) @(posedge clk_bb);
+            phy_immediate = 1'b1;
+            receive_ppdu(next_psdu, 1'b0, -1, 1'b0, -1, responded);
+          end
+          begin
+            real end_time;
+            while (!phy_rx_start) @(posedge clk_bb);
+            do begin
+              @(posedge clk_bb);
+            end while (!phy_rx_end);
+            end_time = $realtime;
+            while (!phy_tx_start && $realtime < end_time + latency_limit()) @(posedge clk_bb);
+            if (!phy_tx_start || $realtime - end_time > latency_limit() + 0.001) begin
+              fail($sformatf("no response within %0.3f ns of a PPDU restarted after %0d clk_bb cycles",
+                             latency_limit(), gap));
+            end
+          end
+        join
+      end
+      medium_release();
+    endtask
+
+    // One quick restart on the agreement of peer 3 and TID 1, with the
+    // mark read back by a BlockAckReq and from the tables
+    task automatic restart_case(int variant, int gap, real phase_ns, int sequence_number);
+      frames_t frames;
+      octets_t short_mpdu;
+      octets_t psdu;
+      int      index;
+      string   what;
+      index      = 3 * 8 + 1;
+      short_mpdu = append_fcs(data_mpdu(OWN_ADDRESS, peer_address(3), OWN_ADDRESS, sequence_number, 1'b1,
+                                        1, 0, 1'b0, 300, 26, 9200 + sequence_number));
+      if (variant == 2) begin
+        frames.push_back(append_fcs(data_mpdu(OWN_ADDRESS, peer_address(3), OWN_ADDRESS, sequence_number,
+                                              1'b1, 2, 0, 1'b0, 300, 96, 9600 + sequence_number)));
+      end
+      frames.push_back(short_mpdu);
+      psdu = short_mpdu;
+
+      // The last subframe goes without padding, as IEEE 802.11n allows,
+      // so that its FCS ends two bytes after its QoS control word as in a
+      // lone MPDU. With padding the held copy is loaded before its end.
+      if (variant == 2 || variant == 4) begin
+        psdu = build_ampdu(frames);
+        void'(psdu.pop_back());
+        void'(psdu.pop_back());
+      end
+      what = $sformatf("quick restart variant %0d, %0d clk_bb cycles, clk_mac phase %0.3f ns, SN %0d",
+                       variant, gap, phase_ns, sequence_number);
+      if (trace) begin
+        $display("TRACE %0.1f %s", $realtime, what);
+      end
+      receive_restart(psdu, variant == 2 || variant == 4, gap, phase_ns,
+                      plain_frame(OWN_ADDRESS, 0, sequence_number, 100, 80));
+      wait_rx_drained(50000.0);
+      if (in_bitmap(sequence_number, recipient.start[index], recipient.bitmap[index]) !=
+          (restart_outcome(gap) == LAST_MPDU_KEPT)) begin
+        fail({"bench: model mark does not follow the restart rule, ", what});
+      end
+      send_ppdu(append_fcs(bar_mpdu(OWN_ADDRESS, peer_address(3), 1, recipient.start[index], 300)), 1'b0);
+      check_entry(index, what);
+    endtask
+
+    // Quick restarts after a short MPDU whose check waits for the held
+    // copy of its entry. Variant 0 runs all of them.
+    //   1  lone QoS MPDU of 30 bytes, gaps 1 to 4, eight clk_mac phases
+    //   2  A-MPDU whose last MPDU, of 30 bytes, follows one of TID 2
+    //      without agreement, gaps 1 to 4, four phases
+    //   3  lone MPDU of 30 bytes cut by phy_rx_start in its end cycle
+    //   4  A-MPDU of one MPDU of 30 bytes, whose BlockAck is still to
+    //      be sent when the next PPDU starts, gaps 1 to 8, four phases
+    task automatic quick_restart_cases(int only_variant);
+      int sequence_number;
+      sequence_number = 300;
+      set_agreement(3, 1, sequence_number, 64);
+      for (int variant = 1; variant <= 4; variant++) begin
+        int first_gap;
+        int last_gap;
+        int phase_step;
+        if (only_variant != 0 && variant != only_variant) begin
+          continue;
+        end
+        first_gap  = variant == 3 ? 0 : 1;
+        last_gap   = variant == 3 ? 0 : (variant == 4 ? 8 : 4);
+        phase_step = variant == 1 ? 1 : (variant == 3 ? 4 : 2);
+        for (int gap = first_gap; gap <= last_gap; gap++) begin
+          for (int step = 0; step < RX_PHASES; step += phase_step) begin
+            restart_case(variant, gap, step * mac_period / RX_PHASES, sequence_number);
+            sequence_number++;
+          end
+        end
+      end
+    endtask
+
+    // TABLE_DATA0 and TABLE_DATA1 written as soon as a table read has
+    // answered read back as written, and the entry keeps its value
+    task automatic table_data_after_read(int table_id, int index);
+      logic [63:0] value;
+      table_read(table_id, index, value);
+      while (table_busy) @(posedge clk_cfg);
+      table_busy = 1'b1;
+      reg_write(REG_TABLE_CMD, {15'd0, 1'b0, 6'd0, 2'(table_id), 8'(index)});
+      reg_write(REG_TABLE_DATA0, ~value[31:0]);
+      reg_write(REG_TABLE_DATA1, ~value[63:32]);
+      reg_expect(REG_TABLE_DATA0, ~value[31:0], "TABLE_DATA0 written straight after a table read");
+      reg_expect(REG_TABLE_DATA1, ~value[63:32], "TABLE_DATA1 written straight after a table read");
+      table_busy = 1'b0;
+      table_expect(table_id, index, value, "entry after its data words were written without a command");
     endtask
 
     // ==================================================================
@@ -4231,6 +4495,8 @@ module lmac_tb;
       "template":        run.test_template();
       "lone_mpdu":       begin run.add_peers(4); run.lone_mpdu_case(case_variant); run.check_counters(0); end
       "mixed_entries":   begin run.add_peers(4); run.mixed_entry_case(case_variant); run.check_counters(0); end
+      "quick_restart":   begin run.add_peers(4); run.quick_restart_cases(case_variant); run.check_counters(0); end
+      "response_timeout": begin run.add_peers(4); run.response_timeout_cases(case_variant); run.check_counters(0); end
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
     if (response_queue.size() != 0) begin
