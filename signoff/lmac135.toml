@@ -5,10 +5,12 @@
 
 include = ["signoff/lmac135.limits.toml", "signoff/lmac_design.toml", "signoff/lmac_release2.toml"]
 name    = "lmac135"
-design  = "design.json"
+design  = "$source/design.json"
 
+# A patched copy of the sources is judged with -D source=FOLDER
 [vars]
 results = "build/lmac"
+source  = "."
 
 # --------------------------------------------------------------------
 # Footprint
