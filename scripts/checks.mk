@@ -9,7 +9,7 @@
 
 OWN_WORK     ?= build/own_checks
 OWN_CASES    := tests/cases
-SIGNOFF_DIR  ?= build/signoff/$(DESIGN)
+SIGNOFF_DIR  ?= build/signoff/lmac135
 
 export CHECK_LAYOUT     ?= $(RESULTS)/final/$(DESIGN).odb
 export CHECK_DEF        ?= $(RESULTS)/final/$(DESIGN).def

@@ -22,15 +22,15 @@ No register is added or renamed, and no clock gate, synchronizer or
 macro wrapper changes. The hold and the FIFO bound are derived in the
 Pelotas-LMAC specification, section 3.1.
 
-The files of the ECO are listed below. make applies the patches to a
-copy of the sources in build/rx_restart/src (``make eco-source``).
+Release 2.0 carries the change in rtl/, model/ and tb/, so its RTL,
+model and bench patches are no longer kept here. Release 1.3, the ECO on
+the release 1.2 layout, is built from commit ab4724c, where the patches
+stand in this folder and ``make signoff`` applies them to a copy of the
+sources. The files kept for the record are listed below.
 
 ======================  ================================================================
 File                    Content
 ======================  ================================================================
-rtl.patch               RX parser, PHY interface and top level
-model.patch             Reference model: outcome of an MPDU by the restart gap
-tb.patch                Testbench cases, added only
 gates.eco               Gate patch on the release 1.2 layout, read by the ECO stage
 changed_registers.txt   Registers whose next state the change moves
 ======================  ================================================================
