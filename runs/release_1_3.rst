@@ -364,3 +364,31 @@ Release run of the ECO                  SIGNOFF PASS, 31 passed, nothing pending
 The main figures equal those of section 5: setup slack 0.902 ns for the
 base and 0.493 ns for the ECO at the slow corner, hold 0.088 ns, and
 25.48 and 25.49 mW on the workload.
+
+10 Rebuild from the release commit
+==================================
+
+Release 2.0 moved the rx_restart change into the RTL and the lmac135
+bench into the lock, so release 1.3 is built from its own commit. A
+fresh clone of commit ab4724c with an empty build folder and an empty
+HOME ran ``make eco-layout`` (the base through its GDS, then the
+metal-only ECO, 10 min 4 s, status 0), ``make base-checksums`` and
+``scripts/base_checksums`` on both final folders. The base's netlist,
+DEF and GDS equal ``runs/release_1_3/base_checksums.txt``, those of
+release 1.2. The ECO layout's are recorded in
+``runs/release_1_3/eco_checksums.txt``, and its held masks were
+reported unchanged.
+
+=====================  ================================================================
+File                   SHA-256 (ECO layout of ab4724c)
+=====================  ================================================================
+lmac.v                 ca28c1ed20bab800acf8c0a1d21cae54f90f0b02f3723a3a75c020153d163989
+lmac.def               00d80f2ee28037126850d3990452a18a639358138e126d7fbecdd8b5a284bbf1
+lmac.gds               81e2be765132c63250dd4ed53cc7269152ca67c11aad5c74a7557623f5b9fa65
+=====================  ================================================================
+
+The sign-off of that commit is not repeated against the lock of release
+2.0, which fails it by design: ``signoff run signoff/lmac_rx_restart.toml
+--only lock`` on the clone reports "2 of 5 locked files are missing or
+changed: signoff/lmac135.limits.toml, tb/lmac_tb.sv". The verdicts of
+sections 5 and 9 stand as recorded against the lock of their time.
