@@ -388,7 +388,7 @@ lmac.gds               81e2be765132c63250dd4ed53cc7269152ca67c11aad5c74a7557623f
 =====================  ================================================================
 
 The sign-off of that commit is not repeated against the lock of release
-2.0, which fails it by design: ``signoff run signoff/lmac_rx_restart.toml
---only lock`` on the clone reports "2 of 5 locked files are missing or
+2.0, which fails it by design. On the clone, the lock check alone
+(``signoff run signoff/lmac_rx_restart.toml --only lock``) reports "2 of 5 locked files are missing or
 changed: signoff/lmac135.limits.toml, tb/lmac_tb.sv". The verdicts of
 sections 5 and 9 stand as recorded against the lock of their time.
