@@ -354,7 +354,7 @@ Run                                     Result
 ``signoff run signoff/lmac.toml``       SIGNOFF PASS, 31 passed, lock 3 of 3
 Own checks, base                        9 of 9
 ``make base-checksums``                 all three equal ``runs/release_1_3/base_checksums.txt``
-Sign-off of lmac_rx_restart.toml       SIGNOFF PASS, 31 passed, lock 2 of 2
+Sign-off of lmac_rx_restart.toml        SIGNOFF PASS, 31 passed, lock 2 of 2
 Own checks and spare paths, ECO         9 of 9, spare paths PASS in both modes
 ``make eco-base-proof``                 fails at exactly the 32 registers, as it must
 Release run of the ECO                  SIGNOFF PASS, 31 passed, nothing pending
