@@ -7,6 +7,7 @@ TOOLS_MK ?= tools/tools.mk
 include $(TOOLS_MK)
 -include model/model.mk
 -include scripts/checks.mk
+-include scripts/bench_cases.mk
 -include flow/views.mk
 include flow/config.mk
 

@@ -1,0 +1,140 @@
+# ====================================================================
+# bench_cases.mk
+# Added bench cases of the 135 MHz grade
+# ====================================================================
+
+BENCH_CASES_DIR    := build/bench_cases
+BENCH_CASES_CONFIG := signoff/lmac135.toml
+BENCH_CASES_FOLDER := tests/cases/speed_grade
+BENCH_CASES_PATCH  := $(BENCH_CASES_FOLDER)/tb_cases.patch
+BENCH_CASES_RUNS   := +test=cw_reset +test=rx_stall_reset
+BENCH_CASES_JOBS   ?= 2
+
+# Period name, then the clocks given to the copy
+BENCH_CASES_PERIODS := 7407:clk_mac=7.407,clk_cfg=14.814 8695:clk_mac=8.695,clk_cfg=17.39
+
+.PHONY: bench-cases bench-cases-period bench-cases-mutant bench-cases-coverage bench-cases-coverage-check \
+        bench-cases-fault
+
+# --------------------------------------------------------------------
+# Bench runs at both periods
+# --------------------------------------------------------------------
+
+# The bench takes at most twelve runs, which the existing runs fill, so
+# the added runs are judged on a second copy that lists them alone. Both
+# periods run side by side, and the target fails at the end if any of
+# the four sign-off runs failed.
+bench-cases:
+	@status=0; \
+	for entry in $(BENCH_CASES_PERIODS); do \
+	  $(MAKE) --no-print-directory bench-cases-period BENCH_CASES_PERIOD=$${entry%%:*} \
+	    BENCH_CASES_CLOCKS="$$(echo $${entry#*:} | tr , ' ')" > $(BENCH_CASES_DIR)-$${entry%%:*}.log 2>&1 & \
+	done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for entry in $(BENCH_CASES_PERIODS); do cat $(BENCH_CASES_DIR)-$${entry%%:*}.log; done; \
+	exit $$status
+
+BENCH_CASES_PERIOD ?= 7407
+BENCH_CASES_CLOCKS ?= clk_mac=7.407 clk_cfg=14.814
+BENCH_CASES_COPY   := $(BENCH_CASES_DIR)/$(BENCH_CASES_PERIOD)
+
+bench-cases-period:
+	@mkdir -p $(BENCH_CASES_DIR)
+	@scripts/source_copy $(BENCH_CASES_COPY)/src $(BENCH_CASES_PATCH) $(BENCH_CASES_CLOCKS) > /dev/null
+	@$(call bench_cases_runs,$(BENCH_CASES_COPY)/src,$(BENCH_CASES_COPY)/added,$(BENCH_CASES_RUNS))
+	@status=0; \
+	signoff run $(BENCH_CASES_CONFIG) -j $(BENCH_CASES_JOBS) -D source=$(BENCH_CASES_COPY)/src --only design,bench \
+	  --out build/signoff/bench-cases-$(BENCH_CASES_PERIOD) > $(BENCH_CASES_COPY)/existing.log 2>&1 || status=1; \
+	signoff run $(BENCH_CASES_CONFIG) -j $(BENCH_CASES_JOBS) -D source=$(BENCH_CASES_COPY)/added --only bench -v \
+	  --out build/signoff/bench-cases-$(BENCH_CASES_PERIOD)-added > $(BENCH_CASES_COPY)/added.log 2>&1 || status=1; \
+	echo "Existing runs at $(BENCH_CASES_PERIOD) ps"; \
+	grep -E "^(PASS|FAIL) |fail |^figures" $(BENCH_CASES_COPY)/existing.log || status=1; \
+	echo "Added runs at $(BENCH_CASES_PERIOD) ps"; \
+	grep -E "^(PASS|FAIL) |(pass|fail) run/" $(BENCH_CASES_COPY)/added.log | sed 's/; see .*//' || status=1; \
+	exit $$status
+
+# A copy's design description with the bench runs replaced: the source
+# copy, the new folder and the runs
+bench_cases_runs = mkdir -p $(2) && python3 -c 'import json, sys; \
+  design = json.load(open(sys.argv[1])); design["bench"]["plusargs"] = sys.argv[3:]; \
+  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(1)/design.json $(2)/design.json $(3)
+
+# --------------------------------------------------------------------
+# Mutant 101
+# --------------------------------------------------------------------
+
+# The surviving mutant of the locked bench, made as an RTL patch: the
+# contention window stage goes to 4 instead of 0 after a success. The
+# locked bench must pass it at 7.407 ns and the added run must fail it.
+BENCH_MUTANT_PATCH    := $(BENCH_CASES_FOLDER)/cw_stage_after_success.patch
+BENCH_MUTANT_EXPECTED := fail run/test=cw_reset: BENCH FAIL cw_reset: retry
+BENCH_MUTANT_DIR      := $(BENCH_CASES_DIR)/mutant
+
+bench-cases-mutant:
+	@mkdir -p $(BENCH_MUTANT_DIR)
+	@scripts/source_copy $(BENCH_MUTANT_DIR)/locked $(BENCH_MUTANT_PATCH) > /dev/null
+	@scripts/source_copy $(BENCH_MUTANT_DIR)/patched $(BENCH_CASES_PATCH) $(BENCH_MUTANT_PATCH) > /dev/null
+	@$(call bench_cases_runs,$(BENCH_MUTANT_DIR)/patched,$(BENCH_MUTANT_DIR)/added,+test=cw_reset)
+	@status=0; \
+	signoff run $(BENCH_CASES_CONFIG) -j $(BENCH_CASES_JOBS) -D source=$(BENCH_MUTANT_DIR)/locked --only bench \
+	  --out build/signoff/bench-cases-mutant-locked > $(BENCH_MUTANT_DIR)/locked.log 2>&1 & \
+	signoff run $(BENCH_CASES_CONFIG) -j $(BENCH_CASES_JOBS) -D source=$(BENCH_MUTANT_DIR)/added --only bench -v \
+	  --out build/signoff/bench-cases-mutant-added > $(BENCH_MUTANT_DIR)/added.log 2>&1; \
+	wait $$! && locked=pass || locked=fail; \
+	echo "Locked bench on the mutant: $$locked"; \
+	grep -E "^(PASS|FAIL) " $(BENCH_MUTANT_DIR)/locked.log; \
+	grep -E "^(PASS|FAIL) |(pass|fail) run/" $(BENCH_MUTANT_DIR)/added.log | sed 's/; see .*//'; \
+	test $$locked = pass || { echo "bench-cases-mutant: the locked bench failed the mutant"; status=1; }; \
+	grep -q "^PASS  *bench" $(BENCH_MUTANT_DIR)/locked.log || status=1; \
+	grep -qF "$(BENCH_MUTANT_EXPECTED)" $(BENCH_MUTANT_DIR)/added.log || \
+	  { echo "bench-cases-mutant: the added run did not fail the mutant as expected"; status=1; }; \
+	test $$status = 0 && echo "The mutant passes the locked bench and fails the added run as expected"; \
+	exit $$status
+
+# --------------------------------------------------------------------
+# Coverage of the RX staging reset lines
+# --------------------------------------------------------------------
+
+# The coverage of a copy that runs the added cases alone. Its bar is not
+# judged here, since eleven of the existing runs are left out. The lines
+# are found by their text, so that an edit elsewhere does not move them.
+BENCH_COVERAGE_DIR  := $(BENCH_CASES_DIR)/coverage
+BENCH_COVERAGE_OUT  := build/signoff/bench-cases-coverage
+BENCH_COVERAGE_FILE := rtl/lmac_staging_rx.sv
+BENCH_COVERAGE_TEXT := spare_valid && mac_rst_in_sys)
+BENCH_UNCOVERED     ?= $(BENCH_COVERAGE_OUT)/coverage/uncovered.txt
+
+bench-cases-coverage:
+	@scripts/source_copy $(BENCH_COVERAGE_DIR)/src $(BENCH_CASES_PATCH) > /dev/null
+	@$(call bench_cases_runs,$(BENCH_COVERAGE_DIR)/src,$(BENCH_COVERAGE_DIR)/added,$(BENCH_CASES_RUNS))
+	-@signoff run $(BENCH_CASES_CONFIG) -j $(BENCH_CASES_JOBS) -D source=$(BENCH_COVERAGE_DIR)/added \
+	  --only bench,coverage --out $(BENCH_COVERAGE_OUT) > $(BENCH_COVERAGE_DIR)/coverage.log 2>&1
+	@grep -E "^(PASS|FAIL) " $(BENCH_COVERAGE_DIR)/coverage.log
+	@grep -q "^PASS  *bench" $(BENCH_COVERAGE_DIR)/coverage.log || { echo "bench-cases-coverage: a run failed"; exit 1; }
+	@$(MAKE) --no-print-directory bench-cases-coverage-check
+
+bench-cases-coverage-check:
+	@test -s $(BENCH_UNCOVERED) || { echo "bench-cases-coverage: no $(BENCH_UNCOVERED)"; exit 1; }
+	@lines=$$(grep -nF "$(BENCH_COVERAGE_TEXT)" $(BENCH_COVERAGE_FILE) | grep -v "!spare_valid" | cut -d: -f1); \
+	test $$(echo $$lines | wc -w) -eq 2 || { echo "bench-cases-coverage: not two lines in $(BENCH_COVERAGE_FILE)"; exit 1; }; \
+	status=0; \
+	for line in $$lines; do \
+	  if grep -q "^$(BENCH_COVERAGE_FILE):$$line[[:space:]]" $(BENCH_UNCOVERED); then \
+	    echo "$(BENCH_COVERAGE_FILE):$$line not reached"; status=1; \
+	  else echo "$(BENCH_COVERAGE_FILE):$$line reached"; fi; \
+	done; \
+	exit $$status
+
+# --------------------------------------------------------------------
+# Fault case
+# --------------------------------------------------------------------
+
+# The coverage check must fail on the list of the locked bench, which
+# holds both lines
+bench-cases-fault:
+	@mkdir -p build/fault
+	@! $(MAKE) --no-print-directory bench-cases-coverage-check \
+	  BENCH_UNCOVERED=tests/fixtures/speed_grade/uncovered_locked.txt > build/fault/bench_cases.log 2>&1
+	@cat build/fault/bench_cases.log
+	@test $$(grep -c " not reached$$" build/fault/bench_cases.log) -eq 2
+	@echo "The coverage check failed on the list of the locked bench as expected"
