@@ -382,9 +382,9 @@ ci-spare-cells-fault: place
 	$(MAKE) --no-print-directory own-spare-cells-fault CHECK_LAYOUT=$(RESULTS)/place/$(DESIGN).odb
 
 ci:
-	scripts/run_steps signoff-bench bench-115 ci-flow equiv equiv-clone-fault early check-floorplan \
-	  check-floorplan-fault check-chains-fault ci-spare-cells ci-spare-cells-fault gating-crossing \
-	  gating-crossing-fault
+	scripts/run_steps signoff-bench bench-115 bench-cases bench-cases-fault ci-flow equiv equiv-clone-fault \
+	  early check-floorplan check-floorplan-fault check-chains-fault ci-spare-cells ci-spare-cells-fault \
+	  gating-crossing gating-crossing-fault
 
 # --------------------------------------------------------------------
 # Scripts by hand
