@@ -820,8 +820,29 @@ module lmac_csr (
   logic [COUNTERS-1:0] counter_load;
   logic [COUNTERS-1:0] counter_clk;
 
+  // Each counter adds in two 16-bit halves. The wrap flag is registered
+  // with the low half and is set while that half holds 0xFFFE or 0xFFFF,
+  // so the carry into the high half is known from the flag and the step
+  // alone and both halves step at the same edge. A read therefore never
+  // sees a torn value.
   for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
+    logic        wrap_q;
+    logic [15:0] low_half;
+    logic [15:0] high_half;
+    logic [2:0]  low_bits_sum;
+    logic        low_carry;
+    logic        wrap_next;
+
     assign counter_load[index] = counter_step[index] != 2'd0;
+
+    assign low_half  = counter_q[index][15:0];
+    assign high_half = counter_q[index][31:16];
+    assign low_carry = wrap_q & (counter_step[index][1] | (counter_step[index][0] & low_half[0]));
+
+    // The next low half is 0xFFFE or 0xFFFF when its bits 15:2 are all
+    // ones now and the step takes bits 1:0 to 2 or 3 without a carry
+    assign low_bits_sum = {1'b0, low_half[1:0]} + {1'b0, counter_step[index]};
+    assign wrap_next    = (&low_half[15:2]) & (low_bits_sum[2:1] == 2'b01);
 
     lmac_clock_gate u_gate (
       .clk         (clk_mac),
@@ -833,8 +854,11 @@ module lmac_csr (
     always_ff @(posedge counter_clk[index] or negedge mac_rst_n) begin
       if (!mac_rst_n) begin
         counter_q[index] <= '0;
+        wrap_q           <= 1'b0;
       end else begin
-        counter_q[index] <= counter_q[index] + {30'd0, counter_step[index]};
+        counter_q[index][15:0]  <= low_half + {14'd0, counter_step[index]};
+        counter_q[index][31:16] <= high_half + {15'd0, low_carry};
+        wrap_q                  <= wrap_next;
       end
     end
   end
