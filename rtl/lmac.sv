@@ -190,6 +190,19 @@ module lmac #(
   assign mac_rst_in_sys = ~mac_request_in_sys_n;
   assign mac_rst_in_cfg = ~mac_request_in_cfg_n;
 
+  // The TX builder and the TX side of the PHY interface lie at the far end
+  // of the strip from the synchronizer. They take the clk_bb request from
+  // this copy, which is placed among them and lags by one clk_mac cycle.
+  logic bb_rst_in_tx;
+
+  always_ff @(posedge clk_mac or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      bb_rst_in_tx <= 1'b1;
+    end else begin
+      bb_rst_in_tx <= bb_rst_in_mac;
+    end
+  end
+
   // ==================================================================
   // Nets between units
   // ==================================================================
@@ -542,6 +555,7 @@ module lmac #(
     .clk_mac         (clk_mac),
     .mac_rst_n       (mac_rst_n),
     .bb_rst_in_mac   (bb_rst_in_mac),
+    .bb_rst_in_tx    (bb_rst_in_tx),
     .phy_rx_start    (phy_rx_start),
     .phy_rx_vector   (phy_rx_vector),
     .phy_rx_valid    (phy_rx_valid),
@@ -907,7 +921,7 @@ module lmac #(
     .clk_mac              (clk_mac),
     .scan_en              (scan_en),
     .mac_rst_n            (mac_rst_n),
-    .bb_rst_in_mac        (bb_rst_in_mac),
+    .bb_rst_in_tx         (bb_rst_in_tx),
     .sys_rst_in_mac       (sys_rst_in_mac),
     .cfg_mac_addr         (cfg_mac_addr),
     .cfg_sifs             (cfg_sifs),

@@ -12,6 +12,7 @@ module lmac_phy_if (
   input  logic        clk_mac,
   input  logic        mac_rst_n,
   input  logic        bb_rst_in_mac,
+  input  logic        bb_rst_in_tx,
 
   // PHY pins
   input  logic        phy_rx_start,
@@ -281,7 +282,7 @@ module lmac_phy_if (
     .write_clk         (clk_mac),
     .scan_en           (scan_en),
     .write_rst_n       (mac_rst_n),
-    .write_hold        (bb_rst_in_mac),
+    .write_hold        (bb_rst_in_tx),
     .write_valid       (txw_valid),
     .write_ready       (txw_ready),
     .write_data        ({txw_first, txw_last, txw_bytes, txw_data}),
@@ -459,8 +460,8 @@ module lmac_phy_if (
   assign tx_busy          = written_count != completed_count;
 
   // A clk_bb reset ends every PPDU still outstanding, one a cycle
-  assign abort_now = bb_rst_in_mac && tx_busy;
-  assign done_now  = !bb_rst_in_mac && done_gray_in_mac != seen_gray;
+  assign abort_now = bb_rst_in_tx && tx_busy;
+  assign done_now  = !bb_rst_in_tx && done_gray_in_mac != seen_gray;
 
   always_ff @(posedge clk_mac or negedge mac_rst_n) begin
     if (!mac_rst_n) begin
@@ -481,7 +482,7 @@ module lmac_phy_if (
         completed_count <= completed_count + 1'b1;
       end
 
-      if (bb_rst_in_mac) begin
+      if (bb_rst_in_tx) begin
         seen_binary <= '0;
       end else if (done_now) begin
         seen_binary <= seen_binary_next;

@@ -7,7 +7,7 @@ module lmac_tx_builder (
   input  logic        clk_mac,
   input  logic        scan_en,
   input  logic        mac_rst_n,
-  input  logic        bb_rst_in_mac,
+  input  logic        bb_rst_in_tx,
   input  logic        sys_rst_in_mac,
 
   // Configuration and time
@@ -155,10 +155,10 @@ module lmac_tx_builder (
   logic [6:0]  grant_mcs;
 
   assign out_free   = lost | ~txw_valid | txw_ready;
-  assign build_idle = (phase == PHASE_IDLE) & ~txw_valid & ~bb_rst_in_mac;
+  assign build_idle = (phase == PHASE_IDLE) & ~txw_valid & ~bb_rst_in_tx;
 
-  assign take_response = (phase == PHASE_IDLE) & resp_valid & (resp_kind != 2'd3) & ~bb_rst_in_mac;
-  assign take_grant    = (phase == PHASE_IDLE) & ~resp_valid & grant_valid & ~txw_valid & ~bb_rst_in_mac
+  assign take_response = (phase == PHASE_IDLE) & resp_valid & (resp_kind != 2'd3) & ~bb_rst_in_tx;
+  assign take_grant    = (phase == PHASE_IDLE) & ~resp_valid & grant_valid & ~txw_valid & ~bb_rst_in_tx
                        & (grant_beacon | ppdu_pending[grant_ac]);
 
   assign take_bar     = take_grant & ~grant_beacon & ppdu_bar[grant_ac];
@@ -916,11 +916,11 @@ module lmac_tx_builder (
       txw_last  <= 1'b0;
       txw_bytes <= 3'd0;
     end else if (emit) begin
-      txw_valid <= ~lost & ~bb_rst_in_mac;
+      txw_valid <= ~lost & ~bb_rst_in_tx;
       txw_first <= emit_first;
       txw_last  <= emit_last;
       txw_bytes <= emit_bytes;
-    end else if (txw_ready || lost || bb_rst_in_mac) begin
+    end else if (txw_ready || lost || bb_rst_in_tx) begin
       txw_valid <= 1'b0;
     end
   end
@@ -987,7 +987,7 @@ module lmac_tx_builder (
 
       // Losses to a clk_bb reset and starvation by a clk_sys reset
       if (phase != PHASE_IDLE) begin
-        if (bb_rst_in_mac || (tx_ppdu_done && tx_ppdu_aborted && vector_accepted)) begin
+        if (bb_rst_in_tx || (tx_ppdu_done && tx_ppdu_aborted && vector_accepted)) begin
           lost <= 1'b1;
         end
         if (sys_rst_in_mac && mode == MODE_DATA) begin
