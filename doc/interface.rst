@@ -455,8 +455,12 @@ Offset   Name             Access  Fields
 =======  ===============  ======  ===================================================
 
 Counters are 32 bits, count up and wrap, and are cleared by a clk_mac
-reset. IRQ_STATUS bits are set by events in the clk_mac domain and cleared
-by a write of 1, and an event in the same cycle as the clear wins.
+reset. A read returns all 32 bits of a counter as they stood before one
+clk_mac edge, the edge at which the read data is taken. An event counted
+at that edge is not included and appears in the next read. The two halves
+of a counter step at the same edge, so a read never returns a torn value.
+IRQ_STATUS bits are set by events in the clk_mac domain and cleared by a
+write of 1, and an event in the same cycle as the clear wins.
 
 7.2 Microsecond tick
 --------------------
@@ -554,6 +558,15 @@ cleared, 8 of its own cycles after the reset input falls. So an access
 that crosses from the resetting domain can never be taken from a register
 that is in the middle of being cleared. Every FIFO, pointer pair and
 handshake that the reset touches returns to its idle state on both sides.
+
+In clk_mac the TX path (the TX builder, the clk_mac side of the TX FIFO
+and the count of outstanding PPDUs) sees a clk_bb reset one clk_mac cycle
+after the RX path, when the reset starts and when it ends, because it
+takes the synchronized request through one more register. All parts of the
+TX path see the reset in the same cycle. This is one cycle later than in
+releases 1.x, so a response or PPDU taken in that cycle is lost and
+counted like one in progress, and the first one after the reset is taken a
+cycle later.
 
 9 Response latency
 ==================

@@ -562,6 +562,14 @@ at a clk_mac edge settles before the next edge. A reset pulse must last at
 least 16 cycles of its clock, so that the 2 input stages and the 8-cycle
 delay have run before the input is released.
 
+The clk_bb request has loads at both ends of the strip, the RX side of the
+PHY interface at one end and the TX builder with the TX side of the PHY
+interface at the other (section 12.2). The TX side therefore takes it from
+a register of its own (``bb_rst_in_tx``), one clk_mac cycle after the
+synchronizer. clk_mac then needs at most 5 of its cycles to block the TX
+FIFO, 5 x 7.407 = 37.0 ns, far less than the 7 x 12.5 = 87.5 ns before the
+clk_bb flip-flops are cleared.
+
 5.4 Modes
 ---------
 
@@ -1360,6 +1368,21 @@ placement: the TX staging reads, whose capture registers lay up to
 653 um from the pins, the scoreboard's path from the host request to
 the candidate bitmap (35 stages), and the clk_bb reset request that
 crosses 2,176 um to the TX builder.
+
+The RTL of release 2.0 cuts the causes outside the scoreboard as
+follows. In the survey's placement the synchronizer of the clk_bb
+request lay at the RX end of the strip, about 200 um from the west edge,
+and the failing path ran to the write side of the TX FIFO near the east
+edge and back into the TX builder's word register. The TX end now takes
+the request from a register of its own (section 5.3). The event counters
+add in two 16-bit halves. A flag registered with the low half is set
+while that half holds 0xFFFE or 0xFFFF, so the carry into the high half
+comes from the flag and the step alone, and both halves step at the same
+edge. The counters keep their values cycle for cycle, and a host read
+returns one consistent value (Pelotas-LMAC interface, section 7.1).
+Every SRAM read port already goes from the macro pins into the capture
+register of its wrapper with nothing between, and the layout places
+those registers beside the pins. The two fixes add 13 flip-flops.
 
 12.3 Testbench
 --------------

@@ -31,6 +31,7 @@ cfg_rst_n           clk_cfg   Reset of the clk_cfg flip-flops, active low
 bb_rst_n            clk_bb    Reset of the clk_bb flip-flops, active low
 sys_rst_n           clk_sys   Reset of the clk_sys flip-flops, active low
 bb_rst_in_mac       clk_mac   clk_bb is in reset or about to be: block its crossings
+bb_rst_in_tx        clk_mac   bb_rst_in_mac a cycle later, for the TX builder and TX FIFO
 sys_rst_in_mac      clk_mac   clk_sys is in reset or about to be
 cfg_rst_in_mac      clk_mac   clk_cfg is in reset or about to be
 mac_rst_in_bb       clk_bb    clk_mac is in reset or about to be
