@@ -574,7 +574,7 @@ cycle later.
 From the cycle of the last PSDU byte of a received frame at the PHY
 pins to the cycle in which ``phy_tx_start`` offers the first byte of its
 ACK, CTS or BlockAck, at most 14 clk_mac cycles plus 6 clk_bb cycles
-(196.7 ns) pass, with ``phy_tx_ready`` high and no PPDU being sent. An
+(178.69 ns at 135 MHz) pass, with ``phy_tx_ready`` high and no PPDU being sent. An
 ACK is sent for a delivered unicast MPDU received alone without the
 no-ack policy, a CTS for an RTS to the own address, and, under an
 agreement (window bit 19), a BlockAck for an A-MPDU that delivered at

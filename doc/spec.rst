@@ -453,8 +453,9 @@ with no logic in between. The reason is the access time. The 512x32
 two-port macro takes 6.45 to 6.86 ns from clock to data over the slow
 corner table of the kit's Liberty, about 6.6 ns at the clock slews and
 loads of this design, and 6.9 ns with the 5% derate. That
-leaves 1.8 ns of an 8.695 ns clk_mac period for setup, skew and the wire to
-the register, and no room for logic. The wrapper's read data are therefore
+leaves 0.5 ns of the 7.407 ns clk_mac period for setup, skew and the
+wire to the register, and no room for logic. The SRAM clocks therefore
+arrive early by a planned offset (section 12.2). The wrapper's read data are therefore
 valid two cycles after the request.
 
 The BIST inputs are tied inactive, the bit masks are tied to all ones, and
@@ -479,8 +480,8 @@ also use as clock names. They are listed below.
 =========  ===========  ========================================  ===================================================
 Clock      Period (ns)  Source and relation                       Loads
 =========  ===========  ========================================  ===================================================
-clk_mac    8.695        Chip PLL, 115 MHz, main clock             Every clk_mac unit, SRAM ports A
-clk_cfg    17.39        clk_mac divided by two, edge-aligned      ``lmac_csr``
+clk_mac    7.407        Chip PLL, 135 MHz, main clock             Every clk_mac unit, SRAM ports A
+clk_cfg    14.814       clk_mac divided by two, edge-aligned      ``lmac_csr``
 clk_bb     12.5         Baseband, 80 MHz, asynchronous            PHY registers, FIFO baseband sides
 clk_sys    10.0         System bus, 100 MHz, asynchronous         Staging ports B, AXI4-Stream adapters
 =========  ===========  ========================================  ===================================================
@@ -523,12 +524,13 @@ static.
 
 Every crossing bit is bounded by set_max_delay of the smaller of its source
 and destination periods. Since clk_mac is on one side of each crossing and
-has the shortest period, the bound is 8.695 ns throughout. The bound on the
+has the shortest period, the bound is 7.407 ns throughout (8.695 ns in
+releases 1.x). The bound on the
 source period keeps each change of a pointer bit in flight for less than
 one source cycle, and two steps of one pointer cannot arrive out of
 order. The skew between the bits of one pointer is at most the bound less
-the shortest path, and 8.695 ns is less than each destination period
-(8.695, 10.0 and 12.5 ns), so the destination sees at most one step of
+the shortest path, and 7.407 ns is less than each destination period
+(7.407, 10.0 and 12.5 ns), so the destination sees at most one step of
 skew. This is the Gray-pointer skew target, and it is checked on the
 routed block.
 
@@ -556,7 +558,7 @@ The clear comes at the eighth clock edge after the request, at least 7
 full cycles of the resetting domain later. An asynchronous neighbour needs
 at most 3 of its cycles to synchronize the request, phase included, and one
 more to block. The slowest case is a clk_mac reset seen by clk_bb, which
-needs 4 x 12.5 = 50.0 ns against 7 x 8.695 = 60.9 ns. clk_cfg needs no such
+needs 4 x 12.5 = 50.0 ns against 7 x 7.407 = 51.8 ns. clk_cfg needs no such
 margin, because it is timed together with clk_mac and a clear that starts
 at a clk_mac edge settles before the next edge. A reset pulse must last at
 least 16 cycles of its clock, so that the 2 input stages and the 8-cycle
@@ -1154,8 +1156,8 @@ period and hold uncertainty is 50 ps.
 =========  ===========  ===============  ==============
 Clock      Period (ns)  Setup (ns)       Hold (ns)
 =========  ===========  ===============  ==============
-clk_mac    8.695        0.261            0.050
-clk_cfg    17.39        0.522            0.050
+clk_mac    7.407        0.223            0.050
+clk_cfg    14.814       0.445            0.050
 clk_bb     12.5         0.375            0.050
 clk_sys    10.0         0.300            0.050
 =========  ===========  ===============  ==============
