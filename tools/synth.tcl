@@ -70,14 +70,28 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # Before synthesis the queries of the constraints do not see through
 # array reads, so FIFO words would be timed as edge-to-edge paths
 # between unrelated clocks. Here every such pair of clocks gets the
-# crossing bound as a whole. Sign-off reads the exact bounds.
+# crossing bound as a whole, the smallest period of the constraints,
+# as the constraints bound each crossing. Sign-off reads the exact
+# bounds.
+set crossing_bound {}
+foreach clock [all_clocks] {
+  set period [get_property $clock period]
+  if {![string is double -strict $period] || $period <= 0} { continue }
+  if {$crossing_bound eq {} || $period < $crossing_bound} { set crossing_bound $period }
+}
+if {$crossing_bound eq {}} {
+  error "synthesis: no clock period in $sdc_file for the crossing bound"
+}
+set crossing_bound [format %.3f $crossing_bound]
+puts "Crossing bound between clock groups: $crossing_bound ns"
+
 set clock_groups {{clk_mac clk_cfg} {clk_bb} {clk_sys}}
 foreach launch_group $clock_groups {
   foreach capture_group $clock_groups {
     if {$launch_group eq $capture_group} { continue }
     foreach launch $launch_group {
       foreach capture $capture_group {
-        set_max_delay 8.695 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
+        set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
       }
     }
   }
