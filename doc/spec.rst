@@ -1086,7 +1086,8 @@ supply pin within 50 um of Metal5 from a TopMetal1 strap.
 
 Every flip-flop is a scan flip-flop (sg13g2_sdfrbpq_1). The flip-flops are
 swapped after the floorplan and stitched after the first global
-placement, in eight chains of at most 1,000 flip-flops. The chains are
+placement, in eight chains of at most 1,100 flip-flops, one on each of
+the eight frozen scan ports. The chains are
 grouped by domain. About 6,300 flip-flops were expected, about 1,950 of
 them outside clk_mac. The RTL of release 1.0 has 7,888, of which 5,911
 are in clk_mac, 547 in clk_cfg, 506 in clk_bb and 924 in clk_sys, so
@@ -1132,7 +1133,10 @@ metastable value from an asynchronous input and would drive ``scan_out``
 directly. ``scan_en``
 reaches all flip-flops and clock gates through a buffer tree.
 
-A chain of 1,000 flip-flops shifts in 1,000 x 50 ns = 50 us at 20 MHz.
+The limit of 1,100 flip-flops leaves room for about 900 flip-flops
+beyond the 7,888 of the RTL, since the eight ports are frozen and
+8 x 1,100 = 8,800. A chain of 1,100 flip-flops shifts in
+1,100 x 50 ns = 55 us at 20 MHz.
 
 10 Budgets
 ==========
