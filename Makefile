@@ -25,7 +25,7 @@ FLOORPLAN_INPUTS ?=
 .PHONY: floorplan scan grid place clock route eco final eco-trial eco-trial-faults eco-masks mask-changes-fault \
         picture picture-routed \
         picture-spares picture-eco picture-eco-fault \
-        check-floorplan check-floorplan-fault check-chains-fault signoff-bench early signoff ci-eco-bench \
+        check-floorplan check-floorplan-fault check-chains-fault clock-balance-fault signoff-bench early signoff ci-eco-bench \
         ci-flow ci ci-spare-cells ci-spare-cells-fault FORCE
 
 # --------------------------------------------------------------------
@@ -509,6 +509,22 @@ check-chains-fault: place
 	grep -q "1 flip-flops in no chain" $(RESULTS)/fault/chain_left_out.log
 	@echo "The chain check failed on a flip-flop left out of its chain as expected"
 
+# A gate on the clk_cfg port net must stop the clock stage at the clk_cfg
+# balance, with the gate named. The stage runs on the placed layout in a
+# results folder of its own.
+CLOCK_BALANCE_CASE := tests/cases/clock_cfg_port_load
+CLOCK_FAULT_DIR    := build/fault/clock_balance
+
+clock-balance-fault: place
+	@rm -rf $(CLOCK_FAULT_DIR) && mkdir -p $(CLOCK_FAULT_DIR)
+	@ln -s $(abspath $(RESULTS)/place) $(CLOCK_FAULT_DIR)/place
+	@! env RESULTS=$(CLOCK_FAULT_DIR) CLOCK_EDIT=$(CLOCK_BALANCE_CASE)/edit.tcl $(PNR_TOOL) flow/clock.tcl \
+	  > $(CLOCK_FAULT_DIR)/clock.log 2>&1
+	@grep -q "^Case edit: clk_cfg_probe/A on " $(CLOCK_FAULT_DIR)/clock.log || { tail -n 20 $(CLOCK_FAULT_DIR)/clock.log; exit 1; }
+	@grep "clk_cfg balance refused: the clk_cfg port drives clk_cfg_probe/A (sg13g2_nand2_1)" $(CLOCK_FAULT_DIR)/clock.log \
+	  || { tail -n 20 $(CLOCK_FAULT_DIR)/clock.log; exit 1; }
+	@echo "The clk_cfg balance refused a gate on the clk_cfg port net as expected"
+
 picture: place
 	scripts/layout_picture $(RESULTS)/place/$(DESIGN).def $(RESULTS)/place/$(DESIGN).png
 
@@ -624,7 +640,7 @@ ci-eco-bench: eco-source
 
 ci:
 	scripts/run_steps signoff-bench ci-eco-bench grade-bench grade-constraints grade-constraints-fault ci-flow equiv \
-	  equiv-clone-fault early check-floorplan check-floorplan-fault check-chains-fault \
+	  equiv-clone-fault early check-floorplan check-floorplan-fault check-chains-fault clock-balance-fault \
 	  ci-spare-cells ci-spare-cells-fault gating-crossing gating-crossing-fault
 
 # --------------------------------------------------------------------

@@ -807,6 +807,18 @@ buffers moved it from 0.78 to 1.43 ns against 1.39 ns for 989 clk_mac
 registers, and 6 hold cells remain on those paths. The balance is set at
 the slow corner in ``func`` only.
 
+The tree builder may start the clk_cfg tree with one root buffer or with
+several first-level buffers on the port net, as it did with four at the
+135 MHz placement. With several, the first delay buffer is placed at the
+port and drives all of them, so the tree then has one root. The port's
+driving cell in the constraints is the same buffer (sg13g2_buf_4), so
+each first-level wire keeps the length that the tree builder balanced.
+The balance stops when a pin on the port net is neither a clock pin nor
+the input of a buffer or inverter, because a delay at the root would
+move such a pin with the tree. It also stops when the clk_cfg
+flip-flops spread by more than the tree builder's skew bound of 0.5 ns
+after the delay cells are added.
+
 clk_sys runs along the north part of the band to the staging ports B and
 the stream adapters. clk_bb stays near the PHY channel.
 

@@ -129,25 +129,56 @@ set mac_before [arrivals $mac_clock_pins clk_mac]
 set cfg_before [arrivals $cfg_clock_pins clk_cfg]
 set target     [lindex $mac_before 1]
 
+# A fault case edits the layout here, to prove the refusals below
+if {[info exists ::env(CLOCK_EDIT)]} {
+  source $::env(CLOCK_EDIT)
+}
+
+# The tree builder may start the clk_cfg tree with one root buffer or
+# with several first-level buffers on the port net. Every pin on the
+# port net must belong to the tree, because the delay cells below move
+# all of them together.
+set port_net    [get_full_name [get_nets -of_objects [get_ports clk_cfg]]]
+set first_level [get_pins -of_objects [get_nets $port_net] -filter "direction == input"]
+if {![llength $first_level]} {
+  error "clk_cfg balance refused: the clk_cfg port drives no pin"
+}
+foreach pin $first_level {
+  set master [get_property [lindex [get_cells -of_objects $pin] 0] ref_name]
+  set library_cell [lindex [get_lib_cells $master] 0]
+  set library_pin  [lindex [get_lib_pins $master/[get_property $pin lib_pin_name]] 0]
+  if {![get_property $library_pin is_clock] && ![get_property $library_cell is_buffer] &&
+      ![get_property $library_cell is_inverter]} {
+    error "clk_cfg balance refused: the clk_cfg port drives [get_full_name $pin] ($master), which is not in its tree"
+  }
+}
+
 # The delay cells go at the root of the clk_cfg tree, one at a time on
 # the port net, until one more would overshoot the target by more than
 # it is short. Buffers are used rather than delay cells, which count as
-# hold cells.
-set port_net  [get_full_name [get_nets -of_objects [get_ports clk_cfg]]]
-set root_pins [get_pins -of_objects [get_nets $port_net] -filter "direction == input"]
-if {[llength $root_pins] != 1} {
-  error "The clk_cfg port drives [llength $root_pins] pins, not one tree root"
+# hold cells. The first one drives every first-level pin, so the tree
+# then has one root. With one root buffer they sit beside it. With
+# several they sit at the port, whose driving cell is the same buffer,
+# so that each first-level wire keeps the length that the tree builder
+# balanced.
+if {[llength $first_level] == 1} {
+  set root [$block findInst [get_full_name [get_cells -of_objects $first_level]]]
+  lassign [$root getLocation] root_x root_y
+} else {
+  set port_box [[lindex [[$block findBTerm clk_cfg] getBPins] 0] getBBox]
+  set root_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+  set root_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
 }
-set root [$block findInst [get_full_name [get_cells -of_objects $root_pins]]]
-lassign [$root getLocation] root_x root_y
 set root_location [list [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]]
+puts [format "clk_cfg balance: %d first-level pins on the port net, delay cells at (%.1f, %.1f)" \
+  [llength $first_level] {*}$root_location]
 
 set cfg_mean    [lindex $cfg_before 1]
 set step        0.0
 set delay_cells {}
 while {$target - $cfg_mean > $step / 2.0} {
   if {[llength $delay_cells] >= $::env(CLOCK_DELAY_LIMIT)} {
-    error [format "clk_cfg is still %.3f ns early after %d delay cells" [expr {$target - $cfg_mean}] [llength $delay_cells]]
+    error [format "clk_cfg balance refused: clk_cfg is still %.3f ns early after %d delay cells" [expr {$target - $cfg_mean}] [llength $delay_cells]]
   }
   set cell [insert_buffer -buffer_cell $::env(CLOCK_DELAY_CELL) -net $port_net -location $root_location \
     -buffer_name clk_cfg_delay -net_name clk_cfg_delayed]
@@ -159,13 +190,22 @@ while {$target - $cfg_mean > $step / 2.0} {
   set mean [lindex [arrivals $cfg_clock_pins clk_cfg] 1]
   set step [expr {$mean - $cfg_mean}]
   if {$step <= 0.0} {
-    error "A delay cell on the clk_cfg root adds no delay"
+    error "clk_cfg balance refused: a delay cell on the clk_cfg root adds no delay"
   }
   set cfg_mean $mean
 }
 set cfg_balanced [arrivals $cfg_clock_pins clk_cfg]
 puts [format "clk_cfg balance: %d delay cells, mean arrival %.3f to %.3f ns against %.3f ns" \
   [llength $delay_cells] [lindex $cfg_before 1] [lindex $cfg_balanced 1] $target]
+
+# The delay cells must not spread the tree beyond the builder's bound
+set spread_before   [expr {[lindex $cfg_before 3] - [lindex $cfg_before 2]}]
+set spread_balanced [expr {[lindex $cfg_balanced 3] - [lindex $cfg_balanced 2]}]
+puts [format "clk_cfg balance: spread %.3f ns after the trees, %.3f ns balanced" $spread_before $spread_balanced]
+if {$spread_balanced > $::env(CLOCK_MAX_SKEW)} {
+  error [format "clk_cfg balance refused: the clk_cfg flip-flops spread %.3f ns after it, over %.3f ns" \
+    $spread_balanced $::env(CLOCK_MAX_SKEW)]
+}
 
 # Port budgets count from the mean arrival of the new tree
 set ::clock_tree_built 1
