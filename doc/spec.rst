@@ -1367,6 +1367,38 @@ clocks 0.40 ns early, and the shorter period takes 1.288 ns of it less
 the 0.038 ns of smaller uncertainty. The single-port macros (5.15 ns)
 keep about 1.8 ns.
 
+For the grade the SRAM clock allowance of the clock stage (section 7.2)
+is 0.60 ns, with the latest register still raised by 0.05 ns for the
+estimate, so an SRAM clock sits at most about 0.55 ns before the latest
+register of its domain on estimates and 0.60 ns after routing. Of the
+0.7 ns skew limit the offset then leaves 0.1 ns. The allowance only
+delays an SRAM clock that comes earlier, and the tree builder sets how
+much earlier the others come.
+
+The inputs of the two-port 512x32 macro allow that offset. Its setup and
+hold times at the two corners are listed below, from the macro's slow
+and fast Liberty, at a clock slew of 0.107 ns and an input slew of
+0.192 ns, with the range over all slews in parentheses.
+
+==================================  ============================  ============================
+Inputs, against A_CLK or B_CLK      Setup, slow (ns)              Hold, fast (ns)
+==================================  ============================  ============================
+ADDR                                -0.52 (-1.27 to -0.07)        0.30 (-0.01 to 0.64)
+DIN, BM                             -0.72 (-1.08 to -0.34)        0.32 (0.08 to 0.46)
+MEN, WEN, REN                       0.20 to 0.53 (up to 0.97)     0.13 to 0.15 (up to 0.49)
+==================================  ============================  ============================
+
+An early SRAM clock shortens the paths into the macro by the offset. At
+the worst setup of 0.97 ns, 7.407 - 0.60 - 0.97 - 0.223 = 5.61 ns
+remain for the launching register and the wire, and the address, data
+and mask inputs have negative setup. Hold at the macro inputs gains the
+offset, since the launching registers see the edge later than the
+macro, so the offset lowers the delay that hold repair adds at the
+inputs (1.20 ns of hold for data at the slow corner, 0.46 ns at the
+fast one). The read data leaves the macro at least 2.35 ns after its
+clock at the fast corner, far beyond the offset and the capture
+register's hold.
+
 A signal that must cross more than about 800 um of the strip is
 registered at the boundary of the region that it leaves, and deep logic
 is cut by named registers in the RTL rather than by retiming in
