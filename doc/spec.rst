@@ -817,6 +817,18 @@ buffers moved it from 0.78 to 1.43 ns against 1.39 ns for 989 clk_mac
 registers, and 6 hold cells remain on those paths. The balance is set at
 the slow corner in ``func`` only.
 
+The tree builder may start the clk_cfg tree with one root buffer or with
+several first-level buffers on the port net, as it did with four at the
+135 MHz placement. With several, the first delay buffer is placed at the
+port and drives all of them, so the tree then has one root. The port's
+driving cell in the constraints is the same buffer (sg13g2_buf_4), so
+each first-level wire keeps the length that the tree builder balanced.
+The balance stops when a pin on the port net is neither a clock pin nor
+the input of a buffer or inverter, because a delay at the root would
+move such a pin with the tree. It also stops when the clk_cfg
+flip-flops spread by more than the tree builder's skew bound of 0.5 ns
+after the delay cells are added.
+
 clk_sys runs along the north part of the band to the staging ports B and
 the stream adapters. clk_bb stays near the PHY channel.
 
@@ -1096,7 +1108,8 @@ supply pin within 50 um of Metal5 from a TopMetal1 strap.
 
 Every flip-flop is a scan flip-flop (sg13g2_sdfrbpq_1). The flip-flops are
 swapped after the floorplan and stitched after the first global
-placement, in eight chains of at most 1,000 flip-flops. The chains are
+placement, in eight chains of at most 1,100 flip-flops, one on each of
+the eight frozen scan ports. The chains are
 grouped by domain. About 6,300 flip-flops were expected, about 1,950 of
 them outside clk_mac. The RTL of release 1.0 has 7,888, of which 5,911
 are in clk_mac, 547 in clk_cfg, 506 in clk_bb and 924 in clk_sys, so
@@ -1142,7 +1155,10 @@ metastable value from an asynchronous input and would drive ``scan_out``
 directly. ``scan_en``
 reaches all flip-flops and clock gates through a buffer tree.
 
-A chain of 1,000 flip-flops shifts in 1,000 x 50 ns = 50 us at 20 MHz.
+The limit of 1,100 flip-flops leaves room for about 900 flip-flops
+beyond the 7,888 of the RTL, since the eight ports are frozen and
+8 x 1,100 = 8,800. A chain of 1,100 flip-flops shifts in
+1,100 x 50 ns = 55 us at 20 MHz.
 
 10 Budgets
 ==========
@@ -1360,6 +1376,38 @@ the TX staging read of release 1.2 had 1.126 ns of slack with its SRAM
 clocks 0.40 ns early, and the shorter period takes 1.288 ns of it less
 the 0.038 ns of smaller uncertainty. The single-port macros (5.15 ns)
 keep about 1.8 ns.
+
+For the grade the SRAM clock allowance of the clock stage (section 7.2)
+is 0.60 ns, with the latest register still raised by 0.05 ns for the
+estimate, so an SRAM clock sits at most about 0.55 ns before the latest
+register of its domain on estimates and 0.60 ns after routing. Of the
+0.7 ns skew limit the offset then leaves 0.1 ns. The allowance only
+delays an SRAM clock that comes earlier, and the tree builder sets how
+much earlier the others come.
+
+The inputs of the two-port 512x32 macro allow that offset. Its setup and
+hold times at the two corners are listed below, from the macro's slow
+and fast Liberty, at a clock slew of 0.107 ns and an input slew of
+0.192 ns, with the range over all slews in parentheses.
+
+==================================  ============================  ============================
+Inputs, against A_CLK or B_CLK      Setup, slow (ns)              Hold, fast (ns)
+==================================  ============================  ============================
+ADDR                                -0.52 (-1.27 to -0.07)        0.30 (-0.01 to 0.64)
+DIN, BM                             -0.72 (-1.08 to -0.34)        0.32 (0.08 to 0.46)
+MEN, WEN, REN                       0.20 to 0.53 (up to 0.97)     0.13 to 0.15 (up to 0.49)
+==================================  ============================  ============================
+
+An early SRAM clock shortens the paths into the macro by the offset. At
+the worst setup of 0.97 ns, 7.407 - 0.60 - 0.97 - 0.223 = 5.61 ns
+remain for the launching register and the wire, and the address, data
+and mask inputs have negative setup. Hold at the macro inputs gains the
+offset, since the launching registers see the edge later than the
+macro, so the offset lowers the delay that hold repair adds at the
+inputs (1.20 ns of hold for data at the slow corner, 0.46 ns at the
+fast one). The read data leaves the macro at least 2.35 ns after its
+clock at the fast corner, far beyond the offset and the capture
+register's hold.
 
 A signal that must cross more than about 800 um of the strip is
 registered at the boundary of the region that it leaves, and deep logic

@@ -75,7 +75,7 @@ export MAX_ROUTING_LAYER      = Metal5
 export SCAN_FLOP              = sg13g2_sdfrbpq_1
 export SCAN_INVERTER          = sg13g2_inv_1
 export SCAN_CHAINS            = 8
-export SCAN_CHAIN_LIMIT       = 1000
+export SCAN_CHAIN_LIMIT       = 1100
 export LOCKUP_LATCH           = sg13g2_dllrq_1
 export TIE_HIGH_CELL          = sg13g2_tiehi
 export SCAN_OUT_BUFFER        = sg13g2_buf_2
@@ -152,7 +152,10 @@ export CLOCK_DELAY_LIMIT      = 16
 export CLOCK_GATE_CELL        = sg13g2_slgcp_1
 export GATED_BUFFER           = sg13g2_buf_4
 export GATED_ALLOWANCE        = 0.1
-export SRAM_CLOCK_ALLOWANCE   = 0.40
+# The SRAM clocks may arrive up to the allowance before the latest
+# register of their domain. The 512x32 read needs about 0.55 ns of it at
+# 135 MHz, and the skew limit of 0.7 ns counts it.
+export SRAM_CLOCK_ALLOWANCE   = 0.60
 export SRAM_CLOCK_CORRECTION  = 0.05
 export CLOCK_GROUPS           = {clk_mac clk_cfg} {clk_bb} {clk_sys}
 export CAP_MARGIN             = 30
