@@ -125,7 +125,7 @@ module lmac_ba_scoreboard (
   logic       host_start;
   logic       host_held;
   logic       host_write_held;
-  logic       host_write_ready;
+  logic       window_write_ready;
   logic       mark_take;
   logic [1:0] host_read_stage;
   logic       host_read_sel;
@@ -155,9 +155,7 @@ module lmac_ba_scoreboard (
 
   // A host write to the held entry waits in the cycle of a check and in
   // the cycle that takes its mark or slide, to keep the two apart
-  assign host_held        = held_valid && host_index == sb_held_index;
   assign host_write_held  = host_start && host_write && host_held;
-  assign host_write_ready = host_pending && host_write && host_held;
 
   always_comb begin
     window_mem_enable     = 1'b0;
@@ -295,86 +293,112 @@ module lmac_ba_scoreboard (
   // Window update
   // ==================================================================
 
-  // The outcome of a mark or a BlockAckReq slide is prepared a cycle
-  // ahead, so that the late FCS result only selects it. It is prepared
-  // from the held copy with this cycle's host write applied, and the copy
-  // is announced to the parser a cycle after it loads, so the prepared
-  // outcome is never stale when it is taken.
+  // The outcome of a mark or a BlockAckReq slide is prepared over two
+  // register stages, so that the late FCS result only selects it. The
+  // request stage registers the sequence number's distances from the
+  // window in every cycle but a check. The merge stage compares, shifts
+  // and merges in the check cycle from the request kept there, so the
+  // take in the next cycle sees the outcome of the cycle before the
+  // check.
   //
-  // The host write is applied when it is ready, before the port priority
-  // decides whether it starts, to keep the parser's load request off this
-  // path. A ready write that does not start is held back by a write-back,
-  // a load or a mark. In each of these cases the next cycle takes no mark
-  // or slide, and the prepared outcome goes unused.
+  // The window operands are the held copy with this cycle's host write
+  // applied. The copy is announced to the parser a cycle after it loads,
+  // so the request is never stale when it is taken. The host write is
+  // applied when it is ready, before the port priority decides whether it
+  // starts, to keep the parser's load request off this path. A ready
+  // write that does not start is held back by a write-back, a load or a
+  // mark, and in each of these cases the next cycle takes no mark or
+  // slide.
+  //
+  // The merge reads the held bitmap in the check cycle rather than a
+  // registered copy. A check comes at least three cycles after the
+  // previous one, and a host write to the held entry waits in the check
+  // cycle, so the bitmap then equals the request's operand whenever the
+  // next cycle takes the outcome.
   logic [31:0] base_window;
   logic [11:0] base_end;
   logic [5:0]  base_size_minus1;
-  logic [6:0]  base_size;
-  logic [63:0] base_bitmap;
   logic [11:0] offset;
-  logic [11:0] ahead_shift;
-  logic [11:0] ahead_start;
-  logic [11:0] bar_end;
-  logic        in_window;
-  logic        ahead;
-  logic        later;
   logic [11:0] shift_amount;
-  logic [63:0] shifted;
-  logic [63:0] size_bit;
-  logic [63:0] candidate_bitmap;
+
+  assign base_window      = window_write_ready ? host_data[31:0] : held_window;
+  assign base_end         = window_write_ready ? host_end : held_end;
+  assign base_size_minus1 = window_write_ready ? host_size_minus1 : held_size_minus1;
+  assign offset           = sb_seq - base_window[11:0];
+  assign shift_amount     = sb_seq_bar ? offset : sb_seq - base_end;
+
+  // Request stage
+  //
+  // A window that moves starts at the sequence number for a slide, and
+  // ends there for a mark ahead of it
+  logic [11:0] request_offset;
+  logic [5:0]  request_shift;
+  logic        request_shift_out;
+  logic [5:0]  request_size_minus1;
+  logic        request_agreement;
+  logic        request_bar;
   logic [11:0] candidate_start;
   logic [11:0] candidate_end;
-  logic        candidate_change;
 
-  always_comb begin
-    base_window      = held_window;
-    base_end         = held_end;
-    base_size_minus1 = held_size_minus1;
-    base_size        = held_size;
-    base_bitmap      = sb_bitmap;
-    if (host_write_ready && host_select) begin
-      base_bitmap = host_data;
-    end else if (host_write_ready) begin
-      base_window      = host_data[31:0];
-      base_size_minus1 = host_size_minus1;
-      base_end         = host_end;
-      base_size        = host_size;
+  always_ff @(posedge clk_mac or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      request_offset      <= '0;
+      request_shift       <= '0;
+      request_shift_out   <= 1'b0;
+      request_size_minus1 <= '0;
+      request_agreement   <= 1'b0;
+      request_bar         <= 1'b0;
+      candidate_start     <= '0;
+      candidate_end       <= '0;
+    end else if (!sb_check) begin
+      request_offset      <= offset;
+      request_shift       <= shift_amount[5:0];
+      request_shift_out   <= shift_amount[11:6] != 6'd0;
+      request_size_minus1 <= base_size_minus1;
+      request_agreement   <= base_window[19];
+      request_bar         <= sb_seq_bar;
+      candidate_start     <= sb_seq_bar ? sb_seq : sb_seq - {6'd0, base_size_minus1};
+      candidate_end       <= sb_seq_bar ? sb_seq + {6'd0, base_size_minus1} : sb_seq;
     end
   end
 
-  assign offset       = sb_seq - base_window[11:0];
-  assign ahead_shift  = sb_seq - base_end;
-  assign ahead_start  = sb_seq - {6'd0, base_size_minus1};
-  assign bar_end      = sb_seq + {6'd0, base_size_minus1};
-  assign in_window    = offset < {5'd0, base_size};
-  assign ahead        = !in_window && !offset[11];
-  assign later        = offset != 12'd0 && !offset[11];
-  assign shift_amount = sb_seq_bar ? offset : ahead_shift;
-  assign shifted      = (shift_amount[11:6] == 6'd0) ? (base_bitmap >> shift_amount[5:0]) : 64'd0;
-  assign size_bit     = 64'd1 << base_size_minus1;
+  // Merge stage
+  //
+  // A mark in the window sets its bit in place. A mark ahead of the
+  // window shifts the bitmap and sets the window's last bit, and a slide
+  // only shifts it.
+  logic        in_window;
+  logic        later;
+  logic [63:0] shifted;
+  logic [63:0] candidate_bitmap;
+  logic        candidate_move;
+  logic        candidate_change;
 
-  // The outcome prepared for a check is kept through it, because the mark
-  // or slide arrives a cycle later
-  assign mark_take = (sb_mark || sb_bar) && sb_held && candidate_change;
+  assign in_window = request_offset[11:6] == 6'd0 && request_offset[5:0] <= request_size_minus1;
+  assign later     = request_offset != 12'd0 && !request_offset[11];
+  assign shifted   = request_shift_out ? 64'd0 : sb_bitmap >> request_shift;
 
   always_ff @(posedge clk_mac or negedge mac_rst_n) begin
     if (!mac_rst_n) begin
       candidate_bitmap <= '0;
-      candidate_start  <= '0;
-      candidate_end    <= '0;
+      candidate_move   <= 1'b0;
       candidate_change <= 1'b0;
-    end else if (!sb_check && sb_seq_bar) begin
-      candidate_bitmap <= shifted;
-      candidate_start  <= sb_seq;
-      candidate_end    <= bar_end;
-      candidate_change <= later && base_window[19];
-    end else if (!sb_check) begin
-      candidate_bitmap <= in_window ? (base_bitmap | (64'd1 << offset[5:0])) : (shifted | size_bit);
-      candidate_start  <= in_window ? base_window[11:0] : ahead_start;
-      candidate_end    <= in_window ? base_end : sb_seq;
-      candidate_change <= (in_window || ahead) && base_window[19];
+    end else begin
+      if (request_bar) begin
+        candidate_bitmap <= shifted;
+      end else if (in_window) begin
+        candidate_bitmap <= sb_bitmap | (64'd1 << request_offset[5:0]);
+      end else begin
+        candidate_bitmap <= shifted | (64'd1 << request_size_minus1);
+      end
+      candidate_move   <= request_bar || !in_window;
+      candidate_change <= request_agreement && (request_bar ? later : (in_window || !request_offset[11]));
     end
   end
+
+  // The request is kept through the check, because the mark or slide
+  // arrives a cycle later
+  assign mark_take = (sb_mark || sb_bar) && sb_held && candidate_change;
 
   always_ff @(posedge clk_mac or negedge mac_rst_n) begin
     if (!mac_rst_n) begin
@@ -388,6 +412,41 @@ module lmac_ba_scoreboard (
       if (load_stage[1]) begin
         held_valid <= 1'b1;
       end
+    end
+  end
+
+  // The command's index is compared with the held index a cycle early,
+  // from the values that both registers take, to keep the compare off
+  // the choice of the request's operands
+  logic       held_valid_next;
+  logic [7:0] held_index_next;
+
+  assign held_valid_next = load_stage[1] || (held_valid && !writeback);
+  assign held_index_next = load_stage[1] ? load_index : sb_held_index;
+
+  always_ff @(posedge clk_mac or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      host_held <= 1'b0;
+    end else begin
+      host_held <= held_valid_next && tbl_index == held_index_next;
+    end
+  end
+
+  // A waiting host window write to the held entry, registered from the
+  // next state of the command and the port, so that it selects the
+  // request's operands straight from a register
+  logic host_served_next;
+  logic host_reading_next;
+
+  assign host_served_next  = host_start || (host_request && host_served);
+  assign host_reading_next = host_read_stage[0] || (host_start && !host_write && !host_held);
+
+  always_ff @(posedge clk_mac or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      window_write_ready <= 1'b0;
+    end else begin
+      window_write_ready <= tbl_req_sb && tbl_write && !tbl_sel && !host_served_next && !host_reading_next
+                         && held_valid_next && tbl_index == held_index_next;
     end
   end
 
@@ -421,16 +480,19 @@ module lmac_ba_scoreboard (
         held_size_minus1 <= size_minus1_of(window_mem_read_data[18:12]);
         held_size        <= {1'b0, size_minus1_of(window_mem_read_data[18:12])} + 1'b1;
         sb_bitmap        <= bitmap_mem_read_data;
+      end else if (host_write_held && host_select) begin
+        sb_bitmap        <= host_data;
       end else if (host_write_held) begin
-        held_window      <= base_window;
-        held_end         <= base_end;
-        held_size_minus1 <= base_size_minus1;
-        held_size        <= base_size;
-        sb_bitmap        <= base_bitmap;
+        held_window      <= host_data[31:0];
+        held_end         <= host_end;
+        held_size_minus1 <= host_size_minus1;
+        held_size        <= host_size;
       end else if (mark_take) begin
-        sb_bitmap         <= candidate_bitmap;
-        held_window[11:0] <= candidate_start;
-        held_end          <= candidate_end;
+        sb_bitmap <= candidate_bitmap;
+        if (candidate_move) begin
+          held_window[11:0] <= candidate_start;
+          held_end          <= candidate_end;
+        end
       end
     end
   end
