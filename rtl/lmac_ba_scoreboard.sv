@@ -54,7 +54,6 @@ module lmac_ba_scoreboard (
   logic [31:0] held_window;
   logic [11:0] held_end;
   logic [5:0]  held_size_minus1;
-  logic [6:0]  held_size;
   logic        held_loading;
   logic        held_valid;
 
@@ -83,7 +82,6 @@ module lmac_ba_scoreboard (
   logic [63:0] host_data;
   logic [5:0]  host_size_minus1;
   logic [11:0] host_end;
-  logic [6:0]  host_size;
 
   always_ff @(posedge clk_mac or negedge mac_rst_n) begin
     if (!mac_rst_n) begin
@@ -94,7 +92,6 @@ module lmac_ba_scoreboard (
       host_data        <= '0;
       host_size_minus1 <= '0;
       host_end         <= '0;
-      host_size        <= '0;
     end else begin
       host_request     <= tbl_req_sb;
       host_write       <= tbl_write;
@@ -103,7 +100,6 @@ module lmac_ba_scoreboard (
       host_data        <= tbl_wdata;
       host_size_minus1 <= size_minus1_of(tbl_wdata[18:12]);
       host_end         <= tbl_wdata[11:0] + {6'd0, size_minus1_of(tbl_wdata[18:12])};
-      host_size        <= {1'b0, size_minus1_of(tbl_wdata[18:12])} + 1'b1;
     end
   end
 
@@ -311,10 +307,10 @@ module lmac_ba_scoreboard (
   // slide.
   //
   // The merge reads the held bitmap in the check cycle rather than a
-  // registered copy. A check comes at least three cycles after the
-  // previous one, and a host write to the held entry waits in the check
-  // cycle, so the bitmap then equals the request's operand whenever the
-  // next cycle takes the outcome.
+  // registered copy. Checks lie at least a delimiter and a header apart,
+  // and a host write to the held entry waits in the check cycle, so the
+  // bitmap then equals the request's operand whenever the next cycle
+  // takes the outcome.
   logic [31:0] base_window;
   logic [11:0] base_end;
   logic [5:0]  base_size_minus1;
@@ -470,7 +466,6 @@ module lmac_ba_scoreboard (
       held_window      <= '0;
       held_end         <= '0;
       held_size_minus1 <= '0;
-      held_size        <= '0;
       sb_bitmap        <= '0;
     end else begin
       if (load_stage[1]) begin
@@ -478,7 +473,6 @@ module lmac_ba_scoreboard (
         held_window      <= window_mem_read_data;
         held_end         <= window_mem_read_data[11:0] + {6'd0, size_minus1_of(window_mem_read_data[18:12])};
         held_size_minus1 <= size_minus1_of(window_mem_read_data[18:12]);
-        held_size        <= {1'b0, size_minus1_of(window_mem_read_data[18:12])} + 1'b1;
         sb_bitmap        <= bitmap_mem_read_data;
       end else if (host_write_held && host_select) begin
         sb_bitmap        <= host_data;
@@ -486,7 +480,6 @@ module lmac_ba_scoreboard (
         held_window      <= host_data[31:0];
         held_end         <= host_end;
         held_size_minus1 <= host_size_minus1;
-        held_size        <= host_size;
       end else if (mark_take) begin
         sb_bitmap <= candidate_bitmap;
         if (candidate_move) begin
