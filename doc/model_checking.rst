@@ -64,9 +64,10 @@ The rule ``clock`` advances every register of the RTL by one cycle, and
 the RX parser and the register file raise their signals between cycles.
 The model holds the window and bitmap tables, the held copy with
 ``sb_held``, the load through the output register of the memory wrapper
-(Pelotas-LMAC unit interfaces, section 10), the outcome that is prepared
-for a mark or a BlockAckReq slide, the port priority, the registered host
-command, and the parser's held check and entry lock.
+(Pelotas-LMAC unit interfaces, section 10), the request and merge stages
+that prepare the outcome of a mark or a BlockAckReq slide, the port
+priority, the registered host command, and the parser's held check and
+entry lock.
 
 The cycles of one MPDU are listed below. Cycle X carries ``sb_load``, L
 the last word of the MPDU, C its check, and E ``end_pending`` of its
@@ -82,11 +83,12 @@ read+2        Held copy written from the wrapper's output register
 read+3        ``sb_held`` asserted for the new entry
 L+1           Check due. The check and ``end_pending`` wait while
               ``sb_held`` is low or names another entry.
-C-1           Outcome prepared from the held copy and a ready host write
+C-1           Request registered: the window operands from the held copy
+              and a ready host write, and the start that a move gives
 C             Check, in the first cycle from L+1 with ``sb_held`` for the
               entry. The parser marks only if the agreement flag is set.
-              The outcome is kept, and a host write to the held entry
-              waits.
+              The request is kept, the merge stage shifts and merges the
+              held bitmap, and a host write to the held entry waits.
 C+1           Take. The held copy takes the outcome, and a host write to the
               held entry waits.
 E+2           Release with ``resp_valid``. The held copy is written back and
@@ -202,9 +204,14 @@ or allows more than the RTL does.
 * Two entries give a held entry, an entry that is not held and a change
   of entry. The RTL compares entry indices only for equality, and the
   checker uses the symmetry of the two.
-* The RTL prepares the outcome in every cycle but a check, and takes only
-  the value of the cycle before the check. The model prepares it from the
-  last word on, in the same cycles as the RTL from then.
+* The RTL registers the request in every cycle but a check and merges in
+  every cycle, and takes only the request of the cycle before the check
+  and the merge of the check cycle. The model registers the request from
+  the last word on, in the same cycles as the RTL from then, and merges
+  in the check cycle alone.
+* The merge reads the held bitmap of the check cycle, not a registered
+  copy. The model reads it the same way, so a bitmap that changes between
+  the request and the merge shows as a difference from the reference.
 * The wrapper returns the data of a read two cycles later whatever the
   port does in between, so the model takes the table value in the cycle
   of the read.
@@ -334,8 +341,8 @@ scoreboard_rmw    3      A host read of the held entry returns the table (D10)
 scoreboard_rmw    4      The response is released in the cycle of the last take (D13)
 scoreboard_rmw    5      A host write to the held entry is not held back in the
                          check and take cycles (D11)
-scoreboard_rmw    6      The outcome is prepared without the ready host write
-scoreboard_rmw    7      The outcome is prepared two cycles before the check
+scoreboard_rmw    6      The request is registered without the ready host write
+scoreboard_rmw    7      The request is registered two cycles before the check
 scoreboard_rmw    8      A host access goes ahead of the load (D14)
 scoreboard_rmw    9      A BlockAckReq slide is taken from the old half
 scoreboard_rmw    10     The held copy is announced two cycles after it loads
@@ -350,6 +357,8 @@ scoreboard_rmw    17     A subframe of another TID loads its entry after a
                          BlockAck request (D15)
 scoreboard_rmw    18     The parser marks without comparing the held index with
                          the MPDU's entry
+scoreboard_rmw    19     The bitmap is merged in the cycle before the check
+scoreboard_rmw    20     The request stage is not held in the check cycle
 ================  =====  ===========================================================
 
 4 Decisions
@@ -494,39 +503,41 @@ vary from run to run.
 =============================  ======  ===========  ============  ========  ===============================================
 Run                            Fault   States       Rules fired   Time (s)  Result
 =============================  ======  ===========  ============  ========  ===============================================
-blockack                       0       653,472      1,455,424     9         No error, liveness proved
-scoreboard_rmw                 0       4,282,672    13,600,768    131       No error, liveness proved
-scoreboard_rmw_lead3           0       4,935,984    15,005,696    146       No error, liveness proved
-scoreboard_rmw_swap4           0       4,902,064    14,870,480    160       No error, liveness proved
-scoreboard_rmw_mixed           0       6,188,592    19,451,648    190       No error, liveness proved
-scoreboard_rmw_all             0       7,815,824    22,128,400    226       No error, liveness proved
+blockack                       0       653,472      1,455,424     8         No error, liveness proved
+scoreboard_rmw                 0       4,282,672    13,600,768    120       No error, liveness proved
+scoreboard_rmw_lead3           0       4,935,984    15,005,696    164       No error, liveness proved
+scoreboard_rmw_swap4           0       4,902,064    14,870,480    195       No error, liveness proved
+scoreboard_rmw_mixed           0       6,188,592    19,451,648    174       No error, liveness proved
+scoreboard_rmw_all             0       7,815,824    22,128,400    239       No error, liveness proved
 blockack                       1       952          1,505         0         MPDU acknowledged but never received
 blockack                       2       836,112      1,853,056     31        First copy of an MPDU taken as old
 blockack                       3       67           90            0         BlockAck in a state that does not expect it
 blockack                       4       74           103           0         Recipient window ahead of the oldest MPDU
 scoreboard_rmw                 1       3,449        8,170         0         Held copy differs from the reference
 scoreboard_rmw                 2       413          860           0         Host access served while the copy loads
-scoreboard_rmw                 3       222,313      492,223       3         Host read returned a stale bitmap
+scoreboard_rmw                 3       222,313      492,223       2         Host read returned a stale bitmap
 scoreboard_rmw                 4       90,033       209,937       1         BlockAck released before the last take
 scoreboard_rmw                 5       23,171       53,969        1         Host write to the held copy in a take cycle
-scoreboard_rmw                 6       46,355       106,368       0         Held copy differs from the reference
-scoreboard_rmw                 7       103,977      239,342       2         Mark taken from an outcome without the copy
+scoreboard_rmw                 6       46,323       106,368       1         Held copy differs from the reference
+scoreboard_rmw                 7       103,785      239,166       1         Mark taken from an outcome without the copy
 scoreboard_rmw                 8       137          231           0         Host access served ahead of the load
 scoreboard_rmw                 9       8,892        20,551        0         Window start moved backwards
-scoreboard_rmw                 10      4,563,760    14,839,296    144       No error
-scoreboard_rmw_all             10      2,748,753    7,671,181     59        Check still waits when the next word can arrive
-scoreboard_rmw                 11      5,289,776    15,311,232    258       Host access never completes (liveness)
-scoreboard_rmw                 12      3,825,136    12,144,448    138       PPDU never completes (liveness)
-scoreboard_rmw                 13      131,499      290,074       1         One load or held copy at a time violated
+scoreboard_rmw                 10      4,563,760    14,839,296    149       No error
+scoreboard_rmw_all             10      3,138,829    7,921,744     18        Check still waits when the next word can arrive
+scoreboard_rmw                 11      5,289,776    15,311,232    270       Host access never completes (liveness)
+scoreboard_rmw                 12      3,825,136    12,144,448    129       PPDU never completes (liveness)
+scoreboard_rmw                 13      131,499      290,074       2         One load or held copy at a time violated
 scoreboard_rmw                 14      221,995      491,660       3         BlockAck does not report the reference
 scoreboard_rmw                 15      9,686        21,552        0         MPDU marked without an agreement
 scoreboard_rmw_lead3           16      38,548       85,595        1         MPDU under an agreement is not marked
-scoreboard_rmw_swap4           16      1,922,550    5,594,318     43        MPDU under an agreement is not marked
+scoreboard_rmw_swap4           16      1,922,550    5,594,318     61        MPDU under an agreement is not marked
 scoreboard_rmw_all             16      24,116       49,266        0         MPDU under an agreement is not marked
-scoreboard_rmw_mixed           17      1,246,318    3,621,246     25        BlockAck reports another peer and TID
-scoreboard_rmw_all             17      1,691,130    4,580,008     33        BlockAck reports another peer and TID
-scoreboard_rmw_mixed           18      632,531      1,615,909     11        MPDU marked after another entry asked for
+scoreboard_rmw_mixed           17      1,246,318    3,621,246     40        BlockAck reports another peer and TID
+scoreboard_rmw_all             17      1,691,130    4,580,008     50        BlockAck reports another peer and TID
+scoreboard_rmw_mixed           18      632,531      1,615,909     18        MPDU marked after another entry asked for
                                                                             the BlockAck
+scoreboard_rmw                 19      46,099       106,367       0         Mark taken from an outcome without the copy
+scoreboard_rmw                 20      92,691       222,527       2         Held copy differs from the reference
 =============================  ======  ===========  ============  ========  ===============================================
 
 Faults 2 to 4 of the BlockAck model, and faults 2, 3, 4, 5, 8, 16 and 17

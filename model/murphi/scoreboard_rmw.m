@@ -44,6 +44,8 @@ const
   -- 16  check not held for the held copy
   -- 17  subframe of another entry loads after a BlockAck request
   -- 18  parser marks without comparing the held index
+  -- 19  bitmap merged in the cycle before the check
+  -- 20  request stage not held in the check cycle
   SEEDED_FAULT : 0;
 
 -- ---------------------------------------------------------------------
@@ -98,8 +100,11 @@ var
   load_window  : Window;
   load_bitmap  : Bitmap;
 
-  -- outcome prepared for the coming mark or slide
-  candidate_window : Window;
+  -- request stage: window operands and the start that a move gives
+  request_window   : Window;
+  request_start    : Sequence;
+
+  -- merge stage: outcome for the coming mark or slide
   candidate_bitmap : Bitmap;
   candidate_change : boolean;
 
@@ -187,6 +192,21 @@ begin
       bitmap[WINDOW - 1] := true;
     end;
   end;
+end;
+
+-- window start after a mark or slide, which the RTL registers with the
+-- request
+function OutcomeStart(window : Window; kind : MpduKind; sn : Sequence) : Sequence;
+var
+  outcome : Window;
+  bitmap  : Bitmap;
+begin
+  outcome := window;
+  for i : Offset do
+    bitmap[i] := false;
+  end;
+  Apply(outcome, bitmap, kind, sn);
+  return outcome.start;
 end;
 
 function PatternBitmap(pattern : Pattern) : Bitmap;
@@ -303,7 +323,8 @@ begin
   undefine load_window;
   undefine load_bitmap;
 
-  undefine candidate_window;
+  undefine request_window;
+  undefine request_start;
   undefine candidate_bitmap;
   undefine candidate_change;
 
@@ -478,7 +499,8 @@ ruleset agreement : boolean; start : Sequence; pattern : Pattern do
     base_window  : Window;
     base_bitmap  : Bitmap;
     ahead_window : Window;
-    ahead_bitmap : Bitmap;
+    check_bitmap : Bitmap;
+    outcome      : Window;
     read_window  : Window;
     read_bitmap  : Bitmap;
   begin
@@ -509,6 +531,7 @@ ruleset agreement : boolean; start : Sequence; pattern : Pattern do
     was_valid := held_valid;
     if held_valid then
       was_entry := held_entry;
+      check_bitmap := held_bitmap;
     end;
     if load_pending then
       load_entry := load_index;
@@ -525,7 +548,6 @@ ruleset agreement : boolean; start : Sequence; pattern : Pattern do
     base_window := held_window;
     base_bitmap := held_bitmap;
     ahead_window := held_window;
-    ahead_bitmap := held_bitmap;
     if write_ready then
       if cmd_table = WindowTable then
         base_window := cmd_window;
@@ -534,7 +556,6 @@ ruleset agreement : boolean; start : Sequence; pattern : Pattern do
       end;
       if SEEDED_FAULT != 6 then
         ahead_window := base_window;
-        ahead_bitmap := base_bitmap;
       end;
     end;
 
@@ -645,7 +666,7 @@ ruleset agreement : boolean; start : Sequence; pattern : Pattern do
       held_window := base_window;
       held_bitmap := base_bitmap;
     elsif mark_take then
-      held_window.start := candidate_window.start;
+      held_window.start := request_start;
       held_bitmap := candidate_bitmap;
     end;
 
@@ -694,23 +715,38 @@ ruleset agreement : boolean; start : Sequence; pattern : Pattern do
     -- Prepared outcome
     -- ================================================================
 
-    -- The RTL prepares it in every cycle but a check. Only the cycle
-    -- before the check is kept, so the model prepares it from the last
-    -- word on.
-    if ((mpdu_phase = LastWord | mpdu_phase = Waiting) & SEEDED_FAULT != 7) |
-       (mpdu_phase = Header & SEEDED_FAULT = 7) then
-      if was_valid then
-        candidate_window := ahead_window;
-        candidate_bitmap := ahead_bitmap;
-        candidate_change := Changes(ahead_window, mpdu_kind, mpdu_seq);
-        Apply(candidate_window, candidate_bitmap, mpdu_kind, mpdu_seq);
+    -- The merge stage works on the request of the cycle before and on
+    -- the held bitmap of the check cycle. The RTL merges in every cycle,
+    -- but only the check cycle's result is taken.
+    if (check & SEEDED_FAULT != 19) |
+       ((mpdu_phase = LastWord | mpdu_phase = Waiting) & SEEDED_FAULT = 19) then
+      if was_valid & !isundefined(request_start) then
+        outcome := request_window;
+        candidate_bitmap := check_bitmap;
+        candidate_change := Changes(request_window, mpdu_kind, mpdu_seq);
+        Apply(outcome, candidate_bitmap, mpdu_kind, mpdu_seq);
       else
-        undefine candidate_window;
         undefine candidate_bitmap;
         undefine candidate_change;
       end;
+    end;
+
+    -- The request stage registers the window operands in every cycle but
+    -- a check. Only the cycle before the check is kept, so the model
+    -- registers them from the last word on.
+    if ((mpdu_phase = LastWord | mpdu_phase = Waiting) & SEEDED_FAULT != 7) |
+       (mpdu_phase = Header & SEEDED_FAULT = 7) |
+       (check & SEEDED_FAULT = 20) then
+      if was_valid then
+        request_window := ahead_window;
+        request_start := OutcomeStart(ahead_window, mpdu_kind, mpdu_seq);
+      else
+        undefine request_window;
+        undefine request_start;
+      end;
     elsif mpdu_phase = Take | mpdu_phase = NoMpdu then
-      undefine candidate_window;
+      undefine request_window;
+      undefine request_start;
       undefine candidate_bitmap;
       undefine candidate_change;
     end;
