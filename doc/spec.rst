@@ -297,24 +297,24 @@ ACK, CTS or BlockAck. Its limit is 14 clk_mac plus 6 clk_bb cycles, which is
 below. A pointer synchronizer is counted as two stages plus up to one
 destination cycle of phase between the clocks.
 
-========================================================================  ======  =======
-Stage                                                                     clk_bb  clk_mac
-========================================================================  ======  =======
-PHY input register takes the last byte and ``phy_rx_end``                 1
-Last word and its end flag written into the RX FIFO                       1
-RX FIFO write pointer synchronizer, with phase                                    3
-FIFO read into the RX word register                                               1
-CRC-32 of the last word, FCS compared in eight 4-bit parts                        1
-FCS result combined, commit, held bitmap updated                                  1
-Response decision registered                                                      1
-Response released, bitmap and window start copied by the builder                  1
-Vector word into the TX FIFO                                                      1
-First PSDU word (frame control and duration) into the TX FIFO                     1
-TX FIFO write pointer synchronizer, with phase                            3
-Vector and first byte into the output registers, ``phy_tx_start``         1
-Total                                                                     6       10
-Limit                                                                     6       14
-========================================================================  ======  =======
+==============================================================================  ======  =======
+Stage                                                                           clk_bb  clk_mac
+==============================================================================  ======  =======
+PHY input register takes the last byte and ``phy_rx_end``                       1
+Last word and its end flag written into the RX FIFO                             1
+RX FIFO write pointer synchronizer, with phase                                          3
+FIFO read into the RX word register                                                     1
+CRC-32 of the last word, FCS compared in eight 4-bit parts, scoreboard request          1
+FCS result combined, commit, scoreboard bitmap merged                                   1
+Response decision registered, mark taken into the held bitmap                           1
+Response released, bitmap and window start copied by the builder                        1
+Vector word into the TX FIFO                                                            1
+First PSDU word (frame control and duration) into the TX FIFO                           1
+TX FIFO write pointer synchronizer, with phase                                  3
+Vector and first byte into the output registers, ``phy_tx_start``               1
+Total                                                                           6       10
+Limit                                                                           6       14
+==============================================================================  ======  =======
 
 The path takes at most 10 x 8.695 + 6 x 12.5 = 162.0 ns and leaves 34.7 ns,
 four clk_mac cycles, for the wire delay of the two crossings. The RX word
@@ -330,6 +330,15 @@ that comes later delays the response by the same time.
 The commit and the response release take separate cycles, so that the
 bitmap that the builder copies already holds the last MPDU without a
 bypass.
+
+The scoreboard prepares the outcome of a mark or BlockAckReq slide in two
+register stages within these rows. The request stage registers the
+sequence number's distances from the window in the cycle of the last
+word's CRC, the merge stage shifts and merges the bitmap in the cycle of
+the FCS result, and the held copy takes the outcome in the next cycle.
+The stages therefore add no cycle to the path, which at 135 MHz takes at
+most 10 x 7.407 + 6 x 12.5 = 74.1 + 75.0 = 149.1 ns of the 178.69 ns
+allowed.
 
 A short MPDU under an agreement can end before the held copy of its peer
 and TID is loaded, and its check then waits for it (Pelotas-LMAC
