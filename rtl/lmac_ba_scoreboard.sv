@@ -309,8 +309,8 @@ module lmac_ba_scoreboard (
   // The merge reads the held bitmap in the check cycle rather than a
   // registered copy. Checks lie at least a delimiter and a header apart,
   // and a host write to the held entry waits in the check cycle, so the
-  // bitmap then equals the request's operand whenever the next cycle
-  // takes the outcome.
+  // bitmap then equals that of the cycle before the check, host write
+  // included, whenever the next cycle takes the outcome.
   logic [31:0] base_window;
   logic [11:0] base_end;
   logic [5:0]  base_size_minus1;
