@@ -45,10 +45,10 @@ $(RESULTS)/$(1)/$(DESIGN).odb: $(RESULTS)/$(1)/inputs.sha
 	@$(PNR_TOOL) $(2) > $(RESULTS)/$(1)/$(1).log 2>&1 || { tail -n 40 $(RESULTS)/$(1)/$(1).log; exit 1; }
 endef
 
-$(eval $(call stage,floorplan,$(FLOORPLAN_SCRIPT),synth,$(SYNTH_NETLIST) $(SDC_INPUTS) flow/pin_order.txt $(FLOORPLAN_INPUTS),Floorplan))
+$(eval $(call stage,floorplan,$(FLOORPLAN_SCRIPT),synth,$(SYNTH_NETLIST) $(SDC_INPUTS) $(FOOTPRINT_DEF) $(FLOORPLAN_INPUTS),Floorplan))
 $(eval $(call stage,scan,flow/scan_swap.tcl,$(RESULTS)/floorplan/$(DESIGN).odb,$(RESULTS)/floorplan/$(DESIGN).def $(SDC_INPUTS),Scan))
 $(eval $(call stage,grid,flow/power_grid.tcl,$(RESULTS)/scan/$(DESIGN).odb,$(RESULTS)/scan/$(DESIGN).def $(SDC_INPUTS),Grid))
-$(eval $(call stage,place,flow/place.tcl,$(RESULTS)/grid/$(DESIGN).odb,$(RESULTS)/grid/$(DESIGN).def $(SDC_INPUTS) flow/scan_stitch.tcl flow/gated_clocks.tcl flow/spare_cells.tcl,Floorplan Scan Placement))
+$(eval $(call stage,place,flow/place.tcl,$(RESULTS)/grid/$(DESIGN).odb,$(RESULTS)/grid/$(DESIGN).def $(SDC_INPUTS) flow/scan_stitch.tcl flow/gated_clocks.tcl flow/spare_cells.tcl flow/sram_regions.tcl,Floorplan Scan Placement))
 $(eval $(call stage,clock,flow/clock.tcl,$(RESULTS)/place/$(DESIGN).odb,$(RESULTS)/place/$(DESIGN).def $(SDC_INPUTS) flow/gated_clocks.tcl flow/spare_cells.tcl,Floorplan Placement Clock))
 $(eval $(call stage,route,flow/route.tcl,$(RESULTS)/clock/$(DESIGN).odb,$(RESULTS)/clock/$(DESIGN).def $(SDC_INPUTS) flow/gated_clocks.tcl flow/spare_cells.tcl,Floorplan Placement Clock Routing))
 $(eval $(call stage,eco,flow/eco.tcl,$(RESULTS)/route/$(DESIGN).odb,$(RESULTS)/route/$(DESIGN).def $(SDC_INPUTS) flow/gated_clocks.tcl flow/spare_cells.tcl,Floorplan Placement Clock Routing))

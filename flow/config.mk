@@ -44,8 +44,10 @@ export THREADS        ?= 7
 # Floorplan
 # --------------------------------------------------------------------
 
+# The outline and pins are frozen in the footprint, and the starting
+# utilization follows from them
+export FOOTPRINT_DEF         ?= signoff/footprint_1_1.def
 export CORE_UTILIZATION       = 52
-export ASPECT_RATIO           = 4.0
 export CORE_MARGIN            = 20
 export MACRO_GAP              = 10
 export MACRO_KEEPOUT          = 20
@@ -63,10 +65,14 @@ export NORTH_PIN_PREFIXES     = m_axis_rx_ s_axis_tx_ s_axil_ irq scan_ test_mod
 export SOUTH_PIN_PREFIXES     = phy_ clk_bb rst_bb_n
 export PIN_LAYERS             = Metal2 Metal4
 export PIN_ORDER              = flow/pin_order.txt
-export PIN_TRACK_PITCH        = 0.48
-export PIN_SIZE               = 0.2 0.72
+
 export MIN_ROUTING_LAYER      = Metal1
 export MAX_ROUTING_LAYER      = Metal5
+
+# The registers of these SRAM wrappers are placed in a region of this
+# many rows beside their macro's pins
+export SRAM_REGION_WRAPPERS   = u_txs0 u_txs1
+export SRAM_REGION_ROWS       = 5
 
 # --------------------------------------------------------------------
 # Scan

@@ -95,6 +95,13 @@ proc macro_row_height {names} {
 set gap     $::env(MACRO_GAP)
 set keepout $::env(MACRO_KEEPOUT)
 
+# Each macro blocks its own area, the keep-out on its pin side and half
+# a gap on its west and east sides
+set blocked_area 0.0
+foreach name $placed_names {
+  set blocked_area [expr {$blocked_area + ([macro_width $name] + $gap) * ([macro_height $name] + $keepout)}]
+}
+
 # --------------------------------------------------------------------
 # Standard-cell area after scan
 # --------------------------------------------------------------------
@@ -120,31 +127,23 @@ foreach inst [$block getInsts] {
 # Die and core
 # --------------------------------------------------------------------
 
-# Each macro blocks its own area, the keep-out on its pin side and half
-# a gap on its west and east sides.
-set blocked_area 0.0
-foreach name $placed_names {
-  set blocked_area [expr {$blocked_area + ([macro_width $name] + $gap) * ([macro_height $name] + $keepout)}]
+# The outline and pins are those of the frozen footprint, whatever the
+# cell area. Rows are aligned to the die origin, so the margins are
+# rounded up to the row height and to the site width, which are also
+# multiples of the track pitches.
+set stream [open $::env(FOOTPRINT_DEF)]
+set footprint [read $stream]
+close $stream
+if {![regexp {DIEAREA \( 0 0 \) \( (\d+) (\d+) \)} $footprint -> die_x die_y]} {
+  error "$::env(FOOTPRINT_DEF) has no DIEAREA from the origin"
 }
+set die_width  [to_um $die_x]
+set die_height [to_um $die_y]
 
-# Rows are aligned to the die origin, so the margins are rounded up to the
-# row height and to the site width, which are also multiples of the track
-# pitches.
-set margin_x [snap_up $::env(CORE_MARGIN) [expr {7 * $site_width}]]
-set margin_y [snap_up $::env(CORE_MARGIN) $row_height]
-
-# The die height D at aspect ratio R solves (R D - 2 mx) (D - 2 my) = core
-# area. The core takes the nearest whole number of rows, and its width is
-# then made up from the area.
-set core_area    [expr {$cell_area / ($::env(CORE_UTILIZATION) / 100.0) + $blocked_area}]
-set aspect       $::env(ASPECT_RATIO)
-set linear       [expr {2 * $margin_x + 2 * $aspect * $margin_y}]
-set constant     [expr {4 * $margin_x * $margin_y - $core_area}]
-set die_estimate [expr {($linear + sqrt($linear * $linear - 4 * $aspect * $constant)) / (2 * $aspect)}]
-set core_height  [expr {round(($die_estimate - 2 * $margin_y) / $row_height) * $row_height}]
-set core_width   [snap_up [expr {$core_area / $core_height}] $site_width]
-set die_width    [expr {$core_width + 2 * $margin_x}]
-set die_height   [expr {$core_height + 2 * $margin_y}]
+set margin_x    [snap_up $::env(CORE_MARGIN) [expr {7 * $site_width}]]
+set margin_y    [snap_up $::env(CORE_MARGIN) $row_height]
+set core_width  [snap_down [expr {$die_width - 2 * $margin_x}] $site_width]
+set core_height [snap_down [expr {$die_height - 2 * $margin_y}] $row_height]
 
 # Macro fit
 proc row_least_width {west_names east_names channel} {
@@ -297,47 +296,61 @@ foreach port [get_ports *] {
   }
 }
 
-# The pins keep the order and layers of release 1.0, from the pin order
-# file. Each edge's slots are spread evenly over its channel less the
-# keep-outs, on the track grid, and a slot holds one pin on each layer.
-set pin_slots [dict create north {} south {}]
-set stream [open $::env(PIN_ORDER)]
-foreach line [split [read $stream] "\n"] {
-  if {[string match "#*" $line] || [string trim $line] eq ""} {
-    continue
+# Every pin keeps the place, layer and shape of the frozen footprint,
+# which holds the order and layers of release 1.0. The pins of each edge
+# must lie in its channel, clear of the macro keep-outs.
+set footprint_pins [dict create]
+foreach {statement name layer x1 y1 x2 y2 x y} [regexp -all -inline \
+    {\n\s*- (\S+) \+ NET \S+ \+ DIRECTION \w+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ FIXED \( (\d+) (\d+) \) N ;} \
+    $footprint] {
+  dict set footprint_pins $name [list $layer $x1 $y1 $x2 $y2 $x $y]
+}
+set ports [lmap port [get_ports *] {get_full_name $port}]
+foreach name $ports {
+  if {![dict exists $footprint_pins $name]} {
+    error "Port $name has no pin in $::env(FOOTPRINT_DEF)"
   }
-  lassign $line pin_edge name layer slot
+}
+dict for {name pin} $footprint_pins {
+  if {$name ni $ports} {
+    error "Footprint pin $name is not a port of the netlist"
+  }
+}
+
+dict for {name pin} $footprint_pins {
+  lassign $pin layer x1 y1 x2 y2 x y
   if {$layer ni $::env(PIN_LAYERS)} {
     error "Pin $name is on $layer, not on a pin layer"
   }
-  dict lappend pin_slots $pin_edge [list $name $layer $slot]
+  set pin_x [to_um $x]
+  if {$name in $north_pins} {
+    lassign [list $host_left $host_right north] left right pin_edge
+  } else {
+    lassign [list $phy_left $phy_right south] left right pin_edge
+  }
+  if {$pin_x < $left + $keepout || $pin_x > $right - $keepout} {
+    error [format "Pin %s at %.2f um lies outside the %s channel of %.2f to %.2f um" $name $pin_x $pin_edge $left $right]
+  }
+  place_pin -pin_name $name -layer $layer -location [list $pin_x [to_um $y]] \
+    -pin_size [list [to_um [expr {$x2 - $x1}]] [to_um [expr {$y2 - $y1}]]]
 }
-close $stream
 
-set placed_pins {}
-foreach {pin_edge names left right y} [list \
-    north $north_pins [expr {$host_left + $keepout}] [expr {$host_right - $keepout}] $die_height \
-    south $south_pins [expr {$phy_left + $keepout}]  [expr {$phy_right - $keepout}]  0.0] {
-  set rows [dict get $pin_slots $pin_edge]
-  set slots [expr {[tcl::mathfunc::max {*}[lmap row $rows {lindex $row 2}]] + 1}]
-  set pitch [snap_down [expr {($right - $left) / $slots}] $::env(PIN_TRACK_PITCH)]
-  if {$pitch < 2 * $::env(PIN_TRACK_PITCH)} {
-    error [format "The %s channel holds %d pin slots at %.2f um" $pin_edge $slots $pitch]
+# The placed shapes must be exactly those of the footprint
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![dict exists $footprint_pins $name]} {
+    continue
   }
-  set start [snap_up [expr {$left + ($right - $left - ($slots - 1) * $pitch) / 2.0}] $::env(PIN_TRACK_PITCH)]
-  foreach row $rows {
-    lassign $row name layer slot
-    if {$name ni $names} {
-      error "Pin $name of the $pin_edge edge in the pin order is not a port of that edge"
-    }
-    place_pin -pin_name $name -layer $layer -location [list [expr {$start + $slot * $pitch}] $y] \
-      -pin_size $::env(PIN_SIZE) -force_to_die_boundary
-    lappend placed_pins $name
+  lassign [dict get $footprint_pins $name] layer x1 y1 x2 y2 x y
+  set bpins [$bterm getBPins]
+  if {[llength $bpins] != 1} {
+    error "Port $name has [llength $bpins] pins"
   }
-}
-foreach name [concat $north_pins $south_pins] {
-  if {[llength [lsearch -all -exact $placed_pins $name]] != 1} {
-    error "Port $name is not placed exactly once by the pin order"
+  set box [lindex [[lindex $bpins 0] getBoxes] 0]
+  set placed [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set expected [list $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+  if {$placed ne $expected} {
+    error "Pin $name is placed at $placed, the footprint has $expected"
   }
 }
 

@@ -6,6 +6,7 @@
 source flow/setup.tcl
 source flow/gated_clocks.tcl
 source flow/spare_cells.tcl
+source flow/sram_regions.tcl
 load_design grid {func shift}
 file mkdir $results/place
 
@@ -26,6 +27,9 @@ foreach tie $::env(TIE_CELLS) {
 # They are removed, and repair after global placement buffers the nets
 # again by their real lengths.
 remove_buffers
+
+# SRAM wrapper regions
+build_sram_regions $results/place/sram_regions.rpt
 
 global_placement -density $::env(PLACE_DENSITY) -routability_driven
 
