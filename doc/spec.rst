@@ -771,6 +771,101 @@ release 1.3 uses seven gates and no flip-flop. The free AOI21 and buf_2
 spares then reach every site within 212.1 um, and every other master
 within 136.0 um, as in release 1.2.
 
+6.5 Data flow at 135 MHz
+------------------------
+
+From release 2.0 the floorplan takes the die (3,273.60 by 816.48 um) and
+every signal pin from the frozen footprint of release 1.1. Each placed
+pin shape must equal the footprint's, and the floorplan stops when a pin
+lies outside its channel less the keep-outs. The pins then fix the
+channels. The host pins span 1,465.9 to 1,807.7 um and the PHY pins
+1,265.3 to 1,640.6 um, so with the 20 um keep-outs the north row keeps
+about 1,425 um on each side of the host channel, and the south row
+1,225 um west and 1,592 um east of the PHY channel. The widths that the
+macros need on one side are listed below, each with its 10 um gaps.
+
+==========================================  ==========  ========================
+Macros on one side                          Width (um)  Fits
+==========================================  ==========  ========================
+Two 512x32                                  1,381       north, south east
+Two 256x64                                  1,579       south east only
+One 256x64 and the 256x32                   1,211       every side
+One 512x32 and one 256x64                   1,480       south east only
+==========================================  ==========  ========================
+
+The 256x64 macros then need the south east side for two of them and one
+more side for the third, which leaves no side for two 512x32 macros but
+the north row. The staging macros therefore stay in the north row and
+the single-port macros in the south row, as in release 1.2. TX staging
+lies east of the host channel, beside the TX builder, and RX staging
+west of it, beside the RX parser. Window state and bitmaps lie west of
+the PHY channel with the wider bitmaps next to it, under the scoreboard,
+and the peer table and descriptors lie east of it, the descriptors at the
+east end beside the queue manager.
+
+A TX staging read takes all of the clk_mac period but 0.52 ns (section
+12.2), so its capture registers must sit beside the macro pins. The
+placer otherwise pulls them toward the TX builder, up to 523 um from
+the pins. The registers of ``u_txs0`` and ``u_txs1`` are placed in a
+region of five rows (18.9 um) beyond the keep-out of each macro, over
+its width. The placer closes a region that holds cells to every other
+cell, whatever its type, so the region is sized to its own registers
+(32% full) and their clock leaves and buffers sit just below it. The
+other reads have 0.6 ns of slack or more at placement and get no region.
+Regions for every SRAM wrapper doubled the failing endpoints in a trial,
+and regions for whole units cannot be used, because the synthesized
+netlist names only the registers of a unit. A region would hold them
+and keep their logic out (Pelotas-LMAC layout runs, record "135 MHz
+floorplan").
+
+The units are not held to regions. Where the placement puts them is
+listed below, as the span of the middle 80% of each unit's registers
+along the strip, which runs west to east from 0 to 3,274 um.
+
+=====================  ===================  ==================================================
+Unit                   Span (um)            Neighbours in one clk_mac cycle
+=====================  ===================  ==================================================
+``u_staging_rx``       257 to 1,519         RX staging macros, RX parser, AXI4-Stream pins
+``u_tracker``          291 to 648           queue manager, TX builder, RX parser
+``u_rx_parser``        273 to 2,012         PHY interface, scoreboard, TX builder, tracker
+``u_scoreboard``       846 to 1,364         window state, bitmaps, RX parser, PHY interface
+``u_phy_if``           58 to 2,695          RX parser, TX builder, PHY pins
+``u_csr``              1,236 to 1,762       queue manager, channel access, AXI4-Lite pins
+``u_chan_access``      1,457 to 1,929       register file, TX builder
+``u_tx_builder``       1,424 to 2,514       TX staging, tracker, queue manager, PHY interface
+``u_queue_mgr``        1,943 to 3,088       register file, tracker, TX builder, descriptors
+``u_staging_tx``       2,133 to 3,203       TX staging macros, queue manager, AXI4-Stream pins
+=====================  ===================  ==================================================
+
+The register-to-register paths whose ends lie more than 800 um apart,
+along x and y, are grouped by unit below with the registers that launch
+them. Each group is a task of the RTL of the grade, which registers the
+signal at the boundary of the region it leaves or moves its unit beside
+the partner. The figures are those of the placement with the TX staging
+regions.
+
+========================================  =====  ============  ==================================================
+Crossing                                  Paths  Longest (um)  Launched by
+========================================  =====  ============  ==================================================
+Tracker to queue manager                  2,214  2,628         ``settle_slot``, ``ppdu_ac``, ``state``
+TX builder to TX staging                  2,076  1,093         ``source_issued``, ``mode``, ``starved``
+RX parser to bitmaps and window state     3,595  1,520         ``index0``, ``match1``, ``qos_seen``
+Scoreboard to window state                1,242  1,651         ``host_index``, ``host_write``
+PHY interface to RX parser                847    2,092         ``rxw_bytes``
+Queue manager to register file            590    1,712         ``desc_clear_done``, ``done_index``
+clk_bb reset request into clk_mac         143    2,831         ``u_bb_request_in_mac.q``, to the TX builder
+clk_sys reset request into clk_mac        210    3,015         ``u_sys_request_in_mac.q``, to the queue manager
+                                                               and TX staging
+TX builder to tracker                     331    2,388         ``track_slot``
+========================================  =====  ============  ==================================================
+
+The tracker lies at the west end, although almost all its one-cycle
+partners lie east of the middle, and the window state lies at the west
+end, 500 um or more from the scoreboard. The list is written by
+``scripts/region_crossings`` from the placed DEF, and
+``scripts/survey_picture`` draws the unit spans and the regions over the
+failing endpoints.
+
 7 Clock structure
 =================
 

@@ -117,6 +117,14 @@ Run  Change                                    Stage      WNS (ns)  TNS (ns)   H
 82   135 MHz survey: release 1.3 function      place      -0.587    -22.645                                811,977
      at 7.407 ns in the release 1.2 floorplan
 83   Run 82 through the clock stage            clock      stopped
+84   Release 1.3 function, crossing bound      place      -0.485    -6.618                                 810,565
+     from the clocks, floorplan of run 82
+85   Run 84 through the clock stage            clock      0.028     0.000      0.100                       855,809
+86   Run 82 through the clock stage, clk_cfg   clock      -0.048    -0.090     0.100                       861,713
+     balance on four first-level buffers
+87   Regions for all eight SRAM wrappers       place      -0.273    -13.902                                not kept
+88   Regions for the TX staging wrappers       place      -0.282    -5.133                                 810,826
+89   Run 88 through the clock stage            clock      0.021     0.000      0.100                       855,633
 ===  ========================================  =========  ========  =========  =========  ========  ====  ==========
 
 Empty cells are figures that the stage does not give. Hold before the
@@ -221,6 +229,8 @@ rx_restart metal-only ECO                  78 to 81    Quick-restart fix on seve
 Release 1.3                                81          SIGNOFF PASS of base and ECO from a clean checkout
 135 MHz survey                             82, 83      Order of the RTL work of the grade: TX staging reads,
                                                        scoreboard depth, the clk_bb reset request's wire
+135 MHz floorplan                          84 to 89    Die and pins from the footprint, TX staging capture
+                                                       registers in regions beside their pins
 135 MHz grade: testbench of case 6.3       bench runs  Case 6.3 timed from the clk_mac period, a companion
                                                        case after the time-out, two time-out mutants
 =========================================  ==========  ======================================================
