@@ -117,6 +117,9 @@ SURVEY_STAGE=place SURVEY_DIR=FOLDER``, the crossings are
 =========
 
 No run was routed, so every figure is on placement estimates. The
-sign-off command was not run on these layouts, and the frozen footprint
-was checked only by the floorplan itself and the floorplan check
-(``make check-floorplan``, 10 of 10). Run 87's cell area was not kept.
+sign-off command ran only early on run 88 (``signoff run
+signoff/lmac135.toml --early`` on its placed DEF), which passed the
+lock, exceptions, constrained (19 of 19) and sdc (25 of 25) checks. An
+early run leaves out the frozen check, so the footprint was checked only
+by the floorplan itself and by ``make check-floorplan`` (10 of 10), whose
+fault cases still fail as expected. Run 87's cell area was not kept.
