@@ -47,7 +47,8 @@ foreach clock $::env(CLOCK_PORTS) {
 }
 estimate_parasitics -placement
 foreach clock $::env(CLOCK_PORTS) {
-  align_sram_clocks $clock func_slow $::env(SRAM_CLOCK_ALLOWANCE) $::env(SRAM_CLOCK_CORRECTION)
+  align_sram_clocks $clock func_slow $::env(SRAM_CLOCK_ALLOWANCE) $::env(SRAM_CLOCK_CORRECTION) \
+    $::env(SRAM_CLOCK_LEAST)
 }
 estimate_parasitics -placement
 

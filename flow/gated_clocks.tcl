@@ -458,14 +458,50 @@ proc report_gating_checks {file groups} {
 # SRAM clock pins
 # --------------------------------------------------------------------
 
-# The tree builder clocks the SRAMs 0.3 to 0.45 ns before the registers
+# The tree builder clocks the SRAMs 0.3 to 0.55 ns before the registers
 # of their domain, which helps their read and input hold but spends the
-# skew limit, SRAM clock pins included. An SRAM clock pin earlier than
-# the latest register of its domain less the allowance gets delay cells
+# skew limit, SRAM clock pins included. An SRAM clock pin later than the
+# latest register of its domain less the least offset is moved up its
+# tree, one buffer at a time, to the net that drives that buffer. One
+# earlier than the latest register less the allowance gets delay cells
 # at the pin, one at a time, until it is within it. The placement
 # estimate reads the latest registers early against the routed wires,
 # so the correction is added to the latest arrival first.
-proc align_sram_clocks {clock scene allowance {correction 0.0}} {
+proc advance_sram_clock {name clock scene latest least} {
+  set block [ord::get_db_block]
+  set arrival [pin_arrival [get_pins $name] $clock $scene]
+  set moves 0
+  while {$latest - $arrival < $least} {
+    set slash [string last / $name]
+    set iterm [[$block findInst [string range $name 0 [expr {$slash - 1}]]] \
+      findITerm [string range $name [expr {$slash + 1}] end]]
+    set net [$iterm getNet]
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    if {$driver eq "" || [[$driver getMaster] getName] ni $::env(CLOCK_BUFFERS)} {
+      error [format "%s is only %.3f ns early and no tree buffer drives it" $name [expr {$latest - $arrival}]]
+    }
+    set upper [[$driver findITerm A] getNet]
+    $iterm disconnect
+    $iterm connect $upper
+    if {[llength [$net getITerms]] == 1} {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+    }
+    incr moves
+    estimate_parasitics -placement
+    set earlier [pin_arrival [get_pins $name] $clock $scene]
+    if {$earlier >= $arrival} {
+      error "moving $name above [$driver getName] makes it no earlier"
+    }
+    set arrival $earlier
+  }
+  return $moves
+}
+
+proc align_sram_clocks {clock scene allowance {correction 0.0} {least 0.0}} {
   set block [ord::get_db_block]
   set latest ""
   set srams {}
@@ -486,6 +522,7 @@ proc align_sram_clocks {clock scene allowance {correction 0.0}} {
   set latest [expr {$latest + $correction}]
   set added 0
   foreach name $srams {
+    set moves [advance_sram_clock $name $clock $scene $latest $least]
     set arrival [pin_arrival [get_pins $name] $clock $scene]
     set count 0
     while {$latest - $arrival > $allowance} {
@@ -505,7 +542,8 @@ proc align_sram_clocks {clock scene allowance {correction 0.0}} {
       }
       set arrival $later
     }
-    puts [format "SRAM clock %s of %s: %d delay cells, %.3f ns before the latest register" $name $clock $count [expr {$latest - $arrival}]]
+    puts [format "SRAM clock %s of %s: %d levels up, %d delay cells, %.3f ns before the latest register" \
+      $name $clock $moves $count [expr {$latest - $arrival}]]
   }
   return $added
 }
