@@ -407,14 +407,21 @@ module lmac_rx_parser (
 
   assign capture         = mpdu_word;
   assign has_addr4       = frame_type == FRAME_DATA && frame_ds == 2'b11;
-  assign is_qos_data     = frame_type == FRAME_DATA && frame_subtype[3];
-  assign is_bar          = frame_type == FRAME_CONTROL && frame_subtype == SUBTYPE_BAR;
   assign is_ba           = frame_type == FRAME_CONTROL && frame_subtype == SUBTYPE_BA;
   assign is_rts          = frame_type == FRAME_CONTROL && frame_subtype == SUBTYPE_RTS;
   assign is_ack          = frame_type == FRAME_CONTROL && frame_subtype == SUBTYPE_ACK;
   assign has_transmitter = !(frame_type == FRAME_CONTROL
                              && (frame_subtype == SUBTYPE_CTS || frame_subtype == SUBTYPE_ACK));
-  assign mpdu_tid        = is_bar ? control_tid : qos_tid;
+
+  // The scoreboard's load request and index are decoded from the first
+  // header word as it is captured, and the TID follows its source field.
+  // Each register holds the value of its decode in every cycle, so the
+  // load request reaches the scoreboard's port priority from registers.
+  logic word_qos_data;
+  logic word_bar;
+
+  assign word_qos_data = rxw_data[3:2] == FRAME_DATA && rxw_data[7];
+  assign word_bar      = rxw_data[3:2] == FRAME_CONTROL && rxw_data[7:4] == SUBTYPE_BAR;
 
   // The header fields and the flags cleared at set-up load only at set-up
   // or in the first eight words of an MPDU. Outside set-up the gate is
@@ -433,6 +440,9 @@ module lmac_rx_parser (
     if (!mac_rst_n) begin
       frame_type       <= '0;
       frame_subtype    <= '0;
+      is_qos_data      <= 1'b0;
+      is_bar           <= 1'b0;
+      mpdu_tid         <= '0;
       frame_ds         <= '0;
       frame_retry      <= 1'b0;
       duration         <= '0;
@@ -460,6 +470,9 @@ module lmac_rx_parser (
         3'd0: begin
           frame_type    <= rxw_data[3:2];
           frame_subtype <= rxw_data[7:4];
+          is_qos_data   <= word_qos_data;
+          is_bar        <= word_bar;
+          mpdu_tid      <= word_bar ? control_tid : qos_tid;
           frame_ds      <= rxw_data[9:8];
           frame_retry   <= rxw_data[11];
           duration      <= rxw_data[31:16];
@@ -479,6 +492,9 @@ module lmac_rx_parser (
         3'd4: begin
           control_flags <= rxw_data[2:1];
           control_tid   <= rxw_data[14:12];
+          if (is_bar) begin
+            mpdu_tid <= rxw_data[14:12];
+          end
           control_ssn   <= rxw_data[31:20];
           control_seen  <= 1'b1;
         end
@@ -491,6 +507,9 @@ module lmac_rx_parser (
             qos_tid    <= rxw_data[2:0];
             ack_policy <= rxw_data[6:5];
             qos_seen   <= 1'b1;
+            if (!is_bar) begin
+              mpdu_tid <= rxw_data[2:0];
+            end
           end
         end
         3'd7: begin
@@ -498,6 +517,9 @@ module lmac_rx_parser (
             qos_tid    <= rxw_data[18:16];
             ack_policy <= rxw_data[22:21];
             qos_seen   <= 1'b1;
+            if (!is_bar) begin
+              mpdu_tid <= rxw_data[18:16];
+            end
           end
         end
       endcase
@@ -543,6 +565,7 @@ module lmac_rx_parser (
   logic        peer_found;
   logic [4:0]  peer_index;
   logic        lookup_go;
+  logic        way_match;
 
   // One lookup a PPDU, started by its first MPDU with a transmitter
   assign lookup_go = capture && word_index == 4'd3 && has_transmitter
@@ -601,6 +624,7 @@ module lmac_rx_parser (
       match1            <= 1'b0;
       index0            <= '0;
       index1            <= '0;
+      peer_index        <= '0;
       transmitter_match <= 1'b0;
     end else begin
       if (start_word) begin
@@ -623,22 +647,26 @@ module lmac_rx_parser (
         end
       end
 
-      // Way 0 data arrive with lookup_check0, way 1 with lookup_check1
+      // Way 0 data arrive with lookup_check0, way 1 with lookup_check1.
+      // The peer index is chosen as the ways are checked, to keep the
+      // choice off the scoreboard's load index.
       if (lookup_check0) begin
-        match0 <= peer_mem_read_data[63] && peer_mem_read_data[47:0] == lookup_address;
-        index0 <= peer_mem_read_data[52:48];
+        match0     <= way_match;
+        index0     <= peer_mem_read_data[52:48];
+        peer_index <= way_match ? peer_mem_read_data[52:48] : index1;
       end
       if (lookup_check1) begin
-        match1 <= peer_mem_read_data[63] && peer_mem_read_data[47:0] == lookup_address;
-        index1 <= peer_mem_read_data[52:48];
+        match1     <= way_match;
+        index1     <= peer_mem_read_data[52:48];
+        peer_index <= match0 ? index0 : peer_mem_read_data[52:48];
       end
 
       transmitter_match <= transmitter_seen && transmitter == lookup_address;
     end
   end
 
+  assign way_match  = peer_mem_read_data[63] && peer_mem_read_data[47:0] == lookup_address;
   assign peer_found = lookup_done && (match0 || match1) && transmitter_match;
-  assign peer_index = match0 ? index0 : index1;
 
   // ==================================================================
   // Peer table port
