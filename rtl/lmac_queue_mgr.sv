@@ -368,6 +368,7 @@ module lmac_queue_mgr #(
 
   // Job choice
   logic        want_table;
+  logic        table_decoded;
   logic        want_build;
   logic        want_settle;
   logic        want_fetch;
@@ -375,7 +376,7 @@ module lmac_queue_mgr #(
   logic        start_compose;
   logic [1:0]  start_compose_ac;
 
-  assign want_table  = tbl_req_desc & ~table_served & ~tbl_ack_desc;
+  assign want_table  = tbl_req_desc & table_decoded & ~table_served & ~tbl_ack_desc;
   assign want_build  = build_request & ~build_response;
   assign want_settle = settle_valid & ~settle_ready;
 
@@ -457,8 +458,11 @@ module lmac_queue_mgr #(
   // Host write refusal
   // ==================================================================
 
+  logic [1:0] index_ac;
+  logic [5:0] index_slot;
   logic [1:0] table_ac;
   logic [5:0] table_slot;
+  logic       table_template;
   logic [5:0] table_done;
   logic [5:0] table_tail;
   logic       table_pending;
@@ -466,13 +470,31 @@ module lmac_queue_mgr #(
 
   // Ring and slot of a descriptor entry
   always_comb begin
-    table_ac   = 2'd0;
-    table_slot = tbl_index[5:0];
+    index_ac   = 2'd0;
+    index_slot = tbl_index[5:0];
     for (int ac = 1; ac < ACS; ac++) begin
       if (tbl_index >= slot_address(2'(ac), 6'd0)) begin
-        table_ac   = 2'(ac);
-        table_slot = 6'(tbl_index - slot_address(2'(ac), 6'd0));
+        index_ac   = 2'(ac);
+        index_slot = 6'(tbl_index - slot_address(2'(ac), 6'd0));
       end
+    end
+  end
+
+  // The decode is registered to keep it off the memory enable. The index
+  // is loaded with the request and held until its acknowledge, so the
+  // decode is current from the request's second cycle, and the request is
+  // served from then on.
+  always_ff @(posedge clk_mac or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      table_ac       <= 2'd0;
+      table_slot     <= 6'd0;
+      table_template <= 1'b0;
+      table_decoded  <= 1'b0;
+    end else begin
+      table_ac       <= index_ac;
+      table_slot     <= index_slot;
+      table_template <= tbl_index[7:6] == 2'b11;
+      table_decoded  <= tbl_req_desc;
     end
   end
 
@@ -492,8 +514,7 @@ module lmac_queue_mgr #(
   end
 
   // Template entries are written only under the granted lock
-  assign table_refused = tbl_write
-                       & ((tbl_index[7:6] == 2'b11) ? ~template_locked : table_pending);
+  assign table_refused = tbl_write & (table_template ? ~template_locked : table_pending);
 
   // Read data stay in mem_data until the next read, past the acknowledge.
   assign tbl_rdata_desc      = mem_data;
