@@ -289,7 +289,9 @@ the access is complete, and ``TABLE_DATA0`` and ``TABLE_DATA1`` then hold
 the entry that was read, or the value written. After a clk_mac reset the
 block clears the tables in 256 cycles, and an access waits until
 ``STATUS.TABLES_READY`` is set. An access cut short by a clk_mac reset
-ends with SLVERR and has no effect.
+ends with SLVERR and has no effect. A descriptor access takes one
+clk_mac cycle more than an access to the other tables, because the ring
+and slot of its index are registered before it starts.
 
 The table field of ``TABLE_CMD`` selects one of the following tables.
 

@@ -1538,6 +1538,26 @@ Every SRAM read port already goes from the macro pins into the capture
 register of its wrapper with nothing between, and the layout places
 those registers beside the pins. The two fixes add 13 flip-flops.
 
+Two table ports had logic too deep for the period. The parser's load
+request to the scoreboard ran from the frame type and subtype registers
+through the BlockAckReq decode, the choice of the TID and the compare
+with the held index into the scoreboard's port priority, and from there
+into the window memory address and the host read word (20 stages, 26 to
+the address). The parser now decodes the QoS data and BlockAckReq flags
+from the first header word as it captures it, and registers the TID of
+the MPDU and the peer index as their fields arrive. Each register holds
+the value of the former decode in every cycle, so the load request and
+its timing are unchanged. A host access to the descriptor table decoded
+its index into ring and slot in the cycle that compared the slot with
+the ring's done index and tail and enabled the memory (23 stages). The
+queue manager registers the decode, and the access starts at the
+earliest in the second cycle of its request, when the decode holds the
+request's index (Pelotas-LMAC interface, section 6). The register file
+holds the index from the request until its acknowledge, and the compare
+with the ring pointers stays in the cycle that serves the access. The
+response path of section 3.1 is unchanged. The two fixes add 20
+flip-flops.
+
 12.3 Testbench
 --------------
 
