@@ -161,10 +161,11 @@ export GATED_ALLOWANCE        = 0.1
 # The SRAM clocks arrive between the least offset and the allowance
 # before the latest register of their domain. The 512x32 read needs at
 # least 0.524 ns at 135 MHz, and the skew limit of 0.7 ns counts the
-# offset. A delay cell moves a pin by about 0.1 ns, so the window is no
-# narrower.
+# offset. The smallest buffer, driving the pin alone, delays it by less
+# than the width of that window.
 export SRAM_CLOCK_ALLOWANCE   = 0.65
 export SRAM_CLOCK_LEAST       = 0.55
+export SRAM_DELAY_CELL        = sg13g2_buf_1
 export SRAM_CLOCK_CORRECTION  = 0.05
 export CLOCK_GROUPS           = {clk_mac clk_cfg} {clk_bb} {clk_sys}
 export CAP_MARGIN             = 30

@@ -530,7 +530,7 @@ proc align_sram_clocks {clock scene allowance {correction 0.0} {least 0.0}} {
         error [format "%s is still %.3f ns early after %d delay cells" $name [expr {$latest - $arrival}] $count]
       }
       set inst [$block findInst [lindex [split $name /] 0]]
-      set cell [insert_buffer -buffer_cell $::env(CLOCK_DELAY_CELL) -load_pins [get_pins $name] \
+      set cell [insert_buffer -buffer_cell $::env(SRAM_DELAY_CELL) -load_pins [get_pins $name] \
         -buffer_name sram_clock_delay -net_name sram_clock_delayed]
       set_dont_touch $cell
       incr count
@@ -544,6 +544,9 @@ proc align_sram_clocks {clock scene allowance {correction 0.0} {least 0.0}} {
     }
     puts [format "SRAM clock %s of %s: %d levels up, %d delay cells, %.3f ns before the latest register" \
       $name $clock $moves $count [expr {$latest - $arrival}]]
+    if {$latest - $arrival < $least} {
+      error [format "%s ends %.3f ns early, under the least offset of %.3f ns" $name [expr {$latest - $arrival}] $least]
+    }
   }
   return $added
 }
