@@ -1426,8 +1426,8 @@ clk_cfg at 67.5 MHz, still clk_mac divided by two with aligned edges.
 clk_bb and clk_sys keep their rates, and the footprint of release 1.1
 (outline, pins, pin order and ports) stays frozen. Its sign-off level
 is ``lmac135``, configured in ``signoff/lmac135.toml`` with its own
-locked limits. The grade is in preparation: its testbench and a timing
-survey of the release 1.3 function exist, and its RTL and layout do not.
+locked limits. Its RTL was frozen at commit 92ed7c8, after the trial of
+layout runs 90 to 93 (layout runs, record "135 MHz trial to freeze").
 
 12.1 Budgets
 ------------
@@ -1481,13 +1481,15 @@ clocks 0.40 ns early, and the shorter period takes 1.288 ns of it less
 the 0.038 ns of smaller uncertainty. The single-port macros (5.15 ns)
 keep about 1.8 ns.
 
-For the grade the SRAM clock allowance of the clock stage (section 7.2)
-is 0.60 ns, with the latest register still raised by 0.05 ns for the
-estimate, so an SRAM clock sits at most about 0.55 ns before the latest
-register of its domain on estimates and 0.60 ns after routing. Of the
-0.7 ns skew limit the offset then leaves 0.1 ns. The allowance only
-delays an SRAM clock that comes earlier, and the tree builder sets how
-much earlier the others come.
+For the grade the clock stage (section 7.2) places every SRAM clock pin
+between 0.55 and 0.65 ns before the latest register of its domain, on
+estimates with the latest register raised by 0.05 ns. A pin that the
+tree builder left later than 0.55 ns is moved up its tree, one buffer
+at a time, to the net that drives that buffer. A pin earlier than
+0.65 ns gets delay cells of the smallest buffer (about 0.03 to 0.09 ns
+each, less than the window) until it is within it, and a pin that ends
+under 0.55 ns stops the stage. Of the 0.7 ns skew limit the offset then
+leaves 0.05 to 0.15 ns.
 
 The inputs of the two-port 512x32 macro allow that offset. Its setup and
 hold times at the two corners are listed below, from the macro's slow
@@ -1523,8 +1525,10 @@ placement: the TX staging reads, whose capture registers lay up to
 the candidate bitmap (35 stages), and the clk_bb reset request that
 crosses 2,176 um to the TX builder.
 
-The RTL of release 2.0 cuts the causes outside the scoreboard as
-follows. In the survey's placement the synchronizer of the clk_bb
+The scoreboard computes the outcome of a mark or a slide over two named
+register stages, the request with its window operands and the bitmap
+merge in the check cycle, and no outcome at its ports moves (section
+3.1). The RTL of release 2.0 cuts the other causes as follows. In the survey's placement the synchronizer of the clk_bb
 request lay at the RX end of the strip, about 200 um from the west edge,
 and the failing path ran to the write side of the TX FIFO near the east
 edge and back into the TX builder's word register. The TX end now takes

@@ -93,6 +93,30 @@ bench-cases-mutant:
 	test $$status = 0 && echo "The added run failed the mutant as expected"; \
 	exit $$status
 
+# Mutant 101 as the sign-off's own mutant runs make it, on a copy that
+# runs the added cases alone. The mutant bars of that copy fail with two
+# runs and are not judged here. The mutant must be drawn with the same
+# change as in the locked bench's runs, and be caught.
+BENCH_MUTANT_NUMBER := 101
+BENCH_MUTANT_CHANGE := rtl/lmac_chan_access.sv:274: bit 2 of the value after 'cw_stage[ac] <= cw_stage[ac] + 4'd1;'
+BENCH_MUTANT_RUNS   := build/signoff/bench-cases-mutants
+
+.PHONY: bench-cases-mutant-run
+bench-cases-mutant-run:
+	@scripts/source_copy $(BENCH_MUTANT_DIR)/harness/src $(BENCH_CASES_PATCH) > /dev/null
+	@$(call bench_cases_runs,$(BENCH_MUTANT_DIR)/harness/src,$(BENCH_MUTANT_DIR)/harness/added,$(BENCH_CASES_RUNS))
+	-@signoff run $(BENCH_CASES_CONFIG) -D source=$(BENCH_MUTANT_DIR)/harness/added --only design,bench,mutants \
+	  --out $(BENCH_MUTANT_RUNS) > $(BENCH_MUTANT_DIR)/harness/mutants.log 2>&1
+	@test -s $(BENCH_MUTANT_RUNS)/mutants/mutants.csv || { echo "bench-cases-mutant-run: no mutants.csv"; exit 1; }
+	@grep "^$(BENCH_MUTANT_NUMBER)," $(BENCH_MUTANT_RUNS)/mutants/mutants.csv | tee $(BENCH_MUTANT_DIR)/harness/verdict.txt
+	@grep -qF "$(BENCH_MUTANT_CHANGE)" $(BENCH_MUTANT_DIR)/harness/verdict.txt || \
+	  { echo "bench-cases-mutant-run: mutant $(BENCH_MUTANT_NUMBER) is another change"; exit 1; }
+	@grep -q "^$(BENCH_MUTANT_NUMBER),control,caught," $(BENCH_MUTANT_DIR)/harness/verdict.txt || \
+	  { echo "bench-cases-mutant-run: mutant $(BENCH_MUTANT_NUMBER) was not caught"; exit 1; }
+	@cat $(BENCH_MUTANT_RUNS)/mutants/runs/$(BENCH_MUTANT_NUMBER).log.cmd
+	@grep -h "BENCH FAIL" $(BENCH_MUTANT_RUNS)/mutants/runs/$(BENCH_MUTANT_NUMBER).log | head -n 1
+	@echo "Mutant $(BENCH_MUTANT_NUMBER) was caught by the added cases as expected"
+
 # --------------------------------------------------------------------
 # Coverage of the RX staging reset lines
 # --------------------------------------------------------------------
