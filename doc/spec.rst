@@ -1486,9 +1486,8 @@ between 0.55 and 0.65 ns before the latest register of its domain, on
 estimates with the latest register raised by 0.05 ns. A pin that the
 tree builder left later than 0.55 ns is moved up its tree, one buffer
 at a time, to the net that drives that buffer. A pin earlier than
-0.65 ns gets delay cells of the smallest buffer (about 0.03 to 0.09 ns
-each, less than the window) until it is within it, and a pin that ends
-under 0.55 ns stops the stage. Of the 0.7 ns skew limit the offset then
+0.65 ns gets delay cells of the smallest buffer, one at a time, until
+it is within it, and a pin that ends under 0.55 ns stops the stage. Of the 0.7 ns skew limit the offset then
 leaves 0.05 to 0.15 ns.
 
 The inputs of the two-port 512x32 macro allow that offset. Its setup and
