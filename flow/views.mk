@@ -131,8 +131,10 @@ $(VIEWS_DIR)/$(VIEW_DESIGN).%: $(VIEWS_LAYOUT)/$(VIEW_DESIGN).gds
 
 views-build: $(VIEW_LEF) $(VIEW_SPEFS) $(VIEW_SDCS) $(VIEW_MODELS) $(VIEW_COPIES)
 
+# The abstract keeps the outline and pins of the frozen footprint
 views: views-build
 	@$(MAKE) --no-print-directory views-check
+	scripts/lef_footprint $(VIEW_LEF) signoff/footprint_1_1.def
 
 # --------------------------------------------------------------------
 # Checks

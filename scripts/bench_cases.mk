@@ -63,13 +63,14 @@ bench_cases_runs = mkdir -p $(2) && python3 -c 'import json, sys; \
 # Mutant 101
 # --------------------------------------------------------------------
 
-# The surviving mutant of the locked bench, made as an RTL patch: the
-# contention window stage goes to 4 instead of 0 after a success. The
-# added run must fail it at 7.407 ns. The locked bench's outcome is only
+# The surviving mutant of the locked bench, made as an RTL patch: after a
+# failed PPDU the contention window stage steps by one with its bit 2
+# inverted (0 to 5 rather than 1). The added run must fail it at
+# 7.407 ns. The locked bench's outcome is only
 # printed, because the mutant survives it under the random start of the
 # mutant runs, whereas edca_template catches the patched RTL from the
 # bench's own start.
-BENCH_MUTANT_PATCH    := $(BENCH_CASES_FOLDER)/cw_stage_after_success.patch
+BENCH_MUTANT_PATCH    := $(BENCH_CASES_FOLDER)/cw_stage_after_failure.patch
 BENCH_MUTANT_EXPECTED := fail run/test=cw_reset: BENCH FAIL cw_reset: retry
 BENCH_MUTANT_DIR      := $(BENCH_CASES_DIR)/mutant
 
@@ -93,12 +94,12 @@ bench-cases-mutant:
 	test $$status = 0 && echo "The added run failed the mutant as expected"; \
 	exit $$status
 
-# Mutant 101 as the sign-off's own mutant runs make it, on a copy that
+# The mutant as the sign-off's own mutant runs make it, on a copy that
 # runs the added cases alone. The mutant bars of that copy fail with two
-# runs and are not judged here. The mutant must be drawn with the same
-# change as in the locked bench's runs, and be caught.
-BENCH_MUTANT_NUMBER := 101
-BENCH_MUTANT_CHANGE := rtl/lmac_chan_access.sv:274: bit 2 of the value after 'cw_stage[ac] <= cw_stage[ac] + 4'd1;'
+# runs and are not judged here. The draw numbers the mutant by the text
+# of its file's path too, so it is found in the copy by its change (101
+# in the locked bench's runs), and it must be caught.
+BENCH_MUTANT_CHANGE := lmac_chan_access.sv:274: bit 2 of the value after 'cw_stage[ac] <= cw_stage[ac] + 4'd1;' inverted in 'cw_stage[ac] <= 4'd0;'
 BENCH_MUTANT_RUNS   := build/signoff/bench-cases-mutants
 
 .PHONY: bench-cases-mutant-run
@@ -108,14 +109,15 @@ bench-cases-mutant-run:
 	-@signoff run $(BENCH_CASES_CONFIG) -D source=$(BENCH_MUTANT_DIR)/harness/added --only design,bench,mutants \
 	  --out $(BENCH_MUTANT_RUNS) > $(BENCH_MUTANT_DIR)/harness/mutants.log 2>&1
 	@test -s $(BENCH_MUTANT_RUNS)/mutants/mutants.csv || { echo "bench-cases-mutant-run: no mutants.csv"; exit 1; }
-	@grep "^$(BENCH_MUTANT_NUMBER)," $(BENCH_MUTANT_RUNS)/mutants/mutants.csv | tee $(BENCH_MUTANT_DIR)/harness/verdict.txt
-	@grep -qF "$(BENCH_MUTANT_CHANGE)" $(BENCH_MUTANT_DIR)/harness/verdict.txt || \
-	  { echo "bench-cases-mutant-run: mutant $(BENCH_MUTANT_NUMBER) is another change"; exit 1; }
-	@grep -q "^$(BENCH_MUTANT_NUMBER),control,caught," $(BENCH_MUTANT_DIR)/harness/verdict.txt || \
-	  { echo "bench-cases-mutant-run: mutant $(BENCH_MUTANT_NUMBER) was not caught"; exit 1; }
-	@cat $(BENCH_MUTANT_RUNS)/mutants/runs/$(BENCH_MUTANT_NUMBER).log.cmd
-	@grep -h "BENCH FAIL" $(BENCH_MUTANT_RUNS)/mutants/runs/$(BENCH_MUTANT_NUMBER).log | head -n 1
-	@echo "Mutant $(BENCH_MUTANT_NUMBER) was caught by the added cases as expected"
+	@grep -F "$(BENCH_MUTANT_CHANGE)" $(BENCH_MUTANT_RUNS)/mutants/mutants.csv | tee $(BENCH_MUTANT_DIR)/harness/verdict.txt
+	@test $$(wc -l < $(BENCH_MUTANT_DIR)/harness/verdict.txt) -eq 1 || \
+	  { echo "bench-cases-mutant-run: not exactly one mutant with that change"; exit 1; }
+	@grep -q "^[0-9]*,control,caught," $(BENCH_MUTANT_DIR)/harness/verdict.txt || \
+	  { echo "bench-cases-mutant-run: the mutant was not caught"; exit 1; }
+	@number=$$(cut -d, -f1 $(BENCH_MUTANT_DIR)/harness/verdict.txt); \
+	cat $(BENCH_MUTANT_RUNS)/mutants/runs/$$number.log.cmd; \
+	grep -h "BENCH FAIL" $(BENCH_MUTANT_RUNS)/mutants/runs/$$number.log | head -n 1
+	@echo "The mutant was caught by the added cases as expected"
 
 # --------------------------------------------------------------------
 # Coverage of the RX staging reset lines
