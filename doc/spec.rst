@@ -292,10 +292,11 @@ and a descriptor write to a pending slot, are refused with SLVERR.
 
 The response path runs from the cycle of the last PSDU byte at the PHY
 pins to the cycle in which ``phy_tx_start`` offers the first byte of the
-ACK, CTS or BlockAck. Its limit is 14 clk_mac plus 6 clk_bb cycles, which is
-14 x 8.695 + 6 x 12.5 = 121.7 + 75.0 = 196.7 ns. The stages are listed
-below. A pointer synchronizer is counted as two stages plus up to one
-destination cycle of phase between the clocks.
+ACK, CTS or BlockAck. Its limit is 14 clk_mac plus 6 clk_bb cycles, which
+is 14 x 7.407 + 6 x 12.5 = 103.698 + 75.0 = 178.698 ns, locked at 178.69
+ns (section 12.1). The stages are listed below. A pointer synchronizer is
+counted as two stages plus up to one destination cycle of phase between
+the clocks.
 
 ==============================================================================  ======  =======
 Stage                                                                           clk_bb  clk_mac
@@ -316,16 +317,18 @@ Total                                                                           
 Limit                                                                           6       14
 ==============================================================================  ======  =======
 
-The path takes at most 10 x 8.695 + 6 x 12.5 = 162.0 ns and leaves 34.7 ns,
-four clk_mac cycles, for the wire delay of the two crossings. The RX word
-register, the split FCS compare and the registered response decision were
-added to meet the clk_mac period at placement (Pelotas-LMAC layout runs).
-The workload run of the testbench measures 137.5 ns, because the phase of
-each synchronizer is usually less than a whole cycle. The clk_bb side has no spare cycle. Its PHY
-side therefore reads the vector word and the first PSDU word of the TX
-FIFO in the same cycle when both become visible at one edge. The count
-assumes ``phy_rx_end`` in the cycle of the last byte, and an end strobe
-that comes later delays the response by the same time.
+The path takes at most 10 x 7.407 + 6 x 12.5 = 74.1 + 75.0 = 149.1 ns and
+leaves 29.6 ns, four clk_mac cycles, for the wire delay of the two
+crossings. The RX word register, the split FCS compare and the registered
+response decision were added to meet the clk_mac period at placement
+(Pelotas-LMAC layout runs). The workload run of the testbench measures
+125 ns at 7.407 ns (137.5 ns at 8.695 ns in releases 1.x), because the
+phase of each synchronizer is usually less than a whole cycle. The clk_bb
+side has no spare cycle. Its PHY side therefore reads the vector word and
+the first PSDU word of the TX FIFO in the same cycle when both become
+visible at one edge. The count assumes ``phy_rx_end`` in the cycle of the
+last byte, and an end strobe that comes later delays the response by the
+same time.
 
 The commit and the response release take separate cycles, so that the
 bitmap that the builder copies already holds the last MPDU without a
@@ -336,17 +339,17 @@ register stages within these rows. The request stage registers the
 sequence number's distances from the window in the cycle of the last
 word's CRC, the merge stage shifts and merges the bitmap in the cycle of
 the FCS result, and the held copy takes the outcome in the next cycle.
-The stages therefore add no cycle to the path, which at 135 MHz takes at
-most 10 x 7.407 + 6 x 12.5 = 74.1 + 75.0 = 149.1 ns of the 178.69 ns
-allowed.
+The stages therefore add no cycle to the path.
 
 A short MPDU under an agreement can end before the held copy of its peer
 and TID is loaded, and its check then waits for it (Pelotas-LMAC
 interface, section 9.1). The check comes at most six clk_mac cycles after
 the QoS control word, and the response of such an MPDU takes at most
-171.7 ns (163.0 ns when no other entry is written back first), within
-the limit. A lone QoS data MPDU of 30 bytes measured 137.5 ns at eight
-clock phases in a directed simulation.
+14 clk_mac and 4 clk_bb cycles, 14 x 7.407 + 4 x 12.5 = 153.7 ns
+(13 x 7.407 + 4 x 12.5 = 146.3 ns when no other entry is written back
+first), within the limit. A lone QoS data MPDU of 30 bytes measured
+137.5 ns at eight clock phases in a directed simulation at 8.695 ns in
+release 1.1.
 
 While a check can wait, the RX FIFO is not read, because a word of the
 next PPDU would clear the header flags that the check reads. Release 1.2
@@ -365,12 +368,12 @@ The hold costs one cycle after each word of an MPDU that has requested
 its entry, and at most five cycles in a wait, since the check comes at
 most six cycles after the QoS control word, which reaches the parser at
 least one cycle before the end word. Words reach the parser at most once
-in 5.75 clk_mac cycles at the PHY's rate, and the FIFO gives them one
+in 6.75 clk_mac cycles at the PHY's rate, and the FIFO gives them one
 every two cycles during a run of held words, so the parser still keeps
 up. Two words can follow each other closely only at the end of a PPDU,
 where the end entry follows the last word by one clk_bb cycle. The end
 word can then wait one clk_mac cycle, which takes the path of the table
-above to at most 11 x 8.695 + 6 x 12.5 = 170.6 ns, within the limit.
+above to at most 11 x 7.407 + 6 x 12.5 = 156.5 ns, within the limit.
 
 The RX FIFO must take every entry that the PHY side writes during the
 hold. The write side counts an entry as used from its write until it
@@ -378,12 +381,12 @@ sees the read pointer move past it. That takes at most 3 clk_mac cycles
 for the write pointer synchronizer with phase, 5 for the hold, 4 behind
 earlier entries, 1 for the read and 1 for the published pointer, and
 3 clk_bb cycles for the read pointer synchronizer with phase, together
-14 x 8.695 + 3 x 12.5 = 159.2 ns, or 13 clk_bb cycles. The PHY gives one
+14 x 7.407 + 3 x 12.5 = 141.2 ns, within 12 clk_bb cycles. The PHY gives one
 byte per cycle, so a full word needs 4 cycles, an end entry follows a
 word at the earliest in the next cycle, and a start entry follows the end
 at the earliest in the next cycle. Successive starts lie at least a
 preamble apart on the air (16 us), so at most one start falls into the
-window. The densest sequence in 13 cycles is therefore a word, the end
+window. The densest sequence in 12 cycles is therefore a word, the end
 entry, the start entry and two words of the next PPDU, 5 entries of the
 8. The FIFO is never full during a hold, so no word is lost to an
 overrun.
@@ -392,8 +395,8 @@ overrun.
 --------------
 
 The PHY moves one byte per clk_bb cycle, 80 MB/s in each direction. The
-clk_mac side moves one 32-bit word per cycle, 4 x 115 = 460 MB/s, which is
-5.75 times the PHY rate, and the parser and the builder do not limit it. The
+clk_mac side moves one 32-bit word per cycle, 4 x 135 = 540 MB/s, which is
+6.75 times the PHY rate, and the parser and the builder do not limit it. The
 host side moves one 64-bit beat per clk_sys cycle, 8 x 100 = 800 MB/s. The
 block therefore runs at the full PHY rate in both directions as long as the
 host answers in time (section 3.3) and takes received frames as they are
@@ -464,7 +467,7 @@ corner table of the kit's Liberty, about 6.6 ns at the clock slews and
 loads of this design, and 6.9 ns with the 5% derate. That
 leaves 0.5 ns of the 7.407 ns clk_mac period for setup, skew and the
 wire to the register, and no room for logic. The SRAM clocks therefore
-arrive early by a planned offset (section 12.2). The wrapper's read data are therefore
+arrive early by a planned offset (section 12.2). The wrapper's read data are
 valid two cycles after the request.
 
 The BIST inputs are tied inactive, the bit masks are tied to all ones, and
@@ -473,7 +476,7 @@ A_DLY and B_DLY are tied to 1. Tied inputs need no hold repair.
 The staging macros need no clearing, since their pointers are reset. The
 four single-port tables power up with random contents. After a clk_mac
 reset the block writes 0 into all 256 entries of each of them in parallel,
-one entry per cycle, which takes 256 cycles or 2.2 us. Until
+one entry per cycle, which takes 256 cycles or 1.9 us. Until
 ``STATUS.TABLES_READY`` is set, received frames are dropped without a
 response and table accesses from the register file wait.
 
@@ -911,15 +914,15 @@ gave 26.63 mW (Pelotas-LMAC layout runs, record "ECO-ready base").
 clk_cfg is balanced to the mean arrival of the clk_mac registers that
 exchange paths with it rather than to the clk_mac root. After the trees
 are built, the flow finds those registers (984 in the layout runs of the
-frozen RTL) and adds buffers at the root of the clk_cfg tree, one at a
-time, until its mean arrival at the slow corner meets theirs. In the
-layout runs of the frozen RTL, four buffers of about 0.13 ns each moved
-clk_cfg from 0.93 to 1.45 ns against 1.39 ns, and the hold cells on the
-paths between the two domains fell from 270 to 7 (Pelotas-LMAC layout
-runs, the record of the clk_cfg balance). In the release layout five
-buffers moved it from 0.78 to 1.43 ns against 1.39 ns for 989 clk_mac
-registers, and 6 hold cells remain on those paths. The balance is set at
-the slow corner in ``func`` only.
+RTL frozen for release 1.0) and adds buffers at the root of the clk_cfg
+tree, one at a time, until its mean arrival at the slow corner meets
+theirs. In the layout runs of that RTL, four buffers of about 0.13 ns
+each moved clk_cfg from 0.93 to 1.45 ns against 1.39 ns, and the hold
+cells on the paths between the two domains fell from 270 to 7
+(Pelotas-LMAC layout runs, the record of the clk_cfg balance). In the
+release 1.0 layout five buffers moved it from 0.78 to 1.43 ns against
+1.39 ns for 989 clk_mac registers, and 6 hold cells remain on those
+paths. The balance is set at the slow corner in ``func`` only.
 
 The tree builder may start the clk_cfg tree with one root buffer or with
 several first-level buffers on the port net, as it did with four at the
@@ -936,12 +939,14 @@ after the delay cells are added.
 clk_sys runs along the north part of the band to the staging ports B and
 the stream adapters. clk_bb stays near the PHY channel.
 
-The SRAM clock pins get no fixed offset, because the 512x32 read has about
-1.1 ns of slack without one. An offset is used only where it removes
-SRAM-input hold buffers, and then only within 0.7 ns less the register
-spread measured after the tree is built. The delay that the clock stage
-adds at early SRAM clock pins (section 7.2) shortens the offset that the
-tree builder gives them.
+From release 2.0 the SRAM clock pins arrive 0.55 to 0.65 ns before the
+latest register of their domain, an offset that the clock stage sets
+(section 12.2). In releases 1.x they got no fixed offset, because at
+8.695 ns the 512x32 read had about 1.1 ns of slack without one. An
+offset was used there only where it removed SRAM-input hold buffers, and
+then only within 0.7 ns less the register spread measured after the tree
+was built. The delay that the clock stage added at early SRAM clock pins
+(section 7.2) shortened the offset that the tree builder gave them.
 
 7.1 Clock gates
 ---------------
@@ -1012,13 +1017,16 @@ Event counters                        clk_mac  12     32 each       The counter'
 Table start and answer words          clk_mac  2      74, 65        Table request taken, answer                0.18
 ====================================  =======  =====  ============  =========================================  ===========
 
-Of the 7,888 flip-flops, 4,776 are behind one of the 132 gates (3,707
-on clk_mac, 398 on clk_cfg, 304 on clk_bb and 367 on clk_sys). The
-host register banks hold non-zero reset values and their gates are also
-open while ``cfg_rst_n`` is low: a reset held from power-up makes no edge
-in a two-state simulation, so there a clock edge loads those values. The
-reset release is then timed as recovery and removal at the gated
-flip-flops like any other.
+The banks, shares and counts are those of the RTL of releases 1.1 to 1.3.
+Of its 7,888 flip-flops, 4,776 are behind one of the 132 gates (3,707 on
+clk_mac, 398 on clk_cfg, 304 on clk_bb and 367 on clk_sys). The RTL of
+release 2.0 has 7,937 flip-flops at synthesis, and the banks that its
+registers of section 12.2 add or change are not counted here. The host
+register banks hold non-zero reset values and their gates are also open
+while ``cfg_rst_n`` is low: a reset held from power-up makes no edge in a
+two-state simulation, so there a clock edge loads those values. The reset
+release is then timed as recovery and removal at the gated flip-flops
+like any other.
 
 The banks below are left ungated, each for the reason given.
 
@@ -1092,12 +1100,14 @@ the latest-register-to-SRAM difference 0.19 ns low against sign-off, and
 0.144 ns low against the flow's own extraction. Most of that came from
 the long settle-record branch, whose sinks the estimate read 0.155 ns
 early. With the clones the estimate reads that difference 0.046 ns low
-(0.212 against 0.258 ns extracted, trial layout without spares). From
-release 1.2 the allowance is 0.40 ns and the latest arrival is first
-raised by 0.05 ns for the estimate, so the SRAMs sit within about 0.35 ns
-of the latest register on estimates and 0.40 ns after routing. The cost
-is counted in section 10.2 (SRAM-input hold cells) and in the release
-record (TX staging read slack).
+(0.212 against 0.258 ns extracted, trial layout without spares). In
+releases 1.2 and 1.3 the allowance was 0.40 ns and the latest arrival was
+first raised by 0.05 ns for the estimate, so the SRAMs sat within about
+0.35 ns of the latest register on estimates and 0.40 ns after routing.
+The cost was counted in section 10.2 (SRAM-input hold cells) and in the
+release record (TX staging read slack). From release 2.0 the stage holds
+every SRAM clock pin in a window of 0.55 to 0.65 ns instead, on the same
+raised estimate (section 12.2).
 
 The gate's clock pin sees the clock earlier than its bank by the
 subtree's delay, so the enable's clock-gating check is tighter than a
@@ -1139,9 +1149,9 @@ so Metal5 straps must cross both parts.
 8.2 Power estimate
 ------------------
 
-The block's power is estimated at the typical corner (1.2 V) for the
-workload, with the basis listed below. Every figure in this table is an
-estimate.
+The block's power was estimated before the first synthesis at the typical
+corner (1.2 V) for the workload, with clk_mac at 115 MHz, on the basis
+listed below. Every figure in this table is an estimate.
 
 ==============================  ===================================================================  ==========
 Part                            Basis                                                                Power (mW)
@@ -1164,6 +1174,11 @@ clk_mac, and the total is an upper estimate. It is taken as 45 mW, 37.5 mA
 on each rail. The workload run replaces it with a measured figure: 51.18
 mW on the layout of release 1.0 and 25.36 mW on that of release 1.1, with
 the clock gates of section 7.1 (layout runs, record "Clock gating").
+
+At 135 MHz the four clocked parts of the table scale by 135 / 115 to
+25.5, 8.2, 8.7 and 4.3 mW, while the SRAM part follows the PHY rate and
+stays at 3.6 mW. The upper estimate then becomes 50.3 mW. The workload
+target of the grade is 31.0 mW (section 12.1).
 
 8.3 Strap pitch
 ---------------
@@ -1201,11 +1216,13 @@ are per rail.
 The sum 1.5e-8 x P^2 + 2.4e-5 x P reaches 12 mV at P = 400 um, which is
 the largest pitch that the share allows. The grid uses 100 um. At that
 pitch the drop is 0.15 + 0.40 + 2.0 = 2.5 mV at twice the estimated
-density, 0.21% of the supply (estimate). The smaller pitch puts at least
-four straps of each net over each macro and three over each channel,
-lets the chip
-connect its TopMetal2 grid anywhere along the block, and keeps each SRAM
-supply pin within 50 um of Metal5 from a TopMetal1 strap.
+density, 0.21% of the supply (estimate). At 135 MHz the logic's share
+scales to 41.4 x 135 / 115 = 48.6 mW, and every drop with it, so the drop
+at the 100 um pitch becomes 2.9 mV and the share is reached at about 350
+um. The smaller pitch puts at least four straps of each net over each
+macro and three over each channel, lets the chip connect its TopMetal2
+grid anywhere along the block, and keeps each SRAM supply pin within 50
+um of Metal5 from a TopMetal1 strap.
 
 9 Scan
 ======
@@ -1218,7 +1235,7 @@ grouped by domain. About 6,300 flip-flops were expected, about 1,950 of
 them outside clk_mac. The RTL of release 1.0 has 7,888, of which 5,911
 are in clk_mac, 547 in clk_cfg, 506 in clk_bb and 924 in clk_sys, so
 clk_mac takes six chains and the other domains two. The split of the
-release layout is listed below, each mixed chain counting its lockup
+release 1.2 layout is listed below, each mixed chain counting its lockup
 latch with the domain after it.
 
 =====  ===================  ==========
@@ -1259,10 +1276,11 @@ metastable value from an asynchronous input and would drive ``scan_out``
 directly. ``scan_en``
 reaches all flip-flops and clock gates through a buffer tree.
 
-The limit of 1,100 flip-flops leaves room for about 900 flip-flops
-beyond the 7,888 of the RTL, since the eight ports are frozen and
-8 x 1,100 = 8,800. A chain of 1,100 flip-flops shifts in
-1,100 x 50 ns = 55 us at 20 MHz.
+The eight ports are frozen, so the limit of 1,100 flip-flops gives room
+for 8 x 1,100 = 8,800. That is about 900 beyond the 7,888 of releases
+1.x, and 863 beyond the 7,937 that the RTL of release 2.0 has at
+synthesis. A chain of 1,100 flip-flops shifts in 1,100 x 50 ns = 55 us
+at 20 MHz.
 
 10 Budgets
 ==========
@@ -1304,17 +1322,19 @@ Every net is held to 0.85 ns of slew at every corner, a limit that the
 constraints set and the flow repairs with a 20% margin, because the flow
 extracts one nominal RC model and the slow corner of sign-off reads a
 larger one. The limit is derived from the clk_mac period and the cell
-tables. At the slow corner an input edge of 1.263 ns instead of
-0.641 ns delays sg13g2_nand2_1 by 0.16 ns more at 23 fF (0.628 against
-0.466 ns) and passes on a slower edge, and the worst clk_mac path of
-release 1.0 had two nets at 1.3 ns, sized only until the path met. A
-limit of about a tenth of the clk_mac period (0.87 ns) keeps every edge
+tables. At the slow corner an input edge of 1.263 ns instead of 0.641 ns
+delays sg13g2_nand2_1 by 0.16 ns more at 23 fF (0.628 against 0.466 ns)
+and passes on a slower edge, and the worst clk_mac path of release 1.0
+had two nets at 1.3 ns, sized only until the path met. A limit of about a
+tenth of the 8.695 ns period of releases 1.x (0.87 ns) keeps every edge
 below the 1.263 ns point of the tables, where a net at the limit costs
-its load at most about 0.05 ns over one at 0.641 ns. It is taken as
-0.85 ns. Clock pins are held to 150 ps at the typical corner by the
-trees. On the release 1.0 netlist the limit took the worst clk_mac
-slack at placement from -1.03 to -0.16 ns, for 855 more buffers
-(layout runs, record "Clock gating").
+its load at most about 0.05 ns over one at 0.641 ns. It is taken as 0.85
+ns. The limit stays at 0.85 ns for the 135 MHz grade, where it is 11.5%
+of the 7.407 ns period, because the 1.263 ns point of the tables does not
+move with the clock. Clock pins are held to 150 ps at the typical corner
+by the trees. On the release 1.0 netlist the limit took the worst clk_mac
+slack at placement from -1.03 to -0.16 ns, for 855 more buffers (layout
+runs, record "Clock gating").
 
 10.2 Hold buffers
 -----------------
@@ -1395,9 +1415,10 @@ test=staging             Commits, flushes and fetch answers at random clk_sys ph
 The BlockAck protocol and the scoreboard's read-modify-write pipeline are
 model-checked before their RTL, as given in Pelotas-LMAC model checking.
 
-Sign-off is configured in ``signoff/lmac.toml``, which includes the locked
-limits in ``signoff/lmac.limits.toml``, with the modes ``func`` and
-``shift``. The project's scripts cover what the sign-off command does
+Releases 1.0 to 1.3 are signed off with ``signoff/lmac.toml``, which
+includes the locked limits in ``signoff/lmac.limits.toml``, and release
+2.0 at its own level (section 12), in both cases with the modes ``func``
+and ``shift``. The project's scripts cover what the sign-off command does
 not measure, as listed below.
 
 * A scan shift simulation through every chain.
@@ -1412,9 +1433,9 @@ not measure, as listed below.
 Flat timing across a hierarchy does not apply, because the block is one
 flat level.
 
-The RTL was frozen at commit 8568855, the first commit at which the
-placed block met the clk_mac period within 5% and every bench run
-passed. Every later RTL change has a reason from a review or from the
+The RTL of release 1.0 was frozen at commit 8568855, the first commit at
+which the placed block met the clk_mac period within 5% and every bench
+run passed. Every later RTL change has a reason from a review or from the
 model checking, named in its commit and listed in the release note of
 1.0. The RTL of release 1.0 is that of commit 93f1163.
 
@@ -1474,7 +1495,7 @@ slow corner, 6.89 ns with the late derate, which leaves 0.517 ns of the
 clk_mac period for the uncertainty (0.223 ns), the capture register's
 setup (0.35 to 0.45 ns, by the slew of its net) and the wire. The read
 data therefore goes from the macro pins straight into a register beside
-them, and the SRAM clocks arrive 0.55 to 0.6 ns before the registers',
+them, and the SRAM clocks arrive 0.55 to 0.65 ns before the registers',
 an offset that counts in the clk_mac skew. At least 0.524 ns is needed:
 the TX staging read of release 1.2 had 1.126 ns of slack with its SRAM
 clocks 0.40 ns early, and the shorter period takes 1.288 ns of it less
@@ -1504,7 +1525,7 @@ MEN, WEN, REN                       0.20 to 0.53 (up to 0.97)     0.13 to 0.15 (
 ==================================  ============================  ============================
 
 An early SRAM clock shortens the paths into the macro by the offset. At
-the worst setup of 0.97 ns, 7.407 - 0.60 - 0.97 - 0.223 = 5.61 ns
+the worst setup of 0.97 ns, 7.407 - 0.65 - 0.97 - 0.223 = 5.56 ns
 remain for the launching register and the wire, and the address, data
 and mask inputs have negative setup. Hold at the macro inputs gains the
 offset, since the launching registers see the edge later than the
@@ -1570,3 +1591,9 @@ whose BlockAck starts after the time-out (Pelotas-LMAC verification
 plan, section 7.8). The delay from ``phy_rx_start`` to the hold of the
 response time-out, from which both cases take their margins, is given in
 the Pelotas-LMAC interface, section 10.
+
+The bench is locked with two gaps at 7.407 ns. Control mutant 101 (the
+contention window stage after a success) survives, and two lines of RX
+staging that act on a clk_mac reset are unreached. Added cases close
+both and are folded into the locked bench after release 2.0
+(Pelotas-LMAC verification plan, section 7.9).
