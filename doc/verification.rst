@@ -18,8 +18,8 @@ package ``lmac_ref_pkg`` holds the CRC-32 and CRC-8, the A-MPDU delimiter
 and its resync search, the frame builders (data, QoS data, RTS, CTS, ACK,
 BlockAckReq, BlockAck and beacon), both peer hashes, the recipient window
 rules and the originator's settlement rules. The bench is self-checking
-and needs no input file, so ``tests/cases/`` stays empty. A run that
-passes every check ends with ``BENCH PASS``. The first failed check
+and reads no input file. A run that passes every check ends with
+``BENCH PASS``. The first failed check
 prints ``BENCH FAIL`` with the run, the reason and the time, and ends
 the run with ``$fatal``, so the simulator exits with a non-zero status.
 The bench uses no DPI, writes no file, overrides no parameter and builds
@@ -35,15 +35,16 @@ half a minute.
 ------------------------------
 
 The clocks run at the periods below. ``clk_cfg`` toggles in the same time
-step as each rising ``clk_mac`` edge, so their rising edges coincide.
-The ``clk_mac`` edges are placed on absolute times, so the period stays
-8.695 ns although each half period is rounded to 1 ps.
+step as each rising ``clk_mac`` edge, so their rising edges coincide. The
+``clk_mac`` edges are placed on absolute times, so the period stays exact
+although each half period is rounded to 1 ps. Without ``+period_ns`` the
+bench runs clk_mac at 8.695 ns, the period of releases 1.x.
 
 =========  ===========  ===============================================
 Clock      Period (ns)  Source in the bench
 =========  ===========  ===============================================
-clk_mac    8.695        ``+period_ns``, which the sign-off run appends
-clk_cfg    17.39        clk_mac divided by two
+clk_mac    7.407        ``+period_ns``, which the sign-off run appends
+clk_cfg    14.814       clk_mac divided by two
 clk_bb     12.5         free-running, 3.1 ns phase offset
 clk_sys    10.0         free-running, 1.7 ns offset; 10.013 ns in
                         ``staging`` to slide across every clk_mac phase
@@ -69,13 +70,13 @@ of one domain alone is asserted in the same way, held for 20 of its
 cycles and released. A request written at the release reaches the ports
 together with it, so the first rising edge after the release takes it.
 
-``TICK`` is set to 4, so one microsecond is 34.8 ns and every timer runs
-29 times faster than in the chip. The watchdog ends a run after 4 ms of
-simulated time and names the last condition the bench was waiting for
-and any AXI4-Lite access still open.
+``TICK`` is set to 4, so one microsecond is 29.6 ns at 7.407 ns (34.8 ns
+at 8.695 ns) and every timer runs about 34 times faster than in the chip.
+The watchdog ends a run after 4 ms of simulated time and names the last
+condition the bench was waiting for and any AXI4-Lite access still open.
 Waits for the block fail sooner where the interface bounds them, for
-example a fetch request within 200 us of a descriptor or a PPDU within
-1 ms.
+example a fetch request within 200 us of a descriptor or a PPDU within 1
+ms.
 
 1.2 Checks in every run
 -----------------------
@@ -95,9 +96,10 @@ The checks below run in every test, in addition to the test's own.
 * Every ACK, CTS and BlockAck is compared byte for byte with the model,
   including its duration field (received duration less ``RESP`` airtime
   and SIFS, floored at 0) and FCS. Its ``phy_tx_start`` must come within
-  14 clk_mac plus 6 clk_bb cycles (196.7 ns at 8.695 ns) of the clk_bb edge
-  that took the last received byte, whenever no PPDU was being sent. No
-  response may appear where the model expects none.
+  14 clk_mac plus 6 clk_bb cycles (178.698 ns at 7.407 ns, 196.7 ns at
+  8.695 ns) of the clk_bb edge that took the last received byte, whenever
+  no PPDU was being sent. No response may appear where the model expects
+  none.
 * Every received frame delivered on ``m_axis_rx_`` must be the next one
   the model expects, in order, with the status beat of the Pelotas-LMAC
   interface, section 4.2, and the MPDU bytes without FCS. ``tkeep`` must
@@ -334,10 +336,12 @@ Figure                          Measured as                                     
 ``rx_delivered_permille``       MPDU bytes without FCS delivered on                >= 1000
                                 ``m_axis_rx_`` over those of the deliverable
                                 MPDUs sent to the PHY, times 1,000
-``response_latency_ns``         Longest time from the clk_bb edge that took the    <= 196.7
+``response_latency_ns``         Longest time from the clk_bb edge that took the    <= 178.69
                                 last received byte to the edge that saw
                                 ``phy_tx_start`` of the response
 ==============================  =================================================  =========
+
+The latency goal is that of release 2.0. Releases 1.x held it to 196.7 ns.
 
 Every run also prints ``FIGURE cycles``, the clk_mac cycles it simulated,
 and the number of PPDUs of each kind that the response bit separates.
@@ -357,7 +361,7 @@ R2     Commits of long frames with random clk_sys phase             staging
 R3     ADDBA set-up through AXI4-Lite, then an A-MPDU               blockack
 R4     Best effort starved by the channel while voice keeps its     edca
        rate
-R5     Gray bits bounded by 8.695 ns                                sign-off sdc and slack, not
+R5     Gray bits bounded by the clk_mac period                      sign-off sdc and slack, not
                                                                     the bench
 R6     rst_mac_n and rst_cfg_n alone during indirect table          reset_mac, reset_cfg
        writes, read-back of every entry
@@ -422,11 +426,11 @@ Case     Sequence                                                      Check
 Cases 6.9 and 6.11 use the frames and table entries of the model
 checking. In case 6.9 the bench raises ``phy_rx_start`` only at a clk_bb
 edge that falls in the wanted eighth of the clk_mac period after a rising
-clk_mac edge. Successive clk_bb edges move 3.805 ns against clk_mac, so
-every eighth is reached within 8 clk_bb cycles, and the run fails if
-none comes within 32. Each MPDU must be acknowledged within the latency
-of section 1.2 and delivered, and the window and bitmap of entry 21 are
-read back after it.
+clk_mac edge. At 7.407 ns successive clk_bb edges move 5.093 ns against
+clk_mac, so every eighth is reached within 12 clk_bb cycles (3.805 ns and
+8 cycles at 8.695 ns), and the run fails if none comes within 32. Each
+MPDU must be acknowledged within the latency of section 1.2 and
+delivered, and the window and bitmap of entry 21 are read back after it.
 
 In case 6.11 window entry 21 (peer 2, TID 5) holds start 100 with the
 agreement and bitmap 0, and entry 19 (TID 3) holds start 700 with bitmap
@@ -870,12 +874,13 @@ other rings share the same rule with another base index.
 
 Case 6.10 of the model checking is not replayed. It needs the words of a
 subframe to reach the parser 4 clk_mac cycles apart. The PHY writes a
-word every 4 clk_bb cycles (5.75 clk_mac cycles), and a real write
-pointer synchronizer can take one cycle off that gap, but the
-synchronizers of the bench never do, so its words arrive 5 or 6 cycles
-apart. It cannot shorten the gap through the ports without running
-clk_bb faster than its 12.5 ns. That case is therefore checked only by
-the model run ``scoreboard_rmw_swap4``.
+word every 4 clk_bb cycles (6.75 clk_mac cycles at 7.407 ns, 5.75 at
+8.695 ns), and a real write pointer synchronizer can take one cycle off
+that gap, but the synchronizers of the bench never do, so its words
+arrive 6 or 7 cycles apart (5 or 6 at 8.695 ns). It cannot shorten the
+gap through the ports without running clk_bb faster than its 12.5 ns.
+That case is therefore checked only by the model run
+``scoreboard_rmw_swap4``.
 
 The bench never starts a PPDU within four clk_bb cycles of the end of one
 that holds a short MPDU, so the case of the Pelotas-LMAC interface,
@@ -994,17 +999,18 @@ changes are listed below.
 ---------------
 
 Release 1.3 changes the function, and the locked bench stays as it is.
-The RTL, model and bench changes are patches in ``eco/rx_restart``,
-which make applies to a copy of the sources (``make eco-source``). The
-bench patch only adds lines, and ``signoff lock`` passes on the
-unchanged ``tb/``. The new cases run inside the ``blockack`` and
-``peers`` runs, so the bench keeps its twelve runs, and each variant can
-also run alone (``+test=quick_restart +variant=N``). They are listed
-below. Every quick-restart case uses a 30-byte QoS data MPDU from one
-peer on a TID under an agreement, followed by an 80-byte data PPDU from
-another peer, and times the first response with a monitor of its own,
-because the bench's response check would measure it from the second
-PPDU.
+The RTL, model and bench changes are patches in ``eco/rx_restart``, which
+make applied to a copy of the sources at the commit of release 1.3
+(ab4724c, ``make eco-source``). From release 2.0 the function is in
+``rtl/`` and the bench patch in the locked bench (section 7.9). The bench
+patch only adds lines, and ``signoff lock`` passes on the unchanged
+``tb/``. The new cases run inside the ``blockack`` and ``peers`` runs, so
+the bench keeps its twelve runs, and each variant can also run alone
+(``+test=quick_restart +variant=N``). They are listed below. Every
+quick-restart case uses a 30-byte QoS data MPDU from one peer on a TID
+under an agreement, followed by an 80-byte data PPDU from another peer,
+and times the first response with a monitor of its own, because the
+bench's response check would measure it from the second PPDU.
 
 =======  =====================================  ==========  ===============================================
 Variant  Case                                   Run         Checks
@@ -1112,9 +1118,11 @@ time-out falls due. A time-out that falls due four ticks late fails the
 companion and passes case 6.3. A late time-out is caught only when its
 lateness exceeds the companion's gap of one to about 3.7 ticks, so a
 mutant two ticks late was caught at 7.407 ns and missed at 8.695 ns in
-a run by hand. CI runs the fixed bench at both periods (``make
-grade-bench``); the mutants, the unfixed bench and the sweep run outside
-CI.
+a run by hand. The fixed bench is the locked bench of release 2.0, which
+CI runs at both periods (section 7.9). The mutants (``make
+grade-mutants``) and the sweep (``make grade-timeout-sweep``) run outside
+CI. The unfixed bench ran on a copy of the sources through targets that
+were removed at release 2.0.
 
 With the fix, the coverage and mutant checks of the sign-off command
 give the release 1.3 figures at 8.695 ns (2,782 of 2,840 lines, 1,003 of
@@ -1123,4 +1131,97 @@ give the release 1.3 figures at 8.695 ns (2,782 of 2,840 lines, 1,003 of
 mutant 101, a contention window stage of 4 instead of 0 after a
 successful transmission, escapes the ``edca_template`` run, and the
 ``reset_mac`` run no longer meets a spare word of RX staging with its
-reset. Both need a test before the bench of the grade is locked.
+reset. The bench was locked for release 2.0 with both gaps, and the
+added cases of section 7.9 close them after that release.
+
+7.9 Release 2.0
+---------------
+
+The locked bench of release 2.0 is the bench of section 7.8, kept in
+``tb/``. It is the release 1.3 bench with case 6.3 timed from the clk_mac
+period and the companion case that expects the retry. The sign-off runs
+it at 7.407 ns, and ``make bench-115`` runs it on a copy of the sources
+at 8.695 ns, with clk_cfg at 17.39 ns. ``make signoff-bench`` runs the
+lock, design, bench, mutant and coverage checks of the ``lmac135`` level
+on ``rtl/``. CI runs both targets. The results on the frozen RTL are
+listed below.
+
+==========  ===========  ========================================
+clk_mac     Items        Response latency
+==========  ===========  ========================================
+7.407 ns    18 of 18     125 ns, against 178.69 ns
+8.695 ns    18 of 18     137.5 ns
+==========  ===========  ========================================
+
+Two gaps of the locked bench at 7.407 ns are closed by added cases,
+which ``tests/cases/speed_grade/tb_cases.patch`` applies to a copy of
+the locked bench. The patch adds two runs that no existing run calls,
+listed below.
+
+========================  ==================================================  ==============================================
+Run                       Stimulus and checks                                 Closes
+========================  ==================================================  ==============================================
+``+test=cw_reset``        Six rounds of voice MPDUs in pairs, the first       Control mutant 101, the contention window
+                          acknowledged and the second losing its first        stage left at 4 instead of 0 after a success
+                          response. Each retry must start within 112 us,      (``rtl/lmac_chan_access.sv`` line 274 in the
+                          counted in bench ticks, of its failure (ECWmin 0,   mutant check's listing)
+                          ECWmax 10). An A-MPDU whose first delimiter byte
+                          is 0x80 closes the run.
+``+test=rx_stall_reset``  A received frame of 2,000 bytes stalled on          The two lines of RX staging that turn a
+                          ``m_axis_rx_`` after its first beat, with           waiting spare beat into the abort beat when
+                          ``tready`` low through a clk_mac reset. The         clk_sys sees the clk_mac reset
+                          packet must end with ``tlast`` and ``tuser``, the   (``rtl/lmac_staging_rx.sv`` lines 599 and 639)
+                          stalled beat must hold, the cut frame is never
+                          delivered and the next frame is delivered whole.
+========================  ==================================================  ==============================================
+
+The patch also mends two faults of the bench. The end of a transmitted
+PPDU took every PPDU whose first byte is 0x80 for a beacon and awaited
+no response, but an A-MPDU whose first MPDU is 100 bytes long starts
+with the delimiter byte 0x80. Only a PPDU without the aggregate bit can
+now be a beacon. The companion of case 6.3 stopped awaiting its response
+as soon as its PPDU ended, so a fetch of the retry before the time-out
+went unchecked. It now waits for N - 1 ticks of the time-out of N ticks
+that it wrote.
+
+The bench takes at most twelve runs, which the existing runs fill, so
+the added runs are judged on a second copy of the sources whose design
+description lists them alone. The targets of the added cases are listed
+below.
+
+==========================  ==========================================================================
+Target                      Result
+==========================  ==========================================================================
+``bench-cases``             The existing runs on the patched bench, and the added runs on the second
+                            copy, at 7.407 ns and at 8.695 ns (in CI)
+``bench-cases-coverage``    Passes when the added runs reach both lines of RX staging
+``bench-cases-mutant``      Passes when ``cw_reset`` fails the RTL patch of mutant 101, and prints
+                            the locked bench's outcome on that patch
+``bench-cases-mutant-run``  Passes when the sign-off's own mutant runs on the second copy draw
+                            mutant 101 with the same change and catch it
+``bench-cases-fault``       Passes when the coverage check fails on the locked bench's list of
+                            unreached lines, with both lines named (in CI)
+==========================  ==========================================================================
+
+The results on the frozen RTL are listed below.
+
+================================================  ====================================================
+Run                                               Result
+================================================  ====================================================
+Added runs, 7.407 ns and 8.695 ns                 Pass
+Existing runs with the patch, 7.407 ns            The same result lines and figures as without it
+``cw_reset`` on the patch of mutant 101           "retry 345.5 us after a failure that followed a
+                                                  success, CW not reset"
+Locked ``edca_template`` on that patch            Fails from the bench's own start ("retry 156.5 us
+                                                  after a failure that followed a success, CW not
+                                                  reset")
+RX staging lines 599 and 639                      Reached by the added runs
+================================================  ====================================================
+
+The patch is folded into the locked bench only after release 2.0. The
+coverage and mutant figures of the release 2.0 sign-off are therefore
+those of the locked bench, in which mutant 101 survives and the two
+lines of RX staging stay unreached. The sign-off's mutant runs start from
+random register values, and under that start the backoff that
+``edca_template`` draws lets mutant 101 pass, although the same run fails
+the patched RTL from the bench's own start.
