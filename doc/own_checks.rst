@@ -68,7 +68,6 @@ own-gating-checks           ``gating_checks`` in ``func`` and in ``shift`` at th
 own-gray-skew               ``gray_skew`` at the slow, typical and fast corners
 own-spare-cells             ``spare_cells`` on the final layout
 own-faults                  Every check on its fault case (section 4)
-eco-own-checks              Every check on the ECO layout, and ``spare_paths`` in both modes
 ==========================  ==================================================================
 
 The inputs are make variables with the defaults below. Any of them can
@@ -79,7 +78,7 @@ Variable              Default                                Content
 ====================  =====================================  ===========================================
 CHECK_LAYOUT          ``build/lmac/final/lmac.odb``          Final layout database
 CHECK_DEF             ``build/lmac/final/lmac.def``          Final DEF, which the parasitics must match
-CHECK_PARASITICS      ``build/signoff/lmac/parasitics``      SPEF folder, or ``extract``
+CHECK_PARASITICS      ``build/signoff/lmac135/parasitics``   SPEF folder, or ``extract``
 CHECK_NETLIST         ``build/lmac/final/lmac.v``            Netlist for the simulations
 CHECK_SYNTH_NETLIST   ``build/lmac/synth/lmac.v``            Synthesized netlist for the X-check
 CHECK_CHAINS          ``build/lmac/place/scan_chains.txt``   Scan chain order written by the stitching
@@ -88,10 +87,11 @@ CHECK_PLACED          ``build/lmac/place/lmac.odb``          Layout at the end o
 ====================  =====================================  ===========================================
 
 The netlist defaults to the placed one (``build/lmac/place/lmac.v``) until
-a final netlist exists. ``make eco-own-checks`` sets these variables to
-the ECO layout in ``build/rx_restart``, its sign-off parasitics, its
-patched synthesis and design description, and the base's placement and
-chains, which the ECO keeps. It also sets ``CHECK_SPARES_USED`` and
+a final netlist exists. For the ECO layout of release 1.3, ``make
+eco-own-checks`` at the commit of that release (ab4724c) set these
+variables to the ECO layout, its sign-off parasitics, its patched
+synthesis and design description, and the base's placement and chains,
+which the ECO keeps. It also set ``CHECK_SPARES_USED`` and
 ``CHECK_SPARES_DELAY`` to the lists that the ECO stage wrote.
 
 The timing checks read one SPEF for each corner from the sign-off run's
@@ -265,8 +265,8 @@ and the reach of the free ones.
 output of each spare that an ECO uses, at the slow, typical and fast
 corners in the mode given, with the parasitics of the ECO's sign-off run.
 It fails when a path has negative slack or when no timed path passes
-through a listed spare, which a free spare in the list shows (``make
-eco-spare-paths-fault``).
+through a listed spare, which a free spare in the list showed (``make
+eco-spare-paths-fault`` at the commit of release 1.3).
 
 3.11 Measurements for the clock gating
 --------------------------------------
