@@ -1216,7 +1216,16 @@ Locked ``edca_template`` on that patch            Fails from the bench's own sta
                                                   after a failure that followed a success, CW not
                                                   reset")
 RX staging lines 599 and 639                      Reached by the added runs
+``bench-cases-mutant-run``                        Fails: mutant 101 of that copy's draw is another
+                                                  change (``phase == PHASE_IDLE`` stuck at 1 in the
+                                                  TX builder), which survives
 ================================================  ====================================================
+
+The mutant runs of the sign-off draw their mutants afresh for each copy
+of the sources, so the copy that runs the added cases alone numbers
+another change as mutant 101, and ``bench-cases-mutant-run`` stops on
+it. The catch of the contention window mutant rests on
+``bench-cases-mutant`` until the patch is folded in.
 
 The patch is folded into the locked bench only after release 2.0. The
 coverage and mutant figures of the release 2.0 sign-off are therefore
