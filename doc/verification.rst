@@ -1221,11 +1221,11 @@ RX staging lines 599 and 639                      Reached by the added runs
                                                   TX builder), which survives
 ================================================  ====================================================
 
-The mutant runs of the sign-off draw their mutants afresh for each copy
-of the sources, so the copy that runs the added cases alone numbers
-another change as mutant 101, and ``bench-cases-mutant-run`` stops on
-it. The catch of the contention window mutant rests on
-``bench-cases-mutant`` until the patch is folded in.
+On the copy that runs the added cases alone, the mutant runs of the
+sign-off numbered another change as mutant 101, and
+``bench-cases-mutant-run`` stops on it. Why the draw differs from that
+of the locked bench was not found. The catch of the contention window
+mutant rests on ``bench-cases-mutant`` until the patch is folded in.
 
 The patch is folded into the locked bench only after release 2.0. The
 coverage and mutant figures of the release 2.0 sign-off are therefore
