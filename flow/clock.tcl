@@ -48,7 +48,7 @@ foreach clock $::env(CLOCK_PORTS) {
 estimate_parasitics -placement
 foreach clock $::env(CLOCK_PORTS) {
   align_sram_clocks $clock func_slow $::env(SRAM_CLOCK_ALLOWANCE) $::env(SRAM_CLOCK_CORRECTION) \
-    $::env(SRAM_CLOCK_LEAST)
+    $::env(SRAM_CLOCK_LEAST) $::env(SRAM_CLOCK_EARLY)
 }
 estimate_parasitics -placement
 

@@ -158,13 +158,16 @@ export CLOCK_DELAY_LIMIT      = 16
 export CLOCK_GATE_CELL        = sg13g2_slgcp_1
 export GATED_BUFFER           = sg13g2_buf_4
 export GATED_ALLOWANCE        = 0.1
-# The SRAM clocks arrive between the least offset and the allowance
-# before the latest register of their domain. The 512x32 read needs at
-# least 0.524 ns at 135 MHz, and the skew limit of 0.7 ns counts the
-# offset. The smallest buffer, driving the pin alone, delays it by less
-# than the width of that window.
-export SRAM_CLOCK_ALLOWANCE   = 0.65
+# The SRAM clocks arrive up to the allowance before the latest register
+# of their domain. The TX staging reads of the 512x32 macros need at
+# least 0.524 ns at 135 MHz, so their clock pins come no later than the
+# least offset. The skew limit of 0.7 ns counts the offset, and routing
+# added about 0.09 ns to it on the first release candidate. The smallest
+# buffer, driving the pin alone, delays it by less than the width of
+# that window.
+export SRAM_CLOCK_ALLOWANCE   = 0.62
 export SRAM_CLOCK_LEAST       = 0.55
+export SRAM_CLOCK_EARLY       = u_txs0.u_mem/A_CLK u_txs1.u_mem/A_CLK
 export SRAM_DELAY_CELL        = sg13g2_buf_1
 export SRAM_CLOCK_CORRECTION  = 0.05
 export CLOCK_GROUPS           = {clk_mac clk_cfg} {clk_bb} {clk_sys}

@@ -460,9 +460,10 @@ proc report_gating_checks {file groups} {
 
 # The tree builder clocks the SRAMs 0.3 to 0.55 ns before the registers
 # of their domain, which helps their read and input hold but spends the
-# skew limit, SRAM clock pins included. An SRAM clock pin later than the
-# latest register of its domain less the least offset is moved up its
-# tree, one buffer at a time, to the net that drives that buffer. One
+# skew limit, SRAM clock pins included. A read clock pin that needs an
+# early clock and comes later than the latest register of its domain less
+# the least offset is moved up its tree, one buffer at a time, to the net
+# that drives that buffer. One
 # earlier than the latest register less the allowance gets delay cells
 # at the pin, one at a time, until it is within it. The placement
 # estimate reads the latest registers early against the routed wires,
@@ -501,7 +502,7 @@ proc advance_sram_clock {name clock scene latest least} {
   return $moves
 }
 
-proc align_sram_clocks {clock scene allowance {correction 0.0} {least 0.0}} {
+proc align_sram_clocks {clock scene allowance {correction 0.0} {least_offset 0.0} {early_pins {}}} {
   set block [ord::get_db_block]
   set latest ""
   set srams {}
@@ -522,6 +523,10 @@ proc align_sram_clocks {clock scene allowance {correction 0.0} {least 0.0}} {
   set latest [expr {$latest + $correction}]
   set added 0
   foreach name $srams {
+    set least 0.0
+    foreach pattern $early_pins {
+      if {[string match $pattern $name]} { set least $least_offset }
+    }
     set moves [advance_sram_clock $name $clock $scene $latest $least]
     set arrival [pin_arrival [get_pins $name] $clock $scene]
     set count 0
