@@ -461,8 +461,11 @@ fault. The lower end of the planned SRAM clock offset was raised to the
        BlockAck after the time-out and expects the retry. The fix is a
        patch on the release 1.3 testbench, locked before the RTL of the
        grade changes.
-     - ``tests/cases/speed_grade``; record "135 MHz grade: testbench of case 6.3"; ``make
-       grade-bench`` at 7.407 and 8.695 ns in CI.
+     - The locked bench in ``tb/``: the sign-off's bench check at
+       7.407 ns on the release 2.0 RTL and its gate simulation on the
+       2.0 layout, ``make bench-115`` at 8.695 ns (both in CI), ``make
+       grade-mutants`` and ``make grade-timeout-sweep``; record "135 MHz
+       grade: testbench of case 6.3" and the release 2.0 record.
    * - G2
      - The eight scan chains hold 985 to 990 flip-flops against a limit
        of 1,000, so only 110 places are free, and the frozen core leaves
@@ -472,9 +475,12 @@ fault. The lower end of the planned SRAM clock offset was raised to the
        check and the specification with the RTL of the grade; area
        budget at synthesis about 775,000 um2 after scan; registers at
        region boundaries chosen against both.
-     - Record "135 MHz survey": 746,998 um2 after scan and chains of 985
-       to 990 for the release 1.3 function at the grade; the limit of
-       1,100 is not yet set in the flow.
+     - ``SCAN_CHAIN_LIMIT`` of 1,100 in ``flow/config.mk``, read by the
+       chain check (``make check-floorplan`` and its fault cases in CI);
+       on the 2.0 layout 8 chains of 988 to 994 flip-flops, shifted in
+       full by the own scan shift simulation, and 749,004 um2 of cells
+       at 52.0% starting utilization (record "135 MHz trial to freeze",
+       run 93).
    * - G3
      - The sign-off of releases 1.0 to 1.3 cannot meet the lock of the
        grade, which holds the release 1.3 testbench and the ``lmac135``
@@ -483,5 +489,6 @@ fault. The lower end of the planned SRAM clock offset was raised to the
      - Releases 1.x stay buildable from their commits and are shown to
        reproduce by their netlist, DEF and GDS checksums; their verdicts
        stand as recorded against the lock of their time.
-     - Not yet run: a fresh build of ab4724c compared with its recorded
-       checksums comes with release 2.0.
+     - A fresh clone of ab4724c rebuilt the base, whose netlist, DEF and
+       GDS equal the recorded checksums, and the ECO layout, whose
+       checksums are now recorded (record "Release 1.3", section 10).
