@@ -1161,12 +1161,12 @@ listed below.
 ========================  ==================================================  ==============================================
 Run                       Stimulus and checks                                 Closes
 ========================  ==================================================  ==============================================
-``+test=cw_reset``        Six rounds of voice MPDUs in pairs, the first       Control mutant 101, the contention window
-                          acknowledged and the second losing its first        stage left at 4 instead of 0 after a success
-                          response. Each retry must start within 112 us,      (``rtl/lmac_chan_access.sv`` line 274 in the
-                          counted in bench ticks, of its failure (ECWmin 0,   mutant check's listing)
-                          ECWmax 10). An A-MPDU whose first delimiter byte
-                          is 0x80 closes the run.
+``+test=cw_reset``        Six rounds of voice MPDUs in pairs, the first       Control mutant 101, whose failure after a
+                          acknowledged and the second losing its first two    success steps the contention window stage
+                          responses. Each of the two retries must start       from 0 to 5 instead of 1 (bit 2 inverted,
+                          within 112 us, counted in bench ticks, of its       ``rtl/lmac_chan_access.sv`` line 274)
+                          failure (ECWmin 0, ECWmax 10). An A-MPDU whose
+                          first delimiter byte is 0x80 closes the run.
 ``+test=rx_stall_reset``  A received frame of 2,000 bytes stalled on          The two lines of RX staging that turn a
                           ``m_axis_rx_`` after its first beat, with           waiting spare beat into the abort beat when
                           ``tready`` low through a clk_mac reset. The         clk_sys sees the clk_mac reset
@@ -1210,22 +1210,29 @@ Run                                               Result
 ================================================  ====================================================
 Added runs, 7.407 ns and 8.695 ns                 Pass
 Existing runs with the patch, 7.407 ns            The same result lines and figures as without it
-``cw_reset`` on the patch of mutant 101           "retry 345.5 us after a failure that followed a
-                                                  success, CW not reset"
-Locked ``edca_template`` on that patch            Fails from the bench's own start ("retry 156.5 us
+``cw_reset`` on the patch of mutant 101           "retry 634.1 us after a second failure, CW not
+                                                  2 x CW + 1"
+Locked ``edca_template`` on that patch            Fails from the bench's own start ("retry 597.4 us
                                                   after a failure that followed a success, CW not
                                                   reset")
 RX staging lines 599 and 639                      Reached by the added runs
-``bench-cases-mutant-run``                        Fails: mutant 101 of that copy's draw is another
-                                                  change (``phase == PHASE_IDLE`` stuck at 1 in the
-                                                  TX builder), which survives
+``bench-cases-mutant-run``                        The mutant is caught by ``cw_reset`` in the
+                                                  sign-off's own mutant runs, from their random
+                                                  start
 ================================================  ====================================================
 
-On the copy that runs the added cases alone, the mutant runs of the
-sign-off numbered another change as mutant 101, and
-``bench-cases-mutant-run`` stops on it. Why the draw differs from that
-of the locked bench was not found. The catch of the contention window
-mutant rests on ``bench-cases-mutant`` until the patch is folded in.
+The draw of the sign-off's mutant runs numbers each mutant by the text
+of its file's path too, so the copy that runs the added cases alone
+numbers the contention window mutant 102. ``bench-cases-mutant-run``
+finds it by its change. Its run command in that copy is listed below,
+with the line that the run printed.
+
+.. code-block:: text
+
+   cd /work/main && prlimit --fsize=50000000 --core=0 --stack=1000000000
+     build/signoff/bench-cases-mutants/mutants/bench0/test=cw_reset.sh +verilator+seed+1
+     +verilator+rand+reset+1 +test=cw_reset +period_ns=7.407 +signoff_mutant=102
+   BENCH FAIL cw_reset: retry 634.1 us after a second failure, CW not 2 x CW + 1 at 47221.850 ns
 
 The patch is folded into the locked bench only after release 2.0. The
 coverage and mutant figures of the release 2.0 sign-off are therefore
