@@ -7,7 +7,7 @@
 Pelotas-LMAC release notes
 ==============================
 
-1 Release 1.3
+2 Release 1.3
 =============
 
 Release 1.3 of the ``lmac`` block makes its first change of function
@@ -24,7 +24,7 @@ signoff`` signs off both layouts, each with its own configuration, and
 release bars to the ECO (Pelotas-LMAC layout runs, record "Release
 1.3"). The layout is layout run 81.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes of the release are listed below with their reasons.
@@ -54,7 +54,7 @@ the patched RTL by the ECO's sign-off configuration, and by ``make
 eco-equiv``. The base's proof on it fails at exactly the 32 registers of
 the FIFO's read side that the change names.
 
-1.2 Views
+2.2 Views
 ---------
 
 ``make eco-views`` builds every view from the ECO layout, and its checks
@@ -63,25 +63,25 @@ shape are those of release 1.2, which ``scripts/lef_footprint`` compares
 with the footprint. The netlist holds the seven spares in use, and the
 GDS differs from release 1.2 on Metal1 to Metal4 and Via1 to Via3.
 
-1.3 Targets and results
+2.3 Targets and results
 -----------------------
 
-The README, section 1, lists every target with the release 1.3 figure.
+Section 6 lists every target with the release 1.3 figure.
 Power on the workload is 25.49 mW (goal 25.6 mW). Setup slack at the
 slow corner is 0.493 ns, on the new hold path, against 0.902 ns in
 release 1.2. Hold, the clock-gating checks, skew and insertion, the
 Gray pointer skew, the hold buffers and the static drop are those of
 release 1.2, since the ECO moves no clock and adds no buffer.
 
-1.4 Weaknesses
+2.4 Weaknesses
 --------------
 
 The setup margin at the slow corner is smaller, the hold costs a cycle
 after each word of an MPDU that requested its entry, and the new cases
 show the release 1.2 weakness at a gap of one clk_bb cycle only. The
-README, section 2, lists these with the older items.
+Section 6.2 lists these with the older items.
 
-2 Release 1.2
+3 Release 1.2
 =============
 
 Release 1.2 of the ``lmac`` block is commit 47eef45. It is an ECO-ready
@@ -95,7 +95,7 @@ SIGNOFF PASS, with nothing pending and the own checks passing 9 of 9
 (Pelotas-LMAC layout runs, record "Release 1.2"). The layout is layout
 run 76.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The changes of the release are listed below with their reasons.
@@ -132,7 +132,7 @@ The final netlist is proved equal to the RTL of release 1.1 by the
 sign-off equivalence check and by ``make equiv``, with the clones and
 gates as enables. The spares drive nothing.
 
-2.2 Views
+3.2 Views
 ---------
 
 ``make views`` rebuilt every view from the release 1.2 layout in the
@@ -144,11 +144,11 @@ have new timing at every pin. The clock insertion delays changed (clk_mac
 1.993 to 1.812 ns and clk_sys 1.307 to 1.583 ns at the slow corner), as
 the integration notes, section 4, give by corner.
 
-2.3 Targets and results
+3.3 Targets and results
 -----------------------
 
-The targets of the release are listed below. The README, section 1,
-lists every target for the three releases.
+The targets of the release are listed below. Section 6 lists every
+target for releases 1.0 to 1.3.
 
 =============================================  ===============  ===============  ===============
 Target                                         Limit            Release 1.1      Release 1.2
@@ -166,7 +166,7 @@ Die                                            release 1.1      3,273.60 x      
                                                                 816.48 um        816.48 um
 =============================================  ===============  ===============  ===============
 
-2.4 Weaknesses
+3.4 Weaknesses
 --------------
 
 The skew of clk_bb (0.206, 0.146 and 0.108 ns at the three corners) and
@@ -174,9 +174,9 @@ of clk_cfg at the fast corner (0.057 ns) is above release 1.1's, though
 far under the 0.7 ns limit. The hold-buffer target is met by 3.5 um2.
 71 gates still reach over 400 um, since clones keep at least four
 registers. The TX staging read path lost 0.179 ns of slack (1.126 ns).
-The README, section 2, lists these with the older items.
+The Section 6.2 lists these with the older items.
 
-3 Release 1.1
+4 Release 1.1
 =============
 
 Release 1.1 of the ``lmac`` block is commit 70bec1d. It
@@ -189,7 +189,7 @@ bars. Both gave SIGNOFF PASS, with nothing pending and the own checks
 passing 8 of 8 (Pelotas-LMAC layout runs, record "Release 1.1"). The
 layout is layout run 65.
 
-3.1 Changes
+4.1 Changes
 -----------
 
 The changes of the release are listed below with their reasons.
@@ -225,7 +225,7 @@ netlist is proved equal to the gated RTL, with the gates as enables, and
 to the release 1.0 RTL at every output and macro pin (``make
 equiv-release``, with an edge at which a clear ends taken as settled).
 
-3.2 Views
+4.2 Views
 ---------
 
 ``make views`` rebuilt every view from the release 1.1 layout in the
@@ -238,11 +238,11 @@ timing, and the SDC files hold the slew limit and the enable capture. No
 port changed. The clock insertion delays rose (clk_mac 1.565 to 1.993 ns
 at the slow corner), as the integration notes, section 4, give by corner.
 
-3.3 Targets and results
+4.3 Targets and results
 -----------------------
 
-The main targets are listed below for both releases. The README,
-section 1, lists every target.
+The main targets are listed below for both releases. Section 6 lists
+every target.
 
 ===========================================  ==================  ======================  ======================
 Target                                       Limit               Release 1.0             Release 1.1
@@ -265,11 +265,11 @@ Mutants, all and control                     26 of 30, 14 of 20  29 of 30, 20 of
 DRC and LVS                                  clean               clean                   clean
 ===========================================  ==================  ======================  ======================
 
-3.4 Known weaknesses
+4.4 Known weaknesses
 --------------------
 
-The weaknesses below are new in release 1.1. The README, section 2,
-gives each with its reason, together with those of release 1.0 that
+The weaknesses below are new in release 1.1. Section 6.2 gives each
+with its reason, together with those of release 1.0 that
 remain.
 
 * Three mutants survive in the gating logic, and the locked bench does
@@ -282,7 +282,7 @@ remain.
 * The scan-shift hold buffers grew to 985 cells, since the chains are
   stitched without regard to the gated branches.
 
-4 Release 1.0
+5 Release 1.0
 =============
 
 
@@ -314,7 +314,7 @@ No entry load for another TID after a      Model checking, case 6.11
 BlockAck request
 =========================================  ===========================================
 
-4.1 Views
+5.1 Views
 ---------
 
 ``make views`` builds the views below from the release layout and checks
@@ -335,7 +335,7 @@ File                        Content
 ``lmac_MODE.sdc``           Flat constraints of each mode
 ==========================  ==================================================
 
-4.2 Targets and results
+5.2 Targets and results
 -----------------------
 
 The main targets of the requirements are listed below against the
@@ -358,7 +358,7 @@ Mutants, all and control                     26 of 30, 14 of 20  29 of 30, 20 of
 DRC and LVS                                  clean               clean
 ===========================================  ==================  ======================
 
-4.3 Known weaknesses
+5.3 Known weaknesses
 --------------------
 
 The weaknesses below are known at this release. The README of that
@@ -376,3 +376,208 @@ release, section 2, gives each with its reason.
   hold one extraction.
 * The instance count is 30% above plan, and the die is within 0.13% of
   its bound.
+
+6 Releases 1.0 to 1.3
+=====================
+
+6.1 Targets
+-----------
+
+Each target of the requirements and of the 115 MHz releases is listed
+below with its measured figure and the run that gave it. "Sign-off"
+rows come from ``signoff run signoff/lmac.toml`` on the release layout,
+and for release 1.3 from ``signoff run signoff/lmac_rx_restart.toml``
+on the ECO layout, at the commits of those releases. "Own check" rows
+come from the scripts of ``scripts/checks.mk`` on the same layout, and
+"bench" rows from the testbench run that sign-off makes. The release
+1.3 count at synthesis is that of the patched RTL's synthesis, against
+which the ECO netlist is proved; the layout keeps the cells of the base.
+
+======================================  ==================  ==================  ==================  ==================  ==================  =============
+Target                                  Limit               Release 1.0         Release 1.1         Release 1.2         Release 1.3         Run
+======================================  ==================  ==================  ==================  ==================  ==================  =============
+clk_mac 115 MHz, setup, slow, OCV       slack >= 0          +1.024 ns           +1.177 ns           +0.902 ns           +0.493 ns           sign-off
+Setup, typical and fast, func           slack >= 0          +3.460, +4.087 ns   +3.360, +4.035 ns   +3.651, +4.196 ns   +3.623, +4.196 ns   sign-off
+Hold, slow, typical, fast, func         slack >= 0          +0.300, +0.167,     +0.353, +0.196,     +0.324, +0.174,     +0.324, +0.174,     sign-off
+                                                            +0.090 ns           +0.109 ns           +0.088 ns           +0.088 ns
+Hold, slow, typical, fast, shift        slack >= 0          +0.300, +0.167,     +0.353, +0.196,     +0.324, +0.174,     +0.324, +0.174,     sign-off
+                                                            +0.090 ns           +0.109 ns           +0.088 ns           +0.088 ns
+Hold at the typical corner, both modes  slack >= 0          +0.167 ns           +0.196 ns           +0.174 ns           +0.174 ns           own check
+Shift mode at 20 MHz on every clock     slack >= 0          setup +5.034 ns     setup +4.968 ns     setup +4.857 ns     setup +4.857 ns     sign-off
+Clock-gating checks, both modes         slack >= 0          not counted         setup +2.433 ns,    setup +2.089 ns,    setup +2.089 ns,    own check
+                                                                                hold +0.332 ns      hold +0.314 ns      hold +0.314 ns
+Uncertainty, derates, port budgets      as locked           sdc 25 of 25        sdc 25 of 25        sdc 25 of 25        sdc 25 of 25        sign-off
+Data slew                               0.85 ns             none                electrical 19/19    electrical 19/19    electrical 19/19    sign-off
+Gray pointer skew                       one period          0.668 ns            0.516 ns            0.533 ns            0.533 ns            own check
+Clock skew per domain                   0.7 ns              0.548 ns (clk_sys)  0.637 ns (clk_mac)  0.415 ns (clk_mac)  0.415 ns (clk_mac)  own check
+clk_mac skew, three corners (1.2)       0.60 ns             not measured        0.637, 0.393,       0.415, 0.262,       0.415, 0.262,       own check
+                                                                                0.252 ns            0.186 ns            0.186 ns
+Insertion delay per domain              2.7 ns              1.565 ns (clk_mac)  1.993 ns (clk_mac)  1.812 ns (clk_mac)  1.812 ns (clk_mac)  own check
+Hold buffers, share of cell area        8%                  0.64% (615 cells)   1.71% (1,861)       1.28% (1,200)       1.28% (1,200)       own check
+Hold buffers without spares (1.2)       under 1.3%                                                  1.2996%             1.2996%             own check
+Scan-shift hold buffers (1.2)           150                 52                  985                 35                  35                  own check
+Spare cells, reach from any site (1.2)  150 um                                                      136.0 um, 50        136.0 um, 50        own check
+                                                                                                    groups              groups
+Outline, long side east-west            about 4:1           3.99:1, 3,335.52    4.01:1, 3,273.60    4.01:1, 3,273.60    4.01:1, 3,273.60    frozen
+                                                            x 835.38 um         x 816.48 um         x 816.48 um         x 816.48 um
+Die area                                2,790,000 um2       2,786,427 um2       2,672,829 um2       2,672,829 um2       2,672,829 um2       sign-off goal
+Starting utilization                    52%                 51.9%               51.9%               51.9%               51.9%               own check
+Signals Metal1 to Metal5                no TopMetal2        routing 6 of 6      routing 6 of 6      routing 6 of 6      routing 6 of 6      sign-off
+Static IR drop per rail                 3% (block 1%)       0.087%              0.048%              0.053%              0.053%              sign-off
+Response latency, RX to response        196.7 ns            137.5 ns            137.5 ns            137.5 ns            137.5 ns            bench
+TX bytes per clk_bb cycle in a PPDU     >= 1000 permille    1000                1000                1000                1000                bench
+RX good bytes delivered                 >= 1000 permille    1000                1000                1000                1000                bench
+CRC-32 state                            32 bits a cycle     32 bits a cycle     32 bits a cycle     32 bits a cycle     32 bits a cycle     RTL
+Tracker entries                         16 to 40            16                  16                  16                  16                  RTL
+Instances, synthesis                    about 31,000        40,116              33,032              33,032              33,114              sign-off size
+Instances, layout, without fill         none                49,060              45,039              45,845              45,845              sign-off
+Standard-cell area after layout         none                886,694 um2         863,321 um2         873,204 um2         873,204 um2         sign-off
+Scan chains                             8, at most 1,000    8 of 985 to 989     8 of 985 to 989     8 of 985 to 989     8 of 985 to 989     own check
+Coverage, lines and branches            90%                 97.7%, 95.4%        97.8%, 95.7%        97.8%, 95.7%        98.0%, 96.0%        sign-off
+Mutants, all and control                26/30, 14/20        29/30, 20/20        27/30, 19/20        27/30, 19/20        27/30, 19/20        sign-off
+DRC and LVS                             clean               3/3, 12/12          3/3, 12/12          3/3, 12/12          3/3, 12/12          sign-off
+Power on the workload, typical          38.4 / 25.6 mW      51.18 mW            25.36 mW            25.48 mW            25.49 mW            sign-off goal
+======================================  ==================  ==================  ==================  ==================  ==================  =============
+
+The power goals of releases 1.1 to 1.3 stand in the project's sign-off
+configurations, and the die area goal is locked. The cell area and
+instance count of releases 1.2 and 1.3 include the 850 spare cells of
+9,979 um2, seven of which the release 1.3 ECO uses. The slow-corner
+setup slack of release 1.3 is that of the FIFO pointers behind the new
+hold, whose path crosses the 800 um from the parser to the FIFO through
+the spares (record "rx_restart metal-only ECO"). The
+instance count is 6.6% over the planned 31,000 at synthesis. The power
+by group is in the record "ECO-ready base", and the two results that the
+requirements ask for are given in full in the Pelotas-LMAC integration
+notes, section 10. The hold buffers by cause are listed below for
+releases 1.1 to 1.3, from their final netlists. The ECO of release 1.3
+adds no hold buffer and uses no spare as a delay.
+
+=============================  ===========  ===========  ===========  ===========  ===========  ===========
+Cause                          1.1 cells    1.1 (um2)    1.2 cells    1.2 (um2)    1.3 cells    1.3 (um2)
+=============================  ===========  ===========  ===========  ===========  ===========  ===========
+SRAM input pins                534          5,098.5      831          8,509.5      831          8,509.5
+Scan shift                     985          7,148.7      35           261.3        35           261.3
+clk_mac to clk_cfg             197          1,429.7      108          783.8        108          783.8
+Other                          145          1,066.9      226          1,663.8      226          1,663.8
+Spares as delay                                                                    0            0.0
+Total                          1,861        14,743.8     1,200        11,218.4     1,200        11,218.4
+Share of the cell area         1.71%                     1.28%                     1.28%
+Share without the spares                                 1.2996%                   1.2996%
+=============================  ===========  ===========  ===========  ===========  ===========  ===========
+
+6.2 Weaknesses
+--------------
+
+The weaknesses of releases 1.0 to 1.3 that were known and not mended at
+release 1.3 are listed below. The first ones came with release 1.3.
+
+* The slow-corner setup slack fell from 0.902 to 0.493 ns. The worst
+  path is now the new hold, from the parser's load request through the
+  seven spares and 800 um of Metal1 to Metal4 into the FIFO's pointer
+  logic. A spare nearer the parser's a221oi, or a buffer of greater
+  drive among the spares, would win back some of it.
+* The hold costs the FIFO one clk_mac cycle after each word of an MPDU
+  that has requested its entry, so a run of words waiting in the FIFO
+  reaches the parser at one word every two cycles. The PHY gives at most
+  one word in 5.75 cycles, so the parser still keeps up, and the end word
+  of an A-MPDU can wait one cycle (at most 170.6 ns of the 196.7 ns
+  response limit by the specification's count; the bench measured
+  137.5 to 150 ns).
+* On the release 1.2 RTL the new cases fail only where the restart comes
+  one clk_bb cycle after the end, since the held copy loads about two
+  clk_mac cycles after the end word. The gap-0 case and the TABLE_DATA
+  case check behaviour that the change keeps, and pass on both RTLs,
+  where every new case was to fail on release 1.2.
+* The A-MPDU cases send the last subframe without padding, which the
+  interface allows. With padding, the held copy loads before the end word
+  and no A-MPDU case shows the release 1.2 weakness.
+* The GDS checksum of the base leaves out the dates that the GDS writer
+  puts into the library and structure records, since they hold the time
+  of writing.
+* The abstract of the ECO layout is compared, outline and pins, with
+  ``signoff/footprint_1_1.def``, which release 1.2 keeps, not with a
+  rebuilt release 1.2 abstract.
+* No spare flip-flop was needed, so the rules for a used spare
+  flip-flop (ungated leaf with fewer than eight sinks, the domain's
+  reset, a chain by metal) are written down but not yet exercised.
+
+* The release target "no domain above its release 1.1 skew" is missed
+  in two domains. By the own check with sign-off's parasitics, clk_bb has
+  0.206, 0.146 and 0.108 ns at the slow, typical and fast corners
+  against 0.144, 0.120 and 0.104 ns in release 1.1, and clk_cfg has
+  0.057 ns at the fast corner against 0.052 ns. Both stay far under the
+  0.7 ns limit. The tree builder's per-domain skew moved by up to 0.06
+  ns from one layout run to the next (run 68: clk_cfg 0.132 ns; run 69:
+  clk_bb 0.150 ns), and the lighter tree of run 76, which the power goal
+  needed, reads clk_bb 0.063 ns worse with sign-off's slow extraction than
+  with the flow's. Sign-off's pending list takes only its own checks, so
+  the miss is listed here.
+* The hold-buffer target is met by 3.5 um2, less than one hold buffer:
+  11,218.4 um2 against 11,221.9 um2 (1.3% of the cell area without
+  spares). An SRAM clock
+  allowance of 0.45 ns gave 1.18% and 0.441 ns of clk_mac skew on the
+  same placement (record "ECO-ready base"), and is the setting to take if
+  a later change needs the room.
+* Gate clones keep at least four registers, so 71 gates of the release
+  layout still reach over 400 um (sum of width and height of their
+  registers at the clock stage), the longest gate-to-sink distance being
+  903 um (1,120 um in release 1.1). Smaller clones cost power on the free
+  tree (record "ECO-ready base", section 4).
+* The TX staging read path lost 0.179 ns of slack to the later SRAM
+  clocks (1.126 against 1.305 ns), and the worst clk_mac setup path, an
+  event counter of the register file behind a cloned gate, 0.275 ns
+  (0.902 against 1.177 ns).
+* The metal-only ECO stage's antenna repair by jumpers has not been seen
+  to act: no rerouted net has broken a rule yet.
+* Three mutants survive in the gating logic, each described in the
+  Pelotas-LMAC verification plan, section 7.5. Mutant 10 moves the clear
+  of the tracker's acknowledged flags to another state, which no port
+  shows. Mutant 12 writes one PHY RX FIFO entry at the falling edge,
+  which a simulation without delays cannot show. Mutant 107 lets a late
+  table acknowledge reload the TABLE_DATA words. The case that release
+  1.3 adds (TABLE_DATA written straight after a table read) does not
+  catch it, because under the stated clock relation the acknowledge
+  falls before the next clk_cfg edge, so the mutant changes no output
+  (verification plan, section 7.7). The same section lists the enables that the bench never
+  exercises (BlockAckReq addresses of three ACs, the upper TSF segments,
+  two reset terms of RX staging).
+* Mutant 8, a lost reset of ``rxw_valid`` in the PHY interface (mutant 7
+  of release 1.0), survives. The reasoning that it changes no output is
+  in the verification plan, section 7.1.
+* The host register gates are open while the clk_cfg reset is low, so
+  that a two-state simulation loads their non-zero reset values, and
+  their registers see a clock edge as the reset ends. The removal checks
+  of the timing cover that edge, and the proof against the release 1.0
+  RTL takes it as settled (``race: hold``); without that it fails at
+  ``s_axil_rdata``.
+* Sign-off's clocks item needs routed wires, so skew before routing is
+  judged by the own check alone, on placement estimates that read the
+  latest-register-to-SRAM difference 0.046 ns low.
+* The router's power engine counted half of the flip-flop internal power
+  that the sign-off figure holds (36.49 against 51.18 mW on the release
+  1.0 layout). The power breakdown therefore runs in OpenROAD's timer and
+  equals the sign-off figure.
+* Model case 6.10 (a subframe checked four clk_mac cycles after its load
+  request) passes in the Murphi model against the fixed RTL but cannot
+  be replayed in the testbench, whose clocks never give word gaps under
+  five cycles.
+* A later subframe of an A-MPDU from another transmitter is delivered
+  with the found flag clear, since the peer table is searched once per
+  PPDU (interface, section 4.2).
+* The register comparison of sign-off takes the response-expected flags
+  of the queue manager and the TX builder as retimed, because synthesis
+  rewrote their next state in release 1.0; the equivalence check proves
+  the netlist equal to the RTL.
+* The Murphi pipeline model reduces the bitmap to one bit, four sequence
+  numbers and a fixed window size. Its soundness argument is written,
+  not proved.
+* The instance count at synthesis is 6.6% above the planned 31,000
+  (Pelotas-LMAC specification, section 1.1).
+* DRC ran without the kit's extra rules and density rules, and the static
+  drop takes the TopMetal1 pins as ideal supplies. The three SPEF files
+  of the views hold one extraction, since the kit's rules have one RC
+  model.
+* The flow does not hold SRAM capture flip-flops at the macro pins, and
+  a capacitance margin after the clock tree buffers the long SRAM output
+  nets that result (record "Outline at 4:1").

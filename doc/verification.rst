@@ -1128,8 +1128,9 @@ With the fix, the coverage and mutant checks of the sign-off command
 give the release 1.3 figures at 8.695 ns (2,782 of 2,840 lines, 1,003 of
 1,045 branches, mutants 27 of 30 and 19 of 20). At 7.407 ns they give
 2,776 lines, 1,001 branches and 27 of 30 and 18 of 20 mutants: control
-mutant 101, a contention window stage of 4 instead of 0 after a
-successful transmission, escapes the ``edca_template`` run, and the
+mutant 101, which inverts bit 2 of the contention window stage that a
+failure leaves (stage 5 instead of 1 after a failure that follows a
+success), escapes the ``edca_template`` run, and the
 ``reset_mac`` run no longer meets a spare word of RX staging with its
 reset. The bench was locked for release 2.0 with both gaps, and the
 added cases of section 7.9 close them after that release.
@@ -1236,8 +1237,13 @@ with the line that the run printed.
 
 The patch is folded into the locked bench only after release 2.0. The
 coverage and mutant figures of the release 2.0 sign-off are therefore
-those of the locked bench, in which mutant 101 survives and the two
-lines of RX staging stay unreached. The sign-off's mutant runs start from
-random register values, and under that start the backoff that
-``edca_template`` draws lets mutant 101 pass, although the same run fails
-the patched RTL from the bench's own start.
+those of the locked bench, on which the two lines of RX staging stay
+unreached. On the RTL of release 2.0 the sign-off's draw numbers the
+contention window mutant 102, and the locked bench's ``edca_template``
+catches it there, since the RTL changes move the random backoff that
+the run draws; its catch still rests on that draw, and ``cw_reset``
+catches the mutant by its rule. The survivors of the release 2.0
+sign-off are mutants 12 and 29 of the whole draw and control mutant 108
+(``lmac_csr.sv`` line 649, ``bus_state_q == TABLE_WAIT`` stuck at 1 in
+the table read acknowledge), with 28 of 30 and 19 of 20 caught, 97.7%
+of lines and 95.6% of branches reached (layout run 95).
