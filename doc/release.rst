@@ -7,6 +7,80 @@
 Pelotas-LMAC release notes
 ==============================
 
+1 Release 2.0
+=============
+
+Release 2.0 of the ``lmac`` block is its 135 MHz speed grade, signed
+off at level ``lmac135``: clk_mac at 135 MHz and clk_cfg at 67.5 MHz,
+with clk_bb and clk_sys unchanged. It has the function of release 1.3
+and the footprint of release 1.1, and it is a new layout from changed
+RTL, so every mask is new. The RTL was frozen at commit 92ed7c8. ``make
+signoff`` builds it from the committed sources and signs it off, and
+``signoff run signoff/lmac135.toml --release`` applies the release bars
+(Pelotas-LMAC layout runs, record "Release 2.0"). The layout is layout
+run 95.
+
+1.1 Changes
+-----------
+
+The changes of the release are listed below with their reasons.
+
+=========================================  ===========================================
+Change                                     Reason
+=========================================  ===========================================
+rx_restart in ``rtl/`` and ``model/``,     The function of release 1.3, now built
+the locked bench of the grade in ``tb/``   from the sources rather than as an ECO
+Tick register reset 135                    clk_mac cycles per microsecond at 135 MHz
+                                           (interface, section 7.2)
+Scoreboard outcome over two named          60 endpoints of 35 stages short at
+register stages                            placement (specification, section 3.1)
+Event counters in 16-bit halves with a     Worst logic depth of release 1.2 and a
+registered wrap flag                       register-file path (interface, section 7.1)
+One register of the clk_bb reset request   15 endpoints across 2,176 um; the TX side
+for the TX side                            sees the reset one cycle later (interface,
+                                           section 8)
+Parser header fields registered as they    Frame type decode into the scoreboard's
+arrive                                     port and host read data (20 to 26 stages)
+Descriptor table decode registered         Table index into the descriptor enable
+                                           (23 stages); the access takes one cycle
+                                           more (interface, section 6)
+Floorplan from the footprint, TX capture   The frozen outline and pins, capture
+regions                                    registers beside the macro pins
+SRAM read clocks 0.55 to 0.62 ns early     The 512x32 read of 6.89 ns in a 7.407 ns
+                                           period (specification, section 12.2)
+Chain limit 1,100, clk_cfg balance on the  Room for added flip-flops (finding G2);
+tree as built, crossing bound from the     the clock stage stopped on four first-level
+clocks                                     buffers
+Constraints of the grade committed         The hand-off SDC is the one sign-off reads
+=========================================  ===========================================
+
+1.2 Views
+---------
+
+``make views`` builds every view from the release layout, and its
+checks judge them as for release 1.2. The outline, the ports and every
+pin shape equal ``signoff/footprint_1_1.def``, which
+``scripts/lef_footprint`` confirms as part of the target, so a chip
+floorplan made for release 1.x takes the abstract. The Liberty models,
+SPEF, netlist and GDS are new, with the grade's clocks in the SDC.
+
+1.3 Targets and results
+-----------------------
+
+The README, section 1, lists every target with the release 1.3 and 2.0
+figures. Setup slack at the slow corner is 0.243 ns on the TX staging
+reads, hold 0.104 ns at the fast corner, and power on the workload
+28.24 mW against the goal of 31.0 mW. The clk_mac skew, SRAM offset
+included, is 0.660 ns.
+
+1.4 Weaknesses
+--------------
+
+The sign-off's coverage and mutant figures are those of the locked
+bench, whose added cases wait for the next lock. The clk_mac skew leaves
+0.04 ns under its limit, and the TX staging reads rest on capture
+registers beside the pins. The README, section 2, lists these.
+
 2 Release 1.3
 =============
 

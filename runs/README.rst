@@ -125,6 +125,19 @@ Run  Change                                    Stage      WNS (ns)  TNS (ns)   H
 87   Regions for all eight SRAM wrappers       place      -0.273    -13.902                                not kept
 88   Regions for the TX staging wrappers       place      -0.282    -5.133                                 810,826
 89   Run 88 through the clock stage            clock      0.021     0.000      0.100                       855,633
+90   Counters in halves, clk_bb reset request  place      -0.189    -5.372                                 814,702
+     registered again, release 1.2 floorplan
+90   Run 90 to GDS at 4decc38, sign-off        sign-off   0.045     0.000      0.094                0     876,606
+91   Scoreboard over two register stages       place      -0.623    -7.162                                 810,511
+91   Run 91 to GDS, sign-off timing only       sign-off   0.026     0.000      0.088                0
+92   Floorplan from the footprint, TX regions  place      -0.467    -9.504                                 810,679
+93   Parser fields and table decode            place      -0.167    -4.812                                 812,924
+     registered (RTL freeze)
+93   Run 93 to GDS, SRAM pins moved up         sign-off   0.239     0.000      0.096                0     866,951
+94   SRAM window 0.55 to 0.65 ns, smallest     sign-off   0.041     0.000      0.102                0     873,844
+     buffer as delay
+95   Least offset on the TX read pins only,    sign-off   0.243     0.000      0.104                0     868,519
+     allowance 0.62 ns (release 2.0)
 ===  ========================================  =========  ========  =========  =========  ========  ====  ==========
 
 Empty cells are figures that the stage does not give. Hold before the
@@ -233,20 +246,26 @@ Release 1.3                                81          SIGNOFF PASS of base and 
                                                        registers in regions beside their pins
 135 MHz grade: testbench of case 6.3       bench runs  Case 6.3 timed from the clk_mac period, a companion
                                                        case after the time-out, two time-out mutants
+135 MHz floorplan                          84 to 89    Floorplan from the footprint, TX capture regions,
+                                                       clk_cfg balance on the tree as built
+135 MHz trial to freeze                    90 to 93    Failing endpoints by cause from 140 to 64, RTL
+                                                       freeze at 92ed7c8
+Release 2.0                                93 to 95    SIGNOFF PASS of lmac135 from a clean checkout,
+                                                       release run
 =========================================  ==========  ======================================================
 
 3 Reproduction
 ==============
 
 Each stage writes its database, DEF and reports to its own folder under
-``build/lmac``. ``make final`` repeats run 76 and its GDS, at the 7
-threads that ``flow/config.mk`` pins. Releases 1.1 (runs 59 to 65) and
-1.0 (runs 39 to 42) are built the same way from their tags. ``make
-picture-routed`` and ``make picture-spares`` draw the routed layout and
-the map of the spare groups, which are kept as ``lmac_routed.png`` and
-``lmac_spares.png`` for run 76; ``lmac_placed.png`` is the placement of
-run 59. ``make eco-layout`` repeats run 81 on the rebuilt run 76, and
-``make picture-eco`` draws ``lmac_eco.png`` from it. ``make survey``
-repeats run 82 in ``build/lmac135`` and draws ``lmac135_survey.png``,
-and ``make grade-clock`` repeats run 83. The tool of each step is named
+``build/lmac``. ``make final`` repeats run 95, release 2.0, and its GDS
+at the 7 threads that ``flow/config.mk`` pins, and ``make
+picture-routed`` draws it (kept as ``lmac135_routed.png``). ``make
+survey`` repeats the placement and survey of run 93 (kept as
+``lmac135_trial.png``). Releases 1.3 (runs 76 and 81, commit ab4724c),
+1.2, 1.1 (runs 59 to 65) and 1.0 (runs 39 to 42) are built the same way
+from their commits, where ``make eco-layout`` repeats run 81 and ``make
+survey`` run 82. ``lmac_routed.png``, ``lmac_spares.png`` and
+``lmac_eco.png`` show runs 76 and 81, and ``lmac_placed.png`` the
+placement of run 59. The tool of each step is named
 in "Pelotas-LMAC tools", section 1.
