@@ -14,17 +14,18 @@ Pelotas-LMAC integration notes
 level with eight SRAM macros, in IHP SG13G2. It sits between the baseband,
 which abuts its south edge, and the host subsystem on its north edge. The
 die is 3,273.60 by 816.48 um (2,672,829 um2, aspect ratio 4.01), with the
-long side east-west. Release 1.2 keeps the footprint of release 1.1: the
-die, core, rows, macro places and every pin with its shape, layer, edge
-and order are unchanged, so the chip floorplan takes it as it took
-release 1.1. Release 1.0 was 3,335.52 by 835.38 um. Its function is given
-in the Pelotas-LMAC specification and its ports in the Pelotas-LMAC
-interface. The ports have not changed since release 1.0. Release 1.3 is
-a metal-only ECO of release 1.2 that changes the function at one point,
-described in section 12. Every figure in these notes comes from the
-release 1.3 layout of the README, section 1, unless it names another
-run; the clock, power, pin and hold figures are those of release 1.2,
-which the ECO keeps.
+long side east-west. Its function is given in the Pelotas-LMAC
+specification and its ports in the Pelotas-LMAC interface.
+
+Release 2.0 is the 135 MHz speed grade of the block. It keeps the
+function of release 1.3 and the footprint of release 1.1. The outline,
+the port list and every pin with its layer, rectangle, edge and order are
+those of release 1.1, so the chip floorplan made for release 1.x takes
+the 2.0 abstract unchanged. Inside the outline the layout is new, made
+from changed RTL, and every mask is new. The block holds 7,937
+flip-flops and 45,359 placed cells. Section 12 lists what changed for
+the chip. Every figure in these notes comes from the release 2.0 layout
+(layout run 95) unless it names another release.
 
 2 Views
 =======
@@ -47,14 +48,14 @@ SDC          One flat file for each mode, ``func`` and ``shift``, written on
              build machine
 ===========  ==================================================================
 
-From release 1.1 to 1.2 the LEF's outline and the layer and rectangle
-of every pin are unchanged, and only its obstructions and the pins'
-antenna figures follow the new layout. The GDS, netlist and SPEF
-are those of the release 1.2 layout, with its spare cells, gate clones
-and chains, and the Liberty models have new timing at every pin. The SDC
-files are those of release 1.1. No port was added or removed. From
-release 1.0 to 1.1 every view changed, with the new outline and pin
-positions of the gated layout.
+In release 2.0 every view is made from the new layout. The LEF keeps
+the outline and the layer and rectangle of all 356 pins of the release
+1.1 footprint, and ``make views`` compares it with that footprint. Only
+its obstructions and the pins' antenna figures follow the new layout.
+The GDS, netlist, SPEF and Liberty models are new, and the SDC files
+carry the 2.0 clock periods. No port was added or removed since release
+1.0. From release 1.0 to 1.1 every view changed, with the new outline
+and pin positions of the gated layout.
 
 The views leave out or estimate the following.
 
@@ -104,52 +105,63 @@ The chip must supply the clocks as listed below.
 =========  ==========  ===================================================================
 Clock      Frequency   Requirement
 =========  ==========  ===================================================================
-clk_mac    115 MHz     From the chip PLL
-clk_cfg    57.5 MHz    clk_mac divided by two in the clock controller, rising edges aligned
-                       with those of clk_mac at the block pins
-clk_bb     80 MHz      From the baseband, asynchronous to the others
-clk_sys    100 MHz     System bus clock, asynchronous to the others
+clk_mac    135 MHz     From the chip PLL (7.407 ns)
+clk_cfg    67.5 MHz    clk_mac divided by two in the clock controller, rising edges aligned
+                       with those of clk_mac at the block pins (14.814 ns)
+clk_bb     80 MHz      From the baseband, asynchronous to the others (12.5 ns)
+clk_sys    100 MHz     System bus clock, asynchronous to the others (10 ns)
 =========  ==========  ===================================================================
 
 clk_mac and clk_cfg are timed together both ways, with their rising edges
 taken as aligned at the block pins and 50 ps of hold uncertainty. Inside
 the block the clk_cfg tree is delayed at its root to the mean arrival of
 the clk_mac registers that exchange paths with it. The chip's clock tree
-must therefore balance the two at the pins. In the release 1.2 layout
-the clk_cfg registers arrive 0.017 ns after the mean of the clk_mac
-registers that exchange paths with them at the slow corner, on the
-placement estimates of the clock stage (1.513 against 1.496 ns). The
-block's timing
-takes the two edges as aligned at the pins with 50 ps of hold
-uncertainty, so the chip should keep their misalignment at the pins
-within that.
+must therefore balance the two at the pins and keep their misalignment
+there within 50 ps. In the release 2.0 layout the clk_cfg registers
+arrive 0.005 ns after the mean of the clk_mac registers that exchange
+paths with them at the slow corner, on the placement estimates of the
+clock stage (1.587 against 1.582 ns).
 
 The insertion delay of each clock, from its pin to the latest of its
-sinks, is listed below by corner, from the own clock check with the
-parasitics of the sign-off run. The limit is 2.7 ns in each domain at
-every corner. The timing models carry the late and the early tree path of
-each clock, which the view checks compare with the block's own timing
-(Pelotas-LMAC hand-off views, section 4).
+sinks, and the skew of each domain are listed below by corner. They come
+from the own clock check with the parasitics of the sign-off run, which
+reads the late arrival with the 5% derate and the driving cell of the
+constraints. The limits are 2.7 ns of insertion and 0.7 ns of skew in
+each domain at every corner.
 
-=========  ================  ================  ================  =====================
-Clock      Slow (ns)         Typical (ns)      Fast (ns)         Skew (ns), slow, typ,
-                                                                 fast
-=========  ================  ================  ================  =====================
-clk_mac    1.812             1.139             0.758             0.415, 0.262, 0.186
-clk_cfg    1.630             1.018             0.674             0.103, 0.073, 0.057
-clk_bb     1.571             0.986             0.655             0.206, 0.146, 0.108
-clk_sys    1.583             1.011             0.688             0.358, 0.243, 0.183
-=========  ================  ================  ================  =====================
+=========  =====  ================  ================  ================  =====================
+Clock      Sinks  Slow (ns)         Typical (ns)      Fast (ns)         Skew (ns), slow, typ,
+                                                                        fast
+=========  =====  ================  ================  ================  =====================
+clk_mac    5,968  1.831             1.133             0.730             0.660, 0.398, 0.251
+clk_cfg    548    1.663             1.026             0.673             0.078, 0.047, 0.030
+clk_bb     506    1.560             0.971             0.630             0.161, 0.097, 0.057
+clk_sys    929    1.845             1.145             0.770             0.544, 0.329, 0.229
+=========  =====  ================  ================  ================  =====================
 
 The skew is the spread of the arrivals over all sinks of the domain,
-SRAM clock pins included, by the own clock check (limit 0.7 ns). In
-release 1.1 the insertion delay at the slow corner was 1.993, 1.784,
-1.391 and 1.307 ns, and in release 1.0 1.565, 1.493, 1.103 and 1.306
-ns. clk_mac is 0.18 ns earlier than in release 1.1 and clk_bb and
-clk_sys up to 0.28 ns later, and the chip's tree must allow for the new
-figures. Inside the block 4,776 of the 7,888 flip-flops are behind one
-of 237 clock gates (132 gates and 105 clones), which are held open in
-``shift``.
+SRAM clock pins included, and those pins arrive early on purpose. The
+clock stage places the read clocks of the TX staging macros (``A_CLK``
+of ``u_txs0`` and ``u_txs1``) 0.55 to 0.62 ns before the latest clk_mac
+register, and every other SRAM clock pin at most 0.62 ns before the
+latest register of its domain. This offset gives the SRAM reads their
+time at 135 MHz. In the routed block the earliest clk_mac and clk_sys
+sinks are SRAM clock pins of ``u_txs1``, which is why those two domains
+show most of the skew.
+
+The timing models carry the late and the early tree path of each clock,
+which the view checks compare with the block's own timing (Pelotas-LMAC
+hand-off views, section 4). Their values are lower than those above
+(clk_mac 1.495 ns late at the slow corner), because the models hold no
+derating and take no transition time at the clock pin.
+
+In release 1.2 at 115 MHz the insertion delay at the slow corner was
+1.812, 1.630, 1.571 and 1.583 ns in the order of the table, with a
+clk_mac skew of 0.415 ns. clk_sys now arrives 0.26 ns later and the
+other clocks within 0.04 ns of their 1.2 figures, and the chip's tree
+must allow for the new figures. Inside the block 4,786 of the 7,937
+flip-flops are behind one of 216 clock gates (132 gates and 84 clones),
+which are held open in ``shift``.
 
 In ``shift`` every clock pin is driven at 20 MHz from the tester with one
 phase.
@@ -169,9 +181,15 @@ Ports                            Clock     Input delay     Output delay    ``shi
 ``phy_`` except ``phy_cca``      clk_bb    5.0 / 0.0 ns    5.0 / 0.0 ns    10.0 / 0.0 ns
 ``m_axis_rx_``, ``s_axis_tx_``   clk_sys   4.5 / 0.0 ns    4.5 / 0.0 ns    10.0 / 0.0 ns
 ``s_axil_``, ``irq``             clk_cfg   9.5 / 0.0 ns    9.5 / 0.0 ns    10.0 / 0.0 ns
-``scan_en``, ``test_mode``       clk_mac   1.739 / 0.0 ns  none            10.0 / 0.0 ns
+``scan_en``, ``test_mode``       clk_mac   1.482 / 0.0 ns  none            10.0 / 0.0 ns
 ``scan_in``, ``scan_out``        chain     20% of period   20% of period   10.0 / 0.0 ns
 ===============================  ========  ==============  ==============  ==================
+
+The budgets in ns are those of releases 1.x. The test controls and the
+scan ports take 20% of their clock's period, so they follow the new
+clocks. Because clk_cfg is faster, the AXI4-Lite budget of 9.5 ns now leaves 4.87 ns inside the
+block in the 14.814 ns period after the setup uncertainty of 0.445 ns
+(14.814 - 9.5 - 0.445), against 7.37 ns at 57.5 MHz.
 
 The scan ports are timed against the clock of the first or last register
 of their chain, with a minimum of 0.0 ns. In ``shift`` every budget is
@@ -206,10 +224,18 @@ rst_cfg_n   The AXI4-Lite ready and valid signals and ``irq`` are low. Every
             register returns to its reset value, so no frame is accepted or
             sent until the host configures the block again.
 rst_bb_n    The PHY outputs are low. A PPDU being received or sent is lost.
+            The TX path sees the reset one clk_mac cycle after the RX path.
 rst_sys_n   The stream outputs and ``s_axis_tx_tready`` are low. Frames in RX
             staging are lost and counted, and the first fetch request after
             the reset is a flush.
 ==========  =====================================================================
+
+From release 2.0 the TX path in clk_mac (the TX builder, the clk_mac
+side of the TX FIFO and the count of outstanding PPDUs) sees a clk_bb
+reset one clk_mac cycle later than in releases 1.x, both when the reset
+starts and when it ends. A response or PPDU taken in that cycle is lost
+and counted like one in progress, and the first one after the reset is
+taken a cycle later (Pelotas-LMAC interface, section 8).
 
 In ``shift`` the reset synchronizers are bypassed, and the tester drives
 the reset pins with the clocks.
@@ -224,9 +250,27 @@ holds two frames and the host has at least about 19 us to take each one
 before frames are dropped. The host changes the beacon template only
 under the template lock (Pelotas-LMAC interface, section 7.4).
 
-The response latency of 196.7 ns assumes that the baseband asserts
-``phy_rx_end`` in the cycle of the last byte and keeps ``phy_tx_ready``
-high. The block offers a response at once with bit 24 of
+The microsecond tick register ``TICK`` resets to 135, the clk_mac
+cycles per microsecond at 135 MHz (115 in releases 1.x). A chip that
+runs clk_mac at another frequency must write its own value before the
+first frame, because NAV, TSF, beacon times, AIFS, slots and the
+response time-out all count this tick (Pelotas-LMAC interface, section
+7.2).
+
+From release 2.0 a descriptor table access takes one clk_mac cycle
+more than an access to the other tables, because the ring and slot of
+its index are registered before it starts. The write response of
+``TABLE_CMD`` for a descriptor therefore comes one cycle later than in
+releases 1.x (Pelotas-LMAC interface, section 6).
+
+A host read of an event counter returns all 32 bits as they stood
+before the clk_mac edge at which the read data is taken. An event
+counted at that edge is not included and appears in the next read, and
+a read never returns a torn value (Pelotas-LMAC interface, section 7.1).
+
+The response latency limit of 178.69 ns (14 clk_mac plus 6 clk_bb
+cycles at 135 MHz) assumes that the baseband asserts ``phy_rx_end`` in
+the cycle of the last byte and keeps ``phy_tx_ready`` high. The block offers a response at once with bit 24 of
 ``phy_tx_vector`` set, and the baseband must hold it and place it on the
 air one SIFS after the end of the received PPDU, counted at the antenna.
 A PPDU with bit 24 clear (data and beacons) is already timed to its slot
@@ -240,100 +284,119 @@ um for each of VDD and VSS, running north to south over the whole block.
 The chip grid connects to them from TopMetal2 anywhere along their length.
 The static drop limit of 3% of the supply is split between the levels. The
 block takes 1% (12 mV at 1.2 V) from its pins to its cells, and 2% (24 mV)
-is left to the chip from the pads to the block pins. The workload of the
-testbench draws 25.48 mW at the typical corner (25.36 mW in release 1.1
-and 51.18 mW in release 1.0), and the static drop in the block is
-0.053% (0.63 mV) at worst. The block's drop is computed with the TopMetal1 pins as ideal
-supplies. The power by group and clock domain is listed below, from the
+is left to the chip from the pads to the block pins. The block's drop is
+computed with the TopMetal1 pins as ideal supplies, and it is 0.065%
+(0.78 mV) at worst.
+
+The workload of the testbench draws 28.24 mW at the typical corner,
+against the goal of 31.0 mW for release 2.0. Release 1.2 drew 25.48 mW
+at 115 MHz. The power is listed below by group and by kind, from the
 workload activity of the sign-off run.
 
-====================  =======  =======  =======  =======  =======
-Group (mW)            clk_mac  clk_cfg  clk_bb   clk_sys  Total
-====================  =======  =======  =======  =======  =======
-Clock tree            6.315    0.257    0.507    1.220    8.299
-Flip-flop clock pins  10.201   0.362    0.594    2.148    13.305
-Other logic           1.326    0.034    0.306    0.162    1.856
-SRAMs                 1.124    0        0        0.886    2.010
-Leakage               0.009    0.001    0.001    0.002    0.013
-Total                 18.975   0.654    1.408    4.418    25.483
-====================  =======  =======  =======  =======  =======
+==================  ==========  ====================  ==========
+Group               Power (mW)  Kind                  Power (mW)
+==================  ==========  ====================  ==========
+Clock network       8.951       Internal              22.599
+Sequential          16.198      Switching             5.625
+Combinational       1.010       Leakage               0.013
+SRAM macros         2.078
+Total               28.237      Total                 28.237
+==================  ==========  ====================  ==========
 
-The other logic also holds 0.028 mW of cells that only ports drive. The
-spare cells draw leakage only.
+The spare cells draw leakage only.
 
 9 Test
 ======
 
 Every flip-flop is a scan flip-flop, and chain n runs from ``scan_in[n]``
-to ``scan_out[n]``. The chains are listed below. Each chain that changes
-domain holds one lockup latch. From release 1.2 the flip-flops within a
-domain are ordered by clock branch, so the order differs from release
-1.1, and the listing of the release layout is kept with the records
-(``runs/release_1_2/scan_chains.txt``). The spare flip-flops are in no
-chain.
+to ``scan_out[n]``. The chains of release 2.0 are listed below. Each
+chain that changes domain holds one lockup latch. The flip-flops within
+a domain are ordered by clock branch, so the order differs from every
+earlier release. The placement stage writes the listing of the chains
+to ``build/lmac/place/scan_chains.txt``, one line for each flip-flop and
+latch. The spare flip-flops are in no chain.
 
-==========  =================  ===========================  ===================
+==========  =================  ===========================  ==================================
 Chains      Domains            Ports                        Flip-flops
-==========  =================  ===========================  ===================
-0 to 5      clk_mac            ``scan_in[5:0]``,            985 or 986 each
+==========  =================  ===========================  ==================================
+0 to 5      clk_mac            ``scan_in[5:0]``,            993 or 994 each
                                ``scan_out[5:0]``
-6           clk_sys, clk_cfg   ``scan_in[6]``,              989
-                               ``scan_out[6]``
-7           clk_bb, clk_cfg    ``scan_in[7]``,              988
-                               ``scan_out[7]``
-==========  =================  ===========================  ===================
+6           clk_sys, clk_cfg   ``scan_in[6]``,              989 (924 clk_sys, 65 clk_cfg) and
+                               ``scan_out[6]``              one lockup latch
+7           clk_bb, clk_cfg    ``scan_in[7]``,              988 (506 clk_bb, 482 clk_cfg) and
+                               ``scan_out[7]``              one lockup latch
+==========  =================  ===========================  ==================================
 
+The limit is 1,100 flip-flops in a chain, a shift of 55 us at 20 MHz.
+The longest chain of 994 shifts in 49.7 us. In release 1.2 the chains
+held 985 to 989 flip-flops.
 
 In ``shift`` both ``scan_en`` and ``test_mode`` are 1, and the clock gates
 are held open and the reset synchronizers bypassed. Both must be tied to 0
-in functional use. A chain of 1,000 shifts in 50 us at 20 MHz. Capture
-across domains is not timed and must be masked by the pattern generator.
+in functional use. Capture across domains is not timed and must be
+masked by the pattern generator.
 The BIST inputs of the SRAM macros are tied inactive inside the block, so
 the memories are tested only through the functional paths.
 
 10 Results
 ==========
 
-The two results that the requirements ask for are given below, from the
-final netlist of the release layout. Hold buffers are the delay and
-buffer cells that hold repair added, attributed by the path that they
-sit on, as a share of the standard-cell area.
+The main results of the release 2.0 layout are listed below against
+their limits. Sign-off of the level ``lmac135`` passed on this layout.
+
+=================================  ======================  ======================
+Result                             Release 2.0             Limit or goal
+=================================  ======================  ======================
+Setup slack, worst                 0.243 ns (func, slow)   0 ns
+Hold slack, worst                  0.104 ns (fast)         0 ns
+Skew, worst domain                 0.660 ns (clk_mac)      0.7 ns
+Insertion delay, worst domain      1.845 ns (clk_sys)      2.7 ns
+Hold buffers                       0.85% of cells          8%, goal 1.3%
+Workload power, typical            28.24 mW                goal 31.0 mW
+Static drop in the block           0.065% (0.78 mV)        1% (12 mV)
+Longest scan chain                 994 flip-flops          1,100
+Spare reach                        137.4 um                150 um
+Router and DRC violations          0                       0
+=================================  ======================  ======================
+
+Hold buffers are the delay and buffer cells that hold repair added,
+attributed by the path that they sit on, as a share of the
+standard-cell area. They are listed below by cause, from the final
+netlist.
 
 =============================  =======  ===========  ==============
 Cause                          Cells    Area (um2)   Share of cells
 =============================  =======  ===========  ==============
-SRAM input pins                831      8,509.5      0.97%
-Scan shift                     35       261.3        0.03%
-clk_mac to clk_cfg             108      783.8        0.09%
-Other                          226      1,663.8      0.19%
-Total                          1,200    11,218.4     1.28%
+SRAM input pins                635      5,878.7      0.68%
+Scan shift                     30       217.7        0.03%
+clk_mac to clk_cfg             113      820.1        0.09%
+Other                          61       471.7        0.05%
+Total                          839      7,388.2      0.85%
 =============================  =======  ===========  ==============
 
-The standard-cell area of the final netlist is 873,204 um2, 9,979 um2 of
+The standard-cell area of the final netlist is 868,519 um2, 9,979 um2 of
 it spare cells, and the budget is 8% of it. Without the spares the hold
-buffers take 1.2996%. Of the other hold buffers, 64 lie on paths from
-input ports. Release 1.1 had 1,861 hold buffers (1.71%), 985 of them on
-scan shift paths, and release 1.0 had 615 (0.64%).
+buffers take 0.86%, within the goal of 1.3%. Of the other hold buffers,
+41 lie on paths from input ports. Release 1.2 had 1,200 hold buffers
+(1.28%), release 1.1 had 1,861 (1.71%), 985 of them on scan shift paths,
+and release 1.0 had 615 (0.64%).
 
-Hold slack in both modes is listed below at the three corners, with
-the parasitics extracted by the sign-off run. The typical corner is
-the own check of the README, and the slow and fast corners are those of
-sign-off.
+Setup and hold slack in both modes are listed below at the three
+corners, from sign-off with its extracted parasitics. The gating columns
+are the clock-gating checks at the enables of the 216 gates, by the own
+check with the same parasitics.
 
 =====  ===============  ==========  =========  ==============  =============
 Mode   Corner           Setup (ns)  Hold (ns)  Gating setup    Gating hold
                                                (ns)            (ns)
 =====  ===============  ==========  =========  ==============  =============
-func   slow_1p08V_125C  0.493       0.324      2.089           0.974
-func   typ_1p20V_25C    3.623       0.174      4.570           0.545
-func   fast_1p32V_m40C  4.196       0.088      6.000           0.314
-shift  slow_1p08V_125C  4.857       0.324      33.581          0.974
-shift  typ_1p20V_25C    6.348       0.174      35.514          0.545
-shift  fast_1p32V_m40C  7.189       0.088      36.597          0.314
+func   slow_1p08V_125C  0.243       0.334      0.689           0.911
+func   typ_1p20V_25C    3.019       0.189      3.191           0.534
+func   fast_1p32V_m40C  3.911       0.104      4.654           0.327
+shift  slow_1p08V_125C  3.808       0.334      34.403          0.911
+shift  typ_1p20V_25C    5.183       0.189      36.003          0.534
+shift  fast_1p32V_m40C  5.975       0.104      36.915          0.327
 =====  ===============  ==========  =========  ==============  =============
-
-The gating columns are the clock-gating checks at the enables of the
-237 gates, by the own check with the same parasitics.
 
 11 Spare cells and metal-only changes
 =====================================
@@ -343,7 +406,7 @@ section 6.4), each of two inverters, two NAND2, two NOR2, an AOI21, an
 OAI21, a MUX2, an XOR2, a buffer of drive 2 and a scan flip-flop, with
 their tie cells. They lie on a 200 um grid over the standard-cell rows
 between the macro rows and beside the two pin channels, and every site
-is within 136.0 um of a group. Their inputs are tied and their outputs
+is within 137.4 um of a group. Their inputs are tied and their outputs
 open, so they draw leakage only and appear in no timing view. The GDS,
 netlist and DEF hold them under the names ``spare_<group>_<cell>``.
 
@@ -354,8 +417,57 @@ keeps its place (Pelotas-LMAC metal-only ECO stage). The chip's base
 layers stay valid for such a change, and the block's LEF and pins stay
 those of the release.
 
-12 Release 1.3: quick restart
-=============================
+12 Release 2.0: changes for the chip
+====================================
+
+Release 2.0 keeps the function of release 1.3 and the abstract of
+release 1.x, and runs at a higher clk_mac. The changes that chip
+integration sees are listed below.
+
+===========================  ==============================  ==============================
+Item                         Releases 1.x                    Release 2.0
+===========================  ==============================  ==============================
+clk_mac                      115 MHz (8.695 ns)              135 MHz (7.407 ns)
+clk_cfg                      57.5 MHz (17.391 ns)            67.5 MHz (14.814 ns)
+clk_bb, clk_sys              80 MHz, 100 MHz                 unchanged
+``TICK`` reset value         115                             135
+Outline, pins, pin order,    footprint of release 1.1        unchanged
+ports
+Masks                        1.3 changed Metal1 to Metal4    every mask new
+                             and Via1 to Via3 only
+Timing models, SPEF,         from the release 1.3 layout     new
+netlist, GDS
+Descriptor table access      as the other tables             one clk_mac cycle more
+clk_bb reset in TX path      with the RX path                one clk_mac cycle later
+SRAM clock offset            no fixed offset                 TX staging reads 0.55 to
+                                                             0.62 ns early
+Response latency limit       196.7 ns                        178.69 ns
+Scan chains                  985 to 989 flip-flops           988 to 994, limit 1,100
+Workload power, typical      25.48 mW (release 1.2)          28.24 mW
+===========================  ==============================  ==============================
+
+The abstract drops into a chip floorplan made for release 1.x. Its
+outline of 3,273.60 by 816.48 um, its 356 pins with layer and rectangle,
+their order and the port list are those of release 1.1, and ``make
+views`` compares the LEF with that footprint. The layout inside the
+outline is new, so release 2.0 is not a metal-only change. Every mask is
+made again, and the chip must take the new GDS, netlist, SPEF and timing
+models and time the block again at the new clocks.
+
+The chip's clock controller must supply clk_mac at 135 MHz and clk_cfg
+at 67.5 MHz, still edge-aligned at the pins (section 4). A chip that runs
+clk_mac at another frequency writes ``TICK`` (section 7). Host software
+must allow for the longer descriptor access and for the stated outcome
+of a counter read (section 7), and the PHY side for the later clk_bb
+reset of the TX path (section 6). The SRAM clock offset is inside the
+block and counts in its clk_mac skew of 0.660 ns at the slow corner
+(section 4), so the chip needs no action for it.
+
+13 Release 1.3: quick restart (history)
+=======================================
+
+This section records the change of release 1.3, whose function release
+2.0 keeps. Its figures are those of the release 1.3 layout.
 
 Release 1.3 changes one behaviour at the PHY receive port and nothing
 else at the ports. An MPDU whose ``phy_rx_end`` is followed by a
@@ -364,14 +476,15 @@ window as any other, where release 1.2 delivered it unmarked. A
 ``phy_rx_start`` in the same cycle as ``phy_rx_end`` still closes the
 PPDU as with an error and loses its last MPDU, and a response that is
 due when a new reception starts is still sent (Pelotas-LMAC interface,
-sections 3.2, 9.1 and 10). The response latency limit of 196.7 ns holds
-for every response. The chip needs no change for it.
+sections 3.2, 9.1 and 10). The response latency limit of that release,
+196.7 ns, held for every response, and the chip needed no change for
+it.
 
-The layout is release 1.2's with seven spare cells connected and 17 nets
-routed again on Metal1 to Metal4. The masks that differ from the release
+The layout was release 1.2's with seven spare cells connected and 17 nets
+routed again on Metal1 to Metal4. The masks that differed from the release
 1.2 GDS are listed below, from ``make eco-masks`` on the two GDS files.
 Every other mask, Metal5, Via4, TopVia1, TopMetal1, TopVia2, TopMetal2
-and every base layer below Metal1 among them, is unchanged, and so are
+and every base layer below Metal1 among them, was unchanged, and so were
 the LEF, the pins and the power grid.
 
 ==========  =======  ===================
@@ -386,8 +499,7 @@ Via3        49/0     1.986
 Metal4      50/0     120.843
 ==========  =======  ===================
 
-The views of section 2 are built again from the ECO layout (``make
-eco-views``). The netlist holds the seven spares in use under their
-spare names, and the timing views come from the ECO layout's own
-extraction.
+The views of that release were built again from the ECO layout. The
+netlist held the seven spares in use under their spare names, and the
+timing views came from the ECO layout's own extraction.
 

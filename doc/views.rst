@@ -12,7 +12,8 @@ Pelotas-LMAC hand-off views
 
 The block is handed to chip integration as a hard macro. Every view is
 made from the final layout by ``make views``, which writes them to
-``build/lmac/views`` and then checks them. The views are listed below.
+``build/lmac/views``, checks them and compares the abstract with the
+footprint of release 1.1. The views are listed below.
 
 =================================  ========================  ==================================================
 File                               Corner and mode           Content
@@ -38,7 +39,8 @@ fast_1p32V_m40C      1.32 V    -40 C        fast, 1.32 V      fast, -55 C
 
 The modes are ``func`` (``scan_en`` and ``test_mode`` at 0) and
 ``shift`` (both at 1, every clock at 20 MHz), as the constraints of the
-block define them.
+block define them. The file, corner and mode names are those of releases
+1.x, so a chip set up for them takes the release 2.0 views as they are.
 
 2 Making the views
 ==================
@@ -133,6 +135,12 @@ constraints     The flat SDC reads on the routed netlist with its SPEF without a
                 with the same slack within 2 ps.
 ==============  ========================================================================
 
+After the checks ``make views`` compares the abstract with the frozen
+footprint (``scripts/lef_footprint`` on ``signoff/footprint_1_1.def``).
+The size of the abstract must equal the footprint's die, and every pin
+must have the same layer and rectangle in both files. A difference, a
+pin in only one file or a file without pins fails the target.
+
 Each fault case is listed below with the check that must fail on it.
 
 ===============  ===============================================================
@@ -176,10 +184,11 @@ the model errs on the safe side. The safe side is a larger setup, hold
 or late delay and a smaller early delay. Insertion delay has no safe
 side, because the chip balances its own clock tree against it. The
 router's timer, which writes the models, gives some early paths less
-delay than OpenSTA, and the models ask for up to 45 ps more hold on a
-few inputs at the slow corner. On the hold path of ``s_axil_awvalid``,
-for example, one ``sg13g2_a22oi_1`` takes 0.063 ns in the router's timer
-and 0.096 ns in OpenSTA at that corner. No share of the value is allowed, because 3% of
+delay than OpenSTA, so the models ask for more hold on a few inputs,
+the most at the slow corner. On the release 1.2 layout, for example,
+one ``sg13g2_a22oi_1`` on the hold path of ``s_axil_awvalid`` took
+0.063 ns in the router's timer and 0.096 ns in OpenSTA at that corner.
+No share of the value is allowed, because 3% of
 a clock-to-output at the slow corner would let a value moved by 100 ps
 pass. Each run writes every compared value to a table beside its report
 in the work folder.
@@ -187,19 +196,10 @@ in the work folder.
 4 Results
 =========
 
-The views of release 1.3 are made from the ECO layout (layout run 81) by
-``make eco-views``, which writes them to ``build/rx_restart/views``,
-runs the same checks and compares the abstract's outline and pins with
-the footprint (``scripts/lef_footprint``). In the fresh clone of the
-release run the checks passed 8 of 8, and the outline and all 356 pins
-were equal to the footprint, layer and rectangle. The figures below are
-those of release 1.2, which the ECO keeps at every port (Pelotas-LMAC
-layout runs, record "Release 1.3", section 7).
-
-The results on the release 1.2 layout (layout run 76), built by ``make
-views`` in the fresh clone of the release run, are given below. Its
-outline and its 354 signal pins, layer and rectangle, are those of the
-release 1.1 footprint.
+The views of release 2.0 were made from layout run 95 by ``make views``.
+The eight checks passed 8 of 8, and the outline and all 356 pins of the
+abstract were equal to the release 1.1 footprint, layer and rectangle.
+Their results are listed below.
 
 ==================  ======  ===============================================================
 Check               Result  Figures
@@ -207,61 +207,71 @@ Check               Result  Figures
 abstract            PASS    354 signal pins for 354 port bits, 546 pin shapes, outline
                             3,273.60 by 816.48 um, blocked on Metal1 to TopMetal1
 models func         PASS    All 1,500 arcs that the layout times found, 161 outputs
-                            compared, worst clock-to-output 2.843, 1.256 and 0.320 ns
+                            compared, worst clock-to-output 1.864, 0.670 and 0.022 ns
                             (slow, typical, fast)
-models shift        PASS    All 1,512 arcs found, 161 outputs compared, same
-                            clock-to-output
+models shift        PASS    All 1,512 arcs found, 161 outputs compared, worst
+                            clock-to-output 1.864, 0.670 and 0.021 ns
 model timing func   PASS    340 setup, 334 hold, 644 clock-to-output and 16 insertion
                             values compared at each corner
 model timing shift  PASS    353 setup, 351 hold, 644 clock-to-output, 24 feedthrough and
                             16 insertion values compared at each corner
-parasitics          PASS    45,908 nets, 2,184 drivers without loads in each file passed
+parasitics          PASS    45,424 nets, 2,184 drivers without loads in each file passed
                             over, the spare cells' open outputs among them
-constraints         PASS    func: 24,126 setup and 23,988 hold endpoints, none failing,
-                            worst slacks 1.083 and 0.342 ns; shift: 24,118 and 24,006
-                            endpoints, none failing, worst slacks 4.949 and 0.342 ns
+constraints         PASS    func: 24,252 setup and 24,114 hold endpoints, none failing,
+                            worst slacks 0.231 and 0.336 ns; shift: 24,244 and 24,132
+                            endpoints, none failing, worst slacks 3.832 and 0.336 ns
+footprint           PASS    Outline 3,273.60 by 816.48 um and 356 pins equal to the
+                            footprint, layer and rectangle
 ==================  ======  ===============================================================
 
 The insertion delay of each clock is given below as the late and the
 early value for a rising edge with no transition time at the port. The
 models of both modes hold the same values, and the block's own timing
 gives each of them within 1 ps. Every value is below the limit of
-2.7 ns. Release 1.1 had clk_mac at 1.580 / 1.017 ns at the slow corner.
+2.7 ns. The early values of clk_mac and clk_sys are those of SRAM clock
+pins, which the clock stage places early on purpose (Pelotas-LMAC
+integration notes, section 4). Release 1.2 had clk_mac at 1.471 / 1.089
+ns at the slow corner.
 
 =========  ==================  ==================  ==================
 Clock      Slow (ns)           Typical (ns)        Fast (ns)
 =========  ==================  ==================  ==================
-clk_mac    1.471 / 1.089       0.949 / 0.703       0.640 / 0.476
-clk_cfg    1.278 / 1.207       0.818 / 0.768       0.557 / 0.521
-clk_bb     1.151 / 1.014       0.763 / 0.653       0.536 / 0.445
-clk_sys    1.186 / 0.872       0.779 / 0.578       0.548 / 0.401
+clk_mac    1.495 / 0.865       0.952 / 0.563       0.628 / 0.382
+clk_cfg    1.354 / 1.284       0.856 / 0.811       0.580 / 0.551
+clk_bb     1.202 / 1.092       0.777 / 0.701       0.527 / 0.475
+clk_sys    1.494 / 1.005       0.958 / 0.651       0.644 / 0.443
 =========  ==================  ==================  ==================
 
 The largest difference of the model from the block is given below for
 each kind of value, in ps, with the port where it occurs. A positive
 difference is a larger value in the model. The figures are those of
-``func``, except the feedthrough, which only ``shift`` has. In ``shift``
-the other values are those of ``func`` except the fast setup, +0.9 ps
-(``rst_bb_n``).
+``func``, except the feedthrough, which only ``shift`` has.
 
 =======================  =============================  =============================  =============================
 Kind                     Slow                           Typical                        Fast
 =======================  =============================  =============================  =============================
-Setup                    -0.8 (phy_rx_vector[5])        -0.8 (phy_rx_vector[13])       +0.6 (phy_rx_vector[15])
-Hold                     +35.3 (s_axil_wvalid)          +19.9 (s_axil_awvalid)         +15.0 (s_axil_awvalid)
-Clock-to-output, late    +4.4 (m_axis_rx_tkeep[1])      +1.7 (irq)                     +1.7 (s_axil_awready)
-Clock-to-output, early   -2.5 (phy_tx_vector[0])        -1.4 (phy_tx_valid)            -1.3 (phy_tx_vector[22])
-Feedthrough, late        +0.9 (s_axil_awready)          +0.9 (s_axil_rvalid)           +0.9 (s_axil_arready)
-Feedthrough, early       +1.4 (s_axil_bvalid)           +1.3 (s_axil_wready)           +0.7 (s_axil_bvalid)
-Insertion, late          +0.4 (clk_bb)                  +0.4 (clk_bb)                  -0.2 (clk_mac)
-Insertion, early         +0.6 (clk_bb)                  +0.8 (clk_bb)                  +0.3 (clk_bb)
+Setup                    +1.2 (s_axis_tx_tdata[47])     +1.2 (s_axil_awvalid)          +1.4 (s_axil_wvalid)
+Hold                     +31.1 (m_axis_rx_tready)       +21.0 (m_axis_rx_tready)       +13.9 (m_axis_rx_tready)
+Clock-to-output, late    +2.7 (s_axil_rdata[25])        +2.7 (m_axis_rx_tdata[5])      +2.2 (s_axil_awready)
+Clock-to-output, early   -3.0 (phy_tx_vector[12])       -2.1 (phy_tx_vector[12])       -1.1 (phy_tx_data[2])
+Feedthrough, late        +1.3 (s_axil_awready)          +1.3 (s_axil_awready)          +0.9 (s_axil_awready)
+Feedthrough, early       +3.8 (s_axil_awready)          +2.2 (s_axil_awready)          +1.2 (s_axil_awready)
+Insertion, late          +0.5 (clk_mac)                 +0.4 (clk_sys)                 +0.3 (clk_sys)
+Insertion, early         +0.4 (clk_cfg)                 +0.3 (clk_sys)                 +0.4 (clk_sys)
 =======================  =============================  =============================  =============================
 
-All five fault cases failed their checks as expected on the release 1.2
-views (``make views-check-fault`` in the same clone). The model timing
-check named the moved clock-to-output of ``irq`` (+101.7 ps against
-60 ps allowed, both edges) and the missing hold arcs of
-``s_axil_awaddr[3]``.
+In ``shift`` the hold differences are smaller, +7.8 ps at the slow corner
+(``s_axis_tx_tdata[17]``), +5.2 ps at the typical corner and +2.8 ps at
+the fast corner (``s_axis_tx_tdata[19]``). Its other values are those
+of ``func`` except the slow setup, +1.6 ps (``rst_sys_n``), and the
+early clock-to-output, -3.1 ps at the slow corner (``phy_tx_vector[12]``)
+and -1.9 ps at the typical corner (``phy_tx_vector[22]``).
+
+The fault cases were not run on the release 2.0 views. On the release
+1.2 views all five failed their checks as expected (``make
+views-check-fault``), and the model timing check named the moved
+clock-to-output of ``irq`` (+101.7 ps against 60 ps allowed, both edges)
+and the missing hold arcs of ``s_axil_awaddr[3]``.
 
 5 Limits
 ========
@@ -280,13 +290,15 @@ The points below were not checked, or hold only with a caveat.
   minimum periods were not compared.
 * The models hold no clock uncertainty, and their delays hold no
   derating. The chip must apply both to the model.
-* The models ask for up to 45 ps more hold than OpenSTA gives the block
-  on ``s_axis_tx_tvalid``, ``s_axil_awvalid``, ``s_axil_wvalid`` and, in
-  ``shift``, ``rst_cfg_n``. The chip's own timer may agree with either.
+* The models ask for up to 31.1 ps more hold than OpenSTA gives the
+  block, the most on ``m_axis_rx_tready`` in ``func`` at the slow corner.
+  The chip's own timer may agree with either.
 * The outputs ``s_axil_awready`` and ``s_axil_wready`` are one net
   inside the block. LEF cannot state this, so an antenna check on the
   abstract can miss a violation on them. The antenna figures of the
   abstract were not checked.
+* The comparison of the abstract with the footprint has no fault case
+  in ``make views-check-fault``.
 * The GDS is a copy and was not compared with the abstract. Its DRC and
   LVS are those of the sign-off run.
 * The SPEF was not compared with the sign-off run's own extraction, which
