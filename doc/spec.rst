@@ -861,10 +861,8 @@ Unit                   Span (um)            Neighbours in one clk_mac cycle
 
 The register-to-register paths whose ends lie more than 800 um apart,
 along x and y, are grouped by unit below with the registers that launch
-them. Each group is a task of the RTL of the grade, which registers the
-signal at the boundary of the region it leaves or moves its unit beside
-the partner. The figures are those of the placement with the TX staging
-regions.
+them. The figures are those of the placement with the TX staging
+regions (layout run 88), before the RTL of release 2.0.
 
 ========================================  =====  ============  ==================================================
 Crossing                                  Paths  Longest (um)  Launched by
@@ -883,7 +881,16 @@ TX builder to tracker                     331    2,388         ``track_slot``
 
 The tracker lies at the west end, although almost all its one-cycle
 partners lie east of the middle, and the window state lies at the west
-end, 500 um or more from the scoreboard. The list is written by
+end, 500 um or more from the scoreboard. Of these crossings only the
+clk_bb reset request is registered again at the TX side (section 5.3),
+since it failed at placement. The others were not registered: they met
+setup at placement in the trial of the frozen RTL and after routing on
+the release layout, where the worst clk_mac data path outside the TX
+staging reads keeps 0.500 ns at the slow corner (TX builder to the
+queue manager's descriptor address; Pelotas-LMAC layout runs, records
+"135 MHz trial to freeze" and "Release 2.0"). A later change that
+lengthens one of them should register it at the boundary of its
+region. The list is written by
 ``scripts/region_crossings`` from the placed DEF, and
 ``scripts/survey_picture`` draws the unit spans and the regions over the
 failing endpoints.
