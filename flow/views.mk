@@ -136,6 +136,20 @@ views: views-build
 	@$(MAKE) --no-print-directory views-check
 	scripts/lef_footprint $(VIEW_LEF) signoff/footprint_1_1.def
 
+# An abstract with one pin moved by a track must fail the comparison
+LEF_FOOTPRINT_CASE := tests/cases/lef_footprint
+
+.PHONY: views-footprint-fault
+views-footprint-fault:
+	@test -f $(VIEW_LEF) || { echo "views-footprint-fault: no $(VIEW_LEF), run make views"; exit 1; }
+	@mkdir -p $(VIEWS_WORK)/faults
+	@sed -f $(LEF_FOOTPRINT_CASE)/moved_pin.sed $(VIEW_LEF) > $(VIEWS_WORK)/faults/moved_pin.lef
+	@! cmp -s $(VIEW_LEF) $(VIEWS_WORK)/faults/moved_pin.lef || { echo "views-footprint-fault: the case changed nothing"; exit 1; }
+	@! scripts/lef_footprint $(VIEWS_WORK)/faults/moved_pin.lef signoff/footprint_1_1.def \
+	  > $(VIEWS_WORK)/faults/lef_footprint.log 2>&1
+	@grep "phy_cca" $(VIEWS_WORK)/faults/lef_footprint.log
+	@echo "The footprint comparison failed on a moved pin as expected"
+
 # --------------------------------------------------------------------
 # Checks
 # --------------------------------------------------------------------
