@@ -138,6 +138,22 @@ eco-trial-faults:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0 -a $$passed -gt 0
 
+# A rebuild of release 2.0 must give the netlist, DEF and GDS whose
+# checksums its record holds, and a changed sum must fail the compare
+RELEASE_CHECKSUMS := runs/release_2_0/checksums.txt
+CHECKSUM_CASE     := tests/cases/base_checksums
+
+.PHONY: release-checksums release-checksums-fault
+release-checksums: final
+	scripts/base_checksums $(RESULTS)/final --compare $(RELEASE_CHECKSUMS)
+
+release-checksums-fault: final
+	@mkdir -p build/fault
+	@sed -f $(CHECKSUM_CASE)/changed.sed $(RELEASE_CHECKSUMS) > build/fault/release_checksums.txt
+	@! scripts/base_checksums $(RESULTS)/final --compare build/fault/release_checksums.txt > build/fault/release_checksums.log
+	@grep -q "lmac.def differs" build/fault/release_checksums.log
+	@echo "The release comparison failed on a changed DEF checksum as expected"
+
 # --------------------------------------------------------------------
 # Bench at other clk_mac periods
 # --------------------------------------------------------------------
@@ -376,13 +392,14 @@ signoff-bench:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/place/$(DESIGN).def
 
-# The own checks and the metal-only ECO trial on the layout run even
-# when the sign-off command finds misses, and the target fails if any
-# run did
+# The own checks, the metal-only ECO trial on the layout and the
+# checksums of the release run even when the sign-off command finds
+# misses, and the target fails if any run did
 signoff: final
 	signoff run $(SIGNOFF_CONFIG); status=$$?; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) eco-trial || status=1; \
+	$(MAKE) release-checksums || status=1; \
 	exit $$status
 
 # Synthesis through placement. Each stage stops on its own checks: a
