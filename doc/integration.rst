@@ -314,7 +314,9 @@ chain that changes domain holds one lockup latch. The flip-flops within
 a domain are ordered by clock branch, so the order differs from every
 earlier release. The placement stage writes the listing of the chains
 to ``build/lmac/place/scan_chains.txt``, one line for each flip-flop and
-latch. The spare flip-flops are in no chain.
+latch, and the listing of the release layout is kept with the records
+(``runs/release_2_0/scan_chains.txt``). The spare flip-flops are in no
+chain.
 
 ==========  =================  ===========================  ==================================
 Chains      Domains            Ports                        Flip-flops
