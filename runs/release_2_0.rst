@@ -54,7 +54,11 @@ dates).
 inverter pair on two of 600 free spares, 4 nets routed alone on Metal1
 to Metal4, every other net and the supplies held, and the masks from
 Metal5 up unchanged. The trial's cases name the nets of the release 2.0
-netlist.
+netlist. ``signoff run signoff/lmac_eco_trial.toml``, which includes the
+``lmac135`` limits and holds the base's cells, pins and upper layers in
+its frozen table, gave SIGNOFF PASS on the trial of the release
+candidate (30 checks, frozen 12 of 12), with its figures recorded in
+``runs/signoff.csv`` by that run.
 
 2 Slack
 =======
