@@ -3401,9 +3401,10 @@ module lmac_tb;
         if (count_beacon < 1) begin
           fail("no beacon within one beacon interval of BEACON_EN");
         end
-        if (beacon_times[0] < enable_time + us_ns(2048 - 1)) begin
-          fail($sformatf("first beacon %0.1f us after BEACON_EN, before the first TBTT",
-                         (beacon_times[0] - enable_time) / us_ns(1)));
+        // TBTTs lie where the TSF is a multiple of the interval (IEEE 802.11)
+        if (beacon_tsfs[0] % 2048 > 200) begin
+          fail($sformatf("first beacon at TSF %0d, %0d us past a TBTT", beacon_tsfs[0],
+                         beacon_tsfs[0] % 2048));
         end
         while (count_beacon < 3) @(posedge clk_bb);
         reg_write(REG_CTRL, 32'h3);
