@@ -224,7 +224,9 @@ block sends the bytes as the host gives them, retries included, and sets
 no Retry bit of its own. Answers
 come in the order of the requests and never interleave. The block
 reaches the full PHY rate when every answer starts within 5 us of its
-request.
+request. While a PPDU is being sent, a fetch request waits at most 4 us
+on ``m_axis_rx_`` before the host takes it, behind a received frame or
+with ``tready`` low, and its answer starts within 5 us after that.
 
 A flush request asks the host to send, after all its earlier answers, one
 flush marker: a single beat with ``tuser`` and ``tlast`` set. The block
@@ -403,7 +405,9 @@ Offset   Name             Access  Fields
 =======  ===============  ======  ===================================================
 0x000    ID               RO      0x4C4D0100
 0x004    CTRL             RW      [0] RX_EN, [1] TX_EN, [2] BEACON_EN, [3] PROMISC,
-                                  [4] TEMPLATE_LOCK
+                                  [4] TEMPLATE_LOCK; TX_EN clear also holds back ACK,
+                                  CTS, BlockAck and beacons, and received frames are
+                                  still delivered
 0x008    STATUS           RO      [0] TABLES_READY, [1] TEMPLATE_LOCKED
 0x00C    TICK             RW      [7:0] clk_mac cycles per microsecond, reset 135
 0x010    MAC_ADDR0        RW      Own address bytes 0 to 3
@@ -437,7 +441,9 @@ Offset   Name             Access  Fields
 0x078    RING_DONE_VI     RO      as RING_DONE_BE
 0x07C    RING_DONE_VO     RO      as RING_DONE_BE
 0x080    CNT_RX_GOOD      RO      MPDUs delivered to the host
-0x084    CNT_RX_FCS       RO      MPDUs with a wrong FCS
+0x084    CNT_RX_FCS       RO      MPDUs with a wrong FCS, an MPDU shorter than its FCS,
+                                  an empty PSDU and a subframe cut by the end of its
+                                  PPDU included, each once
 0x088    CNT_RX_NOSPACE   RO      MPDUs dropped for lack of RX staging space
 0x08C    CNT_RX_DELIM     RO      Delimiters skipped
 0x090    CNT_RX_LOST      RO      Frames lost to a reset
@@ -479,8 +485,9 @@ The TSF counts microseconds from 0 after a clk_mac reset. A target beacon
 transmission time (TBTT) falls once every beacon interval while
 ``CTRL.BEACON_EN`` is set. Setting ``BEACON_EN`` from 0 to 1, or writing
 the interval while it is set, starts a new interval, so the first TBTT
-comes one interval after that write. At its TBTT the beacon waits for
-SIFS plus one slot of idle medium, with no backoff, and goes out before
+comes one interval after that write. At its TBTT the beacon goes out
+once the medium has been idle for SIFS plus one slot, at TBTT itself
+when it has already been idle that long, with no backoff, and before
 every access category. A TBTT that falls while the template lock is
 granted is kept, and its beacon goes out in the same way once the lock is
 released (section 7.4). The next TBTT stays on the interval grid.
@@ -544,7 +551,8 @@ rst_cfg_n   The AXI4-Lite ready and valid signals are low, and every
             so that RX_EN and TX_EN are 0 and no frame is accepted or sent.
 rst_bb_n    The PHY outputs are low. A PPDU being received is lost and
             counted, and a PPDU being sent is lost and its MPDUs are taken
-            as unacknowledged. RX resumes at the first phy_rx_start after
+            as unacknowledged. A PPDU that waits for its response is
+            settled as unacknowledged. RX resumes at the first phy_rx_start after
             clk_bb and clk_mac are both out of reset.
 rst_sys_n   The stream outputs are low and s_axis_tx_tready is low. Frames
             in RX staging not yet sent are lost and counted, and so is a
@@ -584,7 +592,9 @@ least one MPDU under normal ack policy and for a BlockAckReq. For an A-MPDU the 
 The BlockAck is the compressed form, and reports the window start and
 bitmap held for the peer and TID after every MPDU of the PPDU. Its
 duration field is the received one less ``RESP`` airtime and SIFS, and 0
-if that is negative. The ACK and CTS likewise.
+if that is negative. The ACK and CTS likewise. A received duration field
+with bit 15 set counts as 0. The BlockAck of an A-MPDU carries the
+duration field of the last MPDU that asked for it.
 
 9.1 Receive window
 ------------------
@@ -596,9 +606,9 @@ distance from the window size up to 2,047 moves the window so that SN is
 its last number, clears the bits that enter, and sets the bit of SN. A
 distance of 2,048 or more changes nothing. A BlockAckReq whose starting
 sequence number lies 1 to 2,047 ahead of the window start moves the start
-to it, and any other value changes nothing. Every MPDU that passes the
-tests of section 4.2 is delivered, whether or not its bit was already
-set, and the host removes duplicates by sequence number and the retry
+to it, and any other value changes nothing. An MPDU with the No Ack policy changes no window or bitmap. Every MPDU
+that passes the tests of section 4.2 is delivered, whether or not its
+bit was already set, and the host removes duplicates by sequence number and the retry
 bit of the status beat. The BlockAck of an A-MPDU is released no earlier
 than the cycle after the last MPDU of the PPDU has been marked.
 
@@ -636,7 +646,7 @@ Requests that can meet on one resource are settled as follows.
 * A PPDU carries up to ``TRACKER_ENTRIES`` MPDUs of one peer and TID,
   all with the aggregate bit and within the window of 64 sequence
   numbers from the first. An MPDU without the aggregate bit is sent
-  alone.
+  alone, and so is an MPDU with the no-ack flag.
 * When an MPDU under an agreement fails at the retry limit, the block
   sends a BlockAckReq for that peer and TID before its next A-MPDU, with
   the sequence number of the oldest unsettled MPDU of the TID, or of the

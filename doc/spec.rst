@@ -148,7 +148,8 @@ are dropped.
 The scoreboard keeps a 64-bit receive bitmap and a window for each peer
 and TID that has an agreement. For the first MPDU of a peer and TID in a
 PPDU it reads the window and bitmap entries into registers. The held copy
-is updated as each MPDU is committed and is written back when the PPDU ends
+is updated as each MPDU is committed, except an MPDU with the No Ack
+policy, which changes no window or bitmap, and is written back when the PPDU ends
 or another peer and TID takes its place. An MPDU dropped for lack of space
 is not marked. Sequence numbers are compared modulo 4,096 as the offset
 from the window start.
@@ -429,8 +430,8 @@ Margin                                                           4.19
 The interface therefore asks each answer to start within 5 us of its
 request, about half of the window. The margin covers a request that waits
 behind an RX packet on ``m_axis_rx_`` (requests are sent only between
-received frames) and a host that withholds ``m_axis_rx_tready`` for a
-while. While the block transmits it receives nothing, and RX staging has
+received frames) or for a host that withholds ``m_axis_rx_tready``, up to
+the 4 us that the interface allows (Pelotas-LMAC interface, section 4.3). While the block transmits it receives nothing, and RX staging has
 normally drained long before. A received PPDU is followed by at least
 SIFS, and the longest packet, a status beat and 4,084 bytes, takes 512
 clk_sys cycles or 5.12 us. An answer that starts later than the window
