@@ -133,6 +133,7 @@ module lmac_tx_builder (
   logic [11:0] mpdu_length;
   logic        lost;
   logic        starved;
+  logic        mpdu_damaged;
   logic        vector_accepted;
   logic [31:0] vector_word;
   logic [63:0] beacon_tsf;
@@ -392,7 +393,9 @@ module lmac_tx_builder (
     .crc_out (crc_next)
   );
 
-  assign fcs = ~crc;
+  // An MPDU that lost bytes to a clk_sys reset is sent with its FCS
+  // inverted, so that no receiver can take the substituted bytes as good
+  assign fcs = mpdu_damaged ? crc : ~crc;
 
   // Source start for each frame body. Word counts are formed for each
   // source ahead of the select, which keeps the adder off the take path.
@@ -428,6 +431,7 @@ module lmac_tx_builder (
       pipe_data       <= 1'b0;
       pipe_zero_read  <= 1'b0;
       pipe_zero_data  <= 1'b0;
+      mpdu_damaged    <= 1'b0;
       stage_valid     <= 1'b0;
       stage_data      <= 32'd0;
       align_pending   <= 1'b0;
@@ -443,6 +447,13 @@ module lmac_tx_builder (
       stage_valid    <= pipe_data;
       stage_data     <= pipe_zero_data ? 32'd0 : stg_read_data;
       align_pending  <= issue_read & ~starved & (source_issued == source_total - 11'd1);
+
+      // MPDU with a substituted word
+      if (source_start) begin
+        mpdu_damaged <= 1'b0;
+      end else if (pipe_read && pipe_zero_read) begin
+        mpdu_damaged <= 1'b1;
+      end
 
       // Template requests
       if (mode == MODE_BEACON && build_response) begin
@@ -1080,10 +1091,13 @@ module lmac_tx_builder (
             phase <= PHASE_INFO;
           end else if (frame_end) begin
             phase      <= PHASE_IDLE;
-            ev_tx_ppdu <= ~lost & ((mode == MODE_DATA) | (mode == MODE_BAR));
+            ev_tx_ppdu <= ~lost & ~mpdu_damaged & ((mode == MODE_DATA) | (mode == MODE_BAR));
             ev_beacon  <= ~lost & (mode == MODE_BEACON);
             ev_resp    <= ~lost & (mode == MODE_RESPONSE);
-            if (lost && !vector_accepted) begin
+            // Every MPDU after the first damaged one is damaged too, so the
+            // last MPDU tells whether the PPDU lost bytes. Its MPDUs are then
+            // settled as lost whatever answer comes back.
+            if ((lost && !vector_accepted) || mpdu_damaged) begin
               ev_tx_lost <= 1'b1;
               track_lost <= (mode == MODE_DATA) | (mode == MODE_BAR);
             end
