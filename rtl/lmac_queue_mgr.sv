@@ -45,6 +45,7 @@ module lmac_queue_mgr #(
   input  logic [31:0] stg_write_beats,
   input  logic [31:0] stg_read_beats,
   input  logic        stg_flushing,
+  output logic [31:0] stg_request_beats,
 
   // Composed PPDU of each AC
   output logic [3:0]  ppdu_pending,
@@ -68,6 +69,7 @@ module lmac_queue_mgr #(
   input  logic [1:0]  tx_start_ac,
   input  logic        tx_start_beacon,
   input  logic        tx_start_bar,
+  input  logic        tx_cut,
   input  logic        build_request,
   input  logic        build_request_beacon,
   input  logic [1:0]  build_request_ac,
@@ -183,6 +185,7 @@ module lmac_queue_mgr #(
   for (genvar ac = 0; ac < ACS; ac++) begin : g_ring
     assign ring_tail[ac]        = cfg_ring_tail[6*ac +: 6];
     assign ring_done[6*ac +: 6] = done_index[ac];
+    assign stg_request_beats[8*ac +: 8] = request_pointer[ac];
   end
 
   // ==================================================================
@@ -731,7 +734,7 @@ module lmac_queue_mgr #(
             JOB_FETCH: begin
               if (mem_data[DONE_BIT]) begin
                 fetch_slot[job_ac] <= next_slot(fetch_slot[job_ac]);
-              end else begin
+              end else if (!fetch_complete[job_ac]) begin
                 fetch_loaded[job_ac] <= 1'b1;
                 fetch_chunk[job_ac]  <= 4'd0;
               end
@@ -794,6 +797,13 @@ module lmac_queue_mgr #(
           mem_state <= MEM_IDLE;
         end
       endcase
+
+      // The rest of a PPDU cut by a clk_bb reset is not fetched. A
+      // descriptor read already under way is dropped at its evaluation.
+      if (tx_cut) begin
+        fetch_remaining[tx_start_ac] <= 6'd0;
+        fetch_loaded[tx_start_ac]    <= 1'b0;
+      end
 
       // A clk_sys reset empties TX staging. The fetch of a PPDU not yet
       // taken starts again, and that of the PPDU being sent stops, since
