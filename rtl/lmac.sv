@@ -340,6 +340,7 @@ module lmac #(
   logic [3:0]  stg_word_ready;
   logic [31:0] stg_write_beats;
   logic [31:0] stg_read_beats;
+  logic [31:0] stg_request_beats;
   logic        stg_flushing;
 
   // Composed PPDUs and builder requests
@@ -370,6 +371,7 @@ module lmac #(
   logic        grant_beacon;
   logic        tx_start;
   logic [1:0]  tx_start_ac;
+  logic        tx_cut;
   logic        tx_start_beacon;
   logic        tx_start_bar;
   logic        resp_timeout;
@@ -835,6 +837,7 @@ module lmac #(
     .stg_write_beats      (stg_write_beats),
     .stg_read_beats       (stg_read_beats),
     .stg_flushing         (stg_flushing),
+    .stg_request_beats    (stg_request_beats),
     .ppdu_pending         (ppdu_pending),
     .ppdu_length          (ppdu_length),
     .ppdu_mcs             (ppdu_mcs),
@@ -852,6 +855,7 @@ module lmac #(
     .tx_start_ac          (tx_start_ac),
     .tx_start_beacon      (tx_start_beacon),
     .tx_start_bar         (tx_start_bar),
+    .tx_cut               (tx_cut),
     .build_request        (build_request),
     .build_request_beacon (build_request_beacon),
     .build_request_ac     (build_request_ac),
@@ -954,6 +958,7 @@ module lmac #(
     .tx_start_ac          (tx_start_ac),
     .tx_start_beacon      (tx_start_beacon),
     .tx_start_bar         (tx_start_bar),
+    .tx_cut               (tx_cut),
     .ppdu_pending         (ppdu_pending),
     .ppdu_length          (ppdu_length),
     .ppdu_mcs             (ppdu_mcs),
@@ -1080,8 +1085,10 @@ module lmac #(
     .stg_read_align    (stg_read_align),
     .stg_read_data     (stg_read_data),
     .stg_word_ready    (stg_word_ready),
+    .tx_cut            (tx_cut),
     .stg_write_beats   (stg_write_beats),
     .stg_read_beats    (stg_read_beats),
+    .stg_request_beats (stg_request_beats),
     .stg_flushing      (stg_flushing)
   );
 

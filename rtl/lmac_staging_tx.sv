@@ -60,10 +60,12 @@ module lmac_staging_tx (
   input  logic        stg_read_align,
   output logic [31:0] stg_read_data,
   output logic [3:0]  stg_word_ready,
+  input  logic        tx_cut,
 
   // Region pointers in beats and flush state, for the queue manager
   output logic [31:0] stg_write_beats,
   output logic [31:0] stg_read_beats,
+  input  logic [31:0] stg_request_beats,
   output logic        stg_flushing
 );
 
@@ -220,8 +222,53 @@ module lmac_staging_tx (
   logic [7:0]  write_pointer_mac  [REGIONS];
   logic [8:0]  word_next    [REGIONS];
   logic [1:0]  read_odd_delay;
+  logic        cut_seen;
+  logic [1:0]  cut_region;
+  logic [3:0]  discard;
+  logic [3:0]  discard_step;
+  logic [7:0]  discard_end  [REGIONS];
 
   assign mac_hold = sys_rst_in_mac;
+
+  // Answers still due for a PPDU cut by a clk_bb reset are dropped. The
+  // read pointer of its region steps one word a cycle, as reads would,
+  // up to the request pointer that the queue manager held once it had
+  // stopped the fetch, a cycle after the cut.
+  always_ff @(posedge clk_mac or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      cut_seen   <= 1'b0;
+      cut_region <= 2'd0;
+      discard    <= 4'd0;
+      for (int region = 0; region < REGIONS; region++) begin
+        discard_end[region] <= 8'd0;
+      end
+    end else if (mac_hold) begin
+      cut_seen <= 1'b0;
+      discard  <= 4'd0;
+    end else begin
+      cut_seen <= tx_cut;
+      if (tx_cut) begin
+        cut_region <= stg_read_region;
+      end
+      for (int region = 0; region < REGIONS; region++) begin
+        if (!discard[region]) begin
+          discard_end[region] <= stg_request_beats[8*region +: 8];
+        end
+        if (cut_seen && cut_region == 2'(region)) begin
+          discard[region] <= 1'b1;
+        end else if (word_pointer[region] == {discard_end[region], 1'b0}) begin
+          discard[region] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int region = 0; region < REGIONS; region++) begin
+      discard_step[region] = discard[region] & (word_pointer[region] != {discard_end[region], 1'b0})
+                           & (write_pointer_mac[region] != word_pointer[region][8:1]);
+    end
+  end
 
   // Read and align steps
   always_comb begin
@@ -233,6 +280,9 @@ module lmac_staging_tx (
         end else if (stg_read_align && word_pointer[region][0]) begin
           word_next[region] = word_pointer[region] + 9'd1;
         end
+      end
+      if (discard_step[region]) begin
+        word_next[region] = word_pointer[region] + 9'd1;
       end
     end
   end
@@ -343,11 +393,13 @@ module lmac_staging_tx (
     end
   end
 
-  // Region status
+  // Region status. A region that drops answers shows its read pointer
+  // as its write pointer, which holds back the queue manager's offer of
+  // the next PPDU of its AC until the drop has ended.
   always_comb begin
     for (int region = 0; region < REGIONS; region++) begin
       stg_word_ready[region]           = (write_pointer_mac[region] != word_pointer[region][8:1]);
-      stg_write_beats[8*region +: 8]   = write_pointer_mac[region];
+      stg_write_beats[8*region +: 8]   = discard[region] ? word_pointer[region][8:1] : write_pointer_mac[region];
       stg_read_beats[8*region +: 8]    = word_pointer[region][8:1];
     end
   end

@@ -48,6 +48,7 @@ module lmac_tx_builder (
   output logic [1:0]  tx_start_ac,
   output logic        tx_start_beacon,
   output logic        tx_start_bar,
+  output logic        tx_cut,
 
   // Queue manager
   input  logic [3:0]  ppdu_pending,
@@ -149,6 +150,7 @@ module lmac_tx_builder (
   // ==================================================================
 
   logic        out_free;
+  logic        cut_end;
   logic        take_response;
   logic        take_grant;
   logic        take_bar;
@@ -156,7 +158,12 @@ module lmac_tx_builder (
   logic [6:0]  grant_mcs;
 
   assign out_free   = lost | ~txw_valid | txw_ready;
-  assign build_idle = (phase == PHASE_IDLE) & ~txw_valid & ~bb_rst_in_tx;
+  assign build_idle = (phase == PHASE_IDLE) & ~txw_valid & ~bb_rst_in_tx & ~build_request;
+
+  // A PPDU cut by a clk_bb reset ends at once. In the info phase the
+  // descriptor being read is loaded into the tracker first, so that the
+  // tracker never settles a PPDU without an entry.
+  assign cut_end = lost & (phase != PHASE_IDLE) & (phase != PHASE_INFO);
 
   assign take_response = (phase == PHASE_IDLE) & resp_valid & (resp_kind != 2'd3) & ~bb_rst_in_tx;
   assign take_grant    = (phase == PHASE_IDLE) & ~resp_valid & grant_valid & ~txw_valid & ~bb_rst_in_tx
@@ -311,7 +318,8 @@ module lmac_tx_builder (
   assign beacon_reading = (mode == MODE_BEACON) & (phase != PHASE_IDLE)
                         & (template_wait | (source_issued < source_total));
 
-  assign template_push = (mode == MODE_BEACON) & (template_halves != 2'd0) & (source_pushed != source_total);
+  assign template_push = (mode == MODE_BEACON) & (phase != PHASE_IDLE) & (template_halves != 2'd0)
+                       & (source_pushed != source_total);
   assign response_push = ((mode == MODE_RESPONSE) | (mode == MODE_BAR)) & (phase != PHASE_IDLE)
                        & (source_pushed != source_total)
                        & (fifo_count + {2'd0, word_valid} < 3'(FIFO_DEPTH));
@@ -375,7 +383,7 @@ module lmac_tx_builder (
       word_last      <= 1'b0;
       word_bytes     <= 3'd0;
     end else begin
-      word_valid     <= push;
+      word_valid     <= push & ~cut_end;
       stream_word    <= stream_data;
       response_word  <= response_first;
       response_taken <= take_response;
@@ -440,11 +448,11 @@ module lmac_tx_builder (
       template_index  <= 6'd0;
     end else begin
       // Staging pipeline
-      pipe_read      <= issue_read;
+      pipe_read      <= issue_read & ~cut_end;
       pipe_zero_read <= starved;
-      pipe_data      <= pipe_read;
+      pipe_data      <= pipe_read & ~cut_end;
       pipe_zero_data <= pipe_zero_read;
-      stage_valid    <= pipe_data;
+      stage_valid    <= pipe_data & ~cut_end;
       stage_data     <= pipe_zero_data ? 32'd0 : stg_read_data;
       align_pending  <= issue_read & ~starved & (source_issued == source_total - 11'd1);
 
@@ -693,7 +701,7 @@ module lmac_tx_builder (
         build_request        <= 1'b1;
         build_request_beacon <= 1'b0;
         build_request_ac     <= grant_ac;
-      end else if (phase == PHASE_INFO && info_valid && mpdus_left > 6'd1) begin
+      end else if (phase == PHASE_INFO && info_valid && mpdus_left > 6'd1 && !lost) begin
         build_request <= 1'b1;
       end else if (template_request) begin
         build_request        <= 1'b1;
@@ -747,6 +755,10 @@ module lmac_tx_builder (
 
   always_ff @(posedge clk_mac or negedge mac_rst_n) begin
     if (!mac_rst_n) begin
+      fifo_read  <= 2'd0;
+      fifo_write <= 2'd0;
+      fifo_count <= 3'd0;
+    end else if (cut_end) begin
       fifo_read  <= 2'd0;
       fifo_write <= 2'd0;
       fifo_count <= 3'd0;
@@ -968,6 +980,7 @@ module lmac_tx_builder (
       tx_start_ac     <= 2'd0;
       tx_start_beacon <= 1'b0;
       tx_start_bar    <= 1'b0;
+      tx_cut          <= 1'b0;
       track_start     <= 1'b0;
       track_ac        <= 2'd0;
       track_ampdu     <= 1'b0;
@@ -983,6 +996,7 @@ module lmac_tx_builder (
       ev_tx_lost      <= 1'b0;
     end else begin
       tx_start    <= 1'b0;
+      tx_cut      <= 1'b0;
       track_start <= 1'b0;
       track_load  <= 1'b0;
       track_end   <= 1'b0;
@@ -1105,6 +1119,18 @@ module lmac_tx_builder (
           end
         end
       endcase
+
+      // Cut PPDU settled as lost. The queue manager stops its fetch and
+      // TX staging drops what was asked for it.
+      if (cut_end) begin
+        phase  <= PHASE_IDLE;
+        tx_cut <= (mode == MODE_DATA);
+        if (!vector_accepted) begin
+          ev_tx_lost <= 1'b1;
+          track_lost <= (mode == MODE_DATA) | (mode == MODE_BAR);
+        end
+        track_end <= (mode == MODE_DATA) | (mode == MODE_BAR);
+      end
     end
   end
 
