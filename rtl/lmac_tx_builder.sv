@@ -383,7 +383,7 @@ module lmac_tx_builder (
       word_last      <= 1'b0;
       word_bytes     <= 3'd0;
     end else begin
-      word_valid     <= push & ~cut_end;
+      word_valid     <= push & ~lost;
       stream_word    <= stream_data;
       response_word  <= response_first;
       response_taken <= take_response;
@@ -448,11 +448,13 @@ module lmac_tx_builder (
       template_index  <= 6'd0;
     end else begin
       // Staging pipeline
-      pipe_read      <= issue_read & ~cut_end;
+      // Words of a lost PPDU are dropped, so that none is left behind
+      // for the next frame
+      pipe_read      <= issue_read & ~lost;
       pipe_zero_read <= starved;
-      pipe_data      <= pipe_read & ~cut_end;
+      pipe_data      <= pipe_read & ~lost;
       pipe_zero_data <= pipe_zero_read;
-      stage_valid    <= pipe_data & ~cut_end;
+      stage_valid    <= pipe_data & ~lost;
       stage_data     <= pipe_zero_data ? 32'd0 : stg_read_data;
       align_pending  <= issue_read & ~starved & (source_issued == source_total - 11'd1);
 
@@ -758,7 +760,7 @@ module lmac_tx_builder (
       fifo_read  <= 2'd0;
       fifo_write <= 2'd0;
       fifo_count <= 3'd0;
-    end else if (cut_end) begin
+    end else if (lost) begin
       fifo_read  <= 2'd0;
       fifo_write <= 2'd0;
       fifo_count <= 3'd0;
