@@ -48,6 +48,7 @@ module lmac_tx_builder (
   output logic [1:0]  tx_start_ac,
   output logic        tx_start_beacon,
   output logic        tx_start_bar,
+  output logic        tx_cut,
 
   // Queue manager
   input  logic [3:0]  ppdu_pending,
@@ -133,6 +134,7 @@ module lmac_tx_builder (
   logic [11:0] mpdu_length;
   logic        lost;
   logic        starved;
+  logic        mpdu_damaged;
   logic        vector_accepted;
   logic [31:0] vector_word;
   logic [63:0] beacon_tsf;
@@ -148,6 +150,7 @@ module lmac_tx_builder (
   // ==================================================================
 
   logic        out_free;
+  logic        cut_end;
   logic        take_response;
   logic        take_grant;
   logic        take_bar;
@@ -155,7 +158,12 @@ module lmac_tx_builder (
   logic [6:0]  grant_mcs;
 
   assign out_free   = lost | ~txw_valid | txw_ready;
-  assign build_idle = (phase == PHASE_IDLE) & ~txw_valid & ~bb_rst_in_tx;
+  assign build_idle = (phase == PHASE_IDLE) & ~txw_valid & ~bb_rst_in_tx & ~build_request;
+
+  // A PPDU cut by a clk_bb reset ends at once. In the info phase the
+  // descriptor being read is loaded into the tracker first, so that the
+  // tracker never settles a PPDU without an entry.
+  assign cut_end = lost & (phase != PHASE_IDLE) & (phase != PHASE_INFO);
 
   assign take_response = (phase == PHASE_IDLE) & resp_valid & (resp_kind != 2'd3) & ~bb_rst_in_tx;
   assign take_grant    = (phase == PHASE_IDLE) & ~resp_valid & grant_valid & ~txw_valid & ~bb_rst_in_tx
@@ -310,7 +318,8 @@ module lmac_tx_builder (
   assign beacon_reading = (mode == MODE_BEACON) & (phase != PHASE_IDLE)
                         & (template_wait | (source_issued < source_total));
 
-  assign template_push = (mode == MODE_BEACON) & (template_halves != 2'd0) & (source_pushed != source_total);
+  assign template_push = (mode == MODE_BEACON) & (phase != PHASE_IDLE) & (template_halves != 2'd0)
+                       & (source_pushed != source_total);
   assign response_push = ((mode == MODE_RESPONSE) | (mode == MODE_BAR)) & (phase != PHASE_IDLE)
                        & (source_pushed != source_total)
                        & (fifo_count + {2'd0, word_valid} < 3'(FIFO_DEPTH));
@@ -374,7 +383,7 @@ module lmac_tx_builder (
       word_last      <= 1'b0;
       word_bytes     <= 3'd0;
     end else begin
-      word_valid     <= push;
+      word_valid     <= push & ~lost;
       stream_word    <= stream_data;
       response_word  <= response_first;
       response_taken <= take_response;
@@ -392,7 +401,9 @@ module lmac_tx_builder (
     .crc_out (crc_next)
   );
 
-  assign fcs = ~crc;
+  // An MPDU that lost bytes to a clk_sys reset is sent with its FCS
+  // inverted, so that no receiver can take the substituted bytes as good
+  assign fcs = mpdu_damaged ? crc : ~crc;
 
   // Source start for each frame body. Word counts are formed for each
   // source ahead of the select, which keeps the adder off the take path.
@@ -428,6 +439,7 @@ module lmac_tx_builder (
       pipe_data       <= 1'b0;
       pipe_zero_read  <= 1'b0;
       pipe_zero_data  <= 1'b0;
+      mpdu_damaged    <= 1'b0;
       stage_valid     <= 1'b0;
       stage_data      <= 32'd0;
       align_pending   <= 1'b0;
@@ -436,13 +448,22 @@ module lmac_tx_builder (
       template_index  <= 6'd0;
     end else begin
       // Staging pipeline
-      pipe_read      <= issue_read;
+      // Words of a lost PPDU are dropped, so that none is left behind
+      // for the next frame
+      pipe_read      <= issue_read & ~lost;
       pipe_zero_read <= starved;
-      pipe_data      <= pipe_read;
+      pipe_data      <= pipe_read & ~lost;
       pipe_zero_data <= pipe_zero_read;
-      stage_valid    <= pipe_data;
+      stage_valid    <= pipe_data & ~lost;
       stage_data     <= pipe_zero_data ? 32'd0 : stg_read_data;
       align_pending  <= issue_read & ~starved & (source_issued == source_total - 11'd1);
+
+      // MPDU with a substituted word
+      if (source_start) begin
+        mpdu_damaged <= 1'b0;
+      end else if (pipe_read && pipe_zero_read) begin
+        mpdu_damaged <= 1'b1;
+      end
 
       // Template requests
       if (mode == MODE_BEACON && build_response) begin
@@ -682,7 +703,7 @@ module lmac_tx_builder (
         build_request        <= 1'b1;
         build_request_beacon <= 1'b0;
         build_request_ac     <= grant_ac;
-      end else if (phase == PHASE_INFO && info_valid && mpdus_left > 6'd1) begin
+      end else if (phase == PHASE_INFO && info_valid && mpdus_left > 6'd1 && !lost) begin
         build_request <= 1'b1;
       end else if (template_request) begin
         build_request        <= 1'b1;
@@ -736,6 +757,10 @@ module lmac_tx_builder (
 
   always_ff @(posedge clk_mac or negedge mac_rst_n) begin
     if (!mac_rst_n) begin
+      fifo_read  <= 2'd0;
+      fifo_write <= 2'd0;
+      fifo_count <= 3'd0;
+    end else if (lost) begin
       fifo_read  <= 2'd0;
       fifo_write <= 2'd0;
       fifo_count <= 3'd0;
@@ -957,6 +982,7 @@ module lmac_tx_builder (
       tx_start_ac     <= 2'd0;
       tx_start_beacon <= 1'b0;
       tx_start_bar    <= 1'b0;
+      tx_cut          <= 1'b0;
       track_start     <= 1'b0;
       track_ac        <= 2'd0;
       track_ampdu     <= 1'b0;
@@ -972,6 +998,7 @@ module lmac_tx_builder (
       ev_tx_lost      <= 1'b0;
     end else begin
       tx_start    <= 1'b0;
+      tx_cut      <= 1'b0;
       track_start <= 1'b0;
       track_load  <= 1'b0;
       track_end   <= 1'b0;
@@ -1080,10 +1107,13 @@ module lmac_tx_builder (
             phase <= PHASE_INFO;
           end else if (frame_end) begin
             phase      <= PHASE_IDLE;
-            ev_tx_ppdu <= ~lost & ((mode == MODE_DATA) | (mode == MODE_BAR));
+            ev_tx_ppdu <= ~lost & ~mpdu_damaged & ((mode == MODE_DATA) | (mode == MODE_BAR));
             ev_beacon  <= ~lost & (mode == MODE_BEACON);
             ev_resp    <= ~lost & (mode == MODE_RESPONSE);
-            if (lost && !vector_accepted) begin
+            // Every MPDU after the first damaged one is damaged too, so the
+            // last MPDU tells whether the PPDU lost bytes. Its MPDUs are then
+            // settled as lost whatever answer comes back.
+            if ((lost && !vector_accepted) || mpdu_damaged) begin
               ev_tx_lost <= 1'b1;
               track_lost <= (mode == MODE_DATA) | (mode == MODE_BAR);
             end
@@ -1091,6 +1121,18 @@ module lmac_tx_builder (
           end
         end
       endcase
+
+      // Cut PPDU settled as lost. The queue manager stops its fetch and
+      // TX staging drops what was asked for it.
+      if (cut_end) begin
+        phase  <= PHASE_IDLE;
+        tx_cut <= (mode == MODE_DATA);
+        if (!vector_accepted) begin
+          ev_tx_lost <= 1'b1;
+          track_lost <= (mode == MODE_DATA) | (mode == MODE_BAR);
+        end
+        track_end <= (mode == MODE_DATA) | (mode == MODE_BAR);
+      end
     end
   end
 
