@@ -398,6 +398,7 @@ module lmac #(
   logic        tx_result_valid;
   logic [1:0]  tx_result_ac;
   logic        tx_result_success;
+  logic        tx_result_limit;
   logic        bar_answered;
   logic [1:0]  bar_answered_ac;
 
@@ -910,6 +911,7 @@ module lmac #(
     .tx_result_valid   (tx_result_valid),
     .tx_result_ac      (tx_result_ac),
     .tx_result_success (tx_result_success),
+    .tx_result_limit   (tx_result_limit),
     .track_wait        (track_wait),
     .resp_timeout      (resp_timeout),
     .us_tick           (us_tick),
@@ -1033,6 +1035,7 @@ module lmac #(
     .tx_result_valid   (tx_result_valid),
     .tx_result_ac      (tx_result_ac),
     .tx_result_success (tx_result_success),
+    .tx_result_limit   (tx_result_limit),
     .bar_answered      (bar_answered),
     .bar_answered_ac   (bar_answered_ac),
     .ev_tx_acked       (ev_tx_acked),

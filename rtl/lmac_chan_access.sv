@@ -47,6 +47,7 @@ module lmac_chan_access (
   input  logic        tx_result_valid,
   input  logic [1:0]  tx_result_ac,
   input  logic        tx_result_success,
+  input  logic        tx_result_limit,
   input  logic        track_wait,
   output logic        resp_timeout,
 
@@ -216,8 +217,7 @@ module lmac_chan_access (
     end
   end
 
-  // Window of the next draw, 2^ECW - 1 with ECW raised by one per failure
-  // up to ECWmax
+  // Window of the next draw, 2^ECW - 1, ECW raised per failure to ECWmax
   always_comb begin
     for (int ac = 0; ac < ACS; ac++) begin
       logic [4:0] exponent;
@@ -229,7 +229,7 @@ module lmac_chan_access (
       ecw_max[ac] = cfg_edca[16*ac + 8 +: 4];
 
       limit = (ecw_max[ac] > 4'd10) ? 5'd10 : {1'b0, ecw_max[ac]};
-      if (tx_result_valid && tx_result_ac == 2'(ac) && tx_result_success) begin
+      if (tx_result_valid && tx_result_ac == 2'(ac) && (tx_result_success || tx_result_limit)) begin
         exponent = {1'b0, ecw_min[ac]};
       end else begin
         exponent = {1'b0, ecw_min[ac]} + {1'b0, cw_stage[ac]} + 5'd1;
@@ -270,7 +270,7 @@ module lmac_chan_access (
       for (int ac = 0; ac < ACS; ac++) begin
         if (tx_result_valid && tx_result_ac == 2'(ac)) begin
           backoff[ac] <= draw[ac];
-          if (tx_result_success) begin
+          if (tx_result_success || tx_result_limit) begin
             cw_stage[ac] <= 4'd0;
           end else if (cw_stage[ac] != 4'd15) begin
             cw_stage[ac] <= cw_stage[ac] + 4'd1;

@@ -53,6 +53,7 @@ module lmac_tracker #(
   output logic        tx_result_valid,
   output logic [1:0]  tx_result_ac,
   output logic        tx_result_success,
+  output logic        tx_result_limit,
 
   // BlockAckReq answered
   output logic        bar_answered,
@@ -98,6 +99,7 @@ module lmac_tracker #(
   logic                    load_end;
   logic                    load_done;
   logic                    load_lost;
+  logic                    seen_limit;
 
   // ==================================================================
   // Entry registers
@@ -273,9 +275,11 @@ module lmac_tracker #(
       seen_end          <= 1'b0;
       seen_done         <= 1'b0;
       seen_lost         <= 1'b0;
+      seen_limit        <= 1'b0;
       tx_result_valid   <= 1'b0;
       tx_result_ac      <= 2'd0;
       tx_result_success <= 1'b0;
+      tx_result_limit   <= 1'b0;
       bar_answered      <= 1'b0;
       bar_answered_ac   <= 2'd0;
       ev_tx_acked       <= 1'b0;
@@ -302,6 +306,7 @@ module lmac_tracker #(
             seen_end     <= 1'b0;
             seen_done    <= 1'b0;
             seen_lost    <= 1'b0;
+            seen_limit   <= 1'b0;
           end
         end
 
@@ -321,6 +326,7 @@ module lmac_tracker #(
             tx_result_valid   <= 1'b1;
             tx_result_ac      <= ppdu_ac;
             tx_result_success <= 1'b0;
+            tx_result_limit   <= 1'b0;
           end else if (load_end && load_lost) begin
             state   <= STATE_PICK;
             outcome <= OUTCOME_LOST;
@@ -340,6 +346,7 @@ module lmac_tracker #(
               tx_result_valid   <= 1'b1;
               tx_result_ac      <= ppdu_ac;
               tx_result_success <= bar_accept;
+              tx_result_limit   <= 1'b0;
               bar_answered      <= bar_accept;
               bar_answered_ac   <= ppdu_ac;
             end
@@ -369,11 +376,15 @@ module lmac_tracker #(
             ev_tx_failed <= settle_status[2];
             ev_tx_retry  <= ~settle_status[0];
             settle_index <= settle_index + ENTRY_BITS'(1);
+            if (settle_status[2]) begin
+              seen_limit <= 1'b1;
+            end
             if (settle_last) begin
               state             <= STATE_IDLE;
               tx_result_valid   <= 1'b1;
               tx_result_ac      <= ppdu_ac;
               tx_result_success <= (outcome != OUTCOME_LOST);
+              tx_result_limit   <= seen_limit | settle_status[2];
             end else begin
               state <= STATE_PICK;
             end
