@@ -354,6 +354,7 @@ module lmac #(
   logic [11:0] ppdu_bar_tid;
   logic        bar_set;
   logic [1:0]  bar_set_ac;
+  logic [3:0]  bar_last;
   logic        build_request;
   logic        build_request_beacon;
   logic [1:0]  build_request_ac;
@@ -847,6 +848,7 @@ module lmac #(
     .ppdu_bar_tid         (ppdu_bar_tid),
     .bar_set              (bar_set),
     .bar_set_ac           (bar_set_ac),
+    .bar_last             (bar_last),
     .bar_answered         (bar_answered),
     .bar_answered_ac      (bar_answered_ac),
     .tx_start             (tx_start),
@@ -1036,6 +1038,7 @@ module lmac #(
     .tx_result_ac      (tx_result_ac),
     .tx_result_success (tx_result_success),
     .tx_result_limit   (tx_result_limit),
+    .bar_last          (bar_last),
     .bar_answered      (bar_answered),
     .bar_answered_ac   (bar_answered_ac),
     .ev_tx_acked       (ev_tx_acked),

@@ -60,6 +60,7 @@ module lmac_queue_mgr #(
   output logic [11:0] ppdu_bar_tid,
   output logic        bar_set,
   output logic [1:0]  bar_set_ac,
+  output logic [3:0]  bar_last,
   input  logic        bar_answered,
   input  logic [1:0]  bar_answered_ac,
 
@@ -89,6 +90,9 @@ module lmac_queue_mgr #(
   localparam int SLOTS        = 48;
   localparam int REGION_BEATS = 128;
   localparam int CHUNK_BEATS  = 32;
+
+  // BlockAckReqs sent for one failure before it is given up
+  localparam int BAR_ATTEMPTS = 7;
 
   // Descriptor fields
   localparam int DONE_BIT      = 56;
@@ -166,6 +170,7 @@ module lmac_queue_mgr #(
   logic        bar_due [ACS];
   logic [4:0]  bar_peer [ACS];
   logic [2:0]  bar_tid [ACS];
+  logic [2:0]  bar_sent [ACS];
 
   // Fetch progress
   logic [5:0]  fetch_slot [ACS];
@@ -183,6 +188,7 @@ module lmac_queue_mgr #(
   for (genvar ac = 0; ac < ACS; ac++) begin : g_ring
     assign ring_tail[ac]        = cfg_ring_tail[6*ac +: 6];
     assign ring_done[6*ac +: 6] = done_index[ac];
+    assign bar_last[ac]         = (bar_sent[ac] == 3'(BAR_ATTEMPTS - 1));
   end
 
   // ==================================================================
@@ -552,6 +558,7 @@ module lmac_queue_mgr #(
         bar_due[ac]         <= 1'b0;
         bar_peer[ac]        <= 5'd0;
         bar_tid[ac]         <= 3'd0;
+        bar_sent[ac]        <= 3'd0;
         fetch_slot[ac]      <= 6'd0;
         fetch_remaining[ac] <= 6'd0;
         fetch_loaded[ac]    <= 1'b0;
@@ -587,6 +594,16 @@ module lmac_queue_mgr #(
 
       if (bar_answered) begin
         bar_due[bar_answered_ac] <= 1'b0;
+      end
+
+      // The last BlockAckReq allowed clears its due flag as it starts. The
+      // PPDU behind it then waits only for its answer or time-out, and an
+      // AC whose peer has left goes on after BAR_ATTEMPTS time-outs.
+      if (tx_start && tx_start_bar) begin
+        if (bar_last[tx_start_ac]) begin
+          bar_due[tx_start_ac] <= 1'b0;
+        end
+        bar_sent[tx_start_ac] <= bar_sent[tx_start_ac] + 3'd1;
       end
 
       // Chunk issue progress
@@ -781,6 +798,7 @@ module lmac_queue_mgr #(
             bar_due[settle_ac]  <= 1'b1;
             bar_peer[settle_ac] <= ppdu_peer[settle_ac];
             bar_tid[settle_ac]  <= ppdu_tid[settle_ac];
+            bar_sent[settle_ac] <= 3'd0;
             bar_set             <= 1'b1;
             bar_set_ac          <= settle_ac;
           end

@@ -55,7 +55,8 @@ module lmac_tracker #(
   output logic        tx_result_success,
   output logic        tx_result_limit,
 
-  // BlockAckReq answered
+  // BlockAckReq answered, and the last of a failure
+  input  logic [3:0]  bar_last,
   output logic        bar_answered,
   output logic [1:0]  bar_answered_ac,
 
@@ -90,6 +91,7 @@ module lmac_tracker #(
   logic                    ppdu_ampdu;
   logic                    ppdu_expect;
   logic                    ppdu_bar;
+  logic                    final_bar;
   logic [2:0]              ppdu_tid;
   logic [INDEX_BITS-1:0]   entry_count;
   logic [ENTRY_BITS-1:0]   settle_index;
@@ -269,6 +271,7 @@ module lmac_tracker #(
       ppdu_ampdu        <= 1'b0;
       ppdu_expect       <= 1'b0;
       ppdu_bar          <= 1'b0;
+      final_bar         <= 1'b0;
       ppdu_tid          <= 3'd0;
       entry_count       <= '0;
       settle_index      <= '0;
@@ -300,6 +303,7 @@ module lmac_tracker #(
             ppdu_ampdu   <= track_ampdu;
             ppdu_expect  <= track_expect;
             ppdu_bar     <= track_bar;
+            final_bar    <= bar_last[track_ac];
             ppdu_tid     <= track_tid;
             entry_count  <= '0;
             settle_index <= '0;
@@ -326,7 +330,7 @@ module lmac_tracker #(
             tx_result_valid   <= 1'b1;
             tx_result_ac      <= ppdu_ac;
             tx_result_success <= 1'b0;
-            tx_result_limit   <= 1'b0;
+            tx_result_limit   <= final_bar;
           end else if (load_end && load_lost) begin
             state   <= STATE_PICK;
             outcome <= OUTCOME_LOST;
@@ -338,7 +342,9 @@ module lmac_tracker #(
           end
         end
 
-        // A BlockAckReq settles no MPDU and stays due until it is answered
+        // A BlockAckReq settles no MPDU. The time-out of the last one of a
+        // failure gives it up, which returns CW to its minimum as an MPDU
+        // at its retry limit does.
         STATE_WAIT: begin
           if (ppdu_bar) begin
             if (bar_accept || resp_timeout) begin
@@ -346,7 +352,7 @@ module lmac_tracker #(
               tx_result_valid   <= 1'b1;
               tx_result_ac      <= ppdu_ac;
               tx_result_success <= bar_accept;
-              tx_result_limit   <= 1'b0;
+              tx_result_limit   <= final_bar;
               bar_answered      <= bar_accept;
               bar_answered_ac   <= ppdu_ac;
             end
