@@ -123,7 +123,8 @@ module lmac_queue_mgr #(
     JOB_BUILD,
     JOB_SETTLE,
     JOB_FETCH,
-    JOB_COMPOSE
+    JOB_COMPOSE,
+    JOB_SEARCH
   } job_t;
 
   function automatic logic [5:0] next_slot(input logic [5:0] slot);
@@ -166,11 +167,15 @@ module lmac_queue_mgr #(
   logic [2:0]  ppdu_tid [ACS];
   logic [11:0] ppdu_sequence [ACS];
 
-  // BlockAckReq state, one peer and TID per AC
+  // BlockAckReq state, one peer and TID per AC. A due BlockAckReq goes
+  // out before any A-MPDU of its AC, so a second failure on the AC
+  // cannot come while it is due.
   logic        bar_due [ACS];
   logic [4:0]  bar_peer [ACS];
   logic [2:0]  bar_tid [ACS];
   logic [2:0]  bar_sent [ACS];
+  logic [11:0] bar_ssn [ACS];
+  logic        bar_searched [ACS];
 
   // Fetch progress
   logic [5:0]  fetch_slot [ACS];
@@ -206,6 +211,8 @@ module lmac_queue_mgr #(
   logic [3:0]  fetch_complete;
   logic [3:0]  pending_next;
   logic [3:0]  bar_next;
+  logic [3:0]  bar_other;
+  logic [3:0]  bar_hold;
 
   always_comb begin
     for (int ac = 0; ac < ACS; ac++) begin
@@ -241,22 +248,24 @@ module lmac_queue_mgr #(
       ppdu_ampdu[ac]           = ampdu[ac];
       ppdu_expect[ac]          = expect_response[ac];
       ppdu_count[6*ac +: 6]    = mpdu_count[ac];
-      ppdu_bar_ssn[12*ac +: 12] = ppdu_sequence[ac];
-      ppdu_bar_tid[3*ac +: 3]   = ppdu_tid[ac];
+      ppdu_bar_ssn[12*ac +: 12] = bar_searched[ac] ? bar_ssn[ac] : ppdu_sequence[ac];
+      ppdu_bar_tid[3*ac +: 3]   = bar_tid[ac];
     end
   end
 
-  // The BlockAckReq goes out ahead of the next A-MPDU of its peer and TID,
-  // and names the first MPDU of that A-MPDU, the oldest unsettled one
+  // The BlockAckReq goes out ahead of the next A-MPDU of its AC. Ahead of
+  // its own peer and TID it names the first MPDU of that A-MPDU, the
+  // oldest unsettled one. Ahead of another peer or TID it names the
+  // start found by a search of the ring (bar_ssn).
   always_comb begin
     for (int ac = 0; ac < ACS; ac++) begin
-      bar_next[ac] = (phase[ac] == PHASE_READY)
-                   & ~sent[ac]
-                   & cfg_tx_en
-                   & ampdu[ac]
-                   & bar_due[ac]
-                   & (ppdu_peer[ac] == bar_peer[ac])
-                   & (ppdu_tid[ac] == bar_tid[ac]);
+      bar_other[ac] = (ppdu_peer[ac] != bar_peer[ac]) | (ppdu_tid[ac] != bar_tid[ac]);
+      bar_hold[ac]  = ampdu[ac] & bar_due[ac];
+      bar_next[ac]  = (phase[ac] == PHASE_READY)
+                    & ~sent[ac]
+                    & cfg_tx_en
+                    & bar_hold[ac]
+                    & (~bar_other[ac] | bar_searched[ac]);
     end
   end
 
@@ -270,7 +279,7 @@ module lmac_queue_mgr #(
       ppdu_bar     <= 4'd0;
     end else begin
       room_ready   <= chunk_fits & ~fetch_touched;
-      ppdu_pending <= pending_next | bar_next;
+      ppdu_pending <= (pending_next & ~bar_hold) | bar_next;
       ppdu_bar     <= bar_next;
     end
   end
@@ -381,6 +390,9 @@ module lmac_queue_mgr #(
   logic [1:0]  want_fetch_ac;
   logic        start_compose;
   logic [1:0]  start_compose_ac;
+  logic        start_search;
+  logic [1:0]  start_search_ac;
+  logic        compose_search;
 
   assign want_table  = tbl_req_desc & table_decoded & ~table_served & ~tbl_ack_desc;
   assign want_build  = build_request & ~build_response;
@@ -410,6 +422,22 @@ module lmac_queue_mgr #(
             && !settled[ac_by_rank(rank)][done_index[ac_by_rank(rank)]]) begin
           start_compose    = 1'b1;
           start_compose_ac = ac_by_rank(rank);
+        end
+      end
+    end
+  end
+
+  // Search of the ring for the oldest unsettled MPDU of a due
+  // BlockAckReq's peer and TID, on the composition walk while it is free
+  always_comb begin
+    start_search    = 1'b0;
+    start_search_ac = 2'd0;
+    if (!compose_active && !start_compose && cfg_tx_en && !cfg_rst_in_mac && desc_clear_done) begin
+      for (int rank = 0; rank < ACS; rank++) begin
+        if (!start_search && phase[ac_by_rank(rank)] == PHASE_READY && !sent[ac_by_rank(rank)]
+            && bar_hold[ac_by_rank(rank)] && bar_other[ac_by_rank(rank)] && !bar_searched[ac_by_rank(rank)]) begin
+          start_search    = 1'b1;
+          start_search_ac = ac_by_rank(rank);
         end
       end
     end
@@ -551,6 +579,7 @@ module lmac_queue_mgr #(
       compose_slot        <= 6'd0;
       compose_count       <= 6'd0;
       compose_sum         <= 17'd0;
+      compose_search      <= 1'b0;
       for (int ac = 0; ac < ACS; ac++) begin
         done_index[ac]      <= 6'd0;
         phase[ac]           <= PHASE_IDLE;
@@ -559,6 +588,8 @@ module lmac_queue_mgr #(
         bar_peer[ac]        <= 5'd0;
         bar_tid[ac]         <= 3'd0;
         bar_sent[ac]        <= 3'd0;
+        bar_ssn[ac]         <= 12'd0;
+        bar_searched[ac]    <= 1'b0;
         fetch_slot[ac]      <= 6'd0;
         fetch_remaining[ac] <= 6'd0;
         fetch_loaded[ac]    <= 1'b0;
@@ -603,7 +634,8 @@ module lmac_queue_mgr #(
         if (bar_last[tx_start_ac]) begin
           bar_due[tx_start_ac] <= 1'b0;
         end
-        bar_sent[tx_start_ac] <= bar_sent[tx_start_ac] + 3'd1;
+        bar_sent[tx_start_ac]     <= bar_sent[tx_start_ac] + 3'd1;
+        bar_searched[tx_start_ac] <= 1'b0;
       end
 
       // Chunk issue progress
@@ -618,14 +650,21 @@ module lmac_queue_mgr #(
         end
       end
 
-      // Composition start
+      // Composition or search start
       if (start_compose) begin
         compose_active          <= 1'b1;
+        compose_search          <= 1'b0;
         compose_ac              <= start_compose_ac;
         compose_slot            <= done_index[start_compose_ac];
         compose_count           <= 6'd0;
         compose_sum             <= 17'd0;
         phase[start_compose_ac] <= PHASE_COMPOSE;
+      end else if (start_search) begin
+        compose_active <= 1'b1;
+        compose_search <= 1'b1;
+        compose_ac     <= start_search_ac;
+        compose_slot   <= done_index[start_search_ac];
+        compose_count  <= 6'd0;
       end
 
       case (mem_state)
@@ -682,11 +721,13 @@ module lmac_queue_mgr #(
             desc_mem_address <= slot_address(want_fetch_ac, fetch_slot[want_fetch_ac]);
             mem_state        <= MEM_WAIT;
           end else if (compose_active) begin
-            job    <= JOB_COMPOSE;
+            job    <= compose_search ? JOB_SEARCH : JOB_COMPOSE;
             job_ac <= compose_ac;
             if (compose_slot == ring_tail[compose_ac]) begin
               compose_active <= 1'b0;
-              if (compose_count == 6'd0) begin
+              if (compose_search) begin
+                bar_searched[compose_ac] <= 1'b1;
+              end else if (compose_count == 6'd0) begin
                 phase[compose_ac] <= PHASE_IDLE;
               end else begin
                 phase[compose_ac]           <= PHASE_READY;
@@ -754,6 +795,17 @@ module lmac_queue_mgr #(
               end
             end
 
+            JOB_SEARCH: begin
+              if (!mem_data[DONE_BIT] && mem_data[16:12] == bar_peer[job_ac]
+                  && mem_data[19:17] == bar_tid[job_ac]) begin
+                compose_active       <= 1'b0;
+                bar_ssn[job_ac]      <= mem_data[31:20];
+                bar_searched[job_ac] <= 1'b1;
+              end else begin
+                compose_slot <= next_slot(compose_slot);
+              end
+            end
+
             default: begin
               if (mem_data[DONE_BIT]) begin
                 compose_slot <= next_slot(compose_slot);
@@ -795,12 +847,14 @@ module lmac_queue_mgr #(
             ev_settled[settle_ac] <= 1'b1;
           end
           if (settle_status[2] && ampdu[settle_ac]) begin
-            bar_due[settle_ac]  <= 1'b1;
-            bar_peer[settle_ac] <= ppdu_peer[settle_ac];
-            bar_tid[settle_ac]  <= ppdu_tid[settle_ac];
-            bar_sent[settle_ac] <= 3'd0;
-            bar_set             <= 1'b1;
-            bar_set_ac          <= settle_ac;
+            bar_due[settle_ac]      <= 1'b1;
+            bar_peer[settle_ac]     <= ppdu_peer[settle_ac];
+            bar_tid[settle_ac]      <= ppdu_tid[settle_ac];
+            bar_sent[settle_ac]     <= 3'd0;
+            bar_ssn[settle_ac]      <= mem_data[31:20] + 12'd1;
+            bar_searched[settle_ac] <= 1'b0;
+            bar_set                 <= 1'b1;
+            bar_set_ac              <= settle_ac;
           end
           if (settle_last) begin
             phase[settle_ac] <= PHASE_IDLE;
@@ -847,7 +901,7 @@ module lmac_queue_mgr #(
   assign table_write_taken = (mem_state == MEM_IDLE) & ~want_build & ~want_settle & want_table & tbl_write;
 
   assign compose_eval  = (mem_state == MEM_EVAL) & (job != JOB_TABLE) & (job != JOB_BUILD)
-                       & (job != JOB_SETTLE) & (job != JOB_FETCH);
+                       & (job != JOB_SETTLE) & (job != JOB_FETCH) & (job != JOB_SEARCH);
   assign compose_first = compose_eval & ~mem_data[DONE_BIT] & (compose_count == 6'd0);
   assign compose_next  = compose_eval & ~mem_data[DONE_BIT] & (compose_count != 6'd0) & eval_fits;
 
