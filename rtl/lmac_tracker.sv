@@ -53,8 +53,10 @@ module lmac_tracker #(
   output logic        tx_result_valid,
   output logic [1:0]  tx_result_ac,
   output logic        tx_result_success,
+  output logic        tx_result_limit,
 
-  // BlockAckReq answered
+  // BlockAckReq answered, and the last of a failure
+  input  logic [3:0]  bar_last,
   output logic        bar_answered,
   output logic [1:0]  bar_answered_ac,
 
@@ -89,6 +91,7 @@ module lmac_tracker #(
   logic                    ppdu_ampdu;
   logic                    ppdu_expect;
   logic                    ppdu_bar;
+  logic                    final_bar;
   logic [2:0]              ppdu_tid;
   logic [INDEX_BITS-1:0]   entry_count;
   logic [ENTRY_BITS-1:0]   settle_index;
@@ -98,6 +101,7 @@ module lmac_tracker #(
   logic                    load_end;
   logic                    load_done;
   logic                    load_lost;
+  logic                    seen_limit;
 
   // ==================================================================
   // Entry registers
@@ -267,15 +271,18 @@ module lmac_tracker #(
       ppdu_ampdu        <= 1'b0;
       ppdu_expect       <= 1'b0;
       ppdu_bar          <= 1'b0;
+      final_bar         <= 1'b0;
       ppdu_tid          <= 3'd0;
       entry_count       <= '0;
       settle_index      <= '0;
       seen_end          <= 1'b0;
       seen_done         <= 1'b0;
       seen_lost         <= 1'b0;
+      seen_limit        <= 1'b0;
       tx_result_valid   <= 1'b0;
       tx_result_ac      <= 2'd0;
       tx_result_success <= 1'b0;
+      tx_result_limit   <= 1'b0;
       bar_answered      <= 1'b0;
       bar_answered_ac   <= 2'd0;
       ev_tx_acked       <= 1'b0;
@@ -296,12 +303,14 @@ module lmac_tracker #(
             ppdu_ampdu   <= track_ampdu;
             ppdu_expect  <= track_expect;
             ppdu_bar     <= track_bar;
+            final_bar    <= bar_last[track_ac];
             ppdu_tid     <= track_tid;
             entry_count  <= '0;
             settle_index <= '0;
             seen_end     <= 1'b0;
             seen_done    <= 1'b0;
             seen_lost    <= 1'b0;
+            seen_limit   <= 1'b0;
           end
         end
 
@@ -321,6 +330,7 @@ module lmac_tracker #(
             tx_result_valid   <= 1'b1;
             tx_result_ac      <= ppdu_ac;
             tx_result_success <= 1'b0;
+            tx_result_limit   <= final_bar;
           end else if (load_end && load_lost) begin
             state   <= STATE_PICK;
             outcome <= OUTCOME_LOST;
@@ -332,7 +342,9 @@ module lmac_tracker #(
           end
         end
 
-        // A BlockAckReq settles no MPDU and stays due until it is answered
+        // A BlockAckReq settles no MPDU. The time-out of the last one of a
+        // failure gives it up, which returns CW to its minimum as an MPDU
+        // at its retry limit does.
         STATE_WAIT: begin
           if (ppdu_bar) begin
             if (bar_accept || resp_timeout) begin
@@ -340,6 +352,7 @@ module lmac_tracker #(
               tx_result_valid   <= 1'b1;
               tx_result_ac      <= ppdu_ac;
               tx_result_success <= bar_accept;
+              tx_result_limit   <= final_bar;
               bar_answered      <= bar_accept;
               bar_answered_ac   <= ppdu_ac;
             end
@@ -369,11 +382,15 @@ module lmac_tracker #(
             ev_tx_failed <= settle_status[2];
             ev_tx_retry  <= ~settle_status[0];
             settle_index <= settle_index + ENTRY_BITS'(1);
+            if (settle_status[2]) begin
+              seen_limit <= 1'b1;
+            end
             if (settle_last) begin
               state             <= STATE_IDLE;
               tx_result_valid   <= 1'b1;
               tx_result_ac      <= ppdu_ac;
               tx_result_success <= (outcome != OUTCOME_LOST);
+              tx_result_limit   <= seen_limit | settle_status[2];
             end else begin
               state <= STATE_PICK;
             end
