@@ -833,7 +833,7 @@ module lmac_rx_parser (
                  && ack_policy != POLICY_NO_ACK && agreement_held;
   assign bar_now  = check_valid && fcs_good && addr1_own && is_bar && control_seen && agreement_held;
   assign ack_now  = committed && addr1_own && !ppdu_aggregate
-                 && !(is_qos_data && ack_policy == POLICY_NO_ACK);
+                 && !(is_qos_data && ack_policy != POLICY_NORMAL);
   assign cts_now  = check_valid && fcs_good && addr1_own && is_rts && !ppdu_aggregate;
   assign ba_now   = (mark_now && ppdu_aggregate && ack_policy == POLICY_NORMAL) || bar_now;
 
