@@ -566,8 +566,12 @@ module lmac_rx_parser (
   logic [4:0]  peer_index;
   logic        lookup_go;
   logic        way_match;
+  logic        lookup_current;
+  logic        lookup_retry;
 
-  // One lookup a PPDU, started by its first MPDU with a transmitter
+  // The first MPDU of a PPDU with a transmitter starts the lookup. The
+  // next such MPDU starts it again when the MPDU of the last lookup fails
+  // its FCS, because a bit error may have changed that address.
   assign lookup_go = capture && word_index == 4'd3 && has_transmitter
                   && !lookup_started && ppdu_accept;
 
@@ -627,7 +631,7 @@ module lmac_rx_parser (
       peer_index        <= '0;
       transmitter_match <= 1'b0;
     end else begin
-      if (start_word) begin
+      if (start_word || lookup_retry) begin
         lookup_started <= 1'b0;
         lookup_issue0  <= 1'b0;
         lookup_issue1  <= 1'b0;
@@ -753,7 +757,8 @@ module lmac_rx_parser (
 
   // Once an MPDU has asked for a BlockAck, a subframe of another TID loads
   // no entry, so the held copy stays on the one that the BlockAck reports.
-  // A PPDU makes one peer lookup, so the TID alone tells the entries apart.
+  // The lookup then rests on an MPDU whose FCS passed and is not repeated
+  // in the PPDU, so the TID alone tells the entries apart.
   assign entry_locked  = ba_pending && mpdu_tid != ba_tid;
   assign sb_load       = mpdu_open && addr1_own && peer_found && !sb_requested && !entry_locked
                       && ((is_qos_data && qos_seen) || (is_bar && control_seen));
@@ -894,6 +899,25 @@ module lmac_rx_parser (
         end_error   <= close_by_start || (end_word && rxw_error);
         end_respond <= end_word && ppdu_accept;
         mpdu_cut    <= mpdu_lost || (close_by_start && mpdu_open);
+      end
+    end
+  end
+
+  // Lookup retry
+  //
+  // The retry is registered to keep the check off the lookup registers.
+  // The next MPDU's transmitter address arrives four cycles after the
+  // check at the earliest, so the lookup is free again before then.
+  always_ff @(posedge clk_mac or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      lookup_current <= 1'b0;
+      lookup_retry   <= 1'b0;
+    end else begin
+      lookup_retry <= check_valid && !fcs_good && lookup_current;
+      if (start_word || check_valid) begin
+        lookup_current <= 1'b0;
+      end else if (lookup_go) begin
+        lookup_current <= 1'b1;
       end
     end
   end
