@@ -907,7 +907,9 @@ module lmac_rx_parser (
   //
   // The retry is registered to keep the check off the lookup registers.
   // The next MPDU's transmitter address arrives four cycles after the
-  // check at the earliest, so the lookup is free again before then.
+  // check at the earliest, so the lookup is free again before then. A
+  // retry also cancels a lookup of the failed MPDU that is still under
+  // way, so that its late result never counts for the next MPDU.
   always_ff @(posedge clk_mac or negedge mac_rst_n) begin
     if (!mac_rst_n) begin
       lookup_current <= 1'b0;
