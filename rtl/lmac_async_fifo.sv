@@ -24,9 +24,13 @@ module lmac_async_fifo #(
   // after it while read_valid_second is high, and read_ready_second with
   // read_ready removes both. read_hold clears the pointers and hides every
   // entry while the write domain is in reset or about to be.
+  // read_request_n, the read domain's own early reset request, hides every
+  // entry from the fall of that domain's reset input. The pointers are left
+  // to the domain's reset, since the write side can clear its pointer first.
   input  logic             read_clk,
   input  logic             read_rst_n,
   input  logic             read_hold,
+  input  logic             read_request_n,
   output logic             read_valid,
   input  logic             read_ready,
   output logic [WIDTH-1:0] read_data,
@@ -123,7 +127,7 @@ module lmac_async_fifo #(
   // Entries are read straight from the write-side storage: the pointer
   // crossing guarantees they have been stable for two read cycles. One-hot
   // copies of the read pointer keep the read muxes to an AND-OR level.
-  assign read_valid        = (read_head_gray != write_gray_in_read) && !read_hold;
+  assign read_valid        = (read_head_gray != write_gray_in_read) && !read_hold && read_request_n;
   assign read_valid_second = read_valid && (read_second_gray != write_gray_in_read);
   assign pop               = read_valid && read_ready;
   assign pop_second        = pop && read_valid_second && read_ready_second;

@@ -8,9 +8,11 @@ module lmac_phy_if (
   input  logic        clk_bb,
   input  logic        scan_en,
   input  logic        bb_rst_n,
+  input  logic        bb_rst_request_n,
   input  logic        mac_rst_in_bb,
   input  logic        clk_mac,
   input  logic        mac_rst_n,
+  input  logic        mac_rst_request_n,
   input  logic        bb_rst_in_mac,
   input  logic        bb_rst_in_tx,
 
@@ -181,6 +183,7 @@ module lmac_phy_if (
     .read_clk          (clk_mac),
     .read_rst_n        (mac_rst_n),
     .read_hold         (bb_rst_in_mac),
+    .read_request_n    (mac_rst_request_n),
     .read_valid        (rx_pop_valid),
     .read_ready        (!rxw_hold),
     .read_data         (rx_pop_entry),
@@ -289,6 +292,7 @@ module lmac_phy_if (
     .read_clk          (clk_bb),
     .read_rst_n        (bb_rst_n),
     .read_hold         (mac_rst_in_bb),
+    .read_request_n    (bb_rst_request_n),
     .read_valid        (tx_pop_valid),
     .read_ready        (tx_pop),
     .read_data         (tx_pop_entry),
@@ -459,9 +463,11 @@ module lmac_phy_if (
   assign seen_gray   = seen_binary ^ (seen_binary >> 1);
   assign tx_busy          = written_count != completed_count;
 
-  // A clk_bb reset ends every PPDU still outstanding, one a cycle
+  // A clk_bb reset ends every PPDU still outstanding, one a cycle. The
+  // count is not read once a clk_mac reset is requested, since clk_bb
+  // clears it before this side is cleared.
   assign abort_now = bb_rst_in_tx && tx_busy;
-  assign done_now  = !bb_rst_in_tx && done_gray_in_mac != seen_gray;
+  assign done_now  = !bb_rst_in_tx && mac_rst_request_n && done_gray_in_mac != seen_gray;
 
   always_ff @(posedge clk_mac or negedge mac_rst_n) begin
     if (!mac_rst_n) begin

@@ -11,6 +11,7 @@ module lmac_staging_rx (
   input  logic        sys_rst_in_mac,
   input  logic        clk_sys,
   input  logic        sys_rst_n,
+  input  logic        sys_rst_request_n,
   input  logic        mac_rst_in_sys,
 
   // RX parser
@@ -339,6 +340,7 @@ module lmac_staging_rx (
     .read_clk          (clk_sys),
     .read_rst_n        (sys_rst_n),
     .read_hold         (mac_rst_in_sys),
+    .read_request_n    (sys_rst_request_n),
     .read_valid        (fetch_out_valid),
     .read_ready        (fetch_out_ready),
     .read_data         (fetch_out_data),
@@ -384,8 +386,11 @@ module lmac_staging_rx (
 
   logic in_packet;
 
+  // No read is issued once a clk_sys reset is requested, because clk_mac
+  // clears its commit request first and the reader would take that as a
+  // new commit
   assign in_flight          = {2'b00, read_stage[0]} + {2'b00, read_stage[1]};
-  assign issue              = !mac_rst_in_sys && issue_pointer != committed_sys
+  assign issue              = !mac_rst_in_sys && sys_rst_request_n && issue_pointer != committed_sys
                            && queue_count + in_flight < 3'(QUEUE_SIZE);
   assign issue_pointer_next = issue_pointer + 1'b1;
 
