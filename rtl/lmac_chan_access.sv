@@ -295,35 +295,112 @@ module lmac_chan_access (
   logic [15:0] beacon_reload;
   logic [15:0] beacon_interval;
   logic        beacon_active;
-  logic        beacon_enabled;
-  logic        beacon_restart;
+  logic        interval_changed;
   logic        beacon_pending;
   logic        beacon_ready;
 
-  // Interval prepared a cycle ahead, off the register file path. Setting
-  // BEACON_EN or changing the interval while it is set starts a new one.
+  // Interval prepared a cycle ahead, off the register file path
   always_ff @(posedge clk_mac or negedge mac_rst_n) begin
     if (!mac_rst_n) begin
-      beacon_reload   <= 16'd0;
-      beacon_interval <= 16'd0;
-      beacon_active   <= 1'b0;
-      beacon_enabled  <= 1'b0;
-      beacon_restart  <= 1'b0;
+      beacon_reload    <= 16'd0;
+      beacon_interval  <= 16'd0;
+      beacon_active    <= 1'b0;
+      interval_changed <= 1'b0;
     end else begin
-      beacon_reload   <= cfg_beacon_int - 16'd1;
-      beacon_interval <= cfg_beacon_int;
-      beacon_active   <= (cfg_beacon_int != 16'd0);
-      beacon_enabled  <= cfg_beacon_en;
-      beacon_restart  <= cfg_beacon_en & (~beacon_enabled | (cfg_beacon_int != beacon_interval));
+      beacon_reload    <= cfg_beacon_int - 16'd1;
+      beacon_interval  <= cfg_beacon_int;
+      beacon_active    <= (cfg_beacon_int != 16'd0);
+      interval_changed <= (cfg_beacon_int != beacon_interval);
     end
   end
 
-  // Count down to the next TBTT, one interval in TU of 1,024 us. The
-  // count rests at zero while the interval is zero.
+  // TBTTs lie where the TSF is a multiple of the interval. A new interval
+  // places the count from the remainder of the TSF in TU (bits 63:10)
+  // over the interval, one quotient bit per cycle. The 54 steps start
+  // only while 32 us or more are left in the TU, so the TU never steps
+  // under them. An interval seen later waits for the next TU, and the
+  // start of that TU is then a TBTT of the new grid if the remainder is 0.
+  typedef enum logic [1:0] {
+    GRID_READY,
+    GRID_WAIT,
+    GRID_DIVIDE,
+    GRID_LOAD
+  } grid_state_t;
+
+  grid_state_t grid_state;
+  logic [53:0] tsf_tu;
+  logic [5:0]  divide_bit;
+  logic [15:0] divide_remainder;
+  logic [16:0] divide_partial;
+  logic [16:0] divide_difference;
+  logic        tu_end;
+  logic        tu_passed;
+  logic        grid_load;
+  logic        tbtt_now;
+
+  assign tsf_tu            = tsf[63:10];
+  assign tu_end            = us_tick & (tsf[9:0] == 10'h3FF);
+  assign divide_partial    = {divide_remainder, tsf_tu[divide_bit]};
+  assign divide_difference = divide_partial - {1'b0, beacon_interval};
+
+  // The count is loaded between ticks, so the microsecond part read from
+  // the TSF holds for that edge
+  assign grid_load = (grid_state == GRID_LOAD) & ~us_tick;
+
+  // The TBTT at TSF 0 falls in the reset and is not served
+  always_ff @(posedge clk_mac or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      grid_state       <= GRID_WAIT;
+      divide_bit       <= 6'd0;
+      divide_remainder <= 16'd0;
+      tu_passed        <= 1'b0;
+    end else if (interval_changed) begin
+      grid_state <= GRID_WAIT;
+      tu_passed  <= 1'b0;
+    end else begin
+      case (grid_state)
+        GRID_WAIT: begin
+          if (tu_end) begin
+            tu_passed <= 1'b1;
+          end
+          if (tsf[9:5] != 5'h1F) begin
+            grid_state       <= GRID_DIVIDE;
+            divide_bit       <= 6'd53;
+            divide_remainder <= 16'd0;
+          end
+        end
+
+        GRID_DIVIDE: begin
+          if (divide_difference[16]) begin
+            divide_remainder <= divide_partial[15:0];
+          end else begin
+            divide_remainder <= divide_difference[15:0];
+          end
+          divide_bit <= divide_bit - 6'd1;
+          if (divide_bit == 6'd0) begin
+            grid_state <= GRID_LOAD;
+          end
+        end
+
+        GRID_LOAD: begin
+          if (!us_tick) begin
+            grid_state <= GRID_READY;
+          end
+        end
+
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // Count down to the next TBTT, one interval in TU of 1,024 us. Bits 9:0
+  // run as the complement of TSF bits 9:0. The count rests while the
+  // interval is zero.
   logic tbtt_load;
   logic tbtt_clk;
 
-  assign tbtt_load = beacon_restart | (us_tick & beacon_active);
+  assign tbtt_load = grid_load | (us_tick & beacon_active);
 
   lmac_clock_gate u_tbtt_gate (
     .clk         (clk_mac),
@@ -335,19 +412,23 @@ module lmac_chan_access (
   always_ff @(posedge tbtt_clk or negedge mac_rst_n) begin
     if (!mac_rst_n) begin
       tbtt_left <= 26'd0;
-    end else if (beacon_restart || tbtt_left == 26'd0) begin
+    end else if (grid_load) begin
+      tbtt_left <= {beacon_reload - divide_remainder, ~tsf[9:0]};
+    end else if (tbtt_left == 26'd0) begin
       tbtt_left <= {beacon_reload, 10'h3FF};
     end else begin
       tbtt_left <= tbtt_left - 26'd1;
     end
   end
 
+  assign tbtt_now = (us_tick & (grid_state == GRID_READY) & (tbtt_left == 26'd0))
+                  | (grid_load & tu_passed & (divide_remainder == 16'd0));
+
   always_ff @(posedge clk_mac or negedge mac_rst_n) begin
     if (!mac_rst_n) begin
       beacon_pending <= 1'b0;
     end else begin
-      if (us_tick && beacon_active && !beacon_restart && tbtt_left == 26'd0
-          && cfg_beacon_en && cfg_tx_en) begin
+      if (tbtt_now && beacon_active && cfg_beacon_en && cfg_tx_en) begin
         beacon_pending <= 1'b1;
       end
       if ((tx_start && tx_start_beacon) || !cfg_beacon_en) begin
