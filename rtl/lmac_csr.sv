@@ -236,16 +236,18 @@ module lmac_csr (
   logic [31:0] counter_q [COUNTERS];
   logic        tables_ready;
 
-  // The port is closed at once on the local reset request, and while the
-  // clk_mac domain is in reset, so no handshake meets logic being cleared.
+  // The ready signals fall at once on the local reset request and while
+  // the clk_mac domain is in reset, so no transfer meets logic being
+  // cleared. A response comes from clk_cfg registers alone and is held
+  // through a clk_mac reset until its handshake.
   assign bus_open = cfg_rst_request_n & ~mac_rst_in_cfg;
 
   assign s_axil_awready = (bus_state_q == WRITE_ACCEPT) & bus_open;
   assign s_axil_wready  = (bus_state_q == WRITE_ACCEPT) & bus_open;
-  assign s_axil_bvalid  = (bus_state_q == WRITE_RESPONSE) & bus_open;
+  assign s_axil_bvalid  = (bus_state_q == WRITE_RESPONSE) & cfg_rst_request_n;
   assign s_axil_bresp   = write_response_q;
   assign s_axil_arready = (bus_state_q == READ_ACCEPT) & bus_open;
-  assign s_axil_rvalid  = (bus_state_q == READ_RESPONSE) & bus_open;
+  assign s_axil_rvalid  = (bus_state_q == READ_RESPONSE) & cfg_rst_request_n;
   assign s_axil_rdata   = read_data_q;
   assign s_axil_rresp   = RESP_OKAY;
 
