@@ -291,7 +291,7 @@ module lmac_chan_access (
   // TBTT and beacon
   // ==================================================================
 
-  logic [25:0] tbtt_left;
+  logic [15:0] tu_since_tbtt;
   logic [15:0] beacon_reload;
   logic [15:0] beacon_interval;
   logic        beacon_active;
@@ -314,12 +314,14 @@ module lmac_chan_access (
     end
   end
 
-  // TBTTs lie where the TSF is a multiple of the interval. A new interval
-  // places the count from the remainder of the TSF in TU (bits 63:10)
-  // over the interval, one quotient bit per cycle. The 54 steps start
-  // only while 32 us or more are left in the TU, so the TU never steps
-  // under them. An interval seen later waits for the next TU, and the
-  // start of that TU is then a TBTT of the new grid if the remainder is 0.
+  // TBTTs lie where the TSF is a multiple of the interval, so the TUs
+  // since the last TBTT are the remainder of the TSF in TU (bits 63:10)
+  // over the interval. A new interval finds that remainder by long
+  // division, one quotient bit in two cycles with the subtraction split
+  // into halves. The 108 cycles start only while 64 us or more are left
+  // in the TU, so the TU never steps under them. An interval seen later
+  // waits for the next TU, and the start of that TU is then a TBTT of the
+  // new grid if the remainder is 0.
   typedef enum logic [1:0] {
     GRID_READY,
     GRID_WAIT,
@@ -328,31 +330,54 @@ module lmac_chan_access (
   } grid_state_t;
 
   grid_state_t grid_state;
-  logic [53:0] tsf_tu;
+  logic [63:0] tsf_tu;
   logic [5:0]  divide_bit;
+  logic        divide_next;
+  logic        divide_high;
   logic [15:0] divide_remainder;
   logic [16:0] divide_partial;
-  logic [16:0] divide_difference;
-  logic        tu_end;
+  logic [8:0]  divide_low;
+  logic        divide_borrow;
+  logic [9:0]  low_difference;
+  logic [8:0]  high_difference;
+  logic        tu_last_us;
+  logic        tu_step;
   logic        tu_passed;
+  logic        tbtt_next_tu;
   logic        grid_load;
   logic        tbtt_now;
 
-  assign tsf_tu            = tsf[63:10];
-  assign tu_end            = us_tick & (tsf[9:0] == 10'h3FF);
-  assign divide_partial    = {divide_remainder, tsf_tu[divide_bit]};
-  assign divide_difference = divide_partial - {1'b0, beacon_interval};
+  assign tsf_tu          = {10'd0, tsf[63:10]};
+  assign tu_step         = us_tick & tu_last_us;
+  assign divide_partial  = {divide_remainder, divide_next};
+  assign low_difference  = {1'b0, divide_partial[8:0]} - {1'b0, beacon_interval[8:0]};
+  assign high_difference = {1'b0, divide_partial[16:9]} - {2'b00, beacon_interval[15:9]}
+                         - {8'd0, divide_borrow};
+  assign grid_load       = (grid_state == GRID_LOAD);
 
-  // The count is loaded between ticks, so the microsecond part read from
-  // the TSF holds for that edge
-  assign grid_load = (grid_state == GRID_LOAD) & ~us_tick;
+  // Both flags are read only on a tick, and ticks are four or more cycles
+  // apart, so each has settled by then
+  always_ff @(posedge clk_mac or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      tu_last_us   <= 1'b0;
+      tbtt_next_tu <= 1'b0;
+    end else begin
+      tu_last_us   <= (tsf[9:0] == 10'h3FF);
+      tbtt_next_tu <= (tu_since_tbtt == beacon_reload);
+    end
+  end
 
-  // The TBTT at TSF 0 falls in the reset and is not served
+  // Each TU bit is fetched a step ahead, off the subtraction. The TBTT at
+  // TSF 0 falls in the reset and is not served.
   always_ff @(posedge clk_mac or negedge mac_rst_n) begin
     if (!mac_rst_n) begin
       grid_state       <= GRID_WAIT;
       divide_bit       <= 6'd0;
+      divide_next      <= 1'b0;
+      divide_high      <= 1'b0;
       divide_remainder <= 16'd0;
+      divide_low       <= 9'd0;
+      divide_borrow    <= 1'b0;
       tu_passed        <= 1'b0;
     end else if (interval_changed) begin
       grid_state <= GRID_WAIT;
@@ -360,32 +385,39 @@ module lmac_chan_access (
     end else begin
       case (grid_state)
         GRID_WAIT: begin
-          if (tu_end) begin
+          if (tu_step) begin
             tu_passed <= 1'b1;
           end
-          if (tsf[9:5] != 5'h1F) begin
+          if (tsf[9:6] != 4'hF) begin
             grid_state       <= GRID_DIVIDE;
-            divide_bit       <= 6'd53;
+            divide_bit       <= 6'd52;
+            divide_next      <= tsf_tu[53];
+            divide_high      <= 1'b0;
             divide_remainder <= 16'd0;
           end
         end
 
         GRID_DIVIDE: begin
-          if (divide_difference[16]) begin
-            divide_remainder <= divide_partial[15:0];
+          divide_high <= ~divide_high;
+          if (!divide_high) begin
+            divide_low    <= low_difference[8:0];
+            divide_borrow <= low_difference[9];
           end else begin
-            divide_remainder <= divide_difference[15:0];
-          end
-          divide_bit <= divide_bit - 6'd1;
-          if (divide_bit == 6'd0) begin
-            grid_state <= GRID_LOAD;
+            if (high_difference[8]) begin
+              divide_remainder <= divide_partial[15:0];
+            end else begin
+              divide_remainder <= {high_difference[6:0], divide_low};
+            end
+            divide_next <= tsf_tu[divide_bit];
+            divide_bit  <= divide_bit - 6'd1;
+            if (divide_bit == 6'h3F) begin
+              grid_state <= GRID_LOAD;
+            end
           end
         end
 
         GRID_LOAD: begin
-          if (!us_tick) begin
-            grid_state <= GRID_READY;
-          end
+          grid_state <= GRID_READY;
         end
 
         default: begin
@@ -394,13 +426,12 @@ module lmac_chan_access (
     end
   end
 
-  // Count down to the next TBTT, one interval in TU of 1,024 us. Bits 9:0
-  // run as the complement of TSF bits 9:0. The count rests while the
-  // interval is zero.
+  // TUs since the last TBTT, stepped at the start of each TU. The count
+  // rests while the interval is zero.
   logic tbtt_load;
   logic tbtt_clk;
 
-  assign tbtt_load = grid_load | (us_tick & beacon_active);
+  assign tbtt_load = grid_load | (tu_step & beacon_active);
 
   lmac_clock_gate u_tbtt_gate (
     .clk         (clk_mac),
@@ -411,17 +442,17 @@ module lmac_chan_access (
 
   always_ff @(posedge tbtt_clk or negedge mac_rst_n) begin
     if (!mac_rst_n) begin
-      tbtt_left <= 26'd0;
+      tu_since_tbtt <= 16'd0;
     end else if (grid_load) begin
-      tbtt_left <= {beacon_reload - divide_remainder, ~tsf[9:0]};
-    end else if (tbtt_left == 26'd0) begin
-      tbtt_left <= {beacon_reload, 10'h3FF};
+      tu_since_tbtt <= divide_remainder;
+    end else if (tbtt_next_tu) begin
+      tu_since_tbtt <= 16'd0;
     end else begin
-      tbtt_left <= tbtt_left - 26'd1;
+      tu_since_tbtt <= tu_since_tbtt + 16'd1;
     end
   end
 
-  assign tbtt_now = (us_tick & (grid_state == GRID_READY) & (tbtt_left == 26'd0))
+  assign tbtt_now = (tu_step & (grid_state == GRID_READY) & tbtt_next_tu)
                   | (grid_load & tu_passed & (divide_remainder == 16'd0));
 
   always_ff @(posedge clk_mac or negedge mac_rst_n) begin
