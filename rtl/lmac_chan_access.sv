@@ -291,39 +291,147 @@ module lmac_chan_access (
   // TBTT and beacon
   // ==================================================================
 
-  logic [25:0] tbtt_left;
+  logic [15:0] tu_since_tbtt;
   logic [15:0] beacon_reload;
   logic [15:0] beacon_interval;
   logic        beacon_active;
-  logic        beacon_enabled;
-  logic        beacon_restart;
+  logic        interval_changed;
   logic        beacon_pending;
   logic        beacon_ready;
 
-  // Interval prepared a cycle ahead, off the register file path. Setting
-  // BEACON_EN or changing the interval while it is set starts a new one.
+  // Interval prepared a cycle ahead, off the register file path
   always_ff @(posedge clk_mac or negedge mac_rst_n) begin
     if (!mac_rst_n) begin
-      beacon_reload   <= 16'd0;
-      beacon_interval <= 16'd0;
-      beacon_active   <= 1'b0;
-      beacon_enabled  <= 1'b0;
-      beacon_restart  <= 1'b0;
+      beacon_reload    <= 16'd0;
+      beacon_interval  <= 16'd0;
+      beacon_active    <= 1'b0;
+      interval_changed <= 1'b0;
     end else begin
-      beacon_reload   <= cfg_beacon_int - 16'd1;
-      beacon_interval <= cfg_beacon_int;
-      beacon_active   <= (cfg_beacon_int != 16'd0);
-      beacon_enabled  <= cfg_beacon_en;
-      beacon_restart  <= cfg_beacon_en & (~beacon_enabled | (cfg_beacon_int != beacon_interval));
+      beacon_reload    <= cfg_beacon_int - 16'd1;
+      beacon_interval  <= cfg_beacon_int;
+      beacon_active    <= (cfg_beacon_int != 16'd0);
+      interval_changed <= (cfg_beacon_int != beacon_interval);
     end
   end
 
-  // Count down to the next TBTT, one interval in TU of 1,024 us. The
-  // count rests at zero while the interval is zero.
+  // TBTTs lie where the TSF is a multiple of the interval, so the TUs
+  // since the last TBTT are the remainder of the TSF in TU (bits 63:10)
+  // over the interval. A new interval finds that remainder by long
+  // division, one quotient bit in two cycles with the subtraction split
+  // into halves. The 108 cycles start only while 64 us or more are left
+  // in the TU, so the TU never steps under them. An interval seen later
+  // waits for the next TU, and the start of that TU is then a TBTT of the
+  // new grid if the remainder is 0.
+  typedef enum logic [1:0] {
+    GRID_READY,
+    GRID_WAIT,
+    GRID_DIVIDE,
+    GRID_LOAD
+  } grid_state_t;
+
+  grid_state_t grid_state;
+  logic [63:0] tsf_tu;
+  logic [5:0]  divide_bit;
+  logic        divide_next;
+  logic        divide_high;
+  logic [15:0] divide_remainder;
+  logic [16:0] divide_partial;
+  logic [8:0]  divide_low;
+  logic        divide_borrow;
+  logic [9:0]  low_difference;
+  logic [8:0]  high_difference;
+  logic        tu_last_us;
+  logic        tu_step;
+  logic        tu_passed;
+  logic        tbtt_next_tu;
+  logic        grid_load;
+  logic        tbtt_now;
+
+  assign tsf_tu          = {10'd0, tsf[63:10]};
+  assign tu_step         = us_tick & tu_last_us;
+  assign divide_partial  = {divide_remainder, divide_next};
+  assign low_difference  = {1'b0, divide_partial[8:0]} - {1'b0, beacon_interval[8:0]};
+  assign high_difference = {1'b0, divide_partial[16:9]} - {2'b00, beacon_interval[15:9]}
+                         - {8'd0, divide_borrow};
+  assign grid_load       = (grid_state == GRID_LOAD);
+
+  // Both flags are read only on a tick, and ticks are four or more cycles
+  // apart, so each has settled by then
+  always_ff @(posedge clk_mac or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      tu_last_us   <= 1'b0;
+      tbtt_next_tu <= 1'b0;
+    end else begin
+      tu_last_us   <= (tsf[9:0] == 10'h3FF);
+      tbtt_next_tu <= (tu_since_tbtt == beacon_reload);
+    end
+  end
+
+  // Each TU bit is fetched a step ahead, off the subtraction. The TBTT at
+  // TSF 0 falls in the reset and is not served.
+  always_ff @(posedge clk_mac or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      grid_state       <= GRID_WAIT;
+      divide_bit       <= 6'd0;
+      divide_next      <= 1'b0;
+      divide_high      <= 1'b0;
+      divide_remainder <= 16'd0;
+      divide_low       <= 9'd0;
+      divide_borrow    <= 1'b0;
+      tu_passed        <= 1'b0;
+    end else if (interval_changed) begin
+      grid_state <= GRID_WAIT;
+      tu_passed  <= 1'b0;
+    end else begin
+      case (grid_state)
+        GRID_WAIT: begin
+          if (tu_step) begin
+            tu_passed <= 1'b1;
+          end
+          if (tsf[9:6] != 4'hF) begin
+            grid_state       <= GRID_DIVIDE;
+            divide_bit       <= 6'd52;
+            divide_next      <= tsf_tu[53];
+            divide_high      <= 1'b0;
+            divide_remainder <= 16'd0;
+          end
+        end
+
+        GRID_DIVIDE: begin
+          divide_high <= ~divide_high;
+          if (!divide_high) begin
+            divide_low    <= low_difference[8:0];
+            divide_borrow <= low_difference[9];
+          end else begin
+            if (high_difference[8]) begin
+              divide_remainder <= divide_partial[15:0];
+            end else begin
+              divide_remainder <= {high_difference[6:0], divide_low};
+            end
+            divide_next <= tsf_tu[divide_bit];
+            divide_bit  <= divide_bit - 6'd1;
+            if (divide_bit == 6'h3F) begin
+              grid_state <= GRID_LOAD;
+            end
+          end
+        end
+
+        GRID_LOAD: begin
+          grid_state <= GRID_READY;
+        end
+
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // TUs since the last TBTT, stepped at the start of each TU. The count
+  // rests while the interval is zero.
   logic tbtt_load;
   logic tbtt_clk;
 
-  assign tbtt_load = beacon_restart | (us_tick & beacon_active);
+  assign tbtt_load = grid_load | (tu_step & beacon_active);
 
   lmac_clock_gate u_tbtt_gate (
     .clk         (clk_mac),
@@ -334,20 +442,24 @@ module lmac_chan_access (
 
   always_ff @(posedge tbtt_clk or negedge mac_rst_n) begin
     if (!mac_rst_n) begin
-      tbtt_left <= 26'd0;
-    end else if (beacon_restart || tbtt_left == 26'd0) begin
-      tbtt_left <= {beacon_reload, 10'h3FF};
+      tu_since_tbtt <= 16'd0;
+    end else if (grid_load) begin
+      tu_since_tbtt <= divide_remainder;
+    end else if (tbtt_next_tu) begin
+      tu_since_tbtt <= 16'd0;
     end else begin
-      tbtt_left <= tbtt_left - 26'd1;
+      tu_since_tbtt <= tu_since_tbtt + 16'd1;
     end
   end
+
+  assign tbtt_now = (tu_step & (grid_state == GRID_READY) & tbtt_next_tu)
+                  | (grid_load & tu_passed & (divide_remainder == 16'd0));
 
   always_ff @(posedge clk_mac or negedge mac_rst_n) begin
     if (!mac_rst_n) begin
       beacon_pending <= 1'b0;
     end else begin
-      if (us_tick && beacon_active && !beacon_restart && tbtt_left == 26'd0
-          && cfg_beacon_en && cfg_tx_en) begin
+      if (tbtt_now && beacon_active && cfg_beacon_en && cfg_tx_en) begin
         beacon_pending <= 1'b1;
       end
       if ((tx_start && tx_start_beacon) || !cfg_beacon_en) begin
