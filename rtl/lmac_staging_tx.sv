@@ -8,11 +8,13 @@ module lmac_staging_tx (
   input  logic        clk_sys,
   input  logic        scan_en,
   input  logic        sys_rst_n,
+  input  logic        sys_rst_request_n,
   input  logic        mac_rst_in_sys,
 
   // Main clock
   input  logic        clk_mac,
   input  logic        mac_rst_n,
+  input  logic        mac_rst_request_n,
   input  logic        sys_rst_in_mac,
 
   // Host transmit stream
@@ -92,6 +94,7 @@ module lmac_staging_tx (
   logic [7:0]  head_used;
   logic        head_full;
   logic [0:0]  skid_tail;
+  logic        stream_ready;
 
   assign sys_hold = mac_rst_in_sys;
 
@@ -127,26 +130,30 @@ module lmac_staging_tx (
   assign ready_taken      = pop_beat ? (skid_count != 2'd2) : (skid_count != 2'd1);
   assign ready_idle       = pop_beat || (skid_count != 2'd2);
 
+  // Ready falls with rst_sys_n through the early reset request, since the
+  // domain runs on for 8 cycles and a beat taken then would be lost
+  assign s_axis_tx_tready = stream_ready & sys_rst_request_n;
+
   // The stream ports are read only inside these flip-flops. The simulator
   // can leave a continuous assignment of a port stale for a cycle when the
   // testbench drives it from a class task, and the beat would then be taken
   // with the next cycle's tuser and tdata.
   always_ff @(posedge clk_sys or negedge sys_rst_n) begin
     if (!sys_rst_n) begin
-      skid_count       <= 2'd0;
-      skid_head        <= 1'b0;
-      s_axis_tx_tready <= 1'b0;
+      skid_count   <= 2'd0;
+      skid_head    <= 1'b0;
+      stream_ready <= 1'b0;
     end else if (sys_hold) begin
-      skid_count       <= 2'd0;
-      skid_head        <= 1'b0;
-      s_axis_tx_tready <= 1'b0;
+      skid_count   <= 2'd0;
+      skid_head    <= 1'b0;
+      stream_ready <= 1'b0;
     end else begin
       if (s_axis_tx_tvalid && s_axis_tx_tready) begin
-        skid_count       <= skid_count_taken;
-        s_axis_tx_tready <= ready_taken;
+        skid_count   <= skid_count_taken;
+        stream_ready <= ready_taken;
       end else begin
-        skid_count       <= skid_count_idle;
-        s_axis_tx_tready <= ready_idle;
+        skid_count   <= skid_count_idle;
+        stream_ready <= ready_idle;
       end
       if (pop_beat) begin
         skid_head <= ~skid_head;
@@ -156,7 +163,7 @@ module lmac_staging_tx (
 
   // The tail entry is free whenever ready is high, so it takes the ports
   // in every such cycle and tvalid only counts the beat. This keeps
-  // tvalid off the 67 data enables.
+  // tvalid and the reset request off the 67 data enables.
   always_ff @(posedge clk_sys or negedge sys_rst_n) begin
     if (!sys_rst_n) begin
       for (int entry = 0; entry < 2; entry++) begin
@@ -164,7 +171,7 @@ module lmac_staging_tx (
         skid_dest[entry]   <= 2'd0;
         skid_marker[entry] <= 1'b0;
       end
-    end else if (s_axis_tx_tready) begin
+    end else if (stream_ready) begin
       skid_data[skid_tail]   <= s_axis_tx_tdata;
       skid_dest[skid_tail]   <= s_axis_tx_tdest;
       skid_marker[skid_tail] <= s_axis_tx_tuser;
@@ -360,13 +367,16 @@ module lmac_staging_tx (
     .q     (stg_flushing)
   );
 
-  // Gray to binary, registered on each side
+  // Gray to binary, registered on each side. Each side keeps the pointer
+  // it holds once its own reset is requested, because the other side
+  // clears its pointer before this one is cleared, and the jump would be
+  // taken as free space or new words.
   always_ff @(posedge clk_sys or negedge sys_rst_n) begin
     if (!sys_rst_n) begin
       for (int region = 0; region < REGIONS; region++) begin
         read_pointer_sys[region] <= 8'd0;
       end
-    end else begin
+    end else if (sys_rst_request_n) begin
       for (int region = 0; region < REGIONS; region++) begin
         for (int index = 0; index < 8; index++) begin
           read_pointer_sys[region][index] <= ^(read_gray_sync[region] >> index);
@@ -384,7 +394,7 @@ module lmac_staging_tx (
       for (int region = 0; region < REGIONS; region++) begin
         write_pointer_mac[region] <= 8'd0;
       end
-    end else begin
+    end else if (mac_rst_request_n) begin
       for (int region = 0; region < REGIONS; region++) begin
         for (int index = 0; index < 8; index++) begin
           write_pointer_mac[region][index] <= ^(write_gray_sync[region] >> index);
