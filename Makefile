@@ -392,14 +392,16 @@ signoff-bench:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/place/$(DESIGN).def
 
-# The own checks, the metal-only ECO trial on the layout and the
-# checksums of the release run even when the sign-off command finds
+# The own checks, the metal-only ECO trial on the layout, the
+# checksums of the release run and the generated RTL patch of the fault
+# cases even when the sign-off command finds
 # misses, and the target fails if any run did
 signoff: final
 	signoff run $(SIGNOFF_CONFIG); status=$$?; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) eco-trial || status=1; \
 	$(MAKE) release-checksums || status=1; \
+	$(MAKE) release-rtl-patch-check || status=1; \
 	exit $$status
 
 # Synthesis through placement. Each stage stops on its own checks: a
@@ -415,7 +417,8 @@ ci-spare-cells-fault: place
 	$(MAKE) --no-print-directory own-spare-cells-fault CHECK_LAYOUT=$(RESULTS)/place/$(DESIGN).odb
 
 ci:
-	scripts/run_steps signoff-bench bench-115 bench-cases bench-cases-fault ci-flow equiv equiv-clone-fault \
+	scripts/run_steps signoff-bench bench-115 bench-cases bench-cases-fault bench-faults-before \
+	  bench-faults-before-fault ci-flow equiv equiv-clone-fault \
 	  early check-floorplan check-floorplan-fault check-chains-fault clock-balance-fault ci-spare-cells \
 	  ci-spare-cells-fault gating-crossing gating-crossing-fault
 

@@ -21,14 +21,17 @@ BENCH_CASES_PERIODS := 7407:clk_mac=7.407,clk_cfg=14.814 8695:clk_mac=8.695,clk_
 # --------------------------------------------------------------------
 
 # The bench takes at most twelve runs, which the existing runs fill, so
-# the added runs are judged on a second copy that lists them alone. Both
-# periods run side by side, and the target fails at the end if any of
-# the four sign-off runs failed.
+# the added runs are judged on a second copy that lists them alone, and
+# the cases of the function faults on a third. Both periods run side by
+# side, and the target fails at the end if any of the sign-off runs
+# failed.
 bench-cases:
 	@status=0; \
 	for entry in $(BENCH_CASES_PERIODS); do \
-	  $(MAKE) --no-print-directory bench-cases-period BENCH_CASES_PERIOD=$${entry%%:*} \
-	    BENCH_CASES_CLOCKS="$$(echo $${entry#*:} | tr , ' ')" > $(BENCH_CASES_DIR)-$${entry%%:*}.log 2>&1 & \
+	  settings="BENCH_CASES_PERIOD=$${entry%%:*} BENCH_CASES_CLOCKS=\"$$(echo $${entry#*:} | tr , ' ')\""; \
+	  ( result=0; eval $(MAKE) --no-print-directory bench-cases-period $$settings || result=1; \
+	    eval $(MAKE) --no-print-directory bench-faults-period $$settings || result=1; \
+	    exit $$result ) > $(BENCH_CASES_DIR)-$${entry%%:*}.log 2>&1 & \
 	done; \
 	for job in $$(jobs -p); do wait $$job || status=1; done; \
 	for entry in $(BENCH_CASES_PERIODS); do cat $(BENCH_CASES_DIR)-$${entry%%:*}.log; done; \
@@ -170,3 +173,102 @@ bench-cases-fault:
 	@cat build/fault/bench_cases.log
 	@test $$(grep -c " not reached$$" build/fault/bench_cases.log) -eq 2
 	@echo "The coverage check failed on the list of the locked bench as expected"
+
+# ====================================================================
+# Cases of the function faults of release 2.0
+# ====================================================================
+
+# runs.txt names each added run and the failure that it gives on the
+# release 2.0 RTL. The runs go on a third copy, after the cases of the
+# grade, and must pass on rtl/ at both periods.
+FAULT_CASES_FOLDER := tests/cases/function_faults
+FAULT_CASES_PATCH  := $(FAULT_CASES_FOLDER)/tb_faults.patch
+FAULT_CASES_LIST   := $(FAULT_CASES_FOLDER)/runs.txt
+FAULT_CASES_RUNS    = $(shell sed -n 's/^\([a-z_0-9]*\)  .*/+test=\1/p' $(FAULT_CASES_LIST))
+FAULT_RTL_PATCH    := $(FAULT_CASES_FOLDER)/release_2_0_rtl.patch
+FAULT_RTL_COMMIT   := 92ed7c8
+
+.PHONY: bench-faults-period bench-faults-before bench-faults-before-period bench-faults-before-fault \
+        release-rtl-patch \
+        release-rtl-patch-check
+
+bench-faults-period:
+	@mkdir -p $(BENCH_CASES_DIR)
+	@scripts/source_copy $(BENCH_CASES_COPY)/faults_src $(BENCH_CASES_PATCH) $(FAULT_CASES_PATCH) \
+	  $(BENCH_CASES_CLOCKS) > /dev/null
+	@$(call bench_cases_runs,$(BENCH_CASES_COPY)/faults_src,$(BENCH_CASES_COPY)/faults,$(FAULT_CASES_RUNS))
+	@status=0; \
+	signoff run $(BENCH_CASES_CONFIG) -j $(BENCH_CASES_JOBS) -D source=$(BENCH_CASES_COPY)/faults --only bench -v \
+	  --out build/signoff/bench-faults-$(BENCH_CASES_PERIOD) > $(BENCH_CASES_COPY)/faults.log 2>&1 || status=1; \
+	echo "Fault cases at $(BENCH_CASES_PERIOD) ps"; \
+	grep -E "^(PASS|FAIL) |(pass|fail) run/" $(BENCH_CASES_COPY)/faults.log | sed 's/; see .*//' || status=1; \
+	test $$(grep -c "pass run/" $(BENCH_CASES_COPY)/faults.log) -eq $(words $(FAULT_CASES_RUNS)) || status=1; \
+	exit $$status
+
+# --------------------------------------------------------------------
+# The same runs on the release 2.0 RTL
+# --------------------------------------------------------------------
+
+# Each run must fail there, with the message that runs.txt gives it, so
+# that every case is seen to catch its fault. The RTL of release 2.0 is
+# made from rtl/ by a patch that release-rtl-patch writes from git.
+bench-faults-before:
+	@status=0; \
+	for entry in $(BENCH_CASES_PERIODS); do \
+	  $(MAKE) --no-print-directory bench-faults-before-period BENCH_CASES_PERIOD=$${entry%%:*} \
+	    BENCH_CASES_CLOCKS="$$(echo $${entry#*:} | tr , ' ')" > $(BENCH_CASES_DIR)-before-$${entry%%:*}.log 2>&1 & \
+	done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for entry in $(BENCH_CASES_PERIODS); do cat $(BENCH_CASES_DIR)-before-$${entry%%:*}.log; done; \
+	exit $$status
+
+bench-faults-before-period:
+	@mkdir -p $(BENCH_CASES_DIR)
+	@scripts/source_copy $(BENCH_CASES_COPY)/before_src $(BENCH_CASES_PATCH) $(FAULT_CASES_PATCH) $(FAULT_RTL_PATCH) \
+	  $(BENCH_CASES_CLOCKS) > /dev/null
+	@$(call bench_cases_runs,$(BENCH_CASES_COPY)/before_src,$(BENCH_CASES_COPY)/before,$(FAULT_CASES_RUNS))
+	-@signoff run $(BENCH_CASES_CONFIG) -j $(BENCH_CASES_JOBS) -D source=$(BENCH_CASES_COPY)/before --only bench -v \
+	  --out build/signoff/bench-faults-before-$(BENCH_CASES_PERIOD) > $(BENCH_CASES_COPY)/before.log 2>&1
+	@echo "Fault cases on the release 2.0 RTL at $(BENCH_CASES_PERIOD) ps"
+	@status=0; \
+	while read -r name message; do \
+	  case $$name in ''|'#'*) continue ;; esac; \
+	  line=$$(grep -F "run/test=$$name:" $(BENCH_CASES_COPY)/before.log | grep -E "^ *(pass|fail) run/" | sed 's/; see .*//'); \
+	  if [ -z "$$line" ]; then echo "$$name: no outcome"; status=1; \
+	  elif echo "$$line" | grep -q "^ *pass "; then echo "$$name: passed on the release 2.0 RTL"; status=1; \
+	  elif echo "$$line" | grep -qF "BENCH FAIL $$name: $$message"; then echo "$$name: failed as expected"; \
+	  else echo "$$name: failed otherwise:$$line"; status=1; fi; \
+	done < $(FAULT_CASES_LIST); \
+	exit $$status
+
+# --------------------------------------------------------------------
+# Generated patch back to the release 2.0 RTL
+# --------------------------------------------------------------------
+
+release-rtl-patch:
+	@{ printf '%s\n' "# ====================================================================" \
+	    "# release_2_0_rtl.patch" "# From rtl/ back to the RTL of release 2.0" \
+	    "# ====================================================================" "" \
+	    "# Written by 'make release-rtl-patch' from git (rtl/ against commit $(FAULT_RTL_COMMIT))." ""; \
+	  git diff -R $(FAULT_RTL_COMMIT) -- rtl; } > $(FAULT_RTL_PATCH)
+	@echo "release-rtl-patch: wrote $(FAULT_RTL_PATCH)"
+
+release-rtl-patch-check:
+	@mkdir -p build/fault
+	@$(MAKE) --no-print-directory release-rtl-patch FAULT_RTL_PATCH=build/fault/release_2_0_rtl.patch > /dev/null
+	@cmp -s build/fault/release_2_0_rtl.patch $(FAULT_RTL_PATCH) || \
+	  { echo "release-rtl-patch-check: $(FAULT_RTL_PATCH) differs from git"; exit 1; }
+	@echo "release-rtl-patch-check: $(FAULT_RTL_PATCH) equals the patch written from git"
+
+# --------------------------------------------------------------------
+# Fault case of the check on the release 2.0 RTL
+# --------------------------------------------------------------------
+
+# A run that fails with another message than the list gives must fail
+# the check
+bench-faults-before-fault:
+	@mkdir -p build/fault
+	@! $(MAKE) --no-print-directory bench-faults-before-period FAULT_CASES_LIST=$(FAULT_CASES_FOLDER)/runs_fault.txt \
+	  BENCH_CASES_DIR=build/fault/bench_faults > build/fault/bench_faults.log 2>&1
+	@grep "ack_policy: failed otherwise" build/fault/bench_faults.log | cut -c1-160
+	@echo "The check failed on a wrong expected message as expected"
