@@ -163,8 +163,10 @@ export GATED_ALLOWANCE        = 0.1
 # least 0.524 ns at 135 MHz, so their clock pins come no later than the
 # least offset. The skew limit of 0.7 ns counts the offset, and routing
 # added about 0.09 ns to it on the first release candidate. The smallest
-# buffer, driving the pin alone, delays it by less than the width of
-# that window.
+# buffer, driving the pin alone, can delay it by more than the width of
+# that window, so a delay cell that would take a TX read pin under the
+# least offset is taken out again and the pin stays ahead of the
+# allowance.
 export SRAM_CLOCK_ALLOWANCE   = 0.62
 export SRAM_CLOCK_LEAST       = 0.55
 export SRAM_CLOCK_EARLY       = u_txs0.u_mem/A_CLK u_txs1.u_mem/A_CLK

@@ -465,7 +465,8 @@ proc report_gating_checks {file groups} {
 # the least offset is moved up its tree, one buffer at a time, to the net
 # that drives that buffer. One
 # earlier than the latest register less the allowance gets delay cells
-# at the pin, one at a time, until it is within it. The placement
+# at the pin, one at a time, until it is within it, unless a cell would
+# take an early pin under its least offset. The placement
 # estimate reads the latest registers early against the routed wires,
 # so the correction is added to the latest arrival first.
 proc advance_sram_clock {name clock scene latest least} {
@@ -500,6 +501,28 @@ proc advance_sram_clock {name clock scene latest least} {
     set arrival $earlier
   }
   return $moves
+}
+
+proc undo_sram_delay {name} {
+  set block [ord::get_db_block]
+  set slash [string last / $name]
+  set iterm [[$block findInst [string range $name 0 [expr {$slash - 1}]]] \
+    findITerm [string range $name [expr {$slash + 1}] end]]
+  set net [$iterm getNet]
+  set delay ""
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} { set delay [$other getInst] }
+  }
+  if {$delay eq "" || [[$delay getMaster] getName] ne $::env(SRAM_DELAY_CELL)} {
+    error "$name is not driven by a delay cell"
+  }
+  set upper [[$delay findITerm A] getNet]
+  $iterm disconnect
+  $iterm connect $upper
+  $delay setDoNotTouch 0
+  $net setDoNotTouch 0
+  odb::dbInst_destroy $delay
+  odb::dbNet_destroy $net
 }
 
 proc align_sram_clocks {clock scene allowance {correction 0.0} {least_offset 0.0} {early_pins {}}} {
@@ -545,8 +568,21 @@ proc align_sram_clocks {clock scene allowance {correction 0.0} {least_offset 0.0
       if {$later <= $arrival} {
         error "a delay cell at $name adds no delay"
       }
+
+      # A cell that takes an early pin under its least offset comes out
+      # again, and the pin stays ahead of the allowance
+      if {$latest - $later < $least} {
+        undo_sram_delay $name
+        incr count -1
+        incr added -1
+        estimate_parasitics -placement
+        puts [format "SRAM clock %s: a delay cell would end %.3f ns early, under %.3f ns, and was taken out" \
+          $name [expr {$latest - $later}] $least]
+        break
+      }
       set arrival $later
     }
+    set arrival [pin_arrival [get_pins $name] $clock $scene]
     puts [format "SRAM clock %s of %s: %d levels up, %d delay cells, %.3f ns before the latest register" \
       $name $clock $moves $count [expr {$latest - $arrival}]]
     if {$latest - $arrival < $least} {
