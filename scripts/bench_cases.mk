@@ -272,3 +272,25 @@ bench-faults-before-fault:
 	  BENCH_CASES_DIR=build/fault/bench_faults > build/fault/bench_faults.log 2>&1
 	@grep "ack_policy: failed otherwise" build/fault/bench_faults.log | cut -c1-160
 	@echo "The check failed on a wrong expected message as expected"
+
+# --------------------------------------------------------------------
+# Mutant of the BlockAckReq give-up count
+# --------------------------------------------------------------------
+
+# The mutant survives the locked bench, whose peers answer every
+# BlockAckReq. The added run must fail it.
+FAULT_MUTANT_PATCH    := $(FAULT_CASES_FOLDER)/bar_give_up_mutant.patch
+FAULT_MUTANT_EXPECTED := BENCH FAIL blockackreq_limit: 5 BlockAckReqs to peer 0 for one failure before it was given up, not 7
+FAULT_MUTANT_DIR      := $(BENCH_CASES_DIR)/bar_mutant
+
+.PHONY: bench-faults-mutant
+bench-faults-mutant:
+	@mkdir -p $(FAULT_MUTANT_DIR)
+	@scripts/source_copy $(FAULT_MUTANT_DIR)/src $(BENCH_CASES_PATCH) $(FAULT_CASES_PATCH) $(FAULT_MUTANT_PATCH) > /dev/null
+	@$(call bench_cases_runs,$(FAULT_MUTANT_DIR)/src,$(FAULT_MUTANT_DIR)/added,+test=blockackreq_limit)
+	-@signoff run $(BENCH_CASES_CONFIG) -j $(BENCH_CASES_JOBS) -D source=$(FAULT_MUTANT_DIR)/added --only bench -v \
+	  --out build/signoff/bench-faults-mutant > $(FAULT_MUTANT_DIR)/added.log 2>&1
+	@grep -E "(pass|fail) run/" $(FAULT_MUTANT_DIR)/added.log | sed 's/; see .*//'
+	@grep -qF "$(FAULT_MUTANT_EXPECTED)" $(FAULT_MUTANT_DIR)/added.log || \
+	  { echo "bench-faults-mutant: the added run did not fail the mutant as expected"; exit 1; }
+	@echo "The added run failed the mutant as expected"
