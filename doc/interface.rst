@@ -187,11 +187,17 @@ Bits     Field
 63:40    TSF bits 23:0 at phy_rx_start
 =======  ==================================================================
 
-The peer table is searched once for each PPDU, with the transmitter
-address of its first MPDU, because an A-MPDU comes from one transmitter
-(IEEE 802.11n). A later subframe with another transmitter address is
+The peer table is searched with the transmitter address of the first
+MPDU of a PPDU that carries one, because an A-MPDU comes from one
+transmitter (IEEE 802.11n). When the MPDU of the last search fails its
+FCS, the search is repeated with the next MPDU that carries a
+transmitter address, and the result of the first such MPDU whose FCS
+passes holds for the rest of the PPDU. A subframe with a bit error
+therefore never decides the peer index, the marks or the BlockAck of
+the good MPDUs. A later subframe with another transmitter address is
 delivered with bit 17 clear and peer index 0, and changes no window or
-bitmap.
+bitmap. A host write to a peer entry between a failed search and the
+repeated one takes effect for the rest of that PPDU.
 
 A packet that a clk_mac reset cuts short ends with a beat that has
 ``tlast`` and ``tuser`` set and whose data are not defined. Frames are
@@ -481,11 +487,22 @@ the first frame. NAV, TSF, TBTT, AIFS, slots and the response time-out
 count these ticks. A smaller ``TICK`` runs all of them faster, which the
 testbench uses, and ``TICK`` values below 4 are taken as 4.
 
-The TSF counts microseconds from 0 after a clk_mac reset. A target beacon
-transmission time (TBTT) falls once every beacon interval while
-``CTRL.BEACON_EN`` is set. Setting ``BEACON_EN`` from 0 to 1, or writing
-the interval while it is set, starts a new interval, so the first TBTT
-comes one interval after that write. At its TBTT the beacon goes out
+The TSF counts microseconds from 0 after a clk_mac reset. Target beacon
+transmission times (TBTT) lie where the TSF is a multiple of 1,024 times
+the beacon interval (``BEACON[15:0]``), whether ``BEACON_EN`` is set or
+not, and no TBTT falls while the interval is 0. The TBTT at TSF 0 is not
+served, since the template is empty after the reset. A beacon is sent at
+each TBTT while ``CTRL.BEACON_EN`` is set, so setting it sends the first
+beacon at the next TBTT of the grid. A write of another interval moves
+the grid to the multiples of the new interval, and the next TBTT is the
+next such multiple. A write of the same interval or of the length field
+alone moves nothing, and ``TICK`` changes only the rate of the TSF. The
+block finds the new grid by a division of the TSF that takes 108
+clk_mac cycles and starts only with at least 64 us left in the current
+TU. An interval written in the last 64 us of a TU whose end is a TBTT of
+the new grid therefore has that TBTT served up to 110 clk_mac cycles
+late, and a beacon already due when the interval is written is still
+sent. At its TBTT the beacon goes out
 once the medium has been idle for SIFS plus one slot, at TBTT itself
 when it has already been idle that long, with no backoff, and before
 every access category. A TBTT that falls while the template lock is
@@ -501,7 +518,10 @@ its backoff, one slot of idle medium at a time. The medium is busy while
 ``phy_cca`` is high, a PPDU is being received or sent, or the NAV is not
 zero. The backoff is drawn uniformly from 0 to CW. CW starts at
 2^ECWmin - 1, becomes 2 x CW + 1 after every PPDU that gets no response,
-up to 2^ECWmax - 1, and returns to 2^ECWmin - 1 after a response. When
+up to 2^ECWmax - 1, and returns to 2^ECWmin - 1 after a response,
+after a PPDU in which an MPDU reaches its retry limit and after a
+BlockAckReq is given up (section 10), so the backoff drawn at that
+event comes from the minimum window. When
 two categories reach zero in the same slot, the higher one sends and the
 other draws a new backoff from its doubled CW, with no retry counted.
 
@@ -539,7 +559,9 @@ rst_mac_n   The PHY RX side discards bytes until the first phy_rx_start after
             the reset. A PPDU being sent ends with phy_tx_abort. An RX packet
             being sent on ``m_axis_rx_`` ends with a beat that has tlast and
             tuser set. s_axis_tx_tready and the AXI4-Lite ready signals are
-            low. A table access in progress ends with SLVERR. Every counter,
+            low. A table access in progress ends with SLVERR. A write or
+            read response offered before or during the reset, that SLVERR
+            included, keeps bvalid or rvalid high until its handshake. Every counter,
             table, ring index and descriptor status kept in clk_mac is
             cleared, the RING_TAIL registers are cleared with them, and the
             first fetch request after the reset is a flush.
@@ -549,12 +571,25 @@ rst_cfg_n   The AXI4-Lite ready and valid signals are low, and every
             registers, which are kept in clk_mac with the rings they
             describe. irq is low. Traffic goes on with the reset values,
             so that RX_EN and TX_EN are 0 and no frame is accepted or sent.
-rst_bb_n    The PHY outputs are low. A PPDU being received is lost and
-            counted, and a PPDU being sent is lost and its MPDUs are taken
-            as unacknowledged. A PPDU that waits for its response is
-            settled as unacknowledged. RX resumes at the first phy_rx_start after
+rst_bb_n    The PHY outputs are low, and no PPDU starts from the fall of the
+            reset. A PPDU being received is lost and counted. A PPDU being
+            sent is lost and ended at once: the MPDUs whose sending had
+            begun are settled as unacknowledged, nothing more of them is
+            fetched, and answers to its earlier fetch requests are
+            discarded as they arrive, ahead of the next PPDU of that AC.
+            MPDUs of an A-MPDU that had not begun stay pending with their
+            retry count. The PPDU counts in CNT_TX_LOST and sets
+            IRQ_STATUS bit 5. A PPDU that waits for its response is
+            settled as unacknowledged. An ACK, CTS or BlockAck follows
+            within the latency of section 9 once clk_bb is out of reset. RX resumes at the first phy_rx_start after
             clk_bb and clk_mac are both out of reset.
-rst_sys_n   The stream outputs are low and s_axis_tx_tready is low. Frames
+rst_sys_n   The stream outputs and s_axis_tx_tready are low from the fall of
+            the reset. A PPDU being sent keeps its length and ends as
+            usual, with its bytes not yet read from TX staging sent as 0.
+            Every MPDU that lost bytes carries the inverse of its FCS, and
+            the PPDU is settled as lost: each of its MPDUs is
+            unacknowledged whatever answer comes back, and the PPDU counts
+            in CNT_TX_LOST, not in CNT_TX_PPDU, and sets IRQ_STATUS bit 5. Frames
             in RX staging not yet sent are lost and counted, and so is a
             frame that arrives on the PHY while clk_sys is in reset: it is
             lost whole, counted once in CNT_RX_LOST and not acknowledged. TX staging is
@@ -562,12 +597,21 @@ rst_sys_n   The stream outputs are low and s_axis_tx_tready is low. Frames
 ==========  =================================================================
 
 A reset is seen in each neighbouring domain through a synchronizer
-before it takes effect in its own domain. Each crossing is first blocked
-on both sides, and only then are the flip-flops of the resetting domain
-cleared, 8 of its own cycles after the reset input falls. So an access
-that crosses from the resetting domain can never be taken from a register
-that is in the middle of being cleared. Every FIFO, pointer pair and
-handshake that the reset touches returns to its idle state on both sides.
+before it takes effect in its own domain. From the fall of a domain's
+reset input, that domain takes no entry, commit, count or pointer step
+from any crossing that it reads, and its own pointers stay as they are
+until its flip-flops are cleared, 8 of its own cycles after the fall.
+Each neighbour blocks its side of every shared crossing from the second
+or third edge of its own clock after the fall, and then clears its
+pointers. For the clk_mac side of the TX FIFO and the PPDU count this is
+the third or fourth clk_mac edge. In those cycles a neighbour may still
+read entries that were written before the fall. It never takes an entry
+written after the fall, and neither side ever takes a pointer cleared by
+a reset as new entries or new space. So an access that crosses from the
+resetting domain can never be taken from a register that is in the
+middle of being cleared, and nothing from before the reset reaches a
+port after its fall. Every FIFO, pointer pair and handshake that the
+reset touches returns to its idle state on both sides.
 
 In clk_mac the TX path (the TX builder, the clk_mac side of the TX FIFO
 and the count of outstanding PPDUs) sees a clk_bb reset one clk_mac cycle
@@ -585,8 +629,9 @@ From the cycle of the last PSDU byte of a received frame at the PHY
 pins to the cycle in which ``phy_tx_start`` offers the first byte of its
 ACK, CTS or BlockAck, at most 14 clk_mac cycles plus 6 clk_bb cycles
 (178.69 ns at 135 MHz) pass, with ``phy_tx_ready`` high and no PPDU being sent. An
-ACK is sent for a delivered unicast MPDU received alone without the
-no-ack policy, a CTS for an RTS to the own address, and, under an
+ACK is sent for a delivered unicast MPDU received alone, unless it is
+QoS data whose ack policy (QoS Control bits 6:5) is not Normal Ack (0),
+a CTS for an RTS to the own address, and, under an
 agreement (window bit 19), a BlockAck for an A-MPDU that delivered at
 least one MPDU under normal ack policy and for a BlockAckReq. For an A-MPDU the last byte is the last byte of the PPDU.
 The BlockAck is the compressed form, and reports the window start and
@@ -648,13 +693,21 @@ Requests that can meet on one resource are settled as follows.
   numbers from the first. An MPDU without the aggregate bit is sent
   alone, and so is an MPDU with the no-ack flag.
 * When an MPDU under an agreement fails at the retry limit, the block
-  sends a BlockAckReq for that peer and TID before its next A-MPDU, with
-  the sequence number of the oldest unsettled MPDU of the TID, or of the
-  next one to be sent when none is unsettled. It is sent again at each
-  response time-out until a BlockAck answers it, and that BlockAck
-  settles no MPDU. The recipient window therefore never lags the oldest
-  unsettled MPDU by more than two windows, far less than half the
-  sequence space.
+  sends a BlockAckReq for that peer and TID before the next A-MPDU of
+  the access category, whatever that A-MPDU's peer or TID, with the
+  sequence number of the oldest unsettled MPDU of the peer and TID in
+  the ring, or of the one after the last failed MPDU when none is
+  unsettled. While it is due, no A-MPDU of the access category is sent,
+  so a later failure can never replace it, and MPDUs without the
+  aggregate bit still go out. It is sent again at each response
+  time-out until a BlockAck answers it, at most seven times in all for
+  one failure (the first and six resends), and a BlockAck that answers
+  it settles no MPDU. After the seventh goes unanswered it is given up,
+  counted in no counter, and the access category goes on with its next
+  PPDU. A BlockAckReq lost to a clk_bb reset counts as one of the
+  seven. Unless a BlockAckReq is given up, the recipient window
+  therefore never lags the oldest unsettled MPDU by more than two
+  windows, far less than half the sequence space.
 * The response time-out runs from the end of the PPDU to the start of a
   received PPDU. A reception that starts before the time-out holds it
   off until the reception ends, and the PPDU is then settled by the

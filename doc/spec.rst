@@ -560,6 +560,15 @@ after the reset input falls. On release the domain leaves reset first and
 the request ends one cycle later. A neighbour thus unblocks its crossings
 only when the domain is running.
 
+The resetting domain blocks its own side at once. Its early request
+gates the read side of every crossing FIFO that it reads, the pointer
+and count registers that it takes from a neighbour, and
+``s_axis_tx_tready`` in clk_sys, from the fall of the reset input until
+its flip-flops are cleared. A neighbour that clears its pointers when it
+sees the request can then never show the resetting domain a jump that it
+would take as new entries or new space, and nothing from before the
+reset reaches a port after its fall.
+
 The order matters because of a failure that the first scheme allowed. The
 flip-flops of a crossing are cleared by an asynchronous reset whose arrival
 differs from one flip-flop to the next, while the running neighbour keeps
