@@ -989,7 +989,9 @@ functional enables act.
 
 The gated banks are listed below by unit. The share is the fraction of
 cycles of the workload test in which the enable is true (``make
-gate-activity``), and ranges are over the gates of a group.
+gate-activity`` on the RTL of release 2.1, which gave every figure of
+release 2.0 again but the TBTT count's), and ranges are over the gates of
+a group.
 
 ====================================  =======  =====  ============  =========================================  ===========
 Bank                                  Clock    Gates  Bits          Enable                                     Share (%)
@@ -999,7 +1001,7 @@ Tracker BlockAck match                clk_mac  1      176           Accepted Blo
 Tracker acknowledged flags            clk_mac  1      16            Load, accepted ACK, match                  0.01
 Tracker settle record                 clk_mac  1      15            Pick state                                 0.10
 TSF segments                          clk_mac  4      16 each       Microsecond tick with the carry            0 to 24.9
-TBTT count                            clk_mac  1      26            Restart or microsecond tick                24.9
+TBTT count                            clk_mac  1      16            Grid load or start of a TU                 0.03
 NAV                                   clk_mac  1      16            Tick while set, or a new NAV               0.00
 Queue manager memory word             clk_mac  1      64            Capture or table write                     0.55
 Descriptor write word                 clk_mac  1      64            Clear, table write, settle                 0.64
