@@ -37,19 +37,19 @@ lmac135,bench_cycles,77802
 lmac135,bench_response_latency_ns,125
 lmac135,bench_rx_delivered_permille,1000
 lmac135,bench_tx_burst_permille,1000
-lmac135,cell_area_um2,868519
+lmac135,cell_area_um2,884816
 lmac135,core_area_um2,2.49325e+06
 lmac135,die_area_um2,2.67283e+06
-lmac135,excepted_endpoints,1400
+lmac135,excepted_endpoints,1402
 lmac135,exceptions,14
-lmac135,hold_slack_ns,0.103692
+lmac135,hold_slack_ns,0.10005
 lmac135,max_delays_ns,7.407
 lmac135,period_ns,7.407
-lmac135,power_mw,28.2367
-lmac135,setup_slack_ns,0.243308
-lmac135,synth_cells,32981
-lmac135,timed_endpoints,48496
-lmac135,wire_length_um,3.34598e+06
+lmac135,power_mw,29.0455
+lmac135,setup_slack_ns,0.121301
+lmac135,synth_cells,34253
+lmac135,timed_endpoints,49325
+lmac135,wire_length_um,3.42404e+06
 lmac135-eco-trial,bench_cycles,77802
 lmac135-eco-trial,bench_response_latency_ns,125
 lmac135-eco-trial,bench_rx_delivered_permille,1000
