@@ -138,6 +138,15 @@ Run  Change                                    Stage      WNS (ns)  TNS (ns)   H
      buffer as delay
 95   Least offset on the TX read pins only,    sign-off   0.243     0.000      0.104                0     868,519
      allowance 0.62 ns (release 2.0)
+96   Function faults mended, TX staging        place      -0.220    -6.142                                 832,002
+     crossings not yet
+96   Run 96 to GDS, sign-off                   sign-off   0.275     0.000      0.095                0     885,680
+97   TX staging crossings mended (RTL of       place      -0.194    -5.378                                 832,118
+     release 2.1)
+97   Clock stage stopped: u_txs0 read clock    clock      stopped
+     0.522 ns early after one delay cell
+97   Delay cell under the least offset taken   sign-off   0.121     0.000      0.100                0     884,816
+     out again (release 2.1)
 ===  ========================================  =========  ========  =========  =========  ========  ====  ==========
 
 Empty cells are figures that the stage does not give. Hold before the
@@ -209,6 +218,16 @@ release 1.1 layout. Global routing of runs 53 to 64 left 28 to 37 gcell
 edges over their adjusted capacity by 36 to 51 tracks, none over its
 full capacity, and detailed routing ended without violations.
 
+Runs 96 and 97 were made on the RTL with the function faults of release
+2.0 mended (34,026 and 34,253 cells, 8,076 flip-flops at synthesis),
+with the flow of release 2.0. At placement only the TX staging reads
+and, in run 96, nine paths of 7.9 mm from the clk_sys reset request into
+RX staging failed, all of which the clock stage and repair closed. The
+clock stage of run 97 stopped once, because one delay cell took the read
+clock of ``u_txs0`` from above the allowance to 0.522 ns, under the
+least offset, and the stage now takes such a cell out again (record
+"Release 2.1").
+
 2 Records
 =========
 
@@ -252,17 +271,20 @@ Release 1.3                                81          SIGNOFF PASS of base and 
                                                        freeze at 92ed7c8
 Release 2.0                                93 to 95    SIGNOFF PASS of lmac135 from a clean checkout,
                                                        release run
+Release 2.1                                96, 97      Function faults of release 2.0 mended, SIGNOFF
+                                                       PASS of lmac135
 =========================================  ==========  ======================================================
 
 3 Reproduction
 ==============
 
 Each stage writes its database, DEF and reports to its own folder under
-``build/lmac``. ``make final`` repeats run 95, release 2.0, and its GDS
+``build/lmac``. ``make final`` repeats run 97, release 2.1, and its GDS
 at the 7 threads that ``flow/config.mk`` pins, and ``make
 picture-routed`` draws it (kept as ``lmac135_routed.png``). ``make
-survey`` repeats the placement and survey of run 93 (kept as
-``lmac135_trial.png``). Releases 1.3 (runs 76 and 81, commit ab4724c),
+survey`` repeats the survey on the placement of run 97, and the survey
+of run 93 is kept as ``lmac135_trial.png``. Release 2.0 (run 95) is
+built from commit b9841ed. Releases 1.3 (runs 76 and 81, commit ab4724c),
 1.2, 1.1 (runs 59 to 65) and 1.0 (runs 39 to 42) are built the same way
 from their commits, where ``make eco-layout`` repeats run 81 and ``make
 survey`` run 82. ``lmac_routed.png``, ``lmac_spares.png`` and
