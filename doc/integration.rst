@@ -17,15 +17,16 @@ die is 3,273.60 by 816.48 um (2,672,829 um2, aspect ratio 4.01), with the
 long side east-west. Its function is given in the Pelotas-LMAC
 specification and its ports in the Pelotas-LMAC interface.
 
-Release 2.0 is the 135 MHz speed grade of the block. It keeps the
-function of release 1.3 and the footprint of release 1.1. The outline,
-the port list and every pin with its layer, rectangle, edge and order are
-those of release 1.1, so the chip floorplan made for release 1.x takes
-the 2.0 abstract unchanged. Inside the outline the layout is new, made
-from changed RTL, and every mask is new. The block holds 7,937
-flip-flops and 45,359 placed cells. Section 12 lists what changed for
-the chip. Every figure in these notes comes from the release 2.0 layout
-(layout run 95) unless it names another release.
+Release 2.1 is the 135 MHz speed grade of the block with the function
+faults of release 2.0 mended. It keeps the footprint of release 1.1. The
+outline, the port list and every pin with its layer, rectangle, edge and
+order are those of release 1.1, so the chip floorplan made for release
+1.x takes the 2.1 abstract unchanged. Inside the outline the layout is
+new, made from changed RTL, and every mask is new. The block holds 8,076
+flip-flops and 46,601 placed cells. Sections 12 and 13 list what changed
+for the chip in releases 2.1 and 2.0. Every figure in these notes comes
+from the release 2.1 layout (layout run 97) unless it names another
+release.
 
 2 Views
 =======
@@ -48,12 +49,17 @@ SDC          One flat file for each mode, ``func`` and ``shift``, written on
              build machine
 ===========  ==================================================================
 
-In release 2.0 every view is made from the new layout. The LEF keeps
+In release 2.1 every view is made from the new layout. The LEF keeps
 the outline and the layer and rectangle of all 356 pins of the release
 1.1 footprint, and ``make views`` compares it with that footprint. Only
 its obstructions and the pins' antenna figures follow the new layout.
 The GDS, netlist, SPEF and Liberty models are new, and the SDC files
-carry the 2.0 clock periods. No port was added or removed since release
+carry the clock periods of the grade. The ``shift`` models fail their
+own timing check on one arc: they give the setup of a falling
+``rst_bb_n`` at clk_bb 20.6 to 50.8 ps smaller than the block's own
+timing, against 20 ps allowed. The chip must add 51 ps to that setup in
+``shift`` or time it on the block's netlist and SPEF. The block keeps
+35.4 ns of slack on that path at 20 MHz. No port was added or removed since release
 1.0. From release 1.0 to 1.1 every view changed, with the new outline
 and pin positions of the gated layout.
 
@@ -117,10 +123,10 @@ taken as aligned at the block pins and 50 ps of hold uncertainty. Inside
 the block the clk_cfg tree is delayed at its root to the mean arrival of
 the clk_mac registers that exchange paths with it. The chip's clock tree
 must therefore balance the two at the pins and keep their misalignment
-there within 50 ps. In the release 2.0 layout the clk_cfg registers
-arrive 0.005 ns after the mean of the clk_mac registers that exchange
+there within 50 ps. In the release 2.1 layout the clk_cfg registers
+arrive 0.041 ns after the mean of the clk_mac registers that exchange
 paths with them at the slow corner, on the placement estimates of the
-clock stage (1.587 against 1.582 ns).
+clock stage (1.654 against 1.613 ns).
 
 The insertion delay of each clock, from its pin to the latest of its
 sinks, and the skew of each domain are listed below by corner. They come
@@ -133,34 +139,37 @@ each domain at every corner.
 Clock      Sinks  Slow (ns)         Typical (ns)      Fast (ns)         Skew (ns), slow, typ,
                                                                         fast
 =========  =====  ================  ================  ================  =====================
-clk_mac    5,968  1.831             1.133             0.730             0.660, 0.398, 0.251
-clk_cfg    548    1.663             1.026             0.673             0.078, 0.047, 0.030
-clk_bb     506    1.560             0.971             0.630             0.161, 0.097, 0.057
-clk_sys    929    1.845             1.145             0.770             0.544, 0.329, 0.229
+clk_mac    6,107  1.919             1.201             0.780             0.693, 0.443, 0.301
+clk_cfg    548    1.729             1.071             0.705             0.059, 0.039, 0.023
+clk_bb     506    1.351             0.845             0.557             0.125, 0.083, 0.057
+clk_sys    929    1.637             1.037             0.689             0.557, 0.372, 0.270
 =========  =====  ================  ================  ================  =====================
 
 The skew is the spread of the arrivals over all sinks of the domain,
 SRAM clock pins included, and those pins arrive early on purpose. The
 clock stage places the read clocks of the TX staging macros (``A_CLK``
-of ``u_txs0`` and ``u_txs1``) 0.55 to 0.62 ns before the latest clk_mac
-register, and every other SRAM clock pin at most 0.62 ns before the
-latest register of its domain. This offset gives the SRAM reads their
-time at 135 MHz. In the routed block the earliest clk_mac and clk_sys
-sinks are SRAM clock pins of ``u_txs1``, which is why those two domains
-show most of the skew.
+of ``u_txs0`` and ``u_txs1``) at least 0.55 ns before the latest clk_mac
+register and, where one more delay cell would take them under that,
+up to one buffer beyond the allowance of 0.62 ns (0.625 and 0.554 ns in
+release 2.1). Every other SRAM clock pin comes at most 0.62 ns before
+the latest register of its domain. This offset gives the SRAM reads
+their time at 135 MHz. In the routed block the earliest clk_mac and
+clk_sys sinks are SRAM clock pins (``u_bitmap`` and ``u_rxs0`` at the
+slow corner, ``u_txs0`` and ``u_txs1`` at the others), which is why
+those two domains show most of the skew.
 
 The timing models carry the late and the early tree path of each clock,
 which the view checks compare with the block's own timing (Pelotas-LMAC
 hand-off views, section 4). Their values are lower than those above
-(clk_mac 1.495 ns late at the slow corner), because the models hold no
+(clk_mac 1.518 ns late at the slow corner), because the models hold no
 derating and take no transition time at the clock pin.
 
-In release 1.2 at 115 MHz the insertion delay at the slow corner was
-1.812, 1.630, 1.571 and 1.583 ns in the order of the table, with a
-clk_mac skew of 0.415 ns. clk_sys now arrives 0.26 ns later and the
-other clocks within 0.04 ns of their 1.2 figures, and the chip's tree
-must allow for the new figures. Inside the block 4,786 of the 7,937
-flip-flops are behind one of 216 clock gates (132 gates and 84 clones),
+In release 2.0 the insertion delay at the slow corner was 1.831,
+1.663, 1.560 and 1.845 ns in the order of the table, with a clk_mac
+skew of 0.660 ns. clk_mac and clk_cfg now arrive about 0.08 ns later,
+clk_bb 0.21 ns and clk_sys 0.21 ns earlier, and the chip's tree must
+allow for the new figures. Inside the block 4,776 of the 8,076
+flip-flops are behind one of 213 clock gates (132 gates and 81 clones),
 which are held open in ``shift``.
 
 In ``shift`` every clock pin is driven at 20 MHz from the tester with one
@@ -218,16 +227,22 @@ Reset       Effect at the ports
 rst_mac_n   A PPDU being sent ends with ``phy_tx_abort``. An RX packet being
             sent on ``m_axis_rx_`` ends with ``tlast`` and ``tuser``.
             ``s_axis_tx_tready`` and the AXI4-Lite ready signals are low, and a
-            table access in progress ends with SLVERR. The first fetch request
-            after the reset is a flush.
+            table access in progress ends with SLVERR. A write or read
+            response already offered stays valid until its handshake. The
+            first fetch request after the reset is a flush.
 rst_cfg_n   The AXI4-Lite ready and valid signals and ``irq`` are low. Every
             register returns to its reset value, so no frame is accepted or
             sent until the host configures the block again.
-rst_bb_n    The PHY outputs are low. A PPDU being received or sent is lost.
-            The TX path sees the reset one clk_mac cycle after the RX path.
-rst_sys_n   The stream outputs and ``s_axis_tx_tready`` are low. Frames in RX
-            staging are lost and counted, and the first fetch request after
-            the reset is a flush.
+rst_bb_n    The PHY outputs are low from the fall of the reset. A PPDU being
+            received or sent is lost, a PPDU being sent ends at once and is
+            settled as unacknowledged, and a response is sent within its
+            latency once clk_bb is out of reset. The TX path sees the reset
+            one clk_mac cycle after the RX path.
+rst_sys_n   The stream outputs and ``s_axis_tx_tready`` are low from the fall
+            of the reset. Frames in RX staging are lost and counted. A PPDU
+            being sent keeps its length, and every MPDU of it that lost
+            bytes goes out with an FCS that cannot pass. The first fetch
+            request after the reset is a flush.
 ==========  =====================================================================
 
 From release 2.0 the TX path in clk_mac (the TX builder, the clk_mac
@@ -285,22 +300,22 @@ The chip grid connects to them from TopMetal2 anywhere along their length.
 The static drop limit of 3% of the supply is split between the levels. The
 block takes 1% (12 mV at 1.2 V) from its pins to its cells, and 2% (24 mV)
 is left to the chip from the pads to the block pins. The block's drop is
-computed with the TopMetal1 pins as ideal supplies, and it is 0.065%
-(0.78 mV) at worst.
+computed with the TopMetal1 pins as ideal supplies, and it is 0.081%
+(0.97 mV) at worst.
 
-The workload of the testbench draws 28.24 mW at the typical corner,
-against the goal of 31.0 mW for release 2.0. Release 1.2 drew 25.48 mW
-at 115 MHz. The power is listed below by group and by kind, from the
-workload activity of the sign-off run.
+The workload of the testbench draws 29.05 mW at the typical corner,
+against the goal of 31.0 mW. Release 2.0 drew 28.24 mW. The power is
+listed below by group and by kind, from the workload activity of the
+sign-off run.
 
 ==================  ==========  ====================  ==========
 Group               Power (mW)  Kind                  Power (mW)
 ==================  ==========  ====================  ==========
-Clock network       8.951       Internal              22.599
-Sequential          16.198      Switching             5.625
-Combinational       1.010       Leakage               0.013
-SRAM macros         2.078
-Total               28.237      Total                 28.237
+Clock network       8.969       Internal              23.264
+Sequential          17.000      Switching             5.769
+Combinational       0.998       Leakage               0.013
+SRAM macros         2.079
+Total               29.045      Total                 29.045
 ==================  ==========  ====================  ==========
 
 The spare cells draw leakage only.
@@ -309,19 +324,19 @@ The spare cells draw leakage only.
 ======
 
 Every flip-flop is a scan flip-flop, and chain n runs from ``scan_in[n]``
-to ``scan_out[n]``. The chains of release 2.0 are listed below. Each
+to ``scan_out[n]``. The chains of release 2.1 are listed below. Each
 chain that changes domain holds one lockup latch. The flip-flops within
 a domain are ordered by clock branch, so the order differs from every
 earlier release. The placement stage writes the listing of the chains
 to ``build/lmac/place/scan_chains.txt``, one line for each flip-flop and
 latch, and the listing of the release layout is kept with the records
-(``runs/release_2_0/scan_chains.txt``). The spare flip-flops are in no
+(``runs/release_2_1/scan_chains.txt``). The spare flip-flops are in no
 chain.
 
 ==========  =================  ===========================  ==================================
 Chains      Domains            Ports                        Flip-flops
 ==========  =================  ===========================  ==================================
-0 to 5      clk_mac            ``scan_in[5:0]``,            993 or 994 each
+0 to 5      clk_mac            ``scan_in[5:0]``,            1,016 or 1,017 each
                                ``scan_out[5:0]``
 6           clk_sys, clk_cfg   ``scan_in[6]``,              989 (924 clk_sys, 65 clk_cfg) and
                                ``scan_out[6]``              one lockup latch
@@ -330,8 +345,8 @@ Chains      Domains            Ports                        Flip-flops
 ==========  =================  ===========================  ==================================
 
 The limit is 1,100 flip-flops in a chain, a shift of 55 us at 20 MHz.
-The longest chain of 994 shifts in 49.7 us. In release 1.2 the chains
-held 985 to 989 flip-flops.
+The longest chain of 1,017 shifts in 50.9 us. In release 2.0 the chains
+held 988 to 994 flip-flops.
 
 In ``shift`` both ``scan_en`` and ``test_mode`` are 1, and the clock gates
 are held open and the reset synchronizers bypassed. Both must be tied to 0
@@ -343,21 +358,22 @@ the memories are tested only through the functional paths.
 10 Results
 ==========
 
-The main results of the release 2.0 layout are listed below against
-their limits. Sign-off of the level ``lmac135`` passed on this layout.
+The main results of the release 2.1 layout (layout run 97) are listed
+below against their limits. Sign-off of the level ``lmac135`` passed on
+this layout.
 
 =================================  ======================  ======================
-Result                             Release 2.0             Limit or goal
+Result                             Release 2.1             Limit or goal
 =================================  ======================  ======================
-Setup slack, worst                 0.243 ns (func, slow)   0 ns
-Hold slack, worst                  0.104 ns (fast)         0 ns
-Skew, worst domain                 0.660 ns (clk_mac)      0.7 ns
-Insertion delay, worst domain      1.845 ns (clk_sys)      2.7 ns
-Hold buffers                       0.85% of cells          8%, goal 1.3%
-Workload power, typical            28.24 mW                goal 31.0 mW
-Static drop in the block           0.065% (0.78 mV)        1% (12 mV)
-Longest scan chain                 994 flip-flops          1,100
-Spare reach                        137.4 um                150 um
+Setup slack, worst                 0.121 ns (func, slow)   0 ns
+Hold slack, worst                  0.100 ns (fast)         0 ns
+Skew, worst domain                 0.693 ns (clk_mac)      0.7 ns
+Insertion delay, worst domain      1.919 ns (clk_mac)      2.7 ns
+Hold buffers                       0.87% of cells          8%, goal 1.3%
+Workload power, typical            29.05 mW                goal 31.0 mW
+Static drop in the block           0.081% (0.97 mV)        1% (12 mV)
+Longest scan chain                 1,017 flip-flops        1,100
+Spare reach                        135.7 um                150 um
 Router and DRC violations          0                       0
 =================================  ======================  ======================
 
@@ -369,46 +385,46 @@ netlist.
 =============================  =======  ===========  ==============
 Cause                          Cells    Area (um2)   Share of cells
 =============================  =======  ===========  ==============
-SRAM input pins                635      5,878.7      0.68%
-Scan shift                     30       217.7        0.03%
-clk_mac to clk_cfg             113      820.1        0.09%
-Other                          61       471.7        0.05%
-Total                          839      7,388.2      0.85%
+SRAM input pins                564      5,192.8      0.59%
+Scan shift                     58       420.9        0.05%
+clk_mac to clk_cfg             169      1,226.5      0.14%
+Other                          108      834.6        0.09%
+Total                          899      7,674.9      0.87%
 =============================  =======  ===========  ==============
 
-The standard-cell area of the final netlist is 868,519 um2, 9,979 um2 of
+The standard-cell area of the final netlist is 884,816 um2, 9,780 um2 of
 it spare cells, and the budget is 8% of it. Without the spares the hold
-buffers take 0.86%, within the goal of 1.3%. Of the other hold buffers,
-41 lie on paths from input ports. Release 1.2 had 1,200 hold buffers
-(1.28%), release 1.1 had 1,861 (1.71%), 985 of them on scan shift paths,
-and release 1.0 had 615 (0.64%).
+buffers take 0.88%, within the goal of 1.3%. Of the other hold buffers,
+31 lie on paths from input ports. Release 2.0 had 839 hold buffers
+(0.85%), release 1.2 had 1,200 (1.28%), release 1.1 had 1,861 (1.71%),
+985 of them on scan shift paths, and release 1.0 had 615 (0.64%).
 
 Setup and hold slack in both modes are listed below at the three
 corners, from sign-off with its extracted parasitics. The gating columns
-are the clock-gating checks at the enables of the 216 gates, by the own
+are the clock-gating checks at the enables of the 213 gates, by the own
 check with the same parasitics.
 
 =====  ===============  ==========  =========  ==============  =============
 Mode   Corner           Setup (ns)  Hold (ns)  Gating setup    Gating hold
                                                (ns)            (ns)
 =====  ===============  ==========  =========  ==============  =============
-func   slow_1p08V_125C  0.243       0.334      0.689           0.911
-func   typ_1p20V_25C    3.019       0.189      3.191           0.534
-func   fast_1p32V_m40C  3.911       0.104      4.654           0.327
-shift  slow_1p08V_125C  3.808       0.334      34.403          0.911
-shift  typ_1p20V_25C    5.183       0.189      36.003          0.534
-shift  fast_1p32V_m40C  5.975       0.104      36.915          0.327
+func   slow_1p08V_125C  0.121       0.331      1.163           0.875
+func   typ_1p20V_25C    2.995       0.182      3.546           0.515
+func   fast_1p32V_m40C  4.021       0.100      4.903           0.310
+shift  slow_1p08V_125C  3.257       0.331      33.408          0.875
+shift  typ_1p20V_25C    4.893       0.182      35.456          0.515
+shift  fast_1p32V_m40C  5.825       0.100      36.601          0.310
 =====  ===============  ==========  =========  ==============  =============
 
 11 Spare cells and metal-only changes
 =====================================
 
-The block carries 50 groups of spare cells (Pelotas-LMAC specification,
+The block carries 49 groups of spare cells (Pelotas-LMAC specification,
 section 6.4), each of two inverters, two NAND2, two NOR2, an AOI21, an
 OAI21, a MUX2, an XOR2, a buffer of drive 2 and a scan flip-flop, with
 their tie cells. They lie on a 200 um grid over the standard-cell rows
 between the macro rows and beside the two pin channels, and every site
-is within 137.4 um of a group. Their inputs are tied and their outputs
+is within 135.7 um of a group. Their inputs are tied and their outputs
 open, so they draw leakage only and appear in no timing view. The GDS,
 netlist and DEF hold them under the names ``spare_<group>_<cell>``.
 
@@ -419,7 +435,52 @@ keeps its place (Pelotas-LMAC metal-only ECO stage). The chip's base
 layers stay valid for such a change, and the block's LEF and pins stay
 those of the release.
 
-12 Release 2.0: changes for the chip
+12 Release 2.1: changes for the chip
+====================================
+
+Release 2.1 keeps the clocks, the ports, the abstract and the timing
+budgets of release 2.0, and changes what the ports show in the cases
+listed below (Pelotas-LMAC interface, in the sections named). Every mask
+and view is new again, and the chip must take the new GDS, netlist, SPEF
+and timing models and time the block again.
+
+=================================  ==========================================  =========
+Behaviour                          Release 2.1                                 Interface
+=================================  ==========================================  =========
+TBTT                               Where the TSF is a multiple of 1,024 times  7.2
+                                   the beacon interval, no longer one
+                                   interval after the write of ``BEACON_EN``
+ACK for a lone QoS data MPDU       Only under Normal Ack (policy 0)            9
+Peer index after a bit error in    Searched again with the next MPDU, so the   4.2
+an A-MPDU's subframe               good MPDUs keep their index, marks and
+                                   BlockAck
+BlockAckReq after a retry-limit    Sent at most seven times, then given up;    10
+failure                            while one is due the access category sends
+                                   no A-MPDU
+CW after a retry-limit failure     Back at 2^ECWmin - 1                        7.3
+clk_sys reset during a PPDU        The PPDU keeps its length, MPDUs that lost  8
+                                   bytes carry an FCS that cannot pass, and
+                                   the PPDU counts in ``CNT_TX_LOST``
+clk_bb reset during a PPDU         The PPDU ends at once and its fetch stops,  8
+                                   and responses follow within their latency
+Ports at the fall of a reset       No entry from before a clk_bb or clk_sys    8
+                                   reset reaches the PHY or stream outputs,
+                                   and ``s_axis_tx_tready`` falls with
+                                   ``rst_sys_n``
+BVALID, RVALID in a clk_mac reset  Held with their response until the          8
+                                   handshake
+=================================  ==========================================  =========
+
+Host software that placed beacons by the time of its ``BEACON_EN`` write
+must now take them from the TSF grid, and a host that counted on a
+BlockAckReq being sent until answered must allow for the given-up one,
+which no counter shows. ``s_axis_tx_tready`` now follows ``rst_sys_n``
+through logic, so the chip's timing sees a path from that reset pin to
+the ready output, as it did before from ``rst_cfg_n`` to the AXI4-Lite
+responses. The shift-mode timing models
+are optimistic by up to 51 ps on one arc (section 2).
+
+13 Release 2.0: changes for the chip
 ====================================
 
 Release 2.0 keeps the function of release 1.3 and the abstract of
@@ -465,7 +526,7 @@ reset of the TX path (section 6). The SRAM clock offset is inside the
 block and counts in its clk_mac skew of 0.660 ns at the slow corner
 (section 4), so the chip needs no action for it.
 
-13 Release 1.3: quick restart (history)
+14 Release 1.3: quick restart (history)
 =======================================
 
 This section records the change of release 1.3, whose function release

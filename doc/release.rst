@@ -7,7 +7,96 @@
 Pelotas-LMAC release notes
 ==============================
 
-1 Release 2.0
+1 Release 2.1
+=============
+
+Release 2.1 of the ``lmac`` block mends nine function faults of release
+2.0 at its ports. It keeps the grade (level ``lmac135``, clk_mac at
+135 MHz), the clocks, the ports and the footprint of release 1.1, and it
+is a new layout from changed RTL (layout run 97), so every mask is new.
+The last RTL change is commit a4ac74b. ``make signoff`` builds it from
+the committed sources and signs it off (Pelotas-LMAC layout runs,
+record "Release 2.1").
+
+1.1 Changes
+-----------
+
+The changes of the release are listed below with their reasons. The
+rules that they give are stated in the Pelotas-LMAC interface, in the
+sections named.
+
+=========================================  ===========================================
+Change                                     Reason
+=========================================  ===========================================
+An MPDU that loses bytes to a clk_sys      The rest of the MPDU went out as zeros under
+reset goes out with its FCS inverted, and  a correct FCS and was acknowledged
+its PPDU is settled as lost (sections
+4.3, 8)
+A PPDU cut by a clk_bb reset ends at       No ACK, CTS or BlockAck was sent while the
+once, nothing more of it is fetched, and   rest of the cut PPDU was fetched, for up to
+late answers are dropped (section 8)       60 us
+The peer search is repeated after the      A bit error in the first subframe cost the
+MPDU of the last search fails its FCS      peer index, the marks and the BlockAck of
+(section 4.2)                              the whole A-MPDU
+ACK only under Normal Ack (section 9)      A lone MPDU with ack policy 2 or 3 was
+                                           acknowledged
+A BlockAckReq is given up after seven      An unanswered BlockAckReq hung its access
+sends, and while one is due the access     category, and a second failure replaced the
+category sends no A-MPDU (section 10)      BlockAckReq still due
+CW back at its minimum after a             CW stayed high after the retry limit
+retry-limit failure (section 7.3)
+The read side of every crossing is         Stale FIFO entries were replayed at the PHY
+blocked by its own domain's early reset    and stream ports after a clk_bb or clk_sys
+request, TX staging pointers and           reset
+``s_axis_tx_tready`` included (section 8)
+TBTTs on the TSF grid (section 7.2)        TBTTs followed the write of ``BEACON_EN``
+BVALID and RVALID held through a clk_mac   AXI4-Lite needs a response held until its
+reset (section 8)                          handshake
+A delay cell that would take a TX          The clock stage stopped when one cell took
+staging read clock under its least         ``u_txs0`` to 0.522 ns
+offset is taken out again
+The locked bench with ``edca_template``    The lock of the release; the cases catch
+on the TSF grid, and eleven added cases    each fault and fail on the release 2.0 RTL
+=========================================  ===========================================
+
+1.2 Views
+---------
+
+``make views`` builds every view from layout run 97. The outline, the
+356 pins and their order equal ``signoff/footprint_1_1.def``, so the
+abstract drops into a chip floorplan made for release 1.x. Seven of the
+eight view checks pass. The timing models of mode ``shift`` give the
+setup of a falling ``rst_bb_n`` at clk_bb 20.6 to 50.8 ps smaller than
+the block's own timing, against 20 ps allowed, so that check fails (item
+1.4).
+
+1.3 Targets and results
+-----------------------
+
+The README, section 1, lists every target with the release 2.0 and 2.1
+figures. Setup slack at the slow corner is 0.121 ns on the TX staging
+reads, hold 0.100 ns at the fast corner, and power on the workload
+29.05 mW against the goal of 31.0 mW. The clk_mac skew, SRAM offset
+included, is 0.693 ns against 0.7 ns.
+
+1.4 Weaknesses
+--------------
+
+The items below are open. The README, section 2, gives each with its
+figures.
+
+* The shift-mode timing models are up to 50.8 ps optimistic on the setup
+  of a falling ``rst_bb_n``. In test mode the reset port reaches the TX
+  FIFO's read gate, and through it the PHY TX registers, with 35.4 ns of
+  slack at the slow corner at 20 MHz. The cause in the model writer was
+  not found.
+* The clk_mac skew leaves 7 ps under its limit, and the setup slack of
+  the TX staging reads is 0.121 ns.
+* A station that leaves holds the A-MPDUs of its access category for
+  seven BlockAckReq time-outs a failure, and after a clk_sys reset the
+  intact MPDUs of the PPDU are retried too.
+
+2 Release 2.0
 =============
 
 Release 2.0 of the ``lmac`` block is its 135 MHz speed grade, signed
@@ -20,7 +109,7 @@ signoff`` builds it from the committed sources and signs it off, and
 (Pelotas-LMAC layout runs, record "Release 2.0"). The layout is layout
 run 95.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes of the release are listed below with their reasons.
@@ -54,7 +143,7 @@ clocks                                     buffers
 Constraints of the grade committed         The hand-off SDC is the one sign-off reads
 =========================================  ===========================================
 
-1.2 Views
+2.2 Views
 ---------
 
 ``make views`` builds every view from the release layout, and its
@@ -64,24 +153,25 @@ pin shape equal ``signoff/footprint_1_1.def``, which
 floorplan made for release 1.x takes the abstract. The Liberty models,
 SPEF, netlist and GDS are new, with the grade's clocks in the SDC.
 
-1.3 Targets and results
+2.3 Targets and results
 -----------------------
 
-The README, section 1, lists every target with the release 1.3 and 2.0
-figures. Setup slack at the slow corner is 0.243 ns on the TX staging
+The README, section 1, lists every target with the release 2.0 and 2.1
+figures, and section 7.1 gives those of release 1.3. Setup slack at the slow corner is 0.243 ns on the TX staging
 reads, hold 0.104 ns at the fast corner, and power on the workload
 28.24 mW against the goal of 31.0 mW. The clk_mac skew, SRAM offset
 included, is 0.660 ns.
 
-1.4 Weaknesses
+2.4 Weaknesses
 --------------
 
 The sign-off's coverage and mutant figures are those of the locked
 bench, whose added cases wait for the next lock. The clk_mac skew leaves
 0.04 ns under its limit, and the TX staging reads rest on capture
-registers beside the pins. The README, section 2, lists these.
+registers beside the pins. The nine function faults that release 2.1
+mends (section 1.1) were found after the release.
 
-2 Release 1.3
+3 Release 1.3
 =============
 
 Release 1.3 of the ``lmac`` block makes its first change of function
@@ -98,7 +188,7 @@ signoff`` signs off both layouts, each with its own configuration, and
 release bars to the ECO (Pelotas-LMAC layout runs, record "Release
 1.3"). The layout is layout run 81.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The changes of the release are listed below with their reasons.
@@ -128,7 +218,7 @@ the patched RTL by the ECO's sign-off configuration, and by ``make
 eco-equiv``. The base's proof on it fails at exactly the 32 registers of
 the FIFO's read side that the change names.
 
-2.2 Views
+3.2 Views
 ---------
 
 ``make eco-views`` builds every view from the ECO layout, and its checks
@@ -137,7 +227,7 @@ shape are those of release 1.2, which ``scripts/lef_footprint`` compares
 with the footprint. The netlist holds the seven spares in use, and the
 GDS differs from release 1.2 on Metal1 to Metal4 and Via1 to Via3.
 
-2.3 Targets and results
+3.3 Targets and results
 -----------------------
 
 Section 6 lists every target with the release 1.3 figure.
@@ -147,7 +237,7 @@ release 1.2. Hold, the clock-gating checks, skew and insertion, the
 Gray pointer skew, the hold buffers and the static drop are those of
 release 1.2, since the ECO moves no clock and adds no buffer.
 
-2.4 Weaknesses
+3.4 Weaknesses
 --------------
 
 The setup margin at the slow corner is smaller, the hold costs a cycle
@@ -155,7 +245,7 @@ after each word of an MPDU that requested its entry, and the new cases
 show the release 1.2 weakness at a gap of one clk_bb cycle only. The
 Section 6.2 lists these with the older items.
 
-3 Release 1.2
+4 Release 1.2
 =============
 
 Release 1.2 of the ``lmac`` block is commit 47eef45. It is an ECO-ready
@@ -169,7 +259,7 @@ SIGNOFF PASS, with nothing pending and the own checks passing 9 of 9
 (Pelotas-LMAC layout runs, record "Release 1.2"). The layout is layout
 run 76.
 
-3.1 Changes
+4.1 Changes
 -----------
 
 The changes of the release are listed below with their reasons.
@@ -206,7 +296,7 @@ The final netlist is proved equal to the RTL of release 1.1 by the
 sign-off equivalence check and by ``make equiv``, with the clones and
 gates as enables. The spares drive nothing.
 
-3.2 Views
+4.2 Views
 ---------
 
 ``make views`` rebuilt every view from the release 1.2 layout in the
@@ -218,7 +308,7 @@ have new timing at every pin. The clock insertion delays changed (clk_mac
 1.993 to 1.812 ns and clk_sys 1.307 to 1.583 ns at the slow corner), as
 the integration notes, section 4, give by corner.
 
-3.3 Targets and results
+4.3 Targets and results
 -----------------------
 
 The targets of the release are listed below. Section 6 lists every
@@ -240,7 +330,7 @@ Die                                            release 1.1      3,273.60 x      
                                                                 816.48 um        816.48 um
 =============================================  ===============  ===============  ===============
 
-3.4 Weaknesses
+4.4 Weaknesses
 --------------
 
 The skew of clk_bb (0.206, 0.146 and 0.108 ns at the three corners) and
@@ -250,7 +340,7 @@ far under the 0.7 ns limit. The hold-buffer target is met by 3.5 um2.
 registers. The TX staging read path lost 0.179 ns of slack (1.126 ns).
 The Section 6.2 lists these with the older items.
 
-4 Release 1.1
+5 Release 1.1
 =============
 
 Release 1.1 of the ``lmac`` block is commit 70bec1d. It
@@ -263,7 +353,7 @@ bars. Both gave SIGNOFF PASS, with nothing pending and the own checks
 passing 8 of 8 (Pelotas-LMAC layout runs, record "Release 1.1"). The
 layout is layout run 65.
 
-4.1 Changes
+5.1 Changes
 -----------
 
 The changes of the release are listed below with their reasons.
@@ -299,7 +389,7 @@ netlist is proved equal to the gated RTL, with the gates as enables, and
 to the release 1.0 RTL at every output and macro pin (``make
 equiv-release``, with an edge at which a clear ends taken as settled).
 
-4.2 Views
+5.2 Views
 ---------
 
 ``make views`` rebuilt every view from the release 1.1 layout in the
@@ -312,7 +402,7 @@ timing, and the SDC files hold the slew limit and the enable capture. No
 port changed. The clock insertion delays rose (clk_mac 1.565 to 1.993 ns
 at the slow corner), as the integration notes, section 4, give by corner.
 
-4.3 Targets and results
+5.3 Targets and results
 -----------------------
 
 The main targets are listed below for both releases. Section 6 lists
@@ -339,7 +429,7 @@ Mutants, all and control                     26 of 30, 14 of 20  29 of 30, 20 of
 DRC and LVS                                  clean               clean                   clean
 ===========================================  ==================  ======================  ======================
 
-4.4 Known weaknesses
+5.4 Known weaknesses
 --------------------
 
 The weaknesses below are new in release 1.1. Section 6.2 gives each
@@ -356,7 +446,7 @@ remain.
 * The scan-shift hold buffers grew to 985 cells, since the chains are
   stitched without regard to the gated branches.
 
-5 Release 1.0
+6 Release 1.0
 =============
 
 
@@ -388,7 +478,7 @@ No entry load for another TID after a      Model checking, case 6.11
 BlockAck request
 =========================================  ===========================================
 
-5.1 Views
+6.1 Views
 ---------
 
 ``make views`` builds the views below from the release layout and checks
@@ -409,7 +499,7 @@ File                        Content
 ``lmac_MODE.sdc``           Flat constraints of each mode
 ==========================  ==================================================
 
-5.2 Targets and results
+6.2 Targets and results
 -----------------------
 
 The main targets of the requirements are listed below against the
@@ -432,7 +522,7 @@ Mutants, all and control                     26 of 30, 14 of 20  29 of 30, 20 of
 DRC and LVS                                  clean               clean
 ===========================================  ==================  ======================
 
-5.3 Known weaknesses
+6.3 Known weaknesses
 --------------------
 
 The weaknesses below are known at this release. The README of that
@@ -451,10 +541,10 @@ release, section 2, gives each with its reason.
 * The instance count is 30% above plan, and the die is within 0.13% of
   its bound.
 
-6 Releases 1.0 to 1.3
+7 Releases 1.0 to 1.3
 =====================
 
-6.1 Targets
+7.1 Targets
 -----------
 
 Each target of the requirements and of the 115 MHz releases is listed
@@ -540,7 +630,7 @@ Share of the cell area         1.71%                     1.28%                  
 Share without the spares                                 1.2996%                   1.2996%
 =============================  ===========  ===========  ===========  ===========  ===========  ===========
 
-6.2 Weaknesses
+7.2 Weaknesses
 --------------
 
 The weaknesses of releases 1.0 to 1.3 that were known and not mended at

@@ -777,9 +777,9 @@ then lies at most about 141 um from the middle of a group, within the
 reach of 150 um required of the spare grid. A grid
 cell in which the RX parser, TX builder and queue manager fill at least
 20% of the area gets a second group at the middle of their cells. The
-release layout holds 50 groups (40 on the grid and 10 in the dense
-logic), 850 cells of 9,979 um2, 1.15% of the standard-cell area without
-them. The largest distance from a site to a group is 136.2 um.
+release 2.1 layout holds 49 groups (40 on the grid and 9 in the dense
+logic), 833 cells of 9,780 um2, 1.12% of the standard-cell area. The
+largest distance from a site to a group is 135.7 um.
 
 The groups are inserted after global placement and after the scan chains
 are stitched, named ``spare_<group>_<cell>`` (tie cells too), and
@@ -895,10 +895,15 @@ end, 500 um or more from the scoreboard. Of these crossings only the
 clk_bb reset request is registered again at the TX side (section 5.3),
 since it failed at placement. The others were not registered: they met
 setup at placement in the trial of the frozen RTL and after routing on
-the release layout, where the worst clk_mac data path outside the TX
-staging reads keeps 0.500 ns at the slow corner (TX builder to the
-queue manager's descriptor address; Pelotas-LMAC layout runs, records
-"135 MHz trial to freeze" and "Release 2.0"). A later change that
+the release layouts, where the worst clk_mac data path outside the TX
+staging reads keeps 0.500 ns at the slow corner in release 2.0 (TX
+builder to the queue manager's descriptor address) and 0.356 ns in
+release 2.1 (the TX builder's mode register to its stream word;
+Pelotas-LMAC layout runs, records "135 MHz trial to freeze", "Release
+2.0" and "Release 2.1"). In the trial placement of the mended RTL
+(layout run 96) the clk_sys reset request into clk_mac reached RX
+staging across 2,273 um (7.9 mm of wire) and failed by 0.22 ns before
+the clock stage, and it met after routing. A later change that
 lengthens one of them should register it at the boundary of its
 region. The list is written by
 ``scripts/region_crossings`` from the placed DEF, and
@@ -1039,8 +1044,9 @@ Table start and answer words          clk_mac  2      74, 65        Table reques
 The banks, shares and counts are those of the RTL of releases 1.1 to 1.3.
 Of its 7,888 flip-flops, 4,776 are behind one of the 132 gates (3,707 on
 clk_mac, 398 on clk_cfg, 304 on clk_bb and 367 on clk_sys). The RTL of
-release 2.0 has 7,937 flip-flops at synthesis, and the banks that its
-registers of section 12.2 add or change are not counted here. The host
+release 2.1 has 8,076 flip-flops at synthesis, 4,776 of them behind a
+gate in its layout, and the banks that the registers of section 12.2
+add or change are not counted here. The host
 register banks hold non-zero reset values and their gates are also open
 while ``cfg_rst_n`` is low: a reset held from power-up makes no edge in a
 two-state simulation, so there a clock edge loads those values. The reset
@@ -1126,7 +1132,10 @@ first raised by 0.05 ns for the estimate, so the SRAMs sat within about
 The cost was counted in section 10.2 (SRAM-input hold cells) and in the
 release record (TX staging read slack). From release 2.0 the stage holds
 every SRAM clock pin in a window of 0.55 to 0.65 ns instead, on the same
-raised estimate (section 12.2).
+raised estimate (section 12.2). From release 2.1 a delay cell that would
+take a TX staging read pin under 0.55 ns is taken out again, so such a
+pin can stay up to one buffer beyond the window (0.625 ns for ``u_txs0``
+in the release 2.1 layout).
 
 The gate's clock pin sees the clock earlier than its bank by the
 subtree's delay, so the enable's clock-gating check is tighter than a
@@ -1297,7 +1306,7 @@ reaches all flip-flops and clock gates through a buffer tree.
 
 The eight ports are frozen, so the limit of 1,100 flip-flops gives room
 for 8 x 1,100 = 8,800. That is about 900 beyond the 7,888 of releases
-1.x, and 863 beyond the 7,937 that the RTL of release 2.0 has at
+1.x, and 724 beyond the 8,076 that the RTL of release 2.1 has at
 synthesis. A chain of 1,100 flip-flops shifts in 1,100 x 50 ns = 55 us
 at 20 MHz.
 

@@ -1247,3 +1247,48 @@ sign-off are mutants 12 and 29 of the whole draw and control mutant 108
 (``lmac_csr.sv`` line 649, ``bus_state_q == TABLE_WAIT`` stuck at 1 in
 the table read acknowledge), with 28 of 30 and 19 of 20 caught, 97.7%
 of lines and 95.6% of branches reached (layout run 95).
+
+7.10 Release 2.1
+----------------
+
+The locked bench of release 2.1 differs from that of section 7.9 in one
+check: ``edca_template`` asks for the first beacon within 200 us after a
+TBTT of the TSF grid, where it asked for one interval after the write of
+``BEACON_EN``. The release 2.0 RTL fails it, and the RTL of release 2.1
+passes its twelve runs at 7.407 and 8.695 ns.
+
+Each of the nine function faults that release 2.1 mends has an added
+case that fails on the release 2.0 RTL and passes on ``rtl/``. The
+eleven runs are applied by ``tests/cases/function_faults/tb_faults.patch``
+after the cases of section 7.9 and judged on a third copy, since the
+bench takes at most twelve runs. Their stimulus and checks are given in
+"Function faults of release 2.0: cases", section 1. They were written
+from the interface and the fault reports by engineers other than the
+RTL's authors. The targets are listed below.
+
+=============================  =====================================================================
+Target                         Result
+=============================  =====================================================================
+``bench-cases``                The fault cases pass on ``rtl/`` at 7.407 and 8.695 ns, beside the
+                               runs of section 7.9 (in CI)
+``bench-faults-before``        Each fault case fails on the release 2.0 RTL, made from ``rtl/`` by a
+                               patch written from git, with the message that ``runs.txt`` gives, at
+                               both periods (in CI)
+``bench-faults-before-fault``  Passes when that check fails on a wrong expected message (in CI)
+``bench-faults-mutant``        Passes when ``blockackreq_limit`` fails the surviving mutant of the
+                               give-up count (in CI)
+=============================  =====================================================================
+
+The sign-off's mutant draw on the release 2.1 RTL keeps mutants 7, 13
+and 20 and control mutants 102 and 110 as survivors of the locked bench
+(27 of 30 and 18 of 20). Mutant 20 inverts bit 1 of the BlockAckReq
+count of VO in its compare with the limit, so that VO gives up after
+five sends. ``blockackreq_limit`` asks for exactly seven and fails it.
+Control mutant 102 leaves ``tx_result_limit`` without its reset. The
+flag is read only together with ``tx_result_valid``, which is reset and
+is set only in the states that load the flag, so no port shows the
+mutant. That was found by reading the RTL, and no proof was run.
+Coverage of the locked bench on the release 2.1 RTL is 96.8% of lines
+and 94.6% of branches. The lines that only the fault cases reach, such as
+the BlockAckReq give-up and the ring search of the queue manager, are not
+in those figures.
