@@ -102,7 +102,8 @@ bench-cases-mutant:
 # runs and are not judged here. The draw numbers the mutant by the text
 # of its file's path too, so it is found in the copy by its change (101
 # in the locked bench's runs on the release 1.3 function, 102 on the
-# release 2.0 RTL), and it must be caught.
+# release 2.0 RTL, 104 in the copy on the release 2.1 RTL), and it must
+# be caught.
 BENCH_MUTANT_CHANGE := lmac_chan_access.sv:274: bit 2 of the value after 'cw_stage[ac] <= cw_stage[ac] + 4'd1;' inverted in 'cw_stage[ac] <= 4'd0;'
 BENCH_MUTANT_RUNS   := build/signoff/bench-cases-mutants
 
