@@ -130,7 +130,11 @@ and 49 spare groups within 135.7 um of every site. The power breakdown
 gave 29.045 mW, equal to the sign-off's, of which the clock tree draws
 8.968 mW and the flip-flop clock pins 16.113 mW. The metal-only ECO trial
 passed with the masks from Metal5 up held, and its seven fault cases
-failed as expected, on the nets of the new netlist.
+failed as expected, on the nets of the new netlist. ``signoff run
+signoff/lmac_eco_trial.toml --record`` on that trial gave SIGNOFF PASS
+for ``lmac135-eco-trial`` (30 checks, frozen 12 of 12, setup 0.121 ns,
+hold 0.100 ns),
+with its figures written to ``runs/signoff.csv``.
 
 4 Views
 =======
@@ -154,11 +158,46 @@ the block's timing at every corner. The cause was not found, and the
 item stays open. A rising ``rst_bb_n`` gives 7.3 ps of difference,
 within the allowance.
 
-5 Not run
-=========
+5 Fresh clone and release run
+=============================
 
-The release run (``--release``) and a build from a fresh clone are
-recorded in section 6 when they were made. The ECO trial was not signed
-off with its own configuration for this release. The added cases run on
-copies of the bench, so the sign-off's coverage and mutant figures
-remain those of the locked bench.
+A fresh clone of commit f75b456 with an empty build folder and HOME in
+a scratch folder ran ``make signoff`` (14 min 43 s, status 0), then
+``signoff run signoff/lmac135.toml --release`` (11 min 37 s, status 0)
+and ``make views`` (8 min 27 s, status 2). The later commits change
+tests, documents and records only. The verdict lines are given below.
+
+.. code-block:: text
+
+   make signoff (fresh clone of f75b456, 14 min 43 s, status 0)
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  bench        18 of 18 items passed, 86 s
+   PASS  slack        42 of 42 items passed, 154 s
+   PASS  mutants      2 of 2 items passed, 440 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS lmac135: 31 passed; not applicable: rebuilt, levels, faults
+   9 passed, 0 failed                                   (own checks)
+   ECO cells used: 2 of 588 free spares                 (metal-only ECO trial)
+   Held masks unchanged: Metal5, Via4, TopVia1, TopMetal1, TopVia2, TopMetal2
+   base_checksums: all three equal runs/release_2_1/checksums.txt
+   release-rtl-patch-check: tests/cases/function_faults/release_2_0_rtl.patch equals the patch written from git
+
+   signoff run signoff/lmac135.toml --release (11 min 37 s, status 0)
+   note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   SIGNOFF PASS lmac135: 31 passed; not applicable: rebuilt, levels, faults
+
+   make views (8 min 27 s, status 2)
+   View checks failed: model_timing_shift
+   7 passed, 1 failed
+   lef_footprint: PASS, outline and 356 pins equal, layer and rectangle
+
+The netlist, DEF and GDS of the clone equal those of run 97 in the
+working tree, and its ``shift`` model of the slow corner equals the
+working tree's byte for byte. ``.ci/run`` on a fresh clone of commit
+03086d3 passed its 19 steps in 11 min 17 s. A first CI run on f75b456
+failed one step, ``bench-cases-fault``, because its fixture named the
+RX staging lines of release 2.0, which the crossing mend moved by five.
+The fixture was taken again from the sign-off of run 97.
+
+The added cases run on copies of the bench, so the sign-off's coverage
+and mutant figures remain those of the locked bench.
