@@ -88,8 +88,9 @@ figures.
 * The shift-mode timing models are up to 50.8 ps optimistic on the setup
   of a falling ``rst_bb_n``. In test mode the reset port reaches the TX
   FIFO's read gate, and through it the PHY TX registers, with 35.4 ns of
-  slack at the slow corner at 20 MHz. The cause in the model writer was
-  not found.
+  slack at the slow corner at 20 MHz. The timer of the checks takes
+  the slew of a gate input that ``shift`` holds constant into the gate's
+  output slew, where the session that writes the models leaves it out.
 * The clk_mac skew leaves 7 ps under its limit, and the setup slack of
   the TX staging reads is 0.121 ns.
 * A station that leaves holds the A-MPDUs of its access category for

@@ -154,8 +154,26 @@ mend of the stale FIFO entries gives ``rst_bb_n`` a path through the TX
 FIFO's read gate to the PHY TX registers (``shift_data`` and
 ``phy_tx_data``, 4.19 ns of data path at the slow corner, 35.4 ns of
 slack at 20 MHz). The model writer gives that arc about 1.4% less than
-the block's timing at every corner. The cause was not found, and the
-item stays open. A rising ``rst_bb_n`` gives 7.3 ps of difference,
+the block's timing at every corner. The path was timed in both sessions
+on the same netlist, SPEF and constraints. They differ at one gate,
+``_28867_`` (sg13g2_o21ai_1), whose input A1 is held constant by the
+case analysis of ``shift``:
+
+.. code-block:: text
+
+   layout session (writes the models)     timer of the checks
+   _28867_/A1 ^ 0.00:0.00                 _28867_/A1 ^ 0.29:0.29
+   _28867_/Y  ^ 0.06:0.07                 _28867_/Y  ^ 0.06:0.16
+   load_slew5151/X  0.33 ns               load_slew5151/X  0.38 ns
+
+The timer of the checks takes the slew of the constant input into the
+output slew, which the layout session leaves out, and the buffer behind
+the gate is 0.05 ns slower there. The same holds with each of the four
+delay calculators of both sessions. The models were then written in the
+timer of the checks from the netlist and SPEF, as a trial: their
+Liberty gives the cell area without its semicolon, which the model check
+refuses to parse, so that trial was dropped and the layout session still
+writes the models. The item stays open. A rising ``rst_bb_n`` gives 7.3 ps of difference,
 within the allowance.
 
 5 Fresh clone and release run
