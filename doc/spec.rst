@@ -130,7 +130,11 @@ the peer table at ``hash0`` (way 0) and at ``128 + hash1`` (way 1) in two
 consecutive cycles, and the transmitter is found when either entry is
 valid and holds its address. The lookup ends long before the FCS of the
 shortest MPDU. Peers that collide in way 0 rarely collide in way 1 as
-well, because the two hashes are independent.
+well, because the two hashes are independent. The lookup is made once
+for a PPDU, and again with the next MPDU whenever the MPDU of the last
+lookup fails its FCS, one cycle after that check, so that a corrupted
+transmitter address never stands for the PPDU (Pelotas-LMAC interface,
+section 4.2).
 
 An MPDU is written into RX staging as it arrives, behind a reserved status
 beat, FCS included. When its FCS is correct and it is to be delivered, the
@@ -240,6 +244,21 @@ A PPDU is settled before anything beyond it is staged for its AC. The
 next PPDU of that AC is then composed from the oldest unsettled
 descriptors, retries included. A retried MPDU is thus fetched again and
 sent in ring order with the rest.
+
+After a failure under an agreement the queue manager holds the A-MPDUs
+of that AC until its BlockAckReq is answered or has been sent seven
+times. The starting sequence number comes from a search of the ring for
+the oldest unsettled MPDU of the BlockAckReq's peer and TID, which reuses
+the composition's slot register.
+
+A reset cuts a PPDU in one of two ways. After a clk_sys reset TX
+staging cannot give the rest of its words, so the builder sends zeros to
+keep the PPDU's length, inverts the FCS of every MPDU that took such a
+word and settles the PPDU as lost. A clk_bb reset ends the PPDU at once.
+The builder returns to idle, the queue manager stops the fetch of the
+cut PPDU, and TX staging drops the answers still due before it offers
+the region to the next PPDU of that AC. The outcomes at the ports are
+given in the Pelotas-LMAC interface, section 8.
 
 2.3 Channel access
 ------------------
