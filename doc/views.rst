@@ -40,7 +40,7 @@ fast_1p32V_m40C      1.32 V    -40 C        fast, 1.32 V      fast, -55 C
 The modes are ``func`` (``scan_en`` and ``test_mode`` at 0) and
 ``shift`` (both at 1, every clock at 20 MHz), as the constraints of the
 block define them. The file, corner and mode names are those of releases
-1.x, so a chip set up for them takes the release 2.0 views as they are.
+1.x, so a chip set up for them takes the release 2.1 views as they are.
 
 2 Making the views
 ==================
@@ -196,10 +196,11 @@ in the work folder.
 4 Results
 =========
 
-The views of release 2.0 were made from layout run 95 by ``make views``.
-The eight checks passed 8 of 8, and the outline and all 356 pins of the
-abstract were equal to the release 1.1 footprint, layer and rectangle.
-Their results are listed below.
+The views of release 2.1 were made from layout run 97 by ``make views``.
+Seven of the eight checks passed, and the outline and all 356 pins of
+the abstract were equal to the release 1.1 footprint, layer and
+rectangle. The model timing check of ``shift`` failed on one arc at
+every corner. Their results are listed below.
 
 ==================  ======  ===============================================================
 Check               Result  Figures
@@ -207,22 +208,35 @@ Check               Result  Figures
 abstract            PASS    354 signal pins for 354 port bits, 546 pin shapes, outline
                             3,273.60 by 816.48 um, blocked on Metal1 to TopMetal1
 models func         PASS    All 1,500 arcs that the layout times found, 161 outputs
-                            compared, worst clock-to-output 1.864, 0.670 and 0.022 ns
+                            compared, worst clock-to-output 1.810, 0.613 and 0.044 ns
                             (slow, typical, fast)
 models shift        PASS    All 1,512 arcs found, 161 outputs compared, worst
-                            clock-to-output 1.864, 0.670 and 0.021 ns
+                            clock-to-output 1.810, 0.613 and 0.044 ns
 model timing func   PASS    340 setup, 334 hold, 644 clock-to-output and 16 insertion
                             values compared at each corner
-model timing shift  PASS    353 setup, 351 hold, 644 clock-to-output, 24 feedthrough and
-                            16 insertion values compared at each corner
-parasitics          PASS    45,424 nets, 2,184 drivers without loads in each file passed
+model timing shift  FAIL    356 setup, 354 hold, 644 clock-to-output, 28 feedthrough and
+                            16 insertion values compared at each corner; the setup of a
+                            falling ``rst_bb_n`` at clk_bb is 50.8, 33.2 and 20.6 ps
+                            smaller in the model (slow, typical, fast), against 20 ps
+parasitics          PASS    46,669 nets, 2,148 drivers without loads in each file passed
                             over, the spare cells' open outputs among them
-constraints         PASS    func: 24,252 setup and 24,114 hold endpoints, none failing,
-                            worst slacks 0.231 and 0.336 ns; shift: 24,244 and 24,132
-                            endpoints, none failing, worst slacks 3.832 and 0.336 ns
+constraints         PASS    func: 24,667 setup and 24,528 hold endpoints, none failing,
+                            worst slacks 0.125 and 0.313 ns; shift: 24,658 and 24,546
+                            endpoints, none failing, worst slacks 3.359 and 0.313 ns
 footprint           PASS    Outline 3,273.60 by 816.48 um and 356 pins equal to the
                             footprint, layer and rectangle
 ==================  ======  ===============================================================
+
+The failing arc is new in release 2.1. In test mode the early reset
+request equals the reset input, and it gates the read of the TX FIFO, so
+``rst_bb_n`` reaches the PHY TX registers through logic (35.4 ns of
+slack at 20 MHz). On that path the input A1 of one o21ai gate is held
+constant by the case analysis of ``shift``. The timer of the checks
+takes the slew of that input into the gate's output slew (0.16 ns),
+while the session that writes the models leaves it out (0.07 ns), and
+the buffer behind the gate is 0.05 ns slower in the block's timing. The
+chip must add 51 ps to that setup, or time the arc on the netlist and
+SPEF (Pelotas-LMAC integration notes, section 2).
 
 The insertion delay of each clock is given below as the late and the
 early value for a rising edge with no transition time at the port. The
@@ -230,16 +244,16 @@ models of both modes hold the same values, and the block's own timing
 gives each of them within 1 ps. Every value is below the limit of
 2.7 ns. The early values of clk_mac and clk_sys are those of SRAM clock
 pins, which the clock stage places early on purpose (Pelotas-LMAC
-integration notes, section 4). Release 1.2 had clk_mac at 1.471 / 1.089
+integration notes, section 4). Release 2.0 had clk_mac at 1.495 / 0.865
 ns at the slow corner.
 
 =========  ==================  ==================  ==================
 Clock      Slow (ns)           Typical (ns)        Fast (ns)
 =========  ==================  ==================  ==================
-clk_mac    1.495 / 0.865       0.952 / 0.563       0.628 / 0.382
-clk_cfg    1.354 / 1.284       0.856 / 0.811       0.580 / 0.551
-clk_bb     1.202 / 1.092       0.777 / 0.701       0.527 / 0.475
-clk_sys    1.494 / 1.005       0.958 / 0.651       0.644 / 0.443
+clk_mac    1.518 / 0.921       0.982 / 0.590       0.655 / 0.395
+clk_cfg    1.430 / 1.374       0.905 / 0.866       0.613 / 0.589
+clk_bb     1.036 / 0.950       0.666 / 0.611       0.449 / 0.410
+clk_sys    1.295 / 0.767       0.833 / 0.500       0.557 / 0.340
 =========  ==================  ==================  ==================
 
 The largest difference of the model from the block is given below for
@@ -250,24 +264,22 @@ difference is a larger value in the model. The figures are those of
 =======================  =============================  =============================  =============================
 Kind                     Slow                           Typical                        Fast
 =======================  =============================  =============================  =============================
-Setup                    +1.2 (s_axis_tx_tdata[47])     +1.2 (s_axil_awvalid)          +1.4 (s_axil_wvalid)
-Hold                     +31.1 (m_axis_rx_tready)       +21.0 (m_axis_rx_tready)       +13.9 (m_axis_rx_tready)
-Clock-to-output, late    +2.7 (s_axil_rdata[25])        +2.7 (m_axis_rx_tdata[5])      +2.2 (s_axil_awready)
-Clock-to-output, early   -3.0 (phy_tx_vector[12])       -2.1 (phy_tx_vector[12])       -1.1 (phy_tx_data[2])
-Feedthrough, late        +1.3 (s_axil_awready)          +1.3 (s_axil_awready)          +0.9 (s_axil_awready)
-Feedthrough, early       +3.8 (s_axil_awready)          +2.2 (s_axil_awready)          +1.2 (s_axil_awready)
-Insertion, late          +0.5 (clk_mac)                 +0.4 (clk_sys)                 +0.3 (clk_sys)
-Insertion, early         +0.4 (clk_cfg)                 +0.3 (clk_sys)                 +0.4 (clk_sys)
+Setup                    +1.1 (s_axis_tx_tdata[55])     +0.8 (phy_rx_data[0])          -0.4 (s_axis_tx_tdata[59])
+Hold                     +32.1 (s_axil_awvalid)         +20.0 (s_axil_wvalid)          +14.6 (phy_tx_ready)
+Clock-to-output, late    +3.0 (m_axis_rx_tkeep[4])      +2.7 (m_axis_rx_tkeep[4])      +2.3 (s_axil_rvalid)
+Clock-to-output, early   +4.5 (s_axil_rvalid)           +2.2 (s_axil_rvalid)           +1.3 (s_axil_rvalid)
+Feedthrough, late        +1.3 (s_axil_rvalid)           +1.0 (s_axil_wready)           +0.9 (s_axil_wready)
+Feedthrough, early       +4.7 (s_axil_wready)           +2.1 (s_axil_wready)           +1.5 (s_axil_wready)
+Insertion, late          -0.4 (clk_mac)                 -0.3 (clk_mac)                 +0.1 (clk_bb)
+Insertion, early         -0.3 (clk_sys)                 -0.2 (clk_mac)                 +0.2 (clk_bb)
 =======================  =============================  =============================  =============================
 
-In ``shift`` the hold differences are smaller, +7.8 ps at the slow corner
-(``s_axis_tx_tdata[17]``), +5.2 ps at the typical corner and +2.8 ps at
-the fast corner (``s_axis_tx_tdata[19]``). Its other values are those
-of ``func`` except the slow setup, +1.6 ps (``rst_sys_n``), and the
-early clock-to-output, -3.1 ps at the slow corner (``phy_tx_vector[12]``)
-and -1.9 ps at the typical corner (``phy_tx_vector[22]``).
+In ``shift`` the hold differences are those of ``func``. Its setup
+differences are those of the failing arc, and its early clock-to-output
+is -2.7 ps at the slow corner and -1.8 ps at the typical corner
+(``phy_tx_start``) and -1.1 ps at the fast corner (``s_axil_arready``).
 
-The fault cases were not run on the release 2.0 views. On the release
+The fault cases were not run on the release 2.0 and 2.1 views. On the release
 1.2 views all five failed their checks as expected (``make
 views-check-fault``), and the model timing check named the moved
 clock-to-output of ``irq`` (+101.7 ps against 60 ps allowed, both edges)
