@@ -353,9 +353,12 @@ module lmac #(
   logic [3:0]  ppdu_bar;
   logic [47:0] ppdu_bar_ssn;
   logic [11:0] ppdu_bar_tid;
-  logic        bar_set;
-  logic [1:0]  bar_set_ac;
   logic [3:0]  bar_last;
+  logic        bar_ra_load;
+  logic [1:0]  bar_ra_ac;
+  logic        peer_search_read;
+  logic [7:0]  peer_search_index;
+  logic        peer_search_grant;
   logic        build_request;
   logic        build_request_beacon;
   logic [1:0]  build_request_ac;
@@ -365,6 +368,7 @@ module lmac #(
   logic [5:0]  build_response_slot;
   logic        build_idle;
   logic        beacon_reading;
+  logic        template_hungry;
 
   // Channel access
   logic        grant_valid;
@@ -657,6 +661,9 @@ module lmac #(
     .tbl_ack_peer        (tbl_ack_peer),
     .tbl_rdata_peer      (tbl_rdata_peer),
     .peer_clear_done     (peer_clear_done),
+    .peer_search_read    (peer_search_read),
+    .peer_search_index   (peer_search_index),
+    .peer_search_grant   (peer_search_grant),
     .ev_rx_good          (ev_rx_good),
     .ev_rx_fcs           (ev_rx_fcs),
     .ev_rx_nospace       (ev_rx_nospace),
@@ -852,9 +859,9 @@ module lmac #(
     .ppdu_bar             (ppdu_bar),
     .ppdu_bar_ssn         (ppdu_bar_ssn),
     .ppdu_bar_tid         (ppdu_bar_tid),
-    .bar_set              (bar_set),
-    .bar_set_ac           (bar_set_ac),
     .bar_last             (bar_last),
+    .bar_ra_load          (bar_ra_load),
+    .bar_ra_ac            (bar_ra_ac),
     .bar_answered         (bar_answered),
     .bar_answered_ac      (bar_answered_ac),
     .tx_start             (tx_start),
@@ -866,9 +873,14 @@ module lmac #(
     .build_request_beacon (build_request_beacon),
     .build_request_ac     (build_request_ac),
     .build_request_index  (build_request_index),
+    .template_hungry      (template_hungry),
     .build_response       (build_response),
     .build_response_data  (build_response_data),
     .build_response_slot  (build_response_slot),
+    .peer_search_read     (peer_search_read),
+    .peer_search_index    (peer_search_index),
+    .peer_search_grant    (peer_search_grant),
+    .peer_read_data       (peer_mem_read_data),
     .settle_valid         (settle_valid),
     .settle_ready         (settle_ready),
     .settle_ac            (settle_ac),
@@ -961,6 +973,7 @@ module lmac #(
     .grant_beacon         (grant_beacon),
     .build_idle           (build_idle),
     .beacon_reading       (beacon_reading),
+    .template_hungry      (template_hungry),
     .tx_start             (tx_start),
     .tx_start_ac          (tx_start_ac),
     .tx_start_beacon      (tx_start_beacon),
@@ -975,8 +988,9 @@ module lmac #(
     .ppdu_bar             (ppdu_bar),
     .ppdu_bar_ssn         (ppdu_bar_ssn),
     .ppdu_bar_tid         (ppdu_bar_tid),
-    .bar_set              (bar_set),
-    .bar_set_ac           (bar_set_ac),
+    .bar_ra_load          (bar_ra_load),
+    .bar_ra_ac            (bar_ra_ac),
+    .bar_ra_address       (peer_mem_read_data[47:0]),
     .build_request        (build_request),
     .build_request_beacon (build_request_beacon),
     .build_request_ac     (build_request_ac),

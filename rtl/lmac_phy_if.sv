@@ -305,6 +305,11 @@ module lmac_phy_if (
   // TX byte output (clk_bb)
   // ==================================================================
 
+  logic                 tx_start_q;
+  logic [24:0]          tx_vector_q;
+  logic                 tx_valid_q;
+  logic [7:0]           tx_data_q;
+  logic                 tx_abort_q;
   logic                 head_first;
   logic                 in_ppdu;
   logic                 first_pending;
@@ -324,10 +329,18 @@ module lmac_phy_if (
   logic [DONE_BITS-1:0] done_binary_next;
   logic [DONE_BITS-1:0] done_gray;
 
+  // The outputs fall at once on the local reset request, and nothing
+  // more is taken until the registers are cleared
+  assign phy_tx_start  = tx_start_q && bb_rst_request_n;
+  assign phy_tx_vector = tx_vector_q & {25{bb_rst_request_n}};
+  assign phy_tx_valid  = tx_valid_q && bb_rst_request_n;
+  assign phy_tx_data   = tx_data_q & {8{bb_rst_request_n}};
+  assign phy_tx_abort  = tx_abort_q && bb_rst_request_n;
+
   assign head_first  = tx_pop_entry[36];
-  assign take        = phy_tx_valid && phy_tx_ready;
+  assign take        = tx_valid_q && phy_tx_ready && bb_rst_request_n;
   assign take_last   = take && output_last;
-  assign output_free = !phy_tx_valid || take;
+  assign output_free = !tx_valid_q || take;
 
   // A vector word is taken once the previous PPDU has left the pins, and
   // a data word when the output register is free. Data words outside a
@@ -356,11 +369,11 @@ module lmac_phy_if (
 
   always_ff @(posedge clk_bb or negedge bb_rst_n) begin
     if (!bb_rst_n) begin
-      phy_tx_start  <= 1'b0;
-      phy_tx_vector <= '0;
-      phy_tx_valid  <= 1'b0;
-      phy_tx_data   <= '0;
-      phy_tx_abort  <= 1'b0;
+      tx_start_q    <= 1'b0;
+      tx_vector_q   <= '0;
+      tx_valid_q    <= 1'b0;
+      tx_data_q     <= '0;
+      tx_abort_q    <= 1'b0;
       in_ppdu       <= 1'b0;
       first_pending <= 1'b0;
       on_pins       <= 1'b0;
@@ -370,10 +383,10 @@ module lmac_phy_if (
       output_last   <= 1'b0;
     end else if (mac_rst_in_bb) begin
       // The vector stays valid through the abort strobe
-      phy_tx_start  <= 1'b0;
-      phy_tx_vector <= on_pins ? phy_tx_vector : '0;
-      phy_tx_valid  <= 1'b0;
-      phy_tx_abort  <= on_pins;
+      tx_start_q    <= 1'b0;
+      tx_vector_q   <= on_pins ? tx_vector_q : '0;
+      tx_valid_q    <= 1'b0;
+      tx_abort_q    <= on_pins;
       in_ppdu       <= 1'b0;
       first_pending <= 1'b0;
       on_pins       <= 1'b0;
@@ -381,7 +394,7 @@ module lmac_phy_if (
       shift_last    <= 1'b0;
       output_last   <= 1'b0;
     end else begin
-      phy_tx_abort <= 1'b0;
+      tx_abort_q   <= 1'b0;
 
       if (take_last) begin
         on_pins <= 1'b0;
@@ -389,16 +402,16 @@ module lmac_phy_if (
 
       if (output_free) begin
         if (shift_count != 2'd0) begin
-          phy_tx_valid <= 1'b1;
-          phy_tx_start <= 1'b0;
-          phy_tx_data  <= shift_data[7:0];
+          tx_valid_q   <= 1'b1;
+          tx_start_q   <= 1'b0;
+          tx_data_q    <= shift_data[7:0];
           output_last  <= shift_last && shift_count == 2'd1;
           shift_data   <= {8'd0, shift_data[23:8]};
           shift_count  <= shift_count - 1'b1;
         end else if (word_load) begin
-          phy_tx_valid  <= 1'b1;
-          phy_tx_start  <= first_pending || tx_pop_second;
-          phy_tx_data   <= word_entry[7:0];
+          tx_valid_q    <= 1'b1;
+          tx_start_q    <= first_pending || tx_pop_second;
+          tx_data_q     <= word_entry[7:0];
           output_last   <= word_last && word_bytes == 3'd1;
           shift_data    <= word_entry[31:8];
           shift_count   <= word_bytes[1:0] - 1'b1;
@@ -406,14 +419,14 @@ module lmac_phy_if (
           first_pending <= 1'b0;
           on_pins       <= 1'b1;
         end else begin
-          phy_tx_valid <= 1'b0;
-          phy_tx_start <= 1'b0;
+          tx_valid_q   <= 1'b0;
+          tx_start_q   <= 1'b0;
           output_last  <= 1'b0;
         end
       end
 
       if (tx_pop && head_first) begin
-        phy_tx_vector <= tx_pop_entry[24:0];
+        tx_vector_q   <= tx_pop_entry[24:0];
         in_ppdu       <= !(tx_pop_second && word_last);
         first_pending <= !tx_pop_second;
       end else if (word_load && word_last) begin

@@ -59,9 +59,9 @@ module lmac_queue_mgr #(
   output logic [3:0]  ppdu_bar,
   output logic [47:0] ppdu_bar_ssn,
   output logic [11:0] ppdu_bar_tid,
-  output logic        bar_set,
-  output logic [1:0]  bar_set_ac,
   output logic [3:0]  bar_last,
+  output logic        bar_ra_load,
+  output logic [1:0]  bar_ra_ac,
   input  logic        bar_answered,
   input  logic [1:0]  bar_answered_ac,
 
@@ -75,9 +75,16 @@ module lmac_queue_mgr #(
   input  logic        build_request_beacon,
   input  logic [1:0]  build_request_ac,
   input  logic [5:0]  build_request_index,
+  input  logic        template_hungry,
   output logic        build_response,
   output logic [63:0] build_response_data,
   output logic [5:0]  build_response_slot,
+
+  // Peer table reads for BlockAckReq addresses
+  output logic        peer_search_read,
+  output logic [7:0]  peer_search_index,
+  input  logic        peer_search_grant,
+  input  logic [63:0] peer_read_data,
 
   // Settlement from the tracker
   input  logic        settle_valid,
@@ -178,6 +185,10 @@ module lmac_queue_mgr #(
   logic [2:0]  bar_sent [ACS];
   logic [11:0] bar_ssn [ACS];
   logic        bar_searched [ACS];
+  logic        bar_set;
+  logic [1:0]  bar_set_ac;
+  logic [3:0]  bar_addressed;
+  logic        bar_given_up;
 
   // Fetch progress
   logic [5:0]  fetch_slot [ACS];
@@ -268,6 +279,7 @@ module lmac_queue_mgr #(
                     & ~sent[ac]
                     & cfg_tx_en
                     & bar_hold[ac]
+                    & bar_addressed[ac]
                     & (~bar_other[ac] | bar_searched[ac]);
     end
   end
@@ -629,6 +641,9 @@ module lmac_queue_mgr #(
       if (bar_answered) begin
         bar_due[bar_answered_ac] <= 1'b0;
       end
+      if (bar_given_up) begin
+        bar_due[bar_ra_ac] <= 1'b0;
+      end
 
       // The last BlockAckReq allowed clears its due flag as it starts. The
       // PPDU behind it then waits only for its answer or time-out, and an
@@ -698,6 +713,8 @@ module lmac_queue_mgr #(
               desc_mem_address <= slot_address(build_request_ac, send_slot[build_request_ac]);
               mem_state        <= MEM_WAIT;
             end
+          end else if (template_hungry) begin
+            // Template reads only, until the beacon holds its next entry
           end else if (want_settle) begin
             job              <= JOB_SETTLE;
             desc_mem_enable  <= 1'b1;
@@ -897,6 +914,85 @@ module lmac_queue_mgr #(
   end
 
   // ==================================================================
+  // BlockAckReq receiver address
+  // ==================================================================
+
+  // A descriptor names its receiver by peer index, so the address of a
+  // due BlockAckReq is found by a walk of the peer table, in the cycles
+  // that lookups and host accesses leave free. Data return two cycles
+  // after the read. A peer index that no valid entry holds gives the
+  // BlockAckReq up.
+  logic [3:0] address_known;
+  logic       walk_active;
+  logic [1:0] walk_ac;
+  logic [8:0] walk_index;
+  logic [1:0] walk_flight;
+  logic [1:0] walk_flight_last;
+  logic       walk_match;
+  logic       walk_restart;
+  logic       walk_start;
+  logic [1:0] walk_start_ac;
+
+  assign peer_search_read  = walk_active & ~walk_index[8];
+  assign peer_search_index = walk_index[7:0];
+
+  assign walk_match   = walk_flight[1] & peer_read_data[63] & (peer_read_data[52:48] == bar_peer[walk_ac]);
+  assign walk_restart = bar_set & (bar_set_ac == walk_ac);
+  assign bar_given_up = walk_active & walk_flight[1] & walk_flight_last[1] & ~walk_match & ~walk_restart;
+  assign bar_ra_load  = walk_active & walk_match;
+  assign bar_ra_ac    = walk_ac;
+
+  always_comb begin
+    walk_start    = 1'b0;
+    walk_start_ac = 2'd0;
+    for (int ac = ACS - 1; ac >= 0; ac--) begin
+      if (bar_due[ac] && !address_known[ac] && !(bar_set && bar_set_ac == 2'(ac))) begin
+        walk_start    = ~walk_active;
+        walk_start_ac = 2'(ac);
+      end
+    end
+  end
+
+  for (genvar ac = 0; ac < ACS; ac++) begin : g_addressed
+    assign bar_addressed[ac] = address_known[ac] & ~(bar_set & (bar_set_ac == 2'(ac)));
+  end
+
+  always_ff @(posedge clk_mac or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      address_known    <= 4'd0;
+      walk_active      <= 1'b0;
+      walk_ac          <= 2'd0;
+      walk_index       <= 9'd0;
+      walk_flight      <= 2'd0;
+      walk_flight_last <= 2'd0;
+    end else begin
+      walk_flight      <= {walk_flight[0], peer_search_read & peer_search_grant};
+      walk_flight_last <= {walk_flight_last[0], walk_index == 9'd255};
+      if (peer_search_read && peer_search_grant) begin
+        walk_index <= walk_index + 9'd1;
+      end
+
+      if (walk_start) begin
+        walk_active <= 1'b1;
+        walk_ac     <= walk_start_ac;
+        walk_index  <= 9'd0;
+        walk_flight <= 2'd0;
+      end else if (walk_restart || bar_given_up) begin
+        walk_active <= 1'b0;
+        walk_flight <= 2'd0;
+      end else if (bar_ra_load) begin
+        walk_active            <= 1'b0;
+        walk_flight            <= 2'd0;
+        address_known[walk_ac] <= 1'b1;
+      end
+
+      if (bar_set) begin
+        address_known[bar_set_ac] <= 1'b0;
+      end
+    end
+  end
+
+  // ==================================================================
   // Gated register banks
   // ==================================================================
 
@@ -908,7 +1004,8 @@ module lmac_queue_mgr #(
   logic compose_first;
   logic compose_next;
 
-  assign table_write_taken = (mem_state == MEM_IDLE) & ~want_build & ~want_settle & want_table & tbl_write;
+  assign table_write_taken = (mem_state == MEM_IDLE) & ~want_build & ~template_hungry & ~want_settle & want_table
+                           & tbl_write;
 
   assign compose_eval  = (mem_state == MEM_EVAL) & (job != JOB_TABLE) & (job != JOB_BUILD)
                        & (job != JOB_SETTLE) & (job != JOB_FETCH) & (job != JOB_SEARCH);
@@ -1081,7 +1178,8 @@ module lmac_queue_mgr #(
   logic           close_single;
   logic           close_full;
 
-  assign close_idle   = (mem_state == MEM_IDLE) & ~want_build & ~want_settle & ~want_table & ~want_fetch
+  assign close_idle   = (mem_state == MEM_IDLE) & ~want_build & ~template_hungry & ~want_settle & ~want_table
+                      & ~want_fetch
                       & compose_active & (compose_slot == ring_tail[compose_ac]) & (compose_count != 6'd0);
   assign close_single = compose_first & ~eval_aggregate;
   assign close_full   = compose_eval & ~mem_data[DONE_BIT] & (compose_count != 6'd0) & ~eval_fits;

@@ -78,6 +78,9 @@ module lmac_rx_parser (
   output logic        tbl_ack_peer,
   output logic [63:0] tbl_rdata_peer,
   output logic        peer_clear_done,
+  input  logic        peer_search_read,
+  input  logic [7:0]  peer_search_index,
+  output logic        peer_search_grant,
 
   // Events
   output logic        ev_rx_good,
@@ -686,6 +689,10 @@ module lmac_rx_parser (
   assign host_pending      = tbl_req_peer && !host_served && host_read_stage == 2'd0;
   assign host_start        = host_pending && !peer_clear_active && !lookup_issue0 && !lookup_issue1;
 
+  // The BlockAckReq address walk takes the cycles left free
+  assign peer_search_grant = peer_search_read && !peer_clear_active && !lookup_issue0 && !lookup_issue1
+                          && !host_start;
+
   always_comb begin
     peer_mem_enable     = 1'b0;
     peer_mem_write      = 1'b0;
@@ -706,6 +713,9 @@ module lmac_rx_parser (
       peer_mem_write      = tbl_write;
       peer_mem_address    = tbl_index;
       peer_mem_write_data = tbl_wdata;
+    end else if (peer_search_read) begin
+      peer_mem_enable  = 1'b1;
+      peer_mem_address = peer_search_index;
     end
   end
 

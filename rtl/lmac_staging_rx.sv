@@ -529,6 +529,12 @@ module lmac_staging_rx (
   // avoids a Verilator scheduling fault that leaves a net derived from
   // tready stale until the next clk_sys edge when the testbench changes
   // tready between edges.
+  logic [63:0] stream_data;
+  logic [7:0]  stream_keep;
+  logic        stream_valid;
+  logic        stream_last;
+  logic        stream_dest;
+  logic        stream_user;
   logic        spare_valid;
   logic [63:0] spare_data;
   logic [7:0]  spare_keep;
@@ -541,9 +547,19 @@ module lmac_staging_rx (
   logic        load_last;
   logic        load_dest;
 
+  // The outputs fall at once on the local reset request, and the stream
+  // registers take nothing more until they are cleared, so no beat from
+  // before the reset reaches the port after its fall
+  assign m_axis_rx_tdata  = stream_data & {64{sys_rst_request_n}};
+  assign m_axis_rx_tkeep  = stream_keep & {8{sys_rst_request_n}};
+  assign m_axis_rx_tvalid = stream_valid & sys_rst_request_n;
+  assign m_axis_rx_tlast  = stream_last & sys_rst_request_n;
+  assign m_axis_rx_tdest  = stream_dest & sys_rst_request_n;
+  assign m_axis_rx_tuser  = stream_user & sys_rst_request_n;
+
   // Fetch requests go out between frames, ahead of waiting frames
-  assign fetch_out_ready = !spare_valid && !in_packet && !mac_rst_in_sys;
-  assign queue_pop       = !spare_valid && !mac_rst_in_sys && !(fetch_out_valid && !in_packet)
+  assign fetch_out_ready = !spare_valid && !in_packet && !mac_rst_in_sys && sys_rst_request_n;
+  assign queue_pop       = !spare_valid && !mac_rst_in_sys && sys_rst_request_n && !(fetch_out_valid && !in_packet)
                         && queue_count != 3'd0;
   assign load            = (fetch_out_valid && fetch_out_ready) || queue_pop;
 
@@ -563,43 +579,47 @@ module lmac_staging_rx (
 
   always_ff @(posedge clk_sys or negedge sys_rst_n) begin
     if (!sys_rst_n) begin
-      m_axis_rx_tdata  <= '0;
-      m_axis_rx_tkeep  <= '0;
-      m_axis_rx_tvalid <= 1'b0;
-      m_axis_rx_tlast  <= 1'b0;
-      m_axis_rx_tdest  <= 1'b0;
-      m_axis_rx_tuser  <= 1'b0;
-      spare_valid      <= 1'b0;
-      in_packet        <= 1'b0;
+      stream_data  <= '0;
+      stream_keep  <= '0;
+      stream_valid <= 1'b0;
+      stream_last  <= 1'b0;
+      stream_dest  <= 1'b0;
+      stream_user  <= 1'b0;
+      spare_valid  <= 1'b0;
+      in_packet    <= 1'b0;
+    end else if (!sys_rst_request_n) begin
+      stream_valid <= 1'b0;
+      spare_valid  <= 1'b0;
+      in_packet    <= 1'b0;
     end else begin
       // Output register
-      if (!m_axis_rx_tvalid || m_axis_rx_tready) begin
+      if (!stream_valid || m_axis_rx_tready) begin
         if (spare_valid) begin
-          m_axis_rx_tvalid <= !(mac_rst_in_sys && spare_dest);
-          m_axis_rx_tdata  <= spare_data;
-          m_axis_rx_tkeep  <= mac_rst_in_sys ? 8'hFF : spare_keep;
-          m_axis_rx_tlast  <= spare_last || mac_rst_in_sys;
-          m_axis_rx_tdest  <= spare_dest;
-          m_axis_rx_tuser  <= spare_user || (mac_rst_in_sys && !spare_dest);
+          stream_valid <= !(mac_rst_in_sys && spare_dest);
+          stream_data  <= spare_data;
+          stream_keep  <= mac_rst_in_sys ? 8'hFF : spare_keep;
+          stream_last  <= spare_last || mac_rst_in_sys;
+          stream_dest  <= spare_dest;
+          stream_user  <= spare_user || (mac_rst_in_sys && !spare_dest);
         end else if (mac_rst_in_sys) begin
           // A packet cut by a clk_mac reset ends with an abort beat
-          m_axis_rx_tvalid <= in_packet;
-          m_axis_rx_tkeep  <= 8'hFF;
-          m_axis_rx_tlast  <= 1'b1;
-          m_axis_rx_tdest  <= 1'b0;
-          m_axis_rx_tuser  <= in_packet;
+          stream_valid <= in_packet;
+          stream_keep  <= 8'hFF;
+          stream_last  <= 1'b1;
+          stream_dest  <= 1'b0;
+          stream_user  <= in_packet;
         end else begin
-          m_axis_rx_tvalid <= load;
-          m_axis_rx_tdata  <= load_data;
-          m_axis_rx_tkeep  <= load_keep;
-          m_axis_rx_tlast  <= load_last;
-          m_axis_rx_tdest  <= load_dest;
-          m_axis_rx_tuser  <= 1'b0;
+          stream_valid <= load;
+          stream_data  <= load_data;
+          stream_keep  <= load_keep;
+          stream_last  <= load_last;
+          stream_dest  <= load_dest;
+          stream_user  <= 1'b0;
         end
       end
 
       // Spare register
-      if (!m_axis_rx_tvalid || m_axis_rx_tready) begin
+      if (!stream_valid || m_axis_rx_tready) begin
         spare_valid <= 1'b0;
       end else if (spare_valid && mac_rst_in_sys) begin
         // A waiting frame beat becomes the abort beat, and a waiting
@@ -640,7 +660,7 @@ module lmac_staging_rx (
       spare_last <= 1'b0;
       spare_dest <= 1'b0;
       spare_user <= 1'b0;
-    end else if (m_axis_rx_tvalid && !m_axis_rx_tready) begin
+    end else if (stream_valid && !m_axis_rx_tready) begin
       if (spare_valid && mac_rst_in_sys) begin
         spare_keep <= 8'hFF;
         spare_last <= 1'b1;
@@ -670,8 +690,8 @@ module lmac_staging_rx (
     end else if (mac_rst_in_sys) begin
       sent_binary <= '0;
       sent_gray   <= '0;
-    end else if (m_axis_rx_tvalid && m_axis_rx_tready && m_axis_rx_tlast && !m_axis_rx_tdest
-                 && !m_axis_rx_tuser) begin
+    end else if (m_axis_rx_tvalid && m_axis_rx_tready && stream_last && !stream_dest
+                 && !stream_user) begin
       sent_binary <= sent_binary_next;
       sent_gray   <= sent_binary_next ^ (sent_binary_next >> 1);
     end

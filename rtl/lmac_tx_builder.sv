@@ -44,6 +44,7 @@ module lmac_tx_builder (
   input  logic        grant_beacon,
   output logic        build_idle,
   output logic        beacon_reading,
+  output logic        template_hungry,
   output logic        tx_start,
   output logic [1:0]  tx_start_ac,
   output logic        tx_start_beacon,
@@ -60,8 +61,9 @@ module lmac_tx_builder (
   input  logic [3:0]  ppdu_bar,
   input  logic [47:0] ppdu_bar_ssn,
   input  logic [11:0] ppdu_bar_tid,
-  input  logic        bar_set,
-  input  logic [1:0]  bar_set_ac,
+  input  logic        bar_ra_load,
+  input  logic [1:0]  bar_ra_ac,
+  input  logic [47:0] bar_ra_address,
   output logic        build_request,
   output logic        build_request_beacon,
   output logic [1:0]  build_request_ac,
@@ -180,11 +182,9 @@ module lmac_tx_builder (
   logic [2:0]  response_tid;
   logic [11:0] response_start;
   logic [63:0] response_bitmap;
-  // The halves of ppdu_ra and the entries of bar_ra take gated clocks of
-  // their own, which a lint run of Verilator reports as multiple driving
-  // blocks
+  // The entries of bar_ra take gated clocks of their own, which a lint
+  // run of Verilator reports as multiple driving blocks
   /* verilator lint_off MULTIDRIVEN */
-  logic [47:0] ppdu_ra;
   logic [47:0] bar_ra [4];
   /* verilator lint_on MULTIDRIVEN */
 
@@ -251,13 +251,16 @@ module lmac_tx_builder (
   logic        issue_read;
   logic        align_pending;
 
-  // Template words, two per entry
+  // Template words, two per entry, and the next entry read ahead
   logic        template_wait;
   logic [63:0] template_word;
   logic [1:0]  template_halves;
   logic [5:0]  template_index;
   logic        template_request;
   logic        template_push;
+  logic [63:0] template_spare;
+  logic        template_spare_valid;
+  logic        template_advance;
 
   // Output FIFO. Its entries take gated clocks of their own, which a lint
   // run of Verilator reports as multiple driving blocks.
@@ -308,18 +311,27 @@ module lmac_tx_builder (
   assign stg_read_region = ppdu_ac;
   assign stg_read_align  = align_pending;
 
-  // One template entry at a time, once the FIFO has room for both halves
+  // The next template entry is asked for as soon as the spare register
+  // is free, so that it is held before both halves of the last have
+  // been pushed. One template read at a time takes longer than the PHY
+  // takes its eight bytes at clk_mac 115 MHz.
   assign template_request = (mode == MODE_BEACON) & (phase != PHASE_IDLE) & ~template_wait
-                          & (template_halves == 2'd0) & (source_issued < source_total)
-                          & (fifo_count + {2'd0, word_valid} <= 3'(FIFO_DEPTH - 2));
+                          & ~template_spare_valid & (source_issued < source_total);
 
   // From the beacon's first cycle after its take to the return of its
   // last template entry
   assign beacon_reading = (mode == MODE_BEACON) & (phase != PHASE_IDLE)
                         & (template_wait | (source_issued < source_total));
 
+  // The queue manager serves no other job while the beacon has a free
+  // template register
+  assign template_hungry = beacon_reading & ~template_spare_valid;
+
   assign template_push = (mode == MODE_BEACON) & (phase != PHASE_IDLE) & (template_halves != 2'd0)
-                       & (source_pushed != source_total);
+                       & (source_pushed != source_total)
+                       & (fifo_count + {2'd0, word_valid} < 3'(FIFO_DEPTH));
+  assign template_advance = template_spare_valid
+                          & ((template_halves == 2'd0) | ((template_halves == 2'd1) & template_push));
   assign response_push = ((mode == MODE_RESPONSE) | (mode == MODE_BAR)) & (phase != PHASE_IDLE)
                        & (source_pushed != source_total)
                        & (fifo_count + {2'd0, word_valid} < 3'(FIFO_DEPTH));
@@ -446,6 +458,7 @@ module lmac_tx_builder (
       template_wait   <= 1'b0;
       template_halves <= 2'd0;
       template_index  <= 6'd0;
+      template_spare_valid <= 1'b0;
     end else begin
       // Staging pipeline
       // Words of a lost PPDU are dropped, so that none is left behind
@@ -467,30 +480,38 @@ module lmac_tx_builder (
 
       // Template requests
       if (mode == MODE_BEACON && build_response) begin
-        template_wait   <= 1'b0;
-        template_halves <= 2'd2;
-        template_index  <= template_index + 6'd1;
-      end else if (template_push) begin
-        template_halves <= template_halves - 2'd1;
-      end else if (mode == MODE_BEACON && source_pushed == source_total) begin
-        template_halves <= 2'd0;
+        template_wait        <= 1'b0;
+        template_spare_valid <= 1'b1;
+        template_index       <= template_index + 6'd1;
+      end else if (template_advance) begin
+        template_spare_valid <= 1'b0;
       end
       if (template_request) begin
         template_wait <= 1'b1;
       end
 
+      if (template_advance) begin
+        template_halves <= 2'd2;
+      end else if (template_push) begin
+        template_halves <= template_halves - 2'd1;
+      end else if (mode == MODE_BEACON && source_pushed == source_total) begin
+        template_halves <= 2'd0;
+      end
+
       // Body start
       if (source_start) begin
-        template_wait   <= 1'b0;
-        template_halves <= 2'd0;
-        template_index  <= 6'd0;
+        template_wait        <= 1'b0;
+        template_halves      <= 2'd0;
+        template_index       <= 6'd0;
+        template_spare_valid <= 1'b0;
       end
     end
   end
 
-  // Template word
+  // Template entry read ahead, and the entry being pushed
   logic template_load;
   logic template_clk;
+  logic template_word_clk;
 
   assign template_load = (mode == MODE_BEACON) & build_response;
 
@@ -503,9 +524,24 @@ module lmac_tx_builder (
 
   always_ff @(posedge template_clk or negedge mac_rst_n) begin
     if (!mac_rst_n) begin
+      template_spare <= 64'd0;
+    end else begin
+      template_spare <= build_response_data;
+    end
+  end
+
+  lmac_clock_gate u_template_word_gate (
+    .clk         (clk_mac),
+    .enable      (template_advance),
+    .test_enable (scan_en),
+    .gated_clk   (template_word_clk)
+  );
+
+  always_ff @(posedge template_word_clk or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
       template_word <= 64'd0;
     end else begin
-      template_word <= build_response_data;
+      template_word <= template_spare;
     end
   end
 
@@ -624,53 +660,14 @@ module lmac_tx_builder (
     end
   end
 
-  // Receiver address of the last data PPDU, from bytes 4 to 9 of its MPDU
-  // header. It is kept for the AC when an MPDU of that PPDU fails, since
-  // the descriptor holds only a peer index.
-  logic ra_low_load;
-  logic ra_low_clk;
-  logic ra_high_load;
-  logic ra_high_clk;
-
-  assign ra_low_load  = stage_valid & ~starved & (mode == MODE_DATA) & (source_pushed == 11'd1);
-  assign ra_high_load = stage_valid & ~starved & (mode == MODE_DATA) & (source_pushed == 11'd2);
-
-  lmac_clock_gate u_ra_low_gate (
-    .clk         (clk_mac),
-    .enable      (ra_low_load),
-    .test_enable (scan_en),
-    .gated_clk   (ra_low_clk)
-  );
-
-  lmac_clock_gate u_ra_high_gate (
-    .clk         (clk_mac),
-    .enable      (ra_high_load),
-    .test_enable (scan_en),
-    .gated_clk   (ra_high_clk)
-  );
-
-  always_ff @(posedge ra_low_clk or negedge mac_rst_n) begin
-    if (!mac_rst_n) begin
-      ppdu_ra[31:0] <= 32'd0;
-    end else begin
-      ppdu_ra[31:0] <= stage_data;
-    end
-  end
-
-  always_ff @(posedge ra_high_clk or negedge mac_rst_n) begin
-    if (!mac_rst_n) begin
-      ppdu_ra[47:32] <= 16'd0;
-    end else begin
-      ppdu_ra[47:32] <= stage_data[15:0];
-    end
-  end
-
-  // BlockAckReq addresses, one gate an AC
+  // BlockAckReq addresses, one gate an AC. The queue manager finds each
+  // in the peer table by the peer index of the failed MPDUs, since the
+  // MPDU header in TX staging can be lost to a clk_sys reset.
   for (genvar ac = 0; ac < 4; ac++) begin : g_bar
     logic bar_load;
     logic bar_clk;
 
-    assign bar_load = bar_set & (bar_set_ac == 2'(ac));
+    assign bar_load = bar_ra_load & (bar_ra_ac == 2'(ac));
 
     lmac_clock_gate u_gate (
       .clk         (clk_mac),
@@ -683,7 +680,7 @@ module lmac_tx_builder (
       if (!mac_rst_n) begin
         bar_ra[ac] <= 48'd0;
       end else begin
-        bar_ra[ac] <= ppdu_ra;
+        bar_ra[ac] <= bar_ra_address;
       end
     end
   end
@@ -961,6 +958,68 @@ module lmac_tx_builder (
   end
 
   // ==================================================================
+  // Outcome at the pins
+  // ==================================================================
+
+  // A PPDU is counted when the PHY interface reports its end, because a
+  // clk_bb reset can still cut it after its last word has entered the TX
+  // FIFO. One entry is kept for each PPDU whose first word has entered
+  // the FIFO, in the order in which they end. The FIFO's eight entries
+  // hold less than two PPDUs of the shortest kind, so four entries cover
+  // those, the one at the pins and one whose end is still crossing.
+  localparam int OUTCOME_DEPTH = 4;
+
+  typedef enum logic [1:0] {
+    OUTCOME_LOST,
+    OUTCOME_PPDU,
+    OUTCOME_BEACON,
+    OUTCOME_RESPONSE
+  } outcome_t;
+
+  outcome_t   outcome [OUTCOME_DEPTH];
+  outcome_t   outcome_kind;
+  outcome_t   outcome_done;
+  logic [1:0] outcome_write;
+  logic [1:0] outcome_read;
+  logic [1:0] outcome_newest;
+  logic       outcome_push;
+  logic       outcome_damaged;
+
+  always_comb begin
+    case (mode)
+      MODE_BEACON:   outcome_kind = OUTCOME_BEACON;
+      MODE_RESPONSE: outcome_kind = OUTCOME_RESPONSE;
+      default:       outcome_kind = OUTCOME_PPDU;
+    endcase
+  end
+
+  assign outcome_push    = txw_valid & txw_ready & txw_first;
+  assign outcome_newest  = outcome_write - 2'd1;
+  assign outcome_damaged = frame_end & mpdu_last & mpdu_damaged & vector_accepted & ~lost;
+  assign outcome_done    = outcome[outcome_read];
+
+  always_ff @(posedge clk_mac or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      outcome_write <= 2'd0;
+      outcome_read  <= 2'd0;
+      for (int entry = 0; entry < OUTCOME_DEPTH; entry++) begin
+        outcome[entry] <= OUTCOME_LOST;
+      end
+    end else begin
+      if (outcome_push) begin
+        outcome[outcome_write] <= outcome_kind;
+        outcome_write          <= outcome_write + 2'd1;
+      end
+      if (outcome_damaged) begin
+        outcome[outcome_newest] <= OUTCOME_LOST;
+      end
+      if (tx_ppdu_done) begin
+        outcome_read <= outcome_read + 2'd1;
+      end
+    end
+  end
+
+  // ==================================================================
   // Sequencing
   // ==================================================================
 
@@ -1003,10 +1062,10 @@ module lmac_tx_builder (
       track_load  <= 1'b0;
       track_end   <= 1'b0;
       track_lost  <= 1'b0;
-      ev_tx_ppdu  <= 1'b0;
-      ev_resp     <= 1'b0;
-      ev_beacon   <= 1'b0;
-      ev_tx_lost  <= tx_ppdu_done & tx_ppdu_aborted;
+      ev_tx_ppdu  <= tx_ppdu_done & ~tx_ppdu_aborted & (outcome_done == OUTCOME_PPDU);
+      ev_resp     <= tx_ppdu_done & ~tx_ppdu_aborted & (outcome_done == OUTCOME_RESPONSE);
+      ev_beacon   <= tx_ppdu_done & ~tx_ppdu_aborted & (outcome_done == OUTCOME_BEACON);
+      ev_tx_lost  <= tx_ppdu_done & (tx_ppdu_aborted | (outcome_done == OUTCOME_LOST));
 
       if (txw_valid && txw_ready && txw_first) begin
         vector_accepted <= 1'b1;
@@ -1106,15 +1165,14 @@ module lmac_tx_builder (
           if (more_mpdus) begin
             phase <= PHASE_INFO;
           end else if (frame_end) begin
-            phase      <= PHASE_IDLE;
-            ev_tx_ppdu <= ~lost & ~mpdu_damaged & ((mode == MODE_DATA) | (mode == MODE_BAR));
-            ev_beacon  <= ~lost & (mode == MODE_BEACON);
-            ev_resp    <= ~lost & (mode == MODE_RESPONSE);
+            phase <= PHASE_IDLE;
             // Every MPDU after the first damaged one is damaged too, so the
             // last MPDU tells whether the PPDU lost bytes. Its MPDUs are then
             // settled as lost whatever answer comes back.
-            if ((lost && !vector_accepted) || mpdu_damaged) begin
+            if (lost && !vector_accepted) begin
               ev_tx_lost <= 1'b1;
+            end
+            if ((lost && !vector_accepted) || mpdu_damaged) begin
               track_lost <= (mode == MODE_DATA) | (mode == MODE_BAR);
             end
             track_end <= (mode == MODE_DATA) | (mode == MODE_BAR);
