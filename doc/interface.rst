@@ -411,9 +411,9 @@ Offset   Name             Access  Fields
 =======  ===============  ======  ===================================================
 0x000    ID               RO      0x4C4D0100
 0x004    CTRL             RW      [0] RX_EN, [1] TX_EN, [2] BEACON_EN, [3] PROMISC,
-                                  [4] TEMPLATE_LOCK; TX_EN clear also holds back ACK,
-                                  CTS, BlockAck and beacons, and received frames are
-                                  still delivered
+                                  [4] TEMPLATE_LOCK; TX_EN clear holds back ring PPDUs
+                                  and beacons; ACK, CTS and BlockAck are still sent
+                                  for the frames that RX_EN accepts
 0x008    STATUS           RO      [0] TABLES_READY, [1] TEMPLATE_LOCKED
 0x00C    TICK             RW      [7:0] clk_mac cycles per microsecond, reset 135
 0x010    MAC_ADDR0        RW      Own address bytes 0 to 3
@@ -447,9 +447,9 @@ Offset   Name             Access  Fields
 0x078    RING_DONE_VI     RO      as RING_DONE_BE
 0x07C    RING_DONE_VO     RO      as RING_DONE_BE
 0x080    CNT_RX_GOOD      RO      MPDUs delivered to the host
-0x084    CNT_RX_FCS       RO      MPDUs with a wrong FCS, an MPDU shorter than its FCS,
-                                  an empty PSDU and a subframe cut by the end of its
-                                  PPDU included, each once
+0x084    CNT_RX_FCS       RO      MPDUs with a wrong FCS, an MPDU shorter than its FCS
+                                  and an empty PSDU included, each once; a subframe cut
+                                  by the end of its PPDU is not counted
 0x088    CNT_RX_NOSPACE   RO      MPDUs dropped for lack of RX staging space
 0x08C    CNT_RX_DELIM     RO      Delimiters skipped
 0x090    CNT_RX_LOST      RO      Frames lost to a reset
@@ -580,7 +580,8 @@ rst_bb_n    The PHY outputs are low, and no PPDU starts from the fall of the
             MPDUs of an A-MPDU that had not begun stay pending with their
             retry count. The PPDU counts in CNT_TX_LOST and sets
             IRQ_STATUS bit 5. A PPDU that waits for its response is
-            settled as unacknowledged. An ACK, CTS or BlockAck follows
+            settled by a response received after the reset, or else by
+            its time-out. An ACK, CTS or BlockAck follows
             within the latency of section 9 once clk_bb is out of reset. RX resumes at the first phy_rx_start after
             clk_bb and clk_mac are both out of reset.
 rst_sys_n   The stream outputs and s_axis_tx_tready are low from the fall of
