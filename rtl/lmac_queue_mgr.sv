@@ -713,9 +713,7 @@ module lmac_queue_mgr #(
               desc_mem_address <= slot_address(build_request_ac, send_slot[build_request_ac]);
               mem_state        <= MEM_WAIT;
             end
-          end else if (template_hungry) begin
-            // Template reads only, until the beacon holds its next entry
-          end else if (want_settle) begin
+          end else if (want_settle && !template_hungry) begin
             job              <= JOB_SETTLE;
             desc_mem_enable  <= 1'b1;
             desc_mem_address <= slot_address(settle_ac, settle_slot);
@@ -732,6 +730,9 @@ module lmac_queue_mgr #(
             end else begin
               mem_state <= MEM_WAIT;
             end
+          end else if (template_hungry) begin
+            // Template reads and host accesses only, until the beacon
+            // holds its next two entries
           end else if (want_fetch) begin
             // Settled slots are skipped by their done bit, which keeps the
             // settled flags off this path
@@ -1004,7 +1005,7 @@ module lmac_queue_mgr #(
   logic compose_first;
   logic compose_next;
 
-  assign table_write_taken = (mem_state == MEM_IDLE) & ~want_build & ~template_hungry & ~want_settle & want_table
+  assign table_write_taken = (mem_state == MEM_IDLE) & ~want_build & ~(want_settle & ~template_hungry) & want_table
                            & tbl_write;
 
   assign compose_eval  = (mem_state == MEM_EVAL) & (job != JOB_TABLE) & (job != JOB_BUILD)
@@ -1178,7 +1179,7 @@ module lmac_queue_mgr #(
   logic           close_single;
   logic           close_full;
 
-  assign close_idle   = (mem_state == MEM_IDLE) & ~want_build & ~template_hungry & ~want_settle & ~want_table
+  assign close_idle   = (mem_state == MEM_IDLE) & ~want_build & ~want_settle & ~want_table & ~template_hungry
                       & ~want_fetch
                       & compose_active & (compose_slot == ring_tail[compose_ac]) & (compose_count != 6'd0);
   assign close_single = compose_first & ~eval_aggregate;

@@ -323,10 +323,10 @@ module lmac_tx_builder (
   assign beacon_reading = (mode == MODE_BEACON) & (phase != PHASE_IDLE)
                         & (template_wait | (source_issued < source_total));
 
-  // The queue manager serves no other job until the beacon holds two
-  // whole template entries, which the FIFOs hold back only once they are
-  // full. A job slipped in between two reads would add its five or six
-  // cycles to every entry.
+  // The queue manager serves only template reads and host accesses until
+  // the beacon holds two whole template entries, which the FIFOs hold
+  // back only once they are full. A job slipped in between two reads
+  // would add its five or six cycles to every entry.
   assign template_hungry = beacon_reading & ~(template_spare_valid & (template_halves == 2'd2));
 
   assign template_push = (mode == MODE_BEACON) & (phase != PHASE_IDLE) & (template_halves != 2'd0)
