@@ -393,7 +393,7 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/place/$(DESIGN).def
 
 # The own checks, the metal-only ECO trial on the layout, the
-# checksums of the release run and the generated RTL patch of the fault
+# checksums of the release run and the generated RTL patches of the fault
 # cases even when the sign-off command finds
 # misses, and the target fails if any run did
 signoff: final
@@ -402,6 +402,7 @@ signoff: final
 	$(MAKE) eco-trial || status=1; \
 	$(MAKE) release-checksums || status=1; \
 	$(MAKE) release-rtl-patch-check || status=1; \
+	$(MAKE) release-rtl-21-patch-check || status=1; \
 	exit $$status
 
 # Synthesis through placement. Each stage stops on its own checks: a
@@ -418,7 +419,8 @@ ci-spare-cells-fault: place
 
 ci:
 	scripts/run_steps signoff-bench bench-115 bench-cases bench-cases-fault bench-faults-before \
-	  bench-faults-before-fault bench-faults-mutant ci-flow equiv equiv-clone-fault \
+	  bench-faults-before-fault bench-faults-mutant bench-faults-21-before bench-faults-21-before-fault \
+	  ci-flow equiv equiv-clone-fault \
 	  early check-floorplan check-floorplan-fault check-chains-fault clock-balance-fault ci-spare-cells \
 	  ci-spare-cells-fault gating-crossing gating-crossing-fault
 

@@ -21,16 +21,17 @@ BENCH_CASES_PERIODS := 7407:clk_mac=7.407,clk_cfg=14.814 8695:clk_mac=8.695,clk_
 # --------------------------------------------------------------------
 
 # The bench takes at most twelve runs, which the existing runs fill, so
-# the added runs are judged on a second copy that lists them alone, and
-# the cases of the function faults on a third. Both periods run side by
-# side, and the target fails at the end if any of the sign-off runs
-# failed.
+# the added runs are judged on a second copy that lists them alone, the
+# cases of the function faults of release 2.0 on a third and those of
+# release 2.1 on a fourth. Both periods run side by side, and the target
+# fails at the end if any of the sign-off runs failed.
 bench-cases:
 	@status=0; \
 	for entry in $(BENCH_CASES_PERIODS); do \
 	  settings="BENCH_CASES_PERIOD=$${entry%%:*} BENCH_CASES_CLOCKS=\"$$(echo $${entry#*:} | tr , ' ')\""; \
 	  ( result=0; eval $(MAKE) --no-print-directory bench-cases-period $$settings || result=1; \
 	    eval $(MAKE) --no-print-directory bench-faults-period $$settings || result=1; \
+	    eval $(MAKE) --no-print-directory bench-faults-21-period $$settings || result=1; \
 	    exit $$result ) > $(BENCH_CASES_DIR)-$${entry%%:*}.log 2>&1 & \
 	done; \
 	for job in $$(jobs -p); do wait $$job || status=1; done; \
@@ -295,3 +296,120 @@ bench-faults-mutant:
 	@grep -qF "$(FAULT_MUTANT_EXPECTED)" $(FAULT_MUTANT_DIR)/added.log || \
 	  { echo "bench-faults-mutant: the added run did not fail the mutant as expected"; exit 1; }
 	@echo "The added run failed the mutant as expected"
+
+# ====================================================================
+# Cases of the function faults of release 2.1
+# ====================================================================
+
+# runs.txt names each added run, the periods at which it must fail on
+# the release 2.1 RTL ("all" or periods in ps, comma-separated) and the
+# start of that failure. The runs go on a fourth copy, after the cases
+# of the grade and of release 2.0, and must pass on rtl/ at both periods.
+FAULTS21_FOLDER     := tests/cases/function_faults_2_1
+FAULTS21_PATCH      := $(FAULTS21_FOLDER)/tb_faults.patch
+FAULTS21_LIST       := $(FAULTS21_FOLDER)/runs.txt
+FAULTS21_RUNS        = $(shell sed -n 's/^\([a-z_0-9][a-z_0-9]*\) .*/+test=\1/p' $(FAULTS21_LIST))
+FAULTS21_RTL_PATCH  := $(FAULTS21_FOLDER)/release_2_1_rtl.patch
+FAULTS21_RTL_COMMIT := a4ac74b
+
+.PHONY: bench-faults-21-period bench-faults-21-before bench-faults-21-before-period \
+        bench-faults-21-before-fault release-rtl-21-patch release-rtl-21-patch-check
+
+bench-faults-21-period:
+	@mkdir -p $(BENCH_CASES_DIR)
+	@scripts/source_copy $(BENCH_CASES_COPY)/faults21_src $(BENCH_CASES_PATCH) $(FAULT_CASES_PATCH) $(FAULTS21_PATCH) \
+	  $(BENCH_CASES_CLOCKS) > /dev/null
+	@$(call bench_cases_runs,$(BENCH_CASES_COPY)/faults21_src,$(BENCH_CASES_COPY)/faults21,$(FAULTS21_RUNS))
+	@status=0; \
+	signoff run $(BENCH_CASES_CONFIG) -j $(BENCH_CASES_JOBS) -D source=$(BENCH_CASES_COPY)/faults21 --only bench -v \
+	  --out build/signoff/bench-faults-21-$(BENCH_CASES_PERIOD) > $(BENCH_CASES_COPY)/faults21.log 2>&1 || status=1; \
+	echo "Fault cases of release 2.1 at $(BENCH_CASES_PERIOD) ps"; \
+	grep -E "^(PASS|FAIL) |(pass|fail) run/" $(BENCH_CASES_COPY)/faults21.log | sed 's/; see .*//' || status=1; \
+	test $(words $(FAULTS21_RUNS)) -gt 0 || status=1; \
+	test $$(grep -c "pass run/" $(BENCH_CASES_COPY)/faults21.log) -eq $(words $(FAULTS21_RUNS)) || status=1; \
+	exit $$status
+
+# --------------------------------------------------------------------
+# The same runs on the release 2.1 RTL
+# --------------------------------------------------------------------
+
+# At a period that the list gives, a run must fail with its message, and
+# at any other period it must pass. The RTL of release 2.1 is made from
+# rtl/ by a patch written from git. While rtl/ is still that RTL the
+# patch holds no change, and it is then left out of the copy, since
+# patch refuses an input without a diff.
+bench-faults-21-before:
+	@status=0; \
+	for entry in $(BENCH_CASES_PERIODS); do \
+	  $(MAKE) --no-print-directory bench-faults-21-before-period BENCH_CASES_PERIOD=$${entry%%:*} \
+	    BENCH_CASES_CLOCKS="$$(echo $${entry#*:} | tr , ' ')" > $(BENCH_CASES_DIR)-before21-$${entry%%:*}.log 2>&1 & \
+	done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for entry in $(BENCH_CASES_PERIODS); do cat $(BENCH_CASES_DIR)-before21-$${entry%%:*}.log; done; \
+	exit $$status
+
+bench-faults-21-before-period:
+	@mkdir -p $(BENCH_CASES_DIR)
+	@test -f $(FAULTS21_RTL_PATCH) || { echo "bench-faults-21-before: no $(FAULTS21_RTL_PATCH)"; exit 1; }
+	@rtl_patch=$(FAULTS21_RTL_PATCH); \
+	if ! grep -q '^--- ' $(FAULTS21_RTL_PATCH); then \
+	  rtl_patch=""; echo "$(FAULTS21_RTL_PATCH) holds no change, so rtl/ is taken as the release 2.1 RTL"; \
+	fi; \
+	scripts/source_copy $(BENCH_CASES_COPY)/before21_src $(BENCH_CASES_PATCH) $(FAULT_CASES_PATCH) $(FAULTS21_PATCH) \
+	  $$rtl_patch $(BENCH_CASES_CLOCKS) > /dev/null
+	@$(call bench_cases_runs,$(BENCH_CASES_COPY)/before21_src,$(BENCH_CASES_COPY)/before21,$(FAULTS21_RUNS))
+	-@signoff run $(BENCH_CASES_CONFIG) -j $(BENCH_CASES_JOBS) -D source=$(BENCH_CASES_COPY)/before21 --only bench -v \
+	  --out build/signoff/bench-faults-21-before-$(BENCH_CASES_PERIOD) > $(BENCH_CASES_COPY)/before21.log 2>&1
+	@echo "Fault cases on the release 2.1 RTL at $(BENCH_CASES_PERIOD) ps"
+	@status=0; count=0; \
+	while read -r name periods message; do \
+	  case $$name in ''|'#'*) continue ;; esac; \
+	  count=$$((count + 1)); \
+	  line=$$(grep -F "run/test=$$name:" $(BENCH_CASES_COPY)/before21.log | grep -E "^ *(pass|fail) run/" | sed 's/; see .*//'); \
+	  case ",$$periods," in *,all,*|*,$(BENCH_CASES_PERIOD),*) due=fail ;; *) due=pass ;; esac; \
+	  if [ -z "$$message" ]; then echo "$$name: no periods or message in the list"; status=1; \
+	  elif [ -z "$$line" ]; then echo "$$name: no outcome"; status=1; \
+	  elif [ $$due = pass ]; then \
+	    if echo "$$line" | grep -q "^ *pass "; then echo "$$name: passed, as it must at this period"; \
+	    else echo "$$name: failed at a period where it must pass:$$line"; status=1; fi; \
+	  elif echo "$$line" | grep -q "^ *pass "; then echo "$$name: passed on the release 2.1 RTL"; status=1; \
+	  elif echo "$$line" | grep -qF "BENCH FAIL $$name: $$message"; then echo "$$name: failed as expected"; \
+	  else echo "$$name: failed otherwise:$$line"; status=1; fi; \
+	done < $(FAULTS21_LIST); \
+	test $$count -gt 0 || { echo "no runs in $(FAULTS21_LIST)"; status=1; }; \
+	exit $$status
+
+# --------------------------------------------------------------------
+# Generated patch back to the release 2.1 RTL
+# --------------------------------------------------------------------
+
+release-rtl-21-patch:
+	@{ printf '%s\n' "# ====================================================================" \
+	    "# release_2_1_rtl.patch" "# From rtl/ back to the RTL of release 2.1" \
+	    "# ====================================================================" "" \
+	    "# Written by 'make release-rtl-21-patch' from git (rtl/ against commit $(FAULTS21_RTL_COMMIT))." ""; \
+	  git diff -R $(FAULTS21_RTL_COMMIT) -- rtl; } > $(FAULTS21_RTL_PATCH)
+	@echo "release-rtl-21-patch: wrote $(FAULTS21_RTL_PATCH)"
+
+release-rtl-21-patch-check:
+	@mkdir -p build/fault
+	@git rev-parse --verify -q $(FAULTS21_RTL_COMMIT)^{commit} > /dev/null || \
+	  { echo "release-rtl-21-patch-check: no commit $(FAULTS21_RTL_COMMIT) in this clone"; exit 1; }
+	@$(MAKE) --no-print-directory release-rtl-21-patch FAULTS21_RTL_PATCH=build/fault/release_2_1_rtl.patch > /dev/null
+	@cmp -s build/fault/release_2_1_rtl.patch $(FAULTS21_RTL_PATCH) || \
+	  { echo "release-rtl-21-patch-check: $(FAULTS21_RTL_PATCH) differs from git"; exit 1; }
+	@echo "release-rtl-21-patch-check: $(FAULTS21_RTL_PATCH) equals the patch written from git"
+
+# --------------------------------------------------------------------
+# Fault case of the check on the release 2.1 RTL
+# --------------------------------------------------------------------
+
+# The list gives one run a wrong message and another a period at which
+# the release 2.1 RTL passes it, and the check must fail on both
+bench-faults-21-before-fault:
+	@mkdir -p build/fault
+	@! $(MAKE) --no-print-directory bench-faults-21-before-period FAULTS21_LIST=$(FAULTS21_FOLDER)/runs_fault.txt \
+	  BENCH_CASES_DIR=build/fault/bench_faults_21 > build/fault/bench_faults_21.log 2>&1
+	@grep "cut_response_counts: failed otherwise" build/fault/bench_faults_21.log | cut -c1-160
+	@grep "beacon_supply: passed on the release 2.1 RTL" build/fault/bench_faults_21.log
+	@echo "The check failed on a wrong message and on a wrong period as expected"
