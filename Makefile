@@ -161,7 +161,7 @@ release-checksums-fault: final
 # The locked bench on a copy of the sources at the 115 MHz period of
 # releases 1.x, with clk_cfg at half the rate
 VARIANT_DIR    := build/variants
-BENCH_CONFIG   := signoff/lmac135.toml
+BENCH_CONFIG   := signoff/lmac135_copy.toml
 CLOCKS_115     := clk_mac=8.695 clk_cfg=17.39
 GRADE_CASES    := tests/cases/speed_grade
 
@@ -386,7 +386,7 @@ picture-eco-fault:
 # Sign-off and CI
 # --------------------------------------------------------------------
 
-signoff-bench:
+signoff-bench: benches
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF)
 
 early: place
@@ -396,7 +396,7 @@ early: place
 # checksums of the release run and the generated RTL patches of the fault
 # cases even when the sign-off command finds
 # misses, and the target fails if any run did
-signoff: final
+signoff: final benches
 	signoff run $(SIGNOFF_CONFIG); status=$$?; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) eco-trial || status=1; \
@@ -420,7 +420,7 @@ ci-spare-cells-fault: place
 ci:
 	scripts/run_steps signoff-bench bench-115 bench-cases bench-cases-fault bench-faults-before \
 	  bench-faults-before-fault bench-faults-mutant bench-faults-21-before bench-faults-21-before-fault \
-	  ci-flow equiv equiv-clone-fault \
+	  benches-fault ci-flow equiv equiv-clone-fault \
 	  early check-floorplan check-floorplan-fault check-chains-fault clock-balance-fault ci-spare-cells \
 	  ci-spare-cells-fault gating-crossing gating-crossing-fault
 

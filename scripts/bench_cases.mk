@@ -4,7 +4,7 @@
 # ====================================================================
 
 BENCH_CASES_DIR    := build/bench_cases
-BENCH_CASES_CONFIG := signoff/lmac135.toml
+BENCH_CASES_CONFIG := signoff/lmac135_copy.toml
 BENCH_CASES_FOLDER := tests/cases/speed_grade
 BENCH_CASES_PATCH  := $(BENCH_CASES_FOLDER)/tb_cases.patch
 BENCH_CASES_RUNS   := +test=cw_reset +test=rx_stall_reset
@@ -413,3 +413,40 @@ bench-faults-21-before-fault:
 	@grep "cut_response_counts: failed otherwise" build/fault/bench_faults_21.log | cut -c1-160
 	@grep "beacon_supply: passed on the release 2.1 RTL" build/fault/bench_faults_21.log
 	@echo "The check failed on a wrong message and on a wrong period as expected"
+
+# ====================================================================
+# Added cases as benches of the sign-off
+# ====================================================================
+
+# The sign-off counts the added cases for coverage and mutants as benches
+# of their own (signoff/lmac_benches.toml). Each is the locked bench with
+# the patches of its cases, under a top of its own. Every run that a
+# list of cases names must stand in the configuration.
+BENCHES_DIR    := build/benches
+BENCHES_CONFIG := signoff/lmac_benches.toml
+BENCHES_RUNS    = $(BENCH_CASES_RUNS) $(FAULT_CASES_RUNS) $(FAULTS21_RUNS)
+
+.PHONY: benches benches-check benches-fault
+
+benches:
+	@scripts/bench_copy $(BENCHES_DIR)/lmac_faults_tb.sv lmac_faults_tb $(BENCH_CASES_PATCH) $(FAULT_CASES_PATCH)
+	@scripts/bench_copy $(BENCHES_DIR)/lmac_faults21_tb.sv lmac_faults21_tb $(BENCH_CASES_PATCH) $(FAULT_CASES_PATCH) \
+	  $(FAULTS21_PATCH)
+	@$(MAKE) --no-print-directory benches-check
+
+benches-check:
+	@status=0; \
+	for run in $(BENCHES_RUNS); do \
+	  grep -qF '"'$$run'"' $(BENCHES_CONFIG) || { echo "benches: $$run is not in $(BENCHES_CONFIG)"; status=1; }; \
+	done; \
+	test $(words $(BENCHES_RUNS)) -gt 0 || { echo "benches: no runs listed"; status=1; }; \
+	test $$status = 0 && echo "benches: the $(words $(BENCHES_RUNS)) added runs stand in $(BENCHES_CONFIG)"; \
+	exit $$status
+
+# A run that the configuration leaves out must fail the check
+benches-fault:
+	@mkdir -p build/fault
+	@! $(MAKE) --no-print-directory benches-check BENCHES_RUNS="+test=cw_reset +test=no_such_case" \
+	  > build/fault/benches.log 2>&1
+	@grep "+test=no_such_case is not in" build/fault/benches.log
+	@echo "The bench check failed on a run left out as expected"

@@ -3,7 +3,8 @@
 # Sign-off configuration of lmac at the 135 MHz grade
 # ====================================================================
 
-include = ["signoff/lmac135.limits.toml", "signoff/lmac_design.toml", "signoff/lmac_release2.toml"]
+include = ["signoff/lmac135.limits.toml", "signoff/lmac_design.toml", "signoff/lmac_release2.toml",
+           "signoff/lmac_benches.toml"]
 name    = "lmac135"
 design  = "$source/design.json"
 

@@ -3,7 +3,8 @@
 # Sign-off configuration of the metal-only ECO trial
 # ====================================================================
 
-include = ["signoff/lmac135.limits.toml", "signoff/lmac_design.toml", "signoff/lmac_release2.toml"]
+include = ["signoff/lmac135.limits.toml", "signoff/lmac_design.toml", "signoff/lmac_release2.toml",
+           "signoff/lmac_benches.toml"]
 name    = "lmac135-eco-trial"
 design  = "design.json"
 
