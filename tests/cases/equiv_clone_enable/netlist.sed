@@ -3,4 +3,4 @@
 # A gate clone given another bank's enable
 # ====================================================================
 
-/sg13g2_slgcp_1 \\u_queue_mgr\.g_fetch\[0\]\.u_gate\.u_gate_clone_2 /s/\.GATE(net6210)/.GATE(net6211)/
+/sg13g2_slgcp_1 \\u_queue_mgr\.g_fetch\[0\]\.u_gate\.u_gate_clone_2 /s/\.GATE(net5785)/.GATE(net5782)/
