@@ -161,17 +161,18 @@ export GATED_ALLOWANCE        = 0.1
 # The SRAM clocks arrive up to the allowance before the latest register
 # of their domain. The TX staging reads of the 512x32 macros need at
 # least 0.524 ns at 135 MHz, so their clock pins come no later than the
-# least offset. The skew limit of 0.7 ns counts the offset, and routing
-# added about 0.09 ns to it on the first release candidate. The smallest
-# buffer, driving the pin alone, can delay it by more than the width of
-# that window, so a delay cell that would take a TX read pin under the
-# least offset is taken out again and the pin stays ahead of the
-# allowance.
+# least offset. The skew limit of 0.7 ns counts the offset. The routed
+# tree leads the latest register by 0.12 to 0.17 ns more than the
+# estimate without correction did (layout runs 97 and 98), so the
+# estimate's latest register is raised by 0.12 ns. The smallest buffer,
+# driving the pin alone, can delay it by more than the width of that
+# window, so a delay cell that would take a TX read pin under the least
+# offset is taken out again and the pin stays ahead of the allowance.
 export SRAM_CLOCK_ALLOWANCE   = 0.62
 export SRAM_CLOCK_LEAST       = 0.55
 export SRAM_CLOCK_EARLY       = u_txs0.u_mem/A_CLK u_txs1.u_mem/A_CLK
 export SRAM_DELAY_CELL        = sg13g2_buf_1
-export SRAM_CLOCK_CORRECTION  = 0.05
+export SRAM_CLOCK_CORRECTION  = 0.12
 export CLOCK_GROUPS           = {clk_mac clk_cfg} {clk_bb} {clk_sys}
 export CAP_MARGIN             = 30
 export HOLD_MARGIN            = 0.1
