@@ -420,7 +420,7 @@ ci-spare-cells-fault: place
 ci:
 	scripts/run_steps signoff-bench bench-115 bench-cases bench-cases-fault bench-faults-before \
 	  bench-faults-before-fault bench-faults-mutant bench-faults-21-before bench-faults-21-before-fault \
-	  benches-fault ci-flow equiv equiv-clone-fault \
+	  benches-fault bench-survivors-mutants-fault ci-flow equiv equiv-clone-fault \
 	  early check-floorplan check-floorplan-fault check-chains-fault clock-balance-fault ci-spare-cells \
 	  ci-spare-cells-fault gating-crossing gating-crossing-fault
 

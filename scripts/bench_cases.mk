@@ -22,9 +22,10 @@ BENCH_CASES_PERIODS := 7407:clk_mac=7.407,clk_cfg=14.814 8695:clk_mac=8.695,clk_
 
 # The bench takes at most twelve runs, which the existing runs fill, so
 # the added runs are judged on a second copy that lists them alone, the
-# cases of the function faults of release 2.0 on a third and those of
-# release 2.1 on a fourth. Both periods run side by side, and the target
-# fails at the end if any of the sign-off runs failed.
+# cases of the function faults of release 2.0 on a third, those of
+# release 2.1 on a fourth and those of the surviving mutants on a fifth.
+# Both periods run side by side, and the target fails at the end if any
+# of the sign-off runs failed.
 bench-cases:
 	@status=0; \
 	for entry in $(BENCH_CASES_PERIODS); do \
@@ -32,6 +33,7 @@ bench-cases:
 	  ( result=0; eval $(MAKE) --no-print-directory bench-cases-period $$settings || result=1; \
 	    eval $(MAKE) --no-print-directory bench-faults-period $$settings || result=1; \
 	    eval $(MAKE) --no-print-directory bench-faults-21-period $$settings || result=1; \
+	    eval $(MAKE) --no-print-directory bench-survivors-period $$settings || result=1; \
 	    exit $$result ) > $(BENCH_CASES_DIR)-$${entry%%:*}.log 2>&1 & \
 	done; \
 	for job in $$(jobs -p); do wait $$job || status=1; done; \
@@ -415,6 +417,79 @@ bench-faults-21-before-fault:
 	@echo "The check failed on a wrong message and on a wrong period as expected"
 
 # ====================================================================
+# Cases of the surviving mutants
+# ====================================================================
+
+# runs.txt names each added run and the change of the mutant that it
+# must catch, as the sign-off's mutants.csv gives it. The runs go on a
+# fifth copy, after the cases of the grade and of releases 2.0 and 2.1,
+# and must pass on rtl/ at both periods.
+SURVIVORS_FOLDER := tests/cases/mutant_survivors
+SURVIVORS_PATCH  := $(SURVIVORS_FOLDER)/tb_survivors.patch
+SURVIVORS_LIST   := $(SURVIVORS_FOLDER)/runs.txt
+SURVIVORS_RUNS    = $(shell sed -n 's/^\([a-z_0-9][a-z_0-9]*\) .*/+test=\1/p' $(SURVIVORS_LIST))
+SURVIVORS_TOP    := lmac_survivors_tb
+
+.PHONY: bench-survivors-period bench-survivors-mutants bench-survivors-mutants-check \
+        bench-survivors-mutants-fault
+
+bench-survivors-period:
+	@mkdir -p $(BENCH_CASES_DIR)
+	@scripts/source_copy $(BENCH_CASES_COPY)/survivors_src $(BENCH_CASES_PATCH) $(FAULT_CASES_PATCH) \
+	  $(FAULTS21_PATCH) $(SURVIVORS_PATCH) $(BENCH_CASES_CLOCKS) > /dev/null
+	@$(call bench_cases_runs,$(BENCH_CASES_COPY)/survivors_src,$(BENCH_CASES_COPY)/survivors,$(SURVIVORS_RUNS))
+	@status=0; \
+	signoff run $(BENCH_CASES_CONFIG) -j $(BENCH_CASES_JOBS) -D source=$(BENCH_CASES_COPY)/survivors --only bench -v \
+	  --out build/signoff/bench-survivors-$(BENCH_CASES_PERIOD) > $(BENCH_CASES_COPY)/survivors.log 2>&1 || status=1; \
+	echo "Survivor cases at $(BENCH_CASES_PERIOD) ps"; \
+	grep -E "^(PASS|FAIL) |(pass|fail) run/" $(BENCH_CASES_COPY)/survivors.log | sed 's/; see .*//' || status=1; \
+	test $(words $(SURVIVORS_RUNS)) -gt 0 || status=1; \
+	test $$(grep -c "pass run/" $(BENCH_CASES_COPY)/survivors.log) -eq $(words $(SURVIVORS_RUNS)) || status=1; \
+	exit $$status
+
+# --------------------------------------------------------------------
+# The mutants in the sign-off's own draw
+# --------------------------------------------------------------------
+
+# The sign-off's mutant runs on rtl/ with every added bench, which takes
+# 5 to 10 minutes on 8 cores. Each listed mutant must be caught, and its
+# own run must fail it. The check is then seen to fail on a list that
+# gives a run a mutant that it passes.
+SURVIVORS_OUT     := build/signoff/survivors
+SURVIVORS_MUTANTS ?= $(SURVIVORS_OUT)/mutants
+SURVIVORS_JOBS    ?= 8
+
+bench-survivors-mutants: benches
+	@mkdir -p $(BENCH_CASES_DIR) build/fault
+	-@signoff run $(SIGNOFF_CONFIG) --only design,bench,mutants -j $(SURVIVORS_JOBS) --out $(SURVIVORS_OUT) \
+	  > $(BENCH_CASES_DIR)-survivors-mutants.log 2>&1
+	@grep -E "^(PASS|FAIL) |survivor " $(BENCH_CASES_DIR)-survivors-mutants.log || \
+	  { echo "bench-survivors-mutants: no verdict in $(BENCH_CASES_DIR)-survivors-mutants.log"; exit 1; }
+	@$(MAKE) --no-print-directory bench-survivors-mutants-check
+	@! $(MAKE) --no-print-directory bench-survivors-mutants-check SURVIVORS_LIST=$(SURVIVORS_FOLDER)/runs_fault.txt \
+	  > build/fault/survivors_passed.log 2>&1
+	@grep "^damaged_ppdu_counts: mutant [0-9]* was caught by .*, and damaged_ppdu_counts passed on it" \
+	  build/fault/survivors_passed.log
+	@echo "The mutant check failed on a run that passes its mutant as expected"
+
+bench-survivors-mutants-check:
+	@scripts/mutant_catches $(SURVIVORS_LIST) $(SURVIVORS_MUTANTS) $(SURVIVORS_TOP)
+
+# The lines of the sign-off on the RTL before these cases, where one
+# mutant survived and the other was caught by another bench's run, with
+# no mutant runs to repeat, must fail the check on both
+bench-survivors-mutants-fault:
+	@mkdir -p build/fault/survivors_mutants
+	@cp $(SURVIVORS_FOLDER)/mutants_fault.csv build/fault/survivors_mutants/mutants.csv
+	@! $(MAKE) --no-print-directory bench-survivors-mutants-check SURVIVORS_MUTANTS=build/fault/survivors_mutants \
+	  > build/fault/survivors_mutants.log 2>&1
+	@cat build/fault/survivors_mutants.log
+	@grep -q "^blockackreq_limit_acs: mutant 20 is survived$$" build/fault/survivors_mutants.log
+	@grep -q "^damaged_ppdu_counts: mutant 23 was caught by lmac_faults21_tb.test=bar_peer_address, and cannot be run again" \
+	  build/fault/survivors_mutants.log
+	@echo "The mutant check failed on a survivor and on a catch that cannot be repeated as expected"
+
+# ====================================================================
 # Added cases as benches of the sign-off
 # ====================================================================
 
@@ -424,7 +499,7 @@ bench-faults-21-before-fault:
 # list of cases names must stand in the configuration.
 BENCHES_DIR    := build/benches
 BENCHES_CONFIG := signoff/lmac_benches.toml
-BENCHES_RUNS    = $(BENCH_CASES_RUNS) $(FAULT_CASES_RUNS) $(FAULTS21_RUNS)
+BENCHES_RUNS    = $(BENCH_CASES_RUNS) $(FAULT_CASES_RUNS) $(FAULTS21_RUNS) $(SURVIVORS_RUNS)
 
 .PHONY: benches benches-check benches-fault
 
@@ -432,6 +507,8 @@ benches:
 	@scripts/bench_copy $(BENCHES_DIR)/lmac_faults_tb.sv lmac_faults_tb $(BENCH_CASES_PATCH) $(FAULT_CASES_PATCH)
 	@scripts/bench_copy $(BENCHES_DIR)/lmac_faults21_tb.sv lmac_faults21_tb $(BENCH_CASES_PATCH) $(FAULT_CASES_PATCH) \
 	  $(FAULTS21_PATCH)
+	@scripts/bench_copy $(BENCHES_DIR)/$(SURVIVORS_TOP).sv $(SURVIVORS_TOP) $(BENCH_CASES_PATCH) $(FAULT_CASES_PATCH) \
+	  $(FAULTS21_PATCH) $(SURVIVORS_PATCH)
 	@$(MAKE) --no-print-directory benches-check
 
 benches-check:

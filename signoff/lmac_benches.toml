@@ -32,3 +32,13 @@ timescale = "1ns/1ps"
 plusargs  = ["+test=rx_stall_reset", "+test=bar_peer_address", "+test=reset_sys_rx_stream",
              "+test=reset_bb_tx_outputs", "+test=cut_ppdu_counts", "+test=cut_beacon_counts", "+test=cut_bar_counts",
              "+test=cut_response_counts", "+test=cut_damaged_counts", "+test=beacon_supply"]
+
+# --------------------------------------------------------------------
+# Cases of the surviving mutants
+# --------------------------------------------------------------------
+
+[[extra_bench]]
+top       = "lmac_survivors_tb"
+files     = ["model/lmac_ref_pkg.sv", "build/benches/lmac_survivors_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=blockackreq_limit_acs", "+test=damaged_ppdu_counts"]
