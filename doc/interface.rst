@@ -299,7 +299,9 @@ block clears the tables in 256 cycles, and an access waits until
 ``STATUS.TABLES_READY`` is set. An access cut short by a clk_mac reset
 ends with SLVERR and has no effect. A descriptor access takes one
 clk_mac cycle more than an access to the other tables, because the ring
-and slot of its index are registered before it starts.
+and slot of its index are registered before it starts. While a beacon
+reads its template, each descriptor access can also wait for one
+template read, at most 8 clk_mac cycles.
 
 The table field of ``TABLE_CMD`` selects one of the following tables.
 
@@ -384,7 +386,9 @@ Host accesses and frame traffic meet as follows.
   replaces the whole bitmap, mark included, so the host writes the
   bitmap of a peer and TID only while no A-MPDU of it is expected. The block's own table accesses go before the host's.
 * A host write to a peer entry takes effect for the next PPDU. A PPDU
-  whose lookup finished before the write uses the old entry.
+  whose lookup finished before the write uses the old entry, and a
+  BlockAckReq keeps the address that the table held when it fell due
+  (section 10).
 * A host write to the descriptor of a pending slot, from the done index
   up to the slot before the ring tail, is refused. It ends with SLVERR,
   and the descriptor keeps its value. ``TABLE_DATA0`` and ``TABLE_DATA1``
@@ -453,13 +457,13 @@ Offset   Name             Access  Fields
 0x088    CNT_RX_NOSPACE   RO      MPDUs dropped for lack of RX staging space
 0x08C    CNT_RX_DELIM     RO      Delimiters skipped
 0x090    CNT_RX_LOST      RO      Frames lost to a reset
-0x094    CNT_TX_PPDU      RO      PPDUs sent, responses and beacons excluded
+0x094    CNT_TX_PPDU      RO      PPDUs sent whole, responses and beacons excluded
 0x098    CNT_TX_ACKED     RO      MPDUs acknowledged
 0x09C    CNT_TX_RETRY     RO      MPDUs marked for retry
 0x0A0    CNT_TX_FAILED    RO      MPDUs failed at the retry limit
-0x0A4    CNT_TX_LOST      RO      PPDUs lost to a reset
-0x0A8    CNT_RESP         RO      ACK, CTS and BlockAck frames sent
-0x0AC    CNT_BEACON       RO      Beacons sent
+0x0A4    CNT_TX_LOST      RO      PPDUs lost to a reset, each once
+0x0A8    CNT_RESP         RO      ACK, CTS and BlockAck frames sent whole
+0x0AC    CNT_BEACON       RO      Beacons sent whole
 0x100    TABLE_CMD        RW      [7:0] index, [9:8] table, [16] write; a write starts the access
 0x108    TABLE_DATA0      RW      Entry bits 31:0
 0x10C    TABLE_DATA1      RW      Entry bits 63:32
@@ -475,6 +479,12 @@ at that edge is not included and appears in the next read. The two halves
 of a counter step at the same edge, so a read never returns a torn value.
 IRQ_STATUS bits are set by events in the clk_mac domain and cleared by a
 write of 1, and an event in the same cycle as the clear wins.
+
+A PPDU is sent whole once the PHY has taken its last byte, and it is
+counted then, a few clk_mac cycles later. A PPDU that a reset cuts or
+damages counts in ``CNT_TX_LOST`` alone (section 8), also when its last
+word had already entered the TX FIFO. ``IRQ_STATUS`` bit 4 is set when a
+beacon is sent whole.
 
 7.2 Microsecond tick
 --------------------
@@ -698,7 +708,11 @@ Requests that can meet on one resource are settled as follows.
   the access category, whatever that A-MPDU's peer or TID, with the
   sequence number of the oldest unsettled MPDU of the peer and TID in
   the ring, or of the one after the last failed MPDU when none is
-  unsettled. While it is due, no A-MPDU of the access category is sent,
+  unsettled. Its receiver address is the address of the valid peer
+  entry that holds the peer index of the failed MPDU, which the block
+  reads from the peer table when the BlockAckReq falls due. A
+  BlockAckReq whose peer index no valid entry holds is given up at
+  once. While it is due, no A-MPDU of the access category is sent,
   so a later failure can never replace it, and MPDUs without the
   aggregate bit still go out. It is sent again at each response
   time-out until a BlockAck answers it, at most seven times in all for
