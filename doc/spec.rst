@@ -134,7 +134,10 @@ well, because the two hashes are independent. The lookup is made once
 for a PPDU, and again with the next MPDU whenever the MPDU of the last
 lookup fails its FCS, one cycle after that check, so that a corrupted
 transmitter address never stands for the PPDU (Pelotas-LMAC interface,
-section 4.2).
+section 4.2). The peer table port serves the table clear after a clk_mac
+reset first, then the lookup reads, then host accesses, and leaves its
+other cycles to the queue manager's search for a BlockAckReq address
+(section 2.2).
 
 An MPDU is written into RX staging as it arrives, behind a reserved status
 beat, FCS included. When its FCS is correct and it is to be delivered, the
@@ -249,7 +252,15 @@ After a failure under an agreement the queue manager holds the A-MPDUs
 of that AC until its BlockAckReq is answered or has been sent seven
 times. The starting sequence number comes from a search of the ring for
 the oldest unsettled MPDU of the BlockAckReq's peer and TID, which reuses
-the composition's slot register.
+the composition's slot register. A descriptor names its receiver only by
+peer index, so the receiver address comes from the peer table. When the
+BlockAckReq falls due, the queue manager reads the table from entry 0
+upwards and takes the address of the first valid entry that holds the
+peer index, or gives the BlockAckReq up when no entry does. The walk
+takes 256 reads at most, about 2.2 us at 115 MHz when no lookup or host
+access interrupts it, far less than the AIFS before the next access of
+the AC. Nothing of the BlockAckReq is taken from TX staging, whose words
+a clk_sys reset can take away.
 
 A reset cuts a PPDU in one of two ways. After a clk_sys reset TX
 staging cannot give the rest of its words, so the builder sends zeros to
@@ -259,6 +270,15 @@ The builder returns to idle, the queue manager stops the fetch of the
 cut PPDU, and TX staging drops the answers still due before it offers
 the region to the next PPDU of that AC. The outcomes at the ports are
 given in the Pelotas-LMAC interface, section 8.
+
+A PPDU is counted only when the PHY interface reports its end, since a
+clk_bb reset can still cut it after the builder has written its last
+word. The builder keeps one outcome for each PPDU whose first word has
+entered the TX FIFO (sent, beacon, response, or lost for a PPDU with a
+damaged MPDU) and takes the oldest at each reported end. A cut PPDU
+counts as lost at its end whatever its outcome. The TX FIFO holds less
+than two PPDUs of the shortest kind, so four outcomes cover every PPDU
+that can be outstanding.
 
 2.3 Channel access
 ------------------
@@ -421,6 +441,19 @@ host side moves one 64-bit beat per clk_sys cycle, 8 x 100 = 800 MB/s. The
 block therefore runs at the full PHY rate in both directions as long as the
 host answers in time (section 3.3) and takes received frames as they are
 committed.
+
+A beacon is read from the descriptor table, eight bytes an entry, through
+the queue manager's memory sequencer. A template read takes 8 clk_mac
+cycles from the builder's request to the next request, 69.6 ns at
+115 MHz, while the PHY takes the eight bytes in 100 ns. The builder asks
+for the next entry as soon as its spare register is free, so one entry is
+read while the last is pushed, and the sequencer starts no settlement,
+fetch or composition job until the builder holds two whole entries. That
+happens only once the TX FIFO and the builder's FIFO are full, and a job
+started then delays the next read by at most 6 cycles, while more than
+48 bytes wait in the FIFOs and the registers. A host table access can
+still come between two reads and delays one of them by at most 5
+cycles.
 
 3.3 Host fetch latency
 ----------------------
@@ -1063,9 +1096,9 @@ Table start and answer words          clk_mac  2      74, 65        Table reques
 The banks, shares and counts are those of the RTL of releases 1.1 to 1.3.
 Of its 7,888 flip-flops, 4,776 are behind one of the 132 gates (3,707 on
 clk_mac, 398 on clk_cfg, 304 on clk_bb and 367 on clk_sys). The RTL of
-release 2.1 has 8,076 flip-flops at synthesis, 4,776 of them behind a
-gate in its layout, and the banks that the registers of section 12.2
-add or change are not counted here. The host
+release 2.2 has 8,125 flip-flops at synthesis, 4,792 of them behind one
+of its 219 gates in its layout, and the banks that later releases add or
+change are not counted here. The host
 register banks hold non-zero reset values and their gates are also open
 while ``cfg_rst_n`` is low: a reset held from power-up makes no edge in a
 two-state simulation, so there a clock edge loads those values. The reset
@@ -1150,8 +1183,8 @@ first raised by 0.05 ns for the estimate, so the SRAMs sat within about
 0.35 ns of the latest register on estimates and 0.40 ns after routing.
 The cost was counted in section 10.2 (SRAM-input hold cells) and in the
 release record (TX staging read slack). From release 2.0 the stage holds
-every SRAM clock pin in a window of 0.55 to 0.65 ns instead, on the same
-raised estimate (section 12.2). From release 2.1 a delay cell that would
+every SRAM clock pin in a window of 0.55 to 0.65 ns instead, on an
+estimate raised by 0.12 ns from release 2.2 (section 12.2). From release 2.1 a delay cell that would
 take a TX staging read pin under 0.55 ns is taken out again, so such a
 pin can stay up to one buffer beyond the window (0.625 ns for ``u_txs0``
 in the release 2.1 layout).
@@ -1551,7 +1584,10 @@ keep about 1.8 ns.
 
 For the grade the clock stage (section 7.2) places every SRAM clock pin
 between 0.55 and 0.65 ns before the latest register of its domain, on
-estimates with the latest register raised by 0.05 ns. A pin that the
+estimates with the latest register raised by 0.12 ns. The routed tree
+led the latest register by up to 0.19 ns more than the plain estimate in
+the layouts of releases 2.1 and 2.2, so a routed pin stays within
+0.62 - 0.12 + 0.19 = 0.69 ns of it. A pin that the
 tree builder left later than 0.55 ns is moved up its tree, one buffer
 at a time, to the net that drives that buffer. A pin earlier than
 0.65 ns gets delay cells of the smallest buffer, one at a time, until

@@ -162,9 +162,10 @@ export GATED_ALLOWANCE        = 0.1
 # of their domain. The TX staging reads of the 512x32 macros need at
 # least 0.524 ns at 135 MHz, so their clock pins come no later than the
 # least offset. The skew limit of 0.7 ns counts the offset. The routed
-# tree leads the latest register by 0.12 to 0.17 ns more than the
-# estimate without correction did (layout runs 97 and 98), so the
-# estimate's latest register is raised by 0.12 ns. The smallest buffer,
+# tree led the latest register by up to 0.19 ns more than the estimate
+# without correction did (layout runs 97 to 99), so the estimate's latest
+# register is raised by 0.12 ns, which keeps a routed pin within
+# 0.62 - 0.12 + 0.19 = 0.69 ns. The smallest buffer,
 # driving the pin alone, can delay it by more than the width of that
 # window, so a delay cell that would take a TX read pin under the least
 # offset is taken out again and the pin stays ahead of the allowance.
