@@ -1275,16 +1275,18 @@ Target                         Result
                                patch written from git, with the message that ``runs.txt`` gives, at
                                both periods (in CI)
 ``bench-faults-before-fault``  Passes when that check fails on a wrong expected message (in CI)
-``bench-faults-mutant``        Passes when ``blockackreq_limit`` fails the surviving mutant of the
-                               give-up count (in CI)
+``bench-faults-mutant``        Passes when ``blockackreq_limit`` fails a patch that inverts bit 1 of
+                               the give-up count of VO (in CI)
 =============================  =====================================================================
 
 The sign-off's mutant draw on the release 2.1 RTL keeps mutants 7, 13
 and 20 and control mutants 102 and 110 as survivors of the locked bench
-(27 of 30 and 18 of 20). Mutant 20 inverts bit 1 of the BlockAckReq
-count of VO in its compare with the limit, so that VO gives up after
-five sends. ``blockackreq_limit`` asks for exactly seven and fails it.
-Control mutant 102 leaves ``tx_result_limit`` without its reset. The
+(27 of 30 and 18 of 20). Mutant 20 inverts bit 10 of the flattened
+BlockAckReq counts in their compare with the limit, which is bit 1 of
+the count of BE, so that BE gives up after five sends.
+``blockackreq_limit`` runs on VO alone and passes it. It fails the patch
+of ``bench-faults-mutant``, which inverts that bit for VO, and the case
+of section 7.11 catches the mutant itself. Control mutant 102 leaves ``tx_result_limit`` without its reset. The
 flag is read only together with ``tx_result_valid``, which is reset and
 is set only in the states that load the flag, so no port shows the
 mutant. That was found by reading the RTL, and no proof was run.
@@ -1292,3 +1294,54 @@ Coverage of the locked bench on the release 2.1 RTL is 96.8% of lines
 and 94.6% of branches. The lines that only the fault cases reach, such as
 the BlockAckReq give-up and the ring search of the queue manager, are not
 in those figures.
+
+7.11 Release 2.2
+----------------
+
+Each of the four function faults that release 2.2 mends has added cases
+that fail on the release 2.1 RTL and pass on ``rtl/``, nine runs in all,
+applied by ``tests/cases/function_faults_2_1/tb_faults.patch`` after the
+cases of sections 7.9 and 7.10. ``beacon_supply`` fails on the release
+2.1 RTL only at 8.695 ns, as the fault showed, and ``runs.txt`` names
+the periods at which each run must fail. Their stimulus and checks are
+given in "Function faults of release 2.1: cases", section 1. The cases
+of the surviving mutants (``tests/cases/mutant_survivors``) add two
+runs. All cases were written from the interface and the fault reports
+by engineers other than the RTL's authors.
+
+The sign-off counts the added cases for coverage and mutants as three
+benches of their own, the locked bench with the patches of each folder
+under a top of its own (``signoff/lmac_benches.toml``), which ``make
+benches`` writes into ``build/benches``. Copies of the sources are
+judged with ``signoff/lmac135_copy.toml``, which leaves them out. The
+targets are listed below.
+
+==================================  ================================================================
+Target                              Result
+==================================  ================================================================
+``bench-cases``                     The runs of release 2.1's faults and of the surviving mutants
+                                    pass on ``rtl/`` at 7.407 and 8.695 ns, beside the others (in CI)
+``bench-faults-21-before``          Each run fails on the release 2.1 RTL, made from ``rtl/`` by a
+                                    patch written from git, with the message and at the periods that
+                                    ``runs.txt`` gives (in CI)
+``bench-faults-21-before-fault``    Passes when that check fails on a wrong message or period (in CI)
+``benches``                         Writes the three benches and fails when a listed run is missing
+                                    from their configuration
+``benches-fault``                   Passes when that check fails on a run left out (in CI)
+``bench-survivors-mutants``         The sign-off's mutant runs, and each listed survivor caught by
+                                    its own run
+``bench-survivors-mutants-fault``   Passes when that check fails on a wrong list (in CI)
+==================================  ================================================================
+
+The sign-off's draw on the release 2.2 RTL leaves mutants 7, 9, 13, 20
+and 23 as survivors of the locked bench (25 of 30, under the bar of 26)
+and control mutant 103 (19 of 20). ``blockackreq_limit_acs`` catches
+mutant 20 on BE, and ``bar_peer_address`` and ``damaged_ppdu_counts``
+catch mutant 23, which lets a damaged PPDU that is then sent whole count
+in ``CNT_TX_PPDU``. With the added benches the sign-off catches 27 of
+30 and 19 of 20. Mutants 7, 9 and 13 and control mutant 103 were found
+by reading the RTL to show at no port in a simulation without delays,
+and no proof was run. At a release only the locked bench counts, so
+``signoff run signoff/lmac135.toml --release`` fails its mutant bar.
+Coverage on the release 2.2 RTL is 98.2% of lines and 96.3% of branches
+with the added benches and 96.7% and 94.6% with the locked bench alone.
