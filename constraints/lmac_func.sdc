@@ -73,7 +73,9 @@ set_max_delay 7.407 -ignore_clock_latency -from [get_ports phy_cca]
 # phy_cca has no edge to hold against
 set_false_path -hold -from [get_ports phy_cca]
 
-# Resets are asserted at any time and only reach the reset synchronizers
+# Resets are asserted at any time. They reach the reset synchronizers,
+# and through the clear of each early reset request the ready and valid
+# outputs that fall with them.
 set_max_delay 7.407 -ignore_clock_latency -from [get_ports rst_*]
 # Reset assertion is asynchronous, so removal is not timed at the port
 set_false_path -hold -from [get_ports rst_*]
