@@ -147,6 +147,12 @@ Run  Change                                    Stage      WNS (ns)  TNS (ns)   H
      0.522 ns early after one delay cell
 97   Delay cell under the least offset taken   sign-off   0.121     0.000      0.100                0     884,816
      out again (release 2.1)
+98   Function faults of release 2.1 mended     place      -0.157    -5.136                                 839,205
+     (RTL of release 2.2)
+98   Run 98 to GDS, sign-off; clk_mac skew     sign-off   0.284     0.000      0.091                0     893,122
+     0.726 ns
+99   SRAM clock estimate raised by 0.12 ns,    sign-off   0.143     0.000      0.086                0     896,595
+     from the clock stage (release 2.2)
 ===  ========================================  =========  ========  =========  =========  ========  ====  ==========
 
 Empty cells are figures that the stage does not give. Hold before the
@@ -228,6 +234,13 @@ clock of ``u_txs0`` from above the allowance to 0.522 ns, under the
 least offset, and the stage now takes such a cell out again (record
 "Release 2.1").
 
+Runs 98 and 99 were made on the RTL with the function faults of release
+2.1 mended (34,557 cells, 8,125 flip-flops at synthesis). At placement
+only the TX staging reads failed, as in release 2.1. Run 98 routed with
+0.726 ns of clk_mac skew, its TX read clock ahead of late fetch FIFO
+branches, and run 99 repeats it from the clock stage with the SRAM
+clock estimate raised by 0.12 ns (record "Release 2.2").
+
 2 Records
 =========
 
@@ -273,18 +286,21 @@ Release 2.0                                93 to 95    SIGNOFF PASS of lmac135 f
                                                        release run
 Release 2.1                                96, 97      Function faults of release 2.0 mended, SIGNOFF
                                                        PASS of lmac135
+Release 2.2                                98, 99      Function faults of release 2.1 mended, SRAM clock
+                                                       estimate raised by 0.12 ns, added cases as benches
+                                                       of the sign-off, SIGNOFF PASS of lmac135
 =========================================  ==========  ======================================================
 
 3 Reproduction
 ==============
 
 Each stage writes its database, DEF and reports to its own folder under
-``build/lmac``. ``make final`` repeats run 97, release 2.1, and its GDS
+``build/lmac``. ``make final`` repeats run 99, release 2.2, and its GDS
 at the 7 threads that ``flow/config.mk`` pins, and ``make
 picture-routed`` draws it (kept as ``lmac135_routed.png``). ``make
-survey`` repeats the survey on the placement of run 97, and the survey
-of run 93 is kept as ``lmac135_trial.png``. Release 2.0 (run 95) is
-built from commit b9841ed. Releases 1.3 (runs 76 and 81, commit ab4724c),
+survey`` repeats the survey on the placement of run 99, and the survey
+of run 93 is kept as ``lmac135_trial.png``. Release 2.1 (run 97) is
+built from commit 7268c5d and release 2.0 (run 95) from commit b9841ed. Releases 1.3 (runs 76 and 81, commit ab4724c),
 1.2, 1.1 (runs 59 to 65) and 1.0 (runs 39 to 42) are built the same way
 from their commits, where ``make eco-layout`` repeats run 81 and ``make
 survey`` run 82. ``lmac_routed.png``, ``lmac_spares.png`` and

@@ -37,19 +37,19 @@ lmac135,bench_cycles,77802
 lmac135,bench_response_latency_ns,125
 lmac135,bench_rx_delivered_permille,1000
 lmac135,bench_tx_burst_permille,1000
-lmac135,cell_area_um2,884816
+lmac135,cell_area_um2,896595
 lmac135,core_area_um2,2.49325e+06
 lmac135,die_area_um2,2.67283e+06
 lmac135,excepted_endpoints,1402
 lmac135,exceptions,14
-lmac135,hold_slack_ns,0.10005
+lmac135,hold_slack_ns,0.085873
 lmac135,max_delays_ns,7.407
 lmac135,period_ns,7.407
-lmac135,power_mw,29.0455
-lmac135,setup_slack_ns,0.121301
-lmac135,synth_cells,34253
-lmac135,timed_endpoints,49325
-lmac135,wire_length_um,3.42404e+06
+lmac135,power_mw,29.7524
+lmac135,setup_slack_ns,0.143233
+lmac135,synth_cells,34557
+lmac135,timed_endpoints,49631
+lmac135,wire_length_um,3.52271e+06
 lmac135-eco-trial,bench_cycles,77802
 lmac135-eco-trial,bench_response_latency_ns,125
 lmac135-eco-trial,bench_rx_delivered_permille,1000
