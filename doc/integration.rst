@@ -17,16 +17,16 @@ die is 3,273.60 by 816.48 um (2,672,829 um2, aspect ratio 4.01), with the
 long side east-west. Its function is given in the Pelotas-LMAC
 specification and its ports in the Pelotas-LMAC interface.
 
-Release 2.1 is the 135 MHz speed grade of the block with the function
-faults of release 2.0 mended. It keeps the footprint of release 1.1. The
+Release 2.2 is the 135 MHz speed grade of the block with the function
+faults of release 2.1 mended. It keeps the footprint of release 1.1. The
 outline, the port list and every pin with its layer, rectangle, edge and
 order are those of release 1.1, so the chip floorplan made for release
-1.x takes the 2.1 abstract unchanged. Inside the outline the layout is
-new, made from changed RTL, and every mask is new. The block holds 8,076
-flip-flops and 46,601 placed cells. Sections 12 and 13 list what changed
-for the chip in releases 2.1 and 2.0. Every figure in these notes comes
-from the release 2.1 layout (layout run 97) unless it names another
-release.
+1.x takes the 2.2 abstract unchanged. Inside the outline the layout is
+new, made from changed RTL, and every mask is new. The block holds 8,125
+flip-flops and 47,295 placed cells. Sections 12 to 14 list what changed
+for the chip in releases 2.2, 2.1 and 2.0. Every figure in these notes
+comes from the release 2.2 layout (layout run 99) unless it names
+another release.
 
 2 Views
 =======
@@ -49,19 +49,15 @@ SDC          One flat file for each mode, ``func`` and ``shift``, written on
              build machine
 ===========  ==================================================================
 
-In release 2.1 every view is made from the new layout. The LEF keeps
+In release 2.2 every view is made from the new layout. The LEF keeps
 the outline and the layer and rectangle of all 356 pins of the release
 1.1 footprint, and ``make views`` compares it with that footprint. Only
 its obstructions and the pins' antenna figures follow the new layout.
 The GDS, netlist, SPEF and Liberty models are new, and the SDC files
-carry the clock periods of the grade. The ``shift`` models fail their
-own timing check on one arc: they give the setup of a falling
-``rst_bb_n`` at clk_bb 20.6 to 50.8 ps smaller than the block's own
-timing, against 20 ps allowed. The chip must add 51 ps to that setup in
-``shift`` or time it on the block's netlist and SPEF. The block keeps
-35.4 ns of slack on that path at 20 MHz. No port was added or removed since release
-1.0. From release 1.0 to 1.1 every view changed, with the new outline
-and pin positions of the gated layout.
+carry the clock periods of the grade. All eight view checks pass, so
+the timing models of both modes are used as they are (Pelotas-LMAC
+hand-off views, section 4). No port was added or removed since release
+1.0.
 
 The views leave out or estimate the following.
 
@@ -123,10 +119,10 @@ taken as aligned at the block pins and 50 ps of hold uncertainty. Inside
 the block the clk_cfg tree is delayed at its root to the mean arrival of
 the clk_mac registers that exchange paths with it. The chip's clock tree
 must therefore balance the two at the pins and keep their misalignment
-there within 50 ps. In the release 2.1 layout the clk_cfg registers
-arrive 0.041 ns after the mean of the clk_mac registers that exchange
+there within 50 ps. In the release 2.2 layout the clk_cfg registers
+arrive 0.033 ns after the mean of the clk_mac registers that exchange
 paths with them at the slow corner, on the placement estimates of the
-clock stage (1.654 against 1.613 ns).
+clock stage (1.609 against 1.576 ns).
 
 The insertion delay of each clock, from its pin to the latest of its
 sinks, and the skew of each domain are listed below by corner. They come
@@ -139,10 +135,10 @@ each domain at every corner.
 Clock      Sinks  Slow (ns)         Typical (ns)      Fast (ns)         Skew (ns), slow, typ,
                                                                         fast
 =========  =====  ================  ================  ================  =====================
-clk_mac    6,107  1.919             1.201             0.780             0.693, 0.443, 0.301
-clk_cfg    548    1.729             1.071             0.705             0.059, 0.039, 0.023
-clk_bb     506    1.351             0.845             0.557             0.125, 0.083, 0.057
-clk_sys    929    1.637             1.037             0.689             0.557, 0.372, 0.270
+clk_mac    6,156  1.948             1.216             0.802             0.671, 0.432, 0.299
+clk_cfg    548    1.715             1.069             0.705             0.082, 0.058, 0.043
+clk_bb     506    1.340             0.821             0.540             0.107, 0.060, 0.039
+clk_sys    929    1.623             1.033             0.707             0.526, 0.363, 0.272
 =========  =====  ================  ================  ================  =====================
 
 The skew is the spread of the arrivals over all sinks of the domain,
@@ -150,27 +146,25 @@ SRAM clock pins included, and those pins arrive early on purpose. The
 clock stage places the read clocks of the TX staging macros (``A_CLK``
 of ``u_txs0`` and ``u_txs1``) at least 0.55 ns before the latest clk_mac
 register and, where one more delay cell would take them under that,
-up to one buffer beyond the allowance of 0.62 ns (0.625 and 0.554 ns in
-release 2.1). Every other SRAM clock pin comes at most 0.62 ns before
-the latest register of its domain. This offset gives the SRAM reads
-their time at 135 MHz. In the routed block the earliest clk_mac and
-clk_sys sinks are SRAM clock pins (``u_bitmap`` and ``u_rxs0`` at the
-slow corner, ``u_txs0`` and ``u_txs1`` at the others), which is why
-those two domains show most of the skew.
+up to one buffer beyond the allowance of 0.62 ns. Every other SRAM clock
+pin comes at most 0.62 ns before the latest register of its domain. The
+stage places these pins on its estimate of the tree with the latest
+register raised by 0.12 ns, because the routed tree ends later than the
+estimate. In the routed block of release 2.2 (layout run 99) the TX
+staging read clocks arrive 0.561 ns (``u_txs0``) and 0.583 ns
+(``u_txs1``) before the latest clk_mac register at the slow corner. This
+offset gives the SRAM reads their time at 135 MHz. The earliest clk_mac
+and clk_sys sinks are SRAM clock pins (``u_bitmap`` and ``u_rxs0`` at
+every corner), which is why those two domains show most of the skew.
 
 The timing models carry the late and the early tree path of each clock,
 which the view checks compare with the block's own timing (Pelotas-LMAC
 hand-off views, section 4). Their values are lower than those above
-(clk_mac 1.518 ns late at the slow corner), because the models hold no
+(clk_mac 1.510 ns late at the slow corner), because the models hold no
 derating and take no transition time at the clock pin.
 
-In release 2.0 the insertion delay at the slow corner was 1.831,
-1.663, 1.560 and 1.845 ns in the order of the table, with a clk_mac
-skew of 0.660 ns. clk_mac and clk_cfg now arrive about 0.08 ns later,
-clk_bb 0.21 ns and clk_sys 0.21 ns earlier, and the chip's tree must
-allow for the new figures. Inside the block 4,776 of the 8,076
-flip-flops are behind one of 213 clock gates (132 gates and 81 clones),
-which are held open in ``shift``.
+Inside the block 4,792 of the 8,125 flip-flops are behind one of 219
+clock gates (131 gates and 88 clones), which are held open in ``shift``.
 
 In ``shift`` every clock pin is driven at 20 MHz from the tester with one
 phase.
@@ -194,20 +188,27 @@ Ports                            Clock     Input delay     Output delay    ``shi
 ``scan_in``, ``scan_out``        chain     20% of period   20% of period   10.0 / 0.0 ns
 ===============================  ========  ==============  ==============  ==================
 
-The budgets in ns are those of releases 1.x. The test controls and the
-scan ports take 20% of their clock's period, so they follow the new
-clocks. Because clk_cfg is faster, the AXI4-Lite budget of 9.5 ns now leaves 4.87 ns inside the
-block in the 14.814 ns period after the setup uncertainty of 0.445 ns
-(14.814 - 9.5 - 0.445), against 7.37 ns at 57.5 MHz.
+The budgets given in ns stay the same at any clock frequency, while the
+test controls and the scan ports take 20% of their clock's period. The
+AXI4-Lite budget of 9.5 ns leaves 4.87 ns inside the block in the
+14.814 ns period after the setup uncertainty of 0.445 ns
+(14.814 - 9.5 - 0.445).
 
 The scan ports are timed against the clock of the first or last register
 of their chain, with a minimum of 0.0 ns. In ``shift`` every budget is
 10.0 ns of the 50 ns tester period, and ``rst_mac_n`` is timed as a
 clk_mac input as well.
 
-``phy_cca`` is asynchronous and goes only to its synchronizer, and the
-reset inputs go only to the reset synchronizers. Both are bounded at one
-clk_mac period from the pin, and their hold is not timed.
+``phy_cca`` is asynchronous and goes only to its synchronizer. The reset
+inputs go to the reset synchronizers, and three of them also reach
+outputs of their own interface through logic, an AND with the domain's
+registered reset request. ``rst_sys_n`` reaches ``s_axis_tx_tready`` and
+the ``m_axis_rx_`` outputs, ``rst_bb_n`` the PHY outputs and
+``rst_cfg_n`` the AXI4-Lite responses. ``phy_cca`` and the reset inputs
+are bounded at one clk_mac period from the pin, and their hold is not
+timed. The ``func`` timing models hold no arc from a reset input to an
+output, so the chip must bound these paths itself or time them on the
+block's netlist and SPEF.
 
 6 Resets
 ========
@@ -233,24 +234,26 @@ rst_mac_n   A PPDU being sent ends with ``phy_tx_abort``. An RX packet being
 rst_cfg_n   The AXI4-Lite ready and valid signals and ``irq`` are low. Every
             register returns to its reset value, so no frame is accepted or
             sent until the host configures the block again.
-rst_bb_n    The PHY outputs are low from the fall of the reset. A PPDU being
-            received or sent is lost, a PPDU being sent ends at once and is
-            settled as unacknowledged, and a response is sent within its
-            latency once clk_bb is out of reset. The TX path sees the reset
-            one clk_mac cycle after the RX path.
-rst_sys_n   The stream outputs and ``s_axis_tx_tready`` are low from the fall
-            of the reset. Frames in RX staging are lost and counted. A PPDU
+rst_bb_n    Every PHY output is low from the fall of the reset, so the
+            baseband takes no byte after it. A PPDU being received or sent
+            is lost, a PPDU being sent ends at once and is settled as
+            unacknowledged, and a response is sent within its latency once
+            clk_bb is out of reset. The TX path sees the reset one clk_mac
+            cycle after the RX path.
+rst_sys_n   The ``m_axis_rx_`` outputs and ``s_axis_tx_tready`` are low from
+            the fall of the reset, so no beat is taken on either stream
+            after it. Frames in RX staging are lost and counted. A PPDU
             being sent keeps its length, and every MPDU of it that lost
             bytes goes out with an FCS that cannot pass. The first fetch
             request after the reset is a flush.
 ==========  =====================================================================
 
-From release 2.0 the TX path in clk_mac (the TX builder, the clk_mac
-side of the TX FIFO and the count of outstanding PPDUs) sees a clk_bb
-reset one clk_mac cycle later than in releases 1.x, both when the reset
-starts and when it ends. A response or PPDU taken in that cycle is lost
-and counted like one in progress, and the first one after the reset is
-taken a cycle later (Pelotas-LMAC interface, section 8).
+The TX path in clk_mac (the TX builder, the clk_mac side of the TX FIFO
+and the count of outstanding PPDUs) sees a clk_bb reset one clk_mac
+cycle after the RX path, both when the reset starts and when it ends. A
+response or PPDU taken in that cycle is lost and counted like one in
+progress, and the first one after the reset is taken a cycle later
+(Pelotas-LMAC interface, section 8).
 
 In ``shift`` the reset synchronizers are bypassed, and the tester drives
 the reset pins with the clocks.
@@ -266,17 +269,17 @@ before frames are dropped. The host changes the beacon template only
 under the template lock (Pelotas-LMAC interface, section 7.4).
 
 The microsecond tick register ``TICK`` resets to 135, the clk_mac
-cycles per microsecond at 135 MHz (115 in releases 1.x). A chip that
-runs clk_mac at another frequency must write its own value before the
-first frame, because NAV, TSF, beacon times, AIFS, slots and the
-response time-out all count this tick (Pelotas-LMAC interface, section
-7.2).
+cycles per microsecond at 135 MHz. A chip that runs clk_mac at another
+frequency must write its own value before the first frame, because NAV,
+TSF, beacon times, AIFS, slots and the response time-out all count this
+tick (Pelotas-LMAC interface, section 7.2).
 
-From release 2.0 a descriptor table access takes one clk_mac cycle
-more than an access to the other tables, because the ring and slot of
-its index are registered before it starts. The write response of
-``TABLE_CMD`` for a descriptor therefore comes one cycle later than in
-releases 1.x (Pelotas-LMAC interface, section 6).
+A descriptor table access takes one clk_mac cycle more than an access
+to the other tables, because the ring and slot of its index are
+registered before it starts, so the write response of ``TABLE_CMD`` for
+a descriptor comes one cycle later. While a beacon reads its template, a
+descriptor access can also wait for one template read, at most 8
+clk_mac cycles (Pelotas-LMAC interface, section 6).
 
 A host read of an event counter returns all 32 bits as they stood
 before the clk_mac edge at which the read data is taken. An event
@@ -300,22 +303,21 @@ The chip grid connects to them from TopMetal2 anywhere along their length.
 The static drop limit of 3% of the supply is split between the levels. The
 block takes 1% (12 mV at 1.2 V) from its pins to its cells, and 2% (24 mV)
 is left to the chip from the pads to the block pins. The block's drop is
-computed with the TopMetal1 pins as ideal supplies, and it is 0.081%
-(0.97 mV) at worst.
+computed with the TopMetal1 pins as ideal supplies, and it is 0.118%
+(1.41 mV) at worst.
 
-The workload of the testbench draws 29.05 mW at the typical corner,
-against the goal of 31.0 mW. Release 2.0 drew 28.24 mW. The power is
-listed below by group and by kind, from the workload activity of the
-sign-off run.
+The workload of the testbench draws 29.75 mW at the typical corner,
+against the goal of 31.0 mW. The power is listed below by group and by
+kind, from the workload activity of the sign-off run.
 
 ==================  ==========  ====================  ==========
 Group               Power (mW)  Kind                  Power (mW)
 ==================  ==========  ====================  ==========
-Clock network       8.969       Internal              23.264
-Sequential          17.000      Switching             5.769
-Combinational       0.998       Leakage               0.013
+Clock network       9.503       Internal              23.821
+Sequential          17.160      Switching             5.918
+Combinational       1.010       Leakage               0.013
 SRAM macros         2.079
-Total               29.045      Total                 29.045
+Total               29.752      Total                 29.752
 ==================  ==========  ====================  ==========
 
 The spare cells draw leakage only.
@@ -324,19 +326,19 @@ The spare cells draw leakage only.
 ======
 
 Every flip-flop is a scan flip-flop, and chain n runs from ``scan_in[n]``
-to ``scan_out[n]``. The chains of release 2.1 are listed below. Each
+to ``scan_out[n]``. The chains of release 2.2 are listed below. Each
 chain that changes domain holds one lockup latch. The flip-flops within
 a domain are ordered by clock branch, so the order differs from every
 earlier release. The placement stage writes the listing of the chains
 to ``build/lmac/place/scan_chains.txt``, one line for each flip-flop and
 latch, and the listing of the release layout is kept with the records
-(``runs/release_2_1/scan_chains.txt``). The spare flip-flops are in no
+(``runs/release_2_2/scan_chains.txt``). The spare flip-flops are in no
 chain.
 
 ==========  =================  ===========================  ==================================
 Chains      Domains            Ports                        Flip-flops
 ==========  =================  ===========================  ==================================
-0 to 5      clk_mac            ``scan_in[5:0]``,            1,016 or 1,017 each
+0 to 5      clk_mac            ``scan_in[5:0]``,            1,024 or 1,025 each
                                ``scan_out[5:0]``
 6           clk_sys, clk_cfg   ``scan_in[6]``,              989 (924 clk_sys, 65 clk_cfg) and
                                ``scan_out[6]``              one lockup latch
@@ -345,8 +347,7 @@ Chains      Domains            Ports                        Flip-flops
 ==========  =================  ===========================  ==================================
 
 The limit is 1,100 flip-flops in a chain, a shift of 55 us at 20 MHz.
-The longest chain of 1,017 shifts in 50.9 us. In release 2.0 the chains
-held 988 to 994 flip-flops.
+The longest chain of 1,025 shifts in 51.25 us.
 
 In ``shift`` both ``scan_en`` and ``test_mode`` are 1, and the clock gates
 are held open and the reset synchronizers bypassed. Both must be tied to 0
@@ -358,22 +359,22 @@ the memories are tested only through the functional paths.
 10 Results
 ==========
 
-The main results of the release 2.1 layout (layout run 97) are listed
-below against their limits. Sign-off of the level ``lmac135`` passed on
-this layout.
+The main results of release 2.2 (layout run 99) are listed below
+against their limits. Sign-off of the level ``lmac135`` passed on this
+layout, with 30 checks passed and four not applicable.
 
 =================================  ======================  ======================
-Result                             Release 2.1             Limit or goal
+Result                             Release 2.2             Limit or goal
 =================================  ======================  ======================
-Setup slack, worst                 0.121 ns (func, slow)   0 ns
-Hold slack, worst                  0.100 ns (fast)         0 ns
-Skew, worst domain                 0.693 ns (clk_mac)      0.7 ns
-Insertion delay, worst domain      1.919 ns (clk_mac)      2.7 ns
-Hold buffers                       0.87% of cells          8%, goal 1.3%
-Workload power, typical            29.05 mW                goal 31.0 mW
-Static drop in the block           0.081% (0.97 mV)        1% (12 mV)
-Longest scan chain                 1,017 flip-flops        1,100
-Spare reach                        135.7 um                150 um
+Setup slack, worst                 0.143 ns (func, slow)   0 ns
+Hold slack, worst                  0.086 ns (fast)         0 ns
+Skew, worst domain                 0.671 ns (clk_mac)      0.7 ns
+Insertion delay, worst domain      1.948 ns (clk_mac)      2.7 ns
+Hold buffers                       1.02% of cells          8%, goal 1.3%
+Workload power, typical            29.75 mW                goal 31.0 mW
+Static drop in the block           0.118% (1.41 mV)        1% (12 mV)
+Longest scan chain                 1,025 flip-flops        1,100
+Spare reach                        135.2 um                150 um
 Router and DRC violations          0                       0
 =================================  ======================  ======================
 
@@ -385,46 +386,45 @@ netlist.
 =============================  =======  ===========  ==============
 Cause                          Cells    Area (um2)   Share of cells
 =============================  =======  ===========  ==============
-SRAM input pins                564      5,192.8      0.59%
-Scan shift                     58       420.9        0.05%
-clk_mac to clk_cfg             169      1,226.5      0.14%
-Other                          108      834.6        0.09%
-Total                          899      7,674.9      0.87%
+SRAM input pins                707      6,920.1      0.77%
+Scan shift                     35       254.0        0.03%
+clk_mac to clk_cfg             160      1,184.8      0.13%
+Other                          104      769.3        0.09%
+Total                          1,006    9,128.2      1.02%
 =============================  =======  ===========  ==============
 
-The standard-cell area of the final netlist is 884,816 um2, 9,780 um2 of
+The standard-cell area of the final netlist is 896,595 um2, 9,979 um2 of
 it spare cells, and the budget is 8% of it. Without the spares the hold
-buffers take 0.88%, within the goal of 1.3%. Of the other hold buffers,
-31 lie on paths from input ports. Release 2.0 had 839 hold buffers
-(0.85%), release 1.2 had 1,200 (1.28%), release 1.1 had 1,861 (1.71%),
-985 of them on scan shift paths, and release 1.0 had 615 (0.64%).
+buffers take 1.03%, within the goal of 1.3%. No spare cell is used as a
+hold delay. Of the other hold buffers, 35 lie on paths from input
+ports.
 
 Setup and hold slack in both modes are listed below at the three
 corners, from sign-off with its extracted parasitics. The gating columns
-are the clock-gating checks at the enables of the 213 gates, by the own
+are the clock-gating checks at the enables of the 219 gates, by the own
 check with the same parasitics.
 
 =====  ===============  ==========  =========  ==============  =============
 Mode   Corner           Setup (ns)  Hold (ns)  Gating setup    Gating hold
                                                (ns)            (ns)
 =====  ===============  ==========  =========  ==============  =============
-func   slow_1p08V_125C  0.121       0.331      1.163           0.875
-func   typ_1p20V_25C    2.995       0.182      3.546           0.515
-func   fast_1p32V_m40C  4.021       0.100      4.903           0.310
-shift  slow_1p08V_125C  3.257       0.331      33.408          0.875
-shift  typ_1p20V_25C    4.893       0.182      35.456          0.515
-shift  fast_1p32V_m40C  5.825       0.100      36.601          0.310
+func   slow_1p08V_125C  0.143       0.295      0.674           1.007
+func   typ_1p20V_25C    2.999       0.160      3.268           0.573
+func   fast_1p32V_m40C  3.860       0.086      4.738           0.328
+shift  slow_1p08V_125C  3.809       0.295      34.603          1.007
+shift  typ_1p20V_25C    5.224       0.160      36.144          0.573
+shift  fast_1p32V_m40C  5.998       0.086      37.006          0.328
 =====  ===============  ==========  =========  ==============  =============
 
 11 Spare cells and metal-only changes
 =====================================
 
-The block carries 49 groups of spare cells (Pelotas-LMAC specification,
+The block carries 50 groups of spare cells (Pelotas-LMAC specification,
 section 6.4), each of two inverters, two NAND2, two NOR2, an AOI21, an
 OAI21, a MUX2, an XOR2, a buffer of drive 2 and a scan flip-flop, with
 their tie cells. They lie on a 200 um grid over the standard-cell rows
 between the macro rows and beside the two pin channels, and every site
-is within 135.7 um of a group. Their inputs are tied and their outputs
+is within 135.2 um of a group. Their inputs are tied and their outputs
 open, so they draw leakage only and appear in no timing view. The GDS,
 netlist and DEF hold them under the names ``spare_<group>_<cell>``.
 
@@ -435,7 +435,63 @@ keeps its place (Pelotas-LMAC metal-only ECO stage). The chip's base
 layers stay valid for such a change, and the block's LEF and pins stay
 those of the release.
 
-12 Release 2.1: changes for the chip
+12 Release 2.2: changes for the chip
+====================================
+
+Release 2.2 keeps the clocks, the ports, the abstract and the timing
+budgets of release 2.1, and changes what the ports show in the cases
+listed below (Pelotas-LMAC interface, in the sections named). Every mask
+and view is new again, and the chip must take the new GDS, netlist, SPEF
+and timing models and time the block again.
+
+=================================  ==========================================  =========
+Behaviour                          Release 2.2                                 Interface
+=================================  ==========================================  =========
+BlockAckReq receiver address       Read from the peer table when the           6.3, 10
+                                   BlockAckReq falls due, from the valid
+                                   entry that holds the peer index of the
+                                   failed MPDU; given up when no valid entry
+                                   holds that index
+Ports at the fall of a reset       ``m_axis_rx_tvalid`` and the other          8
+                                   ``m_axis_rx_`` outputs low from the fall
+                                   of ``rst_sys_n``, every PHY output low
+                                   from the fall of ``rst_bb_n``, and no beat
+                                   or byte taken after the fall
+``CNT_TX_PPDU``, ``CNT_BEACON``,   A PPDU counts when the PHY has taken its    7.1
+``CNT_RESP``                       last byte, a few clk_mac cycles later than
+                                   before
+PPDU cut or damaged by a reset     Counts once, in ``CNT_TX_LOST`` alone       7.1
+``IRQ_STATUS`` bit 4               Set when a beacon is sent whole             7.1
+Beacon at clk_mac 115 MHz          Sent at one byte per clk_bb cycle, as at    6
+                                   135 MHz
+Descriptor access during a beacon  Can wait for one template read (section 7)  6
+=================================  ==========================================  =========
+
+The interface also states three outcomes as the block gives them, with
+no change of behaviour (sections 7.1 and 8).
+
+* With ``TX_EN`` clear the block holds back ring PPDUs and beacons, while
+  ACK, CTS and BlockAck still go out for the frames that ``RX_EN``
+  accepts.
+* ``CNT_RX_FCS`` leaves out a subframe cut by the end of its PPDU.
+* A PPDU that waits for its response at a clk_bb reset is settled by a
+  later response or by its time-out.
+
+Host software that removes a peer entry while a BlockAckReq is due for
+that peer gets no BlockAckReq. The ``m_axis_rx_`` outputs and the PHY
+outputs now follow their reset pin through logic (section 5), so the
+chip's timing sees paths from ``rst_sys_n`` to the ``m_axis_rx_``
+outputs and from ``rst_bb_n`` to the PHY outputs, as it did before from
+``rst_sys_n`` to ``s_axis_tx_tready`` and from ``rst_cfg_n`` to the
+AXI4-Lite responses. All eight view checks pass, and the ``shift``
+models no longer need the 51 ps that release 2.1 asked the chip to add
+to the setup of a falling ``rst_bb_n``. The insertion delays differ
+from those of release 2.1 by at most 0.03 ns at every corner (section
+4). The clock stage now places the SRAM clock pins on an estimate whose
+latest register is raised by 0.12 ns. This is inside the block and
+needs no action from the chip.
+
+13 Release 2.1: changes for the chip
 ====================================
 
 Release 2.1 keeps the clocks, the ports, the abstract and the timing
@@ -477,10 +533,16 @@ BlockAckReq being sent until answered must allow for the given-up one,
 which no counter shows. ``s_axis_tx_tready`` now follows ``rst_sys_n``
 through logic, so the chip's timing sees a path from that reset pin to
 the ready output, as it did before from ``rst_cfg_n`` to the AXI4-Lite
-responses. The shift-mode timing models
-are optimistic by up to 51 ps on one arc (section 2).
+responses. The ``shift`` timing models of release 2.1 gave the setup of
+a falling ``rst_bb_n`` at clk_bb up to 50.8 ps smaller than the block's
+own timing, so the chip had to add 51 ps to that setup in ``shift`` or
+time it on the netlist and SPEF. The insertion delays at the slow
+corner were 1.919, 1.729, 1.351 and 1.637 ns (clk_mac, clk_cfg, clk_bb,
+clk_sys), against 1.831, 1.663, 1.560 and 1.845 ns in release 2.0, so
+clk_mac and clk_cfg arrived about 0.08 ns later and clk_bb and clk_sys
+0.21 ns earlier.
 
-13 Release 2.0: changes for the chip
+14 Release 2.0: changes for the chip
 ====================================
 
 Release 2.0 keeps the function of release 1.3 and the abstract of
@@ -526,7 +588,7 @@ reset of the TX path (section 6). The SRAM clock offset is inside the
 block and counts in its clk_mac skew of 0.660 ns at the slow corner
 (section 4), so the chip needs no action for it.
 
-14 Release 1.3: quick restart (history)
+15 Release 1.3: quick restart (history)
 =======================================
 
 This section records the change of release 1.3, whose function release

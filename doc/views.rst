@@ -40,7 +40,7 @@ fast_1p32V_m40C      1.32 V    -40 C        fast, 1.32 V      fast, -55 C
 The modes are ``func`` (``scan_en`` and ``test_mode`` at 0) and
 ``shift`` (both at 1, every clock at 20 MHz), as the constraints of the
 block define them. The file, corner and mode names are those of releases
-1.x, so a chip set up for them takes the release 2.1 views as they are.
+1.x, so a chip set up for them takes the release 2.2 views as they are.
 
 2 Making the views
 ==================
@@ -70,13 +70,15 @@ clock that captures it, and a late and an early clock-to-output table
 for every output. The early table is the timing group that carries an
 ``sdf_cond``. Each clock pin holds its insertion delay as a
 ``max_clock_tree_path`` and a ``min_clock_tree_path`` arc, beside its
-minimum pulse width and minimum period. In ``shift`` mode ``rst_cfg_n``
-also reaches six outputs through combinational arcs, because
-``test_mode`` connects it to the register resets. The setup and hold
-values include the block's derating (0.95 early, 1.05 late), and the
-delays include none, since the chip derates the model's delay arcs but
-not its checks. No value includes clock uncertainty. The capacitance of
-an output pin holds the block's own wire and pins, so that each delay
+minimum pulse width and minimum period. In ``shift`` mode the reset
+inputs also reach outputs through combinational arcs, because
+``test_mode`` makes each registered reset request equal to its reset
+input. ``rst_sys_n`` reaches 77 outputs, ``rst_bb_n`` 36 and
+``rst_cfg_n`` six. The ``func`` models hold no such arc. The setup and
+hold values include the block's derating (0.95 early, 1.05 late), and
+the delays include none, since the chip derates the model's delay arcs
+but not its checks. No value includes clock uncertainty. The capacitance
+of an output pin holds the block's own wire and pins, so that each delay
 table starts at that capacitance and the chip's load is added to it.
 
 The model writer times every input from an arrival at time 0 against
@@ -196,11 +198,10 @@ in the work folder.
 4 Results
 =========
 
-The views of release 2.1 were made from layout run 97 by ``make views``.
-Seven of the eight checks passed, and the outline and all 356 pins of
-the abstract were equal to the release 1.1 footprint, layer and
-rectangle. The model timing check of ``shift`` failed on one arc at
-every corner. Their results are listed below.
+The views of release 2.2 were made from layout run 99 by ``make views``.
+All eight checks passed, and the outline and all 356 pins of the
+abstract were equal to the release 1.1 footprint, layer and rectangle.
+Their results are listed below.
 
 ==================  ======  ===============================================================
 Check               Result  Figures
@@ -208,35 +209,26 @@ Check               Result  Figures
 abstract            PASS    354 signal pins for 354 port bits, 546 pin shapes, outline
                             3,273.60 by 816.48 um, blocked on Metal1 to TopMetal1
 models func         PASS    All 1,500 arcs that the layout times found, 161 outputs
-                            compared, worst clock-to-output 1.810, 0.613 and 0.044 ns
+                            compared, worst clock-to-output 3.387, 1.719 and 0.751 ns
                             (slow, typical, fast)
 models shift        PASS    All 1,512 arcs found, 161 outputs compared, worst
-                            clock-to-output 1.810, 0.613 and 0.044 ns
+                            clock-to-output 1.801, 0.706 and 0.089 ns
 model timing func   PASS    340 setup, 334 hold, 644 clock-to-output and 16 insertion
                             values compared at each corner
-model timing shift  FAIL    356 setup, 354 hold, 644 clock-to-output, 28 feedthrough and
-                            16 insertion values compared at each corner; the setup of a
-                            falling ``rst_bb_n`` at clk_bb is 50.8, 33.2 and 20.6 ps
-                            smaller in the model (slow, typical, fast), against 20 ps
-parasitics          PASS    46,669 nets, 2,148 drivers without loads in each file passed
+model timing shift  PASS    356 setup, 354 hold, 644 clock-to-output, 476 feedthrough
+                            and 16 insertion values compared at each corner
+parasitics          PASS    47,353 nets, 2,184 drivers without loads in each file passed
                             over, the spare cells' open outputs among them
-constraints         PASS    func: 24,667 setup and 24,528 hold endpoints, none failing,
-                            worst slacks 0.125 and 0.313 ns; shift: 24,658 and 24,546
-                            endpoints, none failing, worst slacks 3.359 and 0.313 ns
+constraints         PASS    func: 24,820 setup and 24,681 hold endpoints, none failing,
+                            worst slacks 0.134 and 0.358 ns; shift: 24,811 and 24,699
+                            endpoints, none failing, worst slacks 3.861 and 0.358 ns
 footprint           PASS    Outline 3,273.60 by 816.48 um and 356 pins equal to the
                             footprint, layer and rectangle
 ==================  ======  ===============================================================
 
-The failing arc is new in release 2.1. In test mode the early reset
-request equals the reset input, and it gates the read of the TX FIFO, so
-``rst_bb_n`` reaches the PHY TX registers through logic (35.4 ns of
-slack at 20 MHz). On that path the input A1 of one o21ai gate is held
-constant by the case analysis of ``shift``. The timer of the checks
-takes the slew of that input into the gate's output slew (0.16 ns),
-while the session that writes the models leaves it out (0.07 ns), and
-the buffer behind the gate is 0.05 ns slower in the block's timing. The
-chip must add 51 ps to that setup, or time the arc on the netlist and
-SPEF (Pelotas-LMAC integration notes, section 2).
+The setup of a falling ``rst_bb_n`` at clk_bb in ``shift``, which failed
+the model timing check of release 2.1 by up to 50.8 ps, now differs from
+the block's own timing by at most 1.3 ps at every corner.
 
 The insertion delay of each clock is given below as the late and the
 early value for a rising edge with no transition time at the port. The
@@ -244,16 +236,15 @@ models of both modes hold the same values, and the block's own timing
 gives each of them within 1 ps. Every value is below the limit of
 2.7 ns. The early values of clk_mac and clk_sys are those of SRAM clock
 pins, which the clock stage places early on purpose (Pelotas-LMAC
-integration notes, section 4). Release 2.0 had clk_mac at 1.495 / 0.865
-ns at the slow corner.
+integration notes, section 4).
 
 =========  ==================  ==================  ==================
 Clock      Slow (ns)           Typical (ns)        Fast (ns)
 =========  ==================  ==================  ==================
-clk_mac    1.518 / 0.921       0.982 / 0.590       0.655 / 0.395
-clk_cfg    1.430 / 1.374       0.905 / 0.866       0.613 / 0.589
-clk_bb     1.036 / 0.950       0.666 / 0.611       0.449 / 0.410
-clk_sys    1.295 / 0.767       0.833 / 0.500       0.557 / 0.340
+clk_mac    1.510 / 0.937       0.972 / 0.606       0.653 / 0.407
+clk_cfg    1.393 / 1.325       0.889 / 0.841       0.602 / 0.569
+clk_bb     1.100 / 1.011       0.698 / 0.643       0.471 / 0.436
+clk_sys    1.244 / 0.740       0.804 / 0.498       0.551 / 0.338
 =========  ==================  ==================  ==================
 
 The largest difference of the model from the block is given below for
@@ -264,26 +255,31 @@ difference is a larger value in the model. The figures are those of
 =======================  =============================  =============================  =============================
 Kind                     Slow                           Typical                        Fast
 =======================  =============================  =============================  =============================
-Setup                    +1.1 (s_axis_tx_tdata[55])     +0.8 (phy_rx_data[0])          -0.4 (s_axis_tx_tdata[59])
-Hold                     +32.1 (s_axil_awvalid)         +20.0 (s_axil_wvalid)          +14.6 (phy_tx_ready)
-Clock-to-output, late    +3.0 (m_axis_rx_tkeep[4])      +2.7 (m_axis_rx_tkeep[4])      +2.3 (s_axil_rvalid)
-Clock-to-output, early   +4.5 (s_axil_rvalid)           +2.2 (s_axil_rvalid)           +1.3 (s_axil_rvalid)
-Feedthrough, late        +1.3 (s_axil_rvalid)           +1.0 (s_axil_wready)           +0.9 (s_axil_wready)
-Feedthrough, early       +4.7 (s_axil_wready)           +2.1 (s_axil_wready)           +1.5 (s_axil_wready)
-Insertion, late          -0.4 (clk_mac)                 -0.3 (clk_mac)                 +0.1 (clk_bb)
-Insertion, early         -0.3 (clk_sys)                 -0.2 (clk_mac)                 +0.2 (clk_bb)
+Setup                    +0.8 (s_axil_wvalid)           +1.4 (s_axil_wvalid)           +1.1 (s_axil_wvalid)
+Hold                     +38.9 (s_axil_awvalid)         +24.4 (s_axil_awvalid)         +15.8 (s_axil_awvalid)
+Clock-to-output, late    +5.8 (phy_tx_abort)            +2.7 (s_axil_rvalid)           +2.4 (scan_out[5])
+Clock-to-output, early   -3.0 (m_axis_rx_tdata[2])      -1.9 (phy_tx_vector[15])       -1.1 (s_axil_arready)
+Feedthrough, late        +2.0 (phy_tx_data[6])          -1.2 (m_axis_rx_tdata[20])     +0.9 (m_axis_rx_tdata[10])
+Feedthrough, early       +4.1 (s_axil_awready)          +2.3 (m_axis_rx_tdata[12])     +1.5 (s_axil_awready)
+Insertion, late          -0.5 (clk_sys)                 +0.1 (clk_mac)                 +0.3 (clk_bb)
+Insertion, early         +0.3 (clk_mac)                 +0.2 (clk_bb)                  +0.3 (clk_sys)
 =======================  =============================  =============================  =============================
 
-In ``shift`` the hold differences are those of ``func``. Its setup
-differences are those of the failing arc, and its early clock-to-output
-is -2.7 ps at the slow corner and -1.8 ps at the typical corner
-(``phy_tx_start``) and -1.1 ps at the fast corner (``s_axil_arready``).
+In ``shift`` the hold differences are those of ``func``. Its largest
+setup differences are those of ``rst_sys_n`` at clk_sys, which are
+-6.9, -4.8 and -3.0 ps at the slow, typical and fast corners. Its late clock-to-output
+differs by at most +3.3 ps (``m_axis_rx_tdata[6]``), +2.7 ps
+(``s_axil_rvalid``) and +2.3 ps (``s_axil_awready``), and its early
+clock-to-output by -3.0 ps (``m_axis_rx_tdata[2]``), -1.8 ps
+(``phy_tx_vector[15]``) and -1.2 ps (``s_axil_arready``), in the same
+order of corners.
 
-The fault cases were not run on the release 2.0 and 2.1 views. On the release
-1.2 views all five failed their checks as expected (``make
-views-check-fault``), and the model timing check named the moved
-clock-to-output of ``irq`` (+101.7 ps against 60 ps allowed, both edges)
-and the missing hold arcs of ``s_axil_awaddr[3]``.
+The fault cases were last run on the release 1.2 views (``make
+views-check-fault``), where all five failed their checks as expected,
+and the model timing check named the moved clock-to-output of ``irq``
+(+101.7 ps against 60 ps allowed, both edges) and the missing hold arcs
+of ``s_axil_awaddr[3]``. They were not run on the views of the later
+releases, release 2.2 included.
 
 5 Limits
 ========
@@ -302,8 +298,9 @@ The points below were not checked, or hold only with a caveat.
   minimum periods were not compared.
 * The models hold no clock uncertainty, and their delays hold no
   derating. The chip must apply both to the model.
-* The models ask for up to 31.1 ps more hold than OpenSTA gives the
-  block, the most on ``m_axis_rx_tready`` in ``func`` at the slow corner.
+* The models ask for up to 38.9 ps more hold than OpenSTA gives the
+  block, the most on ``s_axil_awvalid`` at the slow corner in both
+  modes.
   The chip's own timer may agree with either.
 * The outputs ``s_axil_awready`` and ``s_axil_wready`` are one net
   inside the block. LEF cannot state this, so an antenna check on the
