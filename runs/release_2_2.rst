@@ -133,8 +133,12 @@ The metal-only ECO trial failed at first on run 99, with one Metal1
 spacing error between its output net and the VDD rail at the nearest
 spare inverter, which 29 rounds of the router left. The trial's patch
 now names another spare for its second inverter (commit cc0026a), and
-the trial passes with the masks from Metal5 up held. Its seven fault
-cases fail as expected on the nets of the new netlist.
+the trial passes with the masks from Metal5 up held, using 2 of 600
+free spares. Its seven fault cases fail as expected on the nets of the
+new netlist. ``signoff run signoff/lmac_eco_trial.toml --record`` on
+that trial gave SIGNOFF PASS for ``lmac135-eco-trial`` (30 checks,
+frozen 12 of 12, setup 0.143 ns, hold 0.086 ns), with its figures
+written to ``runs/signoff.csv``.
 
 4 Views
 =======
