@@ -149,3 +149,39 @@ a falling ``rst_bb_n`` in the ``shift`` models, which failed in release
 2.1, is now within the allowance. The largest differences are 38.9 ps
 on the hold of ``s_axil_awvalid``, on the safe side, and -6.9 ps on the
 setup of ``rst_sys_n`` in ``shift`` at the slow corner.
+
+5 Fresh clone and release run
+=============================
+
+A fresh clone of commit eb363b8 with an empty build folder and HOME in
+a scratch folder ran ``make signoff`` (16 min 47 s, status 0), then
+``signoff run signoff/lmac135.toml --release`` (9 min 49 s, status 1)
+and ``make views`` (8 min 43 s, status 0). The verdict lines are given
+below.
+
+.. code-block:: text
+
+   make signoff (fresh clone of eb363b8, 16 min 47 s, status 0)
+   PASS  mutants      2 of 2 items passed
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS lmac135: 31 passed; not applicable: rebuilt, levels, faults
+   9 passed, 0 failed                                   (own checks)
+   ECO cells used: 2 of 600 free spares                 (metal-only ECO trial)
+   Held masks unchanged: Metal5, Via4, TopVia1, TopMetal1, TopVia2, TopMetal2
+   base_checksums: all three equal runs/release_2_2/checksums.txt
+
+   signoff run signoff/lmac135.toml --release (9 min 49 s, status 1)
+   FAIL  mutants      1 of 2 items passed, 433 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 2 set aside)
+   SIGNOFF FAIL lmac135 (not signed off): 30 passed; failed: mutants; not applicable: rebuilt, levels, faults
+
+   make views (8 min 43 s, status 0)
+   8 passed, 0 failed
+   lef_footprint: PASS, outline and 356 pins equal, layer and rectangle
+
+At a release only the locked bench counts, and it catches 25 of the 30
+mutants of this RTL's draw. Every other check of the release run
+passes. The netlist, DEF and GDS of the clone equal those of run 99 in
+the working tree, and its LEF and two of its models compared equal to
+the working tree's byte for byte. ``.ci/run`` on a fresh clone of
+eb363b8 passed its 23 steps in 16 min 24 s.
