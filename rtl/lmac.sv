@@ -369,6 +369,7 @@ module lmac #(
   logic        build_idle;
   logic        beacon_reading;
   logic        template_hungry;
+  logic        template_due;
 
   // Channel access
   logic        grant_valid;
@@ -874,6 +875,7 @@ module lmac #(
     .build_request_ac     (build_request_ac),
     .build_request_index  (build_request_index),
     .template_hungry      (template_hungry),
+    .template_due         (template_due),
     .build_response       (build_response),
     .build_response_data  (build_response_data),
     .build_response_slot  (build_response_slot),
@@ -974,6 +976,7 @@ module lmac #(
     .build_idle           (build_idle),
     .beacon_reading       (beacon_reading),
     .template_hungry      (template_hungry),
+    .template_due         (template_due),
     .tx_start             (tx_start),
     .tx_start_ac          (tx_start_ac),
     .tx_start_beacon      (tx_start_beacon),

@@ -76,6 +76,7 @@ module lmac_queue_mgr #(
   input  logic [1:0]  build_request_ac,
   input  logic [5:0]  build_request_index,
   input  logic        template_hungry,
+  input  logic        template_due,
   output logic        build_response,
   output logic [63:0] build_response_data,
   output logic [5:0]  build_response_slot,
@@ -413,6 +414,30 @@ module lmac_queue_mgr #(
   assign want_build  = build_request & ~build_response;
   assign want_settle = settle_valid & ~settle_ready;
 
+  // Host accesses during a beacon
+  // While a beacon is short of template entries and its next read is due,
+  // a host access waits until two template reads have been served since
+  // the beacon became short or since the last host access. With a host
+  // access after every read, a read would take 12 cycles, 104 ns at
+  // 115 MHz, for eight bytes that the PHY takes in 100 ns.
+  logic [1:0] template_reads;
+  logic       table_held;
+  logic       start_table;
+
+  assign table_held  = template_due & (template_reads != 2'd2);
+  assign start_table = (mem_state == MEM_IDLE) & ~want_build & ~(want_settle & ~template_hungry) & want_table
+                     & ~table_held;
+
+  always_ff @(posedge clk_mac or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      template_reads <= 2'd0;
+    end else if (!template_hungry || start_table) begin
+      template_reads <= 2'd0;
+    end else if (build_response && build_request_beacon && template_reads != 2'd2) begin
+      template_reads <= template_reads + 2'd1;
+    end
+  end
+
   always_comb begin
     want_fetch    = 1'b0;
     want_fetch_ac = 2'd0;
@@ -718,7 +743,7 @@ module lmac_queue_mgr #(
             desc_mem_enable  <= 1'b1;
             desc_mem_address <= slot_address(settle_ac, settle_slot);
             mem_state        <= MEM_WAIT;
-          end else if (want_table) begin
+          end else if (want_table && !table_held) begin
             job              <= JOB_TABLE;
             desc_mem_enable  <= ~table_refused;
             desc_mem_address <= tbl_index;
@@ -1005,8 +1030,7 @@ module lmac_queue_mgr #(
   logic compose_first;
   logic compose_next;
 
-  assign table_write_taken = (mem_state == MEM_IDLE) & ~want_build & ~(want_settle & ~template_hungry) & want_table
-                           & tbl_write;
+  assign table_write_taken = start_table & tbl_write;
 
   assign compose_eval  = (mem_state == MEM_EVAL) & (job != JOB_TABLE) & (job != JOB_BUILD)
                        & (job != JOB_SETTLE) & (job != JOB_FETCH) & (job != JOB_SEARCH);

@@ -45,6 +45,7 @@ module lmac_tx_builder (
   output logic        build_idle,
   output logic        beacon_reading,
   output logic        template_hungry,
+  output logic        template_due,
   output logic        tx_start,
   output logic [1:0]  tx_start_ac,
   output logic        tx_start_beacon,
@@ -323,11 +324,15 @@ module lmac_tx_builder (
   assign beacon_reading = (mode == MODE_BEACON) & (phase != PHASE_IDLE)
                         & (template_wait | (source_issued < source_total));
 
-  // The queue manager serves only template reads and host accesses until
-  // the beacon holds two whole template entries, which the FIFOs hold
-  // back only once they are full. A job slipped in between two reads
-  // would add its five or six cycles to every entry.
+  // The queue manager serves only template reads, and a host access after
+  // every two of them, until the beacon holds two whole template entries,
+  // which the FIFOs hold back only once they are full. A job slipped in
+  // between two reads would add its five or six cycles to every entry.
   assign template_hungry = beacon_reading & ~(template_spare_valid & (template_halves == 2'd2));
+
+  // A further template read follows without waiting for room in the FIFOs
+  assign template_due = template_hungry & (source_issued < source_total)
+                      & ~(template_spare_valid & (template_halves != 2'd0) & ~template_push);
 
   assign template_push = (mode == MODE_BEACON) & (phase != PHASE_IDLE) & (template_halves != 2'd0)
                        & (source_pushed != source_total)
