@@ -300,8 +300,8 @@ block clears the tables in 256 cycles, and an access waits until
 ends with SLVERR and has no effect. A descriptor access takes one
 clk_mac cycle more than an access to the other tables, because the ring
 and slot of its index are registered before it starts. While a beacon
-reads its template, each descriptor access can also wait for one
-template read, at most 8 clk_mac cycles.
+reads its template, each descriptor access can also wait for two
+template reads, at most 16 clk_mac cycles.
 
 The table field of ``TABLE_CMD`` selects one of the following tables.
 

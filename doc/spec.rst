@@ -451,9 +451,25 @@ read while the last is pushed, and the sequencer starts no settlement,
 fetch or composition job until the builder holds two whole entries. That
 happens only once the TX FIFO and the builder's FIFO are full, and a job
 started then delays the next read by at most 6 cycles, while more than
-48 bytes wait in the FIFOs and the registers. A host table access can
-still come between two reads and delays one of them by at most 5
-cycles.
+48 bytes wait in the FIFOs and the registers.
+
+A host table access delays the next template read by at most 4 cycles.
+While the builder is short of entries and its next read does not wait
+for room in the FIFOs, the sequencer serves a host access only after two
+template reads, counted from the time the builder became short or from
+the previous host access. A host access that starts while the builder
+holds two entries or waits for room finds the FIFOs full.
+
+The template reads therefore meet the following budget at 115 MHz from
+the beacon's first byte on. Entry k is needed at the pins 100k ns after
+the first byte, and it reaches them as long after its return as entry 0
+did. Until the FIFOs are first full, entry k returns at most
+8k + 4 floor(k/2) cycles after entry 0, 10k cycles or 87k ns for even k.
+Entry 1 then returns 30.4 ns and entry 2 26.1 ns before its bytes are
+needed, and every later entry by more. Once the FIFOs are full, the
+reads outpace the PHY, and a job or a host access delays a read only
+while more than 48 bytes, 480 ns of the PHY's time, wait ahead of the
+pins.
 
 3.3 Host fetch latency
 ----------------------
