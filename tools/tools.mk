@@ -100,7 +100,7 @@ equiv-clone-fault: $(SYNTH_DIR)/reference/lmac_ref.v
 	@sed -f $(EQUIV_CLONE_CASE)/netlist.sed $(EQUIV_NETLIST) > build/equiv_fault/lmac.v
 	@! cmp -s $(EQUIV_NETLIST) build/equiv_fault/lmac.v || { echo "equivalence fault: the case changed nothing"; exit 1; }
 	@! tclsh tools/equiv.tcl build/equiv_fault/lmac.v $(SYNTH_DIR) build/equiv_fault/work > build/equiv_fault/equiv.log 2>&1
-	@grep "takes GATE from net5782" build/equiv_fault/equiv.log
+	@grep "takes GATE from net6097" build/equiv_fault/equiv.log
 	@echo "The equivalence job stopped on a clone with another enable as expected"
 
 # --------------------------------------------------------------------
