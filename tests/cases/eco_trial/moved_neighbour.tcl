@@ -3,6 +3,6 @@
 # Wires of a net outside the patch removed
 # ====================================================================
 
-set neighbour [$block findNet _05543_]
+set neighbour [$block findNet _05575_]
 odb::dbWire_destroy [$neighbour getWire]
 puts "Case edit: wires of [$neighbour getName] removed"
