@@ -403,6 +403,7 @@ signoff: final benches
 	$(MAKE) release-checksums || status=1; \
 	$(MAKE) release-rtl-patch-check || status=1; \
 	$(MAKE) release-rtl-21-patch-check || status=1; \
+	$(MAKE) release-rtl-22-patch-check || status=1; \
 	exit $$status
 
 # Synthesis through placement. Each stage stops on its own checks: a
@@ -420,9 +421,9 @@ ci-spare-cells-fault: place
 ci:
 	scripts/run_steps signoff-bench bench-115 bench-cases bench-cases-fault bench-faults-before \
 	  bench-faults-before-fault bench-faults-mutant bench-faults-21-before bench-faults-21-before-fault \
-	  benches-fault bench-survivors-mutants-fault ci-flow equiv equiv-clone-fault \
-	  early check-floorplan check-floorplan-fault check-chains-fault clock-balance-fault ci-spare-cells \
-	  ci-spare-cells-fault gating-crossing gating-crossing-fault
+	  bench-faults-22-before bench-faults-22-before-fault benches-fault bench-survivors-mutants-fault ci-flow \
+	  equiv equiv-clone-fault early check-floorplan check-floorplan-fault check-chains-fault clock-balance-fault \
+	  ci-spare-cells ci-spare-cells-fault gating-crossing gating-crossing-fault
 
 # --------------------------------------------------------------------
 # Scripts by hand

@@ -23,7 +23,8 @@ BENCH_CASES_PERIODS := 7407:clk_mac=7.407,clk_cfg=14.814 8695:clk_mac=8.695,clk_
 # The bench takes at most twelve runs, which the existing runs fill, so
 # the added runs are judged on a second copy that lists them alone, the
 # cases of the function faults of release 2.0 on a third, those of
-# release 2.1 on a fourth and those of the surviving mutants on a fifth.
+# release 2.1 on a fourth, those of the surviving mutants on a fifth and
+# the case of release 2.2 on a sixth.
 # Both periods run side by side, and the target fails at the end if any
 # of the sign-off runs failed.
 bench-cases:
@@ -33,6 +34,7 @@ bench-cases:
 	  ( result=0; eval $(MAKE) --no-print-directory bench-cases-period $$settings || result=1; \
 	    eval $(MAKE) --no-print-directory bench-faults-period $$settings || result=1; \
 	    eval $(MAKE) --no-print-directory bench-faults-21-period $$settings || result=1; \
+	    eval $(MAKE) --no-print-directory bench-faults-22-period $$settings || result=1; \
 	    eval $(MAKE) --no-print-directory bench-survivors-period $$settings || result=1; \
 	    exit $$result ) > $(BENCH_CASES_DIR)-$${entry%%:*}.log 2>&1 & \
 	done; \
@@ -417,6 +419,128 @@ bench-faults-21-before-fault:
 	@echo "The check failed on a wrong message and on a wrong period as expected"
 
 # ====================================================================
+# Cases of the function fault of release 2.2
+# ====================================================================
+
+# runs.txt names each added run, the periods at which it must fail on
+# the release 2.2 RTL and the start of that failure, as for release 2.1.
+# The runs go on a sixth copy, after the cases of the grade and of
+# releases 2.0 and 2.1, and must pass on rtl/ at both periods. A list
+# may name a run twice, so the runs are taken once each.
+FAULTS22_FOLDER     := tests/cases/function_faults_2_2
+FAULTS22_PATCH      := $(FAULTS22_FOLDER)/tb_faults.patch
+FAULTS22_LIST       := $(FAULTS22_FOLDER)/runs.txt
+FAULTS22_RUNS        = $(shell sed -n 's/^\([a-z_0-9][a-z_0-9]*\) .*/+test=\1/p' $(FAULTS22_LIST) | sort -u)
+FAULTS22_RTL_PATCH  := $(FAULTS22_FOLDER)/release_2_2_rtl.patch
+FAULTS22_RTL_COMMIT := 7b330df
+FAULTS22_OUT        ?= build/signoff/bench-faults-22-before
+FAULTS22_TOP        := lmac_faults22_tb
+
+.PHONY: bench-faults-22-period bench-faults-22-before bench-faults-22-before-period \
+        bench-faults-22-before-fault release-rtl-22-patch release-rtl-22-patch-check
+
+bench-faults-22-period:
+	@mkdir -p $(BENCH_CASES_DIR)
+	@scripts/source_copy $(BENCH_CASES_COPY)/faults22_src $(BENCH_CASES_PATCH) $(FAULT_CASES_PATCH) $(FAULTS21_PATCH) \
+	  $(FAULTS22_PATCH) $(BENCH_CASES_CLOCKS) > /dev/null
+	@$(call bench_cases_runs,$(BENCH_CASES_COPY)/faults22_src,$(BENCH_CASES_COPY)/faults22,$(FAULTS22_RUNS))
+	@status=0; \
+	signoff run $(BENCH_CASES_CONFIG) -j $(BENCH_CASES_JOBS) -D source=$(BENCH_CASES_COPY)/faults22 --only bench -v \
+	  --out build/signoff/bench-faults-22-$(BENCH_CASES_PERIOD) > $(BENCH_CASES_COPY)/faults22.log 2>&1 || status=1; \
+	echo "Fault case of release 2.2 at $(BENCH_CASES_PERIOD) ps"; \
+	grep -E "^(PASS|FAIL) |(pass|fail) run/" $(BENCH_CASES_COPY)/faults22.log | sed 's/; see .*//' || status=1; \
+	test $(words $(FAULTS22_RUNS)) -gt 0 || status=1; \
+	test $$(grep -c "pass run/" $(BENCH_CASES_COPY)/faults22.log) -eq $(words $(FAULTS22_RUNS)) || status=1; \
+	exit $$status
+
+# --------------------------------------------------------------------
+# The same runs on the release 2.2 RTL
+# --------------------------------------------------------------------
+
+# As for release 2.1, at a period that the list gives a run must fail
+# with its message, and at any other period it must pass. While rtl/ is
+# the release 2.2 RTL the patch holds no change and is left out.
+bench-faults-22-before:
+	@status=0; \
+	for entry in $(BENCH_CASES_PERIODS); do \
+	  $(MAKE) --no-print-directory bench-faults-22-before-period BENCH_CASES_PERIOD=$${entry%%:*} \
+	    BENCH_CASES_CLOCKS="$$(echo $${entry#*:} | tr , ' ')" > $(BENCH_CASES_DIR)-before22-$${entry%%:*}.log 2>&1 & \
+	done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for entry in $(BENCH_CASES_PERIODS); do cat $(BENCH_CASES_DIR)-before22-$${entry%%:*}.log; done; \
+	exit $$status
+
+bench-faults-22-before-period:
+	@mkdir -p $(BENCH_CASES_DIR)
+	@test -f $(FAULTS22_RTL_PATCH) || { echo "bench-faults-22-before: no $(FAULTS22_RTL_PATCH)"; exit 1; }
+	@rtl_patch=$(FAULTS22_RTL_PATCH); \
+	if ! grep -q '^--- ' $(FAULTS22_RTL_PATCH); then \
+	  rtl_patch=""; echo "$(FAULTS22_RTL_PATCH) holds no change, so rtl/ is taken as the release 2.2 RTL"; \
+	fi; \
+	scripts/source_copy $(BENCH_CASES_COPY)/before22_src $(BENCH_CASES_PATCH) $(FAULT_CASES_PATCH) $(FAULTS21_PATCH) \
+	  $(FAULTS22_PATCH) $$rtl_patch $(BENCH_CASES_CLOCKS) > /dev/null
+	@$(call bench_cases_runs,$(BENCH_CASES_COPY)/before22_src,$(BENCH_CASES_COPY)/before22,$(FAULTS22_RUNS))
+	-@signoff run $(BENCH_CASES_CONFIG) -j $(BENCH_CASES_JOBS) -D source=$(BENCH_CASES_COPY)/before22 --only bench -v \
+	  --out $(FAULTS22_OUT)-$(BENCH_CASES_PERIOD) > $(BENCH_CASES_COPY)/before22.log 2>&1
+	@echo "Fault case on the release 2.2 RTL at $(BENCH_CASES_PERIOD) ps"
+	@status=0; count=0; \
+	while read -r name periods message; do \
+	  case $$name in ''|'#'*) continue ;; esac; \
+	  count=$$((count + 1)); \
+	  line=$$(grep -F "run/test=$$name:" $(BENCH_CASES_COPY)/before22.log | grep -E "^ *(pass|fail) run/" | sed 's/; see .*//'); \
+	  case ",$$periods," in *,all,*|*,$(BENCH_CASES_PERIOD),*) due=fail ;; *) due=pass ;; esac; \
+	  if [ -z "$$message" ]; then echo "$$name: no periods or message in the list"; status=1; \
+	  elif [ -z "$$line" ]; then echo "$$name: no outcome"; status=1; \
+	  elif [ $$due = pass ]; then \
+	    if echo "$$line" | grep -q "^ *pass "; then echo "$$name: passed, as it must at this period"; \
+	    else echo "$$name: failed at a period where it must pass:$$line"; status=1; fi; \
+	  elif echo "$$line" | grep -q "^ *pass "; then echo "$$name: passed on the release 2.2 RTL"; status=1; \
+	  elif echo "$$line" | grep -qF "BENCH FAIL $$name: $$message"; then echo "$$name: failed as expected"; \
+	  else echo "$$name: failed otherwise:$$line"; status=1; fi; \
+	done < $(FAULTS22_LIST); \
+	test $$count -gt 0 || { echo "no runs in $(FAULTS22_LIST)"; status=1; }; \
+	exit $$status
+
+# --------------------------------------------------------------------
+# Generated patch back to the release 2.2 RTL
+# --------------------------------------------------------------------
+
+release-rtl-22-patch:
+	@{ printf '%s\n' "# ====================================================================" \
+	    "# release_2_2_rtl.patch" "# From rtl/ back to the RTL of release 2.2" \
+	    "# ====================================================================" "" \
+	    "# Written by 'make release-rtl-22-patch' from git (rtl/ against commit $(FAULTS22_RTL_COMMIT))." ""; \
+	  git diff -R $(FAULTS22_RTL_COMMIT) -- rtl; } > $(FAULTS22_RTL_PATCH)
+	@echo "release-rtl-22-patch: wrote $(FAULTS22_RTL_PATCH)"
+	@grep -q '^--- ' $(FAULTS22_RTL_PATCH) || \
+	  echo "release-rtl-22-patch: rtl/ is the release 2.2 RTL, so the patch holds no change"
+
+release-rtl-22-patch-check:
+	@mkdir -p build/fault
+	@git rev-parse --verify -q $(FAULTS22_RTL_COMMIT)^{commit} > /dev/null || \
+	  { echo "release-rtl-22-patch-check: no commit $(FAULTS22_RTL_COMMIT) in this clone"; exit 1; }
+	@$(MAKE) --no-print-directory release-rtl-22-patch FAULTS22_RTL_PATCH=build/fault/release_2_2_rtl.patch > /dev/null
+	@cmp -s build/fault/release_2_2_rtl.patch $(FAULTS22_RTL_PATCH) || \
+	  { echo "release-rtl-22-patch-check: $(FAULTS22_RTL_PATCH) differs from git"; exit 1; }
+	@echo "release-rtl-22-patch-check: $(FAULTS22_RTL_PATCH) equals the patch written from git"
+
+# --------------------------------------------------------------------
+# Fault case of the check on the release 2.2 RTL
+# --------------------------------------------------------------------
+
+# The run fails only at 8,695 ps, so the check runs there. The list
+# gives the run a wrong message and, on a second line, only a period at
+# which it passes, and the check must fail on both.
+bench-faults-22-before-fault:
+	@mkdir -p build/fault
+	@! $(MAKE) --no-print-directory bench-faults-22-before-period FAULTS22_LIST=$(FAULTS22_FOLDER)/runs_fault.txt \
+	  BENCH_CASES_DIR=build/fault/bench_faults_22 FAULTS22_OUT=build/signoff/bench-faults-22-fault \
+	  BENCH_CASES_PERIOD=8695 BENCH_CASES_CLOCKS="clk_mac=8.695 clk_cfg=17.39" > build/fault/bench_faults_22.log 2>&1
+	@grep "beacon_host_access: failed otherwise" build/fault/bench_faults_22.log | cut -c1-160
+	@grep "beacon_host_access: failed at a period where it must pass" build/fault/bench_faults_22.log | cut -c1-160
+	@echo "The check failed on a wrong message and on a wrong period as expected"
+
+# ====================================================================
 # Cases of the surviving mutants
 # ====================================================================
 
@@ -499,7 +623,7 @@ bench-survivors-mutants-fault:
 # list of cases names must stand in the configuration.
 BENCHES_DIR    := build/benches
 BENCHES_CONFIG := signoff/lmac_benches.toml
-BENCHES_RUNS    = $(BENCH_CASES_RUNS) $(FAULT_CASES_RUNS) $(FAULTS21_RUNS) $(SURVIVORS_RUNS)
+BENCHES_RUNS    = $(BENCH_CASES_RUNS) $(FAULT_CASES_RUNS) $(FAULTS21_RUNS) $(SURVIVORS_RUNS) $(FAULTS22_RUNS)
 
 .PHONY: benches benches-check benches-fault
 
@@ -509,6 +633,8 @@ benches:
 	  $(FAULTS21_PATCH)
 	@scripts/bench_copy $(BENCHES_DIR)/$(SURVIVORS_TOP).sv $(SURVIVORS_TOP) $(BENCH_CASES_PATCH) $(FAULT_CASES_PATCH) \
 	  $(FAULTS21_PATCH) $(SURVIVORS_PATCH)
+	@scripts/bench_copy $(BENCHES_DIR)/$(FAULTS22_TOP).sv $(FAULTS22_TOP) $(BENCH_CASES_PATCH) $(FAULT_CASES_PATCH) \
+	  $(FAULTS21_PATCH) $(FAULTS22_PATCH)
 	@$(MAKE) --no-print-directory benches-check
 
 benches-check:

@@ -34,6 +34,16 @@ plusargs  = ["+test=rx_stall_reset", "+test=bar_peer_address", "+test=reset_sys_
              "+test=cut_response_counts", "+test=cut_damaged_counts", "+test=beacon_supply"]
 
 # --------------------------------------------------------------------
+# Case of the function fault of release 2.2
+# --------------------------------------------------------------------
+
+[[extra_bench]]
+top       = "lmac_faults22_tb"
+files     = ["model/lmac_ref_pkg.sv", "build/benches/lmac_faults22_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=beacon_host_access"]
+
+# --------------------------------------------------------------------
 # Cases of the surviving mutants
 # --------------------------------------------------------------------
 
