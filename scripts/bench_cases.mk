@@ -540,6 +540,30 @@ bench-faults-22-before-fault:
 	@grep "beacon_host_access: failed at a period where it must pass" build/fault/bench_faults_22.log | cut -c1-160
 	@echo "The check failed on a wrong message and on a wrong period as expected"
 
+# --------------------------------------------------------------------
+# Fault case of the wait bound
+# --------------------------------------------------------------------
+
+# On RTL that serves no host table access until the beacon holds two
+# template entries, the run must fail on its wait bound at 7,407 ps,
+# where the beacons themselves do not run dry. Not in CI.
+FAULTS22_WAIT_PATCH    := $(FAULTS22_FOLDER)/host_wait_fault.patch
+FAULTS22_WAIT_EXPECTED := BENCH FAIL beacon_host_access: descriptor read during beacon
+FAULTS22_WAIT_DIR      := $(BENCH_CASES_DIR)/host_wait
+
+.PHONY: bench-faults-22-wait-fault
+bench-faults-22-wait-fault:
+	@mkdir -p $(FAULTS22_WAIT_DIR)
+	@scripts/source_copy $(FAULTS22_WAIT_DIR)/src $(BENCH_CASES_PATCH) $(FAULT_CASES_PATCH) $(FAULTS21_PATCH) \
+	  $(FAULTS22_PATCH) $(FAULTS22_WAIT_PATCH) > /dev/null
+	@$(call bench_cases_runs,$(FAULTS22_WAIT_DIR)/src,$(FAULTS22_WAIT_DIR)/added,+test=beacon_host_access)
+	-@signoff run $(BENCH_CASES_CONFIG) -j $(BENCH_CASES_JOBS) -D source=$(FAULTS22_WAIT_DIR)/added --only bench -v \
+	  --out build/signoff/bench-faults-22-wait > $(FAULTS22_WAIT_DIR)/added.log 2>&1
+	@grep -E "(pass|fail) run/" $(FAULTS22_WAIT_DIR)/added.log | sed 's/; see .*//'
+	@grep -qF "$(FAULTS22_WAIT_EXPECTED)" $(FAULTS22_WAIT_DIR)/added.log || \
+	  { echo "bench-faults-22-wait-fault: the run did not fail on its wait bound"; exit 1; }
+	@echo "The run failed on its wait bound as expected"
+
 # ====================================================================
 # Cases of the surviving mutants
 # ====================================================================
