@@ -1592,11 +1592,13 @@ clk_mac period for the uncertainty (0.223 ns), the capture register's
 setup (0.35 to 0.45 ns, by the slew of its net) and the wire. The read
 data therefore goes from the macro pins straight into a register beside
 them, and the SRAM clocks arrive 0.55 to 0.65 ns before the registers',
-an offset that counts in the clk_mac skew. At least 0.524 ns is needed:
-the TX staging read of release 1.2 had 1.126 ns of slack with its SRAM
-clocks 0.40 ns early, and the shorter period takes 1.288 ns of it less
-the 0.038 ns of smaller uncertainty. The single-port macros (5.15 ns)
-keep about 1.8 ns.
+an offset that counts in the clk_mac skew. The TX staging read of
+release 1.2 had 1.126 ns of slack with its SRAM clocks 0.40 ns early,
+and the shorter period takes 1.288 ns of it less the 0.038 ns of smaller
+uncertainty, which estimates the need at 0.524 ns. The layout of release
+2.3 shows it to be about 0.39 ns: its reads keep 0.122 and 0.129 ns of
+slack with the clocks 0.515 and 0.508 ns early. The single-port macros
+(5.15 ns) keep about 1.8 ns.
 
 For the grade the clock stage (section 7.2) places every SRAM clock pin
 between 0.55 and 0.65 ns before the latest register of its domain, on

@@ -159,9 +159,9 @@ export CLOCK_GATE_CELL        = sg13g2_slgcp_1
 export GATED_BUFFER           = sg13g2_buf_4
 export GATED_ALLOWANCE        = 0.1
 # The SRAM clocks arrive up to the allowance before the latest register
-# of their domain. The TX staging reads of the 512x32 macros need at
-# least 0.524 ns at 135 MHz, so their clock pins come no later than the
-# least offset. The skew limit of 0.7 ns counts the offset. The routed
+# of their domain. The TX staging reads of the 512x32 macros need about
+# 0.4 ns at 135 MHz (0.524 ns by the estimate from release 1.2), so their
+# clock pins come no later than the least offset. The skew limit of 0.7 ns counts the offset. The routed
 # tree led the latest register by up to 0.19 ns more than the estimate
 # without correction did (layout runs 97 to 99), so the estimate's latest
 # register is raised by 0.12 ns, which keeps a routed pin within
