@@ -138,9 +138,9 @@ eco-trial-faults:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0 -a $$passed -gt 0
 
-# A rebuild of release 2.2 must give the netlist, DEF and GDS whose
+# A rebuild of release 2.3 must give the netlist, DEF and GDS whose
 # checksums its record holds, and a changed sum must fail the compare
-RELEASE_CHECKSUMS := runs/release_2_2/checksums.txt
+RELEASE_CHECKSUMS := runs/release_2_3/checksums.txt
 CHECKSUM_CASE     := tests/cases/base_checksums
 
 .PHONY: release-checksums release-checksums-fault

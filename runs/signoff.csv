@@ -37,33 +37,33 @@ lmac135,bench_cycles,77802
 lmac135,bench_response_latency_ns,125
 lmac135,bench_rx_delivered_permille,1000
 lmac135,bench_tx_burst_permille,1000
-lmac135,cell_area_um2,896595
+lmac135,cell_area_um2,893757
 lmac135,core_area_um2,2.49325e+06
 lmac135,die_area_um2,2.67283e+06
 lmac135,excepted_endpoints,1402
 lmac135,exceptions,14
-lmac135,hold_slack_ns,0.085873
+lmac135,hold_slack_ns,0.115291
 lmac135,max_delays_ns,7.407
 lmac135,period_ns,7.407
-lmac135,power_mw,29.7524
-lmac135,setup_slack_ns,0.143233
-lmac135,synth_cells,34557
-lmac135,timed_endpoints,49631
-lmac135,wire_length_um,3.52271e+06
+lmac135,power_mw,29.8106
+lmac135,setup_slack_ns,0.062967
+lmac135,synth_cells,34566
+lmac135,timed_endpoints,49637
+lmac135,wire_length_um,3.52148e+06
 lmac135-eco-trial,bench_cycles,77802
 lmac135-eco-trial,bench_response_latency_ns,125
 lmac135-eco-trial,bench_rx_delivered_permille,1000
 lmac135-eco-trial,bench_tx_burst_permille,1000
-lmac135-eco-trial,cell_area_um2,896595
+lmac135-eco-trial,cell_area_um2,893757
 lmac135-eco-trial,core_area_um2,2.49325e+06
 lmac135-eco-trial,die_area_um2,2.67283e+06
 lmac135-eco-trial,excepted_endpoints,1402
 lmac135-eco-trial,exceptions,14
-lmac135-eco-trial,hold_slack_ns,0.085868
+lmac135-eco-trial,hold_slack_ns,0.115291
 lmac135-eco-trial,max_delays_ns,7.407
 lmac135-eco-trial,period_ns,7.407
-lmac135-eco-trial,power_mw,29.7528
-lmac135-eco-trial,setup_slack_ns,0.143233
-lmac135-eco-trial,synth_cells,34557
-lmac135-eco-trial,timed_endpoints,49631
-lmac135-eco-trial,wire_length_um,3.52296e+06
+lmac135-eco-trial,power_mw,29.8106
+lmac135-eco-trial,setup_slack_ns,0.062967
+lmac135-eco-trial,synth_cells,34566
+lmac135-eco-trial,timed_endpoints,49637
+lmac135-eco-trial,wire_length_um,3.52179e+06
