@@ -17,16 +17,16 @@ die is 3,273.60 by 816.48 um (2,672,829 um2, aspect ratio 4.01), with the
 long side east-west. Its function is given in the Pelotas-LMAC
 specification and its ports in the Pelotas-LMAC interface.
 
-Release 2.2 is the 135 MHz speed grade of the block with the function
-faults of release 2.1 mended. It keeps the footprint of release 1.1. The
-outline, the port list and every pin with its layer, rectangle, edge and
-order are those of release 1.1, so the chip floorplan made for release
-1.x takes the 2.2 abstract unchanged. Inside the outline the layout is
-new, made from changed RTL, and every mask is new. The block holds 8,125
-flip-flops and 47,295 placed cells. Sections 12 to 14 list what changed
-for the chip in releases 2.2, 2.1 and 2.0. Every figure in these notes
-comes from the release 2.2 layout (layout run 99) unless it names
-another release.
+Release 2.3 is the 135 MHz speed grade of the block with the function
+faults of releases 2.1 and 2.2 mended. It keeps the footprint of
+release 1.1. The outline, the port list and every pin with its layer,
+rectangle, edge and order are those of release 1.1, so the chip
+floorplan made for release 1.x takes the 2.3 abstract unchanged. Inside
+the outline the layout is new, made from changed RTL, and every mask is
+new. The block holds 8,127 flip-flops and 47,114 placed cells. Sections
+12 to 15 list what changed for the chip in releases 2.3, 2.2, 2.1 and
+2.0. Every figure in these notes comes from release 2.3 (layout run 100)
+unless it names another release.
 
 2 Views
 =======
@@ -49,7 +49,7 @@ SDC          One flat file for each mode, ``func`` and ``shift``, written on
              build machine
 ===========  ==================================================================
 
-In release 2.2 every view is made from the new layout. The LEF keeps
+In release 2.3 every view is made from the new layout. The LEF keeps
 the outline and the layer and rectangle of all 356 pins of the release
 1.1 footprint, and ``make views`` compares it with that footprint. Only
 its obstructions and the pins' antenna figures follow the new layout.
@@ -119,10 +119,10 @@ taken as aligned at the block pins and 50 ps of hold uncertainty. Inside
 the block the clk_cfg tree is delayed at its root to the mean arrival of
 the clk_mac registers that exchange paths with it. The chip's clock tree
 must therefore balance the two at the pins and keep their misalignment
-there within 50 ps. In the release 2.2 layout the clk_cfg registers
-arrive 0.033 ns after the mean of the clk_mac registers that exchange
-paths with them at the slow corner, on the placement estimates of the
-clock stage (1.609 against 1.576 ns).
+there within 50 ps. In release 2.3 (layout run 100) the clk_cfg
+registers arrive 0.029 ns before the mean of the clk_mac registers that
+exchange paths with them at the slow corner, on the placement estimates
+of the clock stage (1.478 against 1.507 ns).
 
 The insertion delay of each clock, from its pin to the latest of its
 sinks, and the skew of each domain are listed below by corner. They come
@@ -135,10 +135,10 @@ each domain at every corner.
 Clock      Sinks  Slow (ns)         Typical (ns)      Fast (ns)         Skew (ns), slow, typ,
                                                                         fast
 =========  =====  ================  ================  ================  =====================
-clk_mac    6,156  1.948             1.216             0.802             0.671, 0.432, 0.299
-clk_cfg    548    1.715             1.069             0.705             0.082, 0.058, 0.043
-clk_bb     506    1.340             0.821             0.540             0.107, 0.060, 0.039
-clk_sys    929    1.623             1.033             0.707             0.526, 0.363, 0.272
+clk_mac    6,158  1.777             1.118             0.736             0.583, 0.373, 0.253
+clk_cfg    548    1.579             0.985             0.650             0.088, 0.055, 0.042
+clk_bb     506    1.363             0.845             0.557             0.082, 0.055, 0.041
+clk_sys    929    1.554             0.967             0.646             0.548, 0.319, 0.207
 =========  =====  ================  ================  ================  =====================
 
 The skew is the spread of the arrivals over all sinks of the domain,
@@ -149,22 +149,27 @@ register and, where one more delay cell would take them under that,
 up to one buffer beyond the allowance of 0.62 ns. Every other SRAM clock
 pin comes at most 0.62 ns before the latest register of its domain. The
 stage places these pins on its estimate of the tree with the latest
-register raised by 0.12 ns, because the routed tree ends later than the
-estimate. In the routed block of release 2.2 (layout run 99) the TX
-staging read clocks arrive 0.561 ns (``u_txs0``) and 0.583 ns
+register raised by 0.12 ns, because the routed tree ended up to 0.19 ns
+later than the estimate in the layouts of releases 2.1 and 2.2. In the
+routed block of release 2.3 (layout run 100) the TX
+staging read clocks arrive 0.515 ns (``u_txs0``) and 0.508 ns
 (``u_txs1``) before the latest clk_mac register at the slow corner. This
-offset gives the SRAM reads their time at 135 MHz. The earliest clk_mac
-and clk_sys sinks are SRAM clock pins (``u_bitmap`` and ``u_rxs0`` at
-every corner), which is why those two domains show most of the skew.
+is less than the 0.55 ns at which the clock stage placed them, since
+this routed tree ended earlier than the raised estimate. The offset
+still gives the SRAM reads their time at 135 MHz, with setup slacks of 0.122 ns (``u_txs0``) and 0.129 ns
+(``u_txs1``) at the slow corner. The earliest clk_mac and clk_sys sinks
+are SRAM clock pins (``u_desc`` and ``u_rxs0`` at the slow and typical
+corners, ``u_peer`` and ``u_txs1`` at the fast corner), which is why
+those two domains show most of the skew.
 
 The timing models carry the late and the early tree path of each clock,
 which the view checks compare with the block's own timing (Pelotas-LMAC
 hand-off views, section 4). Their values are lower than those above
-(clk_mac 1.510 ns late at the slow corner), because the models hold no
+(clk_mac 1.418 ns late at the slow corner), because the models hold no
 derating and take no transition time at the clock pin.
 
-Inside the block 4,792 of the 8,125 flip-flops are behind one of 219
-clock gates (131 gates and 88 clones), which are held open in ``shift``.
+Inside the block 4,792 of the 8,127 flip-flops are behind one of 216
+clock gates (131 gates and 85 clones), which are held open in ``shift``.
 
 In ``shift`` every clock pin is driven at 20 MHz from the tester with one
 phase.
@@ -278,7 +283,7 @@ A descriptor table access takes one clk_mac cycle more than an access
 to the other tables, because the ring and slot of its index are
 registered before it starts, so the write response of ``TABLE_CMD`` for
 a descriptor comes one cycle later. While a beacon reads its template, a
-descriptor access can also wait for one template read, at most 8
+descriptor access can also wait for two template reads, at most 16
 clk_mac cycles (Pelotas-LMAC interface, section 6).
 
 A host read of an event counter returns all 32 bits as they stood
@@ -303,21 +308,21 @@ The chip grid connects to them from TopMetal2 anywhere along their length.
 The static drop limit of 3% of the supply is split between the levels. The
 block takes 1% (12 mV at 1.2 V) from its pins to its cells, and 2% (24 mV)
 is left to the chip from the pads to the block pins. The block's drop is
-computed with the TopMetal1 pins as ideal supplies, and it is 0.118%
-(1.41 mV) at worst.
+computed with the TopMetal1 pins as ideal supplies, and it is 0.062%
+(0.74 mV) at worst.
 
-The workload of the testbench draws 29.75 mW at the typical corner,
+The workload of the testbench draws 29.81 mW at the typical corner,
 against the goal of 31.0 mW. The power is listed below by group and by
 kind, from the workload activity of the sign-off run.
 
 ==================  ==========  ====================  ==========
 Group               Power (mW)  Kind                  Power (mW)
 ==================  ==========  ====================  ==========
-Clock network       9.503       Internal              23.821
-Sequential          17.160      Switching             5.918
-Combinational       1.010       Leakage               0.013
+Clock network       9.539       Internal              23.908
+Sequential          17.184      Switching             5.890
+Combinational       1.009       Leakage               0.013
 SRAM macros         2.079
-Total               29.752      Total                 29.752
+Total               29.811      Total                 29.811
 ==================  ==========  ====================  ==========
 
 The spare cells draw leakage only.
@@ -326,19 +331,19 @@ The spare cells draw leakage only.
 ======
 
 Every flip-flop is a scan flip-flop, and chain n runs from ``scan_in[n]``
-to ``scan_out[n]``. The chains of release 2.2 are listed below. Each
+to ``scan_out[n]``. The chains of release 2.3 are listed below. Each
 chain that changes domain holds one lockup latch. The flip-flops within
 a domain are ordered by clock branch, so the order differs from every
 earlier release. The placement stage writes the listing of the chains
 to ``build/lmac/place/scan_chains.txt``, one line for each flip-flop and
 latch, and the listing of the release layout is kept with the records
-(``runs/release_2_2/scan_chains.txt``). The spare flip-flops are in no
+(``runs/release_2_3/scan_chains.txt``). The spare flip-flops are in no
 chain.
 
 ==========  =================  ===========================  ==================================
 Chains      Domains            Ports                        Flip-flops
 ==========  =================  ===========================  ==================================
-0 to 5      clk_mac            ``scan_in[5:0]``,            1,024 or 1,025 each
+0 to 5      clk_mac            ``scan_in[5:0]``,            1,025 each
                                ``scan_out[5:0]``
 6           clk_sys, clk_cfg   ``scan_in[6]``,              989 (924 clk_sys, 65 clk_cfg) and
                                ``scan_out[6]``              one lockup latch
@@ -359,22 +364,22 @@ the memories are tested only through the functional paths.
 10 Results
 ==========
 
-The main results of release 2.2 (layout run 99) are listed below
+The main results of release 2.3 (layout run 100) are listed below
 against their limits. Sign-off of the level ``lmac135`` passed on this
 layout, with 30 checks passed and four not applicable.
 
 =================================  ======================  ======================
-Result                             Release 2.2             Limit or goal
+Result                             Release 2.3             Limit or goal
 =================================  ======================  ======================
-Setup slack, worst                 0.143 ns (func, slow)   0 ns
-Hold slack, worst                  0.086 ns (fast)         0 ns
-Skew, worst domain                 0.671 ns (clk_mac)      0.7 ns
-Insertion delay, worst domain      1.948 ns (clk_mac)      2.7 ns
-Hold buffers                       1.02% of cells          8%, goal 1.3%
-Workload power, typical            29.75 mW                goal 31.0 mW
-Static drop in the block           0.118% (1.41 mV)        1% (12 mV)
+Setup slack, worst                 0.063 ns (func, slow)   0 ns
+Hold slack, worst                  0.115 ns (fast)         0 ns
+Skew, worst domain                 0.583 ns (clk_mac)      0.7 ns
+Insertion delay, worst domain      1.777 ns (clk_mac)      2.7 ns
+Hold buffers                       0.82% of cells          8%, goal 1.3%
+Workload power, typical            29.81 mW                goal 31.0 mW
+Static drop in the block           0.062% (0.74 mV)        1% (12 mV)
 Longest scan chain                 1,025 flip-flops        1,100
-Spare reach                        135.2 um                150 um
+Spare reach                        135.7 um                150 um
 Router and DRC violations          0                       0
 =================================  ======================  ======================
 
@@ -386,45 +391,45 @@ netlist.
 =============================  =======  ===========  ==============
 Cause                          Cells    Area (um2)   Share of cells
 =============================  =======  ===========  ==============
-SRAM input pins                707      6,920.1      0.77%
-Scan shift                     35       254.0        0.03%
-clk_mac to clk_cfg             160      1,184.8      0.13%
-Other                          104      769.3        0.09%
-Total                          1,006    9,128.2      1.02%
+SRAM input pins                590      5,793.4      0.65%
+Scan shift                     22       159.7        0.02%
+clk_mac to clk_cfg             110      805.6        0.09%
+Other                          76       566.1        0.06%
+Total                          798      7,324.7      0.82%
 =============================  =======  ===========  ==============
 
-The standard-cell area of the final netlist is 896,595 um2, 9,979 um2 of
-it spare cells, and the budget is 8% of it. Without the spares the hold
-buffers take 1.03%, within the goal of 1.3%. No spare cell is used as a
-hold delay. Of the other hold buffers, 35 lie on paths from input
+The standard-cell area of the final netlist is 893,757 um2, 10,378 um2
+of it spare cells, and the budget is 8% of it. Without the spares the
+hold buffers take 0.83%, within the goal of 1.3%. No spare cell is used
+as a hold delay. Of the other hold buffers, 36 lie on paths from input
 ports.
 
 Setup and hold slack in both modes are listed below at the three
 corners, from sign-off with its extracted parasitics. The gating columns
-are the clock-gating checks at the enables of the 219 gates, by the own
+are the clock-gating checks at the enables of the 216 gates, by the own
 check with the same parasitics.
 
 =====  ===============  ==========  =========  ==============  =============
 Mode   Corner           Setup (ns)  Hold (ns)  Gating setup    Gating hold
                                                (ns)            (ns)
 =====  ===============  ==========  =========  ==============  =============
-func   slow_1p08V_125C  0.143       0.295      0.674           1.007
-func   typ_1p20V_25C    2.999       0.160      3.268           0.573
-func   fast_1p32V_m40C  3.860       0.086      4.738           0.328
-shift  slow_1p08V_125C  3.809       0.295      34.603          1.007
-shift  typ_1p20V_25C    5.224       0.160      36.144          0.573
-shift  fast_1p32V_m40C  5.998       0.086      37.006          0.328
+func   slow_1p08V_125C  0.063       0.323      1.191           0.881
+func   typ_1p20V_25C    2.813       0.196      3.621           0.514
+func   fast_1p32V_m40C  3.689       0.115      4.929           0.314
+shift  slow_1p08V_125C  3.135       0.323      34.812          0.881
+shift  typ_1p20V_25C    4.802       0.196      36.260          0.514
+shift  fast_1p32V_m40C  5.777       0.115      37.086          0.314
 =====  ===============  ==========  =========  ==============  =============
 
 11 Spare cells and metal-only changes
 =====================================
 
-The block carries 50 groups of spare cells (Pelotas-LMAC specification,
+The block carries 52 groups of spare cells (Pelotas-LMAC specification,
 section 6.4), each of two inverters, two NAND2, two NOR2, an AOI21, an
 OAI21, a MUX2, an XOR2, a buffer of drive 2 and a scan flip-flop, with
 their tie cells. They lie on a 200 um grid over the standard-cell rows
 between the macro rows and beside the two pin channels, and every site
-is within 135.2 um of a group. Their inputs are tied and their outputs
+is within 135.7 um of a group. Their inputs are tied and their outputs
 open, so they draw leakage only and appear in no timing view. The GDS,
 netlist and DEF hold them under the names ``spare_<group>_<cell>``.
 
@@ -435,7 +440,35 @@ keeps its place (Pelotas-LMAC metal-only ECO stage). The chip's base
 layers stay valid for such a change, and the block's LEF and pins stay
 those of the release.
 
-12 Release 2.2: changes for the chip
+12 Release 2.3: changes for the chip
+====================================
+
+Release 2.3 keeps the clocks, the ports, the abstract and the port
+budgets of release 2.2, and changes what the ports show in the cases
+listed below (Pelotas-LMAC interface, in the sections named). Every
+mask and view is new again, and the chip must take the new GDS,
+netlist, SPEF and timing models and time the block again.
+
+=================================  ==========================================  =========
+Behaviour                          Release 2.3                                 Interface
+=================================  ==========================================  =========
+Beacon at clk_mac 115 MHz with     Sent at one byte per clk_bb cycle           3.3, 6
+host descriptor accesses
+Descriptor access during a beacon  Can wait for two template reads, at most    6
+                                   16 clk_mac cycles (section 7)
+=================================  ==========================================  =========
+
+Host software that polls the descriptor table during beacons sees a
+``TABLE_CMD`` write response up to 16 clk_mac cycles later than with the
+block idle, against 8 in release 2.2. The setup slack at the slow
+corner is 0.063 ns, on a path inside the block, and the insertion
+delays differ from those of release 2.2 by at most 0.17 ns (section 4).
+The outputs leave later than in release 2.2: the latest is
+``phy_tx_start``, 5.29 ns after the rising edge of clk_bb at its pin in
+the slow ``func`` model, and sign-off gives its path 2.38 ns of slack
+against the output delay of 5.0 ns of section 5.
+
+13 Release 2.2: changes for the chip
 ====================================
 
 Release 2.2 keeps the clocks, the ports, the abstract and the timing
@@ -491,7 +524,7 @@ from those of release 2.1 by at most 0.03 ns at every corner (section
 latest register is raised by 0.12 ns. This is inside the block and
 needs no action from the chip.
 
-13 Release 2.1: changes for the chip
+14 Release 2.1: changes for the chip
 ====================================
 
 Release 2.1 keeps the clocks, the ports, the abstract and the timing
@@ -542,7 +575,7 @@ clk_sys), against 1.831, 1.663, 1.560 and 1.845 ns in release 2.0, so
 clk_mac and clk_cfg arrived about 0.08 ns later and clk_bb and clk_sys
 0.21 ns earlier.
 
-14 Release 2.0: changes for the chip
+15 Release 2.0: changes for the chip
 ====================================
 
 Release 2.0 keeps the function of release 1.3 and the abstract of
@@ -588,7 +621,7 @@ reset of the TX path (section 6). The SRAM clock offset is inside the
 block and counts in its clk_mac skew of 0.660 ns at the slow corner
 (section 4), so the chip needs no action for it.
 
-15 Release 1.3: quick restart (history)
+16 Release 1.3: quick restart (history)
 =======================================
 
 This section records the change of release 1.3, whose function release

@@ -7,7 +7,75 @@
 Pelotas-LMAC release notes
 ==============================
 
-1 Release 2.2
+1 Release 2.3
+=============
+
+Release 2.3 of the ``lmac`` block mends the function fault of release
+2.2 at its ports. It keeps the grade (level ``lmac135``, clk_mac at
+135 MHz), the clocks, the ports and the footprint of release 1.1, and it
+is a new layout from changed RTL (layout run 100), so every mask is new.
+The RTL change is commit ca1e7da. ``make signoff`` builds it from the
+committed sources and signs it off (Pelotas-LMAC layout runs, record
+"Release 2.3").
+
+1.1 Changes
+-----------
+
+The changes of the release are listed below with their reasons. The
+rules that they give are stated in the Pelotas-LMAC interface and
+specification, in the sections named.
+
+=========================================  ===========================================
+Change                                     Reason
+=========================================  ===========================================
+While a beacon is short of template        At clk_mac 115 MHz a host descriptor access
+entries and its next read is due, a host   served between the return of template entry
+table access waits until two template      0 and the builder's request for entry 1
+reads have been served since the beacon    delayed entry 1 by 4 cycles, and the beacon
+became short or since the last host        ran dry after 8 bytes
+access (interface, section 6;
+specification, section 3.2)
+A descriptor access can wait for two       The wait of the change above
+template reads during a beacon, at most
+16 clk_mac cycles (interface, section 6)
+=========================================  ===========================================
+
+1.2 Views
+---------
+
+``make views`` builds every view from layout run 100. The outline, the
+356 pins and their order equal ``signoff/footprint_1_1.def``, and all
+eight view checks pass. The largest difference between the timing models
+and the block's own timing is 57.5 ps on the ``shift`` hold of
+``phy_tx_ready`` at the slow corner, on the safe side, and the largest
+setup difference is -3.2 ps (``rst_mac_n``, mode ``shift``).
+
+1.3 Targets and results
+-----------------------
+
+The README, section 1, lists every target with the release 2.2 and 2.3
+figures. Setup slack at the slow corner is 0.063 ns, on a peer table
+read of the RX parser, the TX staging reads keep 0.122 ns, hold is
+0.115 ns at the fast corner, and power on the workload is 29.81 mW
+against the goal of 31.0 mW. The clk_mac skew, SRAM offset included, is
+0.583 ns against 0.7 ns. The locked bench alone catches 26 of the 30
+mutants of this RTL's draw, the bar at a release.
+
+1.4 Weaknesses
+--------------
+
+The items below are open. The README, section 2, gives each with its
+figures.
+
+* The setup slack at the slow corner is 0.063 ns, and the mutant bar of
+  the locked bench is met with no mutant to spare.
+* The bench case of the fault finds it at one of its ten host-access
+  starts, and in two of the six clk_bb phases there.
+* A BlockAckReq whose peer has left still holds the A-MPDUs of its
+  access category for seven time-outs, and after a clk_sys reset the
+  intact MPDUs of the PPDU are retried too.
+
+2 Release 2.2
 =============
 
 Release 2.2 of the ``lmac`` block mends four function faults of release
@@ -19,7 +87,7 @@ The last RTL change is commit 7b330df. ``make signoff`` builds it from
 the committed sources and signs it off (Pelotas-LMAC layout runs,
 record "Release 2.2").
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes of the release are listed below with their reasons. The
@@ -58,7 +126,7 @@ sign-off as benches of their own, and two  mutants of the release's draw, under 
 cases catch surviving mutants              of 26
 =========================================  ===========================================
 
-1.2 Views
+2.2 Views
 ---------
 
 ``make views`` builds every view from layout run 99. The outline, the
@@ -68,7 +136,7 @@ and the block's own timing is 38.9 ps on the hold of ``s_axil_awvalid``,
 on the safe side, and the largest setup difference is -6.9 ps
 (``rst_sys_n``, mode ``shift``).
 
-1.3 Targets and results
+2.3 Targets and results
 -----------------------
 
 The README, section 1, lists every target with the release 2.1 and 2.2
@@ -77,7 +145,7 @@ reads, hold 0.086 ns at the fast corner, and power on the workload
 29.75 mW against the goal of 31.0 mW. The clk_mac skew, SRAM offset
 included, is 0.671 ns against 0.7 ns.
 
-1.4 Weaknesses
+2.4 Weaknesses
 --------------
 
 The items below are open. The README, section 2, gives each with its
@@ -91,7 +159,7 @@ figures.
   access category for seven time-outs, and after a clk_sys reset the
   intact MPDUs of the PPDU are retried too.
 
-2 Release 2.1
+3 Release 2.1
 =============
 
 Release 2.1 of the ``lmac`` block mends nine function faults of release
@@ -102,7 +170,7 @@ The last RTL change is commit a4ac74b. ``make signoff`` builds it from
 the committed sources and signs it off (Pelotas-LMAC layout runs,
 record "Release 2.1").
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The changes of the release are listed below with their reasons. The
@@ -143,7 +211,7 @@ The locked bench with ``edca_template``    The lock of the release; the cases ca
 on the TSF grid, and eleven added cases    each fault and fail on the release 2.0 RTL
 =========================================  ===========================================
 
-2.2 Views
+3.2 Views
 ---------
 
 ``make views`` builds every view from layout run 97. The outline, the
@@ -154,7 +222,7 @@ setup of a falling ``rst_bb_n`` at clk_bb 20.6 to 50.8 ps smaller than
 the block's own timing, against 20 ps allowed, so that check fails (item
 2.4).
 
-2.3 Targets and results
+3.3 Targets and results
 -----------------------
 
 The README, section 1, lists every target with the release 2.0 and 2.1
@@ -163,7 +231,7 @@ reads, hold 0.100 ns at the fast corner, and power on the workload
 29.05 mW against the goal of 31.0 mW. The clk_mac skew, SRAM offset
 included, is 0.693 ns against 0.7 ns.
 
-2.4 Weaknesses
+3.4 Weaknesses
 --------------
 
 The items below are open. The README, section 2, gives each with its
@@ -181,7 +249,7 @@ figures.
   seven BlockAckReq time-outs a failure, and after a clk_sys reset the
   intact MPDUs of the PPDU are retried too.
 
-3 Release 2.0
+4 Release 2.0
 =============
 
 Release 2.0 of the ``lmac`` block is its 135 MHz speed grade, signed
@@ -194,7 +262,7 @@ signoff`` builds it from the committed sources and signs it off, and
 (Pelotas-LMAC layout runs, record "Release 2.0"). The layout is layout
 run 95.
 
-3.1 Changes
+4.1 Changes
 -----------
 
 The changes of the release are listed below with their reasons.
@@ -228,7 +296,7 @@ clocks                                     buffers
 Constraints of the grade committed         The hand-off SDC is the one sign-off reads
 =========================================  ===========================================
 
-3.2 Views
+4.2 Views
 ---------
 
 ``make views`` builds every view from the release layout, and its
@@ -238,25 +306,25 @@ pin shape equal ``signoff/footprint_1_1.def``, which
 floorplan made for release 1.x takes the abstract. The Liberty models,
 SPEF, netlist and GDS are new, with the grade's clocks in the SDC.
 
-3.3 Targets and results
+4.3 Targets and results
 -----------------------
 
 The README, section 1, lists every target with the release 2.0 and 2.1
-figures, and section 8.1 gives those of release 1.3. Setup slack at the slow corner is 0.243 ns on the TX staging
+figures, and section 9.1 gives those of release 1.3. Setup slack at the slow corner is 0.243 ns on the TX staging
 reads, hold 0.104 ns at the fast corner, and power on the workload
 28.24 mW against the goal of 31.0 mW. The clk_mac skew, SRAM offset
 included, is 0.660 ns.
 
-3.4 Weaknesses
+4.4 Weaknesses
 --------------
 
 The sign-off's coverage and mutant figures are those of the locked
 bench, whose added cases wait for the next lock. The clk_mac skew leaves
 0.04 ns under its limit, and the TX staging reads rest on capture
 registers beside the pins. The nine function faults that release 2.1
-mends (section 2.1) were found after the release.
+mends (section 3.1) were found after the release.
 
-4 Release 1.3
+5 Release 1.3
 =============
 
 Release 1.3 of the ``lmac`` block makes its first change of function
@@ -273,7 +341,7 @@ signoff`` signs off both layouts, each with its own configuration, and
 release bars to the ECO (Pelotas-LMAC layout runs, record "Release
 1.3"). The layout is layout run 81.
 
-4.1 Changes
+5.1 Changes
 -----------
 
 The changes of the release are listed below with their reasons.
@@ -303,7 +371,7 @@ the patched RTL by the ECO's sign-off configuration, and by ``make
 eco-equiv``. The base's proof on it fails at exactly the 32 registers of
 the FIFO's read side that the change names.
 
-4.2 Views
+5.2 Views
 ---------
 
 ``make eco-views`` builds every view from the ECO layout, and its checks
@@ -312,7 +380,7 @@ shape are those of release 1.2, which ``scripts/lef_footprint`` compares
 with the footprint. The netlist holds the seven spares in use, and the
 GDS differs from release 1.2 on Metal1 to Metal4 and Via1 to Via3.
 
-4.3 Targets and results
+5.3 Targets and results
 -----------------------
 
 Section 6 lists every target with the release 1.3 figure.
@@ -322,7 +390,7 @@ release 1.2. Hold, the clock-gating checks, skew and insertion, the
 Gray pointer skew, the hold buffers and the static drop are those of
 release 1.2, since the ECO moves no clock and adds no buffer.
 
-4.4 Weaknesses
+5.4 Weaknesses
 --------------
 
 The setup margin at the slow corner is smaller, the hold costs a cycle
@@ -330,7 +398,7 @@ after each word of an MPDU that requested its entry, and the new cases
 show the release 1.2 weakness at a gap of one clk_bb cycle only. The
 Section 6.2 lists these with the older items.
 
-5 Release 1.2
+6 Release 1.2
 =============
 
 Release 1.2 of the ``lmac`` block is commit 47eef45. It is an ECO-ready
@@ -344,7 +412,7 @@ SIGNOFF PASS, with nothing pending and the own checks passing 9 of 9
 (Pelotas-LMAC layout runs, record "Release 1.2"). The layout is layout
 run 76.
 
-5.1 Changes
+6.1 Changes
 -----------
 
 The changes of the release are listed below with their reasons.
@@ -381,7 +449,7 @@ The final netlist is proved equal to the RTL of release 1.1 by the
 sign-off equivalence check and by ``make equiv``, with the clones and
 gates as enables. The spares drive nothing.
 
-5.2 Views
+6.2 Views
 ---------
 
 ``make views`` rebuilt every view from the release 1.2 layout in the
@@ -393,7 +461,7 @@ have new timing at every pin. The clock insertion delays changed (clk_mac
 1.993 to 1.812 ns and clk_sys 1.307 to 1.583 ns at the slow corner), as
 the integration notes, section 4, give by corner.
 
-5.3 Targets and results
+6.3 Targets and results
 -----------------------
 
 The targets of the release are listed below. Section 6 lists every
@@ -415,7 +483,7 @@ Die                                            release 1.1      3,273.60 x      
                                                                 816.48 um        816.48 um
 =============================================  ===============  ===============  ===============
 
-5.4 Weaknesses
+6.4 Weaknesses
 --------------
 
 The skew of clk_bb (0.206, 0.146 and 0.108 ns at the three corners) and
@@ -425,7 +493,7 @@ far under the 0.7 ns limit. The hold-buffer target is met by 3.5 um2.
 registers. The TX staging read path lost 0.179 ns of slack (1.126 ns).
 The Section 6.2 lists these with the older items.
 
-6 Release 1.1
+7 Release 1.1
 =============
 
 Release 1.1 of the ``lmac`` block is commit 70bec1d. It
@@ -438,7 +506,7 @@ bars. Both gave SIGNOFF PASS, with nothing pending and the own checks
 passing 8 of 8 (Pelotas-LMAC layout runs, record "Release 1.1"). The
 layout is layout run 65.
 
-6.1 Changes
+7.1 Changes
 -----------
 
 The changes of the release are listed below with their reasons.
@@ -474,7 +542,7 @@ netlist is proved equal to the gated RTL, with the gates as enables, and
 to the release 1.0 RTL at every output and macro pin (``make
 equiv-release``, with an edge at which a clear ends taken as settled).
 
-6.2 Views
+7.2 Views
 ---------
 
 ``make views`` rebuilt every view from the release 1.1 layout in the
@@ -487,7 +555,7 @@ timing, and the SDC files hold the slew limit and the enable capture. No
 port changed. The clock insertion delays rose (clk_mac 1.565 to 1.993 ns
 at the slow corner), as the integration notes, section 4, give by corner.
 
-6.3 Targets and results
+7.3 Targets and results
 -----------------------
 
 The main targets are listed below for both releases. Section 6 lists
@@ -514,7 +582,7 @@ Mutants, all and control                     26 of 30, 14 of 20  29 of 30, 20 of
 DRC and LVS                                  clean               clean                   clean
 ===========================================  ==================  ======================  ======================
 
-6.4 Known weaknesses
+7.4 Known weaknesses
 --------------------
 
 The weaknesses below are new in release 1.1. Section 6.2 gives each
@@ -531,7 +599,7 @@ remain.
 * The scan-shift hold buffers grew to 985 cells, since the chains are
   stitched without regard to the gated branches.
 
-7 Release 1.0
+8 Release 1.0
 =============
 
 
@@ -563,7 +631,7 @@ No entry load for another TID after a      Model checking, case 6.11
 BlockAck request
 =========================================  ===========================================
 
-7.1 Views
+8.1 Views
 ---------
 
 ``make views`` builds the views below from the release layout and checks
@@ -584,7 +652,7 @@ File                        Content
 ``lmac_MODE.sdc``           Flat constraints of each mode
 ==========================  ==================================================
 
-7.2 Targets and results
+8.2 Targets and results
 -----------------------
 
 The main targets of the requirements are listed below against the
@@ -607,7 +675,7 @@ Mutants, all and control                     26 of 30, 14 of 20  29 of 30, 20 of
 DRC and LVS                                  clean               clean
 ===========================================  ==================  ======================
 
-7.3 Known weaknesses
+8.3 Known weaknesses
 --------------------
 
 The weaknesses below are known at this release. The README of that
@@ -626,10 +694,10 @@ release, section 2, gives each with its reason.
 * The instance count is 30% above plan, and the die is within 0.13% of
   its bound.
 
-8 Releases 1.0 to 1.3
+9 Releases 1.0 to 1.3
 =====================
 
-8.1 Targets
+9.1 Targets
 -----------
 
 Each target of the requirements and of the 115 MHz releases is listed
@@ -715,7 +783,7 @@ Share of the cell area         1.71%                     1.28%                  
 Share without the spares                                 1.2996%                   1.2996%
 =============================  ===========  ===========  ===========  ===========  ===========  ===========
 
-8.2 Weaknesses
+9.2 Weaknesses
 --------------
 
 The weaknesses of releases 1.0 to 1.3 that were known and not mended at

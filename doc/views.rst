@@ -40,7 +40,7 @@ fast_1p32V_m40C      1.32 V    -40 C        fast, 1.32 V      fast, -55 C
 The modes are ``func`` (``scan_en`` and ``test_mode`` at 0) and
 ``shift`` (both at 1, every clock at 20 MHz), as the constraints of the
 block define them. The file, corner and mode names are those of releases
-1.x, so a chip set up for them takes the release 2.2 views as they are.
+1.x, so a chip set up for them takes the release 2.3 views as they are.
 
 2 Making the views
 ==================
@@ -198,7 +198,7 @@ in the work folder.
 4 Results
 =========
 
-The views of release 2.2 were made from layout run 99 by ``make views``.
+The views of release 2.3 were made from layout run 100 by ``make views``.
 All eight checks passed, and the outline and all 356 pins of the
 abstract were equal to the release 1.1 footprint, layer and rectangle.
 Their results are listed below.
@@ -209,26 +209,26 @@ Check               Result  Figures
 abstract            PASS    354 signal pins for 354 port bits, 546 pin shapes, outline
                             3,273.60 by 816.48 um, blocked on Metal1 to TopMetal1
 models func         PASS    All 1,500 arcs that the layout times found, 161 outputs
-                            compared, worst clock-to-output 3.387, 1.719 and 0.751 ns
+                            compared, worst clock-to-output 4.209, 2.239 and 1.081 ns
                             (slow, typical, fast)
 models shift        PASS    All 1,512 arcs found, 161 outputs compared, worst
-                            clock-to-output 1.801, 0.706 and 0.089 ns
+                            clock-to-output 1.869, 0.761 and 0.120 ns
 model timing func   PASS    340 setup, 334 hold, 644 clock-to-output and 16 insertion
                             values compared at each corner
 model timing shift  PASS    356 setup, 354 hold, 644 clock-to-output, 476 feedthrough
                             and 16 insertion values compared at each corner
-parasitics          PASS    47,353 nets, 2,184 drivers without loads in each file passed
+parasitics          PASS    47,150 nets, 2,256 drivers without loads in each file passed
                             over, the spare cells' open outputs among them
-constraints         PASS    func: 24,820 setup and 24,681 hold endpoints, none failing,
-                            worst slacks 0.134 and 0.358 ns; shift: 24,811 and 24,699
-                            endpoints, none failing, worst slacks 3.861 and 0.358 ns
+constraints         PASS    func: 24,823 setup and 24,684 hold endpoints, none failing,
+                            worst slacks 0.118 and 0.328 ns; shift: 24,814 and 24,702
+                            endpoints, none failing, worst slacks 3.250 and 0.328 ns
 footprint           PASS    Outline 3,273.60 by 816.48 um and 356 pins equal to the
                             footprint, layer and rectangle
 ==================  ======  ===============================================================
 
 The setup of a falling ``rst_bb_n`` at clk_bb in ``shift``, which failed
 the model timing check of release 2.1 by up to 50.8 ps, now differs from
-the block's own timing by at most 1.3 ps at every corner.
+the block's own timing by at most 0.5 ps at every corner.
 
 The insertion delay of each clock is given below as the late and the
 early value for a rising edge with no transition time at the port. The
@@ -241,10 +241,10 @@ integration notes, section 4).
 =========  ==================  ==================  ==================
 Clock      Slow (ns)           Typical (ns)        Fast (ns)
 =========  ==================  ==================  ==================
-clk_mac    1.510 / 0.937       0.972 / 0.606       0.653 / 0.407
-clk_cfg    1.393 / 1.325       0.889 / 0.841       0.602 / 0.569
-clk_bb     1.100 / 1.011       0.698 / 0.643       0.471 / 0.436
-clk_sys    1.244 / 0.740       0.804 / 0.498       0.551 / 0.338
+clk_mac    1.418 / 0.892       0.912 / 0.577       0.615 / 0.398
+clk_cfg    1.262 / 1.182       0.805 / 0.752       0.545 / 0.512
+clk_bb     1.101 / 1.031       0.705 / 0.655       0.479 / 0.443
+clk_sys    1.189 / 0.679       0.766 / 0.453       0.518 / 0.314
 =========  ==================  ==================  ==================
 
 The largest difference of the model from the block is given below for
@@ -255,31 +255,33 @@ difference is a larger value in the model. The figures are those of
 =======================  =============================  =============================  =============================
 Kind                     Slow                           Typical                        Fast
 =======================  =============================  =============================  =============================
-Setup                    +0.8 (s_axil_wvalid)           +1.4 (s_axil_wvalid)           +1.1 (s_axil_wvalid)
-Hold                     +38.9 (s_axil_awvalid)         +24.4 (s_axil_awvalid)         +15.8 (s_axil_awvalid)
-Clock-to-output, late    +5.8 (phy_tx_abort)            +2.7 (s_axil_rvalid)           +2.4 (scan_out[5])
-Clock-to-output, early   -3.0 (m_axis_rx_tdata[2])      -1.9 (phy_tx_vector[15])       -1.1 (s_axil_arready)
-Feedthrough, late        +2.0 (phy_tx_data[6])          -1.2 (m_axis_rx_tdata[20])     +0.9 (m_axis_rx_tdata[10])
-Feedthrough, early       +4.1 (s_axil_awready)          +2.3 (m_axis_rx_tdata[12])     +1.5 (s_axil_awready)
-Insertion, late          -0.5 (clk_sys)                 +0.1 (clk_mac)                 +0.3 (clk_bb)
-Insertion, early         +0.3 (clk_mac)                 +0.2 (clk_bb)                  +0.3 (clk_sys)
+Setup                    +0.7 (s_axis_tx_tdata[18])     -0.5 (scan_in[6])              -0.4 (rst_sys_n)
+Hold                     +29.7 (s_axil_wvalid)          +18.3 (s_axil_wvalid)          +12.9 (s_axil_wvalid)
+Clock-to-output, late    +5.7 (phy_tx_start)            +4.0 (m_axis_rx_tdata[31])     +2.1 (s_axil_wready)
+Clock-to-output, early   -2.7 (phy_tx_valid)            -1.9 (phy_tx_valid)            -1.1 (phy_tx_vector[15])
+Feedthrough, late        +3.4 (phy_tx_start)            -2.1 (phy_tx_vector[0])        +0.8 (s_axil_arready)
+Feedthrough, early       +4.6 (m_axis_rx_tdata[31])     +2.8 (phy_tx_data[7])          +1.5 (phy_tx_data[7])
+Insertion, late          -0.2 (clk_sys)                 +0.5 (clk_sys)                 +0.3 (clk_sys)
+Insertion, early         +0.2 (clk_bb)                  +0.4 (clk_sys)                 +0.2 (clk_bb)
 =======================  =============================  =============================  =============================
 
-In ``shift`` the hold differences are those of ``func``. Its largest
-setup differences are those of ``rst_sys_n`` at clk_sys, which are
--6.9, -4.8 and -3.0 ps at the slow, typical and fast corners. Its late clock-to-output
-differs by at most +3.3 ps (``m_axis_rx_tdata[6]``), +2.7 ps
-(``s_axil_rvalid``) and +2.3 ps (``s_axil_awready``), and its early
-clock-to-output by -3.0 ps (``m_axis_rx_tdata[2]``), -1.8 ps
-(``phy_tx_vector[15]``) and -1.2 ps (``s_axil_arready``), in the same
-order of corners.
+In ``shift`` the largest hold differences are those of ``phy_tx_ready``
+at clk_bb, which are +57.5, +24.7 and +22.0 ps at the slow, typical and
+fast corners, on the safe side. The one at the slow corner is within
+2.5 ps of the 60 ps allowed. Its largest setup differences are +1.0 ps
+(``rst_mac_n``), -3.2 ps (``rst_mac_n``) and -0.9 ps (``rst_bb_n``).
+Its late clock-to-output differs by at most +3.3 ps
+(``m_axis_rx_tdata[18]``), +2.8 ps (``s_axil_arready``) and +2.1 ps
+(``s_axil_wready``), and its early clock-to-output by -2.7 ps
+(``phy_tx_valid``), -1.9 ps (``phy_tx_valid``) and -1.1 ps
+(``phy_tx_vector[15]``), in the same order of corners.
 
 The fault cases were last run on the release 1.2 views (``make
 views-check-fault``), where all five failed their checks as expected,
 and the model timing check named the moved clock-to-output of ``irq``
 (+101.7 ps against 60 ps allowed, both edges) and the missing hold arcs
 of ``s_axil_awaddr[3]``. They were not run on the views of the later
-releases, release 2.2 included.
+releases, release 2.3 included.
 
 5 Limits
 ========
@@ -298,10 +300,10 @@ The points below were not checked, or hold only with a caveat.
   minimum periods were not compared.
 * The models hold no clock uncertainty, and their delays hold no
   derating. The chip must apply both to the model.
-* The models ask for up to 38.9 ps more hold than OpenSTA gives the
-  block, the most on ``s_axil_awvalid`` at the slow corner in both
-  modes.
-  The chip's own timer may agree with either.
+* The models ask for up to 57.5 ps more hold than OpenSTA gives the
+  block, the most on ``phy_tx_ready`` at the slow corner in ``shift``
+  and 29.7 ps on ``s_axil_wvalid`` in ``func``. The chip's own timer
+  may agree with either.
 * The outputs ``s_axil_awready`` and ``s_axil_wready`` are one net
   inside the block. LEF cannot state this, so an antenna check on the
   abstract can miss a violation on them. The antenna figures of the

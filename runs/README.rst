@@ -153,6 +153,10 @@ Run  Change                                    Stage      WNS (ns)  TNS (ns)   H
      0.726 ns
 99   SRAM clock estimate raised by 0.12 ns,    sign-off   0.143     0.000      0.086                0     896,595
      from the clock stage (release 2.2)
+100  Host access waits for two template        place      -0.188    -5.333                                 840,619
+     reads in a short beacon (RTL of release
+     2.3)
+100  Run 100 to GDS, sign-off (release 2.3)    sign-off   0.063     0.000      0.115                0     893,757
 ===  ========================================  =========  ========  =========  =========  ========  ====  ==========
 
 Empty cells are figures that the stage does not give. Hold before the
@@ -241,6 +245,17 @@ only the TX staging reads failed, as in release 2.1. Run 98 routed with
 branches, and run 99 repeats it from the clock stage with the SRAM
 clock estimate raised by 0.12 ns (record "Release 2.2").
 
+Run 100 was made on the RTL of release 2.3 (34,566 cells, 8,127
+flip-flops at synthesis), whose only change holds a host table access
+for two template reads while a beacon is short of entries. The flow was
+that of release 2.2. At placement the TX staging reads failed, as
+before, and with them one queue manager register (``bar_searched``,
+-0.19 ns with ideal clocks), which the clock stage's repair closed. The
+run routed clean and signed off at its first attempt
+(record "Release 2.3"). The routed tree led the latest clk_mac register
+by less than the clock stage's raised estimate, so the TX read clocks
+ended 0.515 and 0.508 ns early, where the reads keep 0.122 and 0.129 ns.
+
 2 Records
 =========
 
@@ -289,18 +304,22 @@ Release 2.1                                96, 97      Function faults of releas
 Release 2.2                                98, 99      Function faults of release 2.1 mended, SRAM clock
                                                        estimate raised by 0.12 ns, added cases as benches
                                                        of the sign-off, SIGNOFF PASS of lmac135
+Release 2.3                                100         Host access held for two template reads in a short
+                                                       beacon, SIGNOFF PASS of lmac135, mutant bar of the
+                                                       locked bench met
 =========================================  ==========  ======================================================
 
 3 Reproduction
 ==============
 
 Each stage writes its database, DEF and reports to its own folder under
-``build/lmac``. ``make final`` repeats run 99, release 2.2, and its GDS
+``build/lmac``. ``make final`` repeats run 100, release 2.3, and its GDS
 at the 7 threads that ``flow/config.mk`` pins, and ``make
 picture-routed`` draws it (kept as ``lmac135_routed.png``). ``make
-survey`` repeats the survey on the placement of run 99, and the survey
-of run 93 is kept as ``lmac135_trial.png``. Release 2.1 (run 97) is
-built from commit 7268c5d and release 2.0 (run 95) from commit b9841ed. Releases 1.3 (runs 76 and 81, commit ab4724c),
+survey`` repeats the survey on the placement of run 100, and the survey
+of run 93 is kept as ``lmac135_trial.png``. Release 2.2 (run 99) is
+built from commit f896124, release 2.1 (run 97) from commit 7268c5d and
+release 2.0 (run 95) from commit b9841ed. Releases 1.3 (runs 76 and 81, commit ab4724c),
 1.2, 1.1 (runs 59 to 65) and 1.0 (runs 39 to 42) are built the same way
 from their commits, where ``make eco-layout`` repeats run 81 and ``make
 survey`` run 82. ``lmac_routed.png``, ``lmac_spares.png`` and
