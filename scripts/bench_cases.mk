@@ -333,6 +333,30 @@ bench-faults-21-period:
 	test $$(grep -c "pass run/" $(BENCH_CASES_COPY)/faults21.log) -eq $(words $(FAULTS21_RUNS)) || status=1; \
 	exit $$status
 
+# Verdict of each listed run on the RTL of an earlier release: the
+# release, the list and the log of the copy's sign-off run. At a period
+# that the list gives a run must fail with its message, and at any other
+# period it must pass.
+define before_verdicts
+status=0; count=0; \
+	while read -r name periods message; do \
+	  case $$name in ''|'#'*) continue ;; esac; \
+	  count=$$((count + 1)); \
+	  line=$$(grep -F "run/test=$$name:" $(3) | grep -E "^ *(pass|fail) run/" | sed 's/; see .*//'); \
+	  case ",$$periods," in *,all,*|*,$(BENCH_CASES_PERIOD),*) due=fail ;; *) due=pass ;; esac; \
+	  if [ -z "$$message" ]; then echo "$$name: no periods or message in the list"; status=1; \
+	  elif [ -z "$$line" ]; then echo "$$name: no outcome"; status=1; \
+	  elif [ $$due = pass ]; then \
+	    if echo "$$line" | grep -q "^ *pass "; then echo "$$name: passed, as it must at this period"; \
+	    else echo "$$name: failed at a period where it must pass:$$line"; status=1; fi; \
+	  elif echo "$$line" | grep -q "^ *pass "; then echo "$$name: passed on the release $(1) RTL"; status=1; \
+	  elif echo "$$line" | grep -qF "BENCH FAIL $$name: $$message"; then echo "$$name: failed as expected"; \
+	  else echo "$$name: failed otherwise:$$line"; status=1; fi; \
+	done < $(2); \
+	test $$count -gt 0 || { echo "no runs in $(2)"; status=1; }; \
+	exit $$status
+endef
+
 # --------------------------------------------------------------------
 # The same runs on the release 2.1 RTL
 # --------------------------------------------------------------------
@@ -365,23 +389,7 @@ bench-faults-21-before-period:
 	-@signoff run $(BENCH_CASES_CONFIG) -j $(BENCH_CASES_JOBS) -D source=$(BENCH_CASES_COPY)/before21 --only bench -v \
 	  --out build/signoff/bench-faults-21-before-$(BENCH_CASES_PERIOD) > $(BENCH_CASES_COPY)/before21.log 2>&1
 	@echo "Fault cases on the release 2.1 RTL at $(BENCH_CASES_PERIOD) ps"
-	@status=0; count=0; \
-	while read -r name periods message; do \
-	  case $$name in ''|'#'*) continue ;; esac; \
-	  count=$$((count + 1)); \
-	  line=$$(grep -F "run/test=$$name:" $(BENCH_CASES_COPY)/before21.log | grep -E "^ *(pass|fail) run/" | sed 's/; see .*//'); \
-	  case ",$$periods," in *,all,*|*,$(BENCH_CASES_PERIOD),*) due=fail ;; *) due=pass ;; esac; \
-	  if [ -z "$$message" ]; then echo "$$name: no periods or message in the list"; status=1; \
-	  elif [ -z "$$line" ]; then echo "$$name: no outcome"; status=1; \
-	  elif [ $$due = pass ]; then \
-	    if echo "$$line" | grep -q "^ *pass "; then echo "$$name: passed, as it must at this period"; \
-	    else echo "$$name: failed at a period where it must pass:$$line"; status=1; fi; \
-	  elif echo "$$line" | grep -q "^ *pass "; then echo "$$name: passed on the release 2.1 RTL"; status=1; \
-	  elif echo "$$line" | grep -qF "BENCH FAIL $$name: $$message"; then echo "$$name: failed as expected"; \
-	  else echo "$$name: failed otherwise:$$line"; status=1; fi; \
-	done < $(FAULTS21_LIST); \
-	test $$count -gt 0 || { echo "no runs in $(FAULTS21_LIST)"; status=1; }; \
-	exit $$status
+	@$(call before_verdicts,2.1,$(FAULTS21_LIST),$(BENCH_CASES_COPY)/before21.log)
 
 # --------------------------------------------------------------------
 # Generated patch back to the release 2.1 RTL
@@ -483,23 +491,7 @@ bench-faults-22-before-period:
 	-@signoff run $(BENCH_CASES_CONFIG) -j $(BENCH_CASES_JOBS) -D source=$(BENCH_CASES_COPY)/before22 --only bench -v \
 	  --out $(FAULTS22_OUT)-$(BENCH_CASES_PERIOD) > $(BENCH_CASES_COPY)/before22.log 2>&1
 	@echo "Fault case on the release 2.2 RTL at $(BENCH_CASES_PERIOD) ps"
-	@status=0; count=0; \
-	while read -r name periods message; do \
-	  case $$name in ''|'#'*) continue ;; esac; \
-	  count=$$((count + 1)); \
-	  line=$$(grep -F "run/test=$$name:" $(BENCH_CASES_COPY)/before22.log | grep -E "^ *(pass|fail) run/" | sed 's/; see .*//'); \
-	  case ",$$periods," in *,all,*|*,$(BENCH_CASES_PERIOD),*) due=fail ;; *) due=pass ;; esac; \
-	  if [ -z "$$message" ]; then echo "$$name: no periods or message in the list"; status=1; \
-	  elif [ -z "$$line" ]; then echo "$$name: no outcome"; status=1; \
-	  elif [ $$due = pass ]; then \
-	    if echo "$$line" | grep -q "^ *pass "; then echo "$$name: passed, as it must at this period"; \
-	    else echo "$$name: failed at a period where it must pass:$$line"; status=1; fi; \
-	  elif echo "$$line" | grep -q "^ *pass "; then echo "$$name: passed on the release 2.2 RTL"; status=1; \
-	  elif echo "$$line" | grep -qF "BENCH FAIL $$name: $$message"; then echo "$$name: failed as expected"; \
-	  else echo "$$name: failed otherwise:$$line"; status=1; fi; \
-	done < $(FAULTS22_LIST); \
-	test $$count -gt 0 || { echo "no runs in $(FAULTS22_LIST)"; status=1; }; \
-	exit $$status
+	@$(call before_verdicts,2.2,$(FAULTS22_LIST),$(BENCH_CASES_COPY)/before22.log)
 
 # --------------------------------------------------------------------
 # Generated patch back to the release 2.2 RTL
