@@ -1345,3 +1345,44 @@ and no proof was run. At a release only the locked bench counts, so
 ``signoff run signoff/lmac135.toml --release`` fails its mutant bar.
 Coverage on the release 2.2 RTL is 98.2% of lines and 96.3% of branches
 with the added benches and 96.7% and 94.6% with the locked bench alone.
+
+7.12 Release 2.3
+----------------
+
+The function fault that release 2.3 mends, a beacon that ran dry at
+clk_mac 115 MHz behind a host descriptor access, has one added run,
+``beacon_host_access``, applied by
+``tests/cases/function_faults_2_2/tb_faults.patch`` after the cases of
+sections 7.9 to 7.11. It fails on the release 2.2 RTL at 8.695 ns with
+the message that ``runs.txt`` gives, and passes there at 7.407 ns. It
+also bounds the wait of a descriptor read during a beacon at 16 clk_mac
+cycles plus one for the clk_cfg crossing, a bound that fails on
+``host_wait_fault.patch`` (``bench-faults-22-wait-fault``, not in CI).
+Its stimulus, checks and weaknesses are given in "Function fault of
+release 2.2: case". The case was written from the interface and the
+fault report by an engineer other than the RTL's author. The sign-off
+counts it as a fourth added bench, ``lmac_faults22_tb``. The targets
+are listed below.
+
+==================================  ================================================================
+Target                              Result
+==================================  ================================================================
+``bench-cases``                     The run passes on ``rtl/`` at 7.407 and 8.695 ns, beside the
+                                    others (in CI)
+``bench-faults-22-before``          The run fails on the release 2.2 RTL, made from ``rtl/`` by a
+                                    patch written from git, at 8.695 ns with its message, and passes
+                                    at 7.407 ns (in CI)
+``bench-faults-22-before-fault``    Passes when that check fails on a wrong message or period (in CI)
+``bench-faults-22-wait-fault``      The run fails on its wait bound on RTL that serves no host
+                                    access until the beacon holds two entries
+==================================  ================================================================
+
+On the release 2.3 RTL the largest extra wait of a descriptor read
+during a beacon is 12 clk_mac cycles at both periods. The sign-off's
+draw on this RTL leaves mutants 7, 13, 20 and 23 as survivors of the
+locked bench (26 of 30, the bar) and control mutant 103 (19 of 20).
+Mutant 9 of the release 2.2 draw was set aside by the sign-off's rule
+and redrawn. ``blockackreq_limit_acs`` catches mutant 20 and
+``bar_peer_address`` mutant 23, so with the added benches the sign-off
+catches 28 of 30. Coverage is 98.2% of lines and 96.4% of branches with
+the added benches and 96.8% and 94.6% with the locked bench alone.
