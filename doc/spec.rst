@@ -1112,8 +1112,8 @@ Table start and answer words          clk_mac  2      74, 65        Table reques
 The banks, shares and counts are those of the RTL of releases 1.1 to 1.3.
 Of its 7,888 flip-flops, 4,776 are behind one of the 132 gates (3,707 on
 clk_mac, 398 on clk_cfg, 304 on clk_bb and 367 on clk_sys). The RTL of
-release 2.2 has 8,125 flip-flops at synthesis, 4,792 of them behind one
-of its 219 gates in its layout, and the banks that later releases add or
+release 2.3 has 8,127 flip-flops at synthesis, 4,792 of them behind one
+of its 216 gates in its layout, and the banks that later releases add or
 change are not counted here. The host
 register banks hold non-zero reset values and their gates are also open
 while ``cfg_rst_n`` is low: a reset held from power-up makes no edge in a
