@@ -250,8 +250,8 @@ flip-flops at synthesis), whose only change holds a host table access
 for two template reads while a beacon is short of entries. The flow was
 that of release 2.2. At placement the TX staging reads failed, as
 before, and with them one queue manager register (``bar_searched``,
--0.19 ns with ideal clocks), which the clock stage's repair closed. The
-run routed clean and signed off at its first attempt
+-0.19 ns with ideal clocks), which the repairs from the clock stage on
+closed. The run routed clean and signed off at its first attempt
 (record "Release 2.3"). The routed tree led the latest clk_mac register
 by less than the clock stage's raised estimate, so the TX read clocks
 ended 0.515 and 0.508 ns early, where the reads keep 0.122 and 0.129 ns.
